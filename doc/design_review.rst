@@ -1,0 +1,163 @@
+Mangawhai-ILD design review
+===========================
+
+The architecture plan was checked against the requirements before design
+work began, by working concrete cases through it. Each row is a fault shown
+with such a case, the fix now in the design, and the bench run or flow run
+that must show it. Rows R1 to R11 come from that first pass. Rows R12 to R16
+were found afterwards in the corrected architecture plan, and each of them
+changed the specification. Runs are named by their ``+test`` name in
+the verification plan of the specification. No run has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 30 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+     - Run passes
+   * - R1
+     - high
+     - Look-ahead passed from bank to mate through registered ports, so an
+       odd chunk whose successor came a cycle later saw its bytes only after
+       lane decode began. Pair streams ran at half rate or took 15 cycles.
+     - Look-ahead comes from the mate slot's capture FIFO head into the
+       bank's north edge, and can load until the chunk enters S2 (see R14).
+     - ``latency``, ``workload`` (burst figure)
+     - not run yet
+   * - R2
+     - high
+     - After a one-cycle fetch gap the carry decoder had one cycle, so an
+       open chunk's successor became a tail, the rewrite skip made the next
+       odd chunk open, and the thread locked at 16 bytes a cycle. One extra
+       prefix pass started the same loop.
+     - The carry decoder sits beside fetch capture and has two cycles.
+       Spacing after an open chunk now follows from dispatch (R13), and the
+       fetch-side hold of the first fix is removed (R14).
+     - ``bubble``, ``prefix``
+     - not run yet
+   * - R3
+     - medium
+     - The read side served only threads with 32 bytes ready, so a lone
+       16-byte chunk could wait without bound beside a streaming thread.
+     - A thread waiting four cycles goes next with a partial window, and a
+       partial window goes at once when no thread is full (R15).
+     - ``lone``
+     - not run yet
+   * - R4
+     - high
+     - The latency table crossed the top-to-bank entry path and the mate
+       link without registers. Counted properly, odd chunks took 15 cycles.
+     - A register at every partition boundary, and the resolver loads the
+       entry register inside the bank. The design spends exactly 14 cycles.
+     - ``latency`` (``FIGURE latency_cycles``)
+     - not run yet
+   * - R5
+     - medium
+     - The 6 um middle channel west of the center carried about 263 signals
+       over about 280 usable tracks.
+     - The channel is 10 um (about 480 usable tracks). The specification
+       counts tracks per cross-section, and the bus table records the
+       routed figures.
+     - Global route of the top, overflow report in runs/
+     - not run yet
+   * - R6
+     - medium
+     - A registered ``dec_ready`` let a window leave only every second
+       cycle. A stall that reached the top a cycle late pushed a chunk into
+       a frozen bank, where it was lost.
+     - ``dec_ready`` drives the output register's select, with a two-entry
+       buffer behind it. Each bank has a one-chunk skid reported by
+       ``stop``, and the capture FIFO holds two groups.
+     - ``backpressure``, ``workload`` (decode figure), ``prefix``
+     - not run yet
+   * - R7
+     - medium
+     - The ``cells`` limits are twice the estimates, and synthesis may reach
+       1.5 times the limit, so a bank three times its estimate would pass.
+     - None to the limits, which are ceilings set wide because synthesis
+       settings alone move the count by half. The size report holds each
+       level to its estimate, and the floorplan check holds 62% and 56%.
+       The size report gives the totals for ``PREFIXES_PER_PASS`` 2, 3
+       and 4.
+     - Size report at the first synthesis, floorplan check in CI
+     - not run yet
+   * - R8
+     - high
+     - A redirect registered in the center and again in the queue let two
+       or three old windows reach decode after the redirect cycle.
+     - The queue also takes the redirect straight from the pins and drops
+       the thread's windows from the next cycle. Only the window shown in
+       the redirect cycle may be old.
+     - ``redirect``, also under back-pressure
+     - not run yet
+   * - R9
+     - medium
+     - With synchronous resets, ``fetch_ready``, ``dec_valid`` and
+       ``apb_pready`` stayed high in the cycle a reset was asserted, so a
+       transfer completed into logic in reset.
+     - The three outputs are ANDed at the port with their domain's
+       asynchronously asserted reset.
+     - ``reset_core``, ``reset_apb`` (asserted in mid-transfer)
+     - not run yet
+   * - R10
+     - medium
+     - Registers behind a closed clock gate missed their synchronous reset,
+       so a window from before a core reset stayed on the port.
+     - Every clock gate's enable includes its domain's reset.
+     - ``reset_core`` under decode back-pressure
+     - not run yet
+   * - R11
+     - medium
+     - A parity error lasts one core cycle, and a sticky record in the APB
+       domain caught it about one time in nine.
+     - The record lives in the core domain and is read through the request
+       and acknowledge handshake.
+     - ``parity``
+     - not run yet
+   * - R12
+     - high
+     - An open instruction with more prefixes than one pass resolves (four
+       66h at the end of chunk N, the successor starting 66h 90h after a
+       fetch bubble) needed an extra pass in the carry decoder, which had no
+       cycle for it.
+     - The carry decoder skips a prefix run of any length in its first
+       cycle, using run data computed while the bytes wait in its buffer.
+     - ``prefix`` (carry-decoder case), ``random``
+     - not run yet
+   * - R13
+     - high
+     - A one-cycle dispatch delay after a lone chunk (a stall or a rewrite
+       skip) defeated the fetch-side hold, so the successor's entry offset
+       came late.
+     - Spacing follows from dispatch: look-ahead loads until S2, an open
+       chunk's successor enters its bank at least three edges later, and a
+       late entry offset only makes a tail chunk.
+     - ``prefix``, ``redirect``
+     - not run yet
+   * - R14
+     - high
+     - With fetch alternating threads one pair a cycle, every gap triggered
+       the hold rule and throughput fell to 21.3 bytes a cycle.
+     - Look-ahead loads until edge 4, which spends the fourteenth cycle of
+       the latency bound, and the hold rule is removed.
+     - ``bubble`` (alternating threads)
+     - not run yet
+   * - R15
+     - high
+     - A lone chunk waited for the four-cycle age rule and missed the
+       14-cycle bound.
+     - A partial window is issued at once when no thread has 32 bytes
+       ready. The age rule stays for a thread competing with full windows.
+     - ``lone``, ``latency``
+     - not run yet
+   * - R16
+     - high
+     - A bank that froze at once took look-ahead bytes from a later chunk,
+       because the successor had moved on before the frozen stage loaded.
+     - Look-ahead registers load while frozen, matched by sequence number.
+     - ``prefix``
+     - not run yet

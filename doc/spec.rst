@@ -1,0 +1,1179 @@
+Mangawhai-ILD specification
+===========================
+
+Mangawhai-ILD is the instruction length decoder and predecode queue of a
+two-thread x86-64 core. Fetch hands it each thread's byte stream as 16-byte
+chunks. A lane bank computes, for every byte of a chunk, the length of an
+instruction that would start there, and reduces those lengths to an exit map.
+The top chains the exit maps of consecutive chunks into each chunk's entry
+offset, the bank turns that offset into start and end marks, and the queue
+keeps bytes, byte parity and marks until the decoder takes them as 32-byte
+windows. The block is built in ASAP7 for 900 MHz at the slow corner.
+
+What you see at the ports and registers is specified in the interface
+document. This document gives the rules that a model or a testbench needs to
+predict every output.
+
+Levels and names
+----------------
+
+The design has two hardened partitions and a top level. The lane bank is
+hardened once and placed four times from one netlist and one pin plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cell estimate
+   * - Partition A, lane bank
+     - ``ild_lane_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 22,000 each
+   * - Partition B, queue
+     - ``ild_queue``
+     - ``u_queue``
+     - 20,000 and 16 macros
+   * - Top
+     - ``ild_top``
+     -
+     - 12,000 of its own
+
+The unique logic is about 54,000 cells, and the placed design about 120,000
+cells. The parameters are held in the package ``ild_pkg``, and no module is
+instantiated with a parameter override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``PREFIXES_PER_PASS``
+     - 4 (legal 2 to 4)
+     - Prefix bytes a lane resolves in one pass
+   * - ``BANK_SCAN_CHAINS``
+     - 12
+     - Scan chains in each lane bank
+   * - ``QUEUE_SCAN_CHAINS``
+     - 8
+     - Scan chains in the queue
+   * - ``TOP_SCAN_CHAINS``
+     - 8
+     - Scan chains in the top's own logic
+   * - ``SCAN_CHAINS``
+     - 64
+     - Four banks, queue and top
+
+``PREFIXES_PER_PASS`` is fixed after the first synthesis at the value whose
+total comes nearest 120,000 placed cells. The size report gives the totals at
+2, 3 and 4.
+
+SRAMs, clock gates and synchronizers are used only through wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contents
+   * - ``ild_sync``
+     - Two-flop synchronizer for one bit, with an optional synchronous reset
+   * - ``ild_reset_sync``
+     - Reset synchronizer, asynchronous assertion and release after two
+       flops (output ``rst_out_n``)
+   * - ``ild_clock_gate``
+     - One ``ICGx1_ASAP7_75t_R`` cell (``SE`` driven by ``test_mode``)
+   * - ``ild_regfile_set``
+     - One 184-bit by 32-row macro set, built from four
+       ``fakeregfile_32x46`` macros
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ``pclk``
+     - ``apb_clk``
+     - 10 ns
+     - 10 ns
+
+The two clocks are asynchronous. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps on both. Setup is closed at SS (0.63 V, 100 C), hold at SS
+and FF, and power is read at TT.
+
+Every partition and the top keep SLVT cells to at most 25% of their cells.
+LVT cells are unrestricted.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously at its pin and released through an
+``ild_reset_sync`` in its own domain two edges later. Every other register
+resets synchronously from the synchronizer's output, because the ASAP7 scan
+flops have no asynchronous reset. ``fetch_ready``, ``dec_valid`` and
+``apb_pready`` are ANDed at the port with the asynchronously asserted output
+of their domain's synchronizer, so they fall in the same cycle as the reset
+pin. Every clock gate's enable includes its domain's reset, so gated
+registers still see the synchronous reset.
+
+In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` high. ``test_mode`` drives the ``SE`` pin of every clock gate.
+Chains hold at most 400 flops, stay within one level and one clock domain,
+and are balanced. The scan ports exist in the RTL of every level with
+``scan_out`` tied to 0, and the chains are stitched after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - ``scan_in`` and ``scan_out`` bits
+     - Flop capacity at 400 per chain
+   * - Bank ``b``
+     - 12
+     - ``[12b+11:12b]``
+     - 4,800
+   * - Queue
+     - 8
+     - ``[55:48]``
+     - 3,200
+   * - Top
+     - 8
+     - ``[63:56]``
+     - 3,200
+
+Chain 63 holds the top's APB-domain flops and shifts on ``pclk``. Every other
+chain is in the core domain and shifts on ``clk``.
+
+Conventions
+-----------
+
+Byte ``k`` of a 128-bit chunk is bits ``[8k+7:8k]``, and bit ``k`` of a
+per-byte vector belongs to byte ``k``. The parity bit of a byte is the XOR of
+its eight bits, so data and parity together hold an even number of ones.
+
+Every chunk carries a 6-bit sequence number ``seq`` counted per thread. The
+chunk's parity (bit 4 of its address) equals ``seq[0]``. Its queue entry is
+in the thread's even macro set when ``seq[0]`` is 0 and in the odd set when
+it is 1, at row ``seq[5:1]``.
+
+Every thread has a 4-bit epoch that is 0 after reset and advances by one
+(modulo 16) at each redirect of the thread. Each chunk carries the epoch it
+was captured in, and every stage drops work whose epoch is not the thread's
+current one.
+
+Pipeline and latency
+--------------------
+
+Cycle ``k`` runs from clock edge ``k`` to edge ``k+1``. A chunk handshaken at
+the fetch port in cycle 0 passes these registers when the other thread is
+idle, ``dec_ready`` is high, no lane needs an extra prefix pass and the
+chunk's entry offset is known in time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Register loaded
+     - Level
+   * - 1
+     - Capture
+     - Capture FIFO: bytes, byte parity, sequence number, epoch
+     - Top, north strip
+   * - 2
+     - S0
+     - Bank input at dispatch, with look-ahead if the successor is in the
+       same group
+     - Lane bank
+   * - 3
+     - S1
+     - Chunk held, look-ahead may still load
+     - Lane bank
+   * - 4
+     - S2
+     - Prefix pass buffer, last look-ahead load
+     - Lane bank
+   * - 5
+     - D1
+     - Lane window at the opcode position
+     - Lane bank
+   * - 6
+     - D2
+     - Lane length
+     - Lane bank
+   * - 7
+     - S4
+     - Exit map and mark table
+     - Lane bank
+   * - 8
+     - S5
+     - Entry register (loaded by the resolver), thread carry
+     - Lane bank, top center
+   * - 9
+     - S6
+     - Write register with the selected marks
+     - Lane bank
+   * - 10
+     - Write
+     - Macro entry
+     - Queue
+   * - 11
+     - Read
+     - Macro read of the entry chosen in cycle 10
+     - Queue
+   * - 12
+     - W
+     - Aligned window, parity checked
+     - Queue
+   * - 13
+     - OR
+     - Decode output register, ``dec_valid`` high in cycle 13
+     - Queue
+
+The decoder takes the chunk's first byte in cycle 13, at edge 14. Counting
+both the fetch cycle and the decode cycle, the latency is 14 cycles, which is
+exactly the bound of the requirements (section Fixed latencies). Every
+partition boundary is crossed between a register in one level and a register
+in the other. The resolver is the one path that crosses the strip twice in
+a cycle: it reads the exit-map registers in the banks and loads the entry
+registers inside them at the same edge, without an unregistered partition
+port in between.
+
+Each extra prefix pass adds one cycle. Contention for the read side, decode
+back-pressure and a late entry offset (a tail chunk, see Tails and rewrites)
+add their own delay.
+
+Throughput
+~~~~~~~~~~
+
+The four banks length-decode 64 bytes a cycle when both threads send a pair
+of chunks every cycle. The queue hands 32 bytes a cycle to decode when both
+threads stream and ``dec_ready`` is high. A thread can send chunks on
+back-to-back cycles, including after fetch bubbles and open chunks.
+
+Threads, banks and dispatch
+---------------------------
+
+Thread ``t`` owns bank ``2t`` for its even chunks and bank ``2t+1`` for its
+odd chunks, and the queue's even and odd macro sets of thread ``t`` sit under
+those banks. Every chunk moves from its fetch slot through one bank into one
+macro column, so the arbiter's grants are fixed and a thread keeps its banks
+through every chain in flight and every stall.
+
+Capture
+~~~~~~~
+
+Fetch slot ``2t+p`` carries thread ``t``'s chunk of parity ``p``. A
+handshake of thread ``t`` happens in a cycle in which ``fetch_ready[t]`` is
+high and at least one of its two slots is valid. With ``e`` the expected
+parity (bit 0 of the thread's next sequence number), the chunks are taken as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Even slot
+     - Odd slot
+     - Expected parity
+     - Taken
+   * - valid
+     - any
+     - even
+     - even, and odd if valid
+   * - invalid
+     - valid
+     - even
+     - none
+   * - any
+     - valid
+     - odd
+     - odd
+   * - valid
+     - invalid
+     - odd
+     - none
+
+A valid chunk that is not taken is discarded, and the handshake completes
+all the same. Taken chunks get consecutive sequence numbers, and the next
+sequence number advances by the number taken. Byte parity is computed at
+capture. A handshake that takes at least one chunk pushes a group into the
+thread's capture FIFO at the next edge. A group holds the even and the odd
+chunk (valid bit, data, parity, sequence number) and the epoch. The FIFO
+holds two groups.
+
+``fetch_ready[t]`` is a register loaded at every edge with the thread's
+synchronized enable, AND the FIFO count after that edge is below 2, AND the
+credit after that edge is at least 2. Credit starts at 64 after reset or a
+redirect, drops by the chunks taken and rises by the chunks the queue frees.
+
+Redirect
+~~~~~~~~
+
+When ``redirect_valid[t]`` is high in cycle ``n``, the group handshaken by
+thread ``t`` in cycle ``n`` is discarded, and at edge ``n+1`` the thread's
+capture FIFO and carry buffers are flushed, its epoch advances, its next
+sequence number becomes ``{5'd0, offset[4]}``, its credit returns to 64 and
+its carry becomes closed with entry offset ``offset[3:0]``, where ``offset``
+is ``redirect_offset[5t+4:5t]``. The new stream starts at byte
+``offset[3:0]`` of its first chunk, whose parity is ``offset[4]``. The other
+thread is never touched.
+
+Dispatch
+~~~~~~~~
+
+The FIFO head group of thread ``t`` is dispatched at edge ``n+1`` when, in
+cycle ``n``, the head is valid, the ``stop`` output of neither of the
+thread's banks is high, the thread's skip counter is 0 and the thread has no
+redirect. In a cycle in which the skip counter is above 0, the thread does
+not dispatch and the counter decrements. Each ``rw_req`` pulse of either bank
+of the thread adds one to the counter, which saturates at 3. The skipped
+dispatch gives a rewrite its queue write slot.
+
+The bank input port of bank ``2t+p`` is driven from the FIFO head registers.
+``in_valid`` is high when the head is dispatched and its chunk ``p`` is
+valid. The look-ahead fields carry the first 14 bytes of the head's other
+chunk whenever the head is valid and that chunk is valid, whether or not the
+head is dispatched. ``epoch_now`` is the thread's epoch register, and
+``mate_stall`` is the ``stall`` output of the other bank of the thread.
+
+Lane bank
+---------
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Loaded at
+     - Holds
+   * - Skid
+     - Dispatch while S0 cannot take the chunk
+     - Chunk and look-ahead fields
+   * - S0
+     - ``b`` (dispatch)
+     - Chunk data, parity, sequence number, epoch, look-ahead status and bytes
+   * - S1
+     - ``b+1``
+     - The same
+   * - S2
+     - ``b+2``
+     - 30-byte buffer (chunk bytes 0 to 15, look-ahead bytes 16 to 29),
+       look-ahead status, per-byte class flags, per-lane pass state
+   * - D1
+     - ``b+3``, later after extra passes
+     - Per lane: 6-byte window at the opcode position, byte availability,
+       66h, 67h and REX.W flags, opcode offset, capped, open
+   * - D2
+     - ``b+4``
+     - Per lane: end position (1 to 30) and open
+   * - S4
+     - ``b+5``
+     - Exit map (80 bits), mark table (16 rows), data, parity, sequence
+       number, epoch
+   * - S5
+     - ``b+6``
+     - S4 contents and the entry register
+   * - S6
+     - ``b+7``
+     - Write register to the queue, written into the macro at ``b+8``
+
+D1 to S6 never stall. Any chunk in any stage, tail slots included, whose
+epoch differs from ``epoch_now`` is dropped at the next edge, with no write,
+no tail and no map.
+
+Look-ahead
+~~~~~~~~~~
+
+A chunk needs the first 14 bytes of its successor so that every lane can
+reach 15 bytes. The skid, S0 and S1 each load the look-ahead port when their
+chunk has none yet and the port's sequence number is the chunk's plus one
+with the same epoch. They load even while the bank is frozen, and the
+sequence-number match keeps a frozen chunk from taking a later chunk's
+bytes. At the edge a chunk moves into S2 it takes its look-ahead from its
+stage, or from the port under the same match.
+
+A chunk that enters S2 without look-ahead is an open chunk. A successor in
+the same group or captured no later than the edge after its predecessor's
+dispatch arrives in time, so a thread that streams without gaps has no open
+chunks.
+
+Freeze, stall and stop
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bank freezes while a lane of S2 needs another pass after the current one
+(``own_stall``, combinational) or while its mate reports a stall.
+``stall`` is the registered ``own_stall``, so the mate freezes one cycle
+later. S2 leaves at an edge when it is valid and neither ``own_stall`` nor
+``mate_stall`` is high. While ``own_stall`` is high the pass still advances,
+even when ``mate_stall`` is high too.
+
+S1 moves into S2 when S2 is empty or leaving, S0 into S1 when S1 is empty or
+moving, and the skid into S0 when S0 is empty or moving. A dispatched chunk
+goes to S0 when S0 is empty or moving and the skid is empty, and to the skid
+otherwise. ``stop`` is the registered state of the skid after each edge, and
+the top never dispatches to a bank whose ``stop`` is high, so the skid cannot
+overflow.
+
+Prefix passes
+~~~~~~~~~~~~~
+
+With ``P`` equal to ``PREFIXES_PER_PASS``, a prefix byte is a legacy prefix
+(26h, 2Eh, 36h, 3Eh, 64h, 65h, 66h, 67h, F0h, F2h, F3h) or a REX byte
+(40h to 4Fh). Buffer position ``q`` is available when ``q <= 15``, or when
+the chunk has its look-ahead and ``q <= 29``.
+
+Lane ``i`` starts at base position ``i``. In each pass it examines the
+``P+1`` positions from its base in order and stops at the first position
+``q`` for which one of these holds:
+
+#. ``q > i+14``: the run reaches 15 bytes, and the lane is done and capped
+   (length 15).
+#. ``q`` is not available: the lane is done and open.
+#. The byte at ``q`` is not a prefix: the lane is done with its opcode at
+   ``q`` (opcode offset ``n = q - i``). REX.W is set when ``q > i`` and the
+   byte at ``q-1`` is a REX byte with bit 3 set.
+
+When none of the ``P+1`` positions stops the lane, its base advances by
+``P`` and it needs another pass. The flags for 66h and 67h collect every
+such byte that the lane examined. The bank stalls one cycle for every extra
+pass of its slowest lane, counting all 16 lanes, whether their results are
+used or not.
+
+Length rules
+------------
+
+Every lane, and the carry decoder, applies these rules for 64-bit mode at the
+opcode position ``o = i+n``. They follow the opcode maps of the Intel 64 and
+IA-32 Architectures Software Developer's Manual, Volume 2, Appendix A, with
+fixed lengths for opcodes that are undefined in 64-bit mode.
+
+The bytes read to find the length are the opcode bytes of the form below,
+then the ModRM byte when the opcode has one, then the SIB byte when present.
+If a read byte lies beyond ``i+14`` the length is 15 (capped). Otherwise, if
+a read byte is not available the lane is open. Otherwise the length is
+``n`` plus the opcode bytes, ModRM, SIB, displacement and immediate, and a
+total above 15 is cut to 15.
+
+.. list-table:: Opcode forms
+   :header-rows: 1
+
+   * - Bytes at ``o``
+     - Opcode bytes
+     - Map
+   * - C5h
+     - 3 (C5h, P1, opcode)
+     - VEX ``0F``
+   * - C4h
+     - 4 (C4h, P1, P2, opcode)
+     - VEX map from ``P1[4:0]``: 1 is ``0F``, 2 is ``0F 38``, 3 is
+       ``0F 3A``, any other value is an undefined VEX map
+   * - 0Fh 38h
+     - 3
+     - ``0F 38``
+   * - 0Fh 3Ah
+     - 3
+     - ``0F 3A``
+   * - 0Fh, other
+     - 2
+     - ``0F``
+   * - Any other byte
+     - 1
+     - One-byte map
+
+A SIB byte is present when ModRM ``mod`` (bits 7:6) is not 3 and ``rm``
+(bits 2:0) is 4.
+
+.. list-table:: Displacement
+   :header-rows: 1
+
+   * - ``mod``
+     - Displacement bytes
+   * - 0
+     - 4 when ``rm`` is 5, or when a SIB is present and its base (bits 2:0)
+       is 5, else 0
+   * - 1
+     - 1
+   * - 2
+     - 4
+   * - 3
+     - 0
+
+The operand-size immediate ``z`` is 2 bytes when the run holds a 66h prefix
+and 4 bytes otherwise. REX.W does not change ``z``. The flags 66h, 67h and
+REX.W come from the prefix run and change only the sizes named in these
+tables. VEX forms ignore them.
+
+.. list-table:: One-byte map
+   :header-rows: 1
+
+   * - Opcodes
+     - ModRM
+     - Immediate
+   * - 00-03 08-0B 10-13 18-1B 20-23 28-2B 30-33 38-3B 63 84-8F D0-D3
+       D8-DF FE FF
+     - yes
+     - none
+   * - 04 0C 14 1C 24 2C 34 3C 6A 70-7F A8 B0-B7 CD E0-E7 EB
+     - no
+     - 1
+   * - 05 0D 15 1D 25 2D 35 3D 68 A9
+     - no
+     - ``z``
+   * - E8 E9
+     - no
+     - 4
+   * - 6B 80 83 C0 C1 C6
+     - yes
+     - 1
+   * - 69 81 C7
+     - yes
+     - ``z``
+   * - F6
+     - yes
+     - 1 when ModRM ``reg`` is 0 or 1, else none
+   * - F7
+     - yes
+     - ``z`` when ModRM ``reg`` is 0 or 1, else none
+   * - A0-A3
+     - no
+     - 4 with 67h, else 8
+   * - B8-BF
+     - no
+     - 8 with REX.W, else ``z``
+   * - C2 CA
+     - no
+     - 2
+   * - C8
+     - no
+     - 3
+   * - 50-5F 6C-6F 90-99 9B-9F A4-A7 AA-AF C3 C9 CB CC CF D7 EC-EF F1 F4 F5
+       F8-FD
+     - no
+     - none
+   * - Undefined in 64-bit mode: 06 07 0E 16 17 1E 1F 27 2F 37 3F 60 61 62
+       82 9A CE D4 D5 D6 EA
+     - no
+     - none
+
+Prefix bytes never reach this table, because they belong to the run. The
+table covers every other one-byte opcode except 0Fh, C4h and C5h, which
+select the other forms.
+
+.. list-table:: Map 0F (second byte)
+   :header-rows: 1
+
+   * - Opcodes
+     - ModRM
+     - Immediate
+   * - 05 06 07 08 09 0B 30-35 37 77 A0 A1 A2 A8 A9 AA C8-CF
+     - no
+     - none
+   * - 80-8F
+     - no
+     - 4
+   * - 70-73 A4 AC BA C2 C4 C5 C6
+     - yes
+     - 1
+   * - Undefined: 04 0A 0C 0E 0F 24-27 36 39 3B-3F 7A 7B A6 A7
+     - no
+     - none
+   * - All others
+     - yes
+     - none
+
+.. list-table:: Three-byte and VEX maps
+   :header-rows: 1
+
+   * - Map
+     - ModRM
+     - Immediate
+   * - ``0F 38``
+     - yes
+     - none
+   * - ``0F 3A``
+     - yes
+     - 1
+   * - VEX ``0F``
+     - yes, except opcode 77h
+     - 1 for 70-73 C2 C4 C5 C6, else none
+   * - VEX ``0F 38``
+     - yes
+     - none
+   * - VEX ``0F 3A``
+     - yes
+     - 1
+   * - Undefined VEX map
+     - no (the four bytes C4h, P1, P2, opcode only)
+     - none
+
+Exit map and mark table
+-----------------------
+
+From D2, lane ``i`` has its end position ``e_i = i + length_i`` or is open.
+Its successor is lane ``e_i`` when ``e_i <= 15``. The chain of entry ``E``
+starts at lane ``E`` and follows successors while the end lies inside the
+chunk and the lane is not open. The last lane ``s`` of the chain gives the
+entry's exit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Terminal lane
+     - Exit (5 bits)
+     - Meaning
+   * - Open
+     - ``{1, s[3:0]}``
+     - The chain ends in an open instruction that starts at lane ``s``
+   * - Closed
+     - ``{0, e_s - 16}`` (0 to 14)
+     - Entry offset of the next chunk
+
+``map_exit[5E+4:5E]`` holds the exit of entry ``E``. Row ``E`` of the mark
+table has a start bit for every lane on the chain, and ``end15`` set when the
+exit is closed with value 0. For entry ``E`` the chunk is written with
+``start`` equal to row ``E``'s start bits, ``end[k] = start[k+1]`` for
+``k < 15``, and ``end[15]`` equal to the row's ``end15``. Because a lane
+never reaches beyond byte 29, an exit can be open only in an open chunk.
+
+Resolver, carry and carry decoder
+---------------------------------
+
+Resolver
+~~~~~~~~
+
+Each thread has a next sequence number to resolve (0 after reset,
+``{5'd0, offset[4]}`` after a redirect) and a carry that is closed with an
+entry offset, open with a lane, or waiting. In each cycle the resolver looks
+for the map of that chunk on the ``map_*`` outputs of bank ``2t+seq[0]``,
+matched by sequence number and epoch. With the carry closed at entry ``E``,
+it resolves the chunk with entry ``E`` through the bank's ``ent_*`` inputs.
+When the exit is closed the carry takes its value, and the successor in the
+other bank is resolved in the same cycle by the same rule, so a thread
+resolves up to two chunks a cycle. When an exit is open the carry becomes
+open at that lane and resolution of the thread waits for the carry decoder.
+The bank takes the entry at the edge: it becomes S5's entry when it matches
+the chunk moving from S4 to S5, or resolves the oldest tail when it matches
+that tail.
+
+Carry decoder
+~~~~~~~~~~~~~
+
+The carry decoder of each thread sits beside its fetch capture. It keeps a
+two-entry buffer, each entry tagged with a chunk ``s`` and holding 30 bytes
+(chunk ``s`` bytes 0 to 15 and chunk ``s+1`` bytes 0 to 13) with run data
+per position. An entry is pushed at the capture edge of a group whose first
+taken chunk is ``s+1`` when chunk ``s`` was dispatched two or more edges
+earlier, which is the only case in which ``s`` can be open. An entry is
+popped when ``s`` resolves, open or not.
+
+When the carry opens at lane ``j`` of chunk ``s``, the decoder uses the entry
+tagged ``s``:
+
+#. In the first cycle it skips the prefix run from ``j``, of any length up
+   to the cap, using the run data precomputed while the bytes waited, and
+   selects the opcode position, the 66h, 67h and REX.W flags and the 6-byte
+   window.
+#. In the second cycle it applies the length rules with the cap at
+   ``j+14``. All 30 bytes are available.
+
+The end ``x = j + length`` (16 to 30) closes the carry at ``x-16`` two
+cycles after it opened, or two cycles after the entry arrives when it
+arrives later. Every chunk resolved with an open exit counts as an open
+chunk.
+
+Spacing after an open chunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An open chunk's successor was captured at least two edges after the open
+chunk's dispatch, so it is dispatched at least three edges after it,
+whatever delayed the dispatch (a fetch bubble, a stall or a rewrite skip).
+It reaches S5 at least three edges after the open chunk, by
+which time the carry decoder has closed the carry. No fetch-side hold is
+needed, and a thread never loses a cycle because of an open chunk. An entry
+that is still late only makes the successor a tail chunk.
+
+Tails and rewrites
+------------------
+
+A chunk that moves from S5 to S6 without its entry is a tail chunk. It is
+written to the queue with its bytes and parity, no marks and the pending
+status, and the bank pushes its sequence number, epoch, exit map and mark
+table into a two-entry tail FIFO. Tails arise behind a bank stall, where the
+mate's chunks and the stalled chain go on while the stall is passed on, and
+after a late entry offset.
+
+While the tail FIFO holds an unresolved tail, the bank's ``map_*`` outputs
+show that tail instead of S4, because tails are older than S4. Once the tail
+is resolved, its marks move into the rewrite register and ``rw_req`` pulses
+for one cycle. The rewrite is sent on ``wr_*`` with ``wr_rewrite`` high in
+the first cycle in which S6 has no new chunk, and then the tail FIFO pops.
+``tail_count`` gives the number of tails held. The top's skip counter
+guarantees such a cycle.
+
+Queue
+-----
+
+Organisation
+~~~~~~~~~~~~
+
+Each thread has 64 entries, 32 even entries in one macro set and 32 odd
+entries in another. A set is an ``ild_regfile_set`` named
+``u_set_t<t>_<even|odd>`` that contains four ``fakeregfile_32x46`` macros,
+``u_macro0`` to ``u_macro3``. Macro ``m`` holds bytes ``4m`` to ``4m+3`` of
+the chunk.
+
+.. list-table:: Macro word
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - ``[31:0]``
+     - Data, byte ``4m+k`` at ``[8k+7:8k]``
+   * - ``[35:32]``
+     - Parity of the four bytes
+   * - ``[39:36]``
+     - Start marks
+   * - ``[43:40]``
+     - End marks
+   * - ``[45:44]``
+     - Bits ``2m+1`` and ``2m`` of the status byte
+
+The status byte is ``{3'b000, epoch[3:0], pending}``, which gives an entry
+184 bits. Bank ``b`` writes the set of thread ``b>>1`` with parity ``b&1``,
+one write a cycle.
+
+Write side
+~~~~~~~~~~
+
+A write is taken only when its epoch equals the queue's epoch of the thread,
+which advances at each redirect in step with the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Macro bits written
+     - Entry state after the write
+   * - New chunk
+     - All, with the parity of byte ``inj_byte`` inverted when injection is
+       enabled for the thread
+     - Valid, pending as sent
+   * - Rewrite
+     - Marks and status only (masked)
+     - Valid, not pending
+
+Read side
+~~~~~~~~~
+
+Each thread has a 10-bit byte pointer ``p`` (chunk sequence number and byte),
+a staging register that holds the chunk containing ``p`` once it has been
+read, and ``r``, the next chunk to read (``p``'s chunk, plus one when the
+staging register is valid). An entry is ready when it is valid and not
+pending. The bytes available to a thread are those from ``p`` on that are
+ready and contiguous within the staging chunk, ``r`` and ``r+1``. A thread is
+full when 32 or more bytes are available.
+
+In each cycle the read side selects at most one thread, and only while the
+window credit allows.
+
+#. A thread whose age is 4 or more goes first, and when both are, the
+   round-robin order decides.
+#. Otherwise a full thread goes, in round-robin order among full threads.
+#. Otherwise a thread with any bytes available goes, in round-robin order.
+   A partial window is issued at once when no thread is full.
+
+A thread's age counts the cycles in which it has bytes available and is not
+selected, and clears when it is selected or has none. In round-robin order
+the thread not selected last goes first.
+
+The selected thread gets ``count = min(32, available)``. Chunks ``r`` and
+``r+1`` are read at the next edge, ``p`` advances by ``count``, and every
+chunk that lies wholly before the new ``p`` is freed and its credit returned
+to the top. The staging register is kept when the new ``p`` is still inside
+it. Otherwise, when the new ``p`` lies in ``r`` or ``r+1`` and that chunk was
+ready, it is loaded with that chunk one edge later and ``r`` moves past it.
+Otherwise it is cleared and ``r`` becomes the new ``p``'s chunk.
+
+The window holds bytes ``p`` to ``p+count-1`` with their parity and marks,
+and zeros above ``count``. Parity is checked on every valid byte, and the
+first mismatching byte gives a one-cycle error pulse with the thread and the
+byte's index in the window.
+
+Decode output
+~~~~~~~~~~~~~
+
+The window register W feeds a two-entry buffer B, which feeds the output
+register OR. OR loads when it is empty or its window is taken
+(``dec_valid`` and ``dec_ready``): from B when B holds a window, else from W,
+else it empties. ``dec_ready`` drives only that select, and everything behind
+OR runs from a registered copy of the handshake. W moves into B or OR in
+every cycle it is valid unless B is full, in which case W holds. A window is
+issued only while fewer than 4 are outstanding, counting windows issued,
+minus handshakes (seen one cycle late), minus windows dropped by a redirect.
+
+Redirect at the queue
+~~~~~~~~~~~~~~~~~~~~~
+
+The queue takes ``redirect_valid`` and ``redirect_offset`` straight from the
+pins. A redirect of thread ``t`` in cycle ``n`` drops every window of the
+thread in the read stage, W, B and the output register's next value, so no
+window of the old stream is shown from cycle ``n+1``. At edge ``n+1``, ``p``
+becomes ``{5'd0, offset}``, the staging register is cleared, every entry of
+the thread becomes invalid, its age clears and no credit is returned for
+cycle ``n``.
+
+APB block
+---------
+
+The APB block sits in the top center, in the ``apb_clk`` domain. ID and CTRL
+are APB-domain registers and complete without wait states. ERR, the status
+registers and the counters are core-domain registers, read or cleared through
+a four-phase request and acknowledge handshake. The APB side raises a request
+flop that holds address, direction and write data. The core side synchronizes
+it, and on its rising edge performs the read or the ERR clear and raises the
+acknowledge. The APB side synchronizes the acknowledge, captures the read
+data, completes the access and lowers the request, and the core lowers the
+acknowledge in turn. A new request waits for the acknowledge to fall.
+
+CTRL bits reach the core through one ``ild_sync`` each, whose flops are 0
+after a core reset. The parity-error record lives in the core domain, because
+an error pulse lasts one core cycle. While the APB side sees the core in
+reset, through ``rst_n`` synchronized into ``pclk``, a core-domain access
+completes at once with an error. The register map and the reset behaviour of
+each domain are given in the interface document.
+
+The counters are 32 bits wide and wrap. A thread's counters count chunks
+taken at fetch, bytes handed to decode, cycles in which the ``stall`` output
+of either of its banks is high, chunks resolved with an open exit, rewrites
+requested (``rw_req`` pulses) and redirects.
+
+Clock gating
+------------
+
+``ild_clock_gate`` gates each bank's D1 to S6 data registers (enabled while
+any of D1 to S6 is valid, a tail or rewrite is pending, or reset is
+asserted), the queue's staging registers of each thread, and the data of each
+thread's capture FIFO in the top. Gated registers behave exactly as ungated
+ones at every port.
+
+Floorplan
+---------
+
+The outline is a strip with fetch on the north edge and decode on the south
+edge. The bank row sits in the middle with the center column between the two
+thread pairs, and the queue runs along the south edge with each macro column
+under its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Placement
+     - First size
+   * - North strip
+     - Fetch capture, look-ahead to the mate, carry decoders above their
+       bank pairs
+     - 261 x 8 um
+   * - Banks
+     - One row: ``u_bank0`` R0, ``u_bank1`` MY, center column, ``u_bank2``
+       R0, ``u_bank3`` MY
+     - 56 x 57 um each
+   * - Center column
+     - Arbiter, resolver, carry state, APB block, redirect capture
+     - 29 x 57 um
+   * - Middle channel
+     - Exit maps and entry offsets east and west, redirect and APB from the
+       west edge
+     - 261 x 10 um
+   * - Queue
+     - Full width along the south edge
+     - 261 x 23.5 um
+
+Main sizes
+~~~~~~~~~~
+
+The first floorplan takes 0.09 um2 per placed cell and is redrawn from the
+first synthesis. A ``fakeregfile_32x46`` macro is 6.08 um wide and 16.8 um
+tall (102.1 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area
+     - Macro area
+     - Utilization
+     - Area needed
+     - Area given
+   * - Lane bank
+     - 22,000
+     - 1,980 um2
+     -
+     - 62%
+     - 3,194 um2
+     - 56 x 57 = 3,192 um2
+   * - Queue
+     - 20,000
+     - 1,800 um2
+     - 1,634 um2
+     - 56%
+     - 6,133 um2
+     - 261 x 23.5 = 6,134 um2
+   * - Top
+     - 12,000
+     - 1,080 um2
+     -
+     - 29%
+     - 3,741 um2
+     - North strip 2,088 um2 and center column 1,653 um2
+
+The top runs at 29% in its own regions, which leaves room for the repeaters
+and bus buffers that the channels need. The bank row is ``4 x 56 + 29 =
+253`` um wide, and the remaining 8 um of the 261 um width is four 2 um gaps
+between its five regions. The height is ``8 + 57 + 10 + 23.5 = 98.5`` um,
+rounded to 99 um, so the die is about 261 x 99 um (25,839 um2, 2.6:1) and
+the placed cells and macros fill about 48% of it. Channels stay at 10 um or
+less.
+
+Pins and macros
+~~~~~~~~~~~~~~~
+
+Chunk and look-ahead pins sit on each bank's north edge. Exit-map, entry and
+write pins sit on its south edge, because the mirrored outer banks face away
+from the center and only one pin plan exists. Each bank's macro set of four
+macros (24.3 um wide) sits beneath it in the queue, with the pin edges toward
+the logic that drives them.
+
+Bus timing
+~~~~~~~~~~
+
+Every bus between the levels starts and ends at a register, and the cycle it
+has follows from the pipeline table. Distances are Manhattan, between the
+far pin of the outer bank and the middle of the center column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - From
+     - To
+     - Time
+     - Longest run
+   * - Chunk and look-ahead
+     - Capture FIFO head, north strip
+     - S0 to S2, bank north edge
+     - One cycle
+     - About 60 um across the pair for look-ahead
+   * - Exit map and entry offset
+     - S4 in the bank
+     - Resolver in the center, then the S5 entry register in the bank
+     - One cycle for the round trip
+     - About 130 um each way
+   * - Stall to the mate
+     - ``stall`` register in the bank
+     - Freeze of the mate bank
+     - One cycle
+     - About 60 um
+   * - Bank to queue
+     - S6 in the bank
+     - Macro write beneath the bank
+     - One cycle
+     - About 20 um
+   * - Redirect to the queue
+     - West-edge pins
+     - Output register select in the queue
+     - 481 ps inside the cycle
+     - About 130 um from the west edge
+
+The exit-map round trip is the tightest, because it crosses the strip twice
+in one cycle with the resolver's logic in between. It sets the repeater plan
+of the middle channel.
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+Horizontal top-level wiring runs on M2, M4 and M6 in the channels and in the
+north strip, and vertical wiring runs over the partitions on M7. The usable
+share is taken as 75% of the tracks, to allow for power straps and the pin
+access of repeaters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks in 10 um
+     - Tracks in 8 um
+   * - M2
+     - 36 nm
+     - 277
+     - 222
+   * - M4
+     - 48 nm
+     - 208
+     - 166
+   * - M6
+     - 64 nm
+     - 156
+     - 125
+   * - Usable (75%)
+     -
+     - 480
+     - 384
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cross-section
+     - Signals
+     - Usable tracks
+     - Use
+   * - Middle channel, west of the center
+     - 315, made of two exit maps with valid, sequence and epoch (182), entry
+       offsets (22), bank stall, stop, rewrite and tail status (10), epochs
+       (8), APB (81), redirect (12)
+     - 480
+     - 66%
+   * - Middle channel, east of the center
+     - 222, the same without APB and redirect
+     - 480
+     - 46%
+   * - North strip, between the banks of a pair
+     - 246, the look-ahead buses both ways (2 x 123)
+     - 384
+     - 64%
+   * - Bank to queue, across the middle channel (vertical)
+     - 189 per bank (data, parity, marks, control)
+     - about 1,160 on M5 over 56 um
+     - 16%
+
+The north strip also carries the top's own cells, so its local wiring takes
+part of M2. It is the cross-section to watch in the bus table, which records
+the routed figures.
+
+Layers and power
+----------------
+
+Partitions route signals and supplies on M1 to M6, with their supply pins on
+M6 straps. The top routes signals up to M7, and M8 and M9 carry only its
+power grid. The macros' M4 supply pins are crossed by M5 straps. Each macro
+is taken at 1.2 mW in the power-grid analysis, an estimate, because the SRAM
+model is abstract.
+
+Static IR drop is limited to 2% of the supply in every rail. Because the
+drops of the levels add, the limit is shared out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static IR-drop share
+   * - Top grid (M7 to M9 and the partition pins)
+     - 1.2%
+   * - Each partition (lane bank, queue)
+     - 0.8%
+   * - Worst path, top and one partition
+     - 2.0%
+
+Verification plan
+-----------------
+
+An independent SystemVerilog reference model is written from this document
+before the RTL. The self-checking top-level testbench is written from this
+document and the interface document by someone other than the RTL's author.
+It drives only the top-level ports and never reaches inside the design. It
+checks every window against a prediction built from the bytes it sent: byte
+order per thread, ``dec_count``, data, parity, start and end marks from the
+length rules, the zero rules of the decode port, the register values read
+over APB, and that no byte of an old stream is taken after a redirect cycle.
+The partitions are tested where they stand, inside the top.
+
+The testbench has twelve runs, selected with ``+test=NAME``. They take less
+than 40 seconds together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks and figures
+   * - ``workload``
+     - Both threads stream random instructions in pairs every cycle, with a
+       burst and a steady window with ``dec_ready`` high
+     - ``FIGURE burst_bytes_per_cycle`` (bytes taken at fetch per cycle in
+       the burst, which the banks length-decode) at least 64, and
+       ``FIGURE decode_bytes_per_cycle`` at least 32. The run gives the
+       activity for power
+   * - ``latency``
+     - One thread idle, the other sending single chunks and pairs spaced so
+       that nothing contends, with no more than ``P`` prefix-class bytes in a
+       row anywhere in a chunk, because every lane counts
+     - ``FIGURE latency_cycles`` at most 14, worst chunk
+   * - ``random``
+     - Random chunk patterns, bubbles, prefix runs, VEX and undefined opcodes
+       on both threads
+     - Marks and bytes against the prediction
+   * - ``prefix``
+     - Long prefix runs (extra passes, stalls, tails, rewrites), including
+       four 66h at the end of a chunk and a successor that starts 66h 90h
+       after a fetch bubble
+     - Tail chunks and rewrites, no chunk lost, full rate afterwards,
+       look-ahead matched while frozen
+   * - ``bubble``
+     - A one-cycle fetch bubble followed by back-to-back pairs, and fetch
+       alternating threads one pair a cycle
+     - No cycle lost after the bubble, and 32 bytes a cycle taken at fetch
+       when the threads alternate
+   * - ``lone``
+     - One thread streams while the other sends a single chunk
+     - The lone chunk's window within the latency bound
+   * - ``redirect``
+     - Redirects in mid-traffic on either thread, at every offset, with and
+       without decode back-pressure, chunks presented in the redirect cycle
+     - No old byte taken after the redirect cycle, the other thread
+       unaffected
+   * - ``backpressure``
+     - Random ``dec_ready`` while both threads stream
+     - No window lost or repeated, windows held while not taken
+   * - ``parity``
+     - Parity injection on either thread through CTRL
+     - The flipped parity bit on the port, the ERR record read and cleared
+       over APB
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic, also under decode back-pressure and
+       in a fetch handshake cycle, then fetch and APB accesses in the first
+       cycle after it ends
+     - Ports low in the reset cycle, queue empty, counters 0, CTRL kept,
+       core-domain accesses answered with an error during the reset
+   * - ``reset_apb``
+     - ``presetn`` alone in mid-traffic and in mid-access, then an access in
+       the first cycle after it ends
+     - ``apb_pready`` low in the reset cycle, CTRL at its reset value, core
+       traffic undisturbed
+   * - ``apb``
+     - Every register read and written, unmapped addresses, threads disabled
+       and enabled, a chunk of the wrong parity
+     - Reset values, access types, PSLVERR, ID value, counter values against
+       the traffic sent
+
+The latency of a chunk counts the cycles from its fetch handshake to the
+decode handshake of its first byte, both included. Each figure line is
+printed by one run only, and the locked limits hold its goal. A figure for
+which no run was made stays open and is not reported as met.
+
+The project's own scripts add a scan shift simulation through every chain, a
+short four-state simulation in which no control output is unknown after
+reset, and flat timing across the hierarchy with extracted parasitics at both
+corners.
