@@ -777,12 +777,10 @@ Read side
 ~~~~~~~~~
 
 Each thread has a 10-bit byte pointer ``p`` (chunk sequence number and byte),
-a staging register that holds the chunk containing ``p`` once it has been
-read, and ``r``, the next chunk to read (``p``'s chunk, plus one when the
-staging register is valid). An entry is ready when it is valid and not
-pending. The bytes available to a thread are those from ``p`` on that are
-ready and contiguous within the staging chunk, ``r`` and ``r+1``. A thread is
-full when 32 or more bytes are available.
+and ``r`` is the chunk that contains ``p``. An entry is ready when it is valid
+and not pending. The bytes available to a thread are those from ``p`` on that
+are ready and contiguous within ``r`` and ``r+1``. A thread is full when 32 or
+more bytes are available.
 
 In each cycle the read side selects at most one thread, and only while the
 window credit allows.
@@ -800,15 +798,15 @@ the thread not selected last goes first.
 The selected thread gets ``count = min(32, available)``. Chunks ``r`` and
 ``r+1`` are read at the next edge, ``p`` advances by ``count``, and every
 chunk that lies wholly before the new ``p`` is freed and its credit returned
-to the top. The staging register is kept when the new ``p`` is still inside
-it. Otherwise, when the new ``p`` lies in ``r`` or ``r+1`` and that chunk was
-ready, it is loaded with that chunk one edge later and ``r`` moves past it.
-Otherwise it is cleared and ``r`` becomes the new ``p``'s chunk.
+to the top. Every window ends on a chunk boundary, because the available
+bytes stop at the end of ``r`` or ``r+1`` and 32 bytes fit in both only when
+``p`` is a chunk's first byte. The new ``p`` is therefore the first byte of
+the new ``r``, and no byte of a chunk already read is kept for a later window.
 
-The window holds bytes ``p`` to ``p+count-1`` with their parity and marks,
-and zeros above ``count``. Parity is checked on every valid byte, and the
-first mismatching byte gives a one-cycle error pulse with the thread and the
-byte's index in the window.
+The window rotates bytes ``p`` to ``p+count-1`` out of chunks ``r`` and
+``r+1``, with their parity and marks, and holds zeros above ``count``. Parity
+is checked on every valid byte, and the first mismatching byte gives a
+one-cycle error pulse with the thread and the byte's index in the window.
 
 Decode output
 ~~~~~~~~~~~~~
@@ -829,9 +827,8 @@ The queue takes ``redirect_valid`` and ``redirect_offset`` straight from the
 pins. A redirect of thread ``t`` in cycle ``n`` drops every window of the
 thread in the read stage, W, B and the output register's next value, so no
 window of the old stream is shown from cycle ``n+1``. At edge ``n+1``, ``p``
-becomes ``{5'd0, offset}``, the staging register is cleared, every entry of
-the thread becomes invalid, its age clears and no credit is returned for
-cycle ``n``.
+becomes ``{5'd0, offset}``, every entry of the thread becomes invalid, its
+age clears and no credit is returned for cycle ``n``.
 
 APB block
 ---------
@@ -863,9 +860,9 @@ Clock gating
 
 ``ild_clock_gate`` gates each bank's D1 to S6 data registers (enabled while
 any of D1 to S6 is valid, a tail or rewrite is pending, or reset is
-asserted), the queue's staging registers of each thread, and the data of each
-thread's capture FIFO in the top. Gated registers behave exactly as ungated
-ones at every port.
+asserted), the data of the queue's window register W (enabled while a window
+arrives or reset is asserted), and the data of each thread's capture FIFO in
+the top. Gated registers behave exactly as ungated ones at every port.
 
 Floorplan
 ---------
