@@ -1,0 +1,129 @@
+// APB register block
+
+module ild_apb_regs (
+  input  logic        pclk,
+  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic [11:0] paddr,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+  output logic [7:0]  control,
+  output logic        request,
+  output logic [4:0]  request_address,
+  output logic        request_clear,
+  input  logic        acknowledge,
+  input  logic [31:0] core_data
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h494C4401;
+
+  // decode the word address
+  logic [9:0] word_address;
+  logic       access;
+  logic       select_id;
+  logic       select_control;
+  logic       select_core;
+
+  assign word_address = paddr[11:2];
+  assign access = psel && penable;
+  assign select_id = (word_address == 10'h000);
+  assign select_control = (word_address == 10'h001);
+
+  always_comb begin
+    case (word_address)
+      10'h002, 10'h004, 10'h005: select_core = 1'b1;
+      10'h040, 10'h041, 10'h042, 10'h043, 10'h044, 10'h045: select_core = 1'b1;
+      10'h048, 10'h049, 10'h04A, 10'h04B, 10'h04C, 10'h04D: select_core = 1'b1;
+      default: select_core = 1'b0;
+    endcase
+  end
+
+  // control register
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      control <= 8'b0000_0011;
+    end else if (access && pwrite && select_control) begin
+      control <= {pwdata[19:16], pwdata[9:8], pwdata[1:0]};
+    end
+  end
+
+  // see the core reset and the acknowledge
+  logic core_alive;
+  logic acknowledge_sync;
+
+  ild_sync u_core_alive_sync (
+    .clk(pclk),
+    .rst_n(rst_n),
+    .d(core_rst_n),
+    .q(core_alive)
+  );
+
+  ild_sync u_acknowledge_sync (
+    .clk(pclk),
+    .rst_n(rst_n),
+    .d(acknowledge),
+    .q(acknowledge_sync)
+  );
+
+  // request to the core domain
+  // A new request waits for the acknowledge of the last one to fall.
+  logic core_access;
+  logic response_valid;
+  logic [31:0] response_data;
+
+  assign core_access = access && select_core;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      request_address <= 5'd0;
+      request_clear <= 1'b0;
+    end else if (!core_alive) begin
+      request <= 1'b0;
+    end else if (request && acknowledge_sync) begin
+      request <= 1'b0;
+    end else if (core_access && !request && !acknowledge_sync && !response_valid) begin
+      request <= 1'b1;
+      request_address <= {paddr[8], paddr[5:2]};
+      request_clear <= pwrite && (word_address == 10'h002) && pwdata[0];
+    end
+  end
+
+  // capture the core data on the acknowledge
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      response_data <= 32'd0;
+    end else if (core_alive && request && acknowledge_sync) begin
+      response_valid <= 1'b1;
+      response_data <= core_data;
+    end else begin
+      response_valid <= 1'b0;
+    end
+  end
+
+  // complete the access
+  // A core-domain access ends at once with an error while the core is in reset.
+  always_comb begin
+    pready = 1'b1;
+    pslverr = 1'b0;
+    prdata = 32'd0;
+    if (select_id) begin
+      prdata = ID_VALUE;
+    end else if (select_control) begin
+      prdata = {12'd0, control[7:4], 6'd0, control[3:2], 6'd0, control[1:0]};
+    end else if (select_core) begin
+      pready = response_valid || !core_alive;
+      pslverr = access && !response_valid && !core_alive;
+      prdata = response_data & {32{response_valid}};
+    end else begin
+      pslverr = access;
+    end
+  end
+
+endmodule

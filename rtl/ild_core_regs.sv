@@ -1,0 +1,203 @@
+// Core-domain registers
+
+module ild_core_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        request,
+  input  logic [4:0]  request_address,
+  input  logic        request_clear,
+  output logic        acknowledge,
+  output logic [31:0] read_data,
+  input  logic [7:0]  control,
+  output logic [1:0]  thread_enable,
+  output logic        inj_enable,
+  output logic        inj_thread,
+  output logic [3:0]  inj_byte,
+  input  logic [3:0]  take,
+  input  logic [1:0]  redirect,
+  input  logic        done_valid,
+  input  logic        done_tid,
+  input  logic [5:0]  done_count,
+  input  logic [3:0]  stall,
+  input  logic [3:0]  rewrite_request,
+  input  logic [3:0]  open_count,
+  input  logic [13:0] level,
+  input  logic [1:0]  carry_open,
+  input  logic [7:0]  carry_value,
+  input  logic [7:0]  tail_count,
+  input  logic        perr_valid,
+  input  logic        perr_thread,
+  input  logic [4:0]  perr_byte
+);
+
+  // synchronize the control bits
+  logic [7:0] control_sync;
+
+  for (genvar b = 0; b < 8; b++) begin : g_control
+    ild_sync u_sync (
+      .clk(clk),
+      .rst_n(rst_n),
+      .d(control[b]),
+      .q(control_sync[b])
+    );
+  end
+
+  assign thread_enable = control_sync[1:0];
+  assign inj_enable = control_sync[2];
+  assign inj_thread = control_sync[3];
+  assign inj_byte = control_sync[7:4];
+
+  // register the counter events
+  logic [1:0] chunk_event [2];
+  logic [5:0] byte_event [2];
+  logic [1:0] stall_event;
+  logic [1:0] open_event [2];
+  logic [1:0] rewrite_event [2];
+  logic [1:0] redirect_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_event <= 2'b00;
+      redirect_event <= 2'b00;
+      for (int t = 0; t < 2; t++) begin
+        chunk_event[t] <= 2'd0;
+        byte_event[t] <= 6'd0;
+        open_event[t] <= 2'd0;
+        rewrite_event[t] <= 2'd0;
+      end
+    end else begin
+      redirect_event <= redirect;
+      for (int t = 0; t < 2; t++) begin
+        chunk_event[t] <= 2'(take[2*t]) + 2'(take[2*t + 1]);
+        byte_event[t] <= (done_valid && (done_tid == 1'(t))) ? done_count : 6'd0;
+        stall_event[t] <= stall[2*t] || stall[2*t + 1];
+        open_event[t] <= open_count[2*t +: 2];
+        rewrite_event[t] <= 2'(rewrite_request[2*t]) + 2'(rewrite_request[2*t + 1]);
+      end
+    end
+  end
+
+  // count per thread
+  logic [31:0] chunks [2];
+  logic [31:0] bytes [2];
+  logic [31:0] stalls [2];
+  logic [31:0] opens [2];
+  logic [31:0] rewrites [2];
+  logic [31:0] redirects [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < 2; t++) begin
+        chunks[t] <= 32'd0;
+        bytes[t] <= 32'd0;
+        stalls[t] <= 32'd0;
+        opens[t] <= 32'd0;
+        rewrites[t] <= 32'd0;
+        redirects[t] <= 32'd0;
+      end
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        chunks[t] <= chunks[t] + 32'(chunk_event[t]);
+        bytes[t] <= bytes[t] + 32'(byte_event[t]);
+        stalls[t] <= stalls[t] + 32'(stall_event[t]);
+        opens[t] <= opens[t] + 32'(open_event[t]);
+        rewrites[t] <= rewrites[t] + 32'(rewrite_event[t]);
+        redirects[t] <= redirects[t] + 32'(redirect_event[t]);
+      end
+    end
+  end
+
+  // handshake with the APB side
+  logic request_sync;
+  logic start;
+  logic clear;
+
+  ild_sync u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(request),
+    .q(request_sync)
+  );
+
+  assign start = request_sync && !acknowledge;
+  assign clear = start && request_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+    end else if (start) begin
+      acknowledge <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // parity error record, first error kept
+  logic       error_valid;
+  logic       error_thread;
+  logic [4:0] error_byte;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+      error_thread <= 1'b0;
+      error_byte <= 5'd0;
+    end else if (perr_valid && (!error_valid || clear)) begin
+      error_valid <= 1'b1;
+      error_thread <= perr_thread;
+      error_byte <= perr_byte;
+    end else if (clear) begin
+      error_valid <= 1'b0;
+    end
+  end
+
+  // status words
+  logic [31:0] status [2];
+  logic [2:0]  tails [2];
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      tails[t] = 3'(tail_count[4*t +: 2]) + 3'(tail_count[4*t + 2 +: 2]);
+      status[t] = 32'd0;
+      status[t][6:0] = level[7*t +: 7];
+      status[t][12] = carry_open[t];
+      status[t][11:8] = carry_value[4*t +: 4];
+      status[t][17:16] = (tails[t] > 3'd3) ? 2'd3 : tails[t][1:0];
+    end
+  end
+
+  // select the word read
+  logic [31:0] word;
+  logic        thread;
+
+  assign thread = request_address[3];
+
+  always_comb begin
+    word = 32'd0;
+    if (request_address[4]) begin
+      case (request_address[2:0])
+        3'd0: word = chunks[thread];
+        3'd1: word = bytes[thread];
+        3'd2: word = stalls[thread];
+        3'd3: word = opens[thread];
+        3'd4: word = rewrites[thread];
+        default: word = redirects[thread];
+      endcase
+    end else begin
+      case (request_address[2:0])
+        3'd2: word = {19'd0, error_byte, 6'd0, error_thread, error_valid};
+        3'd4: word = status[0];
+        default: word = status[1];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_data <= 32'd0;
+    end else if (start) begin
+      read_data <= word;
+    end
+  end
+
+endmodule
