@@ -1,0 +1,79 @@
+include = "signoff/ild_lane_bank.limits.toml"
+design = "designs/ild_lane_bank.json"
+
+[vars]
+layout = "build/ild_lane_bank/pnr/results/asap7/ild_lane_bank/base"
+
+[files]
+synth = "build/ild_lane_bank/synth/ild_lane_bank.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ild_lane_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ild_lane_bank.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and functional mode holds scan_en and test_mode low"
+
+# Outside drive and load, as at the top
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Partition budgets, derived in the budget document
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["in_seq*", "in_epoch*", "in_data*", "in_parity*", "la_valid", "la_seq*", "la_epoch*", "la_data*", "epoch_now*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["in_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.800]
+
+[[timing.port]]
+name = ["mate_stall"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["ent_valid", "ent_seq*", "ent_offset*"]
+modes = ["func"]
+input_ns = [0.0, 0.850]
+
+[[timing.port]]
+name = ["map_valid", "map_seq*", "map_epoch*", "map_exit*"]
+modes = ["func"]
+output_ns = [0.0, 0.820]
+
+[[timing.port]]
+name = ["stop", "stall", "rw_req", "tail_count*", "wr_*"]
+modes = ["func"]
+output_ns = [0.0, 0.850]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+# Shift budgets, a fifth of the tester period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

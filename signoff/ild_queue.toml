@@ -1,0 +1,80 @@
+include = "signoff/ild_queue.limits.toml"
+design = "designs/ild_queue.json"
+
+[vars]
+layout = "build/ild_queue/pnr/results/asap7/ild_queue/base"
+
+[files]
+synth = "build/ild_queue/synth/ild_queue.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ild_queue.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ild_queue.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["models/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and functional mode holds scan_en and test_mode low"
+
+# Outside drive and load, as at the top
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Partition budgets, derived in the budget document
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["bank_wr_*", "inj_enable", "inj_thread", "inj_byte*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["redirect_*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["dec_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["dec_valid", "dec_tid", "dec_count*", "dec_data*", "dec_parity*", "dec_start*", "dec_end*"]
+modes = ["func"]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["credit_return*", "level*", "perr_*", "done_*"]
+modes = ["func"]
+output_ns = [0.0, 0.850]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+# Shift budgets, a fifth of the tester period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,93 @@
+include = "signoff/ild_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[vars]
+layout = "build/ild_top/pnr/results/asap7/ild_top/base"
+bank_views = "build/ild_lane_bank/pnr/views"
+bank_layout = "build/ild_lane_bank/pnr/results/asap7/ild_lane_bank/base"
+queue_views = "build/ild_queue/pnr/views"
+queue_layout = "build/ild_queue/pnr/results/asap7/ild_queue/base"
+
+[files]
+synth = "build/ild_top/synth/ild_top.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ild_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ild_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "ild_lane_bank"
+lef = "$bank_views/ild_lane_bank.lef"
+gds = "$bank_layout/6_final.gds"
+lib = { slow = "$bank_views/ild_lane_bank_slow.lib", typical = "$bank_views/ild_lane_bank_typical.lib", fast = "$bank_views/ild_lane_bank_fast.lib" }
+
+[[macro]]
+name = "ild_queue"
+lef = "$queue_views/ild_queue.lef"
+gds = "$queue_layout/6_final.gds"
+lib = { slow = "$queue_views/ild_queue_slow.lib", typical = "$queue_views/ild_queue_typical.lib", fast = "$queue_views/ild_queue_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and functional mode holds scan_en and test_mode low"
+
+# Scan ports, idle in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+# Shift budgets, a fifth of the tester period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, asserted at any time and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "the reset pins are held released by the tester while the chains shift"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address*", "u_apb.request_clear*"]
+reason = "held by the APB side while its request is up, and sampled by the core on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.control*", "u_apb.request*"]
+reason = "control bits and the register request, each through a two-flop synchronizer in the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.read_data*"]
+reason = "held by the core while its acknowledge is up, and captured by the APB side on the rising edge of the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.acknowledge*", "u_core_reset.rst_out_n*"]
+reason = "the acknowledge and the core reset state, each through a two-flop synchronizer in the APB domain"
