@@ -1,0 +1,357 @@
+Floorplan
+=========
+
+Mangawhai-ILD is laid out as a strip about three times as wide as it is high.
+Fetch enters on the north edge and decode leaves on the south edge. The four
+lane banks stand in one row under a thin north strip of top logic, with the
+center column of the top between the two threads' pairs. The queue runs along
+the south edge, and the middle channel between the banks and the queue carries
+the exit maps, entry offsets, redirect and APB wires to the center.
+
+.. image:: images/ild_top_placed.png
+
+Each chunk moves straight down: from its fetch slot on the north edge, through
+the fetch capture above its bank, into the bank, and from the bank's south edge
+into the macro set right below it. Thread ``t`` owns banks ``2t`` (even chunks)
+and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
+faces its own mate, and the look-ahead bytes and the stall link stay short.
+
+The numbers below come from the latest synthesis of every level and from its
+placement. You change them in ``flow/floorplan.mk``, and every level and hook
+reads them from there.
+
+Strip
+-----
+
+.. table:: Regions of the top (microns, lower left corner of the die at 0, 0)
+
+   ===================  ==========================  ====================  ==========================================
+   Region               Place                       Size                  Contents
+   ===================  ==========================  ====================  ==========================================
+   north strip          above the banks             420.12 x 8.10         fetch capture, look-ahead, carry decoders
+   ``u_bank0``          x 1.104, R0                 96.66 x 96.66         lane bank, thread 0 even chunks
+   ``u_bank1``          x 99.876, MY                96.66 x 96.66         lane bank, thread 0 odd chunks
+   center column        x 196.536                   29.21 x 96.66         arbiter, resolver, APB block
+   ``u_bank2``          x 225.744, R0               96.66 x 96.66         lane bank, thread 1 even chunks
+   ``u_bank3``          x 324.516, MY               96.66 x 96.66         lane bank, thread 1 odd chunks
+   middle channel       y 21.08 to 31.05            420.12 x 9.97         buses to the center, repeaters
+   ``u_queue``          x 48.816, y 1.104, R0       324.65 x 19.98        queue and its 16 macros
+   ===================  ==========================  ====================  ==========================================
+
+The die is 422.28 x 136.89 um (3.08 to 1), with a margin of 1.08 um all round
+for the top's pins. The banks stand at y 31.05. The gap between mates is
+2.11 um and carries only power and the mate wires. It has no rows, so that no
+cell is trapped there. Both gaps between mates and the middle channel stay
+under the 10 um limit for plain channels. The center column holds logic and is
+not a channel.
+
+Each partition is placed where its own pin tracks meet the top's M4 and M5
+tracks (pitch 0.048 um), so that it needs no shift. An even bank's west edge
+lies on a multiple of the pitch. A mirrored bank's pins lie at its width less
+their offset, so its east edge takes the half pitch instead. The queue sits
+0.024 um above the core edge for its scan pins on M4.
+
+Partition sizes
+---------------
+
+A partition's core is its placed cell area over its target utilization.
+Placed area is the synthesized area, plus the scan flops' growth, the tap and
+end cells, and what placement repair adds. The scan twin of a plain flop
+(``SDFHx1`` for ``DFFHQNx1``) is 0.0729 um2 larger.
+
+.. table:: Core of each partition from its cell area
+
+   =========================  ==================  ======================
+   Figure                     ``ild_lane_bank``   ``ild_queue``
+   =========================  ==================  ======================
+   cells after synthesis      30,687              8,991
+   cell area after synthesis  4,694.2 um2         951.0 um2
+   flops swapped for scan     7,524 (+548.5 um2)  1,801 (+131.3 um2)
+   tap and end cells          1,228 (35.8 um2)    864 (25.2 um2)
+   placed cells (with taps)   33,100              10,972 and 16 macros
+   placed cell area           5,517.6 um2         1,579.4 um2
+   macro area                 none                1,634.3 um2
+   target utilization         62%                 56%
+   core                       94.50 x 94.50       322.49 x 17.82
+   core area                  8,930.3 um2         5,746.7 um2
+   utilization as placed      61.8%               55.9%
+   die                        96.66 x 96.66       324.65 x 19.98
+   =========================  ==================  ======================
+
+The core's width and height are whole numbers of sites (0.054 um) and rows
+(0.27 um). The architecture's first floorplan (section Floorplan) assumed
+0.09 um2 a cell and a bank of 56 x 57 um.
+Synthesis gives 0.153 um2 a cell in the bank, and the bank grows to 96.66 um
+on a side.
+
+With one outline for all four banks, the strip's width follows from the bank
+(4 x 96.66 + 2 x 2.16 + 29.16 + 2 x 1.08 = 422.28). The bank is kept square,
+because a taller bank would lower the strip below 3 to 1, and a wider one
+would lengthen every bus to the center.
+
+The queue's height is set by its macros (16.8 um) and one row of margin,
+66 rows in all. Its width then follows from its area at 56%, and it spans
+from the first write-bus pin of ``u_bank0`` to the last of ``u_bank3``,
+47.74 um in from each end of the row of banks. A queue as wide as the strip
+would stay under 50%. The top's own rows fill the two ends of the south band.
+
+Pins
+----
+
+One pin plan serves all four banks. Every pin lies on the north or south edge
+on M5, on its own track, and is placed by ``flow/pins_ild_lane_bank.tcl`` in
+the order below (west to east in the bank's own coordinates).
+
+.. table:: Lane bank pins
+
+   ======  =====================================================  =============================
+   Edge    Pins, in order                                         Span of the edge
+   ======  =====================================================  =============================
+   north   clock, reset, test and scan pins                       first 8%
+   north   ``in_valid``, ``in_seq``, ``in_epoch``, then per byte  next 50%
+           ``in_data`` and ``in_parity``
+   north   ``la_valid``, ``la_seq``, ``la_epoch``, ``la_data``    last 42%, toward the mate
+   south   none                                                   first 50%
+   south   ``wr_*``: control, then per byte data, parity, start,  next 32%
+           end
+   south   ``map_*``, ``ent_*``, ``epoch_now``, ``stall``,        last 18%, toward the mate
+           ``stop``, ``mate_stall``, ``rw_req``, ``tail_count``
+   ======  =====================================================  =============================
+
+The exit-map pins sit at the mate's end of the south edge. An outer bank then
+has them on the side of the center, and an inner bank on the far side of its
+own width. The longest exit-map wire (an outer bank's) runs about 117 um to
+the center column, against 95 um for an inner bank. With the pins in the
+middle of the edge, the outer banks' wires would be 147 um long.
+
+The write bus lies next to the exit-map pins, so that it stays over the queue,
+which spans only the middle of the strip. The queue takes each bank's write
+bus at exactly the x of the bank's own pins, on its north edge, so the bus
+drops straight down through the middle channel. The redirect, control and
+status pins of the queue lie on its north edge under the center column, the
+decode window on its south edge (byte by byte, 90 um around the middle), and
+its scan pins on its east edge.
+
+.. table:: Top ports
+
+   =========================================  =======  ==========================================
+   Ports                                      Edge     Place
+   =========================================  =======  ==========================================
+   ``fetch_valid[s]``, ``fetch_data`` slot s  north    above ``in_valid`` and ``in_data`` of bank s
+   ``fetch_ready``, ``clk``, ``rst_n``        north    above the center column
+   ``scan_in``, ``scan_out`` of bank b        north    above bank b's scan pins
+   ``redirect_*``, ``apb_*``, ``pclk``,       west     at the height of the middle channel
+   ``presetn``
+   ``dec_*``                                  south    under the queue's own decode pins
+   ``scan_*[55:48]``                          east     beside the queue's scan pins
+   ``scan_*[63:56]``, ``scan_en``,            east     at the height of the middle channel
+   ``test_mode``
+   =========================================  =======  ==========================================
+
+Macros
+------
+
+Each thread's even and odd macro sets (four ``fakeregfile_32x46`` of
+6.08 x 16.8 um each) sit under the bank that writes them, at its mate's end,
+flush with the south edge of the core. A set spans the bank's last 31.5 um
+(macros at a pitch of 8.28 um, 0.54 um in from the bank's edge), under its
+exit-map pins and the east part of its write bus. Macro ``m`` holds bytes
+``4m`` to ``4m+3``, and macro 0 stands farthest from the mate. The 2.2 um
+beside each macro holds its pins and the write logic.
+
+A thread's two sets stand side by side across the gap between its banks, and
+the read side, which aligns the window from both sets, lies toward the strip's
+center, as does the decode output. All pins of the macro are on one edge (M4),
+so ``flow/macros_ild_queue.tcl`` turns them toward the center: ``MY`` for
+thread 0 and ``R0`` for thread 1.
+
+Channels and buses
+------------------
+
+The middle channel is 9.97 um high. Across it run M2 (7 tracks a row),
+M4 (0.048 um) and M6 (0.064 um), 622 tracks in all. At the global router's
+25% reduction, 466 of them are usable. If M2 is left to the repeaters, M4 and
+M6 give 273.
+
+.. table:: Buses between the levels
+
+   =========================  ====  ==========================  ==========  ==============================
+   Bus                        Bits  Route                       Layers      Tracks at the busiest cut
+   =========================  ====  ==========================  ==========  ==============================
+   exit map, entry, stall     112   south edge to the center,   M2, M4, M6  224 for banks 0 and 1, west of
+   of a bank                        middle channel                          the center
+   redirect and APB           95    west edge to the center,    M2, M4, M6  95, west of the center
+                                    middle channel
+   look-ahead of a bank       123   mate's fetch capture to     M2, M4, M6  246 of 378 (65%) in the north
+                                    the north edge                          strip between mates
+   write bus of a bank        189   south edge to the queue's   M5, M7      189 of 1,102 over the 30.2 um
+                                    north edge                              span
+   chunk of a bank            155   fetch pins to the capture   M5, M7      straight down
+                                    and the north edge
+   =========================  ====  ==========================  ==========  ==============================
+
+West of the center the middle channel carries 319 wires (224 from banks 0 and
+1 and 95 for redirect and APB) on 466 usable tracks (68%). East of the center
+it carries the 224 of banks 2 and 3.
+
+Power grid
+----------
+
+.. table:: Supply straps
+
+   =========  =======  =======  ======  ================================================
+   Level      Layer    Width    Pitch   Use
+   =========  =======  =======  ======  ================================================
+   all        M1, M2   0.018    0.54    rails on the rows
+   all        M5       0.12     5.4     vertical straps
+   all        M6       0.288    5.4     horizontal straps, the partitions' supply pins
+   queue      M5       0.12     2.4     over the macros, joined to their M4 supply pins
+   top        M7       0.288    10.8    vertical, joined to the partitions' M6 pins
+   top        M8, M9   0.8      10.8    power mesh over the die
+   =========  =======  =======  ======  ================================================
+
+The partitions route signals and supplies on M1 to M6. The top's signals stay
+on M7 and below, and M8 and M9 carry power only. The cuts from M6 to M7 are
+spaced at 0.34 by 0.08 um and those from M8 to M9 at 0.114 um, because the
+tool's default spacing breaks the kit's rules on V6 and V8.
+
+Scan
+----
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every plain flop by its
+scan twin of the same drive and threshold voltage. A flop with ``Q``
+(``DFFHQx4``) stops the swap, because its twin has only ``QN`` and synthesis
+must not use it. The four flops of the reset synchronizers have an
+asynchronous reset and no scan twin, and stay off the chains.
+
+After a first global placement, ``flow/scan_stitch.tcl`` sorts each clock
+domain's flops into as many bands from south to north as the domain has
+chains, and walks each band out on its lower half and back on its upper half,
+so that a chain starts and ends on the side of its ports. A chain never ends
+on a flop fed from another clock domain within two gates (a synchronizer's
+first stage). ``SCAN_CHAIN_PORTS`` in each level's ``config.mk`` names the
+ports of each domain. Each flop feeds the next one's ``SI`` from ``QN``, the
+only output of ``SDFH``, so the shifted data inverts at every flop. The order
+of each chain is written to ``scan_chains.txt`` in the
+level's report folder. The placement's repair builds the buffer tree of
+``scan_en`` (``flow/scan_tree.tcl`` lifts its case analysis for that step).
+
+.. table:: Scan chains
+
+   ==================  ==================  ======  ============  ==============
+   Level               Domain              Chains  Flops         Longest chain
+   ==================  ==================  ======  ============  ==============
+   ``ild_lane_bank``   ``clk``             12      7,524         627
+   ``ild_queue``       ``clk``             8       1,801         226
+   ``ild_top``         ``clk``             7       3,854         551
+   ``ild_top``         ``pclk``            1       52            52
+   ==================  ==================  ======  ============  ==============
+
+The bank and the top's core domain have more flops than their chains of 400
+can hold, so their chains break the limit. The bank needs at least 19 chains
+(or 2,724 fewer flops), and the top at least 11 (ten for the core domain, or
+1,054 fewer flops there).
+
+Placement results
+-----------------
+
+Placement is timing driven at the slow corner (SS, 0.63 V, 100 C) with the
+functional constraints, 5% on-chip variation and 30 ps of setup uncertainty,
+under ideal clocks. Synthesis buffers are removed at the floorplan
+(``REMOVE_ABC_BUFFERS``), because a repair by wire-load models there upsized
+and swapped cells for delays that placement never showed.
+
+.. table:: Placed timing (slow corner, ideal clocks)
+
+   ==================  ======  ============  ===========  ===========  ======================
+   Level               Cells   Utilization   WNS (ns)     TNS (ns)     Stages (s)
+   ==================  ======  ============  ===========  ===========  ======================
+   ``ild_lane_bank``   33,100  61.8%         -0.017       -0.67        32
+   ``ild_queue``       10,972  55.8%         -0.046       -0.07        32
+   ``ild_top``         26,490  (no target)   -0.116       -4.74        44
+   ==================  ======  ============  ===========  ===========  ======================
+
+The cells are those of the level itself, tap cells included. The stages run
+from the synthesized netlist to the detailed placement, on six threads for a
+partition (two side by side) and eight for the top. The exports, the timing
+report and the views take about a minute more a level.
+
+The bank's worst paths start at the entry offset inputs (``ent_seq``, with an
+input budget of 0.85 ns) and end in the tail FIFO's map register
+(``u_tail.show_map``), ten cells deep. The queue's worst paths start at the
+write epoch of a bank (``bank_wr_epoch``) and end in a thread's level counter
+(``u_write.level_q``), 14 cells deep.
+
+The top misses on 145 endpoints:
+
+.. table:: Worst path groups of the top
+
+   ==========================================  ==========  =========  =====  ========================
+   Start and end                               Endpoints   WNS (ns)   Cells  Cause
+   ==========================================  ==========  =========  =====  ========================
+   ``u_carry.hit`` and ``u_resolver`` to       129         -0.116     25     logic depth of the
+   ``u_carry.stage_body``                                                    carry decoder
+   ``redirect_valid``, ``redirect_offset``     3           -0.093     4      budget of 50 ps for a
+   to ``u_queue``                                                            route of 200 um
+   ``u_carry.stage_body`` to ``u_resolver``    3           -0.065     25     carry result into the
+                                                                             resolver
+   ``u_core_reset`` to ``u_bank3/rst_n``       1           -0.027     10     reset across the strip
+   ``u_bank2/map_exit`` to ``u_carry``         5           -0.026     25     exit map into the carry
+                                                                             decoder's buffer
+   ``u_capture.head_row`` to ``u_bank3``       1           -0.021     11     head select to a far
+   ``in_seq``                                                                bank's north edge
+   ==========================================  ==========  =========  =====  ========================
+
+The redirect pins lie on the west edge, as the requirements place them, and
+the queue takes them under the center column, about 200 um away. The queue's
+constraints leave the top 50 ps for that route. At 422 um the strip is much
+wider than the 261 um of the architecture's first floorplan, because the
+banks grew.
+
+Running the flow
+----------------
+
+.. table:: Make targets
+
+   ==========================  ==========================================================
+   Target                      Result
+   ==========================  ==========================================================
+   ``floorplan-LEVEL``         floorplan, macros, taps, power grid and scan swap
+   ``place-LEVEL``             placement with stitching, placed DEF and netlist, timing,
+                               and for a partition its views
+   ``timing-LEVEL``            ``LEVEL.placed_timing.rpt`` at the slow corner
+   ``views-LEVEL``             abstract LEF and Liberty at slow, typical and fast
+   ``picture-LEVEL``           ``doc/images/LEVEL_placed.png``
+   ``check-floorplan``         the placed levels against the targets
+   ``check-floorplan-case``    the check run on a wrong floorplan, which it must reject
+   ==========================  ==========================================================
+
+``LEVEL`` is ``ild_lane_bank``, ``ild_queue`` or ``ild_top``. The flow reads
+the synthesized netlist ``build/LEVEL/synth/LEVEL.v`` and the constraints
+``constraints/LEVEL.func.sdc``, and works in ``build/LEVEL/pnr``, where it
+saves a database after each stage. The placed layout is
+``build/LEVEL/pnr/LEVEL.placed.def`` and the netlist for the equivalence check
+``build/LEVEL/pnr/LEVEL.placed.v``. The top places the partitions by the views
+in ``build/LEVEL/pnr/views``, each corner written in a session of its own from
+the constraints without outside drivers. ``THREADS`` sets the threads of a
+run. The tools that run each step are listed in ``tools/``.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads each placed DEF, the cells' LEF, the
+flow's settings and the chain report, and fails a level when:
+
+* its utilization (cells, taps and macros over the core) is more than one
+  point from 62% (bank) or 56% (queue),
+* a port lies off its planned edge,
+* the routing or the supply pins go above the level's layers (M6 in a
+  partition, M7 at the top, with straps on M8 and M9),
+* a macro is not under its bank or not turned toward the strip's center, a
+  bank is not in the row with its planned orientation, or a channel between
+  partitions is wider than 10 um,
+* the level has not its planned number of chains, a chain holds more than 400
+  flops, or a domain's chains differ by more than one flop.
+
+``tests/cases/floorplan_bad`` holds a small wrong queue layout, which the
+check must reject.

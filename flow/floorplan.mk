@@ -1,0 +1,25 @@
+# Floorplan numbers of the three levels, in microns
+
+# Lane bank, one outline for all four copies
+export BANK_WIDTH = 96.66
+export BANK_HEIGHT = 96.66
+export BANK_MARGIN = 1.08
+
+# Queue, from the first to the last write bus, as high as its macros need
+export QUEUE_INSET = 47.736
+export QUEUE_HEIGHT = 19.98
+export QUEUE_MARGIN = 1.08
+export MACRO_PITCH = 8.28
+export SET_OFFSET = 0.54
+
+# Top strip
+export TOP_EDGE = 1.08
+export MATE_GAP = 2.16
+export CENTER_WIDTH = 29.16
+export MIDDLE_CHANNEL = 9.99
+export NORTH_STRIP = 8.1
+
+calc = $(if $(1),$(shell awk 'BEGIN { printf "%.3f", $(1) }'))
+QUEUE_WIDTH = $(call calc,4 * $(BANK_WIDTH) + 2 * $(MATE_GAP) + $(CENTER_WIDTH) - 2 * $(QUEUE_INSET))
+TOP_WIDTH = $(call calc,4 * $(BANK_WIDTH) + 2 * $(MATE_GAP) + $(CENTER_WIDTH) + 2 * $(TOP_EDGE))
+TOP_HEIGHT = $(call calc,2 * $(TOP_EDGE) + $(QUEUE_HEIGHT) + $(MIDDLE_CHANNEL) + $(BANK_HEIGHT) + $(NORTH_STRIP))

@@ -1,0 +1,1 @@
+define_pdn_grid -name queue -voltage_domains CORE -pins M6
