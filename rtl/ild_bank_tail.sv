@@ -5,246 +5,308 @@ module ild_bank_tail (
   input  logic         gated_clk,
   input  logic         rst_n,
   input  logic [3:0]   epoch_now,
-  input  logic         push_valid,
-  input  logic         push_candidate,
-  input  logic [5:0]   push_seq,
-  input  logic [3:0]   push_epoch,
-  input  logic [79:0]  push_map,
-  input  logic [255:0] push_starts,
-  input  logic [15:0]  push_end_last,
   input  logic         ent_valid,
   input  logic [5:0]   ent_seq,
   input  logic [3:0]   ent_offset,
-  input  logic         slot_free,
+  input  logic         s4_valid,
+  input  logic         s4_live,
+  input  logic [5:0]   s4_seq,
+  input  logic [3:0]   s4_epoch,
+  input  logic [79:0]  s4_map,
+  input  logic         s5_valid,
+  input  logic         s5_live,
+  input  logic         s5_has_entry,
+  input  logic [5:0]   s5_seq,
+  input  logic [3:0]   s5_epoch,
+  input  logic [79:0]  s5_map,
+  input  logic [255:0] s5_starts,
+  input  logic [15:0]  s5_end_last,
+  output logic         s4_resolved,
   output logic         show_valid,
   output logic [5:0]   show_seq,
   output logic [3:0]   show_epoch,
   output logic [79:0]  show_map,
   output logic         rewrite_send,
-  output logic         rewrite_write,
   output logic [5:0]   rewrite_seq,
   output logic [3:0]   rewrite_epoch,
   output logic [15:0]  rewrite_start,
   output logic [15:0]  rewrite_end,
   output logic         rw_req,
   output logic [1:0]   tail_count,
+  output logic         outstanding_next,
   output logic         busy
 );
 
+  // Size both queues for 8, since a dispatch needs none outstanding and finds at most 7 in S0 to S5
+  localparam int DEPTH = 8;
+
   typedef struct packed {
     logic [5:0]   seq;
-    logic [3:0]   epoch;
+    logic [79:0]  map;
     logic [255:0] starts;
     logic [15:0]  end_last;
-    logic         resolved;
-    logic [3:0]   entry;
   } tail_t;
 
   typedef struct packed {
     logic [5:0]  seq;
-    logic [3:0]  epoch;
-    logic [79:0] map;
-  } unresolved_t;
+    logic [15:0] start;
+    logic [15:0] end_marks;
+  } rewrite_t;
 
-  // Tails hold their mark tables in chunk order. The maps of the unresolved ones sit in a
-  // second queue whose head drives the map outputs directly.
-  logic [1:0]  tail_valid;
-  tail_t       tail [2];
-  logic [1:0]  unresolved_valid;
-  unresolved_t unresolved [2];
-  logic        rewrite_ready;
+  // Keep one epoch per queue, since a redirect empties the bank long before a chunk of the
+  // new epoch can reach S6.
+  tail_t      tails [DEPTH];
+  logic [2:0] tail_read;
+  logic [2:0] tail_write;
+  logic [3:0] tails_held;
+  logic [3:0] tail_epoch;
 
-  logic [5:0] head_seq;
-  logic       head_resolved;
-  logic [3:0] head_entry;
-  logic [3:0] head_epoch;
+  rewrite_t   rewrites [DEPTH];
+  logic [2:0] rewrite_read;
+  logic [2:0] rewrite_write;
+  logic [3:0] rewrites_held;
 
-  assign head_seq = tail[0].seq;
-  assign head_epoch = tail[0].epoch;
+  // resolved chunk awaiting marks
+  logic         resolved_valid;
+  logic [5:0]   resolved_seq;
+  logic [3:0]   resolved_epoch;
+  logic [3:0]   resolved_entry;
+  logic [255:0] resolved_starts;
+  logic [15:0]  resolved_end_last;
 
-  logic [3:0] tail_epoch_1;
-  logic [3:0] unresolved_epoch_0;
-  logic [3:0] unresolved_epoch_1;
-
-  assign tail_epoch_1 = tail[1].epoch;
-  assign unresolved_epoch_0 = unresolved[0].epoch;
-  assign unresolved_epoch_1 = unresolved[1].epoch;
-  assign head_resolved = tail[0].resolved;
-  assign head_entry = tail[0].entry;
-
-  // Every tail and map held belongs to the same epoch, since a redirect empties the bank
-  // long before a chunk of the new epoch can reach S6. The head alone decides the flush.
-  logic head_epoch_ok;
+  // drop stale work
   logic tail_flush;
-  logic unresolved_flush;
+  logic rewrite_flush;
+  logic tails_any;
+  logic tails_many;
+  logic show_live;
+  logic resolved_live;
+  logic s5_unresolved;
 
-  assign head_epoch_ok = (head_epoch == epoch_now);
-  assign tail_flush = tail_valid[0] && !head_epoch_ok;
-  assign unresolved_flush = unresolved_valid[0] && (unresolved_epoch_0 != epoch_now);
+  assign tail_flush = (tails_held != 4'd0) && (tail_epoch != epoch_now);
+  assign rewrite_flush = (rewrites_held != 4'd0) && (rewrite_epoch != epoch_now);
+  assign tails_any = (tails_held != 4'd0) && !tail_flush;
+  assign tails_many = (tails_held > 4'd1) && !tail_flush;
+  assign show_live = show_valid && (show_epoch == epoch_now);
+  assign resolved_live = resolved_valid && (resolved_epoch == epoch_now);
+  assign s5_unresolved = s5_live && !s5_has_entry;
 
-  // resolve the oldest unresolved tail
-  logic       resolve;
-  logic [1:0] resolve_slot;
-  logic       push_resolved;
+  // match entry to shown chunk
+  logic [5:0] shown_seq;
+  logic       hit;
 
-  assign resolve = ent_valid && unresolved_valid[0] && (ent_seq == unresolved[0].seq);
-  assign resolve_slot[0] = resolve && tail_valid[0] && !tail[0].resolved;
-  assign resolve_slot[1] = resolve && !resolve_slot[0];
-  assign push_resolved = ent_valid && (ent_seq == push_seq);
+  assign shown_seq = show_valid ? show_seq : s4_seq;
+  assign hit = ent_valid && (show_valid || s4_valid) && (ent_seq == shown_seq);
+  assign s4_resolved = hit && !show_valid;
 
-  tail_t resolved_tail [2];
-  tail_t pushed_tail;
+  // Prepare every count and the next shown chunk for both outcomes and let the match select
+  // last, since the entry arrives late in the cycle.
+  logic       push_miss;
+  logic       push_hit;
+  logic       pop_hit;
+  logic [3:0] tails_base;
+  logic [3:0] tails_miss;
+  logic [3:0] tails_hit;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      resolved_tail[k] = tail[k];
-      if (resolve_slot[k]) begin
-        resolved_tail[k].resolved = 1'b1;
-        resolved_tail[k].entry = ent_offset;
-      end
-    end
-    pushed_tail.seq = push_seq;
-    pushed_tail.epoch = push_epoch;
-    pushed_tail.starts = push_starts;
-    pushed_tail.end_last = push_end_last;
-    pushed_tail.resolved = push_resolved;
-    pushed_tail.entry = ent_offset;
-  end
+  assign push_miss = s5_unresolved;
+  assign push_hit = s5_unresolved && (tails_any || !show_valid);
+  assign pop_hit = show_valid && tails_any;
+  assign tails_base = tail_flush ? 4'd0 : tails_held;
+  assign tails_miss = tails_base + 4'(push_miss);
+  assign tails_hit = tails_base - 4'(pop_hit) + 4'(push_hit);
 
-  // send the head's rewrite in a free write slot, then pop it
-  logic rewrite_load;
+  // count the rewrites
+  logic       rewrite_push;
+  logic [3:0] rewrites_base;
+  logic [3:0] rewrites_next;
 
-  assign rewrite_send = rewrite_ready && slot_free;
-  assign rewrite_write = rewrite_send && head_epoch_ok;
-  assign rewrite_load = tail_valid[0] && head_resolved && !rewrite_ready;
+  assign rewrite_push = resolved_live;
+  assign rewrite_send = !s5_valid && (rewrites_held != 4'd0) && !rewrite_flush;
+  assign rewrites_base = rewrite_flush ? 4'd0 : rewrites_held;
+  assign rewrites_next = rewrites_base + 4'(rewrite_push) - 4'(rewrite_send);
 
-  // compact the tail queue
-  logic  keep_tail [2];
-  logic  tail_valid_next [2];
-  tail_t tail_next [2];
+  // gather the outstanding work
+  logic       outstanding_miss;
+  logic       outstanding_hit;
+  logic [4:0] total_miss;
+  logic [4:0] total_hit;
+  logic [1:0] count_miss;
+  logic [1:0] count_hit;
 
-  always_comb begin
-    keep_tail[0] = tail_valid[0] && !rewrite_send;
-    keep_tail[1] = tail_valid[1];
-    tail_valid_next[0] = keep_tail[0] || keep_tail[1] || push_valid;
-    tail_valid_next[1] = (keep_tail[0] && keep_tail[1]) || ((keep_tail[0] || keep_tail[1]) && push_valid);
-    if (keep_tail[0]) begin
-      tail_next[0] = resolved_tail[0];
-    end else if (keep_tail[1]) begin
-      tail_next[0] = resolved_tail[1];
-    end else begin
-      tail_next[0] = pushed_tail;
-    end
-    if (keep_tail[0] && keep_tail[1]) begin
-      tail_next[1] = resolved_tail[1];
-    end else begin
-      tail_next[1] = pushed_tail;
-    end
-  end
+  assign outstanding_miss = (tails_miss != 4'd0) || (rewrites_next != 4'd0);
+  assign outstanding_hit = (tails_hit != 4'd0) || show_live || (rewrites_next != 4'd0);
+  assign outstanding_next = hit ? outstanding_hit : outstanding_miss;
+  assign total_miss = 5'(tails_miss) + 5'(rewrites_next);
+  assign total_hit = 5'(tails_hit) + 5'(show_live) + 5'(rewrites_next);
+  assign count_miss = (total_miss > 5'd3) ? 2'd3 : total_miss[1:0];
+  assign count_hit = (total_hit > 5'd3) ? 2'd3 : total_hit[1:0];
 
-  // Compact the unresolved queue. The entry match comes late in the cycle, so it selects
-  // last between the two prepared outcomes.
-  logic        push_unresolved;
-  logic        unresolved_valid_next [2];
-  unresolved_t unresolved_next [2];
-  unresolved_t pushed_unresolved;
-  unresolved_t kept_head;
-  unresolved_t popped_head;
+  // next shown chunk per outcome
+  logic [2:0]  next_read;
+  logic        miss_valid;
+  logic [5:0]  miss_seq;
+  logic [3:0]  miss_epoch;
+  logic [79:0] miss_map;
+  logic        hit_valid;
+  logic [5:0]  hit_seq;
+  logic [3:0]  hit_epoch;
+  logic [79:0] hit_map;
 
-  assign pushed_unresolved = '{seq: push_seq, epoch: push_epoch, map: push_map};
-  assign push_unresolved = push_valid && !push_resolved;
-  assign kept_head = unresolved_valid[0] ? unresolved[0] : pushed_unresolved;
-  assign popped_head = unresolved_valid[1] ? unresolved[1] : pushed_unresolved;
+  assign next_read = tail_read + 3'd1;
 
   always_comb begin
-    if (resolve) begin
-      unresolved_valid_next[0] = unresolved_valid[1] || push_unresolved;
-      unresolved_valid_next[1] = unresolved_valid[1] && push_unresolved;
-      unresolved_next[0] = popped_head;
-      unresolved_next[1] = pushed_unresolved;
+    if (tails_any) begin
+      miss_valid = 1'b1;
+      miss_seq = show_seq;
+      miss_epoch = show_epoch;
+      miss_map = show_map;
+    end else if (s5_unresolved) begin
+      miss_valid = 1'b1;
+      miss_seq = s5_seq;
+      miss_epoch = s5_epoch;
+      miss_map = s5_map;
     end else begin
-      unresolved_valid_next[0] = unresolved_valid[0] || push_unresolved;
-      unresolved_valid_next[1] = unresolved_valid[1] || (unresolved_valid[0] && push_unresolved);
-      unresolved_next[0] = kept_head;
-      unresolved_next[1] = unresolved_valid[1] ? unresolved[1] : pushed_unresolved;
+      miss_valid = s4_live;
+      miss_seq = s4_seq;
+      miss_epoch = s4_epoch;
+      miss_map = s4_map;
+    end
+
+    if (tails_many) begin
+      hit_valid = show_valid;
+      hit_seq = tails[next_read].seq;
+      hit_epoch = tail_epoch;
+      hit_map = tails[next_read].map;
+    end else if (tails_any && s5_unresolved) begin
+      hit_valid = show_valid;
+      hit_seq = s5_seq;
+      hit_epoch = s5_epoch;
+      hit_map = s5_map;
+    end else begin
+      hit_valid = show_valid && s4_live;
+      hit_seq = s4_seq;
+      hit_epoch = s4_epoch;
+      hit_map = s4_map;
     end
   end
 
   // update the control registers
+  logic tail_pop;
+  logic tail_push;
+
+  assign tail_pop = hit && pop_hit;
+  assign tail_push = hit ? push_hit : push_miss;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail_valid <= '0;
-      unresolved_valid <= '0;
-      rewrite_ready <= 1'b0;
+      tail_read <= '0;
+      tail_write <= '0;
+      tails_held <= '0;
+      rewrite_read <= '0;
+      rewrite_write <= '0;
+      rewrites_held <= '0;
+      resolved_valid <= 1'b0;
+      show_valid <= 1'b0;
       rw_req <= 1'b0;
       tail_count <= '0;
     end else begin
-      tail_valid[0] <= tail_valid_next[0] && !tail_flush;
-      tail_valid[1] <= tail_valid_next[1] && !tail_flush;
-      unresolved_valid[0] <= unresolved_valid_next[0] && !unresolved_flush;
-      unresolved_valid[1] <= unresolved_valid_next[1] && !unresolved_flush;
-      rewrite_ready <= (rewrite_load || (rewrite_ready && !rewrite_send)) && !tail_flush;
-      rw_req <= rewrite_load && !tail_flush;
-      tail_count <= tail_flush ? 2'd0 : 2'(tail_valid_next[0]) + 2'(tail_valid_next[1]);
+      tail_read <= (tail_flush ? tail_write : tail_read) + 3'(tail_pop);
+      tail_write <= tail_write + 3'(tail_push);
+      tails_held <= hit ? tails_hit : tails_miss;
+      rewrite_read <= (rewrite_flush ? rewrite_write : rewrite_read) + 3'(rewrite_send);
+      rewrite_write <= rewrite_write + 3'(rewrite_push);
+      rewrites_held <= rewrites_next;
+      resolved_valid <= hit && show_live;
+      show_valid <= hit ? hit_valid : miss_valid;
+      rw_req <= rewrite_push;
+      tail_count <= hit ? count_hit : count_miss;
     end
   end
 
-  // Load the queue contents whenever they could change. A slot left empty holds don't care.
-  logic load_tails;
-  logic load_unresolved;
+  // Write the slot behind the last tail whenever S5 may push, since a write that the entry
+  // turns into a late resolve lands in a free slot.
+  always_ff @(posedge gated_clk) begin
+    if (s5_unresolved) begin
+      tails[tail_write] <= '{seq: s5_seq, map: s5_map, starts: s5_starts, end_last: s5_end_last};
+      tail_epoch <= s5_epoch;
+    end
+  end
 
-  assign load_tails = |tail_valid || push_candidate;
-  assign load_unresolved = |unresolved_valid || push_candidate;
+  // load the shown chunk
+  always_ff @(posedge gated_clk) begin
+    show_seq <= hit ? hit_seq : miss_seq;
+    show_epoch <= hit ? hit_epoch : miss_epoch;
+    show_map <= hit ? hit_map : miss_map;
+  end
+
+  // Take the mark table of the shown chunk every cycle, so the entry drives only the valid
+  // bit and the entry register.
+  always_ff @(posedge gated_clk) begin
+    if (show_valid) begin
+      resolved_seq <= show_seq;
+      resolved_epoch <= show_epoch;
+      resolved_entry <= ent_offset;
+      if (tails_held != 4'd0) begin
+        resolved_starts <= tails[tail_read].starts;
+        resolved_end_last <= tails[tail_read].end_last;
+      end else begin
+        resolved_starts <= s5_starts;
+        resolved_end_last <= s5_end_last;
+      end
+    end
+  end
+
+  // select the entry's marks
+  logic [15:0] resolved_start;
+  logic [15:0] resolved_end;
+
+  assign resolved_start = resolved_starts[16*resolved_entry +: 16];
+  assign resolved_end = {resolved_end_last[resolved_entry], resolved_start[15:1]};
 
   always_ff @(posedge gated_clk) begin
-    if (load_tails) begin
-      tail[0] <= tail_next[0];
-      tail[1] <= tail_next[1];
-    end
-    if (load_unresolved) begin
-      unresolved[0] <= unresolved_next[0];
-      unresolved[1] <= unresolved_next[1];
+    if (resolved_valid) begin
+      rewrites[rewrite_write] <= '{seq: resolved_seq, start: resolved_start, end_marks: resolved_end};
     end
   end
-
-  // select the head's marks into the rewrite register
-  logic [15:0] head_start;
-  assign head_start = tail[0].starts[16*head_entry +: 16];
 
   always_ff @(posedge gated_clk) begin
-    if (rewrite_load) begin
-      rewrite_seq <= head_seq;
-      rewrite_epoch <= tail[0].epoch;
-      rewrite_start <= head_start;
-      rewrite_end <= {tail[0].end_last[head_entry], head_start[15:1]};
+    if (rewrite_push) begin
+      rewrite_epoch <= resolved_epoch;
     end
   end
 
-  // drive the map outputs from the head of the unresolved queue
-  assign show_valid = unresolved_valid[0];
-  assign show_seq = unresolved[0].seq;
-  assign show_epoch = unresolved[0].epoch;
-  assign show_map = unresolved[0].map;
+  // drive the head rewrite
+  assign rewrite_seq = rewrites[rewrite_read].seq;
+  assign rewrite_start = rewrites[rewrite_read].start;
+  assign rewrite_end = rewrites[rewrite_read].end_marks;
 
-  assign busy = |tail_valid || |unresolved_valid || rewrite_ready;
+  assign busy = (tails_held != 4'd0) || resolved_valid || (rewrites_held != 4'd0) || show_valid;
 
-  // check the queue invariants
+  // check the queue bounds
+  logic [3:0] tails_next;
+  logic [4:0] outstanding;
+  logic [5:0] head_seq;
+
+  assign tails_next = hit ? tails_hit : tails_miss;
+  assign outstanding = 5'(tails_held) + 5'(resolved_valid) + 5'(rewrites_held);
+  assign head_seq = tails[tail_read].seq;
+
   tail_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push_valid && keep_tail[0] && keep_tail[1]));
+    tails_next <= 4'(DEPTH));
 
-  unresolved_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push_unresolved && unresolved_valid[1] && !resolve));
+  rewrite_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+    rewrites_next <= 4'(DEPTH));
 
-  rewrite_requested_once: assert property (@(posedge clk) disable iff (!rst_n)
-    !(rewrite_load && (rewrite_ready || rw_req)));
+  outstanding_within_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    outstanding <= 5'(DEPTH));
 
-  rewrite_belongs_to_head: assert property (@(posedge clk) disable iff (!rst_n)
-    !rewrite_ready || (tail_valid[0] && head_resolved && (head_seq == rewrite_seq)));
+  show_is_tail_head: assert property (@(posedge clk) disable iff (!rst_n)
+    !(show_valid && tails_any) || (show_seq == head_seq));
 
   tails_share_epoch: assert property (@(posedge clk) disable iff (!rst_n)
-    !tail_valid[1] || (tail_epoch_1 == head_epoch));
+    !(s5_unresolved && tails_any) || (s5_epoch == tail_epoch));
 
-  maps_share_epoch: assert property (@(posedge clk) disable iff (!rst_n)
-    !unresolved_valid[1] || (unresolved_epoch_1 == unresolved_epoch_0));
+  show_is_s5: assert property (@(posedge clk) disable iff (!rst_n)
+    !(show_valid && !tails_any && show_live) || (s5_unresolved && (show_seq == s5_seq)));
 
 endmodule

@@ -139,6 +139,7 @@ module ild_lane_bank
   logic        in_to_skid;
   logic        skid_hold;
   logic        skid_valid_next;
+  logic        outstanding_next;
 
   assign own_stall = s2_valid && !(&lane_done);
   assign s2_leave = s2_valid && !own_stall && !mate_stall;
@@ -164,7 +165,7 @@ module ild_lane_bank
       skid_valid <= skid_valid_next;
       s0_valid <= (skid_move && skid_live) || in_to_s0 || (s0_valid && !s0_move && s0_live);
       s1_valid <= (s0_move && s0_live) || (s1_valid && !s1_move && s1_live);
-      stop <= skid_valid_next;
+      stop <= skid_valid_next || outstanding_next;
       stall <= own_stall;
     end
   end
@@ -348,6 +349,7 @@ module ild_lane_bank
   // hold the chunk and its entry in S5
   logic         s5_valid;
   logic         s5_live;
+  logic         s4_resolved;
   logic         s5_has_entry;
   logic [3:0]   s5_entry;
   logic [5:0]   s5_seq;
@@ -398,7 +400,7 @@ module ild_lane_bank
       s5_map <= s4_map;
       s5_starts <= s4_starts;
       s5_end_last <= s4_end_last;
-      s5_has_entry <= ent_valid && (ent_seq == s4_seq);
+      s5_has_entry <= s4_resolved;
       s5_entry <= ent_offset;
     end
   end
@@ -426,53 +428,55 @@ module ild_lane_bank
   end
 
   // keep tail chunks until their rewrite
-  logic         tail_push;
   logic         show_valid;
   logic [5:0]   show_seq;
   logic [3:0]   show_epoch;
   logic [79:0]  show_map;
   logic         rewrite_send;
-  logic         rewrite_write;
   logic [5:0]   rewrite_seq;
   logic [3:0]   rewrite_epoch;
   logic [15:0]  rewrite_start;
   logic [15:0]  rewrite_end;
   logic         tail_busy;
 
-  assign tail_push = s5_live && !s5_has_entry;
-
   ild_bank_tail u_tail (
     .clk(clk),
     .gated_clk(gated_clk),
     .rst_n(rst_n),
     .epoch_now(epoch_now),
-    .push_valid(tail_push),
-    .push_candidate(s5_valid && !s5_has_entry),
-    .push_seq(s5_seq),
-    .push_epoch(s5_epoch),
-    .push_map(s5_map),
-    .push_starts(s5_starts),
-    .push_end_last(s5_end_last),
     .ent_valid(ent_valid),
     .ent_seq(ent_seq),
     .ent_offset(ent_offset),
-    .slot_free(!s5_valid),
+    .s4_valid(s4_valid),
+    .s4_live(s4_live),
+    .s4_seq(s4_seq),
+    .s4_epoch(s4_epoch),
+    .s4_map(s4_map),
+    .s5_valid(s5_valid),
+    .s5_live(s5_live),
+    .s5_has_entry(s5_has_entry),
+    .s5_seq(s5_seq),
+    .s5_epoch(s5_epoch),
+    .s5_map(s5_map),
+    .s5_starts(s5_starts),
+    .s5_end_last(s5_end_last),
+    .s4_resolved(s4_resolved),
     .show_valid(show_valid),
     .show_seq(show_seq),
     .show_epoch(show_epoch),
     .show_map(show_map),
     .rewrite_send(rewrite_send),
-    .rewrite_write(rewrite_write),
     .rewrite_seq(rewrite_seq),
     .rewrite_epoch(rewrite_epoch),
     .rewrite_start(rewrite_start),
     .rewrite_end(rewrite_end),
     .rw_req(rw_req),
     .tail_count(tail_count),
+    .outstanding_next(outstanding_next),
     .busy(tail_busy)
   );
 
-  // show an unresolved tail ahead of S4, since tails are older
+  // show a tail or S5 ahead of S4, since they are older
   assign map_valid = show_valid || s4_valid;
   assign map_seq = show_valid ? show_seq : s4_seq;
   assign map_epoch = show_valid ? show_epoch : s4_epoch;
@@ -492,8 +496,8 @@ module ild_lane_bank
       wr_rewrite <= 1'b0;
       wr_pending <= 1'b0;
     end else begin
-      wr_valid <= s5_live || rewrite_write;
-      wr_rewrite <= rewrite_write;
+      wr_valid <= s5_live || rewrite_send;
+      wr_rewrite <= rewrite_send;
       wr_pending <= s5_live && !s5_has_entry;
     end
   end
