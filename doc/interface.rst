@@ -293,7 +293,7 @@ is in the core domain and completes after a request and acknowledge
 handshake across the clocks. This takes several pclk cycles (an estimate of
 three to five at 900 MHz on ``clk``), and you must not assume a number.
 ``apb_prdata`` and ``apb_pslverr`` are 0 except in the cycle an access
-completes.
+completes, and ``apb_prdata`` is 0 for a write.
 
 An address not in the table completes with ``apb_pslverr`` high and
 ``apb_prdata`` 0. A write to a read-only register is ignored without an

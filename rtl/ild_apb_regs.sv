@@ -56,9 +56,11 @@ module ild_apb_regs (
   logic core_alive;
   logic acknowledge_sync;
 
+  // Keep this synchronizer out of the APB reset, so an access in the first
+  // cycle after presetn already sees the core state.
   ild_sync u_core_alive_sync (
     .clk(pclk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(core_rst_n),
     .q(core_alive)
   );
@@ -109,21 +111,33 @@ module ild_apb_regs (
 
   // complete the access
   // A core-domain access ends at once with an error while the core is in reset.
+  logic        ready_now;
+  logic        error_now;
+  logic [31:0] read_data;
+
   always_comb begin
-    pready = 1'b1;
-    pslverr = 1'b0;
-    prdata = 32'd0;
+    ready_now = 1'b1;
+    error_now = 1'b0;
+    read_data = 32'd0;
     if (select_id) begin
-      prdata = ID_VALUE;
+      read_data = ID_VALUE;
     end else if (select_control) begin
-      prdata = {12'd0, control[7:4], 6'd0, control[3:2], 6'd0, control[1:0]};
+      read_data = {12'd0, control[7:4], 6'd0, control[3:2], 6'd0, control[1:0]};
     end else if (select_core) begin
-      pready = response_valid || !core_alive;
-      pslverr = access && !response_valid && !core_alive;
-      prdata = response_data & {32{response_valid}};
+      ready_now = response_valid || !core_alive;
+      error_now = !response_valid && !core_alive;
+      read_data = response_data & {32{response_valid}};
     end else begin
-      pslverr = access;
+      error_now = 1'b1;
     end
   end
+
+  // drive read data and error only in the completing cycle
+  logic completing;
+
+  assign completing = access && ready_now && rst_n;
+  assign pready = ready_now;
+  assign pslverr = completing && error_now;
+  assign prdata = read_data & {32{completing && !pwrite}};
 
 endmodule

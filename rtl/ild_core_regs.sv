@@ -148,6 +148,8 @@ module ild_core_regs (
       error_byte <= perr_byte;
     end else if (clear) begin
       error_valid <= 1'b0;
+      error_thread <= 1'b0;
+      error_byte <= 5'd0;
     end
   end
 
