@@ -45,7 +45,9 @@
       "tb/ild_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/x86_lengths.hex"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

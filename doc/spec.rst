@@ -460,10 +460,14 @@ fixed lengths for opcodes that are undefined in 64-bit mode.
 
 The bytes read to find the length are the opcode bytes of the form below,
 then the ModRM byte when the opcode has one, then the SIB byte when present.
-If a read byte lies beyond ``i+14`` the length is 15 (capped). Otherwise, if
-a read byte is not available the lane is open. Otherwise the length is
-``n`` plus the opcode bytes, ModRM, SIB, displacement and immediate, and a
-total above 15 is cut to 15.
+They are taken in that order, and the first read byte that lies beyond
+``i+14`` or is not available decides: beyond ``i+14`` the length is 15
+(capped), not available the lane is open. A later read byte is not looked
+at, even when the form alone already shows that it lies beyond ``i+14``
+(for example ``C4`` at byte 15 of an open chunk after twelve prefixes is
+open, because byte 16 comes first). When every read byte is available and
+within ``i+14``, the length is ``n`` plus the opcode bytes, ModRM, SIB,
+displacement and immediate, and a total above 15 is cut to 15.
 
 .. list-table:: Opcode forms
    :header-rows: 1
