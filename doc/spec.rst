@@ -712,18 +712,28 @@ Tails and rewrites
 
 A chunk that moves from S5 to S6 without its entry is a tail chunk. It is
 written to the queue with its bytes and parity, no marks and the pending
-status, and the bank pushes its sequence number, epoch, exit map and mark
-table into a two-entry tail FIFO. Tails arise behind a bank stall, where the
-mate's chunks and the stalled chain go on while the stall is passed on, and
-after a late entry offset.
+status. Tails arise behind a bank stall, where the mate's chunks and the
+stalled chain go on while the stall is passed on, and after a late entry
+offset.
 
-While the tail FIFO holds an unresolved tail, the bank's ``map_*`` outputs
-show that tail instead of S4, because tails are older than S4. Once the tail
-is resolved, its marks move into the rewrite register and ``rw_req`` pulses
-for one cycle. The rewrite is sent on ``wr_*`` with ``wr_rewrite`` high in
-the first cycle in which S6 has no new chunk, and then the tail FIFO pops.
-``tail_count`` gives the number of tails held. The top's skip counter
-guarantees such a cycle.
+The bank's ``map_*`` outputs show its oldest unresolved chunk: the oldest
+unresolved tail, else S5 when it holds a chunk without entry, else S4. An
+entry is taken only for the chunk shown. A tail that is still unresolved
+when it reaches S6 keeps its sequence number, exit map and mark table in the
+tail queue. A chunk resolved while it sits in S5 is written as a tail too,
+but it needs no map, because its marks are selected from its mark table at
+once. Every resolved tail's marks go into the rewrite queue, and ``rw_req``
+pulses once for each. A rewrite is sent on ``wr_*`` with ``wr_rewrite`` high
+in any cycle in which S6 has no new chunk.
+
+The resolver handles at most two chunks a cycle. Once it falls a cycle behind
+while chunks arrive every cycle, it stays behind until a bubble. So the bank
+raises ``stop`` while any tail or rewrite is outstanding, the thread's
+dispatch pauses, and the resolver catches up. With dispatch paused, a bank
+holds at most seven chunks in S0 to S5 plus the one that entered with the
+last dispatch, so both queues are eight entries deep and cannot overflow.
+``tail_count`` gives the outstanding tails and rewrites, saturated at 3. The
+top's skip counter also creates a write slot for each rewrite.
 
 Queue
 -----
