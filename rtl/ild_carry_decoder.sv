@@ -15,6 +15,8 @@ module ild_carry_decoder (
   input  logic         first_present,
   input  logic         first_closed,
   input  logic         second_closed,
+  input  logic         first_open,
+  input  logic         second_open,
   output logic         carry_room,
   output logic         done,
   output logic [3:0]   done_offset
@@ -50,7 +52,7 @@ module ild_carry_decoder (
   logic [5:0]   entry_tag [2];
   logic [239:0] entry_bytes [2];
   logic [1:0]   entry_run_ready;
-  logic [3:0]   entry_run_length [2][16];
+  logic [4:0]   entry_opcode [2][16];
   logic [15:0]  entry_run_66 [2];
   logic [15:0]  entry_run_67 [2];
   logic [15:0]  entry_run_w [2];
@@ -59,28 +61,47 @@ module ild_carry_decoder (
   logic         stage_valid;
   logic         stage_slot;
 
-  // pop an entry once its chunk resolves closed or its decode ends
-  logic [1:0] pop;
-  logic [1:0] free;
+  // tag compares against the resolve pointer
+  logic [1:0] tag_now;
+  logic [1:0] tag_plus1;
+  logic [1:0] tag_plus2;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      pop[e] = entry_valid[e] && (((entry_tag[e] == rseq_plus1) && first_closed) || ((entry_tag[e] == rseq_plus2) && second_closed) || (stage_valid && (stage_slot == 1'(e))));
-      free[e] = !entry_valid[e] || pop[e];
+      tag_now[e] = (entry_tag[e] == next_rseq);
+      tag_plus1[e] = (entry_tag[e] == rseq_plus1);
+      tag_plus2[e] = (entry_tag[e] == rseq_plus2);
     end
   end
+
+  // pop an entry once its chunk resolves closed or its decode ends
+  logic [1:0] pop;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      pop[e] = entry_valid[e] && ((tag_plus1[e] && first_closed) || (tag_plus2[e] && second_closed) || (stage_valid && (stage_slot == 1'(e))));
+    end
+  end
+
+  // write the bytes into a free slot
+  // Pick the slot and write the bytes from registers alone: a group that needs
+  // an entry is dispatched only while a slot is free. The resolver's outcome
+  // only decides whether the entry turns valid.
+  logic write;
+  logic write_slot;
+
+  assign write = dispatch && head_carry_needed;
+  assign write_slot = entry_valid[0];
+  assign carry_room = (entry_valid != 2'b11);
 
   // drop a push whose predecessor has already resolved closed
   logic resolved_before;
   logic resolved_now;
   logic push;
-  logic push_slot;
 
   assign resolved_before = (next_rseq == successor_seq) && !carry_open;
   assign resolved_now = ((rseq_plus1 == successor_seq) && first_closed) || ((rseq_plus2 == successor_seq) && second_closed);
-  assign push = dispatch && head_carry_needed && !resolved_before && !resolved_now;
-  assign push_slot = !free[0];
-  assign carry_room = (entry_valid != 2'b11);
+  assign push = write && !resolved_before && !resolved_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +110,7 @@ module ild_carry_decoder (
       entry_valid <= 2'b00;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (push && (push_slot == 1'(e))) begin
+        if (push && (write_slot == 1'(e))) begin
           entry_valid[e] <= 1'b1;
         end else if (pop[e]) begin
           entry_valid[e] <= 1'b0;
@@ -100,74 +121,129 @@ module ild_carry_decoder (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (push && (push_slot == 1'(e))) begin
+      if (write && (write_slot == 1'(e))) begin
         entry_tag[e] <= successor_seq;
         entry_bytes[e] <= {successor_data, last_data};
       end
     end
   end
 
-  // run data, one cycle after the push
-  logic fresh_valid;
-  logic fresh_slot;
+  // run data pipeline, two cycles after the push
+  // Cancel the run data in flight on a redirect or a new write into its slot,
+  // so a slot only turns ready with run data of its own bytes.
+  logic class_valid;
+  logic class_slot;
+  logic scan_valid;
+  logic scan_slot;
+  logic class_cancel;
+
+  assign class_cancel = redirect || (write && (write_slot == class_slot));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fresh_valid <= 1'b0;
-      fresh_slot <= 1'b0;
+      class_valid <= 1'b0;
+      scan_valid <= 1'b0;
     end else begin
-      fresh_valid <= push;
-      fresh_slot <= push_slot;
+      class_valid <= push && !redirect;
+      scan_valid <= class_valid && !class_cancel;
     end
   end
 
-  // classify the buffered bytes
-  logic [239:0] fresh_bytes;
+  always_ff @(posedge clk) begin
+    class_slot <= write_slot;
+    scan_slot <= class_slot;
+  end
+
+  // pipeline cycle one: classify the buffered bytes
+  logic [239:0] class_bytes;
   logic [29:0]  is_prefix;
   logic [29:0]  is_66;
   logic [29:0]  is_67;
   logic [29:0]  is_rex_w;
 
-  assign fresh_bytes = entry_bytes[fresh_slot];
+  assign class_bytes = entry_bytes[class_slot];
 
   always_comb begin
     for (int p = 0; p < 30; p++) begin
-      is_66[p] = (fresh_bytes[8*p +: 8] == 8'h66);
-      is_67[p] = (fresh_bytes[8*p +: 8] == 8'h67);
-      is_rex_w[p] = (fresh_bytes[8*p + 4 +: 4] == 4'h4) && fresh_bytes[8*p + 3];
-      case (fresh_bytes[8*p +: 8])
+      is_66[p] = (class_bytes[8*p +: 8] == 8'h66);
+      is_67[p] = (class_bytes[8*p +: 8] == 8'h67);
+      is_rex_w[p] = (class_bytes[8*p + 4 +: 4] == 4'h4) && class_bytes[8*p + 3];
+      case (class_bytes[8*p +: 8])
         8'h26, 8'h2E, 8'h36, 8'h3E, 8'h64, 8'h65, 8'h66, 8'h67, 8'hF0, 8'hF2, 8'hF3: is_prefix[p] = 1'b1;
-        default: is_prefix[p] = (fresh_bytes[8*p + 4 +: 4] == 4'h4);
+        default: is_prefix[p] = (class_bytes[8*p + 4 +: 4] == 4'h4);
       endcase
     end
   end
 
-  // prefix run from every lane position, capped at 15 bytes
-  logic [15:0] in_run [16];
-  logic [3:0]  run_length [16];
-  logic [15:0] run_66;
-  logic [15:0] run_67;
-  logic [15:0] run_w;
+  logic [29:0] scan_prefix;
+  logic [29:0] scan_66;
+  logic [29:0] scan_67;
+  logic [29:0] scan_rex_w;
+
+  always_ff @(posedge clk) begin
+    if (class_valid) begin
+      scan_prefix <= is_prefix;
+      scan_66 <= is_66;
+      scan_67 <= is_67;
+      scan_rex_w <= is_rex_w;
+    end
+  end
+
+  // pipeline cycle two: log-step run scan
+  // span level k at p: positions p to p+2^k-1
+  // Treat position 30, past the buffer, as a stop: only a capped run reaches it.
+  logic [30:0] span_pass [5];
+  logic [4:0]  span_stop [5][31];
+  logic [30:0] span_66 [5];
+  logic [30:0] span_67 [5];
+  logic [30:0] span_w [5];
+
+  always_comb begin
+    for (int p = 0; p < 31; p++) begin
+      span_stop[0][p] = 5'(p);
+      if (p < 30) begin
+        span_pass[0][p] = scan_prefix[p];
+        span_66[0][p] = scan_66[p];
+        span_67[0][p] = scan_67[p];
+        span_w[0][p] = (p > 0) && scan_rex_w[(p > 0) ? p - 1 : 0];
+      end else begin
+        span_pass[0][p] = 1'b0;
+        span_66[0][p] = 1'b0;
+        span_67[0][p] = 1'b0;
+        span_w[0][p] = 1'b0;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < 31; p++) begin
+        if (p + (1 << k) < 31) begin
+          span_pass[k + 1][p] = span_pass[k][p] && span_pass[k][p + (1 << k)];
+          span_stop[k + 1][p] = span_pass[k][p] ? span_stop[k][p + (1 << k)] : span_stop[k][p];
+          span_66[k + 1][p] = span_66[k][p] || (span_pass[k][p] && span_66[k][p + (1 << k)]);
+          span_67[k + 1][p] = span_67[k][p] || (span_pass[k][p] && span_67[k][p + (1 << k)]);
+          span_w[k + 1][p] = span_pass[k][p] ? span_w[k][p + (1 << k)] : span_w[k][p];
+        end else begin
+          span_pass[k + 1][p] = 1'b0;
+          span_stop[k + 1][p] = span_pass[k][p] ? 5'd30 : span_stop[k][p];
+          span_66[k + 1][p] = span_66[k][p];
+          span_67[k + 1][p] = span_67[k][p];
+          span_w[k + 1][p] = span_pass[k][p] ? 1'b0 : span_w[k][p];
+        end
+      end
+    end
+  end
+
+  // opcode position and flags per lane
+  logic [4:0]  lane_opcode [16];
+  logic [15:0] lane_66;
+  logic [15:0] lane_67;
+  logic [15:0] lane_w;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      in_run[j][0] = is_prefix[j];
-      for (int k = 1; k < 15; k++) begin
-        in_run[j][k] = in_run[j][k - 1] && is_prefix[j + k];
-      end
-      in_run[j][15] = 1'b0;
-      run_length[j] = 4'd0;
-      run_66[j] = 1'b0;
-      run_67[j] = 1'b0;
-      run_w[j] = 1'b0;
-      for (int k = 0; k < 15; k++) begin
-        if (in_run[j][k]) begin
-          run_length[j] = 4'(k + 1);
-        end
-        run_66[j] = run_66[j] || (in_run[j][k] && is_66[j + k]);
-        run_67[j] = run_67[j] || (in_run[j][k] && is_67[j + k]);
-        run_w[j] = run_w[j] || (in_run[j][k] && !in_run[j][k + 1] && is_rex_w[j + k]);
-      end
+      lane_opcode[j] = span_pass[4][j] ? 5'(j + 15) : span_stop[4][j];
+      lane_66[j] = span_66[4][j];
+      lane_67[j] = span_67[4][j];
+      lane_w[j] = scan_prefix[j] && span_w[4][j];
     end
   end
 
@@ -176,9 +252,9 @@ module ild_carry_decoder (
       entry_run_ready <= 2'b00;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (push && (push_slot == 1'(e))) begin
+        if (write && (write_slot == 1'(e))) begin
           entry_run_ready[e] <= 1'b0;
-        end else if (fresh_valid && (fresh_slot == 1'(e))) begin
+        end else if (scan_valid && (scan_slot == 1'(e))) begin
           entry_run_ready[e] <= 1'b1;
         end
       end
@@ -187,37 +263,52 @@ module ild_carry_decoder (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (fresh_valid && (fresh_slot == 1'(e))) begin
-        entry_run_length[e] <= run_length;
-        entry_run_66[e] <= run_66;
-        entry_run_67[e] <= run_67;
-        entry_run_w[e] <= run_w;
+      if (scan_valid && (scan_slot == 1'(e))) begin
+        entry_opcode[e] <= lane_opcode;
+        entry_run_66[e] <= lane_66;
+        entry_run_67[e] <= lane_67;
+        entry_run_w[e] <= lane_w;
       end
     end
   end
 
-  // cycle one: find the opcode position of the open lane
-  logic [1:0] match;
-  logic       start;
-  logic       slot;
+  // registered entry of the open chunk
+  // Choose the slot a cycle ahead from the resolver's outcome, so the first
+  // decode cycle starts from registers alone.
+  logic       open_next;
+  logic [1:0] hit_next;
+  logic [1:0] hit;
+
+  assign open_next = !redirect && ((carry_open && !stage_valid) || first_open || second_open);
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      match[e] = entry_valid[e] && entry_run_ready[e] && (entry_tag[e] == next_rseq);
+      hit_next[e] = open_next && entry_valid[e] && !pop[e] && (entry_run_ready[e] || (scan_valid && (scan_slot == 1'(e))))
+                    && (carry_open ? tag_now[e] : (first_open ? tag_plus1[e] : tag_plus2[e]));
     end
   end
 
-  assign start = carry_open && (match != 2'b00) && !stage_valid && !redirect;
-  assign slot = match[1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit <= 2'b00;
+    end else begin
+      hit <= hit_next;
+    end
+  end
 
-  logic [3:0]   lane_run;
+  // cycle one: find the opcode position of the open lane
+  logic start;
+  logic slot;
+
+  assign start = (hit != 2'b00) && !stage_valid;
+  assign slot = hit[1];
+
   logic [4:0]   opcode_position;
   logic [287:0] window_bytes;
   logic [47:0]  body;
   logic [5:0]   body_avail;
 
-  assign lane_run = entry_run_length[slot][carry_lane];
-  assign opcode_position = 5'(carry_lane) + 5'(lane_run);
+  assign opcode_position = entry_opcode[slot][carry_lane];
   assign window_bytes = {48'd0, entry_bytes[slot]};
 
   always_comb begin
@@ -240,7 +331,7 @@ module ild_carry_decoder (
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= start;
+      stage_valid <= start && !redirect;
     end
   end
 
@@ -249,7 +340,7 @@ module ild_carry_decoder (
       stage_slot <= slot;
       stage_body <= body;
       stage_avail <= body_avail;
-      stage_run <= lane_run;
+      stage_run <= 4'(opcode_position - 5'(carry_lane));
       stage_lane <= carry_lane;
       stage_66 <= entry_run_66[slot][carry_lane];
       stage_67 <= entry_run_67[slot][carry_lane];
@@ -259,6 +350,7 @@ module ild_carry_decoder (
 
   // cycle two: length of the open instruction
   logic [3:0] length;
+  logic       length_open;
 
   ild_length_decode u_length (
     .body(stage_body),
@@ -268,18 +360,30 @@ module ild_carry_decoder (
     .f67(stage_67),
     .rex_w(stage_w),
     .length(length),
-    .open()
+    .open(length_open)
   );
 
   // end position in the successor chunk
   assign done = stage_valid;
   assign done_offset = stage_lane + length;
 
-  // check the buffer
+  // check the buffer and the registered slot choice
+  logic [1:0] match;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      match[e] = entry_valid[e] && entry_run_ready[e] && tag_now[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && !redirect) begin
-      assert (!push || (free != 2'b00));
-      assert (!(carry_open && first_present) || (entry_valid[0] && (entry_tag[0] == next_rseq)) || (entry_valid[1] && (entry_tag[1] == next_rseq)));
+      assert (!write || !entry_valid[write_slot]);
+      assert (!(carry_open && first_present) || (entry_valid[0] && tag_now[0]) || (entry_valid[1] && tag_now[1]));
+      assert (hit != 2'b11);
+      assert (!(carry_open && !stage_valid) || (hit == match));
+      assert (carry_open || (hit == 2'b00));
+      assert (!stage_valid || !length_open || (stage_run == 4'd15));
     end
   end
 

@@ -65,13 +65,13 @@ module ild_fetch_capture (
 
   // FIFO occupancy
   logic [1:0] count;
-  logic       pop;
   logic [1:0] count_next;
 
   // A group that needs a carry buffer entry waits for room in the buffer.
+  // Keep the redirect pin off the dispatch for timing: a chunk dispatched in
+  // the redirect cycle carries the old epoch, and its bank drops it.
   assign head_valid = (count != 2'd0);
-  assign pop = head_valid && dispatch_go && (carry_room || !head_carry_needed);
-  assign dispatch = pop && !redirect;
+  assign dispatch = head_valid && dispatch_go && (carry_room || !head_carry_needed);
 
   always_comb begin
     count_next = count;
@@ -125,9 +125,9 @@ module ild_fetch_capture (
   logic load_second;
   logic head_from_second;
 
-  assign head_from_second = pop && (count == 2'd2);
-  assign load_head = head_from_second || (handshake_take && ((count == 2'd0) || ((count == 2'd1) && pop)));
-  assign load_second = handshake_take && (((count == 2'd1) && !pop) || ((count == 2'd2) && pop));
+  assign head_from_second = dispatch && (count == 2'd2);
+  assign load_head = head_from_second || (handshake_take && ((count == 2'd0) || ((count == 2'd1) && dispatch)));
+  assign load_second = handshake_take && (((count == 2'd1) && !dispatch) || ((count == 2'd2) && dispatch));
 
   // gate the slot clocks
   logic head_clock;

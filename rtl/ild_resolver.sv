@@ -21,6 +21,8 @@ module ild_resolver (
   output logic        first_present,
   output logic        first_closed,
   output logic        second_closed,
+  output logic        first_open,
+  output logic        second_open,
   output logic [1:0]  open_count
 );
 
@@ -71,9 +73,13 @@ module ild_resolver (
   // events for the carry buffer and the counters
   assign first_closed = first_ok && !first_exit[4];
   assign second_closed = second_ok && !second_exit[4];
-  assign open_count = 2'(first_ok && first_exit[4]) + 2'(second_ok && second_exit[4]);
+  assign first_open = first_ok && first_exit[4];
+  assign second_open = second_ok && second_exit[4];
+  assign open_count = 2'(first_open) + 2'(second_open);
 
   // carry and resolve pointer
+  // Test the open carry first, so the decoder's late result passes the fewest
+  // selects: no chunk resolves while the carry is open.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_rseq <= 6'd0;
@@ -83,6 +89,11 @@ module ild_resolver (
       next_rseq <= {5'd0, redirect_offset[4]};
       carry_open <= 1'b0;
       carry_value <= redirect_offset[3:0];
+    end else if (carry_open) begin
+      if (decoder_done) begin
+        carry_open <= 1'b0;
+        carry_value <= decoder_offset;
+      end
     end else if (second_ok) begin
       next_rseq <= next_rseq + 6'd2;
       carry_open <= second_exit[4];
@@ -91,9 +102,6 @@ module ild_resolver (
       next_rseq <= second_seq;
       carry_open <= first_exit[4];
       carry_value <= first_exit[3:0];
-    end else if (carry_open && decoder_done) begin
-      carry_open <= 1'b0;
-      carry_value <= decoder_offset;
     end
   end
 

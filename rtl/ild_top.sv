@@ -125,6 +125,8 @@ module ild_top
     logic         first_present;
     logic         first_closed;
     logic         second_closed;
+    logic         first_open;
+    logic         second_open;
     logic         decoder_done;
     logic [3:0]   decoder_offset;
 
@@ -187,6 +189,8 @@ module ild_top
       .first_present(first_present),
       .first_closed(first_closed),
       .second_closed(second_closed),
+      .first_open(first_open),
+      .second_open(second_open),
       .open_count(open_count[2*t +: 2])
     );
 
@@ -205,6 +209,8 @@ module ild_top
       .first_present(first_present),
       .first_closed(first_closed),
       .second_closed(second_closed),
+      .first_open(first_open),
+      .second_open(second_open),
       .carry_room(carry_room),
       .done(decoder_done),
       .done_offset(decoder_offset)
