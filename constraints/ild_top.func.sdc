@@ -47,17 +47,17 @@ set_input_delay {*}$apb -min 0 [get_ports {apb_paddr* apb_psel apb_penable apb_p
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# Scan ports, idle in this mode, with chain 63 in the APB domain
-set core_scan_in [delete_from_list [get_ports scan_in*] [get_ports {scan_in[63]}]]
-set core_scan_out [delete_from_list [get_ports scan_out*] [get_ports {scan_out[63]}]]
+# Scan ports, idle in this mode, with chain 99 in the APB domain
+set core_scan_in [delete_from_list [get_ports scan_in*] [get_ports {scan_in[99]}]]
+set core_scan_out [delete_from_list [get_ports scan_out*] [get_ports {scan_out[99]}]]
 set_input_delay {*}$core -max 100 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$apb -max 100 [get_ports {scan_in[63]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[63]}]
-set_output_delay {*}$apb -max 100 [get_ports {scan_out[63]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[63]}]
+set_input_delay {*}$apb -max 100 [get_ports {scan_in[99]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[99]}]
+set_output_delay {*}$apb -max 100 [get_ports {scan_out[99]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[99]}]
 
 # APB and core crossings
 # Every crossing goes through a two-flop synchronizer or is held data that a

@@ -25,9 +25,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival apb_clk]
 
-# APB ports and chain 63 at a fifth of the shift period
-set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in[63]}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[63]}]
+# APB ports and chain 99 at a fifth of the shift period
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in[99]}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[99]}]
 set_input_delay {*}$apb -max 2000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 2000 $apb_outputs

@@ -182,7 +182,7 @@ Top level
    * - ``scan_in``, ``scan_out``
      - in, out
      - 100
-     - As for the partitions. Chain 63 holds the APB domain and is timed on
+     - As for the partitions. Chain 99 holds the APB domain and is timed on
        ``apb_clk``.
 
 Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF at every

@@ -143,8 +143,8 @@ its scan pins on its east edge.
    ``redirect_*``, ``apb_*``, ``pclk``,       west     at the height of the middle channel
    ``presetn``
    ``dec_*``                                  south    under the queue's own decode pins
-   ``scan_*[55:48]``                          east     beside the queue's scan pins
-   ``scan_*[63:56]``, ``scan_en``,            east     at the height of the middle channel
+   ``scan_*[87:80]``                          east     beside the queue's scan pins
+   ``scan_*[99:88]``, ``scan_en``,            east     at the height of the middle channel
    ``test_mode``
    =========================================  =======  ==========================================
 

@@ -83,10 +83,10 @@ cycle within their budget, and ``apb_pready`` is gated by the APB reset.
 Scan
 ----
 
-The macro has 64 scan chains of at most 400 flops each, with the chain
-inputs and outputs on the east edge. Bits ``[12b+11:12b]`` belong to bank
-``b``, ``[55:48]`` to the queue and ``[63:56]`` to the top. A chain stays
-within one level and one clock domain, and chain 63 is the one on ``pclk``.
+The macro has 100 scan chains of at most 400 flops each, with the chain
+inputs and outputs on the east edge. Bits ``[20b+19:20b]`` belong to bank
+``b``, ``[87:80]`` to the queue and ``[99:88]`` to the top. A chain stays
+within one level and one clock domain, and chain 99 is the one on ``pclk``.
 The chain ports have 2.0 ns in and out at the 10 ns shift period. For shift, run both clocks at 100 MHz
 with ``scan_en`` and ``test_mode`` high. ``test_mode`` opens every clock gate.
 Hold both low in functional mode.

@@ -183,14 +183,14 @@ uncertainty. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with
      - Test mode, held high in mode ``shift`` and low in mode ``func``
    * - ``scan_in``
      - in
-     - 64
+     - 100
      - east
      - 2.0 ns in mode ``shift``
-     - Chain inputs: ``[12b+11:12b]`` bank ``b``, ``[55:48]`` queue,
-       ``[63:56]`` top. Chain 63 is on ``pclk``, every other chain on ``clk``
+     - Chain inputs: ``[20b+19:20b]`` bank ``b``, ``[87:80]`` queue,
+       ``[99:88]`` top. Chain 99 is on ``pclk``, every other chain on ``clk``
    * - ``scan_out``
      - out
-     - 64
+     - 100
      - east
      - 2.0 ns in mode ``shift``
      - Chain outputs, same order

@@ -54,16 +54,16 @@ instantiated with a parameter override.
      - 4 (legal 2 to 4)
      - Prefix bytes a lane resolves in one pass
    * - ``BANK_SCAN_CHAINS``
-     - 12
+     - 20
      - Scan chains in each lane bank
    * - ``QUEUE_SCAN_CHAINS``
      - 8
      - Scan chains in the queue
    * - ``TOP_SCAN_CHAINS``
-     - 8
+     - 12
      - Scan chains in the top's own logic
    * - ``SCAN_CHAINS``
-     - 64
+     - 100
      - Four banks, queue and top
 
 ``PREFIXES_PER_PASS`` is fixed after the first synthesis at the value whose
@@ -138,19 +138,19 @@ and are balanced. The scan ports exist in the RTL of every level with
      - ``scan_in`` and ``scan_out`` bits
      - Flop capacity at 400 per chain
    * - Bank ``b``
-     - 12
-     - ``[12b+11:12b]``
-     - 4,800
+     - 20
+     - ``[20b+19:20b]``
+     - 8,000
    * - Queue
      - 8
-     - ``[55:48]``
+     - ``[87:80]``
      - 3,200
    * - Top
-     - 8
-     - ``[63:56]``
-     - 3,200
+     - 12
+     - ``[99:88]``
+     - 4,800
 
-Chain 63 holds the top's APB-domain flops and shifts on ``pclk``. Every other
+Chain 99 holds the top's APB-domain flops and shifts on ``pclk``. Every other
 chain is in the core domain and shifts on ``clk``.
 
 Conventions
@@ -332,8 +332,10 @@ Dispatch
 
 The FIFO head group of thread ``t`` is dispatched at edge ``n+1`` when, in
 cycle ``n``, the head is valid, the ``stop`` output of neither of the
-thread's banks is high, the thread's skip counter is 0 and the thread has no
-redirect. In a cycle in which the skip counter is above 0, the thread does
+thread's banks is high, the thread's skip counter is 0 and, when the head
+needs a carry buffer entry, a buffer slot is free. The decision uses
+registers only. A head dispatched in its thread's redirect cycle carries the
+old epoch, and the bank drops it. In a cycle in which the skip counter is above 0, the thread does
 not dispatch and the counter decrements. Each ``rw_req`` pulse of either bank
 of the thread adds one to the counter, which saturates at 3. The skipped
 dispatch gives a rewrite its queue write slot.
@@ -676,10 +678,12 @@ Carry decoder
 The carry decoder of each thread sits beside its fetch capture. It keeps a
 two-entry buffer, each entry tagged with a chunk ``s`` and holding 30 bytes
 (chunk ``s`` bytes 0 to 15 and chunk ``s+1`` bytes 0 to 13) with run data
-per position. An entry is pushed at the capture edge of a group whose first
-taken chunk is ``s+1`` when chunk ``s`` was dispatched two or more edges
-earlier, which is the only case in which ``s`` can be open. An entry is
-popped when ``s`` resolves, open or not.
+per position. An entry is pushed when a group whose first taken chunk is
+``s+1`` is dispatched and chunk ``s`` was dispatched two or more edges
+earlier, which is the only case in which ``s`` can be open. Its run data (the
+opcode position after the prefix run from every byte, and the run's 66h, 67h
+and REX.W flags) is computed over the next two cycles. An entry is popped
+when ``s`` resolves, open or not.
 
 When the carry opens at lane ``j`` of chunk ``s``, the decoder uses the entry
 tagged ``s``:

@@ -106,7 +106,7 @@ proc fed_from_other_domain {inst domain domain_of} {
   return 0
 }
 
-# Read the chain ports of each domain, such as "clk:0-11 pclk:63"
+# Read the chain ports of each domain, such as "clk:0-19 pclk:99"
 set ports [dict create]
 foreach entry $::env(SCAN_CHAIN_PORTS) {
   lassign [split $entry :] domain range

@@ -28,7 +28,7 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export SCAN_CHAIN_PORTS = clk:0-11
+export SCAN_CHAIN_PORTS = clk:0-19
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_tree.tcl
 
