@@ -432,7 +432,8 @@ The six counters of each thread are 32 bits wide and wrap. CHUNKS counts
 chunks taken at fetch, BYTES the bytes handed to decode (the sum of
 ``dec_count`` over the thread's windows taken), STALLS the cycles in which
 either bank of the thread stalls for an extra prefix pass, OPENS the chunks
-resolved with an open exit, REWRITES the rewrites requested and REDIRECTS the
+resolved with an open exit, REWRITES the rewrites requested (a tail of a redirected stream is dropped
+without a request, also when it resolves at the redirect edge) and REDIRECTS the
 redirects. A read returns the value at one core edge during the access.
 
 Resets

@@ -464,7 +464,8 @@ The bytes read to find the length are the opcode bytes of the form below,
 then the ModRM byte when the opcode has one, then the SIB byte when present.
 They are taken in that order, and the first read byte that lies beyond
 ``i+14`` or is not available decides: beyond ``i+14`` the length is 15
-(capped), not available the lane is open. A later read byte is not looked
+(capped), not available the lane is open, and a byte that is both is taken
+as beyond ``i+14``. A later read byte is not looked
 at, even when the form alone already shows that it lies beyond ``i+14``
 (for example ``C4`` at byte 15 of an open chunk after twelve prefixes is
 open, because byte 16 comes first). When every read byte is available and
