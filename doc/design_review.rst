@@ -6,8 +6,10 @@ work began, by working concrete cases through it. Each row is a fault shown
 with such a case, the fix now in the design, and the bench run or flow run
 that must show it. Rows R1 to R11 come from that first pass. Rows R12 to R16
 were found afterwards in the corrected architecture plan, and each of them
-changed the specification. Runs are named by their ``+test`` name in
-the verification plan of the specification. No run has been made yet.
+changed the specification. Rows R17 and R18 came from the first
+integration runs and changed the design again. Runs are named by their
+``+test`` name in the verification plan of the specification. "Passes"
+means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ the verification plan of the specification. No run has been made yet.
      - Look-ahead comes from the mate slot's capture FIFO head into the
        bank's north edge, and can load until the chunk enters S2 (see R14).
      - ``latency``, ``workload`` (burst figure)
-     - not run yet
+     - passes
    * - R2
      - high
      - After a one-cycle fetch gap the carry decoder had one cycle, so an
@@ -38,7 +40,7 @@ the verification plan of the specification. No run has been made yet.
        Spacing after an open chunk now follows from dispatch (R13), and the
        fetch-side hold of the first fix is removed (R14).
      - ``bubble``, ``prefix``
-     - not run yet
+     - passes
    * - R3
      - medium
      - The read side served only threads with 32 bytes ready, so a lone
@@ -46,7 +48,7 @@ the verification plan of the specification. No run has been made yet.
      - A thread waiting four cycles goes next with a partial window, and a
        partial window goes at once when no thread is full (R15).
      - ``lone``
-     - not run yet
+     - passes
    * - R4
      - high
      - The latency table crossed the top-to-bank entry path and the mate
@@ -54,7 +56,7 @@ the verification plan of the specification. No run has been made yet.
      - A register at every partition boundary, and the resolver loads the
        entry register inside the bank. The design spends exactly 14 cycles.
      - ``latency`` (``FIGURE latency_cycles``)
-     - not run yet
+     - passes
    * - R5
      - medium
      - The 6 um middle channel west of the center carried about 263 signals
@@ -63,7 +65,7 @@ the verification plan of the specification. No run has been made yet.
        counts tracks per cross-section, and the bus table records the
        routed figures.
      - Global route of the top, overflow report in runs/
-     - not run yet
+     - not run yet for the top; the routed lane bank had no overflow
    * - R6
      - medium
      - A registered ``dec_ready`` let a window leave only every second
@@ -73,7 +75,7 @@ the verification plan of the specification. No run has been made yet.
        buffer behind it. Each bank has a one-chunk skid reported by
        ``stop``, and the capture FIFO holds two groups.
      - ``backpressure``, ``workload`` (decode figure), ``prefix``
-     - not run yet
+     - passes
    * - R7
      - medium
      - The ``cells`` limits are twice the estimates, and synthesis may reach
@@ -84,7 +86,8 @@ the verification plan of the specification. No run has been made yet.
        The size report gives the totals for ``PREFIXES_PER_PASS`` 2, 3
        and 4.
      - Size report at the first synthesis, floorplan check in CI
-     - not run yet
+     - run: every level is under its limit but over its estimate
+       (bank 30,687 cells against 22,000); see R18
    * - R8
      - high
      - A redirect registered in the center and again in the queue let two
@@ -93,7 +96,7 @@ the verification plan of the specification. No run has been made yet.
        the thread's windows from the next cycle. Only the window shown in
        the redirect cycle may be old.
      - ``redirect``, also under back-pressure
-     - not run yet
+     - passes
    * - R9
      - medium
      - With synchronous resets, ``fetch_ready``, ``dec_valid`` and
@@ -102,14 +105,14 @@ the verification plan of the specification. No run has been made yet.
      - The three outputs are ANDed at the port with their domain's
        asynchronously asserted reset.
      - ``reset_core``, ``reset_apb`` (asserted in mid-transfer)
-     - not run yet
+     - passes
    * - R10
      - medium
      - Registers behind a closed clock gate missed their synchronous reset,
        so a window from before a core reset stayed on the port.
      - Every clock gate's enable includes its domain's reset.
      - ``reset_core`` under decode back-pressure
-     - not run yet
+     - passes
    * - R11
      - medium
      - A parity error lasts one core cycle, and a sticky record in the APB
@@ -117,7 +120,7 @@ the verification plan of the specification. No run has been made yet.
      - The record lives in the core domain and is read through the request
        and acknowledge handshake.
      - ``parity``
-     - not run yet
+     - passes
    * - R12
      - high
      - An open instruction with more prefixes than one pass resolves (four
@@ -127,7 +130,7 @@ the verification plan of the specification. No run has been made yet.
      - The carry decoder skips a prefix run of any length in its first
        cycle, using run data computed while the bytes wait in its buffer.
      - ``prefix`` (carry-decoder case), ``random``
-     - not run yet
+     - passes
    * - R13
      - high
      - A one-cycle dispatch delay after a lone chunk (a stall or a rewrite
@@ -137,7 +140,7 @@ the verification plan of the specification. No run has been made yet.
        chunk's successor enters its bank at least three edges later, and a
        late entry offset only makes a tail chunk.
      - ``prefix``, ``redirect``
-     - not run yet
+     - passes
    * - R14
      - high
      - With fetch alternating threads one pair a cycle, every gap triggered
@@ -145,7 +148,7 @@ the verification plan of the specification. No run has been made yet.
      - Look-ahead loads until edge 4, which spends the fourteenth cycle of
        the latency bound, and the hold rule is removed.
      - ``bubble`` (alternating threads)
-     - not run yet
+     - passes
    * - R15
      - high
      - A lone chunk waited for the four-cycle age rule and missed the
@@ -153,11 +156,37 @@ the verification plan of the specification. No run has been made yet.
      - A partial window is issued at once when no thread has 32 bytes
        ready. The age rule stays for a thread competing with full windows.
      - ``lone``, ``latency``
-     - not run yet
+     - passes
    * - R16
      - high
      - A bank that froze at once took look-ahead bytes from a later chunk,
        because the successor had moved on before the frozen stage loaded.
      - Look-ahead registers load while frozen, matched by sequence number.
      - ``prefix``
-     - not run yet
+     - passes
+   * - R17
+     - high
+     - With both threads streaming and prefix runs stalling a bank, the
+       resolver (two chunks a cycle, one map a bank) fell a cycle behind.
+       Every following chunk of that bank then missed its entry, became a
+       tail, and the two-entry tail store overflowed.
+     - A bank shows S5's map when S5 waits for its entry, so a late chunk
+       is resolved a cycle later and only its marks are kept for a rewrite.
+       ``stop`` pauses dispatch while any tail or rewrite is outstanding, so
+       the resolver catches up. Both queues hold eight entries, the most a
+       bank can hold when dispatch pauses.
+     - ``prefix``, ``random``, ``workload``, bank assertions on overflow
+     - passes
+   * - R18
+     - medium
+     - The plan's sizing rule picks ``PREFIXES_PER_PASS`` 2 (146,301 placed
+       cells, nearest 120,000, against 149,705 at 4). At 2 the workload
+       gives 29.92 bytes a cycle to decode, under the required 32, because
+       runs of three or four prefix or REX bytes anywhere in a chunk stall
+       a bank, and the latency run fails.
+     - The requirements hold over the plan: the parameter stays at 4 and
+       the deviation is listed. The size differs by 2.3% only.
+     - ``workload``, ``latency`` with the parameter at 2 (bench on a scratch
+       copy)
+     - fails at 2, passes at 4
+
