@@ -1,0 +1,32 @@
+# Lane bank layout after placement: clock tree, routing, fill and final views
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# Corners: setup at SS, hold at SS and FF, repaired together
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Clock tree: the port budgets follow the tree, so the constraints are read again
+# after it is built and timing is repaired there, not by the stock step
+export BANK_SDC = $(PROJECT_DIR)/constraints/ild_lane_bank.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_ild_lane_bank.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_ild_lane_bank.tcl
+
+# Timing repair. Extraction reads hold on scan-port paths about 6 ps below the global
+# route's estimate, and the top's flat timing another 4 to 6 ps below the block's own.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 0
+
+# Global route, with a smaller reserve on the vertical layers, antenna repair and
+# incremental timing repair, then hold at the late entry-port registers
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_lane_bank.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_lane_bank.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route and fill
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final report with parasitics read into each corner
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_route_ild_lane_bank.tcl

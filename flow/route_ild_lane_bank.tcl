@@ -1,0 +1,39 @@
+# Lane bank global route hooks, sourced before the route and after the flow's repair
+
+# Before the route: the vertical layers carry the 110 entry and exit-map nets from the
+# south-east pins into the rows above them, which placement left 95% full, and there
+# the platform's 25% reserve leaves one to four tracks short, though the detailed router
+# routes that corner clean. Keep 20% of M3 and M5 in reserve.
+if {![info exists ::bank_route_hook]} {
+  set ::bank_route_hook pre
+  set_global_routing_layer_adjustment M3 0.20
+  set_global_routing_layer_adjustment M5 0.20
+  return
+}
+
+# Late entry-port registers, the loads of the late clock leaves
+set late_flops {}
+foreach leaf [get_cells bank_late_leaf_*] {
+  set net [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction==output"]]
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    lappend late_flops [get_cells -of_objects $pin]
+  }
+}
+
+# Hold at their D pins, which the flow's repair left locked
+unset_dont_touch $late_flops
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_late_hold.rpt
+set_dont_touch $late_flops
+estimate_parasitics -global_routing
+
+# Timing at global route
+puts "Bank global route: [llength $late_flops] late registers"
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
