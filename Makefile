@@ -5,11 +5,13 @@ LEVELS := ild_lane_bank ild_queue ild_top
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: help bench early ci size-report equiv-placed clean $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
+.PHONY: help bench mutants early ci ci-steps size-report equiv-placed clean \
+  $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
 
 help:
 	@echo "make synth-LEVEL         synthesize ild_lane_bank, ild_queue or ild_top"
 	@echo "make bench               sign-off design and bench checks of every level"
+	@echo "make mutants             design, bench and mutant checks of the top"
 	@echo "make early               constraint checks of every level"
 	@echo "make early-LEVEL         constraint checks on the placed or synthesized level"
 	@echo "make equiv-LEVEL NETLIST=file   equivalence of a netlist with the RTL"
@@ -29,6 +31,12 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 # The levels share one bench, so they run side by side on fewer cores each
 bench:
 	$(MAKE) --no-print-directory -j 3 SIGNOFF_CORES=4 $(addprefix bench-,$(LEVELS))
+
+# Mutants of the bench, with the top's design and bench checks. The partitions'
+# benches are the top's bench, so the mutants run once, at the top.
+mutants:
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(call config,ild_top) --only lock,design,bench,mutants \
+	  --out build/signoff-ild_top-mutants
 
 # Early constraint checks, on the placed DEF where one exists, else on the netlist
 placed_def = $(firstword $(wildcard build/$(1)/pnr/$(1).placed.def))
@@ -54,27 +62,63 @@ size-report: synth-ild_lane_bank synth-ild_queue synth-ild_top
 equiv-placed:
 	$(MAKE) --no-print-directory equiv-ild_lane_bank NETLIST=build/ild_lane_bank/pnr/ild_lane_bank.placed.v
 
-# Steps that CI runs, in order, stopping at the first failure
-CI_STEPS := bench synth-ild_lane_bank synth-ild_queue synth-ild_top
-ifneq ($(wildcard flow/pnr.mk),)
-CI_STEPS += place-ild_lane_bank equiv-placed check-floorplan
-endif
-CI_STEPS += early
+# Continuous integration
+# Each step is a target of its own, with its output in build/ci/STEP.log. Steps
+# that nothing orders run side by side, the mutants on eight cores and the rest on
+# four each; within a step, make runs one job at a time and stops at the first
+# error, as it does by hand. A step whose prerequisite failed does not run and
+# counts as failed.
+CI_DIR := build/ci
+CI_JOBS ?= 3
+CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
+  place-ild_lane_bank place-ild_queue equiv-placed place-ild_top \
+  early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case \
+  bench-ild_lane_bank bench-ild_queue
+CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
+ci_settings_mutants := SIGNOFF_CORES=8
+
+# Order of the steps: placement follows synthesis, the top follows its partitions,
+# and the checks of a layout follow its placement
+ci-place-ild_lane_bank: ci-synth-ild_lane_bank
+ci-place-ild_queue: ci-synth-ild_queue
+ci-place-ild_top: ci-synth-ild_top ci-place-ild_lane_bank ci-place-ild_queue
+ci-equiv-placed: ci-place-ild_lane_bank
+$(addprefix ci-early-,$(LEVELS)): ci-early-%: ci-place-%
+ci-check-floorplan: $(addprefix ci-place-,$(LEVELS))
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	@mkdir -p $(CI_DIR)
+	@echo "=== $* started"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j 1 -S $(CI_SETTINGS) $(ci_settings_$*) $* > $(CI_DIR)/$*.log 2>&1; then \
+	  touch $(CI_DIR)/$*.passed; \
+	  echo "=== $* passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "=== $* failed in $$(( $$(date +%s) - start )) s; the end of $(CI_DIR)/$*.log:"; \
+	  tail -n 30 $(CI_DIR)/$*.log | sed 's/^/    /'; \
+	  exit 1; \
+	fi
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-steps; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if [ -e $(CI_DIR)/$$step.passed ]; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \
-	    echo "=== $$step failed"; \
-	    break; \
+	    if [ -e $(CI_DIR)/$$step.log ]; then echo "=== $$step failed"; else echo "=== $$step did not run"; fi; \
 	  fi; \
 	done; \
+	echo "CI took $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/signoff-* $(SIZE_SCRATCH)
+	rm -rf $(addprefix build/,$(LEVELS)) build/signoff-* $(SIZE_SCRATCH) $(CI_DIR)

@@ -45,7 +45,7 @@ set_input_delay {*}$core -max 400 $inject_inputs
 set_input_delay {*}$core -min 0 $inject_inputs
 
 # Redirect, straight from the top pins
-set_input_delay {*}$core -max 650 [get_ports redirect_*]
+set_input_delay {*}$core -max 700 [get_ports redirect_*]
 set_input_delay {*}$core -min 0 [get_ports redirect_*]
 
 # Decode ready, straight from the top pin

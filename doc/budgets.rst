@@ -119,9 +119,11 @@ Queue
      - Synchronizer registers in the center column.
    * - ``redirect_valid``, ``redirect_offset``
      - in
-     - 650
-     - Top pins at 600 ps and the route from the west edge to the west end of
-       the queue. They act on the output select in the same cycle.
+     - 700
+     - Top pins at 600 ps and the route of about 200 um from the west edge,
+       along the middle channel, to the queue's pins under the center column.
+       They act on the read pointers and the output select in the same cycle,
+       which keeps 381 ps inside the queue.
    * - ``dec_ready``
      - in
      - 600

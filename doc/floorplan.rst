@@ -28,13 +28,14 @@ Strip
    ===================  ==========================  ====================  ==========================================
    Region               Place                       Size                  Contents
    ===================  ==========================  ====================  ==========================================
-   north strip          above the banks             420.12 x 8.10         fetch capture, look-ahead, carry decoders
+   north strip          above the banks             420.12 x 8.10         fetch capture, look-ahead
    ``u_bank0``          x 1.104, R0                 96.66 x 96.66         lane bank, thread 0 even chunks
    ``u_bank1``          x 99.876, MY                96.66 x 96.66         lane bank, thread 0 odd chunks
-   center column        x 196.536                   29.21 x 96.66         arbiter, resolver, APB block
+   center column        x 196.536                   29.21 x 96.66         carry decoders, resolvers
    ``u_bank2``          x 225.744, R0               96.66 x 96.66         lane bank, thread 1 even chunks
    ``u_bank3``          x 324.516, MY               96.66 x 96.66         lane bank, thread 1 odd chunks
-   middle channel       y 21.08 to 31.05            420.12 x 9.97         buses to the center, repeaters
+   middle channel       y 21.08 to 31.05            420.12 x 9.97         dispatch, core and APB registers,
+                                                                          buses to the center, repeaters
    ``u_queue``          x 48.816, y 1.104, R0       324.65 x 19.98        queue and its 16 macros
    ===================  ==========================  ====================  ==========================================
 
@@ -44,6 +45,18 @@ for the top's pins. The banks stand at y 31.05. The gap between mates is
 cell is trapped there. Both gaps between mates and the middle channel stay
 under the 10 um limit for plain channels. The center column holds logic and is
 not a channel.
+
+Each thread's carry decoder and resolver form one loop with the exit maps of
+its two banks, and their paths run up to 28 gates deep. Placed freely, they
+spread along the north strip, where the fetch capture feeds the carry buffer,
+and along the middle channel, where the exit maps arrive, and their paths
+crossed the banks up to four times. ``flow/fence_ild_top.tcl`` therefore holds
+them in the center column, from the middle channel to the north edge, during
+global placement (a fence of 27.96 x 114.13 um, with 11,959 cells and
+1,750.5 um2 in it). The fence takes their registers and every cell whose
+loads lie only among them. It is released after global placement
+(``flow/fence_release.tcl``), so that repair and legalization move cells
+freely.
 
 Each partition is placed where its own pin tracks meet the top's M4 and M5
 tracks (pitch 0.048 um), so that it needs no shift. An even bank's west edge
@@ -64,25 +77,28 @@ end cells, and what placement repair adds. The scan twin of a plain flop
    =========================  ==================  ======================
    Figure                     ``ild_lane_bank``   ``ild_queue``
    =========================  ==================  ======================
-   cells after synthesis      30,687              8,991
-   cell area after synthesis  4,694.2 um2         951.0 um2
+   cells after synthesis      31,086              8,720
+   cell area after synthesis  4,703.4 um2         967.5 um2
    flops swapped for scan     7,524 (+548.5 um2)  1,801 (+131.3 um2)
    tap and end cells          1,228 (35.8 um2)    864 (25.2 um2)
-   placed cells (with taps)   33,100              10,972 and 16 macros
-   placed cell area           5,517.6 um2         1,579.4 um2
+   placed cells (with taps)   35,277              11,703 and 16 macros
+   placed cell area           5,516.4 um2         1,617.6 um2
    macro area                 none                1,634.3 um2
    target utilization         62%                 56%
    core                       94.50 x 94.50       322.49 x 17.82
    core area                  8,930.3 um2         5,746.7 um2
-   utilization as placed      61.8%               55.9%
+   utilization as placed      61.8%               56.6%
    die                        96.66 x 96.66       324.65 x 19.98
    =========================  ==================  ======================
 
 The core's width and height are whole numbers of sites (0.054 um) and rows
 (0.27 um). The architecture's first floorplan (section Floorplan) assumed
 0.09 um2 a cell and a bank of 56 x 57 um.
-Synthesis gives 0.153 um2 a cell in the bank, and the bank grows to 96.66 um
-on a side.
+Synthesis gives 0.151 um2 a cell in the bank, and the bank grows to 96.66 um
+on a side. With the eight-deep tail storage the bank has 31,086 cells and
+4,703.4 um2, and its placed area fills 61.8% of the same core. A core one row
+(0.27 um) smaller each way, 94.23 um on a side, would give 62.1%, no nearer
+the target, so the outline stays.
 
 With one outline for all four banks, the strip's width follows from the bank
 (4 x 96.66 + 2 x 2.16 + 29.16 + 2 x 1.08 = 422.28). The bank is kept square,
@@ -241,16 +257,16 @@ level's report folder. The placement's repair builds the buffer tree of
    ==================  ==================  ======  ============  ==============
    Level               Domain              Chains  Flops         Longest chain
    ==================  ==================  ======  ============  ==============
-   ``ild_lane_bank``   ``clk``             12      7,524         627
+   ``ild_lane_bank``   ``clk``             20      7,524         377
    ``ild_queue``       ``clk``             8       1,801         226
-   ``ild_top``         ``clk``             7       3,854         551
+   ``ild_top``         ``clk``             11      3,854         351
    ``ild_top``         ``pclk``            1       52            52
    ==================  ==================  ======  ============  ==============
 
-The bank and the top's core domain have more flops than their chains of 400
-can hold, so their chains break the limit. The bank needs at least 19 chains
-(or 2,724 fewer flops), and the top at least 11 (ten for the core domain, or
-1,054 fewer flops there).
+Every chain holds at most 400 flops, and each domain's chains differ by one
+flop at most. The chain counts come from the RTL's parameter package
+(``BANK_SCAN_CHAINS``, ``QUEUE_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS``), which
+the pin scripts and the floorplan check read too.
 
 Placement results
 -----------------
@@ -259,54 +275,49 @@ Placement is timing driven at the slow corner (SS, 0.63 V, 100 C) with the
 functional constraints, 5% on-chip variation and 30 ps of setup uncertainty,
 under ideal clocks. Synthesis buffers are removed at the floorplan
 (``REMOVE_ABC_BUFFERS``), because a repair by wire-load models there upsized
-and swapped cells for delays that placement never showed.
+and swapped cells for delays that placement never showed. In the queue and at
+the top, a setup repair follows the placement's own repair and comes before
+legalization (``flow/place_repair.tcl``). Their long routes, from the banks'
+write pins in the queue and from the west edge at the top, are otherwise left
+with the placer's first buffers.
 
 .. table:: Placed timing (slow corner, ideal clocks)
 
    ==================  ======  ============  ===========  ===========  ======================
    Level               Cells   Utilization   WNS (ns)     TNS (ns)     Stages (s)
    ==================  ======  ============  ===========  ===========  ======================
-   ``ild_lane_bank``   33,100  61.8%         -0.017       -0.67        32
-   ``ild_queue``       10,972  55.8%         -0.046       -0.07        32
-   ``ild_top``         26,490  (no target)   -0.116       -4.74        44
+   ``ild_lane_bank``   35,277  61.8%         -0.020       -0.70        30
+   ``ild_queue``       11,703  56.6%         0.000        0.00         49
+   ``ild_top``         24,401  (no target)   0.000        0.00         45
    ==================  ======  ============  ===========  ===========  ======================
 
-The cells are those of the level itself, tap cells included. The stages run
-from the synthesized netlist to the detailed placement, on six threads for a
-partition (two side by side) and eight for the top. The exports, the timing
-report and the views take about a minute more a level.
+Every level is within the 0.055 ns that placement may miss by: the queue's
+worst path meets by 45 ps and the top's by 8 ps. The cells are
+those of the level itself, tap cells included. The stages run from the
+synthesized netlist to the detailed placement, on seven threads for the bank
+and eight for the queue and the top. The exports, the checks,
+the timing report and the views take about a minute more a level.
 
-The bank's worst paths start at the entry offset inputs (``ent_seq``, with an
-input budget of 0.85 ns) and end in the tail FIFO's map register
-(``u_tail.show_map``), ten cells deep. The queue's worst paths start at the
-write epoch of a bank (``bank_wr_epoch``) and end in a thread's level counter
-(``u_write.level_q``), 14 cells deep.
+.. table:: Worst placed paths
 
-The top misses on 145 endpoints:
-
-.. table:: Worst path groups of the top
-
-   ==========================================  ==========  =========  =====  ========================
-   Start and end                               Endpoints   WNS (ns)   Cells  Cause
-   ==========================================  ==========  =========  =====  ========================
-   ``u_carry.hit`` and ``u_resolver`` to       129         -0.116     25     logic depth of the
-   ``u_carry.stage_body``                                                    carry decoder
-   ``redirect_valid``, ``redirect_offset``     3           -0.093     4      budget of 50 ps for a
-   to ``u_queue``                                                            route of 200 um
-   ``u_carry.stage_body`` to ``u_resolver``    3           -0.065     25     carry result into the
-                                                                             resolver
-   ``u_core_reset`` to ``u_bank3/rst_n``       1           -0.027     10     reset across the strip
-   ``u_bank2/map_exit`` to ``u_carry``         5           -0.026     25     exit map into the carry
-                                                                             decoder's buffer
-   ``u_capture.head_row`` to ``u_bank3``       1           -0.021     11     head select to a far
-   ``in_seq``                                                                bank's north edge
-   ==========================================  ==========  =========  =====  ========================
+   ==================  ======================================  =========  =====  ==========================
+   Level               Start and end                           Missed     Cells  Cause
+   ==================  ======================================  =========  =====  ==========================
+   ``ild_lane_bank``   ``ent_seq`` to the tail FIFO's map      76         9      entry offset budget of
+                       register ``u_tail.show_map``                              0.85 ns, 231 ps inside
+   ``ild_queue``       ``redirect_valid[0]`` to the read       0          12     redirect budget of
+                       side's ``u_read.outstanding_q``                           0.70 ns, 381 ps inside
+   ``ild_top``         ``redirect_valid[0]`` to ``u_queue``    0          4      route of about 200 um
+                                                                                 from the west edge
+   ==================  ======================================  =========  =====  ==========================
 
 The redirect pins lie on the west edge, as the requirements place them, and
 the queue takes them under the center column, about 200 um away. The queue's
-constraints leave the top 50 ps for that route. At 422 um the strip is much
-wider than the 261 um of the architecture's first floorplan, because the
-banks grew.
+budget for them is 700 ps, which leaves the top 100 ps for that route; the
+queue's view asks less, and the route meets it by 8 ps. The deepest paths of
+the top, from the carry decoder's registered body to a resolver's carry value
+(28 cells), meet by 48 ps. At 422 um the strip is much wider than the 261 um of the
+architecture's first floorplan, because the banks grew.
 
 Running the flow
 ----------------
@@ -317,12 +328,13 @@ Running the flow
    Target                      Result
    ==========================  ==========================================================
    ``floorplan-LEVEL``         floorplan, macros, taps, power grid and scan swap
-   ``place-LEVEL``             placement with stitching, placed DEF and netlist, timing,
-                               and for a partition its views
+   ``place-LEVEL``             placement with stitching, placed DEF and netlist, placed
+                               checks, timing, and for a partition its views
+   ``check-placed-LEVEL``      the placed checks in the functional and shift modes
    ``timing-LEVEL``            ``LEVEL.placed_timing.rpt`` at the slow corner
    ``views-LEVEL``             abstract LEF and Liberty at slow, typical and fast
    ``picture-LEVEL``           ``doc/images/LEVEL_placed.png``
-   ``check-floorplan``         the placed levels against the targets
+   ``check-floorplan``         every level against the targets; one not placed fails
    ``check-floorplan-case``    the check run on a wrong floorplan, which it must reject
    ==========================  ==========================================================
 
@@ -339,6 +351,19 @@ run. The tools that run each step are listed in ``tools/``.
 Checks
 ------
 
+After placement, ``flow/check_placed.tcl`` reads the placed database with the
+constraints of each mode, and fails the level, and so ``place-LEVEL``, when
+
+* a constraint names a port, pin, cell or clock that the layout does not have,
+* a path end is not timed,
+* a register has no clock,
+* a cell or macro is placed illegally, off its site, overlapping or outside
+  the core,
+* a supply pin is on no net.
+
+Its log and record are ``check_func.log`` and ``check_shift.log`` in
+``build/LEVEL/pnr``.
+
 ``scripts/check_floorplan.py`` reads each placed DEF, the cells' LEF, the
 flow's settings and the chain report, and fails a level when:
 
@@ -350,8 +375,9 @@ flow's settings and the chain report, and fails a level when:
 * a macro is not under its bank or not turned toward the strip's center, a
   bank is not in the row with its planned orientation, or a channel between
   partitions is wider than 10 um,
-* the level has not its planned number of chains, a chain holds more than 400
-  flops, or a domain's chains differ by more than one flop.
+* the level has not the number of chains that ``rtl/ild_pkg.sv`` gives it, a
+  chain holds more than 400 flops, or a domain's chains differ by more than
+  one flop.
 
 ``tests/cases/floorplan_bad`` holds a small wrong queue layout, which the
 check must reject.

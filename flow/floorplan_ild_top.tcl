@@ -13,4 +13,8 @@ foreach bank {0 2} {
   odb::dbBlockage_create $block $left $bottom $right $top
 }
 
+# Scan flops
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# Carry decoders and resolvers in the center column for global placement
+source $::env(FLOW_DIR)/fence_ild_top.tcl

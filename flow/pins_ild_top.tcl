@@ -16,7 +16,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
     } elseif {[regexp {^in_data\[([0-9]+)\]$} $name -> bit]} {
       set port "fetch_data\[[expr {128 * $bank + $bit}]\]"
     } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> way bit]} {
-      set port "scan_$way\[[expr {12 * $bank + $bit}]\]"
+      set port "scan_$way\[[expr {$::strip(BANK_SCAN_CHAINS) * $bank + $bit}]\]"
     }
     if {$port ne ""} {
       put_pin $port M5 [bank_to_top_x $bank $x] $north
@@ -51,12 +51,14 @@ foreach {name y} [spread [list [list $west 1.0]] $channel_start $channel_end $::
 # Place the queue's scan chains beside it on the east edge
 foreach {name y} [queue_east_pins] {
   regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> way bit
-  put_pin "scan_$way\[[expr {48 + $bit}]\]" M4 $east [expr {$::strip(QUEUE_Y) + $y}]
+  put_pin "scan_$way\[[expr {$::strip(QUEUE_SCAN_BASE) + $bit}]\]" M4 $east [expr {$::strip(QUEUE_Y) + $y}]
 }
 
 # Place the top's own chains and test controls on the east edge of the middle channel
-set test [concat scan_en test_mode [bits scan_in 64] [bits scan_out 64]]
-set test [lsearch -all -inline -regexp $test {^(scan_en|test_mode|scan_(in|out)\[(5[6-9]|6[0-3])\])$}]
+set test [list scan_en test_mode]
+for {set chain $::strip(TOP_SCAN_BASE)} {$chain < $::strip(SCAN_CHAINS)} {incr chain} {
+  lappend test "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 foreach {name y} [spread [list [list $test 1.0]] $channel_start $channel_end $::strip(M4_OFFSET) $::strip(M4_PITCH)] {
   put_pin $name M4 $east $y
 }

@@ -8,7 +8,8 @@ PICTURE_EXE ?= openroad
 
 .PHONY: $(addprefix floorplan-,$(PNR_LEVELS)) $(addprefix place-,$(PNR_LEVELS)) \
   $(addprefix views-,$(PNR_PARTITIONS)) $(addprefix timing-,$(PNR_LEVELS)) \
-  $(addprefix picture-,$(PNR_LEVELS)) check-floorplan check-floorplan-case
+  $(addprefix check-placed-,$(PNR_LEVELS)) $(addprefix picture-,$(PNR_LEVELS)) \
+  check-floorplan check-floorplan-case
 
 # Libraries of a corner (SS, TT or FF) in every threshold voltage
 PNR_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -53,17 +54,22 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*' \
   -o $(call pnr_results,$(1))/1_1_yosys_canonicalize.rtlil
 
-# Run one script of a level in the place-and-route tool
+# Run one script of a level in the place-and-route tool: level, settings, script
+# and the tool's options
 pnr_script = cd $(call pnr_work,$(1)) && \
   DESIGN_NAME=$(1) RESULTS_DIR=$(call pnr_results,$(1)) PLACED_DIR=$(call pnr_work,$(1)) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=$(CURDIR)/constraints/$(1).func.sdc \
-  $(2) $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/$(3)
+  $(2) $(PNR_EXE) $(4) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/$(3)
+
+# Scripts that shape the layout up to placement
+PNR_PLACE_SCRIPTS = $(wildcard flow/strip.tcl flow/floorplan_*.tcl flow/fence_*.tcl flow/macros_*.tcl \
+  flow/pdn_*.tcl flow/pins_*.tcl flow/place_*.tcl flow/scan_*.tcl)
 
 define pnr_level_rules
 # Hand the synthesized netlist and its constraints to the flow, again whenever a
 # setting or hook changes, so that the flow's make redoes every stage
 $(call pnr_results,$(1))/1_2_yosys.v: $(call pnr_netlist,$(1)) constraints/$(1).func.sdc \
-  flow/$(1)/config.mk flow/floorplan.mk $(wildcard flow/*.tcl)
+  flow/$(1)/config.mk flow/floorplan.mk $(PNR_PLACE_SCRIPTS)
 	@mkdir -p $$(@D)
 	@touch $$(@D)/1_1_yosys_canonicalize.rtlil
 	cp $(call pnr_netlist,$(1)) $$@
@@ -78,6 +84,7 @@ place-$(1): floorplan-$(1)
 	@echo "placement of $(1) started"
 	$(call pnr_make,$(1)) place
 	$(call pnr_script,$(1),,export_placed.tcl)
+	@$(MAKE) --no-print-directory check-placed-$(1)
 	@$(MAKE) --no-print-directory timing-$(1)
 	@$(if $(filter $(1),$(PNR_PARTITIONS)),$(MAKE) --no-print-directory views-$(1))
 	@python3 $(FLOW_HOME)/util/genElapsedTime.py -d $(call pnr_logs,$(1)) || true
@@ -86,6 +93,17 @@ place-$(1): floorplan-$(1)
 timing-$(1):
 	@$(call pnr_script,$(1),CORNER_LIBS="$(call pnr_corner_libs,SS) $(call pnr_macro_libs_$(1),slow)",report_placed.tcl) \
 	  | tee $(call pnr_work,$(1))/$(1).placed_timing.rpt | grep -E '^(tns|wns|worst slack)'
+
+# Placed checks in both modes, each in a session of its own. A constraint that
+# matches nothing, an illegal placement or macro, a supply pin on no net, a
+# register without a clock or an untimed end fails the level.
+check-placed-$(1):
+	@$(foreach mode,func shift,$(call pnr_script,$(1),CHECK_MODE=$(mode) \
+	  CHECK_SDC=$(CURDIR)/constraints/$(1).$(mode).sdc PNR_CHECK_TCL=$(PNR_CHECK_TCL) \
+	  CORNER_LIBS="$(call pnr_corner_libs,SS) $(call pnr_macro_libs_$(1),slow)",check_placed.tcl,\
+	  $(call PNR_CHECK_ARGS,$(call pnr_work,$(1))/check_$(mode).json)) > $(call pnr_work,$(1))/check_$(mode).log 2>&1 \
+	  && echo "placed checks of $(1), $(mode) mode: passed" \
+	  || { tail -n 12 $(call pnr_work,$(1))/check_$(mode).log; echo "placed checks of $(1), $(mode) mode: failed"; exit 1; };)
 
 picture-$(1):
 	@mkdir -p doc/images
@@ -116,10 +134,10 @@ views-$(1):
 endef
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_view_rules,$(level))))
 
-# Hold each placed level to the floorplan and scan targets
+# Hold each level to the floorplan and scan targets; a level that is not placed fails
+FLOORPLAN_LEVELS ?= $(PNR_LEVELS)
 check-floorplan:
-	python3 scripts/check_floorplan.py $(foreach level,$(PNR_LEVELS),\
-	  $(if $(wildcard build/$(level)/pnr/$(level).placed.def),--level $(level)))
+	python3 scripts/check_floorplan.py $(addprefix --level ,$(FLOORPLAN_LEVELS))
 
 # The check must reject the deliberately wrong case
 check-floorplan-case:

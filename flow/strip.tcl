@@ -6,6 +6,20 @@ foreach name {BANK_WIDTH BANK_HEIGHT BANK_MARGIN QUEUE_INSET QUEUE_HEIGHT QUEUE_
   set ::strip($name) $::env($name)
 }
 
+# Scan chains of each level, from the RTL's parameter package
+set package [open $::env(PROJECT_DIR)/rtl/ild_pkg.sv]
+set text [read $package]
+close $package
+foreach name {BANK_SCAN_CHAINS QUEUE_SCAN_CHAINS TOP_SCAN_CHAINS} {
+  if {![regexp "localparam int $name = (\\d+);" $text -> count]} {
+    utl::error FLW 902 "$name is not in the parameter package"
+  }
+  set ::strip($name) $count
+}
+set ::strip(QUEUE_SCAN_BASE) [expr {4 * $::strip(BANK_SCAN_CHAINS)}]
+set ::strip(TOP_SCAN_BASE) [expr {$::strip(QUEUE_SCAN_BASE) + $::strip(QUEUE_SCAN_CHAINS)}]
+set ::strip(SCAN_CHAINS) [expr {$::strip(TOP_SCAN_BASE) + $::strip(TOP_SCAN_CHAINS)}]
+
 # Position on the M5 and M4 track grid (pitch 0.048) with the given offset, the
 # nearest one or the next one down
 proc on_grid {x offset {rounding round}} {
@@ -62,7 +76,8 @@ proc bits {name width} {
 
 # Bank north edge: chunk bytes, then look-ahead bytes
 proc bank_north_groups {} {
-  set misc [concat clk rst_n test_mode scan_en [bits scan_in 12] [bits scan_out 12]]
+  set misc [concat clk rst_n test_mode scan_en [bits scan_in $::strip(BANK_SCAN_CHAINS)] \
+    [bits scan_out $::strip(BANK_SCAN_CHAINS)]]
   set chunk [concat in_valid [bits in_seq 6] [bits in_epoch 4]]
   for {set byte 0} {$byte < 16} {incr byte} {
     for {set bit 0} {$bit < 8} {incr bit} {
@@ -158,7 +173,7 @@ proc queue_south_pins {} {
 
 # Queue east edge: scan chains
 proc queue_east_pins {} {
-  set scan [concat [bits scan_in 8] [bits scan_out 8]]
+  set scan [concat [bits scan_in $::strip(QUEUE_SCAN_CHAINS)] [bits scan_out $::strip(QUEUE_SCAN_CHAINS)]]
   set start $::strip(QUEUE_MARGIN)
   set end [expr {$::strip(QUEUE_HEIGHT) - $::strip(QUEUE_MARGIN)}]
   return [spread [list [list $scan 1.0]] $start $end $::strip(M4_OFFSET) $::strip(M4_PITCH)]

@@ -19,84 +19,84 @@ counted as cells. The placed total counts the lane bank four times.
      - Macros and blocks
    * - 4
      - ild_lane_bank
-     - 23150
-     - 12
+     - 23541
+     - 20
      - 7524
      - 1
-     - 30687
-     - 5.1
+     - 31086
+     - 4.8
      - none
    * - 4
      - ild_queue
-     - 7164
+     - 6893
      - 8
      - 1801
      - 2
-     - 8975
-     - 1.2
+     - 8704
+     - 4.8
      - 16 fakeregfile_32x46
    * - 4
      - ild_top
-     - 14062
-     - 8
-     - 3910
-     - 2
-     - 17982
-     - 2.1
-     - 4 ild_lane_bank, 1 ild_queue
-   * - 3
-     - ild_lane_bank
-     - 23255
-     - 22
-     - 7524
-     - 1
-     - 30802
-     - 5.3
-     - none
-   * - 3
-     - ild_queue
-     - 7164
-     - 8
-     - 1801
-     - 2
-     - 8975
-     - 1.2
-     - 16 fakeregfile_32x46
-   * - 3
-     - ild_top
-     - 14062
-     - 8
-     - 3910
-     - 2
-     - 17982
-     - 2.1
-     - 4 ild_lane_bank, 1 ild_queue
-   * - 2
-     - ild_lane_bank
-     - 22299
+     - 14086
      - 12
+     - 3910
+     - 2
+     - 18010
+     - 1.1
+     - 4 ild_lane_bank, 1 ild_queue
+   * - 3
+     - ild_lane_bank
+     - 22806
+     - 20
      - 7524
      - 1
-     - 29836
-     - 4.6
+     - 30351
+     - 5.4
      - none
-   * - 2
+   * - 3
      - ild_queue
-     - 7164
+     - 6893
      - 8
      - 1801
      - 2
-     - 8975
-     - 1.2
+     - 8704
+     - 4.8
+     - 16 fakeregfile_32x46
+   * - 3
+     - ild_top
+     - 14086
+     - 12
+     - 3910
+     - 2
+     - 18010
+     - 1.1
+     - 4 ild_lane_bank, 1 ild_queue
+   * - 2
+     - ild_lane_bank
+     - 22476
+     - 20
+     - 7524
+     - 1
+     - 30021
+     - 4.7
+     - none
+   * - 2
+     - ild_queue
+     - 6893
+     - 8
+     - 1801
+     - 2
+     - 8704
+     - 4.8
      - 16 fakeregfile_32x46
    * - 2
      - ild_top
-     - 14062
-     - 8
+     - 14086
+     - 12
      - 3910
      - 2
-     - 17982
-     - 2.1
+     - 18010
+     - 1.1
      - 4 ild_lane_bank, 1 ild_queue
 
 .. list-table::
@@ -107,17 +107,19 @@ counted as cells. The placed total counts the lane bank four times.
      - Unique cells
      - Distance from 120,000
    * - 4
-     - 149,705
-     - 57,644
-     - +29,705
+     - 151,058
+     - 57,800
+     - +31,058
    * - 3
-     - 150,165
-     - 57,759
-     - +30,165
+     - 148,118
+     - 57,065
+     - +28,118
    * - 2
-     - 146,301
-     - 56,793
-     - +26,301
+     - 146,798
+     - 56,735
+     - +26,798
 
-The placed total nearest 120,000 cells is the one at 2 prefixes per pass.
-The placed totals lie within 2.6% of each other.
+The placed total nearest 120,000 cells is the one at 2 prefixes per pass,
+146,798 cells (+26,798).
+Every placed total is over the estimate of 120,000 cells: 151,058 at 4 (+31,058), 148,118 at 3 (+28,118) and 146,798 at 2 (+26,798) prefixes per pass.
+The placed totals lie within 2.9% of each other.

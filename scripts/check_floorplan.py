@@ -13,7 +13,9 @@ UTILIZATION_TOLERANCE = 1.0
 CHANNEL_MAX = 10.0
 ROW_HEIGHT = 0.27
 CHAIN_MAX = 400
-CHAINS = {"ild_lane_bank": 12, "ild_queue": 8, "ild_top": 8}
+LEVELS = ("ild_lane_bank", "ild_queue", "ild_top")
+CHAIN_PARAMETERS = {"ild_lane_bank": "BANK_SCAN_CHAINS", "ild_queue": "QUEUE_SCAN_CHAINS",
+                    "ild_top": "TOP_SCAN_CHAINS"}
 TOP_LAYER = {"ild_lane_bank": "M6", "ild_queue": "M6", "ild_top": "M7"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -151,7 +153,20 @@ def read_chains(path):
     return chains
 
 
-def check_level(level, paths, numbers, settings):
+def read_planned_chains(path):
+    """Scan chains of each level, as the RTL's parameter package declares them."""
+    with open(path) as handle:
+        text = handle.read()
+    chains = {}
+    for level, name in CHAIN_PARAMETERS.items():
+        match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
+        if not match:
+            sys.exit(f"check_floorplan: {name} is not in {path}")
+        chains[level] = int(match.group(1))
+    return chains
+
+
+def check_level(level, paths, numbers, settings, planned_chains):
     check = Check(level)
     print(f"{level}: {paths['def']}")
     design = read_def(paths["def"])
@@ -268,7 +283,7 @@ def check_level(level, paths, numbers, settings):
 
     # Scan chains
     chains = read_chains(paths["chains"])
-    check.item(len(chains) == CHAINS[level], f"{len(chains)} scan chains (planned {CHAINS[level]})")
+    check.item(len(chains) == planned_chains[level], f"{len(chains)} scan chains (planned {planned_chains[level]})")
     longest = max((length for _, _, length in chains), default=0)
     check.item(longest <= CHAIN_MAX, f"longest chain {longest} flops (at most {CHAIN_MAX})")
     for domain in sorted({domain for _, domain, _ in chains}):
@@ -310,7 +325,7 @@ def case_paths(folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", action="append", default=[], choices=sorted(CHAINS))
+    parser.add_argument("--level", action="append", default=[], choices=LEVELS)
     parser.add_argument("--case", help="folder holding one level's DEF, LEF, settings and chain report")
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     args = parser.parse_args()
@@ -324,6 +339,7 @@ def main():
         print("check_floorplan: no placed level to check")
         return 1
 
+    planned_chains = read_planned_chains(os.path.join(args.root, "rtl/ild_pkg.sv"))
     passed = failed = 0
     for level, paths in jobs:
         for key in ("def", "config", "numbers", "pdn", "chains"):
@@ -332,7 +348,8 @@ def main():
                 failed += 1
                 break
         else:
-            check = check_level(level, paths, read_make_numbers(paths["numbers"]), read_make_numbers(paths["config"]))
+            check = check_level(level, paths, read_make_numbers(paths["numbers"]), read_make_numbers(paths["config"]),
+                                planned_chains)
             passed += check.passed
             failed += check.failed
     print(f"{passed} passed, {failed} failed")

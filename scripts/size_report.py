@@ -103,7 +103,15 @@ def main():
         lines += [f"   * - {passes}", f"     - {placed:,}", f"     - {unique:,}", f"     - {placed - TARGET:+,}"]
     placed = [total for total, _ in totals.values()]
     spread = 100.0 * (max(placed) - min(placed)) / min(placed)
-    lines += ["", f"The placed total nearest {TARGET:,} cells is the one at {nearest} prefixes per pass.",
+    figures = [f"{total:,} at {passes} ({total - TARGET:+,})" for passes, (total, _) in totals.items()]
+    over = [passes for passes, (total, _) in totals.items() if total > TARGET]
+    if len(over) == len(totals):
+        verdict = f"Every placed total is over the estimate of {TARGET:,} cells: "
+    else:
+        verdict = f"Against the estimate of {TARGET:,} cells, the placed totals are "
+    lines += ["", f"The placed total nearest {TARGET:,} cells is the one at {nearest} prefixes per pass,",
+              f"{totals[nearest][0]:,} cells ({totals[nearest][0] - TARGET:+,}).",
+              verdict + ", ".join(figures[:-1]) + f" and {figures[-1]} prefixes per pass.",
               f"The placed totals lie within {spread:.1f}% of each other.", ""]
 
     text = "\n".join(lines)

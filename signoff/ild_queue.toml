@@ -49,7 +49,7 @@ input_ns = [0.0, 0.400]
 [[timing.port]]
 name = ["redirect_*"]
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = ["dec_ready"]

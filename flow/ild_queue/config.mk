@@ -38,6 +38,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAIN_PORTS = clk:0-7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_tree.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Routing layers of a partition
 export MIN_ROUTING_LAYER = M2

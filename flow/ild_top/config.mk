@@ -38,7 +38,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAIN_PORTS = clk:88-98 pclk:99
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fence_release.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_tree.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Top signals up to M7, with M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
