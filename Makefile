@@ -19,7 +19,9 @@ help:
 	@echo "make ci                  everything that CI runs"
 
 include tools/tools.mk
+include tools/sim_checks.mk
 -include flow/pnr.mk
+-include flow/route.mk
 
 # Sign-off configuration of a level
 config = signoff/$(1).toml
@@ -73,7 +75,7 @@ CI_JOBS ?= 3
 CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   place-ild_lane_bank place-ild_queue equiv-placed place-ild_top \
   early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case \
-  bench-ild_lane_bank bench-ild_queue
+  bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
 
@@ -85,6 +87,7 @@ ci-place-ild_top: ci-synth-ild_top ci-place-ild_lane_bank ci-place-ild_queue
 ci-equiv-placed: ci-place-ild_lane_bank
 $(addprefix ci-early-,$(LEVELS)): ci-early-%: ci-place-%
 ci-check-floorplan: $(addprefix ci-place-,$(LEVELS))
+ci-scan-shift: $(addprefix ci-place-,$(LEVELS))
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 $(addprefix ci-,$(CI_STEPS)): ci-%:

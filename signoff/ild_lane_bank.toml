@@ -2,7 +2,7 @@ include = "signoff/ild_lane_bank.limits.toml"
 design = "designs/ild_lane_bank.json"
 
 [vars]
-layout = "build/ild_lane_bank/pnr/results/asap7/ild_lane_bank/base"
+layout = "build/ild_lane_bank/route/results/asap7/ild_lane_bank/base"
 
 [files]
 synth = "build/ild_lane_bank/synth/ild_lane_bank.v"
