@@ -11,7 +11,7 @@ SIGNOFF_CORES ?= 8
 help:
 	@echo "make synth-LEVEL         synthesize ild_lane_bank, ild_queue or ild_top"
 	@echo "make bench               sign-off design and bench checks of every level"
-	@echo "make mutants             design, bench and mutant checks of the top"
+	@echo "make mutants             design, bench, coverage and mutant checks of the top"
 	@echo "make early               constraint checks of every level"
 	@echo "make early-LEVEL         constraint checks on the placed or synthesized level"
 	@echo "make equiv-LEVEL NETLIST=file   equivalence of a netlist with the RTL"
@@ -34,10 +34,11 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 bench:
 	$(MAKE) --no-print-directory -j 3 SIGNOFF_CORES=4 $(addprefix bench-,$(LEVELS))
 
-# Mutants of the bench, with the top's design and bench checks. The partitions'
-# benches are the top's bench, so the mutants run once, at the top.
+# Coverage and mutants of the bench, with the top's design and bench checks.
+# The partitions are tested by the same bench. Their own mutant draws take ten
+# minutes each and run with their full sign-off, so CI runs the top's draw.
 mutants:
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(call config,ild_top) --only lock,design,bench,mutants \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(call config,ild_top) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-ild_top-mutants
 
 # Early constraint checks, on the placed DEF where one exists, else on the netlist
