@@ -22,6 +22,7 @@ include tools/tools.mk
 include tools/sim_checks.mk
 -include flow/pnr.mk
 -include flow/route.mk
+-include flow/route_queue.mk
 
 # Sign-off configuration of a level
 config = signoff/$(1).toml

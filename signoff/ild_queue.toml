@@ -78,3 +78,9 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Sequence bit 0 is the chunk's parity, which the writing bank already fixes
+[[allow]]
+what = "unread_input"
+names = ["bank_wr_seq[0]", "bank_wr_seq[6]", "bank_wr_seq[12]", "bank_wr_seq[18]"]
+reason = "bit 0 of a chunk's sequence number is its parity, and each bank writes only its own parity's macro set"

@@ -1,0 +1,30 @@
+# Queue layout after placement: clock tree, routing, fill and final views
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# Corners: setup at SS, hold at SS and FF, repaired together; the register files
+# have a typical view alone, which the constraints derate by 10%
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree: the register files' clock pins leave the clock net while the tree is
+# built and hang on it after; the port budgets follow the tree, so the constraints
+# are read again and timing is repaired there, not by the stock step
+export QUEUE_SDC = $(PROJECT_DIR)/constraints/ild_queue.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_ild_queue.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_ild_queue.tcl
+
+# Timing repair, with the lane bank's hold margin
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 0
+
+# Global route with antenna repair and the flow's incremental timing repair
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route and fill
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final report with parasitics read into each corner
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_route_ild_queue.tcl
