@@ -172,6 +172,37 @@ in the last column.
      - 0
      - 5,633 (63.5%)
      - ``r_bank_route_5.rst``
+   * - Q1 to Q4
+     - ild_queue
+     - clock tree
+     - -0.4 to 0
+     - -0.002 to 0
+     - -101.6 to -37.4
+     - n/r
+     - n/r
+     - 3,376 to 3,459 (59 to 60%)
+     - ``r_queue_route_1.rst``
+   * - Q5, Q6
+     - ild_queue
+     - global route, stopped
+     - 0
+     - 0
+     - +1.8
+     - 35,952 tracks
+     - n/r
+     - 3,403 (59%)
+     - ``r_queue_route_2.rst``
+   * - QT
+     - ild_queue (strip 5.4 um taller, trial only)
+     - routed, trial sign-off
+     - +22.0
+     - 0
+     - +1.9
+     - 495 tracks over the reserve
+     - 0
+     - 3,360 (45%)
+     - ``r_queue_route_2.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
-not change. The top and the queue have not been routed.
+not change. The queue's global route overflows because its strip leaves no
+rows beside the macros (run Q6), and the top has not been routed.
