@@ -32,6 +32,7 @@ macros (queue and top timing, power) is an estimate.
 | Scan chains | at most 400 flops | 377 bank, 226 queue, 351 top | P4, scan shift check |
 | SLVT share | at most 25% each level | 2.9% bank, 20.9% queue, 3.3% top | P4 |
 | Static IR drop, lane bank | 0.8% share | 0.29% | B12 |
+| Global route, queue | no overflow | 35,952 tracks over | Q6 |
 | Cells (limit, estimate) | 44,000 (22,000) a bank | 30,687 | S1 |
 | Cells, queue | 40,000 (20,000) | 8,720 | S1 |
 | Cells, top's own logic | 24,000 (12,000) | 17,982 | S1 |
@@ -47,17 +48,24 @@ on seeds 1 to 6; every level synthesized and placed on its floorplan within
 the slack target; the lane bank routed to GDS with timing, routing, DRC, LVS
 and IR drop passing its full sign-off run.
 
-Open:
+Open (each item stands in `signoff/pending` with its figure):
 
-- The queue and the top are placed but not yet routed, so their clock trees,
-  hold, IR drop, DRC and LVS are not run, and the flat timing across both
-  levels and the bus table are not written yet.
-- The full sign-off of the lane bank also failed gate-level simulation (the
-  bench's resets had no falling edge before the first clock edge from a
-  random start), its own mutant draw (22 of 30 caught) and the record check.
+- The queue's clock tree closes, but its global route overflows: the strip
+  is 19.98 um high and its macros fill 16.8 um of it, so no rows are left
+  beside them (run Q6). The floorplan must be redrawn before the queue and
+  then the top can be routed. A trial with a strip 5.4 um taller routed with
+  no DRC violation but missed the queue's IR-drop share (0.85% against 0.8%).
+- The top is placed but not routed, so its clock tree, hold, IR drop, DRC and
+  LVS are not run, and the flat timing across both levels and the bus table
+  are not written yet.
+- The lane bank's full sign-off failed gate-level simulation (the bench's
+  resets had no falling edge before the first clock edge from a random
+  start, now fixed in the bench), its own mutant draw (22 of 30 caught before
+  the latest tests) and the record check. The queue's own draw caught 25 of
+  30. Neither has been re-run since.
 - The design is about 26% over the placed-cell estimate. The lane bank's
   tail and rewrite queues are eight entries deep so that they can never
-  overflow (review row R18 and `runs/size_report.rst` give the figures).
+  overflow (review row R17 and `runs/size_report.rst` give the figures).
 - `PREFIXES_PER_PASS` stays at 4, not at 2 as the sizing rule would pick:
   at 2 the workload gives 29.9 bytes a cycle to decode, under the required 32
   (review row R18).
