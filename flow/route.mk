@@ -48,7 +48,7 @@ $(route_results)/5_route.odb: $(route_results)/5_2_route.odb $(call route_force,
 	$(route_make) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, extraction and report
-$(route_logs)/6_report.log: $(route_results)/5_route.odb flow/report_route_ild_lane_bank.tcl $(call route_force,final)
+$(route_logs)/6_report.log: $(route_results)/5_route.odb flow/report_route.tcl $(call route_force,final)
 	$(route_make) do-finish
 
 route-ild_lane_bank: $(route_logs)/6_report.log
@@ -64,7 +64,7 @@ views-route-ild_lane_bank: $(route_logs)/6_report.log
 	@$(foreach corner,slow typical fast,cd $(route_work) && DESIGN_NAME=ild_lane_bank RESULTS_DIR=$(route_results) \
 	  VIEWS_DIR=$(route_views) VIEW_CORNER=$(corner) SDC_FILE=$(CURDIR)/constraints/ild_lane_bank.func.sdc \
 	  CORNER_LIBS="$(call pnr_corner_libs,$(pnr_corner_tag_$(corner)))" \
-	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/views_route_ild_lane_bank.tcl \
+	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/views_route.tcl \
 	  > $(route_views)/$(corner).log && tail -1 $(route_views)/$(corner).log;)
 
 # Picture of the routed bank

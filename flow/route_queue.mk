@@ -46,7 +46,7 @@ $(queue_route_results)/5_route.odb: $(queue_route_results)/5_2_route.odb $(call 
 	$(queue_route_make) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, extraction and report
-$(queue_route_logs)/6_report.log: $(queue_route_results)/5_route.odb flow/report_route_ild_queue.tcl \
+$(queue_route_logs)/6_report.log: $(queue_route_results)/5_route.odb flow/report_route.tcl \
   $(call queue_route_force,final)
 	$(queue_route_make) do-finish
 
@@ -63,7 +63,7 @@ views-route-ild_queue: $(queue_route_logs)/6_report.log
 	@$(foreach corner,slow typical fast,cd $(queue_route_work) && DESIGN_NAME=ild_queue RESULTS_DIR=$(queue_route_results) \
 	  VIEWS_DIR=$(queue_route_views) VIEW_CORNER=$(corner) SDC_FILE=$(CURDIR)/constraints/ild_queue.func.sdc \
 	  CORNER_LIBS="$(call pnr_corner_libs,$(pnr_corner_tag_$(corner))) $(pnr_macro_libs_ild_queue)" \
-	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/views_route_ild_queue.tcl \
+	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/views_route.tcl \
 	  > $(queue_route_views)/$(corner).log && tail -1 $(queue_route_views)/$(corner).log;)
 
 # Picture of the routed queue

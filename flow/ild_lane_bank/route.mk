@@ -29,4 +29,4 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Final report with parasitics read into each corner
-export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_route_ild_lane_bank.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_route.tcl

@@ -1,4 +1,4 @@
-# Lane bank views of one corner, from the routed layout
+# Partition views of one corner, from the routed layout
 
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
