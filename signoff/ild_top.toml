@@ -91,3 +91,11 @@ reason = "held by the core while its acknowledge is up, and captured by the APB 
 scheme = "synchroniser"
 from = ["u_core_regs.acknowledge*", "u_core_reset.rst_out_n*"]
 reason = "the acknowledge and the core reset state, each through a two-flop synchronizer in the APB domain"
+
+# The run scan's spans that reach past the buffer cover position 30, which never
+# passes, so their pass bit is constant zero and these arms cannot be taken
+[[coverage.exclude]]
+module = "ild_carry_decoder"
+text = ["span_stop[k + 1][p] = span_pass[k][p] ? 5'd30 : span_stop[k][p];",
+        "span_w[k + 1][p] = span_pass[k][p] ? 1'b0 : span_w[k][p];"]
+reason = "a span with p + 2^k past the 30-byte buffer includes position 30, whose pass bit is zero, so span_pass is constant zero there"

@@ -1,0 +1,16 @@
+name,figure,value
+ild_lane_bank,bench_burst_bytes_per_cycle,64
+ild_lane_bank,bench_decode_bytes_per_cycle,32
+ild_lane_bank,bench_latency_cycles,14
+ild_lane_bank,cell_area_um2,5632.65
+ild_lane_bank,core_area_um2,8930.25
+ild_lane_bank,die_area_um2,9343.16
+ild_lane_bank,excepted_endpoints,0
+ild_lane_bank,exceptions,2
+ild_lane_bank,hold_slack_ns,0.010127
+ild_lane_bank,period_ns,1.111
+ild_lane_bank,power_mw,17.1616
+ild_lane_bank,setup_slack_ns,0.002878
+ild_lane_bank,synth_cells,31086
+ild_lane_bank,timed_endpoints,30708
+ild_lane_bank,wire_length_um,198608
