@@ -128,9 +128,40 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Keep the buffer at each port, which sign-off wants between a port and its logic:
-# setup repair may take it out
+# Give each port a buffer of its own where placement left none. Setup repair turns
+# such a buffer into an inverter or takes it out on a tight path (dec_ready), so the
+# buffers and the port nets are held from here on.
+set port_buffers {}
+foreach port [all_inputs -no_clocks] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first [get_cells -of_objects $loads]
+  if {[llength $loads] == 1 && [string match BUF* [get_property $first ref_name]]} {
+    lappend port_buffers $first
+    continue
+  }
+  set index [llength $port_buffers]
+  lappend port_buffers [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
+    -buffer_name queue_port_buffer_$index -net_name queue_port_net_$index]
+  puts "Queue ports: buffer added after [get_full_name $port]"
+}
+foreach port [all_outputs] {
+  set net [get_nets -of_objects $port]
+  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
+  if {$driver ne "" && [string match BUF* [get_property $driver ref_name]]} {
+    lappend port_buffers $driver
+    continue
+  }
+  set index [llength $port_buffers]
+  lappend port_buffers [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_full_name $net] \
+    -buffer_name queue_port_buffer_$index -net_name queue_port_net_$index]
+  puts "Queue ports: buffer added before [get_full_name $port]"
+}
+set_dont_touch $port_buffers
 set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+puts "Queue ports: [llength $port_buffers] port buffers held"
 
 # Repair setup, then hold, at both corners. Each of the files' 1,408 write-port pins
 # wants about 70 ps of hold padding at FF, and the rows nearest to them fill up: hold

@@ -5,12 +5,12 @@ export BANK_WIDTH = 96.66
 export BANK_HEIGHT = 96.66
 export BANK_MARGIN = 1.08
 
-# Queue, from the first to the last write bus, as high as its macros need
-export QUEUE_INSET = 47.736
-export QUEUE_HEIGHT = 19.98
+# Queue, as narrow as the outer macro sets allow, with a band above the core for routing
+export QUEUE_INSET = 64.056
+export QUEUE_HEIGHT = 24.3
 export QUEUE_MARGIN = 1.08
+export QUEUE_NORTH_MARGIN = 3.24
 export MACRO_PITCH = 8.28
-export SET_OFFSET = 0.54
 
 # Top strip
 export TOP_EDGE = 1.08

@@ -33,7 +33,8 @@ $(queue_route_results)/4_cts.odb: $(queue_route_results)/3_place.odb flow/cts_il
 
 # Global route with repair and antennas; the router writes congestion reports only
 # where it overflows, so old ones go first
-$(queue_route_results)/5_1_grt.odb: $(queue_route_results)/4_cts.odb $(call queue_route_force,grt)
+$(queue_route_results)/5_1_grt.odb: $(queue_route_results)/4_cts.odb flow/route_ild_queue.tcl \
+  $(call queue_route_force,grt)
 	rm -f $(queue_route_reports)/congestion*.rpt
 	$(queue_route_make) do-5_1_grt
 

@@ -2,7 +2,7 @@
 
 # Floorplan numbers from the make include
 foreach name {BANK_WIDTH BANK_HEIGHT BANK_MARGIN QUEUE_INSET QUEUE_HEIGHT QUEUE_MARGIN
-              MACRO_PITCH SET_OFFSET TOP_EDGE MATE_GAP CENTER_WIDTH MIDDLE_CHANNEL NORTH_STRIP} {
+              MACRO_PITCH TOP_EDGE MATE_GAP CENTER_WIDTH MIDDLE_CHANNEL NORTH_STRIP} {
   set ::strip($name) $::env($name)
 }
 
@@ -110,10 +110,16 @@ proc bank_south_groups {} {
 }
 
 # Lower left x of register file macro m under a bank, in the bank's own coordinates.
-# A set stands at the mate's end of its bank, macro 0 farthest from the mate.
+# A set is centred under its bank's write bus, so that macro m lies under bytes 4m
+# to 4m+3, and macro 0 stands farthest from the mate.
 proc macro_x {macro width} {
-  set east [expr {$::strip(BANK_WIDTH) - $::strip(SET_OFFSET)}]
-  return [expr {$east - $width - (3 - $macro) * $::strip(MACRO_PITCH)}]
+  set xs [lmap {name x} [bank_south_pins] {
+    if {![string match wr_* $name]} continue
+    set x
+  }]
+  set center [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set span [expr {$width + 3 * $::strip(MACRO_PITCH)}]
+  return [expr {$center - $span / 2.0 + $macro * $::strip(MACRO_PITCH)}]
 }
 
 # Pin centres on one edge, spread over a span in the order given

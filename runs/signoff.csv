@@ -14,3 +14,18 @@ ild_lane_bank,setup_slack_ns,0.002878
 ild_lane_bank,synth_cells,31086
 ild_lane_bank,timed_endpoints,30708
 ild_lane_bank,wire_length_um,198608
+ild_queue,bench_burst_bytes_per_cycle,64
+ild_queue,bench_decode_bytes_per_cycle,32
+ild_queue,bench_latency_cycles,14
+ild_queue,cell_area_um2,1827.03
+ild_queue,core_area_um2,5790.56
+ild_queue,die_area_um2,7095.79
+ild_queue,excepted_endpoints,0
+ild_queue,exceptions,2
+ild_queue,hold_slack_ns,0.012725
+ild_queue,period_ns,1.111
+ild_queue,power_mw,107.187
+ild_queue,setup_slack_ns,0.014355
+ild_queue,synth_cells,8704
+ild_queue,timed_endpoints,10992
+ild_queue,wire_length_um,190815

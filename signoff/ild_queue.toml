@@ -2,7 +2,7 @@ include = "signoff/ild_queue.limits.toml"
 design = "designs/ild_queue.json"
 
 [vars]
-layout = "build/ild_queue/pnr/results/asap7/ild_queue/base"
+layout = "build/ild_queue/route/results/asap7/ild_queue/base"
 
 [files]
 synth = "build/ild_queue/synth/ild_queue.v"

@@ -15,9 +15,10 @@ export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
-# Floorplan
+# Floorplan. The north margin has no rows: it carries the write buses and the outer
+# sets' read data over the inner sets, which the eight rows above the macros cannot.
 export DIE_AREA = 0 0 $(QUEUE_WIDTH) $(QUEUE_HEIGHT)
-export CORE_AREA = $(QUEUE_MARGIN) $(QUEUE_MARGIN) $(call calc,$(QUEUE_WIDTH) - $(QUEUE_MARGIN)) $(call calc,$(QUEUE_HEIGHT) - $(QUEUE_MARGIN))
+export CORE_AREA = $(QUEUE_MARGIN) $(QUEUE_MARGIN) $(call calc,$(QUEUE_WIDTH) - $(QUEUE_MARGIN)) $(call calc,$(QUEUE_HEIGHT) - $(QUEUE_NORTH_MARGIN))
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins_ild_queue.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_ild_queue.tcl

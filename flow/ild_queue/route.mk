@@ -16,11 +16,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_ild_queue.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_ild_queue.tcl
 
-# Timing repair, with the lane bank's hold margin
+# Timing repair, with the lane bank's hold margin. A hold buffer that drives a whole
+# byte mask of a register file reads within 25% of its slew limit at global route
+# and over it once extracted.
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN = 25
 
-# Global route with antenna repair and the flow's incremental timing repair
+# Global route with a smaller reserve on the horizontal layers, antenna repair and the
+# flow's incremental timing repair
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_queue.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route and fill
