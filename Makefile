@@ -23,6 +23,10 @@ include tools/sim_checks.mk
 -include flow/pnr.mk
 -include flow/route.mk
 -include flow/route_queue.mk
+-include flow/route_top.mk
+-include flow/flat.mk
+-include flow/check_routed.mk
+-include flow/ir_top.mk
 
 # Sign-off configuration of a level
 config = signoff/$(1).toml

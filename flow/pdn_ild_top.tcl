@@ -6,8 +6,9 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build rails and straps of the top's own rows, and the mesh from M7 to M9 over the die
-define_pdn_grid -name top -voltage_domains CORE
+# Build rails and straps of the top's own rows, and the mesh from M7 to M9 over the die.
+# The M9 straps are the supply pins, where the grid of the chip around connects.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

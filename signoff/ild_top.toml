@@ -3,12 +3,15 @@ design = "design.json"
 patience = 3
 
 [vars]
-layout = "build/ild_top/pnr/results/asap7/ild_top/base"
-bank_views = "build/ild_lane_bank/pnr/views"
-bank_layout = "build/ild_lane_bank/pnr/results/asap7/ild_lane_bank/base"
-queue_views = "build/ild_queue/pnr/views"
-queue_layout = "build/ild_queue/pnr/results/asap7/ild_queue/base"
+layout = "build/ild_top/route/results/asap7/ild_top/base"
+bank_views = "build/ild_lane_bank/route/views"
+bank_layout = "build/ild_lane_bank/route/results/asap7/ild_lane_bank/base"
+queue_views = "build/ild_queue/route/views"
+queue_layout = "build/ild_queue/route/results/asap7/ild_queue/base"
 
+# The supply is fed over the VDD and VSS pins, which are the 39 M9 straps of each net.
+# The chip's grid connects to the macro there, and the top's share of the drop is
+# counted from them (the integration notes, section Power), so no other sources are given.
 [files]
 synth = "build/ild_top/synth/ild_top.v"
 def = "$layout/6_final.def"
@@ -32,12 +35,14 @@ model = ["models/fakeregfile_32x46.sv"]
 name = "ild_lane_bank"
 lef = "$bank_views/ild_lane_bank.lef"
 gds = "$bank_layout/6_final.gds"
+report = "build/signoff-ild_lane_bank-full/report.json"
 lib = { slow = "$bank_views/ild_lane_bank_slow.lib", typical = "$bank_views/ild_lane_bank_typical.lib", fast = "$bank_views/ild_lane_bank_fast.lib" }
 
 [[macro]]
 name = "ild_queue"
 lef = "$queue_views/ild_queue.lef"
 gds = "$queue_layout/6_final.gds"
+report = "build/signoff-ild_queue-full/report.json"
 lib = { slow = "$queue_views/ild_queue_slow.lib", typical = "$queue_views/ild_queue_typical.lib", fast = "$queue_views/ild_queue_fast.lib" }
 
 [[inserted]]
@@ -99,3 +104,9 @@ module = "ild_carry_decoder"
 text = ["span_stop[k + 1][p] = span_pass[k][p] ? 5'd30 : span_stop[k][p];",
         "span_w[k + 1][p] = span_pass[k][p] ? 1'b0 : span_w[k][p];"]
 reason = "a span with p + 2^k past the 30-byte buffer includes position 30, whose pass bit is zero, so span_pass is constant zero there"
+
+# Registers are word aligned, and only CTRL and CLEAR take write data
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB registers are 32-bit words at word addresses, so paddr[1:0] select nothing, and the only written fields are CTRL bits 1:0, 9:8 and 19:16 and CLEAR bit 0; the other write-data bits are reserved and ignored, as the interface specification gives"

@@ -41,6 +41,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fence_release.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_tree.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_ports_ild_top.tcl
 
 # Top signals up to M7, with M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2

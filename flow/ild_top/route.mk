@@ -1,0 +1,46 @@
+# Top layout after placement: clock tree, routing, fill and GDS
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# Corners: setup at SS, hold at SS and FF, repaired together with the partitions'
+# views of the same corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/ild_lane_bank_slow.lib $(QUEUE_VIEWS)/ild_queue_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/ild_lane_bank_fast.lib $(QUEUE_VIEWS)/ild_queue_fast.lib
+
+# Clock tree: the partitions' clock pins are sinks with the insertion delay of their
+# views, and the port budgets follow the tree, so the constraints are read again after
+# it is built and timing is repaired there, not by the stock step
+export TOP_SDC = $(PROJECT_DIR)/constraints/ild_top.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_ild_top.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_ild_top.tcl
+
+# Timing repair, with the partitions' hold margin. Setup is repaired 25 ps past the
+# clock: sign-off read the worst path 17 ps below the flow's final report, and the
+# enables of the fetch capture's clock gates, which come from the fetch ports at both
+# ends of a thread's pair of banks, still missed by 50 ps after extraction in one run
+# of three at a margin of 10 ps.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 25
+
+# Global route with a smaller reserve on the horizontal layers, antenna repair and
+# the flow's incremental timing repair
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_top.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_top.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route and fill
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final report: M8 and M9 get the resistance of the extraction rules, which the
+# platform leaves out, and the parasitics are read into each corner
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_ild_top.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_route.tcl
+
+# GDS with the partitions' layouts merged; the register files inside the queue have
+# no layout of their own
+BANK_LAYOUT ?= $(PROJECT_DIR)/build/ild_lane_bank/route/results/asap7/ild_lane_bank/base
+QUEUE_LAYOUT ?= $(PROJECT_DIR)/build/ild_queue/route/results/asap7/ild_queue/base
+export ADDITIONAL_GDS = $(BANK_LAYOUT)/6_final.gds $(QUEUE_LAYOUT)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*

@@ -1,0 +1,131 @@
+# Clock tree, routing, GDS and sign-off of the top, from its placed database.
+# Include after flow/pnr.mk, whose placement, libraries and picture settings it reuses.
+
+.PHONY: place-views-ild_top grt-ild_top route-ild_top clocks-ild_top gds-ild_top signoff-ild_top
+
+top_route_work = $(CURDIR)/build/ild_top/route
+top_route_results = $(top_route_work)/results/asap7/ild_top/base
+top_route_logs = $(top_route_work)/logs/asap7/ild_top/base
+top_route_reports = $(top_route_work)/reports/asap7/ild_top/base
+
+# Partition views and layouts that the top is placed and routed on: the routed ones,
+# or TOP_VIEWS=pnr for the placed views while the partitions are not routed yet
+TOP_VIEWS ?= route
+top_bank_views = $(CURDIR)/build/ild_lane_bank/$(TOP_VIEWS)/views
+top_queue_views = $(CURDIR)/build/ild_queue/$(TOP_VIEWS)/views
+top_bank_layout = $(CURDIR)/build/ild_lane_bank/route/results/asap7/ild_lane_bank/base
+top_queue_layout = $(CURDIR)/build/ild_queue/route/results/asap7/ild_queue/base
+top_views_used = $(call pnr_work,ild_top)/views_used.txt
+top_view_settings = BANK_VIEWS=$(top_bank_views) QUEUE_VIEWS=$(top_queue_views)
+
+# Placement on those views. The partitions' own placed views are marked old, so that
+# no partition is placed again, and the flow starts over when other or newer views
+# are given.
+place-views-ild_top:
+	@for view in $(top_bank_views)/ild_lane_bank.lef $(top_queue_views)/ild_queue.lef; do \
+	  test -e $$view || { echo "place-views-ild_top: $$view is missing"; exit 1; }; \
+	done
+	@if [ "$$(cat $(top_views_used) 2>/dev/null)" != "$(top_bank_views) $(top_queue_views)" ] || \
+	  [ -n "$$(find $(top_bank_views) $(top_queue_views) -newer $(call pnr_results,ild_top)/3_place.odb 2>/dev/null)" ]; then \
+	  rm -f $(call pnr_results,ild_top)/1_2_yosys.v; \
+	fi
+	$(MAKE) --no-print-directory place-ild_top $(top_view_settings) \
+	  -o build/ild_lane_bank/pnr/views/ild_lane_bank.lef -o build/ild_queue/pnr/views/ild_queue.lef
+	@echo "$(top_bank_views) $(top_queue_views)" > $(top_views_used)
+	@echo "top placed on $(top_bank_views) and $(top_queue_views)"
+
+# The flow's own make on the routing configuration. The scan flops, all swapped in by
+# now, may change size and threshold voltage within their own kind.
+TOP_ROUTE_DONT_USE = $(filter-out SDF*,$(SYNTH_DONT_USE)) SDFL*
+top_route_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/ild_top/route.mk WORK_HOME=$(top_route_work) \
+  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(TOP_ROUTE_DONT_USE)' $(top_view_settings) \
+  BANK_LAYOUT=$(top_bank_layout) QUEUE_LAYOUT=$(top_queue_layout)
+
+# Restart from a stage whose settings changed: TOP_ROUTE_FROM=cts, grt, route, fill or final
+TOP_ROUTE_FROM ?=
+top_route_force = $(if $(filter $(1),$(TOP_ROUTE_FROM)),top-route-force)
+.PHONY: top-route-force
+top-route-force:
+
+# Placed database, copied only from a placement on the same views
+$(top_views_used):
+	@echo "the top has no placement on known views; run make place-views-ild_top TOP_VIEWS=$(TOP_VIEWS)"
+	@exit 1
+
+$(top_route_results)/3_place.odb: $(call pnr_results,ild_top)/3_place.odb $(top_views_used)
+	@if [ "$$(cat $(top_views_used))" != "$(top_bank_views) $(top_queue_views)" ]; then \
+	  echo "the top was placed on $$(cat $(top_views_used)); run make place-views-ild_top TOP_VIEWS=$(TOP_VIEWS)"; \
+	  exit 1; \
+	fi
+	@mkdir -p $(@D)
+	cp $(call pnr_results,ild_top)/3_place.odb $(call pnr_results,ild_top)/3_place.sdc $(@D)/
+
+# Port buffers, clock gate copies, clock tree and timing repair at both corners
+$(top_route_results)/4_cts.odb: $(top_route_results)/3_place.odb flow/cts_ild_top.tcl \
+  flow/port_buffers_ild_top.tcl flow/clock_gates_ild_top.tcl flow/clock_views_ild_top.tcl \
+  flow/ild_top/route.mk $(call top_route_force,cts)
+	$(top_route_make) do-cts
+
+# Global route with repair and antennas; the router writes congestion reports only
+# where it overflows, so old ones go first
+$(top_route_results)/5_1_grt.odb: $(top_route_results)/4_cts.odb flow/route_ild_top.tcl \
+  $(call top_route_force,grt)
+	rm -f $(top_route_reports)/congestion*.rpt
+	$(top_route_make) do-5_1_grt
+
+grt-ild_top: $(top_route_results)/5_1_grt.odb
+
+# Detailed route
+$(top_route_results)/5_2_route.odb: $(top_route_results)/5_1_grt.odb $(call top_route_force,route)
+	$(top_route_make) do-5_2_route
+
+# Fill cells
+$(top_route_results)/5_route.odb: $(top_route_results)/5_2_route.odb $(call top_route_force,fill)
+	$(top_route_make) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, extraction and report
+$(top_route_logs)/6_report.log: $(top_route_results)/5_route.odb flow/final_ild_top.tcl \
+  flow/report_route.tcl $(call top_route_force,final)
+	$(top_route_make) do-finish
+
+route-ild_top: $(top_route_logs)/6_report.log
+	@python3 $(FLOW_HOME)/util/genElapsedTime.py -d $(top_route_logs) || true
+
+# Clock arrivals at the top's registers and the partitions' registers, each corner in a
+# session of its own, at the stage TOP_CLOCK_STAGE (4_cts, 5_1_grt or 6_final)
+TOP_CLOCK_STAGE ?= 6_final
+clocks-ild_top:
+	@$(foreach corner,slow fast,cd $(top_route_work) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_DIR=$(CURDIR)/flow \
+	  CLOCK_DB=$(top_route_results)/$(TOP_CLOCK_STAGE).odb CLOCK_CORNER=$(corner) \
+	  $(if $(filter 6_final,$(TOP_CLOCK_STAGE)),CLOCK_SPEF=$(top_route_results)/6_final.spef) \
+	  SDC_FILE=$(CURDIR)/constraints/ild_top.func.sdc \
+	  CORNER_LIBS="$(call pnr_corner_libs,$(pnr_corner_tag_$(corner))) $(top_bank_views)/ild_lane_bank_$(corner).lib \
+	  $(top_queue_views)/ild_queue_$(corner).lib" \
+	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/clocks_ild_top.tcl \
+	  > $(top_route_work)/clocks_$(TOP_CLOCK_STAGE)_$(corner).rpt 2>&1 \
+	  && sed -n '/^Clock arrivals/,/^Worst partition/p' $(top_route_work)/clocks_$(TOP_CLOCK_STAGE)_$(corner).rpt \
+	  || { tail -n 20 $(top_route_work)/clocks_$(TOP_CLOCK_STAGE)_$(corner).rpt; exit 1; };)
+
+# GDS, with both partitions' layouts merged
+$(top_route_results)/6_final.gds: $(top_route_logs)/6_report.log
+	@for layout in $(top_bank_layout)/6_final.gds $(top_queue_layout)/6_final.gds; do \
+	  test -e $$layout || { echo "the GDS merge needs $$layout"; exit 1; }; \
+	done
+	$(top_route_make) do-gds
+
+# Picture of the routed top
+doc/images/ild_top_routed.png: $(top_route_logs)/6_report.log
+	@mkdir -p doc/images
+	cd $(top_route_work) && QT_QPA_PLATFORM=offscreen TECH_LEF=$(PNR_LEF_DIR)/asap7_tech_1x_201209.lef \
+	  PICTURE_LEFS="$(PNR_CELL_LEFS) $(top_bank_views)/ild_lane_bank.lef $(top_queue_views)/ild_queue.lef" \
+	  PLACED_DEF=$(top_route_results)/6_final.def PICTURE=$(top_route_work)/ild_top_routed.png \
+	  PICTURE_WIDTH=1400 $(PICTURE_EXE) -exit -no_splash $(CURDIR)/flow/picture.tcl
+	convert $(top_route_work)/ild_top_routed.png -colors 12 $@
+	@ls -l $@
+
+gds-ild_top: $(top_route_results)/6_final.gds doc/images/ild_top_routed.png
+
+# Full sign-off on the routed layout, in both modes
+signoff-ild_top: gds-ild_top
+	$(SIGNOFF) run signoff/ild_top.toml -j $(SIGNOFF_CORES) --out build/signoff-ild_top-full
