@@ -1,0 +1,131 @@
+# Flat timing and bus figures of the routed top
+# Include after flow/pnr.mk, whose libraries and tool settings it reuses.
+
+.PHONY: flat-timing bus-tracks flat-case flat-inputs
+
+FLAT_DIR = $(CURDIR)/build/flat
+FLAT_THREADS ?= 2
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+
+# Routed results of each level
+FLAT_TOP_RESULTS ?= $(CURDIR)/build/ild_top/route/results/asap7/ild_top/base
+FLAT_BANK_RESULTS ?= $(CURDIR)/build/ild_lane_bank/route/results/asap7/ild_lane_bank/base
+FLAT_QUEUE_RESULTS ?= $(CURDIR)/build/ild_queue/route/results/asap7/ild_queue/base
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_TOP_DEF ?= $(FLAT_TOP_RESULTS)/6_final.def
+FLAT_TOP_SYNTH ?= $(CURDIR)/build/ild_top/synth/ild_top.v
+FLAT_BANK_NETLIST ?= $(FLAT_BANK_RESULTS)/6_final.v
+FLAT_BANK_SPEF ?= $(FLAT_BANK_RESULTS)/6_final.spef
+FLAT_QUEUE_NETLIST ?= $(FLAT_QUEUE_RESULTS)/6_final.v
+FLAT_QUEUE_SPEF ?= $(FLAT_QUEUE_RESULTS)/6_final.spef
+FLAT_MACRO_LIBS ?= $(PNR_LIB_DIR)/fakeregfile_32x46.lib
+FLAT_TECH_LEF ?= $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef
+
+# One session per mode and corner: $(1) mode, $(2) corner, $(3) output folder, $(4) queue SPEF
+flat_session = mkdir -p $(3) && cd $(3) && \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+  FLAT_LIBS="$(call pnr_corner_libs,$(2)) $(FLAT_MACRO_LIBS)" \
+  FLAT_SDC=$(CURDIR)/constraints/ild_top.$(1).sdc \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+  FLAT_QUEUE_NETLIST=$(FLAT_QUEUE_NETLIST) FLAT_QUEUE_SPEF=$(4) \
+  $(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(CURDIR)/flow/flat_timing.tcl
+
+define flat_rules
+.PHONY: flat-timing-$(1)-$(2)
+flat-timing-$(1)-$(2):
+	@mkdir -p $(FLAT_DIR)/$(1)_$(2)
+	@echo "flat timing, $(1) mode at $(2), started"
+	@start=$$$$(date +%s); \
+	$(call flat_session,$(1),$(2),$(FLAT_DIR)/$(1)_$(2),$(FLAT_QUEUE_SPEF)) 2>&1 \
+	  | tee $(FLAT_DIR)/$(1)_$(2).log | grep --line-buffered -E '^Flat timing|ERROR'; \
+	status=$$$${PIPESTATUS[0]}; \
+	echo "flat timing, $(1) mode at $(2), took $$$$(( $$$$(date +%s) - start )) s, exit $$$$status"; \
+	exit $$$$status
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
+
+# Show which inputs exist
+flat-inputs:
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TOP_DEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF) \
+	  $(FLAT_QUEUE_NETLIST) $(FLAT_QUEUE_SPEF); do \
+	  if [ -r $$file ]; then echo "present  $$file"; else echo "missing  $$file"; fi; \
+	done
+
+# Every mode and corner, one session after the other, so that no more than
+# FLAT_THREADS threads run
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for run in $(foreach mode,$(FLAT_MODES),$(addprefix $(mode)-,$(FLAT_CORNERS))); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "flat timing: $$failed of $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) sessions failed"; \
+	test $$failed -eq 0
+
+# Layers, repeaters, feedthroughs and channel tracks of each bus, with the slacks
+# of the functional runs
+bus-tracks:
+	python3 scripts/bus_tracks.py --def $(FLAT_TOP_DEF) --tech-lef $(FLAT_TECH_LEF) \
+	  --bank-netlist $(FLAT_BANK_NETLIST) --queue-netlist $(FLAT_QUEUE_NETLIST) \
+	  --floorplan flow/floorplan.mk --synth-netlist $(FLAT_TOP_SYNTH) --timing $(FLAT_DIR) \
+	  --out $(FLAT_DIR)/bus_tracks.json \
+	  --rst $(FLAT_DIR)/bus_figures.rst
+
+# Each check must fail on a broken input: flat timing on a queue SPEF that is not
+# there and on one that lacks every other net, and the bus figures on a DEF cut
+# off before its nets. The feedthrough count must see one buffer added from an
+# input to an output of the bank.
+FLAT_CASES = $(FLAT_DIR)/cases
+flat-case:
+	@mkdir -p $(FLAT_CASES)
+	@if $(call flat_session,func,SS,$(FLAT_CASES)/no_spef,$(FLAT_CASES)/missing.spef) > $(FLAT_CASES)/no_spef.log 2>&1; then \
+	  echo "flat-case: flat timing passed without the queue's parasitics"; exit 1; \
+	elif grep -q 'missing input .*/missing.spef' $(FLAT_CASES)/no_spef.log; then \
+	  grep -E 'missing input|ERROR' $(FLAT_CASES)/no_spef.log; \
+	  echo "flat-case: flat timing without the queue's parasitics failed, as it must"; \
+	else \
+	  tail -n 3 $(FLAT_CASES)/no_spef.log; \
+	  echo "flat-case: flat timing failed, but not on the missing parasitics"; exit 1; \
+	fi
+	@test -r $(FLAT_QUEUE_SPEF) || { echo "flat-case: $(FLAT_QUEUE_SPEF) is missing, so the SPEF case cannot be made"; exit 1; }
+	@awk '/^\*D_NET/ { count++; skip = count % 2 } /^\*END/ && skip { skip = 0; next } !skip' \
+	  $(FLAT_QUEUE_SPEF) > $(FLAT_CASES)/half.spef
+	@if $(call flat_session,func,SS,$(FLAT_CASES)/half_spef,$(FLAT_CASES)/half.spef) > $(FLAT_CASES)/half_spef.log 2>&1; then \
+	  echo "flat-case: flat timing passed with half the queue's parasitics"; exit 1; \
+	elif grep -q 'FLW-0918' $(FLAT_CASES)/half_spef.log; then \
+	  grep -E 'drivers without parasitics|ERROR' $(FLAT_CASES)/half_spef.log; \
+	  echo "flat-case: flat timing with half the queue's parasitics failed, as it must"; \
+	else \
+	  tail -n 3 $(FLAT_CASES)/half_spef.log; \
+	  echo "flat-case: flat timing failed, but not on the missing parasitics"; exit 1; \
+	fi
+	@test -r $(FLAT_TOP_DEF) || { echo "flat-case: $(FLAT_TOP_DEF) is missing, so the bus case cannot be made"; exit 1; }
+	@sed '/^NETS /,$$d' $(FLAT_TOP_DEF) > $(FLAT_CASES)/no_nets.def
+	@if python3 scripts/bus_tracks.py --def $(FLAT_CASES)/no_nets.def --tech-lef $(FLAT_TECH_LEF) \
+	  --bank-netlist $(FLAT_BANK_NETLIST) --queue-netlist $(FLAT_QUEUE_NETLIST) \
+	  --floorplan flow/floorplan.mk --synth-netlist $(FLAT_TOP_SYNTH) --timing $(FLAT_DIR) \
+	  --out $(FLAT_CASES)/no_nets.json \
+	  > $(FLAT_CASES)/no_nets.log 2>&1; then \
+	  echo "flat-case: the bus figures passed on a DEF without nets"; exit 1; \
+	elif grep -q 'has no NETS section' $(FLAT_CASES)/no_nets.log; then \
+	  tail -n 1 $(FLAT_CASES)/no_nets.log; \
+	  echo "flat-case: the bus figures on a DEF without nets failed, as they must"; \
+	else \
+	  tail -n 3 $(FLAT_CASES)/no_nets.log; \
+	  echo "flat-case: the bus figures failed, but not on the missing nets"; exit 1; \
+	fi
+	@sed 's/^endmodule/ BUFx2_ASAP7_75t_R case_feed (.A(in_valid), .Y(map_valid));\nendmodule/' \
+	  $(FLAT_BANK_NETLIST) > $(FLAT_CASES)/feed_bank.v
+	@python3 scripts/bus_tracks.py --def $(FLAT_TOP_DEF) --tech-lef $(FLAT_TECH_LEF) \
+	  --bank-netlist $(FLAT_CASES)/feed_bank.v --queue-netlist $(FLAT_QUEUE_NETLIST) \
+	  --floorplan flow/floorplan.mk --synth-netlist $(FLAT_TOP_SYNTH) --timing $(FLAT_DIR) \
+	  --out $(FLAT_CASES)/feed.json > $(FLAT_CASES)/feed.log 2>&1 || true
+	@if grep -q 'ild_lane_bank has 1 feedthroughs' $(FLAT_CASES)/feed.log; then \
+	  echo "flat-case: the feedthrough from in_valid to map_valid was found, as it must be"; \
+	else \
+	  grep feedthroughs $(FLAT_CASES)/feed.log; \
+	  echo "flat-case: the feedthrough from in_valid to map_valid was missed"; exit 1; \
+	fi
