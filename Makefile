@@ -16,6 +16,8 @@ help:
 	@echo "make early-LEVEL         constraint checks on the placed or synthesized level"
 	@echo "make equiv-LEVEL NETLIST=file   equivalence of a netlist with the RTL"
 	@echo "make size-report         cells per level into runs/size_report.rst"
+	@echo "make signoff             every level to GDS, its sign-off and the own checks"
+	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make ci                  everything that CI runs"
 
 include tools/tools.mk
@@ -69,6 +71,49 @@ size-report: synth-ild_lane_bank synth-ild_queue synth-ild_top
 # Equivalence of the placed lane bank with its RTL
 equiv-placed:
 	$(MAKE) --no-print-directory equiv-ild_lane_bank NETLIST=build/ild_lane_bank/pnr/ild_lane_bank.placed.v
+
+# Hand-off views of every level: GDS, abstract LEF, Liberty of each corner, netlist,
+# SPEF and constraints, copied from the routed layouts into build/handoff/LEVEL
+HANDOFF_DIR := build/handoff
+routed_results = build/$(1)/route/results/asap7/$(1)/base
+routed_views = build/$(1)/route/views
+.PHONY: handoff
+handoff:
+	@for level in $(LEVELS); do \
+	  results=build/$$level/route/results/asap7/$$level/base; \
+	  folder=$(HANDOFF_DIR)/$$level; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	    test -r $$results/$$file || { echo "handoff: $$results/$$file is missing"; exit 1; }; \
+	    cp $$results/$$file $$folder/$$level.$${file#6_final.}; \
+	  done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$folder/; \
+	  if [ $$level != ild_top ]; then \
+	    for file in $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
+	      test -r build/$$level/route/views/$$file || { echo "handoff: build/$$level/route/views/$$file is missing"; exit 1; }; \
+	      cp build/$$level/route/views/$$file $$folder/; \
+	    done; \
+	  fi; \
+	  echo "handoff: $$level in $$folder: $$(ls $$folder | tr '\n' ' ')"; \
+	done
+
+# Every level from the synthesized netlist to GDS, the sign-off of each, partitions
+# first, and the project's own checks on the routed layouts. A failing sign-off or
+# check does not stop the others; the target fails if any of them failed.
+SIGNOFF_CHECKS := signoff-ild_lane_bank signoff-ild_queue signoff-ild_top flat-timing bus-tracks \
+  check-routed latency-routed ir-top scan-shift xstate-top handoff
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory synth-ild_lane_bank place-ild_lane_bank gds-ild_lane_bank
+	$(MAKE) --no-print-directory synth-ild_queue place-ild_queue gds-ild_queue
+	$(MAKE) --no-print-directory synth-ild_top place-views-ild_top gds-ild_top
+	@failed=""; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "=== $$step started"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every sign-off run and check passed"
 
 # Continuous integration
 # Each step is a target of its own, with its output in build/ci/STEP.log. Steps

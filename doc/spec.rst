@@ -1079,6 +1079,61 @@ The north strip also carries the top's own cells, so its local wiring takes
 part of M2. It is the cross-section to watch in the bus table, which records
 the routed figures.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``49e9a4f``, the last commit that changed
+``rtl/`` or ``models/``. From then on an RTL change needs a reason from a
+report, a review row or a failing test, and the outline below stays. It
+follows from the utilizations of the first synthesis (lane bank 62%, queue
+56% of the core) and from the routing runs of the queue, which needed a band
+of 3.24 um without rows above its core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Lower left (um)
+     - Orientation
+     - Size (um)
+     - Area (um2)
+   * - Die
+     - 0, 0
+     -
+     - 422.28 x 141.21
+     - 59,630
+   * - ``u_bank0``
+     - 1.104, 35.370
+     - R0
+     - 96.66 x 96.66
+     - 9,343
+   * - ``u_bank1``
+     - 99.876, 35.370
+     - MY
+     - 96.66 x 96.66
+     - 9,343
+   * - ``u_bank2``
+     - 225.744, 35.370
+     - R0
+     - 96.66 x 96.66
+     - 9,343
+   * - ``u_bank3``
+     - 324.516, 35.370
+     - MY
+     - 96.66 x 96.66
+     - 9,343
+   * - ``u_queue``
+     - 65.136, 1.104
+     - R0
+     - 292.008 x 24.30
+     - 7,096
+
+The die is 2.99 times as wide as it is tall. The banks of a pair stand
+2.112 um apart, the center column between the pairs is 29.208 um wide, and
+the middle channel between the banks and the queue is 9.966 um high. The
+north strip above the banks is 8.1 um high. The outline numbers live in
+``flow/floorplan.mk``, which every level's floorplan reads.
+
 Layers and power
 ----------------
 

@@ -202,7 +202,100 @@ in the last column.
      - 0
      - 3,360 (45%)
      - ``r_queue_route_2.rst``
+   * - B13
+     - ild_lane_bank
+     - rebuilt from a clean build, full sign-off
+     - +2.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 5,633 (63.5%)
+     - ``r_bank_signoff_1.rst``
+   * - Q7
+     - ild_queue (narrower strip with a routing band)
+     - routed, trial sign-off
+     - +15.2
+     - 0
+     - +11.1
+     - 1,310 over the reserve
+     - 0
+     - 3,482 (60%)
+     - ``r_queue_route_3.rst``
+   * - Q8
+     - ild_queue
+     - routed, final report
+     - +8.4
+     - 0
+     - +13.6
+     - 349 over the reserve
+     - 0
+     - 3,485 (60%)
+     - ``r_queue_route_3.rst``
+   * - Q9
+     - ild_queue
+     - GDS, full sign-off
+     - +14.4
+     - 0
+     - +12.7
+     - 2 over the reserve, none over the tracks
+     - 0
+     - 3,479 (60%)
+     - ``r_queue_route_3.rst``
+   * - Ta to Tl
+     - ild_top (trials in a scratch folder)
+     - global route to final
+     - -186 to +32.2
+     - -1.17 to 0
+     - -98.6 to +12.1
+     - 781 to 24 tracks
+     - 0 where routed
+     - 
+     - ``r_top_route_1.rst``
+   * - T1 to T3
+     - ild_top
+     - routed, final report
+     - -49.6 to +32.2
+     - -0.28 to 0
+     - +5.2 to +9.0
+     - 20 to 31 tracks
+     - 0
+     - 
+     - ``r_top_route_1.rst``
+   * - T4
+     - ild_top
+     - GDS, full sign-off
+     - +14.6
+     - 0
+     - +10.6
+     - 28 over the reserve, none over the tracks
+     - 0
+     - 4,233 (83.5% with the partitions)
+     - ``r_top_route_1.rst``
+   * - F1
+     - flat, an earlier top layout with both partitions
+     - flat timing, routed
+     - +6.0
+     - 0
+     - +9.0
+     - 
+     - 
+     - 
+     - ``flat_timing.rst``
+   * - F2
+     - flat, the final top with both partitions
+     - flat timing, routed
+     - +7.7
+     - 0
+     - +10.9
+     - 
+     - 
+     - 
+     - ``flat_timing.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
-not change. The queue's global route overflows because its strip leaves no
-rows beside the macros (run Q6), and the top has not been routed.
+not change. Run B13 rebuilt the lane bank from an empty build folder and gave
+the same layout as B12. The queue's first strip overflowed because it left no
+rows beside the macros (run Q6); runs Q7 to Q9 route a narrower strip with a
+routing band above the core. Runs F1 and F2 time the routed top flat with both
+partitions, in both modes at SS and FF.

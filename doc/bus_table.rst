@@ -1,0 +1,256 @@
+Bus table
+=========
+
+Every bus between the levels runs on the top's own wiring, from a partition
+pin to the top's logic or to another partition. The four lane banks take
+their chunks, look-ahead bytes and epoch from the fetch capture in the north
+strip, send their exit maps along the middle channel to the carry decoders
+and resolvers in the center column and get their entry offsets back the same
+way, and drop their write buses down into the queue. The queue takes
+the redirect from the west edge and returns credits and status to the
+dispatch and core registers in the middle channel.
+
+Every bus meets setup at SS and hold at FF in the ``func`` mode. The tightest
+are the redirect into the queue (+13.5 ps setup) and the chunks into the banks
+(+24.3 ps hold). No partition has a feedthrough, and the busiest cut of a
+channel uses 59% of its free tracks.
+
+How the figures are made
+------------------------
+
+You make the figures with two make targets, in this order:
+
+* ``make flat-timing`` times the routed top flat with both partitions, in the
+  ``func`` and ``shift`` modes at SS and FF, one corner in each session. The
+  slack of a bus bit is the worst slack of any path through its partition
+  pin.
+* ``make bus-tracks`` reads the top's routed DEF. It follows each bus bit from
+  its partition pin through the top's buffers and inverters and counts as
+  repeaters those that synthesis did not make. It adds up the wire of every
+  net on the way by layer, and counts the tracks that cross each cut of the
+  channels, all nets together, leaving out the tracks that power straps and
+  rails cover.
+
+The figures below come from run F2 (Flat timing of the routed top), on
+the final layouts of the top, queue and lane bank, and the tables were
+written by ``make bus-tracks``. The setup column is the ``func`` run at SS and
+the hold column the ``func`` run at FF, in ps. A figure marked (est.) has a
+register file at one end of its worst path. The register file has a typical
+view alone, derated by 10%, so such a figure is an estimate.
+
+The columns are:
+
+* Layers, each layer that carries 5% or more of the bus's top-level wire,
+  with its share.
+* In series, the repeaters between the partition pin and the logic at the
+  other end, for the median bit and for the worst bit.
+* Repeaters, all repeaters of the bus. A repeater that drives bits of several
+  buses counts in each.
+* Feedthroughs, partition outputs that the partition's netlist drives from one
+  of its inputs through buffers or wire alone.
+* Tracks at each cut, the bus's wires across each cut of the channels, named
+  as in the last table.
+
+A pin that is tied has no timing path and is left out of the slack. These are
+``in_seq[0]``, ``la_seq[0]``, ``ent_seq[0]`` and ``wr_seq[0]`` of each bank,
+which hold the bank's parity.
+
+Fetch chunks into the banks
+---------------------------
+
+.. table:: Fetch chunks into the banks
+
+   ========  ===========  ====  ==============================================  =========  =========  ============  =======================================================================================  =============  ============
+   Bus       Instance     Bits  Layers                                          In series  Repeaters  Feedthroughs  Tracks at each cut                                                                       Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  ==============================================  =========  =========  ============  =======================================================================================  =============  ============
+   ``in_*``  ``u_bank0``  155   M4 27%, M6 21%, M2 20%, M7 11%, M3 11%, M5 10%  0 to 9     84         0             middle 1: 1, down 2: 2, middle W: 7, middle E: 2, north 0: 11, center S: 6, center N: 6  +165.2         +29.6
+   ``in_*``  ``u_bank1``  155   M4 26%, M5 17%, M6 17%, M3 16%, M2 14%, M7 10%  1 to 7     144        0             middle 1: 1, down 2: 2, middle W: 7, middle E: 2, center S: 6, center N: 11              +218.6         +55.8
+   ``in_*``  ``u_bank2``  155   M4 26%, M6 20%, M2 17%, M5 16%, M3 14%, M7 7%   1 to 7     141        0             middle E: 10, north 1: 1, center S: 9, center N: 10                                      +209.9         +42.9
+   ``in_*``  ``u_bank3``  155   M4 28%, M2 21%, M6 16%, M3 14%, M5 12%, M7 8%   0 to 9     85         0             middle E: 10, north 1: 9, center S: 9, center N: 6                                       +158.0         +24.3
+   ========  ===========  ====  ==============================================  =========  =========  ============  =======================================================================================  =============  ============
+
+A chunk is ``in_valid``, ``in_seq`` (6), ``in_epoch`` (4), ``in_data`` (128)
+and ``in_parity`` (16). The data bits drop from the fetch capture straight
+into the bank's north edge, with one repeater or none. The sequence and epoch
+bits come from registers that also feed both banks of the thread and the
+carry decoder and resolver in the center column, through one buffer tree. Their
+worst bits pass up to nine repeaters, and the tree accounts for the few wires
+of the bus that cross the middle channel and the center column.
+
+Look-ahead bytes from the mate slot
+-----------------------------------
+
+.. table:: Look-ahead bytes from the mate slot
+
+   ========  ===========  ====  ======================================  =========  =========  ============  =========================================================================================  =============  ============
+   Bus       Instance     Bits  Layers                                  In series  Repeaters  Feedthroughs  Tracks at each cut                                                                         Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  ======================================  =========  =========  ============  =========================================================================================  =============  ============
+   ``la_*``  ``u_bank0``  123   M4 29%, M2 23%, M6 21%, M3 12%, M5 11%  4 to 8     548        0             middle 1: 1, down 2: 2, middle W: 7, middle E: 2, north 0: 123, center S: 6, center N: 10  +83.6          +80.7
+   ``la_*``  ``u_bank1``  123   M4 36%, M6 22%, M2 21%, M3 10%, M5 7%   4 to 7     465        0             middle 1: 1, down 2: 2, middle W: 7, middle E: 2, north 0: 112, center S: 6, center N: 6   +140.1         +89.1
+   ``la_*``  ``u_bank2``  123   M4 36%, M2 22%, M6 20%, M3 12%, M5 7%   4 to 10    515        0             middle E: 10, north 1: 113, center S: 9, center N: 6                                       +197.7         +89.2
+   ``la_*``  ``u_bank3``  123   M4 32%, M6 22%, M2 21%, M3 12%, M5 11%  4 to 8     514        0             middle E: 10, north 1: 120, center S: 9, center N: 8                                       +167.0         +103.7
+   ========  ===========  ====  ======================================  =========  =========  ============  =========================================================================================  =============  ============
+
+The look-ahead bytes of a bank are the first 112 bits of its mate's chunk,
+taken from the capture FIFO head of the thread, with ``la_valid``, ``la_seq``
+(6) and ``la_epoch`` (4). They cross the north strip over the gap between the
+mates (cuts north 0 and north 1), where the two look-ahead buses of a thread
+take 235 of the 271 tracks in use for thread 0 and 233 of the 273 for
+thread 1. They carry the most repeaters of any bus, about four to a bit.
+
+Exit maps, bank to resolver
+---------------------------
+
+.. table:: Exit maps, bank to resolver
+
+   =========  ===========  ====  ====================================  =========  =========  ============  ====================================================  =============  ============
+   Bus        Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                    Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  ====================================  =========  =========  ============  ====================================================  =============  ============
+   ``map_*``  ``u_bank0``  91    M4 38%, M6 29%, M2 23%                3 to 6     245        0             middle 1: 63, down 0: 1, down 1: 115, middle W: 64    +137.8         +164.4
+   ``map_*``  ``u_bank1``  91    M4 42%, M2 23%, M6 23%, M5 6%, M3 6%  3 to 5     205        0             middle 1: 63, down 1: 26, middle W: 61, center S: 13  +147.1         +129.8
+   ``map_*``  ``u_bank2``  91    M4 49%, M2 26%, M6 18%                3 to 4     194        0             middle 2: 64, down 2: 36, middle E: 60                +160.3         +124.1
+   ``map_*``  ``u_bank3``  91    M4 44%, M2 26%, M6 23%                3 to 6     241        0             middle 2: 66, down 2: 35, middle E: 62                +138.0         +152.2
+   =========  ===========  ====  ====================================  =========  =========  ============  ====================================================  =============  ============
+
+The exit map is ``map_valid``, ``map_seq`` (6), ``map_epoch`` (4) and
+``map_exit`` (80). It runs from the bank's south edge along the middle
+channel, mostly on M4, then M2 and M6, to the carry decoder and resolver of
+its thread in the center column. The outer banks' maps are the longest, 8.4
+and 8.2 mm of wire in all, against 6.4 and 6.2 mm for the inner banks. The
+worst setup paths end at ``entry_valid[0]`` of the carry decoder.
+
+Entry offsets, resolver to bank
+-------------------------------
+
+.. table:: Entry offsets, resolver to bank
+
+   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
+   Bus        Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                           Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
+   ``ent_*``  ``u_bank0``  11    M6 46%, M4 33%, M2 10%                 1 to 3     18         0             middle 1: 5, down 0: 3, down 1: 3, middle W: 5, middle E: 1  +164.9         +116.4
+   ``ent_*``  ``u_bank1``  11    M4 36%, M6 33%, M2 17%, M3 8%          1 to 6     26         0             middle 1: 5, down 1: 14, middle W: 5, middle E: 3            +157.5         +116.2
+   ``ent_*``  ``u_bank2``  11    M4 35%, M6 30%, M2 21%, M3 7%, M5 6%   0 to 3     13         0             middle 2: 4, middle E: 4, center S: 4                        +276.6         +104.5
+   ``ent_*``  ``u_bank3``  11    M2 35%, M4 28%, M6 20%, M3 10%, M5 6%  1 to 6     24         0             middle 2: 5, down 2: 2, middle E: 9, center S: 8             +329.0         +101.2
+   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
+
+The entry offset is ``ent_valid``, ``ent_seq`` (6) and ``ent_offset`` (4).
+It starts at the resolver's registers in the center column, and its worst
+path meets by 157.5 ps (``u_bank1``).
+
+Write buses, bank to queue
+--------------------------
+
+.. table:: Write buses, bank to queue
+
+   ========  ===========  ====  ======================================  =========  =========  ============  ==================  =============  ============
+   Bus       Instance     Bits  Layers                                  In series  Repeaters  Feedthroughs  Tracks at each cut  Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  ======================================  =========  =========  ============  ==================  =============  ============
+   ``wr_*``  ``u_bank0``  189   M4 35%, M5 21%, M3 15%, M6 15%, M2 11%  2 to 3     347        0             down 0: 193         +323.5         +94.7 (est.)
+   ``wr_*``  ``u_bank1``  189   M5 67%, M3 21%                          2 to 2     219        0             down 1: 189         +365.2         +67.1 (est.)
+   ``wr_*``  ``u_bank2``  189   M5 46%, M3 45%                          1 to 2     213        0             down 2: 189         +352.9         +77.6 (est.)
+   ``wr_*``  ``u_bank3``  189   M4 34%, M3 18%, M6 17%, M5 17%, M2 12%  2 to 3     355        0             down 3: 189         +338.0         +99.8 (est.)
+   ========  ===========  ====  ======================================  =========  =========  ============  ==================  =============  ============
+
+A write bus is ``wr_valid``, ``wr_rewrite``, ``wr_pending``, ``wr_seq`` (6),
+``wr_epoch`` (4), ``wr_data`` (128) and ``wr_parity``, ``wr_start`` and
+``wr_end`` (16 each). Every bit crosses the middle channel under its own
+bank, on 189 tracks, or 193 for ``u_bank0``. The inner banks' buses drop
+straight down on M5 and M3, 2.1 mm of
+wire each. The queue starts 64 um in from each end of the row of banks, so
+about half of an outer bank's write pins lie beyond its end. The outer banks'
+buses therefore run 5.3 and 5.4 mm, more than half of it on the horizontal
+layers of the middle channel. The worst hold path of every write bus ends at
+a register file pin, so the hold figures are estimates.
+
+Redirect to the banks and the queue
+-----------------------------------
+
+.. table:: Redirect to the banks and the queue
+
+   ==============  ===========  ====  =====================================  =========  =========  ============  ===================================================  =============  ============
+   Bus             Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                   Setup SS (ps)  Hold FF (ps)
+   ==============  ===========  ====  =====================================  =========  =========  ============  ===================================================  =============  ============
+   ``epoch_now``   ``u_bank0``  4     M2 33%, M4 28%, M6 19%, M3 11%, M5 8%  2 to 2     6          0             middle 1: 1, down 1: 2                               +155.1         +56.4
+   ``epoch_now``   ``u_bank1``  4     M2 36%, M4 23%, M6 21%, M3 11%, M5 8%  2 to 2     5          0             middle 1: 1, down 1: 2                               +137.6         +63.3
+   ``epoch_now``   ``u_bank2``  4     M2 43%, M4 31%, M6 15%, M3 8%          1 to 2     3          0             middle 2: 1                                          +122.1         +66.1
+   ``epoch_now``   ``u_bank3``  4     M2 43%, M4 31%, M6 15%, M3 8%          1 to 2     3          0             middle 2: 1                                          +124.8         +55.1
+   ``redirect_*``  ``u_queue``  12    M6 68%, M4 21%, M2 6%                  4 to 5     47         0             middle 0: 12, middle 1: 12, down 1: 1, middle W: 12  +13.5          +67.8
+   ==============  ===========  ====  =====================================  =========  =========  ============  ===================================================  =============  ============
+
+A redirect reaches a bank as a new epoch (``epoch_now``) from the fetch
+capture of its thread. The queue takes ``redirect_valid`` (2) and
+``redirect_offset`` (10) straight from the top pins on the west edge, along
+the west half of the middle channel, mostly on M6. Its worst path,
+``redirect_valid[1]`` to the queue's output registers at +13.5 ps, is the
+worst across a partition edge. Only the lane banks' own worst path (+7.7 ps)
+is tighter.
+
+Credits, stalls and status
+--------------------------
+
+.. table:: Credits, stalls and status
+
+   =================================  ===========  ====  ====================================  =========  =========  ============  =============================================================  =============  ============
+   Bus                                Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                             Setup SS (ps)  Hold FF (ps)
+   =================================  ===========  ====  ====================================  =========  =========  ============  =============================================================  =============  ============
+   ``stall`` group                    ``u_bank0``  6     M4 49%, M6 18%, M2 15%, M3 9%, M5 7%  1 to 4     8          0             middle 1: 2, down 1: 2                                         +106.9         +85.0
+   ``stall`` group                    ``u_bank1``  6     M4 34%, M6 27%, M2 25%, M3 8%         1 to 3     7          0             middle 1: 2                                                    +124.2         +66.8
+   ``stall`` group                    ``u_bank2``  6     M4 45%, M6 26%, M2 22%                4 to 6     17         0             middle 1: 1, middle 2: 4, down 1: 2, middle W: 2, middle E: 2  +131.2         +91.4
+   ``stall`` group                    ``u_bank3``  6     M6 39%, M4 35%, M2 18%                4 to 6     18         0             middle 1: 1, middle 2: 4, middle W: 2, middle E: 2             +139.0         +99.3
+   ``credit_return``                  ``u_queue``  4     M6 31%, M2 30%, M4 28%, M5 7%         1 to 1     2          0             middle W: 2, middle E: 2                                       +417.2         +72.1
+   ``level``, ``perr_*``, ``done_*``  ``u_queue``  29    M4 47%, M2 36%, M6 10%                2 to 3     45         0             middle W: 28, middle E: 2                                      +513.2         +73.9
+   ``inj_*``                          ``u_queue``  6     M4 49%, M6 24%, M2 22%                3 to 3     15         0             middle 1: 2, middle W: 6, middle E: 4                          +232.2 (est.)  +99.1 (est.)
+   =================================  ===========  ====  ====================================  =========  =========  ============  =============================================================  =============  ============
+
+The ``stall`` group of a bank is ``stall``, ``stop``, ``rw_req``,
+``tail_count`` (2) and ``mate_stall``, which is the ``stall`` output of the
+other bank of the thread. The status of the queue is ``level`` (14),
+``perr_valid``, ``perr_thread``, ``perr_byte`` (5), ``done_valid``,
+``done_tid`` and ``done_count`` (6), all read by the core registers. The
+parity injection controls (``inj_*``) come from synchronizers in the core
+registers and end at the register files' write data, so both their figures
+are estimates.
+
+Channels
+--------
+
+Each cut is a line across a channel. A cut across the middle channel or the
+north strip counts the horizontal layers, and a cut along the mate gaps, down
+through the middle channel or into the center column counts the vertical
+ones. Tracks are those of the top's routing grid within the channel, and the
+free ones are those that no power strap or rail covers.
+
+.. table:: Tracks across the channels
+
+   ========  ============================================  ========  ======  =============  ====  =============
+   Cut       Place                                         Layers    Tracks  Free of power  Used  Share of free
+   ========  ============================================  ========  ======  =============  ====  =============
+   middle 0  middle channel under bank 0                   M2 M4 M6  621     562            76    14%
+   middle 1  middle channel under bank 1                   M2 M4 M6  621     564            299   53%
+   middle 2  middle channel under bank 2                   M2 M4 M6  621     564            198   35%
+   middle 3  middle channel under bank 3                   M2 M4 M6  621     562            17    3%
+   down 0    down through the middle channel under bank 0  M3 M5 M7  6209    5975           344   6%
+   down 1    down through the middle channel under bank 1  M3 M5 M7  6209    5975           767   13%
+   down 2    down through the middle channel under bank 2  M3 M5 M7  6209    5975           405   7%
+   down 3    down through the middle channel under bank 3  M3 M5 M7  6209    5975           192   3%
+   middle W  middle channel, west edge of the center       M2 M4 M6  621     564            315   56%
+   middle E  middle channel, east edge of the center       M2 M4 M6  621     564            303   54%
+   gap 0     mate gap of thread 0                          M3 M5 M7  136     118            0     0%
+   north 0   north strip over the mate gap of thread 0     M2 M4 M6  505     465            271   58%
+   gap 1     mate gap of thread 1                          M3 M5 M7  136     136            1     1%
+   north 1   north strip over the mate gap of thread 1     M2 M4 M6  505     465            273   59%
+   center S  center column, south edge                     M3 M5 M7  1875    1805           433   24%
+   center N  center column, north edge                     M3 M5 M7  1875    1805           758   42%
+   ========  ============================================  ========  ======  =============  ====  =============
+
+The north strip over the mate gaps is the busiest cut, at 58 and 59% of its
+free tracks. The specification (section Channel tracks) expected the 246
+look-ahead wires of a thread there on 384 usable tracks. The router uses 271
+and 273 tracks, 235 and 233 of them for the look-ahead buses, out of 465 free.
+The middle channel is busiest under bank 1 and at the edges of the center
+column, where the exit maps, entry offsets, redirect and status meet, at 53
+to 56%. The specification planned 315 signals on 480 usable tracks west of
+the center. The router uses 315 tracks there, the local wiring of the
+channel's own cells included, out of 564 free. The mate gaps carry one signal
+wire between them. The top routes over the banks on M7 alone, 284 um per bank
+for each chunk and look-ahead bus.
