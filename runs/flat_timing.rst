@@ -159,4 +159,5 @@ Not checked
   "Top route, run 1", section Sign-off.
 * ``make flat-case`` sees flat timing fail without the queue's SPEF and with
   every other net of it removed, and the bus figures fail on a DEF without
-  its nets. It was last run before run F2, on the earlier top.
+  its nets, and the feedthrough count finds a buffer added from a bank input
+  to a bank output. It was run again on the inputs of run F2 and passed.
