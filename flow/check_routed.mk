@@ -1,0 +1,72 @@
+# Own checks of the routed layouts
+
+.PHONY: check-routed check-routed-placed check-routed-case latency-rtl latency-placed latency-routed latency-case
+
+ROUTED_CHECKS ?= slvt,channels
+ROUTED_LEVELS ?= ild_lane_bank ild_queue ild_top
+ROUTED_CASES := tests/cases/routed_bad
+routed_final = build/$(1)/route/results/asap7/$(1)/base/6_final.$(2)
+
+# Threshold voltage share and channels of the routed layouts. Utilization is a
+# floorplan setting and is judged on the placed layouts below. The drop over the
+# levels is judged by the top's own drop check (ir-top), because the sign-off puts
+# each partition's current at one point; add ir to ROUTED_CHECKS to sum the
+# sign-off's own figures.
+# ROUTED_SIGNOFF=LEVEL=FOLDER reads a level's drop from another run than its full one.
+ROUTED_SIGNOFF ?=
+check-routed:
+	python3 scripts/check_routed.py --only $(ROUTED_CHECKS) $(addprefix --level ,$(ROUTED_LEVELS)) \
+	  $(addprefix --signoff ,$(ROUTED_SIGNOFF)) --out build/checks/routed
+
+# The same layout checks on the placed DEFs, with the placed abstracts
+PLACED_CHECKS ?= util,slvt,channels
+check-routed-placed:
+	python3 scripts/check_routed.py --only $(PLACED_CHECKS) \
+	  $(addprefix --level ,$(ROUTED_LEVELS)) \
+	  $(foreach level,$(ROUTED_LEVELS),--def $(level)=build/$(level)/pnr/$(level).placed.def) \
+	  --lef build/ild_lane_bank/pnr/views/ild_lane_bank.lef --lef build/ild_queue/pnr/views/ild_queue.lef \
+	  --out build/checks/placed
+
+# Latency and back-to-back fetch at the top's ports
+LATENCY_TIMEOUT ?= 3600
+LATENCY_SEED ?= 1
+LATENCY_MODELS := models/ICGx1_ASAP7_75t_R.sv models/fakeregfile_32x46.sv
+latency_run = LATENCY_SIM='$(SIM_CHECK_CMD)' python3 scripts/port_latency.py $(addprefix --model ,$(LATENCY_MODELS)) \
+  --seed $(LATENCY_SEED) --timeout $(LATENCY_TIMEOUT)
+
+latency-rtl:
+	$(latency_run) --name rtl
+
+latency-placed:
+	$(latency_run) --name placed $(foreach level,ild_top ild_lane_bank ild_queue,--netlist build/$(level)/pnr/$(level).placed.v)
+
+latency-routed:
+	$(latency_run) --name routed $(foreach level,ild_top ild_lane_bank ild_queue,--netlist $(call routed_final,$(level),v))
+
+# Bad inputs, each of which its check must reject
+case_runs = $(foreach level,ild_lane_bank ild_queue ild_top,--signoff $(level)=$(ROUTED_CASES)/$(1)/$(level))
+
+check-routed-case:
+	python3 scripts/check_routed.py --only util,slvt --level ild_lane_bank \
+	  --def ild_lane_bank=$(ROUTED_CASES)/bank_thin/ild_lane_bank.def --out build/checks/cases/bank_thin \
+	  --expect-fail util/ild_lane_bank,slvt/ild_lane_bank
+	python3 scripts/check_routed.py --only channels,slvt --level ild_top \
+	  --def ild_top=$(ROUTED_CASES)/top_wide_mate/ild_top.def --lef $(ROUTED_CASES)/top_wide_mate/partitions.lef \
+	  --out build/checks/cases/top_wide_mate --expect-fail channels/u_bank0:u_bank1
+	python3 scripts/check_routed.py --only ir $(call case_runs,ir_over) --out build/checks/cases/ir_over \
+	  --expect-fail ir/ild_lane_bank:VDD
+	python3 scripts/check_routed.py --only ir $(call case_runs,ir_unread) --out build/checks/cases/ir_unread \
+	  --expect-error ir
+	python3 scripts/check_routed.py --only ir $(call case_runs,ir_over) --signoff ild_top=$(ROUTED_CASES)/ir_log_line/ild_top \
+	  --out build/checks/cases/ir_log_line --expect-error ir
+	python3 scripts/check_routed.py --only ir $(call case_runs,ir_over) --signoff ild_lane_bank=$(ROUTED_CASES)/ir_stale/ild_lane_bank \
+	  --def ild_lane_bank=$(ROUTED_CASES)/bank_thin/ild_lane_bank.def --out build/checks/cases/ir_stale --expect-error ir
+	python3 scripts/check_routed.py --only util --level ild_queue --def ild_queue=$(ROUTED_CASES)/absent/ild_queue.def \
+	  --out build/checks/cases/missing --expect-error util/ild_queue
+
+latency-case:
+	$(latency_run) --name latency_15 --recorded $(ROUTED_CASES)/latency_15 --test latency \
+	  --expect-fail latency/figure,latency/ports
+	$(latency_run) --name two_cycle_carry --patch $(ROUTED_CASES)/two_cycle_carry/fetch_ready_gap.patch --test bubble \
+	  --expect-fail bubble/bench,bubble/back_to_back_t0,bubble/refused
+	$(latency_run) --name missing --netlist $(ROUTED_CASES)/absent/ild_top.v --test latency --expect-error
