@@ -7,7 +7,8 @@ with such a case, the fix now in the design, and the bench run or flow run
 that must show it. Rows R1 to R11 come from that first pass. Rows R12 to R16
 were found afterwards in the corrected architecture plan, and each of them
 changed the specification. Rows R17 and R18 came from the first
-integration runs and changed the design again. Runs are named by their
+integration runs and changed the design again, and rows R19 and R20 from the
+first routing of the queue and the top. Runs are named by their
 ``+test`` name in the verification plan of the specification. "Passes"
 means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
 
@@ -190,3 +191,28 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        copy)
      - fails at 2, passes at 4
 
+   * - R19
+     - high
+     - The queue's first strip, as high as its macros need, left no rows
+       above or beside the macro sets, so every read and write net of a far
+       macro crossed the near ones on M6 alone. Global route ended 35,952
+       tracks over capacity (runs Q5 and Q6).
+     - The queue is narrower, as far as the outer sets can stay under their
+       banks, with a band of 3.24 um without rows above its core, and each
+       set is centred under its bank's write bus. The core keeps 56%, and the
+       top grows by 4.32 um. The top jogs the outer banks' write buses by
+       16.75 um in the middle channel.
+     - runs Q7 to Q9, T4, F2
+     - passes, with no DRC violation
+   * - R20
+     - medium
+     - The top's sign-off of static drop puts each partition's whole power
+       at the centre of its instance, and counts each register file at its
+       abstract Liberty's 5.0 mW plus 1.2 mW. The queue's 153 mA then
+       enters through one via stack, and the top reads 26.2% against 1.2%.
+     - No change to the design. The item stays open as a limitation of the
+       sign-off command, and the project's own check spreads each
+       partition's current over its supply pins, with the register files at
+       the specification's 1.2 mW.
+     - T4 sign-off, ``make ir-top`` and ``make ir-top-case``
+     - sign-off fails, own check passes (0.77%, 1.28% with the queue)
