@@ -5,10 +5,13 @@ Mangawhai-ILD is laid out as a strip about three times as wide as it is high.
 Fetch enters on the north edge and decode leaves on the south edge. The four
 lane banks stand in one row under a thin north strip of top logic, with the
 center column of the top between the two threads' pairs. The queue runs along
-the south edge, and the middle channel between the banks and the queue carries
-the exit maps, entry offsets, redirect and APB wires to the center.
+the middle of the south edge, and the top's own rows fill the two ends of the
+south band. The middle channel between the banks and the queue carries the exit
+maps, entry offsets, redirect and APB wires to the center.
 
-.. image:: images/ild_top_placed.png
+.. figure:: images/ild_top_routed.png
+
+   The routed top of run T4.
 
 Each chunk moves straight down: from its fetch slot on the north edge, through
 the fetch capture above its bank, into the bank, and from the bank's south edge
@@ -16,9 +19,9 @@ into the macro set right below it. Thread ``t`` owns banks ``2t`` (even chunks)
 and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
-The numbers below come from the latest synthesis of every level and from its
-placement. You change them in ``flow/floorplan.mk``, and every level and hook
-reads them from there.
+The numbers below come from the routed layouts of runs B13 (lane bank), Q9
+(queue) and T4 (top) and from the placements under them. You change the
+outline in ``flow/floorplan.mk``, and every level and hook reads it from there.
 
 Strip
 -----
@@ -34,15 +37,18 @@ Strip
    center column        x 196.536                   29.21 x 96.66         carry decoders, resolvers
    ``u_bank2``          x 225.744, R0               96.66 x 96.66         lane bank, thread 1 even chunks
    ``u_bank3``          x 324.516, MY               96.66 x 96.66         lane bank, thread 1 odd chunks
-   middle channel       y 21.08 to 31.05            420.12 x 9.97         dispatch, core and APB registers,
+   middle channel       y 25.40 to 35.37            420.12 x 9.97         dispatch, core and APB registers,
                                                                           buses to the center, repeaters
-   ``u_queue``          x 48.816, y 1.104, R0       324.65 x 19.98        queue and its 16 macros
+   ``u_queue``          x 65.136, y 1.104, R0       292.01 x 24.30        queue and its 16 macros
    ===================  ==========================  ====================  ==========================================
 
-The die is 422.28 x 136.89 um (3.08 to 1), with a margin of 1.08 um all round
-for the top's pins. The banks stand at y 31.05. The gap between mates is
-2.11 um and carries only power and the mate wires. It has no rows, so that no
-cell is trapped there. Both gaps between mates and the middle channel stay
+The die is 422.28 x 141.21 um (2.99 to 1), with a margin of 1.08 um all round
+for the top's pins. Its height is the sum of the two margins, the queue
+(24.30 um), the middle channel (9.99 um), a bank (96.66 um) and the north strip
+(8.10 um). The banks stand at y 35.37. The queue sits 0.024 um high for its
+pins (see below), so the middle channel is 9.966 um as placed. The gap between
+mates is 2.11 um and carries only power and the mate wires. It has no rows,
+so that no cell is trapped there. Both gaps between mates and the middle channel stay
 under the 10 um limit for plain channels. The center column holds logic and is
 not a channel.
 
@@ -53,8 +59,8 @@ and along the middle channel, where the exit maps arrive, and their paths
 crossed the banks up to four times. ``flow/fence_ild_top.tcl`` therefore holds
 them in the center column, from the middle channel to the north edge, during
 global placement (a fence of 27.96 x 114.13 um, with 11,959 cells and
-1,750.5 um2 in it). The fence takes their registers and every cell whose
-loads lie only among them. It is released after global placement
+1,750.5 um2 in it in run T4). The fence takes their registers and every cell
+whose loads lie only among them. It is released after global placement
 (``flow/fence_release.tcl``), so that repair and legalization move cells
 freely.
 
@@ -69,7 +75,8 @@ Partition sizes
 
 A partition's core is its placed cell area over its target utilization.
 Placed area is the synthesized area, plus the scan flops' growth, the tap and
-end cells, and what placement repair adds. The scan twin of a plain flop
+end cells, and what placement repair adds. The placed figures are those of
+runs B13 (the placement of P3) and Q9. The scan twin of a plain flop
 (``SDFHx1`` for ``DFFHQNx1``) is 0.0729 um2 larger.
 
 .. table:: Core of each partition from its cell area
@@ -80,15 +87,15 @@ end cells, and what placement repair adds. The scan twin of a plain flop
    cells after synthesis      31,086              8,720
    cell area after synthesis  4,703.4 um2         967.5 um2
    flops swapped for scan     7,524 (+548.5 um2)  1,801 (+131.3 um2)
-   tap and end cells          1,228 (35.8 um2)    864 (25.2 um2)
-   placed cells (with taps)   35,277              11,703 and 16 macros
-   placed cell area           5,516.4 um2         1,617.6 um2
+   tap and end cells          1,228 (35.8 um2)    602 (17.6 um2)
+   placed cells (with taps)   35,277              11,321 and 16 macros
+   placed cell area           5,516.4 um2         1,599.3 um2
    macro area                 none                1,634.3 um2
    target utilization         62%                 56%
-   core                       94.50 x 94.50       322.49 x 17.82
-   core area                  8,930.3 um2         5,746.7 um2
-   utilization as placed      61.8%               56.6%
-   die                        96.66 x 96.66       324.65 x 19.98
+   core                       94.50 x 94.50       289.82 x 19.98
+   core area                  8,930.3 um2         5,790.6 um2
+   utilization as placed      61.8%               55.8%
+   die                        96.66 x 96.66       292.01 x 24.30
    =========================  ==================  ======================
 
 The core's width and height are whole numbers of sites (0.054 um) and rows
@@ -105,11 +112,23 @@ With one outline for all four banks, the strip's width follows from the bank
 because a taller bank would lower the strip below 3 to 1, and a wider one
 would lengthen every bus to the center.
 
-The queue's height is set by its macros (16.8 um) and one row of margin,
-66 rows in all. Its width then follows from its area at 56%, and it spans
-from the first write-bus pin of ``u_bank0`` to the last of ``u_bank3``,
-47.74 um in from each end of the row of banks. A queue as wide as the strip
-would stay under 50%. The top's own rows fill the two ends of the south band.
+The queue's width is set by its outer macro sets, each of which must lie under
+its own bank. Bank 0's set can start no further east than x 66.2 um in the
+top, so the queue starts 64.056 um in from each end of the row of banks
+(``QUEUE_INSET``) and is 292.008 um wide
+(4 x 96.66 + 2 x 2.16 + 29.16 - 2 x 64.056). At 56% that width allows a core
+of at most 19.98 um (74 rows), which leaves eight rows above the macros.
+Above the core lies a band of 3.24 um without rows (``QUEUE_NORTH_MARGIN``).
+It carries the write buses and the outer sets' read data over the inner sets,
+which the eight rows cannot. With the 1.08 um margin below, the queue is
+24.30 um high. Utilization is counted over the core, so the band costs die
+area but no utilization. The top grows by 4.32 um for it.
+
+The first queue was 324.65 x 19.98 um, 47.74 um in from each end, with its
+sets at the mates' ends. Its global route overflowed by 35,952 tracks
+(run Q6), because it left no rows beside the macros. A trial 5.4 um taller at
+the same width routed, but at 45% utilization (run QT). The present outline
+routes with 2 tracks over the 10% reserve and none over the tracks (run Q9).
 
 Pins
 ----
@@ -140,13 +159,33 @@ own width. The longest exit-map wire (an outer bank's) runs about 117 um to
 the center column, against 95 um for an inner bank. With the pins in the
 middle of the edge, the outer banks' wires would be 147 um long.
 
-The write bus lies next to the exit-map pins, so that it stays over the queue,
-which spans only the middle of the strip. The queue takes each bank's write
-bus at exactly the x of the bank's own pins, on its north edge, so the bus
-drops straight down through the middle channel. The redirect, control and
-status pins of the queue lie on its north edge under the center column, the
-decode window on its south edge (byte by byte, 90 um around the middle), and
-its scan pins on its east edge.
+The write bus lies next to the exit-map pins, toward the middle of the strip.
+The queue takes the write bus of an inner bank (``u_bank1``, ``u_bank2``) at
+exactly the x of the bank's own pins, on its north edge, so the bus drops
+straight down through the middle channel. About half of an outer bank's write
+pins lie beyond the end of the queue. The queue therefore takes the whole bus
+of ``u_bank0`` and ``u_bank3`` 16.752 um (349 M5 tracks) further in, in the
+same order and at the same pitch, and the top jogs it in the middle channel.
+The redirect, control and status pins of the queue lie on its north edge under
+the center column, the decode window on its south edge (byte by byte, 90 um
+around the middle), and its scan pins on its east edge.
+
+.. table:: Queue pins in run Q9 (queue coordinates, add 65.136 um for the top)
+
+   =================================  =====  =====  ====================  ===============================
+   Pins                               Edge   Layer  Place                 Note
+   =================================  =====  =====  ====================  ===============================
+   ``bank_wr_*`` of bank 0 (189)      north  M5     x 1.116 to 31.212     16.752 um east of bank 0's pins
+   ``bank_wr_*`` of bank 1 (189)      north  M5     x 52.908 to 83.004    under bank 1's pins
+   ``bank_wr_*`` of bank 2 (189)      north  M5     x 209.004 to 239.100  under bank 2's pins
+   ``bank_wr_*`` of bank 3 (189)      north  M5     x 260.796 to 290.892  16.752 um west of bank 3's pins
+   redirect, control and status (55)  north  M5     x 132.636 to 159.324  under the center column
+   ``dec_*`` (361)                    south  M5     x 101.148 to 190.860  under the top's decode ports
+   ``scan_in``, ``scan_out`` (16)     east   M4     y 1.788 to 22.524
+   =================================  =====  =====  ====================  ===============================
+
+At the queue, bit ``i`` of a write-bus field ``w`` bits wide from bank ``b`` is
+``bank_wr_FIELD[w*b+i]``.
 
 .. table:: Top ports
 
@@ -168,12 +207,26 @@ Macros
 ------
 
 Each thread's even and odd macro sets (four ``fakeregfile_32x46`` of
-6.08 x 16.8 um each) sit under the bank that writes them, at its mate's end,
-flush with the south edge of the core. A set spans the bank's last 31.5 um
-(macros at a pitch of 8.28 um, 0.54 um in from the bank's edge), under its
-exit-map pins and the east part of its write bus. Macro ``m`` holds bytes
-``4m`` to ``4m+3``, and macro 0 stands farthest from the mate. The 2.2 um
-beside each macro holds its pins and the write logic.
+6.08 x 16.8 um each, at a pitch of 8.28 um) sit flush with the south edge of
+the queue's core, under the bank that writes them. Each set is centred under
+its bank's write bus, so that macro ``m``, which holds bytes ``4m`` to
+``4m+3``, lies under those bytes' pins. Macro 0 stands farthest from the mate.
+The 2.2 um beside each macro holds its pins and the write logic. Where the
+core cuts an outer set, ``flow/macros_ild_queue.tcl`` moves the set inward as
+a whole until it fits, so it ends flush with the core, under the moved bus.
+
+.. table:: Macro sets in run Q9 (queue coordinates, add 65.136 um for the top)
+
+   =================  ===========  ===================  ===========  ==============
+   Set                Bank         x                    Orientation  Moved
+   =================  ===========  ===================  ===========  ==============
+   ``u_set_t0_even``  ``u_bank0``  1.080 to 32.000      MY           17.128 um east
+   ``u_set_t0_odd``   ``u_bank1``  52.496 to 83.416     MY           none
+   ``u_set_t1_even``  ``u_bank2``  208.592 to 239.512   R0           none
+   ``u_set_t1_odd``   ``u_bank3``  259.978 to 290.898   R0           17.158 um west
+   =================  ===========  ===================  ===========  ==============
+
+Every macro stands at y 1.104 um in the queue.
 
 A thread's two sets stand side by side across the gap between its banks, and
 the read side, which aligns the window from both sets, lies toward the strip's
@@ -201,35 +254,65 @@ M6 give 273.
    look-ahead of a bank       123   mate's fetch capture to     M2, M4, M6  246 of 378 (65%) in the north
                                     the north edge                          strip between mates
    write bus of a bank        189   south edge to the queue's   M5, M7      189 of 1,102 over the 30.2 um
-                                    north edge                              span
+                                    north edge, 16.75 um                    span
+                                    sideways in the middle
+                                    channel for banks 0 and 3
    chunk of a bank            155   fetch pins to the capture   M5, M7      straight down
                                     and the north edge
    =========================  ====  ==========================  ==========  ==============================
 
 West of the center the middle channel carries 319 wires (224 from banks 0 and
 1 and 95 for redirect and APB) on 466 usable tracks (68%). East of the center
-it carries the 224 of banks 2 and 3.
+it carries the 224 of banks 2 and 3. These are the planned counts. The tracks
+that the router used at each cut of the routed top (run F2) are in the bus
+table, where the outer write buses take the horizontal layers of the middle
+channel for more than half of their wire.
 
 Power grid
 ----------
 
-.. table:: Supply straps
+.. table:: Supply straps (microns, pitch from one strap of a net to the next)
 
-   =========  =======  =======  ======  ================================================
-   Level      Layer    Width    Pitch   Use
-   =========  =======  =======  ======  ================================================
-   all        M1, M2   0.018    0.54    rails on the rows
-   all        M5       0.12     5.4     vertical straps
-   all        M6       0.288    5.4     horizontal straps, the partitions' supply pins
-   queue      M5       0.12     2.4     over the macros, joined to their M4 supply pins
-   top        M7       0.288    10.8    vertical, joined to the partitions' M6 pins
-   top        M8, M9   0.8      10.8    power mesh over the die
-   =========  =======  =======  ======  ================================================
+   ===========  =======  =======  ======  ================================================
+   Level        Layer    Width    Pitch   Use
+   ===========  =======  =======  ======  ================================================
+   all          M1, M2   0.018    0.54    rails on the rows
+   bank, top    M5       0.12     5.4     vertical straps
+   bank, top    M6       0.288    5.4     horizontal straps, the bank's supply pins
+   queue        M5       0.12     2.7     vertical straps
+   queue        M6       0.16     2.7     horizontal straps, the queue's supply pins
+   queue        M5       0.12     1.2     over the macros, joined to their M4 supply pins
+   top          M7       0.288    10.8    vertical, joined to the partitions' M6 pins
+   top          M8       0.8      10.8    horizontal mesh over the die
+   top          M9       0.8      10.8    vertical mesh, the top's supply pins
+   ===========  =======  =======  ======  ================================================
+
+The queue's straps stand at half the bank's pitch. The register files' clock
+buffers sit at the ends of short rows beside the macros, and with the M5 straps
+5.4 um apart one of them, about 3 um of rail from the nearest strap, dropped
+0.828% on VSS (run Q7). The M6 straps are about half as wide, so they take
+little more of M6. In run Q9 the queue drops 0.540% (VDD) and 0.512% (VSS),
+and the bank 0.282% and 0.286% (run B13), against the partitions' 0.8%.
+
+Each net of the top has 39 M9 straps, which run the height of the die and are
+its supply pins. A partition's M6 pins meet the top's M7 straps in via arrays
+(162 landings in ``u_bank0``, ``u_bank2`` and ``u_bank3``, 144 in ``u_bank1``
+and 216 in the queue, run T4).
 
 The partitions route signals and supplies on M1 to M6. The top's signals stay
 on M7 and below, and M8 and M9 carry power only. The cuts from M6 to M7 are
 spaced at 0.34 by 0.08 um and those from M8 to M9 at 0.114 um, because the
 tool's default spacing breaks the kit's rules on V6 and V8.
+
+The sign-off of run T4 draws each partition's whole current at the middle of
+its instance and reads 26.2% (VDD) and 21.0% (VSS) at the queue, which stays
+open as a limitation of the sign-off command. With each partition's current
+spread evenly over its landings and the register files at the specification's
+1.2 mW, ``make ir-top`` (run 2) reads 0.706% on VDD and 0.766% on VSS against
+the top's 1.2%, and 1.246% and 1.278% with the queue's own drop, against 2%.
+At the sign-off's register file power (run 1) the same check read 1.634% on
+VDD, with the worst landings along the queue's VDD pin strap at y 11.05 um.
+No change to the grid has been tried.
 
 Scan
 ----
@@ -271,6 +354,10 @@ the pin scripts and the floorplan check read too.
 Placement results
 -----------------
 
+The tables below record the placement runs P3 and P4 on the first queue
+outline and are kept as their history. The placements under the routed
+layouts are given after them.
+
 Placement is timing driven at the slow corner (SS, 0.63 V, 100 C) with the
 functional constraints, 5% on-chip variation and 30 ps of setup uncertainty,
 under ideal clocks. Synthesis buffers are removed at the floorplan
@@ -281,7 +368,7 @@ legalization (``flow/place_repair.tcl``). Their long routes, from the banks'
 write pins in the queue and from the west edge at the top, are otherwise left
 with the placer's first buffers.
 
-.. table:: Placed timing (slow corner, ideal clocks)
+.. table:: Placed timing in runs P3 (lane bank) and P4 (slow corner, ideal clocks)
 
    ==================  ======  ============  ===========  ===========  ======================
    Level               Cells   Utilization   WNS (ns)     TNS (ns)     Stages (s)
@@ -298,7 +385,7 @@ synthesized netlist to the detailed placement, on seven threads for the bank
 and eight for the queue and the top. The exports, the checks,
 the timing report and the views take about a minute more a level.
 
-.. table:: Worst placed paths
+.. table:: Worst placed paths in runs P3 and P4
 
    ==================  ======================================  =========  =====  ==========================
    Level               Start and end                           Missed     Cells  Cause
@@ -319,6 +406,27 @@ the top, from the carry decoder's registered body to a resolver's carry value
 (28 cells), meet by 48 ps. At 422 um the strip is much wider than the 261 um of the
 architecture's first floorplan, because the banks grew.
 
+The lane bank of run B13 keeps the placement of P3. The queue of run Q9 places
+at 55.8% with its worst path 41.5 ps inside the clock (``redirect_valid[1]``
+to ``u_out.b0_q``). The top of run T4 places 24,832 cells of its own,
+which with the partitions fill 81.9% of its core, and misses by 13.9 ps
+(TNS -0.018 ns), within the 55 ps.
+
+.. table:: Routed layouts (sign-off, setup at SS and hold at FF)
+
+   ==================  =====  ===================  ==========  =========  ========  =====
+   Level               Run    Utilization          Setup (ps)  Hold (ps)  Overflow  DRC
+   ==================  =====  ===================  ==========  =========  ========  =====
+   ``ild_lane_bank``   B13    63.5%                +2.9        +10.1      0         0
+   ``ild_queue``       Q9     60%                  +14.4       +12.7      2         0
+   ``ild_top``         T4     83.5% (partitions    +14.6       +10.6      28        0
+                              included)
+   ==================  =====  ===================  ==========  =========  ========  =====
+
+Overflow is counted in tracks over the global router's reserve, and no edge of
+any level is over its tracks. The 28 tracks of the top lie in the 1.08 um
+margin under the ends of the decode window.
+
 Running the flow
 ----------------
 
@@ -336,6 +444,15 @@ Running the flow
    ``picture-LEVEL``           ``doc/images/LEVEL_placed.png``
    ``check-floorplan``         every level against the targets; one not placed fails
    ``check-floorplan-case``    the check run on a wrong floorplan, which it must reject
+   ``place-views-ild_top``     the top placed on the partitions' routed views
+   ``route-LEVEL``             clock tree, routing, fill and final report
+   ``gds-LEVEL``               GDS, the routed picture, and for a partition its routed
+                               views
+   ``clocks-ild_top``          clock arrivals of the partitions against the top's own
+   ``check-routed``            threshold voltage share and channels of the routed layouts
+   ``check-routed-placed``     the same and the utilization, on the placed layouts
+   ``ir-top``                  static drop of the top's grid with spread partition loads
+   ``handoff``                 the routed views of every level in ``build/handoff/LEVEL``
    ==========================  ==========================================================
 
 ``LEVEL`` is ``ild_lane_bank``, ``ild_queue`` or ``ild_top``. The flow reads
@@ -343,10 +460,14 @@ the synthesized netlist ``build/LEVEL/synth/LEVEL.v`` and the constraints
 ``constraints/LEVEL.func.sdc``, and works in ``build/LEVEL/pnr``, where it
 saves a database after each stage. The placed layout is
 ``build/LEVEL/pnr/LEVEL.placed.def`` and the netlist for the equivalence check
-``build/LEVEL/pnr/LEVEL.placed.v``. The top places the partitions by the views
-in ``build/LEVEL/pnr/views``, each corner written in a session of its own from
-the constraints without outside drivers. ``THREADS`` sets the threads of a
-run. The tools that run each step are listed in ``tools/``.
+``build/LEVEL/pnr/LEVEL.placed.v``. The routed layout is in
+``build/LEVEL/route/results/asap7/LEVEL/base`` (``6_final.def`` and
+``6_final.gds``). A partition's routed views are in ``build/LEVEL/route/views``,
+each corner written in a session of its own from the constraints without
+outside drivers. ``make place-views-ild_top`` places the top on these views
+(``TOP_VIEWS=pnr`` takes the placed views in ``build/LEVEL/pnr/views``), and
+the top's GDS merges the partitions' routed layouts. ``THREADS`` sets the
+threads of a run. The tools that run each step are listed in ``tools/``.
 
 Checks
 ------
