@@ -101,7 +101,7 @@ handoff:
 # first, and the project's own checks on the routed layouts. A failing sign-off or
 # check does not stop the others; the target fails if any of them failed.
 SIGNOFF_CHECKS := signoff-ild_lane_bank signoff-ild_queue signoff-ild_top flat-timing bus-tracks \
-  check-routed check-routed-placed latency-routed ir-top scan-shift xstate-top handoff
+  check-routed check-routed-placed latency-routed ir-top scan-shift scan-shift-routed xstate-top handoff
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth-ild_lane_bank place-ild_lane_bank gds-ild_lane_bank

@@ -79,3 +79,12 @@ Broken inputs
      - chain 99 fails, 11 pass
 
 Each of these targets passes only when the named chain fails and no other.
+
+Routed netlists
+---------------
+
+``make scan-shift-routed`` runs the same shift on each level's routed netlist
+(``6_final.v`` of runs B13, Q9 and T4, the top with the routed partitions as
+stubs), after the clock tree, repair and fill. Every chain passed: 20 of 20 in
+the lane bank, 8 of 8 in the queue and 12 of 12 at the top, each with the
+pattern out intact and no disagreement with the traced chain.
