@@ -1190,8 +1190,12 @@ than 40 seconds together.
    * - ``latency``
      - One thread idle, the other sending single chunks and pairs spaced so
        that nothing contends, with no more than ``P`` prefix-class bytes in a
-       row anywhere in a chunk, because every lane counts
-     - ``FIGURE latency_cycles`` at most 14, worst chunk
+       row anywhere in a chunk, because every lane counts. After the figure,
+       directed cases behind tails: a chunk held by ``stop`` while a tail
+       waits, a redirect over a held rewrite, and a chain of tails cut by a
+       redirect at every cycle, checked by cycle counts and by ``REWRITES``
+     - ``FIGURE latency_cycles`` at most 14, worst chunk of the uncontended
+       part; the tail cases by their own cycle bounds
    * - ``random``
      - Random chunk patterns, bubbles, prefix runs, VEX and undefined opcodes
        on both threads
