@@ -271,7 +271,7 @@ in the last column.
      - 28 over the reserve, none over the tracks
      - 0
      - 4,233 (83.5% with the partitions)
-     - ``r_top_route_1.rst``
+     - ``r_top_route_1.rst``, ``r_top_signoff_1.rst``
    * - F1
      - flat, an earlier top layout with both partitions
      - flat timing, routed

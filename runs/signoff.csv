@@ -29,3 +29,19 @@ ild_queue,setup_slack_ns,0.014355
 ild_queue,synth_cells,8704
 ild_queue,timed_endpoints,10992
 ild_queue,wire_length_um,190815
+ild_top,bench_burst_bytes_per_cycle,64
+ild_top,bench_decode_bytes_per_cycle,32
+ild_top,bench_latency_cycles,14
+ild_top,cell_area_um2,4232.54
+ild_top,core_area_um2,58417.7
+ild_top,die_area_um2,59630.2
+ild_top,excepted_endpoints,344
+ild_top,exceptions,14
+ild_top,hold_slack_ns,0.010598
+ild_top,max_delays_ns,1
+ild_top,period_ns,1.111
+ild_top,power_mw,187.056
+ild_top,setup_slack_ns,0.014613
+ild_top,synth_cells,18010
+ild_top,timed_endpoints,20760
+ild_top,wire_length_um,327034

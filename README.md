@@ -40,8 +40,8 @@ is an estimate.
 | DRC and LVS | clean | clean at every level (the kit has no antenna rules) | B13, Q9, T4 |
 | Cells (limit, estimate) | 44,000 (22,000) a bank | 31,086 | B13 |
 | Cells, queue | 40,000 (20,000) | 8,704 | Q9 |
-| Cells, top's own logic | 24,000 (12,000) | 17,982 | S1 |
-| Placed cells, whole design | about 120,000 | 151,058 | S1 |
+| Cells, top's own logic | 24,000 (12,000) | 18,010 | T4 sign-off |
+| Placed cells, whole design | about 120,000 | 150,950 | T4 sign-off |
 | Mutants caught, top / bank / queue | 26 of 30, 14 of 20 control | 27 and 19, 29 and 20, 28 and 20 | sign-off mutants |
 | Coverage at the top | 90% lines and branches | 100% and 100%, two constant arms excluded | CI |
 
