@@ -15,7 +15,7 @@ project's own check standing in (see below and `signoff/pending`).
 
 ## Targets and results
 
-Figures come from commit `444d3e8` and the runs named, which `runs/runs.rst`
+Figures come from commit `ae5e116` and the runs named, which `runs/runs.rst`
 lists. The register file has an abstract model with a typical view only, so
 every figure that includes the macros (queue and top timing, power and IR drop)
 is an estimate.
