@@ -7,8 +7,9 @@ with such a case, the fix now in the design, and the bench run or flow run
 that must show it. Rows R1 to R11 come from that first pass. Rows R12 to R16
 were found afterwards in the corrected architecture plan, and each of them
 changed the specification. Rows R17 and R18 came from the first
-integration runs and changed the design again, and rows R19 and R20 from the
-first routing of the queue and the top. Runs are named by their
+integration runs and changed the design again, rows R19 and R20 from the
+first routing of the queue and the top, and row R21 from the queue's mutant
+draw. Runs are named by their
 ``+test`` name in the verification plan of the specification. "Passes"
 means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
 
@@ -216,3 +217,16 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        the specification's 1.2 mW.
      - T4 sign-off, ``make ir-top`` and ``make ir-top-case``
      - sign-off fails, own check passes (0.77%, 1.28% with the queue)
+   * - R21
+     - low
+     - A mutant that inverts the pending bit of the queue's status byte,
+       stored in macro bits 45 and 44, survives every run, because the read
+       side never reads those bits. The epoch and pending state live in the
+       write side's registers, so the stored copy serves no function, and
+       16 epoch port nets and 4 gate outputs were routed to 32 macro pins
+       for it. In the synthesized queue no cell drives those pins alone.
+     - The spare bits are written as 0. The design loses the stored copy and
+       its routes to the macros, and the specification's macro word shows
+       the bits as spare.
+     - ``redirect``, ``random``, ``workload``; the queue's mutant draw
+     - passes

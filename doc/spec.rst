@@ -766,10 +766,11 @@ the chunk.
    * - ``[43:40]``
      - End marks
    * - ``[45:44]``
-     - Bits ``2m+1`` and ``2m`` of the status byte
+     - Spare, written as 0 and never read
 
-The status byte is ``{3'b000, epoch[3:0], pending}``, which gives an entry
-184 bits. Bank ``b`` writes the set of thread ``b>>1`` with parity ``b&1``,
+An entry uses 176 of the set's 184 bits. The epoch and the pending state of an
+entry are kept in registers beside the macros (see Write side), so no copy of
+them is stored in the spare bits. Bank ``b`` writes the set of thread ``b>>1`` with parity ``b&1``,
 one write a cycle.
 
 Write side
@@ -789,7 +790,7 @@ which advances at each redirect in step with the top.
        enabled for the thread
      - Valid, pending as sent
    * - Rewrite
-     - Marks and status only (masked)
+     - Marks and spare bits only (masked)
      - Valid, not pending
 
 Read side
@@ -1082,9 +1083,10 @@ the routed figures.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit ``49e9a4f``, the last commit that changed
-``rtl/`` or ``models/``. From then on an RTL change needs a reason from a
-report, a review row or a failing test, and the outline below stays. It
+The RTL was frozen at commit ``49e9a4f``. From then on an RTL change needs a
+reason from a report, a review row or a failing test, and the outline below
+stays. One change followed: the queue writes its spare macro bits as 0
+(review row R21). It
 follows from the utilizations of the first synthesis (lane bank 62%, queue
 56% of the core) and from the routing runs of the queue, which needed a band
 of 3.24 um without rows above its core.
