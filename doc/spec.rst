@@ -26,22 +26,42 @@ hardened once and placed four times from one netlist and one pin plan.
    * - Level
      - Module
      - Instances
-     - Cell estimate
+     - Cells planned
+     - Cells synthesized
+     - Cells placed and routed
    * - Partition A, lane bank
      - ``ild_lane_bank``
      - ``u_bank0`` to ``u_bank3``
      - 22,000 each
+     - 31,086 each
+     - 35,518 each
    * - Partition B, queue
      - ``ild_queue``
      - ``u_queue``
      - 20,000 and 16 macros
+     - 8,704 and 16 macros
+     - 13,611 and 16 macros
    * - Top
      - ``ild_top``
      -
      - 12,000 of its own
+     - 18,010 of its own
+     - 34,174 of its own
 
-The unique logic is about 54,000 cells, and the placed design about 120,000
-cells. The parameters are held in the package ``ild_pkg``, and no module is
+The plan took about 54,000 cells of unique logic and about 120,000 cells over
+all instances (four lane banks, the queue and the top). As synthesized, the
+unique logic is 57,800 cells and all instances hold 150,950, 26% over the
+plan. Placement adds the clock trees, scan, repair and hold buffers, so the
+placed and routed design holds 189,857 cells. Most of the difference is in
+the lane bank, whose tail and rewrite queues are eight entries deep so that
+they can never overflow (review row R17). ``PREFIXES_PER_PASS`` stays at 4,
+because at 2 the decode throughput falls under 32 bytes a cycle, and 2 would
+save only 2.3% of the cells (review row R18). The synthesized counts are
+those of the size report before scan, and the placed counts those of the full
+sign-off of each level (runs B13, Q9 and T4), with fill, decap and tap cells
+left out.
+
+The parameters are held in the package ``ild_pkg``, and no module is
 instantiated with a parameter override.
 
 .. list-table::
