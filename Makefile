@@ -72,48 +72,139 @@ size-report: synth-ild_lane_bank synth-ild_queue synth-ild_top
 equiv-placed:
 	$(MAKE) --no-print-directory equiv-ild_lane_bank NETLIST=build/ild_lane_bank/pnr/ild_lane_bank.placed.v
 
-# Hand-off views of every level: GDS, abstract LEF, Liberty of each corner, netlist,
-# SPEF and constraints, copied from the routed layouts into build/handoff/LEVEL
+# Hand-off views of every level: GDS (the top's with both partitions merged),
+# abstract LEF, Liberty of each corner, netlist, SPEF, scan chain order and the
+# constraints of each mode with their values written out, from the routed layouts
+# into build/handoff/LEVEL. The kit's extraction rules hold one set of wire
+# parasitics, so one SPEF serves SS, TT and FF.
 HANDOFF_DIR := build/handoff
-routed_results = build/$(1)/route/results/asap7/$(1)/base
-routed_views = build/$(1)/route/views
+HANDOFF_MODES := func shift
 .PHONY: handoff
 handoff:
 	@for level in $(LEVELS); do \
 	  results=build/$$level/route/results/asap7/$$level/base; \
+	  views=build/$$level/route/views; \
 	  folder=$(HANDOFF_DIR)/$$level; \
 	  rm -rf $$folder; mkdir -p $$folder; \
-	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
-	    test -r $$results/$$file || { echo "handoff: $$results/$$file is missing"; exit 1; }; \
-	    cp $$results/$$file $$folder/$$level.$${file#6_final.}; \
+	  for file in $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$views/$$level.lef \
+	    $$views/$${level}_slow.lib $$views/$${level}_typical.lib $$views/$${level}_fast.lib \
+	    build/$$level/pnr/reports/asap7/$$level/base/scan_chains.txt; do \
+	    test -r $$file || { echo "handoff: $$file is missing"; exit 1; }; \
 	  done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$folder/; \
-	  if [ $$level != ild_top ]; then \
-	    for file in $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
-	      test -r build/$$level/route/views/$$file || { echo "handoff: build/$$level/route/views/$$file is missing"; exit 1; }; \
-	      cp build/$$level/route/views/$$file $$folder/; \
-	    done; \
-	  fi; \
+	  cp $$results/6_final.gds $$folder/$$level.gds; \
+	  cp $$results/6_final.v $$folder/$$level.v; \
+	  cp $$results/6_final.spef $$folder/$$level.spef; \
+	  cp $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_typical.lib $$views/$${level}_fast.lib $$folder/; \
+	  cp build/$$level/pnr/reports/asap7/$$level/base/scan_chains.txt $$folder/$$level.scan_chains.txt; \
+	  for mode in $(HANDOFF_MODES); do \
+	    DESIGN_NAME=$$level RESULTS_DIR=$(CURDIR)/$$results SDC_FILE=$(CURDIR)/constraints/$$level.$$mode.sdc \
+	      HANDOFF_SDC=$(CURDIR)/$$folder/$$level.$$mode.sdc CORNER_LIBS="$(HANDOFF_LIBS)" \
+	      $(PNR_EXE) -exit -no_splash -threads 1 $(CURDIR)/flow/handoff_sdc.tcl > $$folder/$$level.$$mode.sdc.log 2>&1 \
+	      || { tail -n 5 $$folder/$$level.$$mode.sdc.log; echo "handoff: constraints of $$level in $$mode failed"; exit 1; }; \
+	    grep -q create_clock $$folder/$$level.$$mode.sdc \
+	      || { echo "handoff: $$folder/$$level.$$mode.sdc has no clock"; exit 1; }; \
+	    rm $$folder/$$level.$$mode.sdc.log; \
+	  done; \
 	  echo "handoff: $$level in $$folder: $$(ls $$folder | tr '\n' ' ')"; \
 	done
+
+# Slow libraries that resolve the constraints of every level
+HANDOFF_LIBS = $(call pnr_corner_libs,SS) $(PNR_LIB_DIR)/fakeregfile_32x46.lib \
+  $(CURDIR)/build/ild_lane_bank/route/views/ild_lane_bank_slow.lib $(CURDIR)/build/ild_queue/route/views/ild_queue_slow.lib
 
 # Every level from the synthesized netlist to GDS, the sign-off of each, partitions
 # first, and the project's own checks on the routed layouts. A failing sign-off or
 # check does not stop the others; the target fails if any of them failed.
-SIGNOFF_CHECKS := signoff-ild_lane_bank signoff-ild_queue signoff-ild_top flat-timing bus-tracks \
-  check-routed check-routed-placed latency-routed ir-top scan-shift scan-shift-routed xstate-top handoff
-.PHONY: signoff
+#
+# The placer and the router give the same layout only at the same thread count,
+# so each stage runs at the count of the recorded layouts.
+PLACE_THREADS_ild_lane_bank := 4
+ROUTE_THREADS_ild_lane_bank := 8
+PLACE_THREADS_ild_queue := 4
+ROUTE_THREADS_ild_queue := 4
+PLACE_THREADS_ild_top := 8
+ROUTE_THREADS_ild_top := 8
+SIGNOFF_LOGS := build/signoff-logs
+
+# Sign-off cores while the partitions run side by side, and for the top alone
+SIGNOFF_PARTITION_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 12
+
+# Own checks of the routed layouts, run while the partitions are signed off
+ROUTED_OWN_CHECKS := flat-timing bus-tracks check-routed check-routed-placed latency-seeds-routed \
+  latency-seeds-rtl scan-shift scan-shift-routed xstate-top
+
+.PHONY: signoff layout-ild_lane_bank layout-ild_queue layout-ild_top signoff-partitions \
+  signoff-own-checks release
+layout-ild_lane_bank layout-ild_queue: layout-%:
+	$(MAKE) --no-print-directory synth-$*
+	$(MAKE) --no-print-directory place-$* THREADS=$(PLACE_THREADS_$*)
+	$(MAKE) --no-print-directory gds-$* THREADS=$(ROUTE_THREADS_$*)
+
+# The top on the partitions' routed views; run it after both partitions' layouts
+layout-ild_top:
+	$(MAKE) --no-print-directory synth-ild_top
+	$(MAKE) --no-print-directory place-views-ild_top THREADS=$(PLACE_THREADS_ild_top)
+	$(MAKE) --no-print-directory gds-ild_top THREADS=$(ROUTE_THREADS_ild_top)
+
+# The sign-off command alone on a level's layout, which must be built already
+signoff_settings_ild_lane_bank = -D layout=$(route_signoff_layout)
+signoff_settings_ild_queue = -D layout=$(queue_route_signoff_layout)
+signoff-run-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(signoff_settings_$*) --out build/signoff-$*-full
+
+# Run a list of steps one after the other, each with its log, and list the failed ones
+run_steps = mkdir -p $(SIGNOFF_LOGS); failed=""; \
+  for step in $(1); do \
+    echo "=== $$step started at $$(date -u +%H:%M:%S)"; \
+    if $(MAKE) --no-print-directory $$step $(2) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+      echo "=== $$step passed at $$(date -u +%H:%M:%S)"; \
+    else \
+      echo "=== $$step failed at $$(date -u +%H:%M:%S); the end of $(SIGNOFF_LOGS)/$$step.log:"; \
+      tail -n 15 $(SIGNOFF_LOGS)/$$step.log | sed 's/^/    /'; failed="$$failed $$step"; \
+    fi; \
+  done; \
+  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Both partitions' sign-off side by side
+signoff-partitions:
+	@$(MAKE) --no-print-directory -k -j 2 SIGNOFF_CORES=$(SIGNOFF_PARTITION_CORES) \
+	  signoff-step-ild_lane_bank signoff-step-ild_queue
+
+signoff-step-%:
+	@$(call run_steps,signoff-run-$*)
+
+# The top's layout, then the own checks that read only layouts
+signoff-own-checks:
+	@$(call run_steps,layout-ild_top $(ROUTED_OWN_CHECKS),THREADS=2)
+
 signoff:
-	$(MAKE) --no-print-directory synth-ild_lane_bank place-ild_lane_bank gds-ild_lane_bank
-	$(MAKE) --no-print-directory synth-ild_queue place-ild_queue gds-ild_queue
-	$(MAKE) --no-print-directory synth-ild_top place-views-ild_top gds-ild_top
-	@failed=""; \
-	for step in $(SIGNOFF_CHECKS); do \
-	  echo "=== $$step started"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@start=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory -j 2 layout-ild_lane_bank layout-ild_queue || failed="$$failed layouts"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-partitions signoff-own-checks || failed="$$failed partitions-or-checks"; \
+	( $(call run_steps,signoff-run-ild_top,SIGNOFF_CORES=$(SIGNOFF_TOP_CORES)) ) || failed="$$failed signoff-ild_top"; \
+	( $(call run_steps,ir-top handoff) ) || failed="$$failed ir-top-or-handoff"; \
+	for level in $(LEVELS); do \
+	  echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/signoff-run-$$level.log 2>/dev/null || echo 'no sign-off log')"; \
 	done; \
+	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every sign-off run and check passed"
+
+# The release bars of every level, on the layouts and sign-off runs that make
+# signoff has left: the partitions side by side, then the top
+release:
+	@$(MAKE) --no-print-directory -k -j 2 release-ild_lane_bank release-ild_queue SIGNOFF_CORES=$(SIGNOFF_PARTITION_CORES); \
+	$(MAKE) --no-print-directory release-ild_top SIGNOFF_CORES=$(SIGNOFF_TOP_CORES); \
+	for level in $(LEVELS); do \
+	  echo "$$level release: $$(tail -n 1 $(SIGNOFF_LOGS)/release-$$level.log 2>/dev/null || echo 'no release log')"; \
+	done
+
+release-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --release $(signoff_settings_$*) \
+	  --out build/signoff-$*-release > $(SIGNOFF_LOGS)/release-$*.log 2>&1; \
+	status=$$?; tail -n 1 $(SIGNOFF_LOGS)/release-$*.log; exit $$status
 
 # Continuous integration
 # Each step is a target of its own, with its output in build/ci/STEP.log. Steps

@@ -1,7 +1,7 @@
 # Clock tree, routing, GDS and sign-off of the top, from its placed database.
 # Include after flow/pnr.mk, whose placement, libraries and picture settings it reuses.
 
-.PHONY: place-views-ild_top grt-ild_top route-ild_top clocks-ild_top gds-ild_top signoff-ild_top
+.PHONY: place-views-ild_top grt-ild_top route-ild_top clocks-ild_top gds-ild_top signoff-ild_top views-route-ild_top
 
 top_route_work = $(CURDIR)/build/ild_top/route
 top_route_results = $(top_route_work)/results/asap7/ild_top/base
@@ -124,7 +124,19 @@ doc/images/ild_top_routed.png: $(top_route_logs)/6_report.log
 	convert $(top_route_work)/ild_top_routed.png -colors 12 $@
 	@ls -l $@
 
-gds-ild_top: $(top_route_results)/6_final.gds doc/images/ild_top_routed.png
+# Abstract LEF and Liberty of each corner for the chip, each corner in a session of
+# its own, with the partitions' views of the same corner
+top_route_views = $(top_route_work)/views
+views-route-ild_top: $(top_route_logs)/6_report.log
+	@mkdir -p $(top_route_views)
+	@$(foreach corner,slow typical fast,cd $(top_route_work) && DESIGN_NAME=ild_top RESULTS_DIR=$(top_route_results) \
+	  VIEWS_DIR=$(top_route_views) VIEW_CORNER=$(corner) SDC_FILE=$(CURDIR)/constraints/ild_top.func.sdc \
+	  CORNER_LIBS="$(call pnr_corner_libs,$(pnr_corner_tag_$(corner))) $(top_bank_views)/ild_lane_bank_$(corner).lib \
+	  $(top_queue_views)/ild_queue_$(corner).lib" \
+	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/views_route.tcl \
+	  > $(top_route_views)/$(corner).log && tail -1 $(top_route_views)/$(corner).log;)
+
+gds-ild_top: $(top_route_results)/6_final.gds views-route-ild_top doc/images/ild_top_routed.png
 
 # Full sign-off on the routed layout, in both modes
 signoff-ild_top: gds-ild_top
