@@ -23,23 +23,34 @@ FLAT_QUEUE_SPEF ?= $(FLAT_QUEUE_RESULTS)/6_final.spef
 FLAT_MACRO_LIBS ?= $(PNR_LIB_DIR)/fakeregfile_32x46.lib
 FLAT_TECH_LEF ?= $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef
 
-# One session per mode and corner: $(1) mode, $(2) corner, $(3) output folder, $(4) queue SPEF
+# The top nets that reach two ports of one bank get the bank's wire to both pins
+# in their own entry, and each bank instance reads a copy without those entries.
+# Read as they are, the bank's entries would land on one top net from one file.
+FLAT_SPEF_DIR = $(FLAT_DIR)/spef
+FLAT_JOIN_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF)
+flat_join = python3 $(CURDIR)/scripts/join_spef.py --top-netlist $(1) --top-spef $(2) \
+  --module ild_lane_bank --netlist $(3) --spef $(4) --out $(5)
+
+$(FLAT_SPEF_DIR)/joined.tsv: $(FLAT_JOIN_INPUTS) scripts/join_spef.py
+	@$(call flat_join,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF),$(FLAT_SPEF_DIR))
+
+# One session per mode and corner: $(1) mode, $(2) corner, $(3) output folder, $(4) queue SPEF,
+# $(5) folder of the top's and the banks' SPEF copies
 flat_session = mkdir -p $(3) && cd $(3) && \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
   FLAT_LIBS="$(call pnr_corner_libs,$(2)) $(FLAT_MACRO_LIBS)" \
   FLAT_SDC=$(CURDIR)/constraints/ild_top.$(1).sdc \
-  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_SPEF_DIR=$(5) \
   FLAT_QUEUE_NETLIST=$(FLAT_QUEUE_NETLIST) FLAT_QUEUE_SPEF=$(4) \
   $(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(CURDIR)/flow/flat_timing.tcl
 
 define flat_rules
 .PHONY: flat-timing-$(1)-$(2)
-flat-timing-$(1)-$(2):
+flat-timing-$(1)-$(2): $(FLAT_SPEF_DIR)/joined.tsv
 	@mkdir -p $(FLAT_DIR)/$(1)_$(2)
 	@echo "flat timing, $(1) mode at $(2), started"
 	@start=$$$$(date +%s); \
-	$(call flat_session,$(1),$(2),$(FLAT_DIR)/$(1)_$(2),$(FLAT_QUEUE_SPEF)) 2>&1 \
+	$(call flat_session,$(1),$(2),$(FLAT_DIR)/$(1)_$(2),$(FLAT_QUEUE_SPEF),$(FLAT_SPEF_DIR)) 2>&1 \
 	  | tee $(FLAT_DIR)/$(1)_$(2).log | grep --line-buffered -E '^Flat timing|ERROR'; \
 	status=$$$${PIPESTATUS[0]}; \
 	echo "flat timing, $(1) mode at $(2), took $$$$(( $$$$(date +%s) - start )) s, exit $$$$status"; \
@@ -77,11 +88,46 @@ bus-tracks:
 # Each check must fail on a broken input: flat timing on a queue SPEF that is not
 # there and on one that lacks every other net, and the bus figures on a DEF cut
 # off before its nets. The feedthrough count must see one buffer added from an
-# input to an output of the bank.
+# input to an output of the bank. The join must stop on an entry it cannot read,
+# and flat timing must fail when a joined net is read twice or without the bank's
+# wire.
 FLAT_CASES = $(FLAT_DIR)/cases
-flat-case:
+FLAT_JOIN_CASE = $(CURDIR)/tests/cases/spef_join_bad
+flat-case: $(FLAT_SPEF_DIR)/joined.tsv
 	@mkdir -p $(FLAT_CASES)
-	@if $(call flat_session,func,SS,$(FLAT_CASES)/no_spef,$(FLAT_CASES)/missing.spef) > $(FLAT_CASES)/no_spef.log 2>&1; then \
+	@if $(call flat_join,$(FLAT_JOIN_CASE)/top.v,$(FLAT_JOIN_CASE)/top.spef,$(FLAT_JOIN_CASE)/bank.v,$(FLAT_JOIN_CASE)/bank.spef,$(FLAT_CASES)/join_bad) \
+	  > $(FLAT_CASES)/join_bad.log 2>&1; then \
+	  echo "flat-case: the join passed on an entry with a resistor that has no value"; exit 1; \
+	elif grep -q "ERROR .*bank.spef:[0-9]*: cannot read" $(FLAT_CASES)/join_bad.log; then \
+	  grep ERROR $(FLAT_CASES)/join_bad.log; \
+	  echo "flat-case: the join stopped on the entry it cannot read, as it must"; \
+	else \
+	  tail -n 3 $(FLAT_CASES)/join_bad.log; \
+	  echo "flat-case: the join failed, but not on the entry it cannot read"; exit 1; \
+	fi
+	@for case in twice partial; do \
+	  mkdir -p $(FLAT_CASES)/$$case.spef && cp $(FLAT_SPEF_DIR)/joined.tsv $(FLAT_CASES)/$$case.spef/; \
+	done
+	@ln -sf $(FLAT_SPEF_DIR)/top.spef $(FLAT_CASES)/twice.spef/top.spef
+	@ln -sf $(FLAT_TOP_SPEF) $(FLAT_CASES)/partial.spef/top.spef
+	@for bank in u_bank0 u_bank1 u_bank2 u_bank3; do \
+	  ln -sf $(FLAT_BANK_SPEF) $(FLAT_CASES)/twice.spef/$$bank.spef; \
+	  ln -sf $(FLAT_SPEF_DIR)/$$bank.spef $(FLAT_CASES)/partial.spef/$$bank.spef; \
+	done
+	@for case in twice partial; do \
+	  if [ $$case = twice ]; then read="read twice"; else read="read without the banks' wire"; fi; \
+	  if ($(call flat_session,func,SS,$(FLAT_CASES)/$$case,$(FLAT_QUEUE_SPEF),$(FLAT_CASES)/$$case.spef)) \
+	    > $(FLAT_CASES)/$$case.log 2>&1; then \
+	    echo "flat-case: flat timing passed with the joined nets $$read"; exit 1; \
+	  elif grep -q 'FLW-0923' $(FLAT_CASES)/$$case.log; then \
+	    grep -m 1 'FLW-0923' $(FLAT_CASES)/$$case.log; \
+	    echo "flat-case: flat timing with the joined nets $$read failed, as it must"; \
+	  else \
+	    tail -n 3 $(FLAT_CASES)/$$case.log; \
+	    echo "flat-case: flat timing failed, but not on the joined nets"; exit 1; \
+	  fi; \
+	done
+	@if $(call flat_session,func,SS,$(FLAT_CASES)/no_spef,$(FLAT_CASES)/missing.spef,$(FLAT_SPEF_DIR)) > $(FLAT_CASES)/no_spef.log 2>&1; then \
 	  echo "flat-case: flat timing passed without the queue's parasitics"; exit 1; \
 	elif grep -q 'missing input .*/missing.spef' $(FLAT_CASES)/no_spef.log; then \
 	  grep -E 'missing input|ERROR' $(FLAT_CASES)/no_spef.log; \
@@ -93,7 +139,7 @@ flat-case:
 	@test -r $(FLAT_QUEUE_SPEF) || { echo "flat-case: $(FLAT_QUEUE_SPEF) is missing, so the SPEF case cannot be made"; exit 1; }
 	@awk '/^\*D_NET/ { count++; skip = count % 2 } /^\*END/ && skip { skip = 0; next } !skip' \
 	  $(FLAT_QUEUE_SPEF) > $(FLAT_CASES)/half.spef
-	@if $(call flat_session,func,SS,$(FLAT_CASES)/half_spef,$(FLAT_CASES)/half.spef) > $(FLAT_CASES)/half_spef.log 2>&1; then \
+	@if $(call flat_session,func,SS,$(FLAT_CASES)/half_spef,$(FLAT_CASES)/half.spef,$(FLAT_SPEF_DIR)) > $(FLAT_CASES)/half_spef.log 2>&1; then \
 	  echo "flat-case: flat timing passed with half the queue's parasitics"; exit 1; \
 	elif grep -q 'FLW-0918' $(FLAT_CASES)/half_spef.log; then \
 	  grep -E 'drivers without parasitics|ERROR' $(FLAT_CASES)/half_spef.log; \

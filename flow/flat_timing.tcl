@@ -1,8 +1,8 @@
 # Flat timing of the top with its partitions
 
 # Check the inputs
-set settings {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_SDC FLAT_TOP_NETLIST FLAT_TOP_SPEF
-              FLAT_BANK_NETLIST FLAT_BANK_SPEF FLAT_QUEUE_NETLIST FLAT_QUEUE_SPEF FLAT_OUT}
+set settings {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_SDC FLAT_TOP_NETLIST FLAT_BANK_NETLIST
+              FLAT_SPEF_DIR FLAT_QUEUE_NETLIST FLAT_QUEUE_SPEF FLAT_OUT}
 foreach name $settings {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     utl::error FLW 910 "Flat timing needs the setting $name"
@@ -11,9 +11,14 @@ foreach name $settings {
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set run "$mode mode at $corner"
+set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+set partitions [concat $banks u_queue]
+set spef_dir $::env(FLAT_SPEF_DIR)
+set spef_files [concat $spef_dir/top.spef [lmap bank $banks {string cat $spef_dir/ $bank .spef}] \
+  $spef_dir/joined.tsv]
 set missing {}
-foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
-                $::env(FLAT_BANK_NETLIST) $::env(FLAT_BANK_SPEF) $::env(FLAT_QUEUE_NETLIST) $::env(FLAT_QUEUE_SPEF)] {
+foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_TOP_NETLIST) $::env(FLAT_BANK_NETLIST) \
+                $spef_files $::env(FLAT_QUEUE_NETLIST) $::env(FLAT_QUEUE_SPEF)] {
   if {![file readable $file]} {
     lappend missing $file
   }
@@ -25,8 +30,6 @@ if {[llength $missing]} {
   utl::error FLW 911 "Flat timing, $run: [llength $missing] inputs are missing, so nothing was timed"
 }
 file mkdir $::env(FLAT_OUT)
-set banks {u_bank0 u_bank1 u_bank2 u_bank3}
-set partitions [concat $banks u_queue]
 
 # Read the libraries of the corner
 puts "Flat timing, $run: reading [llength $::env(FLAT_LIBS)] libraries"
@@ -57,11 +60,11 @@ if {$macros != 16} {
   utl::error FLW 914 "Flat timing, $run: $macros register file macros linked, 16 expected"
 }
 
-# Read the top's parasitics and one copy per partition instance
+# Read the top's parasitics with the joined nets, each bank's copy and the queue's
 puts "Flat timing, $run: reading parasitics"
-read_spef $::env(FLAT_TOP_SPEF)
+read_spef $spef_dir/top.spef
 foreach bank $banks {
-  read_spef -path $bank $::env(FLAT_BANK_SPEF)
+  read_spef -path $bank $spef_dir/$bank.spef
 }
 read_spef -path u_queue $::env(FLAT_QUEUE_SPEF)
 
@@ -81,6 +84,10 @@ if {![regexp {time 1(ps|ns)} $text -> unit]} {
   utl::error FLW 915 "Flat timing, $run: no time unit in the report of units"
 }
 set to_ps [expr {$unit eq "ps" ? 1.0 : 1000.0}]
+if {![regexp {capacitance 1(fF|pF)} $text -> cap_unit]} {
+  utl::error FLW 921 "Flat timing, $run: no capacitance unit in the report of units"
+}
+set to_ff [expr {$cap_unit eq "fF" ? 1.0 : 1000.0}]
 proc ps {value} {
   if {abs($value) > 1e20} {
     return none
@@ -90,6 +97,34 @@ proc ps {value} {
 proc ns {value} {
   format %.3f [expr {$value * $::to_ps / 1000.0}]
 }
+
+# Each joined net must carry the wire of its top entry and of every bank port entry,
+# once. A net read twice or in part fails the run here, because the driver count
+# below does not see a bank port wire that is missing.
+set joined_file [open $spef_dir/joined.tsv]
+gets $joined_file
+set joined 0
+while {[gets $joined_file line] >= 0} {
+  lassign [split $line \t] instance net ports top_pf parts_pf joined_pf
+  if {![string is double -strict $joined_pf] || [get_nets -quiet $net] eq ""} {
+    utl::error FLW 922 "Flat timing, $run: cannot check the joined net in '$line'"
+  }
+  with_output_to_variable text {report_net -digits 5 $net}
+  if {![regexp {Wire capacitance: (\S+)} $text -> wire]} {
+    utl::error FLW 922 "Flat timing, $run: no wire capacitance for $net"
+  }
+  set expected [expr {$joined_pf * 1000.0}]
+  set read [expr {$wire * $to_ff}]
+  puts "Flat timing, $run: $net of $instance ($ports) has [format %.5f $read] fF of wire,\
+    [format %.5f $expected] fF expected"
+  if {abs($read - $expected) > 0.001} {
+    utl::error FLW 923 "Flat timing, $run: $net of $instance has [format %.5f $read] fF of wire and\
+      [format %.5f $expected] fF in its entries, so its parasitics were not read once and whole"
+  }
+  incr joined
+}
+close $joined_file
+puts "Flat timing, $run: $joined nets joined from the top and the banks read whole"
 
 # Count the drivers without parasitics
 puts "Flat timing, $run: checking parasitics"

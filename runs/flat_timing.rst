@@ -148,9 +148,11 @@ Not checked
 
 * A new netlist or layout of any level needs a new run
   (``make flat-timing bus-tracks``, about two minutes).
-* Every session warns that the lane bank's parasitics hold several entries
-  for five nets (``net13796`` among them) and sums them. The cause was not
-  traced.
+* Every session of run F2 warned that the lane bank's parasitics held
+  several entries for five nets (``net13796`` among them) and summed them.
+  The record "Flat timing with shared bank port nets" traces the cause (two
+  bank pins on one top net), shows that the sum was exact, and joins those
+  entries before the sessions read them.
 * Crosstalk is not counted, and no on-chip variation beyond the constraints'
   5% is applied.
 * Paths that start or end at a register file rest on its typical view and are
