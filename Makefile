@@ -27,6 +27,7 @@ include tools/sim_checks.mk
 -include flow/route_queue.mk
 -include flow/route_top.mk
 -include flow/flat.mk
+-include flow/views_timing.mk
 -include flow/check_routed.mk
 -include flow/ir_top.mk
 
