@@ -1,12 +1,213 @@
 Mangawhai-ILD integration notes
 ===============================
 
-Mangawhai-ILD is delivered as one hard macro, ``ild_top``, with the lane bank
-and the queue hardened inside it. You place one instance per core, 64 on the
-die, next to fetch on its north edge and decode on its south edge. The
-outline is 422.28 x 141.21 um (run T4) and is fixed at RTL freeze. The ports,
-their protocols and the registers are specified in the interface document, and
-the regions and pin places inside the outline in the floorplan document.
+Mangawhai-ILD is delivered as one hard macro, ``ild_top``, with the four lane
+banks and the queue hardened inside it. You place one instance in each core,
+with fetch on its north edge and decode on its south edge. The outline is
+fixed at RTL freeze.
+
+Each figure below names the run that made it, by its name in the table of
+runs (B13 for the lane bank, Q9 for the queue, T4 for the top, F2 for flat
+timing). The release run will refresh them. The top is not signed off,
+because its static IR drop item stays open (see Known limitations). Figures
+that include the register files are estimates, because the register file has
+an abstract model with a typical view only.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 422.28 x 141.21 um (59,630 um2), lower left corner at 0, 0
+   * - Orientation
+     - R0 as delivered. Every pin place below is given in R0
+   * - Layers used inside the outline
+     - M1 to M7 for signals, M8 and M9 for the macro's power mesh
+   * - Signal pins
+     - M5 on the north and south edges (0.024 x 0.192 um), M4 on the west
+       and east edges (0.192 x 0.024 um), centres on the 0.048 um track grid
+   * - Supply pins
+     - ``VDD`` and ``VSS``, 39 vertical M9 straps each
+
+The macro uses every layer up to M9 inside its outline, so route none of
+your wiring across it. The places of the partitions inside it are given in the
+specification, section Outline at RTL freeze.
+
+Pins
+----
+
+The pin places come from the routed layout of run T4. Coordinates are pin
+centres in microns. Within a group the pins follow the order given, and a bus
+runs from its lowest bit up unless the table says otherwise.
+
+.. list-table:: North edge (M5, y = 141.114)
+   :header-rows: 1
+
+   * - Ports
+     - x
+     - Order, west to east
+   * - ``scan_in[19:0]``, ``scan_out[19:0]`` (bank 0)
+     - 2.940 to 9.660
+     - ``scan_in`` from bit 0, then ``scan_out`` from bit 0
+   * - ``fetch_valid[0]``, ``fetch_data[127:0]``
+     - 9.900, then 13.260 to 56.556
+     - valid, then data from bit 0, byte by byte
+   * - ``fetch_data[255:128]``, ``fetch_valid[1]``
+     - 141.084 to 184.380, then 187.740
+     - data from bit 255 down to 128, then valid
+   * - ``scan_out[39:20]``, ``scan_in[39:20]`` (bank 1)
+     - 187.980 to 194.700
+     - ``scan_out`` from bit 39 down, then ``scan_in`` from bit 39 down
+   * - ``fetch_ready[0]``, ``rst_n``, ``clk``, ``fetch_ready[1]``
+     - 200.940, 207.708, 214.524, 221.292
+     - as listed
+   * - ``scan_in[59:40]``, ``scan_out[59:40]`` (bank 2)
+     - 227.580 to 234.300
+     - as bank 0
+   * - ``fetch_valid[2]``, ``fetch_data[383:256]``
+     - 234.540, then 237.900 to 281.196
+     - as slot 0
+   * - ``fetch_data[511:384]``, ``fetch_valid[3]``
+     - 365.724 to 409.020, then 412.380
+     - as slot 1
+   * - ``scan_out[79:60]``, ``scan_in[79:60]`` (bank 3)
+     - 412.620 to 419.340
+     - as bank 1
+
+Each fetch slot lies right above the bank that takes it. The odd banks are
+mirrored, so their slots and scan pins run in the opposite direction.
+
+.. list-table:: South edge (M5, y = 0.096)
+   :header-rows: 1
+
+   * - Ports
+     - x
+     - Order, west to east
+   * - Decode window and ``dec_ready``
+     - 166.284 to 255.996
+     - ``dec_valid``, ``dec_tid``, ``dec_count[5:0]``, then for each byte
+       ``k`` from 0 to 31 ``dec_data[8k+7:8k]``, ``dec_parity[k]``,
+       ``dec_start[k]`` and ``dec_end[k]``, then ``dec_ready``
+
+.. list-table:: West edge (M4, x = 0.096)
+   :header-rows: 1
+
+   * - Ports
+     - y
+     - Order, south to north
+   * - Redirect
+     - 25.740 to 26.844
+     - ``redirect_valid[1:0]``, ``redirect_offset[9:0]``
+   * - APB
+     - 26.940 to 35.004
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+
+.. list-table:: East edge (M4, x = 422.184)
+   :header-rows: 1
+
+   * - Ports
+     - y
+     - Order, south to north
+   * - Queue chains
+     - 2.892 to 23.628
+     - ``scan_in[87:80]``, then ``scan_out[87:80]``
+   * - Test controls and the top's chains
+     - 25.884 to 34.908
+     - ``scan_en``, ``test_mode``, then ``scan_in[c]`` and ``scan_out[c]``
+       in pairs for ``c`` from 88 to 99
+
+Power
+-----
+
+The supply pins are the top's M9 straps, which run the height of the macro.
+Your grid must connect to every strap of both nets, because the drop figures
+below take each of the 39 straps of a net as a supply source.
+
+.. list-table:: Top grid in run T4 (microns)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Centres
+   * - M9, supply pins
+     - vertical
+     - 0.8
+     - 10.8
+     - ``VDD`` at x = 4.38 + 10.8k, ``VSS`` at x = 3.08 + 10.8k
+       (k = 0 to 38), from y = 1.071 to 140.139
+   * - M8
+     - horizontal
+     - 0.8
+     - 10.8
+     - ``VDD`` at y = 4.38 + 10.8k, ``VSS`` at y = 3.08 + 10.8k
+       (k = 0 to 12), from x = 3.416 to 415.180
+   * - M7
+     - vertical
+     - 0.288
+     - 10.8
+     - joined to the partitions' M6 supply pins
+
+The specification (section Layers and power) limits static IR drop to 2% of
+the supply on each rail. It gives 1.2% to the top's grid, from the M9 pins
+down to the partitions' pins, and 0.8% to each partition, and the worst path
+through the top and one partition must stay within 2%. The top's checks
+take the M9 pins as the supply, and a partition's sign-off its own M6 supply
+pins. The table gives the drop of each level in percent of 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Lane bank, from its own supply pins
+     - 0.8%
+     - 0.282%
+     - 0.286%
+     - B13, sign-off
+   * - Queue, from its own supply pins
+     - 0.8%
+     - 0.540%
+     - 0.512%
+     - Q9, sign-off
+   * - Top grid, from the M9 pins to the partition pins
+     - 1.2%
+     - 0.706%
+     - 0.766%
+     - T4, ``make ir-top`` run 2
+   * - Top and queue, the worst path
+     - 2.0%
+     - 1.246%
+     - 1.278%
+     - the two rows above added
+
+The shares use the whole 2%, so the specification leaves nothing inside it
+for your grid. Your grid's drop to the M9 pins adds to the macro's. If your
+rail budget holds the macro's cells to 2% of the supply with your grid
+included, your grid may add at most 0.754% on ``VDD`` (5.3 mV) and 0.722% on
+``VSS`` (5.1 mV) at the M9 pins. This margin is an estimate, because the top's
+figure takes each register file at the specification's 1.2 mW. With the
+register files at their abstract Liberty's power (run 1 of the same check),
+the top's grid alone drops 1.634% on ``VDD``, and nothing is left. Note that
+the queue's own drop comes from its sign-off at the higher power, and that
+the drops of two levels are added at their worst points, so the sum is an
+upper bound.
+
+The sign-off of run T4 reads 187.1 mW at TT on the testbench's workload run.
+The queue takes 107.2 mW of it, of which 99.8 mW are its 16 register files,
+and each lane bank takes 17.16 mW. With the register files at 1.2 mW each,
+the queue draws 26.6 mW and the macro about 106 mW. Both totals are
+estimates.
 
 Clocks
 ------
@@ -15,174 +216,282 @@ Clocks
    :header-rows: 1
 
    * - Port
+     - Clock
      - Mode ``func``
      - Mode ``shift``
-     - Notes
+     - Arrival at the top's registers, SS
+     - Arrival at the top's registers, FF
    * - ``clk``
-     - 900 MHz (1.111 ns)
-     - 100 MHz
-     - Core clock, from the core's clock tree
+     - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - 388.6 ps (377.0 to 427.4)
+     - 212.7 ps (196.9 to 242.6)
    * - ``pclk``
-     - 100 MHz
-     - 100 MHz
-     - APB clock, asynchronous to ``clk``
+     - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - 120.9 ps (117.5 to 122.2)
+     - 67.1 ps (65.3 to 68.0)
 
-Every crossing between the two clocks inside the macro goes through a
-synchronizer, so you need no timing relation between them. The port
-registers of each interface are clocked by the clock of that interface, and
-the internal clock tree is balanced to the ``clk`` and ``pclk`` pins. In run T4
-the ``clk`` tree reaches the top's registers at 388.6 ps on average at SS
-(377.0 to 427.4 ps) and at 212.7 ps at FF (196.9 to 242.6 ps). You match this
-insertion delay in the core's tree.
+The arrivals are the mean, least and greatest late arrival at the top's own
+registers in the clock report of run T4. The partitions' registers lie within
+11.1 ps of the top's mean at SS. You balance your tree to the ``clk`` and
+``pclk`` pins with these insertion delays.
+
+The two clocks are asynchronous. Every crossing between them inside the macro
+goes through a synchronizer or is data held under a synchronized handshake,
+so you need no timing relation between them. Setup uncertainty is 30 ps and
+hold uncertainty 8 ps on both.
 
 Resets
 ------
 
-``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
-asynchronously and released inside through a two-flop synchronizer in their
-own domain. You can drive them from unsynchronized sources and assert either
-one alone. Hold ``rst_n`` low for at least four ``clk`` cycles and
-``presetn`` for at least two ``pclk`` cycles. The clocks must run while a
-reset is asserted, because the registers behind the synchronizers reset
-synchronously.
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low, asserted asynchronously at the pin and released through a
+two-flop synchronizer in their own domain, so you can drive them from
+unsynchronized sources. Hold ``rst_n`` low for at least four ``clk`` cycles
+and ``presetn`` for at least two ``pclk`` cycles. The clocks must run while a
+reset is asserted, because every register behind the synchronizers resets
+synchronously. Either reset can be asserted alone.
 
-Port timing
------------
+.. list-table::
+   :header-rows: 1
 
-The macro meets these external delays in mode ``func``, with a
-``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output. Your
-wiring and logic outside must fit in them.
+   * - Case
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - During reset
+     - ``fetch_ready`` and ``dec_valid`` are 0 from the cycle in which
+       ``rst_n`` falls. Queue, credits, epochs and counters return to their
+       reset values, and chunks in flight are lost. The APB domain keeps
+       CTRL, and a core-domain access completes with ``apb_pslverr`` high
+     - ``apb_pready`` is 0 from the cycle in which ``presetn`` falls. CTRL
+       returns to 0x00000003, and an access in progress is abandoned and
+       must be started again. Fetch and decode traffic goes on, and once
+       the new CTRL value has crossed, both threads are enabled and
+       injection is off
+   * - First access after the reset ends
+     - ``fetch_ready[t]`` rises once the thread's enable has crossed,
+       typically at the fifth ``clk`` edge. Drive ``fetch_valid`` from the
+       first cycle and expect no handshake before ``fetch_ready`` is high.
+       ID and CTRL work normally. A core-domain access within three ``pclk``
+       cycles after ``rst_n`` rises can still complete with an error, and
+       you must accept either outcome
+     - An access that starts in the first cycle waits with ``apb_pready``
+       low until the synchronizer releases, then completes normally. A
+       core-domain access can also wait for the acknowledge of an abandoned
+       access to fall
+
+The interface document, sections Resets and Where requests meet, gives the
+full behaviour of each reset.
+
+Port budgets
+------------
+
+The macro meets these external delays in mode ``func`` with a
+``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output. They are
+the specification's I/O budgets. Your wiring and logic outside must fit in
+them. A budget counts from the mean clock arrival at the macro's registers,
+not from the clock pin, and hold is checked with an external delay of 0 on
+every port.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
+     - Ports
      - Edge
      - External delay
-   * - Fetch inputs (``fetch_valid``, ``fetch_data``)
+     - Left inside
+   * - Fetch
+     - ``fetch_valid``, ``fetch_data``
      - north
      - 450 ps input
-   * - ``fetch_ready``
+     - 631 ps
+   * - Fetch
+     - ``fetch_ready``
      - north
      - 500 ps output
-   * - Redirect (``redirect_valid``, ``redirect_offset``)
+     - 581 ps
+   * - Redirect
+     - ``redirect_valid``, ``redirect_offset``
      - west
      - 600 ps input
-   * - Decode outputs (``dec_*``)
+     - 481 ps
+   * - Decode
+     - ``dec_*`` outputs
      - south
      - 420 ps output
-   * - ``dec_ready``
+     - 661 ps
+   * - Decode
+     - ``dec_ready``
      - south
      - 560 ps input
+     - 521 ps
    * - APB
+     - ``apb_*``
      - west
      - 4.0 ns input and output on ``pclk``
+     - 5.97 ns
+   * - Scan, mode ``shift``
+     - ``scan_in``, ``scan_out``
+     - north, east
+     - 2.0 ns input and output
+     - 7.97 ns
 
-The fetch and decode outputs come straight from registers, and
-``fetch_ready`` and ``dec_valid`` are also gated by the asynchronously
-asserted core reset. The APB outputs can follow the APB inputs of the same
-cycle within their budget, and ``apb_pready`` is gated by the APB reset.
+``rst_n`` and ``presetn`` have no clock budget. Their paths are bounded to
+1 ns inside the macro. ``scan_en`` and ``test_mode`` are static.
+
+The sign-off of run T4 meets setup by 14.6 ps at SS, on the path from
+``redirect_valid[1]`` into the queue, and hold by 10.6 ps at FF. Flat timing
+of the routed top with both partitions (run F2) meets setup by 7.7 ps at SS and hold
+by 10.9 ps at FF in mode ``func``, and by 180.5 ps and 10.9 ps in mode
+``shift``. The budgets at the partitions' pins are derived in the port
+budgets document, sections Lane bank and Queue.
 
 Scan
 ----
 
-The macro has 100 scan chains of at most 400 flops each. Bits
-``[20b+19:20b]`` belong to bank ``b`` and lie on the north edge, above the
-end of the bank away from its mate. Bits ``[87:80]`` belong to the queue and
-``[99:88]`` to the top, and both lie on the east edge with ``scan_en`` and
-``test_mode``. A chain stays
-within one level and one clock domain, and chain 99 is the one on ``pclk``.
-The chain ports have 2.0 ns in and out at the 10 ns shift period. For shift, run both clocks at 100 MHz
-with ``scan_en`` and ``test_mode`` high. ``test_mode`` opens every clock gate.
-Hold both low in functional mode.
-
-Power
------
-
-The supply pins ``VDD`` and ``VSS`` are the top's vertical M9 straps, 39 for
-each net, 0.8 um wide at a pitch of 10.8 um and running from y 1.071 to
-140.139 um. ``VDD`` straps are centred at x = 4.38 + 10.8k um and ``VSS``
-straps at x = 3.08 + 10.8k um (k = 0 to 38). M8 and M9 inside the outline
-carry only the macro's power, so your grid connects on M9 and your signals
-must not cross the macro on M8 or M9.
-
-The specification limits the macro's static IR drop to 2% of the supply,
-measured from the M9 pins and shared out as 1.2% in the top grid and 0.8%
-inside each partition. The drop of your grid adds to that. The partitions meet
-their share (0.540% on VDD and 0.512% on VSS in the queue, run Q9, and 0.282%
-and 0.286% in the lane bank, run B13). The top's grid of run T4 meets its own
-share when the register files are taken at the specification's 1.2 mW each:
+The macro has 100 scan chains, each within one level and one clock domain.
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - Top grid
-     - Top and queue
-     - Result
-   * - ``VDD``
-     - 0.706% (at most 1.2%)
-     - 1.246% (at most 2%)
-     - passes
-   * - ``VSS``
-     - 0.766%
-     - 1.278%
-     - passes
+   * - Level
+     - Ports
+     - Clock
+     - Flops a chain
+     - ``scan_out`` against ``scan_in``
+   * - Bank ``b``
+     - ``[20b+3:20b]``
+     - ``clk``
+     - 377
+     - inverted
+   * - Bank ``b``
+     - ``[20b+19:20b+4]``
+     - ``clk``
+     - 376
+     - direct
+   * - Queue
+     - ``[80]``
+     - ``clk``
+     - 226
+     - direct
+   * - Queue
+     - ``[87:81]``
+     - ``clk``
+     - 225
+     - inverted
+   * - Top
+     - ``[91:88]``
+     - ``clk``
+     - 351
+     - inverted
+   * - Top
+     - ``[98:92]``
+     - ``clk``
+     - 350
+     - direct
+   * - Top
+     - ``[99]``
+     - ``pclk``
+     - 52
+     - direct
 
-These figures come from run 2 of ``make ir-top``, which spreads each
-partition's current evenly over the vias where the top's M7 straps land on its
-M6 pins. Run 1 of the same check took the register files at the sign-off's
-power, about 6.2 mW each (the abstract Liberty's 5.0 mW and the specification's
-1.2 mW added), and read 1.634% on VDD in the top grid, over the share. The full
-sign-off of run T4, which draws each partition's current at one point, reads
-26.2% and 21.0% and fails. Note that the queue's own drop comes from its
-sign-off at the higher power, so the sums are conservative.
+For shift, run ``clk`` and ``pclk`` at 100 MHz with ``scan_en`` and
+``test_mode`` high. ``test_mode`` opens every clock gate. Hold both low in
+mode ``func``. A full load takes 377 shift cycles. The constraints cover only
+the ``func`` and ``shift`` modes.
 
-The macro draws 187.1 mW at TT in the sign-off's workload run (run T4), of
-which the queue takes 107.2 mW and each lane bank 17.16 mW. Of the queue's
-figure, 99.8 mW is its 16 register files at the sign-off's 6.2 mW each. At the
-specification's 1.2 mW each the queue draws 26.6 mW and the macro about
-106 mW. Every figure that includes the register files is an estimate, because
-their model is abstract.
+The chains are stitched after placement by location. Each flop feeds the next
+one's scan input from its inverted output, so the data inverts at every flop,
+and a chain of odd length inverts from ``scan_in`` to ``scan_out``. Repair
+inverters on the bank and queue chains come in pairs. The four flops of the
+two reset synchronizers stay off the chains. The order of each chain is written to
+``scan_chains.txt`` in ``build/LEVEL/pnr/reports/asap7/LEVEL/base``, and
+``make handoff`` does not copy it. The scan shift check measured each length
+and inversion as listed on the placed netlists, and passed on every chain of
+the routed netlists of runs B13, Q9 and T4.
 
-Views delivered
----------------
+Hand-off views
+--------------
 
-``make handoff`` copies the views of every level from its routed layout into
-``build/handoff/LEVEL``, and fails when one of them is missing. The current
-views are those of runs B13 (lane bank), Q9 (queue) and T4 (top).
+``make handoff`` copies the views of every level into ``build/handoff/LEVEL``
+and fails when one of them is missing. The copies in the build folder are
+those of runs B13, Q9 and T4.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Files
+     - Written by
      - Contents
    * - GDS
      - ``LEVEL.gds``
-     - Routed layout. The top's GDS contains both partitions' layouts, and the
-       SRAM macros have no layout of their own
+     - ``make gds-LEVEL``
+     - Routed layout. The top's GDS merges both partitions' layouts. The
+       register files (``fakeregfile_32x46``) are empty cells, which your
+       library must fill
    * - LEF
-     - ``LEVEL.lef``
-     - Abstract with pins and blockages, for the lane bank and the queue
+     - ``ild_lane_bank.lef``, ``ild_queue.lef``
+     - ``make gds-LEVEL``, through ``views-route-LEVEL``
+     - Abstract of a partition with pins and blockages, written in the SS
+       session
    * - Liberty
-     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - Timing model at the SS, TT and FF corners, for the lane bank and the
-       queue
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib`` for
+       both partitions
+     - ``make gds-LEVEL``, through ``views-route-LEVEL``
+     - Timing model at SS, TT and FF, each corner written in a session of
+       its own from the routed layout and its parasitics
    * - Netlist
      - ``LEVEL.v``
-     - Routed Verilog netlist
+     - ``make route-LEVEL``
+     - Routed gate netlist
    * - SPEF
      - ``LEVEL.spef``
-     - Extracted parasitics of the routed layout
+     - ``make route-LEVEL``
+     - Extracted parasitics. The flow extracts one set, which serves SS,
+       TT and FF, as in flat timing (run F2). The sign-off of run T4 also
+       finds 59.97 pF of wire capacitance at each corner
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.sdc``
-     - Constraints of modes ``func`` and ``shift``, and the constraints as
-       written out with the final layout
+     - copied from ``constraints/``, and ``make route-LEVEL`` for
+       ``LEVEL.sdc``
+     - Constraints of each mode, and the ``func`` constraints as written
+       with the final layout
 
-The partitions' LEF and Liberty views are written from their routed layouts
-into ``build/LEVEL/route/views``, one corner in each session, and the top is
-placed and routed on them. No abstract LEF or Liberty view of ``ild_top`` is
-built yet, so until it is, the top is delivered as its GDS, netlist, SPEF and
-constraints. Timing that involves the SRAM macros
-rests on a typical-only, abstract model, so those figures are estimates.
+No LEF or Liberty view of ``ild_top`` itself is built. You can time the macro
+flat from the netlists and SPEF of all three levels, as run F2 does, or from
+the top's netlist and SPEF with the partitions' Liberty views. The mode files
+take their clock reference from ``at_mean_arrival``, a procedure of the
+sign-off command, which you need to read them. ``LEVEL.sdc`` has that
+reference resolved to a register's clock pin.
+
+Known limitations
+-----------------
+
+- The top's static IR drop is judged by the project's own check (``make
+  ir-top``). The sign-off gives each partition its whole power as one load at
+  the centre of its instance, so the queue's current enters the top's grid
+  through one via stack and reads 26.2% on ``VDD`` and 21.0% on ``VSS`` in
+  run T4. The own check spreads each partition's current over the via
+  landings on its supply pins and gives the figures under Power. The run
+  record Top IR, run 1, describes both.
+- Figures that rest on the register file's abstract, typical-only model are
+  estimates: the queue's and the top's timing, the power, and the IR drop.
+  The queue's constraints and flat timing derate the register files by 10%,
+  and the top's constraints do not.
+- The design is larger than the estimate of about 120,000 placed cells. As
+  synthesized, all instances hold 150,950 cells (sign-off of run T4), 26%
+  over. Placed and routed, with clock trees, scan, repair and hold buffers,
+  they hold 189,857 (sign-off of runs B13, Q9 and T4, without fill, decap and
+  tap cells). Most of the excess is the lane bank's tail and rewrite queues,
+  which are eight entries deep so that they can never overflow (design
+  review, row R17).
+- The queue's own fast view reads -8.6 ps of hold at its input ports when it
+  is timed without an outside driver (run Q9). Flat timing with the top's
+  drivers meets hold by 10.9 ps (run F2).
+- Dynamic drop, current density and the package outside the M9 pins are not
+  judged.
