@@ -1,10 +1,13 @@
 # Top static IR drop
 
+package require json
+
 set net_name $::env(IR_NET)
 set volts $::env(IR_VOLTS)
 set out_dir $::env(IR_OUT)
 set loads $::env(IR_LOADS)
 file mkdir $out_dir
+cd $::env(IR_ROOT)
 
 # Stop at the first fault, which fails the check
 proc fail {message} {
@@ -12,12 +15,111 @@ proc fail {message} {
   exit 1
 }
 
+proc utc {path} {
+  clock format [file mtime $path] -format "%Y-%m-%d %H:%M:%S UTC" -gmt 1
+}
+
+proc read_json {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {[catch {json::json2dict $text} report]} {
+    fail "$path can't be read: $report"
+  }
+  return $report
+}
+
+# Print every input with its size and time, and count the missing ones
+proc show_inputs {paths} {
+  set missing 0
+  foreach path $paths {
+    if {[file isfile $path] && [file readable $path]} {
+      puts [format "input: %s, %d bytes, %s" $path [file size $path] [utc $path]]
+    } else {
+      puts "input: $path is missing"
+      incr missing
+    }
+  }
+  return $missing
+}
+
+# List the top's sign-off run, and take the partitions' runs that its level check named
+set signoff_dir $::env(IR_SIGNOFF)
+set signoff_report [file join $signoff_dir report.json]
+set power_list [file join $signoff_dir power instances.tsv]
+set layout $::env(IR_TOP_DEF)
+set missing [show_inputs [list $signoff_report $power_list $layout {*}$::env(IR_LEFS)]]
+if {![file readable $signoff_report]} {
+  fail "$missing inputs are missing, the sign-off report among them, so no sign-off run of the top is in $signoff_dir"
+}
+set report [read_json $signoff_report]
+foreach key {name verdict version inputs checks} {
+  if {![dict exists $report $key]} {
+    fail "$signoff_report has no $key"
+  }
+}
+puts [format "run: %s, %s verdict %s, version %s, report of %s" $signoff_dir \
+  [dict get $report name] [dict get $report verdict] [dict get $report version] [utc $signoff_report]]
+if {![dict exists $report checks levels items] || [llength [dict get $report checks levels items]] == 0} {
+  fail "$signoff_report names no partition run in its levels check"
+}
+set partition_reports {}
+foreach item [dict get $report checks levels items] {
+  if {![regexp {^(\S+/report\.json) says } [dict get $item text] -> path]} {
+    fail "$signoff_report: the level item [dict get $item name] names no report ([dict get $item text])"
+  }
+  lappend partition_reports [dict get $item name] $path
+}
+foreach {master path} $partition_reports {
+  incr missing [show_inputs [list $path [file join [file dirname $path] power instances.tsv]]]
+}
+if {$missing > 0} {
+  fail "$missing inputs are missing"
+}
+foreach {master path} $partition_reports {
+  set partition [read_json $path]
+  puts [format "run: %s, %s verdict %s, version %s, report of %s" [file dirname $path] $master \
+    [expr {[dict exists $partition verdict] ? [dict get $partition verdict] : "missing"}] \
+    [expr {[dict exists $partition version] ? [dict get $partition version] : "missing"}] [utc $path]]
+}
+
+# Refuse a run older than the layout, since it judged another one
+if {[file mtime $signoff_report] < [file mtime $layout]} {
+  fail "$signoff_report ([utc $signoff_report]) is older than the layout $layout ([utc $layout])"
+}
+if {[file mtime $power_list] < [file mtime $layout] || [file mtime $power_list] > [file mtime $signoff_report]} {
+  fail "$power_list ([utc $power_list]) was not written between the layout and the sign-off report"
+}
+
+# Compare each input that the sign-off recorded with its hash there. The layout and the
+# partitions' reports must be among them. A partition run that was repeated after the
+# top's sign-off no longer matches.
+set recorded [dict create]
+dict for {path hash} [dict get $report inputs] {
+  dict set recorded [file normalize [file join $::env(IR_ROOT) $path]] $hash
+}
+set required [list $layout {*}[dict values $partition_reports]]
+foreach path [list $layout {*}$::env(IR_LEFS) {*}[dict values $partition_reports]] {
+  set key [file normalize [file join $::env(IR_ROOT) $path]]
+  if {![dict exists $recorded $key]} {
+    if {$path in $required} {
+      fail "$signoff_report does not record $path among its inputs"
+    }
+    continue
+  }
+  set hash [lindex [exec sha256sum $path] 0]
+  if {$hash ne [dict get $recorded $key]} {
+    fail "$path has changed since the sign-off run in $signoff_dir read it"
+  }
+  puts "input: $path is the one that the sign-off read"
+}
+
 # Read the layout. Liberty stays out, because every instance gets its power below,
 # and with the libraries loaded the solver no longer fed the net over its pins.
 foreach lef $::env(IR_LEFS) {
   read_lef $lef
 }
-read_def $::env(IR_TOP_DEF)
+read_def $layout
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -62,12 +164,12 @@ if {$source_shapes != $::env(IR_SOURCE_SHAPES)} {
 puts "sources: $source_shapes pin shapes of $net_name on $::env(IR_SOURCE_LAYER)"
 
 # Read the power of every instance of the top
-set power_file [open $::env(IR_POWER_TSV)]
+set power_file [open $power_list]
 set header [split [gets $power_file] \t]
 set name_column [lsearch -exact $header instance]
 set power_column [lsearch -exact $header total_w]
 if {$name_column < 0 || $power_column < 0} {
-  fail "$::env(IR_POWER_TSV) has no instance or total_w column"
+  fail "$power_list has no instance or total_w column"
 }
 set power [dict create]
 set line_number 1
@@ -76,7 +178,7 @@ while {[gets $power_file line] >= 0} {
   set fields [split $line \t]
   set watts [lindex $fields $power_column]
   if {[llength $fields] != [llength $header] || ![string is double -strict $watts]} {
-    fail "$::env(IR_POWER_TSV) line $line_number can't be read"
+    fail "$power_list line $line_number can't be read"
   }
   dict set power [lindex $fields $name_column] $watts
 }
@@ -98,7 +200,7 @@ proc report_figure {path pattern what} {
 }
 set partition_mw [dict create]
 set partition_drop [dict create]
-foreach {master report} $::env(IR_PARTITION_REPORTS) {
+foreach {master report} $partition_reports {
   dict set partition_mw $master [report_figure $report {"power_mw":\s*([0-9.eE+-]+)} power_mw]
 
   # Count each register file at the specification's 1.2 mW. The sign-off adds that
@@ -134,7 +236,7 @@ set partitions {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {![dict exists $power $name]} {
-    fail "instance $name has no power in $::env(IR_POWER_TSV)"
+    fail "instance $name has no power in $power_list"
   }
   incr matched
   set watts [dict get $power $name]
@@ -151,7 +253,7 @@ foreach inst [$block getInsts] {
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
 }
 if {$matched != [dict size $power]} {
-  fail "[expr {[dict size $power] - $matched}] instances of $::env(IR_POWER_TSV) are not in the layout"
+  fail "[expr {[dict size $power] - $matched}] instances of $power_list are not in the layout"
 }
 puts [format "power: %d instances matched, top cells %.2f mW" $matched [expr {$top_watts * 1e3}]]
 
@@ -251,7 +353,7 @@ if {$loads eq "spread"} {
   }
 } elseif {$loads eq "instance"} {
   puts "loads: each partition's power stays at its own instance"
-  set signoff_mv [report_figure $::env(IR_SIGNOFF_REPORT) \
+  set signoff_mv [report_figure $signoff_report \
     "\"name\":\\s*\"drop/$net_name\",\\s*\"status\":\\s*\"\[a-z\]+\",\\s*\"text\":\\s*\"\[^\"\]* (\[0-9.\]+) mV" \
     "drop/$net_name item"]
 } else {
