@@ -118,7 +118,8 @@ HANDOFF_LIBS = $(call pnr_corner_libs,SS) $(PNR_LIB_DIR)/fakeregfile_32x46.lib \
 # check does not stop the others; the target fails if any of them failed.
 #
 # The placer and the router give the same layout only at the same thread count,
-# so each stage runs at the count of the recorded layouts.
+# so each stage runs at the count of the recorded layouts. The flow's own make
+# must run one job at a time, so every level's steps run with -j 1.
 PLACE_THREADS_ild_lane_bank := 4
 ROUTE_THREADS_ild_lane_bank := 8
 PLACE_THREADS_ild_queue := 4
@@ -138,15 +139,15 @@ ROUTED_OWN_CHECKS := flat-timing bus-tracks check-routed check-routed-placed lat
 .PHONY: signoff layout-ild_lane_bank layout-ild_queue layout-ild_top signoff-partitions \
   signoff-own-checks release
 layout-ild_lane_bank layout-ild_queue: layout-%:
-	$(MAKE) --no-print-directory synth-$*
-	$(MAKE) --no-print-directory place-$* THREADS=$(PLACE_THREADS_$*)
-	$(MAKE) --no-print-directory gds-$* THREADS=$(ROUTE_THREADS_$*)
+	$(MAKE) --no-print-directory -j 1 synth-$*
+	$(MAKE) --no-print-directory -j 1 place-$* THREADS=$(PLACE_THREADS_$*)
+	$(MAKE) --no-print-directory -j 1 gds-$* THREADS=$(ROUTE_THREADS_$*)
 
 # The top on the partitions' routed views; run it after both partitions' layouts
 layout-ild_top:
-	$(MAKE) --no-print-directory synth-ild_top
-	$(MAKE) --no-print-directory place-views-ild_top THREADS=$(PLACE_THREADS_ild_top)
-	$(MAKE) --no-print-directory gds-ild_top THREADS=$(ROUTE_THREADS_ild_top)
+	$(MAKE) --no-print-directory -j 1 synth-ild_top
+	$(MAKE) --no-print-directory -j 1 place-views-ild_top THREADS=$(PLACE_THREADS_ild_top)
+	$(MAKE) --no-print-directory -j 1 gds-ild_top THREADS=$(ROUTE_THREADS_ild_top)
 
 # The sign-off command alone on a level's layout, which must be built already
 signoff_settings_ild_lane_bank = -D layout=$(route_signoff_layout)
@@ -158,7 +159,7 @@ signoff-run-%:
 run_steps = mkdir -p $(SIGNOFF_LOGS); failed=""; \
   for step in $(1); do \
     echo "=== $$step started at $$(date -u +%H:%M:%S)"; \
-    if $(MAKE) --no-print-directory $$step $(2) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+    if $(MAKE) --no-print-directory -j 1 $$step $(2) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
       echo "=== $$step passed at $$(date -u +%H:%M:%S)"; \
     else \
       echo "=== $$step failed at $$(date -u +%H:%M:%S); the end of $(SIGNOFF_LOGS)/$$step.log:"; \
