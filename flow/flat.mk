@@ -22,6 +22,12 @@ FLAT_QUEUE_NETLIST ?= $(FLAT_QUEUE_RESULTS)/6_final.v
 FLAT_QUEUE_SPEF ?= $(FLAT_QUEUE_RESULTS)/6_final.spef
 FLAT_MACRO_LIBS ?= $(PNR_LIB_DIR)/fakeregfile_32x46.lib
 FLAT_TECH_LEF ?= $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef
+FLAT_TOP_DB ?= $(FLAT_TOP_RESULTS)/6_final.odb
+FLAT_BANK_VIEWS ?= $(CURDIR)/build/ild_lane_bank/route/views
+FLAT_QUEUE_VIEWS ?= $(CURDIR)/build/ild_queue/route/views
+flat_view_SS := slow
+flat_view_FF := fast
+flat_views = $(FLAT_BANK_VIEWS)/ild_lane_bank_$(flat_view_$(1)).lib $(FLAT_QUEUE_VIEWS)/ild_queue_$(flat_view_$(1)).lib
 
 # The top nets that reach two ports of one bank get the bank's wire to both pins
 # in their own entry, and each bank instance reads a copy without those entries.
@@ -34,19 +40,39 @@ flat_join = python3 $(CURDIR)/scripts/join_spef.py --top-netlist $(1) --top-spef
 $(FLAT_SPEF_DIR)/joined.tsv: $(FLAT_JOIN_INPUTS) scripts/join_spef.py
 	@$(call flat_join,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF),$(FLAT_SPEF_DIR))
 
+# The top's budgets count from the register nearest the mean clock arrival. Flat, the
+# partitions' registers would move that mean, so each mode and corner is resolved on the
+# top's own layout with the partitions' views of that corner, as the top's sign-off reads
+# them, and flat timing reads the resolved constraints.
+FLAT_SDC_DIR = $(FLAT_DIR)/sdc
+flat_sdc = $(FLAT_SDC_DIR)/ild_top.$(1).$(2).sdc
+
+define flat_sdc_rules
+$(call flat_sdc,$(1),$(2)): constraints/ild_top.$(1).sdc $(FLAT_TOP_DB) $(FLAT_TOP_SPEF) $(call flat_views,$(2)) flow/flat_sdc.tcl
+	@mkdir -p $(FLAT_SDC_DIR)
+	@cd $(FLAT_SDC_DIR) && FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	  FLAT_LIBS="$(call pnr_corner_libs,$(2)) $(FLAT_MACRO_LIBS) $(call flat_views,$(2))" \
+	  FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_SDC=$(CURDIR)/constraints/ild_top.$(1).sdc \
+	  FLAT_RESOLVED_SDC=$$@.new \
+	  $(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(CURDIR)/flow/flat_sdc.tcl > $$@.log 2>&1 \
+	  && grep '^Flat constraints.*counts from' $$@.log && mv $$@.new $$@ \
+	  || { tail -n 3 $$@.log; echo "flat constraints, $(1) mode at $(2), failed"; rm -f $$@.new; exit 1; }
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_sdc_rules,$(mode),$(corner)))))
+
 # One session per mode and corner: $(1) mode, $(2) corner, $(3) output folder, $(4) queue SPEF,
-# $(5) folder of the top's and the banks' SPEF copies
+# $(5) folder of the top's and the banks' SPEF copies, $(6) constraints if not the resolved ones
 flat_session = mkdir -p $(3) && cd $(3) && \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
   FLAT_LIBS="$(call pnr_corner_libs,$(2)) $(FLAT_MACRO_LIBS)" \
-  FLAT_SDC=$(CURDIR)/constraints/ild_top.$(1).sdc \
+  FLAT_SDC=$(or $(6),$(call flat_sdc,$(1),$(2))) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_SPEF_DIR=$(5) \
   FLAT_QUEUE_NETLIST=$(FLAT_QUEUE_NETLIST) FLAT_QUEUE_SPEF=$(4) \
   $(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(CURDIR)/flow/flat_timing.tcl
 
 define flat_rules
 .PHONY: flat-timing-$(1)-$(2)
-flat-timing-$(1)-$(2): $(FLAT_SPEF_DIR)/joined.tsv
+flat-timing-$(1)-$(2): $(FLAT_SPEF_DIR)/joined.tsv $(call flat_sdc,$(1),$(2))
 	@mkdir -p $(FLAT_DIR)/$(1)_$(2)
 	@echo "flat timing, $(1) mode at $(2), started"
 	@start=$$$$(date +%s); \
@@ -60,8 +86,8 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 
 # Show which inputs exist
 flat-inputs:
-	@for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TOP_DEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF) \
-	  $(FLAT_QUEUE_NETLIST) $(FLAT_QUEUE_SPEF); do \
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TOP_DEF) $(FLAT_TOP_DB) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF) \
+	  $(FLAT_QUEUE_NETLIST) $(FLAT_QUEUE_SPEF) $(foreach corner,$(FLAT_CORNERS),$(call flat_views,$(corner))); do \
 	  if [ -r $$file ]; then echo "present  $$file"; else echo "missing  $$file"; fi; \
 	done
 
@@ -90,10 +116,12 @@ bus-tracks:
 # off before its nets. The feedthrough count must see one buffer added from an
 # input to an output of the bank. The join must stop on an entry it cannot read,
 # and flat timing must fail when a joined net is read twice or without the bank's
-# wire.
+# wire, when its constraints count from a register that the flat netlist lacks, and
+# when they have no reference register at all.
 FLAT_CASES = $(FLAT_DIR)/cases
 FLAT_JOIN_CASE = $(CURDIR)/tests/cases/spef_join_bad
-flat-case: $(FLAT_SPEF_DIR)/joined.tsv
+FLAT_REFERENCE_CASE = $(CURDIR)/tests/cases/flat_reference_bad
+flat-case: $(FLAT_SPEF_DIR)/joined.tsv $(call flat_sdc,func,SS)
 	@mkdir -p $(FLAT_CASES)
 	@if $(call flat_join,$(FLAT_JOIN_CASE)/top.v,$(FLAT_JOIN_CASE)/top.spef,$(FLAT_JOIN_CASE)/bank.v,$(FLAT_JOIN_CASE)/bank.spef,$(FLAT_CASES)/join_bad) \
 	  > $(FLAT_CASES)/join_bad.log 2>&1; then \
@@ -127,6 +155,29 @@ flat-case: $(FLAT_SPEF_DIR)/joined.tsv
 	    echo "flat-case: flat timing failed, but not on the joined nets"; exit 1; \
 	  fi; \
 	done
+	@sed -f $(FLAT_REFERENCE_CASE)/missing_pin.sed $(call flat_sdc,func,SS) > $(FLAT_CASES)/missing_reference.sdc
+	@if ! grep -q '_missing/CLK' $(FLAT_CASES)/missing_reference.sdc; then \
+	  echo "flat-case: no reference pin was renamed in $(FLAT_CASES)/missing_reference.sdc"; exit 1; \
+	elif $(call flat_session,func,SS,$(FLAT_CASES)/missing_reference,$(FLAT_QUEUE_SPEF),$(FLAT_SPEF_DIR),$(FLAT_CASES)/missing_reference.sdc) \
+	  > $(FLAT_CASES)/missing_reference.log 2>&1; then \
+	  echo "flat-case: flat timing passed with a reference pin that does not exist"; exit 1; \
+	elif grep -q 'FLW-0924' $(FLAT_CASES)/missing_reference.log; then \
+	  grep -m 1 'FLW-0924' $(FLAT_CASES)/missing_reference.log; \
+	  echo "flat-case: flat timing with a reference pin that does not exist failed, as it must"; \
+	else \
+	  tail -n 3 $(FLAT_CASES)/missing_reference.log; \
+	  echo "flat-case: flat timing failed, but not on the missing reference pin"; exit 1; \
+	fi
+	@if $(call flat_session,func,SS,$(FLAT_CASES)/no_reference,$(FLAT_QUEUE_SPEF),$(FLAT_SPEF_DIR),$(CURDIR)/constraints/ild_top.func.sdc) \
+	  > $(FLAT_CASES)/no_reference.log 2>&1; then \
+	  echo "flat-case: flat timing passed on constraints that count from the flat design's registers"; exit 1; \
+	elif grep -q 'FLW-0925' $(FLAT_CASES)/no_reference.log; then \
+	  grep -m 1 'FLW-0925' $(FLAT_CASES)/no_reference.log; \
+	  echo "flat-case: flat timing on the unresolved constraints failed, as it must"; \
+	else \
+	  tail -n 3 $(FLAT_CASES)/no_reference.log; \
+	  echo "flat-case: flat timing failed, but not on the missing reference"; exit 1; \
+	fi
 	@if $(call flat_session,func,SS,$(FLAT_CASES)/no_spef,$(FLAT_CASES)/missing.spef,$(FLAT_SPEF_DIR)) > $(FLAT_CASES)/no_spef.log 2>&1; then \
 	  echo "flat-case: flat timing passed without the queue's parasitics"; exit 1; \
 	elif grep -q 'missing input .*/missing.spef' $(FLAT_CASES)/no_spef.log; then \

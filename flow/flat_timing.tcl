@@ -68,10 +68,33 @@ foreach bank $banks {
 }
 read_spef -path u_queue $::env(FLAT_QUEUE_SPEF)
 
+# Check that the flat netlist holds every reference register of the resolved constraints
+set references [dict create]
+set stream [open $::env(FLAT_SDC)]
+while {[gets $stream line] >= 0} {
+  if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set references $clock $pin 1
+  }
+}
+close $stream
+dict for {clock pins} $references {
+  foreach pin [dict keys $pins] {
+    if {[get_pins -quiet $pin] eq ""} {
+      utl::error FLW 924 "Flat timing, $run: the budgets of $clock count from $pin, which the flat netlist does not hold"
+    }
+    puts "Flat timing, $run: budgets of $clock count from $pin"
+  }
+}
+
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# Clocks whose budgets have no reference among the top's own registers
+set unreferenced [lmap clock [get_clocks *] {
+  expr {[dict exists $references [get_name $clock]] ? [continue] : [get_name $clock]}
+}]
 
 # The register files have a typical view alone. The queue's constraints derate them
 # by 10%, and the top's constraints do not name them, so the derate is repeated here.
@@ -217,6 +240,10 @@ puts $file "unannotated_drivers\t$unannotated"
 puts $file "unloaded_drivers\t$unloaded"
 puts $file "partially_annotated_drivers\t$partial"
 puts $file "unclocked_registers\t$unclocked_total"
+dict for {clock pins} $references {
+  puts $file "reference_$clock\t[join [dict keys $pins] ,]"
+}
+puts $file "unreferenced_clocks\t[llength $unreferenced]"
 close $file
 puts "Flat timing, $run: worst setup [ps [dict get $summary worst_setup]] ps, TNS [ns [dict get $summary tns]] ns,\
   worst hold [ps [dict get $summary worst_hold]] ps"
@@ -338,6 +365,44 @@ foreach {bus instances patterns} $buses {
 close $bus_file
 close $pin_file
 
+# Worst slack at the top's ports, by interface and direction
+set port_groups {
+  fetch in {fetch_valid* fetch_data*}
+  fetch out {fetch_ready*}
+  redirect in {redirect_*}
+  decode out {dec_valid dec_tid dec_count* dec_data* dec_parity* dec_start* dec_end*}
+  decode in {dec_ready}
+  apb in {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}
+  apb out {apb_prdata* apb_pready apb_pslverr}
+  scan in {scan_in*}
+  scan out {scan_out*}
+}
+set file [open $::env(FLAT_OUT)/ports.tsv w]
+puts $file [join {interface direction ports setup_ps hold_ps setup_port hold_port} \t]
+foreach {interface direction patterns} $port_groups {
+  set ports [get_ports $patterns]
+  set setup 1e30
+  set hold 1e30
+  set setup_port none
+  set hold_port none
+  foreach port $ports {
+    set port_setup [pin_slack $port slack_max]
+    set port_hold [pin_slack $port slack_min]
+    if {$port_setup < $setup} {
+      set setup $port_setup
+      set setup_port [get_full_name $port]
+    }
+    if {$port_hold < $hold} {
+      set hold $port_hold
+      set hold_port [get_full_name $port]
+    }
+  }
+  puts $file [join [list $interface $direction [llength $ports] [ps $setup] [ps $hold] $setup_port $hold_port] \t]
+  puts "Flat timing, $run: $interface ports, $direction, [llength $ports] bits, setup [ps $setup] ps ($setup_port),\
+    hold [ps $hold] ps ($hold_port)"
+}
+close $file
+
 # A run with missing parasitics or unclocked registers fails, after its figures are written
 if {$unannotated || $partial} {
   utl::error FLW 918 "Flat timing, $run: $unannotated drivers lack parasitics and $partial have them in part\
@@ -345,5 +410,9 @@ if {$unannotated || $partial} {
 }
 if {$unclocked_total} {
   utl::error FLW 919 "Flat timing, $run: registers without a clock ($unclocked)"
+}
+if {[llength $unreferenced]} {
+  utl::error FLW 925 "Flat timing, $run: the constraints give [join $unreferenced {, }] no reference pin, so the\
+    budgets count from the flat design's registers"
 }
 puts "Flat timing, $run: done, figures in $::env(FLAT_OUT)"

@@ -9,7 +9,10 @@ met setup and hold in every mode and corner. The worst setup is +7.7 ps at SS,
 inside each lane bank (``g_lane[4].u_lane.body[13]`` to
 ``g_lane[4].u_lane.end_position[0]``). The worst path across a partition edge
 is ``redirect_valid[1]`` into the queue at +13.5 ps (SS), and the worst hold
-is +10.9 ps (a scan path in the top's fetch capture, FF).
+is +10.9 ps (a scan path in the top's fetch capture, FF). These figures count
+the top's port budgets from a lane bank register. The section "Reference
+register of the top's budgets" gives them against the top's own reference, with
+a worst hold of +7.6 ps.
 
 How it was run
 --------------
@@ -143,6 +146,106 @@ write buses' hold paths end at register file pins, so their hold figures are
 estimates. In the ``shift`` mode every bus has 7.5 ns of setup slack or more
 at SS and 24.3 ps of hold slack or more at FF.
 
+Reference register of the top's budgets
+---------------------------------------
+
+The top's constraints count each port budget from the register whose clock
+arrival is nearest the mean (``at_mean_arrival``). The top's sign-off times the
+top with the partitions as Liberty views, one corner at a time, so the mean is
+taken over the top's own 3,915 registers. Flat timing read the same constraints
+with all 35,823 registers linked, and the mean moved into the lane banks. At FF
+it took ``u_bank2/g_lane[0].u_lane.body[26]``, 12.7 ps later than the top's own
+reference (the record "The top on the partitions' views against flat timing"
+traces it). Every input budget of the top therefore started late and every
+output budget ended late. Its inputs read more hold and less setup than the
+top's own constraints define, and its outputs the reverse.
+
+Flat timing now reads constraints that were resolved for the top alone.
+``make flat-timing-MODE-CORNER`` first runs ``flow/flat_sdc.tcl`` on the top's
+``6_final.odb`` and ``6_final.spef`` with the corner's cell libraries and the
+partitions' views of that corner (slow at SS, fast at FF). The script reads the
+mode's constraints with ``::clock_tree_built`` set and writes them out with
+``write_sdc``, so every delay names its reference pin. It stops if a clock has
+no reference pin, or more than one, or one inside a partition. The flat session
+then reads that file. It stops with FLW-0924 before the constraints are read
+if a reference pin is missing from the flat netlist, and with FLW-0925 after
+its figures are written if a clock has no reference pin at all. The resolved
+files are in ``FLAT_DIR/sdc``. Read back on the top with the views, the
+resolved FF file gave the same worst slacks and the same sum of every port's
+setup and hold slack, to 0.1 fs, as the original constraints.
+
+.. table:: Reference registers of the top, both modes (arrival midway between early and late, ps)
+
+   ======  ===========================================  =======  =====  ==================================
+   Corner  ``core_clk`` reference                       Arrival  Mean   ``apb_clk`` reference, arrival
+   ======  ===========================================  =======  =====  ==================================
+   SS      ``g_thread[1].u_capture.second_parity[30]``  360.2    360.3  ``u_apb.response_data[10]``, 112.0
+   FF      ``g_thread[0].u_capture.second_data[255]``   197.8    197.8  ``u_apb.response_data[10]``, 62.2
+   ======  ===========================================  =======  =====  ==================================
+
+The APB budgets were already counted from ``u_apb.response_data[10]`` in flat
+timing, so their figures did not move. The last full sign-off run of the top
+chose other registers for ``core_clk`` (``g_thread[0].u_carry.scan_66[10]`` at
+SS, ``g_thread[0].u_carry.last_data[90]`` at FF) and ``u_apb.response_data[1]``
+at FF. The sign-off extracts its own parasitics. In the resolving session its
+registers arrive 1.9 ps earlier at SS and 0.2 ps later at FF than the ones
+chosen here.
+
+Both runs used the routed layouts of run F2 and 2 threads for each session.
+Worst slack of each session (ps):
+
+.. table:: Worst slack before and after the top's reference (ps)
+
+   ======  ======  ============  ============  ===========  ===========
+   Mode    Corner  Setup before  Setup after   Hold before  Hold after
+   ======  ======  ============  ============  ===========  ===========
+   func    SS      +7.7          +7.7          +24.9        +24.9
+   func    FF      +188.3        +202.8        +10.9        +7.6
+   shift   SS      +180.5        +180.5        +24.9        +24.9
+   shift   FF      +583.7        +583.7        +10.9        +7.6
+   ======  ======  ============  ============  ===========  ===========
+
+The worst hold at FF is now ``scan_in[49]`` to ``u_bank2/s4_starts[225]``
+(``SI``). The top timed alone on the partitions' fast views, with the same
+constraints, reads a worst hold of +8.1 ps. The nine next hold paths are scan
+inputs into the banks as well, from +7.7 to +10.2 ps. The session writes the
+worst slack of each group of top ports into ``ports.tsv``:
+
+.. table:: Top ports in the ``func`` mode, worst slack before and after (ps)
+
+   ==========  =========  =================  =================  =================  =================
+   Interface   Direction  Setup at SS        Hold at SS         Setup at FF        Hold at FF
+   ==========  =========  =================  =================  =================  =================
+   fetch       in         +61.0, +65.9       +52.6, +49.6       +287.7, +302.2     +27.4, +14.7
+   fetch       out        +186.1, +183.1     +196.9, +201.7     +370.7, +361.8     +90.5, +108.8
+   redirect    in         +13.5, +18.4       +88.7, +85.7       +188.3, +202.8     +67.8, +55.2
+   decode      out        +216.2, +213.2     +149.6, +154.5     +420.6, +411.7     +50.6, +68.9
+   decode      in         +54.6, +59.5       +83.9, +80.9       +245.9, +260.4     +54.3, +41.7
+   APB         in         +1275.1, +1275.1   +69.1, +69.1       +1633.6, +1633.6   +28.8, +28.8
+   APB         out        +1275.1, +1275.1   +179.7, +179.7     +1633.6, +1633.6   +83.0, +83.0
+   scan        in         +464.6, +469.5     +59.8, +56.8       +712.3, +726.8     +20.3, +7.6
+   scan        out        +331.1, +343.3     +94.3, +99.2       +677.8, +661.7     +28.7, +39.8
+   ==========  =========  =================  =================  =================  =================
+
+The ``shift`` mode has the same hold figures, 7.2 ns of setup slack or more
+at every core port group and 5.3 ns at the APB ports. Of the buses at the
+partitions' pins, only the redirect into the queue moved. It reads +18.4 ps
+setup at SS (from +13.5) and +55.2 ps hold at FF (from +67.8). Every other bus pin reads the same to 0.1 ps. Paths
+that neither start nor end at a top port keep their slack, and only move in the
+lists of the ten worst as port paths leave or join them.
+
+``make flat-case`` gained two cases, and every earlier case still failed as it
+must. The first renames every reference pin of the resolved ``func`` SS file
+with ``tests/cases/flat_reference_bad/missing_pin.sed``, and the second reads
+the top's own constraints unresolved:
+
+::
+
+   [ERROR FLW-0924] Flat timing, func mode at SS: the budgets of apb_clk count from
+     u_apb.response_data[10]$_DFFE_PP__missing/CLK, which the flat netlist does not hold
+   [ERROR FLW-0925] Flat timing, func mode at SS: the constraints give core_clk, apb_clk no
+     reference pin, so the budgets count from the flat design's registers
+
 Not checked
 -----------
 
@@ -157,6 +260,12 @@ Not checked
   5% is applied.
 * Paths that start or end at a register file rest on its typical view and are
   estimates.
+* ``make port-timing`` still times its flat sessions on the top's own
+  constraints, so its flat figures at the top's ports count from the lane
+  bank register.
+* The reference registers are chosen with the route's parasitics, not the
+  sign-off's own extraction, so they can differ from the sign-off's choice by
+  a few picoseconds of arrival.
 * This run is not sign-off. The sign-off of the same top layout is in
   "Top route, run 1", section Sign-off.
 * ``make flat-case`` sees flat timing fail without the queue's SPEF and with
