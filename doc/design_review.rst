@@ -222,11 +222,16 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - A mutant that inverts the pending bit of the queue's status byte,
        stored in macro bits 45 and 44, survives every run, because the read
        side never reads those bits. The epoch and pending state live in the
-       write side's registers, so the stored copy serves no function, and
-       16 epoch port nets and 4 gate outputs were routed to 32 macro pins
-       for it. In the synthesized queue no cell drives those pins alone.
-     - The spare bits are written as 0. The design loses the stored copy and
-       its routes to the macros, and the specification's macro word shows
-       the bits as spare.
-     - ``redirect``, ``random``, ``workload``; the queue's mutant draw
+       write side's registers, so the stored copy serves no function.
+     - No change. In the synthesized queue no cell drives those pins alone
+       (the epoch bits come from the ports, the pending bit from a gate that
+       also drives the write side), and the macros' spare pins need drivers
+       in any case. Writing the bits as 0 put 20 more tie cells at the
+       macros' pin edges and moved the queue's routing: global route ended
+       154 tracks over the reserve (run Q10, 3 before), and 891 with the
+       corrected port budgets, where detailed routing kept 116 violations
+       (run Q11). With the status byte kept and the same budgets, the queue
+       routes clean (run Q12). The specification says why the copy is
+       stored.
+     - ``redirect``, ``random``, ``workload``; runs Q10 to Q12
      - passes

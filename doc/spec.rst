@@ -786,11 +786,14 @@ the chunk.
    * - ``[43:40]``
      - End marks
    * - ``[45:44]``
-     - Spare, written as 0 and never read
+     - Bits ``2m+1`` and ``2m`` of the status byte
 
-An entry uses 176 of the set's 184 bits. The epoch and the pending state of an
-entry are kept in registers beside the macros (see Write side), so no copy of
-them is stored in the spare bits. Bank ``b`` writes the set of thread ``b>>1`` with parity ``b&1``,
+The status byte is ``{3'b000, epoch[3:0], pending}``, which gives an entry
+184 bits. The read side never reads it, because the epoch and the pending
+state of an entry are kept in registers beside the macros (see Write side).
+The copy stays in the macros' spare bits, because those pins must be driven
+in any case, no cell drives them alone, and tying them low upset the queue's
+routing at the macros' pin edges (review row R21). Bank ``b`` writes the set of thread ``b>>1`` with parity ``b&1``,
 one write a cycle.
 
 Write side
@@ -810,7 +813,7 @@ which advances at each redirect in step with the top.
        enabled for the thread
      - Valid, pending as sent
    * - Rewrite
-     - Marks and spare bits only (masked)
+     - Marks and status only (masked)
      - Valid, not pending
 
 Read side
@@ -1105,8 +1108,8 @@ Outline at RTL freeze
 
 The RTL was frozen at commit ``49e9a4f``. From then on an RTL change needs a
 reason from a report, a review row or a failing test, and the outline below
-stays. One change followed: the queue writes its spare macro bits as 0
-(review row R21). It
+stays. A change of the queue's spare macro bits was tried after the freeze
+and withdrawn (review row R21), so the RTL is that of the freeze. It
 follows from the utilizations of the first synthesis (lane bank 62%, queue
 56% of the core) and from the routing runs of the queue, which needed a band
 of 3.24 um without rows above its core.

@@ -46,6 +46,7 @@ module ild_queue_write (
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [15:0] parity_flip;
     logic [15:0] parity;
+    logic [7:0]  status;
 
     assign accept[b] = bank_wr_valid[b] && (bank_wr_epoch[4*b+3:4*b] == epoch_q[b/2]);
     assign accept_new[b] = accept[b] && !bank_wr_rewrite[b];
@@ -60,6 +61,7 @@ module ild_queue_write (
     end
 
     assign parity = bank_wr_parity[16*b+15:16*b] ^ parity_flip;
+    assign status = {3'b000, bank_wr_epoch[4*b+3:4*b], bank_wr_pending[b] && !bank_wr_rewrite[b]};
 
     assign set_wen[b] = accept[b];
 
@@ -76,9 +78,7 @@ module ild_queue_write (
       assign set_wdata[Base+35:Base+32] = parity[4*m+3:4*m];
       assign set_wdata[Base+39:Base+36] = bank_wr_start[16*b+4*m+3:16*b+4*m];
       assign set_wdata[Base+43:Base+40] = bank_wr_end[16*b+4*m+3:16*b+4*m];
-
-      // spare bits, never read
-      assign set_wdata[Base+45:Base+44] = 2'b00;
+      assign set_wdata[Base+45:Base+44] = status[2*m+1:2*m];
 
       // a rewrite leaves data and parity alone
       assign set_wmask[Base+35:Base] = {36{!bank_wr_rewrite[b]}};
