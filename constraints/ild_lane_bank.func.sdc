@@ -28,13 +28,22 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Reset from the top's reset synchronizer
-set_input_delay {*}$core -max 250 [get_ports rst_n]
+set_input_delay {*}$core -max 350 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Chunk and look-ahead from the capture FIFO heads
-set chunk_inputs [get_ports {in_seq* in_epoch* in_data* in_parity* la_valid la_seq* la_epoch* la_data* epoch_now*}]
-set_input_delay {*}$core -max 300 $chunk_inputs
+# The sequence and epoch bits fan out to all four banks and arrive last at the outer ones.
+set late_chunk_inputs [get_ports {in_seq* in_epoch* la_data*}]
+set_input_delay {*}$core -max 580 $late_chunk_inputs
+set_input_delay {*}$core -min 0 $late_chunk_inputs
+set look_ahead_inputs [get_ports {la_valid la_seq* la_epoch*}]
+set_input_delay {*}$core -max 520 $look_ahead_inputs
+set_input_delay {*}$core -min 0 $look_ahead_inputs
+set chunk_inputs [get_ports {in_data* in_parity*}]
+set_input_delay {*}$core -max 450 $chunk_inputs
 set_input_delay {*}$core -min 0 $chunk_inputs
+set_input_delay {*}$core -max 300 [get_ports epoch_now*]
+set_input_delay {*}$core -min 0 [get_ports epoch_now*]
 
 # Dispatch, gated by the redirect pins
 set_input_delay {*}$core -max 800 [get_ports in_valid]
@@ -46,7 +55,7 @@ set_input_delay {*}$core -min 0 [get_ports mate_stall]
 
 # Entry offset from the resolver
 set entry_inputs [get_ports {ent_valid ent_seq* ent_offset*}]
-set_input_delay {*}$core -max 850 $entry_inputs
+set_input_delay {*}$core -max 730 $entry_inputs
 set_input_delay {*}$core -min 0 $entry_inputs
 
 # Exit map to the resolver
@@ -60,7 +69,7 @@ set_output_delay {*}$core -max 850 $registered_outputs
 set_output_delay {*}$core -min 0 $registered_outputs
 
 # Scan ports, idle in this mode
-set_input_delay {*}$core -max 100 [get_ports scan_in*]
+set_input_delay {*}$core -max 250 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -max 250 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

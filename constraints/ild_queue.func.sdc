@@ -45,11 +45,13 @@ set_input_delay {*}$core -max 400 $inject_inputs
 set_input_delay {*}$core -min 0 $inject_inputs
 
 # Redirect, straight from the top pins
-set_input_delay {*}$core -max 700 [get_ports redirect_*]
-set_input_delay {*}$core -min 0 [get_ports redirect_*]
+set_input_delay {*}$core -max 700 [get_ports redirect_valid*]
+set_input_delay {*}$core -min 0 [get_ports redirect_valid*]
+set_input_delay {*}$core -max 830 [get_ports redirect_offset*]
+set_input_delay {*}$core -min 0 [get_ports redirect_offset*]
 
 # Decode ready, straight from the top pin
-set_input_delay {*}$core -max 600 [get_ports dec_ready]
+set_input_delay {*}$core -max 630 [get_ports dec_ready]
 set_input_delay {*}$core -min 0 [get_ports dec_ready]
 
 # Decode window, gated by the reset, to the south edge pins
@@ -63,7 +65,7 @@ set_output_delay {*}$core -max 850 $registered_outputs
 set_output_delay {*}$core -min 0 $registered_outputs
 
 # Scan ports, idle in this mode
-set_input_delay {*}$core -max 100 [get_ports scan_in*]
+set_input_delay {*}$core -max 250 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -max 280 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -38,3 +38,7 @@ set_input_delay {*}$core -max 2000 $clocked_inputs
 set_input_delay {*}$core -min 0 $clocked_inputs
 set_output_delay {*}$core -max 2000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# Ports wired to the top's pins, where the top's own share already takes a fifth
+set_input_delay {*}$core -max 2250 [get_ports {scan_in* redirect_* dec_ready}]
+set_output_delay {*}$core -max 2250 [get_ports {scan_out*}]

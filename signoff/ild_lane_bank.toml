@@ -33,10 +33,25 @@ load_ff = 4.0
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.350]
 
 [[timing.port]]
-name = ["in_seq*", "in_epoch*", "in_data*", "in_parity*", "la_valid", "la_seq*", "la_epoch*", "la_data*", "epoch_now*"]
+name = ["in_seq*", "in_epoch*", "la_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = ["la_valid", "la_seq*", "la_epoch*"]
+modes = ["func"]
+input_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["in_data*", "in_parity*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["epoch_now*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 
@@ -53,7 +68,7 @@ input_ns = [0.0, 0.350]
 [[timing.port]]
 name = ["ent_valid", "ent_seq*", "ent_offset*"]
 modes = ["func"]
-input_ns = [0.0, 0.850]
+input_ns = [0.0, 0.730]
 
 [[timing.port]]
 name = ["map_valid", "map_seq*", "map_epoch*", "map_exit*"]
@@ -68,8 +83,8 @@ output_ns = [0.0, 0.850]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.100]
-output_ns = [0.0, 0.100]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
 
 # Shift budgets, a fifth of the tester period
 [[timing.port]]
@@ -77,3 +92,10 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Shift budgets of the ports wired to the top's pins
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]

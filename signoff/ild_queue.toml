@@ -47,14 +47,19 @@ modes = ["func"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
-name = ["redirect_*"]
+name = ["redirect_valid*"]
 modes = ["func"]
 input_ns = [0.0, 0.700]
 
 [[timing.port]]
+name = ["redirect_offset*"]
+modes = ["func"]
+input_ns = [0.0, 0.830]
+
+[[timing.port]]
 name = ["dec_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.630]
 
 [[timing.port]]
 name = ["dec_valid", "dec_tid", "dec_count*", "dec_data*", "dec_parity*", "dec_start*", "dec_end*"]
@@ -67,10 +72,14 @@ modes = ["func"]
 output_ns = [0.0, 0.850]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.100]
-output_ns = [0.0, 0.100]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.280]
 
 # Shift budgets, a fifth of the tester period
 [[timing.port]]
@@ -78,6 +87,17 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Shift budgets of the ports wired to the top's pins
+[[timing.port]]
+name = ["scan_in*", "redirect_*", "dec_ready"]
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.25]
 
 # Sequence bit 0 is the chunk's parity, which the writing bank already fixes
 [[allow]]
