@@ -22,6 +22,7 @@ help:
 
 include tools/tools.mk
 include tools/sim_checks.mk
+-include tools/equiv_mutant.mk
 -include flow/pnr.mk
 -include flow/route.mk
 -include flow/route_queue.mk

@@ -1,6 +1,7 @@
 # Own checks of the routed layouts
 
-.PHONY: check-routed check-routed-placed check-routed-case latency-rtl latency-placed latency-routed latency-case
+.PHONY: check-routed check-routed-placed check-routed-case latency-rtl latency-placed latency-routed latency-case \
+  latency-seeds-rtl latency-seeds-routed
 
 ROUTED_CHECKS ?= slvt,channels
 ROUTED_LEVELS ?= ild_lane_bank ild_queue ild_top
@@ -31,8 +32,10 @@ check-routed-placed:
 LATENCY_TIMEOUT ?= 3600
 LATENCY_SEED ?= 1
 LATENCY_MODELS := models/ICGx1_ASAP7_75t_R.sv models/fakeregfile_32x46.sv
-latency_run = LATENCY_SIM='$(SIM_CHECK_CMD)' python3 scripts/port_latency.py $(addprefix --model ,$(LATENCY_MODELS)) \
-  --seed $(LATENCY_SEED) --timeout $(LATENCY_TIMEOUT)
+latency_sim = LATENCY_SIM='$(SIM_CHECK_CMD)' python3 scripts/port_latency.py $(addprefix --model ,$(LATENCY_MODELS)) \
+  --timeout $(LATENCY_TIMEOUT)
+latency_run = $(latency_sim) --seed $(LATENCY_SEED)
+latency_routed_netlists := $(foreach level,ild_top ild_lane_bank ild_queue,--netlist $(call routed_final,$(level),v))
 
 latency-rtl:
 	$(latency_run) --name rtl
@@ -41,7 +44,33 @@ latency-placed:
 	$(latency_run) --name placed $(foreach level,ild_top ild_lane_bank ild_queue,--netlist build/$(level)/pnr/$(level).placed.v)
 
 latency-routed:
-	$(latency_run) --name routed $(foreach level,ild_top ild_lane_bank ild_queue,--netlist $(call routed_final,$(level),v))
+	$(latency_run) --name routed $(latency_routed_netlists)
+
+# The same runs over several seeds, each seed its own run with its own figure.
+# Every seed runs even after one fails, and the target fails if any did.
+LATENCY_SEEDS ?= 1 2 3 4 5 6
+latency_seeds = failed=""; \
+  for seed in $(LATENCY_SEEDS); do \
+    start=$$(date +%s); rm -f build/checks/latency/$(1)_seed$$seed/summary.txt; \
+    $(latency_sim) --seed $$seed --name $(1)_seed$$seed $(2) || failed="$$failed $$seed"; \
+    mkdir -p build/checks/latency/$(1)_seed$$seed; \
+    echo "$(1) seed $$seed took $$(( $$(date +%s) - start )) s" >> build/checks/latency/$(1)_seed$$seed/summary.txt; \
+  done; \
+  echo "latency over seeds, $(1):"; \
+  for seed in $(LATENCY_SEEDS); do \
+    summary=build/checks/latency/$(1)_seed$$seed/summary.txt; \
+    figure=$$(grep -o 'FIGURE latency_cycles [0-9]*' $$summary || echo 'no figure'); \
+    verdict=$$(grep '^port latency' $$summary | sed 's/ in [0-9.]* s$$//' | tail -n 1); \
+    echo "  seed $$seed: $$figure, $${verdict:-no verdict}, $$(tail -n 1 $$summary | grep -o '[0-9]* s$$')"; \
+  done; \
+  if [ -n "$$failed" ]; then echo "latency over seeds, $(1): failed at seeds$$failed"; exit 1; fi; \
+  echo "latency over seeds, $(1): every seed passed"
+
+latency-seeds-rtl:
+	@$(call latency_seeds,rtl)
+
+latency-seeds-routed:
+	@$(call latency_seeds,routed,$(latency_routed_netlists))
 
 # Bad inputs, each of which its check must reject
 case_runs = $(foreach level,ild_lane_bank ild_queue ild_top,--signoff $(level)=$(ROUTED_CASES)/$(1)/$(level))
@@ -70,3 +99,5 @@ latency-case:
 	$(latency_run) --name two_cycle_carry --patch $(ROUTED_CASES)/two_cycle_carry/fetch_ready_gap.patch --test bubble \
 	  --expect-fail bubble/bench,bubble/back_to_back_t0,bubble/refused
 	$(latency_run) --name missing --netlist $(ROUTED_CASES)/absent/ild_top.v --test latency --expect-error
+	$(latency_run) --name skip_twice --patch tests/cases/mutants/skip_twice.patch --test latency \
+	  --expect-fail latency/bench
