@@ -45,7 +45,7 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 	SYNTH_TOP=$* SYNTH_OUT=$(BUILD)/$*/synth SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(macro_libs_$*)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(blackboxes_$*)" \
-	SYNTH_SDC=constraints/$*.func.sdc SYNTH_FILES="$(call design_files,$*)" \
+	SYNTH_SDC=$(call layout_sdc,$*) SYNTH_FILES="$(call design_files,$*)" \
 	$(SYNTH) --run-record $(BUILD)/$*/synth/$*.run.json tools/synth.tcl 2>&1 | tee $(BUILD)/$*/synth/$*.log; \
 	status=$${PIPESTATUS[0]}; \
 	echo "synthesis of $* took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/$*/synth/$*.log; \
