@@ -54,11 +54,16 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*' \
   -o $(call pnr_results,$(1))/1_1_yosys_canonicalize.rtlil
 
+# Constraints that each level's layout is built with. The partitions keep the port
+# budgets of their first layouts, and their sign-off times them against the
+# corrected budgets of constraints/LEVEL.func.sdc, which they meet.
+layout_sdc = constraints/$(1).$(if $(filter ild_top,$(1)),func,layout).sdc
+
 # Run one script of a level in the place-and-route tool: level, settings, script
 # and the tool's options
 pnr_script = cd $(call pnr_work,$(1)) && \
   DESIGN_NAME=$(1) RESULTS_DIR=$(call pnr_results,$(1)) PLACED_DIR=$(call pnr_work,$(1)) \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=$(CURDIR)/constraints/$(1).func.sdc \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=$(CURDIR)/$(call layout_sdc,$(1)) \
   $(2) $(PNR_EXE) $(4) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/$(3)
 
 # Scripts that shape the layout up to placement
@@ -68,12 +73,12 @@ PNR_PLACE_SCRIPTS = $(wildcard flow/strip.tcl flow/floorplan_*.tcl flow/fence_*.
 define pnr_level_rules
 # Hand the synthesized netlist and its constraints to the flow, again whenever a
 # setting or hook changes, so that the flow's make redoes every stage
-$(call pnr_results,$(1))/1_2_yosys.v: $(call pnr_netlist,$(1)) constraints/$(1).func.sdc \
+$(call pnr_results,$(1))/1_2_yosys.v: $(call pnr_netlist,$(1)) $(call layout_sdc,$(1)) \
   flow/$(1)/config.mk flow/floorplan.mk $(PNR_PLACE_SCRIPTS)
 	@mkdir -p $$(@D)
 	@touch $$(@D)/1_1_yosys_canonicalize.rtlil
 	cp $(call pnr_netlist,$(1)) $$@
-	cp constraints/$(1).func.sdc $$(@D)/1_2_yosys.sdc
+	cp $(call layout_sdc,$(1)) $$(@D)/1_2_yosys.sdc
 
 floorplan-$(1): $(call pnr_results,$(1))/1_2_yosys.v
 	@echo "floorplan of $(1) started"

@@ -62,7 +62,7 @@ $(route_results)/6_final.gds: $(route_logs)/6_report.log
 views-route-ild_lane_bank: $(route_logs)/6_report.log
 	@mkdir -p $(route_views)
 	@$(foreach corner,slow typical fast,cd $(route_work) && DESIGN_NAME=ild_lane_bank RESULTS_DIR=$(route_results) \
-	  VIEWS_DIR=$(route_views) VIEW_CORNER=$(corner) SDC_FILE=$(CURDIR)/constraints/ild_lane_bank.func.sdc \
+	  VIEWS_DIR=$(route_views) VIEW_CORNER=$(corner) SDC_FILE=$(CURDIR)/$(call layout_sdc,ild_lane_bank) \
 	  CORNER_LIBS="$(call pnr_corner_libs,$(pnr_corner_tag_$(corner)))" \
 	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/views_route.tcl \
 	  > $(route_views)/$(corner).log && tail -1 $(route_views)/$(corner).log;)

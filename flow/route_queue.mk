@@ -62,7 +62,7 @@ $(queue_route_results)/6_final.gds: $(queue_route_logs)/6_report.log
 views-route-ild_queue: $(queue_route_logs)/6_report.log
 	@mkdir -p $(queue_route_views)
 	@$(foreach corner,slow typical fast,cd $(queue_route_work) && DESIGN_NAME=ild_queue RESULTS_DIR=$(queue_route_results) \
-	  VIEWS_DIR=$(queue_route_views) VIEW_CORNER=$(corner) SDC_FILE=$(CURDIR)/constraints/ild_queue.func.sdc \
+	  VIEWS_DIR=$(queue_route_views) VIEW_CORNER=$(corner) SDC_FILE=$(CURDIR)/$(call layout_sdc,ild_queue) \
 	  CORNER_LIBS="$(call pnr_corner_libs,$(pnr_corner_tag_$(corner))) $(pnr_macro_libs_ild_queue)" \
 	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/views_route.tcl \
 	  > $(queue_route_views)/$(corner).log && tail -1 $(queue_route_views)/$(corner).log;)

@@ -1,0 +1,69 @@
+# Queue, functional mode, with the port budgets that the layout was built with
+
+# Core clock
+create_clock -name core_clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Register file macros have a typical view alone
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+# Test inputs
+# Scan enable and test mode stay low in functional operation.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Outside drive and load
+# The timing views of the hardened block are written with ild_no_port_drivers set,
+# because the view would otherwise count the clock driver into every arc.
+if {![info exists ::ild_no_port_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Reset from the top's reset synchronizer
+set_input_delay {*}$core -max 250 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# Bank write ports, from the banks' write registers
+set_input_delay {*}$core -max 400 [get_ports bank_wr_*]
+set_input_delay {*}$core -min 0 [get_ports bank_wr_*]
+
+# Parity injection controls from the top's synchronizers
+set inject_inputs [get_ports {inj_enable inj_thread inj_byte*}]
+set_input_delay {*}$core -max 400 $inject_inputs
+set_input_delay {*}$core -min 0 $inject_inputs
+
+# Redirect, straight from the top pins
+set_input_delay {*}$core -max 700 [get_ports redirect_*]
+set_input_delay {*}$core -min 0 [get_ports redirect_*]
+
+# Decode ready, straight from the top pin
+set_input_delay {*}$core -max 600 [get_ports dec_ready]
+set_input_delay {*}$core -min 0 [get_ports dec_ready]
+
+# Decode window, gated by the reset, to the south edge pins
+set window_outputs [get_ports {dec_valid dec_tid dec_count* dec_data* dec_parity* dec_start* dec_end*}]
+set_output_delay {*}$core -max 480 $window_outputs
+set_output_delay {*}$core -min 0 $window_outputs
+
+# Status registers to the top
+set registered_outputs [get_ports {credit_return* level* perr_* done_*}]
+set_output_delay {*}$core -max 850 $registered_outputs
+set_output_delay {*}$core -min 0 $registered_outputs
+
+# Scan ports, idle in this mode
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
