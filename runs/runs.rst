@@ -292,10 +292,82 @@ in the last column.
      - 
      - 
      - ``flat_timing.rst``
+   * - B14
+     - ild_lane_bank
+     - rebuilt from a fresh clone, timing group of the sign-off
+     - +2.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - same layout as B13
+     - ``r_bank_repeat.rst``
+   * - B15
+     - ild_lane_bank
+     - routed, corrected budgets, entry at 850 ps
+     - -1.0
+     - -0.002
+     - +7.2
+     - 10
+     - 0
+     - 
+     - ``r_budget_layouts.rst``
+   * - B16
+     - ild_lane_bank
+     - routed, corrected budgets, entry at 730 ps
+     - +16.0
+     - 0
+     - +9.1
+     - 3
+     - 0
+     - 
+     - ``r_budget_layouts.rst``
+   * - Q10
+     - ild_queue
+     - routed, spare bits written as 0
+     - +14.1
+     - 0
+     - +6.7
+     - 154
+     - 0
+     - 3,413 (59%)
+     - ``r_budget_layouts.rst``
+   * - Q11
+     - ild_queue
+     - detailed route not closed, spare bits as 0 and corrected budgets
+     - n/t
+     - n/t
+     - n/t
+     - 891
+     - 116
+     - 
+     - ``r_budget_layouts.rst``
+   * - Q12
+     - ild_queue
+     - routed, corrected budgets
+     - +22.6
+     - 0
+     - +11.5
+     - 237
+     - 0
+     - 3,402 (59%)
+     - ``r_budget_layouts.rst``
+   * - T5
+     - ild_top
+     - routed on B16 and Q12
+     - -1.0
+     - -0.002
+     - +9.1
+     - 20
+     - 0
+     - 48,914 (84%)
+     - ``r_budget_layouts.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
 the same layout as B12. The queue's first strip overflowed because it left no
 rows beside the macros (run Q6); runs Q7 to Q9 route a narrower strip with a
 routing band above the core. Runs F1 and F2 time the routed top flat with both
-partitions, in both modes at SS and FF.
+partitions, in both modes at SS and FF. Run B14 rebuilt run B13's layout byte for
+byte from a fresh clone, and runs B15 to T5 tried layouts on the corrected port
+budgets.
