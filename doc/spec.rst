@@ -751,6 +751,14 @@ once. Every resolved tail's marks go into the rewrite queue, and ``rw_req``
 pulses once for each. A rewrite is sent on ``wr_*`` with ``wr_rewrite`` high
 in any cycle in which S6 has no new chunk.
 
+A tail resolves at the edge at which the resolver loads its entry. For a tail
+that resolves at edge ``r``, the bank selects the marks in cycle ``r``, puts
+the rewrite into the rewrite queue at edge ``r+1`` and raises ``rw_req`` for
+cycle ``r+1`` alone. The rewrite can be sent from cycle ``r+1`` on. A pulse in
+cycle ``k`` raises the thread's skip counter at edge ``k+1``, so the thread
+does not dispatch at edge ``k+2``. When both banks pulse in cycle ``k``, the
+dispatches at edges ``k+2`` and ``k+3`` are skipped.
+
 The resolver handles at most two chunks a cycle. Once it falls a cycle behind
 while chunks arrive every cycle, it stays behind until a bubble. So the bank
 raises ``stop`` while any tail or rewrite is outstanding, the thread's
@@ -759,6 +767,30 @@ holds at most seven chunks in S0 to S5 plus the one that entered with the
 last dispatch, so both queues are eight entries deep and cannot overflow.
 ``tail_count`` gives the outstanding tails and rewrites, saturated at 3. The
 top's skip counter also creates a write slot for each rewrite.
+
+Redirect over a tail
+~~~~~~~~~~~~~~~~~~~~
+
+A redirect of the thread in cycle ``n`` acts on its tails and rewrites as
+follows.
+
+- A tail that has not resolved by edge ``n`` is dropped without a request,
+  also when its entry is loaded at the redirect edge ``n+1``.
+- A tail that resolved at edge ``n`` still raises ``rw_req`` in cycle
+  ``n+1``. The pulse counts in REWRITES and in the skip counter, but the
+  rewrite itself is dropped and never sent.
+- Every rewrite still in the rewrite queue at edge ``n+1`` is dropped. From
+  cycle ``n+2`` on, ``stop`` no longer counts the old stream's tails and
+  rewrites.
+- The skip counter is 0 after edge ``n+1``, whatever it held and whatever
+  pulses came in cycle ``n``.
+
+The old stream can therefore hold up the new one only through the pulses of
+cycle ``n+1``. When the new stream's first chunk is handshaken in cycle
+``n+1``, with the other thread idle, ``dec_ready`` high and no extra prefix
+pass, it is dispatched at edge ``n+3+q`` and reaches decode after ``14+q``
+cycles. Here ``q`` (0 to 2) is the number of the thread's banks in which a
+tail resolved at edge ``n``.
 
 Queue
 -----

@@ -5,8 +5,10 @@ This record follows the partitions' mutant draws (the record Partition mutant
 draws) and takes their survivors one at a time: lane bank survivor 17, queue
 survivors 1 and 28, and the held-rewrite case, which caught lane bank mutant
 93 by leaning on the bank's own timing. It also adds the latency runs over
-seeds 1 to 6. Each mutant was applied to a scratch copy of the RTL, never to
-``rtl/``, from the patches in ``tests/cases/mutants/``.
+seeds 1 to 6, the rewrite timing that the specification now states with the
+exact held-rewrite figure that follows from it, and the top's survivors 27 and
+101. Each mutant was applied to a scratch copy of the RTL, never to ``rtl/``,
+from the patches in ``tests/cases/mutants/``.
 
 Lane bank survivor 17
 ---------------------
@@ -96,10 +98,11 @@ fail on a mutant that differs.
 Queue survivor 28
 -----------------
 
-The status byte is no longer stored: ``rtl/ild_queue_write.sv`` writes macro
-bits 45 and 44 as 0, and the specification (section Queue, Organisation)
-gives them as spare. The queue's draw was run again on that RTL (commit
-``30e7ba0``) with the bench of this record.
+Survivor 28 inverts the pending bit of the status byte that the queue writes
+into macro bits 45 and 44. The read side never reads those bits, so the
+mutant is equal to the design at the ports. A change that wrote the bits as
+0 was tried (commit ``30e7ba0``), and the queue's draw on it caught 29 of 30
+and 20 of 20, with survivor 1 alone left:
 
 .. code-block:: text
 
@@ -108,10 +111,14 @@ gives them as spare. The queue's draw was run again on that RTL (commit
    PASS  mutants      2 of 2 items passed, 366 s
            note: survivor 1 (all): rtl/ild_queue_write.sv:109: u_write.accept_rewrite[1] stuck at 1 in 'hit && accept_rewrite[Bank]', in the logic of u_write.g_thread[0].write_rewrite
 
-Survivor 28 is gone from the draw, its place taken by a mutant of the decode
-output that the ``reset_apb`` run catches, and no new survivor appears. The
-lane bank's draw was run again as well, because the held-rewrite case changed
-(see below).
+The change was withdrawn, because no cell drives those pins alone and the
+change moved the queue's routing over its limits (review row R21, runs Q10 and
+Q11). The specification (section Queue, Organisation) now says why the unread
+copy is stored. Survivor 28 is back in the draw, equal to the design at the
+ports by the reasoning above, and not proved: it stays listed.
+
+The lane bank's draw was run again as well, because the held-rewrite case
+changed (see below).
 
 .. list-table::
    :header-rows: 1
@@ -122,13 +129,7 @@ lane bank's draw was run again as well, because the held-rewrite case changed
      - Control, before
      - Control, after
      - Survivors after
-   * - Queue
-     - 28 of 30
-     - 29 of 30
-     - 20 of 20
-     - 20 of 20
-     - 1
-   * - Lane bank
+   * - Lane bank, port-only held-rewrite case
      - 29 of 30
      - 29 of 30
      - 20 of 20
@@ -290,19 +291,205 @@ RTL with the new case, 16 of 16 items, in 123 s, with the figures
 ``bench_latency_cycles=14``, ``bench_burst_bytes_per_cycle=64`` and
 ``bench_decode_bytes_per_cycle=32``.
 
+The rewrite rule and the exact held-rewrite figure
+--------------------------------------------------
+
+The bound of 14 plus the rewrites requested let mutant 93 through, because
+the specification did not say when ``rw_req`` pulses or what a redirect does
+to the skip counter. The RTL was read (``ild_bank_tail``, ``ild_lane_bank``,
+``ild_dispatch`` and ``ild_resolver``), and the specification, section Tails
+and rewrites, now states what it does, unchanged:
+
+- A tail that resolves at edge ``r`` raises ``rw_req`` in cycle ``r+1``, and
+  the pulse raises the skip counter at edge ``r+2``.
+- A tail that has not resolved before the redirect edge ``n+1`` is dropped
+  without a request. A tail that resolved at edge ``n`` still pulses in cycle
+  ``n+1``, and that pulse still skips a dispatch, although its rewrite is
+  dropped.
+- The redirect drops every waiting rewrite and clears the skip counter at
+  edge ``n+1``, and ``stop`` no longer counts the old stream from cycle
+  ``n+2``.
+
+The new stream's first chunk, handshaken in cycle ``n+1``, therefore takes
+``14+q`` cycles, with ``q`` the banks that pulse in cycle ``n+1``. In the
+held-rewrite case the pair is handshaken in cycle 0, and the odd chunk is the
+tail of the redirect sweep, which resolves at edge 11 and pulses in cycle 12.
+A redirect in cycle ``d`` has its edge at ``d+1``.
+
+.. list-table:: First chunk of the new stream, each thread
+   :header-rows: 1
+
+   * - Delay ``d``
+     - ``REWRITES`` rise
+     - Pulse in cycle ``d+1``
+     - Figure checked
+     - RTL
+     - Mutant 93
+   * - 9
+     - 0, dropped unresolved
+     - no
+     - 14
+     - 14
+     - 14
+   * - 10
+     - 0, resolved at the redirect edge
+     - no
+     - 14
+     - 14
+     - 14
+   * - 11
+     - 1
+     - yes
+     - 15
+     - 15
+     - 15
+   * - 12
+     - 1
+     - no, the pulse falls in the redirect cycle
+     - 14
+     - 14
+     - 15
+   * - 13 to 15
+     - 1
+     - no
+     - 14
+     - 14
+     - 15 at 13, 14 at 14 and 15
+
+``held_rewrite_case`` now requires both figures exactly, ``REWRITES`` rising
+by 1 from delay 11 on and the first chunk taking 15 cycles at delay 11 and 14
+at every other delay. Mutant 93 keeps a rewrite that is still waiting at the
+redirect edge, and that rewrite holds ``stop`` until it is sent, which costs
+the new stream one cycle at delays 12 and 13.
+
+The latency run of the port latency check (``scripts/port_latency.py``
+with ``--test latency``, the simulator on one thread) passes on the RTL at
+seeds 1, 2 and 3, each with ``FIGURE latency_cycles 14``, and every held-rewrite
+line reads as the table. It fails with ``bank_93.patch`` applied and on
+nothing else, four errors, one at each of delays 12 and 13 on each thread:
+
+.. code-block:: text
+
+   held rewrite: thread 0, redirect 12 cycles after the first pair, 1 rewrites (expected 1), first byte of the new stream after 15 cycles (expected 14)
+   ERROR t=3350000 cycle 3012: thread 0: redirect 12 cycles after a pair with a tail, new stream's first byte after 15 cycles, expected 14
+   port latency: port latency bank93: latency/bench failed and nothing else, check seen to fail, in 0.9 s
+
+``skip_twice.patch`` still fails, now with 16 cycles against exactly 15 at
+delay 11 on both threads.
+
+Top survivors 27 and 101
+------------------------
+
+Both come from the top's draw of the last full sign-off. Each was applied to a
+scratch copy through a patch in ``tests/cases/mutants/`` that picks the one
+drawn instance by its path in simulation (``top_27.patch``,
+``top_101.patch`` and ``top_101_hold.patch``).
+
+Survivor 27 reads bit 3 of the skid chunk's epoch as 0 in the look-ahead match
+of ``u_bank3`` (``rtl/ild_lane_bank.sv``, line 104). A live skid chunk has the
+thread's epoch, which is also the look-ahead epoch, so the mutant can only
+miss a load, and only while the epoch is 8 or more. A false match needs the
+two epochs to differ in bit 3 alone, so the chunk is stale and is dropped at
+the next edge whether or not it loaded. A missed load is made up in S0 one
+cycle later. ``stop`` is high in every cycle in which a chunk waits in the
+skid and in the cycle in which it leaves, so the head on the look-ahead port
+does not change before S0 compares it. A monitor in the scratch copy counted
+the missed loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles with a live skid load missed
+     - Chunks that left the skid without it
+     - Loaded in S0 the next cycle
+     - False matches
+     - Bench
+   * - ``latency``
+     - 8
+     - 4
+     - 4
+     - 0
+     - PASS
+   * - ``redirect``
+     - 8
+     - 5
+     - 5
+     - 0
+     - PASS
+   * - ``prefix``, ``random``
+     - 0
+     - 0
+     - 0
+     - 0
+     - PASS
+
+No case at the ports can catch survivor 27, and none was added.
+
+Survivor 101 holds ``done`` of ``u_bank1.g_lane[2].u_lane`` at 0 in
+``done <= done || found;`` (``rtl/ild_lane.sv``, line 100). Read literally,
+lane 2 forgets that it has finished, and a later pass that sees only prefixes
+overwrites its window. That mutant fails the ``prefix`` run at cycle 116 in the
+simulator and in Verilator, at seed 1, while the draw's mutant passed the same
+run with 0 errors. The draw's mutant therefore acts elsewhere in the logic of
+``done``. The one reading found that passes every run is the hold path, in
+which ``done`` falls to 0 in a cycle without a chunk in S2. That changes
+nothing at the ports, because every chunk clears ``done`` as it enters S2, and
+the window written while S2 is empty lands in D1 after D2 has taken the last
+chunk. With ``top_101_hold.patch`` the ``prefix`` and ``random`` runs pass.
+
+The case ``finished_lane_case`` (``prefix`` run) was added for the literal
+reading. Both chunks of a pair hold six NOPs, nine 66h bytes and a NOP, so
+lanes 2 to 5 end at their own NOP in the first pass, see only prefixes in the
+second, and lane 6 forces a third. A bench cut down to this case alone passes
+on the RTL and fails with ``top_101.patch``:
+
+.. code-block:: text
+
+   ERROR t=82000 cycle 74: thread 0 stream byte 18 (chunk 1, window byte 2): data 90 start 1 end 0 parity 0, expected 90 start 1 end 1 parity 0
+   prefix finished lanes: thread 0, 1 errors
+   BENCH FAIL
+
+The whole ``prefix`` run passes on the RTL at seeds 1, 2 and 3, each with
+``prefix finished lanes: thread 0, 0 errors`` and the same for thread 1. The
+draw was not run again, so it is not known whether the drawn mutant 101 is
+now caught. By the hold-path reading it cannot be.
+
+Bench after these changes
+-------------------------
+
+``signoff run -j 4 signoff/ild_top.toml --only lock,design,bench`` passes on
+the RTL with both changed cases:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 38 s
+   PASS  bench        16 of 16 items passed, 107 s
+   figures: bench_burst_bytes_per_cycle=64 bench_decode_bytes_per_cycle=32 bench_latency_cycles=14
+
 Weaknesses
 ----------
 
 - Lane bank survivor 17 stays: no case at the ports can see it while the
   sampled edge of a STATUS read is open.
-- Lane bank mutant 93 is no longer caught. The lane bank's draw drops from 20
-  to 19 of 20 in control logic, still above the bar of 14.
+- Lane bank mutant 93 is caught again by the exact held-rewrite figure, but
+  the lane bank's draw was not run again to confirm it.
+- The top's survivor 27 stays, as no case at the ports can see it. Survivor
+  101 is caught by the new case only under the literal reading, and the draw
+  was not run again. Under the hold-path reading it stays, as the ports cannot
+  see it either.
+- The held-rewrite figure rests on the tail resolving at edge 11, which the
+  case takes from the stall and resolve timing of the redirect sweep. The
+  exact ``REWRITES`` rise checks that edge, but only indirectly.
 - Queue survivor 1 is judged equivalent by reasoning alone. The proof from
   reset did not decide in 1,500 s, and ``make equiv-mutant`` has not been run
   whole or seen to fail on a mutant that differs.
 - The tail-chain and tail-stop cases of the latency run still count cycles
   from the bank's stall and resolve timing (the cycles of their comments),
-  which the interface does not give either.
+  which the specification gives only through its stage table and pass rules.
+- ``make latency-case`` does not run ``bank_93.patch``. It was seen to fail
+  by hand only.
 - The bench's own runs inside the sign-off stay at seed 1. The latency
   targets cover seeds 1 to 6 for the latency, bubble and workload runs only,
   and a seed varies the bytes of the latency run but not its timing.
