@@ -101,3 +101,5 @@ latency-case:
 	$(latency_run) --name missing --netlist $(ROUTED_CASES)/absent/ild_top.v --test latency --expect-error
 	$(latency_run) --name skip_twice --patch tests/cases/mutants/skip_twice.patch --test latency \
 	  --expect-fail latency/bench
+	$(latency_run) --name bank93 --patch tests/cases/mutants/bank_93.patch --test latency \
+	  --expect-fail latency/bench
