@@ -12,11 +12,21 @@ set corner $::env(PORT_CORNER)
 set drivers [expr {![info exists ::env(PORT_NO_DRIVERS)] || $::env(PORT_NO_DRIVERS) eq "0"}]
 set run "$session, $mode mode at $corner[expr {$drivers ? {} : {, no outside drivers}}]"
 if {$session eq "flat"} {
+  # Read the top's and the banks' parasitics as flat timing joins them, so that both give the same figures
   set netlists [list $::env(PORT_TOP_NETLIST) $::env(PORT_BANK_NETLIST) $::env(PORT_QUEUE_NETLIST)]
-  set parasitics [list {} $::env(PORT_TOP_SPEF) u_bank0 $::env(PORT_BANK_SPEF) u_bank1 $::env(PORT_BANK_SPEF) \
-    u_bank2 $::env(PORT_BANK_SPEF) u_bank3 $::env(PORT_BANK_SPEF) u_queue $::env(PORT_QUEUE_SPEF)]
+  set spef_dir $::env(PORT_SPEF_DIR)
+  set parasitics [list {} $spef_dir/top.spef]
+  foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    lappend parasitics $bank $spef_dir/$bank.spef
+  }
+  lappend parasitics u_queue $::env(PORT_QUEUE_SPEF)
+  set joined_list $spef_dir/joined.tsv
   set top ild_top
   set instances {u_bank0 ild_lane_bank u_bank1 ild_lane_bank u_bank2 ild_lane_bank u_bank3 ild_lane_bank u_queue ild_queue}
+  set references {}
+  foreach level {ild_lane_bank ild_queue} {
+    dict set references $level [file join [file dirname $::env(PORT_OUT)] ${level}_${mode}_${corner}.reference]
+  }
 } elseif {$session in {ild_lane_bank ild_queue}} {
   set netlists [list $::env(PORT_NETLIST)]
   set parasitics [list {} $::env(PORT_SPEF)]
@@ -25,7 +35,11 @@ if {$session eq "flat"} {
 } else {
   utl::error FLW 941 "Port timing: unknown session $session, give flat, ild_lane_bank or ild_queue"
 }
-set missing [lmap file [concat $::env(PORT_LIBS) $::env(PORT_SDC) $netlists [dict values $parasitics]] {
+set inputs [concat $::env(PORT_LIBS) $::env(PORT_SDC) $netlists [dict values $parasitics]]
+if {$session eq "flat"} {
+  lappend inputs $joined_list {*}[dict values $references]
+}
+set missing [lmap file $inputs {
   expr {[file readable $file] ? [continue] : $file}
 }]
 if {[llength $missing]} {
@@ -89,6 +103,36 @@ proc ps {value} {
     return none
   }
   format %.1f [expr {$value * $::to_ps}]
+}
+
+# Check that every joined net carries its top and bank wire once, as flat timing checks it
+if {$session eq "flat"} {
+  if {![regexp {capacitance 1(fF|pF)} $text -> cap_unit]} {
+    utl::error FLW 947 "Port timing, $run: no capacitance unit in the report of units"
+  }
+  set to_ff [expr {$cap_unit eq "fF" ? 1.0 : 1000.0}]
+  set stream [open $joined_list]
+  gets $stream
+  set joined 0
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] instance net ports top_pf parts_pf joined_pf
+    if {![string is double -strict $joined_pf] || [get_nets -quiet $net] eq ""} {
+      utl::error FLW 948 "Port timing, $run: cannot check the joined net in '$line'"
+    }
+    with_output_to_variable report {report_net -digits 5 $net}
+    if {![regexp {Wire capacitance: (\S+)} $report -> wire]} {
+      utl::error FLW 948 "Port timing, $run: no wire capacitance for $net"
+    }
+    set read [expr {$wire * $to_ff}]
+    set expected [expr {$joined_pf * 1000.0}]
+    if {abs($read - $expected) > 0.001} {
+      utl::error FLW 949 "Port timing, $run: $net of $instance has [format %.5f $read] fF of wire and\
+        [format %.5f $expected] fF in its entries, so its parasitics were not read once and whole"
+    }
+    incr joined
+  }
+  close $stream
+  puts "Port timing, $run: $joined joined nets read whole"
 }
 
 # Find the leaf pins of a port bit inside its partition: the loads of an input, the driver of an output
@@ -168,4 +212,103 @@ foreach {instance level} $instances {
   puts "Port timing, $run: [expr {$instance eq "" ? $level : $instance}], $bits port bits, $empty with no leaf pin"
 }
 close $file
+
+# Break the worst path through every port bit into the shares outside the partition. Path objects
+# go stale at the next timing query, so each path is copied out before anything else is asked.
+if {$session eq "flat"} {
+  set file [open [file rootname $::env(PORT_OUT)].paths.tsv w]
+  puts $file [join {instance level group direction port check slack_ps start end start_ps launch_ps cells route_ps \
+    pin_ps required_ps} \t]
+  set count 0
+  set unread {}
+  foreach {instance level} $instances {
+    set stream [open [dict get $references $level]]
+    set reference [lindex [split [string trim [read $stream]] \t] 0]
+    close $stream
+    set reference_pin [get_pins -quiet [string map {[ \\[ ] \\]} $instance/$reference]]
+    if {$reference_pin eq ""} {
+      utl::error FLW 946 "Port timing, $run: the reference register $reference of $level is not in $instance"
+    }
+    set origin(max) [get_property $reference_pin arrival_max_rise]
+    set origin(min) [get_property $reference_pin arrival_min_rise]
+    foreach {group direction patterns} $groups($level) {
+      set pins [get_pins -quiet [lmap pattern $patterns {string cat $instance / $pattern}]]
+      foreach pin $pins {
+        set name [string range [get_full_name $pin] [string length $instance]+1 end]
+        set leaves [leaf_pins $instance $name $direction]
+        foreach {check delay property} {setup max slack_max hold min slack_min} {
+          set leaf {}
+          set least 1e30
+          foreach candidate $leaves {
+            set value [get_property $candidate $property]
+            if {[string is double -strict $value] && $value < $least} {
+              set least $value
+              set leaf $candidate
+            }
+          }
+          if {$leaf eq "" || abs($least) > 1e20} {
+            continue
+          }
+
+          # Copy the path out, asking again where a point cannot be read, which the timer gives now and then
+          for {set attempt 0} {$attempt < 8} {incr attempt} {
+            set path [lindex [find_timing_paths -through $leaf -path_delay $delay -group_path_count 1 \
+              -endpoint_path_count 1] 0]
+            if {$path eq ""} {
+              break
+            }
+            set slack [get_property $path slack]
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [get_property $path endpoint]]
+            set names {}
+            set outputs {}
+            set times {}
+            set readable 1
+            foreach point [get_property $path points] {
+              if {[catch {get_property $point pin} point_pin]} {
+                set readable 0
+                break
+              }
+              lappend names [get_full_name $point_pin]
+              lappend outputs [expr {[get_property $point_pin direction] eq "output"}]
+              lappend times [get_property $point arrival]
+            }
+            if {$readable} {
+              break
+            }
+          }
+          if {$path eq ""} {
+            continue
+          }
+          set inside [lsearch -all -glob $names $instance/*]
+          if {!$readable || ![llength $inside] || [llength $times] < 2} {
+            lappend unread "$instance/$name $check"
+            continue
+          }
+
+          # Split it at the partition pin
+          set last [lindex $times end]
+          set required [expr {$delay eq "max" ? $last + $slack : $last - $slack}]
+          if {$direction eq "in"} {
+            set at [lindex $inside 0]
+            set cells [tcl::mathop::+ 0 {*}[lrange $outputs 2 $at-1]]
+            set route [expr {[lindex $times $at] - [lindex $times 1]}]
+          } else {
+            set at [lindex $inside end]
+            set cells [tcl::mathop::+ 0 {*}[lrange $outputs $at+1 end-1]]
+            set route [expr {$last - [lindex $times $at]}]
+          }
+          puts $file [join [list $instance $level $group $direction $name $check [ps $slack] $start $end \
+            [ps [expr {[lindex $times 0] - $origin($delay)}]] [ps [expr {[lindex $times 1] - [lindex $times 0]}]] \
+            $cells [ps $route] [ps [expr {[lindex $times $at] - $origin($delay)}]] \
+            [ps [expr {$required - $origin($delay)}]]] \t]
+          incr count
+        }
+      }
+    }
+  }
+  close $file
+  puts "Port timing, $run: $count paths broken into shares, [llength $unread] could not be read\
+    ([join [lrange $unread 0 4] {, }])"
+}
 puts "Port timing, $run: done, figures in $::env(PORT_OUT)"

@@ -148,6 +148,88 @@ A fix at the cause would be hold repair in the queue's flow with the outside
 driver left out, which puts delay cells on ``scan_in[0]`` and ``scan_in[1]``.
 That is a layout change and a new sign-off of the queue, and it was not done.
 
+Check with the corrected budgets
+--------------------------------
+
+The queue's budgets of ``redirect_offset``, ``dec_ready`` and the scan ports
+were raised, and the redirect group was split into ``redirect_valid`` and
+``redirect_offset``. The budgets set no minimum delay above 0 ps, and the
+queue's layout and views are unchanged, so the views read the same holds. The
+earliest arrivals were read again on the layouts of run F2, with flat timing
+counting the top's budgets from the top's own reference and the top timed on
+the views. The two readings now agree within 0.7 ps, also for the inputs that
+a top pin drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Earliest, FF (flat, views)
+     - Minimum, FF
+     - Fast view, at minimum
+     - Earliest, SS (flat, views)
+     - Minimum, SS
+     - Slow view, at minimum
+   * - ``rst_n``
+     - 32.5, 32.1
+     - 20
+     - +37.9
+     - 51.8, 51.3
+     - 40
+     - +72.4
+   * - ``bank_wr_*``
+     - 42.5, 42.2
+     - 30
+     - +45.6
+     - 83.6, 83.1
+     - 60
+     - +131.2
+   * - ``inj_*``
+     - 59.1, 58.7
+     - 40
+     - +76.4
+     - 129.4, 128.8
+     - 100
+     - +229.0
+   * - ``redirect_valid``
+     - 25.1, 24.7
+     - 15
+     - +45.1
+     - 35.3, 34.8
+     - 25
+     - +75.4
+   * - ``redirect_offset``
+     - 60.6, 60.3
+     - 15
+     - +26.0
+     - 105.9, 105.4
+     - 25
+     - +68.0
+   * - ``dec_ready``
+     - 0.2, -0.2
+     - -10
+     - +31.5
+     - 8.6, 8.1
+     - 0
+     - +72.3
+   * - ``scan_in``
+     - 16.4, 17.1
+     - 12
+     - +3.3
+     - 42.1, 42.7
+     - 30
+     - +15.1
+
+Every minimum still lies below the earliest arrival, so the statement in the
+port budgets document holds. ``scan_in`` at FF now keeps 4.4 ps between its
+earliest flat arrival and its minimum, where it kept 5.1 ps. The minimums were
+passed as ``VIEW_MIN_INPUT``, for example at FF:
+
+::
+
+   make view-hold-ild_queue-FF VIEW_MIN_INPUT="reset 20 bank_write 30 injection 40 \
+     redirect_valid 15 redirect_offset 15 dec_ready -10 scan_in 12"
+
 Not checked
 -----------
 

@@ -131,14 +131,60 @@ through logic shared between bits. In each case the bus's worst bit is within
 ``scan_out`` of ``u_bank3`` reads 21.4 to 34.8 ps less setup on the view, with
 over 500 ps of slack. Its cause was not traced either.
 
+On the top's own reference
+--------------------------
+
+The comparison was run again on the same layouts, with the budgets corrected
+and the port groups split as the port budgets document names them. The flat
+sessions read the top's constraints resolved on the top's own reference in
+each mode and corner, as the sign-off of the top counts them, and the joined
+parasitics that flat timing reads. Every bus wired to a top pin now agrees
+with the views within 4.4 ps on any bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue bus
+     - Setup at SS, views and flat
+     - Hold at FF, views and flat
+     - Difference of a bit
+   * - ``redirect_valid``
+     - +18.8, +18.4
+     - +54.8, +55.2
+     - +0.4 setup, -0.4 hold
+   * - ``redirect_offset``
+     - +72.2, +72.7
+     - +77.8, +78.1
+     - -1.2 setup
+   * - ``dec_ready``
+     - +59.8, +59.5
+     - +41.3, +41.7
+     - -0.4 hold
+   * - ``window``
+     - +212.6, +213.2
+     - +69.1, +68.9
+     - -0.8 setup
+   * - ``scan_in``
+     - +620.8, +621.3
+     - +36.0, +35.3
+     - -4.1 setup, +3.1 hold
+
+The bank's scan ports agree within 4.4 ps as well, and ``scan_out`` of
+``u_bank3`` now reads within 0.4 ps of flat. Of 3,665 pins in each mode, 37
+differ by more than 10 ps in setup at SS or hold at FF: 20 setup figures of the
+sequence bits (``in_seq``, ``in_epoch``, ``la_data``), 11 hold figures of the
+look-ahead controls and 6 hold figures of the exit maps. These are the same
+buses as above, with no cause traced. ``make views-timing`` reported 74 such
+bits over both modes.
+
 Not checked
 -----------
 
 * Flat timing's reference differs from the top's own, so flat hold at the top
   pins is 12.7 ps kind at FF. Run F2's figures at those buses (the redirect,
-  the decode window and the scan ports) carry it. Whether flat timing should
-  count the top's budgets from the top's registers alone is for the owner of
-  the flat timing script to decide.
+  the decode window and the scan ports) carry it. The second run above reads
+  the top's constraints resolved on its own reference, but ``make
+  port-timing`` does so only when ``port_flat_sdc`` names those files.
 * The views are derated again by the top's constraints (5% on every cell,
   views included), which flat timing does not do to the same cells. No bus
   showed it beyond the figures above.

@@ -36,6 +36,17 @@ def value(text):
     return None if text == "none" else float(text)
 
 
+def read_paths(path):
+    """{(instance, port, check): row} of the flat session's path shares"""
+    if not path.is_file():
+        fail(f"{path} is missing; run make port-timing first")
+    with path.open() as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        fail(f"{path} holds no path")
+    return {(row["instance"], row["port"], row["check"]): row for row in rows}
+
+
 def slacks(rows):
     """{(instance, port): (group, direction, setup, hold)}"""
     return {(row["instance"], row["port"]): (row["group"], row["direction"], value(row["setup_ps"]),
@@ -76,7 +87,7 @@ def least(values):
 def show(number, sign=True):
     if number is None:
         return "--"
-    return f"{number:+.1f}" if sign else f"{number:.0f}"
+    return f"{number:+.1f}" if sign else f"{round(number)}"
 
 
 def table(header, rows):
@@ -102,10 +113,11 @@ def main():
             fail(f"no configuration for {level}")
 
     # Read every session
-    alone, bare, flat = {}, {}, {}
+    alone, bare, flat, paths = {}, {}, {}, {}
     for mode in MODES:
         for corner in CORNERS:
             flat[mode, corner] = slacks(read_rows(args.ports / f"flat_{mode}_{corner}.tsv"))
+            paths[mode, corner] = read_paths(args.ports / f"flat_{mode}_{corner}.paths.tsv")
             for level in LEVEL_INSTANCES:
                 alone[level, mode, corner] = slacks(read_rows(args.ports / f"{level}_{mode}_{corner}.tsv"))
                 bare[level, mode, corner] = slacks(read_rows(args.ports / f"{level}_{mode}_{corner}_bare.tsv"))
@@ -135,7 +147,7 @@ def main():
                         for instance in instances:
                             flat_values = [flat[mode, corner][(instance, port)][index] for port in entry["ports"]]
                             result[check, corner, instance] = least(flat_values)
-                            margins, shifts = [], []
+                            margins, shifts, worst = [], [], None
                             for port in entry["ports"]:
                                 with_drivers = alone[level, mode, corner][("-", port)][index]
                                 without = bare[level, mode, corner][("-", port)][index]
@@ -144,8 +156,11 @@ def main():
                                     continue
                                 margins.append(real - with_drivers)
                                 shifts.append(real - without)
+                                if worst is None or real - with_drivers < worst[0]:
+                                    worst = (real - with_drivers, port)
                             result[check, corner, instance, "margin"] = least(margins)
                             result[check, corner, instance, "shift"] = least(shifts)
+                            result[check, corner, instance, "worst"] = worst
                             if margins and min(margins) < 0:
                                 kinder.append(f"{level} {group} {mode} {check} at {corner} in {instance}: "
                                               f"flat {min(margins):+.1f} ps against alone")
@@ -188,6 +203,53 @@ def main():
                 row.append(f"{show(setup_margin)} and {show(hold_margin)}")
                 rows.append(row)
             lines.append(f"{title}, ``{mode}`` mode:")
+            lines.append("")
+            lines += table(header, rows)
+            lines.append("")
+
+    # Shares of the path that sets each budget: setup at SS and hold at FF, on the bit with the least margin
+    lines += ["The shares below split the path through the bit with the least margin, setup at SS and hold at FF,",
+              "at the partition pin. The producer share is the arrival at the output of the register or top pin",
+              "that starts the path, and the top share is the delay of the top's cells (counted) and wires from",
+              "there to the first cell inside the partition. For an output the partition's own share ends at",
+              "its driver, and the top share runs from there to the top's register or pin. The needed setup",
+              "budget is the budget less the margin, at which the partition alone would read its flat slack.",
+              "The needed hold budget is the budget plus the margin, the largest minimum delay that the top",
+              "keeps. All figures are in ps from the partition's clock reference.", ""]
+    for level, title in (("ild_lane_bank", "Lane bank"), ("ild_queue", "Queue")):
+        banks = level == "ild_lane_bank"
+        sides = list(BANKS.items()) if banks else [("flat", ("u_queue",))]
+        for mode in MODES:
+            header = ["Port group"] + (["Banks"] if banks else []) + [
+                "Budget (ps)", "Setup producer", "Top (cells)", "Needed", "Left",
+                "Hold producer", "Top (cells)", "Needed", "Left"]
+            rows = []
+            for (row_level, row_mode, group), result in figures.items():
+                if row_level != level or row_mode != mode:
+                    continue
+                low, high = result["budget"][0]
+                for side_name, side in sides:
+                    row = [f"``{group}``"] + ([side_name] if banks else []) + [f"{result['direction']} {high} / {low}"]
+                    for check, corner, budget in (("setup", "SS", high), ("hold", "FF", low)):
+                        found = [(result[check, corner, instance, "worst"], instance) for instance in side
+                                 if result[check, corner, instance, "worst"] is not None]
+                        if not found:
+                            row += ["--"] * 4
+                            continue
+                        (margin, port), instance = min(found)
+                        share = paths[mode, corner].get((instance, port, check))
+                        if share is None or share["pin_ps"] == "none":
+                            producer, top = "--", "--"
+                        elif result["direction"] == "in":
+                            producer = show(value(share["start_ps"]), False)
+                            top = f"{value(share['pin_ps']) - value(share['start_ps']):.0f} ({share['cells']})"
+                        else:
+                            producer = show(value(share["pin_ps"]), False)
+                            top = f"{value(share['route_ps']):.0f} ({share['cells']})"
+                        needed = budget - margin if check == "setup" else budget + margin
+                        row += [producer, top, show(needed, False), show(margin)]
+                    rows.append(row)
+            lines.append(f"{title}, ``{mode}`` mode, shares in ps:")
             lines.append("")
             lines += table(header, rows)
             lines.append("")
