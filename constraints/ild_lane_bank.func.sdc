@@ -72,4 +72,5 @@ set_output_delay {*}$core -min 0 $registered_outputs
 set_input_delay {*}$core -max 250 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 250 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The top takes scan_out up to 10 ps before its clock reference
+set_output_delay {*}$core -min -10 [get_ports scan_out*]

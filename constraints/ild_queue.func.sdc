@@ -52,7 +52,8 @@ set_input_delay {*}$core -min 0 [get_ports redirect_offset*]
 
 # Decode ready, straight from the top pin
 set_input_delay {*}$core -max 630 [get_ports dec_ready]
-set_input_delay {*}$core -min 0 [get_ports dec_ready]
+# The decode ready pin reaches the queue up to 5 ps before its clock reference
+set_input_delay {*}$core -min -5 [get_ports dec_ready]
 
 # Decode window, gated by the reset, to the south edge pins
 set window_outputs [get_ports {dec_valid dec_tid dec_count* dec_data* dec_parity* dec_start* dec_end*}]

@@ -41,4 +41,5 @@ set_output_delay {*}$core -min 0 [all_outputs]
 
 # Ports wired to the top's pins, where the top's own share already takes a fifth
 set_input_delay {*}$core -max 2250 [get_ports {scan_in* redirect_* dec_ready}]
+set_input_delay {*}$core -min -5 [get_ports dec_ready]
 set_output_delay {*}$core -max 2250 [get_ports {scan_out*}]

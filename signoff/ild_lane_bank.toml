@@ -84,7 +84,7 @@ output_ns = [0.0, 0.850]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.250]
-output_ns = [0.0, 0.250]
+output_ns = [-0.010, 0.250]
 
 # Shift budgets, a fifth of the tester period
 [[timing.port]]
@@ -98,4 +98,4 @@ output_ns = [0.0, 2.0]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.25]
-output_ns = [0.0, 2.25]
+output_ns = [-0.010, 2.25]

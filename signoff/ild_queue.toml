@@ -59,7 +59,7 @@ input_ns = [0.0, 0.830]
 [[timing.port]]
 name = ["dec_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.630]
+input_ns = [-0.005, 0.630]
 
 [[timing.port]]
 name = ["dec_valid", "dec_tid", "dec_count*", "dec_data*", "dec_parity*", "dec_start*", "dec_end*"]
@@ -90,9 +90,14 @@ output_ns = [0.0, 2.0]
 
 # Shift budgets of the ports wired to the top's pins
 [[timing.port]]
-name = ["scan_in*", "redirect_*", "dec_ready"]
+name = ["scan_in*", "redirect_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["dec_ready"]
+modes = ["shift"]
+input_ns = [-0.005, 2.25]
 
 [[timing.port]]
 name = ["scan_out*"]
