@@ -59,9 +59,10 @@ set the budget of the chunk data. Each derivation below gives both, outer
 first.
 
 The figures in the derivations come from ``make port-timing`` on the layouts
-of run F2 (the layouts that the bus table describes), timed with the budgets
-given here, and agree with the generated tables in the section Budgets against
-flat timing. Times are in ps from the partition's reference register.
+of run F2, timed with the budgets given here. The release build V1 rebuilt the
+same layouts byte for byte, and its run of ``make port-timing budget-table``
+wrote the generated tables in the section Budgets against flat timing, with
+the top's pins counted from the top's own reference. Times are in ps from the partition's reference register.
 
 Lane bank
 ---------
@@ -640,64 +641,64 @@ line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-21 18:28 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-21 19:37 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
 
 Lane bank, ``func`` mode:
 
-==============  ===========  ===============  ======  ======  ==============  ======  ======  =================
-Port group      Budget (ps)  Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
-==============  ===========  ===============  ======  ======  ==============  ======  ======  =================
-``reset``       in 350 / 0   +91.3            +117.5  +151.2  +58.9           +189.0  +162.4  +26.2 and +103.5
-``sequence``    in 580 / 0   +26.2            +165.2  +180.8  +20.1           +80.7   +89.1   +33.2 and +57.3
-``look_ahead``  in 520 / 0   +38.8            +83.6   +140.1  +31.6           +156.9  +151.8  +27.7 and +95.7
-``chunk``       in 450 / 0   +390.1           +702.5  +460.0  +16.1           +24.3   +42.9   +34.7 and +5.4
-``epoch_now``   in 300 / 0   +29.3            +124.8  +122.1  +21.0           +55.1   +63.3   +87.4 and +26.7
-``dispatch``    in 800 / 0   +14.2            +158.0  +342.5  +31.5           +233.5  +142.3  +143.8 and +110.8
-``mate_stall``  in 350 / 0   +177.3           +368.5  +342.8  +47.8           +90.7   +123.3  +165.5 and +42.9
-``entry``       in 730 / 0   +2.3             +164.9  +157.5  +10.7           +101.2  +104.5  +151.5 and +88.8
-``exit_map``    out 820 / 0  +8.7             +137.8  +147.1  +55.8           +152.2  +124.1  +115.6 and +61.0
-``registered``  out 850 / 0  +29.7            +106.9  +124.2  +33.3           +85.0   +66.8   +34.3 and +24.6
-``scan_in``     in 250 / 0   +625.8           +682.7  +708.9  +10.5           +22.8   +20.3   +32.0 and -0.4
-``scan_out``    out 250 / 0  +492.6           +567.6  +578.3  +31.5           +41.7   +56.6   +21.1 and -10.2
-==============  ===========  ===============  ======  ======  ==============  ======  ======  =================
+==============  =============  ===============  ======  ======  ==============  ======  ======  =================
+Port group      Budget (ps)    Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
+==============  =============  ===============  ======  ======  ==============  ======  ======  =================
+``reset``       in 350 / 0     +91.3            +117.5  +151.2  +58.9           +189.0  +162.4  +26.2 and +103.5
+``sequence``    in 580 / 0     +26.2            +165.2  +180.8  +20.1           +80.7   +89.1   +33.2 and +57.3
+``look_ahead``  in 520 / 0     +38.8            +83.6   +140.1  +31.6           +156.9  +151.8  +27.7 and +95.7
+``chunk``       in 450 / 0     +390.1           +702.5  +460.0  +16.1           +24.3   +42.9   +34.7 and +5.4
+``epoch_now``   in 300 / 0     +29.3            +124.8  +122.1  +21.0           +55.1   +63.3   +87.4 and +26.7
+``dispatch``    in 800 / 0     +14.2            +158.0  +342.5  +31.5           +233.5  +142.3  +143.8 and +110.8
+``mate_stall``  in 350 / 0     +177.3           +368.5  +342.8  +47.8           +90.7   +123.3  +165.5 and +42.9
+``entry``       in 730 / 0     +122.3           +164.9  +157.5  +10.7           +101.2  +104.5  +31.5 and +88.8
+``exit_map``    out 820 / 0    +8.7             +137.8  +147.1  +55.8           +152.2  +124.1  +115.6 and +61.0
+``registered``  out 850 / 0    +29.7            +106.9  +124.2  +33.3           +85.0   +66.8   +34.3 and +24.6
+``scan_in``     in 250 / 0     +625.8           +687.5  +713.7  +10.5           +10.2   +7.6    +36.9 and -13.0
+``scan_out``    out 250 / -10  +492.6           +564.6  +575.3  +21.5           +60.0   +67.6   +18.1 and +4.7
+==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 
 Lane bank, ``shift`` mode:
 
-==============  ============  ===============  =======  =======  ==============  ======  ======  ==================
-Port group      Budget (ps)   Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
-==============  ============  ===============  =======  =======  ==============  ======  ======  ==================
-``reset``       in 2000 / 0   +7330.3          +9006.5  +9040.2  +58.9           +189.0  +162.4  +1676.2 and +103.5
-``sequence``    in 2000 / 0   +7495.2          +9054.2  +9069.8  +20.1           +80.7   +89.1   +1453.2 and +57.3
-``look_ahead``  in 2000 / 0   +7447.8          +8972.6  +9029.1  +31.6           +156.9  +151.8  +1507.7 and +95.7
-``chunk``       in 2000 / 0   +7729.1          +9591.5  +9349.0  +16.1           +24.3   +42.9   +1584.7 and +5.4
-``epoch_now``   in 2000 / 0   +7218.3          +9013.8  +9011.1  +21.0           +55.1   +63.3   +1787.4 and +26.7
-``dispatch``    in 2000 / 0   +7703.2          +9047.0  +9231.5  +31.5           +233.5  +142.3  +1343.8 and +110.8
-``mate_stall``  in 2000 / 0   +7416.3          +9257.5  +9231.8  +47.8           +90.7   +123.3  +1815.5 and +42.9
-``entry``       in 2000 / 0   +7741.3          +9053.9  +9046.5  +10.7           +101.2  +104.5  +1301.5 and +88.8
-``exit_map``    out 2000 / 0  +7717.7          +9026.8  +9036.1  +55.8           +152.2  +124.1  +1295.6 and +61.0
-``registered``  out 2000 / 0  +7768.7          +8995.9  +9013.2  +33.3           +85.0   +66.8   +1184.3 and +24.6
-``scan_in``     in 2250 / 0   +7514.8          +7671.7  +7697.9  +10.5           +22.8   +20.3   +132.0 and -0.4
-``scan_out``    out 2250 / 0  +7381.6          +7556.6  +7567.3  +31.5           +41.7   +56.6   +121.1 and -10.2
-==============  ============  ===============  =======  =======  ==============  ======  ======  ==================
+==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
+Port group      Budget (ps)     Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
+==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
+``reset``       in 2000 / 0     +7330.3          +9006.5  +9040.2  +58.9           +189.0  +162.4  +1676.2 and +103.5
+``sequence``    in 2000 / 0     +7495.2          +9054.2  +9069.8  +20.1           +80.7   +89.1   +1453.2 and +57.3
+``look_ahead``  in 2000 / 0     +7447.8          +8972.6  +9029.1  +31.6           +156.9  +151.8  +1507.7 and +95.7
+``chunk``       in 2000 / 0     +7729.1          +9591.5  +9349.0  +16.1           +24.3   +42.9   +1584.7 and +5.4
+``epoch_now``   in 2000 / 0     +7218.3          +9013.8  +9011.1  +21.0           +55.1   +63.3   +1787.4 and +26.7
+``dispatch``    in 2000 / 0     +7703.2          +9047.0  +9231.5  +31.5           +233.5  +142.3  +1343.8 and +110.8
+``mate_stall``  in 2000 / 0     +7416.3          +9257.5  +9231.8  +47.8           +90.7   +123.3  +1815.5 and +42.9
+``entry``       in 2000 / 0     +7741.3          +9053.9  +9046.5  +10.7           +101.2  +104.5  +1301.5 and +88.8
+``exit_map``    out 2000 / 0    +7717.7          +9026.8  +9036.1  +55.8           +152.2  +124.1  +1295.6 and +61.0
+``registered``  out 2000 / 0    +7768.7          +8995.9  +9013.2  +33.3           +85.0   +66.8   +1184.3 and +24.6
+``scan_in``     in 2250 / 0     +7514.8          +7676.5  +7702.7  +10.5           +10.2   +7.6    +136.9 and -13.0
+``scan_out``    out 2250 / -10  +7381.6          +7553.6  +7564.3  +21.5           +60.0   +67.6   +118.1 and +4.7
+==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 
 Queue, ``func`` mode:
 
 ===================  ===========  ===============  ======  ==============  ======  ================
 Port group           Budget (ps)  Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
 ===================  ===========  ===============  ======  ==============  ======  ================
-``reset``            in 250 / 0   +93.3            +216.2  +21.2           +50.4   +122.9 and +29.2
+``reset``            in 250 / 0   +93.3            +213.2  +21.2           +50.4   +119.9 and +29.2
 ``bank_write``       in 400 / 0   +75.2            +323.5  +17.7           +67.1   +105.1 and +40.8
 ``injection``        in 400 / 0   +87.0            +232.2  +37.2           +99.1   +116.3 and +58.3
-``redirect_valid``   in 700 / 0   +12.7            +13.5   +32.4           +67.8   +0.8 and +34.3
-``redirect_offset``  in 830 / 0   +13.9            +67.8   +18.9           +90.8   +8.7 and +70.0
-``dec_ready``        in 630 / 0   +47.3            +54.6   +44.1           +54.3   +7.3 and +7.7
-``window``           out 480 / 0  +93.3            +216.2  +42.6           +50.6   +83.3 and +0.0
+``redirect_valid``   in 700 / 0   +12.7            +18.4   +32.4           +55.2   +5.7 and +22.8
+``redirect_offset``  in 830 / 0   +13.9            +72.7   +18.9           +78.1   +13.6 and +57.4
+``dec_ready``        in 630 / -5  +47.3            +59.5   +39.1           +41.7   +12.2 and +2.6
+``window``           out 480 / 0  +93.3            +213.2  +42.6           +68.9   +80.3 and +18.3
 ``status``           out 850 / 0  +34.4            +417.2  +33.3           +72.1   +356.9 and +38.8
-``scan_in``          in 250 / 0   +570.8           +616.4  +13.6           +48.0   +20.0 and +16.9
-``scan_out``         out 280 / 0  +376.3           +426.5  +90.0           +112.0  +14.7 and +15.0
+``scan_in``          in 250 / 0   +570.8           +621.3  +13.6           +35.3   +24.9 and +4.2
+``scan_out``         out 280 / 0  +376.3           +423.5  +90.0           +130.3  +11.7 and +33.3
 ===================  ===========  ===============  ======  ==============  ======  ================
 
 Queue, ``shift`` mode:
@@ -705,16 +706,16 @@ Queue, ``shift`` mode:
 ===================  ============  ===============  =======  ==============  ======  =================
 Port group           Budget (ps)   Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
 ===================  ============  ===============  =======  ==============  ======  =================
-``reset``            in 2000 / 0   +5712.3          +7525.2  +21.2           +50.4   +1812.9 and +29.2
+``reset``            in 2000 / 0   +5712.3          +7522.2  +21.2           +50.4   +1809.9 and +29.2
 ``bank_write``       in 2000 / 0   +7364.2          +9212.5  +17.7           +67.1   +1705.1 and +40.8
 ``injection``        in 2000 / 0   +7376.0          +9121.2  +37.2           +99.1   +1716.3 and +58.3
-``redirect_valid``   in 2250 / 0   +7351.7          +7502.5  +32.4           +67.8   +150.8 and +34.3
-``redirect_offset``  in 2250 / 0   +7482.9          +7556.8  +18.9           +90.8   +28.7 and +70.0
-``dec_ready``        in 2250 / 0   +7316.3          +7503.6  +44.1           +54.3   +187.3 and +7.7
-``window``           out 2000 / 0  +5712.3          +7525.2  +42.6           +50.6   +1773.3 and +0.0
+``redirect_valid``   in 2250 / 0   +7351.7          +7507.4  +32.4           +55.2   +155.7 and +22.8
+``redirect_offset``  in 2250 / 0   +7482.9          +7561.7  +18.9           +78.1   +33.6 and +57.4
+``dec_ready``        in 2250 / -5  +7316.3          +7508.5  +39.1           +41.7   +192.2 and +2.6
+``window``           out 2000 / 0  +5712.3          +7522.2  +42.6           +68.9   +1770.3 and +18.3
 ``status``           out 2000 / 0  +7773.4          +9306.2  +33.3           +72.1   +1506.9 and +38.8
-``scan_in``          in 2250 / 0   +7459.8          +7605.4  +13.6           +48.0   +120.0 and +16.9
-``scan_out``         out 2250 / 0  +7295.3          +7415.5  +90.0           +112.0  +84.8 and +15.0
+``scan_in``          in 2250 / 0   +7459.8          +7610.3  +13.6           +35.3   +124.9 and +4.2
+``scan_out``         out 2250 / 0  +7295.3          +7412.5  +90.0           +130.3  +81.8 and +33.3
 ===================  ============  ===============  =======  ==============  ======  =================
 
 The shares below split the path through the bit with the least margin, setup at SS and hold at FF,
@@ -728,81 +729,81 @@ keeps. All figures are in ps from the partition's clock reference.
 
 Lane bank, ``func`` mode, shares in ps:
 
-==============  =====  ===========  ==============  ===========  ======  ======  =============  ===========  ======  ======
-Port group      Banks  Budget (ps)  Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
-==============  =====  ===========  ==============  ===========  ======  ======  =============  ===========  ======  ======
-``reset``       outer  in 350 / 0   49              254 (6)      324     +26.2   11             128 (7)      130     +130.1
-``reset``       inner  in 350 / 0   53              217 (5)      290     +59.9   27             84 (5)       104     +103.5
-``sequence``    outer  in 580 / 0   48              477 (10)     547     +33.2   28             39 (2)       57      +57.3
-``sequence``    inner  in 580 / 0   83              384 (8)      495     +84.6   23             41 (2)       65      +65.1
-``look_ahead``  outer  in 520 / 0   49              414 (9)      492     +27.7   18             87 (5)       100     +100.0
-``look_ahead``  inner  in 520 / 0   63              347 (8)      436     +84.2   26             79 (5)       96      +95.7
-``chunk``       outer  in 450 / 0   82              70 (2)       172     +278.0  5              6 (1)        5       +5.4
-``chunk``       inner  in 450 / 0   135             271 (6)      415     +34.7   15             12 (1)       24      +23.7
-``epoch_now``   outer  in 300 / 0   70              117 (3)      210     +90.1   20             14 (1)       27      +26.7
-``epoch_now``   inner  in 300 / 0   73              116 (3)      213     +87.4   30             14 (1)       38      +37.7
-``dispatch``    outer  in 800 / 0   74              575 (13)     656     +143.8  10             199 (9)      202     +202.0
-``dispatch``    inner  in 800 / 0   93              369 (9)      472     +328.3  24             97 (6)       111     +110.8
-``mate_stall``  outer  in 350 / 0   49              101 (3)      159     +191.2  12             45 (3)       43      +42.9
-``mate_stall``  inner  in 350 / 0   78              101 (3)      184     +165.5  38             46 (3)       76      +75.5
-``entry``       outer  in 730 / 0   73              619 (16)     571     +158.9  26             67 (4)       89      +88.8
-``entry``       inner  in 730 / 0   87              607 (15)     578     +151.5  25             72 (4)       91      +90.8
-``exit_map``    outer  out 820 / 0  214             656 (18)     704     +115.6  92             100 (5)      95      +94.9
-``exit_map``    inner  out 820 / 0  204             651 (19)     698     +122.3  84             116 (9)      61      +61.0
-``registered``  outer  out 850 / 0  128             784 (19)     816     +34.3   48             50 (3)       52      +51.7
-``registered``  inner  out 850 / 0  121             783 (19)     798     +51.6   59             89 (3)       25      +24.6
-``scan_in``     outer  in 250 / 0   100             107 (3)      218     +32.0   -9             27 (2)       0       -0.4
-``scan_in``     inner  in 250 / 0   110             83 (2)       205     +45.4   4              14 (1)       5       +5.2
-``scan_out``    outer  out 250 / 0  313             43 (1)       180     +69.6   72             18 (1)       3       +2.7
-``scan_out``    inner  out 250 / 0  132             120 (3)      229     +21.1   89             18 (1)       -8      -8.4
-==============  =====  ===========  ==============  ===========  ======  ======  =============  ===========  ======  ======
+==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
+Port group      Banks  Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
+==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
+``reset``       outer  in 350 / 0     49              254 (6)      324     +26.2   11             128 (7)      130     +130.1
+``reset``       inner  in 350 / 0     53              217 (5)      290     +59.9   27             84 (5)       104     +103.5
+``sequence``    outer  in 580 / 0     48              477 (10)     547     +33.2   28             39 (2)       57      +57.3
+``sequence``    inner  in 580 / 0     83              384 (8)      495     +84.6   23             41 (2)       65      +65.1
+``look_ahead``  outer  in 520 / 0     49              414 (9)      492     +27.7   18             87 (5)       100     +100.0
+``look_ahead``  inner  in 520 / 0     63              347 (8)      436     +84.2   26             79 (5)       96      +95.7
+``chunk``       outer  in 450 / 0     82              70 (2)       172     +278.0  5              6 (1)        5       +5.4
+``chunk``       inner  in 450 / 0     135             271 (6)      415     +34.7   15             12 (1)       24      +23.7
+``epoch_now``   outer  in 300 / 0     70              117 (3)      210     +90.1   20             14 (1)       27      +26.7
+``epoch_now``   inner  in 300 / 0     73              116 (3)      213     +87.4   30             14 (1)       38      +37.7
+``dispatch``    outer  in 800 / 0     74              575 (13)     656     +143.8  10             199 (9)      202     +202.0
+``dispatch``    inner  in 800 / 0     93              369 (9)      472     +328.3  24             97 (6)       111     +110.8
+``mate_stall``  outer  in 350 / 0     49              101 (3)      159     +191.2  12             45 (3)       43      +42.9
+``mate_stall``  inner  in 350 / 0     78              101 (3)      184     +165.5  38             46 (3)       76      +75.5
+``entry``       outer  in 730 / 0     73              619 (16)     691     +38.9   26             67 (4)       89      +88.8
+``entry``       inner  in 730 / 0     87              607 (15)     698     +31.5   25             72 (4)       91      +90.8
+``exit_map``    outer  out 820 / 0    214             656 (18)     704     +115.6  92             100 (5)      95      +94.9
+``exit_map``    inner  out 820 / 0    204             651 (19)     698     +122.3  84             116 (9)      61      +61.0
+``registered``  outer  out 850 / 0    128             784 (19)     816     +34.3   48             50 (3)       52      +51.7
+``registered``  inner  out 850 / 0    121             783 (19)     798     +51.6   59             89 (3)       25      +24.6
+``scan_in``     outer  in 250 / 0     95              107 (3)      213     +36.9   -22            27 (2)       -13     -13.0
+``scan_in``     inner  in 250 / 0     105             83 (2)       200     +50.3   -8             15 (1)       -7      -7.4
+``scan_out``    outer  out 250 / -10  130             71 (2)       185     +64.9   89             18 (1)       14      +23.8
+``scan_out``    inner  out 250 / -10  132             120 (3)      232     +18.1   89             18 (1)       3       +12.6
+==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 
 Lane bank, ``shift`` mode, shares in ps:
 
-==============  =====  ============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-Port group      Banks  Budget (ps)   Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
-==============  =====  ============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-``reset``       outer  in 2000 / 0   49              254 (6)      324     +1676.2  11             128 (7)      130     +130.1
-``reset``       inner  in 2000 / 0   53              217 (5)      290     +1709.9  27             84 (5)       104     +103.5
-``sequence``    outer  in 2000 / 0   48              477 (10)     547     +1453.2  28             39 (2)       57      +57.3
-``sequence``    inner  in 2000 / 0   83              384 (8)      495     +1504.6  23             41 (2)       65      +65.1
-``look_ahead``  outer  in 2000 / 0   49              414 (9)      492     +1507.7  18             87 (5)       100     +100.0
-``look_ahead``  inner  in 2000 / 0   63              347 (8)      436     +1564.2  26             79 (5)       96      +95.7
-``chunk``       outer  in 2000 / 0   82              70 (2)       172     +1828.0  5              6 (1)        5       +5.4
-``chunk``       inner  in 2000 / 0   135             271 (6)      415     +1584.7  15             12 (1)       24      +23.7
-``epoch_now``   outer  in 2000 / 0   70              117 (3)      210     +1790.1  20             14 (1)       27      +26.7
-``epoch_now``   inner  in 2000 / 0   73              116 (3)      213     +1787.4  30             14 (1)       38      +37.7
-``dispatch``    outer  in 2000 / 0   74              575 (13)     656     +1343.8  10             199 (9)      202     +202.0
-``dispatch``    inner  in 2000 / 0   93              369 (9)      472     +1528.3  24             97 (6)       111     +110.8
-``mate_stall``  outer  in 2000 / 0   49              101 (3)      159     +1841.2  12             45 (3)       43      +42.9
-``mate_stall``  inner  in 2000 / 0   78              101 (3)      185     +1815.5  38             46 (3)       76      +75.5
-``entry``       outer  in 2000 / 0   73              619 (16)     691     +1308.9  26             67 (4)       89      +88.8
-``entry``       inner  in 2000 / 0   87              607 (15)     698     +1301.5  25             72 (4)       91      +90.8
-``exit_map``    outer  out 2000 / 0  214             656 (18)     704     +1295.6  92             100 (5)      95      +94.9
-``exit_map``    inner  out 2000 / 0  204             651 (19)     698     +1302.3  84             116 (9)      61      +61.0
-``registered``  outer  out 2000 / 0  128             784 (19)     816     +1184.3  48             50 (3)       52      +51.7
-``registered``  inner  out 2000 / 0  121             783 (19)     798     +1201.6  59             89 (3)       25      +24.6
-``scan_in``     outer  in 2250 / 0   2000            107 (3)      2118    +132.0   -9             27 (2)       0       -0.4
-``scan_in``     inner  in 2250 / 0   2010            83 (2)       2105    +145.4   4              14 (1)       5       +5.2
-``scan_out``    outer  out 2250 / 0  313             43 (1)       2080    +169.6   72             18 (1)       3       +2.7
-``scan_out``    inner  out 2250 / 0  132             120 (3)      2129    +121.1   89             18 (1)       -8      -8.4
-==============  =====  ============  ==============  ===========  ======  =======  =============  ===========  ======  ======
+==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
+Port group      Banks  Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
+==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
+``reset``       outer  in 2000 / 0     49              254 (6)      324     +1676.2  11             128 (7)      130     +130.1
+``reset``       inner  in 2000 / 0     53              217 (5)      290     +1709.9  27             84 (5)       104     +103.5
+``sequence``    outer  in 2000 / 0     48              477 (10)     547     +1453.2  28             39 (2)       57      +57.3
+``sequence``    inner  in 2000 / 0     83              384 (8)      495     +1504.6  23             41 (2)       65      +65.1
+``look_ahead``  outer  in 2000 / 0     49              414 (9)      492     +1507.7  18             87 (5)       100     +100.0
+``look_ahead``  inner  in 2000 / 0     63              347 (8)      436     +1564.2  26             79 (5)       96      +95.7
+``chunk``       outer  in 2000 / 0     82              70 (2)       172     +1828.0  5              6 (1)        5       +5.4
+``chunk``       inner  in 2000 / 0     135             271 (6)      415     +1584.7  15             12 (1)       24      +23.7
+``epoch_now``   outer  in 2000 / 0     70              117 (3)      210     +1790.1  20             14 (1)       27      +26.7
+``epoch_now``   inner  in 2000 / 0     73              116 (3)      213     +1787.4  30             14 (1)       38      +37.7
+``dispatch``    outer  in 2000 / 0     74              575 (13)     656     +1343.8  10             199 (9)      202     +202.0
+``dispatch``    inner  in 2000 / 0     93              369 (9)      472     +1528.3  24             97 (6)       111     +110.8
+``mate_stall``  outer  in 2000 / 0     49              101 (3)      159     +1841.2  12             45 (3)       43      +42.9
+``mate_stall``  inner  in 2000 / 0     78              101 (3)      185     +1815.5  38             46 (3)       76      +75.5
+``entry``       outer  in 2000 / 0     73              619 (16)     691     +1308.9  26             67 (4)       89      +88.8
+``entry``       inner  in 2000 / 0     87              607 (15)     698     +1301.5  25             72 (4)       91      +90.8
+``exit_map``    outer  out 2000 / 0    214             656 (18)     704     +1295.6  92             100 (5)      95      +94.9
+``exit_map``    inner  out 2000 / 0    204             651 (19)     698     +1302.3  84             116 (9)      61      +61.0
+``registered``  outer  out 2000 / 0    128             784 (19)     816     +1184.3  48             50 (3)       52      +51.7
+``registered``  inner  out 2000 / 0    121             783 (19)     798     +1201.6  59             89 (3)       25      +24.6
+``scan_in``     outer  in 2250 / 0     1995            107 (3)      2113    +136.9   -22            27 (2)       -13     -13.0
+``scan_in``     inner  in 2250 / 0     2005            83 (2)       2100    +150.3   -8             15 (1)       -7      -7.4
+``scan_out``    outer  out 2250 / -10  130             71 (2)       2085    +164.9   89             18 (1)       14      +23.8
+``scan_out``    inner  out 2250 / -10  132             120 (3)      2132    +118.1   89             18 (1)       3       +12.6
+==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 
 Queue, ``func`` mode, shares in ps:
 
 ===================  ===========  ==============  ===========  ======  ======  =============  ===========  ======  =====
 Port group           Budget (ps)  Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ===================  ===========  ==============  ===========  ======  ======  =============  ===========  ======  =====
-``reset``            in 250 / 0   41              21 (1)       127     +122.9  24             10 (1)       29      +29.2
+``reset``            in 250 / 0   41              21 (1)       130     +119.9  24             10 (1)       29      +29.2
 ``bank_write``       in 400 / 0   85              201 (5)      295     +105.1  35             18 (2)       41      +40.8
 ``injection``        in 400 / 0   95              187 (4)      284     +116.3  28             33 (2)       58      +58.3
-``redirect_valid``   in 700 / 0   594             85 (3)       699     +0.8    5              46 (3)       35      +35.4
-``redirect_offset``  in 830 / 0   591             203 (5)      821     +8.7    4              88 (4)       70      +70.0
-``dec_ready``        in 630 / 0   562             39 (1)       623     +7.3    8              18 (1)       10      +10.2
-``window``           out 480 / 0  245             138 (3)      397     +83.3   74             27 (1)       0       +0.0
+``redirect_valid``   in 700 / 0   589             84 (3)       694     +5.7    -8             46 (3)       23      +22.8
+``redirect_offset``  in 830 / 0   586             202 (5)      816     +13.6   -9             88 (4)       57      +57.4
+``dec_ready``        in 630 / -5  557             39 (1)       618     +12.2   -5             18 (1)       -2      +2.6
+``window``           out 480 / 0  245             138 (3)      400     +80.3   74             27 (1)       18      +18.3
 ``status``           out 850 / 0  136             443 (13)     493     +356.9  51             49 (4)       39      +38.8
-``scan_in``          in 250 / 0   91              136 (3)      230     +20.0   4              38 (2)       17      +16.9
-``scan_out``         out 280 / 0  248             133 (3)      265     +14.7   129            38 (2)       15      +15.0
+``scan_in``          in 250 / 0   86              136 (3)      225     +24.9   -9             38 (2)       4       +4.2
+``scan_out``         out 280 / 0  248             133 (3)      268     +11.7   129            38 (2)       33      +33.3
 ===================  ===========  ==============  ===========  ======  ======  =============  ===========  ======  =====
 
 Queue, ``shift`` mode, shares in ps:
@@ -810,16 +811,16 @@ Queue, ``shift`` mode, shares in ps:
 ===================  ============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 Port group           Budget (ps)   Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ===================  ============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-``reset``            in 2000 / 0   41              21 (1)       187     +1812.9  24             10 (1)       29      +29.2
+``reset``            in 2000 / 0   41              21 (1)       190     +1809.9  24             10 (1)       29      +29.2
 ``bank_write``       in 2000 / 0   85              201 (5)      295     +1705.1  35             18 (2)       41      +40.8
 ``injection``        in 2000 / 0   95              187 (4)      284     +1716.3  28             33 (2)       58      +58.3
-``redirect_valid``   in 2250 / 0   1994            85 (3)       2099    +150.8   5              46 (3)       35      +35.4
-``redirect_offset``  in 2250 / 0   1991            203 (5)      2221    +28.7    4              88 (4)       70      +70.0
-``dec_ready``        in 2250 / 0   2002            39 (1)       2063    +187.3   8              18 (1)       10      +10.2
-``window``           out 2000 / 0  245             138 (3)      227     +1773.3  74             27 (1)       0       +0.0
+``redirect_valid``   in 2250 / 0   1989            85 (3)       2094    +155.7   -8             46 (3)       23      +22.8
+``redirect_offset``  in 2250 / 0   1986            202 (5)      2216    +33.6    -9             88 (4)       57      +57.4
+``dec_ready``        in 2250 / -5  1997            39 (1)       2058    +192.2   -5             18 (1)       -2      +2.6
+``window``           out 2000 / 0  245             138 (3)      230     +1770.3  74             27 (1)       18      +18.3
 ``status``           out 2000 / 0  136             443 (13)     493     +1506.9  51             49 (4)       39      +38.8
-``scan_in``          in 2250 / 0   1991            136 (3)      2130    +120.0   4              38 (2)       17      +16.9
-``scan_out``         out 2250 / 0  248             133 (3)      2165    +84.8    129            38 (2)       15      +15.0
+``scan_in``          in 2250 / 0   1986            136 (3)      2125    +124.9   -9             38 (2)       4       +4.2
+``scan_out``         out 2250 / 0  248             133 (3)      2168    +81.8    129            38 (2)       33      +33.3
 ===================  ============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 
 The arrival that the top delivers at each partition pin, counted like a budget from the
@@ -830,38 +831,38 @@ delay of the path outside, as an output delay would give it.
 
 Lane bank, ``func`` mode, arrivals in ps:
 
-==============  ===========  ==============  ===============  ===============  ==============  ===============  ===============
-Port group      Budget (ps)  Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
-==============  ===========  ==============  ===============  ===============  ==============  ===============  ===============
-``reset``       in 350 / 0   334             132              251              300             106              188
-``sequence``    in 580 / 0   555             59               167              506             67               147
-``look_ahead``  in 520 / 0   500             102              202              444             97               185
-``chunk``       in 450 / 0   188             7                68               424             25               91
-``epoch_now``   in 300 / 0   218             28               68               220             39               72
-``dispatch``    in 800 / 0   667             204              380              482             113              214
-``mate_stall``  in 350 / 0   177             48               118              202             80               144
-``entry``       in 730 / 0   582             91               181              589             94               175
-``exit_map``    out 820 / 0  704             95               152              698             61               112
-``registered``  out 850 / 0  816             52               89               798             25               58
-``scan_in``     in 250 / 0   263             4                28               244             7                11
-``scan_out``    out 250 / 0  180             3                -8               229             -8               -10
-==============  ===========  ==============  ===============  ===============  ==============  ===============  ===============
+==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
+Port group      Budget (ps)    Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
+==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
+``reset``       in 350 / 0     334             132              251              300             106              188
+``sequence``    in 580 / 0     555             59               167              506             67               147
+``look_ahead``  in 520 / 0     500             102              202              444             97               185
+``chunk``       in 450 / 0     188             7                68               424             25               91
+``epoch_now``   in 300 / 0     218             28               68               220             39               72
+``dispatch``    in 800 / 0     667             204              380              482             113              214
+``mate_stall``  in 350 / 0     177             48               118              202             80               144
+``entry``       in 730 / 0     702             91               181              709             94               175
+``exit_map``    out 820 / 0    704             95               152              698             61               112
+``registered``  out 850 / 0    816             52               89               798             25               58
+``scan_in``     in 250 / 0     258             -9               25               240             -5               8
+``scan_out``    out 250 / -10  185             14               -3               232             3                -5
+==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 
 Queue, ``func`` mode, arrivals in ps:
 
 ===================  ===========  =======  ========  ========
 Port group           Budget (ps)  Late SS  Early FF  Early SS
 ===================  ===========  =======  ========  ========
-``reset``            in 250 / 0   143      32        52
+``reset``            in 250 / 0   146      32        52
 ``bank_write``       in 400 / 0   307      43        84
 ``injection``        in 400 / 0   295      59        129
-``redirect_valid``   in 700 / 0   714      38        38
-``redirect_offset``  in 830 / 0   833      73        109
-``dec_ready``        in 630 / 0   637      13        12
-``window``           out 480 / 0  413      0         37
+``redirect_valid``   in 700 / 0   709      25        35
+``redirect_offset``  in 830 / 0   828      61        106
+``dec_ready``        in 630 / -5  632      0         9
+``window``           out 480 / 0  416      18        42
 ``status``           out 850 / 0  493      39        66
-``scan_in``          in 250 / 0   306      29        45
-``scan_out``         out 280 / 0  265      15        52
+``scan_in``          in 250 / 0   301      16        42
+``scan_out``         out 280 / 0  268      33        57
 ===================  ===========  =======  ========  ========
 
 .. budget table end
@@ -869,53 +870,22 @@ Port group           Budget (ps)  Late SS  Early FF  Early SS
 Where the budgets are kinder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the layouts of run F2, every setup budget in both modes is now no kinder
-than flat timing, at SS and FF and in every instance. The least setup margins
-are ``redirect_valid`` (+0.8 ps), ``dec_ready`` (+7.3 ps) and
-``redirect_offset`` (+8.7 ps) in the queue, and the look-ahead controls
+On the layouts of run V1, with the top's pins counted from the top's own
+reference, every setup budget in both modes is no kinder than flat timing, at
+SS and FF and in every instance. The least setup margins are
+``redirect_valid`` (+5.7 ps), ``dec_ready`` (+12.2 ps) and
+``redirect_offset`` (+13.6 ps) in the queue, and the look-ahead controls
 (+27.7 ps) and reset (+26.2 ps) of the outer banks.
 
-Two hold budgets remain kinder than flat timing, both on bank ports wired to
-top pins: ``scan_in`` of ``u_bank0`` by 0.4 ps at FF, and ``scan_out`` of
-``u_bank0``, ``u_bank1`` and ``u_bank2`` by up to 10.2 ps at SS and 8.4 ps at
-FF. The same figures hold in the ``shift`` mode, whose hold checks are those
-of the ``func`` mode.
+One hold budget remains kinder than flat timing, on a bank port wired to top
+pins: ``scan_in``, by 13.0 ps in ``u_bank0``, 4.4 ps in ``u_bank1``, 7.4 ps in
+``u_bank2`` and 8.3 ps in ``u_bank3``, at FF and in both modes. The bank's
+scan inputs arrive up to 9 ps before the reference even without the driver,
+and flat hold there is met at +7.6 ps or more, so the assembled design is
+safe, but the bank alone assumes an earliest arrival that the top does not
+keep.
 
-With the top's constraints resolved on the top's own reference, the groups
-wired to top pins move as the section above describes, and the kinder hold
-budgets are these:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port group
-     - Margin, flat reference
-     - Margin, top's reference
-     - Earliest arrival without the driver, top's reference
-     - Flat hold, top's reference
-   * - Bank ``scan_in``
-     - -0.4 (``u_bank0``, FF)
-     - -13.0 (``u_bank0``, FF), -8.3, -7.4 and -4.4 in the others
-     - -9 outer, -5 inner (FF)
-     - +10.2 outer, +7.6 inner (FF)
-   * - Bank ``scan_out``
-     - -10.2 (``u_bank1``, SS)
-     - -5.3 (``u_bank1``, SS), -2.7 (``u_bank0``, SS)
-     - -3 outer, -5 inner (SS)
-     - +99.2 (``u_bank0``, SS)
-   * - Queue ``dec_ready``
-     - +7.7
-     - -2.4 (FF)
-     - 0 (FF)
-     - +41.7 (FF)
-
-Margins and arrivals are in ps, the least over the group's bits. On the
-top's reference the setup margins of the inputs from top pins grow by 4.9 ps,
-and those of the outputs to top pins shrink by 3.0 ps. The least are
-``redirect_valid`` at +5.7 ps and the queue's ``scan_out`` at +11.7 ps. Flat hold is met at every one of these ports,
-so the assembled design is safe. The partitions alone, however, assume an
-earliest arrival that the top does not keep, and the bank's scan inputs
-arrive up to 9 ps before the reference even without the driver. The minimum delays of the bank's ``scan_out`` (-10 ps) and of the queue's
+The minimum delays of the bank's ``scan_out`` (-10 ps) and of the queue's
 ``dec_ready`` (-5 ps) are set so, and the signed-off layouts meet them. The
 bank's ``scan_in`` keeps a minimum of 0 ps: at the -15 ps it needs, the bank
 alone would miss hold by about 6 ps, so it needs a delay cell on each scan
