@@ -11,7 +11,7 @@ the redirect from the west edge and returns credits and status to the
 dispatch and core registers in the middle channel.
 
 Every bus meets setup at SS and hold at FF in the ``func`` mode. The tightest
-are the redirect into the queue (+13.5 ps setup) and the chunks into the banks
+are the redirect into the queue (+18.4 ps setup) and the chunks into the banks
 (+24.3 ps hold). No partition has a feedthrough, and the busiest cut of a
 channel uses 59% of its free tracks.
 
@@ -31,9 +31,11 @@ You make the figures with two make targets, in this order:
   channels, all nets together, leaving out the tracks that power straps and
   rails cover.
 
-The figures below come from run F2 (Flat timing of the routed top), on
-the final layouts of the top, queue and lane bank, and the tables were
-written by ``make bus-tracks``. The setup column is the ``func`` run at SS and
+The figures below come from the release run V1 (commit ``e16efc0``, the record
+"Release 1.0 build"), on the final layouts of the top, queue and lane bank,
+and the tables were written by ``make bus-tracks`` in that run. Flat timing
+counts the top's pins from the reference register that the top's own
+constraints choose, as its sign-off does. The setup column is the ``func`` run at SS and
 the hold column the ``func`` run at FF, in ps. A figure marked (est.) has a
 register file at one end of its worst path. The register file has a typical
 view alone, derated by 10%, so such a figure is an estimate.
@@ -174,14 +176,14 @@ Redirect to the banks and the queue
    ``epoch_now``   ``u_bank1``  4     M2 36%, M4 23%, M6 21%, M3 11%, M5 8%  2 to 2     5          0             middle 1: 1, down 1: 2                               +137.6         +63.3
    ``epoch_now``   ``u_bank2``  4     M2 43%, M4 31%, M6 15%, M3 8%          1 to 2     3          0             middle 2: 1                                          +122.1         +66.1
    ``epoch_now``   ``u_bank3``  4     M2 43%, M4 31%, M6 15%, M3 8%          1 to 2     3          0             middle 2: 1                                          +124.8         +55.1
-   ``redirect_*``  ``u_queue``  12    M6 68%, M4 21%, M2 6%                  4 to 5     47         0             middle 0: 12, middle 1: 12, down 1: 1, middle W: 12  +13.5          +67.8
+   ``redirect_*``  ``u_queue``  12    M6 68%, M4 21%, M2 6%                  4 to 5     47         0             middle 0: 12, middle 1: 12, down 1: 1, middle W: 12  +18.4          +55.2
    ==============  ===========  ====  =====================================  =========  =========  ============  ===================================================  =============  ============
 
 A redirect reaches a bank as a new epoch (``epoch_now``) from the fetch
 capture of its thread. The queue takes ``redirect_valid`` (2) and
 ``redirect_offset`` (10) straight from the top pins on the west edge, along
 the west half of the middle channel, mostly on M6. Its worst path,
-``redirect_valid[1]`` to the queue's output registers at +13.5 ps, is the
+``redirect_valid[1]`` to the queue's output registers at +18.4 ps, is the
 worst across a partition edge. Only the lane banks' own worst path (+7.7 ps)
 is tighter.
 
