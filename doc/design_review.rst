@@ -8,8 +8,8 @@ that must show it. Rows R1 to R11 come from that first pass. Rows R12 to R16
 were found afterwards in the corrected architecture plan, and each of them
 changed the specification. Rows R17 and R18 came from the first
 integration runs and changed the design again, rows R19 and R20 from the
-first routing of the queue and the top, and row R21 from the queue's mutant
-draw. Runs are named by their
+first routing of the queue and the top, row R21 from the queue's mutant
+draw, and row R22 from flat timing of the assembled design. Runs are named by their
 ``+test`` name in the verification plan of the specification. "Passes"
 means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
 
@@ -235,3 +235,21 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        stored.
      - ``redirect``, ``random``, ``workload``; runs Q10 to Q12
      - passes
+   * - R22
+     - medium
+     - Flat timing of the routed top showed partition budgets kinder than the
+       assembled design: the outer banks' sequence and epoch bits arrive up
+       to 555 ps after the clock reference against a budget of 300 ps, the
+       queue's ``redirect_offset`` at 833 ps against 700 ps, and scan ports
+       and pins wired to the top's pins later or earlier than their budgets.
+       Each partition met its budgets alone and the assembled design met
+       timing, so no path failed, but a budget no longer guarded it.
+     - Every budget is derived from the producer's share and the top's cells
+       and wire on the way (budget document), and the sign-off and hand-off
+       constraints carry the corrected budgets. The signed-off layouts meet
+       them, and the flow keeps building those layouts (runs B15 to T5 show
+       why). The bank's ``scan_in`` hold budget stays 13 ps kinder, listed
+       as open.
+     - ``make port-timing budget-table``, the release build's sign-off
+     - passes but for the listed ``scan_in`` hold budget
+
