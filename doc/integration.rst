@@ -8,7 +8,9 @@ fixed at RTL freeze.
 
 Each figure below names the run that made it, by its name in the table of
 runs (B13 for the lane bank, Q9 for the queue, T4 for the top, F2 for flat
-timing). The release run will refresh them. The top is not signed off,
+timing). The release build V1 rebuilt those three layouts byte for byte from
+commit ``e16efc0``, so their figures are the release's; timing and drop
+figures below are those of run V1. The top is not signed off,
 because its static IR drop item stays open (see Known limitations). Figures
 that include the register files are estimates, because the register file has
 an abstract model with a typical view only.
@@ -184,7 +186,7 @@ pins. The table gives the drop of each level in percent of 0.7 V.
      - 1.2%
      - 0.706%
      - 0.766%
-     - T4, ``make ir-top`` run 2
+     - V1, ``make ir-top``
    * - Top and queue, the worst path
      - 2.0%
      - 1.246%
@@ -343,11 +345,12 @@ every port.
 ``rst_n`` and ``presetn`` have no clock budget. Their paths are bounded to
 1 ns inside the macro. ``scan_en`` and ``test_mode`` are static.
 
-The sign-off of run T4 meets setup by 14.6 ps at SS, on the path from
-``redirect_valid[1]`` into the queue, and hold by 10.6 ps at FF. Flat timing
-of the routed top with both partitions (run F2) meets setup by 7.7 ps at SS and hold
-by 10.9 ps at FF in mode ``func``, and by 180.5 ps and 10.9 ps in mode
-``shift``. The budgets at the partitions' pins are derived in the port
+The sign-off of the top in the release build (run V1) meets setup by 14.6 ps
+at SS, on the path from ``redirect_valid[1]`` into the queue, and hold by
+10.6 ps at FF. Flat timing of the routed top with both partitions meets setup
+by 7.7 ps at SS and hold by 7.6 ps at FF in mode ``func``, and by 180.5 ps and
+7.6 ps in mode ``shift``, with the top's pins counted from the top's own
+reference. The budgets at the partitions' pins are derived in the port
 budgets document, sections Lane bank and Queue.
 
 Scan
@@ -410,7 +413,7 @@ and a chain of odd length inverts from ``scan_in`` to ``scan_out``. Repair
 inverters on the bank and queue chains come in pairs. The four flops of the
 two reset synchronizers stay off the chains. The order of each chain is written to
 ``scan_chains.txt`` in ``build/LEVEL/pnr/reports/asap7/LEVEL/base``, and
-``make handoff`` does not copy it. The scan shift check measured each length
+``make handoff`` copies it as ``LEVEL.scan_chains.txt``. The scan shift check measured each length
 and inversion as listed on the placed netlists, and passed on every chain of
 the routed netlists of runs B13, Q9 and T4.
 
@@ -418,8 +421,8 @@ Hand-off views
 --------------
 
 ``make handoff`` copies the views of every level into ``build/handoff/LEVEL``
-and fails when one of them is missing. The copies in the build folder are
-those of runs B13, Q9 and T4.
+and fails when one of them is missing. The release build (run V1) rebuilt the
+layouts of runs B13, Q9 and T4 byte for byte and wrote these views.
 
 .. list-table::
    :header-rows: 1
@@ -435,16 +438,17 @@ those of runs B13, Q9 and T4.
        register files (``fakeregfile_32x46``) are empty cells, which your
        library must fill
    * - LEF
-     - ``ild_lane_bank.lef``, ``ild_queue.lef``
+     - ``LEVEL.lef``
      - ``make gds-LEVEL``, through ``views-route-LEVEL``
-     - Abstract of a partition with pins and blockages, written in the SS
-       session
+     - Abstract with pins and blockages, written in the SS session. The
+       top's abstract is the macro that you place
    * - Liberty
-     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib`` for
-       both partitions
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``make gds-LEVEL``, through ``views-route-LEVEL``
      - Timing model at SS, TT and FF, each corner written in a session of
-       its own from the routed layout and its parasitics
+       its own from the routed layout and its parasitics, from constraints
+       without outside drivers. The top's model reads the partitions' views
+       of the same corner
    * - Netlist
      - ``LEVEL.v``
      - ``make route-LEVEL``
@@ -452,22 +456,25 @@ those of runs B13, Q9 and T4.
    * - SPEF
      - ``LEVEL.spef``
      - ``make route-LEVEL``
-     - Extracted parasitics. The flow extracts one set, which serves SS,
-       TT and FF, as in flat timing (run F2). The sign-off of run T4 also
-       finds 59.97 pF of wire capacitance at each corner
+     - Extracted parasitics. The kit's extraction rules hold one set of wire
+       parasitics, so one file serves SS, TT and FF, as in flat timing. The
+       sign-off of the top finds 59.97 pF of wire capacitance at each
+       corner
    * - SDC
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.sdc``
-     - copied from ``constraints/``, and ``make route-LEVEL`` for
-       ``LEVEL.sdc``
-     - Constraints of each mode, and the ``func`` constraints as written
-       with the final layout
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``make handoff``
+     - Constraints of each mode, read on the routed layout and written out
+       with every value, the clock reference resolved to a register's clock
+       pin, so that they read without the project's procedures. The
+       partitions' files carry the corrected port budgets
+   * - Scan chains
+     - ``LEVEL.scan_chains.txt``
+     - ``make place-LEVEL``
+     - Order of the flops in each chain
 
-No LEF or Liberty view of ``ild_top`` itself is built. You can time the macro
-flat from the netlists and SPEF of all three levels, as run F2 does, or from
-the top's netlist and SPEF with the partitions' Liberty views. The mode files
-take their clock reference from ``at_mean_arrival``, a procedure of the
-sign-off command, which you need to read them. ``LEVEL.sdc`` has that
-reference resolved to a register's clock pin.
+You can time the macro with its own Liberty views, or flat from the netlists
+and SPEF of all three levels, as ``make flat-timing`` does. The record "The top
+on the partitions' views against flat timing" compares the two.
 
 Known limitations
 -----------------
@@ -490,8 +497,11 @@ Known limitations
   tap cells). Most of the excess is the lane bank's tail and rewrite queues,
   which are eight entries deep so that they can never overflow (design
   review, row R17).
-- The queue's own fast view reads -8.6 ps of hold at its input ports when it
-  is timed without an outside driver (run Q9). Flat timing with the top's
-  drivers meets hold by 10.9 ps (run F2).
+- The queue's own fast view reads -8.6 ps of hold at its scan inputs when it
+  is timed without an outside driver. The budget document states the minimum
+  input delay that the top guarantees at each queue input, which the fast
+  view meets, and flat hold at those inputs is met by 48 ps or more.
+- The lane bank's ``scan_in`` hold budget is up to 13 ps kinder than what the
+  top delivers. Flat hold there is met at +7.6 ps or more.
 - Dynamic drop, current density and the package outside the M9 pins are not
   judged.
