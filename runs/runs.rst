@@ -362,6 +362,16 @@ in the last column.
      - 0
      - 48,914 (84%)
      - ``r_budget_layouts.rst``
+   * - V1
+     - all, release build of ``e16efc0``
+     - GDS and full sign-off of every level, release bars
+     - bank +14.4, queue +14.4, top +14.6
+     - 0
+     - bank +10.1, queue +12.7, top +10.6
+     - bank 3, queue 3, top 28 (global route)
+     - 0
+     - same layouts as B13, Q9 and T4
+     - ``r_release_1.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -370,4 +380,5 @@ rows beside the macros (run Q6); runs Q7 to Q9 route a narrower strip with a
 routing band above the core. Runs F1 and F2 time the routed top flat with both
 partitions, in both modes at SS and FF. Run B14 rebuilt run B13's layout byte for
 byte from a fresh clone, and runs B15 to T5 tried layouts on the corrected port
-budgets.
+budgets. Run V1 is the release build: every level from a fresh clone, signed off
+against the corrected budgets.

@@ -177,6 +177,21 @@ look-ahead controls and 6 hold figures of the exit maps. These are the same
 buses as above, with no cause traced. ``make views-timing`` reported 74 such
 bits over both modes.
 
+Release build
+-------------
+
+The release build (run V1) ran ``make views-timing`` on the same layouts,
+with flat timing counting the top's pins from the top's own reference. It
+found the figures of the section above::
+
+   views compare: func SS setup u_bank1/in_epoch[1]: views +329.5, flat +318.7
+   views compare: func FF hold u_bank2/la_seq[5]: views +186.6, flat +175.1
+   views compare: 74 bits differ by more than 10 ps
+
+Every bit that differs by more than 10 ps has over 170 ps of slack both ways.
+The cause of these differences on the chunk and look-ahead bits was not
+traced.
+
 Not checked
 -----------
 
