@@ -188,9 +188,10 @@ found the figures of the section above::
    views compare: func FF hold u_bank2/la_seq[5]: views +186.6, flat +175.1
    views compare: 74 bits differ by more than 10 ps
 
-Every bit that differs by more than 10 ps has over 170 ps of slack both ways.
-The cause of these differences on the chunk and look-ahead bits was not
-traced.
+The two largest differences lie on bits with over 170 ps of slack. The other
+bits that differ by more than 10 ps were not each checked for their slack,
+and the cause of the differences on the chunk, look-ahead and exit-map bits
+was not traced.
 
 Not checked
 -----------
