@@ -1,5 +1,5 @@
 Layouts on the corrected port budgets, runs B15, B16, Q10 to Q12 and T5
-======================================================================
+=======================================================================
 
 Flat timing of the routed top showed that several partition port budgets
 were kinder than the assembled design: the lane bank's sequence and epoch
