@@ -59,7 +59,11 @@ hand-off views; the full sign-off and the release bars of the lane bank and
 of the queue; flat timing across both levels in both modes; the latency,
 scan shift and four-state checks; and the own checks of the routed layouts.
 Every layout rebuilds byte for byte from the committed files (runs B14 and
-V1).
+V1). The partitions' layouts are built with the port budgets of their first
+sign-off (`constraints/LEVEL.layout.sdc`), and their sign-off and hand-off
+constraints carry the corrected budgets, which those layouts meet: layouts
+rebuilt on the corrected budgets left the top 1 ps short (review row R22,
+runs B15 to T5).
 
 Open, each a row of `signoff/pending`:
 
