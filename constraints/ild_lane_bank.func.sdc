@@ -70,7 +70,9 @@ set_output_delay {*}$core -min 0 $registered_outputs
 
 # Scan ports, idle in this mode
 set_input_delay {*}$core -max 250 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# The top delivers scan_in up to 13 ps before its clock reference, and 12 ps more
+# leaves room for a rebuilt top.
+set_input_delay {*}$core -min -25 [get_ports scan_in*]
 set_output_delay {*}$core -max 250 [get_ports scan_out*]
 # The top takes scan_out up to 10 ps before its clock reference
 set_output_delay {*}$core -min -10 [get_ports scan_out*]

@@ -37,5 +37,8 @@ set_output_delay {*}$core -min 0 [all_outputs]
 
 # Ports wired to the top's pins, where the top's own share already takes a fifth
 set_input_delay {*}$core -max 2250 [get_ports {scan_in*}]
+# The top delivers scan_in up to 13 ps before its clock reference, and 12 ps more
+# leaves room for a rebuilt top.
+set_input_delay {*}$core -min -25 [get_ports {scan_in*}]
 set_output_delay {*}$core -max 2250 [get_ports {scan_out*}]
 set_output_delay {*}$core -min -10 [get_ports {scan_out*}]

@@ -54,10 +54,9 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*' \
   -o $(call pnr_results,$(1))/1_1_yosys_canonicalize.rtlil
 
-# Constraints that each level's layout is built with. The partitions keep the port
-# budgets of their first layouts, and their sign-off times them against the
-# corrected budgets of constraints/LEVEL.func.sdc, which they meet.
-layout_sdc = constraints/$(1).$(if $(filter ild_top,$(1)),func,layout).sdc
+# Constraints that each level's layout is built with: the functional mode's, which
+# its sign-off and hand-off read too
+layout_sdc = constraints/$(1).func.sdc
 
 # Run one script of a level in the place-and-route tool: level, settings, script
 # and the tool's options

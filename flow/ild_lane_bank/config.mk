@@ -8,7 +8,7 @@ export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_DIR)/floorplan.mk
 
 # Netlist and constraints
-export SDC_FILE = $(PROJECT_DIR)/constraints/ild_lane_bank.layout.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/ild_lane_bank.func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 

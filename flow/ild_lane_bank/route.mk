@@ -9,7 +9,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Clock tree: the port budgets follow the tree, so the constraints are read again
 # after it is built and timing is repaired there, not by the stock step
-export BANK_SDC = $(PROJECT_DIR)/constraints/ild_lane_bank.layout.sdc
+export BANK_SDC = $(PROJECT_DIR)/constraints/ild_lane_bank.func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_ild_lane_bank.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_ild_lane_bank.tcl

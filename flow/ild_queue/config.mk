@@ -8,7 +8,7 @@ export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_DIR)/floorplan.mk
 
 # Netlist, constraints and register file macros
-export SDC_FILE = $(PROJECT_DIR)/constraints/ild_queue.layout.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/ild_queue.func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef

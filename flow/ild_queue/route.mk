@@ -11,7 +11,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Clock tree: the register files' clock pins leave the clock net while the tree is
 # built and hang on it after; the port budgets follow the tree, so the constraints
 # are read again and timing is repaired there, not by the stock step
-export QUEUE_SDC = $(PROJECT_DIR)/constraints/ild_queue.layout.sdc
+export QUEUE_SDC = $(PROJECT_DIR)/constraints/ild_queue.func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_ild_queue.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_ild_queue.tcl
