@@ -18,6 +18,8 @@ help:
 	@echo "make size-report         cells per level into runs/size_report.rst"
 	@echo "make signoff             every level to GDS, its sign-off and the own checks"
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
+	@echo "make release             the release bars of every level, after make signoff"
+	@echo "make doc-figures         copy the build's budget and bus tables and the top's picture into doc/"
 	@echo "make ci                  everything that CI runs"
 
 include tools/tools.mk
@@ -208,6 +210,15 @@ release-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --release $(signoff_settings_$*) \
 	  --out build/signoff-$*-release > $(SIGNOFF_LOGS)/release-$*.log 2>&1; \
 	status=$$?; tail -n 1 $(SIGNOFF_LOGS)/release-$*.log; exit $$status
+
+# The generated tables and the routed top's picture go into the documents only by
+# this target, after make signoff, so that a build leaves the checkout as it was
+.PHONY: doc-figures
+doc-figures:
+	$(MAKE) --no-print-directory budget-table BUDGET_DOC=doc/budgets.rst
+	python3 scripts/bus_doc.py --figures build/flat/bus_figures.rst --doc doc/bus_table.rst
+	cp build/ild_top/route/ild_top_routed_small.png doc/images/ild_top_routed.png
+	@git status --short doc
 
 # Continuous integration
 # Each step is a target of its own, with its output in build/ci/STEP.log. Steps

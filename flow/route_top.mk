@@ -114,9 +114,8 @@ $(top_route_results)/6_final.gds: $(top_route_logs)/6_report.log
 	done
 	$(top_route_make) do-gds
 
-# Picture of the routed top
-doc/images/ild_top_routed.png: $(top_route_logs)/6_report.log
-	@mkdir -p doc/images
+# Picture of the routed top, which make doc-figures copies into the documents
+$(top_route_work)/ild_top_routed_small.png: $(top_route_logs)/6_report.log
 	cd $(top_route_work) && QT_QPA_PLATFORM=offscreen TECH_LEF=$(PNR_LEF_DIR)/asap7_tech_1x_201209.lef \
 	  PICTURE_LEFS="$(PNR_CELL_LEFS) $(top_bank_views)/ild_lane_bank.lef $(top_queue_views)/ild_queue.lef" \
 	  PLACED_DEF=$(top_route_results)/6_final.def PICTURE=$(top_route_work)/ild_top_routed.png \
@@ -136,7 +135,7 @@ views-route-ild_top: $(top_route_logs)/6_report.log
 	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/views_route.tcl \
 	  > $(top_route_views)/$(corner).log && tail -1 $(top_route_views)/$(corner).log;)
 
-gds-ild_top: $(top_route_results)/6_final.gds views-route-ild_top doc/images/ild_top_routed.png
+gds-ild_top: $(top_route_results)/6_final.gds views-route-ild_top $(top_route_work)/ild_top_routed_small.png
 
 # Full sign-off on the routed layout, in both modes
 signoff-ild_top: gds-ild_top

@@ -47,8 +47,9 @@ port-timing:
 	echo "port timing: $$failed of 4 mode and corner runs failed"; \
 	test $$failed -eq 0
 
-# Budgets beside the flat slack, written into the budget document
-BUDGET_DOC ?= doc/budgets.rst
+# Budgets beside the flat slack, into build/ports; make doc-figures copies them into
+# the budget document
+BUDGET_DOC ?=
 budget-table:
 	python3 scripts/budget_table.py --ports $(PORT_DIR) \
 	  --config ild_lane_bank=signoff/ild_lane_bank.toml --config ild_queue=signoff/ild_queue.toml \
