@@ -476,6 +476,79 @@ You can time the macro with its own Liberty views, or flat from the netlists
 and SPEF of all three levels, as ``make flat-timing`` does. The record "The top
 on the partitions' views against flat timing" compares the two.
 
+Timing on the views
+~~~~~~~~~~~~~~~~~~~
+
+When you time the inside of the macro on the partitions' Liberty views, as
+the top's own model and the sign-off of the top do, some partition pins read
+differently from flat timing of the same layouts. Keep at least the slack
+below at each partition pin on the views. A pin that reads less must be
+checked with flat timing (``make flat-timing``) before you change the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setup at SS
+     - Hold at FF
+     - Setup at FF
+     - Hold at SS
+   * - Lane bank inputs ``in_seq``, ``in_epoch``, ``la_data``, ``la_valid``,
+       ``la_seq`` and ``la_epoch``
+     - 20 ps
+     - 20 ps
+     - 10 ps
+     - 40 ps
+   * - Lane bank outputs ``wr_*``, ``stop``, ``stall``, ``rw_req`` and
+       ``tail_count``, and the queue's inputs ``bank_wr_*``
+     - 20 ps
+     - 20 ps
+     - 10 ps
+     - 40 ps
+   * - Every other partition pin
+     - 5 ps
+     - 5 ps
+     - 5 ps
+     - 5 ps
+
+The margins cover the pins where the views read more slack than flat timing.
+The top drives two pins of a lane bank from one register (``in_seq`` with
+``la_seq``, and ``in_epoch`` with ``la_epoch``), and inside the bank the two
+meet at one compare gate. Flat timing counts that gate's inputs as switching
+together, which costs up to 16.6 ps of setup at SS and 18.0 ps of hold at FF
+(37.3 ps at SS). A view times each of its pins alone, so it cannot show this.
+The queue's view also has no path through the carry-to-sum arc of the full
+adders in its write level counters, and reads up to 8.9 ps more setup at
+``bank_wr_*`` than the queue itself. On every other pin the views read at
+most 4.2 ps more than flat timing. Each margin is the largest of these figures over every pin
+of the release build (run V1), in both modes, rounded up.
+
+On two groups of pins the views read less slack than flat timing. This costs
+no margin, but it can fail a pin that flat timing passes. The top ties
+``in_seq[0]``, ``ent_seq[0]`` and ``la_seq[0]`` of every bank, and flat
+timing drops the bank's paths that these constants block, which the views
+keep. The views read up to 78.4 ps less setup at ``in_seq`` of ``u_bank0``
+and ``u_bank2`` for this reason. A hold path that leaves a bank at its exit map
+and returns to the same bank at ``ent_valid`` has its launch and capture
+registers on one branch of the bank's clock tree, which a view cannot credit.
+The exit maps read up to 13.9 ps less hold at FF (22.5 ps at SS) for this
+reason. A shortfall of up to these figures on those pins is decided by flat
+timing.
+
+``make views-timing`` writes the slack of every partition pin on the views
+into ``build/views/top_MODE_CORNER.tsv``, one line a pin, and ``make
+port-timing`` writes flat timing's into ``build/ports/flat_MODE_CORNER.tsv``.
+Compare each figure on the views with the table. No path from or to a pin of
+the macro runs through the pins of the first two rows, so you need no margin
+when you time your chip on the macro's own Liberty views.
+
+The margins hold for the delivered layouts and the way the top connects the
+banks. If you change the top, its tie-offs or which register drives a bank
+pin, run ``make views-timing`` after ``make port-timing`` on your layouts and
+take the largest differences again. The causes are traced in the record "The
+top on the partitions' views against flat timing", section Cause of the
+largest differences.
+
 Known limitations
 -----------------
 

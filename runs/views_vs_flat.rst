@@ -188,10 +188,10 @@ found the figures of the section above::
    views compare: func FF hold u_bank2/la_seq[5]: views +186.6, flat +175.1
    views compare: 74 bits differ by more than 10 ps
 
-The two largest differences lie on bits with over 170 ps of slack. The other
-bits that differ by more than 10 ps were not each checked for their slack,
-and the cause of the differences on the chunk, look-ahead and exit-map bits
-was not traced.
+The two largest differences lie on bits with over 170 ps of slack. Every
+bit that differs by more than 10 ps has at least 152.8 ps of slack on the
+views and flat (``la_seq[2]`` of ``u_bank2``, hold at FF). Section Cause of
+the largest differences traces them.
 
 Not checked
 -----------
@@ -201,7 +201,226 @@ Not checked
   the decode window and the scan ports) carry it. The second run above reads
   the top's constraints resolved on its own reference, but ``make
   port-timing`` does so only when ``port_flat_sdc`` names those files.
-* The views are derated again by the top's constraints (5% on every cell,
-  views included), which flat timing does not do to the same cells. No bus
-  showed it beyond the figures above.
+* The views' arcs and the top's derate were checked in section Cause of the
+  largest differences.
+  A delay arc of a view holds the partition's delay without derate, and the
+  top's 5% is applied to it once. A check arc holds the partition's derated
+  paths and is read without a further derate.
 * Paths that start or end at a register file rest on its typical view.
+
+Cause of the largest differences
+--------------------------------
+
+The sessions of ``make views-timing`` and ``make port-timing`` were run again
+on the release build in mode ``func`` at SS and FF, with
+``report_checks -format full_clock_expanded -fields {slew cap input_pins}``
+through the bits below. They wrote the release's pin figures again byte for
+byte. Each partition's view was also timed alone in the wrapper of ``make
+view-hold``, every input at the clock edge with no slew, beside the
+partition's own netlist and parasitics read with the constraints that its
+views were written from.
+
+The worst bit in each direction, with flat timing read again with every gate
+input timed alone (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Check
+     - Views
+     - Flat
+     - Difference
+     - Flat, inputs alone
+     - Cause
+   * - ``u_bank0/in_seq[2]``
+     - setup at SS
+     - +185.6
+     - +264.0
+     - -78.4
+     - +273.6
+     - tie-off at the top
+   * - ``u_bank2/in_epoch[1]``
+     - setup at SS
+     - +352.5
+     - +335.9
+     - +16.6
+     - +352.5
+     - one signal on two pins
+   * - ``u_bank0/la_seq[1]``
+     - hold at FF
+     - +222.2
+     - +204.2
+     - +18.0
+     - +222.2
+     - one signal on two pins
+   * - ``u_bank3/map_seq[3]``
+     - hold at FF
+     - +163.6
+     - +177.5
+     - -13.9
+     - +180.2
+     - clock path shared inside the bank
+
+On all four paths the top's share is the same in both sessions, to within
+0.1 ps at the partition pin. The view pin's load and slew match the real input
+(7.63 fF on the driving net in both, and 37.0 ps against 37.1 ps of slew at
+``in_seq[2]``). Timed alone at zero slew, every lane bank view reads the
+bank's own setup and hold at every input to within 0.5 ps at both corners, so
+the bank's clock tree latency is carried into its arcs. The arcs start at the
+pin, so they hold the bank's own input buffer (``input186`` at ``in_seq[2]``)
+and no outside driver, whose delay both sessions take from the top's netlist.
+The top's derate is applied once. A delay arc holds the bank's delay without
+derate and the top derates it (clock to ``map_seq[3]`` 191.3 ps on the view and 190.7 ps flat,
+at FF). A check arc holds the bank's derated paths and is read as it stands
+(the setup of ``in_seq[2]``, 262.1 ps, is the table's value at 37.0 ps and
+14.4 ps of slew).
+
+Tie-offs at the top
+~~~~~~~~~~~~~~~~~~~
+
+The top ties ``in_seq[0]`` and ``ent_seq[0]`` low and ``la_seq[0]`` high on
+the even banks, and the other way round on the odd banks. Flat timing carries
+these constants into the bank and drops the paths that they block. A view
+cannot, because its arcs were written with every pin free. The slowest path
+from ``in_seq[2]`` in the bank alone runs through ``_44339_``, whose other
+input is ``in_seq[0]``::
+
+   bank alone, SS
+          94.50    8.13  567.69 ^ _44339_/B (AND3x1_ASAP7_75t_R)
+   2.83   51.14   71.38  639.07 ^ _44339_/Y (AND3x1_ASAP7_75t_R)
+          51.14    0.08  639.16 ^ _44348_/C (AND3x1_ASAP7_75t_R)
+
+Flat timing finds no path through ``u_bank0/_44339_/B`` and takes the path
+through ``_44338_`` and ``_44340_``. It needs 325.2 ps from the pin to
+``s0[112]``, whose clock comes 174.4 ps after the bank's clock pin, with
+32.9 ps of setup. That is 183.7 ps against the view's 262.1 ps::
+
+   views   -262.10  997.25   library setup time
+   flat     -32.90 1400.89   library setup time
+
+With the ties set as constants, the bank alone gains 87.9 ps of setup at
+``in_seq[2]``, 55.1 ps at ``in_seq[3]`` and 55.8 ps at ``in_seq[1]`` at SS.
+The views read less setup on ``in_seq[1]`` to ``in_seq[4]`` of ``u_bank0`` and
+``u_bank2`` only (16.6 to 78.4 ps at SS, up to 38.0 ps at FF). Once the ties'
+gain is added and flat timing times every input alone, these bits differ by
+6.4 ps or less at SS and 9.6 ps or less at FF, and ``in_seq[2]`` by 0.1 ps at
+SS.
+
+One signal on two pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top drives ``in_epoch[1]`` and ``la_epoch[1]`` of ``u_bank2`` from one
+register (``g_thread[1].u_capture.epoch[1]``), and ``la_seq[1]`` and
+``in_seq[1]`` of ``u_bank0`` from another
+(``g_thread[0].u_capture.head_row[0]``). Inside the bank each pair meets at
+one compare gate (``_54337_`` and ``_54331_``). The timer counts two inputs of
+a gate that carry one signal as switching together, which is slower for setup
+and faster for hold. A view times each of its pins alone. At FF, on the path
+of ``la_seq[1]``::
+
+   flat, inputs switching together
+   0.45    4.74   10.92  412.40 v u_bank0/_54331_/Y (XNOR2x2_ASAP7_75t_R)
+   0.80    4.24    4.24  416.67 v u_bank0/_54338_/Y (AND5x1_ASAP7_75t_R)
+   flat, each input alone
+   0.45    5.89   18.65  420.13 v u_bank0/_54331_/Y (XNOR2x2_ASAP7_75t_R)
+   0.80    6.43   13.36  433.53 v u_bank0/_54338_/Y (AND5x1_ASAP7_75t_R)
+
+The view's hold arc is 44.95 ps. The flat path is equivalent to 62.8 ps with
+the inputs switching together. Timed with every input alone, flat timing gives
+the views' figures at ``in_epoch[1]`` and ``la_seq[1]``, and the views read
+the same either way. On every sequence, epoch and look-ahead bit where the
+views read more slack by over 10 ps, the difference falls to 6.5 ps or less
+when flat timing times every input alone. Hold at SS, which the comparison
+does not count, shows the same cause at up to 37.3 ps (``la_seq[2]`` of
+``u_bank2``).
+
+The bank's write bus reads up to 8.9 ps more setup on the views (7.5 ps at
+FF). Here the queue's view itself differs from the queue. Timed alone, the
+queue reads +698.0 ps of setup at ``bank_wr_epoch[15]`` and its view
++706.8 ps. The path runs through the write level counters' full adders, from
+the carry output into the sum output of one cell (``FAx1``, ``CON`` to
+``SN``), and the view has no path through that arc. With that arc disabled,
+the queue alone reads its view's setup at every input but ``rst_n`` at SS.
+
+Clock path shared inside the bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold path of ``map_seq[3]`` leaves ``u_bank3``, runs through the top's
+exit-map chain and returns to the same bank at ``ent_valid``. Its launch
+(``s4_seq[3]``) and capture (``u_tail.show_map[19]``) registers share the
+bank's clock tree down to ``clkbuf_4_11__f__07525_``. Flat timing credits that
+common path. The view meets the path as a clock-to-output arc and a hold arc,
+so it can credit the top's tree only as far as ``u_bank3/clk``. The arcs agree
+with flat timing (191.3 and 190.7 ps to the pin, 81.9 ps of hold on both), and
+the credit does not::
+
+   views   -14.44  100.69   clock reconvergence pessimism
+   flat    -28.16  238.89   clock reconvergence pessimism
+
+That is 13.7 of the 13.9 ps. At SS the same bit reads 22.5 ps less hold on the
+view, with a credit of 26.3 ps on the view and 32.8 ps flat from a different
+launch register. That case was not traced stage by stage.
+
+Tolerance
+~~~~~~~~~
+
+Largest difference of any bit over both modes (views minus flat, ps), and the
+slack to keep on the views. The sequence, look-ahead and write buses are the
+bank's ``sequence``, ``look_ahead`` and ``registered`` groups and the queue's
+``bank_write`` group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setup at SS
+     - Setup at FF
+     - Hold at FF
+     - Hold at SS
+   * - Sequence, look-ahead and write buses, views better
+     - +16.6
+     - +7.5
+     - +18.0
+     - +37.3
+   * - Slack to keep there
+     - 20
+     - 10
+     - 20
+     - 40
+   * - Every other pin, views better
+     - +0.4
+     - +0.8
+     - +3.3
+     - +4.2
+   * - Slack to keep there
+     - 5
+     - 5
+     - 5
+     - 5
+   * - Any pin, views worse
+     - -78.4
+     - -38.0
+     - -13.9
+     - -22.5
+
+A pin where the views read less than these margins needs flat timing. Where
+the views read less slack than flat timing by more than 10 ps, the cause is a
+tie-off or the shared clock path, on the sequence bits of the even banks and
+on the exit maps. A shortfall there up to the last row is decided by flat
+timing. No path from or to a pin of ``ild_top`` runs through the listed
+buses, so the top's own Liberty views are not affected. The release build
+keeps every margin. Its worst slack on the sequence, look-ahead and write
+buses is +83.6 ps of setup at SS and +66.7 ps of hold at FF on the views.
+
+Not traced
+~~~~~~~~~~
+
+* Mode ``shift`` was not traced path by path. Its figures match ``func``
+  bit for bit in hold and move by the period in setup.
+* The hold at SS of the exit maps, see above.
+* The queue's view reads 213.5 ps more setup than the queue alone at
+  ``rst_n`` in the wrapper at SS. In the top, views and flat timing agree
+  there to 0.6 ps.
+* The views read up to 4.2 ps more hold than flat timing at the scan and
+  parity inputs, and up to 9.0 ps less setup at ``in_valid``.
