@@ -9,6 +9,13 @@ from pathlib import Path
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 INSTANCES = ("u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_queue")
+CHECKS = (("SS", "setup_ps"), ("FF", "hold_ps"), ("FF", "setup_ps"), ("SS", "hold_ps"))
+
+# Slack to keep on the views, from the integration notes: the groups where one register
+# drives two bank pins that meet at one gate, and every other group
+WIDE_GROUPS = ("sequence", "look_ahead", "registered", "bank_write")
+WIDE_MARGINS = {("SS", "setup_ps"): 20.0, ("FF", "hold_ps"): 20.0, ("FF", "setup_ps"): 10.0, ("SS", "hold_ps"): 40.0}
+OTHER_MARGIN = 5.0
 
 
 def fail(message):
@@ -47,6 +54,7 @@ def main():
              "partition bus, on the views and flat, and the largest difference of one bit (views minus flat).",
              ""]
     outside = []
+    optimistic = []
     for mode in MODES:
         sessions = {corner: (read(args.views / f"top_{mode}_{corner}.tsv"),
                              read(args.ports / f"flat_{mode}_{corner}.tsv")) for corner in CORNERS}
@@ -78,6 +86,18 @@ def main():
                 cells += [show(worst_views), show(worst_flat),
                           "--" if largest is None else f"{show(smallest)} to {show(largest)}"]
             rows.append(cells)
+
+        # Views that read more slack than flat timing by more than the margin
+        for (instance, port), row in sessions["SS"][0].items():
+            for corner, check in CHECKS:
+                views, flat = sessions[corner]
+                on_views = number(views[instance, port][check])
+                real = number(flat[instance, port][check])
+                if on_views is None or real is None:
+                    continue
+                margin = WIDE_MARGINS[corner, check] if row["group"] in WIDE_GROUPS else OTHER_MARGIN
+                if on_views - real > margin:
+                    optimistic.append((mode, corner, check[:-3], instance, port, on_views, real, margin))
         header = ["Instance", "Bus", "Setup at SS, views", "Flat", "Difference", "Hold at FF, views", "Flat",
                   "Difference"]
         lines += [f"``{mode}`` mode:", "", ".. list-table::", "   :header-rows: 1", ""]
@@ -85,13 +105,20 @@ def main():
             lines.append(f"   * - {row[0]}")
             lines += [f"     - {cell}" for cell in row[1:]]
         lines.append("")
-    lines.append(f"{len(outside)} bits differ by more than {args.tolerance:.0f} ps.")
+    lines.append(f"{len(outside)} bits differ by more than {args.tolerance:.0f} ps, and {len(optimistic)} read "
+                 "more slack on the views than flat timing by more than the margin of the integration notes.")
     lines += ["", ".. views compare end"]
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
     for mode, corner, check, instance, port, on_views, real in outside[:20]:
         print(f"views compare: {mode} {corner} {check} {instance}/{port}: views {on_views:+.1f}, flat {real:+.1f}")
     print(f"views compare: {len(outside)} bits differ by more than {args.tolerance:.0f} ps; table in {args.out}")
+    for mode, corner, check, instance, port, on_views, real, margin in optimistic:
+        print(f"views compare: {mode} {check} at {corner}, {instance}/{port}: views {on_views:+.1f}, "
+              f"flat {real:+.1f}, over the margin of {margin:.0f} ps")
+    print(f"views compare: {len(optimistic)} bits read more slack on the views than the margin allows")
+    if optimistic:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
