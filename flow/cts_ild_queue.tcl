@@ -171,6 +171,68 @@ set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(H
 repair_timing -setup {*}$margins -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold {*}$margins -repair_tns 100 -verbose
+
+# Move hold padding that stands across another register file from its pin into the rows
+# above the pin's own file. One file of each set has rows beside its pins, and repair
+# pads the lower pins of the file behind it from those rows, so each such pin crosses
+# that file twice, where global route has M6 alone.
+set files {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    lappend files $inst
+  }
+}
+set files_top 0
+foreach inst $files {
+  set files_top [expr {max($files_top, [[$inst getBBox] yMax])}]
+}
+set row_above [expr {$files_top + round(1.2 * $dbu)}]
+set moved 0
+foreach inst $files {
+  set file_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    # Middle of the gap beside the pin
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set file_middle [expr {([$file_box xMin] + [$file_box xMax]) / 2}]
+    set gap_x [expr {$pin_x < $file_middle ? $pin_x - round(1.1 * $dbu) : $pin_x + round(1.1 * $dbu)}]
+
+    # Walk back along the padding
+    set chain {}
+    set net [$iterm getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} {
+        break
+      }
+      set cell [$driver getInst]
+      lappend chain $cell
+      set net [[$cell findITerm A] getNet]
+    }
+
+    # Move each cell with another file between it and the pin
+    foreach cell $chain {
+      lassign [$cell getLocation] cell_x cell_y
+      if {$cell_y >= $files_top} {
+        continue
+      }
+      set low [expr {min($cell_x, $pin_x)}]
+      set high [expr {max($cell_x, $pin_x)}]
+      foreach other $files {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] >= $low && [$other_box xMax] <= $high} {
+          $cell setLocation $gap_x $row_above
+          incr moved
+          break
+        }
+      }
+    }
+  }
+}
+puts "Queue hold padding: $moved cells moved above their own register file"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
