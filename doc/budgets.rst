@@ -43,10 +43,14 @@ less the partition's own slack. Raising a budget lowers the partition's own
 setup slack by the same amount, so the needed budget does not depend on the
 budget that was timed.
 
-The hold budget of every port is a minimum delay of 0 ps, in both modes and at
-SS and FF. The largest minimum delay that the top keeps is the hold margin at
-0 ps. A negative hold margin means that the top delivers the input earlier
-than the partition alone assumes. The driver is 14 to 22 ps at FF on the scan
+The hold budget of a port is a minimum delay of 0 ps, in both modes and at SS
+and FF, but for three ports wired to the top's pins, where the top delivers
+earlier: the lane bank's ``scan_in`` (-25 ps) and ``scan_out`` (-10 ps), and
+the queue's ``dec_ready`` (-5 ps). The largest minimum delay that the top
+keeps is the hold margin at 0 ps. A negative hold margin means that the top
+delivers the input earlier than the partition alone assumes. Every hold
+budget must keep a margin of 0 ps or more, at every instance, in both modes
+and at SS and FF, and ``make budget-table`` fails where one does not. The driver is 14 to 22 ps at FF on the scan
 inputs, which see the largest load. The views of the partitions are written
 without the driver, and the section Queue inputs on the fast view gives what
 the top guarantees in its place.
@@ -895,15 +899,13 @@ list, with flat hold met at +7.6 ps.
 Budgets of the layouts
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions' layouts were built before these budgets were corrected, with
-the first budgets, which ``constraints/ild_lane_bank.layout.sdc`` and
-``constraints/ild_queue.layout.sdc`` keep for the flow. Layouts rebuilt on the
-corrected budgets closed alone, but the top on them missed setup by 1 ps
-after routing (the record "Layouts on the corrected port budgets"). So the
-flow builds the signed-off layouts, and each partition's sign-off and its
-hand-off constraints use the corrected budgets of
-``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``, which
-those layouts meet.
+Synthesis, placement, the clock tree's repair, routing and the timing views
+of each partition read the budgets of this document, in
+``constraints/LEVEL.func.sdc``, and its sign-off and hand-off read the same
+file and ``constraints/LEVEL.shift.sdc``. No layout is built with a kinder or
+a stricter figure. Release 1.0 built its partitions with earlier, kinder
+budgets (the record "Layouts on the corrected port budgets"); release 1.1
+rebuilt them on these.
 
 Crossings and resets
 --------------------
