@@ -196,18 +196,23 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every sign-off run and check passed"
 
-# The release bars of every level, on the layouts and sign-off runs that make
-# signoff has left: the partitions side by side, then the top
+# The release bars of every level, on the layouts that make signoff has left, all
+# three side by side; the top's run is the longest and gets most of the cores
+RELEASE_CORES_ild_lane_bank ?= 3
+RELEASE_CORES_ild_queue ?= 3
+RELEASE_CORES_ild_top ?= 9
 release:
-	@$(MAKE) --no-print-directory -k -j 2 release-ild_lane_bank release-ild_queue SIGNOFF_CORES=$(SIGNOFF_PARTITION_CORES); \
-	$(MAKE) --no-print-directory release-ild_top SIGNOFF_CORES=$(SIGNOFF_TOP_CORES); \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix release-,$(LEVELS)); status=$$?; \
 	for level in $(LEVELS); do \
 	  echo "$$level release: $$(tail -n 1 $(SIGNOFF_LOGS)/release-$$level.log 2>/dev/null || echo 'no release log')"; \
-	done
+	done; \
+	echo "make release took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	exit $$status
 
 release-%:
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --release $(signoff_settings_$*) \
+	$(SIGNOFF) run signoff/$*.toml -j $(RELEASE_CORES_$*) --release $(signoff_settings_$*) \
 	  --out build/signoff-$*-release > $(SIGNOFF_LOGS)/release-$*.log 2>&1; \
 	status=$$?; tail -n 1 $(SIGNOFF_LOGS)/release-$*.log; exit $$status
 
