@@ -10,3 +10,6 @@ export OPENROAD_EXE ?= $(shell command -v laypnr)
 # (STA-3792, STA-3793); those notes pass.
 PNR_CHECK_ARGS = --no-guess --allow STA-3792,STA-3793 --run-record $(1)
 PNR_CHECK_TCL := $(CURDIR)/tools/pnr_checks.tcl
+
+# Clock tree balance of the top on its global routes, which the global route hook runs
+export TOP_CLOCK_BALANCE_TCL := $(CURDIR)/tools/clock_balance.tcl
