@@ -24,10 +24,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_ild_top.tcl
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 25
 
-# Global route with a smaller reserve on the horizontal layers, antenna repair and
-# the flow's incremental timing repair
+# Global route with a smaller reserve on the horizontal layers and antenna repair.
+# Timing is repaired in the hook after the global route, not by the stock step,
+# because the port budgets must first be read again on the global routes.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_top.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_top.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route and fill
