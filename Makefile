@@ -136,7 +136,7 @@ SIGNOFF_PARTITION_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 12
 
 # Own checks of the routed layouts, run while the partitions are signed off
-ROUTED_OWN_CHECKS := flat-timing bus-tracks port-timing budget-table views-timing check-routed \
+ROUTED_OWN_CHECKS := flat-timing bus-tracks port-timing budget-table views-timing hold-causes check-routed \
   check-routed-placed latency-seeds-routed latency-seeds-rtl scan-shift scan-shift-routed xstate-top
 
 .PHONY: signoff layout-ild_lane_bank layout-ild_queue layout-ild_top signoff-partitions \

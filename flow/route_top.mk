@@ -107,6 +107,19 @@ clocks-ild_top:
 	  && sed -n '/^Clock arrivals/,/^Worst partition/p' $(top_route_work)/clocks_$(TOP_CLOCK_STAGE)_$(corner).rpt \
 	  || { tail -n 20 $(top_route_work)/clocks_$(TOP_CLOCK_STAGE)_$(corner).rpt; exit 1; };)
 
+# Hold buffers of the routed top by the cause of the path that each one pads, with
+# the extracted parasitics at SS and FF
+.PHONY: hold-causes
+hold-causes:
+	@cd $(top_route_work) && HOLD_DB=$(top_route_results)/6_final.odb HOLD_SPEF=$(top_route_results)/6_final.spef \
+	  SDC_FILE=$(CURDIR)/constraints/ild_top.func.sdc \
+	  SLOW_LIBS="$(call pnr_corner_libs,SS) $(top_bank_views)/ild_lane_bank_slow.lib $(top_queue_views)/ild_queue_slow.lib" \
+	  FAST_LIBS="$(call pnr_corner_libs,FF) $(top_bank_views)/ild_lane_bank_fast.lib $(top_queue_views)/ild_queue_fast.lib" \
+	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/hold_causes.tcl \
+	  > $(top_route_work)/hold_causes.rpt 2>&1 \
+	  && sed -n '/^Cause/,/^Total/p' $(top_route_work)/hold_causes.rpt \
+	  || { tail -n 5 $(top_route_work)/hold_causes.rpt; echo "hold causes: failed"; exit 1; }
+
 # GDS, with both partitions' layouts merged
 $(top_route_results)/6_final.gds: $(top_route_logs)/6_report.log
 	@for layout in $(top_bank_layout)/6_final.gds $(top_queue_layout)/6_final.gds; do \
