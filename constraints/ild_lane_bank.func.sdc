@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Reset from the top's reset synchronizer
-set_input_delay {*}$core -max 350 [get_ports rst_n]
+set_input_delay {*}$core -max 370 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Chunk and look-ahead from the capture FIFO heads
@@ -37,7 +37,7 @@ set late_chunk_inputs [get_ports {in_seq* in_epoch* la_data*}]
 set_input_delay {*}$core -max 580 $late_chunk_inputs
 set_input_delay {*}$core -min 0 $late_chunk_inputs
 set look_ahead_inputs [get_ports {la_valid la_seq* la_epoch*}]
-set_input_delay {*}$core -max 520 $look_ahead_inputs
+set_input_delay {*}$core -max 560 $look_ahead_inputs
 set_input_delay {*}$core -min 0 $look_ahead_inputs
 set chunk_inputs [get_ports {in_data* in_parity*}]
 set_input_delay {*}$core -max 450 $chunk_inputs
@@ -73,6 +73,7 @@ set_input_delay {*}$core -max 250 [get_ports scan_in*]
 # The top delivers scan_in up to 13 ps before its clock reference, and 12 ps more
 # leaves room for a rebuilt top.
 set_input_delay {*}$core -min -25 [get_ports scan_in*]
-set_output_delay {*}$core -max 250 [get_ports scan_out*]
-# The top takes scan_out up to 10 ps before its clock reference
-set_output_delay {*}$core -min -10 [get_ports scan_out*]
+set_output_delay {*}$core -max 320 [get_ports scan_out*]
+# The top takes scan_out up to 10 ps before its clock reference, and 10 ps more
+# leaves room for a rebuilt top.
+set_output_delay {*}$core -min -20 [get_ports scan_out*]

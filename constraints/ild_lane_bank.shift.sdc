@@ -41,4 +41,6 @@ set_input_delay {*}$core -max 2250 [get_ports {scan_in*}]
 # leaves room for a rebuilt top.
 set_input_delay {*}$core -min -25 [get_ports {scan_in*}]
 set_output_delay {*}$core -max 2250 [get_ports {scan_out*}]
-set_output_delay {*}$core -min -10 [get_ports {scan_out*}]
+# The top takes scan_out up to 10 ps before its clock reference, and 10 ps more
+# leaves room for a rebuilt top.
+set_output_delay {*}$core -min -20 [get_ports {scan_out*}]

@@ -506,10 +506,10 @@ checked with flat timing (``make flat-timing``) before you change the design.
      - 10 ps
      - 40 ps
    * - Every other partition pin
-     - 5 ps
-     - 5 ps
-     - 5 ps
-     - 5 ps
+     - 10 ps
+     - 10 ps
+     - 10 ps
+     - 10 ps
 
 The margins cover the pins where the views read more slack than flat timing.
 The top drives two pins of a lane bank from one register (``in_seq`` with
@@ -520,8 +520,10 @@ together, which costs up to 16.6 ps of setup at SS and 18.0 ps of hold at FF
 The queue's view also has no path through the carry-to-sum arc of the full
 adders in its write level counters, and reads up to 8.9 ps more setup at
 ``bank_wr_*`` than the queue itself. On every other pin the views read at
-most 4.2 ps more than flat timing. Each margin is the largest of these figures over every pin
-of the release build (run V1), in both modes, rounded up.
+most 4.2 ps more than flat timing in release 1.0 (run V1) and 6.2 ps in
+release 1.1 (the queue's ``scan_in``, hold at SS, cause not traced). Each
+margin is the largest of these figures over every pin, in both modes,
+rounded up, and ``make views-timing`` fails where a pin reads more.
 
 On two groups of pins the views read less slack than flat timing. This costs
 no margin, but it can fail a pin that flat timing passes. The top ties

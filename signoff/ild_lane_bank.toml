@@ -33,7 +33,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.370]
 
 [[timing.port]]
 name = ["in_seq*", "in_epoch*", "la_data*"]
@@ -43,7 +43,7 @@ input_ns = [0.0, 0.580]
 [[timing.port]]
 name = ["la_valid", "la_seq*", "la_epoch*"]
 modes = ["func"]
-input_ns = [0.0, 0.520]
+input_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["in_data*", "in_parity*"]
@@ -83,8 +83,8 @@ output_ns = [0.0, 0.850]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.250]
-output_ns = [-0.010, 0.250]
+input_ns = [-0.025, 0.250]
+output_ns = [-0.020, 0.320]
 
 # Shift budgets, a fifth of the tester period
 [[timing.port]]
@@ -97,5 +97,5 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 2.25]
-output_ns = [-0.010, 2.25]
+input_ns = [-0.025, 2.25]
+output_ns = [-0.020, 2.25]

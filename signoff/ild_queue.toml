@@ -49,7 +49,7 @@ input_ns = [0.0, 0.400]
 [[timing.port]]
 name = ["redirect_valid*"]
 modes = ["func"]
-input_ns = [0.0, 0.700]
+input_ns = [0.0, 0.710]
 
 [[timing.port]]
 name = ["redirect_offset*"]
@@ -59,7 +59,7 @@ input_ns = [0.0, 0.830]
 [[timing.port]]
 name = ["dec_ready"]
 modes = ["func"]
-input_ns = [-0.005, 0.630]
+input_ns = [-0.020, 0.650]
 
 [[timing.port]]
 name = ["dec_valid", "dec_tid", "dec_count*", "dec_data*", "dec_parity*", "dec_start*", "dec_end*"]
@@ -74,12 +74,12 @@ output_ns = [0.0, 0.850]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [-0.010, 0.250]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.280]
+output_ns = [0.0, 0.300]
 
 # Shift budgets, a fifth of the tester period
 [[timing.port]]
@@ -90,14 +90,19 @@ output_ns = [0.0, 2.0]
 
 # Shift budgets of the ports wired to the top's pins
 [[timing.port]]
-name = ["scan_in*", "redirect_*"]
+name = ["redirect_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.25]
 
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.010, 2.25]
+
+[[timing.port]]
 name = ["dec_ready"]
 modes = ["shift"]
-input_ns = [-0.005, 2.25]
+input_ns = [-0.020, 2.25]
 
 [[timing.port]]
 name = ["scan_out*"]
