@@ -76,8 +76,8 @@ $(top_route_results)/5_1_grt.odb: $(top_route_results)/4_cts.odb flow/route_ild_
 
 grt-ild_top: $(top_route_results)/5_1_grt.odb
 
-# Detailed route
-$(top_route_results)/5_2_route.odb: $(top_route_results)/5_1_grt.odb $(call top_route_force,route)
+# Detailed route, and hold repair on the routed layout
+$(top_route_results)/5_2_route.odb: $(top_route_results)/5_1_grt.odb flow/eco_ild_top.tcl $(call top_route_force,route)
 	$(top_route_make) do-5_2_route
 
 # Fill cells

@@ -32,8 +32,14 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_top.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# Detailed route and fill
+# Detailed route and fill, with the last hold misses repaired on the routed layout.
+# The flow clears its own repair margins before this stage, so the hook gets its own.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_ild_top.tcl
+export TOP_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export TOP_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export TOP_ECO_CORNERS = $(CORNERS)
+export TOP_RCX_RULES = $(RCX_RULES)
 
 # Final report: M8 and M9 get the resistance of the extraction rules, which the
 # platform leaves out, and the parasitics are read into each corner
