@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Reset from the top's reset synchronizer
-set_input_delay {*}$core -max 370 [get_ports rst_n]
+set_input_delay {*}$core -max 400 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Chunk and look-ahead from the capture FIFO heads
@@ -70,9 +70,9 @@ set_output_delay {*}$core -min 0 $registered_outputs
 
 # Scan ports, idle in this mode
 set_input_delay {*}$core -max 250 [get_ports scan_in*]
-# The top delivers scan_in up to 13 ps before its clock reference, and 12 ps more
-# leaves room for a rebuilt top.
-set_input_delay {*}$core -min -25 [get_ports scan_in*]
+# The top delivers scan_in up to 42 ps before the bank's clock reference at SS and
+# 26 ps at FF, and 13 ps more leaves room for a rebuilt top.
+set_input_delay {*}$core -min -55 [get_ports scan_in*]
 set_output_delay {*}$core -max 320 [get_ports scan_out*]
 # The top takes scan_out up to 10 ps before its clock reference, and 10 ps more
 # leaves room for a rebuilt top.

@@ -33,7 +33,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.370]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["in_seq*", "in_epoch*", "la_data*"]
@@ -83,7 +83,7 @@ output_ns = [0.0, 0.850]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.025, 0.250]
+input_ns = [-0.055, 0.250]
 output_ns = [-0.020, 0.320]
 
 # Shift budgets, a fifth of the tester period
@@ -97,5 +97,5 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [-0.025, 2.25]
+input_ns = [-0.055, 2.25]
 output_ns = [-0.020, 2.25]
