@@ -1,4 +1,4 @@
-Hold buffers of the top, runs T6 to T11
+Hold buffers of the top, runs T6 to T15
 =======================================
 
 Run T5 put the top on partitions rebuilt with their sign-off budgets and
@@ -167,3 +167,59 @@ above. Clocking the fetch capture registers earlier, within the sign-off's
 window around the mean, would take some of it, at the cost of hold at the
 lane banks' chunk inputs and setup at the capture's clock-gate enables. It
 was not tried.
+
+Hold repair on the routed layout
+--------------------------------
+
+Run T12 put run T11's flow on the partitions rebuilt with the budgets'
+margins (runs B18 and Q16). The flow's final report read one scan shift
+path at -6.6 ps at SS: ``g_thread[0].u_carry.entry_bytes[0][54]`` drives
+the scan input of ``entry_bytes[1][49]`` directly, and the two flops hang on
+clock branches that reach them 80 ps apart after extraction::
+
+   g_thread[0].u_carry.entry_bytes[1][49]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)  419.5  412.9   -6.6 (VIOLATED)
+
+Twenty-two endpoints read less than the 12 ps margin. The top's detailed
+route stage now ends with a repair on the routed layout
+(``flow/eco_ild_top.tcl``): it extracts the wires, reads the constraints,
+puts a delay cell before each endpoint under the margin whose setup slack
+is 60 ps or more, places the new cells with every other cell locked, and
+routes their nets again. The flow's own hold repair at that point added 839
+buffers for the same 22 endpoints, so it is not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partitions
+     - Buffers added after routing
+     - Setup (ps)
+     - Hold (ps)
+     - Hold buffers in all
+   * - T12
+     - B18, Q16
+     - none
+     - +28.0
+     - -6.6
+     - not counted
+   * - T13
+     - B18, Q16
+     - 22
+     - +28.0
+     - +12.1
+     - not counted
+   * - T14
+     - B18, Q17
+     - 4
+     - +14.9
+     - +12.0
+     - 5,281
+   * - T15
+     - B19, Q17
+     - see the release record
+     -
+     -
+     -
+
+Slack is from the flow's final report, and the hold buffers are counted by
+``make hold-causes``.

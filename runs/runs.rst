@@ -372,6 +372,156 @@ in the last column.
      - 0
      - same layouts as B13, Q9 and T4
      - ``r_release_1.rst``
+   * - B17
+     - ild_lane_bank
+     - routed, the budgets of its sign-off, ``scan_in`` hold budget -25 ps
+     - +20.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 
+     - ``r_release_2.rst``
+   * - Q13
+     - ild_queue
+     - routed, the budgets of its sign-off
+     - +22.6
+     - 0
+     - +11.5
+     - 237
+     - 0
+     - 
+     - ``r_queue_congestion.rst``
+   * - Q14
+     - ild_queue
+     - global route, density capped beside the register files' pins
+     - n/t
+     - n/t
+     - n/t
+     - 188
+     - n/r
+     - 
+     - ``r_queue_congestion.rst``
+   * - Q15
+     - ild_queue
+     - routed, hold padding moved above its own register file
+     - +20.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 
+     - ``r_queue_congestion.rst``
+   * - T6
+     - ild_top
+     - routed on B17 and Q13, flow of run T5
+     - -9.2
+     - n/c
+     - +8.0
+     - n/c
+     - 0
+     - 
+     - ``r_top_hold.rst``
+   * - T7 to T10
+     - ild_top
+     - routed on B17 and Q13, trials of the clock balance and the reference
+     - -9.3 to +26.6
+     - n/c
+     - -1.2 to +4.8
+     - n/c
+     - 0
+     - 
+     - ``r_top_hold.rst``
+   * - T11
+     - ild_top
+     - routed on B17 and Q15, tree balanced again on the global routes
+     - +22.6
+     - 0
+     - +8.7
+     - 35
+     - 0
+     - 
+     - ``r_top_hold.rst``
+   * - B18
+     - ild_lane_bank
+     - routed, budgets with margins
+     - +12.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 
+     - ``r_release_2.rst``
+   * - Q16
+     - ild_queue
+     - routed, budgets with margins; one byte-mask slew over its limit
+     - +15.3
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 
+     - ``r_release_2.rst``
+   * - T12
+     - ild_top
+     - routed on B18 and Q16
+     - +28.0
+     - 0
+     - -6.6
+     - 29
+     - 0
+     - 
+     - ``r_top_hold.rst``
+   * - T13
+     - ild_top
+     - T12 with hold repair on the routed layout
+     - +28.0
+     - 0
+     - +12.1
+     - 29
+     - 0
+     - 
+     - ``r_top_hold.rst``
+   * - Q17
+     - ild_queue
+     - routed, byte-mask hold buffers sized up
+     - +18.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 3,474 (60%)
+     - ``r_release_2.rst``
+   * - T14
+     - ild_top
+     - routed on B18 and Q17
+     - +14.9
+     - 0
+     - +12.0
+     - 27
+     - 0
+     - 
+     - ``r_top_hold.rst``
+   * - B19
+     - ild_lane_bank
+     - routed, ``scan_in`` hold budget -55 ps, reset 400 ps
+     - +9.7
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 5,723 (64%)
+     - ``r_release_2.rst``
+   * - T15
+     - ild_top
+     - routed on B19 and Q17
+     - +48.5
+     - 0
+     - +12.0
+     - 31
+     - 0
+     - 48,732 (83%)
+     - ``r_release_2.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -381,4 +531,6 @@ routing band above the core. Runs F1 and F2 time the routed top flat with both
 partitions, in both modes at SS and FF. Run B14 rebuilt run B13's layout byte for
 byte from a fresh clone, and runs B15 to T5 tried layouts on the corrected port
 budgets. Run V1 is the release build: every level from a fresh clone, signed off
-against the corrected budgets.
+against the corrected budgets. Runs B17 to T15 rebuilt every level on the budgets
+that its sign-off reads, with the queue's congestion, the top's hold buffers and
+the budgets' margins mended on the way; "n/c" means not counted.
