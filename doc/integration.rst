@@ -495,16 +495,16 @@ checked with flat timing (``make flat-timing``) before you change the design.
      - Hold at SS
    * - Lane bank inputs ``in_seq``, ``in_epoch``, ``la_data``, ``la_valid``,
        ``la_seq`` and ``la_epoch``
-     - 20 ps
-     - 20 ps
-     - 10 ps
-     - 40 ps
+     - 30 ps
+     - 25 ps
+     - 15 ps
+     - 45 ps
    * - Lane bank outputs ``wr_*``, ``stop``, ``stall``, ``rw_req`` and
        ``tail_count``, and the queue's inputs ``bank_wr_*``
-     - 20 ps
-     - 20 ps
-     - 10 ps
-     - 40 ps
+     - 30 ps
+     - 25 ps
+     - 15 ps
+     - 45 ps
    * - Every other partition pin
      - 10 ps
      - 10 ps
@@ -515,8 +515,10 @@ The margins cover the pins where the views read more slack than flat timing.
 The top drives two pins of a lane bank from one register (``in_seq`` with
 ``la_seq``, and ``in_epoch`` with ``la_epoch``), and inside the bank the two
 meet at one compare gate. Flat timing counts that gate's inputs as switching
-together, which costs up to 16.6 ps of setup at SS and 18.0 ps of hold at FF
-(37.3 ps at SS). A view times each of its pins alone, so it cannot show this.
+together, which cost up to 16.6 ps of setup at SS and 18.0 ps of hold at FF
+(37.3 ps at SS) in release 1.0, and up to 21.8 ps of setup at SS and 10.5 ps
+at FF in the ``shift`` mode of release 1.1. A view times each of its pins
+alone, so it cannot show this.
 The queue's view also has no path through the carry-to-sum arc of the full
 adders in its write level counters, and reads up to 8.9 ps more setup at
 ``bank_wr_*`` than the queue itself. On every other pin the views read at

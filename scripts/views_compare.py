@@ -14,7 +14,7 @@ CHECKS = (("SS", "setup_ps"), ("FF", "hold_ps"), ("FF", "setup_ps"), ("SS", "hol
 # Slack to keep on the views, from the integration notes: the groups where one register
 # drives two bank pins that meet at one gate, and every other group
 WIDE_GROUPS = ("sequence", "look_ahead", "registered", "bank_write")
-WIDE_MARGINS = {("SS", "setup_ps"): 20.0, ("FF", "hold_ps"): 20.0, ("FF", "setup_ps"): 10.0, ("SS", "hold_ps"): 40.0}
+WIDE_MARGINS = {("SS", "setup_ps"): 30.0, ("FF", "hold_ps"): 25.0, ("FF", "setup_ps"): 15.0, ("SS", "hold_ps"): 45.0}
 OTHER_MARGIN = 10.0
 
 
