@@ -37,7 +37,7 @@ set late_chunk_inputs [get_ports {in_seq* in_epoch* la_data*}]
 set_input_delay {*}$core -max 580 $late_chunk_inputs
 set_input_delay {*}$core -min 0 $late_chunk_inputs
 set look_ahead_inputs [get_ports {la_valid la_seq* la_epoch*}]
-set_input_delay {*}$core -max 600 $look_ahead_inputs
+set_input_delay {*}$core -max 560 $look_ahead_inputs
 set_input_delay {*}$core -min 0 $look_ahead_inputs
 set chunk_inputs [get_ports {in_data* in_parity*}]
 set_input_delay {*}$core -max 450 $chunk_inputs

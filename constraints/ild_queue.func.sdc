@@ -52,9 +52,9 @@ set_input_delay {*}$core -min 0 [get_ports redirect_offset*]
 
 # Decode ready, straight from the top pin
 set_input_delay {*}$core -max 650 [get_ports dec_ready]
-# The decode ready pin reaches the queue up to 32 ps before its clock reference at
-# SS, and 13 ps more leaves room for a rebuilt top.
-set_input_delay {*}$core -min -45 [get_ports dec_ready]
+# The decode ready pin reaches the queue up to 13 ps before its clock reference,
+# and 7 ps more leaves room for a rebuilt top.
+set_input_delay {*}$core -min -20 [get_ports dec_ready]
 
 # Decode window, gated by the reset, to the south edge pins
 set window_outputs [get_ports {dec_valid dec_tid dec_count* dec_data* dec_parity* dec_start* dec_end*}]
@@ -68,8 +68,7 @@ set_output_delay {*}$core -min 0 $registered_outputs
 
 # Scan ports, idle in this mode
 set_input_delay {*}$core -max 250 [get_ports scan_in*]
-# The top delivers scan_in up to 19 ps before the queue's reference at SS, and 16 ps
-# more leaves room for a rebuilt top.
-set_input_delay {*}$core -min -35 [get_ports scan_in*]
-set_output_delay {*}$core -max 350 [get_ports scan_out*]
+# The top keeps only 4 ps over 0 ps at scan_in, so 10 ps less leaves room for a rebuilt top.
+set_input_delay {*}$core -min -10 [get_ports scan_in*]
+set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

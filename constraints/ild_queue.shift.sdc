@@ -41,6 +41,6 @@ set_output_delay {*}$core -min 0 [all_outputs]
 
 # Ports wired to the top's pins, where the top's own share already takes a fifth
 set_input_delay {*}$core -max 2250 [get_ports {scan_in* redirect_* dec_ready}]
-set_input_delay {*}$core -min -45 [get_ports dec_ready]
-set_input_delay {*}$core -min -35 [get_ports scan_in*]
+set_input_delay {*}$core -min -20 [get_ports dec_ready]
+set_input_delay {*}$core -min -10 [get_ports scan_in*]
 set_output_delay {*}$core -max 2250 [get_ports {scan_out*}]

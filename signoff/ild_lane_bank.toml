@@ -43,7 +43,7 @@ input_ns = [0.0, 0.580]
 [[timing.port]]
 name = ["la_valid", "la_seq*", "la_epoch*"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["in_data*", "in_parity*"]

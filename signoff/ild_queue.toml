@@ -59,7 +59,7 @@ input_ns = [0.0, 0.830]
 [[timing.port]]
 name = ["dec_ready"]
 modes = ["func"]
-input_ns = [-0.045, 0.650]
+input_ns = [-0.020, 0.650]
 
 [[timing.port]]
 name = ["dec_valid", "dec_tid", "dec_count*", "dec_data*", "dec_parity*", "dec_start*", "dec_end*"]
@@ -74,12 +74,12 @@ output_ns = [0.0, 0.850]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [-0.035, 0.250]
+input_ns = [-0.010, 0.250]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.350]
+output_ns = [0.0, 0.300]
 
 # Shift budgets, a fifth of the tester period
 [[timing.port]]
@@ -97,12 +97,12 @@ input_ns = [0.0, 2.25]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [-0.035, 2.25]
+input_ns = [-0.010, 2.25]
 
 [[timing.port]]
 name = ["dec_ready"]
 modes = ["shift"]
-input_ns = [-0.045, 2.25]
+input_ns = [-0.020, 2.25]
 
 [[timing.port]]
 name = ["scan_out*"]
