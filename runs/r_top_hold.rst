@@ -1,4 +1,4 @@
-Hold buffers of the top, runs T6 to T15
+Hold buffers of the top, runs T6 to T17
 =======================================
 
 Run T5 put the top on partitions rebuilt with their sign-off budgets and
@@ -216,10 +216,46 @@ buffers for the same 22 endpoints, so it is not used.
      - 5,281
    * - T15
      - B19, Q17
-     - see the release record
-     -
-     -
-     -
+     - 12
+     - +48.5
+     - +12.0
+     - 4,448
+   * - T16
+     - B20, Q18
+     - 8
+     - -256.3
+     - +12.2
+     - not counted
+   * - T17
+     - B20, Q18, balance judged by slack
+     - 2
+     - +22.6
+     - +12.0
+     - 6,061
 
 Slack is from the flow's final report, and the hold buffers are counted by
 ``make hold-causes``.
+
+The balance and the fetch capture gates
+---------------------------------------
+
+Runs B20 and Q18 widened a few partition budgets further, and the top on
+them (run T16) missed setup by 256 ps at the flow's final report, from
+``fetch_valid[0]`` into the enable of
+``g_thread[0].u_capture.u_head_gate.u_icg_copy4``. The enable logic sits in
+the center column in every run, so the path crosses the die twice, but here
+the balance on the global routes had moved the gate copy up the tree: it was
+clocked 216 ps after the clock pin at SS, 155 ps before the port's reference
+register. Judged by skew alone, the balance kept a round in which the
+estimated worst setup slack went from -8.3 ps to -69.3 ps. Judged by the
+total slack of the failing ends (run T17), it kept no round of the core
+clock, and the top closed at +22.6 ps with 6,061 hold buffers, as many as
+before the fix.
+
+The release keeps the partitions of runs B19 and Q17 and the balance judged
+by skew, which gives run T15: 4,448 hold buffers (3,725 on the fetch inputs),
+setup +48.5 ps and hold +12.0 ps. The balance stays a weakness: a change to
+the partitions' views can move the top's placement and the gate copies'
+clocks, and the setup check of the fetch gates' enables then decides. A top
+that keeps the gate copies of each capture bank at one depth of the tree
+would remove it, and was not tried.

@@ -522,6 +522,46 @@ in the last column.
      - 0
      - 48,732 (83%)
      - ``r_release_2.rst``
+   * - B20
+     - ild_lane_bank
+     - routed, look-ahead budget 600 ps; one port without its buffer
+     - +22.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 5,729 (64%)
+     - ``r_top_hold.rst``
+   * - Q18
+     - ild_queue
+     - routed, wider ``dec_ready``, ``scan_in`` and ``scan_out`` budgets
+     - +16.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,482 (60%)
+     - ``r_top_hold.rst``
+   * - T16
+     - ild_top
+     - routed on B20 and Q18
+     - -256.3
+     - n/c
+     - +12.2
+     - 26
+     - 0
+     - 48,873 (84%)
+     - ``r_top_hold.rst``
+   * - T17
+     - ild_top
+     - routed on B20 and Q18, balance judged by slack
+     - +22.6
+     - 0
+     - +12.0
+     - 26
+     - 0
+     - 
+     - ``r_top_hold.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -531,6 +571,6 @@ routing band above the core. Runs F1 and F2 time the routed top flat with both
 partitions, in both modes at SS and FF. Run B14 rebuilt run B13's layout byte for
 byte from a fresh clone, and runs B15 to T5 tried layouts on the corrected port
 budgets. Run V1 is the release build: every level from a fresh clone, signed off
-against the corrected budgets. Runs B17 to T15 rebuilt every level on the budgets
+against the corrected budgets. Runs B17 to T17 rebuilt every level on the budgets
 that its sign-off reads, with the queue's congestion, the top's hold buffers and
 the budgets' margins mended on the way; "n/c" means not counted.
