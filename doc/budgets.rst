@@ -19,8 +19,8 @@ level, not from the clock pin. The constraint files take that reference from
 the sign-off procedure ``at_mean_arrival``, which names the register whose
 clock arrives nearest the mean. The timer then counts a setup budget from that
 register's late arrival and a hold budget from its early arrival, both with the
-5% derate. In the queue at FF the reference is ``u_out.or_q[339]``, with an
-early arrival of 89.3 ps and a late arrival of 104.1 ps. In synthesis the
+5% derate. In the queue at FF the reference is ``u_out.or_q[278]``, with an
+early arrival of 90.8 ps and a late arrival of 107.9 ps. In synthesis the
 estimate of the tree depth is set to zero for the same reason.
 
 In functional mode the core clock period is 1111 ps and the setup uncertainty
@@ -44,16 +44,24 @@ setup slack by the same amount, so the needed budget does not depend on the
 budget that was timed.
 
 The hold budget of a port is a minimum delay of 0 ps, in both modes and at SS
-and FF, but for three ports wired to the top's pins, where the top delivers
-earlier: the lane bank's ``scan_in`` (-25 ps) and ``scan_out`` (-10 ps), and
-the queue's ``dec_ready`` (-5 ps). The largest minimum delay that the top
-keeps is the hold margin at 0 ps. A negative hold margin means that the top
-delivers the input earlier than the partition alone assumes. Every hold
-budget must keep a margin of 0 ps or more, at every instance, in both modes
-and at SS and FF, and ``make budget-table`` fails where one does not. The driver is 14 to 22 ps at FF on the scan
-inputs, which see the largest load. The views of the partitions are written
-without the driver, and the section Queue inputs on the fast view gives what
-the top guarantees in its place.
+and FF, except at four ports wired to the top's pins, where the top delivers
+or takes the signal earlier: the lane bank's ``scan_in`` (-55 ps) and
+``scan_out`` (-20 ps), and the queue's ``dec_ready`` (-20 ps) and ``scan_in``
+(-10 ps). The top pads such a port for hold against the partition's timing
+view and stops at its own hold margin of 12 ps. It therefore delivers the
+input at about the budget less the partition's own hold slack above those
+12 ps. That slack is largest at SS, which is why the SS figures set these hold
+budgets.
+
+The needed hold budget is the largest minimum delay that the top keeps, and
+the hold margin is the needed hold budget less the budget. A negative hold
+margin means that the top delivers the input earlier than the partition alone
+assumes. Every hold budget must keep a margin of 0 ps or more, at every
+instance, in both modes and at SS and FF, and ``make budget-table`` fails
+where one does not. The driver adds the most on the scan inputs, which see
+the largest load. The views of the partitions are written without the driver,
+and the section Queue inputs on the fast view gives what the top guarantees
+in its place.
 
 All four banks share one netlist and one pin plan, so one budget serves all
 of them. The outer banks (``u_bank0`` and ``u_bank3``) are farthest from the
@@ -63,10 +71,11 @@ set the budget of the chunk data. Each derivation below gives both, outer
 first.
 
 The figures in the derivations come from ``make port-timing`` on the layouts
-of run F2, timed with the budgets given here. The release build V1 rebuilt the
-same layouts byte for byte, and its run of ``make port-timing budget-table``
-wrote the generated tables in the section Budgets against flat timing, with
-the top's pins counted from the top's own reference. Times are in ps from the partition's reference register.
+of release 1.1 (runs B19, Q17 and T15), which are built and timed with the
+budgets given here. The same run of ``make budget-table`` writes the generated
+tables in the section Budgets against flat timing, with the top's pins counted
+from the top's own reference. Times are in ps from the partition's reference
+register.
 
 Lane bank
 ---------
@@ -83,7 +92,7 @@ Lane bank
    * - Reset
      - ``rst_n``
      - in
-     - 350
+     - 400
      - 0
      - Reset synchronizer in the center column. The bank builds its own
        reset tree.
@@ -98,7 +107,7 @@ Lane bank
    * - Look-ahead
      - ``la_valid``, ``la_seq``, ``la_epoch``
      - in
-     - 520
+     - 560
      - 0
      - FIFO head of the thread, across the pair
    * - Chunk
@@ -128,7 +137,7 @@ Lane bank
    * - Entry
      - ``ent_valid``, ``ent_seq``, ``ent_offset``
      - in
-     - 850
+     - 730
      - 0
      - Resolver in the center column
    * - Exit map
@@ -147,13 +156,13 @@ Lane bank
      - ``scan_in``
      - in
      - 250
-     - 0
+     - -55
      - Top scan pins on the east edge
    * - Scan out
      - ``scan_out``
      - out
-     - 250
-     - 0
+     - 320
+     - -20
      - Top scan pins, with the top's own output budget of 100 ps
 
 For an input, the producer share is the arrival at the output of the top
@@ -164,7 +173,7 @@ or pin at the top. The needed budget is not exactly P + C, because the two
 sessions count the clock and the driver differently. The bank alone adds the
 driver's delay and counts from its reference register, while flat timing
 follows the whole launch and capture clock paths with their derates. On the
-bank's inputs the needed budget lies between 1 ps below and 29 ps above
+bank's inputs the needed budget lies between 14 ps below and 43 ps above
 P + C. The difference was not broken down further.
 
 .. list-table:: Setup at SS, ``func`` mode, outer and inner banks
@@ -177,125 +186,131 @@ P + C. The difference was not broken down further.
      - Budget
      - Left
    * - Reset
-     - 49, 53
-     - 254 (6), 217 (5)
-     - 324, 290
-     - 350
-     - 26, 60
+     - 19, 24
+     - 314 (10), 212 (6)
+     - 336, 240
+     - 400
+     - +64.4, +160.5
    * - Sequence
-     - 48, 83
-     - 477 (10), 384 (8)
-     - 547, 495
+     - 47, 50
+     - 436 (9), 339 (7)
+     - 493, 432
      - 580
-     - 33, 85
+     - +87.1, +147.8
    * - Look-ahead
-     - 49, 63
-     - 414 (9), 347 (8)
-     - 492, 436
-     - 520
-     - 28, 84
+     - 76, 72
+     - 464 (10), 335 (7)
+     - 555, 422
+     - 560
+     - +4.9, +138.5
    * - Chunk
-     - 82, 135
-     - 70 (2), 271 (6)
-     - 172, 415
+     - 54, 45
+     - 73 (2), 326 (7)
+     - 140, 389
      - 450
-     - 278, 35
+     - +309.7, +61.0
    * - Epoch
-     - 70, 73
-     - 117 (3), 116 (3)
-     - 210, 213
+     - 39, 18
+     - 131 (4), 147 (4)
+     - 179, 177
      - 300
-     - 90, 87
+     - +120.6, +123.0
    * - Dispatch
-     - 74, 93
-     - 575 (13), 369 (9)
-     - 656, 472
+     - 84, 81
+     - 523 (14), 385 (12)
+     - 605, 464
      - 800
-     - 144, 328
+     - +194.9, +336.1
    * - Mate stall
-     - 49, 78
-     - 101 (3), 101 (3)
-     - 159, 184
+     - 99, 91
+     - 53 (2), 49 (2)
+     - 152, 142
      - 350
-     - 191, 166
+     - +197.5, +208.2
    * - Entry
-     - 73, 87
-     - 619 (16), 607 (15)
-     - 691, 698
-     - 850
-     - 159, 152
+     - 42, 32
+     - 584 (12), 575 (13)
+     - 612, 616
+     - 730
+     - +117.5, +113.8
    * - Exit map
-     - 214, 204
-     - 656 (18), 651 (19)
-     - 704, 698
+     - 194, 210
+     - 675 (17), 641 (19)
+     - 729, 718
      - 820
-     - 116, 122
+     - +90.7, +101.7
    * - Registered
-     - 128, 121
-     - 784 (19), 783 (19)
-     - 816, 798
+     - 151, 151
+     - 746 (21), 778 (22)
+     - 786, 824
      - 850
-     - 34, 52
+     - +63.9, +26.2
    * - Scan in
-     - 100, 110
-     - 107 (3), 83 (2)
-     - 218, 205
+     - 73, 68
+     - 47 (1), 47 (1)
+     - 117, 113
      - 250
-     - 32, 45
+     - +133.0, +136.5
    * - Scan out
-     - 313, 132
-     - 43 (1), 120 (3)
-     - 180, 229
-     - 250
-     - 70, 21
+     - 165, 167
+     - 71 (2), 101 (3)
+     - 208, 248
+     - 320
+     - +112.2, +72.1
 
 The sequence and epoch bits of a thread come from one set of registers that
 feeds both banks of the thread, the carry decoder and the resolver through a
-single buffer tree. The bus table counts up to nine repeaters in series to
-the outer banks. ``in_epoch[0]`` of ``u_bank0`` leaves its register at 48 ps
-and needs 477 ps of the tree, so the outer bank needs 547 ps and 580 ps leaves
-33 ps. The look-ahead bytes (``la_data``) are the mate's head bytes and cross
-the north strip over the gap between the mates, which brings them to 537 ps at
-the outer banks, so they share the budget of the sequence bits. The worst bit
-of ``la_valid``, ``la_seq`` and ``la_epoch`` passes one cell fewer, and 520 ps
-leaves 28 ps over the outer banks' 492 ps.
+single buffer tree. On the inner banks they set the group's figure.
+``in_epoch[2]`` of ``u_bank2`` leaves its register at 50 ps and passes seven
+cells (338 ps), and those banks need 432 ps. The look-ahead bytes
+(``la_data``) are the mate's head bytes and share the budget of the sequence
+bits. On the outer banks they set the group's figure. ``la_data[104]`` of
+``u_bank0`` leaves ``head_data[232]`` of the thread's capture FIFO at 47 ps and
+passes nine cells (436 ps), so the outer banks need 493 ps and 580 ps leaves
+87.1 ps. ``la_valid`` of ``u_bank3`` leaves the FIFO's count register at
+76 ps and passes ten cells (464 ps). The outer banks need 555 ps, so the
+look-ahead budget of 560 ps leaves 4.9 ps.
 
 The chunk data of the outer banks drops straight into the north edge through
-two cells and needs 172 ps. The inner banks need more. ``in_data[107]`` of
-``u_bank1`` leaves ``head_data[235]`` at 135 ps and passes six cells (271 ps)
-to its pin, although that register sits above the bank. The cause of the
-longer route was not traced. The inner banks need 415 ps, so the chunk budget
-of 450 ps is set by them and leaves 35 ps.
+two cells and needs 140 ps. The inner banks need more. ``in_data[104]`` of
+``u_bank1`` leaves the same ``head_data[232]`` at 45 ps and passes seven cells
+(326 ps) to its pin. The cause of the longer route was not traced. The inner
+banks need 389 ps, so the chunk budget of 450 ps is set by them and leaves
+61.0 ps.
 
-The reset comes from the synchronizer in the center column, 49 ps after the
-reference, and runs through five or six cells to the bank, 254 ps to the
-outer banks. 350 ps leaves 26 ps. ``epoch_now`` passes three cells and needs
-213 ps, and its budget of 300 ps keeps 87 ps.
+The reset comes from the synchronizer in the center column, 19 ps after the
+reference, and runs through ten cells to ``u_bank0``, 314 ps. The outer banks
+need 336 ps, so the budget of 400 ps leaves 64.4 ps there, and the inner banks
+keep 160.5 ps. ``epoch_now`` passes four cells and needs 179 ps, and its
+budget of 300 ps keeps 120.6 ps.
 
 The scan ports have no functional data. The top's own scan inputs take 100 ps
-of the cycle, and the route from the east-edge pins through two or three
-cells brings the bank's ``scan_in`` to 218 ps. A scan output must reach the
+of the cycle, and the route from the east-edge pins through one cell brings
+the bank's needed ``scan_in`` budget to 117 ps. A scan output must reach the
 top pin 100 ps before the top's capture as well, so its outside share is the
-route and those 100 ps, 180 ps from the outer banks and 229 ps from the inner
-ones. Both budgets are 250 ps.
+route and those 100 ps, 208 ps from the outer banks and 248 ps from the inner
+ones. The budgets of 250 and 320 ps leave 133.0 and 72.1 ps.
 
-The budgets of the dispatch, the mate stall, the entry offsets, the exit maps
-and the registered outputs were not changed, because each keeps 34 ps or more
-over what the top needs.
+The registered outputs of the inner banks keep 26.2 ps. ``stop`` of
+``u_bank2`` passes 22 cells on its way to the capture FIFO head of its thread.
+The dispatch, the mate stall, the entry offsets and the exit maps keep 90.7 ps
+or more over what the top needs.
 
 The resolver round trip is the one path that crosses the top twice in a cycle.
-The exit map leaves the outer bank's driver at 214 ps, and the middle channel
-and the carry decoder take 656 ps through 18 cells to the decoder's register,
-an outside delay of 704 ps against the output budget of 820 ps. The entry
-offset leaves the resolver at 73 ps and takes 619 ps through 16 cells back to
-the outer bank's pin, so the banks need 698 ps at most against 850 ps.
+The exit map leaves the outer bank's driver at 194 ps, and the middle channel
+and the carry decoder take 675 ps through 17 cells to the decoder's register,
+an outside delay of 729 ps against the output budget of 820 ps. The entry
+offset leaves the resolver at 32 to 42 ps and takes up to 584 ps through 12
+to 13 cells back to the bank's pin, so the banks need 616 ps at most against
+730 ps.
 
-The hold side needs no more than the 0 ps minimum, except on the scan ports.
-The earliest paths into the chunk of the outer banks pass one cell, and the
-top keeps 5 ps over the minimum there. ``scan_in`` of ``u_bank0`` reads 0.4 ps
-less hold flat than alone at FF, and ``scan_out`` of ``u_bank1`` 8.4 ps less
-(10.2 ps at SS). Both ports are wired to top pins, and the section Budgets
-against flat timing explains how the flat reference moves them.
+Every bank hold budget keeps a margin of 0 ps or more, and the least are at FF.
+They are those of the outer banks' chunk inputs (+17.8 ps), the inner banks'
+registered outputs (+18.4 ps) and ``scan_out`` (+21.0 ps). At SS every bank
+hold margin is 44.0 ps or more. ``scan_in`` keeps 39.7 ps at FF and 44.0 ps
+at SS at its budget of -55 ps, and the top delivers it up to 14 ps before the
+reference at FF and 9 ps before it at SS. The section Budgets against flat
+timing gives every hold margin.
 
 Queue
 -----
@@ -330,7 +345,7 @@ Queue
    * - Redirect valid
      - ``redirect_valid``
      - in
-     - 700
+     - 710
      - 0
      - West-edge pins, with the top's input budget of 600 ps
    * - Redirect offset
@@ -342,8 +357,8 @@ Queue
    * - Decode ready
      - ``dec_ready``
      - in
-     - 630
-     - 0
+     - 650
+     - -20
      - South-edge pin, with the top's input budget of 560 ps
    * - Window
      - ``dec_valid``, ``dec_tid``, ``dec_count``, ``dec_data``,
@@ -362,12 +377,12 @@ Queue
      - ``scan_in``
      - in
      - 250
-     - 0
+     - -10
      - Top scan pins on the east edge
    * - Scan out
      - ``scan_out``
      - out
-     - 280
+     - 300
      - 0
      - Top scan pins, with the top's own output budget of 100 ps
 
@@ -381,97 +396,97 @@ Queue
      - Budget
      - Left
    * - Reset
-     - 41
-     - 21 (1)
-     - 127
+     - 2
+     - 40 (2)
+     - 168
      - 250
-     - 123
+     - +82.0
    * - Bank write
-     - 85
-     - 201 (5)
-     - 295
-     - 400
-     - 105
-   * - Injection
-     - 95
-     - 187 (4)
+     - 51
+     - 215 (5)
      - 284
      - 400
-     - 116
+     - +116.4
+   * - Injection
+     - 35
+     - 232 (5)
+     - 278
+     - 400
+     - +122.3
    * - Redirect valid
-     - 594
-     - 85 (3)
-     - 699
-     - 700
-     - 1
+     - 546
+     - 102 (4)
+     - 670
+     - 710
+     - +40.0
    * - Redirect offset
-     - 591
-     - 203 (5)
-     - 821
+     - 545
+     - 202 (5)
+     - 770
      - 830
-     - 9
+     - +60.2
    * - Decode ready
-     - 562
-     - 39 (1)
-     - 623
-     - 630
-     - 7
+     - 514
+     - 36 (1)
+     - 576
+     - 650
+     - +74.2
    * - Window
-     - 245
-     - 138 (3)
-     - 397
+     - 222
+     - 196 (5)
+     - 465
      - 480
-     - 83
+     - +15.2
    * - Status
-     - 136
-     - 443 (13)
-     - 493
+     - 147
+     - 513 (15)
+     - 585
      - 850
-     - 357
+     - +265.2
    * - Scan in
-     - 91
-     - 136 (3)
-     - 230
+     - 44
+     - 166 (4)
+     - 171
      - 250
-     - 20
+     - +78.9
    * - Scan out
-     - 248
-     - 133 (3)
-     - 265
-     - 280
-     - 15
+     - 270
+     - 172 (4)
+     - 327
+     - 300
+     - -26.9
 
-The needed budget of the queue's inputs lies between 2 and 27 ps above P + C,
-for the reasons given for the bank. The reset is the exception, 65 ps above,
-because its worst path runs on through the reset gate to the decode window
-outputs.
+The needed budget of the queue's inputs lies between 39 ps below and 26 ps
+above P + C, for the reasons given for the bank. The reset is the exception,
+126 ps above, because its worst path runs on through the reset gate to the
+decode window outputs.
 
 The redirect and ``dec_ready`` start at top pins, so their producer share is
 the top's own input budget, counted from the top's reference and moved to the
-queue's (600 ps becomes 591 to 594 ps, and 560 ps becomes 562 ps). The
-redirect then runs about 200 um from the west edge along the middle channel,
-mostly on M6. ``redirect_valid[1]`` reaches the output register select through
-three cells and needs 699 ps, so 700 ps leaves 1 ps. The offset bits go on to
-the read pointers through four or five cells and need 821 ps, and 830 ps
-leaves 9 ps. ``dec_ready`` passes its port buffer alone and needs 623 ps
-against 630 ps.
+queue's (600 ps becomes 545 to 546 ps, and 560 ps becomes 514 ps).
+``redirect_valid`` passes four cells and needs 670 ps, so 710 ps leaves
+40.0 ps. The offset bits pass five cells and need 770 ps, and 830 ps leaves
+60.2 ps. ``dec_ready`` passes its port buffer alone and needs 576 ps against
+650 ps.
 
 The decode window leaves the queue through the reset gate, so ``rst_n``
 reaches the window outputs without a register. That path keeps
 1081 - 250 - 480 = 351 ps inside the queue. The window's outside share is the
-route to the south-edge pins (138 ps through three cells) and the top's output
-budget of 420 ps, which counts from the top's reference, and it needs 397 ps
+route to the south-edge pins (196 ps through five cells) and the top's output
+budget of 420 ps, which counts from the top's reference, and it needs 465 ps
 of the 480 ps.
 
-The queue's scan inputs come from the top's east-edge pins at 91 ps and need
-136 ps of route through three repeaters. The scan outputs leave the last
-register of a chain at 248 ps and take 133 ps to the pins before the top's own
-100 ps. The budgets of 250 and 280 ps leave 20 and 15 ps.
+The queue's scan inputs come from the top's east-edge pins at 44 ps and need
+166 ps of route through four cells. The scan outputs reach the queue's pins at
+270 ps and take 172 ps through four cells to the top's pins, before the top's
+own 100 ps. The scan input budget of 250 ps leaves 78.9 ps. The scan output
+needs 327 ps, so its budget of 300 ps is 26.9 ps short.
 
-On the flat reference every queue input keeps 7.7 ps or more of hold margin
-at 0 ps, and the window outputs keep none to spare (0.0 ps at FF). The section
-Where the budgets are kinder gives the hold margins on the top's own
-reference, where ``dec_ready`` keeps none.
+The least hold margins of the queue are those of ``dec_ready`` (-11.9 ps at
+SS, +10.8 ps at FF), ``scan_in`` (-9.2 ps at SS, +6.0 ps at FF) and
+``redirect_valid`` (+8.6 ps at SS, +23.4 ps at FF). The top delivers
+``dec_ready`` 34 ps before the reference at SS, 14 ps before its budget of
+-20 ps. The section Where the budgets are kinder lists every negative margin.
 
 Queue inputs on the fast view
 -----------------------------
@@ -479,8 +494,8 @@ Queue inputs on the fast view
 The queue's Liberty views hold each input's hold check against the clock pin
 ``clk``. The check is the late clock latency to the capturing register plus
 its hold time, less the early path from the pin, both derated. The views are
-written without the outside driver. If you time the fast view with the
-budget's minimum of 0 ps from the reference register, ``scan_in[1]`` misses
+written without the outside driver. If you time the fast view with a
+minimum of 0 ps from the reference register, ``scan_in[1]`` misses
 hold by 8.7 ps and ``scan_in[0]`` by 6.3 ps, because each reaches the ``SI``
 pin of a register in ``u_out`` (clocked 18 ps after the reference) through
 the port buffer alone. The slow view misses by 14.9 ps on the same pins. The
@@ -568,10 +583,11 @@ the sign-off of the top counts them), and the routed top timed on the views.
 The two agree within 0.7 ps. The view hold is the worst hold of the group on
 the view alone with the minimums of the table (``make view-hold-ild_queue-FF``
 and ``-SS`` with ``VIEW_MIN_INPUT``). Every minimum lies below the earliest
-arrival, so the statement holds on the layouts of run F2 with the corrected
-budgets. The least room is at ``scan_in`` at FF, where the earliest arrival
+arrival. The least room is at ``scan_in`` at FF, where the earliest arrival
 is 4.4 ps above its minimum and the fast view 3.3 ps above hold. The fast view
-hold at ``dec_ready`` is +41.5 ps at 0 ps, so that pin needs no minimum.
+hold at ``dec_ready`` is +41.5 ps at 0 ps, so that pin needs no minimum. The
+figures of this section come from the layouts of run F2 and were not taken
+again on the layouts of release 1.1.
 
 Top level
 ---------
@@ -629,18 +645,14 @@ and splits the worst path through each bit at the partition pin.
 ``make budget-table`` then sets each budget beside the flat slack and fails if
 any margin is negative.
 
-Flat timing counts the top's port budgets from the mean over every register,
-the partitions' among them, while the top's own constraints and the sign-off
-count them from the top's registers. At FF the flat reference
-(``u_bank2/g_lane[0].u_lane.body[26]``, early 195.7 ps) is 12.7 ps later than
-the top's own (``g_thread[0].u_capture.second_data[255]``, early 183.1 ps).
-This moves only the groups wired to top pins (``redirect_*``, ``dec_ready``,
-the decode window and the scan ports). Their flat hold reads about 12 ps
-better at the inputs and worse at the outputs, and their flat setup about 5 ps
-worse at the inputs, than on the top's own reference. You can give the flat
-sessions the top's constraints resolved on its own reference by setting
-``port_flat_sdc`` (a function of the mode and the corner) on the make command
-line.
+Flat timing alone would count the top's port budgets from the mean over every
+register, the partitions' among them, while the top's own constraints and the
+sign-off count them from the top's registers. This moves only the groups
+wired to top pins (``redirect_*``, ``dec_ready``, the decode window and the
+scan ports). The flat sessions therefore read the top's constraints resolved
+on the top's own reference register, as the sign-off of the top counts them.
+You can give them other constraints by setting ``port_flat_sdc`` (a function
+of the mode and the corner) on the make command line.
 
 .. budget table begin
 
@@ -874,27 +886,32 @@ Port group           Budget (ps)  Late SS  Early FF  Early SS
 Where the budgets are kinder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the layouts of run V1, with the top's pins counted from the top's own
-reference, every setup budget in both modes is no kinder than flat timing, at
-SS and FF and in every instance. The least setup margins are
-``redirect_valid`` (+5.7 ps), ``dec_ready`` (+12.2 ps) and
-``redirect_offset`` (+13.6 ps) in the queue, and the look-ahead controls
-(+27.7 ps) and reset (+26.2 ps) of the outer banks.
+On the layouts of release 1.1 three budgets of the queue are kinder than flat
+timing, and ``make budget-table`` fails on them:
 
-One hold budget remains kinder than flat timing, on a bank port wired to top
-pins: ``scan_in``, by 13.0 ps in ``u_bank0``, 4.4 ps in ``u_bank1``, 7.4 ps in
-``u_bank2`` and 8.3 ps in ``u_bank3``, at FF and in both modes. The bank's
-scan inputs arrive up to 9 ps before the reference even without the driver,
-and flat hold there is met at +7.6 ps or more, so the assembled design is
-safe, but the bank alone assumes an earliest arrival that the top does not
-keep.
+* ``dec_ready``, hold -11.9 ps at SS in both modes, where the top delivers the
+  input 34 ps before the reference against the budget of -20 ps,
+* ``scan_in``, hold -9.2 ps at SS in both modes. The top delivers it 2 ps
+  after the reference, later than the budget of -10 ps, but the driver with
+  which the queue is timed alone adds 20.8 ps to its hold slack there,
+* ``scan_out``, setup -26.9 ps at SS in ``func`` mode, where the top needs
+  327 ps against the budget of 300 ps. In ``shift`` mode it keeps 23.1 ps.
 
-The minimum delays of the bank's ``scan_out`` (-10 ps) and of the queue's
-``dec_ready`` (-5 ps) are set so, and the signed-off layouts meet them. The
-bank's ``scan_in`` keeps a minimum of 0 ps: at the -15 ps it needs, the bank
-alone would miss hold by about 6 ps, so it needs a delay cell on each scan
-input, which means a new bank layout. That item stays open in the pending
-list, with flat hold met at +7.6 ps.
+At FF ``dec_ready`` and ``scan_in`` keep +10.8 and +6.0 ps of hold. Every
+other margin is 0 ps or more. The least other setup margins are those of the
+bank's look-ahead controls (+4.9 ps, outer banks) and of the queue's decode
+window (+15.2 ps). The least other hold margins are those of the queue's
+``redirect_valid`` (+8.6 ps at SS) and of the bank's chunk inputs (+17.8 ps at
+FF).
+
+The top is built and its hold repaired on the partitions' timing views, and a
+view carries the partition's real timing, not its budget. Where a partition
+keeps slack beyond its budget, most of all at SS for hold, the top is free to
+deliver a signal past the budget while flat timing is met. Widening these
+budgets to what the top delivers moved the top's placement and broke its setup
+in a trial (record Hold buffers of the top, run T16), so they stay listed as
+open. A flow that times the top's paths into the partition pins against the
+budgets would close them, and it was not built.
 
 Budgets of the layouts
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -902,10 +919,8 @@ Budgets of the layouts
 Synthesis, placement, the clock tree's repair, routing and the timing views
 of each partition read the budgets of this document, in
 ``constraints/LEVEL.func.sdc``, and its sign-off and hand-off read the same
-file and ``constraints/LEVEL.shift.sdc``. No layout is built with a kinder or
-a stricter figure. Release 1.0 built its partitions with earlier, kinder
-budgets (the record "Layouts on the corrected port budgets"); release 1.1
-rebuilt them on these.
+file and ``constraints/LEVEL.shift.sdc``. Every layout is built with these
+budgets.
 
 Crossings and resets
 --------------------
@@ -927,8 +942,9 @@ budget of 0 ps. In the partitions every port but the clock and the test
 controls has the same budgets, ``rst_n`` included, with one exception. A port
 wired straight to a top pin (the scan ports of both partitions, and the
 redirect and ``dec_ready`` of the queue) follows the top's own 2000 ps share
-and the route from the pin, so its budget is 2250 ps. The route needs 63 to
-221 ps, as the table below shows, and the budget leaves 29 ps or more.
+and the route from the pin, so its budget is 2250 ps. The route needs 14 to
+227 ps, as the table below shows. The budget leaves 23.1 ps at the queue's
+``scan_out`` and 80.2 ps or more at every other port.
 
 .. list-table:: Setup at SS, ``shift`` mode, ports wired to top pins
    :header-rows: 1
@@ -940,47 +956,47 @@ and the route from the pin, so its budget is 2250 ps. The route needs 63 to
      - Budget
      - Left
    * - Bank ``scan_in``, outer and inner
-     - 2000, 2010
-     - 107 (3), 83 (2)
-     - 2118, 2105
+     - 1973, 1968
+     - 47 (1), 47 (1)
+     - 2017, 2014
      - 2250
-     - 132, 145
+     - +233.0, +236.5
    * - Bank ``scan_out``, outer and inner
-     - 313, 132
-     - 43 (1), 120 (3)
-     - 2080, 2129
+     - 165, 167
+     - 71 (2), 101 (3)
+     - 2108, 2148
      - 2250
-     - 170, 121
+     - +142.2, +102.1
    * - Queue ``redirect_valid``
-     - 1994
-     - 85 (3)
-     - 2099
+     - 1946
+     - 102 (4)
+     - 2070
      - 2250
-     - 151
+     - +180.0
    * - Queue ``redirect_offset``
-     - 1991
-     - 203 (5)
-     - 2221
+     - 1945
+     - 202 (5)
+     - 2170
      - 2250
-     - 29
+     - +80.2
    * - Queue ``dec_ready``
-     - 2002
-     - 39 (1)
-     - 2063
+     - 1954
+     - 36 (1)
+     - 2016
      - 2250
-     - 187
+     - +234.2
    * - Queue ``scan_in``
-     - 1991
-     - 136 (3)
-     - 2130
+     - 1944
+     - 166 (4)
+     - 2071
      - 2250
-     - 120
+     - +178.9
    * - Queue ``scan_out``
-     - 248
-     - 133 (3)
-     - 2165
+     - 270
+     - 172 (4)
+     - 2227
      - 2250
-     - 85
+     - +23.1
 
-Every other port between the partitions needs at most 816 ps in this mode, as
-in the ``func`` mode, and keeps 1184 ps or more of its 2000 ps.
+Every other port between the partitions needs at most 824 ps in this mode, as
+in the ``func`` mode, and keeps 1176.2 ps or more of its 2000 ps.
