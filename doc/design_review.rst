@@ -245,11 +245,14 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        Each partition met its budgets alone and the assembled design met
        timing, so no path failed, but a budget no longer guarded it.
      - Every budget is derived from the producer's share and the top's cells
-       and wire on the way (budget document), and the sign-off and hand-off
-       constraints carry the corrected budgets. The signed-off layouts meet
-       them, and the flow keeps building those layouts (runs B15 to T5 show
-       why). The bank's ``scan_in`` hold budget stays 13 ps kinder, listed
+       and wire on the way (budget document). From release 1.1 each
+       partition's synthesis, layout, sign-off and hand-off read the same
+       budgets, with margins over what the rebuilt top delivers, and the
+       bank's ``scan_in`` hold budget is -55 ps, which the bank meets. Three
+       queue budgets stay kinder at SS (``dec_ready`` and ``scan_in`` hold,
+       ``scan_out`` setup), because the top is repaired against the queue's
+       real timing on its views, not against its budgets; they are listed
        as open.
-     - ``make port-timing budget-table``, the release build's sign-off
-     - passes but for the listed ``scan_in`` hold budget
+     - ``make port-timing budget-table``, the release 1.1 build's sign-off
+     - passes but for the three listed queue budgets
 
