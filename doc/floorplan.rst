@@ -19,8 +19,8 @@ into the macro set right below it. Thread ``t`` owns banks ``2t`` (even chunks)
 and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
-The numbers below come from the routed layouts of runs B13 (lane bank), Q9
-(queue) and T4 (top) and from the placements under them. You change the
+The numbers below come from the routed layouts of runs B19 (lane bank), Q17
+(queue) and T15 (top) and from the placements under them. You change the
 outline in ``flow/floorplan.mk``, and every level and hook reads it from there.
 
 Strip
@@ -59,7 +59,7 @@ and along the middle channel, where the exit maps arrive, and their paths
 crossed the banks up to four times. ``flow/fence_ild_top.tcl`` therefore holds
 them in the center column, from the middle channel to the north edge, during
 global placement (a fence of 27.96 x 114.13 um, with 11,959 cells and
-1,750.5 um2 in it in run T4). The fence takes their registers and every cell
+1,750.5 um2 in it in run T15). The fence takes their registers and every cell
 whose loads lie only among them. It is released after global placement
 (``flow/fence_release.tcl``), so that repair and legalization move cells
 freely.
@@ -76,25 +76,25 @@ Partition sizes
 A partition's core is its placed cell area over its target utilization.
 Placed area is the synthesized area, plus the scan flops' growth, the tap and
 end cells, and what placement repair adds. The placed figures are those of
-runs B13 (the placement of P3) and Q9. The scan twin of a plain flop
-(``SDFHx1`` for ``DFFHQNx1``) is 0.0729 um2 larger.
+runs B19 and Q17. The scan twin of a plain flop (``SDFHx1`` for
+``DFFHQNx1``) is 0.0729 um2 larger.
 
 .. table:: Core of each partition from its cell area
 
    =========================  ==================  ======================
    Figure                     ``ild_lane_bank``   ``ild_queue``
    =========================  ==================  ======================
-   cells after synthesis      31,086              8,720
-   cell area after synthesis  4,703.4 um2         967.5 um2
+   cells after synthesis      30,936              8,525
+   cell area after synthesis  4,675.3 um2         1,286.4 um2
    flops swapped for scan     7,524 (+548.5 um2)  1,801 (+131.3 um2)
    tap and end cells          1,228 (35.8 um2)    602 (17.6 um2)
-   placed cells (with taps)   35,277              11,321 and 16 macros
-   placed cell area           5,516.4 um2         1,599.3 um2
+   placed cells (with taps)   35,161              11,102 and 16 macros
+   placed cell area           5,500.2 um2         1,600.0 um2
    macro area                 none                1,634.3 um2
    target utilization         62%                 56%
    core                       94.50 x 94.50       289.82 x 19.98
    core area                  8,930.3 um2         5,790.6 um2
-   utilization as placed      61.8%               55.8%
+   utilization as placed      61.6%               55.9%
    die                        96.66 x 96.66       292.01 x 24.30
    =========================  ==================  ======================
 
@@ -102,10 +102,11 @@ The core's width and height are whole numbers of sites (0.054 um) and rows
 (0.27 um). The architecture's first floorplan (section Floorplan) assumed
 0.09 um2 a cell and a bank of 56 x 57 um.
 Synthesis gives 0.151 um2 a cell in the bank, and the bank grows to 96.66 um
-on a side. With the eight-deep tail storage the bank has 31,086 cells and
-4,703.4 um2, and its placed area fills 61.8% of the same core. A core one row
-(0.27 um) smaller each way, 94.23 um on a side, would give 62.1%, no nearer
-the target, so the outline stays.
+on a side. With the eight-deep tail storage the bank has 30,936 cells and
+4,675.3 um2, and its placed area fills 61.6% of the same core. A core one row
+(0.27 um) smaller each way, 94.23 um on a side, would give 61.9%. The outline
+is fixed at RTL freeze, and 61.6% lies within the one point that the
+floorplan check allows, so the outline stays.
 
 With one outline for all four banks, the strip's width follows from the bank
 (4 x 96.66 + 2 x 2.16 + 29.16 + 2 x 1.08 = 422.28). The bank is kept square,
@@ -128,7 +129,13 @@ The first queue was 324.65 x 19.98 um, 47.74 um in from each end, with its
 sets at the mates' ends. Its global route overflowed by 35,952 tracks
 (run Q6), because it left no rows beside the macros. A trial 5.4 um taller at
 the same width routed, but at 45% utilization (run QT). The present outline
-routes with 2 tracks over the 10% reserve and none over the tracks (run Q9).
+routes with no track over the 10% reserve (run Q17). Hold repair padded the
+lower pins of a register file from rows beyond its neighbour, so each padded
+pin crossed the neighbour twice, where the file blocks M1 to M4 and only M6
+runs horizontally. After the clock tree, ``flow/cts_ild_queue.tcl`` moves every such hold buffer
+into the rows above its pin's own register file. It also sizes the hold
+buffers that drive a register file's byte mask up to ``BUFx4f``, because one
+``BUFx2`` drove ten mask pins at 0.40 ns of slew against the 0.32 ns limit.
 
 Pins
 ----
@@ -170,7 +177,7 @@ The redirect, control and status pins of the queue lie on its north edge under
 the center column, the decode window on its south edge (byte by byte, 90 um
 around the middle), and its scan pins on its east edge.
 
-.. table:: Queue pins in run Q9 (queue coordinates, add 65.136 um for the top)
+.. table:: Queue pins in run Q17 (queue coordinates, add 65.136 um for the top)
 
    =================================  =====  =====  ====================  ===============================
    Pins                               Edge   Layer  Place                 Note
@@ -215,7 +222,7 @@ The 2.2 um beside each macro holds its pins and the write logic. Where the
 core cuts an outer set, ``flow/macros_ild_queue.tcl`` moves the set inward as
 a whole until it fits, so it ends flush with the core, under the moved bus.
 
-.. table:: Macro sets in run Q9 (queue coordinates, add 65.136 um for the top)
+.. table:: Macro sets in run Q17 (queue coordinates, add 65.136 um for the top)
 
    =================  ===========  ===================  ===========  ==============
    Set                Bank         x                    Orientation  Moved
@@ -264,9 +271,9 @@ M6 give 273.
 West of the center the middle channel carries 319 wires (224 from banks 0 and
 1 and 95 for redirect and APB) on 466 usable tracks (68%). East of the center
 it carries the 224 of banks 2 and 3. These are the planned counts. The tracks
-that the router used at each cut of the routed top (run F2) are in the bus
-table, where the outer write buses take the horizontal layers of the middle
-channel for more than half of their wire.
+that the router used at each cut of the routed top are in the bus table,
+where the outer write buses take the horizontal layers of the middle channel
+for more than half of their wire.
 
 Power grid
 ----------
@@ -291,28 +298,33 @@ The queue's straps stand at half the bank's pitch. The register files' clock
 buffers sit at the ends of short rows beside the macros, and with the M5 straps
 5.4 um apart one of them, about 3 um of rail from the nearest strap, dropped
 0.828% on VSS (run Q7). The M6 straps are about half as wide, so they take
-little more of M6. In run Q9 the queue drops 0.540% (VDD) and 0.512% (VSS),
-and the bank 0.282% and 0.286% (run B13), against the partitions' 0.8%.
+little more of M6. At the sign-off of run V2 the queue of run Q17 drops
+0.540% (VDD) and 0.512% (VSS), and the bank of run B19 0.288% and 0.274%,
+against the partitions' 0.8%.
 
 Each net of the top has 39 M9 straps, which run the height of the die and are
 its supply pins. A partition's M6 pins meet the top's M7 straps in via arrays
 (162 landings in ``u_bank0``, ``u_bank2`` and ``u_bank3``, 144 in ``u_bank1``
-and 216 in the queue, run T4).
+and 216 in the queue, run T15).
 
 The partitions route signals and supplies on M1 to M6. The top's signals stay
 on M7 and below, and M8 and M9 carry power only. The cuts from M6 to M7 are
 spaced at 0.34 by 0.08 um and those from M8 to M9 at 0.114 um, because the
 tool's default spacing breaks the kit's rules on V6 and V8.
 
-The sign-off of run T4 draws each partition's whole current at the middle of
-its instance and reads 26.2% (VDD) and 21.0% (VSS) at the queue, which stays
-open as a limitation of the sign-off command. With each partition's current
-spread evenly over its landings and the register files at the specification's
-1.2 mW, ``make ir-top`` (run 2) reads 0.706% on VDD and 0.766% on VSS against
-the top's 1.2%, and 1.246% and 1.278% with the queue's own drop, against 2%.
-At the sign-off's register file power (run 1) the same check read 1.634% on
-VDD, with the worst landings along the queue's VDD pin strap at y 11.05 um.
-No change to the grid has been tried.
+The sign-off of the top in run V2 draws each partition's whole current at the
+middle of its instance and reads 26.1% (VDD) and 21.0% (VSS) at the queue,
+which stays open as a limitation of the sign-off command. With each
+partition's current spread evenly over its landings and the register files at
+the specification's 1.2 mW, ``make ir-top`` (run V2) reads 0.758% on VDD and
+0.733% on VSS against the top's 1.2%, and 1.298% and 1.245% with the queue's
+own drop, against 2%. On both rails the worst point is a clock buffer in the
+north strip (x 188.19 um on VDD, 165.73 um on VSS). At the sign-off's register
+file power the same check read 1.634% on VDD on the layout of run T4 (record
+Top IR, run 1), with the worst landings along the queue's VDD pin strap at
+y 11.05 um. Every drop figure that includes the register files is an
+estimate, because the register file has an abstract model with a typical view
+only. No change to the grid has been tried.
 
 Scan
 ----
@@ -399,33 +411,51 @@ the timing report and the views take about a minute more a level.
    ==================  ======================================  =========  =====  ==========================
 
 The redirect pins lie on the west edge, as the requirements place them, and
-the queue takes them under the center column, about 200 um away. The queue's
-budget for them is 700 ps, which leaves the top 100 ps for that route; the
-queue's view asks less, and the route meets it by 8 ps. The deepest paths of
-the top, from the carry decoder's registered body to a resolver's carry value
-(28 cells), meet by 48 ps. At 422 um the strip is much wider than the 261 um of the
-architecture's first floorplan, because the banks grew.
+the queue takes them under the center column, about 200 um away. In run P4
+the queue's budget for ``redirect_valid`` was 700 ps, which left the top
+100 ps for that route. The queue's view asked less, and the route met it by
+8 ps. Release 1.1 gives the queue 710 ps there, which leaves the top 110 ps.
+The deepest paths of the top, from the carry decoder's registered body to a
+resolver's carry value (28 cells), meet by 48 ps. At 422 um the strip is much
+wider than the 261 um of the architecture's first floorplan, because the banks
+grew.
 
-The lane bank of run B13 keeps the placement of P3. The queue of run Q9 places
-at 55.8% with its worst path 41.5 ps inside the clock (``redirect_valid[1]``
-to ``u_out.b0_q``). The top of run T4 places 24,832 cells of its own,
-which with the partitions fill 81.9% of its core, and misses by 13.9 ps
-(TNS -0.018 ns), within the 55 ps.
+The lane bank of run B19 places at 61.6% and misses by 6.2 ps (TNS
+-0.006 ns), from ``ent_seq[4]`` to ``stop``, within the 55 ps. The queue of
+run Q17 places at 55.9% with its worst path 40.2 ps inside the clock
+(``redirect_valid[0]`` to ``u_out.b0_q``). The top of run T15 places 24,656
+cells of its own, which with the partitions fill 81.9% of its core, and misses
+by 2.8 ps (TNS -0.003 ns), from ``redirect_valid[0]`` to the same pin of the
+queue, within the 55 ps.
 
-.. table:: Routed layouts (sign-off, setup at SS and hold at FF)
+.. table:: Routed layouts (sign-off in run V2, setup at SS and hold at FF)
 
    ==================  =====  ===================  ==========  =========  ========  =====
    Level               Run    Utilization          Setup (ps)  Hold (ps)  Overflow  DRC
    ==================  =====  ===================  ==========  =========  ========  =====
-   ``ild_lane_bank``   B13    63.5%                +2.9        +10.1      0         0
-   ``ild_queue``       Q9     60%                  +14.4       +12.7      2         0
-   ``ild_top``         T4     83.5% (partitions    +14.6       +10.6      28        0
+   ``ild_lane_bank``   B19    64.1%                +16.2       +10.5      0         0
+   ``ild_queue``       Q17    60.0%                +22.3       +11.6      0         0
+   ``ild_top``         T15    83.4% (partitions    +51.5       +11.6      31        0
                               included)
    ==================  =====  ===================  ==========  =========  ========  =====
 
-Overflow is counted in tracks over the global router's reserve, and no edge of
-any level is over its tracks. The 28 tracks of the top lie in the 1.08 um
-margin under the ends of the decode window.
+The timing of the queue and of the top is an estimate, because the register
+file has an abstract model with a typical view only. Overflow is counted in
+tracks over the global router's reserve, and no edge of any level is over its
+tracks. The 31 tracks of the top in the global router's final report lie in
+the 1.08 um margin under the ends of the decode window. After the top's
+repair on the global routes, the incremental routes leave 51 tracks over the
+reserve, none of them over the tracks.
+
+The top's clock tree is balanced on placement estimates, and its long trunks
+route slower on some branches than on others. The top's flow therefore
+balances the tree again on the global routes, reads the constraints again
+there, so that the port budgets count from the mean arrival on those routes,
+and repairs timing before detailed routing. After detailed routing,
+``flow/eco_ild_top.tcl`` puts a hold buffer before each endpoint under the
+12 ps hold margin whose setup slack is 60 ps or more (12 buffers in run T15).
+The routed top holds 4,448 hold buffers, 3,725 of them on the paths from the
+fetch inputs (``make hold-causes``).
 
 Running the flow
 ----------------

@@ -7,13 +7,13 @@ with fetch on its north edge and decode on its south edge. The outline is
 fixed at RTL freeze.
 
 Each figure below names the run that made it, by its name in the table of
-runs (B13 for the lane bank, Q9 for the queue, T4 for the top, F2 for flat
-timing). The release build V1 rebuilt those three layouts byte for byte from
-commit ``e16efc0``, so their figures are the release's; timing and drop
-figures below are those of run V1. The top is not signed off,
-because its static IR drop item stays open (see Known limitations). Figures
-that include the register files are estimates, because the register file has
-an abstract model with a typical view only.
+runs (B19 for the lane bank, Q17 for the queue, T15 for the top). The release
+build V2 rebuilt those three layouts byte for byte from commit ``8c1b68a``,
+so their figures are the release's. Timing, power and drop figures below are
+those of run V2. The top is not signed off, because its static IR drop item
+stays open (see Known limitations). Figures that include the register files
+are estimates, because the register file has an abstract model with a typical
+view only.
 
 Outline
 -------
@@ -42,7 +42,7 @@ specification, section Outline at RTL freeze.
 Pins
 ----
 
-The pin places come from the routed layout of run T4. Coordinates are pin
+The pin places come from the routed layout of run T15. Coordinates are pin
 centres in microns. Within a group the pins follow the order given, and a bus
 runs from its lowest bit up unless the table says otherwise.
 
@@ -131,7 +131,7 @@ The supply pins are the top's M9 straps, which run the height of the macro.
 Your grid must connect to every strap of both nets, because the drop figures
 below take each of the 39 straps of a net as a supply source.
 
-.. list-table:: Top grid in run T4 (microns)
+.. list-table:: Top grid in run T15 (microns)
    :header-rows: 1
 
    * - Layer
@@ -149,8 +149,8 @@ below take each of the 39 straps of a net as a supply source.
      - horizontal
      - 0.8
      - 10.8
-     - ``VDD`` at y = 4.38 + 10.8k, ``VSS`` at y = 3.08 + 10.8k
-       (k = 0 to 12), from x = 3.416 to 415.180
+     - ``VDD`` at y = 4.38 + 10.8k (k = 0 to 12), from x = 3.416 to
+       415.180, ``VSS`` at y = 3.08 + 10.8k, from x = 2.680 to 413.880
    * - M7
      - vertical
      - 0.288
@@ -174,42 +174,42 @@ pins. The table gives the drop of each level in percent of 0.7 V.
      - Run
    * - Lane bank, from its own supply pins
      - 0.8%
-     - 0.282%
-     - 0.286%
-     - B13, sign-off
+     - 0.288%
+     - 0.274%
+     - V2, sign-off
    * - Queue, from its own supply pins
      - 0.8%
      - 0.540%
      - 0.512%
-     - Q9, sign-off
+     - V2, sign-off
    * - Top grid, from the M9 pins to the partition pins
      - 1.2%
-     - 0.706%
-     - 0.766%
-     - V1, ``make ir-top``
+     - 0.758%
+     - 0.733%
+     - V2, ``make ir-top``
    * - Top and queue, the worst path
      - 2.0%
-     - 1.246%
-     - 1.278%
+     - 1.298%
+     - 1.245%
      - the two rows above added
 
 The shares use the whole 2%, so the specification leaves nothing inside it
 for your grid. Your grid's drop to the M9 pins adds to the macro's. If your
 rail budget holds the macro's cells to 2% of the supply with your grid
-included, your grid may add at most 0.754% on ``VDD`` (5.3 mV) and 0.722% on
-``VSS`` (5.1 mV) at the M9 pins. This margin is an estimate, because the top's
+included, your grid may add at most 0.702% on ``VDD`` (4.9 mV) and 0.755% on
+``VSS`` (5.3 mV) at the M9 pins. This margin is an estimate, because the top's
 figure takes each register file at the specification's 1.2 mW. With the
-register files at their abstract Liberty's power (run 1 of the same check),
-the top's grid alone drops 1.634% on ``VDD``, and nothing is left. Note that
-the queue's own drop comes from its sign-off at the higher power, and that
-the drops of two levels are added at their worst points, so the sum is an
-upper bound.
+register files at their abstract Liberty's power (run 1 of the same check, on
+the layout of run T4), the top's grid alone drops 1.634% on ``VDD``, and
+nothing is left. Note that the queue's own drop comes from its sign-off at
+the higher power, and that the drops of two levels are added at their worst
+points, so the sum is an upper bound.
 
-The sign-off of run T4 reads 187.1 mW at TT on the testbench's workload run.
-The queue takes 107.2 mW of it, of which 99.8 mW are its 16 register files,
-and each lane bank takes 17.16 mW. With the register files at 1.2 mW each,
-the queue draws 26.6 mW and the macro about 106 mW. Both totals are
-estimates.
+The sign-off of the top in run V2 reads 186.2 mW at TT on the testbench's
+workload run. The queue takes 107.0 mW of it, of which 99.8 mW are its 16
+register files, and each lane bank takes 17.00 mW. With the register files at
+1.2 mW each, the queue draws 26.5 mW and the macro about 106 mW. Both totals
+are estimates.
 
 Clocks
 ------
@@ -227,19 +227,20 @@ Clocks
      - ``core_clk``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 388.6 ps (377.0 to 427.4)
-     - 212.7 ps (196.9 to 242.6)
+     - 381.8 ps (357.0 to 405.4)
+     - 224.3 ps (212.0 to 243.2)
    * - ``pclk``
      - ``apb_clk``
      - 10 ns
      - 10 ns
-     - 120.9 ps (117.5 to 122.2)
-     - 67.1 ps (65.3 to 68.0)
+     - 114.8 ps (113.7 to 115.6)
+     - 66.5 ps (65.7 to 67.5)
 
 The arrivals are the mean, least and greatest late arrival at the top's own
-registers in the clock report of run T4. The partitions' registers lie within
-11.1 ps of the top's mean at SS. You balance your tree to the ``clk`` and
-``pclk`` pins with these insertion delays.
+registers in the clock report of run T15. The partitions' registers are
+clocked up to 36.6 ps after the top's mean at SS (in the queue) and 20.1 ps
+at FF (in ``u_bank0``). You balance your tree to the ``clk`` and ``pclk``
+pins with these insertion delays.
 
 The two clocks are asynchronous. Every crossing between them inside the macro
 goes through a synchronizer or is data held under a synchronized handshake,
@@ -345,13 +346,13 @@ every port.
 ``rst_n`` and ``presetn`` have no clock budget. Their paths are bounded to
 1 ns inside the macro. ``scan_en`` and ``test_mode`` are static.
 
-The sign-off of the top in the release build (run V1) meets setup by 14.6 ps
-at SS, on the path from ``redirect_valid[1]`` into the queue, and hold by
-10.6 ps at FF. Flat timing of the routed top with both partitions meets setup
-by 7.7 ps at SS and hold by 7.6 ps at FF in mode ``func``, and by 180.5 ps and
-7.6 ps in mode ``shift``, with the top's pins counted from the top's own
-reference. The budgets at the partitions' pins are derived in the port
-budgets document, sections Lane bank and Queue.
+The sign-off of the top in the release build (run V2) meets setup by 51.5 ps
+at SS, on the path from ``redirect_valid[0]`` into a resolver's carry value,
+and hold by 11.6 ps at FF. Flat timing of the routed top with both partitions
+(run V2) meets setup by 9.7 ps at SS and hold by 11.0 ps at FF in mode
+``func``, and by 170.6 ps and 11.0 ps in mode ``shift``, with the top's pins
+counted from the top's own reference. The budgets at the partitions' pins are
+derived in the port budgets document, sections Lane bank and Queue.
 
 Scan
 ----
@@ -411,18 +412,19 @@ The chains are stitched after placement by location. Each flop feeds the next
 one's scan input from its inverted output, so the data inverts at every flop,
 and a chain of odd length inverts from ``scan_in`` to ``scan_out``. Repair
 inverters on the bank and queue chains come in pairs. The four flops of the
-two reset synchronizers stay off the chains. The order of each chain is written to
-``scan_chains.txt`` in ``build/LEVEL/pnr/reports/asap7/LEVEL/base``, and
-``make handoff`` copies it as ``LEVEL.scan_chains.txt``. The scan shift check measured each length
-and inversion as listed on the placed netlists, and passed on every chain of
-the routed netlists of runs B13, Q9 and T4.
+two reset synchronizers stay off the chains. The order of each chain is
+written to ``scan_chains.txt`` in ``build/LEVEL/pnr/reports/asap7/LEVEL/base``,
+and ``make handoff`` copies it as ``LEVEL.scan_chains.txt``. The scan shift
+check measured each length and inversion as listed on the placed netlists, and
+passed on every chain of the routed netlists of runs B19, Q17 and T15 in run
+V2.
 
 Hand-off views
 --------------
 
 ``make handoff`` copies the views of every level into ``build/handoff/LEVEL``
-and fails when one of them is missing. The release build (run V1) rebuilt the
-layouts of runs B13, Q9 and T4 byte for byte and wrote these views.
+and fails when one of them is missing. The release build (run V2) rebuilt the
+layouts of runs B19, Q17 and T15 byte for byte and wrote these views.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +460,7 @@ layouts of runs B13, Q9 and T4 byte for byte and wrote these views.
      - ``make route-LEVEL``
      - Extracted parasitics. The kit's extraction rules hold one set of wire
        parasitics, so one file serves SS, TT and FF, as in flat timing. The
-       sign-off of the top finds 59.97 pF of wire capacitance at each
+       sign-off of the top finds 59.63 pF of wire capacitance at each
        corner
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
@@ -466,7 +468,8 @@ layouts of runs B13, Q9 and T4 byte for byte and wrote these views.
      - Constraints of each mode, read on the routed layout and written out
        with every value, the clock reference resolved to a register's clock
        pin, so that they read without the project's procedures. The
-       partitions' files carry the corrected port budgets
+       partitions' files carry the port budgets with which their layouts
+       were built
    * - Scan chains
      - ``LEVEL.scan_chains.txt``
      - ``make place-LEVEL``
@@ -559,8 +562,8 @@ Known limitations
 - The top's static IR drop is judged by the project's own check (``make
   ir-top``). The sign-off gives each partition its whole power as one load at
   the centre of its instance, so the queue's current enters the top's grid
-  through one via stack and reads 26.2% on ``VDD`` and 21.0% on ``VSS`` in
-  run T4. The own check spreads each partition's current over the via
+  through one via stack and reads 26.1% on ``VDD`` and 21.0% on ``VSS`` in
+  run V2. The own check spreads each partition's current over the via
   landings on its supply pins and gives the figures under Power. The run
   record Top IR, run 1, describes both.
 - Figures that rest on the register file's abstract, typical-only model are
@@ -568,17 +571,22 @@ Known limitations
   The queue's constraints and flat timing derate the register files by 10%,
   and the top's constraints do not.
 - The design is larger than the estimate of about 120,000 placed cells. As
-  synthesized, all instances hold 150,950 cells (sign-off of run T4), 26%
-  over. Placed and routed, with clock trees, scan, repair and hold buffers,
-  they hold 189,857 (sign-off of runs B13, Q9 and T4, without fill, decap and
-  tap cells). Most of the excess is the lane bank's tail and rewrite queues,
-  which are eight entries deep so that they can never overflow (design
-  review, row R17).
+  synthesized, all instances hold 150,155 cells (sign-off of the top in run
+  V2), 25% over. Placed and routed, with clock trees, scan, repair and hold
+  buffers, they hold 191,474 (sign-off of runs B19, Q17 and T15 in run V2,
+  without fill, decap and tap cells). Most of the excess is the lane bank's
+  tail and rewrite queues, which are eight entries deep so that they can never
+  overflow (design review, row R17).
 - The queue's own fast view reads -8.6 ps of hold at its scan inputs when it
   is timed without an outside driver. The budget document states the minimum
   input delay that the top guarantees at each queue input, which the fast
-  view meets, and flat hold at those inputs is met by 48 ps or more.
-- The lane bank's ``scan_in`` hold budget is up to 13 ps kinder than what the
-  top delivers. Flat hold there is met at +7.6 ps or more.
+  view meets, and flat hold at those inputs is met by 27.6 ps or more (run
+  V2).
+- Three budgets of the queue are kinder than what the top delivers at SS. The
+  hold budgets of ``dec_ready`` (-20 ps) and ``scan_in`` (-10 ps) are kinder
+  by 11.9 ps and 9.2 ps in both modes, and the setup budget of ``scan_out``
+  (300 ps) by 26.9 ps in mode ``func`` (``make budget-table`` in run V2).
+  Flat timing is met at these pins. The port budgets document, section Where
+  the budgets are kinder, gives the cause.
 - Dynamic drop, current density and the package outside the M9 pins are not
   judged.
