@@ -424,3 +424,16 @@ Not traced
   there to 0.6 ps.
 * The views read up to 4.2 ps more hold than flat timing at the scan and
   parity inputs, and up to 9.0 ps less setup at ``in_valid``.
+
+Release 1.1
+-----------
+
+In the release build V2 ``make views-timing`` compares all four check and
+corner pairs and fails where a pin reads more slack on the views than the
+margins of the integration notes allow. It passed: 146 bits differ by more
+than 10 ps, none beyond its margin. The largest optimistic differences were
+21.8 ps of setup at SS in the ``shift`` mode at ``in_epoch`` (margin 30 ps)
+and 14.7 ps of hold at FF at ``la_seq`` (margin 25 ps), both on the bank
+pins that one top register drives in pairs. The 6.2 ps on the queue's
+``scan_in`` (hold at SS), seen on a trial top, is within the 10 ps margin of
+the other pins; its cause was not traced.
