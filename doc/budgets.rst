@@ -657,7 +657,7 @@ of the mode and the corner) on the make command line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-21 19:37 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 01:43 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
@@ -667,18 +667,18 @@ Lane bank, ``func`` mode:
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 Port group      Budget (ps)    Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
-``reset``       in 350 / 0     +91.3            +117.5  +151.2  +58.9           +189.0  +162.4  +26.2 and +103.5
-``sequence``    in 580 / 0     +26.2            +165.2  +180.8  +20.1           +80.7   +89.1   +33.2 and +57.3
-``look_ahead``  in 520 / 0     +38.8            +83.6   +140.1  +31.6           +156.9  +151.8  +27.7 and +95.7
-``chunk``       in 450 / 0     +390.1           +702.5  +460.0  +16.1           +24.3   +42.9   +34.7 and +5.4
-``epoch_now``   in 300 / 0     +29.3            +124.8  +122.1  +21.0           +55.1   +63.3   +87.4 and +26.7
-``dispatch``    in 800 / 0     +14.2            +158.0  +342.5  +31.5           +233.5  +142.3  +143.8 and +110.8
-``mate_stall``  in 350 / 0     +177.3           +368.5  +342.8  +47.8           +90.7   +123.3  +165.5 and +42.9
-``entry``       in 730 / 0     +122.3           +164.9  +157.5  +10.7           +101.2  +104.5  +31.5 and +88.8
-``exit_map``    out 820 / 0    +8.7             +137.8  +147.1  +55.8           +152.2  +124.1  +115.6 and +61.0
-``registered``  out 850 / 0    +29.7            +106.9  +124.2  +33.3           +85.0   +66.8   +34.3 and +24.6
-``scan_in``     in 250 / 0     +625.8           +687.5  +713.7  +10.5           +10.2   +7.6    +36.9 and -13.0
-``scan_out``    out 250 / -10  +492.6           +564.6  +575.3  +21.5           +60.0   +67.6   +18.1 and +4.7
+``reset``       in 400 / 0     +166.5           +230.9  +327.0  +25.0           +173.7  +142.9  +64.4 and +117.9
+``sequence``    in 580 / 0     +24.1            +163.0  +203.9  +22.2           +104.3  +101.1  +87.1 and +68.3
+``look_ahead``  in 560 / 0     +129.2           +186.0  +307.1  +29.6           +151.3  +114.0  +4.9 and +84.2
+``chunk``       in 450 / 0     +277.1           +607.9  +409.2  +24.0           +44.4   +53.3   +61.0 and +17.8
+``epoch_now``   in 300 / 0     +17.1            +142.5  +144.9  +30.8           +62.1   +78.8   +120.6 and +21.2
+``dispatch``    in 800 / 0     +11.9            +206.8  +348.0  +21.3           +204.1  +153.0  +194.9 and +131.7
+``mate_stall``  in 350 / 0     +131.0           +328.5  +339.2  +42.0           +83.2   +101.8  +197.5 and +41.2
+``entry``       in 730 / 0     +13.7            +148.0  +137.1  +19.5           +114.0  +127.6  +113.8 and +82.3
+``exit_map``    out 820 / 0    +21.8            +119.7  +133.1  +33.5           +148.5  +114.0  +90.7 and +73.8
+``registered``  out 850 / 0    +28.3            +103.6  +65.9   +31.0           +66.5   +55.9   +26.2 and +18.4
+``scan_in``     in 250 / -55   +433.6           +567.5  +570.3  +18.4           +58.6   +71.2   +133.0 and +39.7
+``scan_out``    out 320 / -20  +404.2           +539.6  +535.7  +26.9           +65.6   +66.5   +72.1 and +21.0
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 
 Lane bank, ``shift`` mode:
@@ -686,53 +686,53 @@ Lane bank, ``shift`` mode:
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 Port group      Budget (ps)     Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
-``reset``       in 2000 / 0     +7330.3          +9006.5  +9040.2  +58.9           +189.0  +162.4  +1676.2 and +103.5
-``sequence``    in 2000 / 0     +7495.2          +9054.2  +9069.8  +20.1           +80.7   +89.1   +1453.2 and +57.3
-``look_ahead``  in 2000 / 0     +7447.8          +8972.6  +9029.1  +31.6           +156.9  +151.8  +1507.7 and +95.7
-``chunk``       in 2000 / 0     +7729.1          +9591.5  +9349.0  +16.1           +24.3   +42.9   +1584.7 and +5.4
-``epoch_now``   in 2000 / 0     +7218.3          +9013.8  +9011.1  +21.0           +55.1   +63.3   +1787.4 and +26.7
-``dispatch``    in 2000 / 0     +7703.2          +9047.0  +9231.5  +31.5           +233.5  +142.3  +1343.8 and +110.8
-``mate_stall``  in 2000 / 0     +7416.3          +9257.5  +9231.8  +47.8           +90.7   +123.3  +1815.5 and +42.9
-``entry``       in 2000 / 0     +7741.3          +9053.9  +9046.5  +10.7           +101.2  +104.5  +1301.5 and +88.8
-``exit_map``    out 2000 / 0    +7717.7          +9026.8  +9036.1  +55.8           +152.2  +124.1  +1295.6 and +61.0
-``registered``  out 2000 / 0    +7768.7          +8995.9  +9013.2  +33.3           +85.0   +66.8   +1184.3 and +24.6
-``scan_in``     in 2250 / 0     +7514.8          +7676.5  +7702.7  +10.5           +10.2   +7.6    +136.9 and -13.0
-``scan_out``    out 2250 / -10  +7381.6          +7553.6  +7564.3  +21.5           +60.0   +67.6   +118.1 and +4.7
+``reset``       in 2000 / 0     +7455.5          +9119.9  +9216.0  +25.0           +173.7  +142.9  +1664.4 and +117.9
+``sequence``    in 2000 / 0     +7493.1          +9052.0  +9092.9  +22.2           +104.3  +101.1  +1507.1 and +68.3
+``look_ahead``  in 2000 / 0     +7578.2          +9075.0  +9196.1  +29.6           +151.3  +114.0  +1444.9 and +84.2
+``chunk``       in 2000 / 0     +7616.1          +9496.9  +9298.2  +24.0           +44.4   +53.3   +1611.0 and +17.8
+``epoch_now``   in 2000 / 0     +7206.1          +9031.5  +9033.9  +30.8           +62.1   +78.8   +1820.6 and +21.2
+``dispatch``    in 2000 / 0     +7700.9          +9095.8  +9237.0  +21.3           +204.1  +153.0  +1394.9 and +131.7
+``mate_stall``  in 2000 / 0     +7370.0          +9217.5  +9228.2  +42.0           +83.2   +101.8  +1847.5 and +41.2
+``entry``       in 2000 / 0     +7632.7          +9037.0  +9026.1  +19.5           +114.0  +127.6  +1383.8 and +82.3
+``exit_map``    out 2000 / 0    +7730.8          +9008.7  +9022.1  +33.5           +148.5  +114.0  +1270.7 and +73.8
+``registered``  out 2000 / 0    +7767.3          +8992.6  +8954.9  +31.0           +66.5   +55.9   +1176.2 and +18.4
+``scan_in``     in 2250 / -55   +7322.6          +7556.5  +7559.3  +18.4           +58.6   +71.2   +233.0 and +39.7
+``scan_out``    out 2250 / -20  +7363.2          +7528.6  +7524.7  +26.9           +65.6   +66.5   +102.1 and +21.0
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 
 Queue, ``func`` mode:
 
-===================  ===========  ===============  ======  ==============  ======  ================
-Port group           Budget (ps)  Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
-===================  ===========  ===============  ======  ==============  ======  ================
-``reset``            in 250 / 0   +93.3            +213.2  +21.2           +50.4   +119.9 and +29.2
-``bank_write``       in 400 / 0   +75.2            +323.5  +17.7           +67.1   +105.1 and +40.8
-``injection``        in 400 / 0   +87.0            +232.2  +37.2           +99.1   +116.3 and +58.3
-``redirect_valid``   in 700 / 0   +12.7            +18.4   +32.4           +55.2   +5.7 and +22.8
-``redirect_offset``  in 830 / 0   +13.9            +72.7   +18.9           +78.1   +13.6 and +57.4
-``dec_ready``        in 630 / -5  +47.3            +59.5   +39.1           +41.7   +12.2 and +2.6
-``window``           out 480 / 0  +93.3            +213.2  +42.6           +68.9   +80.3 and +18.3
-``status``           out 850 / 0  +34.4            +417.2  +33.3           +72.1   +356.9 and +38.8
-``scan_in``          in 250 / 0   +570.8           +621.3  +13.6           +35.3   +24.9 and +4.2
-``scan_out``         out 280 / 0  +376.3           +423.5  +90.0           +130.3  +11.7 and +33.3
-===================  ===========  ===============  ======  ==============  ======  ================
+===================  ============  ===============  ======  ==============  ======  ================
+Port group           Budget (ps)   Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
+===================  ============  ===============  ======  ==============  ======  ================
+``reset``            in 250 / 0    +77.6            +159.6  +20.1           +45.9   +82.0 and +25.8
+``bank_write``       in 400 / 0    +71.6            +317.6  +17.9           +55.9   +116.4 and +33.6
+``injection``        in 400 / 0    +90.6            +214.5  +73.1           +176.7  +122.3 and +95.8
+``redirect_valid``   in 710 / 0    +20.8            +60.8   +28.3           +52.3   +40.0 and +8.6
+``redirect_offset``  in 830 / 0    +45.6            +122.9  +12.5           +65.0   +60.2 and +45.0
+``dec_ready``        in 650 / -20  +35.6            +109.8  +18.1           +28.9   +68.8 and -11.9
+``window``           out 480 / 0   +77.6            +151.0  +38.7           +88.5   +15.2 and +32.1
+``status``           out 850 / 0   +27.0            +321.2  +40.1           +84.3   +265.2 and +44.2
+``scan_in``          in 250 / -10  +548.2           +642.4  +14.8           +27.6   +78.9 and -9.2
+``scan_out``         out 300 / 0   +349.7           +385.1  +93.3           +142.1  -26.9 and +46.0
+===================  ============  ===============  ======  ==============  ======  ================
 
 Queue, ``shift`` mode:
 
-===================  ============  ===============  =======  ==============  ======  =================
-Port group           Budget (ps)   Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
-===================  ============  ===============  =======  ==============  ======  =================
-``reset``            in 2000 / 0   +5712.3          +7522.2  +21.2           +50.4   +1809.9 and +29.2
-``bank_write``       in 2000 / 0   +7364.2          +9212.5  +17.7           +67.1   +1705.1 and +40.8
-``injection``        in 2000 / 0   +7376.0          +9121.2  +37.2           +99.1   +1716.3 and +58.3
-``redirect_valid``   in 2250 / 0   +7351.7          +7507.4  +32.4           +55.2   +155.7 and +22.8
-``redirect_offset``  in 2250 / 0   +7482.9          +7561.7  +18.9           +78.1   +33.6 and +57.4
-``dec_ready``        in 2250 / -5  +7316.3          +7508.5  +39.1           +41.7   +192.2 and +2.6
-``window``           out 2000 / 0  +5712.3          +7522.2  +42.6           +68.9   +1770.3 and +18.3
-``status``           out 2000 / 0  +7773.4          +9306.2  +33.3           +72.1   +1506.9 and +38.8
-``scan_in``          in 2250 / 0   +7459.8          +7610.3  +13.6           +35.3   +124.9 and +4.2
-``scan_out``         out 2250 / 0  +7295.3          +7412.5  +90.0           +130.3  +81.8 and +33.3
-===================  ============  ===============  =======  ==============  ======  =================
+===================  =============  ===============  =======  ==============  ======  =================
+Port group           Budget (ps)    Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
+===================  =============  ===============  =======  ==============  ======  =================
+``reset``            in 2000 / 0    +5696.6          +7468.6  +20.1           +45.9   +1772.0 and +25.8
+``bank_write``       in 2000 / 0    +7360.6          +9206.6  +17.9           +55.9   +1716.4 and +33.6
+``injection``        in 2000 / 0    +7379.6          +9103.5  +73.1           +176.7  +1722.3 and +95.8
+``redirect_valid``   in 2250 / 0    +7369.8          +7549.8  +28.3           +52.3   +180.0 and +8.6
+``redirect_offset``  in 2250 / 0    +7514.6          +7611.9  +12.5           +65.0   +80.2 and +45.0
+``dec_ready``        in 2250 / -20  +7324.6          +7558.8  +18.1           +28.9   +228.8 and -11.9
+``window``           out 2000 / 0   +5696.6          +7460.0  +38.7           +88.5   +1705.2 and +32.1
+``status``           out 2000 / 0   +7766.0          +9210.2  +40.1           +84.3   +1415.2 and +44.2
+``scan_in``          in 2250 / -10  +7437.2          +7631.4  +14.8           +27.6   +178.9 and -9.2
+``scan_out``         out 2250 / 0   +7288.7          +7374.1  +93.3           +142.1  +23.1 and +46.0
+===================  =============  ===============  =======  ==============  ======  =================
 
 The shares below split the path through the bit with the least margin, setup at SS and hold at FF,
 at the partition pin. The producer share is the arrival at the output of the register or top pin
@@ -748,30 +748,30 @@ Lane bank, ``func`` mode, shares in ps:
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
-``reset``       outer  in 350 / 0     49              254 (6)      324     +26.2   11             128 (7)      130     +130.1
-``reset``       inner  in 350 / 0     53              217 (5)      290     +59.9   27             84 (5)       104     +103.5
-``sequence``    outer  in 580 / 0     48              477 (10)     547     +33.2   28             39 (2)       57      +57.3
-``sequence``    inner  in 580 / 0     83              384 (8)      495     +84.6   23             41 (2)       65      +65.1
-``look_ahead``  outer  in 520 / 0     49              414 (9)      492     +27.7   18             87 (5)       100     +100.0
-``look_ahead``  inner  in 520 / 0     63              347 (8)      436     +84.2   26             79 (5)       96      +95.7
-``chunk``       outer  in 450 / 0     82              70 (2)       172     +278.0  5              6 (1)        5       +5.4
-``chunk``       inner  in 450 / 0     135             271 (6)      415     +34.7   15             12 (1)       24      +23.7
-``epoch_now``   outer  in 300 / 0     70              117 (3)      210     +90.1   20             14 (1)       27      +26.7
-``epoch_now``   inner  in 300 / 0     73              116 (3)      213     +87.4   30             14 (1)       38      +37.7
-``dispatch``    outer  in 800 / 0     74              575 (13)     656     +143.8  10             199 (9)      202     +202.0
-``dispatch``    inner  in 800 / 0     93              369 (9)      472     +328.3  24             97 (6)       111     +110.8
-``mate_stall``  outer  in 350 / 0     49              101 (3)      159     +191.2  12             45 (3)       43      +42.9
-``mate_stall``  inner  in 350 / 0     78              101 (3)      184     +165.5  38             46 (3)       76      +75.5
-``entry``       outer  in 730 / 0     73              619 (16)     691     +38.9   26             67 (4)       89      +88.8
-``entry``       inner  in 730 / 0     87              607 (15)     698     +31.5   25             72 (4)       91      +90.8
-``exit_map``    outer  out 820 / 0    214             656 (18)     704     +115.6  92             100 (5)      95      +94.9
-``exit_map``    inner  out 820 / 0    204             651 (19)     698     +122.3  84             116 (9)      61      +61.0
-``registered``  outer  out 850 / 0    128             784 (19)     816     +34.3   48             50 (3)       52      +51.7
-``registered``  inner  out 850 / 0    121             783 (19)     798     +51.6   59             89 (3)       25      +24.6
-``scan_in``     outer  in 250 / 0     95              107 (3)      213     +36.9   -22            27 (2)       -13     -13.0
-``scan_in``     inner  in 250 / 0     105             83 (2)       200     +50.3   -8             15 (1)       -7      -7.4
-``scan_out``    outer  out 250 / -10  130             71 (2)       185     +64.9   89             18 (1)       14      +23.8
-``scan_out``    inner  out 250 / -10  132             120 (3)      232     +18.1   89             18 (1)       3       +12.6
+``reset``       outer  in 400 / 0     19              314 (10)     336     +64.4   19             137 (8)      149     +148.7
+``reset``       inner  in 400 / 0     24              212 (6)      240     +160.5  18             104 (6)      118     +117.9
+``sequence``    outer  in 580 / 0     47              436 (9)      493     +87.1   27             43 (2)       68      +68.3
+``sequence``    inner  in 580 / 0     50              339 (7)      432     +147.8  21             50 (3)       70      +69.7
+``look_ahead``  outer  in 560 / 0     76              464 (10)     555     +4.9    27             110 (6)      122     +121.7
+``look_ahead``  inner  in 560 / 0     72              335 (7)      422     +138.5  21             68 (4)       84      +84.2
+``chunk``       outer  in 450 / 0     54              73 (2)       140     +309.7  14             8 (1)        18      +17.8
+``chunk``       inner  in 450 / 0     45              326 (7)      389     +61.0   24             8 (1)        27      +26.8
+``epoch_now``   outer  in 300 / 0     39              131 (4)      179     +120.6  4              21 (2)       21      +21.2
+``epoch_now``   inner  in 300 / 0     18              147 (4)      177     +123.0  20             21 (2)       38      +37.9
+``dispatch``    outer  in 800 / 0     84              523 (14)     605     +194.9  43             148 (8)      183     +182.8
+``dispatch``    inner  in 800 / 0     81              385 (12)     464     +336.1  26             112 (6)      132     +131.7
+``mate_stall``  outer  in 350 / 0     99              53 (2)       152     +197.5  26             20 (2)       41      +41.2
+``mate_stall``  inner  in 350 / 0     91              49 (2)       142     +208.2  41             21 (2)       60      +59.8
+``entry``       outer  in 730 / 0     42              584 (12)     612     +117.5  12             75 (6)       82      +82.3
+``entry``       inner  in 730 / 0     32              575 (13)     616     +113.8  21             80 (5)       96      +95.9
+``exit_map``    outer  out 820 / 0    194             675 (17)     729     +90.7   72             112 (7)      103     +102.9
+``exit_map``    inner  out 820 / 0    210             641 (19)     718     +101.7  62             119 (12)     74      +73.8
+``registered``  outer  out 850 / 0    151             746 (21)     786     +63.9   60             102 (7)      29      +29.0
+``registered``  inner  out 850 / 0    151             778 (22)     824     +26.2   58             61 (4)       18      +18.4
+``scan_in``     outer  in 250 / -55   73              47 (1)       117     +133.0  -18            13 (1)       -15     +39.7
+``scan_in``     inner  in 250 / -55   68              47 (1)       113     +136.5  -8             16 (1)       -3      +52.3
+``scan_out``    outer  out 320 / -20  165             71 (2)       208     +112.2  75             18 (1)       2       +22.2
+``scan_out``    inner  out 320 / -20  167             101 (3)      248     +72.1   100            18 (1)       1       +21.0
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 
 Lane bank, ``shift`` mode, shares in ps:
@@ -779,65 +779,65 @@ Lane bank, ``shift`` mode, shares in ps:
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-``reset``       outer  in 2000 / 0     49              254 (6)      324     +1676.2  11             128 (7)      130     +130.1
-``reset``       inner  in 2000 / 0     53              217 (5)      290     +1709.9  27             84 (5)       104     +103.5
-``sequence``    outer  in 2000 / 0     48              477 (10)     547     +1453.2  28             39 (2)       57      +57.3
-``sequence``    inner  in 2000 / 0     83              384 (8)      495     +1504.6  23             41 (2)       65      +65.1
-``look_ahead``  outer  in 2000 / 0     49              414 (9)      492     +1507.7  18             87 (5)       100     +100.0
-``look_ahead``  inner  in 2000 / 0     63              347 (8)      436     +1564.2  26             79 (5)       96      +95.7
-``chunk``       outer  in 2000 / 0     82              70 (2)       172     +1828.0  5              6 (1)        5       +5.4
-``chunk``       inner  in 2000 / 0     135             271 (6)      415     +1584.7  15             12 (1)       24      +23.7
-``epoch_now``   outer  in 2000 / 0     70              117 (3)      210     +1790.1  20             14 (1)       27      +26.7
-``epoch_now``   inner  in 2000 / 0     73              116 (3)      213     +1787.4  30             14 (1)       38      +37.7
-``dispatch``    outer  in 2000 / 0     74              575 (13)     656     +1343.8  10             199 (9)      202     +202.0
-``dispatch``    inner  in 2000 / 0     93              369 (9)      472     +1528.3  24             97 (6)       111     +110.8
-``mate_stall``  outer  in 2000 / 0     49              101 (3)      159     +1841.2  12             45 (3)       43      +42.9
-``mate_stall``  inner  in 2000 / 0     78              101 (3)      185     +1815.5  38             46 (3)       76      +75.5
-``entry``       outer  in 2000 / 0     73              619 (16)     691     +1308.9  26             67 (4)       89      +88.8
-``entry``       inner  in 2000 / 0     87              607 (15)     698     +1301.5  25             72 (4)       91      +90.8
-``exit_map``    outer  out 2000 / 0    214             656 (18)     704     +1295.6  92             100 (5)      95      +94.9
-``exit_map``    inner  out 2000 / 0    204             651 (19)     698     +1302.3  84             116 (9)      61      +61.0
-``registered``  outer  out 2000 / 0    128             784 (19)     816     +1184.3  48             50 (3)       52      +51.7
-``registered``  inner  out 2000 / 0    121             783 (19)     798     +1201.6  59             89 (3)       25      +24.6
-``scan_in``     outer  in 2250 / 0     1995            107 (3)      2113    +136.9   -22            27 (2)       -13     -13.0
-``scan_in``     inner  in 2250 / 0     2005            83 (2)       2100    +150.3   -8             15 (1)       -7      -7.4
-``scan_out``    outer  out 2250 / -10  130             71 (2)       2085    +164.9   89             18 (1)       14      +23.8
-``scan_out``    inner  out 2250 / -10  132             120 (3)      2132    +118.1   89             18 (1)       3       +12.6
+``reset``       outer  in 2000 / 0     19              314 (10)     336     +1664.4  19             137 (8)      149     +148.7
+``reset``       inner  in 2000 / 0     24              212 (6)      240     +1760.5  18             104 (6)      118     +117.9
+``sequence``    outer  in 2000 / 0     47              436 (9)      493     +1507.1  27             43 (2)       68      +68.3
+``sequence``    inner  in 2000 / 0     50              339 (7)      432     +1567.8  21             50 (3)       70      +69.7
+``look_ahead``  outer  in 2000 / 0     76              464 (10)     555     +1444.9  27             110 (6)      122     +121.7
+``look_ahead``  inner  in 2000 / 0     72              335 (7)      422     +1578.5  21             68 (4)       84      +84.2
+``chunk``       outer  in 2000 / 0     54              73 (2)       140     +1859.7  14             8 (1)        18      +17.8
+``chunk``       inner  in 2000 / 0     45              326 (7)      389     +1611.0  24             8 (1)        27      +26.8
+``epoch_now``   outer  in 2000 / 0     39              131 (4)      179     +1820.6  4              21 (2)       21      +21.2
+``epoch_now``   inner  in 2000 / 0     18              147 (4)      177     +1823.0  20             21 (2)       38      +37.9
+``dispatch``    outer  in 2000 / 0     84              523 (14)     605     +1394.9  43             148 (8)      183     +182.8
+``dispatch``    inner  in 2000 / 0     81              385 (12)     464     +1536.1  26             112 (6)      132     +131.7
+``mate_stall``  outer  in 2000 / 0     99              53 (2)       152     +1847.5  26             20 (2)       41      +41.2
+``mate_stall``  inner  in 2000 / 0     91              49 (2)       142     +1858.2  41             21 (2)       60      +59.8
+``entry``       outer  in 2000 / 0     42              584 (12)     613     +1387.5  12             75 (6)       82      +82.3
+``entry``       inner  in 2000 / 0     32              575 (13)     616     +1383.8  21             80 (5)       96      +95.9
+``exit_map``    outer  out 2000 / 0    194             675 (17)     729     +1270.7  72             112 (7)      103     +102.9
+``exit_map``    inner  out 2000 / 0    210             641 (19)     718     +1281.7  62             119 (12)     74      +73.8
+``registered``  outer  out 2000 / 0    151             746 (21)     786     +1213.9  60             102 (7)      29      +29.0
+``registered``  inner  out 2000 / 0    151             778 (22)     824     +1176.2  58             61 (4)       18      +18.4
+``scan_in``     outer  in 2250 / -55   1973            47 (1)       2017    +233.0   -18            13 (1)       -15     +39.7
+``scan_in``     inner  in 2250 / -55   1968            47 (1)       2014    +236.5   -8             16 (1)       -3      +52.3
+``scan_out``    outer  out 2250 / -20  165             71 (2)       2108    +142.2   75             18 (1)       2       +22.2
+``scan_out``    inner  out 2250 / -20  167             101 (3)      2148    +102.1   100            18 (1)       1       +21.0
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 
 Queue, ``func`` mode, shares in ps:
 
-===================  ===========  ==============  ===========  ======  ======  =============  ===========  ======  =====
-Port group           Budget (ps)  Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
-===================  ===========  ==============  ===========  ======  ======  =============  ===========  ======  =====
-``reset``            in 250 / 0   41              21 (1)       130     +119.9  24             10 (1)       29      +29.2
-``bank_write``       in 400 / 0   85              201 (5)      295     +105.1  35             18 (2)       41      +40.8
-``injection``        in 400 / 0   95              187 (4)      284     +116.3  28             33 (2)       58      +58.3
-``redirect_valid``   in 700 / 0   589             84 (3)       694     +5.7    -8             46 (3)       23      +22.8
-``redirect_offset``  in 830 / 0   586             202 (5)      816     +13.6   -9             88 (4)       57      +57.4
-``dec_ready``        in 630 / -5  557             39 (1)       618     +12.2   -5             18 (1)       -2      +2.6
-``window``           out 480 / 0  245             138 (3)      400     +80.3   74             27 (1)       18      +18.3
-``status``           out 850 / 0  136             443 (13)     493     +356.9  51             49 (4)       39      +38.8
-``scan_in``          in 250 / 0   86              136 (3)      225     +24.9   -9             38 (2)       4       +4.2
-``scan_out``         out 280 / 0  248             133 (3)      268     +11.7   129            38 (2)       33      +33.3
-===================  ===========  ==============  ===========  ======  ======  =============  ===========  ======  =====
+===================  ============  ==============  ===========  ======  ======  =============  ===========  ======  =====
+Port group           Budget (ps)   Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
+===================  ============  ==============  ===========  ======  ======  =============  ===========  ======  =====
+``reset``            in 250 / 0    2               40 (2)       168     +82.0   11             20 (2)       26      +25.8
+``bank_write``       in 400 / 0    51              215 (5)      284     +116.4  24             21 (2)       34      +33.6
+``injection``        in 400 / 0    35              232 (5)      278     +122.3  20             78 (4)       96      +95.8
+``redirect_valid``   in 710 / 0    546             102 (4)      670     +40.0   -15            57 (4)       23      +23.4
+``redirect_offset``  in 830 / 0    545             202 (5)      770     +60.2   -16            78 (4)       45      +45.0
+``dec_ready``        in 650 / -20  514             36 (1)       576     +74.2   -12            19 (1)       -9      +10.8
+``window``           out 480 / 0   222             196 (5)      465     +15.2   74             24 (1)       32      +32.1
+``status``           out 850 / 0   147             513 (15)     585     +265.2  52             46 (2)       44      +44.2
+``scan_in``          in 250 / -10  44              166 (4)      171     +78.9   -16            39 (2)       -4      +6.0
+``scan_out``         out 300 / 0   270             172 (4)      327     -26.9   120            38 (2)       46      +46.0
+===================  ============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 
 Queue, ``shift`` mode, shares in ps:
 
-===================  ============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-Port group           Budget (ps)   Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
-===================  ============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-``reset``            in 2000 / 0   41              21 (1)       190     +1809.9  24             10 (1)       29      +29.2
-``bank_write``       in 2000 / 0   85              201 (5)      295     +1705.1  35             18 (2)       41      +40.8
-``injection``        in 2000 / 0   95              187 (4)      284     +1716.3  28             33 (2)       58      +58.3
-``redirect_valid``   in 2250 / 0   1989            85 (3)       2094    +155.7   -8             46 (3)       23      +22.8
-``redirect_offset``  in 2250 / 0   1986            202 (5)      2216    +33.6    -9             88 (4)       57      +57.4
-``dec_ready``        in 2250 / -5  1997            39 (1)       2058    +192.2   -5             18 (1)       -2      +2.6
-``window``           out 2000 / 0  245             138 (3)      230     +1770.3  74             27 (1)       18      +18.3
-``status``           out 2000 / 0  136             443 (13)     493     +1506.9  51             49 (4)       39      +38.8
-``scan_in``          in 2250 / 0   1986            136 (3)      2125    +124.9   -9             38 (2)       4       +4.2
-``scan_out``         out 2250 / 0  248             133 (3)      2168    +81.8    129            38 (2)       33      +33.3
-===================  ============  ==============  ===========  ======  =======  =============  ===========  ======  =====
+===================  =============  ==============  ===========  ======  =======  =============  ===========  ======  =====
+Port group           Budget (ps)    Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
+===================  =============  ==============  ===========  ======  =======  =============  ===========  ======  =====
+``reset``            in 2000 / 0    2               40 (2)       228     +1772.0  11             20 (2)       26      +25.8
+``bank_write``       in 2000 / 0    51              215 (5)      284     +1716.4  24             21 (2)       34      +33.6
+``injection``        in 2000 / 0    35              232 (5)      278     +1722.3  20             78 (4)       96      +95.8
+``redirect_valid``   in 2250 / 0    1946            102 (4)      2070    +180.0   -15            57 (4)       23      +23.4
+``redirect_offset``  in 2250 / 0    1945            202 (5)      2170    +80.2    -16            78 (4)       45      +45.0
+``dec_ready``        in 2250 / -20  1954            36 (1)       2016    +234.2   -12            19 (1)       -9      +10.8
+``window``           out 2000 / 0   222             196 (5)      295     +1705.2  74             24 (1)       32      +32.1
+``status``           out 2000 / 0   147             513 (15)     585     +1415.2  52             46 (2)       44      +44.2
+``scan_in``          in 2250 / -10  1944            166 (4)      2071    +178.9   -16            39 (2)       -4      +6.0
+``scan_out``         out 2250 / 0   270             172 (4)      2227    +23.1    120            38 (2)       46      +46.0
+===================  =============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 
 The arrival that the top delivers at each partition pin, counted like a budget from the
 partition's clock reference, follows from the same sessions. It is the budget moved by the
@@ -850,36 +850,36 @@ Lane bank, ``func`` mode, arrivals in ps:
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 Port group      Budget (ps)    Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
-``reset``       in 350 / 0     334             132              251              300             106              188
-``sequence``    in 580 / 0     555             59               167              506             67               147
-``look_ahead``  in 520 / 0     500             102              202              444             97               185
-``chunk``       in 450 / 0     188             7                68               424             25               91
-``epoch_now``   in 300 / 0     218             28               68               220             39               72
-``dispatch``    in 800 / 0     667             204              380              482             113              214
-``mate_stall``  in 350 / 0     177             48               118              202             80               144
-``entry``       in 730 / 0     702             91               181              709             94               175
-``exit_map``    out 820 / 0    704             95               152              698             61               112
-``registered``  out 850 / 0    816             52               89               798             25               58
-``scan_in``     in 250 / 0     258             -9               25               240             -5               8
-``scan_out``    out 250 / -10  185             14               -3               232             3                -5
+``reset``       in 400 / 0     350             150              240              254             120              214
+``sequence``    in 580 / 0     505             69               150              445             70               143
+``look_ahead``  in 560 / 0     568             122              221              434             84               155
+``chunk``       in 450 / 0     151             19               60               400             28               56
+``epoch_now``   in 300 / 0     190             22               56               188             38               54
+``dispatch``    in 800 / 0     625             186              315              484             135              246
+``mate_stall``  in 350 / 0     166             43               123              155             62               121
+``entry``       in 730 / 0     647             83               184              638             96               174
+``exit_map``    out 820 / 0    729             103              193              718             74               154
+``registered``  out 850 / 0    786             29               93               824             18               48
+``scan_in``     in 250 / -55   150             -14              -9               146             -2               -6
+``scan_out``    out 320 / -20  208             2                25               248             1                34
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 
 Queue, ``func`` mode, arrivals in ps:
 
-===================  ===========  =======  ========  ========
-Port group           Budget (ps)  Late SS  Early FF  Early SS
-===================  ===========  =======  ========  ========
-``reset``            in 250 / 0   146      32        52
-``bank_write``       in 400 / 0   307      43        84
-``injection``        in 400 / 0   295      59        129
-``redirect_valid``   in 700 / 0   709      25        35
-``redirect_offset``  in 830 / 0   828      61        106
-``dec_ready``        in 630 / -5  632      0         9
-``window``           out 480 / 0  416      18        42
-``status``           out 850 / 0  493      39        66
-``scan_in``          in 250 / 0   301      16        42
-``scan_out``         out 280 / 0  268      33        57
-===================  ===========  =======  ========  ========
+===================  ============  =======  ========  ========
+Port group           Budget (ps)   Late SS  Early FF  Early SS
+===================  ============  =======  ========  ========
+``reset``            in 250 / 0    188      26        27
+``bank_write``       in 400 / 0    301      33        70
+``injection``        in 400 / 0    295      95        172
+``redirect_valid``   in 710 / 0    691      24        7
+``redirect_offset``  in 830 / 0    795      46        63
+``dec_ready``        in 650 / -20  597      -9        -34
+``window``           out 480 / 0   485      33        71
+``status``           out 850 / 0   586      45        113
+``scan_in``          in 250 / -10  268      6         2
+``scan_out``         out 300 / 0   328      46        103
+===================  ============  =======  ========  ========
 
 .. budget table end
 

@@ -62,14 +62,14 @@ Fetch chunks into the banks
 
 .. table:: Fetch chunks into the banks
 
-   ========  ===========  ====  ==============================================  =========  =========  ============  =======================================================================================  =============  ============
-   Bus       Instance     Bits  Layers                                          In series  Repeaters  Feedthroughs  Tracks at each cut                                                                       Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  ==============================================  =========  =========  ============  =======================================================================================  =============  ============
-   ``in_*``  ``u_bank0``  155   M4 27%, M6 21%, M2 20%, M7 11%, M3 11%, M5 10%  0 to 9     84         0             middle 1: 1, down 2: 2, middle W: 7, middle E: 2, north 0: 11, center S: 6, center N: 6  +165.2         +29.6
-   ``in_*``  ``u_bank1``  155   M4 26%, M5 17%, M6 17%, M3 16%, M2 14%, M7 10%  1 to 7     144        0             middle 1: 1, down 2: 2, middle W: 7, middle E: 2, center S: 6, center N: 11              +218.6         +55.8
-   ``in_*``  ``u_bank2``  155   M4 26%, M6 20%, M2 17%, M5 16%, M3 14%, M7 7%   1 to 7     141        0             middle E: 10, north 1: 1, center S: 9, center N: 10                                      +209.9         +42.9
-   ``in_*``  ``u_bank3``  155   M4 28%, M2 21%, M6 16%, M3 14%, M5 12%, M7 8%   0 to 9     85         0             middle E: 10, north 1: 9, center S: 9, center N: 6                                       +158.0         +24.3
-   ========  ===========  ====  ==============================================  =========  =========  ============  =======================================================================================  =============  ============
+   ========  ===========  ====  ==============================================  =========  =========  ============  ============================================================  =============  ============
+   Bus       Instance     Bits  Layers                                          In series  Repeaters  Feedthroughs  Tracks at each cut                                            Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  ==============================================  =========  =========  ============  ============================================================  =============  ============
+   ``in_*``  ``u_bank0``  155   M4 27%, M6 21%, M2 17%, M3 12%, M5 12%, M7 11%  0 to 10    110        0             down 1: 3, middle W: 9, north 0: 8, center S: 6, center N: 6  +180.1         +44.4
+   ``in_*``  ``u_bank1``  155   M4 26%, M6 17%, M2 17%, M5 16%, M3 15%, M7 10%  0 to 8     151        0             down 1: 3, middle W: 9, north 0: 2, center S: 6, center N: 7  +213.4         +61.9
+   ``in_*``  ``u_bank2``  155   M4 28%, M6 17%, M2 17%, M5 15%, M3 14%, M7 8%   1 to 6     147        0             middle E: 12, north 1: 1, center S: 11, center N: 14          +235.6         +53.3
+   ``in_*``  ``u_bank3``  155   M4 28%, M2 19%, M6 18%, M3 13%, M5 12%, M7 10%  0 to 9     89         0             middle E: 12, north 1: 10, center S: 11, center N: 6          +175.1         +49.3
+   ========  ===========  ====  ==============================================  =========  =========  ============  ============================================================  =============  ============
 
 A chunk is ``in_valid``, ``in_seq`` (6), ``in_epoch`` (4), ``in_data`` (128)
 and ``in_parity`` (16). The data bits drop from the fetch capture straight
@@ -84,14 +84,14 @@ Look-ahead bytes from the mate slot
 
 .. table:: Look-ahead bytes from the mate slot
 
-   ========  ===========  ====  ======================================  =========  =========  ============  =========================================================================================  =============  ============
-   Bus       Instance     Bits  Layers                                  In series  Repeaters  Feedthroughs  Tracks at each cut                                                                         Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  ======================================  =========  =========  ============  =========================================================================================  =============  ============
-   ``la_*``  ``u_bank0``  123   M4 29%, M2 23%, M6 21%, M3 12%, M5 11%  4 to 8     548        0             middle 1: 1, down 2: 2, middle W: 7, middle E: 2, north 0: 123, center S: 6, center N: 10  +83.6          +80.7
-   ``la_*``  ``u_bank1``  123   M4 36%, M6 22%, M2 21%, M3 10%, M5 7%   4 to 7     465        0             middle 1: 1, down 2: 2, middle W: 7, middle E: 2, north 0: 112, center S: 6, center N: 6   +140.1         +89.1
-   ``la_*``  ``u_bank2``  123   M4 36%, M2 22%, M6 20%, M3 12%, M5 7%   4 to 10    515        0             middle E: 10, north 1: 113, center S: 9, center N: 6                                       +197.7         +89.2
-   ``la_*``  ``u_bank3``  123   M4 32%, M6 22%, M2 21%, M3 12%, M5 11%  4 to 8     514        0             middle E: 10, north 1: 120, center S: 9, center N: 8                                       +167.0         +103.7
-   ========  ===========  ====  ======================================  =========  =========  ============  =========================================================================================  =============  ============
+   ========  ===========  ====  ======================================  =========  =========  ============  ==============================================================  =============  ============
+   Bus       Instance     Bits  Layers                                  In series  Repeaters  Feedthroughs  Tracks at each cut                                              Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  ======================================  =========  =========  ============  ==============================================================  =============  ============
+   ``la_*``  ``u_bank0``  123   M4 31%, M6 21%, M2 21%, M3 12%, M5 11%  5 to 9     586        0             down 1: 3, middle W: 9, north 0: 121, center S: 6, center N: 7  +163.0         +113.1
+   ``la_*``  ``u_bank1``  123   M4 34%, M6 23%, M2 22%, M3 10%, M5 7%   4 to 7     482        0             down 1: 3, middle W: 9, north 0: 111, center S: 6, center N: 6  +203.9         +112.1
+   ``la_*``  ``u_bank2``  123   M4 36%, M2 22%, M6 22%, M3 10%, M5 6%   4 to 7     488        0             middle E: 12, north 1: 118, center S: 11, center N: 6           +230.4         +101.1
+   ``la_*``  ``u_bank3``  123   M4 33%, M6 22%, M2 21%, M3 10%, M5 10%  4 to 8     478        0             middle E: 12, north 1: 121, center S: 11, center N: 8           +186.0         +104.3
+   ========  ===========  ====  ======================================  =========  =========  ============  ==============================================================  =============  ============
 
 The look-ahead bytes of a bank are the first 112 bits of its mate's chunk,
 taken from the capture FIFO head of the thread, with ``la_valid``, ``la_seq``
@@ -105,14 +105,14 @@ Exit maps, bank to resolver
 
 .. table:: Exit maps, bank to resolver
 
-   =========  ===========  ====  ====================================  =========  =========  ============  ====================================================  =============  ============
-   Bus        Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                    Setup SS (ps)  Hold FF (ps)
-   =========  ===========  ====  ====================================  =========  =========  ============  ====================================================  =============  ============
-   ``map_*``  ``u_bank0``  91    M4 38%, M6 29%, M2 23%                3 to 6     245        0             middle 1: 63, down 0: 1, down 1: 115, middle W: 64    +137.8         +164.4
-   ``map_*``  ``u_bank1``  91    M4 42%, M2 23%, M6 23%, M5 6%, M3 6%  3 to 5     205        0             middle 1: 63, down 1: 26, middle W: 61, center S: 13  +147.1         +129.8
-   ``map_*``  ``u_bank2``  91    M4 49%, M2 26%, M6 18%                3 to 4     194        0             middle 2: 64, down 2: 36, middle E: 60                +160.3         +124.1
-   ``map_*``  ``u_bank3``  91    M4 44%, M2 26%, M6 23%                3 to 6     241        0             middle 2: 66, down 2: 35, middle E: 62                +138.0         +152.2
-   =========  ===========  ====  ====================================  =========  =========  ============  ====================================================  =============  ============
+   =========  ===========  ====  ====================================  =========  =========  ============  ===================================================  =============  ============
+   Bus        Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                   Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  ====================================  =========  =========  ============  ===================================================  =============  ============
+   ``map_*``  ``u_bank0``  91    M4 42%, M6 28%, M2 18%, M3 6%, M5 5%  3 to 6     254        0             middle 1: 64, down 0: 2, down 1: 156, middle W: 57   +125.2         +159.6
+   ``map_*``  ``u_bank1``  91    M4 44%, M2 24%, M6 21%, M3 5%         3 to 5     224        0             middle 1: 64, down 1: 29, middle W: 49, center S: 9  +133.1         +114.0
+   ``map_*``  ``u_bank2``  91    M4 47%, M2 23%, M6 22%                3 to 5     224        0             middle 2: 64, down 2: 37, middle E: 62               +145.6         +132.7
+   ``map_*``  ``u_bank3``  91    M4 45%, M2 25%, M6 21%                3 to 6     258        0             middle 2: 64, down 2: 53, middle E: 64               +119.7         +148.5
+   =========  ===========  ====  ====================================  =========  =========  ============  ===================================================  =============  ============
 
 The exit map is ``map_valid``, ``map_seq`` (6), ``map_epoch`` (4) and
 ``map_exit`` (80). It runs from the bank's south edge along the middle
@@ -126,14 +126,14 @@ Entry offsets, resolver to bank
 
 .. table:: Entry offsets, resolver to bank
 
-   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
-   Bus        Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                           Setup SS (ps)  Hold FF (ps)
-   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
-   ``ent_*``  ``u_bank0``  11    M6 46%, M4 33%, M2 10%                 1 to 3     18         0             middle 1: 5, down 0: 3, down 1: 3, middle W: 5, middle E: 1  +164.9         +116.4
-   ``ent_*``  ``u_bank1``  11    M4 36%, M6 33%, M2 17%, M3 8%          1 to 6     26         0             middle 1: 5, down 1: 14, middle W: 5, middle E: 3            +157.5         +116.2
-   ``ent_*``  ``u_bank2``  11    M4 35%, M6 30%, M2 21%, M3 7%, M5 6%   0 to 3     13         0             middle 2: 4, middle E: 4, center S: 4                        +276.6         +104.5
-   ``ent_*``  ``u_bank3``  11    M2 35%, M4 28%, M6 20%, M3 10%, M5 6%  1 to 6     24         0             middle 2: 5, down 2: 2, middle E: 9, center S: 8             +329.0         +101.2
-   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
+   =========  ===========  ====  =====================================  =========  =========  ============  =================================================  =============  ============
+   Bus        Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                 Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  =====================================  =========  =========  ============  =================================================  =============  ============
+   ``ent_*``  ``u_bank0``  11    M4 35%, M6 29%, M2 23%, M3 7%          1 to 3     16         0             middle 1: 5, down 0: 2, down 1: 13, middle W: 5    +148.0         +114.0
+   ``ent_*``  ``u_bank1``  11    M4 37%, M6 31%, M2 18%, M3 8%          1 to 6     29         0             middle 1: 5, down 1: 11, middle W: 5, middle E: 2  +137.1         +135.4
+   ``ent_*``  ``u_bank2``  11    M6 32%, M4 31%, M2 24%, M3 9%          1 to 4     16         0             middle 2: 5, down 2: 1, middle E: 5, center S: 3   +140.8         +127.6
+   ``ent_*``  ``u_bank3``  11    M2 35%, M4 29%, M6 17%, M3 12%, M5 6%  1 to 5     25         0             middle 2: 5, middle E: 11, center S: 10            +167.7         +133.0
+   =========  ===========  ====  =====================================  =========  =========  ============  =================================================  =============  ============
 
 The entry offset is ``ent_valid``, ``ent_seq`` (6) and ``ent_offset`` (4).
 It starts at the resolver's registers in the center column, and its worst
@@ -147,10 +147,10 @@ Write buses, bank to queue
    ========  ===========  ====  ======================================  =========  =========  ============  ==================  =============  ============
    Bus       Instance     Bits  Layers                                  In series  Repeaters  Feedthroughs  Tracks at each cut  Setup SS (ps)  Hold FF (ps)
    ========  ===========  ====  ======================================  =========  =========  ============  ==================  =============  ============
-   ``wr_*``  ``u_bank0``  189   M4 35%, M5 21%, M3 15%, M6 15%, M2 11%  2 to 3     347        0             down 0: 193         +323.5         +94.7 (est.)
-   ``wr_*``  ``u_bank1``  189   M5 67%, M3 21%                          2 to 2     219        0             down 1: 189         +365.2         +67.1 (est.)
-   ``wr_*``  ``u_bank2``  189   M5 46%, M3 45%                          1 to 2     213        0             down 2: 189         +352.9         +77.6 (est.)
-   ``wr_*``  ``u_bank3``  189   M4 34%, M3 18%, M6 17%, M5 17%, M2 12%  2 to 3     355        0             down 3: 189         +338.0         +99.8 (est.)
+   ``wr_*``  ``u_bank0``  189   M4 35%, M5 21%, M3 15%, M2 14%, M6 12%  2 to 3     327        0             down 0: 189         +331.2         +80.8 (est.)
+   ``wr_*``  ``u_bank1``  189   M5 68%, M3 24%                          1 to 2     198        0             down 1: 189         +366.5         +55.9
+   ``wr_*``  ``u_bank2``  189   M5 48%, M3 46%                          1 to 2     201        0             down 2: 189         +363.9         +63.5 (est.)
+   ``wr_*``  ``u_bank3``  189   M4 33%, M3 20%, M6 17%, M5 16%, M2 12%  2 to 3     328        0             down 3: 189         +317.6         +66.5 (est.)
    ========  ===========  ====  ======================================  =========  =========  ============  ==================  =============  ============
 
 A write bus is ``wr_valid``, ``wr_rewrite``, ``wr_pending``, ``wr_seq`` (6),
@@ -169,15 +169,15 @@ Redirect to the banks and the queue
 
 .. table:: Redirect to the banks and the queue
 
-   ==============  ===========  ====  =====================================  =========  =========  ============  ===================================================  =============  ============
-   Bus             Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                   Setup SS (ps)  Hold FF (ps)
-   ==============  ===========  ====  =====================================  =========  =========  ============  ===================================================  =============  ============
-   ``epoch_now``   ``u_bank0``  4     M2 33%, M4 28%, M6 19%, M3 11%, M5 8%  2 to 2     6          0             middle 1: 1, down 1: 2                               +155.1         +56.4
-   ``epoch_now``   ``u_bank1``  4     M2 36%, M4 23%, M6 21%, M3 11%, M5 8%  2 to 2     5          0             middle 1: 1, down 1: 2                               +137.6         +63.3
-   ``epoch_now``   ``u_bank2``  4     M2 43%, M4 31%, M6 15%, M3 8%          1 to 2     3          0             middle 2: 1                                          +122.1         +66.1
-   ``epoch_now``   ``u_bank3``  4     M2 43%, M4 31%, M6 15%, M3 8%          1 to 2     3          0             middle 2: 1                                          +124.8         +55.1
-   ``redirect_*``  ``u_queue``  12    M6 68%, M4 21%, M2 6%                  4 to 5     47         0             middle 0: 12, middle 1: 12, down 1: 1, middle W: 12  +18.4          +55.2
-   ==============  ===========  ====  =====================================  =========  =========  ============  ===================================================  =============  ============
+   ==============  ===========  ====  ==============================  =========  =========  ============  ================================================================  =============  ============
+   Bus             Instance     Bits  Layers                          In series  Repeaters  Feedthroughs  Tracks at each cut                                                Setup SS (ps)  Hold FF (ps)
+   ==============  ===========  ====  ==============================  =========  =========  ============  ================================================================  =============  ============
+   ``epoch_now``   ``u_bank0``  4     M2 32%, M4 32%, M6 18%, M3 15%  1 to 3     6          0             middle 1: 1, down 1: 4                                            +145.2         +62.1
+   ``epoch_now``   ``u_bank1``  4     M4 35%, M2 30%, M3 16%, M6 16%  1 to 3     5          0             middle 1: 1, down 1: 4                                            +144.9         +78.8
+   ``epoch_now``   ``u_bank2``  4     M6 33%, M4 31%, M2 24%, M3 6%   1 to 3     6          0             middle 2: 1, middle E: 1                                          +148.4         +82.6
+   ``epoch_now``   ``u_bank3``  4     M6 33%, M4 31%, M2 24%, M3 6%   1 to 3     6          0             middle 2: 1, middle E: 1                                          +142.5         +83.2
+   ``redirect_*``  ``u_queue``  12    M6 69%, M4 21%, M2 6%           5 to 6     57         0             middle 0: 12, middle 1: 12, down 1: 2, middle W: 12, middle E: 1  +60.8          +52.3
+   ==============  ===========  ====  ==============================  =========  =========  ============  ================================================================  =============  ============
 
 A redirect reaches a bank as a new epoch (``epoch_now``) from the fetch
 capture of its thread. The queue takes ``redirect_valid`` (2) and
@@ -192,17 +192,17 @@ Credits, stalls and status
 
 .. table:: Credits, stalls and status
 
-   =================================  ===========  ====  ====================================  =========  =========  ============  =============================================================  =============  ============
-   Bus                                Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                             Setup SS (ps)  Hold FF (ps)
-   =================================  ===========  ====  ====================================  =========  =========  ============  =============================================================  =============  ============
-   ``stall`` group                    ``u_bank0``  6     M4 49%, M6 18%, M2 15%, M3 9%, M5 7%  1 to 4     8          0             middle 1: 2, down 1: 2                                         +106.9         +85.0
-   ``stall`` group                    ``u_bank1``  6     M4 34%, M6 27%, M2 25%, M3 8%         1 to 3     7          0             middle 1: 2                                                    +124.2         +66.8
-   ``stall`` group                    ``u_bank2``  6     M4 45%, M6 26%, M2 22%                4 to 6     17         0             middle 1: 1, middle 2: 4, down 1: 2, middle W: 2, middle E: 2  +131.2         +91.4
-   ``stall`` group                    ``u_bank3``  6     M6 39%, M4 35%, M2 18%                4 to 6     18         0             middle 1: 1, middle 2: 4, middle W: 2, middle E: 2             +139.0         +99.3
-   ``credit_return``                  ``u_queue``  4     M6 31%, M2 30%, M4 28%, M5 7%         1 to 1     2          0             middle W: 2, middle E: 2                                       +417.2         +72.1
-   ``level``, ``perr_*``, ``done_*``  ``u_queue``  29    M4 47%, M2 36%, M6 10%                2 to 3     45         0             middle W: 28, middle E: 2                                      +513.2         +73.9
-   ``inj_*``                          ``u_queue``  6     M4 49%, M6 24%, M2 22%                3 to 3     15         0             middle 1: 2, middle W: 6, middle E: 4                          +232.2 (est.)  +99.1 (est.)
-   =================================  ===========  ====  ====================================  =========  =========  ============  =============================================================  =============  ============
+   =================================  ===========  ====  =============================  =========  =========  ============  ================================================  =============  =============
+   Bus                                Instance     Bits  Layers                         In series  Repeaters  Feedthroughs  Tracks at each cut                                Setup SS (ps)  Hold FF (ps)
+   =================================  ===========  ====  =============================  =========  =========  ============  ================================================  =============  =============
+   ``stall`` group                    ``u_bank0``  6     M2 47%, M4 32%, M6 13%         0 to 3     5          0             middle 1: 2                                       +162.2         +83.2
+   ``stall`` group                    ``u_bank1``  6     M2 43%, M4 39%, M6 9%          0 to 3     4          0             middle 1: 2                                       +169.2         +74.6
+   ``stall`` group                    ``u_bank2``  6     M4 51%, M6 25%, M2 18%         3 to 6     15         0             middle 2: 4, down 2: 3, middle W: 2, middle E: 2  +65.9          +79.7
+   ``stall`` group                    ``u_bank3``  6     M6 46%, M4 33%, M2 12%         3 to 5     14         0             middle 2: 4, down 3: 1, middle W: 2, middle E: 2  +103.6         +79.6
+   ``credit_return``                  ``u_queue``  4     M6 38%, M4 35%, M2 16%, M5 7%  0 to 1     1          0             middle W: 2, middle E: 2                          +321.2         +88.4
+   ``level``, ``perr_*``, ``done_*``  ``u_queue``  29    M4 48%, M2 35%, M6 10%         1 to 3     42         0             middle W: 27, middle E: 2                         +456.6         +84.3
+   ``inj_*``                          ``u_queue``  6     M4 52%, M2 24%, M6 19%         4 to 4     23         0             middle 1: 2, middle W: 6, middle E: 12            +214.5 (est.)  +176.7 (est.)
+   =================================  ===========  ====  =============================  =========  =========  ============  ================================================  =============  =============
 
 The ``stall`` group of a bank is ``stall``, ``stop``, ``rw_req``,
 ``tail_count`` (2) and ``mate_stall``, which is the ``stall`` output of the
@@ -228,21 +228,21 @@ free ones are those that no power strap or rail covers.
    Cut       Place                                         Layers    Tracks  Free of power  Used  Share of free
    ========  ============================================  ========  ======  =============  ====  =============
    middle 0  middle channel under bank 0                   M2 M4 M6  621     562            76    14%
-   middle 1  middle channel under bank 1                   M2 M4 M6  621     564            299   53%
+   middle 1  middle channel under bank 1                   M2 M4 M6  621     564            297   53%
    middle 2  middle channel under bank 2                   M2 M4 M6  621     564            198   35%
    middle 3  middle channel under bank 3                   M2 M4 M6  621     562            17    3%
-   down 0    down through the middle channel under bank 0  M3 M5 M7  6209    5975           344   6%
-   down 1    down through the middle channel under bank 1  M3 M5 M7  6209    5975           767   13%
-   down 2    down through the middle channel under bank 2  M3 M5 M7  6209    5975           405   7%
-   down 3    down through the middle channel under bank 3  M3 M5 M7  6209    5975           192   3%
-   middle W  middle channel, west edge of the center       M2 M4 M6  621     564            315   56%
-   middle E  middle channel, east edge of the center       M2 M4 M6  621     564            303   54%
+   down 0    down through the middle channel under bank 0  M3 M5 M7  6209    5975           331   6%
+   down 1    down through the middle channel under bank 1  M3 M5 M7  6209    5975           818   14%
+   down 2    down through the middle channel under bank 2  M3 M5 M7  6209    5975           406   7%
+   down 3    down through the middle channel under bank 3  M3 M5 M7  6209    5975           193   3%
+   middle W  middle channel, west edge of the center       M2 M4 M6  621     564            308   55%
+   middle E  middle channel, east edge of the center       M2 M4 M6  621     564            307   54%
    gap 0     mate gap of thread 0                          M3 M5 M7  136     118            0     0%
-   north 0   north strip over the mate gap of thread 0     M2 M4 M6  505     465            271   58%
-   gap 1     mate gap of thread 1                          M3 M5 M7  136     136            1     1%
-   north 1   north strip over the mate gap of thread 1     M2 M4 M6  505     465            273   59%
-   center S  center column, south edge                     M3 M5 M7  1875    1805           433   24%
-   center N  center column, north edge                     M3 M5 M7  1875    1805           758   42%
+   north 0   north strip over the mate gap of thread 0     M2 M4 M6  505     465            273   59%
+   gap 1     mate gap of thread 1                          M3 M5 M7  136     136            0     0%
+   north 1   north strip over the mate gap of thread 1     M2 M4 M6  505     465            274   59%
+   center S  center column, south edge                     M3 M5 M7  1875    1805           425   24%
+   center N  center column, north edge                     M3 M5 M7  1875    1805           746   41%
    ========  ============================================  ========  ======  =============  ====  =============
 
 The north strip over the mate gaps is the busiest cut, at 58 and 59% of its
