@@ -11,9 +11,9 @@ the redirect from the west edge and returns credits and status to the
 dispatch and core registers in the middle channel.
 
 Every bus meets setup at SS and hold at FF in the ``func`` mode. The tightest
-are the redirect into the queue (+18.4 ps setup) and the chunks into the banks
-(+24.3 ps hold). No partition has a feedthrough, and the busiest cut of a
-channel uses 59% of its free tracks.
+are the redirect into the queue (+60.8 ps setup) and the chunk into
+``u_bank0`` (+44.4 ps hold). No partition has a feedthrough, and the busiest
+cut of a channel uses 59% of its free tracks.
 
 How the figures are made
 ------------------------
@@ -31,14 +31,14 @@ You make the figures with two make targets, in this order:
   channels, all nets together, leaving out the tracks that power straps and
   rails cover.
 
-The figures below come from the release run V1 (commit ``e16efc0``, the record
-"Release 1.0 build"), on the final layouts of the top, queue and lane bank,
+The figures below come from the release run V2 (commit ``8c1b68a``, the record
+"Release 1.1 build"), on the final layouts of the top, queue and lane bank,
 and the tables were written by ``make bus-tracks`` in that run. Flat timing
 counts the top's pins from the reference register that the top's own
-constraints choose, as its sign-off does. The setup column is the ``func`` run at SS and
-the hold column the ``func`` run at FF, in ps. A figure marked (est.) has a
-register file at one end of its worst path. The register file has a typical
-view alone, derated by 10%, so such a figure is an estimate.
+constraints choose, as its sign-off does. The setup column is the ``func`` run
+at SS and the hold column the ``func`` run at FF, in ps. A figure marked
+(est.) has a register file at one end of its worst path. The register file has
+a typical view alone, derated by 10%, so such a figure is an estimate.
 
 The columns are:
 
@@ -76,7 +76,7 @@ and ``in_parity`` (16). The data bits drop from the fetch capture straight
 into the bank's north edge, with one repeater or none. The sequence and epoch
 bits come from registers that also feed both banks of the thread and the
 carry decoder and resolver in the center column, through one buffer tree. Their
-worst bits pass up to nine repeaters, and the tree accounts for the few wires
+worst bits pass up to ten repeaters, and the tree accounts for the few wires
 of the bus that cross the middle channel and the center column.
 
 Look-ahead bytes from the mate slot
@@ -97,7 +97,7 @@ The look-ahead bytes of a bank are the first 112 bits of its mate's chunk,
 taken from the capture FIFO head of the thread, with ``la_valid``, ``la_seq``
 (6) and ``la_epoch`` (4). They cross the north strip over the gap between the
 mates (cuts north 0 and north 1), where the two look-ahead buses of a thread
-take 235 of the 271 tracks in use for thread 0 and 233 of the 273 for
+take 232 of the 273 tracks in use for thread 0 and 239 of the 274 for
 thread 1. They carry the most repeaters of any bus, about four to a bit.
 
 Exit maps, bank to resolver
@@ -117,9 +117,10 @@ Exit maps, bank to resolver
 The exit map is ``map_valid``, ``map_seq`` (6), ``map_epoch`` (4) and
 ``map_exit`` (80). It runs from the bank's south edge along the middle
 channel, mostly on M4, then M2 and M6, to the carry decoder and resolver of
-its thread in the center column. The outer banks' maps are the longest, 8.4
-and 8.2 mm of wire in all, against 6.4 and 6.2 mm for the inner banks. The
-worst setup paths end at ``entry_valid[0]`` of the carry decoder.
+its thread in the center column. The outer banks' maps are the longest, 8.6
+and 8.4 mm of wire in all, against 6.3 and 6.2 mm for the inner banks. The
+worst setup paths end at the resolver's ``carry_open`` register in thread 0
+and at ``entry_valid[0]`` of the carry decoder in thread 1.
 
 Entry offsets, resolver to bank
 -------------------------------
@@ -137,7 +138,7 @@ Entry offsets, resolver to bank
 
 The entry offset is ``ent_valid``, ``ent_seq`` (6) and ``ent_offset`` (4).
 It starts at the resolver's registers in the center column, and its worst
-path meets by 157.5 ps (``u_bank1``).
+setup path meets by 137.1 ps (``u_bank1``).
 
 Write buses, bank to queue
 --------------------------
@@ -155,14 +156,15 @@ Write buses, bank to queue
 
 A write bus is ``wr_valid``, ``wr_rewrite``, ``wr_pending``, ``wr_seq`` (6),
 ``wr_epoch`` (4), ``wr_data`` (128) and ``wr_parity``, ``wr_start`` and
-``wr_end`` (16 each). Every bit crosses the middle channel under its own
-bank, on 189 tracks, or 193 for ``u_bank0``. The inner banks' buses drop
-straight down on M5 and M3, 2.1 mm of
-wire each. The queue starts 64 um in from each end of the row of banks, so
-about half of an outer bank's write pins lie beyond its end. The outer banks'
-buses therefore run 5.3 and 5.4 mm, more than half of it on the horizontal
-layers of the middle channel. The worst hold path of every write bus ends at
-a register file pin, so the hold figures are estimates.
+``wr_end`` (16 each). Every bit crosses the middle channel under its own bank,
+on 189 tracks. The inner banks' buses drop straight down on M5 and M3, 2.1 and
+2.0 mm of wire. The queue starts 64 um in from each end of the row of banks,
+so about half of an outer bank's write pins lie beyond its end. The outer
+banks' buses therefore run 5.2 and 5.3 mm, more than half of it on the
+horizontal layers of the middle channel. The worst hold paths of ``u_bank0``,
+``u_bank2`` and ``u_bank3`` end at a register file pin, so those hold figures
+are estimates. That of ``u_bank1`` ends at the queue's ``pending_q`` register
+of thread 0.
 
 Redirect to the banks and the queue
 -----------------------------------
@@ -183,9 +185,10 @@ A redirect reaches a bank as a new epoch (``epoch_now``) from the fetch
 capture of its thread. The queue takes ``redirect_valid`` (2) and
 ``redirect_offset`` (10) straight from the top pins on the west edge, along
 the west half of the middle channel, mostly on M6. Its worst path,
-``redirect_valid[1]`` to the queue's output registers at +18.4 ps, is the
-worst across a partition edge. Only the lane banks' own worst path (+7.7 ps)
-is tighter.
+``redirect_valid[0]`` to the queue's output registers at +60.8 ps, is the
+tightest of every bus in these tables. Tighter paths lie inside the lane
+banks, where the flat run finds its worst path (+9.7 ps, alike in all four),
+and in the top's own logic behind the ``redirect_valid[0]`` port (+51.7 ps).
 
 Credits, stalls and status
 --------------------------
@@ -245,14 +248,14 @@ free ones are those that no power strap or rail covers.
    center N  center column, north edge                     M3 M5 M7  1875    1805           746   41%
    ========  ============================================  ========  ======  =============  ====  =============
 
-The north strip over the mate gaps is the busiest cut, at 58 and 59% of its
-free tracks. The specification (section Channel tracks) expected the 246
-look-ahead wires of a thread there on 384 usable tracks. The router uses 271
-and 273 tracks, 235 and 233 of them for the look-ahead buses, out of 465 free.
-The middle channel is busiest under bank 1 and at the edges of the center
-column, where the exit maps, entry offsets, redirect and status meet, at 53
-to 56%. The specification planned 315 signals on 480 usable tracks west of
-the center. The router uses 315 tracks there, the local wiring of the
-channel's own cells included, out of 564 free. The mate gaps carry one signal
-wire between them. The top routes over the banks on M7 alone, 284 um per bank
-for each chunk and look-ahead bus.
+The north strip over the mate gaps is the busiest cut, at 59% of its free
+tracks over either gap. The specification (section Channel tracks) expected
+the 246 look-ahead wires of a thread there on 384 usable tracks. The router
+uses 273 and 274 tracks, 232 and 239 of them for the look-ahead buses, out of
+465 free. The middle channel is busiest under bank 1 and at the edges of the
+center column, where the exit maps, entry offsets, redirect and status meet,
+at 53 to 55%. The specification planned 315 signals on 480 usable tracks west
+of the center. The router uses 308 tracks there, the local wiring of the
+channel's own cells included, out of 564 free. The mate gaps carry no signal
+wire. The top routes over the banks on M7 alone, 284 um per bank for each
+chunk and look-ahead bus.

@@ -562,6 +562,16 @@ in the last column.
      - 0
      - 
      - ``r_top_hold.rst``
+   * - V2
+     - all, release build of ``8c1b68a``
+     - GDS and full sign-off of every level, release bars
+     - bank +16.2, queue +22.3, top +51.5
+     - 0
+     - bank +10.5, queue +11.6, top +11.6
+     - bank 0, queue 0, top 31 (global route)
+     - 0
+     - same layouts as B19, Q17 and T15
+     - ``r_release_2.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -573,4 +583,5 @@ byte from a fresh clone, and runs B15 to T5 tried layouts on the corrected port
 budgets. Run V1 is the release build: every level from a fresh clone, signed off
 against the corrected budgets. Runs B17 to T17 rebuilt every level on the budgets
 that its sign-off reads, with the queue's congestion, the top's hold buffers and
-the budgets' margins mended on the way; "n/c" means not counted.
+the budgets' margins mended on the way; "n/c" means not counted. Run V2 is the
+release 1.1 build of runs B19, Q17 and T15.
