@@ -70,5 +70,7 @@ set_output_delay {*}$core -min 0 $registered_outputs
 set_input_delay {*}$core -max 250 [get_ports scan_in*]
 # The top keeps only 4 ps over 0 ps at scan_in, so 10 ps less leaves room for a rebuilt top.
 set_input_delay {*}$core -min -10 [get_ports scan_in*]
-set_output_delay {*}$core -max 300 [get_ports scan_out*]
+# The scan outputs cross the die to the top's scan_out pins, for which the top needed
+# 327 ps at SS, so 53 ps more leaves room for a rebuilt top. The queue keeps 288 ps.
+set_output_delay {*}$core -max 380 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

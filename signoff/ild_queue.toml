@@ -79,7 +79,7 @@ input_ns = [-0.010, 0.250]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.300]
+output_ns = [0.0, 0.380]
 
 # Shift budgets, a fifth of the tester period
 [[timing.port]]
