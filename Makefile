@@ -31,6 +31,7 @@ include tools/sim_checks.mk
 -include flow/route_top.mk
 -include flow/flat.mk
 -include flow/views_timing.mk
+-include flow/budget_views.mk
 -include flow/check_routed.mk
 -include flow/ir_top.mk
 

@@ -18,6 +18,14 @@ top_queue_layout = $(CURDIR)/build/ild_queue/route/results/asap7/ild_queue/base
 top_views_used = $(call pnr_work,ild_top)/views_used.txt
 top_view_settings = BANK_VIEWS=$(top_bank_views) QUEUE_VIEWS=$(top_queue_views)
 
+# The same views with input checks at the port budgets, for the stages from the global
+# route on (flow/budget_views.mk)
+top_budget_views = $(CURDIR)/build/ild_top/budget_views
+top_real_views_ild_lane_bank = $(top_bank_views)
+top_real_views_ild_queue = $(top_queue_views)
+top_budget_view_libs = $(foreach level,ild_lane_bank ild_queue,$(foreach corner,slow fast,$(top_budget_views)/$(level)_$(corner).lib))
+top_budget_settings = TOP_BUDGET_VIEWS=$(top_budget_views)
+
 # Placement on those views. The partitions' own placed views are marked old, so that
 # no partition is placed again, and the flow starts over when other or newer views
 # are given.
@@ -70,24 +78,24 @@ $(top_route_results)/4_cts.odb: $(top_route_results)/3_place.odb flow/cts_ild_to
 # Global route with repair and antennas; the router writes congestion reports only
 # where it overflows, so old ones go first
 $(top_route_results)/5_1_grt.odb: $(top_route_results)/4_cts.odb flow/route_ild_top.tcl \
-  $(TOP_CLOCK_BALANCE_TCL) $(call top_route_force,grt)
+  $(TOP_CLOCK_BALANCE_TCL) $(top_budget_view_libs) $(call top_route_force,grt)
 	rm -f $(top_route_reports)/congestion*.rpt
-	$(top_route_make) do-5_1_grt
+	$(top_route_make) $(top_budget_settings) do-5_1_grt
 
 grt-ild_top: $(top_route_results)/5_1_grt.odb
 
 # Detailed route, and hold repair on the routed layout
 $(top_route_results)/5_2_route.odb: $(top_route_results)/5_1_grt.odb flow/eco_ild_top.tcl $(call top_route_force,route)
-	$(top_route_make) do-5_2_route
+	$(top_route_make) $(top_budget_settings) do-5_2_route
 
 # Fill cells
 $(top_route_results)/5_route.odb: $(top_route_results)/5_2_route.odb $(call top_route_force,fill)
-	$(top_route_make) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(top_route_make) $(top_budget_settings) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, extraction and report
 $(top_route_logs)/6_report.log: $(top_route_results)/5_route.odb flow/final_ild_top.tcl \
   flow/report_route.tcl $(call top_route_force,final)
-	$(top_route_make) do-finish
+	$(top_route_make) $(top_budget_settings) do-finish
 
 route-ild_top: $(top_route_logs)/6_report.log
 	@python3 $(FLOW_HOME)/util/genElapsedTime.py -d $(top_route_logs) || true
