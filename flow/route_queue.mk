@@ -28,13 +28,13 @@ $(queue_route_results)/3_place.odb: $(call pnr_results,ild_queue)/3_place.odb
 
 # Clock tree, the register files hung on it, and timing repair at both corners
 $(queue_route_results)/4_cts.odb: $(queue_route_results)/3_place.odb flow/cts_ild_queue.tcl \
-  flow/ild_queue/route.mk $(call queue_route_force,cts)
+  flow/mask_buffers_ild_queue.tcl flow/ild_queue/route.mk $(call queue_route_force,cts)
 	$(queue_route_make) do-cts
 
 # Global route with repair and antennas; the router writes congestion reports only
 # where it overflows, so old ones go first
 $(queue_route_results)/5_1_grt.odb: $(queue_route_results)/4_cts.odb flow/route_ild_queue.tcl \
-  $(call queue_route_force,grt)
+  flow/mask_buffers_ild_queue.tcl $(call queue_route_force,grt)
 	rm -f $(queue_route_reports)/congestion*.rpt
 	$(queue_route_make) do-5_1_grt
 

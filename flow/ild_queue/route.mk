@@ -23,9 +23,10 @@ export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 25
 
-# Global route with a smaller reserve on the horizontal layers, antenna repair and the
-# flow's incremental timing repair
+# Global route with a smaller reserve on the horizontal layers, antenna repair, the
+# flow's incremental timing repair and the byte mask buffers sized up after it
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_queue.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_queue.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route and fill
