@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Partition timing views with each input's setup and hold checks raised to its port budgets."""
+"""Partition timing views with the checks and clock-to-output delays at the port budgets."""
 
 import argparse
 import csv
@@ -10,9 +10,14 @@ from pathlib import Path
 PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{')
 TIMING_TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)\s*;')
 RELATED = re.compile(r'^\s*related_pin\s*:\s*"([^"]+)"\s*;')
-CONSTRAINT = re.compile(r'^\s*(rise|fall)_constraint\b')
+TABLE = re.compile(r'^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\b')
+SDF_COND = re.compile(r'^\s*sdf_cond\s*:')
 NUMBERS = re.compile(r'"([^"]*)"')
-CHECKS = {"setup_rising": "setup_ps", "hold_rising": "hold_ps"}
+# Tables raised in each kind of timing group, and the slack that raises them. The late
+# clock-to-output groups are those without an sdf_cond.
+RAISED = {("setup_rising", "rise_constraint"): "setup_ps", ("setup_rising", "fall_constraint"): "setup_ps",
+          ("hold_rising", "rise_constraint"): "hold_ps", ("hold_rising", "fall_constraint"): "hold_ps",
+          ("late_edge", "cell_rise"): "setup_ps", ("late_edge", "cell_fall"): "setup_ps"}
 
 
 def fail(message):
@@ -21,7 +26,8 @@ def fail(message):
 
 
 def read_slacks(path, clock):
-    """{(port, check column): slack in ps} of every input timed alone against its budgets"""
+    """{(port, check column): slack in ps} of every port timed alone against its budgets:
+    setup and hold at the inputs, setup at the outputs"""
     if not path.is_file():
         fail(f"{path} is missing")
     with path.open() as handle:
@@ -30,11 +36,12 @@ def read_slacks(path, clock):
         fail(f"{path} holds no port")
     slacks = {}
     for row in rows:
-        if row["direction"] != "in" or row["port"] == clock:
+        if row["port"] == clock:
             continue
         if row["drivers"] != "1":
             fail(f"{path} was timed without the outside drivers, which the budgets count")
-        for column in CHECKS.values():
+        columns = ("setup_ps", "hold_ps") if row["direction"] == "in" else ("setup_ps",)
+        for column in columns:
             if row[column] == "none":
                 continue
             slack = float(row[column])
@@ -42,7 +49,7 @@ def read_slacks(path, clock):
                 fail(f"{row['port']} misses its own {column[:-3]} budget by {-slack:.1f} ps in {path}")
             slacks[row["port"], column] = slack
     if not slacks:
-        fail(f"{path} holds no input with a slack")
+        fail(f"{path} holds no port with a slack")
     return slacks
 
 
@@ -60,14 +67,14 @@ def raise_view(lines, slacks, clock):
     raised = {}
     pin = pin_depth = timing = None
     depth = 0
-    in_table = False
     key = None
     for line in lines:
         match = PIN.match(line)
         if match and pin is None:
             pin, pin_depth = match.group(1), depth
         if pin is not None and re.match(r"^\s*timing\s*\(\s*\)\s*\{", line):
-            timing = {"type": None, "related": None}
+            timing = {"type": None, "related": None, "conditional": False}
+        table = None
         if timing is not None:
             found = TIMING_TYPE.match(line)
             if found:
@@ -75,21 +82,25 @@ def raise_view(lines, slacks, clock):
             found = RELATED.match(line)
             if found:
                 timing["related"] = found.group(1)
-            if CONSTRAINT.match(line):
-                in_table = True
-        if in_table and "values(" in line and timing["related"] == clock and timing["type"] in CHECKS:
-            wanted = (pin, CHECKS[timing["type"]])
+            if SDF_COND.match(line):
+                timing["conditional"] = True
+            found = TABLE.match(line)
+            if found:
+                table = found.group(1)
+        if table is not None and timing["related"] == clock:
+            kind = timing["type"]
+            if kind == "rising_edge" and not timing["conditional"]:
+                kind = "late_edge"
+            wanted = (pin, RAISED.get((kind, table)))
             if wanted in slacks:
                 key = wanted
                 raised[key] = raised.get(key, 0) + 1
-        if key is not None:
+        if key is not None and ("values(" in line or line.lstrip().startswith('"')):
             line = shift(line, slacks[key])
         out.append(line)
-        if key is not None and ");" in line:
+        if key is not None and "}" in line:
             key = None
         depth += line.count("{") - line.count("}")
-        if in_table and "}" in line:
-            in_table = False
         if timing is not None and depth <= pin_depth + 1:
             timing = None
         if pin is not None and depth <= pin_depth:
@@ -123,7 +134,7 @@ def main():
         fail(f"no check of {args.view} was raised")
     unchecked = sorted(f"{port} {column[:-3]}" for port, column in slacks if (port, column) not in raised)
 
-    header = (f"/* Setup and hold checks of the inputs raised to the port budgets by scripts/budget_views.py "
+    header = (f"/* Checks and late clock-to-output delays raised to the port budgets by scripts/budget_views.py "
               f"from {args.view.name} */\n")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(header + "".join(lines))
@@ -139,9 +150,9 @@ def main():
     for column in ("setup_ps", "hold_ps"):
         values = [slacks[key] for key in raised if key[1] == column]
         if values:
-            print(f"budget views: {args.out.name}, {len(values)} {column[:-3]} checks raised by {min(values):.1f} "
+            print(f"budget views: {args.out.name}, {len(values)} {column[:-3]} slacks taken out, {min(values):.1f} "
                   f"to {max(values):.1f} ps")
-    print(f"budget views: {len(unchecked)} input checks without a table in the view"
+    print(f"budget views: {len(unchecked)} port checks without a table in the view"
           f"{': ' + ', '.join(unchecked[:6]) if unchecked else ''}")
 
 
