@@ -1,11 +1,12 @@
-# Partition views with checks at the budgets
+# Partition views at the budgets
 #
 # From the global route on, the top repairs timing on copies of the partitions' views in
-# which each input's setup and hold checks are raised by the slack that the partition
-# keeps at that input when timed alone against its budgets. A top that meets these
-# checks delivers every input inside its budgets. The real views leave a partition's
-# own slack to the top, which then delivered dec_ready 14 ps before its hold budget, and
-# a rebuilt top delivered the look-ahead inputs 27 ps after their setup budget.
+# which each input's setup and hold checks, and each output's late clock-to-output
+# delay, are raised by the slack that the partition keeps at that port when timed alone
+# against its budgets. A top that meets these views keeps every port inside its
+# budgets. The real views leave a partition's own slack to the top, which then delivered
+# dec_ready 14 ps before its hold budget, and a rebuilt top took the queue's decode
+# window 38 ps past its setup budget.
 
 budget_views_corner_slow := SS
 budget_views_corner_fast := FF

@@ -18,8 +18,8 @@ top_queue_layout = $(CURDIR)/build/ild_queue/route/results/asap7/ild_queue/base
 top_views_used = $(call pnr_work,ild_top)/views_used.txt
 top_view_settings = BANK_VIEWS=$(top_bank_views) QUEUE_VIEWS=$(top_queue_views)
 
-# The same views with input checks at the port budgets, for the stages from the global
-# route on (flow/budget_views.mk)
+# The same views at the port budgets, for the stages from the global route on
+# (flow/budget_views.mk)
 top_budget_views = $(CURDIR)/build/ild_top/budget_views
 top_real_views_ild_lane_bank = $(top_bank_views)
 top_real_views_ild_queue = $(top_queue_views)

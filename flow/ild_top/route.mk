@@ -8,9 +8,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/ild_lane_bank_slow.lib $(QUEUE_VIEWS)/ild_queue_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/ild_lane_bank_fast.lib $(QUEUE_VIEWS)/ild_queue_fast.lib
 
-# From the global route on, timing is repaired on views whose input checks stand at the
-# partitions' budgets (flow/budget_views.mk), so that every input reaches a partition
-# inside its budgets. The placement and the clock tree are built on the real views.
+# From the global route on, timing is repaired on views that stand at the partitions'
+# port budgets (flow/budget_views.mk), so that every port keeps its budget. The
+# placement and the clock tree are built on the real views.
 ifneq ($(TOP_BUDGET_VIEWS),)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_BUDGET_VIEWS)/ild_lane_bank_slow.lib $(TOP_BUDGET_VIEWS)/ild_queue_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_BUDGET_VIEWS)/ild_lane_bank_fast.lib $(TOP_BUDGET_VIEWS)/ild_queue_fast.lib
