@@ -30,5 +30,20 @@ $(top_budget_views)/$(1)_$(2).lib: $(top_real_views_$(1))/$(1)_$(2).lib \
 endef
 $(foreach level,ild_lane_bank ild_queue,$(foreach corner,slow fast,$(eval $(call budget_views_rules,$(level),$(corner)))))
 
-.PHONY: budget-views
+.PHONY: budget-views budget-views-case
 budget-views: $(top_budget_view_libs)
+
+# The views must not be written from a partition that misses its own budget
+budget-views-case: $(top_real_views_ild_queue)/ild_queue_slow.lib
+	@mkdir -p $(top_budget_views)/cases
+	@if python3 scripts/budget_views.py --view $< --slacks tests/cases/budget_views/missed_hold.tsv \
+	  --out $(top_budget_views)/cases/missed_hold.lib --report $(top_budget_views)/cases/missed_hold.tsv \
+	  > $(top_budget_views)/cases/missed_hold.log 2>&1; then \
+	  echo "budget-views-case: views were written from a partition that misses a hold budget"; exit 1; \
+	elif grep -q 'dec_ready misses its own hold budget' $(top_budget_views)/cases/missed_hold.log; then \
+	  cat $(top_budget_views)/cases/missed_hold.log; \
+	  echo "budget-views-case: the script stopped on the missed budget, as it must"; \
+	else \
+	  cat $(top_budget_views)/cases/missed_hold.log; \
+	  echo "budget-views-case: the script stopped, but not on the missed budget"; exit 1; \
+	fi
