@@ -572,6 +572,96 @@ in the last column.
      - 0
      - same layouts as B19, Q17 and T15
      - ``r_release_2.rst``
+   * - T18
+     - ild_top
+     - routed on B19 and Q17, repaired on views with input hold at the budgets
+     - +23.3
+     - 0
+     - +12.0
+     - 59
+     - 0
+     - 48,774 (83%)
+     - ``r_budget_views.rst``
+   * - Q19
+     - ild_queue
+     - routed, ``scan_out`` setup budget 380 ps
+     - +14.4
+     - 0
+     - +13.4
+     - n/c
+     - 0
+     - n/c
+     - ``r_budget_views.rst``
+   * - T19
+     - ild_top
+     - routed on B19 and Q19, views with input hold at the budgets
+     - +10.4
+     - 0
+     - +11.7
+     - n/c
+     - 0
+     - n/c
+     - ``r_budget_views.rst``
+   * - T20
+     - ild_top
+     - routed on B19 and Q19, views with input setup and hold at the budgets
+     - +16.9
+     - 0
+     - +9.4
+     - n/c
+     - 0
+     - n/c
+     - ``r_budget_views.rst``
+   * - Q20
+     - ild_queue
+     - routed, byte-mask buffers sized up after global route too
+     - +13.0
+     - 0
+     - +13.4
+     - 1
+     - 0
+     - 3,486 (60%)
+     - ``r_budget_views.rst``
+   * - T21
+     - ild_top
+     - routed on B19 and Q20, views with input setup and hold at the budgets
+     - +27.9
+     - 0
+     - +12.0
+     - 49
+     - 0
+     - 48,814 (84%)
+     - ``r_budget_views.rst``
+   * - T22
+     - ild_top
+     - routed on B19 and Q20, views with outputs' late arcs at the budgets too
+     - +3.6
+     - 0
+     - +12.0
+     - 40
+     - 0
+     - 48,808 (84%)
+     - ``r_budget_views.rst``
+   * - V3
+     - all, build of ``d5ed176``
+     - GDS and full sign-off of every level; release bars not run
+     - bank +16.2, queue +16.0, top +15.7
+     - 0
+     - bank +10.5, queue +12.8, top +11.2
+     - bank 0, queue 1, top 36 (global route)
+     - 0
+     - same layouts as B19, Q20 and T22
+     - ``r_release_3.rst``
+   * - V4
+     - all, release build of ``7d95adb``
+     - GDS and full sign-off of every level, release bars
+     - bank +16.2, queue +16.0, top +15.7
+     - 0
+     - bank +10.5, queue +12.8, top +11.2
+     - bank 0, queue 1, top 36 (global route)
+     - 0
+     - same layouts as B19, Q20 and T22
+     - ``r_release_3.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -584,4 +674,8 @@ budgets. Run V1 is the release build: every level from a fresh clone, signed off
 against the corrected budgets. Runs B17 to T17 rebuilt every level on the budgets
 that its sign-off reads, with the queue's congestion, the top's hold buffers and
 the budgets' margins mended on the way; "n/c" means not counted. Run V2 is the
-release 1.1 build of runs B19, Q17 and T15.
+first release 1.1 build, of runs B19, Q17 and T15. Runs T18 to T22 repair the
+top against the partitions' budgets on its global routes, on the layouts of
+run V2 and on a queue with a wider ``scan_out`` budget; their setup slack is
+read on the views at the budgets. Run V3 built them from a clone and failed
+only the top's record check, and run V4 is the release build of release 1.1.
