@@ -47,11 +47,11 @@ The hold budget of a port is a minimum delay of 0 ps, in both modes and at SS
 and FF, except at four ports wired to the top's pins, where the top delivers
 or takes the signal earlier: the lane bank's ``scan_in`` (-55 ps) and
 ``scan_out`` (-20 ps), and the queue's ``dec_ready`` (-20 ps) and ``scan_in``
-(-10 ps). The top pads such a port for hold against the partition's timing
-view and stops at its own hold margin of 12 ps. It therefore delivers the
-input at about the budget less the partition's own hold slack above those
-12 ps. That slack is largest at SS, which is why the SS figures set these hold
-budgets.
+(-10 ps). These four follow what the top delivered when it was repaired on
+the partitions' real views (run V2), with a margin. The top is now repaired
+against the budgets themselves, so it delivers every input no earlier than
+its hold budget and its own hold margin of 12 ps allow (section How the top
+keeps the budgets).
 
 The needed hold budget is the largest minimum delay that the top keeps, and
 the hold margin is the needed hold budget less the budget. A negative hold
@@ -60,8 +60,8 @@ assumes. Every hold budget must keep a margin of 0 ps or more, at every
 instance, in both modes and at SS and FF, and ``make budget-table`` fails
 where one does not. The driver adds the most on the scan inputs, which see
 the largest load. The views of the partitions are written without the driver,
-and the section Queue inputs on the fast view gives what the top guarantees
-in its place.
+and the section Partition inputs on the views gives what they meet without
+it.
 
 All four banks share one netlist and one pin plan, so one budget serves all
 of them. The outer banks (``u_bank0`` and ``u_bank3``) are farthest from the
@@ -71,11 +71,12 @@ set the budget of the chunk data. Each derivation below gives both, outer
 first.
 
 The figures in the derivations come from ``make port-timing`` on the layouts
-of release 1.1 (runs B19, Q17 and T15), which are built and timed with the
-budgets given here. The same run of ``make budget-table`` writes the generated
-tables in the section Budgets against flat timing, with the top's pins counted
-from the top's own reference. Times are in ps from the partition's reference
-register.
+of run V2 (runs B19, Q17 and T15), the first build of release 1.1, whose top
+was repaired on the partitions' real views. The generated tables in the
+section Budgets against flat timing come from ``make budget-table`` on the
+release build V4 (runs B19, Q20 and T22), whose top is repaired against the
+budgets, with the top's pins counted from the top's own reference. Times are
+in ps from the partition's reference register.
 
 Lane bank
 ---------
@@ -382,7 +383,7 @@ Queue
    * - Scan out
      - ``scan_out``
      - out
-     - 300
+     - 380
      - 0
      - Top scan pins, with the top's own output budget of 100 ps
 
@@ -453,8 +454,8 @@ Queue
      - 270
      - 172 (4)
      - 327
-     - 300
-     - -26.9
+     - 380
+     - +53.1
 
 The needed budget of the queue's inputs lies between 39 ps below and 26 ps
 above P + C, for the reasons given for the bank. The reset is the exception,
@@ -480,33 +481,38 @@ The queue's scan inputs come from the top's east-edge pins at 44 ps and need
 166 ps of route through four cells. The scan outputs reach the queue's pins at
 270 ps and take 172 ps through four cells to the top's pins, before the top's
 own 100 ps. The scan input budget of 250 ps leaves 78.9 ps. The scan output
-needs 327 ps, so its budget of 300 ps is 26.9 ps short.
+needs 327 ps, so its budget is 380 ps, which leaves 53 ps for a rebuilt top.
+The queue keeps 288 ps at its scan outputs with that budget (run Q20).
 
 The least hold margins of the queue are those of ``dec_ready`` (-11.9 ps at
 SS, +10.8 ps at FF), ``scan_in`` (-9.2 ps at SS, +6.0 ps at FF) and
-``redirect_valid`` (+8.6 ps at SS, +23.4 ps at FF). The top delivers
-``dec_ready`` 34 ps before the reference at SS, 14 ps before its budget of
--20 ps. The section Where the budgets are kinder lists every negative margin.
+``redirect_valid`` (+8.6 ps at SS, +23.4 ps at FF). In run V2 the top
+delivered ``dec_ready`` 34 ps before the reference at SS, 14 ps before its
+budget of -20 ps. The section How the top keeps the budgets gives the cause
+and the fix.
 
-Queue inputs on the fast view
+Partition inputs on the views
 -----------------------------
 
-The queue's Liberty views hold each input's hold check against the clock pin
-``clk``. The check is the late clock latency to the capturing register plus
-its hold time, less the early path from the pin, both derated. The views are
-written without the outside driver. If you time the fast view with a
-minimum of 0 ps from the reference register, ``scan_in[1]`` misses
-hold by 8.7 ps and ``scan_in[0]`` by 6.3 ps, because each reaches the ``SI``
-pin of a register in ``u_out`` (clocked 18 ps after the reference) through
-the port buffer alone. The slow view misses by 14.9 ps on the same pins. The
-routed netlist without the driver gives the same figures, so the views are
-true to the layout.
+The partitions' Liberty views hold each input's hold check against the clock
+pin ``clk``. The check is the late clock latency to the capturing register
+plus its hold time, less the early path from the pin, both derated. The views
+are written without the outside driver, so a view timed alone sees its inputs
+earlier than the partition's own sign-off does.
 
-The top never delivers an input at the reference. Every queue input is driven
-by a register or a top pin through the top's own buffers, and the table gives
-the earliest arrival that the top guarantees at each group, counted like a
-hold budget. You time the queue's views against these minimum input delays,
-not against 0 ps.
+Timed alone with a minimum input delay of 0 ps from the reference register,
+every input of both views meets hold at FF and at SS on the layouts of
+release 1.1 (``make view-hold-LEVEL-FF`` and ``-SS``, run V4). The least is
+the queue's ``scan_in`` at FF (+8.0 ps), and on the lane bank's view the
+entry inputs at FF (+10.7 ps). In release 1.0 the queue's fast view missed
+hold at ``scan_in`` by 8.6 ps at 0 ps, and this section gave minimum input
+delays to time it against. The queue now meets its hold budget of -10 ps at
+``scan_in`` with its driver, and the view meets 0 ps without it.
+
+The top never delivers an input at the reference. The table gives the
+earliest arrival at each queue input group, counted like a hold budget (the
+budget table's arrivals, run V4), beside the worst hold of the view alone at
+0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -514,80 +520,55 @@ not against 0 ps.
    * - Port group
      - Driven at the top by
      - Earliest arrival, FF
-     - Minimum at FF
      - Fast view hold
      - Earliest arrival, SS
-     - Minimum at SS
      - Slow view hold
    * - ``rst_n``
      - Reset synchronizer in the center column
-     - 32.1
-     - 20
-     - +37.9
-     - 51.3
-     - 40
-     - +72.4
+     - 47
+     - +22.5
+     - 84
+     - +40.2
    * - ``bank_wr_*``
      - Write registers of the bank above
-     - 42.2
-     - 30
-     - +45.6
-     - 83.1
-     - 60
-     - +131.2
+     - 54
+     - +17.7
+     - 107
+     - +58.2
    * - ``inj_*``
      - Synchronizers in the center column
-     - 58.7
-     - 40
-     - +76.4
-     - 128.8
-     - 100
-     - +229.0
+     - 71
+     - +87.7
+     - 140
+     - +247.4
    * - ``redirect_valid``
      - West-edge pins, port buffers and repeaters
-     - 24.7
-     - 15
-     - +45.1
-     - 34.8
-     - 25
-     - +75.4
+     - 30
+     - +24.5
+     - 34
+     - +47.3
    * - ``redirect_offset``
      - West-edge pins, port buffers and repeaters
-     - 60.3
-     - 15
-     - +26.0
-     - 105.4
-     - 25
-     - +68.0
+     - 51
+     - +13.5
+     - 79
+     - +41.5
    * - ``dec_ready``
      - South-edge pin and its port buffer
-     - -0.2
-     - -10
-     - +31.5
-     - 8.1
-     - 0
-     - +72.3
+     - 7
+     - +36.1
+     - 16
+     - +71.3
    * - ``scan_in``
-     - East-edge pins, port buffers and three repeaters
-     - 16.4
-     - 12
-     - +3.3
-     - 42.1
-     - 30
-     - +15.1
+     - East-edge pins, port buffers and repeaters
+     - 26
+     - +8.0
+     - 52
+     - +21.1
 
-Times are in ps from the queue's reference register. The earliest arrival is
-the smaller of two readings, each against the view alone at 0 ps: flat timing
-with the top's constraints resolved on the top's own reference register (as
-the sign-off of the top counts them), and the routed top timed on the views.
-The two agree within 0.7 ps. The view hold is the worst hold of the group on
-the view alone with the minimums of the table (``make view-hold-ild_queue-FF``
-and ``-SS`` with ``VIEW_MIN_INPUT``). Every minimum lies below the earliest
-arrival. The least room is at ``scan_in`` at FF, where the earliest arrival
-is 4.4 ps above its minimum and the fast view 3.3 ps above hold. The fast view
-hold at ``dec_ready`` is +41.5 ps at 0 ps, so that pin needs no minimum. The
-figures of this section come from the layouts of run F2 and were not taken
-again on the layouts of release 1.1.
+Times are in ps from the queue's reference register. If you time the views
+against the earliest arrivals instead of 0 ps, every group gains the
+difference.
 
 Top level
 ---------
@@ -657,7 +638,7 @@ of the mode and the corner) on the make command line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 01:43 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 08:30 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
@@ -667,18 +648,18 @@ Lane bank, ``func`` mode:
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 Port group      Budget (ps)    Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
-``reset``       in 400 / 0     +166.5           +230.9  +327.0  +25.0           +173.7  +142.9  +64.4 and +117.9
-``sequence``    in 580 / 0     +24.1            +163.0  +203.9  +22.2           +104.3  +101.1  +87.1 and +68.3
-``look_ahead``  in 560 / 0     +129.2           +186.0  +307.1  +29.6           +151.3  +114.0  +4.9 and +84.2
-``chunk``       in 450 / 0     +277.1           +607.9  +409.2  +24.0           +44.4   +53.3   +61.0 and +17.8
-``epoch_now``   in 300 / 0     +17.1            +142.5  +144.9  +30.8           +62.1   +78.8   +120.6 and +21.2
-``dispatch``    in 800 / 0     +11.9            +206.8  +348.0  +21.3           +204.1  +153.0  +194.9 and +131.7
-``mate_stall``  in 350 / 0     +131.0           +328.5  +339.2  +42.0           +83.2   +101.8  +197.5 and +41.2
-``entry``       in 730 / 0     +13.7            +148.0  +137.1  +19.5           +114.0  +127.6  +113.8 and +82.3
-``exit_map``    out 820 / 0    +21.8            +119.7  +133.1  +33.5           +148.5  +114.0  +90.7 and +73.8
-``registered``  out 850 / 0    +28.3            +103.6  +65.9   +31.0           +66.5   +55.9   +26.2 and +18.4
-``scan_in``     in 250 / -55   +433.6           +567.5  +570.3  +18.4           +58.6   +71.2   +133.0 and +39.7
-``scan_out``    out 320 / -20  +404.2           +539.6  +535.7  +26.9           +65.6   +66.5   +72.1 and +21.0
+``reset``       in 400 / 0     +166.5           +268.9  +332.7  +25.0           +169.1  +145.8  +102.4 and +120.8
+``sequence``    in 580 / 0     +24.1            +189.7  +229.2  +22.2           +96.4   +118.0  +124.4 and +63.2
+``look_ahead``  in 560 / 0     +129.2           +261.4  +352.5  +29.6           +124.2  +133.0  +94.8 and +94.1
+``chunk``       in 450 / 0     +277.1           +597.5  +509.0  +24.0           +50.4   +65.2   +171.0 and +25.0
+``epoch_now``   in 300 / 0     +17.1            +112.7  +110.6  +30.8           +84.4   +86.6   +88.7 and +43.6
+``dispatch``    in 800 / 0     +11.9            +229.9  +314.5  +21.3           +219.5  +156.5  +218.0 and +135.2
+``mate_stall``  in 350 / 0     +131.0           +326.1  +333.9  +42.0           +90.3   +102.9  +195.1 and +48.3
+``entry``       in 730 / 0     +13.7            +136.9  +142.8  +19.5           +128.6  +122.4  +113.6 and +90.7
+``exit_map``    out 820 / 0    +21.8            +145.2  +166.3  +33.5           +141.0  +113.7  +114.1 and +73.1
+``registered``  out 850 / 0    +28.3            +115.7  +113.0  +31.0           +81.0   +70.1   +73.3 and +35.2
+``scan_in``     in 250 / -55   +433.6           +573.4  +566.6  +18.4           +66.5   +73.5   +130.7 and +34.4
+``scan_out``    out 320 / -20  +404.2           +543.4  +536.1  +26.9           +57.1   +69.1   +70.9 and +11.0
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 
 Lane bank, ``shift`` mode:
@@ -686,18 +667,18 @@ Lane bank, ``shift`` mode:
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 Port group      Budget (ps)     Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
-``reset``       in 2000 / 0     +7455.5          +9119.9  +9216.0  +25.0           +173.7  +142.9  +1664.4 and +117.9
-``sequence``    in 2000 / 0     +7493.1          +9052.0  +9092.9  +22.2           +104.3  +101.1  +1507.1 and +68.3
-``look_ahead``  in 2000 / 0     +7578.2          +9075.0  +9196.1  +29.6           +151.3  +114.0  +1444.9 and +84.2
-``chunk``       in 2000 / 0     +7616.1          +9496.9  +9298.2  +24.0           +44.4   +53.3   +1611.0 and +17.8
-``epoch_now``   in 2000 / 0     +7206.1          +9031.5  +9033.9  +30.8           +62.1   +78.8   +1820.6 and +21.2
-``dispatch``    in 2000 / 0     +7700.9          +9095.8  +9237.0  +21.3           +204.1  +153.0  +1394.9 and +131.7
-``mate_stall``  in 2000 / 0     +7370.0          +9217.5  +9228.2  +42.0           +83.2   +101.8  +1847.5 and +41.2
-``entry``       in 2000 / 0     +7632.7          +9037.0  +9026.1  +19.5           +114.0  +127.6  +1383.8 and +82.3
-``exit_map``    out 2000 / 0    +7730.8          +9008.7  +9022.1  +33.5           +148.5  +114.0  +1270.7 and +73.8
-``registered``  out 2000 / 0    +7767.3          +8992.6  +8954.9  +31.0           +66.5   +55.9   +1176.2 and +18.4
-``scan_in``     in 2250 / -55   +7322.6          +7556.5  +7559.3  +18.4           +58.6   +71.2   +233.0 and +39.7
-``scan_out``    out 2250 / -20  +7363.2          +7528.6  +7524.7  +26.9           +65.6   +66.5   +102.1 and +21.0
+``reset``       in 2000 / 0     +7455.5          +9157.9  +9221.7  +25.0           +169.1  +145.8  +1702.4 and +120.8
+``sequence``    in 2000 / 0     +7493.1          +9078.7  +9118.2  +22.2           +96.4   +118.0  +1544.4 and +63.2
+``look_ahead``  in 2000 / 0     +7578.2          +9150.4  +9241.5  +29.6           +124.2  +133.0  +1534.8 and +94.1
+``chunk``       in 2000 / 0     +7616.1          +9486.5  +9398.0  +24.0           +50.4   +65.2   +1721.0 and +25.0
+``epoch_now``   in 2000 / 0     +7206.1          +9001.7  +8999.6  +30.8           +84.4   +86.6   +1788.7 and +43.6
+``dispatch``    in 2000 / 0     +7700.9          +9118.9  +9203.5  +21.3           +219.5  +156.5  +1418.0 and +135.2
+``mate_stall``  in 2000 / 0     +7370.0          +9215.1  +9222.9  +42.0           +90.3   +102.9  +1845.1 and +48.3
+``entry``       in 2000 / 0     +7632.7          +9025.9  +9031.8  +19.5           +128.6  +122.4  +1383.6 and +90.7
+``exit_map``    out 2000 / 0    +7730.8          +9034.2  +9055.3  +33.5           +141.0  +113.7  +1294.1 and +73.1
+``registered``  out 2000 / 0    +7767.3          +9004.7  +9002.0  +31.0           +81.0   +70.1   +1223.3 and +35.2
+``scan_in``     in 2250 / -55   +7322.6          +7562.4  +7555.6  +18.4           +66.5   +73.5   +230.7 and +34.4
+``scan_out``    out 2250 / -20  +7363.2          +7532.4  +7525.1  +26.9           +57.1   +69.1   +100.9 and +11.0
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 
 Queue, ``func`` mode:
@@ -705,16 +686,16 @@ Queue, ``func`` mode:
 ===================  ============  ===============  ======  ==============  ======  ================
 Port group           Budget (ps)   Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
 ===================  ============  ===============  ======  ==============  ======  ================
-``reset``            in 250 / 0    +77.6            +159.6  +20.1           +45.9   +82.0 and +25.8
-``bank_write``       in 400 / 0    +71.6            +317.6  +17.9           +55.9   +116.4 and +33.6
-``injection``        in 400 / 0    +90.6            +214.5  +73.1           +176.7  +122.3 and +95.8
-``redirect_valid``   in 710 / 0    +20.8            +60.8   +28.3           +52.3   +40.0 and +8.6
-``redirect_offset``  in 830 / 0    +45.6            +122.9  +12.5           +65.0   +60.2 and +45.0
-``dec_ready``        in 650 / -20  +35.6            +109.8  +18.1           +28.9   +68.8 and -11.9
-``window``           out 480 / 0   +77.6            +151.0  +38.7           +88.5   +15.2 and +32.1
-``status``           out 850 / 0   +27.0            +321.2  +40.1           +84.3   +265.2 and +44.2
-``scan_in``          in 250 / -10  +548.2           +642.4  +14.8           +27.6   +78.9 and -9.2
-``scan_out``         out 300 / 0   +349.7           +385.1  +93.3           +142.1  -26.9 and +46.0
+``reset``            in 250 / 0    +88.8            +131.6  +22.3           +69.5   +42.8 and +47.2
+``bank_write``       in 400 / 0    +34.5            +208.1  +16.8           +81.0   +118.1 and +54.0
+``injection``        in 400 / 0    +66.2            +228.4  +86.4           +164.0  +155.7 and +72.5
+``redirect_valid``   in 710 / 0    +14.0            +20.3   +24.7           +54.9   +5.4 and +30.2
+``redirect_offset``  in 830 / 0    +35.9            +125.0  +13.2           +67.7   +58.3 and +51.2
+``dec_ready``        in 650 / -20  +33.3            +61.6   +15.8           +43.1   +28.3 and +27.3
+``window``           out 480 / 0   +88.8            +131.6  +43.8           +66.8   +28.9 and +9.3
+``status``           out 850 / 0   +34.0            +443.7  +41.6           +81.1   +378.0 and +30.9
+``scan_in``          in 250 / -10  +540.8           +592.8  +23.4           +54.4   +48.7 and +27.3
+``scan_out``         out 380 / 0   +286.1           +415.7  +96.6           +126.8  +129.6 and +23.1
 ===================  ============  ===============  ======  ==============  ======  ================
 
 Queue, ``shift`` mode:
@@ -722,16 +703,16 @@ Queue, ``shift`` mode:
 ===================  =============  ===============  =======  ==============  ======  =================
 Port group           Budget (ps)    Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
 ===================  =============  ===============  =======  ==============  ======  =================
-``reset``            in 2000 / 0    +5696.6          +7468.6  +20.1           +45.9   +1772.0 and +25.8
-``bank_write``       in 2000 / 0    +7360.6          +9206.6  +17.9           +55.9   +1716.4 and +33.6
-``injection``        in 2000 / 0    +7379.6          +9103.5  +73.1           +176.7  +1722.3 and +95.8
-``redirect_valid``   in 2250 / 0    +7369.8          +7549.8  +28.3           +52.3   +180.0 and +8.6
-``redirect_offset``  in 2250 / 0    +7514.6          +7611.9  +12.5           +65.0   +80.2 and +45.0
-``dec_ready``        in 2250 / -20  +7324.6          +7558.8  +18.1           +28.9   +228.8 and -11.9
-``window``           out 2000 / 0   +5696.6          +7460.0  +38.7           +88.5   +1705.2 and +32.1
-``status``           out 2000 / 0   +7766.0          +9210.2  +40.1           +84.3   +1415.2 and +44.2
-``scan_in``          in 2250 / -10  +7437.2          +7631.4  +14.8           +27.6   +178.9 and -9.2
-``scan_out``         out 2250 / 0   +7288.7          +7374.1  +93.3           +142.1  +23.1 and +46.0
+``reset``            in 2000 / 0    +5707.8          +7440.6  +22.3           +69.5   +1732.8 and +47.2
+``bank_write``       in 2000 / 0    +7323.5          +9097.1  +16.8           +81.0   +1718.1 and +54.0
+``injection``        in 2000 / 0    +7355.2          +9117.4  +86.4           +164.0  +1755.7 and +72.5
+``redirect_valid``   in 2250 / 0    +7363.0          +7509.3  +24.7           +54.9   +145.4 and +30.2
+``redirect_offset``  in 2250 / 0    +7504.9          +7614.0  +13.2           +67.7   +78.3 and +51.2
+``dec_ready``        in 2250 / -20  +7322.3          +7510.6  +15.8           +43.1   +188.3 and +27.3
+``window``           out 2000 / 0   +5707.8          +7440.6  +43.8           +66.8   +1718.9 and +9.3
+``status``           out 2000 / 0   +7773.0          +9332.7  +41.6           +81.1   +1528.0 and +30.9
+``scan_in``          in 2250 / -10  +7429.8          +7581.8  +23.4           +54.4   +148.7 and +27.3
+``scan_out``         out 2250 / 0   +7305.1          +7404.7  +96.6           +126.8  +99.6 and +23.1
 ===================  =============  ===============  =======  ==============  ======  =================
 
 The shares below split the path through the bit with the least margin, setup at SS and hold at FF,
@@ -748,30 +729,30 @@ Lane bank, ``func`` mode, shares in ps:
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
-``reset``       outer  in 400 / 0     19              314 (10)     336     +64.4   19             137 (8)      149     +148.7
-``reset``       inner  in 400 / 0     24              212 (6)      240     +160.5  18             104 (6)      118     +117.9
-``sequence``    outer  in 580 / 0     47              436 (9)      493     +87.1   27             43 (2)       68      +68.3
-``sequence``    inner  in 580 / 0     50              339 (7)      432     +147.8  21             50 (3)       70      +69.7
-``look_ahead``  outer  in 560 / 0     76              464 (10)     555     +4.9    27             110 (6)      122     +121.7
-``look_ahead``  inner  in 560 / 0     72              335 (7)      422     +138.5  21             68 (4)       84      +84.2
-``chunk``       outer  in 450 / 0     54              73 (2)       140     +309.7  14             8 (1)        18      +17.8
-``chunk``       inner  in 450 / 0     45              326 (7)      389     +61.0   24             8 (1)        27      +26.8
-``epoch_now``   outer  in 300 / 0     39              131 (4)      179     +120.6  4              21 (2)       21      +21.2
-``epoch_now``   inner  in 300 / 0     18              147 (4)      177     +123.0  20             21 (2)       38      +37.9
-``dispatch``    outer  in 800 / 0     84              523 (14)     605     +194.9  43             148 (8)      183     +182.8
-``dispatch``    inner  in 800 / 0     81              385 (12)     464     +336.1  26             112 (6)      132     +131.7
-``mate_stall``  outer  in 350 / 0     99              53 (2)       152     +197.5  26             20 (2)       41      +41.2
-``mate_stall``  inner  in 350 / 0     91              49 (2)       142     +208.2  41             21 (2)       60      +59.8
-``entry``       outer  in 730 / 0     42              584 (12)     612     +117.5  12             75 (6)       82      +82.3
-``entry``       inner  in 730 / 0     32              575 (13)     616     +113.8  21             80 (5)       96      +95.9
-``exit_map``    outer  out 820 / 0    194             675 (17)     729     +90.7   72             112 (7)      103     +102.9
-``exit_map``    inner  out 820 / 0    210             641 (19)     718     +101.7  62             119 (12)     74      +73.8
-``registered``  outer  out 850 / 0    151             746 (21)     786     +63.9   60             102 (7)      29      +29.0
-``registered``  inner  out 850 / 0    151             778 (22)     824     +26.2   58             61 (4)       18      +18.4
-``scan_in``     outer  in 250 / -55   73              47 (1)       117     +133.0  -18            13 (1)       -15     +39.7
-``scan_in``     inner  in 250 / -55   68              47 (1)       113     +136.5  -8             16 (1)       -3      +52.3
-``scan_out``    outer  out 320 / -20  165             71 (2)       208     +112.2  75             18 (1)       2       +22.2
-``scan_out``    inner  out 320 / -20  167             101 (3)      248     +72.1   100            18 (1)       1       +21.0
+``reset``       outer  in 400 / 0     55              242 (7)      298     +102.4  28             125 (7)      144     +144.1
+``reset``       inner  in 400 / 0     66              163 (5)      234     +166.2  34             89 (5)       121     +120.8
+``sequence``    outer  in 580 / 0     18              411 (10)     456     +124.4  32             34 (2)       63      +63.2
+``sequence``    inner  in 580 / 0     59              327 (7)      402     +178.1  33             50 (3)       84      +84.0
+``look_ahead``  outer  in 560 / 0     98              352 (8)      465     +94.8   19             91 (5)       94      +94.1
+``look_ahead``  inner  in 560 / 0     74              288 (7)      381     +179.3  37             80 (5)       103     +103.4
+``chunk``       outer  in 450 / 0     67              102 (3)      180     +269.9  24             8 (1)        25      +25.0
+``chunk``       inner  in 450 / 0     48              214 (5)      279     +171.0  32             9 (1)        37      +37.1
+``epoch_now``   outer  in 300 / 0     84              115 (3)      209     +90.8   19             31 (2)       44      +43.6
+``epoch_now``   inner  in 300 / 0     82              115 (3)      211     +88.7   44             7 (1)        46      +45.7
+``dispatch``    outer  in 800 / 0     84              500 (14)     582     +218.0  10             195 (11)     198     +198.2
+``dispatch``    inner  in 800 / 0     17              479 (10)     497     +302.6  16             123 (8)      135     +135.2
+``mate_stall``  outer  in 350 / 0     101             50 (2)       155     +195.1  33             21 (2)       48      +48.3
+``mate_stall``  inner  in 350 / 0     91              52 (2)       147     +202.9  47             20 (2)       61      +60.9
+``entry``       outer  in 730 / 0     60              548 (13)     616     +113.6  22             81 (6)       97      +96.9
+``entry``       inner  in 730 / 0     51              550 (13)     610     +119.5  34             60 (4)       91      +90.7
+``exit_map``    outer  out 820 / 0    195             666 (19)     706     +114.1  73             112 (9)      97      +97.0
+``exit_map``    inner  out 820 / 0    202             632 (17)     679     +141.4  61             94 (7)       73      +73.1
+``registered``  outer  out 850 / 0    151             705 (21)     774     +76.0   --             --           41      +41.1
+``registered``  inner  out 850 / 0    152             703 (20)     777     +73.3   61             54 (4)       35      +35.2
+``scan_in``     outer  in 250 / -55   84              26 (1)       118     +132.4  -8             12 (1)       -8      +46.8
+``scan_in``     inner  in 250 / -55   83              28 (1)       118     +131.7  -3             12 (1)       -2      +53.5
+``scan_out``    outer  out 320 / -20  220             44 (1)       183     +137.4  68             17 (1)       0       +19.9
+``scan_out``    inner  out 320 / -20  168             102 (3)      249     +70.9   99             18 (1)       -9      +11.0
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 
 Lane bank, ``shift`` mode, shares in ps:
@@ -779,30 +760,30 @@ Lane bank, ``shift`` mode, shares in ps:
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-``reset``       outer  in 2000 / 0     19              314 (10)     336     +1664.4  19             137 (8)      149     +148.7
-``reset``       inner  in 2000 / 0     24              212 (6)      240     +1760.5  18             104 (6)      118     +117.9
-``sequence``    outer  in 2000 / 0     47              436 (9)      493     +1507.1  27             43 (2)       68      +68.3
-``sequence``    inner  in 2000 / 0     50              339 (7)      432     +1567.8  21             50 (3)       70      +69.7
-``look_ahead``  outer  in 2000 / 0     76              464 (10)     555     +1444.9  27             110 (6)      122     +121.7
-``look_ahead``  inner  in 2000 / 0     72              335 (7)      422     +1578.5  21             68 (4)       84      +84.2
-``chunk``       outer  in 2000 / 0     54              73 (2)       140     +1859.7  14             8 (1)        18      +17.8
-``chunk``       inner  in 2000 / 0     45              326 (7)      389     +1611.0  24             8 (1)        27      +26.8
-``epoch_now``   outer  in 2000 / 0     39              131 (4)      179     +1820.6  4              21 (2)       21      +21.2
-``epoch_now``   inner  in 2000 / 0     18              147 (4)      177     +1823.0  20             21 (2)       38      +37.9
-``dispatch``    outer  in 2000 / 0     84              523 (14)     605     +1394.9  43             148 (8)      183     +182.8
-``dispatch``    inner  in 2000 / 0     81              385 (12)     464     +1536.1  26             112 (6)      132     +131.7
-``mate_stall``  outer  in 2000 / 0     99              53 (2)       152     +1847.5  26             20 (2)       41      +41.2
-``mate_stall``  inner  in 2000 / 0     91              49 (2)       142     +1858.2  41             21 (2)       60      +59.8
-``entry``       outer  in 2000 / 0     42              584 (12)     613     +1387.5  12             75 (6)       82      +82.3
-``entry``       inner  in 2000 / 0     32              575 (13)     616     +1383.8  21             80 (5)       96      +95.9
-``exit_map``    outer  out 2000 / 0    194             675 (17)     729     +1270.7  72             112 (7)      103     +102.9
-``exit_map``    inner  out 2000 / 0    210             641 (19)     718     +1281.7  62             119 (12)     74      +73.8
-``registered``  outer  out 2000 / 0    151             746 (21)     786     +1213.9  60             102 (7)      29      +29.0
-``registered``  inner  out 2000 / 0    151             778 (22)     824     +1176.2  58             61 (4)       18      +18.4
-``scan_in``     outer  in 2250 / -55   1973            47 (1)       2017    +233.0   -18            13 (1)       -15     +39.7
-``scan_in``     inner  in 2250 / -55   1968            47 (1)       2014    +236.5   -8             16 (1)       -3      +52.3
-``scan_out``    outer  out 2250 / -20  165             71 (2)       2108    +142.2   75             18 (1)       2       +22.2
-``scan_out``    inner  out 2250 / -20  167             101 (3)      2148    +102.1   100            18 (1)       1       +21.0
+``reset``       outer  in 2000 / 0     55              242 (7)      298     +1702.4  28             125 (7)      144     +144.1
+``reset``       inner  in 2000 / 0     66              163 (5)      234     +1766.2  34             89 (5)       121     +120.8
+``sequence``    outer  in 2000 / 0     18              411 (10)     456     +1544.4  32             34 (2)       63      +63.2
+``sequence``    inner  in 2000 / 0     59              327 (7)      402     +1598.1  33             50 (3)       84      +84.0
+``look_ahead``  outer  in 2000 / 0     98              352 (8)      465     +1534.8  19             91 (5)       94      +94.1
+``look_ahead``  inner  in 2000 / 0     74              288 (7)      381     +1619.3  37             80 (5)       103     +103.4
+``chunk``       outer  in 2000 / 0     67              102 (3)      180     +1819.9  24             8 (1)        25      +25.0
+``chunk``       inner  in 2000 / 0     48              214 (5)      279     +1721.0  32             9 (1)        37      +37.1
+``epoch_now``   outer  in 2000 / 0     84              115 (3)      209     +1790.8  19             31 (2)       44      +43.6
+``epoch_now``   inner  in 2000 / 0     82              115 (3)      211     +1788.7  44             7 (1)        46      +45.7
+``dispatch``    outer  in 2000 / 0     84              500 (14)     582     +1418.0  10             195 (11)     198     +198.2
+``dispatch``    inner  in 2000 / 0     17              479 (10)     497     +1502.6  16             123 (8)      135     +135.2
+``mate_stall``  outer  in 2000 / 0     101             50 (2)       155     +1845.1  33             21 (2)       48      +48.3
+``mate_stall``  inner  in 2000 / 0     91              52 (2)       147     +1852.9  47             20 (2)       61      +60.9
+``entry``       outer  in 2000 / 0     60              548 (13)     616     +1383.6  22             81 (6)       97      +96.9
+``entry``       inner  in 2000 / 0     51              550 (13)     611     +1389.5  34             60 (4)       91      +90.7
+``exit_map``    outer  out 2000 / 0    195             666 (19)     706     +1294.1  73             112 (9)      97      +97.0
+``exit_map``    inner  out 2000 / 0    202             632 (17)     679     +1321.4  61             94 (7)       73      +73.1
+``registered``  outer  out 2000 / 0    151             705 (21)     774     +1226.0  --             --           41      +41.1
+``registered``  inner  out 2000 / 0    152             703 (20)     777     +1223.3  61             54 (4)       35      +35.2
+``scan_in``     outer  in 2250 / -55   1984            26 (1)       2018    +232.4   -8             12 (1)       -8      +46.8
+``scan_in``     inner  in 2250 / -55   1983            28 (1)       2018    +231.7   -3             12 (1)       -2      +53.5
+``scan_out``    outer  out 2250 / -20  220             44 (1)       2083    +167.4   68             17 (1)       0       +19.9
+``scan_out``    inner  out 2250 / -20  168             102 (3)      2149    +100.9   99             18 (1)       -9      +11.0
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 
 Queue, ``func`` mode, shares in ps:
@@ -810,16 +791,16 @@ Queue, ``func`` mode, shares in ps:
 ===================  ============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 Port group           Budget (ps)   Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ===================  ============  ==============  ===========  ======  ======  =============  ===========  ======  =====
-``reset``            in 250 / 0    2               40 (2)       168     +82.0   11             20 (2)       26      +25.8
-``bank_write``       in 400 / 0    51              215 (5)      284     +116.4  24             21 (2)       34      +33.6
-``injection``        in 400 / 0    35              232 (5)      278     +122.3  20             78 (4)       96      +95.8
-``redirect_valid``   in 710 / 0    546             102 (4)      670     +40.0   -15            57 (4)       23      +23.4
-``redirect_offset``  in 830 / 0    545             202 (5)      770     +60.2   -16            78 (4)       45      +45.0
-``dec_ready``        in 650 / -20  514             36 (1)       576     +74.2   -12            19 (1)       -9      +10.8
-``window``           out 480 / 0   222             196 (5)      465     +15.2   74             24 (1)       32      +32.1
-``status``           out 850 / 0   147             513 (15)     585     +265.2  52             46 (2)       44      +44.2
-``scan_in``          in 250 / -10  44              166 (4)      171     +78.9   -16            39 (2)       -4      +6.0
-``scan_out``         out 300 / 0   270             172 (4)      327     -26.9   120            38 (2)       46      +46.0
+``reset``            in 250 / 0    67              46 (2)       207     +42.8   32             22 (2)       47      +47.2
+``bank_write``       in 400 / 0    102             161 (4)      282     +118.1  38             24 (2)       54      +54.0
+``injection``        in 400 / 0    57              184 (5)      244     +155.7  24             47 (3)       72      +72.5
+``redirect_valid``   in 710 / 0    585             107 (4)      705     +5.4    -3             48 (3)       30      +30.2
+``redirect_offset``  in 830 / 0    587             162 (4)      772     +58.3   1              67 (3)       51      +51.2
+``dec_ready``        in 650 / -20  552             49 (1)       622     +28.3   0              21 (1)       7       +27.3
+``window``           out 480 / 0   318             145 (3)      451     +28.9   65             27 (1)       9       +9.3
+``status``           out 850 / 0   146             423 (13)     472     +378.0  60             59 (4)       31      +30.9
+``scan_in``          in 250 / -10  83              132 (3)      201     +48.7   -4             45 (2)       17      +27.3
+``scan_out``         out 380 / 0   384             124 (3)      250     +129.6  146            34 (2)       23      +23.1
 ===================  ============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 
 Queue, ``shift`` mode, shares in ps:
@@ -827,16 +808,16 @@ Queue, ``shift`` mode, shares in ps:
 ===================  =============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 Port group           Budget (ps)    Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ===================  =============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-``reset``            in 2000 / 0    2               40 (2)       228     +1772.0  11             20 (2)       26      +25.8
-``bank_write``       in 2000 / 0    51              215 (5)      284     +1716.4  24             21 (2)       34      +33.6
-``injection``        in 2000 / 0    35              232 (5)      278     +1722.3  20             78 (4)       96      +95.8
-``redirect_valid``   in 2250 / 0    1946            102 (4)      2070    +180.0   -15            57 (4)       23      +23.4
-``redirect_offset``  in 2250 / 0    1945            202 (5)      2170    +80.2    -16            78 (4)       45      +45.0
-``dec_ready``        in 2250 / -20  1954            36 (1)       2016    +234.2   -12            19 (1)       -9      +10.8
-``window``           out 2000 / 0   222             196 (5)      295     +1705.2  74             24 (1)       32      +32.1
-``status``           out 2000 / 0   147             513 (15)     585     +1415.2  52             46 (2)       44      +44.2
-``scan_in``          in 2250 / -10  1944            166 (4)      2071    +178.9   -16            39 (2)       -4      +6.0
-``scan_out``         out 2250 / 0   270             172 (4)      2227    +23.1    120            38 (2)       46      +46.0
+``reset``            in 2000 / 0    67              46 (2)       267     +1732.8  32             22 (2)       47      +47.2
+``bank_write``       in 2000 / 0    102             161 (4)      282     +1718.1  38             24 (2)       54      +54.0
+``injection``        in 2000 / 0    57              184 (5)      244     +1755.7  24             47 (3)       72      +72.5
+``redirect_valid``   in 2250 / 0    1985            107 (4)      2105    +145.4   -3             48 (3)       30      +30.2
+``redirect_offset``  in 2250 / 0    1987            162 (4)      2172    +78.3    1              67 (3)       51      +51.2
+``dec_ready``        in 2250 / -20  1992            49 (1)       2062    +188.3   0              21 (1)       7       +27.3
+``window``           out 2000 / 0   318             145 (3)      281     +1718.9  65             27 (1)       9       +9.3
+``status``           out 2000 / 0   146             423 (13)     472     +1528.0  60             59 (4)       31      +30.9
+``scan_in``          in 2250 / -10  1983            132 (3)      2101    +148.7   -4             45 (2)       17      +27.3
+``scan_out``         out 2250 / 0   384             124 (3)      2150    +99.6    146            34 (2)       23      +23.1
 ===================  =============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 
 The arrival that the top delivers at each partition pin, counted like a budget from the
@@ -850,18 +831,18 @@ Lane bank, ``func`` mode, arrivals in ps:
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 Port group      Budget (ps)    Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
-``reset``       in 400 / 0     350             150              240              254             120              214
-``sequence``    in 580 / 0     505             69               150              445             70               143
-``look_ahead``  in 560 / 0     568             122              221              434             84               155
-``chunk``       in 450 / 0     151             19               60               400             28               56
-``epoch_now``   in 300 / 0     190             22               56               188             38               54
-``dispatch``    in 800 / 0     625             186              315              484             135              246
-``mate_stall``  in 350 / 0     166             43               123              155             62               121
-``entry``       in 730 / 0     647             83               184              638             96               174
-``exit_map``    out 820 / 0    729             103              193              718             74               154
-``registered``  out 850 / 0    786             29               93               824             18               48
-``scan_in``     in 250 / -55   150             -14              -9               146             -2               -6
-``scan_out``    out 320 / -20  208             2                25               248             1                34
+``reset``       in 400 / 0     312             146              260              249             123              188
+``sequence``    in 580 / 0     469             64               142              414             85               121
+``look_ahead``  in 560 / 0     478             94               190              394             104              158
+``chunk``       in 450 / 0     191             26               63               292             38               63
+``epoch_now``   in 300 / 0     220             44               101              222             46               86
+``dispatch``    in 800 / 0     602             202              334              517             139              239
+``mate_stall``  in 350 / 0     168             50               125              161             63               112
+``entry``       in 730 / 0     628             97               204              622             91               160
+``exit_map``    out 820 / 0    706             97               174              679             73               133
+``registered``  out 850 / 0    774             41               95               777             35               91
+``scan_in``     in 250 / -55   147             -7               -10              148             0                -16
+``scan_out``    out 320 / -20  183             0                15               249             -9               19
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 
 Queue, ``func`` mode, arrivals in ps:
@@ -869,49 +850,50 @@ Queue, ``func`` mode, arrivals in ps:
 ===================  ============  =======  ========  ========
 Port group           Budget (ps)   Late SS  Early FF  Early SS
 ===================  ============  =======  ========  ========
-``reset``            in 250 / 0    188      26        27
-``bank_write``       in 400 / 0    301      33        70
-``injection``        in 400 / 0    295      95        172
-``redirect_valid``   in 710 / 0    691      24        7
-``redirect_offset``  in 830 / 0    795      46        63
-``dec_ready``        in 650 / -20  597      -9        -34
-``window``           out 480 / 0   485      33        71
-``status``           out 850 / 0   586      45        113
-``scan_in``          in 250 / -10  268      6         2
-``scan_out``         out 300 / 0   328      46        103
+``reset``            in 250 / 0    227      47        84
+``bank_write``       in 400 / 0    299      54        107
+``injection``        in 400 / 0    263      71        140
+``redirect_valid``   in 710 / 0    727      30        34
+``redirect_offset``  in 830 / 0    790      51        79
+``dec_ready``        in 650 / -20  641      7         16
+``window``           out 480 / 0   470      10        47
+``status``           out 850 / 0   472      35        63
+``scan_in``          in 250 / -10  297      26        52
+``scan_out``         out 380 / 0   251      24        47
 ===================  ============  =======  ========  ========
 
 .. budget table end
 
-Where the budgets are kinder
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+How the top keeps the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the layouts of release 1.1 three budgets of the queue are kinder than flat
-timing, and ``make budget-table`` fails on them:
+A timing view carries the partition's real timing, not its budget. A top
+that is repaired on the views alone is free to use the slack that a
+partition keeps beyond a budget, and flat timing is still met. On the
+layouts of run V2 it did so at three queue budgets at SS: it delivered
+``dec_ready`` 14 ps before its hold budget (margin -11.9 ps), ``scan_in``
+with a margin of -9.2 ps, and it took 327 ps on the route from the queue's
+``scan_out`` pins against a setup budget of 300 ps. On a rebuilt queue a top
+repaired that way also took the lane banks' look-ahead inputs 27 ps past
+their setup budget (run T19) and the queue's decode window 38 ps past its
+own (run T21).
 
-* ``dec_ready``, hold -11.9 ps at SS in both modes, where the top delivers the
-  input 34 ps before the reference against the budget of -20 ps,
-* ``scan_in``, hold -9.2 ps at SS in both modes. The top delivers it 2 ps
-  after the reference, later than the budget of -10 ps, but the driver with
-  which the queue is timed alone adds 20.8 ps to its hold slack there,
-* ``scan_out``, setup -26.9 ps at SS in ``func`` mode, where the top needs
-  327 ps against the budget of 300 ps. In ``shift`` mode it keeps 23.1 ps.
+From its global route on, the top is therefore repaired on copies of the
+views that stand at the budgets (``make budget-views``). Each partition is
+timed alone against its budgets, with its outside drivers, in ``func`` mode
+at SS and FF, and each input's setup and hold check and each output's late
+clock-to-output delay is raised by the slack that the partition keeps at
+that port. A top that meets these views with its own margins keeps every
+input inside its budgets and every output inside its setup budget. The placement and the
+clock tree are built on the real views. Output hold budgets are not raised,
+because that would pad every path from a partition, and the table above
+shows their margins. The ``scan_out`` setup budget of the queue was raised
+to 380 ps instead, because the top's route to its own pins is set by the
+floorplan (record Top repaired against the budgets).
 
-At FF ``dec_ready`` and ``scan_in`` keep +10.8 and +6.0 ps of hold. Every
-other margin is 0 ps or more. The least other setup margins are those of the
-bank's look-ahead controls (+4.9 ps, outer banks) and of the queue's decode
-window (+15.2 ps). The least other hold margins are those of the queue's
-``redirect_valid`` (+8.6 ps at SS) and of the bank's chunk inputs (+17.8 ps at
-FF).
-
-The top is built and its hold repaired on the partitions' timing views, and a
-view carries the partition's real timing, not its budget. Where a partition
-keeps slack beyond its budget, most of all at SS for hold, the top is free to
-deliver a signal past the budget while flat timing is met. Widening these
-budgets to what the top delivers moved the top's placement and broke its setup
-in a trial (record Hold buffers of the top, run T16), so they stay listed as
-open. A flow that times the top's paths into the partition pins against the
-budgets would close them, and it was not built.
+If you rebuild the top, repair it on such views, or check the result with
+``make budget-table``: every margin in the tables above must be 0 ps or
+more.
 
 Budgets of the layouts
 ~~~~~~~~~~~~~~~~~~~~~~
