@@ -248,11 +248,13 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        and wire on the way (budget document). From release 1.1 each
        partition's synthesis, layout, sign-off and hand-off read the same
        budgets, with margins over what the rebuilt top delivers, and the
-       bank's ``scan_in`` hold budget is -55 ps, which the bank meets. Three
-       queue budgets stay kinder at SS (``dec_ready`` and ``scan_in`` hold,
-       ``scan_out`` setup), because the top is repaired against the queue's
-       real timing on its views, not against its budgets; they are listed
-       as open.
+       bank's ``scan_in`` hold budget is -55 ps, which the bank meets. The
+       top was repaired against the partitions' real timing on their views
+       and delivered three queue ports past their budgets (run V2), so from
+       its global route on it is now repaired on views that stand at the
+       budgets, and the queue's ``scan_out`` setup budget is 380 ps
+       (runs T18 to T22).
      - ``make port-timing budget-table``, the release 1.1 build's sign-off
-     - passes but for the three listed queue budgets
+       (run V4)
+     - passes
 

@@ -20,7 +20,10 @@ and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
 The numbers below come from the routed layouts of runs B19 (lane bank), Q17
-(queue) and T15 (top) and from the placements under them. You change the
+(queue) and T15 (top) and from the placements under them, except where a
+figure names run Q20, T22 or V4, the layouts of the release. The queue of run
+Q20 and the top of run T22 keep the floorplans, pins and macro places of runs
+Q17 and T15. You change the
 outline in ``flow/floorplan.mk``, and every level and hook reads it from there.
 
 Strip
@@ -298,7 +301,7 @@ The queue's straps stand at half the bank's pitch. The register files' clock
 buffers sit at the ends of short rows beside the macros, and with the M5 straps
 5.4 um apart one of them, about 3 um of rail from the nearest strap, dropped
 0.828% on VSS (run Q7). The M6 straps are about half as wide, so they take
-little more of M6. At the sign-off of run V2 the queue of run Q17 drops
+little more of M6. At the sign-off of run V4 the queue of run Q20 drops
 0.540% (VDD) and 0.512% (VSS), and the bank of run B19 0.288% and 0.274%,
 against the partitions' 0.8%.
 
@@ -312,14 +315,14 @@ on M7 and below, and M8 and M9 carry power only. The cuts from M6 to M7 are
 spaced at 0.34 by 0.08 um and those from M8 to M9 at 0.114 um, because the
 tool's default spacing breaks the kit's rules on V6 and V8.
 
-The sign-off of the top in run V2 draws each partition's whole current at the
-middle of its instance and reads 26.1% (VDD) and 21.0% (VSS) at the queue,
+The sign-off of the top in run V4 draws each partition's whole current at the
+middle of its instance and reads 26.2% (VDD) and 21.0% (VSS) at the queue,
 which stays open as a limitation of the sign-off command. With each
 partition's current spread evenly over its landings and the register files at
-the specification's 1.2 mW, ``make ir-top`` (run V2) reads 0.758% on VDD and
-0.733% on VSS against the top's 1.2%, and 1.298% and 1.245% with the queue's
+the specification's 1.2 mW, ``make ir-top`` (run V4) reads 0.712% on VDD and
+0.852% on VSS against the top's 1.2%, and 1.252% and 1.364% with the queue's
 own drop, against 2%. On both rails the worst point is a clock buffer in the
-north strip (x 188.19 um on VDD, 165.73 um on VSS). At the sign-off's register
+north strip (``clkbuf_4_1__f_clk`` at x 165.08 um). At the sign-off's register
 file power the same check read 1.634% on VDD on the layout of run T4 (record
 Top IR, run 1), with the worst landings along the queue's VDD pin strap at
 y 11.05 um. Every drop figure that includes the register files is an
@@ -428,24 +431,25 @@ cells of its own, which with the partitions fill 81.9% of its core, and misses
 by 2.8 ps (TNS -0.003 ns), from ``redirect_valid[0]`` to the same pin of the
 queue, within the 55 ps.
 
-.. table:: Routed layouts (sign-off in run V2, setup at SS and hold at FF)
+.. table:: Routed layouts (sign-off in run V4, setup at SS and hold at FF)
 
    ==================  =====  ===================  ==========  =========  ========  =====
    Level               Run    Utilization          Setup (ps)  Hold (ps)  Overflow  DRC
    ==================  =====  ===================  ==========  =========  ========  =====
    ``ild_lane_bank``   B19    64.1%                +16.2       +10.5      0         0
-   ``ild_queue``       Q17    60.0%                +22.3       +11.6      0         0
-   ``ild_top``         T15    83.4% (partitions    +51.5       +11.6      31        0
+   ``ild_queue``       Q20    60.2%                +16.0       +12.8      1         0
+   ``ild_top``         T22    83.5% (partitions    +15.7       +11.2      36        0
                               included)
    ==================  =====  ===================  ==========  =========  ========  =====
 
 The timing of the queue and of the top is an estimate, because the register
 file has an abstract model with a typical view only. Overflow is counted in
 tracks over the global router's reserve, and no edge of any level is over its
-tracks. The 31 tracks of the top in the global router's final report lie in
-the 1.08 um margin under the ends of the decode window. After the top's
-repair on the global routes, the incremental routes leave 51 tracks over the
-reserve, none of them over the tracks.
+tracks. In run T15 the 31 tracks of the top in the global router's final
+report lay in the 1.08 um margin under the ends of the decode window. In run
+T22 the global router ends 36 tracks over the reserve, and after the top's
+repair on the global routes the incremental routes leave 40, none of them
+over the tracks.
 
 The top's clock tree is balanced on placement estimates, and its long trunks
 route slower on some branches than on others. The top's flow therefore
@@ -453,9 +457,11 @@ balances the tree again on the global routes, reads the constraints again
 there, so that the port budgets count from the mean arrival on those routes,
 and repairs timing before detailed routing. After detailed routing,
 ``flow/eco_ild_top.tcl`` puts a hold buffer before each endpoint under the
-12 ps hold margin whose setup slack is 60 ps or more (12 buffers in run T15).
-The routed top holds 4,448 hold buffers, 3,725 of them on the paths from the
-fetch inputs (``make hold-causes``).
+12 ps hold margin whose setup slack is 60 ps or more (16 buffers in run T22).
+From the global route on, the top is repaired on views that stand at the
+partitions' port budgets (port budgets document, section How the top keeps
+the budgets). The routed top holds 5,846 hold buffers, 4,639 of them on the
+paths from the fetch inputs (``make hold-causes``, run V4).
 
 Running the flow
 ----------------

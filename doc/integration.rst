@@ -7,10 +7,10 @@ with fetch on its north edge and decode on its south edge. The outline is
 fixed at RTL freeze.
 
 Each figure below names the run that made it, by its name in the table of
-runs (B19 for the lane bank, Q17 for the queue, T15 for the top). The release
-build V2 rebuilt those three layouts byte for byte from commit ``8c1b68a``,
+runs (B19 for the lane bank, Q20 for the queue, T22 for the top). The release
+build V4 rebuilt those three layouts byte for byte from commit ``7d95adb``,
 so their figures are the release's. Timing, power and drop figures below are
-those of run V2. The top is not signed off, because its static IR drop item
+those of run V4. The top is not signed off, because its static IR drop item
 stays open (see Known limitations). Figures that include the register files
 are estimates, because the register file has an abstract model with a typical
 view only.
@@ -42,9 +42,10 @@ specification, section Outline at RTL freeze.
 Pins
 ----
 
-The pin places come from the routed layout of run T15. Coordinates are pin
-centres in microns. Within a group the pins follow the order given, and a bus
-runs from its lowest bit up unless the table says otherwise.
+The pin places come from the routed layout of run T22, where they are the
+same as in run T15. Coordinates are pin centres in microns. Within a group
+the pins follow the order given, and a bus runs from its lowest bit up unless
+the table says otherwise.
 
 .. list-table:: North edge (M5, y = 141.114)
    :header-rows: 1
@@ -131,7 +132,7 @@ The supply pins are the top's M9 straps, which run the height of the macro.
 Your grid must connect to every strap of both nets, because the drop figures
 below take each of the 39 straps of a net as a supply source.
 
-.. list-table:: Top grid in run T15 (microns)
+.. list-table:: Top grid in run T22 (microns)
    :header-rows: 1
 
    * - Layer
@@ -176,28 +177,28 @@ pins. The table gives the drop of each level in percent of 0.7 V.
      - 0.8%
      - 0.288%
      - 0.274%
-     - V2, sign-off
+     - V4, sign-off
    * - Queue, from its own supply pins
      - 0.8%
      - 0.540%
      - 0.512%
-     - V2, sign-off
+     - V4, sign-off
    * - Top grid, from the M9 pins to the partition pins
      - 1.2%
-     - 0.758%
-     - 0.733%
-     - V2, ``make ir-top``
+     - 0.712%
+     - 0.852%
+     - V4, ``make ir-top``
    * - Top and queue, the worst path
      - 2.0%
-     - 1.298%
-     - 1.245%
+     - 1.252%
+     - 1.364%
      - the two rows above added
 
 The shares use the whole 2%, so the specification leaves nothing inside it
 for your grid. Your grid's drop to the M9 pins adds to the macro's. If your
 rail budget holds the macro's cells to 2% of the supply with your grid
-included, your grid may add at most 0.702% on ``VDD`` (4.9 mV) and 0.755% on
-``VSS`` (5.3 mV) at the M9 pins. This margin is an estimate, because the top's
+included, your grid may add at most 0.748% on ``VDD`` (5.2 mV) and 0.636% on
+``VSS`` (4.5 mV) at the M9 pins. This margin is an estimate, because the top's
 figure takes each register file at the specification's 1.2 mW. With the
 register files at their abstract Liberty's power (run 1 of the same check, on
 the layout of run T4), the top's grid alone drops 1.634% on ``VDD``, and
@@ -205,10 +206,10 @@ nothing is left. Note that the queue's own drop comes from its sign-off at
 the higher power, and that the drops of two levels are added at their worst
 points, so the sum is an upper bound.
 
-The sign-off of the top in run V2 reads 186.2 mW at TT on the testbench's
-workload run. The queue takes 107.0 mW of it, of which 99.8 mW are its 16
+The sign-off of the top in run V4 reads 186.5 mW at TT on the testbench's
+workload run. The queue takes 107.2 mW of it, of which 99.8 mW are its 16
 register files, and each lane bank takes 17.00 mW. With the register files at
-1.2 mW each, the queue draws 26.5 mW and the macro about 106 mW. Both totals
+1.2 mW each, the queue draws 26.6 mW and the macro about 106 mW. Both totals
 are estimates.
 
 Clocks
@@ -227,19 +228,19 @@ Clocks
      - ``core_clk``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 381.8 ps (357.0 to 405.4)
-     - 224.3 ps (212.0 to 243.2)
+     - 387.1 ps (360.3 to 408.7)
+     - 228.2 ps (217.0 to 251.9)
    * - ``pclk``
      - ``apb_clk``
      - 10 ns
      - 10 ns
-     - 114.8 ps (113.7 to 115.6)
-     - 66.5 ps (65.7 to 67.5)
+     - 109.8 ps (108.8 to 110.8)
+     - 63.1 ps (61.8 to 64.3)
 
 The arrivals are the mean, least and greatest late arrival at the top's own
-registers in the clock report of run T15. The partitions' registers are
-clocked up to 36.6 ps after the top's mean at SS (in the queue) and 20.1 ps
-at FF (in ``u_bank0``). You balance your tree to the ``clk`` and ``pclk``
+registers in the clock report of run T22 (``make clocks-ild_top``). The
+partitions' registers are clocked up to 27.4 ps after the top's mean at SS
+(in ``u_bank1``) and 9.0 ps at FF (in ``u_bank0``). You balance your tree to the ``clk`` and ``pclk``
 pins with these insertion delays.
 
 The two clocks are asynchronous. Every crossing between them inside the macro
@@ -346,12 +347,12 @@ every port.
 ``rst_n`` and ``presetn`` have no clock budget. Their paths are bounded to
 1 ns inside the macro. ``scan_en`` and ``test_mode`` are static.
 
-The sign-off of the top in the release build (run V2) meets setup by 51.5 ps
-at SS, on the path from ``redirect_valid[0]`` into a resolver's carry value,
-and hold by 11.6 ps at FF. Flat timing of the routed top with both partitions
-(run V2) meets setup by 9.7 ps at SS and hold by 11.0 ps at FF in mode
-``func``, and by 170.6 ps and 11.0 ps in mode ``shift``, with the top's pins
-counted from the top's own reference. The budgets at the partitions' pins are
+The sign-off of the top in the release build (run V4) meets setup by 15.7 ps
+at SS, on the path from ``redirect_valid[0]`` into the queue, and hold by
+11.2 ps at FF, on a scan shift path of the fetch capture. Flat timing of the
+routed top with both partitions (run V4) meets setup by 9.7 ps at SS and
+hold by 11.0 ps at FF in mode ``func``, and by 180.7 ps and 11.0 ps in mode
+``shift``, with the top's pins counted from the top's own reference. The budgets at the partitions' pins are
 derived in the port budgets document, sections Lane bank and Queue.
 
 Scan
@@ -416,15 +417,15 @@ two reset synchronizers stay off the chains. The order of each chain is
 written to ``scan_chains.txt`` in ``build/LEVEL/pnr/reports/asap7/LEVEL/base``,
 and ``make handoff`` copies it as ``LEVEL.scan_chains.txt``. The scan shift
 check measured each length and inversion as listed on the placed netlists, and
-passed on every chain of the routed netlists of runs B19, Q17 and T15 in run
-V2.
+passed on every chain of the routed netlists of runs B19, Q20 and T22 in run
+V4.
 
 Hand-off views
 --------------
 
 ``make handoff`` copies the views of every level into ``build/handoff/LEVEL``
-and fails when one of them is missing. The release build (run V2) rebuilt the
-layouts of runs B19, Q17 and T15 byte for byte and wrote these views.
+and fails when one of them is missing. The release build (run V4) rebuilt the
+layouts of runs B19, Q20 and T22 byte for byte and wrote these views.
 
 .. list-table::
    :header-rows: 1
@@ -549,6 +550,12 @@ Compare each figure on the views with the table. No path from or to a pin of
 the macro runs through the pins of the first two rows, so you need no margin
 when you time your chip on the macro's own Liberty views.
 
+The top of this release is repaired, from its global route on, on copies of
+the partitions' views whose input checks and late clock-to-output delays
+stand at the port budgets (``make budget-views``), so that it keeps every
+budget that ``make budget-table`` checks. The copies serve the top's repair
+alone. Time the macro on the real views handed off with it.
+
 The margins hold for the delivered layouts and the way the top connects the
 banks. If you change the top, its tie-offs or which register drives a bank
 pin, run ``make views-timing`` after ``make port-timing`` on your layouts and
@@ -562,8 +569,8 @@ Known limitations
 - The top's static IR drop is judged by the project's own check (``make
   ir-top``). The sign-off gives each partition its whole power as one load at
   the centre of its instance, so the queue's current enters the top's grid
-  through one via stack and reads 26.1% on ``VDD`` and 21.0% on ``VSS`` in
-  run V2. The own check spreads each partition's current over the via
+  through one via stack and reads 26.2% on ``VDD`` and 21.0% on ``VSS`` in
+  run V4, with sign-off 1.6d as with earlier versions. The own check spreads each partition's current over the via
   landings on its supply pins and gives the figures under Power. The run
   record Top IR, run 1, describes both.
 - Figures that rest on the register file's abstract, typical-only model are
@@ -572,21 +579,10 @@ Known limitations
   and the top's constraints do not.
 - The design is larger than the estimate of about 120,000 placed cells. As
   synthesized, all instances hold 150,155 cells (sign-off of the top in run
-  V2), 25% over. Placed and routed, with clock trees, scan, repair and hold
-  buffers, they hold 191,474 (sign-off of runs B19, Q17 and T15 in run V2,
+  V4), 25% over. Placed and routed, with clock trees, scan, repair and hold
+  buffers, they hold 192,814 (sign-off of runs B19, Q20 and T22 in run V4,
   without fill, decap and tap cells). Most of the excess is the lane bank's
   tail and rewrite queues, which are eight entries deep so that they can never
   overflow (design review, row R17).
-- The queue's own fast view reads -8.6 ps of hold at its scan inputs when it
-  is timed without an outside driver. The budget document states the minimum
-  input delay that the top guarantees at each queue input, which the fast
-  view meets, and flat hold at those inputs is met by 27.6 ps or more (run
-  V2).
-- Three budgets of the queue are kinder than what the top delivers at SS. The
-  hold budgets of ``dec_ready`` (-20 ps) and ``scan_in`` (-10 ps) are kinder
-  by 11.9 ps and 9.2 ps in both modes, and the setup budget of ``scan_out``
-  (300 ps) by 26.9 ps in mode ``func`` (``make budget-table`` in run V2).
-  Flat timing is met at these pins. The port budgets document, section Where
-  the budgets are kinder, gives the cause.
 - Dynamic drop, current density and the package outside the M9 pins are not
   judged.
