@@ -100,7 +100,10 @@ setup budgets, and leaves their output hold budgets to `make budget-table`;
 the queue's timing view lacks the carry-to-sum arcs of its full adders and
 reads up to 8.9 ps more setup at `bank_wr_*` than the queue itself; the
 sign-off's bench runs seed 1 only; the DRC deck samples the die in windows
-(36 of 100 in the lane bank, 36 of 90 in the queue, 129 of 645 in the top).
+(36 of 100 in the lane bank, 36 of 90 in the queue, 129 of 645 in the top); the comment on the lane bank's `scan_in` hold budget in its
+constraints still gives the delivery of the top of run T15 (42 ps before the
+reference at SS, 26 ps at FF), not that of run T22, which the budget document
+gives (budgets unchanged; a change of the comment would rebuild the layout).
 
 ## Building and testing
 
