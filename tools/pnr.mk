@@ -13,3 +13,6 @@ PNR_CHECK_TCL := $(CURDIR)/tools/pnr_checks.tcl
 
 # Clock tree balance of the top on its global routes, which the global route hook runs
 export TOP_CLOCK_BALANCE_TCL := $(CURDIR)/tools/clock_balance.tcl
+
+# Repair settings that the top's global route hook applies before its repair
+export TOP_REPAIR_SETTINGS_TCL := $(CURDIR)/tools/repair_settings.tcl
