@@ -30,6 +30,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 
 # Repair limits, then setup and hold, at both corners
+source $::env(TOP_REPAIR_SETTINGS_TCL)
 repair_design_helper
 global_route -start_incremental
 detailed_placement
