@@ -16,6 +16,7 @@ help:
 	@echo "make early-LEVEL         constraint checks on the placed or synthesized level"
 	@echo "make equiv-LEVEL NETLIST=file   equivalence of a netlist with the RTL"
 	@echo "make size-report         cells per level into runs/size_report.rst"
+	@echo "make cell-breakdown      cells by module and by layout cause of BREAKDOWN_BUILD (default build)"
 	@echo "make signoff             every level to GDS, its sign-off and the own checks"
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make release             the release bars of every level, after make signoff"
@@ -72,6 +73,29 @@ size-report: synth-ild_lane_bank synth-ild_queue synth-ild_top
 	  $(MAKE) --no-print-directory synth-ild_lane_bank RTL=$$folder/rtl BUILD=$$folder || exit 1; \
 	done
 	python3 scripts/size_report.py --run 4:build --run 3:$(SIZE_SCRATCH)/p3 --run 2:$(SIZE_SCRATCH)/p2 --out runs/size_report.rst
+
+# Cells of every level by module and by layout cause, from a complete build. Give
+# another build folder in BREAKDOWN_BUILD and its name in BREAKDOWN_NAME.
+BREAKDOWN_BUILD ?= build
+BREAKDOWN_NAME ?= the build in ``$(BREAKDOWN_BUILD)``
+BREAKDOWN_OUT ?= build/cell_breakdown/cell_breakdown
+BREAKDOWN_CASES := tests/cases/cell_breakdown
+.PHONY: cell-breakdown cell-breakdown-case
+cell-breakdown:
+	python3 scripts/cell_breakdown.py --build $(BREAKDOWN_BUILD) --lef-dir $(PNR_LEF_DIR) \
+	  --name '$(BREAKDOWN_NAME)' --out-name $(BREAKDOWN_OUT) --rst $(BREAKDOWN_OUT).rst --tsv $(BREAKDOWN_OUT).tsv
+
+# The generator must reject a layout whose routed netlist holds a cell that its DEF lacks
+cell-breakdown-case:
+	@mkdir -p build/cell_breakdown
+	@if python3 scripts/cell_breakdown.py --build $(BREAKDOWN_CASES)/extra_cell --lef-dir $(PNR_LEF_DIR) \
+	  --level ild_lane_bank --rst build/cell_breakdown/extra_cell.rst --tsv build/cell_breakdown/extra_cell.tsv \
+	  > build/cell_breakdown/extra_cell.log 2>&1; then \
+	  echo "cell-breakdown-case: the extra cell passed"; exit 1; \
+	fi
+	@grep -q "the causes add up to 5 cells" build/cell_breakdown/extra_cell.log || \
+	  { cat build/cell_breakdown/extra_cell.log; echo "cell-breakdown-case: rejected for another reason"; exit 1; }
+	@echo "cell-breakdown-case: the extra cell was rejected, as it must be"
 
 # Equivalence of the placed lane bank with its RTL
 equiv-placed:
@@ -239,7 +263,7 @@ CI_DIR := build/ci
 CI_JOBS ?= 3
 CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   place-ild_lane_bank place-ild_queue equiv-placed place-ild_top \
-  early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case \
+  early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
