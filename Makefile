@@ -229,6 +229,24 @@ doc-figures:
 	if [ $$status -ne 0 ]; then echo "doc-figures: tables and picture copied; the budget table's check failed"; fi; \
 	exit $$status
 
+# Lane bank against release 1.1
+# Every output of every bank must equal, at every cycle, that of the release
+# bank driven by the same inputs, over every bench test. The release RTL comes
+# from its commit, so a shallow clone fails here until it is fetched whole.
+BANK_RELEASE := 7d95adbad9659721c5333ef9ef7d86bc47607186
+BANK_SHADOW_SEEDS ?= 1-3
+bank_shadow_run = BANK_SIM='$(BANK_SIM_CMD)' python3 scripts/bank_shadow.py --reference $(BANK_RELEASE) \
+  --jobs 2 --timeout $(SIM_CHECK_TIMEOUT)
+
+.PHONY: bank-shadow bank-shadow-case
+bank-shadow:
+	$(bank_shadow_run) --seeds $(BANK_SHADOW_SEEDS) --out build/bank_shadow/main
+
+# A bank whose tail_count comes one cycle late must differ there and nowhere else
+bank-shadow-case:
+	$(bank_shadow_run) --patch tests/cases/bank_shadow/tail_count_late.patch --tests "latency prefix" --seeds 1 \
+	  --expect-mismatch tail_count --out build/bank_shadow/case
+
 # Continuous integration
 # Each step is a target of its own, with its output in build/ci/STEP.log. Steps
 # that nothing orders run side by side, the mutants on eight cores and the rest on
@@ -240,7 +258,8 @@ CI_JOBS ?= 3
 CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   place-ild_lane_bank place-ild_queue equiv-placed place-ild_top \
   early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case \
-  bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case
+  bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
+  bank-shadow bank-shadow-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
 
