@@ -235,10 +235,11 @@ doc-figures:
 # from its commit, so a shallow clone fails here until it is fetched whole.
 BANK_RELEASE := 7d95adbad9659721c5333ef9ef7d86bc47607186
 BANK_SHADOW_SEEDS ?= 1-3
+BANK_OCCUPANCY_SEEDS ?= 1-6
 bank_shadow_run = BANK_SIM='$(BANK_SIM_CMD)' python3 scripts/bank_shadow.py --reference $(BANK_RELEASE) \
   --jobs 2 --timeout $(SIM_CHECK_TIMEOUT)
 
-.PHONY: bank-shadow bank-shadow-case
+.PHONY: bank-shadow bank-shadow-case tail-occupancy
 bank-shadow:
 	$(bank_shadow_run) --seeds $(BANK_SHADOW_SEEDS) --out build/bank_shadow/main
 
@@ -246,6 +247,25 @@ bank-shadow:
 bank-shadow-case:
 	$(bank_shadow_run) --patch tests/cases/bank_shadow/tail_count_late.patch --tests "latency prefix" --seeds 1 \
 	  --expect-mismatch tail_count --out build/bank_shadow/case
+
+# Largest tail and rewrite store occupancies of the release bank over the bench
+tail-occupancy:
+	$(bank_shadow_run) --occupancy --seeds $(BANK_OCCUPANCY_SEEDS) --out build/bank_shadow/occupancy
+
+# The directed cases must bring the outstanding count to its bound of 8 and the
+# rewrite store to its bound of 7, with no assertion and no port differing from
+# release 1.1; the random cases search for the largest tail count
+TAIL_BOUND_BENCH := --bench tests/cases/tail_bound/ild_tail_bound_tb.sv --bench-top ild_tail_bound_tb
+.PHONY: tail-bound tail-bound-case
+tail-bound:
+	$(bank_shadow_run) $(TAIL_BOUND_BENCH) --occupancy --tests "open_stall open_pass random stalls" --seeds 1-3 \
+	  --require outstanding=8 --require rewrites=7 --out build/tail_bound/main
+
+# A bank that raises stop one cycle late must overflow the bound and fail
+tail-bound-case:
+	$(bank_shadow_run) $(TAIL_BOUND_BENCH) --occupancy --tests "open_stall open_pass" --seeds 1 \
+	  --patch tests/cases/tail_bound/stop_late.patch --require outstanding=8 --require rewrites=7 \
+	  --expect-fail --out build/tail_bound/case
 
 # Continuous integration
 # Each step is a target of its own, with its output in build/ci/STEP.log. Steps
@@ -259,7 +279,7 @@ CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   place-ild_lane_bank place-ild_queue equiv-placed place-ild_top \
   early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
-  bank-shadow bank-shadow-case
+  bank-shadow bank-shadow-case tail-bound tail-bound-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
 

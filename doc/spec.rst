@@ -762,9 +762,44 @@ dispatches at edges ``k+2`` and ``k+3`` are skipped.
 The resolver handles at most two chunks a cycle. Once it falls a cycle behind
 while chunks arrive every cycle, it stays behind until a bubble. So the bank
 raises ``stop`` while any tail or rewrite is outstanding, the thread's
-dispatch pauses, and the resolver catches up. With dispatch paused, a bank
-holds at most seven chunks in S0 to S5 plus the one that entered with the
-last dispatch, so both queues are eight entries deep and cannot overflow.
+dispatch pauses, and the resolver catches up.
+
+A late chunk is one that leaves S5 without its entry or is resolved while it
+sits in S5. Until its rewrite is sent it is held as a tail, as the resolved
+chunk awaiting its marks, or as a rewrite, so the outstanding count (tails,
+resolved chunk and rewrites) never exceeds the late chunks counted from the
+last cycle in which the bank had nothing outstanding. The stores are bounded
+as follows.
+
+#. Let the first late chunk leave S5 at edge ``e``. The bank counts it as
+   outstanding in cycle ``e-1``, so ``stop`` is high in cycle ``e``, and no
+   chunk of the thread is dispatched at edge ``e+1`` or later until the count
+   is back at 0.
+#. At edge ``e`` the bank holds at most seven chunks in the skid and S0 to
+   S5. The skid is loaded or kept only in a cycle in which S0 cannot move,
+   which needs S2 held, so D1 is empty after that edge whenever the skid is
+   full.
+#. At most eight chunks are therefore late before the count returns to 0,
+   and the outstanding count is at most 8.
+#. The rewrite queue holds at most 7. The youngest late chunk resolves in S5
+   at the earliest, in cycle ``a+1`` where ``a`` is its cycle in S4, so its
+   rewrite enters the queue at edge ``a+3`` at the earliest. No chunk follows
+   it into S5, so a rewrite is sent in cycle ``a+2``.
+#. The tail queue holds at most 8, from the outstanding count alone.
+
+Both outstanding bounds are reached. An open chunk that needs two extra passes
+reaches S4 one cycle ahead of its successor in the other bank. The carry
+decoder closes the carry three cycles after the open chunk resolves, so the
+successor resolves two cycles after its S4 cycle, and every chunk that streams
+behind it in pairs stays two cycles late, because each bank shows one map a
+cycle. The successor and the seven chunks behind it all leave S5 late, and the
+count reaches 8 (one tail, the resolved chunk and six rewrites). With one
+extra pass the chunks are one cycle late, every one resolves in S5, and the
+rewrite queue reaches 7. A bank that raised ``stop`` one cycle later would
+take a ninth late chunk. ``make tail-bound`` runs these cases. The most
+tails it and ``make tail-occupancy`` see at once is 3, in random runs with
+long prefix runs in both banks of a thread, and no bound below 8 is proven
+for the tail queue. Both queues are eight entries deep.
 ``tail_count`` gives the outstanding tails and rewrites, saturated at 3. The
 top's skip counter also creates a write slot for each rewrite.
 

@@ -125,7 +125,8 @@ def read_run(log_path, occupancy):
     """Bench verdict, shadow counts per bank and, if asked, occupancy per bank."""
     with open(log_path, errors="replace") as handle:
         text = handle.read()
-    result = {"pass": "BENCH PASS" in text and "BENCH FAIL" not in text, "shadow": {}, "ports": {},
+    verdict = "FAIL" if "BENCH FAIL" in text else "PASS" if "BENCH PASS" in text else "none"
+    result = {"verdict": verdict, "shadow": {}, "ports": {},
               "first": [], "occupancy": {}}
     for match in re.finditer(r"^SHADOW (\S+) cycles (\d+) mismatches (\d+)", text, re.M):
         result["shadow"][bank_name(match.group(1))] = (int(match.group(2)), int(match.group(3)))
@@ -157,9 +158,13 @@ def main():
     parser.add_argument("--occupancy", action="store_true", help="record the release bank's store occupancies")
     parser.add_argument("--bench", help="another bench file in place of the design's bench files")
     parser.add_argument("--bench-top", help="top module of --bench")
-    parser.add_argument("--no-shadow", action="store_true", help="leave the shadow out (occupancy alone)")
     parser.add_argument("--expect-mismatch", help="the one port that must differ; the check then passes only "
                                                   "if the shadow reports it and no other")
+    parser.add_argument("--require", action="append", default=[],
+                        help="NAME=N: the largest occupancy NAME (tails, rewrites, outstanding) over all runs "
+                             "must equal N")
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="a broken input: the check passes only if the runs fail")
     parser.add_argument("--sim", default=os.environ.get("BANK_SIM", ""), help="simulator command template")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each run")
     args = parser.parse_args()
@@ -200,9 +205,7 @@ def main():
         else:
             bench_files = [os.path.join(root, f) for f in design["bench"]["files"]]
             bench_top = design["bench"]["top"]
-        harness = [] if args.no_shadow else [os.path.join(root, SHADOW)]
-        if args.occupancy:
-            harness.append(os.path.join(root, OCCUPANCY))
+        harness = [os.path.join(root, OCCUPANCY), os.path.join(root, SHADOW)]
         sources = [os.path.join(root, m) for m in MODELS] + design_files + release_files + harness + bench_files
         for path in sources:
             if not os.path.isfile(path):
@@ -238,18 +241,18 @@ def main():
                 mismatches = sum(m for _, m in shadow.values())
                 ports = sorted(result["ports"])
                 ports_seen.update(ports)
-                verdict = "PASS" if result["pass"] else "FAIL"
+                verdict = result["verdict"]
                 note(f"{name:20s} {verdict:5s}  {code:4d}  {seconds:7.1f}  {cycles:6d}  {mismatches:10d}  "
                      f"{','.join(ports) or '-'}")
                 for line in result["first"]:
                     note(f"    {line}")
                 problems = []
-                if not args.no_shadow and len(shadow) != BANKS:
+                if len(shadow) != BANKS:
                     problems.append(f"shadow counts from {len(shadow)} of {BANKS} banks")
                 if args.occupancy and len(result["occupancy"]) != BANKS:
                     problems.append(f"occupancy from {len(result['occupancy'])} of {BANKS} banks")
                 if args.expect_mismatch is None:
-                    if not result["pass"] or code != 0:
+                    if verdict != "PASS" or code != 0:
                         problems.append(f"bench {verdict}, exit {code}")
                     if mismatches:
                         problems.append(f"{mismatches} mismatches")
@@ -280,7 +283,14 @@ def main():
         status = 2
 
     elapsed = time.time() - start
-    if args.expect_mismatch is not None and status != 2:
+    if args.expect_fail and status != 2:
+        if status == 1:
+            line = f"bank-shadow: the broken input fails ({', '.join(failures)}), as it must; in {elapsed:.1f} s"
+            status = 0
+        else:
+            line = f"bank-shadow: FAIL in {elapsed:.1f} s; the broken input passed"
+            status = 1
+    elif args.expect_mismatch is not None and status != 2:
         if ports_seen == {args.expect_mismatch}:
             line = (f"bank-shadow: {args.expect_mismatch} differs and no other port, as it must; "
                     f"check seen to fail, in {elapsed:.1f} s")

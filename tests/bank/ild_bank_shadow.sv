@@ -103,6 +103,16 @@ module ild_bank_shadow (
     .tail_count(ref_tail_count)
   );
 
+  // record the release bank's store occupancies
+  ild_bank_occupancy u_occupancy (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tails_held(u_reference.u_tail.tails_held),
+    .rewrites_held(u_reference.u_tail.rewrites_held),
+    .resolved_valid(u_reference.u_tail.resolved_valid),
+    .outstanding(u_reference.u_tail.outstanding)
+  );
+
   // count cycles and arm at the first reset edge
   longint cycle = 0;
   bit     armed = 1'b0;
