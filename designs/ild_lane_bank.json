@@ -6,6 +6,7 @@
     "rtl/ild_length_decode.sv",
     "rtl/ild_lane.sv",
     "rtl/ild_exit_map.sv",
+    "rtl/ild_chain_marks.sv",
     "rtl/ild_bank_tail.sv",
     "rtl/ild_lane_bank.sv"
   ],

@@ -32,6 +32,7 @@
       "rtl/ild_length_decode.sv",
       "rtl/ild_lane.sv",
       "rtl/ild_exit_map.sv",
+      "rtl/ild_chain_marks.sv",
       "rtl/ild_bank_tail.sv",
       "rtl/ild_lane_bank.sv",
       "rtl/ild_fetch_capture.sv",

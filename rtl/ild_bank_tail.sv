@@ -19,8 +19,7 @@ module ild_bank_tail (
   input  logic [5:0]   s5_seq,
   input  logic [3:0]   s5_epoch,
   input  logic [79:0]  s5_map,
-  input  logic [255:0] s5_starts,
-  input  logic [15:0]  s5_end_last,
+  input  logic [79:0]  s5_codes,
   output logic         s4_resolved,
   output logic         show_valid,
   output logic [5:0]   show_seq,
@@ -41,10 +40,9 @@ module ild_bank_tail (
   localparam int DEPTH = 8;
 
   typedef struct packed {
-    logic [5:0]   seq;
-    logic [79:0]  map;
-    logic [255:0] starts;
-    logic [15:0]  end_last;
+    logic [5:0]  seq;
+    logic [79:0] map;
+    logic [79:0] codes;
   } tail_t;
 
   typedef struct packed {
@@ -67,12 +65,11 @@ module ild_bank_tail (
   logic [3:0] rewrites_held;
 
   // resolved chunk awaiting marks
-  logic         resolved_valid;
-  logic [5:0]   resolved_seq;
-  logic [3:0]   resolved_epoch;
-  logic [3:0]   resolved_entry;
-  logic [255:0] resolved_starts;
-  logic [15:0]  resolved_end_last;
+  logic        resolved_valid;
+  logic [5:0]  resolved_seq;
+  logic [3:0]  resolved_epoch;
+  logic [3:0]  resolved_entry;
+  logic [79:0] resolved_codes;
 
   // drop stale work
   logic tail_flush;
@@ -227,7 +224,7 @@ module ild_bank_tail (
   // turns into a late resolve lands in a free slot.
   always_ff @(posedge gated_clk) begin
     if (s5_unresolved) begin
-      tails[tail_write] <= '{seq: s5_seq, map: s5_map, starts: s5_starts, end_last: s5_end_last};
+      tails[tail_write] <= '{seq: s5_seq, map: s5_map, codes: s5_codes};
       tail_epoch <= s5_epoch;
     end
   end
@@ -239,7 +236,7 @@ module ild_bank_tail (
     show_map <= hit ? hit_map : miss_map;
   end
 
-  // Take the mark table of the shown chunk every cycle, so the entry drives only the valid
+  // Take the lane codes of the shown chunk every cycle, so the entry drives only the valid
   // bit and the entry register.
   always_ff @(posedge gated_clk) begin
     if (show_valid) begin
@@ -247,25 +244,27 @@ module ild_bank_tail (
       resolved_epoch <= show_epoch;
       resolved_entry <= ent_offset;
       if (tails_held != 4'd0) begin
-        resolved_starts <= tails[tail_read].starts;
-        resolved_end_last <= tails[tail_read].end_last;
+        resolved_codes <= tails[tail_read].codes;
       end else begin
-        resolved_starts <= s5_starts;
-        resolved_end_last <= s5_end_last;
+        resolved_codes <= s5_codes;
       end
     end
   end
 
-  // select the entry's marks
+  // form the entry's marks
   logic [15:0] resolved_start;
-  logic [15:0] resolved_end;
+  logic        resolved_end_last;
 
-  assign resolved_start = resolved_starts[16*resolved_entry +: 16];
-  assign resolved_end = {resolved_end_last[resolved_entry], resolved_start[15:1]};
+  ild_chain_marks u_resolved_marks (
+    .lane_codes(resolved_codes),
+    .entry(resolved_entry),
+    .start(resolved_start),
+    .end_last(resolved_end_last)
+  );
 
   always_ff @(posedge gated_clk) begin
     if (resolved_valid) begin
-      rewrites[rewrite_write] <= '{seq: resolved_seq, start: resolved_start, end_marks: resolved_end};
+      rewrites[rewrite_write] <= '{seq: resolved_seq, start: resolved_start, end_marks: {resolved_end_last, resolved_start[15:1]}};
     end
   end
 

@@ -1,11 +1,9 @@
-// Exit map and mark table
+// Exit map
 
 module ild_exit_map (
   input  logic [79:0]  end_positions,
   input  logic [15:0]  open_lanes,
-  output logic [79:0]  exit_map,
-  output logic [255:0] starts,
-  output logic [15:0]  end_last
+  output logic [79:0]  exit_map
 );
 
   // Segment [a, b) maps an entry to the first position of its chain at or past b, or to
@@ -13,7 +11,6 @@ module ild_exit_map (
   logic [4:0]  position [16];
   logic        chain_open [16];
   logic [3:0]  open_lane [16];
-  logic [15:0] chain [16];
 
   always_comb begin
     logic            crosses;
@@ -21,7 +18,6 @@ module ild_exit_map (
     logic [4:0]      joined_position;
     logic            joined_open;
     logic [3:0]      joined_lane;
-    logic [15:0]     joined_chain;
     int              half;
     int              upper;
 
@@ -30,7 +26,6 @@ module ild_exit_map (
       position[s] = end_positions[5*s +: 5];
       chain_open[s] = open_lanes[s];
       open_lane[s] = 4'(s);
-      chain[s] = 16'(1) << s;
     end
 
     // join each lower half segment to its upper half
@@ -46,13 +41,11 @@ module ild_exit_map (
           joined_position = '0;
           joined_open = 1'b0;
           joined_lane = '0;
-          joined_chain = '0;
           for (int k = 0; k < 8; k++) begin
             if (k < half) begin
               joined_position = joined_position | ({5{pick[k]}} & position[upper+k]);
               joined_open = joined_open | (pick[k] && chain_open[upper+k]);
               joined_lane = joined_lane | ({4{pick[k]}} & open_lane[upper+k]);
-              joined_chain = joined_chain | ({16{pick[k]}} & chain[upper+k]);
             end
           end
           if (crosses) begin
@@ -60,7 +53,6 @@ module ild_exit_map (
             chain_open[s] = joined_open;
             open_lane[s] = joined_lane;
           end
-          chain[s] = chain[s] | joined_chain;
         end
       end
     end
@@ -74,8 +66,6 @@ module ild_exit_map (
       end else begin
         exit_map[5*e +: 5] = {1'b0, position[e][3:0]};
       end
-      starts[16*e +: 16] = chain[e];
-      end_last[e] = !chain_open[e] && (position[e] == 5'd16);
     end
   end
 

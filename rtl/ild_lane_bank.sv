@@ -326,25 +326,30 @@ module ild_lane_bank
   logic [127:0] s4_data;
   logic [15:0]  s4_parity;
   logic [79:0]  s4_map;
-  logic [255:0] s4_starts;
-  logic [15:0]  s4_end_last;
+  logic [79:0]  s4_codes;
 
   assign d1_live = d1_valid && (d1_epoch == epoch_now);
   assign d2_live = d2_valid && (d2_epoch == epoch_now);
   assign s4_live = s4_valid && (s4_epoch == epoch_now);
 
   // form the exit map
-  logic [79:0]  exit_map;
-  logic [255:0] starts;
-  logic [15:0]  end_last;
+  logic [79:0] exit_map;
 
   ild_exit_map u_exit_map (
     .end_positions(end_positions),
     .open_lanes(open_lanes),
-    .exit_map(exit_map),
-    .starts(starts),
-    .end_last(end_last)
+    .exit_map(exit_map)
   );
+
+  // Code each lane as its end position, or 0 when it is open. The codes carry every chain
+  // of the chunk, so S4, S5 and the tail store keep them in place of the mark table.
+  logic [79:0] lane_codes;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      lane_codes[5*i +: 5] = open_lanes[i] ? 5'd0 : end_positions[5*i +: 5];
+    end
+  end
 
   // hold the chunk and its entry in S5
   logic         s5_valid;
@@ -357,8 +362,7 @@ module ild_lane_bank
   logic [127:0] s5_data;
   logic [15:0]  s5_parity;
   logic [79:0]  s5_map;
-  logic [255:0] s5_starts;
-  logic [15:0]  s5_end_last;
+  logic [79:0]  s5_codes;
 
   assign s5_live = s5_valid && (s5_epoch == epoch_now);
 
@@ -398,8 +402,7 @@ module ild_lane_bank
       s5_data <= s4_data;
       s5_parity <= s4_parity;
       s5_map <= s4_map;
-      s5_starts <= s4_starts;
-      s5_end_last <= s4_end_last;
+      s5_codes <= s4_codes;
       s5_has_entry <= s4_resolved;
       s5_entry <= ent_offset;
     end
@@ -422,8 +425,7 @@ module ild_lane_bank
     if (d2_valid) begin
       s4_data <= d2_data;
       s4_parity <= d2_parity;
-      s4_starts <= starts;
-      s4_end_last <= end_last;
+      s4_codes <= lane_codes;
     end
   end
 
@@ -458,8 +460,7 @@ module ild_lane_bank
     .s5_seq(s5_seq),
     .s5_epoch(s5_epoch),
     .s5_map(s5_map),
-    .s5_starts(s5_starts),
-    .s5_end_last(s5_end_last),
+    .s5_codes(s5_codes),
     .s4_resolved(s4_resolved),
     .show_valid(show_valid),
     .show_seq(show_seq),
@@ -482,12 +483,19 @@ module ild_lane_bank
   assign map_epoch = show_valid ? show_epoch : s4_epoch;
   assign map_exit = show_valid ? show_map : s4_map;
 
-  // select the marks of the entry
+  // form the marks of the entry
   logic [15:0] entry_start;
+  logic        entry_end_last;
   logic [15:0] entry_end;
 
-  assign entry_start = s5_starts[16*s5_entry +: 16];
-  assign entry_end = {s5_end_last[s5_entry], entry_start[15:1]};
+  ild_chain_marks u_entry_marks (
+    .lane_codes(s5_codes),
+    .entry(s5_entry),
+    .start(entry_start),
+    .end_last(entry_end_last)
+  );
+
+  assign entry_end = {entry_end_last, entry_start[15:1]};
 
   // register the write toward the queue
   always_ff @(posedge clk) begin
