@@ -29,7 +29,7 @@ module ild_bank_tail (
   output logic [5:0]   rewrite_seq,
   output logic [3:0]   rewrite_epoch,
   output logic [15:0]  rewrite_start,
-  output logic [15:0]  rewrite_end,
+  output logic         rewrite_end_last,
   output logic         rw_req,
   output logic [1:0]   tail_count,
   output logic         outstanding_next,
@@ -45,10 +45,11 @@ module ild_bank_tail (
     logic [79:0] codes;
   } tail_t;
 
+  // The end marks are the start marks shifted down by one, with end_last on top.
   typedef struct packed {
     logic [5:0]  seq;
     logic [15:0] start;
-    logic [15:0] end_marks;
+    logic        end_last;
   } rewrite_t;
 
   // Keep one epoch per queue, since a redirect empties the bank long before a chunk of the
@@ -264,7 +265,7 @@ module ild_bank_tail (
 
   always_ff @(posedge gated_clk) begin
     if (resolved_valid) begin
-      rewrites[rewrite_write] <= '{seq: resolved_seq, start: resolved_start, end_marks: {resolved_end_last, resolved_start[15:1]}};
+      rewrites[rewrite_write] <= '{seq: resolved_seq, start: resolved_start, end_last: resolved_end_last};
     end
   end
 
@@ -277,7 +278,7 @@ module ild_bank_tail (
   // drive the head rewrite
   assign rewrite_seq = rewrites[rewrite_read].seq;
   assign rewrite_start = rewrites[rewrite_read].start;
-  assign rewrite_end = rewrites[rewrite_read].end_marks;
+  assign rewrite_end_last = rewrites[rewrite_read].end_last;
 
   assign busy = (tails_held != 4'd0) || resolved_valid || (rewrites_held != 4'd0) || show_valid;
 

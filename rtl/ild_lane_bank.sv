@@ -438,7 +438,7 @@ module ild_lane_bank
   logic [5:0]   rewrite_seq;
   logic [3:0]   rewrite_epoch;
   logic [15:0]  rewrite_start;
-  logic [15:0]  rewrite_end;
+  logic         rewrite_end_last;
   logic         tail_busy;
 
   ild_bank_tail u_tail (
@@ -470,7 +470,7 @@ module ild_lane_bank
     .rewrite_seq(rewrite_seq),
     .rewrite_epoch(rewrite_epoch),
     .rewrite_start(rewrite_start),
-    .rewrite_end(rewrite_end),
+    .rewrite_end_last(rewrite_end_last),
     .rw_req(rw_req),
     .tail_count(tail_count),
     .outstanding_next(outstanding_next),
@@ -531,7 +531,7 @@ module ild_lane_bank
       wr_data <= '0;
       wr_parity <= '0;
       wr_start <= rewrite_start;
-      wr_end <= rewrite_end;
+      wr_end <= {rewrite_end_last, rewrite_start[15:1]};
     end else begin
       wr_seq <= '0;
       wr_epoch <= '0;
