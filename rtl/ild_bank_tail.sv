@@ -36,8 +36,20 @@ module ild_bank_tail (
   output logic         busy
 );
 
-  // Size both queues for 8, since a dispatch needs none outstanding and finds at most 7 in S0 to S5
-  localparam int DEPTH = 8;
+  // Size both queues for 8, since a dispatch needs none outstanding and finds at most 7 in
+  // S0 to S5. Pointers wrap at the depth, so any depth from 2 up works.
+  localparam int TAIL_DEPTH = 8;
+  localparam int REWRITE_DEPTH = 8;
+
+  // Every tail ends in the rewrite queue, so the outstanding work is held to the larger depth.
+  localparam int OUTSTANDING_DEPTH = (TAIL_DEPTH > REWRITE_DEPTH) ? TAIL_DEPTH : REWRITE_DEPTH;
+
+  // Counts reach one past the depth, so the bound checks can see an overflow.
+  localparam int TAIL_POINTER_BITS = $clog2(TAIL_DEPTH);
+  localparam int TAIL_COUNT_BITS = $clog2(TAIL_DEPTH + 2);
+  localparam int REWRITE_POINTER_BITS = $clog2(REWRITE_DEPTH);
+  localparam int REWRITE_COUNT_BITS = $clog2(REWRITE_DEPTH + 2);
+  localparam int TOTAL_BITS = $clog2(TAIL_DEPTH + REWRITE_DEPTH + 4);
 
   typedef struct packed {
     logic [5:0]  seq;
@@ -54,16 +66,24 @@ module ild_bank_tail (
 
   // Keep one epoch per queue, since a redirect empties the bank long before a chunk of the
   // new epoch can reach S6.
-  tail_t      tails [DEPTH];
-  logic [2:0] tail_read;
-  logic [2:0] tail_write;
-  logic [3:0] tails_held;
-  logic [3:0] tail_epoch;
+  tail_t                         tails [TAIL_DEPTH];
+  logic [TAIL_POINTER_BITS-1:0]  tail_read;
+  logic [TAIL_POINTER_BITS-1:0]  tail_write;
+  logic [TAIL_COUNT_BITS-1:0]    tails_held;
+  logic [3:0]                    tail_epoch;
 
-  rewrite_t   rewrites [DEPTH];
-  logic [2:0] rewrite_read;
-  logic [2:0] rewrite_write;
-  logic [3:0] rewrites_held;
+  rewrite_t                         rewrites [REWRITE_DEPTH];
+  logic [REWRITE_POINTER_BITS-1:0]  rewrite_read;
+  logic [REWRITE_POINTER_BITS-1:0]  rewrite_write;
+  logic [REWRITE_COUNT_BITS-1:0]    rewrites_held;
+
+  function automatic logic [TAIL_POINTER_BITS-1:0] tail_after(logic [TAIL_POINTER_BITS-1:0] pointer);
+    return (pointer == TAIL_POINTER_BITS'(TAIL_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  function automatic logic [REWRITE_POINTER_BITS-1:0] rewrite_after(logic [REWRITE_POINTER_BITS-1:0] pointer);
+    return (pointer == REWRITE_POINTER_BITS'(REWRITE_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
   // resolved chunk awaiting marks
   logic        resolved_valid;
@@ -81,10 +101,10 @@ module ild_bank_tail (
   logic resolved_live;
   logic s5_unresolved;
 
-  assign tail_flush = (tails_held != 4'd0) && (tail_epoch != epoch_now);
-  assign rewrite_flush = (rewrites_held != 4'd0) && (rewrite_epoch != epoch_now);
-  assign tails_any = (tails_held != 4'd0) && !tail_flush;
-  assign tails_many = (tails_held > 4'd1) && !tail_flush;
+  assign tail_flush = (tails_held != '0) && (tail_epoch != epoch_now);
+  assign rewrite_flush = (rewrites_held != '0) && (rewrite_epoch != epoch_now);
+  assign tails_any = (tails_held != '0) && !tail_flush;
+  assign tails_many = (tails_held > TAIL_COUNT_BITS'(1)) && !tail_flush;
   assign show_live = show_valid && (show_epoch == epoch_now);
   assign resolved_live = resolved_valid && (resolved_epoch == epoch_now);
   assign s5_unresolved = s5_live && !s5_has_entry;
@@ -102,45 +122,45 @@ module ild_bank_tail (
   logic       push_miss;
   logic       push_hit;
   logic       pop_hit;
-  logic [3:0] tails_base;
-  logic [3:0] tails_miss;
-  logic [3:0] tails_hit;
+  logic [TAIL_COUNT_BITS-1:0] tails_base;
+  logic [TAIL_COUNT_BITS-1:0] tails_miss;
+  logic [TAIL_COUNT_BITS-1:0] tails_hit;
 
   assign push_miss = s5_unresolved;
   assign push_hit = s5_unresolved && (tails_any || !show_valid);
   assign pop_hit = show_valid && tails_any;
-  assign tails_base = tail_flush ? 4'd0 : tails_held;
-  assign tails_miss = tails_base + 4'(push_miss);
-  assign tails_hit = tails_base - 4'(pop_hit) + 4'(push_hit);
+  assign tails_base = tail_flush ? '0 : tails_held;
+  assign tails_miss = tails_base + TAIL_COUNT_BITS'(push_miss);
+  assign tails_hit = tails_base - TAIL_COUNT_BITS'(pop_hit) + TAIL_COUNT_BITS'(push_hit);
 
   // count the rewrites
   logic       rewrite_push;
-  logic [3:0] rewrites_base;
-  logic [3:0] rewrites_next;
+  logic [REWRITE_COUNT_BITS-1:0] rewrites_base;
+  logic [REWRITE_COUNT_BITS-1:0] rewrites_next;
 
   assign rewrite_push = resolved_live;
-  assign rewrite_send = !s5_valid && (rewrites_held != 4'd0) && !rewrite_flush;
-  assign rewrites_base = rewrite_flush ? 4'd0 : rewrites_held;
-  assign rewrites_next = rewrites_base + 4'(rewrite_push) - 4'(rewrite_send);
+  assign rewrite_send = !s5_valid && (rewrites_held != '0) && !rewrite_flush;
+  assign rewrites_base = rewrite_flush ? '0 : rewrites_held;
+  assign rewrites_next = rewrites_base + REWRITE_COUNT_BITS'(rewrite_push) - REWRITE_COUNT_BITS'(rewrite_send);
 
   // gather the outstanding work
   logic       outstanding_miss;
   logic       outstanding_hit;
-  logic [4:0] total_miss;
-  logic [4:0] total_hit;
+  logic [TOTAL_BITS-1:0] total_miss;
+  logic [TOTAL_BITS-1:0] total_hit;
   logic [1:0] count_miss;
   logic [1:0] count_hit;
 
-  assign outstanding_miss = (tails_miss != 4'd0) || (rewrites_next != 4'd0);
-  assign outstanding_hit = (tails_hit != 4'd0) || show_live || (rewrites_next != 4'd0);
+  assign outstanding_miss = (tails_miss != '0) || (rewrites_next != '0);
+  assign outstanding_hit = (tails_hit != '0) || show_live || (rewrites_next != '0);
   assign outstanding_next = hit ? outstanding_hit : outstanding_miss;
-  assign total_miss = 5'(tails_miss) + 5'(rewrites_next);
-  assign total_hit = 5'(tails_hit) + 5'(show_live) + 5'(rewrites_next);
-  assign count_miss = (total_miss > 5'd3) ? 2'd3 : total_miss[1:0];
-  assign count_hit = (total_hit > 5'd3) ? 2'd3 : total_hit[1:0];
+  assign total_miss = TOTAL_BITS'(tails_miss) + TOTAL_BITS'(rewrites_next);
+  assign total_hit = TOTAL_BITS'(tails_hit) + TOTAL_BITS'(show_live) + TOTAL_BITS'(rewrites_next);
+  assign count_miss = (total_miss > TOTAL_BITS'(3)) ? 2'd3 : total_miss[1:0];
+  assign count_hit = (total_hit > TOTAL_BITS'(3)) ? 2'd3 : total_hit[1:0];
 
   // next shown chunk per outcome
-  logic [2:0]  next_read;
+  logic [TAIL_POINTER_BITS-1:0] next_read;
   logic        miss_valid;
   logic [5:0]  miss_seq;
   logic [3:0]  miss_epoch;
@@ -150,7 +170,7 @@ module ild_bank_tail (
   logic [3:0]  hit_epoch;
   logic [79:0] hit_map;
 
-  assign next_read = tail_read + 3'd1;
+  assign next_read = tail_after(tail_read);
 
   always_comb begin
     if (tails_any) begin
@@ -189,11 +209,15 @@ module ild_bank_tail (
   end
 
   // update the control registers
-  logic tail_pop;
-  logic tail_push;
+  logic                            tail_pop;
+  logic                            tail_push;
+  logic [TAIL_POINTER_BITS-1:0]    tail_first;
+  logic [REWRITE_POINTER_BITS-1:0] rewrite_first;
 
   assign tail_pop = hit && pop_hit;
   assign tail_push = hit ? push_hit : push_miss;
+  assign tail_first = tail_flush ? tail_write : tail_read;
+  assign rewrite_first = rewrite_flush ? rewrite_write : rewrite_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,11 +232,11 @@ module ild_bank_tail (
       rw_req <= 1'b0;
       tail_count <= '0;
     end else begin
-      tail_read <= (tail_flush ? tail_write : tail_read) + 3'(tail_pop);
-      tail_write <= tail_write + 3'(tail_push);
+      tail_read <= tail_pop ? tail_after(tail_first) : tail_first;
+      tail_write <= tail_push ? tail_after(tail_write) : tail_write;
       tails_held <= hit ? tails_hit : tails_miss;
-      rewrite_read <= (rewrite_flush ? rewrite_write : rewrite_read) + 3'(rewrite_send);
-      rewrite_write <= rewrite_write + 3'(rewrite_push);
+      rewrite_read <= rewrite_send ? rewrite_after(rewrite_first) : rewrite_first;
+      rewrite_write <= rewrite_push ? rewrite_after(rewrite_write) : rewrite_write;
       rewrites_held <= rewrites_next;
       resolved_valid <= hit && show_live;
       show_valid <= hit ? hit_valid : miss_valid;
@@ -244,7 +268,7 @@ module ild_bank_tail (
       resolved_seq <= show_seq;
       resolved_epoch <= show_epoch;
       resolved_entry <= ent_offset;
-      if (tails_held != 4'd0) begin
+      if (tails_held != '0) begin
         resolved_codes <= tails[tail_read].codes;
       end else begin
         resolved_codes <= s5_codes;
@@ -280,25 +304,25 @@ module ild_bank_tail (
   assign rewrite_start = rewrites[rewrite_read].start;
   assign rewrite_end_last = rewrites[rewrite_read].end_last;
 
-  assign busy = (tails_held != 4'd0) || resolved_valid || (rewrites_held != 4'd0) || show_valid;
+  assign busy = (tails_held != '0) || resolved_valid || (rewrites_held != '0) || show_valid;
 
   // check the queue bounds
-  logic [3:0] tails_next;
-  logic [4:0] outstanding;
+  logic [TAIL_COUNT_BITS-1:0] tails_next;
+  logic [TOTAL_BITS-1:0]      outstanding;
   logic [5:0] head_seq;
 
   assign tails_next = hit ? tails_hit : tails_miss;
-  assign outstanding = 5'(tails_held) + 5'(resolved_valid) + 5'(rewrites_held);
+  assign outstanding = TOTAL_BITS'(tails_held) + TOTAL_BITS'(resolved_valid) + TOTAL_BITS'(rewrites_held);
   assign head_seq = tails[tail_read].seq;
 
   tail_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
-    tails_next <= 4'(DEPTH));
+    tails_next <= TAIL_COUNT_BITS'(TAIL_DEPTH));
 
   rewrite_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
-    rewrites_next <= 4'(DEPTH));
+    rewrites_next <= REWRITE_COUNT_BITS'(REWRITE_DEPTH));
 
   outstanding_within_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    outstanding <= 5'(DEPTH));
+    outstanding <= TOTAL_BITS'(OUTSTANDING_DEPTH));
 
   show_is_tail_head: assert property (@(posedge clk) disable iff (!rst_n)
     !(show_valid && tails_any) || (show_seq == head_seq));
