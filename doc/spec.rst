@@ -401,7 +401,7 @@ Stages
      - Per lane: end position (1 to 30) and open
    * - S4
      - ``b+5``
-     - Exit map (80 bits), mark table (16 rows), data, parity, sequence
+     - Exit map (80 bits), lane codes (80 bits), data, parity, sequence
        number, epoch
    * - S5
      - ``b+6``
@@ -673,6 +673,10 @@ exit is closed with value 0. For entry ``E`` the chunk is written with
 ``k < 15``, and ``end[15]`` equal to the row's ``end15``. Because a lane
 never reaches beyond byte 29, an exit can be open only in an open chunk.
 
+The bank does not store the mark table. It keeps a 5-bit code for every lane,
+which is ``e_i`` for a closed lane and 0 for an open one, and forms the row of
+one entry from the 80 code bits in the cycle in which the row is needed.
+
 Resolver, carry and carry decoder
 ---------------------------------
 
@@ -744,9 +748,9 @@ offset.
 The bank's ``map_*`` outputs show its oldest unresolved chunk: the oldest
 unresolved tail, else S5 when it holds a chunk without entry, else S4. An
 entry is taken only for the chunk shown. A tail that is still unresolved
-when it reaches S6 keeps its sequence number, exit map and mark table in the
+when it reaches S6 keeps its sequence number, exit map and lane codes in the
 tail queue. A chunk resolved while it sits in S5 is written as a tail too,
-but it needs no map, because its marks are selected from its mark table at
+but it needs no map, because its marks are formed from its lane codes at
 once. Every resolved tail's marks go into the rewrite queue, and ``rw_req``
 pulses once for each. A rewrite is sent on ``wr_*`` with ``wr_rewrite`` high
 in any cycle in which S6 has no new chunk.
