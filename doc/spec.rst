@@ -803,7 +803,9 @@ rewrite queue reaches 7. A bank that raised ``stop`` one cycle later would
 take a ninth late chunk. ``make tail-bound`` runs these cases. The most
 tails it and ``make tail-occupancy`` see at once is 3, in random runs with
 long prefix runs in both banks of a thread, and no bound below 8 is proven
-for the tail queue. Both queues are eight entries deep.
+for the tail queue. The tail queue is therefore eight entries deep and the
+rewrite queue seven, and an assertion in the bank checks each bound and the
+outstanding count of 8 at every edge.
 ``tail_count`` gives the outstanding tails and rewrites, saturated at 3. The
 top's skip counter also creates a write slot for each rewrite.
 

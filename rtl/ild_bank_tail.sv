@@ -36,13 +36,12 @@ module ild_bank_tail (
   output logic         busy
 );
 
-  // Size both queues for 8, since a dispatch needs none outstanding and finds at most 7 in
-  // S0 to S5. Pointers wrap at the depth, so any depth from 2 up works.
+  // Depths from the bounds in the specification, section Tails and rewrites: at most 8
+  // chunks are outstanding after the first late one, and the rewrite queue has sent one
+  // rewrite before the eighth can enter it.
   localparam int TAIL_DEPTH = 8;
-  localparam int REWRITE_DEPTH = 8;
-
-  // Every tail ends in the rewrite queue, so the outstanding work is held to the larger depth.
-  localparam int OUTSTANDING_DEPTH = (TAIL_DEPTH > REWRITE_DEPTH) ? TAIL_DEPTH : REWRITE_DEPTH;
+  localparam int REWRITE_DEPTH = 7;
+  localparam int OUTSTANDING_DEPTH = 8;
 
   // Counts reach one past the depth, so the bound checks can see an overflow.
   localparam int TAIL_POINTER_BITS = $clog2(TAIL_DEPTH);
