@@ -41,6 +41,14 @@ set_output_delay {*}$core -min 0 [all_outputs]
 
 # Ports wired to the top's pins, where the top's own share already takes a fifth
 set_input_delay {*}$core -max 2250 [get_ports {scan_in* redirect_* dec_ready}]
-set_input_delay {*}$core -min -20 [get_ports dec_ready]
-set_input_delay {*}$core -min -10 [get_ports scan_in*]
+
+# Hold budgets as in functional mode
+# The top delivers every input in this mode as early as in functional mode at FF.
+set_input_delay {*}$core -min 30 [get_ports rst_n]
+set_input_delay {*}$core -min 40 [get_ports bank_wr_*]
+set_input_delay {*}$core -min 55 [get_ports {inj_enable inj_thread inj_byte*}]
+set_input_delay {*}$core -min 15 [get_ports redirect_valid*]
+set_input_delay {*}$core -min 35 [get_ports redirect_offset*]
+set_input_delay {*}$core -min -10 [get_ports dec_ready]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 2250 [get_ports {scan_out*}]

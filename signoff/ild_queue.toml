@@ -39,27 +39,32 @@ load_ff = 4.0
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.030, 0.250]
 
 [[timing.port]]
-name = ["bank_wr_*", "inj_enable", "inj_thread", "inj_byte*"]
+name = ["bank_wr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.040, 0.400]
+
+[[timing.port]]
+name = ["inj_enable", "inj_thread", "inj_byte*"]
+modes = ["func"]
+input_ns = [0.055, 0.400]
 
 [[timing.port]]
 name = ["redirect_valid*"]
 modes = ["func"]
-input_ns = [0.0, 0.710]
+input_ns = [0.015, 0.710]
 
 [[timing.port]]
 name = ["redirect_offset*"]
 modes = ["func"]
-input_ns = [0.0, 0.830]
+input_ns = [0.035, 0.830]
 
 [[timing.port]]
 name = ["dec_ready"]
 modes = ["func"]
-input_ns = [-0.020, 0.650]
+input_ns = [-0.010, 0.650]
 
 [[timing.port]]
 name = ["dec_valid", "dec_tid", "dec_count*", "dec_data*", "dec_parity*", "dec_start*", "dec_end*"]
@@ -74,35 +79,54 @@ output_ns = [0.0, 0.850]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [-0.010, 0.250]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.380]
 
-# Shift budgets, a fifth of the tester period
+# Shift budgets, a fifth of the tester period, with the functional hold budgets
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.030, 2.0]
+
+[[timing.port]]
+name = ["bank_wr_*"]
+modes = ["shift"]
+input_ns = [0.040, 2.0]
+
+[[timing.port]]
+name = ["inj_enable", "inj_thread", "inj_byte*"]
+modes = ["shift"]
+input_ns = [0.055, 2.0]
 
 # Shift budgets of the ports wired to the top's pins
 [[timing.port]]
-name = ["redirect_*"]
+name = ["redirect_valid*"]
 modes = ["shift"]
-input_ns = [0.0, 2.25]
+input_ns = [0.015, 2.25]
+
+[[timing.port]]
+name = ["redirect_offset*"]
+modes = ["shift"]
+input_ns = [0.035, 2.25]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [-0.010, 2.25]
+input_ns = [0.0, 2.25]
 
 [[timing.port]]
 name = ["dec_ready"]
 modes = ["shift"]
-input_ns = [-0.020, 2.25]
+input_ns = [-0.010, 2.25]
 
 [[timing.port]]
 name = ["scan_out*"]
