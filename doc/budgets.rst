@@ -43,15 +43,16 @@ less the partition's own slack. Raising a budget lowers the partition's own
 setup slack by the same amount, so the needed budget does not depend on the
 budget that was timed.
 
-The hold budget of a port is a minimum delay of 0 ps, in both modes and at SS
-and FF, except at four ports wired to the top's pins, where the top delivers
-or takes the signal earlier: the lane bank's ``scan_in`` (-55 ps) and
-``scan_out`` (-20 ps), and the queue's ``dec_ready`` (-20 ps) and ``scan_in``
-(-10 ps). These four follow what the top delivered when it was repaired on
-the partitions' real views (run V2), with a margin. The top is now repaired
-against the budgets themselves, so it delivers every input no earlier than
-its hold budget and its own hold margin of 12 ps allow (section How the top
-keeps the budgets).
+The hold budget of a lane bank port is a minimum delay of 0 ps, in both modes
+and at SS and FF, except at the two ports wired to the top's scan pins, where
+the top delivers or takes the signal earlier: ``scan_in`` (-55 ps) and
+``scan_out`` (-20 ps). These follow what the top delivered when it was
+repaired on the partitions' real views (run V2), with a margin. The hold
+budgets of the queue's inputs follow the earliest arrival that the top
+delivers instead, and the section Queue hold budgets derives them. The top
+is repaired against the budgets themselves, so it delivers every input no
+earlier than its hold budget and its own hold margin of 12 ps allow (section
+How the top keeps the budgets).
 
 The needed hold budget is the largest minimum delay that the top keeps, and
 the hold margin is the needed hold budget less the budget. A negative hold
@@ -329,37 +330,37 @@ Queue
      - ``rst_n``
      - in
      - 250
-     - 0
+     - 30
      - Reset synchronizer. It also gates the decode window on its way out.
    * - Bank write
      - ``bank_wr_*``
      - in
      - 400
-     - 0
+     - 40
      - Write registers of the bank above
    * - Injection
      - ``inj_enable``, ``inj_thread``, ``inj_byte``
      - in
      - 400
-     - 0
+     - 55
      - Synchronizers in the center column
    * - Redirect valid
      - ``redirect_valid``
      - in
      - 710
-     - 0
+     - 15
      - West-edge pins, with the top's input budget of 600 ps
    * - Redirect offset
      - ``redirect_offset``
      - in
      - 830
-     - 0
+     - 35
      - West-edge pins, with the top's input budget of 600 ps
    * - Decode ready
      - ``dec_ready``
      - in
      - 650
-     - -20
+     - -10
      - South-edge pin, with the top's input budget of 560 ps
    * - Window
      - ``dec_valid``, ``dec_tid``, ``dec_count``, ``dec_data``,
@@ -378,7 +379,7 @@ Queue
      - ``scan_in``
      - in
      - 250
-     - -10
+     - 0
      - Top scan pins on the east edge
    * - Scan out
      - ``scan_out``
@@ -484,12 +485,117 @@ own 100 ps. The scan input budget of 250 ps leaves 78.9 ps. The scan output
 needs 327 ps, so its budget is 380 ps, which leaves 53 ps for a rebuilt top.
 The queue keeps 288 ps at its scan outputs with that budget (run Q20).
 
-The least hold margins of the queue are those of ``dec_ready`` (-11.9 ps at
-SS, +10.8 ps at FF), ``scan_in`` (-9.2 ps at SS, +6.0 ps at FF) and
-``redirect_valid`` (+8.6 ps at SS, +23.4 ps at FF). In run V2 the top
-delivered ``dec_ready`` 34 ps before the reference at SS, 14 ps before its
-budget of -20 ps. The section How the top keeps the budgets gives the cause
-and the fix.
+In run V2 the top delivered ``dec_ready`` 34 ps before the reference at SS,
+14 ps before its budget of -20 ps at the time. The section How the top keeps
+the budgets gives the cause and the fix.
+
+Queue hold budgets
+~~~~~~~~~~~~~~~~~~
+
+The register files need their write inputs held for 50 ps after the clock at
+every corner, because their abstract model has one typical view. With a hold
+budget of 0 ps the queue alone must assume that a write input changes right
+after the clock. In release 1.1 the queue's layout therefore placed 2,832 hold
+buffers, 1,851 of them on paths from the bank write ports (run V4). The
+register files' clock cannot take that delay instead, because the bank write
+ports keep only 34.5 ps of setup slack at SS.
+
+The top never delivers an input that early. Every input of the queue starts
+at a register of the top or the banks, or at a top pin with a hold budget of
+0 ps, and passes the top's cells and wires before it reaches the queue. Each
+hold budget of the queue is therefore the earliest arrival that the top
+delivers in flat timing, less a margin of 14 ps, rounded down to a multiple
+of 5 ps. The margin covers the hold margin of 12 ps to which the top is
+repaired on the budget views (section How the top keeps the budgets), so a
+top that delivers its inputs as the release 1.1 top does needs no padding
+for them, and 2 ps more for a rebuilt top.
+
+The arrivals below come from the port timing sessions of the release build
+V4 (runs B19, Q20 and T22), at FF, where they are earliest. Each is the
+needed hold budget of the group's earliest bit, the minimum input delay at
+which the queue alone, with its driver, reads the same hold slack as flat
+timing. The shift mode gives the same earliest arrivals as the functional
+mode at FF, so both modes take the same budgets. At SS every arrival is
+later, by 5 to 91 ps.
+
+.. list-table:: Queue hold budgets, ``func`` and ``shift`` mode at FF
+   :header-rows: 1
+
+   * - Port group
+     - Earliest bit
+     - Earliest arrival (ps)
+     - Earliest at SS (ps)
+     - Budget before (ps)
+     - Budget (ps)
+   * - Reset
+     - ``rst_n``
+     - 47.2
+     - 87.0
+     - 0
+     - 30
+   * - Bank write, ``u_bank0``
+     - ``bank_wr_seq[2]``
+     - 56.6
+     - 120.2
+     - 0
+     - 40
+   * - Bank write, ``u_bank1``
+     - ``bank_wr_data[150]``
+     - 70.4
+     - 160.9
+     - 0
+     - 40
+   * - Bank write, ``u_bank2``
+     - ``bank_wr_start[40]``
+     - 66.8
+     - 151.3
+     - 0
+     - 40
+   * - Bank write, ``u_bank3``
+     - ``bank_wr_start[48]``
+     - 54.0
+     - 108.1
+     - 0
+     - 40
+   * - Injection
+     - ``inj_byte[2]``
+     - 72.5
+     - 144.2
+     - 0
+     - 55
+   * - Redirect valid
+     - ``redirect_valid[1]``
+     - 30.2
+     - 35.5
+     - 0
+     - 15
+   * - Redirect offset
+     - ``redirect_offset[9]``
+     - 51.2
+     - 81.1
+     - 0
+     - 35
+   * - Decode ready
+     - ``dec_ready``
+     - 7.3
+     - 18.7
+     - -20
+     - -10
+   * - Scan in
+     - ``scan_in[4]``
+     - 17.3
+     - 29.4
+     - -10
+     - 0
+
+The four banks share one set of write ports on the queue, so the bank write
+budget is set by the outer bank ``u_bank3``, whose ``bank_wr_start[48]``
+leaves its register 38 ps after the queue's reference and passes two cells
+(24 ps). The inner banks deliver 12 to 16 ps later. The write registers of
+the banks launch on the lane banks' clock, which the top's tree balances to
+the queue's, so the arrival moves with that balance. If you rebuild the top
+and its tree moves the banks' clock earlier than the queue's, check the
+margins of the budget table before you rebuild the queue.
 
 Partition inputs on the views
 -----------------------------
@@ -506,7 +612,7 @@ release 1.1 (``make view-hold-LEVEL-FF`` and ``-SS``, run V4). The least is
 the queue's ``scan_in`` at FF (+8.0 ps), and on the lane bank's view the
 entry inputs at FF (+10.7 ps). In release 1.0 the queue's fast view missed
 hold at ``scan_in`` by 8.6 ps at 0 ps, and this section gave minimum input
-delays to time it against. The queue now meets its hold budget of -10 ps at
+delays to time it against. The queue now meets its hold budget of 0 ps at
 ``scan_in`` with its driver, and the view meets 0 ps without it.
 
 The top never delivers an input at the reference. The table gives the
@@ -921,7 +1027,9 @@ Both clocks run at 10 ns with ``scan_en`` and ``test_mode`` held high. Every
 port of the top other than the clocks, resets and test controls has a budget
 of 2000 ps, a fifth of the period, on the clock of its domain, and a hold
 budget of 0 ps. In the partitions every port but the clock and the test
-controls has the same budgets, ``rst_n`` included, with one exception. A port
+controls has the same setup budget, ``rst_n`` included, with one exception.
+The hold budgets are those of the functional mode, which the section Queue
+hold budgets derives for the queue's inputs. A port
 wired straight to a top pin (the scan ports of both partitions, and the
 redirect and ``dec_ready`` of the queue) follows the top's own 2000 ps share
 and the route from the pin, so its budget is 2250 ps. The route needs 14 to
