@@ -51,7 +51,9 @@ set_input_delay {*}$core -min 55 $inject_inputs
 
 # Redirect, straight from the top pins
 set_input_delay {*}$core -max 710 [get_ports redirect_valid*]
-set_input_delay {*}$core -min 15 [get_ports redirect_valid*]
+# The earliest redirect valid bit reached the queue at 13.5 ps at SS on a rebuilt top, 22 ps
+# before the release 1.1 top, so it keeps a hold budget of 0 ps.
+set_input_delay {*}$core -min 0 [get_ports redirect_valid*]
 set_input_delay {*}$core -max 830 [get_ports redirect_offset*]
 set_input_delay {*}$core -min 35 [get_ports redirect_offset*]
 
@@ -71,7 +73,9 @@ set_output_delay {*}$core -min 0 $registered_outputs
 
 # Scan ports, idle in this mode
 set_input_delay {*}$core -max 250 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# Keep -10 ps here. At 0 ps the top's hold repair after routing buffered every scan_in
+# at the queue's centre, and the detour took these pins 590 ps past their setup budget.
+set_input_delay {*}$core -min -10 [get_ports scan_in*]
 # The scan outputs cross the die to the top's scan_out pins, for which the top needed
 # 327 ps at SS, so 53 ps more leaves room for a rebuilt top. The queue keeps 288 ps.
 set_output_delay {*}$core -max 380 [get_ports scan_out*]

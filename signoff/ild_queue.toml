@@ -54,7 +54,7 @@ input_ns = [0.055, 0.400]
 [[timing.port]]
 name = ["redirect_valid*"]
 modes = ["func"]
-input_ns = [0.015, 0.710]
+input_ns = [0.0, 0.710]
 
 [[timing.port]]
 name = ["redirect_offset*"]
@@ -79,7 +79,7 @@ output_ns = [0.0, 0.850]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [-0.010, 0.250]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -111,7 +111,7 @@ input_ns = [0.055, 2.0]
 [[timing.port]]
 name = ["redirect_valid*"]
 modes = ["shift"]
-input_ns = [0.015, 2.25]
+input_ns = [0.0, 2.25]
 
 [[timing.port]]
 name = ["redirect_offset*"]
@@ -121,7 +121,7 @@ input_ns = [0.035, 2.25]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 2.25]
+input_ns = [-0.010, 2.25]
 
 [[timing.port]]
 name = ["dec_ready"]
