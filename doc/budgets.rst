@@ -348,7 +348,7 @@ Queue
      - ``redirect_valid``
      - in
      - 710
-     - 15
+     - 0
      - West-edge pins, with the top's input budget of 600 ps
    * - Redirect offset
      - ``redirect_offset``
@@ -379,7 +379,7 @@ Queue
      - ``scan_in``
      - in
      - 250
-     - 0
+     - -10
      - Top scan pins on the east edge
    * - Scan out
      - ``scan_out``
@@ -568,7 +568,7 @@ later, by 5 to 91 ps.
      - 30.2
      - 35.5
      - 0
-     - 15
+     - 0
    * - Redirect offset
      - ``redirect_offset[9]``
      - 51.2
@@ -586,7 +586,17 @@ later, by 5 to 91 ps.
      - 17.3
      - 29.4
      - -10
-     - 0
+     - -10
+
+Two groups keep their former budgets. A top rebuilt on a queue with
+``redirect_valid`` at 15 ps delivered it at 13.5 ps at SS, 22 ps earlier than
+the release 1.1 top, mostly because that top's clock tree clocks the queue
+14 ps later against the top's own reference, from which the pin's budget
+counts. Its budget stays at 0 ps. With ``scan_in`` at 0 ps, the same top's
+hold repair after routing buffered all eight scan inputs, and each buffer was
+placed at the centre of the queue's instance. The detour took them 590 ps past
+their setup budget of 250 ps. Their budget stays at -10 ps, at which that
+repair leaves them alone.
 
 The four banks share one set of write ports on the queue, so the bank write
 budget is set by the outer bank ``u_bank3``, whose ``bank_wr_start[48]``
@@ -612,7 +622,7 @@ release 1.1 (``make view-hold-LEVEL-FF`` and ``-SS``, run V4). The least is
 the queue's ``scan_in`` at FF (+8.0 ps), and on the lane bank's view the
 entry inputs at FF (+10.7 ps). In release 1.0 the queue's fast view missed
 hold at ``scan_in`` by 8.6 ps at 0 ps, and this section gave minimum input
-delays to time it against. The queue now meets its hold budget of 0 ps at
+delays to time it against. The queue now meets its hold budget of -10 ps at
 ``scan_in`` with its driver, and the view meets 0 ps without it.
 
 The top never delivers an input at the reference. The table gives the
