@@ -662,6 +662,46 @@ in the last column.
      - 0
      - same layouts as B19, Q20 and T22
      - ``r_release_3.rst``
+   * - Q21
+     - ild_queue
+     - routed, input hold budgets from the earliest arrivals less 14 ps
+     - +22.9
+     - 0
+     - +7.4
+     - 1
+     - 0
+     - 3,343 (58%)
+     - ``r_queue_hold_budgets.rst``
+   * - T23
+     - ild_top
+     - routed on B19 and Q21
+     - +9.7 (flat)
+     - 0
+     - +11.0 (flat)
+     - n/c
+     - n/c
+     - 48,777 (83%)
+     - ``r_queue_hold_budgets.rst``
+   * - Q22
+     - ild_queue
+     - routed, ``redirect_valid`` and ``scan_in`` back at 0 and -10 ps
+     - +17.1
+     - 0
+     - +13.6
+     - 2
+     - 0
+     - 3,392 (59%)
+     - ``r_queue_hold_budgets.rst``
+   * - T24
+     - ild_top
+     - routed on B19 and Q22
+     - -28.4 (flat)
+     - -0.070
+     - +11.0 (flat)
+     - n/c
+     - 0
+     - 48,947 (84%)
+     - ``r_queue_hold_budgets.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -679,3 +719,7 @@ top against the partitions' budgets on its global routes, on the layouts of
 run V2 and on a queue with a wider ``scan_out`` budget; their setup slack is
 read on the views at the budgets. Run V3 built them from a clone and failed
 only the top's record check, and run V4 is the release build of release 1.1.
+Runs Q21 to T24 take the queue's input hold budgets from the earliest
+arrivals of run V4, and rebuild the top on each queue. Rebuilt with four
+threads on the release budgets, the queue and the top gave runs Q20 and T22
+byte for byte.
