@@ -508,7 +508,7 @@ delivers in flat timing, less a margin of 14 ps, rounded down to a multiple
 of 5 ps. The margin covers the hold margin of 12 ps to which the top is
 repaired on the budget views (section How the top keeps the budgets), so a
 top that delivers its inputs as the release 1.1 top does needs no padding
-for them, and 2 ps more for a rebuilt top.
+for them, and 2 ps are left for a rebuilt top.
 
 The arrivals below come from the port timing sessions of the release build
 V4 (runs B19, Q20 and T22), at FF, where they are earliest. Each is the
@@ -589,8 +589,8 @@ later, by 5 to 91 ps.
      - -10
 
 Two groups keep their former budgets. A top rebuilt on a queue with
-``redirect_valid`` at 15 ps delivered it at 13.5 ps at SS, 22 ps earlier than
-the release 1.1 top, mostly because that top's clock tree clocks the queue
+``redirect_valid`` at 15 ps delivered it at 13.5 ps at SS (run T23), 22 ps
+earlier than the release 1.1 top, mostly because that top's clock tree clocks the queue
 14 ps later against the top's own reference, from which the pin's budget
 counts. Its budget stays at 0 ps. With ``scan_in`` at 0 ps, the same top's
 hold repair after routing buffered all eight scan inputs, and each buffer was
@@ -598,8 +598,13 @@ placed at the centre of the queue's instance. The detour took them 590 ps past
 their setup budget of 250 ps. Their budget stays at -10 ps, at which that
 repair leaves them alone.
 
-The four banks share one set of write ports on the queue, so the bank write
-budget is set by the outer bank ``u_bank3``, whose ``bank_wr_start[48]``
+With these budgets the queue's layout places 1,925 hold buffers instead of
+2,832 and 12,501 cells instead of 13,444 (run Q22), and a top rebuilt on it
+keeps every budget (run T24). The record Queue hold budgets from flat timing
+gives the figures, and the top's setup miss that is still open.
+
+The write ports of all four banks take one budget, which is set by the outer
+bank ``u_bank3``, whose ``bank_wr_start[48]``
 leaves its register 38 ps after the queue's reference and passes two cells
 (24 ps). The inner banks deliver 12 to 16 ps later. The write registers of
 the banks launch on the lane banks' clock, which the top's tree balances to
