@@ -1,11 +1,13 @@
 # Queue clock tree hooks, sourced before and after the tree is built
 
 # Before the tree: clock wires priced as routed on M5, not by the platform's 51 ohm/um,
-# and the register files' clock pins off the clock net, so that the tree builder puts
-# them on no macro tree of its own, clocked ahead of the registers
+# the trunks kept to M5 and M6, and the register files' clock pins off the clock net, so
+# that the tree builder puts them on no macro tree of its own, clocked ahead of the
+# registers
 if {![info exists ::queue_tree_hook]} {
   set ::queue_tree_hook pre
   set_wire_rc -clock -layer M5
+  set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
   set ::queue_macro_clock_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {

@@ -14,6 +14,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_ild_lane_bank.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_ild_lane_bank.tcl
 
+# Tree of SLVT buffers. The top's registers are balanced against the partitions'
+# insertion delay, and the 5% derates count on the whole of it at every top input,
+# so a shorter tree here saves hold buffers at the top.
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+  BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+
+# Trunks of the tree on the two highest layers, which have the least resistance
+export CLOCK_TRUNK_LAYERS = M5-$(MAX_ROUTING_LAYER)
+
 # Timing repair. Extraction reads hold on scan-port paths about 6 ps below the global
 # route's estimate, and the top's flat timing another 4 to 6 ps below the block's own.
 export HOLD_SLACK_MARGIN = 12
