@@ -24,6 +24,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_ild_top.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_ild_top.tcl
 
+# Tree of SLVT buffers, with its trunks on the three highest layers. The partitions'
+# trees are SLVT too, and the top's own registers must come down with them, or the
+# partitions stand early against the top's mean and lose it on every budget.
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+  BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CLOCK_TRUNK_LAYERS = M5-$(MAX_ROUTING_LAYER)
+
 # Timing repair, with the partitions' hold margin. Setup is repaired 25 ps past the
 # clock: sign-off read the worst path 17 ps below the flow's final report, and the
 # enables of the fetch capture's clock gates, which come from the fetch ports at both
