@@ -731,10 +731,14 @@ Spacing after an open chunk
 An open chunk's successor was captured at least two edges after the open
 chunk's dispatch, so it is dispatched at least three edges after it,
 whatever delayed the dispatch (a fetch bubble, a stall or a rewrite skip).
-It reaches S5 at least three edges after the open chunk, by
-which time the carry decoder has closed the carry. No fetch-side hold is
-needed, and a thread never loses a cycle because of an open chunk. An entry
-that is still late only makes the successor a tail chunk.
+When neither chunk needs an extra prefix pass, it reaches S5 at least three
+edges after the open chunk, by which time the carry decoder has closed the
+carry. Extra passes of the open chunk hold it in S2 while its successor goes
+on in the other bank, which freezes one cycle later. The successor can then
+reach S4 only one edge after the open chunk and wait two cycles for the
+carry, and it leaves S5 as a tail chunk or is resolved while it sits in S5.
+No fetch-side hold is needed. A late entry only makes the successor a tail
+or a rewrite, with the stop and skip cycles of section Tails and rewrites.
 
 Tails and rewrites
 ------------------
