@@ -20,6 +20,57 @@ if {![info exists ::top_route_hook]} {
 source $::env(TOP_CLOCK_BALANCE_TCL)
 estimate_parasitics -global_routing
 
+# Trim the banks' clock pins again, against the top's mean on the global routes. The
+# balance above moves the partitions by up to 20 ps after the trims of the clock tree
+# stage, and the banks' registered outputs into the queue's write pins then miss their
+# hold margin at FF. Only the late arrival at SS can be read here, so a bank more than
+# 10 ps before the mean at SS gets an SLVT BUFx2 at its clock pin, which adds about
+# 26 ps at SS and 14 ps at FF.
+#
+# The queue is left as it is, although it stands early too. One trim moves it further
+# than the banks' write paths can follow at FF, and the repair then pads its reset and
+# scan inputs, which the reset's path to the decode window cannot take.
+source $::env(FLOW_DIR)/clock_views_ild_top.tcl
+set own_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {![string match {u_bank[0-3]} $cell] && $cell ne "u_queue"} {
+    lappend own_pins $pin
+  }
+}
+set mean [lindex [arrival_stats $own_pins] 1]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set master [get_property [get_lib_cells -of_objects [get_cells $name]] name]
+  set trims {}
+  while {1} {
+    set pin [get_pins $name/clk]
+    set slew [get_property $pin slew_max]
+    set insertion [expr {([view_insertion $::env(SLOW_LIB_FILES) slow $master min $slew] + \
+      [view_insertion $::env(SLOW_LIB_FILES) slow $master max $slew]) / 2}]
+    set offset [expr {[get_property $pin arrival_max_rise] + $insertion - $mean}]
+    if {$offset > -10.0 || [llength $trims] == 1} {
+      break
+    }
+    set box [[[$block findInst $name] findITerm clk] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set trim_name top_clock_route_trim_${name}_[llength $trims]
+    lappend trims [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [list $name/clk] \
+      -location $location -buffer_name $trim_name -net_name $trim_name]
+    estimate_parasitics -global_routing
+  }
+  if {[llength $trims]} {
+    set_dont_touch $trims
+  }
+  puts [format "Top clock trim: %s registers %+.1f ps against the top's mean of %.1f ps at SS, %d trim buffers" \
+    $name $offset $mean [llength $trims]]
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # Read the constraints again, so that port budgets count from the mean clock arrival
 # on the global routes. The reference register picked after the clock tree stood 9 to
 # 20 ps before the mean there, and the repair padded every port path for it.
