@@ -50,7 +50,8 @@ set_input_delay {*}$core -max 400 $inject_inputs
 set_input_delay {*}$core -min 55 $inject_inputs
 
 # Redirect, straight from the top pins
-set_input_delay {*}$core -max 710 [get_ports redirect_valid*]
+# The top delivers redirect_valid 6 ps later than its former budget of 710 ps allowed
+set_input_delay {*}$core -max 720 [get_ports redirect_valid*]
 # The earliest redirect valid bit reached the queue at 13.5 ps at SS on a rebuilt top, 22 ps
 # before the release 1.1 top, so it keeps a hold budget of 0 ps.
 set_input_delay {*}$core -min 0 [get_ports redirect_valid*]
@@ -64,7 +65,9 @@ set_input_delay {*}$core -min -10 [get_ports dec_ready]
 # Decode window, gated by the reset, to the south edge pins
 set window_outputs [get_ports {dec_valid dec_tid dec_count* dec_data* dec_parity* dec_start* dec_end*}]
 set_output_delay {*}$core -max 480 $window_outputs
-set_output_delay {*}$core -min 0 $window_outputs
+# The top takes the decode window and scan_out up to 2 ps before the reference, so
+# both keep a hold budget of -10 ps
+set_output_delay {*}$core -min -10 $window_outputs
 
 # Status registers to the top
 set registered_outputs [get_ports {credit_return* level* perr_* done_*}]
@@ -79,4 +82,4 @@ set_input_delay {*}$core -min -10 [get_ports scan_in*]
 # The scan outputs cross the die to the top's scan_out pins, for which the top needed
 # 327 ps at SS, so 53 ps more leaves room for a rebuilt top. The queue keeps 288 ps.
 set_output_delay {*}$core -max 380 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -min -10 [get_ports scan_out*]

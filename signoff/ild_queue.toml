@@ -54,7 +54,7 @@ input_ns = [0.055, 0.400]
 [[timing.port]]
 name = ["redirect_valid*"]
 modes = ["func"]
-input_ns = [0.0, 0.710]
+input_ns = [0.0, 0.720]
 
 [[timing.port]]
 name = ["redirect_offset*"]
@@ -69,7 +69,7 @@ input_ns = [-0.010, 0.650]
 [[timing.port]]
 name = ["dec_valid", "dec_tid", "dec_count*", "dec_data*", "dec_parity*", "dec_start*", "dec_end*"]
 modes = ["func"]
-output_ns = [0.0, 0.480]
+output_ns = [-0.010, 0.480]
 
 [[timing.port]]
 name = ["credit_return*", "level*", "perr_*", "done_*"]
@@ -84,7 +84,7 @@ input_ns = [-0.010, 0.250]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.380]
+output_ns = [-0.010, 0.380]
 
 # Shift budgets, a fifth of the tester period, with the functional hold budgets
 [[timing.port]]
@@ -106,6 +106,11 @@ input_ns = [0.040, 2.0]
 name = ["inj_enable", "inj_thread", "inj_byte*"]
 modes = ["shift"]
 input_ns = [0.055, 2.0]
+
+[[timing.port]]
+name = ["dec_valid", "dec_tid", "dec_count*", "dec_data*", "dec_parity*", "dec_start*", "dec_end*"]
+modes = ["shift"]
+output_ns = [-0.010, 2.0]
 
 # Shift budgets of the ports wired to the top's pins
 [[timing.port]]
@@ -131,7 +136,7 @@ input_ns = [-0.010, 2.25]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 2.25]
+output_ns = [-0.010, 2.25]
 
 # Sequence bit 0 is the chunk's parity, which the writing bank already fixes
 [[allow]]
