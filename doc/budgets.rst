@@ -347,7 +347,7 @@ Queue
    * - Redirect valid
      - ``redirect_valid``
      - in
-     - 710
+     - 720
      - 0
      - West-edge pins, with the top's input budget of 600 ps
    * - Redirect offset
@@ -367,7 +367,7 @@ Queue
        ``dec_parity``, ``dec_start``, ``dec_end``
      - out
      - 480
-     - 0
+     - -10
      - South-edge pins, with the top's output budget of 420 ps
    * - Status
      - ``credit_return``, ``level``, ``perr_*``, ``done_*``
@@ -385,7 +385,7 @@ Queue
      - ``scan_out``
      - out
      - 380
-     - 0
+     - -10
      - Top scan pins, with the top's own output budget of 100 ps
 
 .. list-table:: Setup at SS, ``func`` mode
@@ -488,6 +488,25 @@ The queue keeps 288 ps at its scan outputs with that budget (run Q20).
 In run V2 the top delivered ``dec_ready`` 34 ps before the reference at SS,
 14 ps before its budget of -20 ps at the time. The section How the top keeps
 the budgets gives the cause and the fix.
+
+Queue budgets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the banks trimmed to the top's mean on the release 1.2 top, the budget
+table still found three budgets of the queue kinder than flat timing (run C4
+of the record Clock trims after the global route balance). The top delivered ``redirect_valid`` 5.9 ps later than
+the setup budget of 710 ps allowed, and it took the decode window 3.2 ps and
+``scan_out`` 0.8 ps earlier than their hold budget of 0 ps. A trim of the
+queue's clock pin cannot close them, because the smallest trim moves the queue
+26 ps at SS and 14 ps at FF, more than the hold margins of the banks' write
+paths into the queue (run C3).
+
+The budgets therefore follow the top. ``redirect_valid`` takes 720 ps, which
+covers the 5.9 ps and leaves 4 ps for a rebuilt top. The decode window and
+``scan_out`` take a hold budget of -10 ps in both modes, which covers the
+3.2 ps and leaves 6.8 ps. The queue alone keeps 20.6 ps of setup at
+``redirect_valid`` and 33.7 ps of hold at the window outputs at FF with these
+budgets (run C5).
 
 Queue hold budgets
 ~~~~~~~~~~~~~~~~~~

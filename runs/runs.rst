@@ -722,4 +722,6 @@ only the top's record check, and run V4 is the release build of release 1.1.
 Runs Q21 to T24 take the queue's input hold budgets from the earliest
 arrivals of run V4, and rebuild the top on each queue. Rebuilt with four
 threads on the release budgets, the queue and the top gave runs Q20 and T22
-byte for byte.
+byte for byte. Runs C3 to C5 trim the partitions' clock pins after the
+top's clock balance on the global routes and set three queue budgets from the
+release 1.2 top (``r_clock_retrim.rst``).
