@@ -9,7 +9,8 @@ were found afterwards in the corrected architecture plan, and each of them
 changed the specification. Rows R17 and R18 came from the first
 integration runs and changed the design again, rows R19 and R20 from the
 first routing of the queue and the top, row R21 from the queue's mutant
-draw, and row R22 from flat timing of the assembled design. Runs are named by their
+draw, and row R22 from flat timing of the assembled design. Rows A1 to A5
+come from the review of the area recovery of release 1.2. Runs are named by their
 ``+test`` name in the verification plan of the specification. "Passes"
 means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
 
@@ -257,4 +258,72 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - ``make port-timing budget-table``, the release 1.1 build's sign-off
        (run V4)
      - passes
-
+   * - A1
+     - high
+     - Clocking the fetch capture registers early to remove their hold
+       buffers: the derated part of the top's latency is about 24 ps at FF,
+       the capture gates' branches stood up to 27 ps apart, and the sign-off
+       allows a port register 55.5 ps off the mean. The gates' enables lose
+       the same setup, and the capture head feeds the banks' chunk bits and
+       the carry registers, so the buffers would move there.
+     - The partitions' and the top's clock trees are built of SLVT buffers
+       with their trunks on M5 to M7, which shortens the insertion delay and
+       the derated part with it (runs C1 and C2). The early capture clock was
+       tried outside the flow and not taken: the budget reference moves with
+       the advanced registers, and the outer banks' chunk hold leaves about
+       6 ps of advance (record Area recovery).
+     - ``make hold-causes``, the top's sign-off ``clocks`` item,
+       ``make budget-table``; run V5
+     - passes
+   * - A2
+     - medium
+     - Moving the register files' clock to remove their write-input hold
+       padding: each of the 1,408 inputs needed about 70 ps at FF, and the
+       window and the ``bank_write`` setup let the file clock move only
+       about 28 ps.
+     - The queue's input hold budgets are the earliest arrivals that the top
+       and the banks deliver in flat timing at FF, less 14 ps, which covers
+       the top's own hold repair margin of 12 ps (budget document, section
+       Queue hold budgets).
+     - The queue's cells by cause, ``make budget-table``, flat hold at FF;
+       runs Q21, Q22 and V5
+     - passes
+   * - A3
+     - medium
+     - A tail store depth proved on the plan's earlier arbiter text (tails
+       only behind a stall, a fetch-side hold) would give the two-entry store
+       that overflowed in R17.
+     - The bounds are proved cycle by cycle from the specification's
+       sections on dispatch, tails and rewrites: at most 8 outstanding after
+       the first late chunk and at most 7 rewrites. Each store is sized to
+       its bound, with an assertion at each bound in the RTL. No bound below
+       8 is proved for the tail store alone.
+     - ``make tail-bound`` (directed open-chunk cases reaching 8 outstanding
+       and 7 rewrites), ``make tail-bound-case``, ``make bank-shadow``, the
+       locked bench
+     - passes
+   * - A4
+     - medium
+     - Cutting the bank's pipeline registers: at the 64-byte burst S0 to S6
+       hold eight different chunks, whose data and parity are written to the
+       queue at S6.
+     - Only stored tables and copies are cut: S4, S5, the tail store and the
+       resolved chunk keep 80 bits of lane end codes in place of the 272-bit
+       mark table, and the rewrite store keeps 23 bits in place of 38. The
+       copied fields ``seq_next`` and the lanes' capped and open registers
+       cost more logic than they save and stay.
+     - Bank synthesis by module before and after (run S3), the burst figure
+       of the bench, ``make bank-shadow``
+     - passes
+   * - A5
+     - medium
+     - Recovering the empty regions beside the queue: the queue is as wide
+       as its macro sets under the banks, and a queue spread to the die's
+       width at 56% would be lower than its macros.
+     - The regions stay, now 38.136 um wide, because the queue keeps the
+       width that its cells and macros need at 56% and its sets stay under
+       their banks' write buses. Die area comes from the smaller banks
+       (floorplan document, section Strip).
+     - ``make check-floorplan``, the queue's and the top's global route on
+       the new outline (runs Q23 to Q25 and V5)
+     - passes

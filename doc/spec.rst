@@ -1183,13 +1183,15 @@ the routed figures.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen at commit ``49e9a4f``. From then on an RTL change needs a
-reason from a report, a review row or a failing test, and the outline below
-stays. A change of the queue's spare macro bits was tried after the freeze
-and withdrawn (review row R21), so the RTL is that of the freeze. It
-follows from the utilizations of the first synthesis (lane bank 62%, queue
-56% of the core) and from the routing runs of the queue, which needed a band
-of 3.24 um without rows above its core.
+The RTL of release 1.1 was frozen at commit ``49e9a4f``. Release 1.2 reopened
+it for the area recovery of the lane bank (tail and rewrite stores, mark
+tables), and its outline is fixed at that RTL. From then on an RTL change needs
+a reason from a report, a review row or a failing test, and the outline below
+stays. It follows from the utilizations of the release 1.2 placement (lane bank
+62%, queue 56% of the core) and from the routing runs of the queue, which
+needed a band of 3.24 um without rows above its core. The outline goals of the
+sign-off stay those of release 1.1 (59,630.2 um2 for the die, 9,343.2 um2 for a
+lane bank and 7,095.8 um2 for the queue) as maxima.
 
 .. list-table::
    :header-rows: 1
@@ -1202,35 +1204,35 @@ of 3.24 um without rows above its core.
    * - Die
      - 0, 0
      -
-     - 422.28 x 141.21
-     - 59,630
+     - 370.44 x 128.25
+     - 47,509
    * - ``u_bank0``
      - 1.104, 35.370
      - R0
-     - 96.66 x 96.66
-     - 9,343
+     - 83.70 x 83.70
+     - 7,006
    * - ``u_bank1``
-     - 99.876, 35.370
+     - 86.916, 35.370
      - MY
-     - 96.66 x 96.66
-     - 9,343
+     - 83.70 x 83.70
+     - 7,006
    * - ``u_bank2``
-     - 225.744, 35.370
+     - 199.824, 35.370
      - R0
-     - 96.66 x 96.66
-     - 9,343
+     - 83.70 x 83.70
+     - 7,006
    * - ``u_bank3``
-     - 324.516, 35.370
+     - 285.636, 35.370
      - MY
-     - 96.66 x 96.66
-     - 9,343
+     - 83.70 x 83.70
+     - 7,006
    * - ``u_queue``
-     - 65.136, 1.104
+     - 39.216, 1.104
      - R0
      - 292.008 x 24.30
      - 7,096
 
-The die is 2.99 times as wide as it is tall. The banks of a pair stand
+The die is 2.89 times as wide as it is tall. The banks of a pair stand
 2.112 um apart, the center column between the pairs is 29.208 um wide, and
 the middle channel between the banks and the queue is 9.966 um high. The
 north strip above the banks is 8.1 um high. The outline numbers live in
