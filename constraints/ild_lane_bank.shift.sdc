@@ -37,8 +37,8 @@ set_output_delay {*}$core -min 0 [all_outputs]
 
 # Ports wired to the top's pins, where the top's own share already takes a fifth
 set_input_delay {*}$core -max 2250 [get_ports {scan_in*}]
-# The top delivers scan_in up to 42 ps before the bank's clock reference at SS and
-# 26 ps at FF, and 13 ps more leaves room for a rebuilt top.
+# The top of release 1.2 delivers scan_in up to 13 ps before the bank's clock
+# reference at SS and 16 ps at FF, and the budget keeps 39 ps for a rebuilt top.
 set_input_delay {*}$core -min -55 [get_ports {scan_in*}]
 set_output_delay {*}$core -max 2250 [get_ports {scan_out*}]
 # The top takes scan_out up to 10 ps before its clock reference, and 10 ps more
