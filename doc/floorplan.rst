@@ -11,7 +11,7 @@ maps, entry offsets, redirect and APB wires to the center.
 
 .. figure:: images/ild_top_routed.png
 
-   The routed top of run T4.
+   The routed top of run T27.
 
 Each chunk moves straight down: from its fetch slot on the north edge, through
 the fetch capture above its bank, into the bank, and from the bank's south edge
@@ -19,12 +19,13 @@ into the macro set right below it. Thread ``t`` owns banks ``2t`` (even chunks)
 and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
-The numbers below come from the routed layouts of runs B19 (lane bank), Q17
-(queue) and T15 (top) and from the placements under them, except where a
-figure names run Q20, T22 or V4, the layouts of the release. The queue of run
-Q20 and the top of run T22 keep the floorplans, pins and macro places of runs
-Q17 and T15. You change the
-outline in ``flow/floorplan.mk``, and every level and hook reads it from there.
+The numbers below come from the layouts of release 1.2, built by the release
+build V5: runs B20 (lane bank), Q27 (queue) and T27 (top), and the placements
+under them. The lane bank of run B20 is the release 1.2 RTL on the 83.70 um
+outline, and the queue and top of runs Q27 and T27 are those of run C5. A
+figure of release 1.1 is kept only where it explains a decision, and it names
+run V4 or the run that made it. You change the outline in
+``flow/floorplan.mk``, and every level and hook reads it from there.
 
 Strip
 -----
@@ -34,26 +35,31 @@ Strip
    ===================  ==========================  ====================  ==========================================
    Region               Place                       Size                  Contents
    ===================  ==========================  ====================  ==========================================
-   north strip          above the banks             420.12 x 8.10         fetch capture, look-ahead
-   ``u_bank0``          x 1.104, R0                 96.66 x 96.66         lane bank, thread 0 even chunks
-   ``u_bank1``          x 99.876, MY                96.66 x 96.66         lane bank, thread 0 odd chunks
-   center column        x 196.536                   29.21 x 96.66         carry decoders, resolvers
-   ``u_bank2``          x 225.744, R0               96.66 x 96.66         lane bank, thread 1 even chunks
-   ``u_bank3``          x 324.516, MY               96.66 x 96.66         lane bank, thread 1 odd chunks
-   middle channel       y 25.40 to 35.37            420.12 x 9.97         dispatch, core and APB registers,
+   north strip          above the banks             368.28 x 8.10         fetch capture, look-ahead
+   ``u_bank0``          x 1.104, R0                 83.70 x 83.70         lane bank, thread 0 even chunks
+   ``u_bank1``          x 86.916, MY                83.70 x 83.70         lane bank, thread 0 odd chunks
+   center column        x 170.616                   29.21 x 83.70         carry decoders, resolvers
+   ``u_bank2``          x 199.824, R0               83.70 x 83.70         lane bank, thread 1 even chunks
+   ``u_bank3``          x 285.636, MY               83.70 x 83.70         lane bank, thread 1 odd chunks
+   middle channel       y 25.40 to 35.37            368.28 x 9.97         dispatch, core and APB registers,
                                                                           buses to the center, repeaters
-   ``u_queue``          x 65.136, y 1.104, R0       292.01 x 24.30        queue and its 16 macros
+   ``u_queue``          x 39.216, y 1.104, R0       292.01 x 24.30        queue and its 16 macros
+   west of the queue    x 1.08 to 39.216            38.14 x 24.32         rows of the top
+   east of the queue    x 331.224 to 369.36         38.14 x 24.32         rows of the top
    ===================  ==========================  ====================  ==========================================
 
-The die is 422.28 x 141.21 um (2.99 to 1), with a margin of 1.08 um all round
+The die is 370.44 x 128.25 um (2.89 to 1), with a margin of 1.08 um all round
 for the top's pins. Its height is the sum of the two margins, the queue
-(24.30 um), the middle channel (9.99 um), a bank (96.66 um) and the north strip
-(8.10 um). The banks stand at y 35.37. The queue sits 0.024 um high for its
+(24.30 um), the middle channel (9.99 um), a bank (83.70 um) and the north strip
+(8.10 um). Release 1.1 had a die of 422.28 x 141.21 um (run V4). The area
+recovery of the lane bank shrank the bank from 96.66 to 83.70 um on a side,
+and the die shrank with the row of banks, by 12% in area. The channels, the
+north strip and the queue kept their sizes. The banks stand at y 35.37. The queue sits 0.024 um high for its
 pins (see below), so the middle channel is 9.966 um as placed. The gap between
-mates is 2.11 um and carries only power and the mate wires. It has no rows,
-so that no cell is trapped there. Both gaps between mates and the middle channel stay
-under the 10 um limit for plain channels. The center column holds logic and is
-not a channel.
+mates is 2.112 um and carries only power and the mate wires. It has no rows,
+so that no cell is trapped there. Both gaps between mates and the middle
+channel stay under the 10 um limit for plain channels. The center column holds
+logic and is not a channel.
 
 Each thread's carry decoder and resolver form one loop with the exit maps of
 its two banks, and their paths run up to 28 gates deep. Placed freely, they
@@ -61,8 +67,8 @@ spread along the north strip, where the fetch capture feeds the carry buffer,
 and along the middle channel, where the exit maps arrive, and their paths
 crossed the banks up to four times. ``flow/fence_ild_top.tcl`` therefore holds
 them in the center column, from the middle channel to the north edge, during
-global placement (a fence of 27.96 x 114.13 um, with 11,959 cells and
-1,750.5 um2 in it in run T15). The fence takes their registers and every cell
+global placement (a fence of 27.96 x 101.17 um, with 11,959 cells and
+1,750.5 um2 in it in run T27). The fence takes their registers and every cell
 whose loads lie only among them. It is released after global placement
 (``flow/fence_release.tcl``), so that repair and legalization move cells
 freely.
@@ -73,13 +79,30 @@ lies on a multiple of the pitch. A mirrored bank's pins lie at its width less
 their offset, so its east edge takes the half pitch instead. The queue sits
 0.024 um above the core edge for its scan pins on M4.
 
+The two regions beside the queue, each 38.136 um wide from the end of the row
+of banks plus the 1.08 um edge, stay in release 1.2 and are filled by the top's
+own rows (design review, row A5). The queue keeps the width of 292.008 um,
+because its cells and 16 macros need that width at 56% over its 74 rows, and
+its macro sets stay centred under their banks' write buses. Spread over the
+die's width, the queue would need a core of only 15.8 um at 56%, lower than
+its 16.8 um macros, and at its present height it would fall to about 44%,
+outside the one point that the floorplan check allows. Centred under their
+buses, the outer macro sets already reach within 0.25 um of the queue's core
+edge, so the queue cannot start further in either. Release 1.2 therefore took
+its die area from the smaller banks. On this outline the queue alone
+overflowed by 856 tracks on the release 1.1 budgets (run Q23) and routed clean
+with the raised hold budgets (run Q25). A bank of 89.964 x 78.03 um routed on
+the former budgets (run Q24), but a wider bank lengthens every bus to the
+center, so release 1.2 takes the square bank with the raised budgets (record
+Area recovery, section Outline).
+
 Partition sizes
 ---------------
 
 A partition's core is its placed cell area over its target utilization.
 Placed area is the synthesized area, plus the scan flops' growth, the tap and
 end cells, and what placement repair adds. The placed figures are those of
-runs B19 and Q17. The scan twin of a plain flop (``SDFHx1`` for
+runs B20 and Q27. The scan twin of a plain flop (``SDFHx1`` for
 ``DFFHQNx1``) is 0.0729 um2 larger.
 
 .. table:: Core of each partition from its cell area
@@ -87,58 +110,63 @@ runs B19 and Q17. The scan twin of a plain flop (``SDFHx1`` for
    =========================  ==================  ======================
    Figure                     ``ild_lane_bank``   ``ild_queue``
    =========================  ==================  ======================
-   cells after synthesis      30,936              8,525
-   cell area after synthesis  4,675.3 um2         1,286.4 um2
-   flops swapped for scan     7,524 (+548.5 um2)  1,801 (+131.3 um2)
-   tap and end cells          1,228 (35.8 um2)    602 (17.6 um2)
-   placed cells (with taps)   35,161              11,102 and 16 macros
-   placed cell area           5,500.2 um2         1,600.0 um2
+   cells after synthesis      24,397              9,000
+   cell area after synthesis  3,517.2 um2         1,284.9 um2
+   flops swapped for scan     5,269 (+384.7 um2)  1,801 (+131.3 um2)
+   tap and end cells          1,060 (30.9 um2)    670 (19.5 um2)
+   placed cells (with taps)   27,781              11,765 and 16 macros
+   placed cell area           4,105.8 um2         1,603.1 um2
    macro area                 none                1,634.3 um2
    target utilization         62%                 56%
-   core                       94.50 x 94.50       289.82 x 19.98
-   core area                  8,930.3 um2         5,790.6 um2
-   utilization as placed      61.6%               55.9%
-   die                        96.66 x 96.66       292.01 x 24.30
+   core                       81.54 x 81.54       289.82 x 19.98
+   core area                  6,648.8 um2         5,790.6 um2
+   utilization as placed      61.8%               55.9%
+   die                        83.70 x 83.70       292.01 x 24.30
    =========================  ==================  ======================
 
 The core's width and height are whole numbers of sites (0.054 um) and rows
 (0.27 um). The architecture's first floorplan (section Floorplan) assumed
-0.09 um2 a cell and a bank of 56 x 57 um.
-Synthesis gives 0.151 um2 a cell in the bank, and the bank grows to 96.66 um
-on a side. With the eight-deep tail storage the bank has 30,936 cells and
-4,675.3 um2, and its placed area fills 61.6% of the same core. A core one row
-(0.27 um) smaller each way, 94.23 um on a side, would give 61.9%. The outline
-is fixed at RTL freeze, and 61.6% lies within the one point that the
-floorplan check allows, so the outline stays.
+0.09 um2 a cell and a bank of 56 x 57 um. Synthesis gives 0.144 um2 a cell in
+the bank. In release 1.1 the bank had 30,936 cells and 4,675.3 um2 and was
+96.66 um on a side (run V4). Release 1.2 keeps lane end codes in place of the
+mark table and sizes the tail and rewrite stores to their proven bounds
+(record Area recovery, section Lane bank RTL), which leaves 24,397 cells and
+5,269 flops. Placed in its release 1.1 core it took 4,117 um2, which at 62%
+asks for a core of 81.49 um, and the next whole row gives 302 rows and 1,510
+sites, 81.54 um on a side. The bank of run B20 places 4,105.8 um2 in that core (61.8%). The
+outline is fixed at the release 1.2 RTL (specification, section Outline at RTL
+freeze).
 
 With one outline for all four banks, the strip's width follows from the bank
-(4 x 96.66 + 2 x 2.16 + 29.16 + 2 x 1.08 = 422.28). The bank is kept square,
-because a taller bank would lower the strip below 3 to 1, and a wider one
+(4 x 83.70 + 2 x 2.16 + 29.16 + 2 x 1.08 = 370.44). The bank is kept square,
+because a taller bank would lower the strip's ratio further, and a wider one
 would lengthen every bus to the center.
 
-The queue's width is set by its outer macro sets, each of which must lie under
-its own bank. Bank 0's set can start no further east than x 66.2 um in the
-top, so the queue starts 64.056 um in from each end of the row of banks
+The queue starts 38.136 um in from each end of the row of banks
 (``QUEUE_INSET``) and is 292.008 um wide
-(4 x 96.66 + 2 x 2.16 + 29.16 - 2 x 64.056). At 56% that width allows a core
-of at most 19.98 um (74 rows), which leaves eight rows above the macros.
-Above the core lies a band of 3.24 um without rows (``QUEUE_NORTH_MARGIN``).
-It carries the write buses and the outer sets' read data over the inner sets,
-which the eight rows cannot. With the 1.08 um margin below, the queue is
-24.30 um high. Utilization is counted over the core, so the band costs die
-area but no utilization. The top grows by 4.32 um for it.
+(4 x 83.70 + 2 x 2.16 + 29.16 - 2 x 38.136). At 56% that width allows a core
+of at most 19.98 um (74 rows), which leaves eight rows above the macros. In
+release 1.1 the same width stood 64.056 um in from the ends of the longer row
+of banks. Above the core lies a band of 3.24 um without rows
+(``QUEUE_NORTH_MARGIN``). It carries the write buses and the outer sets' read
+data over the inner sets, which the eight rows cannot. With the 1.08 um margin
+below, the queue is 24.30 um high. Utilization is counted over the core, so
+the band costs die area but no utilization. The top grows by 4.32 um for it.
 
 The first queue was 324.65 x 19.98 um, 47.74 um in from each end, with its
 sets at the mates' ends. Its global route overflowed by 35,952 tracks
 (run Q6), because it left no rows beside the macros. A trial 5.4 um taller at
-the same width routed, but at 45% utilization (run QT). The present outline
-routes with no track over the 10% reserve (run Q17). Hold repair padded the
-lower pins of a register file from rows beyond its neighbour, so each padded
-pin crossed the neighbour twice, where the file blocks M1 to M4 and only M6
-runs horizontally. After the clock tree, ``flow/cts_ild_queue.tcl`` moves every such hold buffer
-into the rows above its pin's own register file. It also sizes the hold
-buffers that drive a register file's byte mask up to ``BUFx4f``, because one
-``BUFx2`` drove ten mask pins at 0.40 ns of slew against the 0.32 ns limit.
+the same width routed, but at 45% utilization (run QT). The outline of
+292.008 x 24.30 um routed with no track over the 10% reserve (run Q17), and
+the queue of run Q27 ends its global route with none over it either. Hold
+repair padded the lower pins of a register file from rows beyond its
+neighbour, so each padded pin crossed the neighbour twice, where the file
+blocks M1 to M4 and only M6 runs horizontally. After the clock tree,
+``flow/cts_ild_queue.tcl`` moves every such hold buffer into the rows above
+its pin's own register file. ``flow/mask_buffers_ild_queue.tcl`` then sizes
+the hold buffers that drive a register file's byte mask up to ``BUFx4f``,
+after the clock tree and again after global route, because one ``BUFx2``
+drove ten mask pins at 0.40 ns of slew against the 0.32 ns limit.
 
 Pins
 ----
@@ -165,30 +193,34 @@ the order below (west to east in the bank's own coordinates).
 
 The exit-map pins sit at the mate's end of the south edge. An outer bank then
 has them on the side of the center, and an inner bank on the far side of its
-own width. The longest exit-map wire (an outer bank's) runs about 117 um to
-the center column, against 95 um for an inner bank. With the pins in the
-middle of the edge, the outer banks' wires would be 147 um long.
+own width. On the release 1.1 outline (run T15) the longest exit-map wire (an
+outer bank's) ran about 117 um to the center column, against 95 um for an
+inner bank, and with the pins in the middle of the edge the outer banks' wires
+would have been 147 um long. The wire lengths were not measured again on the
+release 1.2 outline.
 
 The write bus lies next to the exit-map pins, toward the middle of the strip.
-The queue takes the write bus of an inner bank (``u_bank1``, ``u_bank2``) at
-exactly the x of the bank's own pins, on its north edge, so the bus drops
-straight down through the middle channel. About half of an outer bank's write
-pins lie beyond the end of the queue. The queue therefore takes the whole bus
-of ``u_bank0`` and ``u_bank3`` 16.752 um (349 M5 tracks) further in, in the
-same order and at the same pitch, and the top jogs it in the middle channel.
-The redirect, control and status pins of the queue lie on its north edge under
-the center column, the decode window on its south edge (byte by byte, 90 um
-around the middle), and its scan pins on its east edge.
+The queue takes the write bus of every bank at exactly the x of the bank's own
+pins, on its north edge, so each bus drops straight down through the middle
+channel. ``flow/pins_ild_queue.tcl`` moves a bus inward by whole M5 tracks
+where the queue's outline cuts it. In release 1.1 about half of an outer
+bank's write pins lay beyond the end of the queue, and the buses of
+``u_bank0`` and ``u_bank3`` came in 16.752 um further and jogged in the middle
+channel. On the shorter row of banks of release 1.2 every bus lies within the
+queue, and no bus is moved. The redirect, control and status pins of the queue
+lie on its north edge under the center column, the decode window on its south
+edge (byte by byte, 90 um around the middle), and its scan pins on its east
+edge.
 
-.. table:: Queue pins in run Q17 (queue coordinates, add 65.136 um for the top)
+.. table:: Queue pins in run Q27 (queue coordinates, add 39.216 um for the top)
 
    =================================  =====  =====  ====================  ===============================
    Pins                               Edge   Layer  Place                 Note
    =================================  =====  =====  ====================  ===============================
-   ``bank_wr_*`` of bank 0 (189)      north  M5     x 1.116 to 31.212     16.752 um east of bank 0's pins
-   ``bank_wr_*`` of bank 1 (189)      north  M5     x 52.908 to 83.004    under bank 1's pins
-   ``bank_wr_*`` of bank 2 (189)      north  M5     x 209.004 to 239.100  under bank 2's pins
-   ``bank_wr_*`` of bank 3 (189)      north  M5     x 260.796 to 290.892  16.752 um west of bank 3's pins
+   ``bank_wr_*`` of bank 0 (189)      north  M5     x 3.804 to 29.772     under bank 0's pins
+   ``bank_wr_*`` of bank 1 (189)      north  M5     x 63.516 to 89.484    under bank 1's pins
+   ``bank_wr_*`` of bank 2 (189)      north  M5     x 202.524 to 228.492  under bank 2's pins
+   ``bank_wr_*`` of bank 3 (189)      north  M5     x 262.236 to 288.204  under bank 3's pins
    redirect, control and status (55)  north  M5     x 132.636 to 159.324  under the center column
    ``dec_*`` (361)                    south  M5     x 101.148 to 190.860  under the top's decode ports
    ``scan_in``, ``scan_out`` (16)     east   M4     y 1.788 to 22.524
@@ -225,21 +257,23 @@ The 2.2 um beside each macro holds its pins and the write logic. Where the
 core cuts an outer set, ``flow/macros_ild_queue.tcl`` moves the set inward as
 a whole until it fits, so it ends flush with the core, under the moved bus.
 
-.. table:: Macro sets in run Q17 (queue coordinates, add 65.136 um for the top)
+.. table:: Macro sets in run Q27 (queue coordinates, add 39.216 um for the top)
 
    =================  ===========  ===================  ===========  ==============
    Set                Bank         x                    Orientation  Moved
    =================  ===========  ===================  ===========  ==============
-   ``u_set_t0_even``  ``u_bank0``  1.080 to 32.000      MY           17.128 um east
-   ``u_set_t0_odd``   ``u_bank1``  52.496 to 83.416     MY           none
-   ``u_set_t1_even``  ``u_bank2``  208.592 to 239.512   R0           none
-   ``u_set_t1_odd``   ``u_bank3``  259.978 to 290.898   R0           17.158 um west
+   ``u_set_t0_even``  ``u_bank0``  1.328 to 32.248      MY           none
+   ``u_set_t0_odd``   ``u_bank1``  61.040 to 91.960     MY           none
+   ``u_set_t1_even``  ``u_bank2``  200.048 to 230.968   R0           none
+   ``u_set_t1_odd``   ``u_bank3``  259.760 to 290.680   R0           none
    =================  ===========  ===================  ===========  ==============
 
 Every macro stands at y 1.104 um in the queue.
 
-A thread's two sets stand side by side across the gap between its banks, and
-the read side, which aligns the window from both sets, lies toward the strip's
+A thread's two sets lie on either side of the gap between its banks, 28.8 um
+apart, and the region between the threads' sets is 108 um wide (125 um in
+release 1.1, where the outer sets had to move 17 um inward). On the release
+1.2 outline no set is moved. The read side, which aligns the window from both sets, lies toward the strip's
 center, as does the decode output. All pins of the macro are on one edge (M4),
 so ``flow/macros_ild_queue.tcl`` turns them toward the center: ``MY`` for
 thread 0 and ``R0`` for thread 1.
@@ -263,20 +297,22 @@ M6 give 273.
                                     middle channel
    look-ahead of a bank       123   mate's fetch capture to     M2, M4, M6  246 of 378 (65%) in the north
                                     the north edge                          strip between mates
-   write bus of a bank        189   south edge to the queue's   M5, M7      189 of 1,102 over the 30.2 um
-                                    north edge, 16.75 um                    span
-                                    sideways in the middle
-                                    channel for banks 0 and 3
+   write bus of a bank        189   south edge to the queue's   M5, M7      189 of 946 over the 26.0 um
+                                    north edge, straight down               span
    chunk of a bank            155   fetch pins to the capture   M5, M7      straight down
                                     and the north edge
    =========================  ====  ==========================  ==========  ==============================
 
 West of the center the middle channel carries 319 wires (224 from banks 0 and
 1 and 95 for redirect and APB) on 466 usable tracks (68%). East of the center
-it carries the 224 of banks 2 and 3. These are the planned counts. The tracks
-that the router used at each cut of the routed top are in the bus table,
-where the outer write buses take the horizontal layers of the middle channel
-for more than half of their wire.
+it carries the 224 of banks 2 and 3. These are the planned counts. On the
+routed top of run T27 the busiest cut of the middle channel, at the east edge
+of the center column, uses 314 of its 564 tracks free of power (56%), and the
+north strip over the mate gap of thread 0 uses 269 of 452 (60%). Every write
+bus crosses the middle channel on 189 tracks straight down, mostly on M5, and
+the outer banks' buses no longer take the horizontal layers as they did in
+release 1.1 (``make bus-tracks`` on the release 1.2 build). The bus table
+still gives the figures of run V4.
 
 Power grid
 ----------
@@ -301,14 +337,16 @@ The queue's straps stand at half the bank's pitch. The register files' clock
 buffers sit at the ends of short rows beside the macros, and with the M5 straps
 5.4 um apart one of them, about 3 um of rail from the nearest strap, dropped
 0.828% on VSS (run Q7). The M6 straps are about half as wide, so they take
-little more of M6. At the sign-off of run V4 the queue of run Q20 drops
-0.540% (VDD) and 0.512% (VSS), and the bank of run B19 0.288% and 0.274%,
-against the partitions' 0.8%.
+little more of M6. At its sign-off the bank of run B20 drops 0.273% (VDD)
+and 0.281% (VSS), against the partitions' 0.8%. The queue of run Q27 drops 0.54% and 0.51% in
+the ir item of its full sign-off.
 
-Each net of the top has 39 M9 straps, which run the height of the die and are
-its supply pins. A partition's M6 pins meet the top's M7 straps in via arrays
-(162 landings in ``u_bank0``, ``u_bank2`` and ``u_bank3``, 144 in ``u_bank1``
-and 216 in the queue, run T15).
+Each net of the top has 34 M9 straps in run T27 (39 on the wider die of
+release 1.1), which run the height of the die and are its supply pins. A
+partition's M6 pins meet the top's M7 straps in via arrays. The landings were
+counted on the release 1.1 top only (162 in ``u_bank0``, ``u_bank2`` and
+``u_bank3``, 144 in ``u_bank1`` and 216 in the queue, run T15), and the
+smaller banks of release 1.2 have fewer.
 
 The partitions route signals and supplies on M1 to M6. The top's signals stay
 on M7 and below, and M8 and M9 carry power only. The cuts from M6 to M7 are
@@ -325,9 +363,11 @@ own drop, against 2%. On both rails the worst point is a clock buffer in the
 north strip (``clkbuf_4_1__f_clk`` at x 165.08 um). At the sign-off's register
 file power the same check read 1.634% on VDD on the layout of run T4 (record
 Top IR, run 1), with the worst landings along the queue's VDD pin strap at
-y 11.05 um. Every drop figure that includes the register files is an
-estimate, because the register file has an abstract model with a typical view
-only. No change to the grid has been tried.
+y 11.05 um. The top's drop was not measured for release 1.2, because neither
+``make ir-top`` nor the top's full sign-off was run on the layout of run T27.
+Every drop figure that includes the register files is an estimate, because
+the register file has an abstract model with a typical view only. No change
+to the grid has been tried, and release 1.2 kept the grid of release 1.1.
 
 Scan
 ----
@@ -355,13 +395,16 @@ level's report folder. The placement's repair builds the buffer tree of
    ==================  ==================  ======  ============  ==============
    Level               Domain              Chains  Flops         Longest chain
    ==================  ==================  ======  ============  ==============
-   ``ild_lane_bank``   ``clk``             20      7,524         377
+   ``ild_lane_bank``   ``clk``             20      5,269         264
    ``ild_queue``       ``clk``             8       1,801         226
    ``ild_top``         ``clk``             11      3,854         351
    ``ild_top``         ``pclk``            1       52            52
    ==================  ==================  ======  ============  ==============
 
-Every chain holds at most 400 flops, and each domain's chains differ by one
+The chains are those of runs B20, Q27 and T27. The lane bank's chains are
+shorter than in release 1.1 (377 flops), because the bank lost 2,255 flops
+with the mark table and the smaller stores, and it keeps its 20 chains and
+their ports. Every chain holds at most 400 flops, and each domain's chains differ by one
 flop at most. The chain counts come from the RTL's parameter package
 (``BANK_SCAN_CHAINS``, ``QUEUE_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS``), which
 the pin scripts and the floorplan check read too.
@@ -417,39 +460,44 @@ The redirect pins lie on the west edge, as the requirements place them, and
 the queue takes them under the center column, about 200 um away. In run P4
 the queue's budget for ``redirect_valid`` was 700 ps, which left the top
 100 ps for that route. The queue's view asked less, and the route met it by
-8 ps. Release 1.1 gives the queue 710 ps there, which leaves the top 110 ps.
+8 ps. Release 1.1 gave the queue 710 ps there, which left the top 110 ps.
+Release 1.2 gives it 720 ps, which leaves the top 120 ps, because the top
+rebuilt on the shorter clock trees delivered ``redirect_valid`` 6 ps late
+against 710 ps (budget document, section Queue budgets of release 1.2).
 The deepest paths of the top, from the carry decoder's registered body to a
-resolver's carry value (28 cells), meet by 48 ps. At 422 um the strip is much
+resolver's carry value (28 cells), meet by 48 ps. At 370 um the strip is still
 wider than the 261 um of the architecture's first floorplan, because the banks
-grew.
+grew, although release 1.2 took back 52 um of it.
 
-The lane bank of run B19 places at 61.6% and misses by 6.2 ps (TNS
--0.006 ns), from ``ent_seq[4]`` to ``stop``, within the 55 ps. The queue of
-run Q17 places at 55.9% with its worst path 40.2 ps inside the clock
-(``redirect_valid[0]`` to ``u_out.b0_q``). The top of run T15 places 24,656
-cells of its own, which with the partitions fill 81.9% of its core, and misses
-by 2.8 ps (TNS -0.003 ns), from ``redirect_valid[0]`` to the same pin of the
-queue, within the 55 ps.
+The lane bank of run B20 places at 61.8% and misses by 2.4 ps (TNS
+-0.002 ns), from ``u_tail.show_seq[3]`` to ``map_seq[3]``, within the 55 ps.
+The queue of run Q27 places at 55.9% with its worst path 29.9 ps inside the
+clock (``redirect_valid[0]`` to ``u_out.b0_q[239]``). The top of run T27
+places 25,172 cells of its own, taps included, which with the partitions fill
+83.0% of its core, and its worst path meets by 32.6 ps (``redirect_valid[0]``
+to the same pin of the queue).
 
-.. table:: Routed layouts (sign-off in run V4, setup at SS and hold at FF)
+.. table:: Routed layouts (setup at SS and hold at FF)
 
    ==================  =====  ===================  ==========  =========  ========  =====
    Level               Run    Utilization          Setup (ps)  Hold (ps)  Overflow  DRC
    ==================  =====  ===================  ==========  =========  ========  =====
-   ``ild_lane_bank``   B19    64.1%                +16.2       +10.5      0         0
-   ``ild_queue``       Q20    60.2%                +16.0       +12.8      1         0
-   ``ild_top``         T22    83.5% (partitions    +15.7       +11.2      36        0
+   ``ild_lane_bank``   B20    64%                  +21.4       +9.0       0         0
+   ``ild_queue``       Q27    58%                  +21.6       +11.5      0         0
+   ``ild_top``         T27    83% (partitions      +30.8       +10.3      75        0
                               included)
    ==================  =====  ===================  ==========  =========  ========  =====
 
+The lane bank's slack is that of its full sign-off in the release build. The
+queue's and the top's are those of the sign-off's slack items in run C5, whose
+layouts runs Q27 and T27 are. Utilization is the router's final report.
 The timing of the queue and of the top is an estimate, because the register
 file has an abstract model with a typical view only. Overflow is counted in
 tracks over the global router's reserve, and no edge of any level is over its
-tracks. In run T15 the 31 tracks of the top in the global router's final
-report lay in the 1.08 um margin under the ends of the decode window. In run
-T22 the global router ends 36 tracks over the reserve, and after the top's
-repair on the global routes the incremental routes leave 40, none of them
-over the tracks.
+tracks. In run T27 the global router ends 75 tracks over the reserve (36 in
+run V4), and after the top's repair on the global routes the incremental
+routes leave 123, none of them over the tracks. Detailed routing ends with no
+violation on every level.
 
 The top's clock tree is balanced on placement estimates, and its long trunks
 route slower on some branches than on others. The top's flow therefore
@@ -457,11 +505,17 @@ balances the tree again on the global routes, reads the constraints again
 there, so that the port budgets count from the mean arrival on those routes,
 and repairs timing before detailed routing. After detailed routing,
 ``flow/eco_ild_top.tcl`` puts a hold buffer before each endpoint under the
-12 ps hold margin whose setup slack is 60 ps or more (16 buffers in run T22).
+12 ps hold margin whose setup slack is 60 ps or more (11 buffers in run T27).
 From the global route on, the top is repaired on views that stand at the
 partitions' port budgets (port budgets document, section How the top keeps
-the budgets). The routed top holds 5,846 hold buffers, 4,639 of them on the
-paths from the fetch inputs (``make hold-causes``, run V4).
+the budgets). Before the repair on the global routes, the flow trims the
+banks' clock pins once more against the top's mean arrival there, with one
+SLVT buffer on each bank that stands more than 10 ps early at SS, and in run
+T27 all four banks got one (record Clock trims after the global route
+balance). The routed top of run T27 holds 2,808 hold buffers, 2,054 of them on
+the paths from the fetch inputs (``make hold-causes``), against 5,846 and
+4,639 in run V4. The SLVT clock trees of release 1.2 and the queue's new
+budgets took most of them away.
 
 Running the flow
 ----------------
@@ -489,6 +543,8 @@ Running the flow
    ``check-routed-placed``     the same and the utilization, on the placed layouts
    ``ir-top``                  static drop of the top's grid with spread partition loads
    ``handoff``                 the routed views of every level in ``build/handoff/LEVEL``
+   ``hold-causes``             the top's hold buffers by the cause of their worst path
+   ``cell-breakdown``          every level's cells by module and by the cause that added them
    ==========================  ==========================================================
 
 ``LEVEL`` is ``ild_lane_bank``, ``ild_queue`` or ``ild_top``. The flow reads
