@@ -6,14 +6,29 @@ banks and the queue hardened inside it. You place one instance in each core,
 with fetch on its north edge and decode on its south edge. The outline is
 fixed at RTL freeze.
 
+Release 1.2 recovers area. The lane bank keeps each lane's end code in place
+of its mark table, and its rewrite store has 7 entries, its proven bound,
+beside the tail store's 8, so it synthesizes to 24,397 cells instead of
+30,936. The banks are
+therefore 83.70 um square, and the macro is smaller than in release 1.1. All
+clock trees are built of SLVT buffers. Only the lane bank's RTL changed, and
+a release 1.1 lane bank run beside every bank of the top gives the same
+outputs in every cycle of the testbench's twelve tests at seeds 1 to 3
+(``make bank-shadow``). The macro's
+ports, modes and behaviour are therefore those of release 1.1, while its
+outline, pin places, power straps and clock arrivals are new.
+
 Each figure below names the run that made it, by its name in the table of
-runs (B19 for the lane bank, Q20 for the queue, T22 for the top). The release
-build V4 rebuilt those three layouts byte for byte from commit ``7d95adb``,
-so their figures are the release's. Timing, power and drop figures below are
-those of run V4. The top is not signed off, because its static IR drop item
-stays open (see Known limitations). Figures that include the register files
-are estimates, because the register file has an abstract model with a typical
-view only.
+runs (B20 for the lane bank, Q27 for the queue, T27 for the top). The release
+build V5 rebuilt those three layouts byte for byte, so their figures are the
+release's. The queue and the top are those of run C5 of the record Clock trims
+after the global route balance. Where a figure of release 1.1 is kept for
+comparison, it is named as run V4's. The lane bank and the queue pass their full
+sign-offs in run V5. The top's sign-off and its own IR drop check were not run on the
+layouts of release 1.2, so the top's power and drop figures below are not
+measured for this release (see Known limitations). Figures that include the
+register files are estimates, because the register file has an abstract
+model with a typical view only.
 
 Outline
 -------
@@ -24,7 +39,7 @@ Outline
    * - Item
      - Value
    * - Outline
-     - 422.28 x 141.21 um (59,630 um2), lower left corner at 0, 0
+     - 370.44 x 128.25 um (47,509 um2), lower left corner at 0, 0
    * - Orientation
      - R0 as delivered. Every pin place below is given in R0
    * - Layers used inside the outline
@@ -33,52 +48,100 @@ Outline
      - M5 on the north and south edges (0.024 x 0.192 um), M4 on the west
        and east edges (0.192 x 0.024 um), centres on the 0.048 um track grid
    * - Supply pins
-     - ``VDD`` and ``VSS``, 39 vertical M9 straps each
+     - ``VDD`` and ``VSS``, 34 vertical M9 straps each
 
 The macro uses every layer up to M9 inside its outline, so route none of
-your wiring across it. The places of the partitions inside it are given in the
-specification, section Outline at RTL freeze.
+your wiring across it. Release 1.1 was 422.28 x 141.21 um (run V4). The die
+shrank with the lane bank, and the queue kept its width, so the empty regions
+beside the queue stay.
+
+The partitions are placed as in the specification, section Outline at RTL
+freeze. Cells are the standard cells of each routed layout without fill,
+decap and tap cells (``make cell-breakdown`` on run V5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+     - Size (um)
+     - Cells
+   * - ``u_bank0``
+     - 1.104, 35.370
+     - R0
+     - 83.70 x 83.70
+     - 27,913
+   * - ``u_bank1``
+     - 86.916, 35.370
+     - MY
+     - 83.70 x 83.70
+     - 27,913
+   * - ``u_bank2``
+     - 199.824, 35.370
+     - R0
+     - 83.70 x 83.70
+     - 27,913
+   * - ``u_bank3``
+     - 285.636, 35.370
+     - MY
+     - 83.70 x 83.70
+     - 27,913
+   * - ``u_queue``
+     - 39.216, 1.104
+     - R0
+     - 292.008 x 24.30
+     - 12,371 and 16 register files
+   * - Top's own cells
+     - center column (29.208 um wide), north strip and channels
+     -
+     -
+     - 25,541
+
+At placement the lane bank fills 61.8% of its core and the queue 55.9%,
+register files included (``make check-routed-placed``).
 
 Pins
 ----
 
-The pin places come from the routed layout of run T22, where they are the
-same as in run T15. Coordinates are pin centres in microns. Within a group
+The pin places come from the routed layout of run T27. Every pin keeps its
+layer, edge and order from release 1.1, but its coordinate moved with the
+outline. Coordinates are pin centres in microns. Within a group
 the pins follow the order given, and a bus runs from its lowest bit up unless
 the table says otherwise.
 
-.. list-table:: North edge (M5, y = 141.114)
+.. list-table:: North edge (M5, y = 128.154)
    :header-rows: 1
 
    * - Ports
      - x
      - Order, west to east
    * - ``scan_in[19:0]``, ``scan_out[19:0]`` (bank 0)
-     - 2.940 to 9.660
+     - 2.844 to 8.652
      - ``scan_in`` from bit 0, then ``scan_out`` from bit 0
    * - ``fetch_valid[0]``, ``fetch_data[127:0]``
-     - 9.900, then 13.260 to 56.556
+     - 8.844, then 11.724 to 49.068
      - valid, then data from bit 0, byte by byte
    * - ``fetch_data[255:128]``, ``fetch_valid[1]``
-     - 141.084 to 184.380, then 187.740
+     - 122.652 to 159.996, then 162.876
      - data from bit 255 down to 128, then valid
    * - ``scan_out[39:20]``, ``scan_in[39:20]`` (bank 1)
-     - 187.980 to 194.700
+     - 163.068 to 168.876
      - ``scan_out`` from bit 39 down, then ``scan_in`` from bit 39 down
    * - ``fetch_ready[0]``, ``rst_n``, ``clk``, ``fetch_ready[1]``
-     - 200.940, 207.708, 214.524, 221.292
+     - 175.020, 181.788, 188.604, 195.372
      - as listed
    * - ``scan_in[59:40]``, ``scan_out[59:40]`` (bank 2)
-     - 227.580 to 234.300
+     - 201.564 to 207.372
      - as bank 0
    * - ``fetch_valid[2]``, ``fetch_data[383:256]``
-     - 234.540, then 237.900 to 281.196
+     - 207.564, then 210.444 to 247.788
      - as slot 0
    * - ``fetch_data[511:384]``, ``fetch_valid[3]``
-     - 365.724 to 409.020, then 412.380
+     - 321.372 to 358.716, then 361.596
      - as slot 1
    * - ``scan_out[79:60]``, ``scan_in[79:60]`` (bank 3)
-     - 412.620 to 419.340
+     - 361.788 to 367.596
      - as bank 1
 
 Each fetch slot lies right above the bank that takes it. The odd banks are
@@ -91,7 +154,7 @@ mirrored, so their slots and scan pins run in the opposite direction.
      - x
      - Order, west to east
    * - Decode window and ``dec_ready``
-     - 166.284 to 255.996
+     - 140.364 to 230.076
      - ``dec_valid``, ``dec_tid``, ``dec_count[5:0]``, then for each byte
        ``k`` from 0 to 31 ``dec_data[8k+7:8k]``, ``dec_parity[k]``,
        ``dec_start[k]`` and ``dec_end[k]``, then ``dec_ready``
@@ -111,7 +174,7 @@ mirrored, so their slots and scan pins run in the opposite direction.
        ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
        ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
 
-.. list-table:: East edge (M4, x = 422.184)
+.. list-table:: East edge (M4, x = 370.344)
    :header-rows: 1
 
    * - Ports
@@ -130,9 +193,9 @@ Power
 
 The supply pins are the top's M9 straps, which run the height of the macro.
 Your grid must connect to every strap of both nets, because the drop figures
-below take each of the 39 straps of a net as a supply source.
+below take each of the straps of a net as a supply source.
 
-.. list-table:: Top grid in run T22 (microns)
+.. list-table:: Top grid in run T27 (microns)
    :header-rows: 1
 
    * - Layer
@@ -145,13 +208,13 @@ below take each of the 39 straps of a net as a supply source.
      - 0.8
      - 10.8
      - ``VDD`` at x = 4.38 + 10.8k, ``VSS`` at x = 3.08 + 10.8k
-       (k = 0 to 38), from y = 1.071 to 140.139
+       (k = 0 to 33), from y = 1.071 to 127.179
    * - M8
      - horizontal
      - 0.8
      - 10.8
-     - ``VDD`` at y = 4.38 + 10.8k (k = 0 to 12), from x = 3.416 to
-       415.180, ``VSS`` at y = 3.08 + 10.8k, from x = 2.680 to 413.880
+     - ``VDD`` at y = 4.38 + 10.8k (k = 0 to 11), from x = 3.416 to
+       361.180, ``VSS`` at y = 3.08 + 10.8k, from x = 2.680 to 359.880
    * - M7
      - vertical
      - 0.288
@@ -175,42 +238,42 @@ pins. The table gives the drop of each level in percent of 0.7 V.
      - Run
    * - Lane bank, from its own supply pins
      - 0.8%
-     - 0.288%
-     - 0.274%
-     - V4, sign-off
+     - 0.273%
+     - 0.281%
+     - V5, sign-off
    * - Queue, from its own supply pins
      - 0.8%
      - 0.540%
      - 0.512%
-     - V4, sign-off
+     - V5, sign-off
    * - Top grid, from the M9 pins to the partition pins
      - 1.2%
-     - 0.712%
-     - 0.852%
-     - V4, ``make ir-top``
-   * - Top and queue, the worst path
-     - 2.0%
-     - 1.252%
-     - 1.364%
-     - the two rows above added
+     - not measured
+     - not measured
+     - ``make ir-top`` not run on T27
 
 The shares use the whole 2%, so the specification leaves nothing inside it
-for your grid. Your grid's drop to the M9 pins adds to the macro's. If your
-rail budget holds the macro's cells to 2% of the supply with your grid
-included, your grid may add at most 0.748% on ``VDD`` (5.2 mV) and 0.636% on
-``VSS`` (4.5 mV) at the M9 pins. This margin is an estimate, because the top's
-figure takes each register file at the specification's 1.2 mW. With the
-register files at their abstract Liberty's power (run 1 of the same check, on
-the layout of run T4), the top's grid alone drops 1.634% on ``VDD``, and
-nothing is left. Note that the queue's own drop comes from its sign-off at
-the higher power, and that the drops of two levels are added at their worst
-points, so the sum is an upper bound.
+for your grid, and your grid's drop to the M9 pins adds to the macro's. The
+top's grid of release 1.2 has 34 straps of each net in place of 39 and feeds
+smaller banks, and its drop was not measured, so no allowance for your grid
+is given for this release. For comparison, the top's grid of run V4 dropped
+0.712% on ``VDD`` and 0.852% on ``VSS``, and the worst path through the top
+and the queue came to 1.252% and 1.364%, which left your grid at most 0.748%
+on ``VDD`` (5.2 mV) and 0.636% on ``VSS`` (4.5 mV). Those figures took each
+register file at the specification's 1.2 mW. With the register files at their
+abstract Liberty's power (run 1 of the same check, on the layout of run T4),
+the top's grid alone dropped 1.634% on ``VDD``, and nothing was left. Note
+that the drops of two levels are added at their worst points, so their sum
+is an upper bound.
 
-The sign-off of the top in run V4 reads 186.5 mW at TT on the testbench's
-workload run. The queue takes 107.2 mW of it, of which 99.8 mW are its 16
-register files, and each lane bank takes 17.00 mW. With the register files at
-1.2 mW each, the queue draws 26.6 mW and the macro about 106 mW. Both totals
-are estimates.
+The partitions' sign-offs of run V5 read their power at TT on the
+testbench's workload run. Each lane bank draws 13.38 mW, against 17.00 mW in
+run V4. The queue draws 106.7 mW, of which 99.7 mW are its 16 register files
+at their abstract Liberty's power, so it draws about 26.2 mW with the register
+files at 1.2 mW each. The sign-off of the top was not run on the layouts of
+release 1.2, so the macro's total is not measured. In run V4 it read
+186.5 mW, and about 106 mW with the register files at 1.2 mW each. The
+queue's and the macro's figures are estimates.
 
 Clocks
 ------
@@ -228,20 +291,75 @@ Clocks
      - ``core_clk``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 387.1 ps (360.3 to 408.7)
-     - 228.2 ps (217.0 to 251.9)
+     - 282.1 ps (270.7 to 296.7)
+     - 175.1 ps (160.0 to 190.6)
    * - ``pclk``
      - ``apb_clk``
      - 10 ns
      - 10 ns
-     - 109.8 ps (108.8 to 110.8)
-     - 63.1 ps (61.8 to 64.3)
+     - 79.5 ps (78.3 to 80.3)
+     - 49.3 ps (48.0 to 50.7)
 
 The arrivals are the mean, least and greatest late arrival at the top's own
-registers in the clock report of run T22 (``make clocks-ild_top``). The
-partitions' registers are clocked up to 27.4 ps after the top's mean at SS
-(in ``u_bank1``) and 9.0 ps at FF (in ``u_bank0``). You balance your tree to the ``clk`` and ``pclk``
-pins with these insertion delays.
+registers in the clock report of run T27 (``make clocks-ild_top``). You
+balance your tree to the ``clk`` and ``pclk`` pins with these insertion
+delays. They are about 105 ps shorter at SS and 53 ps shorter at FF than in
+release 1.1 (run V4: 387.1 ps and 228.2 ps for ``clk``), because every tree
+of the three levels is now built of SLVT buffers, with the partitions' trunks
+on M5 and M6 and the top's on M5 to M7. The shorter latency was taken to cut
+the top's hold buffers (section Hold buffers).
+
+The partitions' own trees hang from their ``clk`` pins. The table gives each
+partition's insertion delay on its routed view at the slew that the top
+delivers, and where its registers stand against the mean of the top's own
+registers.
+
+.. list-table:: Partitions' clocks in run T27, ``core_clk``
+   :header-rows: 1
+
+   * - Partition
+     - Insertion delay, SS (ps)
+     - Insertion delay, FF (ps)
+     - Registers against the top's mean, SS (ps)
+     - Registers against the top's mean, FF (ps)
+   * - ``u_bank0``
+     - 168.8 to 187.7
+     - 104.8 to 118.5
+     - +15.2
+     - +14.5
+   * - ``u_bank1``
+     - 168.8 to 187.7
+     - 104.7 to 118.5
+     - +7.3
+     - +5.0
+   * - ``u_bank2``
+     - 168.8 to 187.7
+     - 104.7 to 118.5
+     - +6.8
+     - +4.7
+   * - ``u_bank3``
+     - 168.7 to 187.6
+     - 104.7 to 118.4
+     - +14.7
+     - +13.6
+   * - ``u_queue``
+     - 112.8 to 138.4
+     - 64.7 to 88.1
+     - -7.2
+     - -9.1
+
+The top's tree is balanced to the partitions' pins with trim buffers at their
+``clk`` pins. At the clock tree stage a partition more than 15 ps before the
+top's mean at SS gets up to four RVT ``BUFx2``, which in run T27 trimmed the
+queue alone. The balance on the global routes then moves the partitions again, and
+the banks' registered outputs into the queue's write pins lost their hold
+margin at FF. The route stage therefore trims each bank that stands more than
+10 ps before the top's mean at SS on the global routes with one SLVT
+``BUFx2``, which adds about 26 ps at SS and 14 ps at FF. All four banks got
+one in run T27. The route stage leaves the queue as it is, because one more
+buffer moves it further than the banks' write paths can follow at FF. If you
+rebuild the top, check its budgets with ``make budget-table`` (record Clock
+trims after the global route balance).
 
 The two clocks are asynchronous. Every crossing between them inside the macro
 goes through a synchronizer or is data held under a synchronized handshake,
@@ -347,13 +465,110 @@ every port.
 ``rst_n`` and ``presetn`` have no clock budget. Their paths are bounded to
 1 ns inside the macro. ``scan_en`` and ``test_mode`` are static.
 
-The sign-off of the top in the release build (run V4) meets setup by 15.7 ps
-at SS, on the path from ``redirect_valid[0]`` into the queue, and hold by
-11.2 ps at FF, on a scan shift path of the fetch capture. Flat timing of the
-routed top with both partitions (run V4) meets setup by 9.7 ps at SS and
-hold by 11.0 ps at FF in mode ``func``, and by 180.7 ps and 11.0 ps in mode
-``shift``, with the top's pins counted from the top's own reference. The budgets at the partitions' pins are
-derived in the port budgets document, sections Lane bank and Queue.
+Flat timing of the routed top with both partitions (run V5, ``make
+flat-timing``) meets setup by 21.3 ps at SS, inside the lane banks, and hold
+by 10.3 ps at FF, on a scan shift path inside the banks, in mode ``func``,
+and by 179.1 ps and 10.3 ps in mode ``shift``, with the top's pins counted
+from the top's own reference. No path has negative slack. At the macro's
+pins the least setup slack at SS is 40.6 ps, at ``redirect_valid[0]``, and
+the least hold slack at FF is 13.4 ps, at the fetch inputs. The sign-off of
+the top was not run on the layout of run T27. In release 1.1 it met setup by
+15.7 ps and hold by 11.2 ps (run V4).
+
+The budgets at the partitions' pins are derived in the port budgets document,
+sections Lane bank and Queue. Release 1.2 changed only the queue's:
+
+.. list-table:: Queue budgets changed in release 1.2 (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Budget
+     - Release 1.1
+     - Release 1.2
+   * - Bank write, ``bank_wr_*``
+     - input hold
+     - 0
+     - 40
+   * - Reset, ``rst_n``
+     - input hold
+     - 0
+     - 30
+   * - Injection, ``inj_*``
+     - input hold
+     - 0
+     - 55
+   * - ``redirect_offset``
+     - input hold
+     - 0
+     - 35
+   * - ``dec_ready``
+     - input hold
+     - -20
+     - -10
+   * - ``redirect_valid``
+     - input setup
+     - 710
+     - 720
+   * - Decode window and ``scan_out``
+     - output hold, both modes
+     - 0
+     - -10
+
+The input hold budgets are the earliest arrivals that the top delivered at FF
+in run V4, less 14 ps, so the queue no longer pads its register files' write
+inputs against inputs that never arrive that early. ``redirect_valid`` and
+``scan_in`` keep their hold budgets of 0 and -10 ps, because a top rebuilt on
+higher ones delivered ``redirect_valid`` early and detoured ``scan_in``
+through its hold repair (record Queue hold budgets from flat timing). The
+``redirect_valid`` setup and the window and ``scan_out`` hold budgets follow
+the top of release 1.2, which delivered ``redirect_valid`` 5.9 ps late and
+took the window 3.2 ps and ``scan_out`` 0.8 ps early against the former
+budgets. A trim at the queue's clock pin could not close them, as the section
+Clocks explains. In run V5 ``make budget-table`` finds no budget kinder than
+flat timing, and the least margin is 11.1 ps, on the hold of the lane banks'
+registered outputs.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The top of run T27 holds 2,808 hold buffers, against 5,846 in run V4. Most of
+them still sit on the fetch inputs. A fetch input's hold budget counts from
+the register nearest the mean arrival at the top's registers, and the 5%
+early and late derates count on the whole clock latency at both ends of the
+path, so the shorter trees removed part of that padding. The table gives
+the cause of each buffer, traced from the endpoint that it pads (``make
+hold-causes`` on run V5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Buffers
+     - Endpoints
+   * - Fetch inputs to top registers
+     - 2,054
+     - 1,005
+   * - ``redirect`` and ``scan_in`` inputs
+     - 8
+     - 7
+   * - Partition pins to top registers
+     - 404
+     - 326
+   * - Partition pins to top outputs
+     - 38
+     - 28
+   * - Top registers to partition pins
+     - 2
+     - 2
+   * - Top registers to top registers
+     - 302
+     - 251
+   * - All
+     - 2,808
+     -
+
+Each lane bank holds 956 hold buffers and the queue 1,157, against 1,890 and
+2,832 in run V4 (``make cell-breakdown``).
 
 Scan
 ----
@@ -369,15 +584,15 @@ The macro has 100 scan chains, each within one level and one clock domain.
      - Flops a chain
      - ``scan_out`` against ``scan_in``
    * - Bank ``b``
-     - ``[20b+3:20b]``
+     - ``[20b+8:20b]``
      - ``clk``
-     - 377
-     - inverted
-   * - Bank ``b``
-     - ``[20b+19:20b+4]``
-     - ``clk``
-     - 376
+     - 264
      - direct
+   * - Bank ``b``
+     - ``[20b+19:20b+9]``
+     - ``clk``
+     - 263
+     - inverted
    * - Queue
      - ``[80]``
      - ``clk``
@@ -406,7 +621,8 @@ The macro has 100 scan chains, each within one level and one clock domain.
 
 For shift, run ``clk`` and ``pclk`` at 100 MHz with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` opens every clock gate. Hold both low in
-mode ``func``. A full load takes 377 shift cycles. The constraints cover only
+mode ``func``. A full load takes 351 shift cycles, set by the top's own
+chains now that the lane bank holds 5,269 flops instead of 7,524. The constraints cover only
 the ``func`` and ``shift`` modes.
 
 The chains are stitched after placement by location. Each flop feeds the next
@@ -416,16 +632,19 @@ inverters on the bank and queue chains come in pairs. The four flops of the
 two reset synchronizers stay off the chains. The order of each chain is
 written to ``scan_chains.txt`` in ``build/LEVEL/pnr/reports/asap7/LEVEL/base``,
 and ``make handoff`` copies it as ``LEVEL.scan_chains.txt``. The scan shift
-check measured each length and inversion as listed on the placed netlists, and
-passed on every chain of the routed netlists of runs B19, Q20 and T22 in run
-V4.
+check measured each length and inversion as listed on every chain of the
+routed netlists of runs B20, Q27 and T27 in run V5 (``make
+scan-shift-routed``). The check on the placed netlists was not run in run V5.
 
 Hand-off views
 --------------
 
 ``make handoff`` copies the views of every level into ``build/handoff/LEVEL``
-and fails when one of them is missing. The release build (run V4) rebuilt the
-layouts of runs B19, Q20 and T22 byte for byte and wrote these views.
+and fails when one of them is missing. The release build V5 rebuilt the
+layouts of runs B20, Q27 and T27 byte for byte and wrote the GDS, LEF,
+Liberty, netlist, SPEF and scan chain files of each level. ``make handoff``,
+which collects them and writes the constraints of each mode, was not run in
+run V5.
 
 .. list-table::
    :header-rows: 1
@@ -460,9 +679,7 @@ layouts of runs B19, Q20 and T22 byte for byte and wrote these views.
      - ``LEVEL.spef``
      - ``make route-LEVEL``
      - Extracted parasitics. The kit's extraction rules hold one set of wire
-       parasitics, so one file serves SS, TT and FF, as in flat timing. The
-       sign-off of the top finds 59.63 pF of wire capacitance at each
-       corner
+       parasitics, so one file serves SS, TT and FF, as in flat timing
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - ``make handoff``
@@ -529,18 +746,22 @@ adders in its write level counters, and reads up to 8.9 ps more setup at
 most 4.2 ps more than flat timing in release 1.0 (run V1) and 6.2 ps in
 release 1.1 (the queue's ``scan_in``, hold at SS, cause not traced). Each
 margin is the largest of these figures over every pin, in both modes,
-rounded up, and ``make views-timing`` fails where a pin reads more.
+rounded up, and ``make views-timing`` fails where a pin reads more. In
+release 1.2 (run V5) the views read at most 17.2 ps more setup at SS and
+16.2 ps more hold at FF than flat timing, at the banks' look-ahead pins, and
+13.5 ps more setup at the banks' registered outputs and the queue's
+``bank_wr_*``, and no pin reads more than its margin.
 
 On two groups of pins the views read less slack than flat timing. This costs
 no margin, but it can fail a pin that flat timing passes. The top ties
 ``in_seq[0]``, ``ent_seq[0]`` and ``la_seq[0]`` of every bank, and flat
 timing drops the bank's paths that these constants block, which the views
-keep. The views read up to 78.4 ps less setup at ``in_seq`` of ``u_bank0``
-and ``u_bank2`` for this reason. A hold path that leaves a bank at its exit map
+keep. The views read up to 44.1 ps less setup at ``in_seq`` for this reason in
+run V5, and up to 78.4 ps in earlier builds. A hold path that leaves a bank at its exit map
 and returns to the same bank at ``ent_valid`` has its launch and capture
 registers on one branch of the bank's clock tree, which a view cannot credit.
-The exit maps read up to 13.9 ps less hold at FF (22.5 ps at SS) for this
-reason. A shortfall of up to these figures on those pins is decided by flat
+The exit maps have read up to 13.9 ps less hold at FF (22.5 ps at SS) for
+this reason, and 0.7 ps at FF in run V5. A shortfall of up to these figures on those pins is decided by flat
 timing.
 
 ``make views-timing`` writes the slack of every partition pin on the views
@@ -566,23 +787,28 @@ largest differences.
 Known limitations
 -----------------
 
-- The top's static IR drop is judged by the project's own check (``make
-  ir-top``). The sign-off gives each partition its whole power as one load at
-  the centre of its instance, so the queue's current enters the top's grid
-  through one via stack and reads 26.2% on ``VDD`` and 21.0% on ``VSS`` in
-  run V4, with sign-off 1.6d as with earlier versions. The own check spreads each partition's current over the via
-  landings on its supply pins and gives the figures under Power. The run
-  record Top IR, run 1, describes both.
+- The top of release 1.2 has no sign-off and no measured static IR drop. Its
+  sign-off was not run on the layout of run T27, and neither was the
+  project's own drop check (``make ir-top``). That check is the one that
+  judges the top's drop, because the sign-off gives each partition its whole
+  power as one load at the centre of its instance, so the queue's current
+  enters the top's grid through one via stack. In run V4 the sign-off read
+  26.2% on ``VDD`` and 21.0% on ``VSS`` for that reason, and the own check,
+  which spreads each partition's current over the via landings on its supply
+  pins, read 0.712% and 0.852%. The run record Top IR, run 1, describes both.
 - Figures that rest on the register file's abstract, typical-only model are
   estimates: the queue's and the top's timing, the power, and the IR drop.
   The queue's constraints and flat timing derate the register files by 10%,
   and the top's constraints do not.
-- The design is larger than the estimate of about 120,000 placed cells. As
-  synthesized, all instances hold 150,155 cells (sign-off of the top in run
-  V4), 25% over. Placed and routed, with clock trees, scan, repair and hold
-  buffers, they hold 192,814 (sign-off of runs B19, Q20 and T22 in run V4,
-  without fill, decap and tap cells). Most of the excess is the lane bank's
-  tail and rewrite queues, which are eight entries deep so that they can never
-  overflow (design review, row R17).
+- The design is still larger than the estimate of about 120,000 placed cells.
+  As synthesized, all instances hold 124,598 cells, 4% over, and placed and
+  routed, with clock trees, scan, repair and hold buffers, they hold 149,564,
+  25% over (``make cell-breakdown`` on run V5, without fill, decap and tap
+  cells). Release 1.1 placed 192,814 (run V4). Most of the saving is the lane bank's,
+  whose tail store keeps 8 entries and rewrite store 7, the bounds proved in
+  the specification, section Tails and rewrites, with an assertion at each
+  bound. The directed cases of ``make tail-bound`` reach 8 outstanding chunks
+  and 7 rewrites. No bound below 8 is proved for the tail store alone, so it
+  stays at 8 entries although no run has seen more than 3 tails at once.
 - Dynamic drop, current density and the package outside the M9 pins are not
   judged.
