@@ -622,8 +622,8 @@ The macro has 100 scan chains, each within one level and one clock domain.
 For shift, run ``clk`` and ``pclk`` at 100 MHz with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` opens every clock gate. Hold both low in
 mode ``func``. A full load takes 351 shift cycles, set by the top's own
-chains now that the lane bank holds 5,269 flops instead of 7,524. The constraints cover only
-the ``func`` and ``shift`` modes.
+chains now that the lane bank holds 5,269 flops instead of 7,524. The
+constraints cover only the ``func`` and ``shift`` modes.
 
 The chains are stitched after placement by location. Each flop feeds the next
 one's scan input from its inverted output, so the data inverts at every flop,
