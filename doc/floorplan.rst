@@ -20,8 +20,8 @@ and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
 The numbers below come from the layouts of release 1.2, built by the release
-build V5: runs B20 (lane bank), Q27 (queue) and T27 (top), and the placements
-under them. The lane bank of run B20 is the release 1.2 RTL on the 83.70 um
+build V5: runs B21 (lane bank), Q27 (queue) and T27 (top), and the placements
+under them. The lane bank of run B21 is the release 1.2 RTL on the 83.70 um
 outline, and the queue and top of runs Q27 and T27 are those of run C5. A
 figure of release 1.1 is kept only where it explains a decision, and it names
 run V4 or the run that made it. You change the outline in
@@ -102,7 +102,7 @@ Partition sizes
 A partition's core is its placed cell area over its target utilization.
 Placed area is the synthesized area, plus the scan flops' growth, the tap and
 end cells, and what placement repair adds. The placed figures are those of
-runs B20 and Q27. The scan twin of a plain flop (``SDFHx1`` for
+runs B21 and Q27. The scan twin of a plain flop (``SDFHx1`` for
 ``DFFHQNx1``) is 0.0729 um2 larger.
 
 .. table:: Core of each partition from its cell area
@@ -133,7 +133,7 @@ mark table and sizes the tail and rewrite stores to their proven bounds
 (record Area recovery, section Lane bank RTL), which leaves 24,397 cells and
 5,269 flops. Placed in its release 1.1 core it took 4,117 um2, which at 62%
 asks for a core of 81.49 um, and the next whole row gives 302 rows and 1,510
-sites, 81.54 um on a side. The bank of run B20 places 4,105.8 um2 in that core (61.8%). The
+sites, 81.54 um on a side. The bank of run B21 places 4,105.8 um2 in that core (61.8%). The
 outline is fixed at the release 1.2 RTL (specification, section Outline at RTL
 freeze).
 
@@ -337,7 +337,7 @@ The queue's straps stand at half the bank's pitch. The register files' clock
 buffers sit at the ends of short rows beside the macros, and with the M5 straps
 5.4 um apart one of them, about 3 um of rail from the nearest strap, dropped
 0.828% on VSS (run Q7). The M6 straps are about half as wide, so they take
-little more of M6. At its sign-off the bank of run B20 drops 0.273% (VDD)
+little more of M6. At its sign-off the bank of run B21 drops 0.273% (VDD)
 and 0.281% (VSS), against the partitions' 0.8%. The queue of run Q27 drops 0.54% and 0.51% in
 the ir item of its full sign-off.
 
@@ -401,7 +401,7 @@ level's report folder. The placement's repair builds the buffer tree of
    ``ild_top``         ``pclk``            1       52            52
    ==================  ==================  ======  ============  ==============
 
-The chains are those of runs B20, Q27 and T27. The lane bank's chains are
+The chains are those of runs B21, Q27 and T27. The lane bank's chains are
 shorter than in release 1.1 (377 flops), because the bank lost 2,255 flops
 with the mark table and the smaller stores, and it keeps its 20 chains and
 their ports. Every chain holds at most 400 flops, and each domain's chains differ by one
@@ -469,7 +469,7 @@ resolver's carry value (28 cells), meet by 48 ps. At 370 um the strip is still
 wider than the 261 um of the architecture's first floorplan, because the banks
 grew, although release 1.2 took back 52 um of it.
 
-The lane bank of run B20 places at 61.8% and misses by 2.4 ps (TNS
+The lane bank of run B21 places at 61.8% and misses by 2.4 ps (TNS
 -0.002 ns), from ``u_tail.show_seq[3]`` to ``map_seq[3]``, within the 55 ps.
 The queue of run Q27 places at 55.9% with its worst path 29.9 ps inside the
 clock (``redirect_valid[0]`` to ``u_out.b0_q[239]``). The top of run T27
@@ -482,7 +482,7 @@ to the same pin of the queue).
    ==================  =====  ===================  ==========  =========  ========  =====
    Level               Run    Utilization          Setup (ps)  Hold (ps)  Overflow  DRC
    ==================  =====  ===================  ==========  =========  ========  =====
-   ``ild_lane_bank``   B20    64%                  +21.4       +9.0       0         0
+   ``ild_lane_bank``   B21    64%                  +21.4       +9.0       0         0
    ``ild_queue``       Q27    58%                  +21.6       +11.5      0         0
    ``ild_top``         T27    83% (partitions      +30.8       +10.3      75        0
                               included)

@@ -19,7 +19,7 @@ ports, modes and behaviour are therefore those of release 1.1, while its
 outline, pin places, power straps and clock arrivals are new.
 
 Each figure below names the run that made it, by its name in the table of
-runs (B20 for the lane bank, Q27 for the queue, T27 for the top). The release
+runs (B21 for the lane bank, Q27 for the queue, T27 for the top). The release
 build V5 rebuilt those three layouts byte for byte, so their figures are the
 release's. The queue and the top are those of run C5 of the record Clock trims
 after the global route balance. Where a figure of release 1.1 is kept for
@@ -633,7 +633,7 @@ two reset synchronizers stay off the chains. The order of each chain is
 written to ``scan_chains.txt`` in ``build/LEVEL/pnr/reports/asap7/LEVEL/base``,
 and ``make handoff`` copies it as ``LEVEL.scan_chains.txt``. The scan shift
 check measured each length and inversion as listed on every chain of the
-routed netlists of runs B20, Q27 and T27 in run V5 (``make
+routed netlists of runs B21, Q27 and T27 in run V5 (``make
 scan-shift-routed``). The check on the placed netlists was not run in run V5.
 
 Hand-off views
@@ -641,7 +641,7 @@ Hand-off views
 
 ``make handoff`` copies the views of every level into ``build/handoff/LEVEL``
 and fails when one of them is missing. The release build V5 rebuilt the
-layouts of runs B20, Q27 and T27 byte for byte and wrote the GDS, LEF,
+layouts of runs B21, Q27 and T27 byte for byte and wrote the GDS, LEF,
 Liberty, netlist, SPEF and scan chain files of each level. ``make handoff``,
 which collects them and writes the constraints of each mode, was not run in
 run V5.
