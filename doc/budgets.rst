@@ -778,7 +778,7 @@ of the mode and the corner) on the make command line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 08:30 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 16:43 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
@@ -788,18 +788,18 @@ Lane bank, ``func`` mode:
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 Port group      Budget (ps)    Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
-``reset``       in 400 / 0     +166.5           +268.9  +332.7  +25.0           +169.1  +145.8  +102.4 and +120.8
-``sequence``    in 580 / 0     +24.1            +189.7  +229.2  +22.2           +96.4   +118.0  +124.4 and +63.2
-``look_ahead``  in 560 / 0     +129.2           +261.4  +352.5  +29.6           +124.2  +133.0  +94.8 and +94.1
-``chunk``       in 450 / 0     +277.1           +597.5  +509.0  +24.0           +50.4   +65.2   +171.0 and +25.0
-``epoch_now``   in 300 / 0     +17.1            +112.7  +110.6  +30.8           +84.4   +86.6   +88.7 and +43.6
-``dispatch``    in 800 / 0     +11.9            +229.9  +314.5  +21.3           +219.5  +156.5  +218.0 and +135.2
-``mate_stall``  in 350 / 0     +131.0           +326.1  +333.9  +42.0           +90.3   +102.9  +195.1 and +48.3
-``entry``       in 730 / 0     +13.7            +136.9  +142.8  +19.5           +128.6  +122.4  +113.6 and +90.7
-``exit_map``    out 820 / 0    +21.8            +145.2  +166.3  +33.5           +141.0  +113.7  +114.1 and +73.1
-``registered``  out 850 / 0    +28.3            +115.7  +113.0  +31.0           +81.0   +70.1   +73.3 and +35.2
-``scan_in``     in 250 / -55   +433.6           +573.4  +566.6  +18.4           +66.5   +73.5   +130.7 and +34.4
-``scan_out``    out 320 / -20  +404.2           +543.4  +536.1  +26.9           +57.1   +69.1   +70.9 and +11.0
+``reset``       in 400 / 0     +145.0           +259.2  +355.7  +50.5           +172.4  +141.2  +114.2 and +90.7
+``sequence``    in 580 / 0     +29.9            +217.2  +290.7  +19.3           +59.2   +80.5   +164.8 and +39.6
+``look_ahead``  in 560 / 0     +94.0            +266.1  +272.2  +23.9           +125.5  +135.4  +112.7 and +86.0
+``chunk``       in 450 / 0     +389.7           +616.2  +574.3  +17.9           +38.0   +34.5   +164.3 and +13.4
+``epoch_now``   in 300 / 0     +34.1            +170.4  +161.0  +17.6           +48.5   +55.9   +116.6 and +25.9
+``dispatch``    in 800 / 0     +20.6            +238.8  +381.7  +23.7           +224.3  +141.2  +218.2 and +117.5
+``mate_stall``  in 350 / 0     +182.9           +392.5  +378.0  +44.8           +93.2   +110.8  +195.1 and +48.4
+``entry``       in 730 / 0     +18.2            +178.2  +149.4  +10.4           +110.5  +111.5  +122.8 and +69.4
+``exit_map``    out 820 / 0    +18.0            +155.6  +166.0  +39.4           +129.3  +112.3  +105.5 and +69.5
+``registered``  out 850 / 0    +30.2            +174.2  +180.5  +29.4           +49.7   +62.7   +123.2 and +11.1
+``scan_in``     in 250 / -55   +493.4           +626.0  +633.8  +16.6           +52.1   +62.8   +131.4 and +21.3
+``scan_out``    out 320 / -20  +493.8           +631.4  +635.4  +27.0           +64.8   +82.1   +73.1 and +33.6
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 
 Lane bank, ``shift`` mode:
@@ -807,53 +807,53 @@ Lane bank, ``shift`` mode:
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 Port group      Budget (ps)     Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
-``reset``       in 2000 / 0     +7455.5          +9157.9  +9221.7  +25.0           +169.1  +145.8  +1702.4 and +120.8
-``sequence``    in 2000 / 0     +7493.1          +9078.7  +9118.2  +22.2           +96.4   +118.0  +1544.4 and +63.2
-``look_ahead``  in 2000 / 0     +7578.2          +9150.4  +9241.5  +29.6           +124.2  +133.0  +1534.8 and +94.1
-``chunk``       in 2000 / 0     +7616.1          +9486.5  +9398.0  +24.0           +50.4   +65.2   +1721.0 and +25.0
-``epoch_now``   in 2000 / 0     +7206.1          +9001.7  +8999.6  +30.8           +84.4   +86.6   +1788.7 and +43.6
-``dispatch``    in 2000 / 0     +7700.9          +9118.9  +9203.5  +21.3           +219.5  +156.5  +1418.0 and +135.2
-``mate_stall``  in 2000 / 0     +7370.0          +9215.1  +9222.9  +42.0           +90.3   +102.9  +1845.1 and +48.3
-``entry``       in 2000 / 0     +7632.7          +9025.9  +9031.8  +19.5           +128.6  +122.4  +1383.6 and +90.7
-``exit_map``    out 2000 / 0    +7730.8          +9034.2  +9055.3  +33.5           +141.0  +113.7  +1294.1 and +73.1
-``registered``  out 2000 / 0    +7767.3          +9004.7  +9002.0  +31.0           +81.0   +70.1   +1223.3 and +35.2
-``scan_in``     in 2250 / -55   +7322.6          +7562.4  +7555.6  +18.4           +66.5   +73.5   +230.7 and +34.4
-``scan_out``    out 2250 / -20  +7363.2          +7532.4  +7525.1  +26.9           +57.1   +69.1   +100.9 and +11.0
+``reset``       in 2000 / 0     +7434.0          +9148.1  +9244.7  +50.5           +172.4  +141.2  +1714.1 and +90.7
+``sequence``    in 2000 / 0     +7498.9          +9106.2  +9179.7  +19.3           +59.2   +80.5   +1584.8 and +39.6
+``look_ahead``  in 2000 / 0     +7543.0          +9155.1  +9161.2  +23.9           +125.5  +135.4  +1552.7 and +86.0
+``chunk``       in 2000 / 0     +7728.7          +9505.2  +9463.3  +17.9           +38.0   +34.5   +1714.3 and +13.4
+``epoch_now``   in 2000 / 0     +7223.1          +9059.4  +9050.0  +17.6           +48.5   +55.9   +1816.6 and +25.9
+``dispatch``    in 2000 / 0     +7709.6          +9127.8  +9270.7  +23.7           +224.3  +141.2  +1418.2 and +117.5
+``mate_stall``  in 2000 / 0     +7421.9          +9281.5  +9267.0  +44.8           +93.2   +110.8  +1845.1 and +48.4
+``entry``       in 2000 / 0     +7637.2          +9067.2  +9038.4  +10.4           +110.5  +111.5  +1392.8 and +69.4
+``exit_map``    out 2000 / 0    +7727.0          +9044.6  +9055.0  +39.4           +129.3  +112.3  +1285.5 and +69.5
+``registered``  out 2000 / 0    +7769.2          +9063.2  +9069.5  +29.4           +49.7   +62.7   +1273.2 and +11.1
+``scan_in``     in 2250 / -55   +7382.4          +7615.0  +7622.8  +16.6           +52.1   +62.8   +231.4 and +21.3
+``scan_out``    out 2250 / -20  +7452.8          +7620.4  +7624.4  +27.0           +64.8   +82.1   +103.1 and +33.6
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 
 Queue, ``func`` mode:
 
-===================  ============  ===============  ======  ==============  ======  ================
-Port group           Budget (ps)   Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
-===================  ============  ===============  ======  ==============  ======  ================
-``reset``            in 250 / 0    +88.8            +131.6  +22.3           +69.5   +42.8 and +47.2
-``bank_write``       in 400 / 0    +34.5            +208.1  +16.8           +81.0   +118.1 and +54.0
-``injection``        in 400 / 0    +66.2            +228.4  +86.4           +164.0  +155.7 and +72.5
-``redirect_valid``   in 710 / 0    +14.0            +20.3   +24.7           +54.9   +5.4 and +30.2
-``redirect_offset``  in 830 / 0    +35.9            +125.0  +13.2           +67.7   +58.3 and +51.2
-``dec_ready``        in 650 / -20  +33.3            +61.6   +15.8           +43.1   +28.3 and +27.3
-``window``           out 480 / 0   +88.8            +131.6  +43.8           +66.8   +28.9 and +9.3
-``status``           out 850 / 0   +34.0            +443.7  +41.6           +81.1   +378.0 and +30.9
-``scan_in``          in 250 / -10  +540.8           +592.8  +23.4           +54.4   +48.7 and +27.3
-``scan_out``         out 380 / 0   +286.1           +415.7  +96.6           +126.8  +129.6 and +23.1
-===================  ============  ===============  ======  ==============  ======  ================
+===================  =============  ===============  ======  ==============  ======  ================
+Port group           Budget (ps)    Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
+===================  =============  ===============  ======  ==============  ======  ================
+``reset``            in 250 / 30    +105.4           +178.4  +54.3           +71.1   +73.0 and +16.8
+``bank_write``       in 400 / 40    +32.0            +206.1  +18.1           +49.7   +153.7 and +19.9
+``injection``        in 400 / 55    +124.7           +311.7  +93.2           +111.1  +168.9 and +17.9
+``redirect_valid``   in 720 / 0     +20.6            +40.6   +29.3           +62.0   +20.0 and +32.7
+``redirect_offset``  in 830 / 35    +48.5            +162.1  +38.9           +57.1   +56.3 and +13.6
+``dec_ready``        in 650 / -10   +43.8            +79.7   +21.3           +42.7   +35.9 and +21.4
+``window``           out 480 / -10  +105.4           +178.4  +33.7           +63.0   +36.4 and +25.6
+``status``           out 850 / 0    +37.7            +449.2  +33.5           +55.0   +394.9 and +19.7
+``scan_in``          in 250 / -10   +615.1           +713.8  +23.1           +42.9   +98.7 and +18.4
+``scan_out``         out 380 / -10  +400.6           +618.8  +64.4           +86.6   +212.0 and +21.7
+===================  =============  ===============  ======  ==============  ======  ================
 
 Queue, ``shift`` mode:
 
-===================  =============  ===============  =======  ==============  ======  =================
-Port group           Budget (ps)    Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
-===================  =============  ===============  =======  ==============  ======  =================
-``reset``            in 2000 / 0    +5707.8          +7440.6  +22.3           +69.5   +1732.8 and +47.2
-``bank_write``       in 2000 / 0    +7323.5          +9097.1  +16.8           +81.0   +1718.1 and +54.0
-``injection``        in 2000 / 0    +7355.2          +9117.4  +86.4           +164.0  +1755.7 and +72.5
-``redirect_valid``   in 2250 / 0    +7363.0          +7509.3  +24.7           +54.9   +145.4 and +30.2
-``redirect_offset``  in 2250 / 0    +7504.9          +7614.0  +13.2           +67.7   +78.3 and +51.2
-``dec_ready``        in 2250 / -20  +7322.3          +7510.6  +15.8           +43.1   +188.3 and +27.3
-``window``           out 2000 / 0   +5707.8          +7440.6  +43.8           +66.8   +1718.9 and +9.3
-``status``           out 2000 / 0   +7773.0          +9332.7  +41.6           +81.1   +1528.0 and +30.9
-``scan_in``          in 2250 / -10  +7429.8          +7581.8  +23.4           +54.4   +148.7 and +27.3
-``scan_out``         out 2250 / 0   +7305.1          +7404.7  +96.6           +126.8  +99.6 and +23.1
-===================  =============  ===============  =======  ==============  ======  =================
+===================  ==============  ===============  =======  ==============  ======  =================
+Port group           Budget (ps)     Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
+===================  ==============  ===============  =======  ==============  ======  =================
+``reset``            in 2000 / 30    +5724.4          +7487.4  +54.3           +71.1   +1763.0 and +16.8
+``bank_write``       in 2000 / 40    +7321.0          +9095.1  +18.1           +49.7   +1753.7 and +19.9
+``injection``        in 2000 / 55    +7413.7          +9200.7  +93.2           +111.1  +1768.9 and +17.9
+``redirect_valid``   in 2250 / 0     +7379.6          +7529.6  +29.3           +62.0   +150.0 and +32.7
+``redirect_offset``  in 2250 / 35    +7517.5          +7651.1  +38.9           +57.1   +76.3 and +13.6
+``dec_ready``        in 2250 / -10   +7332.8          +7528.7  +21.3           +42.7   +195.9 and +21.4
+``window``           out 2000 / -10  +5724.4          +7487.4  +33.7           +63.0   +1726.4 and +25.6
+``status``           out 2000 / 0    +7776.7          +9338.2  +33.5           +55.0   +1544.9 and +19.7
+``scan_in``          in 2250 / -10   +7504.1          +7702.8  +23.1           +42.9   +198.7 and +18.4
+``scan_out``         out 2250 / -10  +7419.6          +7607.8  +64.4           +86.6   +182.0 and +21.7
+===================  ==============  ===============  =======  ==============  ======  =================
 
 The shares below split the path through the bit with the least margin, setup at SS and hold at FF,
 at the partition pin. The producer share is the arrival at the output of the register or top pin
@@ -869,30 +869,30 @@ Lane bank, ``func`` mode, shares in ps:
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
-``reset``       outer  in 400 / 0     55              242 (7)      298     +102.4  28             125 (7)      144     +144.1
-``reset``       inner  in 400 / 0     66              163 (5)      234     +166.2  34             89 (5)       121     +120.8
-``sequence``    outer  in 580 / 0     18              411 (10)     456     +124.4  32             34 (2)       63      +63.2
-``sequence``    inner  in 580 / 0     59              327 (7)      402     +178.1  33             50 (3)       84      +84.0
-``look_ahead``  outer  in 560 / 0     98              352 (8)      465     +94.8   19             91 (5)       94      +94.1
-``look_ahead``  inner  in 560 / 0     74              288 (7)      381     +179.3  37             80 (5)       103     +103.4
-``chunk``       outer  in 450 / 0     67              102 (3)      180     +269.9  24             8 (1)        25      +25.0
-``chunk``       inner  in 450 / 0     48              214 (5)      279     +171.0  32             9 (1)        37      +37.1
-``epoch_now``   outer  in 300 / 0     84              115 (3)      209     +90.8   19             31 (2)       44      +43.6
-``epoch_now``   inner  in 300 / 0     82              115 (3)      211     +88.7   44             7 (1)        46      +45.7
-``dispatch``    outer  in 800 / 0     84              500 (14)     582     +218.0  10             195 (11)     198     +198.2
-``dispatch``    inner  in 800 / 0     17              479 (10)     497     +302.6  16             123 (8)      135     +135.2
-``mate_stall``  outer  in 350 / 0     101             50 (2)       155     +195.1  33             21 (2)       48      +48.3
-``mate_stall``  inner  in 350 / 0     91              52 (2)       147     +202.9  47             20 (2)       61      +60.9
-``entry``       outer  in 730 / 0     60              548 (13)     616     +113.6  22             81 (6)       97      +96.9
-``entry``       inner  in 730 / 0     51              550 (13)     610     +119.5  34             60 (4)       91      +90.7
-``exit_map``    outer  out 820 / 0    195             666 (19)     706     +114.1  73             112 (9)      97      +97.0
-``exit_map``    inner  out 820 / 0    202             632 (17)     679     +141.4  61             94 (7)       73      +73.1
-``registered``  outer  out 850 / 0    151             705 (21)     774     +76.0   --             --           41      +41.1
-``registered``  inner  out 850 / 0    152             703 (20)     777     +73.3   61             54 (4)       35      +35.2
-``scan_in``     outer  in 250 / -55   84              26 (1)       118     +132.4  -8             12 (1)       -8      +46.8
-``scan_in``     inner  in 250 / -55   83              28 (1)       118     +131.7  -3             12 (1)       -2      +53.5
-``scan_out``    outer  out 320 / -20  220             44 (1)       183     +137.4  68             17 (1)       0       +19.9
-``scan_out``    inner  out 320 / -20  168             102 (3)      249     +70.9   99             18 (1)       -9      +11.0
+``reset``       outer  in 400 / 0     39              233 (6)      286     +114.2  18             110 (6)      122     +121.9
+``reset``       inner  in 400 / 0     47              129 (4)      189     +210.7  26             67 (4)       91      +90.7
+``sequence``    outer  in 580 / 0     73              319 (6)      415     +164.8  15             23 (1)       40      +39.6
+``sequence``    inner  in 580 / 0     33              320 (6)      398     +181.5  19             33 (2)       55      +55.1
+``look_ahead``  outer  in 560 / 0     54              374 (7)      445     +115.2  9              92 (4)       86      +86.0
+``look_ahead``  inner  in 560 / 0     53              376 (8)      447     +112.7  20             89 (4)       96      +95.6
+``chunk``       outer  in 450 / 0     26              213 (4)      258     +191.9  11             7 (1)        13      +13.4
+``chunk``       inner  in 450 / 0     64              204 (3)      286     +164.3  12             7 (1)        14      +13.6
+``epoch_now``   outer  in 300 / 0     58              94 (2)       174     +126.0  11             16 (1)       26      +25.9
+``epoch_now``   inner  in 300 / 0     66              94 (2)       183     +116.6  19             16 (1)       33      +32.8
+``dispatch``    outer  in 800 / 0     46              515 (9)      582     +218.2  28             173 (8)      201     +200.6
+``dispatch``    inner  in 800 / 0     96              339 (8)      439     +361.1  32             93 (5)       117     +117.5
+``mate_stall``  outer  in 350 / 0     78              64 (2)       140     +209.6  29             28 (2)       48      +48.4
+``mate_stall``  inner  in 350 / 0     94              64 (2)       155     +195.1  45             29 (2)       66      +66.0
+``entry``       outer  in 730 / 0     47              525 (12)     578     +151.6  19             54 (2)       69      +69.4
+``entry``       inner  in 730 / 0     78              519 (10)     607     +122.8  29             58 (3)       84      +83.6
+``exit_map``    outer  out 820 / 0    201             636 (15)     714     +105.5  60             89 (6)       87      +87.4
+``exit_map``    inner  out 820 / 0    186             648 (16)     704     +115.9  60             84 (6)       70      +69.5
+``registered``  outer  out 850 / 0    154             659 (14)     727     +123.2  56             55 (2)       11      +11.2
+``registered``  inner  out 850 / 0    105             656 (19)     723     +126.9  61             66 (2)       11      +11.1
+``scan_in``     outer  in 250 / -55   72              64 (1)       119     +131.4  -18            25 (1)       -20     +35.1
+``scan_in``     inner  in 250 / -55   80              46 (1)       114     +135.9  -10            13 (1)       -9      +45.7
+``scan_out``    outer  out 320 / -20  140             71 (2)       202     +118.0  68             18 (1)       14      +33.6
+``scan_out``    inner  out 320 / -20  136             119 (3)      247     +73.1   84             18 (1)       18      +37.5
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 
 Lane bank, ``shift`` mode, shares in ps:
@@ -900,65 +900,65 @@ Lane bank, ``shift`` mode, shares in ps:
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-``reset``       outer  in 2000 / 0     55              242 (7)      298     +1702.4  28             125 (7)      144     +144.1
-``reset``       inner  in 2000 / 0     66              163 (5)      234     +1766.2  34             89 (5)       121     +120.8
-``sequence``    outer  in 2000 / 0     18              411 (10)     456     +1544.4  32             34 (2)       63      +63.2
-``sequence``    inner  in 2000 / 0     59              327 (7)      402     +1598.1  33             50 (3)       84      +84.0
-``look_ahead``  outer  in 2000 / 0     98              352 (8)      465     +1534.8  19             91 (5)       94      +94.1
-``look_ahead``  inner  in 2000 / 0     74              288 (7)      381     +1619.3  37             80 (5)       103     +103.4
-``chunk``       outer  in 2000 / 0     67              102 (3)      180     +1819.9  24             8 (1)        25      +25.0
-``chunk``       inner  in 2000 / 0     48              214 (5)      279     +1721.0  32             9 (1)        37      +37.1
-``epoch_now``   outer  in 2000 / 0     84              115 (3)      209     +1790.8  19             31 (2)       44      +43.6
-``epoch_now``   inner  in 2000 / 0     82              115 (3)      211     +1788.7  44             7 (1)        46      +45.7
-``dispatch``    outer  in 2000 / 0     84              500 (14)     582     +1418.0  10             195 (11)     198     +198.2
-``dispatch``    inner  in 2000 / 0     17              479 (10)     497     +1502.6  16             123 (8)      135     +135.2
-``mate_stall``  outer  in 2000 / 0     101             50 (2)       155     +1845.1  33             21 (2)       48      +48.3
-``mate_stall``  inner  in 2000 / 0     91              52 (2)       147     +1852.9  47             20 (2)       61      +60.9
-``entry``       outer  in 2000 / 0     60              548 (13)     616     +1383.6  22             81 (6)       97      +96.9
-``entry``       inner  in 2000 / 0     51              550 (13)     611     +1389.5  34             60 (4)       91      +90.7
-``exit_map``    outer  out 2000 / 0    195             666 (19)     706     +1294.1  73             112 (9)      97      +97.0
-``exit_map``    inner  out 2000 / 0    202             632 (17)     679     +1321.4  61             94 (7)       73      +73.1
-``registered``  outer  out 2000 / 0    151             705 (21)     774     +1226.0  --             --           41      +41.1
-``registered``  inner  out 2000 / 0    152             703 (20)     777     +1223.3  61             54 (4)       35      +35.2
-``scan_in``     outer  in 2250 / -55   1984            26 (1)       2018    +232.4   -8             12 (1)       -8      +46.8
-``scan_in``     inner  in 2250 / -55   1983            28 (1)       2018    +231.7   -3             12 (1)       -2      +53.5
-``scan_out``    outer  out 2250 / -20  220             44 (1)       2083    +167.4   68             17 (1)       0       +19.9
-``scan_out``    inner  out 2250 / -20  168             102 (3)      2149    +100.9   99             18 (1)       -9      +11.0
+``reset``       outer  in 2000 / 0     39              233 (6)      286     +1714.1  18             110 (6)      122     +121.9
+``reset``       inner  in 2000 / 0     47              129 (4)      189     +1810.7  26             67 (4)       91      +90.7
+``sequence``    outer  in 2000 / 0     73              319 (6)      415     +1584.8  15             23 (1)       40      +39.6
+``sequence``    inner  in 2000 / 0     33              320 (6)      398     +1601.5  19             33 (2)       55      +55.1
+``look_ahead``  outer  in 2000 / 0     54              374 (7)      445     +1555.2  9              92 (4)       86      +86.0
+``look_ahead``  inner  in 2000 / 0     53              376 (8)      447     +1552.7  20             89 (4)       96      +95.6
+``chunk``       outer  in 2000 / 0     26              213 (4)      258     +1741.9  11             7 (1)        13      +13.4
+``chunk``       inner  in 2000 / 0     64              204 (3)      286     +1714.3  12             7 (1)        14      +13.6
+``epoch_now``   outer  in 2000 / 0     58              94 (2)       174     +1826.0  11             16 (1)       26      +25.9
+``epoch_now``   inner  in 2000 / 0     66              94 (2)       183     +1816.6  19             16 (1)       33      +32.8
+``dispatch``    outer  in 2000 / 0     46              515 (9)      582     +1418.2  28             173 (8)      201     +200.6
+``dispatch``    inner  in 2000 / 0     96              339 (8)      439     +1561.1  32             93 (5)       117     +117.5
+``mate_stall``  outer  in 2000 / 0     78              64 (2)       140     +1859.6  29             28 (2)       48      +48.4
+``mate_stall``  inner  in 2000 / 0     94              64 (2)       155     +1845.1  45             29 (2)       66      +66.0
+``entry``       outer  in 2000 / 0     47              525 (12)     578     +1421.6  19             54 (2)       69      +69.4
+``entry``       inner  in 2000 / 0     78              519 (10)     607     +1392.8  29             58 (3)       84      +83.6
+``exit_map``    outer  out 2000 / 0    201             636 (15)     714     +1285.5  60             89 (6)       87      +87.4
+``exit_map``    inner  out 2000 / 0    186             648 (16)     704     +1295.9  60             84 (6)       70      +69.5
+``registered``  outer  out 2000 / 0    154             659 (14)     727     +1273.2  56             55 (2)       11      +11.2
+``registered``  inner  out 2000 / 0    105             656 (19)     723     +1276.9  61             66 (2)       11      +11.1
+``scan_in``     outer  in 2250 / -55   1972            64 (1)       2019    +231.4   -18            25 (1)       -20     +35.1
+``scan_in``     inner  in 2250 / -55   1980            46 (1)       2014    +235.9   -10            13 (1)       -9      +45.7
+``scan_out``    outer  out 2250 / -20  140             71 (2)       2102    +148.0   68             18 (1)       14      +33.6
+``scan_out``    inner  out 2250 / -20  136             119 (3)      2147    +103.1   84             18 (1)       18      +37.5
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 
 Queue, ``func`` mode, shares in ps:
 
-===================  ============  ==============  ===========  ======  ======  =============  ===========  ======  =====
-Port group           Budget (ps)   Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
-===================  ============  ==============  ===========  ======  ======  =============  ===========  ======  =====
-``reset``            in 250 / 0    67              46 (2)       207     +42.8   32             22 (2)       47      +47.2
-``bank_write``       in 400 / 0    102             161 (4)      282     +118.1  38             24 (2)       54      +54.0
-``injection``        in 400 / 0    57              184 (5)      244     +155.7  24             47 (3)       72      +72.5
-``redirect_valid``   in 710 / 0    585             107 (4)      705     +5.4    -3             48 (3)       30      +30.2
-``redirect_offset``  in 830 / 0    587             162 (4)      772     +58.3   1              67 (3)       51      +51.2
-``dec_ready``        in 650 / -20  552             49 (1)       622     +28.3   0              21 (1)       7       +27.3
-``window``           out 480 / 0   318             145 (3)      451     +28.9   65             27 (1)       9       +9.3
-``status``           out 850 / 0   146             423 (13)     472     +378.0  60             59 (4)       31      +30.9
-``scan_in``          in 250 / -10  83              132 (3)      201     +48.7   -4             45 (2)       17      +27.3
-``scan_out``         out 380 / 0   384             124 (3)      250     +129.6  146            34 (2)       23      +23.1
-===================  ============  ==============  ===========  ======  ======  =============  ===========  ======  =====
+===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
+Port group           Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
+===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
+``reset``            in 250 / 30    67              26 (1)       177     +73.0   40             10 (1)       47      +16.8
+``bank_write``       in 400 / 40    116             124 (3)      246     +153.7  51             18 (2)       60      +19.9
+``injection``        in 400 / 55    119             96 (2)       231     +168.9  42             36 (2)       73      +17.9
+``redirect_valid``   in 720 / 0     603             82 (3)       700     +20.0   5              38 (2)       33      +32.7
+``redirect_offset``  in 830 / 35    604             150 (4)      774     +56.3   5              52 (3)       49      +13.6
+``dec_ready``        in 650 / -10   574             27 (1)       614     +35.9   9              14 (1)       11      +21.4
+``window``           out 480 / -10  267             193 (4)      444     +36.4   78             25 (1)       16      +25.6
+``status``           out 850 / 0    148             420 (12)     455     +394.9  55             37 (2)       20      +19.7
+``scan_in``          in 250 / -10   100             52 (1)       151     +98.7   4              22 (1)       9       +19.4
+``scan_out``         out 380 / -10  272             59 (1)       168     +212.0  97             23 (1)       12      +21.7
+===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 
 Queue, ``shift`` mode, shares in ps:
 
-===================  =============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-Port group           Budget (ps)    Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
-===================  =============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-``reset``            in 2000 / 0    67              46 (2)       267     +1732.8  32             22 (2)       47      +47.2
-``bank_write``       in 2000 / 0    102             161 (4)      282     +1718.1  38             24 (2)       54      +54.0
-``injection``        in 2000 / 0    57              184 (5)      244     +1755.7  24             47 (3)       72      +72.5
-``redirect_valid``   in 2250 / 0    1985            107 (4)      2105    +145.4   -3             48 (3)       30      +30.2
-``redirect_offset``  in 2250 / 0    1987            162 (4)      2172    +78.3    1              67 (3)       51      +51.2
-``dec_ready``        in 2250 / -20  1992            49 (1)       2062    +188.3   0              21 (1)       7       +27.3
-``window``           out 2000 / 0   318             145 (3)      281     +1718.9  65             27 (1)       9       +9.3
-``status``           out 2000 / 0   146             423 (13)     472     +1528.0  60             59 (4)       31      +30.9
-``scan_in``          in 2250 / -10  1983            132 (3)      2101    +148.7   -4             45 (2)       17      +27.3
-``scan_out``         out 2250 / 0   384             124 (3)      2150    +99.6    146            34 (2)       23      +23.1
-===================  =============  ==============  ===========  ======  =======  =============  ===========  ======  =====
+===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
+Port group           Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
+===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
+``reset``            in 2000 / 30    67              26 (1)       237     +1763.0  40             10 (1)       47      +16.8
+``bank_write``       in 2000 / 40    116             124 (3)      246     +1753.7  51             18 (2)       60      +19.9
+``injection``        in 2000 / 55    119             96 (2)       231     +1768.9  42             36 (2)       73      +17.9
+``redirect_valid``   in 2250 / 0     2003            82 (3)       2100    +150.0   5              38 (2)       33      +32.7
+``redirect_offset``  in 2250 / 35    2004            150 (4)      2174    +76.3    5              52 (3)       49      +13.6
+``dec_ready``        in 2250 / -10   2014            27 (1)       2054    +195.9   9              14 (1)       11      +21.4
+``window``           out 2000 / -10  267             193 (4)      274     +1726.4  78             25 (1)       16      +25.6
+``status``           out 2000 / 0    148             420 (12)     455     +1544.9  55             37 (2)       20      +19.7
+``scan_in``          in 2250 / -10   2000            52 (1)       2051    +198.7   4              22 (1)       9       +19.4
+``scan_out``         out 2250 / -10  272             59 (1)       2068    +182.0   97             23 (1)       12      +21.7
+===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 
 The arrival that the top delivers at each partition pin, counted like a budget from the
 partition's clock reference, follows from the same sessions. It is the budget moved by the
@@ -971,36 +971,36 @@ Lane bank, ``func`` mode, arrivals in ps:
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 Port group      Budget (ps)    Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
-``reset``       in 400 / 0     312             146              260              249             123              188
-``sequence``    in 580 / 0     469             64               142              414             85               121
-``look_ahead``  in 560 / 0     478             94               190              394             104              158
-``chunk``       in 450 / 0     191             26               63               292             38               63
-``epoch_now``   in 300 / 0     220             44               101              222             46               86
-``dispatch``    in 800 / 0     602             202              334              517             139              239
-``mate_stall``  in 350 / 0     168             50               125              161             63               112
-``entry``       in 730 / 0     628             97               204              622             91               160
-``exit_map``    out 820 / 0    706             97               174              679             73               133
-``registered``  out 850 / 0    774             41               95               777             35               91
-``scan_in``     in 250 / -55   147             -7               -10              148             0                -16
-``scan_out``    out 320 / -20  183             0                15               249             -9               19
+``reset``       in 400 / 0     294             124              220              197             92               153
+``sequence``    in 580 / 0     423             41               111              407             57               136
+``look_ahead``  in 560 / 0     453             88               197              456             97               208
+``chunk``       in 450 / 0     267             15               64               295             15               60
+``epoch_now``   in 300 / 0     182             27               68               191             34               72
+``dispatch``    in 800 / 0     593             204              334              450             121              214
+``mate_stall``  in 350 / 0     164             57               123              179             74               139
+``entry``       in 730 / 0     586             71               142              615             85               171
+``exit_map``    out 820 / 0    714             87               139              704             70               133
+``registered``  out 850 / 0    727             11               49               723             11               58
+``scan_in``     in 250 / -55   175             -16              -13              166             -6               -6
+``scan_out``    out 320 / -20  202             14               19               247             18               23
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 
 Queue, ``func`` mode, arrivals in ps:
 
-===================  ============  =======  ========  ========
-Port group           Budget (ps)   Late SS  Early FF  Early SS
-===================  ============  =======  ========  ========
-``reset``            in 250 / 0    227      47        84
-``bank_write``       in 400 / 0    299      54        107
-``injection``        in 400 / 0    263      71        140
-``redirect_valid``   in 710 / 0    727      30        34
-``redirect_offset``  in 830 / 0    790      51        79
-``dec_ready``        in 650 / -20  641      7         16
-``window``           out 480 / 0   470      10        47
-``status``           out 850 / 0   472      35        63
-``scan_in``          in 250 / -10  297      26        52
-``scan_out``         out 380 / 0   251      24        47
-===================  ============  =======  ========  ========
+===================  =============  =======  ========  ========
+Port group           Budget (ps)    Late SS  Early FF  Early SS
+===================  =============  =======  ========  ========
+``reset``            in 250 / 30    189      50        73
+``bank_write``       in 400 / 40    263      62        102
+``injection``        in 400 / 55    240      75        151
+``redirect_valid``   in 720 / 0     712      36        49
+``redirect_offset``  in 830 / 35    790      50        72
+``dec_ready``        in 650 / -10   626      14        19
+``window``           out 480 / -10  455      16        40
+``status``           out 850 / 0    455      20        52
+``scan_in``          in 250 / -10   192      19        32
+``scan_out``         out 380 / -10  168      12        34
+===================  =============  =======  ========  ========
 
 .. budget table end
 

@@ -62,14 +62,14 @@ Fetch chunks into the banks
 
 .. table:: Fetch chunks into the banks
 
-   ========  ===========  ====  ==============================================  =========  =========  ============  =========================================================================  =============  ============
-   Bus       Instance     Bits  Layers                                          In series  Repeaters  Feedthroughs  Tracks at each cut                                                         Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  ==============================================  =========  =========  ============  =========================================================================  =============  ============
-   ``in_*``  ``u_bank0``  155   M4 25%, M6 25%, M2 17%, M7 13%, M3 11%, M5 9%   0 to 9     103        0             middle 1: 1, middle W: 6, north 0: 8, center S: 6, center N: 7             +189.7         +50.4
-   ``in_*``  ``u_bank1``  155   M4 25%, M6 18%, M5 16%, M2 16%, M3 15%, M7 11%  1 to 8     155        0             middle 1: 1, down 1: 1, middle W: 6, north 0: 2, center S: 6, center N: 7  +235.9         +65.4
-   ``in_*``  ``u_bank2``  155   M4 27%, M5 17%, M6 17%, M2 16%, M3 15%, M7 7%   1 to 6     163        0             middle 2: 1, middle E: 8, center S: 8, center N: 17                        +251.3         +65.2
-   ``in_*``  ``u_bank3``  155   M4 28%, M2 20%, M6 19%, M3 12%, M5 12%, M7 8%   0 to 8     93         0             middle 2: 1, middle E: 8, north 1: 6, center S: 8, center N: 6             +193.9         +58.4
-   ========  ===========  ====  ==============================================  =========  =========  ============  =========================================================================  =============  ============
+   ========  ===========  ====  ============================================  =========  =========  ============  ===============================================================  =============  ============
+   Bus       Instance     Bits  Layers                                        In series  Repeaters  Feedthroughs  Tracks at each cut                                               Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  ============================================  =========  =========  ============  ===============================================================  =============  ============
+   ``in_*``  ``u_bank0``  155   M4 39%, M6 23%, M2 14%, M5 9%, M3 8%, M7 6%   0 to 6     54         0             down 1: 2, middle W: 12, north 0: 41, center S: 6, center N: 6   +217.2         +38.0
+   ``in_*``  ``u_bank1``  155   M4 37%, M6 21%, M5 14%, M2 13%, M3 9%, M7 6%  1 to 4     124        0             down 1: 2, middle W: 12, north 0: 24, center S: 6, center N: 24  +322.3         +45.2
+   ``in_*``  ``u_bank2``  155   M4 35%, M6 20%, M5 16%, M2 16%, M3 9%         1 to 5     120        0             middle E: 9, north 1: 26, center S: 9, center N: 72              +290.7         +34.5
+   ``in_*``  ``u_bank3``  155   M4 40%, M6 19%, M2 16%, M5 9%, M3 9%, M7 7%   0 to 5     59         0             middle E: 9, north 1: 24, center S: 9, center N: 6               +226.3         +42.6
+   ========  ===========  ====  ============================================  =========  =========  ============  ===============================================================  =============  ============
 
 A chunk is ``in_valid``, ``in_seq`` (6), ``in_epoch`` (4), ``in_data`` (128)
 and ``in_parity`` (16). The data bits drop from the fetch capture straight
@@ -84,14 +84,14 @@ Look-ahead bytes from the mate slot
 
 .. table:: Look-ahead bytes from the mate slot
 
-   ========  ===========  ====  ======================================  =========  =========  ============  ===========================================================================  =============  ============
-   Bus       Instance     Bits  Layers                                  In series  Repeaters  Feedthroughs  Tracks at each cut                                                           Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  ======================================  =========  =========  ============  ===========================================================================  =============  ============
-   ``la_*``  ``u_bank0``  123   M4 28%, M6 24%, M2 21%, M3 11%, M5 11%  4 to 9     537        0             middle 1: 1, middle W: 6, north 0: 120, center S: 6, center N: 7             +231.0         +105.2
-   ``la_*``  ``u_bank1``  123   M4 34%, M6 23%, M2 21%, M3 10%, M5 6%   4 to 6     471        0             middle 1: 1, down 1: 1, middle W: 6, north 0: 114, center S: 6, center N: 7  +239.0         +118.0
-   ``la_*``  ``u_bank2``  123   M4 36%, M6 22%, M2 22%, M3 10%, M5 7%   4 to 6     465        0             middle 2: 1, middle E: 8, north 1: 113, center S: 8, center N: 6             +229.2         +124.3
-   ``la_*``  ``u_bank3``  123   M4 30%, M2 23%, M6 21%, M3 12%, M5 11%  4 to 8     506        0             middle 2: 1, middle E: 8, north 1: 115, center S: 8, center N: 9             +216.0         +96.4
-   ========  ===========  ====  ======================================  =========  =========  ============  ===========================================================================  =============  ============
+   ========  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
+   Bus       Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                                Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
+   ``la_*``  ``u_bank0``  123   M4 36%, M6 23%, M2 18%, M5 12%, M3 7%  2 to 5     217        0             down 1: 2, middle W: 12, north 0: 119, center S: 6, center N: 22  +266.1         +69.6
+   ``la_*``  ``u_bank1``  123   M4 40%, M2 21%, M6 21%, M5 7%, M3 7%   1 to 4     185        0             down 1: 2, middle W: 12, north 0: 117, center S: 6, center N: 6   +298.4         +80.5
+   ``la_*``  ``u_bank2``  123   M4 39%, M2 23%, M6 19%, M5 8%, M3 7%   1 to 5     193        0             middle E: 9, north 1: 120, center S: 9, center N: 19              +272.2         +102.6
+   ``la_*``  ``u_bank3``  123   M4 37%, M6 22%, M2 19%, M5 12%, M3 8%  1 to 5     160        0             middle E: 9, north 1: 102, center S: 9, center N: 34              +274.7         +59.2
+   ========  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
 
 The look-ahead bytes of a bank are the first 112 bits of its mate's chunk,
 taken from the capture FIFO head of the thread, with ``la_valid``, ``la_seq``
@@ -105,14 +105,14 @@ Exit maps, bank to resolver
 
 .. table:: Exit maps, bank to resolver
 
-   =========  ===========  ====  ====================================  =========  =========  ============  ====================================================  =============  ============
-   Bus        Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                    Setup SS (ps)  Hold FF (ps)
-   =========  ===========  ====  ====================================  =========  =========  ============  ====================================================  =============  ============
-   ``map_*``  ``u_bank0``  91    M4 43%, M6 28%, M2 19%, M5 5%         4 to 6     268        0             middle 1: 64, down 0: 3, down 1: 97, middle W: 30     +145.2         +141.0
-   ``map_*``  ``u_bank1``  91    M4 42%, M6 24%, M2 24%, M3 5%, M5 5%  3 to 6     231        0             middle 1: 64, down 1: 39, middle W: 43, center S: 16  +166.3         +113.7
-   ``map_*``  ``u_bank2``  91    M4 48%, M2 26%, M6 18%                3 to 4     210        0             middle 2: 63, down 2: 62, middle E: 61                +231.9         +121.6
-   ``map_*``  ``u_bank3``  91    M4 44%, M2 29%, M6 20%                4 to 6     275        0             middle 2: 64, down 2: 13, middle E: 64                +177.8         +142.9
-   =========  ===========  ====  ====================================  =========  =========  ============  ====================================================  =============  ============
+   =========  ===========  ====  =============================  =========  =========  ============  ===================================================  =============  ============
+   Bus        Instance     Bits  Layers                         In series  Repeaters  Feedthroughs  Tracks at each cut                                   Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  =============================  =========  =========  ============  ===================================================  =============  ============
+   ``map_*``  ``u_bank0``  91    M4 34%, M2 28%, M6 27%, M3 5%  1 to 1     64         0             middle 1: 64, down 1: 76, middle W: 47               +193.2         +129.3
+   ``map_*``  ``u_bank1``  91    M4 51%, M6 22%, M2 19%, M5 5%  1 to 1     64         0             middle 1: 62, down 1: 18, middle W: 40, center S: 6  +226.1         +112.3
+   ``map_*``  ``u_bank2``  91    M4 54%, M2 19%, M6 17%, M5 5%  1 to 1     64         0             middle 2: 64, down 2: 49, middle E: 58               +166.0         +127.7
+   ``map_*``  ``u_bank3``  91    M4 40%, M2 28%, M6 26%         1 to 1     64         0             middle 2: 64, down 2: 17, down 3: 8, middle E: 64    +155.6         +133.3
+   =========  ===========  ====  =============================  =========  =========  ============  ===================================================  =============  ============
 
 The exit map is ``map_valid``, ``map_seq`` (6), ``map_epoch`` (4) and
 ``map_exit`` (80). It runs from the bank's south edge along the middle
@@ -126,14 +126,14 @@ Entry offsets, resolver to bank
 
 .. table:: Entry offsets, resolver to bank
 
-   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
-   Bus        Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                           Setup SS (ps)  Hold FF (ps)
-   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
-   ``ent_*``  ``u_bank0``  11    M6 42%, M4 39%, M2 8%                  1 to 3     17         0             middle 1: 5, down 0: 4, down 1: 4, middle W: 5               +136.9         +128.6
-   ``ent_*``  ``u_bank1``  11    M4 40%, M6 25%, M2 22%, M3 9%          1 to 5     27         0             middle 1: 5, down 1: 9, down 2: 1, middle W: 5, middle E: 2  +142.8         +122.4
-   ``ent_*``  ``u_bank2``  11    M4 32%, M6 31%, M2 26%, M3 8%          1 to 3     17         0             middle 2: 5, middle E: 2, center S: 2                        +169.0         +141.2
-   ``ent_*``  ``u_bank3``  11    M4 35%, M2 33%, M6 15%, M3 10%, M5 6%  1 to 5     26         0             middle 2: 5, down 2: 1, middle E: 10, center S: 7            +201.1         +137.7
-   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
+   =========  ===========  ====  ====================================  =========  =========  ============  ===========================================================  =============  ============
+   Bus        Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                           Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  ====================================  =========  =========  ============  ===========================================================  =============  ============
+   ``ent_*``  ``u_bank0``  11    M6 57%, M4 29%                        1 to 2     11         0             middle 1: 5, down 0: 2, down 1: 2, middle W: 5, middle E: 4  +178.2         +119.0
+   ``ent_*``  ``u_bank1``  11    M6 43%, M4 31%, M2 14%, M5 6%, M3 6%  1 to 3     15         0             middle 1: 5, down 1: 7, middle W: 7, middle E: 5             +168.8         +122.4
+   ``ent_*``  ``u_bank2``  11    M6 39%, M4 38%, M2 10%, M3 8%, M5 5%  1 to 1     8          0             middle 2: 5, middle E: 6, center S: 7                        +149.4         +111.5
+   ``ent_*``  ``u_bank3``  11    M2 32%, M4 31%, M6 23%, M3 9%         1 to 3     12         0             middle 2: 5, middle E: 10, center S: 9                       +182.5         +110.5
+   =========  ===========  ====  ====================================  =========  =========  ============  ===========================================================  =============  ============
 
 The entry offset is ``ent_valid``, ``ent_seq`` (6) and ``ent_offset`` (4).
 It starts at the resolver's registers in the center column, and its worst
@@ -144,14 +144,14 @@ Write buses, bank to queue
 
 .. table:: Write buses, bank to queue
 
-   ========  ===========  ====  ======================================  =========  =========  ============  ========================  =============  ============
-   Bus       Instance     Bits  Layers                                  In series  Repeaters  Feedthroughs  Tracks at each cut        Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  ======================================  =========  =========  ============  ========================  =============  ============
-   ``wr_*``  ``u_bank0``  189   M4 36%, M5 20%, M3 16%, M2 13%, M6 13%  1 to 2     235        0             down 0: 193               +240.0         +81.0 (est.)
-   ``wr_*``  ``u_bank1``  189   M5 58%, M3 34%                          2 to 3     292        0             middle 1: 7, down 1: 189  +208.1         +90.4 (est.)
-   ``wr_*``  ``u_bank2``  189   M3 47%, M5 44%, M2 6%                   2 to 3     469        0             middle 2: 4, down 2: 189  +215.9         +93.9 (est.)
-   ``wr_*``  ``u_bank3``  189   M4 34%, M5 18%, M3 17%, M6 16%, M2 12%  2 to 2     276        0             down 3: 189               +235.1         +89.5 (est.)
-   ========  ===========  ====  ======================================  =========  =========  ============  ========================  =============  ============
+   ========  ===========  ====  ==============  =========  =========  ============  ========================  =============  ============
+   Bus       Instance     Bits  Layers          In series  Repeaters  Feedthroughs  Tracks at each cut        Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  ==============  =========  =========  ============  ========================  =============  ============
+   ``wr_*``  ``u_bank0``  189   M5 89%, M7 8%   0 to 1     10         0             down 0: 189               +263.2         +53.5 (est.)
+   ``wr_*``  ``u_bank1``  189   M5 81%, M3 14%  1 to 2     188        0             middle 1: 5, down 1: 189  +206.1         +62.7 (est.)
+   ``wr_*``  ``u_bank2``  189   M5 82%, M3 13%  1 to 3     193        0             middle 2: 6, down 2: 189  +286.9         +66.1 (est.)
+   ``wr_*``  ``u_bank3``  189   M5 92%, M7 8%   0 to 0     0          0             down 3: 189               +267.5         +49.7 (est.)
+   ========  ===========  ====  ==============  =========  =========  ============  ========================  =============  ============
 
 A write bus is ``wr_valid``, ``wr_rewrite``, ``wr_pending``, ``wr_seq`` (6),
 ``wr_epoch`` (4), ``wr_data`` (128) and ``wr_parity``, ``wr_start`` and
@@ -168,15 +168,15 @@ Redirect to the banks and the queue
 
 .. table:: Redirect to the banks and the queue
 
-   ==============  ===========  ====  ====================================  =========  =========  ============  ===================================================  =============  ============
-   Bus             Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                   Setup SS (ps)  Hold FF (ps)
-   ==============  ===========  ====  ====================================  =========  =========  ============  ===================================================  =============  ============
-   ``epoch_now``   ``u_bank0``  4     M6 40%, M4 24%, M2 20%, M3 8%, M5 5%  2 to 2     6          0             middle 1: 1, down 1: 1                               +190.1         +84.5
-   ``epoch_now``   ``u_bank1``  4     M6 40%, M4 24%, M2 20%, M3 8%, M5 5%  2 to 2     6          0             middle 1: 1, down 1: 1                               +199.6         +92.6
-   ``epoch_now``   ``u_bank2``  4     M6 37%, M4 34%, M2 19%, M3 5%         1 to 2     4          0             middle 2: 1, middle E: 1                             +110.6         +86.6
-   ``epoch_now``   ``u_bank3``  4     M6 34%, M4 31%, M2 24%, M3 5%         1 to 2     5          0             middle 2: 1, middle E: 1                             +112.7         +84.4
-   ``redirect_*``  ``u_queue``  12    M6 76%, M4 18%                        3 to 4     41         0             middle 0: 12, middle 1: 12, down 1: 1, middle W: 12  +20.3          +54.9
-   ==============  ===========  ====  ====================================  =========  =========  ============  ===================================================  =============  ============
+   ==============  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
+   Bus             Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                                Setup SS (ps)  Hold FF (ps)
+   ==============  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
+   ``epoch_now``   ``u_bank0``  4     M4 37%, M6 30%, M2 14%, M3 11%, M5 7%  1 to 1     2          0             middle 1: 1, down 1: 2                                            +170.4         +49.0
+   ``epoch_now``   ``u_bank1``  4     M4 37%, M6 30%, M2 14%, M3 11%, M5 7%  1 to 1     2          0             middle 1: 1, down 1: 2                                            +161.0         +55.9
+   ``epoch_now``   ``u_bank2``  4     M4 34%, M2 26%, M6 19%, M5 11%, M3 9%  1 to 1     2          0             middle 2: 1, middle E: 1, center S: 1                             +169.2         +57.1
+   ``epoch_now``   ``u_bank3``  4     M4 47%, M2 22%, M6 13%, M3 8%, M5 8%   1 to 2     4          0             middle 2: 1, middle E: 1, center S: 1                             +175.3         +48.5
+   ``redirect_*``  ``u_queue``  12    M6 69%, M4 25%                         3 to 4     36         0             middle 0: 12, middle 1: 12, down 1: 2, middle W: 12, middle E: 1  +40.6          +57.1
+   ==============  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
 
 A redirect reaches a bank as a new epoch (``epoch_now``) from the fetch
 capture of its thread. The queue takes ``redirect_valid`` (2) and
@@ -193,17 +193,17 @@ Credits, stalls and status
 
 .. table:: Credits, stalls and status
 
-   =================================  ===========  ====  ====================================  =========  =========  ============  ==================================================  =============  =============
-   Bus                                Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                  Setup SS (ps)  Hold FF (ps)
-   =================================  ===========  ====  ====================================  =========  =========  ============  ==================================================  =============  =============
-   ``stall`` group                    ``u_bank0``  6     M4 44%, M6 30%, M2 15%, M5 7%         0 to 3     5          0             middle 1: 2                                         +115.7         +91.2
-   ``stall`` group                    ``u_bank1``  6     M6 32%, M4 31%, M2 25%, M5 7%, M3 5%  0 to 2     3          0             middle 1: 2                                         +113.0         +88.7
-   ``stall`` group                    ``u_bank2``  6     M4 36%, M6 36%, M2 21%                3 to 7     15         0             middle 1: 1, middle 2: 4, middle W: 2, middle E: 2  +124.8         +70.1
-   ``stall`` group                    ``u_bank3``  6     M4 36%, M6 35%, M2 22%                3 to 7     16         0             middle 1: 1, middle 2: 4, middle W: 2, middle E: 2  +122.3         +81.4
-   ``credit_return``                  ``u_queue``  4     M4 64%, M6 19%, M5 8%, M2 7%          0 to 0     0          0             middle W: 2, middle E: 2                            +443.7         +81.1
-   ``level``, ``perr_*``, ``done_*``  ``u_queue``  29    M4 49%, M2 32%, M6 12%                1 to 3     39         0             middle W: 28, middle E: 2                           +533.8         +89.5
-   ``inj_*``                          ``u_queue``  6     M4 39%, M2 31%, M6 24%                3 to 4     17         0             middle 1: 2, middle W: 6, middle E: 6               +228.4 (est.)  +164.0 (est.)
-   =================================  ===========  ====  ====================================  =========  =========  ============  ==================================================  =============  =============
+   =================================  ===========  ====  =============================  =========  =========  ============  ==================================================  =============  =============
+   Bus                                Instance     Bits  Layers                         In series  Repeaters  Feedthroughs  Tracks at each cut                                  Setup SS (ps)  Hold FF (ps)
+   =================================  ===========  ====  =============================  =========  =========  ============  ==================================================  =============  =============
+   ``stall`` group                    ``u_bank0``  6     M6 57%, M4 28%, M2 8%, M5 6%   0 to 1     2          0             middle 1: 2                                         +174.2         +89.2
+   ``stall`` group                    ``u_bank1``  6     M4 51%, M6 28%, M2 13%, M5 5%  0 to 1     2          0             middle 1: 2                                         +180.5         +81.7
+   ``stall`` group                    ``u_bank2``  6     M4 39%, M6 36%, M2 20%         1 to 2     5          0             middle 1: 1, middle 2: 4, middle W: 2, middle E: 2  +225.1         +86.4
+   ``stall`` group                    ``u_bank3``  6     M4 45%, M6 35%, M2 15%         1 to 2     5          0             middle 1: 1, middle 2: 3, middle W: 2, middle E: 2  +219.9         +93.2
+   ``credit_return``                  ``u_queue``  4     M4 76%, M2 12%, M5 6%          0 to 0     0          0             middle W: 2, middle E: 2                            +449.2         +87.5
+   ``level``, ``perr_*``, ``done_*``  ``u_queue``  29    M4 44%, M6 25%, M2 23%, M5 5%  0 to 1     3          0             middle W: 27, middle E: 2                           +606.9         +55.0
+   ``inj_*``                          ``u_queue``  6     M2 52%, M4 41%                 1 to 2     7          0             middle 1: 2, middle W: 5, middle E: 1               +311.7 (est.)  +111.1 (est.)
+   =================================  ===========  ====  =============================  =========  =========  ============  ==================================================  =============  =============
 
 The ``stall`` group of a bank is ``stall``, ``stop``, ``rw_req``,
 ``tail_count`` (2) and ``mate_stall``, which is the ``stall`` output of the
@@ -228,22 +228,22 @@ free ones are those that no power strap or rail covers.
    ========  ============================================  ========  ======  =============  ====  =============
    Cut       Place                                         Layers    Tracks  Free of power  Used  Share of free
    ========  ============================================  ========  ======  =============  ====  =============
-   middle 0  middle channel under bank 0                   M2 M4 M6  621     562            84    15%
-   middle 1  middle channel under bank 1                   M2 M4 M6  621     564            312   55%
-   middle 2  middle channel under bank 2                   M2 M4 M6  621     564            201   36%
-   middle 3  middle channel under bank 3                   M2 M4 M6  621     562            17    3%
-   down 0    down through the middle channel under bank 0  M3 M5 M7  6209    5975           302   5%
-   down 1    down through the middle channel under bank 1  M3 M5 M7  6209    5975           752   13%
-   down 2    down through the middle channel under bank 2  M3 M5 M7  6209    5975           386   6%
-   down 3    down through the middle channel under bank 3  M3 M5 M7  6209    5975           192   3%
-   middle W  middle channel, west edge of the center       M2 M4 M6  621     564            271   48%
-   middle E  middle channel, east edge of the center       M2 M4 M6  621     564            293   52%
-   gap 0     mate gap of thread 0                          M3 M5 M7  136     118            0     0%
-   north 0   north strip over the mate gap of thread 0     M2 M4 M6  505     465            270   58%
-   gap 1     mate gap of thread 1                          M3 M5 M7  136     136            0     0%
-   north 1   north strip over the mate gap of thread 1     M2 M4 M6  505     465            269   58%
-   center S  center column, south edge                     M3 M5 M7  1875    1805           422   23%
-   center N  center column, north edge                     M3 M5 M7  1875    1805           754   42%
+   middle 0  middle channel under bank 0                   M2 M4 M6  621     564            76    13%
+   middle 1  middle channel under bank 1                   M2 M4 M6  621     564            300   53%
+   middle 2  middle channel under bank 2                   M2 M4 M6  621     564            219   39%
+   middle 3  middle channel under bank 3                   M2 M4 M6  621     564            18    3%
+   down 0    down through the middle channel under bank 0  M3 M5 M7  5376    5168           328   6%
+   down 1    down through the middle channel under bank 1  M3 M5 M7  5377    5169           651   13%
+   down 2    down through the middle channel under bank 2  M3 M5 M7  5376    5180           339   7%
+   down 3    down through the middle channel under bank 3  M3 M5 M7  5377    5181           204   4%
+   middle W  middle channel, west edge of the center       M2 M4 M6  621     564            295   52%
+   middle E  middle channel, east edge of the center       M2 M4 M6  621     564            314   56%
+   gap 0     mate gap of thread 0                          M3 M5 M7  136     136            0     0%
+   north 0   north strip over the mate gap of thread 0     M2 M4 M6  504     452            269   60%
+   gap 1     mate gap of thread 1                          M3 M5 M7  136     124            0     0%
+   north 1   north strip over the mate gap of thread 1     M2 M4 M6  504     452            251   56%
+   center S  center column, south edge                     M3 M5 M7  1875    1803           442   25%
+   center N  center column, north edge                     M3 M5 M7  1875    1803           745   41%
    ========  ============================================  ========  ======  =============  ====  =============
 
 The north strip over the mate gaps is the busiest cut, at 58% of its free

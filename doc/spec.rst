@@ -32,34 +32,44 @@ hardened once and placed four times from one netlist and one pin plan.
    * - Partition A, lane bank
      - ``ild_lane_bank``
      - ``u_bank0`` to ``u_bank3``
-     - 22,000 each
-     - 31,086 each
-     - 35,518 each
+     - 22,000 each, corrected to 28,000
+     - 24,397 each
+     - 27,913 each
    * - Partition B, queue
      - ``ild_queue``
      - ``u_queue``
-     - 20,000 and 16 macros
-     - 8,704 and 16 macros
-     - 13,611 and 16 macros
+     - 20,000 and 16 macros, corrected to 12,500
+     - 9,000 and 16 macros
+     - 12,371 and 16 macros
    * - Top
      - ``ild_top``
      -
-     - 12,000 of its own
+     - 12,000 of its own, corrected to 26,000
      - 18,010 of its own
-     - 34,174 of its own
+     - 25,541 of its own
 
 The plan took about 54,000 cells of unique logic and about 120,000 cells over
-all instances (four lane banks, the queue and the top). As synthesized, the
-unique logic is 57,800 cells and all instances hold 150,950, 26% over the
-plan. Placement adds the clock trees, scan, repair and hold buffers, so the
-placed and routed design holds 189,857 cells. Most of the difference is in
-the lane bank, whose tail and rewrite queues are eight entries deep so that
-they can never overflow (review row R17). ``PREFIXES_PER_PASS`` stays at 4,
-because at 2 the decode throughput falls under 32 bytes a cycle, and 2 would
-save only 2.3% of the cells (review row R18). The synthesized counts are
-those of the size report before scan, and the placed counts those of the full
-sign-off of each level (runs B13, Q9 and T4), with fill, decap and tap cells
-left out.
+all instances (four lane banks, the queue and the top). Release 1.2 holds
+124,598 cells over all instances as synthesized and 149,564 as placed and
+routed, 25% over the plan, with every lever of the area recovery taken
+(review rows A1 to A5). The planned size is corrected by level as follows.
+
+- Lane bank, 28,000. The tail queue keeps eight entries of 166 bits, because
+  no bound below 8 is proved for it, and ``PREFIXES_PER_PASS`` stays at 4 for
+  throughput (review rows A3 and R18). Layout adds 3,516 cells to the
+  synthesized 24,397, most of them setup repair (1,854) and hold buffers
+  (956).
+- Queue, 12,500. Its logic is less than planned, and layout adds its port
+  buffers (1,183) and hold buffers at the register files' write pins (1,157),
+  whose 50 ps hold time the abstract model gives at every corner.
+- Top, 26,000. Its own logic holds the fetch capture, the carry decoders and
+  the resolvers (18,010 cells), and layout adds 2,808 hold buffers, 2,054 of
+  them on the fetch inputs whose hold budget is 0 ps, 2,892 cells of setup
+  repair and 1,065 port buffers.
+
+Over all instances that is 150,500 cells. The counts are those of the release
+1.2 build (runs B21, Q27 and T27, ``make cell-breakdown``), with fill, decap
+and tap cells left out.
 
 The parameters are held in the package ``ild_pkg``, and no module is
 instantiated with a parameter override.
