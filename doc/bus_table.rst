@@ -11,9 +11,9 @@ the redirect from the west edge and returns credits and status to the
 dispatch and core registers in the middle channel.
 
 Every bus meets setup at SS and hold at FF in the ``func`` mode. The tightest
-are the redirect into the queue (+60.8 ps setup) and the chunk into
-``u_bank0`` (+44.4 ps hold). No partition has a feedthrough, and the busiest
-cut of a channel uses 59% of its free tracks.
+are the redirect into the queue (+40.6 ps setup) and the chunk into
+``u_bank2`` (+34.5 ps hold). No partition has a feedthrough, and the busiest
+cut of a channel uses 60% of its free tracks.
 
 How the figures are made
 ------------------------
@@ -31,9 +31,12 @@ You make the figures with two make targets, in this order:
   channels, all nets together, leaving out the tracks that power straps and
   rails cover.
 
-The figures below come from the release run V4 (commit ``7d95adb``, the record
-"Release 1.1 build, runs V3 and V4"), on the final layouts of the top, queue and lane bank,
-and the tables were written by ``make bus-tracks`` in that run. Flat timing
+The figures below come from the release 1.2 layouts of runs B21, Q27 and T27,
+which the release build V5 (commit ``966f231``, the record "Release 1.2
+build, run V5") rebuilt byte for byte, and the tables were written by
+``make bus-tracks`` on them and copied by ``make doc-figures``. The outline
+of release 1.2 is narrower by 51.84 um, so every bus to the center is
+shorter than in release 1.1. Flat timing
 counts the top's pins from the reference register that the top's own
 constraints choose, as its sign-off does. The setup column is the ``func`` run
 at SS and the hold column the ``func`` run at FF, in ps. A figure marked

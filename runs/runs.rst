@@ -702,6 +702,156 @@ in the last column.
      - 0
      - 48,947 (84%)
      - ``r_queue_hold_budgets.rst``
+   * - K1
+     - all
+     - cell breakdown of the release 1.1 build
+     - n/t
+     - n/t
+     - n/t
+     - n/r
+     - n/r
+     - 192,814 cells placed
+     - ``cell_breakdown_v11.rst``
+   * - S3
+     - ild_lane_bank
+     - synthesis, end codes and stores of 8 and 7
+     - n/t
+     - n/t
+     - n/t
+     - n/r
+     - n/r
+     - 3,517.2, 24,397 cells
+     - ``r_area_recovery.rst``
+   * - T25
+     - ild_top
+     - routed on B19 and Q20, noise cures off
+     - +22.3
+     - 0
+     - +11.4
+     - n/c
+     - 0
+     - 28,102 cells
+     - ``r_area_recovery.rst``
+   * - C1
+     - ild_top
+     - routed on SLVT partition trees
+     - -47.1
+     - n/c
+     - +12.1
+     - n/c
+     - 0
+     - 3,967 hold buffers
+     - ``r_clock_insertion.rst``
+   * - C2
+     - ild_top
+     - routed, SLVT trees at every level
+     - -3.4
+     - n/c
+     - +12.1
+     - n/c
+     - 0
+     - 3,399 hold buffers
+     - ``r_clock_insertion.rst``
+   * - Q23
+     - ild_queue
+     - routed, banks of 83.70 um, release 1.1 budgets
+     - n/c
+     - n/c
+     - n/c
+     - 856
+     - 917
+     - n/c
+     - ``r_area_recovery.rst``
+   * - Q24
+     - ild_queue
+     - routed, banks 89.964 um wide
+     - n/c
+     - n/c
+     - n/c
+     - 7
+     - 0
+     - n/c
+     - ``r_area_recovery.rst``
+   * - Q25
+     - ild_queue
+     - routed, banks of 83.70 um, raised hold budgets
+     - n/c
+     - n/c
+     - n/c
+     - 105
+     - 0
+     - n/c
+     - ``r_area_recovery.rst``
+   * - Q26
+     - ild_queue
+     - routed, banks 86.94 um wide
+     - n/c
+     - n/c
+     - n/c
+     - 361
+     - 86
+     - n/c
+     - ``r_area_recovery.rst``
+   * - C3
+     - ild_top
+     - routed, queue clock pin trimmed
+     - n/c
+     - n/c
+     - n/c
+     - n/c
+     - 0
+     - 3,805 hold buffers
+     - ``r_clock_retrim.rst``
+   * - C4
+     - ild_top
+     - routed, bank clock pins trimmed
+     - n/c
+     - n/c
+     - n/c
+     - n/c
+     - 0
+     - 3,109 hold buffers
+     - ``r_clock_retrim.rst``
+   * - B21
+     - ild_lane_bank
+     - routed, release 1.2
+     - +21.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 4,201.1 (61.8% placed)
+     - ``r_release_4.rst``
+   * - Q27
+     - ild_queue
+     - routed, release 1.2 (run C5)
+     - +21.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,689.7 (55.9% placed)
+     - ``r_release_4.rst``
+   * - T27
+     - ild_top
+     - routed, release 1.2 (run C5)
+     - +30.8
+     - 0
+     - +10.3
+     - 75
+     - 0
+     - 3,452.0, 2,808 hold buffers
+     - ``r_release_4.rst``
+   * - V5
+     - all
+     - release 1.2 build of commit ``966f231``
+     - +21.3 (flat)
+     - 0
+     - +10.3 (flat)
+     - n/c
+     - 0
+     - 149,564 cells placed
+     - ``r_release_4.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -724,4 +874,9 @@ arrivals of run V4, and rebuild the top on each queue. Rebuilt with four
 threads on the release budgets, the queue and the top gave runs Q20 and T22
 byte for byte. Runs C3 to C5 trim the partitions' clock pins after the
 top's clock balance on the global routes and set three queue budgets from the
-release 1.2 top (``r_clock_retrim.rst``).
+release 1.2 top (``r_clock_retrim.rst``). Run K1 counts the cells of release 1.1 by
+cause. Runs S3 to Q26 try the levers of release 1.2's area recovery one at a
+time: the lane bank's RTL, the top's repair settings, SLVT clock trees and the
+outline (``r_area_recovery.rst``). Runs B21, Q27 and T27 are the release 1.2
+layouts, and run V5 is the release build of release 1.2, which rebuilt them
+byte for byte.
