@@ -19,8 +19,9 @@ level, not from the clock pin. The constraint files take that reference from
 the sign-off procedure ``at_mean_arrival``, which names the register whose
 clock arrives nearest the mean. The timer then counts a setup budget from that
 register's late arrival and a hold budget from its early arrival, both with the
-5% derate. In the queue at FF the reference is ``u_out.or_q[278]``, with an
-early arrival of 90.8 ps and a late arrival of 107.9 ps. In synthesis the
+5% derate. In the queue at FF the reference is the read clock pin of the
+register file ``u_set_t0_odd.u_macro2``, with an early arrival of 73.8 ps and
+a late arrival of 85.2 ps. In synthesis the
 estimate of the tree depth is set to zero for the same reason.
 
 In functional mode the core clock period is 1111 ps and the setup uncertainty
@@ -71,13 +72,14 @@ setup budgets of most inputs. The inner banks (``u_bank1`` and ``u_bank2``)
 set the budget of the chunk data. Each derivation below gives both, outer
 first.
 
-The figures in the derivations come from ``make port-timing`` on the layouts
-of run V2 (runs B19, Q17 and T15), the first build of release 1.1, whose top
-was repaired on the partitions' real views. The generated tables in the
-section Budgets against flat timing come from ``make budget-table`` on the
-release build V4 (runs B19, Q20 and T22), whose top is repaired against the
-budgets, with the top's pins counted from the top's own reference. Times are
-in ps from the partition's reference register.
+The figures in the derivations and the generated tables in the section
+Budgets against flat timing come from ``make port-timing`` and
+``make budget-table`` on the layouts of release 1.2, runs B21 (lane bank), Q27
+(queue) and T27 (top), built by the release build V5. The top is repaired
+against the budgets, and its pins are counted from the top's own reference.
+Each derivation follows the bit with the least margin of its group. Figures
+of release 1.1 are kept where they explain a budget, and name their run.
+Times are in ps from the partition's reference register.
 
 Lane bank
 ---------
@@ -175,7 +177,7 @@ or pin at the top. The needed budget is not exactly P + C, because the two
 sessions count the clock and the driver differently. The bank alone adds the
 driver's delay and counts from its reference register, while flat timing
 follows the whole launch and capture clock paths with their derates. On the
-bank's inputs the needed budget lies between 14 ps below and 43 ps above
+bank's inputs the needed budget lies between 17 ps below and 45 ps above
 P + C. The difference was not broken down further.
 
 .. list-table:: Setup at SS, ``func`` mode, outer and inner banks
@@ -188,131 +190,136 @@ P + C. The difference was not broken down further.
      - Budget
      - Left
    * - Reset
-     - 19, 24
-     - 314 (10), 212 (6)
-     - 336, 240
+     - 39, 47
+     - 233 (6), 129 (4)
+     - 286, 189
      - 400
-     - +64.4, +160.5
+     - +114.2, +210.7
    * - Sequence
-     - 47, 50
-     - 436 (9), 339 (7)
-     - 493, 432
+     - 73, 33
+     - 319 (6), 320 (6)
+     - 415, 398
      - 580
-     - +87.1, +147.8
+     - +164.8, +181.5
    * - Look-ahead
-     - 76, 72
-     - 464 (10), 335 (7)
-     - 555, 422
+     - 54, 53
+     - 374 (7), 376 (8)
+     - 445, 447
      - 560
-     - +4.9, +138.5
+     - +115.2, +112.7
    * - Chunk
-     - 54, 45
-     - 73 (2), 326 (7)
-     - 140, 389
+     - 26, 64
+     - 213 (4), 204 (3)
+     - 258, 286
      - 450
-     - +309.7, +61.0
+     - +191.9, +164.3
    * - Epoch
-     - 39, 18
-     - 131 (4), 147 (4)
-     - 179, 177
+     - 58, 66
+     - 94 (2), 94 (2)
+     - 174, 183
      - 300
-     - +120.6, +123.0
+     - +126.0, +116.6
    * - Dispatch
-     - 84, 81
-     - 523 (14), 385 (12)
-     - 605, 464
+     - 46, 96
+     - 515 (9), 339 (8)
+     - 582, 439
      - 800
-     - +194.9, +336.1
+     - +218.2, +361.1
    * - Mate stall
-     - 99, 91
-     - 53 (2), 49 (2)
-     - 152, 142
+     - 78, 94
+     - 64 (2), 64 (2)
+     - 140, 155
      - 350
-     - +197.5, +208.2
+     - +209.6, +195.1
    * - Entry
-     - 42, 32
-     - 584 (12), 575 (13)
-     - 612, 616
+     - 47, 78
+     - 525 (12), 519 (10)
+     - 578, 607
      - 730
-     - +117.5, +113.8
+     - +151.6, +122.8
    * - Exit map
-     - 194, 210
-     - 675 (17), 641 (19)
-     - 729, 718
+     - 201, 186
+     - 636 (15), 648 (16)
+     - 714, 704
      - 820
-     - +90.7, +101.7
+     - +105.5, +115.9
    * - Registered
-     - 151, 151
-     - 746 (21), 778 (22)
-     - 786, 824
+     - 154, 105
+     - 659 (14), 656 (19)
+     - 727, 723
      - 850
-     - +63.9, +26.2
+     - +123.2, +126.9
    * - Scan in
-     - 73, 68
-     - 47 (1), 47 (1)
-     - 117, 113
+     - 72, 80
+     - 64 (1), 46 (1)
+     - 119, 114
      - 250
-     - +133.0, +136.5
+     - +131.4, +135.9
    * - Scan out
-     - 165, 167
-     - 71 (2), 101 (3)
-     - 208, 248
+     - 140, 136
+     - 71 (2), 119 (3)
+     - 202, 247
      - 320
-     - +112.2, +72.1
+     - +118.0, +73.1
 
 The sequence and epoch bits of a thread come from one set of registers that
 feeds both banks of the thread, the carry decoder and the resolver through a
-single buffer tree. On the inner banks they set the group's figure.
-``in_epoch[2]`` of ``u_bank2`` leaves its register at 50 ps and passes seven
-cells (338 ps), and those banks need 432 ps. The look-ahead bytes
+single buffer tree. On the inner banks the epoch bits set the group's figure.
+``in_epoch[2]`` of ``u_bank2`` leaves its register at 33 ps and passes six
+cells (320 ps), and those banks need 398 ps. On the outer banks the sequence
+bits set it. ``in_seq[4]`` of ``u_bank3`` leaves ``head_row[3]`` of the
+thread's capture FIFO at 73 ps and passes six cells (319 ps), so the outer
+banks need 415 ps and 580 ps leaves 164.8 ps. The look-ahead bytes
 (``la_data``) are the mate's head bytes and share the budget of the sequence
-bits. On the outer banks they set the group's figure. ``la_data[104]`` of
-``u_bank0`` leaves ``head_data[232]`` of the thread's capture FIFO at 47 ps and
-passes nine cells (436 ps), so the outer banks need 493 ps and 580 ps leaves
-87.1 ps. ``la_valid`` of ``u_bank3`` leaves the FIFO's count register at
-76 ps and passes ten cells (464 ps). The outer banks need 555 ps, so the
-look-ahead budget of 560 ps leaves 4.9 ps.
+bits with less need. ``la_valid`` of ``u_bank2`` leaves the FIFO's
+``head_chunk_valid[1]`` register at 53 ps and passes eight cells (376 ps).
+The banks need 447 ps at most, so the look-ahead budget of 560 ps leaves
+112.7 ps. In run V2 the outer banks needed 555 ps here and kept 4.9 ps.
 
-The chunk data of the outer banks drops straight into the north edge through
-two cells and needs 140 ps. The inner banks need more. ``in_data[104]`` of
-``u_bank1`` leaves the same ``head_data[232]`` at 45 ps and passes seven cells
-(326 ps) to its pin. The cause of the longer route was not traced. The inner
-banks need 389 ps, so the chunk budget of 450 ps is set by them and leaves
-61.0 ps.
+The chunk data drops into the bank's north edge. ``in_data[127]`` of
+``u_bank0`` leaves ``head_data[127]`` at 26 ps and passes four cells (213 ps),
+and the outer banks need 258 ps. ``in_data[83]`` of ``u_bank2`` leaves
+``head_data[83]`` at 64 ps and passes three cells (204 ps), and the inner
+banks need 286 ps. The chunk budget of 450 ps was set by the inner banks of
+run V2, which needed 389 ps. It now leaves 164.3 ps.
 
-The reset comes from the synchronizer in the center column, 19 ps after the
-reference, and runs through ten cells to ``u_bank0``, 314 ps. The outer banks
-need 336 ps, so the budget of 400 ps leaves 64.4 ps there, and the inner banks
-keep 160.5 ps. ``epoch_now`` passes four cells and needs 179 ps, and its
-budget of 300 ps keeps 120.6 ps.
+The reset comes from the synchronizer in the center column, 39 ps after the
+reference, and runs through six cells to ``u_bank3``, 233 ps. The outer banks
+need 286 ps, so the budget of 400 ps leaves 114.2 ps there, and the inner
+banks keep 210.7 ps. ``epoch_now`` passes two cells and needs 183 ps at most,
+and its budget of 300 ps keeps 116.6 ps.
 
 The scan ports have no functional data. The top's own scan inputs take 100 ps
 of the cycle, and the route from the east-edge pins through one cell brings
-the bank's needed ``scan_in`` budget to 117 ps. A scan output must reach the
+the bank's needed ``scan_in`` budget to 119 ps. A scan output must reach the
 top pin 100 ps before the top's capture as well, so its outside share is the
-route and those 100 ps, 208 ps from the outer banks and 248 ps from the inner
-ones. The budgets of 250 and 320 ps leave 133.0 and 72.1 ps.
+route and those 100 ps, 202 ps from the outer banks and 247 ps from the inner
+ones. The budgets of 250 and 320 ps leave 131.4 and 73.1 ps.
 
-The registered outputs of the inner banks keep 26.2 ps. ``stop`` of
-``u_bank2`` passes 22 cells on its way to the capture FIFO head of its thread.
-The dispatch, the mate stall, the entry offsets and the exit maps keep 90.7 ps
-or more over what the top needs.
+The registered outputs keep 123.2 ps or more. ``stop`` of ``u_bank0`` passes
+14 cells on its way to the capture FIFO head of its thread, and
+``wr_epoch[3]`` of ``u_bank1`` passes 19 cells to the queue's write level
+register. The dispatch, the mate stall and the entry inputs keep 122.8 ps or
+more over what the top needs.
 
 The resolver round trip is the one path that crosses the top twice in a cycle.
-The exit map leaves the outer bank's driver at 194 ps, and the middle channel
-and the carry decoder take 675 ps through 17 cells to the decoder's register,
-an outside delay of 729 ps against the output budget of 820 ps. The entry
-offset leaves the resolver at 32 to 42 ps and takes up to 584 ps through 12
-to 13 cells back to the bank's pin, so the banks need 616 ps at most against
-730 ps.
+The exit map leaves the driver of ``u_bank3`` at 201 ps, and the middle
+channel and the carry decoder take 636 ps through 15 cells to the decoder's
+register, an outside delay of 714 ps against the output budget of 820 ps.
+This is the least setup margin of the bank, 105.5 ps. The entry inputs leave
+the resolver's sequence registers at 47 to 79 ps and take up to 525 ps
+through 9 to 12 cells back to the bank's pin, so the banks need 607 ps at
+most against 730 ps.
 
-Every bank hold budget keeps a margin of 0 ps or more, and the least are at FF.
-They are those of the outer banks' chunk inputs (+17.8 ps), the inner banks'
-registered outputs (+18.4 ps) and ``scan_out`` (+21.0 ps). At SS every bank
-hold margin is 44.0 ps or more. ``scan_in`` keeps 39.7 ps at FF and 44.0 ps
-at SS at its budget of -55 ps, and the top delivers it up to 14 ps before the
-reference at FF and 9 ps before it at SS. The section Budgets against flat
-timing gives every hold margin.
+Every bank hold budget keeps a margin of 0 ps or more. At FF the least are
+those of the registered outputs (+11.1 ps on the inner banks, +11.2 ps on
+the outer ones) and the chunk inputs (+13.4 ps and +13.6 ps), whose parity
+bits reach the bank through a single cell. At SS every bank hold margin is
+39.2 ps or more, except at ``scan_in``. The top delivers ``scan_in`` of the
+outer banks up to 16 ps before the reference at FF and 13 ps before it at
+SS, and at its budget of -55 ps it keeps 35.1 ps at FF and 21.3 ps at SS
+there. The inner banks keep 45.7 ps and 38.4 ps. The section Budgets against
+flat timing gives every hold margin.
 
 Queue
 -----
@@ -398,92 +405,94 @@ Queue
      - Budget
      - Left
    * - Reset
-     - 2
-     - 40 (2)
-     - 168
+     - 67
+     - 26 (1)
+     - 177
      - 250
-     - +82.0
+     - +73.0
    * - Bank write
-     - 51
-     - 215 (5)
-     - 284
+     - 116
+     - 124 (3)
+     - 246
      - 400
-     - +116.4
+     - +153.7
    * - Injection
-     - 35
-     - 232 (5)
-     - 278
+     - 119
+     - 96 (2)
+     - 231
      - 400
-     - +122.3
+     - +168.9
    * - Redirect valid
-     - 546
-     - 102 (4)
-     - 670
-     - 710
-     - +40.0
+     - 603
+     - 82 (3)
+     - 700
+     - 720
+     - +20.0
    * - Redirect offset
-     - 545
-     - 202 (5)
-     - 770
+     - 604
+     - 150 (4)
+     - 774
      - 830
-     - +60.2
+     - +56.3
    * - Decode ready
-     - 514
-     - 36 (1)
-     - 576
+     - 574
+     - 27 (1)
+     - 614
      - 650
-     - +74.2
+     - +35.9
    * - Window
-     - 222
-     - 196 (5)
-     - 465
+     - 267
+     - 193 (4)
+     - 444
      - 480
-     - +15.2
+     - +36.4
    * - Status
-     - 147
-     - 513 (15)
-     - 585
+     - 148
+     - 420 (12)
+     - 455
      - 850
-     - +265.2
+     - +394.9
    * - Scan in
-     - 44
-     - 166 (4)
-     - 171
+     - 100
+     - 52 (1)
+     - 151
      - 250
-     - +78.9
+     - +98.7
    * - Scan out
-     - 270
-     - 172 (4)
-     - 327
+     - 272
+     - 59 (1)
+     - 168
      - 380
-     - +53.1
+     - +212.0
 
-The needed budget of the queue's inputs lies between 39 ps below and 26 ps
+The needed budget of the queue's inputs lies between 1 ps below and 20 ps
 above P + C, for the reasons given for the bank. The reset is the exception,
-126 ps above, because its worst path runs on through the reset gate to the
+84 ps above, because its worst path runs on through the reset gate to the
 decode window outputs.
 
 The redirect and ``dec_ready`` start at top pins, so their producer share is
 the top's own input budget, counted from the top's reference and moved to the
-queue's (600 ps becomes 545 to 546 ps, and 560 ps becomes 514 ps).
-``redirect_valid`` passes four cells and needs 670 ps, so 710 ps leaves
-40.0 ps. The offset bits pass five cells and need 770 ps, and 830 ps leaves
-60.2 ps. ``dec_ready`` passes its port buffer alone and needs 576 ps against
+queue's (600 ps becomes 603 to 604 ps, and 560 ps becomes 574 ps).
+``redirect_valid`` passes three cells and needs 700 ps, so 720 ps leaves
+20.0 ps. The section Queue budgets of release 1.2 gives the cause of the
+720 ps. The offset bits pass four cells and need 774 ps, and 830 ps leaves
+56.3 ps. ``dec_ready`` passes its port buffer alone and needs 614 ps against
 650 ps.
 
 The decode window leaves the queue through the reset gate, so ``rst_n``
 reaches the window outputs without a register. That path keeps
 1081 - 250 - 480 = 351 ps inside the queue. The window's outside share is the
-route to the south-edge pins (196 ps through five cells) and the top's output
-budget of 420 ps, which counts from the top's reference, and it needs 465 ps
+route to the south-edge pins (193 ps through four cells) and the top's output
+budget of 420 ps, which counts from the top's reference, and it needs 444 ps
 of the 480 ps.
 
-The queue's scan inputs come from the top's east-edge pins at 44 ps and need
-166 ps of route through four cells. The scan outputs reach the queue's pins at
-270 ps and take 172 ps through four cells to the top's pins, before the top's
-own 100 ps. The scan input budget of 250 ps leaves 78.9 ps. The scan output
-needs 327 ps, so its budget is 380 ps, which leaves 53 ps for a rebuilt top.
-The queue keeps 288 ps at its scan outputs with that budget (run Q20).
+The queue's scan inputs come from the top's east-edge pins at 100 ps and need
+52 ps of route through one cell. The scan outputs reach the queue's pins at
+272 ps and take 59 ps through one cell to the top's pins, before the top's
+own 100 ps. The scan input budget of 250 ps leaves 98.7 ps. The scan output
+budget of 380 ps was set when the top of run V2 needed 327 ps, through four
+cells. The top of release 1.2 needs 168 ps, so the budget leaves 212.0 ps,
+and the queue alone keeps 400.6 ps at its scan outputs with it (run Q27).
 
 In run V2 the top delivered ``dec_ready`` 34 ps before the reference at SS,
 14 ps before its budget of -20 ps at the time. The section How the top keeps
@@ -517,7 +526,7 @@ budget of 0 ps the queue alone must assume that a write input changes right
 after the clock. In release 1.1 the queue's layout therefore placed 2,832 hold
 buffers, 1,851 of them on paths from the bank write ports (run V4). The
 register files' clock cannot take that delay instead, because the bank write
-ports keep only 34.5 ps of setup slack at SS.
+ports keep only 32.0 ps of setup slack at SS in the queue alone (run Q27).
 
 The top never delivers an input that early. Every input of the queue starts
 at a register of the top or the banks, or at a top pin with a hold budget of
@@ -623,9 +632,10 @@ keeps every budget (run T24). The record Queue hold budgets from flat timing
 gives the figures, and the top's setup miss that is still open.
 
 The write ports of all four banks take one budget, which is set by the outer
-bank ``u_bank3``, whose ``bank_wr_start[48]``
-leaves its register 38 ps after the queue's reference and passes two cells
-(24 ps). The inner banks deliver 12 to 16 ps later. The write registers of
+bank ``u_bank3``. In the release 1.2 layouts its ``bank_wr_epoch[15]`` leaves
+its register 51 ps after the queue's reference and passes two cells (18 ps),
+and it arrives at 62 ps at FF, a hold margin of 19.9 ps. ``u_bank0`` delivers
+its write ports 10 ps later and the inner banks 19 ps later. The write registers of
 the banks launch on the lane banks' clock, which the top's tree balances to
 the queue's, so the arrival moves with that balance. If you rebuild the top
 and its tree moves the banks' clock earlier than the queue's, check the
@@ -641,18 +651,19 @@ are written without the outside driver, so a view timed alone sees its inputs
 earlier than the partition's own sign-off does.
 
 Timed alone with a minimum input delay of 0 ps from the reference register,
-every input of both views meets hold at FF and at SS on the layouts of
-release 1.1 (``make view-hold-LEVEL-FF`` and ``-SS``, run V4). The least is
+every input of both views met hold at FF and at SS on the layouts of
+release 1.1 (``make view-hold-LEVEL-FF`` and ``-SS``, run V4). The least was
 the queue's ``scan_in`` at FF (+8.0 ps), and on the lane bank's view the
-entry inputs at FF (+10.7 ps). In release 1.0 the queue's fast view missed
+entry inputs at FF (+10.7 ps). These checks were not run on the views of
+release 1.2. In release 1.0 the queue's fast view missed
 hold at ``scan_in`` by 8.6 ps at 0 ps, and this section gave minimum input
-delays to time it against. The queue now meets its hold budget of -10 ps at
-``scan_in`` with its driver, and the view meets 0 ps without it.
+delays to time it against. The queue meets its hold budget of -10 ps at
+``scan_in`` with its driver, and the view of run V4 met 0 ps without it.
 
 The top never delivers an input at the reference. The table gives the
 earliest arrival at each queue input group, counted like a hold budget (the
-budget table's arrivals, run V4), beside the worst hold of the view alone at
-0 ps.
+budget table's arrivals on the release 1.2 layouts), beside the worst hold of
+the view of run V4 alone at 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -660,50 +671,50 @@ budget table's arrivals, run V4), beside the worst hold of the view alone at
    * - Port group
      - Driven at the top by
      - Earliest arrival, FF
-     - Fast view hold
+     - Fast view hold, run V4
      - Earliest arrival, SS
-     - Slow view hold
+     - Slow view hold, run V4
    * - ``rst_n``
      - Reset synchronizer in the center column
-     - 47
+     - 50
      - +22.5
-     - 84
+     - 73
      - +40.2
    * - ``bank_wr_*``
      - Write registers of the bank above
-     - 54
+     - 62
      - +17.7
-     - 107
+     - 102
      - +58.2
    * - ``inj_*``
      - Synchronizers in the center column
-     - 71
+     - 75
      - +87.7
-     - 140
+     - 151
      - +247.4
    * - ``redirect_valid``
      - West-edge pins, port buffers and repeaters
-     - 30
+     - 36
      - +24.5
-     - 34
+     - 49
      - +47.3
    * - ``redirect_offset``
      - West-edge pins, port buffers and repeaters
-     - 51
+     - 50
      - +13.5
-     - 79
+     - 72
      - +41.5
    * - ``dec_ready``
      - South-edge pin and its port buffer
-     - 7
+     - 14
      - +36.1
-     - 16
+     - 19
      - +71.3
    * - ``scan_in``
      - East-edge pins, port buffers and repeaters
-     - 26
+     - 19
      - +8.0
-     - 52
+     - 32
      - +21.1
 
 Times are in ps from the queue's reference register. If you time the views
@@ -1067,8 +1078,8 @@ hold budgets derives for the queue's inputs. A port
 wired straight to a top pin (the scan ports of both partitions, and the
 redirect and ``dec_ready`` of the queue) follows the top's own 2000 ps share
 and the route from the pin, so its budget is 2250 ps. The route needs 14 to
-227 ps, as the table below shows. The budget leaves 23.1 ps at the queue's
-``scan_out`` and 80.2 ps or more at every other port.
+174 ps, as the table below shows. The budget leaves 76.3 ps or more at every
+such port, the least at the queue's ``redirect_offset``.
 
 .. list-table:: Setup at SS, ``shift`` mode, ports wired to top pins
    :header-rows: 1
@@ -1080,47 +1091,47 @@ and the route from the pin, so its budget is 2250 ps. The route needs 14 to
      - Budget
      - Left
    * - Bank ``scan_in``, outer and inner
-     - 1973, 1968
-     - 47 (1), 47 (1)
-     - 2017, 2014
+     - 1972, 1980
+     - 64 (1), 46 (1)
+     - 2019, 2014
      - 2250
-     - +233.0, +236.5
+     - +231.4, +235.9
    * - Bank ``scan_out``, outer and inner
-     - 165, 167
-     - 71 (2), 101 (3)
-     - 2108, 2148
+     - 140, 136
+     - 71 (2), 119 (3)
+     - 2102, 2147
      - 2250
-     - +142.2, +102.1
+     - +148.0, +103.1
    * - Queue ``redirect_valid``
-     - 1946
-     - 102 (4)
-     - 2070
+     - 2003
+     - 82 (3)
+     - 2100
      - 2250
-     - +180.0
+     - +150.0
    * - Queue ``redirect_offset``
-     - 1945
-     - 202 (5)
-     - 2170
+     - 2004
+     - 150 (4)
+     - 2174
      - 2250
-     - +80.2
+     - +76.3
    * - Queue ``dec_ready``
-     - 1954
-     - 36 (1)
-     - 2016
+     - 2014
+     - 27 (1)
+     - 2054
      - 2250
-     - +234.2
+     - +195.9
    * - Queue ``scan_in``
-     - 1944
-     - 166 (4)
-     - 2071
+     - 2000
+     - 52 (1)
+     - 2051
      - 2250
-     - +178.9
+     - +198.7
    * - Queue ``scan_out``
-     - 270
-     - 172 (4)
-     - 2227
+     - 272
+     - 59 (1)
+     - 2068
      - 2250
-     - +23.1
+     - +182.0
 
-Every other port between the partitions needs at most 824 ps in this mode, as
-in the ``func`` mode, and keeps 1176.2 ps or more of its 2000 ps.
+Every other port between the partitions needs at most 727 ps in this mode, as
+in the ``func`` mode, and keeps 1273.2 ps or more of its 2000 ps.
