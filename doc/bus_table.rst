@@ -76,11 +76,12 @@ Fetch chunks into the banks
 
 A chunk is ``in_valid``, ``in_seq`` (6), ``in_epoch`` (4), ``in_data`` (128)
 and ``in_parity`` (16). The data bits drop from the fetch capture straight
-into the bank's north edge, with one repeater or none. The sequence and epoch
-bits come from registers that also feed both banks of the thread and the
-carry decoder and resolver in the center column, through one buffer tree. Their
-worst bits pass up to nine repeaters, and the tree accounts for the few wires
-of the bus that cross the middle channel and the center column.
+into the bank's north edge, and 486 of the 512 data bits of the four banks
+pass one repeater or none. The sequence and epoch bits come from registers
+that also feed both banks of the thread and the carry decoder and resolver in
+the center column, through one buffer tree. Their worst bits pass up to six repeaters, and the tree accounts
+for the few wires of the bus that cross the middle channel and the center
+column.
 
 Look-ahead bytes from the mate slot
 -----------------------------------
@@ -100,8 +101,9 @@ The look-ahead bytes of a bank are the first 112 bits of its mate's chunk,
 taken from the capture FIFO head of the thread, with ``la_valid``, ``la_seq``
 (6) and ``la_epoch`` (4). They cross the north strip over the gap between the
 mates (cuts north 0 and north 1), where the two look-ahead buses of a thread
-take 234 of the 270 tracks in use for thread 0 and 228 of the 269 for
-thread 1. They carry the most repeaters of any bus, about four to a bit.
+take 236 of the 269 tracks in use for thread 0 and 222 of the 251 for
+thread 1. They carry the most repeaters of any bus, 160 to 217 a bank, or
+about three for every two bits.
 
 Exit maps, bank to resolver
 ---------------------------
@@ -120,9 +122,10 @@ Exit maps, bank to resolver
 The exit map is ``map_valid``, ``map_seq`` (6), ``map_epoch`` (4) and
 ``map_exit`` (80). It runs from the bank's south edge along the middle
 channel, mostly on M4, then M2 and M6, to the carry decoder and resolver of
-its thread in the center column. The outer banks' maps are the longest, 8.3
-mm of wire each, against 6.3 and 6.2 mm for the inner banks. The worst setup
-paths end at ``entry_valid[0]`` of each thread's carry decoder.
+its thread in the center column. The outer banks' maps are the longest, 7.3
+and 7.2 mm of wire, against 5.3 and 5.4 mm for the inner banks. The worst
+setup paths of thread 0 end at ``carry_open`` of its resolver, and those of
+thread 1 at ``entry_valid[0]`` of its carry decoder.
 
 Entry offsets, resolver to bank
 -------------------------------
@@ -140,7 +143,7 @@ Entry offsets, resolver to bank
 
 The entry offset is ``ent_valid``, ``ent_seq`` (6) and ``ent_offset`` (4).
 It starts at the resolver's registers in the center column, and its worst
-setup path meets by 136.9 ps (``u_bank0``).
+setup path meets by 149.4 ps (``u_bank2``).
 
 Write buses, bank to queue
 --------------------------
@@ -159,12 +162,13 @@ Write buses, bank to queue
 A write bus is ``wr_valid``, ``wr_rewrite``, ``wr_pending``, ``wr_seq`` (6),
 ``wr_epoch`` (4), ``wr_data`` (128) and ``wr_parity``, ``wr_start`` and
 ``wr_end`` (16 each). Every bit crosses the middle channel under its own bank,
-on 189 to 193 tracks. The inner banks' buses drop straight down on M5 and M3,
-2.1 and 2.2 mm of wire. The queue starts 64 um in from each end of the row of banks,
-so about half of an outer bank's write pins lie beyond its end. The outer
-banks' buses therefore run 5.1 and 5.2 mm, more than half of it on the
-horizontal layers of the middle channel. The worst hold path of every write
-bus ends at a register file pin, so the hold figures are estimates.
+on 189 tracks, one a bit. The queue starts 38.136 um in from each end of the
+row of banks, and every write pin of an outer bank lies 3.8 um or more inside
+that end, so every bus drops straight down, mostly on M5. The outer banks'
+buses take 1.9 mm of wire each, with 10 repeaters for ``u_bank0`` and none for
+``u_bank3``, and the inner banks' buses 2.0 mm each, with about one repeater a
+bit. Unlike release 1.1, no outer bank's bus runs along the middle channel. The worst hold path of every
+write bus ends at a register file pin, so the hold figures are estimates.
 
 Redirect to the banks and the queue
 -----------------------------------
@@ -184,12 +188,12 @@ Redirect to the banks and the queue
 A redirect reaches a bank as a new epoch (``epoch_now``) from the fetch
 capture of its thread. The queue takes ``redirect_valid`` (2) and
 ``redirect_offset`` (10) straight from the top pins on the west edge, along
-the west half of the middle channel, mostly on M6. Its worst path,
-``redirect_valid[0]`` to the queue's output registers at +20.3 ps, is the
-tightest of every bus in these tables, and the top's sign-off, on the queue's
-view, reads its own worst path there too (+15.7 ps). Tighter paths lie inside
-the lane banks, where the flat run finds its worst path (+9.7 ps, alike in
-all four).
+the west half of the middle channel, mostly on M6. Its worst path, from
+``redirect_valid[0]`` to ``u_read.outstanding_q[0]`` of the queue at +40.6
+ps, is the tightest setup of every bus in these tables, and the top's
+sign-off, on the queue's view, reads its own worst path there too (+30.8 ps).
+Tighter paths lie inside the lane banks, where the flat run finds its worst
+path (+21.3 ps, alike in all four).
 
 Credits, stalls and status
 --------------------------
@@ -249,15 +253,18 @@ free ones are those that no power strap or rail covers.
    center N  center column, north edge                     M3 M5 M7  1875    1803           745   41%
    ========  ============================================  ========  ======  =============  ====  =============
 
-The north strip over the mate gaps is the busiest cut, at 58% of its free
-tracks over either gap. The specification (section Channel tracks) expected
-the 246 look-ahead wires of a thread there on 384 usable tracks. The router
-uses 270 and 269 tracks, 234 and 228 of them for the look-ahead buses, out of
-465 free. The middle channel is busiest under bank 1 and at the edges of the
-center column, where the exit maps, entry offsets, redirect and status meet,
-at 48 to 55%. The specification planned 315 signals on 480 usable tracks west
-of the center. The router uses 271 tracks at the west edge of the center
-column and 312 under bank 1, the local wiring of the channel's own cells
-included, out of 564 free. The mate gaps carry no signal
-wire. The top routes over the banks on M7 alone, 284 um per bank for each
-chunk and look-ahead bus.
+The north strip over the mate gap of thread 0 is the busiest cut, at 60% of
+its free tracks, and over the gap of thread 1 it is at 56%. The specification
+(section Channel tracks) expected the 246 look-ahead wires of a thread there
+on 384 usable tracks. The router uses 269 and 251 tracks, 236 and 222 of them
+for the look-ahead buses, out of 452 free. The middle channel is busiest under
+bank 1 and at the edges of the center column, where the exit maps, entry
+offsets, redirect and status meet, at 52 to 56%. The specification planned
+315 signals on 480 usable tracks west of the center and 222 east of it. The
+router uses 295 tracks at the west edge of the center column, 314 at its east
+edge and 300 under bank 1, the local wiring of the channel's own cells
+included, out of 564 free. The mate gaps carry no signal wire. The top routes
+over the banks on M7 alone. Each chunk and look-ahead bus has 245.1 um of
+wire there, three straight runs across the width of a bank, except the chunk
+of ``u_bank3`` and the look-ahead bytes of ``u_bank2``, whose shared sequence
+and epoch wires make five such runs (408.5 um).
