@@ -312,7 +312,7 @@ north strip over the mate gap of thread 0 uses 269 of 452 (60%). Every write
 bus crosses the middle channel on 189 tracks straight down, mostly on M5, and
 the outer banks' buses no longer take the horizontal layers as they did in
 release 1.1 (``make bus-tracks`` on the release 1.2 build). The bus table
-still gives the figures of run V4.
+gives every bus's figures on the same layouts.
 
 Power grid
 ----------
