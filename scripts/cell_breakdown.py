@@ -43,7 +43,7 @@ CAUSES = (
     ("clock", "clock tree buffers and inverters", r"^clkbuf_", None),
     ("clock_own", "clock structure of the flow scripts", r"^(bank_late_leaf|bank_late_delay)_\d+$", None),
     ("clock_own", "clock structure of the flow scripts", r"^(queue_file_clock|queue_file_branch)_[\d_]+$", None),
-    ("clock_own", "clock structure of the flow scripts", r"^top_clock_trim_\w+$", None),
+    ("clock_own", "clock structure of the flow scripts", r"^top_clock(_route)?_trim_\w+$", None),
     ("clock_own", "clock structure of the flow scripts", r"_copy\d+$", r"^ICG"),
     ("hold", "hold buffers", r"^hold\d+$", None),
     ("hold", "hold buffers", r"^hold_eco_\d+$", None),
