@@ -9,7 +9,7 @@ bank_layout = "build/ild_lane_bank/route/results/asap7/ild_lane_bank/base"
 queue_views = "build/ild_queue/route/views"
 queue_layout = "build/ild_queue/route/results/asap7/ild_queue/base"
 
-# The supply is fed over the VDD and VSS pins, which are the 39 M9 straps of each net.
+# The supply is fed over the VDD and VSS pins, which are the 34 M9 straps of each net.
 # The chip's grid connects to the macro there, and the top's share of the drop is
 # counted from them (the integration notes, section Power), so no other sources are given.
 [files]
