@@ -40,7 +40,7 @@ ild_top,exceptions,14
 ild_top,hold_slack_ns,0.010274
 ild_top,max_delays_ns,1
 ild_top,period_ns,1.111
-ild_top,power_mw,115.757
+ild_top,power_mw,169.268
 ild_top,setup_slack_ns,0.030771
 ild_top,synth_cells,18010
 ild_top,timed_endpoints,20760
