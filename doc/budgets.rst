@@ -75,7 +75,7 @@ first.
 The figures in the derivations and the generated tables in the section
 Budgets against flat timing come from ``make port-timing`` and
 ``make budget-table`` on the layouts of release 1.2, runs B21 (lane bank), Q27
-(queue) and T27 (top), built by the release build V5. The top is repaired
+(queue) and T27 (top), built by the release build V6. The top is repaired
 against the budgets, and its pins are counted from the top's own reference.
 Each derivation follows the bit with the least margin of its group. Figures
 of release 1.1 are kept where they explain a budget, and name their run.

@@ -32,8 +32,8 @@ You make the figures with two make targets, in this order:
   rails cover.
 
 The figures below come from the release 1.2 layouts of runs B21, Q27 and T27,
-which the release build V5 (commit ``966f231``, the record "Release 1.2
-build, run V5") rebuilt byte for byte, and the tables were written by
+which the release build V6 (commit ``e2cd159``, the record "Release 1.2
+build, run V6") rebuilt byte for byte, and the tables were written by
 ``make bus-tracks`` on them and copied by ``make doc-figures``. The outline
 of release 1.2 is narrower by 51.84 um, so every bus to the center is
 shorter than in release 1.1. Flat timing

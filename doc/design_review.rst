@@ -273,7 +273,7 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        the advanced registers, and the outer banks' chunk hold leaves about
        6 ps of advance (record Area recovery).
      - ``make hold-causes``, the top's sign-off ``clocks`` item,
-       ``make budget-table``; run V5
+       ``make budget-table``; run V6
      - passes
    * - A2
      - medium
@@ -286,7 +286,7 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        the top's own hold repair margin of 12 ps (budget document, section
        Queue hold budgets).
      - The queue's cells by cause, ``make budget-table``, flat hold at FF;
-       runs Q21, Q22 and V5
+       runs Q21, Q22 and V6
      - passes
    * - A3
      - medium
@@ -325,5 +325,5 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        their banks' write buses. Die area comes from the smaller banks
        (floorplan document, section Strip).
      - ``make check-floorplan``, the queue's and the top's global route on
-       the new outline (runs Q23 to Q25 and V5)
+       the new outline (runs Q23 to Q25 and V6)
      - passes

@@ -20,7 +20,7 @@ and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
 The numbers below come from the layouts of release 1.2, built by the release
-build V5: runs B21 (lane bank), Q27 (queue) and T27 (top), and the placements
+build V6: runs B21 (lane bank), Q27 (queue) and T27 (top), and the placements
 under them. The lane bank of run B21 is the release 1.2 RTL on the 83.70 um
 outline, and the queue and top of runs Q27 and T27 are those of run C5. A
 figure of release 1.1 is kept only where it explains a decision, and it names
@@ -353,18 +353,18 @@ on M7 and below, and M8 and M9 carry power only. The cuts from M6 to M7 are
 spaced at 0.34 by 0.08 um and those from M8 to M9 at 0.114 um, because the
 tool's default spacing breaks the kit's rules on V6 and V8.
 
-The sign-off of the top in run V4 draws each partition's whole current at the
-middle of its instance and reads 26.2% (VDD) and 21.0% (VSS) at the queue,
-which stays open as a limitation of the sign-off command. With each
-partition's current spread evenly over its landings and the register files at
-the specification's 1.2 mW, ``make ir-top`` (run V4) reads 0.712% on VDD and
-0.852% on VSS against the top's 1.2%, and 1.252% and 1.364% with the queue's
-own drop, against 2%. On both rails the worst point is a clock buffer in the
-north strip (``clkbuf_4_1__f_clk`` at x 165.08 um). At the sign-off's register
-file power the same check read 1.634% on VDD on the layout of run T4 (record
-Top IR, run 1), with the worst landings along the queue's VDD pin strap at
-y 11.05 um. The top's drop was not measured for release 1.2, because neither
-``make ir-top`` nor the top's full sign-off was run on the layout of run T27.
+The top's sign-off draws each partition's whole current at the middle of its
+instance and reads 25.0% (VDD) and 16.5% (VSS) at the queue in run V6 (26.2%
+and 21.0% in run V4), which stays open as a limitation of the sign-off
+command. With each partition's current spread evenly over its landings and
+the register files at the specification's 1.2 mW, ``make ir-top`` reads
+0.471% on VDD and 0.568% on VSS against the top's 1.2%, and 1.010% and
+1.080% with the queue's own drop, against 2% (run V6; 0.712%, 0.852%,
+1.252% and 1.364% in run V4). The worst point on both rails is a port buffer
+of the middle channel (``output949`` at x 166.08 um, y 26.19 um). At the
+sign-off's register file power the same check read 1.634% on VDD on the
+layout of run T4 (record Top IR, run 1), with the worst landings along the
+queue's VDD pin strap.
 Every drop figure that includes the register files is an estimate, because
 the register file has an abstract model with a typical view only. No change
 to the grid has been tried, and release 1.2 kept the grid of release 1.1.

@@ -20,13 +20,13 @@ outline, pin places, power straps and clock arrivals are new.
 
 Each figure below names the run that made it, by its name in the table of
 runs (B21 for the lane bank, Q27 for the queue, T27 for the top). The release
-build V5 rebuilt those three layouts byte for byte, so their figures are the
+build V6 rebuilt those three layouts byte for byte, so their figures are the
 release's. The queue and the top are those of run C5 of the record Clock trims
 after the global route balance. Where a figure of release 1.1 is kept for
 comparison, it is named as run V4's. The lane bank and the queue pass their full
-sign-offs in run V5. The top's sign-off and its own IR drop check were not run on the
-layouts of release 1.2, so the top's power and drop figures below are not
-measured for this release (see Known limitations). Figures that include the
+sign-offs in run V6, and the top passes every item of its sign-off but the
+static drop, which the project's own check ``make ir-top`` judges (see Known
+limitations). Figures that include the
 register files are estimates, because the register file has an abstract
 model with a typical view only.
 
@@ -57,7 +57,7 @@ beside the queue stay.
 
 The partitions are placed as in the specification, section Outline at RTL
 freeze. Cells are the standard cells of each routed layout without fill,
-decap and tap cells (``make cell-breakdown`` on run V5).
+decap and tap cells (``make cell-breakdown`` on run V6).
 
 .. list-table::
    :header-rows: 1
@@ -240,40 +240,39 @@ pins. The table gives the drop of each level in percent of 0.7 V.
      - 0.8%
      - 0.273%
      - 0.281%
-     - V5, sign-off
+     - V6, sign-off
    * - Queue, from its own supply pins
      - 0.8%
      - 0.540%
      - 0.512%
-     - V5, sign-off
+     - V6, sign-off
    * - Top grid, from the M9 pins to the partition pins
      - 1.2%
-     - not measured
-     - not measured
-     - ``make ir-top`` not run on T27
+     - 0.471%
+     - 0.568%
+     - V6, ``make ir-top``
 
 The shares use the whole 2%, so the specification leaves nothing inside it
 for your grid, and your grid's drop to the M9 pins adds to the macro's. The
 top's grid of release 1.2 has 34 straps of each net in place of 39 and feeds
-smaller banks, and its drop was not measured, so no allowance for your grid
-is given for this release. For comparison, the top's grid of run V4 dropped
-0.712% on ``VDD`` and 0.852% on ``VSS``, and the worst path through the top
-and the queue came to 1.252% and 1.364%, which left your grid at most 0.748%
-on ``VDD`` (5.2 mV) and 0.636% on ``VSS`` (4.5 mV). Those figures took each
-register file at the specification's 1.2 mW. With the register files at their
+smaller banks. It drops 0.471% on ``VDD`` and 0.568% on ``VSS``, and the
+worst path through the top and the queue comes to 1.010% and 1.080%, which
+leaves your grid at most 0.990% on ``VDD`` (6.9 mV) and 0.920% on ``VSS``
+(6.4 mV). Those figures take each register file at the specification's
+1.2 mW. In run V4 the top's grid dropped 0.712% and 0.852%. With the register files at their
 abstract Liberty's power (run 1 of the same check, on the layout of run T4),
 the top's grid alone dropped 1.634% on ``VDD``, and nothing was left. Note
 that the drops of two levels are added at their worst points, so their sum
 is an upper bound.
 
-The partitions' sign-offs of run V5 read their power at TT on the
+The partitions' sign-offs of run V6 read their power at TT on the
 testbench's workload run. Each lane bank draws 13.38 mW, against 17.00 mW in
 run V4. The queue draws 106.7 mW, of which 99.7 mW are its 16 register files
 at their abstract Liberty's power, so it draws about 26.2 mW with the register
-files at 1.2 mW each. The sign-off of the top was not run on the layouts of
-release 1.2, so the macro's total is not measured. In run V4 it read
-186.5 mW, and about 106 mW with the register files at 1.2 mW each. The
-queue's and the macro's figures are estimates.
+files at 1.2 mW each. The top's sign-off counts the macro at 169.3 mW, its
+own cells 9.1 mW of it, and about 88.8 mW with the register files at 1.2 mW
+each (186.5 mW and about 106 mW in run V4). The queue's and the macro's
+figures are estimates.
 
 Clocks
 ------
@@ -465,15 +464,15 @@ every port.
 ``rst_n`` and ``presetn`` have no clock budget. Their paths are bounded to
 1 ns inside the macro. ``scan_en`` and ``test_mode`` are static.
 
-Flat timing of the routed top with both partitions (run V5, ``make
+Flat timing of the routed top with both partitions (run V6, ``make
 flat-timing``) meets setup by 21.3 ps at SS, inside the lane banks, and hold
 by 10.3 ps at FF, on a scan shift path inside the banks, in mode ``func``,
 and by 179.1 ps and 10.3 ps in mode ``shift``, with the top's pins counted
 from the top's own reference. No path has negative slack. At the macro's
 pins the least setup slack at SS is 40.6 ps, at ``redirect_valid[0]``, and
-the least hold slack at FF is 13.4 ps, at the fetch inputs. The sign-off of
-the top was not run on the layout of run T27. In release 1.1 it met setup by
-15.7 ps and hold by 11.2 ps (run V4).
+the least hold slack at FF is 13.4 ps, at the fetch inputs. The top's
+sign-off on the partitions' views meets setup by 30.8 ps and hold by 10.3 ps
+(15.7 ps and 11.2 ps in run V4).
 
 The budgets at the partitions' pins are derived in the port budgets document,
 sections Lane bank and Queue. Release 1.2 changed only the queue's:
@@ -524,7 +523,7 @@ through its hold repair (record Queue hold budgets from flat timing). The
 the top of release 1.2, which delivered ``redirect_valid`` 5.9 ps late and
 took the window 3.2 ps and ``scan_out`` 0.8 ps early against the former
 budgets. A trim at the queue's clock pin could not close them, as the section
-Clocks explains. In run V5 ``make budget-table`` finds no budget kinder than
+Clocks explains. In run V6 ``make budget-table`` finds no budget kinder than
 flat timing, and the least margin is 11.1 ps, on the hold of the lane banks'
 registered outputs.
 
@@ -537,7 +536,7 @@ the register nearest the mean arrival at the top's registers, and the 5%
 early and late derates count on the whole clock latency at both ends of the
 path, so the shorter trees removed part of that padding. The table gives
 the cause of each buffer, traced from the endpoint that it pads (``make
-hold-causes`` on run V5).
+hold-causes`` on run V6).
 
 .. list-table::
    :header-rows: 1
@@ -633,18 +632,17 @@ two reset synchronizers stay off the chains. The order of each chain is
 written to ``scan_chains.txt`` in ``build/LEVEL/pnr/reports/asap7/LEVEL/base``,
 and ``make handoff`` copies it as ``LEVEL.scan_chains.txt``. The scan shift
 check measured each length and inversion as listed on every chain of the
-routed netlists of runs B21, Q27 and T27 in run V5 (``make
-scan-shift-routed``). The check on the placed netlists was not run in run V5.
+routed netlists of runs B21, Q27 and T27 in run V6 (``make
+scan-shift-routed``), and on the placed netlists (``make scan-shift``).
 
 Hand-off views
 --------------
 
 ``make handoff`` copies the views of every level into ``build/handoff/LEVEL``
-and fails when one of them is missing. The release build V5 rebuilt the
-layouts of runs B21, Q27 and T27 byte for byte and wrote the GDS, LEF,
-Liberty, netlist, SPEF and scan chain files of each level. ``make handoff``,
-which collects them and writes the constraints of each mode, was not run in
-run V5.
+and fails when one of them is missing. The release build V6 rebuilt the
+layouts of runs B21, Q27 and T27 byte for byte, and its ``make handoff``
+collected the GDS, LEF, Liberty, netlist, SPEF and scan chain files of each
+level and wrote the constraints of each mode.
 
 .. list-table::
    :header-rows: 1
@@ -747,7 +745,7 @@ most 4.2 ps more than flat timing in release 1.0 (run V1) and 6.2 ps in
 release 1.1 (the queue's ``scan_in``, hold at SS, cause not traced). Each
 margin is the largest of these figures over every pin, in both modes,
 rounded up, and ``make views-timing`` fails where a pin reads more. In
-release 1.2 (run V5) the views read at most 17.2 ps more setup at SS and
+release 1.2 (run V6) the views read at most 17.2 ps more setup at SS and
 16.2 ps more hold at FF than flat timing, at the banks' look-ahead pins, and
 13.5 ps more setup at the banks' registered outputs and the queue's
 ``bank_wr_*``, and no pin reads more than its margin.
@@ -757,11 +755,11 @@ no margin, but it can fail a pin that flat timing passes. The top ties
 ``in_seq[0]``, ``ent_seq[0]`` and ``la_seq[0]`` of every bank, and flat
 timing drops the bank's paths that these constants block, which the views
 keep. The views read up to 44.1 ps less setup at ``in_seq`` for this reason in
-run V5, and up to 78.4 ps in earlier builds. A hold path that leaves a bank at its exit map
+run V6, and up to 78.4 ps in earlier builds. A hold path that leaves a bank at its exit map
 and returns to the same bank at ``ent_valid`` has its launch and capture
 registers on one branch of the bank's clock tree, which a view cannot credit.
 The exit maps have read up to 13.9 ps less hold at FF (22.5 ps at SS) for
-this reason, and 0.7 ps at FF in run V5. A shortfall of up to these figures on those pins is decided by flat
+this reason, and 0.7 ps at FF in run V6. A shortfall of up to these figures on those pins is decided by flat
 timing.
 
 ``make views-timing`` writes the slack of every partition pin on the views
@@ -787,15 +785,14 @@ largest differences.
 Known limitations
 -----------------
 
-- The top of release 1.2 has no sign-off and no measured static IR drop. Its
-  sign-off was not run on the layout of run T27, and neither was the
-  project's own drop check (``make ir-top``). That check is the one that
-  judges the top's drop, because the sign-off gives each partition its whole
-  power as one load at the centre of its instance, so the queue's current
-  enters the top's grid through one via stack. In run V4 the sign-off read
-  26.2% on ``VDD`` and 21.0% on ``VSS`` for that reason, and the own check,
-  which spreads each partition's current over the via landings on its supply
-  pins, read 0.712% and 0.852%. The run record Top IR, run 1, describes both.
+- The top's static drop item stays open at its sign-off. The sign-off gives
+  each partition its whole power as one load at the centre of its instance,
+  so the queue's current enters the top's grid through one via stack, and it
+  reads 25.0% on ``VDD`` and 16.5% on ``VSS`` (run V6; 26.2% and 21.0% in
+  run V4). The project's own check (``make ir-top``) spreads each partition's
+  current over the via landings on its supply pins and judges the top's drop
+  in its place: 0.471% and 0.568% (run V6). The run record Top IR, run 1,
+  describes both.
 - Figures that rest on the register file's abstract, typical-only model are
   estimates: the queue's and the top's timing, the power, and the IR drop.
   The queue's constraints and flat timing derate the register files by 10%,
@@ -803,7 +800,7 @@ Known limitations
 - The design is still larger than the estimate of about 120,000 placed cells.
   As synthesized, all instances hold 124,598 cells, 4% over, and placed and
   routed, with clock trees, scan, repair and hold buffers, they hold 149,564,
-  25% over (``make cell-breakdown`` on run V5, without fill, decap and tap
+  25% over (``make cell-breakdown`` on run V6, without fill, decap and tap
   cells). Release 1.1 placed 192,814 (run V4). Most of the saving is the lane bank's,
   whose tail store keeps 8 entries and rewrite store 7, the bounds proved in
   the specification, section Tails and rewrites, with an assertion at each

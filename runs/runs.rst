@@ -844,7 +844,17 @@ in the last column.
      - ``r_release_4.rst``
    * - V5
      - all
-     - release 1.2 build of commit ``966f231``
+     - first release 1.2 build, of commit ``966f231``; the top failed its record check
+     - +21.3 (flat)
+     - 0
+     - +10.3 (flat)
+     - n/c
+     - 0
+     - 149,564 cells placed
+     - ``r_release_4.rst``
+   * - V6
+     - all
+     - release 1.2 build of commit ``e2cd159``
      - +21.3 (flat)
      - 0
      - +10.3 (flat)
@@ -878,5 +888,6 @@ release 1.2 top (``r_clock_retrim.rst``). Run K1 counts the cells of release 1.1
 cause. Runs S3 to Q26 try the levers of release 1.2's area recovery one at a
 time: the lane bank's RTL, the top's repair settings, SLVT clock trees and the
 outline (``r_area_recovery.rst``). Runs B21, Q27 and T27 are the release 1.2
-layouts, and run V5 is the release build of release 1.2, which rebuilt them
-byte for byte.
+layouts. Run V5 built them from a clone of the first release 1.2 commit and
+failed the top's record check, and run V6 is the release build of release
+1.2, which rebuilt them byte for byte.
