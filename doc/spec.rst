@@ -113,7 +113,7 @@ SRAMs, clock gates and synchronizers are used only through wrappers.
      - Reset synchronizer, asynchronous assertion and release after two
        flops (output ``rst_out_n``)
    * - ``ild_clock_gate``
-     - One ``ICGx1_ASAP7_75t_R`` cell (``SE`` driven by ``test_mode``)
+     - One ``ICGx1_ASAP7_75t_SL`` cell (``SE`` driven by ``test_mode``), of the clock tree's threshold voltage, which the layout may size up
    * - ``ild_regfile_set``
      - One 184-bit by 32-row macro set, built from four
        ``fakeregfile_32x46`` macros

@@ -31,7 +31,7 @@ check-routed-placed:
 # Latency and back-to-back fetch at the top's ports
 LATENCY_TIMEOUT ?= 3600
 LATENCY_SEED ?= 1
-LATENCY_MODELS := models/ICGx1_ASAP7_75t_R.sv models/fakeregfile_32x46.sv
+LATENCY_MODELS := models/ICG_ASAP7_75t_SL.sv models/fakeregfile_32x46.sv
 latency_sim = LATENCY_SIM='$(SIM_CHECK_CMD)' python3 scripts/port_latency.py $(addprefix --model ,$(LATENCY_MODELS)) \
   --timeout $(LATENCY_TIMEOUT)
 latency_run = $(latency_sim) --seed $(LATENCY_SEED)

@@ -7,7 +7,7 @@ module ild_clock_gate (
   output logic gclk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx1_ASAP7_75t_SL u_icg (
     .CLK(clk),
     .ENA(enable),
     .SE(test_mode),

@@ -29,7 +29,7 @@ import time
 RELEASE_SUFFIX = "_v11"
 SHADOW = "tests/bank/ild_bank_shadow.sv"
 OCCUPANCY = "tests/bank/ild_bank_occupancy.sv"
-MODELS = ["models/ICGx1_ASAP7_75t_R.sv", "models/fakeregfile_32x46.sv"]
+MODELS = ["models/ICG_ASAP7_75t_SL.sv", "models/ICGx1_ASAP7_75t_R.sv", "models/fakeregfile_32x46.sv"]
 BANKS = 4
 
 

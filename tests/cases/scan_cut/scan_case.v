@@ -61,7 +61,7 @@ module scan_case (clk,
  BUFx2_ASAP7_75t_R b0 (.A(q0_3),
     .Y(scan_out[0]));
  TIELOx1_ASAP7_75t_L t0 (.L(tie_lo));
- ICGx1_ASAP7_75t_R u_icg (.CLK(clk),
+ ICGx1_ASAP7_75t_SL u_icg (.CLK(clk),
     .ENA(tie_lo),
     .GCLK(gclk),
     .SE(test_mode));
