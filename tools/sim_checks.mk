@@ -23,7 +23,7 @@ SIM_CHECK_CMD = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_CHECK_
 # count while it builds as well
 BANK_SIM_CMD = $(SIM_CHECK_CMD) --build-threads $(SIM_CHECK_THREADS)
 
-SIM_CHECK_ICG := models/ICGx1_ASAP7_75t_R.sv
+SIM_CHECK_ICG := models/ICG_ASAP7_75t_SL.sv
 SIM_CHECK_REGFILE := models/fakeregfile_32x46.sv
 
 # Chains per level, as rtl/ild_pkg.sv and the flow's SCAN_CHAIN_PORTS set them
