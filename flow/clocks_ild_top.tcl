@@ -77,6 +77,7 @@ puts ""
 puts "Partition registers are taken at the pin's arrival plus the middle of the view's clock tree path."
 puts [format "%-8s %8s %8s %10s %10s %10s %12s" partition "at pin" slew "view min" "view max" "registers" "off the mean"]
 set worst 0.0
+set wrong_trims {}
 foreach cell $partitions {
   set master [get_property [get_lib_cells -of_objects $cell] name]
   set pin [get_pins [get_full_name $cell]/clk]
@@ -91,6 +92,22 @@ foreach cell $partitions {
   }
   puts [format "%-8s %8.1f %8.1f %10.1f %10.1f %10.1f %+12.1f" [get_full_name $cell] $at_pin $slew $least \
     $greatest $registers $offset]
+
+  # Take out the delay of the partition's clock pin trims, to see where it would stand
+  set trimmed $offset
+  set driver [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]]
+  while {[string match {top_clock*trim*} [get_full_name $driver]]} {
+    set trim_in [get_pins -of_objects $driver -filter "direction==input"]
+    set trim_out [get_pins -of_objects $driver -filter "direction==output"]
+    set trimmed [expr {$trimmed - ([get_property $trim_out arrival_max_rise] - [get_property $trim_in arrival_max_rise])}]
+    set driver [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $trim_in] -filter "direction==output"] 0]]
+  }
+  if {$trimmed != $offset} {
+    puts [format "%-8s without its trims %+.1f ps off the mean" [get_full_name $cell] $trimmed]
+    if {abs($trimmed) < abs($offset)} {
+      lappend wrong_trims [get_full_name $cell]
+    }
+  }
 }
 puts ""
 puts [format "Farthest core port register stands %+.1f ps off the top's mean, against %.1f ps allowed" \
@@ -99,3 +116,15 @@ puts [format "Worst partition stands %+.1f ps off the top's mean, which every bu
   $worst]
 report_clock_skew
 report_clock_latency -include_internal_latency
+
+# Judge the trims on this corner's arrivals. The trims are chosen on the global
+# routes at SS, where the top's mean read about 46 ps above the extracted one.
+set limit $::env(CLOCK_OFFSET_LIMIT)
+if {[llength $wrong_trims]} {
+  puts "Trims that move their partition away from the top's mean at corner $::env(CLOCK_CORNER): $wrong_trims"
+}
+if {abs($worst) > $limit} {
+  utl::error FLW 935 [format "A partition stands %+.1f ps off the top's mean at corner %s, beyond %.1f ps" \
+    $worst $::env(CLOCK_CORNER) $limit]
+}
+puts [format "Partitions within %.1f ps of the top's mean at corner %s" $limit $::env(CLOCK_CORNER)]

@@ -1,9 +1,11 @@
 # Lane bank clock tree hooks, sourced before and after the tree is built
 
-# Before the tree: clock wires priced as routed on M5, not by the platform's 51 ohm/um,
-# and the trunks kept to M5 and M6, which have the least resistance
+# Before the tree: the clock gates copied to their registers, clock wires priced as
+# routed on M5, not by the platform's 51 ohm/um, and the trunks kept to M5 and M6,
+# which have the least resistance
 if {![info exists ::bank_tree_hook]} {
   set ::bank_tree_hook pre
+  source $::env(FLOW_DIR)/clock_gates.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
   return

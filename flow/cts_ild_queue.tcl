@@ -1,11 +1,12 @@
 # Queue clock tree hooks, sourced before and after the tree is built
 
-# Before the tree: clock wires priced as routed on M5, not by the platform's 51 ohm/um,
-# the trunks kept to M5 and M6, and the register files' clock pins off the clock net, so
-# that the tree builder puts them on no macro tree of its own, clocked ahead of the
-# registers
+# Before the tree: the clock gates copied to their registers, clock wires priced as
+# routed on M5, not by the platform's 51 ohm/um, the trunks kept to M5 and M6, and the
+# register files' clock pins off the clock net, so that the tree builder puts them on
+# no macro tree of its own, clocked ahead of the registers
 if {![info exists ::queue_tree_hook]} {
   set ::queue_tree_hook pre
+  source $::env(FLOW_DIR)/clock_gates.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
   set ::queue_macro_clock_pins {}
@@ -23,10 +24,29 @@ if {![info exists ::queue_tree_hook]} {
   return
 }
 
-# After the tree: the nets two levels above the register leaves, by the leaves' places
+# After the tree: the nets two levels above the register leaves, by the leaves' places.
+# Only leaves whose path from the clock port holds buffers and inverters alone count,
+# because a net below a clock gate would give a set of files that gate's enable.
+proc queue_ungated_leaf {leaf} {
+  set cell $leaf
+  while {$cell ne ""} {
+    if {![regexp {^(BUF|INV|HB)} [get_property [get_lib_cells -of_objects $cell] name]]} {
+      return 0
+    }
+    set input [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    set driver [lindex [get_pins -quiet -of_objects $input -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      return [expr {[llength [get_ports -quiet -of_objects $input]] > 0}]
+    }
+    set cell [get_cells -of_objects $driver]
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaves [dict create]
+set gated_leaves 0
 foreach clock_pin [all_registers -clock_pins] {
   set net [get_nets -quiet -of_objects $clock_pin]
   if {$net eq ""} {
@@ -40,6 +60,10 @@ foreach clock_pin [all_registers -clock_pins] {
   if {[dict exists $leaves [get_full_name $leaf]]} {
     continue
   }
+  if {![queue_ungated_leaf $leaf]} {
+    incr gated_leaves
+    continue
+  }
   set root [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction==input"]]
   set branch [get_cells -quiet -of_objects [get_pins -quiet -of_objects $root -filter "direction==output"]]
   if {$branch ne ""} {
@@ -48,7 +72,7 @@ foreach clock_pin [all_registers -clock_pins] {
   set inst [$block findInst [get_full_name $leaf]]
   dict set leaves [get_full_name $leaf] [list {*}[$inst getLocation] [get_full_name $root]]
 }
-puts "Queue clock tree: [dict size $leaves] register leaf drivers"
+puts "Queue clock tree: [dict size $leaves] ungated register leaf drivers, $gated_leaves behind clock gates left out"
 
 # Hang the register files on the register tree: each set of four on a branch from the
 # net two levels above its nearest register leaf, and each clock pin on a buffer of its

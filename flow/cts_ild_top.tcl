@@ -6,7 +6,7 @@
 if {![info exists ::top_tree_hook]} {
   set ::top_tree_hook pre
   source $::env(FLOW_DIR)/port_buffers_ild_top.tcl
-  source $::env(FLOW_DIR)/clock_gates_ild_top.tcl
+  source $::env(FLOW_DIR)/clock_gates.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
   return

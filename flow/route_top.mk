@@ -71,7 +71,7 @@ $(top_route_results)/3_place.odb: $(call pnr_results,ild_top)/3_place.odb $(top_
 
 # Port buffers, clock gate copies, clock tree and timing repair at both corners
 $(top_route_results)/4_cts.odb: $(top_route_results)/3_place.odb flow/cts_ild_top.tcl \
-  flow/port_buffers_ild_top.tcl flow/clock_gates_ild_top.tcl flow/clock_views_ild_top.tcl \
+  flow/port_buffers_ild_top.tcl flow/clock_gates.tcl flow/clock_views_ild_top.tcl \
   flow/ild_top/route.mk $(call top_route_force,cts)
 	$(top_route_make) do-cts
 
@@ -101,19 +101,28 @@ route-ild_top: $(top_route_logs)/6_report.log
 	@python3 $(FLOW_HOME)/util/genElapsedTime.py -d $(top_route_logs) || true
 
 # Clock arrivals at the top's registers and the partitions' registers, each corner in a
-# session of its own, at the stage TOP_CLOCK_STAGE (4_cts, 5_1_grt or 6_final)
+# session of its own, at the stage TOP_CLOCK_STAGE (4_cts, 5_1_grt or 6_final). It
+# fails when a partition stands more than CLOCK_OFFSET_LIMIT off the top's mean, or
+# when a clock pin trim moves its partition away from the mean at both corners. The
+# trims are chosen on the global routes at SS, so only the extracted arrivals judge
+# them.
 TOP_CLOCK_STAGE ?= 6_final
+CLOCK_OFFSET_LIMIT ?= 20
 clocks-ild_top:
 	@$(foreach corner,slow fast,cd $(top_route_work) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_DIR=$(CURDIR)/flow \
-	  CLOCK_DB=$(top_route_results)/$(TOP_CLOCK_STAGE).odb CLOCK_CORNER=$(corner) \
+	  CLOCK_DB=$(top_route_results)/$(TOP_CLOCK_STAGE).odb CLOCK_CORNER=$(corner) CLOCK_OFFSET_LIMIT=$(CLOCK_OFFSET_LIMIT) \
 	  $(if $(filter 6_final,$(TOP_CLOCK_STAGE)),CLOCK_SPEF=$(top_route_results)/6_final.spef) \
 	  SDC_FILE=$(CURDIR)/constraints/ild_top.func.sdc \
 	  CORNER_LIBS="$(call pnr_corner_libs,$(pnr_corner_tag_$(corner))) $(top_bank_views)/ild_lane_bank_$(corner).lib \
 	  $(top_queue_views)/ild_queue_$(corner).lib" \
 	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/clocks_ild_top.tcl \
 	  > $(top_route_work)/clocks_$(TOP_CLOCK_STAGE)_$(corner).rpt 2>&1 \
-	  && sed -n '/^Clock arrivals/,/^Worst partition/p' $(top_route_work)/clocks_$(TOP_CLOCK_STAGE)_$(corner).rpt \
+	  && sed -n -e '/^Clock arrivals/,/^Worst partition/p' -e '/^Partitions within/p' $(top_route_work)/clocks_$(TOP_CLOCK_STAGE)_$(corner).rpt \
 	  || { tail -n 20 $(top_route_work)/clocks_$(TOP_CLOCK_STAGE)_$(corner).rpt; exit 1; };)
+	@wrong=$$(for corner in slow fast; do sed -n 's/^Trims that move .*: //p' \
+	  $(top_route_work)/clocks_$(TOP_CLOCK_STAGE)_$$corner.rpt | tr ' ' '\n' | sort -u; done | sort | uniq -d | xargs); \
+	if [ -n "$$wrong" ]; then echo "clocks-ild_top: FAIL, the clock pin trims of $$wrong move them away from the top's mean at SS and at FF"; exit 1; fi; \
+	echo "clocks-ild_top: every partition within $(CLOCK_OFFSET_LIMIT) ps of the top's mean at SS and FF, and no trim moves its partition away at both"
 
 # Hold buffers of the routed top by the cause of the path that each one pads, with
 # the extracted parasitics at SS and FF

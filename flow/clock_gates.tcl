@@ -1,10 +1,11 @@
-# Top clock gate copies
+# Clock gate copies
 
 # Split each clock gate's registers by place into groups of at most 32, and give each
-# group a copy of the gate beside it, with the same clock, enable and test enable.
-# A fetch capture gate drives 296 registers along 180 um of the north strip, and the
-# tree behind one gate made its clock 200 to 270 ps earlier than the registers', which
-# the enable from the fetch ports could not meet.
+# group a copy of the gate beside it, with the same clock, enable and test enable, so
+# that every gate drives its registers as a leaf of the tree. At the top, a fetch
+# capture gate drives 296 registers along 180 um of the north strip, and the tree
+# behind one gate made its clock 200 to 270 ps earlier than the registers', which the
+# enable from the fetch ports could not meet.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set group_size 32
