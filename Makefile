@@ -17,6 +17,7 @@ help:
 	@echo "make equiv-LEVEL NETLIST=file   equivalence of a netlist with the RTL"
 	@echo "make size-report         cells per level into runs/size_report.rst"
 	@echo "make cell-breakdown      cells by module and by layout cause of BREAKDOWN_BUILD (default build)"
+	@echo "make power-breakdown     power by component, partition and register group of POWER_BUILD (default build)"
 	@echo "make signoff             every level to GDS, its sign-off and the own checks"
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make release             the release bars of every level, after make signoff"
@@ -96,6 +97,36 @@ cell-breakdown-case:
 	@grep -q "the causes add up to 5 cells" build/cell_breakdown/extra_cell.log || \
 	  { cat build/cell_breakdown/extra_cell.log; echo "cell-breakdown-case: rejected for another reason"; exit 1; }
 	@echo "cell-breakdown-case: the extra cell was rejected, as it must be"
+
+# Power of every level by component, partition and register group, from the full
+# sign-off runs of POWER_BUILD, with the load fraction of each group counted in the
+# simulator on the sign-off's workload run
+POWER_BUILD ?= build
+POWER_NAME ?= the build in ``$(POWER_BUILD)``
+POWER_OUT ?= build/power_breakdown/power_breakdown
+POWER_CASES := tests/cases/power_breakdown
+power_breakdown_run = POWER_SIM='$(BANK_SIM_CMD)' python3 scripts/power_breakdown.py --lef-dir $(PNR_LEF_DIR) \
+  --timeout $(SIM_CHECK_TIMEOUT)
+.PHONY: power-breakdown power-breakdown-case
+power-breakdown:
+	$(power_breakdown_run) --build $(POWER_BUILD) --name '$(POWER_NAME)' --sim-out build/power_breakdown/sim \
+	  --rst $(POWER_OUT).rst --tsv $(POWER_OUT).tsv
+
+# The generator must accept a small level made from sign-off rows and reject the
+# same level whose power table lost one row
+power-breakdown-case:
+	@mkdir -p build/power_breakdown
+	$(power_breakdown_run) --build $(POWER_CASES)/whole --level ild_lane_bank --no-loads \
+	  --groups $(POWER_CASES)/groups.tsv --rst build/power_breakdown/whole.rst --tsv build/power_breakdown/whole.tsv
+	@if $(power_breakdown_run) --build $(POWER_CASES)/missing_row --level ild_lane_bank --no-loads \
+	  --groups $(POWER_CASES)/groups.tsv --rst build/power_breakdown/missing_row.rst \
+	  --tsv build/power_breakdown/missing_row.tsv > build/power_breakdown/missing_row.log 2>&1; then \
+	  cat build/power_breakdown/missing_row.log; echo "power-breakdown-case: the missing row passed"; exit 1; \
+	fi
+	@grep -q "the instances add up to" build/power_breakdown/missing_row.log || \
+	  { cat build/power_breakdown/missing_row.log; echo "power-breakdown-case: rejected for another reason"; exit 1; }
+	@cat build/power_breakdown/missing_row.log
+	@echo "power-breakdown-case: the missing row was rejected, as it must be"
 
 # Equivalence of the placed lane bank with its RTL
 equiv-placed:
@@ -301,7 +332,7 @@ CI_DIR := build/ci
 CI_JOBS ?= 3
 CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   place-ild_lane_bank place-ild_queue equiv-placed place-ild_top \
-  early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case \
+  early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case power-breakdown-case \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
   bank-shadow bank-shadow-case tail-bound tail-bound-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
