@@ -789,7 +789,7 @@ def write_outputs(results, fractions, duties, args, command):
         if line and not line.startswith((" ", ".", "=", "-")) and len(line) > 78:
             wrapped += textwrap.wrap(line, width=78, break_on_hyphens=False)
         else:
-            wrapped.append(line)
+            wrapped.append(line.rstrip())
     Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
     Path(args.rst).write_text("\n".join(wrapped).rstrip() + "\n")
     Path(args.tsv).write_text("\n".join(tsv) + "\n")
