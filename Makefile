@@ -253,41 +253,68 @@ doc-figures:
 	if [ $$status -ne 0 ]; then echo "doc-figures: tables and picture copied; the budget table's check failed"; fi; \
 	exit $$status
 
-# Lane bank against release 1.1
-# Every output of every bank must equal, at every cycle, that of the release
-# bank driven by the same inputs, over every bench test. The release RTL comes
+# Lane bank, queue and top against release 1.2
+# Every output of each level must equal, in every cycle, that of the release
+# module driven by the same inputs, over every bench test. The release RTL comes
 # from its commit, so a shallow clone fails here until it is fetched whole.
-BANK_RELEASE := 7d95adbad9659721c5333ef9ef7d86bc47607186
-BANK_SHADOW_SEEDS ?= 1-3
+SHADOW_RELEASE := e2cd159ecac1993a4a39bbb1ce57db57acb6a9ab
+SHADOW_SEEDS ?= 1-3
+SHADOW_CI_SEEDS ?= 1
 BANK_OCCUPANCY_SEEDS ?= 1-6
-bank_shadow_run = BANK_SIM='$(BANK_SIM_CMD)' python3 scripts/bank_shadow.py --reference $(BANK_RELEASE) \
-  --jobs 2 --timeout $(SIM_CHECK_TIMEOUT)
+shadow_run = SHADOW_SIM='$(BANK_SIM_CMD)' python3 scripts/shadow.py --reference $(SHADOW_RELEASE) \
+  --release-name "release 1.2" --jobs 2 --timeout $(SIM_CHECK_TIMEOUT)
 
-.PHONY: bank-shadow bank-shadow-case tail-occupancy
+.PHONY: shadow shadow-ci bank-shadow queue-shadow top-shadow bank-shadow-case queue-shadow-case top-shadow-case \
+  tail-occupancy
 bank-shadow:
-	$(bank_shadow_run) --seeds $(BANK_SHADOW_SEEDS) --out build/bank_shadow/main
+	$(shadow_run) --levels bank --seeds $(SHADOW_SEEDS) --out build/shadow/bank
+
+queue-shadow:
+	$(shadow_run) --levels queue --seeds $(SHADOW_SEEDS) --out build/shadow/queue
+
+top-shadow:
+	$(shadow_run) --levels top --seeds $(SHADOW_SEEDS) --out build/shadow/top
+
+# The three levels bound together in one set of runs, with a verdict each
+shadow:
+	$(shadow_run) --levels bank,queue,top --seeds $(SHADOW_SEEDS) --out build/shadow/all
+
+shadow-ci:
+	$(shadow_run) --levels bank,queue,top --seeds $(SHADOW_CI_SEEDS) --out build/shadow/ci
 
 # A bank whose tail_count comes one cycle late must differ there and nowhere else
 bank-shadow-case:
-	$(bank_shadow_run) --patch tests/cases/bank_shadow/tail_count_late.patch --tests "latency prefix" --seeds 1 \
-	  --expect-mismatch tail_count --out build/bank_shadow/case
+	$(shadow_run) --levels bank --patch tests/cases/bank_shadow/tail_count_late.patch --tests "latency prefix" \
+	  --seeds 1 --expect-mismatch bank:tail_count --out build/shadow/bank-case
+
+# A queue that returns credits one cycle late must differ at credit_return alone
+queue-shadow-case:
+	$(shadow_run) --levels queue --patch tests/cases/queue_shadow/credit_return_late.patch \
+	  --tests "workload backpressure" --seeds 1 --expect-mismatch queue:credit_return --out build/shadow/queue-case
+
+# A top whose core-side read register loads one cycle after the request reads a
+# counter one count high when it moves in that cycle. The bench accepts any count
+# up to its own during traffic, so the top must differ at apb_prdata alone.
+top-shadow-case:
+	$(shadow_run) --levels top --patch tests/cases/top_shadow/read_data_late.patch --tests reset_apb --seeds 1-3 \
+	  --expect-mismatch top:apb_prdata --out build/shadow/top-case
 
 # Largest tail and rewrite store occupancies of the release bank over the bench
 tail-occupancy:
-	$(bank_shadow_run) --occupancy --seeds $(BANK_OCCUPANCY_SEEDS) --out build/bank_shadow/occupancy
+	$(shadow_run) --levels bank --occupancy --seeds $(BANK_OCCUPANCY_SEEDS) --out build/shadow/occupancy
 
 # The directed cases must bring the outstanding count to its bound of 8 and the
 # rewrite store to its bound of 7, with no assertion and no port differing from
-# release 1.1; the random cases search for the largest tail count
+# release 1.2; the random cases search for the largest tail count
 TAIL_BOUND_BENCH := --bench tests/cases/tail_bound/ild_tail_bound_tb.sv --bench-top ild_tail_bound_tb
 .PHONY: tail-bound tail-bound-case
 tail-bound:
-	$(bank_shadow_run) $(TAIL_BOUND_BENCH) --occupancy --tests "open_stall open_pass random stalls" --seeds 1-3 \
-	  --require outstanding=8 --require rewrites=7 --out build/tail_bound/main
+	$(shadow_run) --levels bank $(TAIL_BOUND_BENCH) --occupancy --tests "open_stall open_pass random stalls" \
+	  --seeds 1-3 --require outstanding=8 --require rewrites=7 --out build/tail_bound/main
 
 # A bank that raises stop one cycle late must overflow the bound and fail
 tail-bound-case:
-	$(bank_shadow_run) $(TAIL_BOUND_BENCH) --occupancy --tests "open_stall open_pass" --seeds 1 \
+	$(shadow_run) --levels bank $(TAIL_BOUND_BENCH) --occupancy --tests "open_stall open_pass" --seeds 1 \
 	  --patch tests/cases/tail_bound/stop_late.patch --require outstanding=8 --require rewrites=7 \
 	  --expect-fail --out build/tail_bound/case
 
@@ -303,7 +330,7 @@ CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   place-ild_lane_bank place-ild_queue equiv-placed place-ild_top \
   early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
-  bank-shadow bank-shadow-case tail-bound tail-bound-case
+  shadow-ci bank-shadow-case queue-shadow-case top-shadow-case tail-bound tail-bound-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
 

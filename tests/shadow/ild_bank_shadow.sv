@@ -43,7 +43,7 @@ module ild_bank_shadow (
   localparam int REPORTED = 10;
   localparam int PORTS = 18;
 
-  // reference bank of release 1.1
+  // release bank
   logic [19:0]  ref_scan_out;
   logic         ref_stop;
   logic         ref_stall;
@@ -63,7 +63,7 @@ module ild_bank_shadow (
   logic         ref_rw_req;
   logic [1:0]   ref_tail_count;
 
-  ild_lane_bank_v11 u_reference (
+  ild_lane_bank_release u_reference (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -149,7 +149,7 @@ module ild_bank_shadow (
         port_first[index] = cycle;
       end
       if (mismatches <= REPORTED) begin
-        $error("bank shadow %s: port %s differs in cycle %0d: bank %0h, release 1.1 %0h",
+        $error("bank shadow %s: port %s differs in cycle %0d: design %0h, release %0h",
                bank_path, name, cycle, seen, expected);
       end
     end
@@ -181,10 +181,10 @@ module ild_bank_shadow (
 
   // report the count for the run
   final begin
-    $display("SHADOW %m cycles %0d mismatches %0d", compared, mismatches);
+    $display("SHADOW bank %m cycles %0d mismatches %0d", compared, mismatches);
     for (int p = 0; p < PORTS; p++) begin
       if (port_mismatches[p] != 0) begin
-        $display("SHADOW %m port %s mismatches %0d first %0d", port_names[p], port_mismatches[p], port_first[p]);
+        $display("SHADOW bank %m port %s mismatches %0d first %0d", port_names[p], port_mismatches[p], port_first[p]);
       end
     end
   end
