@@ -12,11 +12,12 @@ beside the tail store's 8, so it synthesizes to 24,397 cells instead of
 30,936. The banks are
 therefore 83.70 um square, and the macro is smaller than in release 1.1. All
 clock trees are built of SLVT buffers. Only the lane bank's RTL changed, and
-a release 1.1 lane bank run beside every bank of the top gives the same
-outputs in every cycle of the testbench's twelve tests at seeds 1 to 3
-(``make bank-shadow``). The macro's
-ports, modes and behaviour are therefore those of release 1.1, while its
-outline, pin places, power straps and clock arrivals are new.
+a release 1.1 lane bank run beside every bank of the top gave the same
+outputs in every cycle of the testbench's twelve tests at seeds 1 to 3. The
+macro's ports, modes and behaviour are therefore those of release 1.1, while
+its outline, pin places, power straps and clock arrivals are new. The same
+comparison now takes release 1.2 as its reference, for the lane bank, the queue
+and the top (``make bank-shadow``, ``make queue-shadow``, ``make top-shadow``).
 
 Each figure below names the run that made it, by its name in the table of
 runs (B21 for the lane bank, Q27 for the queue, T27 for the top). The release

@@ -65,10 +65,11 @@ level routed to GDS with its hand-off views; the full sign-off and the
 release bars of the lane bank and of the queue; flat timing across both
 levels in both modes; the latency, scan shift and four-state checks; and
 every own check of the routed layouts, the budget table included. The lane
-bank matches release 1.1 at every port in every cycle of the bench
-(`make bank-shadow`), and its tail and rewrite stores are sized to the bounds
-that the specification proves (8 and 7 entries, `make tail-bound`). Every
-layout rebuilds byte for byte from the committed files.
+banks, the queue and the top match release 1.2 at every port in every cycle of
+the bench (`make shadow`), as release 1.2's lane bank matched release 1.1's.
+The bank's tail and rewrite stores are sized to the bounds that the
+specification proves (8 and 7 entries, `make tail-bound`). Every layout
+rebuilds byte for byte from the committed files.
 
 Open, each a row of `signoff/pending`:
 
@@ -116,9 +117,10 @@ CI runs `bash .ci/run`, which calls `make ci`: the sign-off design and bench
 checks of every level, the mutants and coverage at the top, synthesis and
 placement of the three levels, the equivalence check of the placed lane bank,
 the floorplan check with its failing case, the scan shift and four-state reset
-checks, the early sign-off of each placed level, the lane bank's comparison with
-release 1.1 (`make bank-shadow`), the store bounds (`make tail-bound`) and
-the failing cases of these checks and of the cell breakdown. It prints
+checks, the early sign-off of each placed level, the comparison of the lane
+banks, the queue and the top with release 1.2 (`make shadow-ci`, the twelve
+bench tests at seed 1), the store bounds (`make tail-bound`) and the failing
+cases of these checks and of the cell breakdown. It prints
 `N passed, N failed` last.
 
 | Command | What it does |
@@ -132,7 +134,7 @@ the failing cases of these checks and of the cell breakdown. It prints
 | `make port-timing budget-table`, `make views-timing` | each partition budget against flat timing, and the top on the partitions' views |
 | `make check-routed`, `make check-routed-placed`, `make latency-seeds-routed`, `make hold-causes`, `make ir-top` | own checks of the routed layouts |
 | `make cell-breakdown` | cells of a build by module, kind and layout cause (`BREAKDOWN_BUILD` names the build) |
-| `make bank-shadow`, `make tail-bound` | the lane bank against release 1.1 at every port and cycle, and the tail and rewrite store bounds |
+| `make shadow`, `make bank-shadow`, `make queue-shadow`, `make top-shadow`, `make tail-bound` | the three levels together, or one alone, against release 1.2 at every port and cycle at seeds 1 to 3, and the tail and rewrite store bounds |
 | `make doc-figures` | copy the build's budget and bus tables and the routed top's picture into `doc/` |
 | `make bench`, `make mutants`, `make early-LEVEL` | sign-off bench, mutant and early constraint checks |
 
