@@ -19,8 +19,8 @@ SIM_CHECK_LEVELS := ild_lane_bank ild_queue ild_top
 # Netlists run with the kit's cell models, without specify blocks.
 SIM_CHECK_CMD = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_CHECK_THREADS) -f {files} --top {top} --seed {seed}
 
-# The lane bank checks run two simulations side by side, each held to its thread
-# count while it builds as well
+# The shadow comparisons and store bound runs take two simulations side by side,
+# each held to its thread count while it builds as well
 BANK_SIM_CMD = $(SIM_CHECK_CMD) --build-threads $(SIM_CHECK_THREADS)
 
 SIM_CHECK_ICG := models/ICG_ASAP7_75t_SL.sv
