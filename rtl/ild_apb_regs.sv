@@ -4,6 +4,7 @@ module ild_apb_regs (
   input  logic        pclk,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        test_mode,
   input  logic [11:0] paddr,
   input  logic        psel,
   input  logic        penable,
@@ -97,15 +98,33 @@ module ild_apb_regs (
   end
 
   // capture the core data on the acknowledge
+  logic response;
+  logic response_data_enable;
+  logic response_data_clock;
+
+  assign response = core_alive && request && acknowledge_sync;
+  assign response_data_enable = response || !rst_n;
+
+  ild_clock_gate u_response_data_gate (
+    .clk(pclk),
+    .enable(response_data_enable),
+    .test_mode(test_mode),
+    .gclk(response_data_clock)
+  );
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
-      response_data <= 32'd0;
-    end else if (core_alive && request && acknowledge_sync) begin
-      response_valid <= 1'b1;
-      response_data <= core_data;
     end else begin
-      response_valid <= 1'b0;
+      response_valid <= response;
+    end
+  end
+
+  always_ff @(posedge response_data_clock) begin
+    if (!rst_n) begin
+      response_data <= 32'd0;
+    end else begin
+      response_data <= core_data;
     end
   end
 

@@ -3,6 +3,7 @@
 module ild_carry_decoder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         redirect,
   input  logic         dispatch,
   input  logic         head_carry_needed,
@@ -23,12 +24,21 @@ module ild_carry_decoder (
 );
 
   // last chunk dispatched
+  logic         last_chunk_enable;
+  logic         last_chunk_clock;
   logic [127:0] last_data;
 
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      last_data <= head_chunk_valid[1] ? head_data[255:128] : head_data[127:0];
-    end
+  assign last_chunk_enable = dispatch || !rst_n;
+
+  ild_clock_gate u_last_chunk_gate (
+    .clk(clk),
+    .enable(last_chunk_enable),
+    .test_mode(test_mode),
+    .gclk(last_chunk_clock)
+  );
+
+  always_ff @(posedge last_chunk_clock) begin
+    last_data <= head_chunk_valid[1] ? head_data[255:128] : head_data[127:0];
   end
 
   // first chunk of the head group
@@ -119,12 +129,23 @@ module ild_carry_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (write && (write_slot == 1'(e))) begin
-        entry_tag[e] <= successor_seq;
-        entry_bytes[e] <= {successor_data, last_data};
-      end
+  // gate each slot's bytes and tag on its write
+  logic [1:0] entry_enable;
+  logic [1:0] entry_clock;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    assign entry_enable[e] = (write && (write_slot == 1'(e))) || !rst_n;
+
+    ild_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_enable[e]),
+      .test_mode(test_mode),
+      .gclk(entry_clock[e])
+    );
+
+    always_ff @(posedge entry_clock[e]) begin
+      entry_tag[e] <= successor_seq;
+      entry_bytes[e] <= {successor_data, last_data};
     end
   end
 
@@ -175,18 +196,28 @@ module ild_carry_decoder (
     end
   end
 
+  // gate the class registers on a valid class cycle
+  logic        prefix_class_enable;
+  logic        prefix_class_clock;
   logic [29:0] scan_prefix;
   logic [29:0] scan_66;
   logic [29:0] scan_67;
   logic [29:0] scan_rex_w;
 
-  always_ff @(posedge clk) begin
-    if (class_valid) begin
-      scan_prefix <= is_prefix;
-      scan_66 <= is_66;
-      scan_67 <= is_67;
-      scan_rex_w <= is_rex_w;
-    end
+  assign prefix_class_enable = class_valid || !rst_n;
+
+  ild_clock_gate u_prefix_class_gate (
+    .clk(clk),
+    .enable(prefix_class_enable),
+    .test_mode(test_mode),
+    .gclk(prefix_class_clock)
+  );
+
+  always_ff @(posedge prefix_class_clock) begin
+    scan_prefix <= is_prefix;
+    scan_66 <= is_66;
+    scan_67 <= is_67;
+    scan_rex_w <= is_rex_w;
   end
 
   // pipeline cycle two: log-step run scan
@@ -261,14 +292,25 @@ module ild_carry_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (scan_valid && (scan_slot == 1'(e))) begin
-        entry_opcode[e] <= lane_opcode;
-        entry_run_66[e] <= lane_66;
-        entry_run_67[e] <= lane_67;
-        entry_run_w[e] <= lane_w;
-      end
+  // gate each slot's run data on its scan result
+  logic [1:0] entry_run_enable;
+  logic [1:0] entry_run_clock;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry_run
+    assign entry_run_enable[e] = (scan_valid && (scan_slot == 1'(e))) || !rst_n;
+
+    ild_clock_gate u_entry_run_gate (
+      .clk(clk),
+      .enable(entry_run_enable[e]),
+      .test_mode(test_mode),
+      .gclk(entry_run_clock[e])
+    );
+
+    always_ff @(posedge entry_run_clock[e]) begin
+      entry_opcode[e] <= lane_opcode;
+      entry_run_66[e] <= lane_66;
+      entry_run_67[e] <= lane_67;
+      entry_run_w[e] <= lane_w;
     end
   end
 
@@ -335,17 +377,28 @@ module ild_carry_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      stage_slot <= slot;
-      stage_body <= body;
-      stage_avail <= body_avail;
-      stage_run <= 4'(opcode_position - 5'(carry_lane));
-      stage_lane <= carry_lane;
-      stage_66 <= entry_run_66[slot][carry_lane];
-      stage_67 <= entry_run_67[slot][carry_lane];
-      stage_w <= entry_run_w[slot][carry_lane];
-    end
+  // gate the stage registers on a decode start
+  logic stage_enable;
+  logic stage_clock;
+
+  assign stage_enable = start || !rst_n;
+
+  ild_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_enable),
+    .test_mode(test_mode),
+    .gclk(stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_slot <= slot;
+    stage_body <= body;
+    stage_avail <= body_avail;
+    stage_run <= 4'(opcode_position - 5'(carry_lane));
+    stage_lane <= carry_lane;
+    stage_66 <= entry_run_66[slot][carry_lane];
+    stage_67 <= entry_run_67[slot][carry_lane];
+    stage_w <= entry_run_w[slot][carry_lane];
   end
 
   // cycle two: length of the open instruction

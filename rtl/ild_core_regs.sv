@@ -3,6 +3,7 @@
 module ild_core_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        request,
   input  logic [4:0]  request_address,
   input  logic        request_clear,
@@ -78,30 +79,120 @@ module ild_core_regs (
   end
 
   // count per thread
+  // Each counter's clock runs only in a cycle with a nonzero event.
   logic [31:0] chunks [2];
   logic [31:0] bytes [2];
   logic [31:0] stalls [2];
   logic [31:0] opens [2];
   logic [31:0] rewrites [2];
   logic [31:0] redirects [2];
+  logic [1:0]  chunks_enable;
+  logic [1:0]  bytes_enable;
+  logic [1:0]  stalls_enable;
+  logic [1:0]  opens_enable;
+  logic [1:0]  rewrites_enable;
+  logic [1:0]  redirects_enable;
+  logic [1:0]  chunks_clock;
+  logic [1:0]  bytes_clock;
+  logic [1:0]  stalls_clock;
+  logic [1:0]  opens_clock;
+  logic [1:0]  rewrites_clock;
+  logic [1:0]  redirects_clock;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int t = 0; t < 2; t++) begin
+  for (genvar t = 0; t < 2; t++) begin : g_counter
+    assign chunks_enable[t] = (chunk_event[t] != 2'd0) || !rst_n;
+    assign bytes_enable[t] = (byte_event[t] != 6'd0) || !rst_n;
+    assign stalls_enable[t] = stall_event[t] || !rst_n;
+    assign opens_enable[t] = (open_event[t] != 2'd0) || !rst_n;
+    assign rewrites_enable[t] = (rewrite_event[t] != 2'd0) || !rst_n;
+    assign redirects_enable[t] = redirect_event[t] || !rst_n;
+
+    ild_clock_gate u_chunks_gate (
+      .clk(clk),
+      .enable(chunks_enable[t]),
+      .test_mode(test_mode),
+      .gclk(chunks_clock[t])
+    );
+
+    ild_clock_gate u_bytes_gate (
+      .clk(clk),
+      .enable(bytes_enable[t]),
+      .test_mode(test_mode),
+      .gclk(bytes_clock[t])
+    );
+
+    ild_clock_gate u_stalls_gate (
+      .clk(clk),
+      .enable(stalls_enable[t]),
+      .test_mode(test_mode),
+      .gclk(stalls_clock[t])
+    );
+
+    ild_clock_gate u_opens_gate (
+      .clk(clk),
+      .enable(opens_enable[t]),
+      .test_mode(test_mode),
+      .gclk(opens_clock[t])
+    );
+
+    ild_clock_gate u_rewrites_gate (
+      .clk(clk),
+      .enable(rewrites_enable[t]),
+      .test_mode(test_mode),
+      .gclk(rewrites_clock[t])
+    );
+
+    ild_clock_gate u_redirects_gate (
+      .clk(clk),
+      .enable(redirects_enable[t]),
+      .test_mode(test_mode),
+      .gclk(redirects_clock[t])
+    );
+
+    always_ff @(posedge chunks_clock[t]) begin
+      if (!rst_n) begin
         chunks[t] <= 32'd0;
-        bytes[t] <= 32'd0;
-        stalls[t] <= 32'd0;
-        opens[t] <= 32'd0;
-        rewrites[t] <= 32'd0;
-        redirects[t] <= 32'd0;
-      end
-    end else begin
-      for (int t = 0; t < 2; t++) begin
+      end else begin
         chunks[t] <= chunks[t] + 32'(chunk_event[t]);
+      end
+    end
+
+    always_ff @(posedge bytes_clock[t]) begin
+      if (!rst_n) begin
+        bytes[t] <= 32'd0;
+      end else begin
         bytes[t] <= bytes[t] + 32'(byte_event[t]);
+      end
+    end
+
+    always_ff @(posedge stalls_clock[t]) begin
+      if (!rst_n) begin
+        stalls[t] <= 32'd0;
+      end else begin
         stalls[t] <= stalls[t] + 32'(stall_event[t]);
+      end
+    end
+
+    always_ff @(posedge opens_clock[t]) begin
+      if (!rst_n) begin
+        opens[t] <= 32'd0;
+      end else begin
         opens[t] <= opens[t] + 32'(open_event[t]);
+      end
+    end
+
+    always_ff @(posedge rewrites_clock[t]) begin
+      if (!rst_n) begin
+        rewrites[t] <= 32'd0;
+      end else begin
         rewrites[t] <= rewrites[t] + 32'(rewrite_event[t]);
+      end
+    end
+
+    always_ff @(posedge redirects_clock[t]) begin
+      if (!rst_n) begin
+        redirects[t] <= 32'd0;
+      end else begin
         redirects[t] <= redirects[t] + 32'(redirect_event[t]);
       end
     end
@@ -194,10 +285,23 @@ module ild_core_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the read data on the start of a request
+  logic read_data_enable;
+  logic read_data_clock;
+
+  assign read_data_enable = start || !rst_n;
+
+  ild_clock_gate u_read_data_gate (
+    .clk(clk),
+    .enable(read_data_enable),
+    .test_mode(test_mode),
+    .gclk(read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     if (!rst_n) begin
       read_data <= 32'd0;
-    end else if (start) begin
+    end else begin
       read_data <= word;
     end
   end

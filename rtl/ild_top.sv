@@ -197,6 +197,7 @@ module ild_top
     ild_carry_decoder u_carry (
       .clk(clk),
       .rst_n(core_rst_n),
+      .test_mode(test_mode),
       .redirect(redirect_valid[t]),
       .dispatch(dispatch),
       .head_carry_needed(head_carry_needed),
@@ -461,6 +462,7 @@ module ild_top
     .pclk(pclk),
     .rst_n(apb_rst_n),
     .core_rst_n(core_rst_n),
+    .test_mode(test_mode),
     .paddr(apb_paddr),
     .psel(apb_psel),
     .penable(apb_penable),
@@ -481,6 +483,7 @@ module ild_top
   ild_core_regs u_core_regs (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .request(request),
     .request_address(request_address),
     .request_clear(request_clear),
