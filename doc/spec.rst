@@ -994,6 +994,67 @@ asserted), the data of the queue's window register W (enabled while a window
 arrives or reset is asserted), and the data of each thread's capture FIFO in
 the top. Gated registers behave exactly as ungated ones at every port.
 
+At the top, every register group of 16 flops or more that holds its value
+under one load enable has a gate of its own, and its registers have no hold
+multiplexer. Each enable below is ORed with the domain's reset, and the gates
+under ``g_thread`` exist once for each thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops after synthesis
+     - Enable
+   * - ``u_capture.u_head_gate``
+     - Capture FIFO head slot
+     - 296
+     - Head slot loads from fetch or from the second slot
+   * - ``u_capture.u_second_gate``
+     - Capture FIFO second slot
+     - 296
+     - Second slot loads from fetch
+   * - ``u_carry.u_last_chunk_gate``
+     - Last dispatched chunk (``last_data``)
+     - 128
+     - Dispatch
+   * - ``u_carry.g_entry[e].u_entry_gate``
+     - Bytes and tag of carry buffer entry ``e``
+     - 246
+     - Dispatch of a group that needs an entry, into slot ``e``
+   * - ``u_carry.g_entry_run[e].u_entry_run_gate``
+     - Run data of entry ``e``
+     - 128
+     - Run scan of slot ``e`` valid (``scan_valid``)
+   * - ``u_carry.u_prefix_class_gate``
+     - Byte classes of the run scan
+     - 119
+     - Class cycle valid (``class_valid``)
+   * - ``u_carry.u_stage_gate``
+     - Second decode cycle registers
+     - 59
+     - Decode of an open carry starts
+   * - ``u_core_regs.g_counter[t].u_chunks_gate`` and the five others
+     - Each 32-bit counter of thread ``t``
+     - 32 each
+     - The counter's registered event is nonzero
+   * - ``u_core_regs.u_read_data_gate``
+     - Core-domain read data
+     - 32
+     - Rising edge of the synchronized request
+   * - ``u_apb.u_response_data_gate``
+     - Read data captured in the APB domain
+     - 32
+     - Acknowledge seen while the request is up
+
+Every enable is formed from registers, except the capture FIFO's, which
+takes the fetch handshake, and those that take ``dispatch``, which depends on
+the banks' registered ``stop`` outputs. The remaining 170 flops stay on the
+ungated clock, because they load in every cycle, sit in groups of fewer than
+16 flops or need ``redirect_valid`` in their own cycle. They are the valid
+bits, pointers, sequence numbers, credits, counter events, synchronizers and
+the APB control and request registers.
+
 Floorplan
 ---------
 
