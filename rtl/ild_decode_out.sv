@@ -114,29 +114,11 @@ module ild_decode_out (
     end
   end
 
-  // Clock B1 only while W, OR and B all hold windows. The load itself needs
-  // dec_ready and redirect_valid of this cycle, so the gate takes this registered
-  // superset and the hold multiplexer stays.
-  logic second_buffer_enable;
-  logic second_buffer_clock;
-
-  assign second_buffer_enable = (w_valid_q && or_valid_q && (b0_valid_q || b1_valid_q)) || !rst_n;
-
-  ild_clock_gate u_second_buffer_gate (
-    .clk(clk),
-    .enable(second_buffer_enable),
-    .test_mode(test_mode),
-    .gclk(second_buffer_clock)
-  );
-
-  always_ff @(posedge second_buffer_clock) begin
+  always_ff @(posedge clk) begin
     if (w_to_b1) begin
       b1_q <= w_q;
     end
   end
-
-  second_buffer_load_under_gate: assert property (@(posedge clk) disable iff (!rst_n)
-    !w_to_b1 || second_buffer_enable);
 
   // aligned window register
   always_ff @(posedge clk) begin
