@@ -950,34 +950,22 @@ every cycle it is valid unless B is full, in which case W holds. A window is
 issued only while fewer than 4 are outstanding, counting windows issued,
 minus handshakes (seen one cycle late), minus windows dropped by a redirect.
 
-Two register groups of the decode output are clocked through
-``ild_clock_gate``. Every other register of the queue, and every register file
+One register group of the decode output, the W data (359 flops), is clocked
+through ``ild_clock_gate`` (``u_window_gate``), with the enable ``read_valid``
+or reset asserted. Every other register of the queue, and every register file
 clock pin, stays on ``clk``.
 
-.. list-table:: Queue clock gates
-   :header-rows: 1
-
-   * - Gate
-     - Registers
-     - Flops
-     - Enable
-   * - ``u_window_gate``
-     - W data
-     - 359
-     - ``read_valid``, or reset asserted
-   * - ``u_second_buffer_gate``
-     - B1 data
-     - 359
-     - W and OR valid with B0 or B1 valid, or reset asserted
-
-B1 loads only when W moves into it while OR holds its window, so the gate of
-B1 is open only under back-pressure. Its enable is formed from registered
-valid bits alone. The load itself needs ``dec_ready`` and ``redirect_valid``
-of the same cycle, so B1 keeps its hold multiplexer behind the gate. B0 and
-OR stay ungated, because every registered enable that covers their loads is
-open in nearly every cycle of streaming decode. The entry valid and pending
-bits and the read pointers change on bank writes and redirects of the same
-cycle, so no registered enable covers them.
+B1 loads only under back-pressure, and a gate whose enable is formed from the
+registered valid bits of W, OR, B0 and B1 would close it in nearly every
+workload cycle. That gate was built and then taken out again. B1 keeps its
+hold multiplexer behind such a gate, because its load needs ``dec_ready`` and
+``redirect_valid`` of the same cycle, and with the gate the placement of the
+output buffer, where the queue's worst setup paths end, grew 22% in wire
+length and failed its global route, where it routes without it. B0 and OR
+stay ungated, because every registered enable that covers their loads is open
+in nearly every cycle of streaming decode. The entry valid and pending bits
+and the read pointers change on bank writes and redirects of the same cycle,
+so no registered enable covers them.
 
 Redirect at the queue
 ~~~~~~~~~~~~~~~~~~~~~
