@@ -4,6 +4,7 @@ module ild_bank_tail (
   input  logic         clk,
   input  logic         gated_clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [3:0]   epoch_now,
   input  logic         ent_valid,
   input  logic [5:0]   ent_seq,
@@ -107,6 +108,11 @@ module ild_bank_tail (
   assign show_live = show_valid && (show_epoch == epoch_now);
   assign resolved_live = resolved_valid && (resolved_epoch == epoch_now);
   assign s5_unresolved = s5_live && !s5_has_entry;
+
+  // S5 without its entry, stale or not
+  logic s5_waiting;
+
+  assign s5_waiting = s5_valid && !s5_has_entry;
 
   // match entry to shown chunk
   logic [5:0] shown_seq;
@@ -212,11 +218,13 @@ module ild_bank_tail (
   logic                            tail_push;
   logic [TAIL_POINTER_BITS-1:0]    tail_first;
   logic [REWRITE_POINTER_BITS-1:0] rewrite_first;
+  logic                            show_valid_next;
 
   assign tail_pop = hit && pop_hit;
   assign tail_push = hit ? push_hit : push_miss;
   assign tail_first = tail_flush ? tail_write : tail_read;
   assign rewrite_first = rewrite_flush ? rewrite_write : rewrite_read;
+  assign show_valid_next = hit ? hit_valid : miss_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,23 +246,54 @@ module ild_bank_tail (
       rewrite_write <= rewrite_push ? rewrite_after(rewrite_write) : rewrite_write;
       rewrites_held <= rewrites_next;
       resolved_valid <= hit && show_live;
-      show_valid <= hit ? hit_valid : miss_valid;
+      show_valid <= show_valid_next;
       rw_req <= rewrite_push;
       tail_count <= hit ? count_hit : count_miss;
     end
   end
 
   // Write the slot behind the last tail whenever S5 may push, since a write that the entry
-  // turns into a late resolve lands in a free slot.
+  // turns into a late resolve lands in a free slot. A stale S5 chunk writes it too, because
+  // every held tail is then stale and is flushed at the same edge.
+  logic [TAIL_DEPTH-1:0] tail_entry_enable;
+  logic [TAIL_DEPTH-1:0] tail_entry_clock;
+
+  for (genvar k = 0; k < TAIL_DEPTH; k++) begin : g_tail_entry
+    assign tail_entry_enable[k] = (s5_waiting && (tail_write == TAIL_POINTER_BITS'(k))) || !rst_n;
+
+    ild_clock_gate u_tail_entry_gate (
+      .clk(clk),
+      .enable(tail_entry_enable[k]),
+      .test_mode(test_mode),
+      .gclk(tail_entry_clock[k])
+    );
+
+    always_ff @(posedge tail_entry_clock[k]) begin
+      tails[k] <= '{seq: s5_seq, map: s5_map, codes: s5_codes};
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (s5_unresolved) begin
-      tails[tail_write] <= '{seq: s5_seq, map: s5_map, codes: s5_codes};
       tail_epoch <= s5_epoch;
     end
   end
 
-  // load the shown chunk
-  always_ff @(posedge gated_clk) begin
+  // Load the shown chunk whenever it can be valid after the edge. Its value is not used
+  // while show_valid is low.
+  logic show_enable;
+  logic show_clock;
+
+  assign show_enable = (tails_held != '0) || s5_waiting || s4_valid || !rst_n;
+
+  ild_clock_gate u_show_gate (
+    .clk(clk),
+    .enable(show_enable),
+    .test_mode(test_mode),
+    .gclk(show_clock)
+  );
+
+  always_ff @(posedge show_clock) begin
     show_seq <= hit ? hit_seq : miss_seq;
     show_epoch <= hit ? hit_epoch : miss_epoch;
     show_map <= hit ? hit_map : miss_map;
@@ -262,16 +301,26 @@ module ild_bank_tail (
 
   // Take the lane codes of the shown chunk every cycle, so the entry drives only the valid
   // bit and the entry register.
-  always_ff @(posedge gated_clk) begin
-    if (show_valid) begin
-      resolved_seq <= show_seq;
-      resolved_epoch <= show_epoch;
-      resolved_entry <= ent_offset;
-      if (tails_held != '0) begin
-        resolved_codes <= tails[tail_read].codes;
-      end else begin
-        resolved_codes <= s5_codes;
-      end
+  logic resolved_enable;
+  logic resolved_clock;
+
+  assign resolved_enable = show_valid || !rst_n;
+
+  ild_clock_gate u_resolved_gate (
+    .clk(clk),
+    .enable(resolved_enable),
+    .test_mode(test_mode),
+    .gclk(resolved_clock)
+  );
+
+  always_ff @(posedge resolved_clock) begin
+    resolved_seq <= show_seq;
+    resolved_epoch <= show_epoch;
+    resolved_entry <= ent_offset;
+    if (tails_held != '0) begin
+      resolved_codes <= tails[tail_read].codes;
+    end else begin
+      resolved_codes <= s5_codes;
     end
   end
 
@@ -286,9 +335,22 @@ module ild_bank_tail (
     .end_last(resolved_end_last)
   );
 
-  always_ff @(posedge gated_clk) begin
-    if (resolved_valid) begin
-      rewrites[rewrite_write] <= '{seq: resolved_seq, start: resolved_start, end_last: resolved_end_last};
+  // write the rewrite store by entry
+  logic [REWRITE_DEPTH-1:0] rewrite_entry_enable;
+  logic [REWRITE_DEPTH-1:0] rewrite_entry_clock;
+
+  for (genvar k = 0; k < REWRITE_DEPTH; k++) begin : g_rewrite_entry
+    assign rewrite_entry_enable[k] = (resolved_valid && (rewrite_write == REWRITE_POINTER_BITS'(k))) || !rst_n;
+
+    ild_clock_gate u_rewrite_entry_gate (
+      .clk(clk),
+      .enable(rewrite_entry_enable[k]),
+      .test_mode(test_mode),
+      .gclk(rewrite_entry_clock[k])
+    );
+
+    always_ff @(posedge rewrite_entry_clock[k]) begin
+      rewrites[k] <= '{seq: resolved_seq, start: resolved_start, end_last: resolved_end_last};
     end
   end
 
@@ -325,6 +387,12 @@ module ild_bank_tail (
 
   show_is_tail_head: assert property (@(posedge clk) disable iff (!rst_n)
     !(show_valid && tails_any) || (show_seq == head_seq));
+
+  stale_s5_meets_no_live_tail: assert property (@(posedge clk) disable iff (!rst_n)
+    !(s5_valid && !s5_live && tails_any));
+
+  show_loads_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    !show_valid_next || show_enable);
 
   tails_share_epoch: assert property (@(posedge clk) disable iff (!rst_n)
     !(s5_unresolved && tails_any) || (s5_epoch == tail_epoch));

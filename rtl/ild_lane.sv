@@ -4,8 +4,9 @@ module ild_lane
   import ild_pkg::*;
 (
   input  logic                                  clk,
-  input  logic                                  gated_clk,
+  input  logic                                  end_clock,
   input  logic                                  rst_n,
+  input  logic                                  test_mode,
   input  logic [3:0]                            lane_index,
   input  logic                                  start,
   input  logic                                  active,
@@ -17,7 +18,6 @@ module ild_lane
   input  logic [PREFIXES_PER_PASS:0]            operand_size,
   input  logic [PREFIXES_PER_PASS:0]            address_size,
   input  logic [PREFIXES_PER_PASS-1:0]          rex_w,
-  input  logic                                  decode_valid,
   output logic                                  done_next,
   output logic [4:0]                            end_position,
   output logic                                  open
@@ -85,11 +85,19 @@ module ild_lane
 
   // Every pass of an unfinished lane writes its window register, so the load enable waits
   // neither for the stop search nor for the stage valid. The last write is the one of the
-  // pass that finds the stop. Lanes left unfinished by a dropped stale chunk write harmlessly
-  // until the next chunk, whose first pass writes every lane again.
-  logic load_window;
+  // pass that finds the stop. A lane left unfinished by a dropped stale chunk stops writing
+  // with the stage valid, and the next chunk's first pass writes every lane again.
+  logic window_enable;
+  logic window_clock;
 
-  assign load_window = !done;
+  assign window_enable = (active && !done) || !rst_n;
+
+  ild_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(window_enable),
+    .test_mode(test_mode),
+    .gclk(window_clock)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,17 +129,15 @@ module ild_lane
   logic        lane_capped;
   logic        lane_open;
 
-  always_ff @(posedge gated_clk) begin
-    if (load_window) begin
-      body <= body_next;
-      body_available <= body_available_next;
-      opcode_offset <= opcode_offset_next;
-      lane_66 <= seen_66;
-      lane_67 <= seen_67;
-      lane_rex_w <= rex_w_next;
-      lane_capped <= capped_next;
-      lane_open <= open_next;
-    end
+  always_ff @(posedge window_clock) begin
+    body <= body_next;
+    body_available <= body_available_next;
+    opcode_offset <= opcode_offset_next;
+    lane_66 <= seen_66;
+    lane_67 <= seen_67;
+    lane_rex_w <= rex_w_next;
+    lane_capped <= capped_next;
+    lane_open <= open_next;
   end
 
   // decode the length
@@ -154,11 +160,9 @@ module ild_lane
 
   assign final_length = lane_capped ? 4'd15 : length;
 
-  always_ff @(posedge gated_clk) begin
-    if (decode_valid) begin
-      end_position <= 5'(lane_index) + 5'(final_length);
-      open <= !lane_capped && (lane_open || length_open);
-    end
+  always_ff @(posedge end_clock) begin
+    end_position <= 5'(lane_index) + 5'(final_length);
+    open <= !lane_capped && (lane_open || length_open);
   end
 
 endmodule

@@ -170,14 +170,42 @@ module ild_lane_bank
     end
   end
 
+  // Clock the skid and S1 only while they hold a chunk or may take one. A dispatch reaches
+  // the skid only while S0 to S2 are full, and S1 holds only while S2 is held. An empty
+  // stage is loaded whole before it is read, so the look-ahead it misses while gated is
+  // never used.
+  logic skid_enable;
+  logic skid_clock;
+  logic s1_enable;
+  logic s1_clock;
+
+  assign skid_enable = skid_valid || (s0_valid && s1_valid && s2_valid) || !rst_n;
+  assign s1_enable = s0_valid || (s1_valid && s2_valid) || !rst_n;
+
+  ild_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_enable),
+    .test_mode(test_mode),
+    .gclk(skid_clock)
+  );
+
+  ild_clock_gate u_s1_gate (
+    .clk(clk),
+    .enable(s1_enable),
+    .test_mode(test_mode),
+    .gclk(s1_clock)
+  );
+
   // move chunks toward the pass stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge skid_clock) begin
     if (in_to_skid) begin
       skid <= incoming_updated;
     end else begin
       skid <= skid_updated;
     end
+  end
 
+  always_ff @(posedge clk) begin
     if (skid_move) begin
       s0 <= skid_updated;
     end else if (in_to_s0) begin
@@ -185,7 +213,9 @@ module ild_lane_bank
     end else begin
       s0 <= s0_updated;
     end
+  end
 
+  always_ff @(posedge s1_clock) begin
     if (s0_move) begin
       s1 <= s0_updated;
     end else begin
@@ -243,6 +273,7 @@ module ild_lane_bank
     end
   end
 
+  // The pass registers load or shift in nearly every busy cycle, so they stay on clk.
   always_ff @(posedge clk) begin
     if (s1_move) begin
       buffer <= entry_bytes;
@@ -252,10 +283,6 @@ module ild_lane_bank
       address_size <= entry_address_size;
       rex_w <= entry_rex_w;
       run_base <= '0;
-      s2_seq <= s1.seq;
-      s2_epoch <= s1.epoch;
-      s2_data <= s1.data;
-      s2_parity <= s1.parity;
     end else if (own_stall) begin
       buffer <= buffer >> (8 * STEP);
       available <= available >> STEP;
@@ -264,6 +291,29 @@ module ild_lane_bank
       address_size <= address_size >> STEP;
       rex_w <= rex_w >> STEP;
       run_base <= run_base + 4'(STEP);
+    end
+  end
+
+  // The chunk fields of S2 load on s1_move, which needs mate_stall, so they keep their
+  // multiplexer under a gate opened by s1_valid.
+  logic s2_enable;
+  logic s2_clock;
+
+  assign s2_enable = s1_valid || !rst_n;
+
+  ild_clock_gate u_s2_gate (
+    .clk(clk),
+    .enable(s2_enable),
+    .test_mode(test_mode),
+    .gclk(s2_clock)
+  );
+
+  always_ff @(posedge s2_clock) begin
+    if (s1_move) begin
+      s2_seq <= s1.seq;
+      s2_epoch <= s1.epoch;
+      s2_data <= s1.data;
+      s2_parity <= s1.parity;
     end
   end
 
@@ -283,12 +333,24 @@ module ild_lane_bank
   logic        d1_valid;
   logic [79:0] end_positions;
   logic [15:0] open_lanes;
+  logic        lane_end_enable;
+  logic        lane_end_clock;
+
+  assign lane_end_enable = d1_valid || !rst_n;
+
+  ild_clock_gate u_lane_end_gate (
+    .clk(clk),
+    .enable(lane_end_enable),
+    .test_mode(test_mode),
+    .gclk(lane_end_clock)
+  );
 
   for (genvar i = 0; i < 16; i++) begin : g_lane
     ild_lane u_lane (
       .clk(clk),
-      .gated_clk(gated_clk),
+      .end_clock(lane_end_clock),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .lane_index(4'(i)),
       .start(s1_move),
       .active(s2_valid),
@@ -300,7 +362,6 @@ module ild_lane_bank
       .operand_size(operand_size[i +: STEP+1]),
       .address_size(address_size[i +: STEP+1]),
       .rex_w(rex_w[i +: STEP]),
-      .decode_valid(d1_valid),
       .done_next(lane_done[i]),
       .end_position(end_positions[5*i +: 5]),
       .open(open_lanes[i])
@@ -381,52 +442,92 @@ module ild_lane_bank
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (s2_leave) begin
-      d1_seq <= s2_seq;
-      d1_epoch <= s2_epoch;
-      d1_data <= s2_data;
-      d1_parity <= s2_parity;
-    end
+  // D1 takes S2's chunk fields in every cycle that S2 is valid, so its enable needs no
+  // mate_stall. D2 reads D1 only after S2 has left.
+  logic d1_enable;
+  logic d1_clock;
+  logic d2_enable;
+  logic d2_clock;
+  logic s4_enable;
+  logic s4_clock;
+  logic s5_enable;
+  logic s5_clock;
 
-    if (d1_valid) begin
-      d2_seq <= d1_seq;
-      d2_epoch <= d1_epoch;
-      d2_data <= d1_data;
-      d2_parity <= d1_parity;
-    end
+  assign d1_enable = s2_valid || !rst_n;
+  assign d2_enable = d1_valid || !rst_n;
+  assign s4_enable = d2_valid || !rst_n;
+  assign s5_enable = s4_valid || !rst_n;
 
-    if (s4_valid) begin
-      s5_seq <= s4_seq;
-      s5_epoch <= s4_epoch;
-      s5_data <= s4_data;
-      s5_parity <= s4_parity;
-      s5_map <= s4_map;
-      s5_codes <= s4_codes;
-      s5_has_entry <= s4_resolved;
-      s5_entry <= ent_offset;
-    end
+  ild_clock_gate u_d1_gate (
+    .clk(clk),
+    .enable(d1_enable),
+    .test_mode(test_mode),
+    .gclk(d1_clock)
+  );
+
+  ild_clock_gate u_d2_gate (
+    .clk(clk),
+    .enable(d2_enable),
+    .test_mode(test_mode),
+    .gclk(d2_clock)
+  );
+
+  ild_clock_gate u_s4_gate (
+    .clk(clk),
+    .enable(s4_enable),
+    .test_mode(test_mode),
+    .gclk(s4_clock)
+  );
+
+  ild_clock_gate u_s5_gate (
+    .clk(clk),
+    .enable(s5_enable),
+    .test_mode(test_mode),
+    .gclk(s5_clock)
+  );
+
+  always_ff @(posedge d1_clock) begin
+    d1_seq <= s2_seq;
+    d1_epoch <= s2_epoch;
+    d1_data <= s2_data;
+    d1_parity <= s2_parity;
+  end
+
+  always_ff @(posedge d2_clock) begin
+    d2_seq <= d1_seq;
+    d2_epoch <= d1_epoch;
+    d2_data <= d1_data;
+    d2_parity <= d1_parity;
   end
 
   // reset S4, which drives the map outputs
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge s4_clock) begin
     if (!rst_n) begin
       s4_seq <= '0;
       s4_epoch <= '0;
       s4_map <= '0;
-    end else if (d2_valid) begin
+    end else begin
       s4_seq <= d2_seq;
       s4_epoch <= d2_epoch;
       s4_map <= exit_map;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (d2_valid) begin
-      s4_data <= d2_data;
-      s4_parity <= d2_parity;
-      s4_codes <= lane_codes;
-    end
+  always_ff @(posedge s4_clock) begin
+    s4_data <= d2_data;
+    s4_parity <= d2_parity;
+    s4_codes <= lane_codes;
+  end
+
+  always_ff @(posedge s5_clock) begin
+    s5_seq <= s4_seq;
+    s5_epoch <= s4_epoch;
+    s5_data <= s4_data;
+    s5_parity <= s4_parity;
+    s5_map <= s4_map;
+    s5_codes <= s4_codes;
+    s5_has_entry <= s4_resolved;
+    s5_entry <= ent_offset;
   end
 
   // keep tail chunks until their rewrite
@@ -445,6 +546,7 @@ module ild_lane_bank
     .clk(clk),
     .gated_clk(gated_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .epoch_now(epoch_now),
     .ent_valid(ent_valid),
     .ent_seq(ent_seq),
@@ -542,8 +644,9 @@ module ild_lane_bank
     end
   end
 
-  // Gate the clock of D1 to S6 while they hold no work. The pass stage counts as work
-  // because finished lanes write their window registers before the chunk leaves it.
+  // Gate the clock of the S6 write register and the tail and rewrite epochs while D1 to S6
+  // hold no work. The enable is that of the single gate of the previous release, because
+  // the write register clears only while this gate is open and its ports must not move.
   logic gate_enable;
 
   assign gate_enable = s2_valid || d1_valid || d2_valid || s4_valid || s5_valid || wr_valid
@@ -559,5 +662,12 @@ module ild_lane_bank
   // check the dispatch rule
   skid_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
     !(in_valid && skid_hold));
+
+  // check that the skid and S1 gates open for every load that is used
+  skid_loads_when_filled: assert property (@(posedge clk) disable iff (!rst_n)
+    !(in_to_skid || skid_hold) || skid_enable);
+
+  s1_loads_when_filled: assert property (@(posedge clk) disable iff (!rst_n)
+    !(s0_move || (s1_valid && !s1_move)) || s1_enable);
 
 endmodule
