@@ -988,11 +988,94 @@ requested (``rw_req`` pulses) and redirects.
 Clock gating
 ------------
 
-``ild_clock_gate`` gates each bank's D1 to S6 data registers (enabled while
-any of D1 to S6 is valid, a tail or rewrite is pending, or reset is
-asserted), the data of the queue's window register W (enabled while a window
-arrives or reset is asserted), and the data of each thread's capture FIFO in
-the top. Gated registers behave exactly as ungated ones at every port.
+Every clock gate is an ``ild_clock_gate`` on the ungated ``clk``, so no
+register sits behind two gates. Each enable is formed from registers with a
+few gates of logic and includes reset. Gated registers behave exactly as
+ungated ones at every port.
+
+In a lane bank, each register group of 16 flops or more that holds its value
+has a gate of its own. Where the group's load needs an input of the same
+cycle (``in_valid``, ``mate_stall`` or ``epoch_now``), the gate opens on a
+registered superset and the group keeps its load condition. Where the value
+is read only after a load, the group loads in every cycle that its gate is
+open. The remaining gate ``u_clock_gate`` keeps the enable of release 1.2
+(any of S2 to S6 valid, a tail or rewrite pending, or reset), because the S6
+write register clears itself only while this gate is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable besides reset
+   * - ``u_skid_gate``
+     - Skid
+     - 273
+     - ``skid_valid``, or S0, S1 and S2 all valid
+   * - ``u_s1_gate``
+     - S1
+     - 273
+     - ``s0_valid``, or S1 and S2 both valid
+   * - ``u_s2_gate``
+     - S2 sequence number, epoch, data and parity
+     - 154
+     - ``s1_valid``, with the load on ``s1_move`` kept
+   * - ``u_d1_gate``
+     - D1 chunk fields
+     - 154
+     - ``s2_valid``
+   * - ``u_d2_gate``
+     - D2 chunk fields
+     - 154
+     - ``d1_valid``
+   * - ``u_lane_end_gate``
+     - End position and open of the 16 lanes
+     - 96
+     - ``d1_valid``
+   * - ``u_window_gate`` in each lane
+     - The lane's window register
+     - 63
+     - S2 valid and the lane not done
+   * - ``u_s4_gate``
+     - S4
+     - 314
+     - ``d2_valid``
+   * - ``u_s5_gate``
+     - S5 and the entry register
+     - 319
+     - ``s4_valid``
+   * - ``u_tail_entry_gate`` of tail entry ``k``
+     - Tail entry ``k``
+     - 166
+     - S5 valid without entry and ``tail_write`` equal to ``k``
+   * - ``u_rewrite_entry_gate`` of rewrite entry ``k``
+     - Rewrite entry ``k``
+     - 23
+     - ``resolved_valid`` and ``rewrite_write`` equal to ``k``
+   * - ``u_show_gate``
+     - Shown chunk
+     - 90
+     - A tail held, S5 valid without entry, or S4 valid
+   * - ``u_resolved_gate``
+     - Resolved chunk
+     - 94
+     - ``show_valid``
+   * - ``u_clock_gate``
+     - S6 write register, tail and rewrite epochs
+     - 194
+     - As in release 1.2
+
+A stale chunk in S5 without its entry writes the free tail slot, because a
+redirect makes every held tail stale at the same edge. S0 (273 flops) takes a
+dispatched chunk on ``in_valid`` with no registered condition ahead of it,
+and the S2 pass registers (394 flops) load or shift in nearly every busy
+cycle, so both stay on ``clk``, as do the valid bits and the tail and
+rewrite counters.
+
+The queue gates the data of its window register W (enabled while a window
+arrives or reset is asserted), and the top gates the data of each thread's
+capture FIFO.
 
 Floorplan
 ---------
