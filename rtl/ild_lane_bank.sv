@@ -273,8 +273,52 @@ module ild_lane_bank
     end
   end
 
-  // The pass registers load or shift in nearly every busy cycle, so they stay on clk.
+  // Predict from registers alone whether the chunk entering S2 may need another pass, which
+  // needs a lane whose five bytes may all be prefixes. Look-ahead bytes that S1 has not yet
+  // taken count as prefixes.
+  logic [STEP+15:0] maybe_prefix;
+  logic             first_may_stall;
+
+  always_comb begin
+    for (int q = 0; q < STEP + 16; q++) begin
+      if (q < 16) begin
+        maybe_prefix[q] = entry_prefix[q];
+      end else begin
+        maybe_prefix[q] = !s1.la_ok || classify(s1.la_data[8*(q-16) +: 8])[0];
+      end
+    end
+    first_may_stall = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      first_may_stall = first_may_stall || (&maybe_prefix[i +: STEP+1]);
+    end
+  end
+
+  // A held chunk can stall again only after a pass that stalled.
+  logic pass_may_stall;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_may_stall <= 1'b0;
+    end else begin
+      pass_may_stall <= s1_move ? first_may_stall : own_stall;
+    end
+  end
+
+  // The pass registers load on s1_move and shift on own_stall, both formed late, so they
+  // keep their multiplexers under a gate opened by the registered prediction.
+  logic pass_enable;
+  logic pass_clock;
+
+  assign pass_enable = s1_valid || (s2_valid && pass_may_stall) || !rst_n;
+
+  ild_clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(pass_enable),
+    .test_mode(test_mode),
+    .gclk(pass_clock)
+  );
+
+  always_ff @(posedge pass_clock) begin
     if (s1_move) begin
       buffer <= entry_bytes;
       available <= entry_available;
@@ -669,5 +713,8 @@ module ild_lane_bank
 
   s1_loads_when_filled: assert property (@(posedge clk) disable iff (!rst_n)
     !(s0_move || (s1_valid && !s1_move)) || s1_enable);
+
+  pass_loads_when_moving: assert property (@(posedge clk) disable iff (!rst_n)
+    !(s1_move || own_stall) || pass_enable);
 
 endmodule
