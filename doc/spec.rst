@@ -1017,6 +1017,11 @@ write register clears itself only while this gate is open.
      - S1
      - 273
      - ``s0_valid``, or S1 and S2 both valid
+   * - ``u_pass_gate``
+     - S2 buffer, class flags and ``run_base``
+     - 394
+     - ``s1_valid``, or S2 valid with ``pass_may_stall``, with the load and
+       shift kept
    * - ``u_s2_gate``
      - S2 sequence number, epoch, data and parity
      - 154
@@ -1066,12 +1071,16 @@ write register clears itself only while this gate is open.
      - 194
      - As in release 1.2
 
+The register ``pass_may_stall`` predicts ``own_stall`` a cycle ahead. At
+``s1_move`` it is set when some lane's five bytes may all be prefixes, where
+a look-ahead byte that S1 has not yet taken counts as a prefix. Otherwise it
+takes ``own_stall``, since a held chunk can need another pass only after a
+pass that stalled.
+
 A stale chunk in S5 without its entry writes the free tail slot, because a
 redirect makes every held tail stale at the same edge. S0 (273 flops) takes a
-dispatched chunk on ``in_valid`` with no registered condition ahead of it,
-and the S2 pass registers (394 flops) load or shift in nearly every busy
-cycle, so both stay on ``clk``, as do the valid bits and the tail and
-rewrite counters.
+dispatched chunk on ``in_valid`` with no registered condition ahead of it, so
+it stays on ``clk``, as do the valid bits and the tail and rewrite counters.
 
 The queue gates the data of its window register W (enabled while a window
 arrives or reset is asserted), and the top gates the data of each thread's
