@@ -83,10 +83,10 @@ module ild_lane
     end
   end
 
-  // Every pass of an unfinished lane writes its window register, so the load enable waits
-  // neither for the stop search nor for the stage valid. The last write is the one of the
-  // pass that finds the stop. A lane left unfinished by a dropped stale chunk stops writing
-  // with the stage valid, and the next chunk's first pass writes every lane again.
+  // Every pass of an unfinished lane writes its window register, so the gate's enable does
+  // not wait for the stop search. The last write is the one of the pass that finds the stop.
+  // A lane left unfinished by a dropped stale chunk stops writing once S2 is empty, and the
+  // next chunk's first pass writes every lane again.
   logic window_enable;
   logic window_clock;
 

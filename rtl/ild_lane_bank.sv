@@ -688,9 +688,9 @@ module ild_lane_bank
     end
   end
 
-  // Gate the clock of the S6 write register and the tail and rewrite epochs while D1 to S6
-  // hold no work. The enable is that of the single gate of the previous release, because
-  // the write register clears only while this gate is open and its ports must not move.
+  // Gate the S6 write register and the tail and rewrite epochs while S2 to S6 hold no work.
+  // Keep this enable as it is, because the write register clears itself only while the gate
+  // is open, and the wr_* ports follow it in every cycle.
   logic gate_enable;
 
   assign gate_enable = s2_valid || d1_valid || d2_valid || s4_valid || s5_valid || wr_valid
