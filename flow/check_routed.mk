@@ -1,14 +1,16 @@
 # Own checks of the routed layouts
 
-.PHONY: check-routed check-routed-placed check-routed-case latency-rtl latency-placed latency-routed latency-case \
+.PHONY: check-routed check-routed-placed check-routed-case macro-clock-case latency-rtl latency-placed latency-routed latency-case \
   latency-seeds-rtl latency-seeds-routed
 
-ROUTED_CHECKS ?= slvt,channels
+ROUTED_CHECKS ?= slvt,channels,macroclock
 ROUTED_LEVELS ?= ild_lane_bank ild_queue ild_top
 ROUTED_CASES := tests/cases/routed_bad
 routed_final = build/$(1)/route/results/asap7/$(1)/base/6_final.$(2)
 
-# Threshold voltage share and channels of the routed layouts. Utilization is a
+# Threshold voltage share and channels of the routed layouts, and the clock pins of
+# the register files, which must reach the clock port of the queue and of the top
+# through buffers and inverters alone. Utilization is a
 # floorplan setting and is judged on the placed layouts below. The drop over the
 # levels is judged by the top's own drop check (ir-top), because the sign-off puts
 # each partition's current at one point; add ir to ROUTED_CHECKS to sum the
@@ -75,7 +77,13 @@ latency-seeds-routed:
 # Bad inputs, each of which its check must reject
 case_runs = $(foreach level,ild_lane_bank ild_queue ild_top,--signoff $(level)=$(ROUTED_CASES)/$(1)/$(level))
 
-check-routed-case:
+# A register file set behind a clock gate must fail the clock trace
+macro-clock-case:
+	python3 scripts/check_routed.py --only macroclock --level ild_queue \
+	  --netlist ild_queue=$(ROUTED_CASES)/macro_gated/ild_queue.v --out build/checks/cases/macro_gated \
+	  --expect-fail macroclock/ild_queue
+
+check-routed-case: macro-clock-case
 	python3 scripts/check_routed.py --only util,slvt --level ild_lane_bank \
 	  --def ild_lane_bank=$(ROUTED_CASES)/bank_thin/ild_lane_bank.def --out build/checks/cases/bank_thin \
 	  --expect-fail util/ild_lane_bank,slvt/ild_lane_bank

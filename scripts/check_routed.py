@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import gzip
 import hashlib
 import json
 import os
@@ -17,7 +18,7 @@ from check_floorplan import CHANNEL_MAX, ROW_HEIGHT, UTILIZATION, UTILIZATION_TO
 
 LEVELS = ("ild_lane_bank", "ild_queue", "ild_top")
 PARTITIONS = ("ild_lane_bank", "ild_queue")
-CHECKS = ("util", "slvt", "channels", "ir")
+CHECKS = ("util", "slvt", "channels", "ir", "macroclock")
 SLVT_MAX = 25.0
 IR_TOTAL_MAX = 2.0
 IR_RAILS = ("VDD", "VSS")
@@ -30,6 +31,9 @@ FILL_CELL = re.compile(r"^(FILLER|FILLERxp5)_")
 DECAP_CELL = re.compile(r"^DECAPx\d+_")
 TAP_CELL = re.compile(r"^TAPCELL_")
 MACROS = ("fakeregfile_32x46",)
+MACRO_CLOCK_PINS = ("rclk", "wclk")
+REGISTER_FILES = 16
+CLOCK_PORT = "clk"
 
 # The gap between the inner banks holds the center column of the top's logic, not a plain channel.
 LOGIC_COLUMNS = {("u_bank1", "u_bank2")}
@@ -79,6 +83,7 @@ def default_paths(root, level):
     return {
         "def": os.path.join(level_layout(root, level), "6_final.def"),
         "layout_def": os.path.join(level_layout(root, level), "6_final.def"),
+        "netlist": os.path.join(level_layout(root, level), "6_final.v"),
         "signoff": os.path.join(root, f"build/signoff-{level}-full"),
         "limits": os.path.join(root, f"signoff/{level}.limits.toml"),
     }
@@ -409,6 +414,191 @@ def check_ir(paths, root, result):
                         f"top {top:.3f}% + {part} {own:.3f}% = {total:.3f}% on {rail}, at most {IR_TOTAL_MAX:.0f}%")
 
 
+# Register file clock trace
+
+def kit_buffers():
+    """Buffer and inverter masters of the kit, with their input pins, from the slow Liberty."""
+    lib_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+    paths = sorted(glob.glob(os.path.join(lib_dir, "asap7sc7p5t_INVBUF_*_SS_nldm_*.lib*")))
+    if len(paths) < 3:
+        raise CheckError(f"buffer libraries missing in {lib_dir}")
+    buffers = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for chunk in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = chunk.split(")", 1)[0].strip().strip('"')
+            pins = re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)(?=\bpin\s*\(|\Z)", chunk, re.S)
+            inputs = [pin for pin, body in pins if re.search(r"direction\s*:\s*input", body)]
+            outputs = [(pin, body) for pin, body in pins if re.search(r"direction\s*:\s*output", body)]
+            if len(inputs) != 1 or len(outputs) != 1:
+                continue
+            function = re.search(r"function\s*:\s*\"([^\"]*)\"", outputs[0][1])
+            if function and function.group(1).replace(" ", "") in (inputs[0], f"!{inputs[0]}", f"(!{inputs[0]})"):
+                buffers[name] = inputs[0]
+    if not buffers:
+        raise CheckError(f"no buffer or inverter found in {', '.join(paths)}")
+    return buffers
+
+
+def lef_outputs(paths):
+    """Output pins of every LEF macro."""
+    outputs = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing LEF {path}")
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    outputs.setdefault(macro, set())
+                elif len(words) >= 2 and words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif len(words) >= 2 and words[0] == "DIRECTION" and macro and pin:
+                    if words[1] in ("OUTPUT", "INOUT"):
+                        outputs[macro].add(pin)
+                elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                    pin = None
+    return outputs
+
+
+def signal_bits(expression):
+    text = expression.strip()
+    if text.startswith("{") and text.endswith("}"):
+        text = text[1:-1]
+    return [word.strip() for word in text.split(",") if word.strip()]
+
+
+def read_netlist(path, level):
+    """Ports, instances and assignments of one module of a structural netlist."""
+    if not os.path.isfile(path):
+        raise CheckError(f"missing netlist {path}")
+    with open(path) as handle:
+        text = re.sub(r"//[^\n]*", "", handle.read())
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    match = re.search(rf"\bmodule\s+{re.escape(level)}\b(.*?)\bendmodule\b", text, re.S)
+    if not match:
+        raise CheckError(f"{path} holds no module {level}")
+    netlist = {"path": path, "inputs": set(), "instances": {}, "assigns": {}}
+    statements = match.group(1).split(";")
+    for statement in statements[1:]:
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] == "input":
+            declared = re.sub(r"\[[^\]]*\]", " ", " ".join(words[1:]))
+            netlist["inputs"].update(name.strip() for name in declared.split(",") if name.strip())
+        elif words[0] in ("output", "inout", "wire", "supply0", "supply1"):
+            continue
+        elif words[0] == "assign":
+            target, _, source = " ".join(words[1:]).partition("=")
+            netlist["assigns"][target.strip()] = source.strip()
+        else:
+            instance = re.fullmatch(r"\s*(\S+)\s+(\\\S+|\w+)\s*\((.*)\)\s*", statement, re.S)
+            if not instance:
+                raise CheckError(f"{path}: cannot read '{' '.join(words)[:80]}'")
+            master, name, body = instance.groups()
+            pins = {pin: signal_bits(value) for pin, value in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+            netlist["instances"][name.lstrip("\\")] = {"master": master, "pins": pins}
+    return netlist
+
+
+def trace_clock(netlist, net, buffers, outputs):
+    """Follow a net back through buffers and inverters: the input port reached, or the blocking cell."""
+    drivers = {}
+    for name, instance in netlist["instances"].items():
+        for pin in outputs.get(instance["master"], ()):
+            for bit in instance["pins"].get(pin, ()):
+                drivers[bit] = (name, instance["master"], pin)
+    path = []
+    seen = set()
+    while True:
+        if net in seen:
+            return None, f"a loop at net {net}", path
+        seen.add(net)
+        if net in netlist["inputs"]:
+            return net, None, path
+        if net in netlist["assigns"]:
+            net = netlist["assigns"][net]
+            continue
+        if net not in drivers:
+            return None, f"net {net} has no driver", path
+        name, master, pin = drivers[net]
+        if master not in buffers:
+            return None, f"{name} ({master}, pin {pin})", path
+        path.append(name)
+        net = netlist["instances"][name]["pins"].get(buffers[master], [None])[0]
+        if net is None:
+            return None, f"{name} ({master}) has no input net", path
+
+
+def macro_clock_pins(netlist, buffers, outputs):
+    """Every register file clock pin of a netlist with the port it reaches or the cell that blocks it."""
+    pins = []
+    for name, instance in sorted(netlist["instances"].items()):
+        if instance["master"] not in MACROS:
+            continue
+        for pin in MACRO_CLOCK_PINS:
+            bits = instance["pins"].get(pin)
+            if not bits or len(bits) != 1:
+                pins.append((f"{name}/{pin}", None, "not connected", 0))
+                continue
+            port, blocker, path = trace_clock(netlist, bits[0], buffers, outputs)
+            pins.append((f"{name}/{pin}", port, blocker, len(path)))
+    return pins
+
+
+def judge_macro_pins(item, pins, result):
+    blocked = [(pin, port, blocker) for pin, port, blocker, _ in pins if port != CLOCK_PORT]
+    macros = len({pin.rsplit("/", 1)[0] for pin, _, _, _ in pins})
+    depths = [depth for _, port, _, depth in pins if port == CLOCK_PORT]
+    for pin, port, blocker in blocked:
+        reason = f"reaches port {port}, not {CLOCK_PORT}" if port else f"blocked by {blocker}"
+        result.note(f"      {pin}: {reason}")
+    text = (f"{len(pins) - len(blocked)} of {len(pins)} clock pins of {macros} register files reach port "
+            f"{CLOCK_PORT} through buffers and inverters alone")
+    if depths:
+        text += f" ({min(depths)} to {max(depths)} cells deep)"
+    if blocked:
+        text += f"; first blocked: {blocked[0][0]}, {blocked[0][2] or 'port ' + str(blocked[0][1])}"
+    result.item(item, not blocked and macros == REGISTER_FILES and bool(pins),
+                text + ("" if macros == REGISTER_FILES else f"; {REGISTER_FILES} register files expected"))
+
+
+def check_macro_clocks(levels, paths, root, lefs, result):
+    buffers = kit_buffers()
+    outputs = lef_outputs(lefs)
+    queue = read_netlist(paths["ild_queue"]["netlist"], "ild_queue")
+    say(f"ild_queue: tracing register file clocks in {os.path.relpath(queue['path'], root)}")
+    pins = macro_clock_pins(queue, buffers, outputs)
+    if not pins:
+        raise CheckError(f"{queue['path']}: no {', '.join(MACROS)} instance")
+    if "ild_queue" in levels:
+        judge_macro_pins("macroclock/ild_queue", pins, result)
+    if "ild_top" in levels:
+        top = read_netlist(paths["ild_top"]["netlist"], "ild_top")
+        say(f"ild_top: tracing the queue's clock pins in {os.path.relpath(top['path'], root)}")
+        queues = [name for name, instance in top["instances"].items() if instance["master"] == "ild_queue"]
+        if len(queues) != 1:
+            raise CheckError(f"{top['path']}: {len(queues)} instances of ild_queue, not 1")
+        top_pins = []
+        for pin, port, blocker, depth in pins:
+            name = f"{queues[0]}/{pin}"
+            if port is None:
+                top_pins.append((name, None, blocker, depth))
+                continue
+            bits = top["instances"][queues[0]]["pins"].get(port)
+            if not bits or len(bits) != 1:
+                top_pins.append((name, None, f"{queues[0]}/{port} not connected", depth))
+                continue
+            outer, outer_blocker, path = trace_clock(top, bits[0], buffers, outputs)
+            top_pins.append((name, outer, outer_blocker, depth + len(path)))
+        judge_macro_pins("macroclock/ild_top", top_pins, result)
+
+
 def parse_pairs(values, what):
     pairs = {}
     for value in values:
@@ -425,6 +615,7 @@ def main():
     parser.add_argument("--only", help="comma list of " + ", ".join(CHECKS))
     parser.add_argument("--level", action="append", choices=LEVELS, help="level to check (default all)")
     parser.add_argument("--def", dest="defs", action="append", default=[], help="LEVEL=DEF in place of 6_final.def")
+    parser.add_argument("--netlist", action="append", default=[], help="LEVEL=netlist in place of 6_final.v")
     parser.add_argument("--signoff", action="append", default=[], help="LEVEL=folder of its full sign-off run")
     parser.add_argument("--lef", action="append", default=[], help="more LEF, such as a partition's abstract")
     parser.add_argument("--out", help="folder of the summary (default build/checks/routed)")
@@ -446,6 +637,9 @@ def main():
     for level, path in defs.items():
         paths[level]["def"] = paths[level]["layout_def"] = os.path.join(root, path)
 
+    for level, path in parse_pairs(args.netlist, "netlist").items():
+        paths[level]["netlist"] = os.path.join(root, path)
+
     # A run folder given by hand is matched to a layout only where a DEF is given too
     for level, path in parse_pairs(args.signoff, "signoff").items():
         paths[level]["signoff"] = os.path.join(root, path)
@@ -466,7 +660,7 @@ def main():
         result.error("lef", str(error))
         sizes = None
 
-    layout_checks = [check for check in checks if check != "ir"]
+    layout_checks = [check for check in checks if check not in ("ir", "macroclock")]
     for level in levels:
         wanted = [check for check in layout_checks
                   if not (check == "util" and level not in UTILIZATION)
@@ -497,6 +691,17 @@ def main():
                     check_channels(design, sizes, result)
         except CheckError as error:
             result.error(f"{'/'.join(wanted)}/{level}", str(error))
+
+    # Register file clocks, in the queue and through it at the top
+    traced = [level for level in levels if level in ("ild_queue", "ild_top")]
+    if "macroclock" in checks and traced:
+        try:
+            part_lefs = [os.path.join(root, path) for path in args.lef]
+            if "ild_top" in traced and not args.lef:
+                part_lefs = [os.path.join(root, f"build/{part}/route/views/{part}.lef") for part in PARTITIONS]
+            check_macro_clocks(traced, paths, root, kit_lefs() + part_lefs, result)
+        except (CheckError, OSError) as error:
+            result.error(f"macroclock/{'+'.join(traced)}", str(error))
 
     # Static drop over the levels
     if "ir" in checks:
