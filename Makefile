@@ -291,6 +291,22 @@ tail-bound-case:
 	  --patch tests/cases/tail_bound/stop_late.patch --require outstanding=8 --require rewrites=7 \
 	  --expect-fail --out build/tail_bound/case
 
+# An open chunk whose chain from every entry ends exactly at byte 15, beside an open
+# lane of the same half, must leave its exit closed at 0, and every bank port must
+# match release 1.1 in every cycle. The bench also checks every decoded byte and that
+# the successor takes as long as after a chunk without the open lane.
+CLOSED_EXIT_BENCH := --bench tests/cases/closed_exit/ild_closed_exit_tb.sv --bench-top ild_closed_exit_tb
+CLOSED_EXIT_TESTS := gap1 gap2 gap12
+.PHONY: closed-exit closed-exit-case
+closed-exit:
+	$(bank_shadow_run) $(CLOSED_EXIT_BENCH) --tests "$(CLOSED_EXIT_TESTS)" --seeds 1 --out build/closed_exit/main
+
+# An exit map that opens a chain crossing into a half with any open lane must differ
+# from release 1.1 at the exit map and nowhere else
+closed-exit-case:
+	$(bank_shadow_run) $(CLOSED_EXIT_BENCH) --tests "$(CLOSED_EXIT_TESTS)" --seeds 1 \
+	  --patch tests/cases/mutants/bank_23.patch --expect-mismatch map_exit --out build/closed_exit/case
+
 # Continuous integration
 # Each step is a target of its own, with its output in build/ci/STEP.log. Steps
 # that nothing orders run side by side, the mutants on eight cores and the rest on
@@ -303,7 +319,7 @@ CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   place-ild_lane_bank place-ild_queue equiv-placed place-ild_top \
   early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
-  bank-shadow bank-shadow-case tail-bound tail-bound-case
+  bank-shadow bank-shadow-case tail-bound tail-bound-case closed-exit closed-exit-case macro-clock-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
 
