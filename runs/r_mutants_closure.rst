@@ -493,3 +493,170 @@ Weaknesses
 - The bench's own runs inside the sign-off stay at seed 1. The latency
   targets cover seeds 1 to 6 for the latency, bubble and workload runs only,
   and a seed varies the bytes of the latency run but not its timing.
+
+Release 1.2 survivors
+---------------------
+
+Release 1.2's full sign-off (run V6) left six survivors: lane bank 23, queue
+1 and 28, and top 20, 27 and 102. Each was written as a patch in
+``tests/cases/mutants/``. The top's survivors that sit in a partition were
+written for the partition's module, so that a proof at that level holds for
+every instance: ``top_27_all_banks.patch`` mutates the skid match of every
+bank, and ``top_102.patch`` mutates lane 2 of every bank in the hold-path
+reading. ``top_102_literal.patch`` holds the literal reading, which the
+finished-lane case of the ``prefix`` run catches.
+
+Lane bank survivor 23
+~~~~~~~~~~~~~~~~~~~~~
+
+The mutant lets any open lane of the upper half open a chain that crosses
+into that half (``rtl/ild_exit_map.sv``, line 47). The case
+``tests/cases/closed_exit/ild_closed_exit_tb.sv`` sends pairs of NOP chunks
+with a gap after each pair, so the odd chunk enters S2 without look-ahead.
+Every other odd chunk holds fourteen NOPs and ``B0 8B``. The chain from every
+entry then ends exactly at byte 15 with ``mov al, imm8``, and lane 15, which
+sees 8Bh with its ModRM byte in the next chunk, is open in the same half.
+The exit must be closed at 0.
+
+``make closed-exit`` runs the case through the bank shadow at gaps of 1, 2
+and 12 cycles, and ``make closed-exit-case`` runs it with ``bank_23.patch``
+and requires ``map_exit`` to differ from release 1.1 and no other port. Both
+pass in about a second each and run in CI.
+
+.. code-block:: text
+
+   bank-shadow: gap1/1               PASS      0      0.7     369           0  -
+   bank-shadow: gap2/1               PASS      0      0.6     432           0  -
+   bank-shadow: gap12/1              PASS      0      0.5    1062           0  -
+   bank-shadow: PASS in 1.1 s, every output of every bank equal to release 1.1
+
+   bank shadow ild_closed_exit_tb.dut.u_bank1.u_bank_shadow: port map_exit differs in cycle 63: bank f83def7bdef7bdef7bde, release 1.1 f8000000000000000000
+   bank-shadow: map_exit differs and no other port, as it must; check seen to fail, in 1.1 s
+
+The mutant is caught at the lane bank's ports only. The bench also checks
+every decoded byte with its start and end marks, and that the pair after a
+closed chunk takes as long as the pair after a control chunk. Both hold with
+the mutant at every gap tried (0 to 6, 8 and 12 cycles): 14 cycles on thread
+0 and 13 on thread 1. The mutated exit names lane 14 as open, the carry
+decoder finds the length of ``mov al, imm8`` there, and the successor's entry
+comes out at 0 in the same cycle as before. A case at the top's ports alone
+would need a chunk in which the carry decoder's answer comes later than the
+closed exit, and none was found.
+
+Proofs
+~~~~~~
+
+``make equiv-mutants`` proves a list of mutants, each ``NAME`` or
+``NAME:LEVEL``, one after another, and writes each verdict to
+``build/equiv_mutant/summary.txt``. A level below the top takes the
+partition's inputs as free, so a proof there holds at the top, but a
+difference found there may not be reachable from the top. The target passes
+only if every mutant is proved equivalent, which makes it fail on any
+survivor that a test could catch (bank 23 here). The run below had 2 threads
+and a budget of 600 s for each proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Level
+     - Netlist against mutated RTL
+     - Mutated netlist against the RTL, from reset
+     - Time (s)
+   * - Bank 23
+     - lane bank
+     - equivalent
+     - not equivalent, first at ``map_exit[46]``
+     - 99
+   * - Queue 28
+     - queue
+     - equivalent
+     - not equivalent at ``wdata_in[44]`` of the four ``u_macro0``
+     - 18
+   * - Top 20
+     - queue
+     - equivalent
+     - not equivalent at ``u_set_t1_odd.u_macro0.wdata_in[44]``
+     - 18
+   * - Top 27
+     - lane bank
+     - equivalent
+     - not equivalent, first at ``stall``
+     - 128
+   * - Top 102, hold path
+     - lane bank
+     - equivalent
+     - undecided at 600 s, and again at 1,500 s on 3 threads
+     - 555, 1,095
+   * - Queue 1
+     - top
+     - equivalent
+     - undecided at 600 s
+     - 717
+
+Every netlist was proved equal to its mutated RTL, so the second column
+speaks of the RTL. No survivor was proved equivalent. The results read as
+follows.
+
+- Bank 23 is a real difference, and the closed-exit case now catches it.
+- Queue 28 and top 20 change only the status bits that the queue writes into
+  bit 44 of each ``u_macro0``. The checker compares the register files at
+  their pins, so it reports the write data. The read side
+  (``ild_window_align``) takes bits 0 to 43 of each macro word and never 44
+  or 45, so neither mutant reaches a port. This stays a judgement from the
+  RTL, and no proof with a model of the register file was tried.
+- Top 27 differs at the lane bank's ``stall`` once the look-ahead epoch
+  differs from the skid's in bit 3 alone. The bank's inputs are free at
+  that level, and at the top a live skid chunk always carries the thread's
+  epoch, which the look-ahead port carries too. Whether the top can reach
+  the difference was not proved, because no proof of this mutant at the top
+  was run.
+- Top 102 in the hold-path reading: the checker found neither a trace nor a
+  relation between the registers. The difference stays at the data input of
+  ``g_lane[2].u_lane.done``.
+- Queue 1: as in release 1.1, the only differing point is the data input of
+  ``pending_q[27]``, with 436 registers without a partner. The budget ran
+  out without a verdict.
+
+An undecided proof is not a pass, so top 102 and queue 1 remain survivors.
+Top 27, queue 28 and top 20 also remain survivors: none is proved
+equivalent at the ports, and no case catches them.
+
+Register file clock trace
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 gates the queue's registers, and the queue's clock tree can put
+a set of register files in a gated subtree. The routed check
+(``make check-routed``) now traces every ``rclk`` and ``wclk`` pin of the
+sixteen register files in the routed queue back to its ``clk`` port. The
+trace passes through buffers and inverters alone, which it identifies as the
+one-input cells of the kit's buffer libraries with function ``A`` or ``!A``.
+At the top it continues from the queue's ``clk`` pin to the top's ``clk``
+port. Any other cell on the way fails the pin and is named.
+``make macro-clock-case`` gives it a queue netlist in which one set hangs on
+a clock gate, and runs in CI.
+
+On the release 1.2 layouts of run V6 (read from that build):
+
+.. code-block:: text
+
+   routed: PASS  macroclock/ild_queue: 32 of 32 clock pins of 16 register files reach port clk through buffers and inverters alone (4 to 4 cells deep)
+   routed: PASS  macroclock/ild_top: 32 of 32 clock pins of 16 register files reach port clk through buffers and inverters alone (9 to 9 cells deep)
+
+   routed:       u_set_t1_odd.u_macro0/rclk: blocked by u_set_t1_odd.u_gate (ICGx1_ASAP7_75t_SL, pin GCLK)
+   routed: FAIL  macroclock/ild_queue: 24 of 32 clock pins of 16 register files reach port clk through buffers and inverters alone (2 to 2 cells deep); first blocked: u_set_t1_odd.u_macro0/rclk, u_set_t1_odd.u_gate (ICGx1_ASAP7_75t_SL, pin GCLK)
+   routed: routed checks: macroclock/ild_queue failed and nothing else, check seen to fail
+
+The SLVT shares and channels of run V6 pass unchanged in the same run.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- No sign-off mutant draw was run, so the survivor numbers are still run
+  V6's.
+- No proof at the top for top 27, which needs a patch that mutates
+  ``u_bank3`` alone in a form that synthesis takes.
+- No proof of queue 1 longer than 600 s in this release. Release 1.1's
+  proof did not decide in 1,500 s either.
+- The closed-exit case runs at seed 1 only. It was not added to the locked
+  bench, so the sign-off's draw cannot see it.

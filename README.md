@@ -89,12 +89,12 @@ Open, each a row of `signoff/pending`:
   specification corrects the planned size to 150,500 (review rows A1 to A5,
   R18).
 
-Known weaknesses, each in its run record: surviving mutants that no case at
-the ports catches (lane bank 23, a new one of release 1.2 in the exit map's
-open-chain join, which a case with a chunk without look-ahead whose chain
-ends exactly at byte 15 beside an open lane of the same half would catch;
+Known weaknesses, each in its run record: surviving mutants of the sign-off's
+draw (lane bank 23, in the exit map's open-chain join, which the locked bench
+does not reach and `make closed-exit-case` now catches at the bank's ports;
 queue 1 and 28; and at the top 20, 27 and 102, of the kinds of release 1.1's
-19, 27 and 101; `runs/r_mutants_closure.rst` and `runs/r_release_4.rst`);
+19, 27 and 101), none of which is proved equivalent by `make equiv-mutants`
+(`runs/r_mutants_closure.rst` and `runs/r_release_4.rst`);
 the tail queue's own bound is not proved below 8, and no run has held more
 than 3 tails; the tail-stop case checks only a lower bound on the latency
 behind a tail, because the specification does not state whether a tail
@@ -107,8 +107,7 @@ only 3.8 ps for a rebuilt top (`runs/r_clock_retrim.rst`); the flow repairs
 the top against the partitions' input budgets and their outputs' setup
 budgets, and leaves their output hold budgets to `make budget-table`; the
 queue's timing view lacks the carry-to-sum arcs of its full adders; the
-sign-off's bench runs seed 1 only; the DRC deck samples the die in windows;
-the equivalence proofs of the mutants were not run again for release 1.2.
+sign-off's bench runs seed 1 only; the DRC deck samples the die in windows.
 
 ## Building and testing
 
@@ -117,8 +116,9 @@ checks of every level, the mutants and coverage at the top, synthesis and
 placement of the three levels, the equivalence check of the placed lane bank,
 the floorplan check with its failing case, the scan shift and four-state reset
 checks, the early sign-off of each placed level, the lane bank's comparison with
-release 1.1 (`make bank-shadow`), the store bounds (`make tail-bound`) and
-the failing cases of these checks and of the cell breakdown. It prints
+release 1.1 (`make bank-shadow`), the store bounds (`make tail-bound`), the
+closed-exit case (`make closed-exit`) and the failing cases of these checks,
+of the register file clock trace and of the cell breakdown. It prints
 `N passed, N failed` last.
 
 | Command | What it does |
@@ -133,6 +133,8 @@ the failing cases of these checks and of the cell breakdown. It prints
 | `make check-routed`, `make check-routed-placed`, `make latency-seeds-routed`, `make hold-causes`, `make ir-top` | own checks of the routed layouts |
 | `make cell-breakdown` | cells of a build by module, kind and layout cause (`BREAKDOWN_BUILD` names the build) |
 | `make bank-shadow`, `make tail-bound` | the lane bank against release 1.1 at every port and cycle, and the tail and rewrite store bounds |
+| `make closed-exit` | the lane bank against release 1.1 on an open chunk whose exit must stay closed |
+| `make equiv-mutants MUTANTS="NAME:LEVEL ..."` | equivalence proofs of surviving mutants, one verdict each |
 | `make doc-figures` | copy the build's budget and bus tables and the routed top's picture into `doc/` |
 | `make bench`, `make mutants`, `make early-LEVEL` | sign-off bench, mutant and early constraint checks |
 
