@@ -1,12 +1,12 @@
 # Floorplan numbers of the three levels, in microns
 
 # Lane bank, one outline for all four copies
-export BANK_WIDTH = 83.70
-export BANK_HEIGHT = 83.70
+export BANK_WIDTH = 78.57
+export BANK_HEIGHT = 78.57
 export BANK_MARGIN = 1.08
 
 # Queue, as narrow as the outer macro sets allow, with a band above the core for routing
-export QUEUE_INSET = 38.136
+export QUEUE_INSET = 27.876
 export QUEUE_HEIGHT = 24.3
 export QUEUE_MARGIN = 1.08
 export QUEUE_NORTH_MARGIN = 3.24
