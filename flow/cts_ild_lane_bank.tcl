@@ -1,11 +1,9 @@
 # Lane bank clock tree hooks, sourced before and after the tree is built
 
-# Before the tree: the clock gates copied to their registers, clock wires priced as
-# routed on M5, not by the platform's 51 ohm/um, and the trunks kept to M5 and M6,
-# which have the least resistance
+# Before the tree: clock wires priced as routed on M5, not by the platform's 51 ohm/um,
+# and the trunks kept to M5 and M6, which have the least resistance
 if {![info exists ::bank_tree_hook]} {
   set ::bank_tree_hook pre
-  source $::env(FLOW_DIR)/clock_gates.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
   return
@@ -84,6 +82,41 @@ dict for {net pins} $late_clock_pins {
 
 puts "Bank clock tree: [llength $late_flops] entry-port registers on $late_index later clock nets"
 estimate_parasitics -placement
+
+# Give each port a buffer of its own where placement left none, and hold the port
+# buffers and nets. Setup repair takes the buffer out of a tight port path, as it did
+# at mate_stall, whose load enables now sit behind clock gates.
+set port_buffers {}
+foreach port [all_inputs -no_clocks] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first [get_cells -of_objects $loads]
+  if {[llength $loads] == 1 && [string match BUF* [get_property $first ref_name]]} {
+    lappend port_buffers $first
+    continue
+  }
+  set index [llength $port_buffers]
+  lappend port_buffers [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
+    -buffer_name bank_port_buffer_$index -net_name bank_port_net_$index]
+  puts "Bank ports: buffer added after [get_full_name $port]"
+}
+foreach port [all_outputs] {
+  set net [get_nets -of_objects $port]
+  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
+  if {$driver ne "" && [string match BUF* [get_property $driver ref_name]]} {
+    lappend port_buffers $driver
+    continue
+  }
+  set index [llength $port_buffers]
+  lappend port_buffers [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_full_name $net] \
+    -buffer_name bank_port_buffer_$index -net_name bank_port_net_$index]
+  puts "Bank ports: buffer added before [get_full_name $port]"
+}
+set_dont_touch $port_buffers
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+puts "Bank ports: [llength $port_buffers] port buffers held"
 
 # Repair setup at both corners with these registers locked, since the repair would
 # otherwise trade their SLVT flops back for area, then hold with them free, so that

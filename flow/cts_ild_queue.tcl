@@ -1,12 +1,11 @@
 # Queue clock tree hooks, sourced before and after the tree is built
 
-# Before the tree: the clock gates copied to their registers, clock wires priced as
-# routed on M5, not by the platform's 51 ohm/um, the trunks kept to M5 and M6, and the
-# register files' clock pins off the clock net, so that the tree builder puts them on
-# no macro tree of its own, clocked ahead of the registers
+# Before the tree: clock wires priced as routed on M5, not by the platform's 51 ohm/um,
+# the trunks kept to M5 and M6, and the register files' clock pins off the clock net, so
+# that the tree builder puts them on no macro tree of its own, clocked ahead of the
+# registers
 if {![info exists ::queue_tree_hook]} {
   set ::queue_tree_hook pre
-  source $::env(FLOW_DIR)/clock_gates.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
   set ::queue_macro_clock_pins {}

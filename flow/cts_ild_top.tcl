@@ -1,12 +1,10 @@
 # Top clock tree hooks
 
-# Put the port buffers back, copy the clock gates to their registers, price clock
-# wires as routed on M5, not by the platform's 51 ohm/um, and keep the trunks to the
-# highest layers
+# Put the port buffers back, price clock wires as routed on M5, not by the platform's
+# 51 ohm/um, and keep the trunks to the highest layers
 if {![info exists ::top_tree_hook]} {
   set ::top_tree_hook pre
   source $::env(FLOW_DIR)/port_buffers_ild_top.tcl
-  source $::env(FLOW_DIR)/clock_gates.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
   return

@@ -30,7 +30,7 @@ $(route_results)/3_place.odb: $(call pnr_results,ild_lane_bank)/3_place.odb
 	cp $(call pnr_results,ild_lane_bank)/3_place.odb $(call pnr_results,ild_lane_bank)/3_place.sdc $(@D)/
 
 # Clock tree and timing repair at both corners
-$(route_results)/4_cts.odb: $(route_results)/3_place.odb flow/cts_ild_lane_bank.tcl flow/clock_gates.tcl $(call route_force,cts)
+$(route_results)/4_cts.odb: $(route_results)/3_place.odb flow/cts_ild_lane_bank.tcl $(call route_force,cts)
 	$(route_make) do-cts
 
 # Global route with repair and antennas; the router writes congestion reports only

@@ -28,7 +28,7 @@ $(queue_route_results)/3_place.odb: $(call pnr_results,ild_queue)/3_place.odb
 
 # Clock tree, the register files hung on it, and timing repair at both corners
 $(queue_route_results)/4_cts.odb: $(queue_route_results)/3_place.odb flow/cts_ild_queue.tcl \
-  flow/mask_buffers_ild_queue.tcl flow/clock_gates.tcl flow/ild_queue/route.mk $(call queue_route_force,cts)
+  flow/mask_buffers_ild_queue.tcl flow/ild_queue/route.mk $(call queue_route_force,cts)
 	$(queue_route_make) do-cts
 
 # Global route with repair and antennas; the router writes congestion reports only

@@ -71,7 +71,7 @@ $(top_route_results)/3_place.odb: $(call pnr_results,ild_top)/3_place.odb $(top_
 
 # Port buffers, clock gate copies, clock tree and timing repair at both corners
 $(top_route_results)/4_cts.odb: $(top_route_results)/3_place.odb flow/cts_ild_top.tcl \
-  flow/port_buffers_ild_top.tcl flow/clock_gates.tcl flow/clock_views_ild_top.tcl \
+  flow/port_buffers_ild_top.tcl flow/clock_views_ild_top.tcl \
   flow/ild_top/route.mk $(call top_route_force,cts)
 	$(top_route_make) do-cts
 
