@@ -18,6 +18,9 @@ help:
 	@echo "make size-report         cells per level into runs/size_report.rst"
 	@echo "make cell-breakdown      cells by module and by layout cause of BREAKDOWN_BUILD (default build)"
 	@echo "make power-breakdown     power by component, partition and register group of POWER_BUILD (default build)"
+	@echo "make power-groups-match  every flop of the synthesized netlists in one group, behind the table's gate"
+	@echo "make power-probe         every load and gate counter on the RTL, on POWER_BUILD's workload"
+	@echo "make power-breakdown-v12 write the release 1.2 record again from POWER_V12_BUILD and compare"
 	@echo "make signoff             every level to GDS, its sign-off and the own checks"
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make release             the release bars of every level, after make signoff"
@@ -100,26 +103,71 @@ cell-breakdown-case:
 
 # Power of every level by component, partition and register group, from the full
 # sign-off runs of POWER_BUILD, with the load fraction of each group counted in the
-# simulator on the sign-off's workload run
+# simulator on the sign-off's workload run. POWER_BEFORE names an earlier record's
+# table to compare with.
 POWER_BUILD ?= build
 POWER_NAME ?= the build in ``$(POWER_BUILD)``
 POWER_OUT ?= build/power_breakdown/power_breakdown
+POWER_RELEASE ?= 1.3
+POWER_BEFORE ?= runs/power_breakdown_v12.tsv
+POWER_BEFORE_NAME ?= release 1.2 (build V6)
 POWER_CASES := tests/cases/power_breakdown
 power_breakdown_run = POWER_SIM='$(BANK_SIM_CMD)' python3 scripts/power_breakdown.py --lef-dir $(PNR_LEF_DIR) \
   --timeout $(SIM_CHECK_TIMEOUT)
-.PHONY: power-breakdown power-breakdown-case
+.PHONY: power-breakdown power-breakdown-case power-groups-match power-groups-match-case power-probe \
+  power-breakdown-v12
 power-breakdown:
 	$(power_breakdown_run) --build $(POWER_BUILD) --name '$(POWER_NAME)' --sim-out build/power_breakdown/sim \
+	  --release $(POWER_RELEASE) $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --before-name '$(POWER_BEFORE_NAME)') \
 	  --rst $(POWER_OUT).rst --tsv $(POWER_OUT).tsv
+
+# Every flop of the synthesized netlists in exactly one group of this release, behind
+# the gate that the table gives
+power-groups-match:
+	$(power_breakdown_run) --netlists $(BUILD) --release $(POWER_RELEASE) \
+	  --rst build/power_breakdown/synth_groups.rst --tsv build/power_breakdown/synth_groups.tsv
+
+# The same sort with one group put behind the wrong gate must fail
+power-groups-match-case:
+	@mkdir -p build/power_breakdown
+	@if $(power_breakdown_run) --netlists $(BUILD) --level ild_lane_bank --groups $(POWER_CASES)/wrong_gate.tsv \
+	  --rst build/power_breakdown/wrong_gate.rst --tsv build/power_breakdown/wrong_gate.tsv \
+	  > build/power_breakdown/wrong_gate.log 2>&1; then \
+	  cat build/power_breakdown/wrong_gate.log; echo "power-groups-match-case: the wrong gate passed"; exit 1; \
+	fi
+	@grep -q "154 flops sit behind another gate than the table gives" build/power_breakdown/wrong_gate.log || \
+	  { cat build/power_breakdown/wrong_gate.log; echo "power-groups-match-case: rejected for another reason"; exit 1; }
+	@cat build/power_breakdown/wrong_gate.log
+	@echo "power-groups-match-case: the wrong gate was rejected, as it must be"
+
+# Every load and gate counter on the RTL, on the workload of POWER_BUILD's sign-off runs
+power-probe:
+	$(power_breakdown_run) --build $(POWER_BUILD) --probe-only --release $(POWER_RELEASE) \
+	  --sim-out build/power_breakdown/probe_sim --rst build/power_breakdown/probe.rst --tsv build/power_breakdown/probe.tsv
+
+# Write the release 1.2 record again from its build and RTL, and compare it with the
+# committed one
+POWER_V12_BUILD ?= build
+POWER_V12_COMMIT := e2cd159
+power-breakdown-v12:
+	@rm -rf build/power_breakdown/rtl_v12 && mkdir -p build/power_breakdown/rtl_v12
+	git archive $(POWER_V12_COMMIT) design.json rtl | tar -x -C build/power_breakdown/rtl_v12
+	$(power_breakdown_run) --build $(POWER_V12_BUILD) --release 1.2 --rtl-root build/power_breakdown/rtl_v12 \
+	  --name 'release 1.2 (build V6 of commit ``$(POWER_V12_COMMIT)``)' --sim-out build/power_breakdown/sim_v12 \
+	  --rst build/power_breakdown/power_breakdown_v12.rst --tsv build/power_breakdown/power_breakdown_v12.tsv
+	diff runs/power_breakdown_v12.rst build/power_breakdown/power_breakdown_v12.rst
+	diff runs/power_breakdown_v12.tsv build/power_breakdown/power_breakdown_v12.tsv
+	diff runs/power_breakdown_v12.levels.tsv build/power_breakdown/power_breakdown_v12.levels.tsv
+	@echo "power-breakdown-v12: the release 1.2 record was written again unchanged"
 
 # The generator must accept a small level made from sign-off rows and reject the
 # same level whose power table lost one row
 power-breakdown-case:
 	@mkdir -p build/power_breakdown
 	$(power_breakdown_run) --build $(POWER_CASES)/whole --level ild_lane_bank --no-loads \
-	  --groups $(POWER_CASES)/groups.tsv --rst build/power_breakdown/whole.rst --tsv build/power_breakdown/whole.tsv
+	  --groups $(POWER_CASES)/groups.tsv --release 1.2 --rst build/power_breakdown/whole.rst --tsv build/power_breakdown/whole.tsv
 	@if $(power_breakdown_run) --build $(POWER_CASES)/missing_row --level ild_lane_bank --no-loads \
-	  --groups $(POWER_CASES)/groups.tsv --rst build/power_breakdown/missing_row.rst \
+	  --groups $(POWER_CASES)/groups.tsv --release 1.2 --rst build/power_breakdown/missing_row.rst \
 	  --tsv build/power_breakdown/missing_row.tsv > build/power_breakdown/missing_row.log 2>&1; then \
 	  cat build/power_breakdown/missing_row.log; echo "power-breakdown-case: the missing row passed"; exit 1; \
 	fi
@@ -127,6 +175,19 @@ power-breakdown-case:
 	  { cat build/power_breakdown/missing_row.log; echo "power-breakdown-case: rejected for another reason"; exit 1; }
 	@cat build/power_breakdown/missing_row.log
 	@echo "power-breakdown-case: the missing row was rejected, as it must be"
+	$(power_breakdown_run) --build $(POWER_CASES)/whole --level ild_lane_bank --no-loads \
+	  --groups $(POWER_CASES)/groups.tsv --release 1.2 --before build/power_breakdown/whole.tsv \
+	  --rst build/power_breakdown/again.rst --tsv build/power_breakdown/again.tsv
+	@if $(power_breakdown_run) --build $(POWER_CASES)/whole --level ild_lane_bank --no-loads \
+	  --groups $(POWER_CASES)/groups.tsv --release 1.2 --before $(POWER_CASES)/before_sum.tsv \
+	  --rst build/power_breakdown/before_sum.rst --tsv build/power_breakdown/before_sum.tsv \
+	  > build/power_breakdown/before_sum.log 2>&1; then \
+	  cat build/power_breakdown/before_sum.log; echo "power-breakdown-case: the wrong earlier sum passed"; exit 1; \
+	fi
+	@grep -q "the components of ild_lane_bank do not add up" build/power_breakdown/before_sum.log || \
+	  { cat build/power_breakdown/before_sum.log; echo "power-breakdown-case: rejected for another reason"; exit 1; }
+	@cat build/power_breakdown/before_sum.log
+	@echo "power-breakdown-case: the earlier record whose components miss its total was rejected, as it must be"
 
 # Equivalence of the placed lane bank with its RTL
 equiv-placed:

@@ -25,7 +25,12 @@ CELL_LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef
              "asap7sc7p5t_28_SL_1x_220121a.lef")
 MACRO_LEFS = ("fakeregfile_32x46.lef",)
 COMPONENTS = ("clock", "sequential", "combinational", "macro", "pad")
-GROUP_COLUMNS = ("level", "group", "kind", "flops", "enable", "clock", "range")
+GROUP_COLUMNS = ("level", "group", "kind", "flops", "enable", "clock", "range", "release", "gate", "reason")
+RELEASES = ("1.2", "1.3")
+LEVEL_COLUMNS = ("level", "item", "mw")
+BEFORE_COLUMNS = ("level", "group", "kind", "flops", "flop_mw", "clock_mw", "register_mw", "load_fraction",
+                  "unknown_fraction", "gate_duty", "idle_mw", "enable")
+GATE_CELL = "u_icg"
 INSTANCE_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 PROBE_MODULE = "tests/power/ild_power_count.sv"
 SIM_MODELS = ("models/ICG_ASAP7_75t_SL.sv", "models/ICGx1_ASAP7_75t_R.sv", "models/fakeregfile_32x46.sv")
@@ -33,6 +38,9 @@ SIM_MODELS = ("models/ICG_ASAP7_75t_SL.sv", "models/ICGx1_ASAP7_75t_R.sv", "mode
 # Every sum of a level's parts must meet the sign-off's own figure within 1 nW.
 # The sums repeat the sign-off's own additions, so only rounding can part them.
 TOLERANCE_MW = 1e-6
+
+# A record's group table rounds to 1 nW, so a sum of its columns may miss by 2 nW.
+TABLE_TOLERANCE_MW = 2e-6
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 BUFFER_LIKE = re.compile(r"^(BUF|HB|INV)")
@@ -85,7 +93,7 @@ def expand_ranges(text):
     return [dict(choice) for choice in itertools.product(*axes)]
 
 
-def read_groups(path):
+def read_groups(path, release):
     groups = []
     seen = set()
     with open_text(path) as handle:
@@ -103,6 +111,13 @@ def read_groups(path):
             raise BreakdownError(f"{path}:{number}: unknown level {row['level']}")
         if row["clock"] not in CLOCK_PORTS[row["level"]]:
             raise BreakdownError(f"{path}:{number}: {row['clock']} is no clock of {row['level']}")
+        releases = row["release"].split()
+        if not releases or any(item not in RELEASES for item in releases):
+            raise BreakdownError(f"{path}:{number}: unknown release {row['release']}")
+        if row["gate"] != "-" and row["reason"] != "-":
+            raise BreakdownError(f"{path}:{number}: a gated group gives no reason")
+        if release not in releases:
+            continue
         for values in expand_ranges(row["range"]):
             name = row["group"].format(**values)
             if (row["level"], name) in seen:
@@ -113,7 +128,8 @@ def read_groups(path):
             except (re.error, KeyError, IndexError) as error:
                 raise BreakdownError(f"{path}:{number}: bad flop pattern: {error}")
             groups.append({"level": row["level"], "name": name, "kind": row["kind"], "pattern": pattern,
-                           "enable": row["enable"].format(**values), "clock": row["clock"]})
+                           "enable": row["enable"].format(**values), "clock": row["clock"],
+                           "gate": row["gate"].format(**values), "reason": row["reason"]})
     return groups
 
 
@@ -400,7 +416,107 @@ def clock_shares(tree, power):
     return share, gates
 
 
+def gate_of(cell):
+    """The RTL gate instance of a gate cell, with the layout's copies folded in."""
+    return re.sub(rf"\.{GATE_CELL}$", "", re.sub(r"_copy\d+$", "", cell))
+
+
+def flop_gates(level, tree, masters):
+    """The gate in front of every clock sink, or None, failing on two gates in series."""
+    found = {}
+    series = []
+
+    def walk(name, gate):
+        if CLOCK_GATE.match(masters[name]) and name in tree["parent"]:
+            if gate is not None:
+                series.append(name)
+            gate = gate_of(name)
+        if name not in tree["parent"]:
+            found[name] = gate
+            return
+        for child in tree["children"].get(name, ()):
+            walk(child, gate)
+
+    sys.setrecursionlimit(100000)
+    for root in tree["roots"]:
+        walk(root, None)
+    if series:
+        raise BreakdownError(f"{level}: {len(series)} clock gates sit behind another gate, such as {series[0]}")
+    return found
+
+
+def check_gates(level, own_groups, members, sink_gate, masters):
+    """Every flop of a group behind the table's gate, and each gate's flops and cells."""
+    listed = any(group["gate"] != "-" for group in own_groups)
+    if listed:
+        silent = [group["name"] for group in own_groups if group["gate"] == "-" and group["reason"] == "-"]
+        if silent:
+            raise BreakdownError(f"{level}: the table gives no gate and no reason for {', '.join(silent)}")
+    gates = {}
+    wrong = []
+    for group in own_groups:
+        for name in members[group["name"]]:
+            gate = sink_gate.get(name)
+            if listed and gate != (None if group["gate"] == "-" else group["gate"]):
+                wrong.append((name, group, gate))
+            if gate is not None:
+                entry = gates.setdefault(gate, {"groups": [], "flops": 0, "cells": 0})
+                entry["flops"] += 1
+                if group["name"] not in entry["groups"]:
+                    entry["groups"].append(group["name"])
+    if wrong:
+        name, group, gate = wrong[0]
+        raise BreakdownError(f"{level}: {len(wrong)} flops sit behind another gate than the table gives, such as "
+                             f"{name} of {group['name']}, behind {gate or 'no gate'} and not {group['gate']}")
+    for name, master in masters.items():
+        if CLOCK_GATE.match(master):
+            gate = gate_of(name)
+            if gate not in gates:
+                raise BreakdownError(f"{level}: clock gate {name} drives no flop of a group")
+            gates[gate]["cells"] += 1
+    if listed:
+        named = {group["gate"] for group in own_groups if group["gate"] != "-"}
+        if named != set(gates):
+            raise BreakdownError(f"{level}: the table names the gates {', '.join(sorted(named - set(gates))) or 'none'} "
+                                 f"that the netlist lacks, and the netlist has {', '.join(sorted(set(gates) - named)) or 'none'} "
+                                 "that the table does not name")
+    return gates, listed
+
+
+def sort_flops(level, flops, own_groups):
+    """Each flop into exactly one group."""
+    members = {group["name"]: [] for group in own_groups}
+    unmatched = []
+    for name in flops:
+        path = register_path(name)
+        matches = [group["name"] for group in own_groups if group["pattern"].fullmatch(path)]
+        if len(matches) != 1:
+            unmatched.append((name, matches))
+            continue
+        members[matches[0]].append(name)
+    if unmatched:
+        name, matches = unmatched[0]
+        what = "no group" if not matches else f"the groups {', '.join(matches)}"
+        raise BreakdownError(f"{level}: {len(unmatched)} flops match no group or several, such as {name}, "
+                             f"which matches {what}")
+    for name, names in members.items():
+        if not names:
+            raise BreakdownError(f"{level}: group {name} holds no flop")
+    return members
+
+
 # Load fractions from the simulator
+
+def gate_probes(groups):
+    """One counter on the enable pin of every gate that the table names."""
+    probes = {}
+    for group in groups:
+        if group["gate"] != "-":
+            probes.setdefault((group["level"], group["gate"]),
+                              {"level": group["level"], "name": f"gate {group['gate']}", "clock": group["clock"],
+                               "enable": f"{group['gate']}.enable"})
+    return list(probes.values())
+
 
 def write_probe(groups, path):
     lines = ["// Load counters bound into each level", ""]
@@ -410,13 +526,14 @@ def write_probe(groups, path):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def simulate(root, groups, plusargs, sim, out, timeout):
+def simulate(root, groups, plusargs, sim, out, timeout, rtl_root=None):
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
     probe = out / "power_probe.sv"
     write_probe(groups, probe)
-    design = json.loads(require(Path(root) / "design.json").read_text())
-    sources = [Path(root) / name for name in SIM_MODELS] + [Path(root) / name for name in design["files"]]
+    rtl_root = Path(rtl_root or root)
+    design = json.loads(require(rtl_root / "design.json").read_text())
+    sources = [Path(root) / name for name in SIM_MODELS] + [rtl_root / name for name in design["files"]]
     sources += [Path(root) / PROBE_MODULE, probe] + [Path(root) / name for name in design["bench"]["files"]]
     for source in sources:
         require(source)
@@ -553,34 +670,22 @@ def level_breakdown(level, folder, library, groups, macro_mw, partition_power):
     rows = {group["name"]: {"group": group, "flops": 0, "flop_mw": 0.0, "clock_mw": 0.0, "gates": collections.Counter()}
             for group in own_groups}
     modules = collections.defaultdict(lambda: {"flops": 0, "flop_mw": 0.0, "clock_mw": 0.0})
-    unmatched = []
-    for name, row in power.items():
-        if not FLOP.match(row["cell"]):
-            continue
-        path = register_path(name)
-        matches = [group["name"] for group in own_groups if group["pattern"].fullmatch(path)]
-        if len(matches) != 1:
-            unmatched.append((name, matches))
-            continue
-        if name not in tree["sinks"]:
-            raise BreakdownError(f"{level}: flop {name} takes no clock from a clock port")
-        entry = rows[matches[0]]
-        entry["flops"] += 1
-        entry["flop_mw"] += row["total"]
-        entry["clock_mw"] += share[name]
-        entry["gates"][gates.get(name)] += 1
-        module = modules[module_of(name, level)]
-        module["flops"] += 1
-        module["flop_mw"] += row["total"]
-        module["clock_mw"] += share[name]
-    if unmatched:
-        name, matches = unmatched[0]
-        what = "no group" if not matches else f"the groups {', '.join(matches)}"
-        raise BreakdownError(f"{level}: {len(unmatched)} flops match no group or several, such as {name}, "
-                             f"which matches {what}")
-    for name, entry in rows.items():
-        if entry["flops"] == 0:
-            raise BreakdownError(f"{level}: group {name} holds no flop")
+    members = sort_flops(level, [name for name, row in power.items() if FLOP.match(row["cell"])], own_groups)
+    for group_name, names in members.items():
+        for name in names:
+            if name not in tree["sinks"]:
+                raise BreakdownError(f"{level}: flop {name} takes no clock from a clock port")
+            row = power[name]
+            entry = rows[group_name]
+            entry["flops"] += 1
+            entry["flop_mw"] += row["total"]
+            entry["clock_mw"] += share[name]
+            entry["gates"][gates.get(name)] += 1
+            module = modules[module_of(name, level)]
+            module["flops"] += 1
+            module["flop_mw"] += row["total"]
+            module["clock_mw"] += share[name]
+    gate_rows, listed = check_gates(level, own_groups, members, flop_gates(level, tree, cells), cells)
 
     # clock power that reaches macro and partition clock pins
     sink_clock = collections.Counter()
@@ -593,7 +698,8 @@ def level_breakdown(level, folder, library, groups, macro_mw, partition_power):
     return {"level": level, "report": report, "figures": figures, "sums": sums, "checks": checks,
             "groups": rows, "modules": modules, "sink_clock": sink_clock, "own_total": own_total,
             "macro_own": macro_own, "macro_extra": macro_extra, "macro_count": len(macro_cells),
-            "partitions": partitions, "partition_total": partition_total,
+            "partitions": partitions, "partition_total": partition_total, "gate_rows": gate_rows,
+            "gates_listed": listed,
             "clock_cells": len(tree["parent"]), "gate_cells": sum(1 for name in tree["parent"]
                                                                   if CLOCK_GATE.match(power[name]["cell"]))}
 
@@ -617,6 +723,190 @@ def mw(value):
 
 def percent(value):
     return "n/a" if value is None else f"{100 * value:.1f}"
+
+
+def levels_file(tsv):
+    tsv = Path(tsv)
+    return tsv.with_name(tsv.stem + ".levels.tsv")
+
+
+def top_parts(results):
+    """The top with every partition: its own cells, the banks, the queue logic and the register files."""
+    banks = results.get("ild_lane_bank")
+    queue = results.get("ild_queue")
+    top = results.get("ild_top")
+    if not (top and banks and queue):
+        return None
+    bank_power = banks["figures"]["power_mw"]
+    queue_power = queue["figures"]["power_mw"]
+    files = queue["macro_own"] + queue["macro_extra"]
+    count = sum(1 for cell in top["partitions"].values() if cell == "ild_lane_bank")
+    return [
+        ("top's own cells", top["own_total"], top["own_total"]),
+        (f"lane banks ({count} x {bank_power:.3f})", count * bank_power, count * bank_power),
+        ("queue logic", queue_power - files, queue_power - files),
+        (f"queue register files ({queue['macro_count']}, model and estimate)", files, 0.0),
+    ]
+
+
+def level_items(results):
+    """Each level's components, total, leakage and logic power, and the top's parts."""
+    items = []
+    for level, result in results.items():
+        for key in COMPONENTS:
+            items.append((level, key, result["sums"][key]))
+        items.append((level, "total", result["figures"]["power_mw"]))
+        items.append((level, "leakage", result["figures"]["leakage_power_mw"]))
+        files = result["macro_own"] + result["macro_extra"]
+        items.append((level, "logic", result["figures"]["power_mw"] - files - result["partition_total"]))
+    parts = top_parts(results)
+    if parts:
+        items.append(("ild_top", "own cells", parts[0][1]))
+        items.append(("ild_top", "lane banks", parts[1][1]))
+        items.append(("ild_top", "queue logic", parts[2][1]))
+        items.append(("ild_top", "register files", parts[3][1]))
+        items.append(("ild_top", "logic with every partition", sum(part[2] for part in parts)))
+    return items
+
+
+def read_tsv(path, columns):
+    rows = []
+    with open_text(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or tuple(lines[0].split("\t")) != columns:
+        raise BreakdownError(f"{path}: the header must be {' '.join(columns)}")
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            raise BreakdownError(f"{path}:{number}: unparsed line {line.strip()[:80]}")
+        rows.append((number, dict(zip(columns, fields))))
+    if not rows:
+        raise BreakdownError(f"{path} holds no row")
+    return rows
+
+
+def number_of(path, line, text):
+    try:
+        return float(text)
+    except ValueError:
+        raise BreakdownError(f"{path}:{line}: unparsed number {text}")
+
+
+def read_before(path):
+    """An earlier record's groups and levels, with their sums checked."""
+    groups = {}
+    for line, row in read_tsv(path, BEFORE_COLUMNS):
+        flop, clock, register = (number_of(path, line, row[key]) for key in ("flop_mw", "clock_mw", "register_mw"))
+        if abs(flop + clock - register) > TABLE_TOLERANCE_MW:
+            raise BreakdownError(f"{path}:{line}: flop and clock power add up to {flop + clock:.6f} mW, "
+                                 f"not to {register:.6f} mW")
+        groups[(row["level"], row["group"])] = {"flops": int(number_of(path, line, row["flops"])),
+                                                "register": register}
+    levels_path = levels_file(path)
+    levels = collections.defaultdict(dict)
+    for line, row in read_tsv(levels_path, LEVEL_COLUMNS):
+        levels[row["level"]][row["item"]] = number_of(levels_path, line, row["mw"])
+    for level, items in levels.items():
+        missing = [key for key in COMPONENTS + ("total", "logic") if key not in items]
+        if missing:
+            raise BreakdownError(f"{levels_path}: {level} lacks {', '.join(missing)}")
+        if abs(sum(items[key] for key in COMPONENTS) - items["total"]) > TOLERANCE_MW + TABLE_TOLERANCE_MW:
+            raise BreakdownError(f"{levels_path}: the components of {level} do not add up to its total")
+    top = levels.get("ild_top", {})
+    parts = ("own cells", "lane banks", "queue logic", "register files")
+    if all(key in top for key in parts) and abs(sum(top[key] for key in parts) - top["total"]) > TOLERANCE_MW + TABLE_TOLERANCE_MW:
+        raise BreakdownError(f"{levels_path}: the top's parts do not add up to its total")
+    return groups, levels
+
+
+def change(before, after):
+    if before is None or after is None:
+        return "n/a"
+    if before == 0:
+        return "n/a"
+    text = f"{100 * (after - before) / before:+.1f}"
+    return "0.0" if text in ("+0.0", "-0.0") else text
+
+
+def before_after(results, path, name, fractions):
+    groups, levels = read_before(path)
+    now = collections.defaultdict(dict)
+    for level, item, value in level_items(results):
+        now[level][item] = value
+    lines = ["Against the earlier release", "---------------------------", ""]
+    lines += [f"The before figures are those of {name}, read from its table ``{path}`` and the levels table "
+              "beside it. A group that exists in one release only has no change.", ""]
+    rows = []
+    for level in results:
+        for item in COMPONENTS + ("total", "logic"):
+            before = levels.get(level, {}).get(item)
+            after = now[level][item]
+            rows.append([TITLES[level], item, "n/a" if before is None else mw(before), mw(after),
+                         change(before, after)])
+    if "logic with every partition" in now.get("ild_top", {}):
+        for item in ("own cells", "lane banks", "queue logic", "register files", "logic with every partition"):
+            before = levels.get("ild_top", {}).get(item)
+            after = now["ild_top"][item]
+            rows.append(["Top with every partition", item, "n/a" if before is None else mw(before), mw(after),
+                         change(before, after)])
+    lines += table("Power of each level before and after, in mW",
+                   ["Level", "Part", "Before", "After", "Change (%)"], rows, widths=[24, 26, 12, 12, 12])
+    rows = []
+    for level, result in results.items():
+        for group_name, entry in result["groups"].items():
+            after = entry["flop_mw"] + entry["clock_mw"]
+            before = groups.pop((level, group_name), None)
+            gain = None if before is None else before["register"] - after
+            rows.append([f"{TITLES[level]}, {group_name}", "n/a" if before is None else f"{before['flops']:,}",
+                         f"{entry['flops']:,}", "n/a" if before is None else mw(before["register"]), mw(after),
+                         "n/a" if gain is None else mw(gain)])
+    for (level, group_name), before in groups.items():
+        if level in results:
+            rows.append([f"{TITLES[level]}, {group_name}", f"{before['flops']:,}", "n/a", mw(before["register"]),
+                         "n/a", "n/a"])
+    lines += table("Flop and clock power of each group before and after, one instance, in mW",
+                   ["Group", "Flops before", "Flops after", "Before", "After", "Gain"], rows,
+                   widths=[40, 10, 10, 10, 10, 10])
+    return lines
+
+
+def gate_sections(results, fractions, duties):
+    lines = ["Clock gates", "-----------", ""]
+    lines += ["Each gate of the RTL is listed with the groups behind it, its flops and its cells, where "
+              "layout's copies count as the same gate. \"Enable\" is the fraction of workload edges at which "
+              "the gate's enable pin is high, counted in the simulator, and \"Duty\" the share of the workload "
+              "during which it is high in the sign-off's activity file. \"Loads\" is the groups' own load "
+              "fraction, so the difference to \"Enable\" is the share of open cycles without a load.", ""]
+    for level, result in results.items():
+        if not result["gates_listed"]:
+            continue
+        rows = []
+        for gate, entry in sorted(result["gate_rows"].items()):
+            loads = [fractions.get((level, group)) for group in entry["groups"]]
+            load = None if None in loads or not loads else (
+                sum(fraction[0] * result["groups"][group]["flops"] for fraction, group in zip(loads, entry["groups"]))
+                / sum(result["groups"][group]["flops"] for group in entry["groups"]))
+            enable = fractions.get((level, f"gate {gate}"))
+            rows.append([f"``{gate}``", ", ".join(entry["groups"]), f"{entry['flops']:,}", str(entry["cells"]),
+                         percent(None if enable is None else enable[0]),
+                         percent(duties.get(level, {}).get(f"{gate}.{GATE_CELL}")), percent(load)])
+        lines += table(f"{TITLES[level]} clock gates, enable, duty and loads in %",
+                       ["Gate", "Groups", "Flops", "Cells", "Enable", "Duty", "Loads"], rows,
+                       widths=[34, 26, 8, 6, 8, 8, 8])
+    lines += ["Groups left ungated", "-------------------", ""]
+    lines += ["These groups stay on the free-running clock, for the reasons that the specification's section "
+              "Clock gating gives.", ""]
+    rows = []
+    for level, result in results.items():
+        for group_name, entry in result["groups"].items():
+            group = entry["group"]
+            if group["gate"] == "-" and result["gates_listed"]:
+                fraction = fractions.get((level, group_name))
+                rows.append([f"{TITLES[level]}, {group_name}", f"{entry['flops']:,}",
+                             percent(None if fraction is None else fraction[0]), group["reason"]])
+    lines += table("Groups on the free-running clock", ["Group", "Flops", "Loads (%)", "Reason"], rows,
+                   widths=[34, 8, 8, 50])
+    return lines
 
 
 def write_outputs(results, fractions, duties, args, command):
@@ -651,16 +941,7 @@ def write_outputs(results, fractions, duties, args, command):
     lines += table("Power of each level by component", header, rows)
 
     if top and banks and queue:
-        bank_power = banks["figures"]["power_mw"]
-        queue_power = queue["figures"]["power_mw"]
-        files = queue["macro_own"] + queue["macro_extra"]
-        count = sum(1 for cell in top["partitions"].values() if cell == "ild_lane_bank")
-        parts = [
-            ("top's own cells", top["own_total"], top["own_total"]),
-            (f"lane banks ({count} x {bank_power:.3f})", count * bank_power, count * bank_power),
-            ("queue logic", queue_power - files, queue_power - files),
-            (f"queue register files ({queue['macro_count']}, model and estimate)", files, 0.0),
-        ]
+        parts = top_parts(results)
         total = sum(part[1] for part in parts)
         logic = sum(part[2] for part in parts)
         if not close(total, top["figures"]["power_mw"]):
@@ -752,6 +1033,14 @@ def write_outputs(results, fractions, duties, args, command):
                   "edges of " + ", ".join(undecided) + ", because it reads a register without reset that the "
                   "workload has not yet loaded, where the sign-off's simulation starts from random values.", ""]
 
+    # gates
+    if any(result["gates_listed"] for result in results.values()):
+        lines += gate_sections(results, fractions, duties)
+
+    # release against release
+    if args.before:
+        lines += before_after(results, args.before, args.before_name, fractions)
+
     # modules
     lines += ["Modules", "-------", ""]
     lines += ["The flops and their clock shares add up by the module that their instance names give, with "
@@ -793,7 +1082,85 @@ def write_outputs(results, fractions, duties, args, command):
     Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
     Path(args.rst).write_text("\n".join(wrapped).rstrip() + "\n")
     Path(args.tsv).write_text("\n".join(tsv) + "\n")
+    levels_path = levels_file(args.tsv)
+    levels_path.write_text("\n".join(["\t".join(LEVEL_COLUMNS)] + ["\t".join((level, item, f"{value:.9f}"))
+                                                                   for level, item, value in level_items(results)])
+                           + "\n")
+    say(f"wrote {args.rst}, {args.tsv} and {levels_path}")
+
+
+def match_netlists(folder, levels, groups, library, args):
+    """Sort the flops of synthesized netlists into groups and check each gate, without power figures."""
+    netlists = {}
+    for level in LEVELS:
+        if level in levels or (level != "ild_top" and "ild_top" in levels):
+            netlists[level] = read_netlist(require(folder / level / "synth" / f"{level}.v"))
+    for partition in ("ild_lane_bank", "ild_queue"):
+        if partition in netlists:
+            library.add_partition(partition, netlists[partition])
+    lines = ["Register groups of the synthesized netlists", "=" * 43, ""]
+    lines += [f"The flops of ``{folder}/LEVEL/synth/LEVEL.v`` sorted into the release {args.release} groups of "
+              f"``{args.groups}``, with the gate in front of each.", ""]
+    tsv = ["\t".join(("level", "group", "flops", "gate"))]
+    for level in levels:
+        netlist = netlists[level]
+        masters = {name: master for name, (master, _) in netlist["instances"].items()}
+        tree = trace_clocks(level, netlist, library, {"ild_lane_bank", "ild_queue"} if level == "ild_top" else set())
+        own_groups = [group for group in groups if group["level"] == level]
+        flops = [name for name, master in masters.items() if FLOP.match(master)]
+        missing = [name for name in flops if name not in tree["sinks"]]
+        if missing:
+            raise BreakdownError(f"{level}: {len(missing)} flops take no clock from a clock port, such as {missing[0]}")
+        members = sort_flops(level, flops, own_groups)
+        gates, _ = check_gates(level, own_groups, members, flop_gates(level, tree, masters), masters)
+        say(f"{level}: {len(flops)} flops in {len(own_groups)} groups, {len(gates)} gates in "
+            f"{sum(entry['cells'] for entry in gates.values())} cells")
+        rows = []
+        for group in own_groups:
+            count = len(members[group["name"]])
+            rows.append([group["name"], f"{count:,}", "-" if group["gate"] == "-" else f"``{group['gate']}``"])
+            tsv.append("\t".join((level, group["name"], str(count), group["gate"])))
+        lines += table(f"{TITLES[level]}: {len(flops):,} flops, {len(gates)} gates", ["Group", "Flops", "Gate"], rows,
+                       widths=[40, 10, 50])
+    Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.rst).write_text("\n".join(lines).rstrip() + "\n")
+    Path(args.tsv).write_text("\n".join(tsv) + "\n")
     say(f"wrote {args.rst} and {args.tsv}")
+
+
+def probe_only(root, build, levels, groups, args):
+    """Run every counter on the sign-off workload of a build and list the fractions."""
+    plusargs = None
+    for level in levels:
+        found = read_workload(build / f"signoff-{level}-full")
+        if plusargs is not None and found != plusargs:
+            raise BreakdownError(f"the levels' sign-off runs took different workloads: {plusargs} and {found}")
+        plusargs = found
+    wanted = [group for group in groups if group["level"] in levels]
+    probes = wanted + gate_probes(wanted)
+    if args.loads:
+        fractions, command = read_loads(args.loads, probes), f"(counts read from {args.loads})"
+    else:
+        if not args.sim:
+            raise BreakdownError("no simulator command: give --sim or POWER_SIM")
+        fractions, command = simulate(root, probes, plusargs, args.sim, args.sim_out, args.timeout, args.rtl_root)
+    lines = ["Load fractions on the workload", "=" * 30, ""]
+    lines += [f"Every counter of the release {args.release} groups and gates of ``{args.groups}``, run with "
+              f"``{command}``.", ""]
+    tsv = ["\t".join(("level", "probe", "load_fraction", "unknown_fraction", "enable"))]
+    for level in levels:
+        rows = []
+        for probe in probes:
+            if probe["level"] == level:
+                fraction, unknown = fractions[(level, probe["name"])]
+                rows.append([probe["name"], percent(fraction), percent(unknown), f"``{probe['enable']}``"])
+                tsv.append("\t".join((level, probe["name"], f"{fraction:.6f}", f"{unknown:.6f}", probe["enable"])))
+        lines += table(f"{TITLES[level]} groups and gates, fractions in %", ["Probe", "Loads", "Unknown", "Enable"],
+                       rows, widths=[36, 8, 8, 48])
+    Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.rst).write_text("\n".join(lines).rstrip() + "\n")
+    Path(args.tsv).write_text("\n".join(tsv) + "\n")
+    say(f"{len(probes)} counters present; wrote {args.rst} and {args.tsv}")
 
 
 def main():
@@ -809,6 +1176,14 @@ def main():
     parser.add_argument("--no-loads", action="store_true", help="leave the load fractions out")
     parser.add_argument("--sim-out", default="build/power_breakdown/sim")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--release", default=RELEASES[-1], choices=RELEASES, help="rows of the group table to take")
+    parser.add_argument("--rtl-root", help="checkout whose design.json and RTL the counters run on (default --root)")
+    parser.add_argument("--before", help="table of an earlier record to compare with, beside its levels table")
+    parser.add_argument("--before-name", default="the earlier record")
+    parser.add_argument("--netlists", help="build folder whose LEVEL/synth/LEVEL.v to sort into groups, "
+                                           "without power figures")
+    parser.add_argument("--probe-only", action="store_true",
+                        help="run the counters on the workload of --build alone and list the fractions")
     parser.add_argument("--rst", required=True)
     parser.add_argument("--tsv", required=True)
     args = parser.parse_args()
@@ -817,9 +1192,17 @@ def main():
         root = Path(args.root).resolve()
         build = Path(args.build)
         levels = args.level or list(LEVELS)
-        groups = read_groups(args.groups)
+        groups = read_groups(args.groups, args.release)
         library = Library(args.lef_dir)
-        say(f"{len(groups)} register groups from {args.groups}")
+        say(f"{len(groups)} register groups of release {args.release} from {args.groups}")
+        if args.netlists:
+            match_netlists(Path(args.netlists), levels, groups, library, args)
+            say("PASS")
+            return 0
+        if args.probe_only:
+            probe_only(root, build, levels, groups, args)
+            say("PASS")
+            return 0
 
         # partitions first, since the top counts them at their own runs
         results = {}
@@ -856,12 +1239,13 @@ def main():
         command = ""
         wanted = [group for group in groups if group["level"] in results]
         if args.loads:
-            fractions = read_loads(args.loads, wanted)
+            fractions = read_loads(args.loads, wanted + gate_probes(wanted))
             command = f"(counts read from {args.loads})"
         elif not args.no_loads:
             if not args.sim:
                 raise BreakdownError("no simulator command: give --sim or POWER_SIM, or --no-loads")
-            fractions, command = simulate(root, wanted, plusargs, args.sim, args.sim_out, args.timeout)
+            fractions, command = simulate(root, wanted + gate_probes(wanted), plusargs, args.sim, args.sim_out,
+                                          args.timeout, args.rtl_root)
         write_outputs(results, fractions, duties, args, command)
     except BreakdownError as error:
         say(f"FAIL: {error}")
