@@ -26,10 +26,13 @@ IR_TOP_MATCH_PCT = 5
 IR_MACRO_MW = 1.2
 
 # One session a net: case name, net, sign-off run and partition loads. The top's
-# grid has 34 M9 straps of each net over the die's 370.44 um at a 10.8 um pitch.
+# grid has 32 M9 straps of VDD and 33 of VSS over the die's 349.92 um at a 10.8 um
+# pitch.
+IR_SHAPES_VDD := 32
+IR_SHAPES_VSS := 33
 ir_top_session = IR_NET=$(2) IR_VOLTS=0.7 IR_MACRO_MW=$(IR_MACRO_MW) IR_OUT=$(IR_TOP_WORK)/$(1) IR_LOADS=$(4) \
   IR_ROOT=$(CURDIR) IR_SIGNOFF=$(3) IR_TOP_DEF=$(IR_TOP_DEF) IR_LEFS="$(IR_TOP_LEFS)" IR_MATCH_PCT=$(IR_TOP_MATCH_PCT) \
-  IR_SOURCE_LAYER=M9 IR_SOURCE_SHAPES=34 IR_PIN_LAYER=M6 \
+  IR_SOURCE_LAYER=M9 IR_SOURCE_SHAPES=$$(if [ $(2) = VSS ]; then echo $(IR_SHAPES_VSS); else echo $(IR_SHAPES_VDD); fi) IR_PIN_LAYER=M6 \
   IR_TOP_LIMIT_PCT=$(IR_TOP_LIMIT_PCT) IR_TOTAL_LIMIT_PCT=$(IR_TOTAL_LIMIT_PCT) \
   $(IR_TOP_EXE) -exit -no_splash -threads $(IR_TOP_THREADS) $(CURDIR)/flow/ir_top.tcl \
   > $(IR_TOP_WORK)/$(1)/$(2).log 2>&1
