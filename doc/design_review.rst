@@ -10,7 +10,8 @@ changed the specification. Rows R17 and R18 came from the first
 integration runs and changed the design again, rows R19 and R20 from the
 first routing of the queue and the top, row R21 from the queue's mutant
 draw, and row R22 from flat timing of the assembled design. Rows A1 to A5
-come from the review of the area recovery of release 1.2. Runs are named by their
+come from the review of the area recovery of release 1.2, and rows G1 to G5
+from the review of the clock gating of release 1.3. Runs are named by their
 ``+test`` name in the verification plan of the specification. "Passes"
 means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
 
@@ -320,10 +321,78 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - Recovering the empty regions beside the queue: the queue is as wide
        as its macro sets under the banks, and a queue spread to the die's
        width at 56% would be lower than its macros.
-     - The regions stay, now 38.136 um wide, because the queue keeps the
-       width that its cells and macros need at 56% and its sets stay under
-       their banks' write buses. Die area comes from the smaller banks
-       (floorplan document, section Strip).
+     - The regions stay, 38.136 um wide in release 1.2 and 27.876 um in
+       release 1.3, because the queue keeps the width that its cells and
+       macros need at 56% and its sets stay under their banks' write buses.
+       Die area comes from the smaller banks (floorplan document, section
+       Strip).
      - ``make check-floorplan``, the queue's and the top's global route on
        the new outline (runs Q23 to Q25 and V6)
+     - passes
+   * - G1
+     - high
+     - Gating the queue's two-entry output buffer (``b0_q``, ``b1_q``), which
+       loads only under back-pressure: its load enable holds
+       ``redirect_valid`` and ``dec_ready`` of the same cycle, the queue's
+       worst setup path ends on ``b0_q``, and a gate's clock pin stands
+       about 68 ps ahead of its flops at SS. The entry valid and pending bits,
+       cleared by ``redirect_valid``, are the same case.
+     - B0, OR and the entry valid and pending bits stay on ``clk`` with their
+       multiplexers. A gate on B1 with a registered superset enable was built
+       and taken out again, because the queue's placement then grew 22% in
+       wire length and its global route overflowed (run Q28). Every gate
+       enable of the three levels is formed from registers, and none needs
+       an input of the same cycle from outside its level but the top's
+       ``dispatch``, which reads the banks' registered ``stop``.
+     - The sign-off's ``slack`` item of each level, which times every gate
+       enable pin at SS with the full uncertainty; the ``redirect_valid`` row
+       of ``make budget-table``
+     - passes
+   * - G2
+     - medium
+     - Fine gates behind the lane bank's coarse gate put two gates in
+       series, and a bank balanced with its ungated flops then stands later,
+       the top's tree follows it, and the fetch hold buffers come back.
+     - Every gate hangs on the ungated ``clk``. The coarse gate keeps only
+       the write register and the store epochs, and the fine gates' enables
+       stand in its place. Each gate is copied at placement to groups of at
+       most 32 registers, so that it drives its registers as a leaf of the
+       tree. The insertion delays of the partitions at SS and FF are given
+       before and after in the release record.
+     - ``make clocks-ild_top``, ``make hold-causes`` (fetch inputs at most
+       2,054), ``make budget-table``, the sign-off's ``clocks`` item
+     - passes
+   * - G3
+     - medium
+     - The queue's tree hangs each set of register files on the net two
+       levels above its nearest register leaf. With registers gated, that net
+       can lie below a gate, and a set's clock then follows another group's
+       enable, which simulation of the RTL cannot see.
+     - The queue's clock tree hook takes only leaves whose path from the
+       clock port holds buffers and inverters alone. The routed check traces
+       every register file clock pin to the clock port through buffers and
+       inverters alone, in the queue and at the top.
+     - ``make check-routed`` (``macroclock``), ``make macro-clock-case``,
+       equivalence of the routed queue in its sign-off,
+       ``make latency-seeds-routed``
+     - passes
+   * - G4
+     - medium
+     - Groups of eight to ten flops make gated clocks that the tree builder
+       may leave without a tree, which the sign-off fails, and save little.
+     - The smallest gated group has 16 flops (the top's ``stage`` registers
+       of 59, the bank's rewrite entries of 23). Smaller groups stay on
+       their level's clock or share a gate with a neighbour of the same
+       enable (the lanes' end registers share one gate).
+     - The sign-off's ``clocks`` item at every level
+     - passes
+   * - G5
+     - medium
+     - Only the lane bank and the queue were to be compared with release
+       1.2, and the locked bench accepts any latency outside its latency
+       runs, so a one-cycle shift at the top's ports would pass.
+     - The top joins the comparison: release 1.2's whole top runs beside
+       the design on the bench's traffic, redirect, reset and back-pressure
+       runs included, and every output is compared in every cycle.
+     - ``make shadow`` (all three levels), ``make top-shadow-case``
      - passes
