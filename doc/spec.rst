@@ -1104,8 +1104,10 @@ arrives or reset is asserted), and the top gates the data of each thread's
 capture FIFO.
 
 At the top, every register group of 16 flops or more that holds its value
-under one load enable has a gate of its own, and its registers have no hold
-multiplexer. Each enable below is ORed with the domain's reset, and the gates
+under one load enable has a gate of its own. The last dispatched chunk and the
+carry buffer entries keep their hold multiplexers under a gate whose enable is
+a registered superset of their load, and the other groups have none. Each
+enable below is ORed with the domain's reset, and the gates
 under ``g_thread`` exist once for each thread.
 
 .. list-table::
@@ -1126,11 +1128,12 @@ under ``g_thread`` exist once for each thread.
    * - ``u_carry.u_last_chunk_gate``
      - Last dispatched chunk (``last_data``)
      - 128
-     - Dispatch
+     - Capture head valid (the register loads on a dispatch)
    * - ``u_carry.g_entry[e].u_entry_gate``
      - Bytes and tag of carry buffer entry ``e``
      - 246
-     - Dispatch of a group that needs an entry, into slot ``e``
+     - Capture head valid, holding a group that needs an entry, with slot
+       ``e`` free next (the entry loads on that group's dispatch)
    * - ``u_carry.g_entry_run[e].u_entry_run_gate``
      - Run data of entry ``e``
      - 128
@@ -1157,8 +1160,9 @@ under ``g_thread`` exist once for each thread.
      - Acknowledge seen while the request is up
 
 Every enable is formed from registers, except the capture FIFO's, which
-takes the fetch handshake, and those that take ``dispatch``, which depends on
-the banks' registered ``stop`` outputs. The remaining 170 flops stay on the
+takes the fetch handshake and ``dispatch``, as in release 1.2. The dispatch
+depends on the banks' registered ``stop`` outputs, which reach the top late
+in the cycle, so the new gates take the registered head valid bit instead. The remaining 170 flops stay on the
 ungated clock, because they load in every cycle, sit in groups of fewer than
 16 flops or need ``redirect_valid`` in their own cycle. They are the valid
 bits, pointers, sequence numbers, credits, counter events, synchronizers and

@@ -6,6 +6,7 @@ module ild_carry_decoder (
   input  logic         test_mode,
   input  logic         redirect,
   input  logic         dispatch,
+  input  logic         head_valid,
   input  logic         head_carry_needed,
   input  logic [1:0]   head_chunk_valid,
   input  logic [4:0]   head_row,
@@ -24,11 +25,15 @@ module ild_carry_decoder (
 );
 
   // last chunk dispatched
+  // The gates of this register and of the entries open while the capture head is
+  // valid, a registered superset of the dispatch, and the registers keep their
+  // multiplexers. The dispatch itself waits for the banks' stop outputs and comes
+  // too late for a gate's enable.
   logic         last_chunk_enable;
   logic         last_chunk_clock;
   logic [127:0] last_data;
 
-  assign last_chunk_enable = dispatch || !rst_n;
+  assign last_chunk_enable = head_valid || !rst_n;
 
   ild_clock_gate u_last_chunk_gate (
     .clk(clk),
@@ -38,7 +43,9 @@ module ild_carry_decoder (
   );
 
   always_ff @(posedge last_chunk_clock) begin
-    last_data <= head_chunk_valid[1] ? head_data[255:128] : head_data[127:0];
+    if (dispatch) begin
+      last_data <= head_chunk_valid[1] ? head_data[255:128] : head_data[127:0];
+    end
   end
 
   // first chunk of the head group
@@ -134,7 +141,7 @@ module ild_carry_decoder (
   logic [1:0] entry_clock;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    assign entry_enable[e] = (write && (write_slot == 1'(e))) || !rst_n;
+    assign entry_enable[e] = (head_valid && head_carry_needed && (write_slot == 1'(e))) || !rst_n;
 
     ild_clock_gate u_entry_gate (
       .clk(clk),
@@ -144,8 +151,10 @@ module ild_carry_decoder (
     );
 
     always_ff @(posedge entry_clock[e]) begin
-      entry_tag[e] <= successor_seq;
-      entry_bytes[e] <= {successor_data, last_data};
+      if (write && (write_slot == 1'(e))) begin
+        entry_tag[e] <= successor_seq;
+        entry_bytes[e] <= {successor_data, last_data};
+      end
     end
   end
 

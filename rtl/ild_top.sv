@@ -200,6 +200,7 @@ module ild_top
       .test_mode(test_mode),
       .redirect(redirect_valid[t]),
       .dispatch(dispatch),
+      .head_valid(head_valid),
       .head_carry_needed(head_carry_needed),
       .head_chunk_valid(head_chunk_valid),
       .head_row(head_row),
