@@ -45,14 +45,17 @@ pnr_logs = $(call pnr_work,$(1))/logs/asap7/$(1)/base
 pnr_reports = $(call pnr_work,$(1))/reports/asap7/$(1)/base
 pnr_netlist = $(CURDIR)/build/$(1)/synth/$(1).v
 
-# The flow's own make, with scan flops, DFFHQx4 and clock gates other than the SLVT
-# sizes barred from repair, so that repair may size a gate within the tree's Vt. The platform
-# overwrites DONT_USE_CELLS, so it goes on the command line. The flow's canonical
+# Clock gates that layout may not use: every one but the SLVT sizes of the trees, so
+# that repair may size a gate within the trees' threshold voltage
+LAYOUT_GATE_DONT_USE := ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L ICG*DC_ASAP7*
+
+# The flow's own make, with scan flops, DFFHQx4 and those clock gates barred from
+# repair. The platform overwrites DONT_USE_CELLS, so it goes on the command line. The flow's canonical
 # synthesis file is marked old, because the netlist comes from synthesis.
 pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call pnr_work,$(1)) \
   NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST_FILES=$(call pnr_netlist,$(1)) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L ICG*DC_ASAP7* DFFHQx4* DFFLQx4*' \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* $(LAYOUT_GATE_DONT_USE) DFFHQx4* DFFLQx4*' \
   -o $(call pnr_results,$(1))/1_1_yosys_canonicalize.rtlil
 
 # Constraints that each level's layout is built with: the functional mode's, which

@@ -13,7 +13,7 @@ route_signoff_layout = build/ild_lane_bank/route/results/asap7/ild_lane_bank/bas
 # The flow's own make on the routing configuration, with the placement's cell limits but
 # one: the scan flops, all swapped in by now, may change size and threshold voltage
 # within their own kind, since their setup and clock-to-output bind the port paths
-ROUTE_DONT_USE = $(filter-out SDF*,$(SYNTH_DONT_USE)) SDFL*
+ROUTE_DONT_USE = $(filter-out SDF* ICG*,$(SYNTH_DONT_USE)) SDFL* $(LAYOUT_GATE_DONT_USE)
 route_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ild_lane_bank/route.mk WORK_HOME=$(route_work) \
   NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(ROUTE_DONT_USE)'

@@ -13,7 +13,7 @@ queue_route_signoff_layout = build/ild_queue/route/results/asap7/ild_queue/base
 # The flow's own make on the routing configuration, with the placement's cell limits
 queue_route_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ild_queue/route.mk WORK_HOME=$(queue_route_work) \
-  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(filter-out ICG*,$(SYNTH_DONT_USE)) $(LAYOUT_GATE_DONT_USE)'
 
 # Restart from a stage whose settings changed: QUEUE_ROUTE_FROM=cts, grt, route, fill or final
 QUEUE_ROUTE_FROM ?=

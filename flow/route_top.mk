@@ -44,7 +44,7 @@ place-views-ild_top:
 
 # The flow's own make on the routing configuration. The scan flops, all swapped in by
 # now, may change size and threshold voltage within their own kind.
-TOP_ROUTE_DONT_USE = $(filter-out SDF*,$(SYNTH_DONT_USE)) SDFL*
+TOP_ROUTE_DONT_USE = $(filter-out SDF* ICG*,$(SYNTH_DONT_USE)) SDFL* $(LAYOUT_GATE_DONT_USE)
 top_route_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ild_top/route.mk WORK_HOME=$(top_route_work) \
   NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(TOP_ROUTE_DONT_USE)' $(top_view_settings) \
