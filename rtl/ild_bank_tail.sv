@@ -268,9 +268,15 @@ module ild_bank_tail (
       .gclk(tail_entry_clock[k])
     );
 
+    // Each entry is a register of its own under its own clock, and the store is read
+    // through wires, so that no tool takes the store for a memory with eight clocks.
+    tail_t entry;
+
     always_ff @(posedge tail_entry_clock[k]) begin
-      tails[k] <= '{seq: s5_seq, map: s5_map, codes: s5_codes};
+      entry <= '{seq: s5_seq, map: s5_map, codes: s5_codes};
     end
+
+    assign tails[k] = entry;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -349,9 +355,13 @@ module ild_bank_tail (
       .gclk(rewrite_entry_clock[k])
     );
 
+    rewrite_t entry;
+
     always_ff @(posedge rewrite_entry_clock[k]) begin
-      rewrites[k] <= '{seq: resolved_seq, start: resolved_start, end_last: resolved_end_last};
+      entry <= '{seq: resolved_seq, start: resolved_start, end_last: resolved_end_last};
     end
+
+    assign rewrites[k] = entry;
   end
 
   always_ff @(posedge gated_clk) begin
