@@ -150,12 +150,20 @@ module ild_carry_decoder (
       .gclk(entry_clock[e])
     );
 
+    // Each entry is a register of its own under its own clock, read through the
+    // arrays, so that no tool takes an array for a memory with several clocks.
+    logic [5:0]   tag;
+    logic [239:0] bytes;
+
     always_ff @(posedge entry_clock[e]) begin
       if (write && (write_slot == 1'(e))) begin
-        entry_tag[e] <= successor_seq;
-        entry_bytes[e] <= {successor_data, last_data};
+        tag <= successor_seq;
+        bytes <= {successor_data, last_data};
       end
     end
+
+    assign entry_tag[e] = tag;
+    assign entry_bytes[e] = bytes;
   end
 
   // run data pipeline, two cycles after the push
@@ -315,12 +323,22 @@ module ild_carry_decoder (
       .gclk(entry_run_clock[e])
     );
 
+    logic [4:0]  opcode [16];
+    logic [15:0] run_66;
+    logic [15:0] run_67;
+    logic [15:0] run_w;
+
     always_ff @(posedge entry_run_clock[e]) begin
-      entry_opcode[e] <= lane_opcode;
-      entry_run_66[e] <= lane_66;
-      entry_run_67[e] <= lane_67;
-      entry_run_w[e] <= lane_w;
+      opcode <= lane_opcode;
+      run_66 <= lane_66;
+      run_67 <= lane_67;
+      run_w <= lane_w;
     end
+
+    assign entry_opcode[e] = opcode;
+    assign entry_run_66[e] = run_66;
+    assign entry_run_67[e] = run_67;
+    assign entry_run_w[e] = run_w;
   end
 
   // registered entry of the open chunk

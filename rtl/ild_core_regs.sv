@@ -149,53 +149,74 @@ module ild_core_regs (
       .gclk(redirects_clock[t])
     );
 
+    // Each counter is a register of its own under its own clock, read through the
+    // arrays, so that no tool takes an array for a memory with several clocks.
+    logic [31:0] chunk_count;
+    logic [31:0] byte_count;
+    logic [31:0] stall_count;
+    logic [31:0] open_count;
+    logic [31:0] rewrite_count;
+    logic [31:0] redirect_count;
+
     always_ff @(posedge chunks_clock[t]) begin
       if (!rst_n) begin
-        chunks[t] <= 32'd0;
+        chunk_count <= 32'd0;
       end else begin
-        chunks[t] <= chunks[t] + 32'(chunk_event[t]);
+        chunk_count <= chunk_count + 32'(chunk_event[t]);
       end
     end
+
+    assign chunks[t] = chunk_count;
 
     always_ff @(posedge bytes_clock[t]) begin
       if (!rst_n) begin
-        bytes[t] <= 32'd0;
+        byte_count <= 32'd0;
       end else begin
-        bytes[t] <= bytes[t] + 32'(byte_event[t]);
+        byte_count <= byte_count + 32'(byte_event[t]);
       end
     end
+
+    assign bytes[t] = byte_count;
 
     always_ff @(posedge stalls_clock[t]) begin
       if (!rst_n) begin
-        stalls[t] <= 32'd0;
+        stall_count <= 32'd0;
       end else begin
-        stalls[t] <= stalls[t] + 32'(stall_event[t]);
+        stall_count <= stall_count + 32'(stall_event[t]);
       end
     end
+
+    assign stalls[t] = stall_count;
 
     always_ff @(posedge opens_clock[t]) begin
       if (!rst_n) begin
-        opens[t] <= 32'd0;
+        open_count <= 32'd0;
       end else begin
-        opens[t] <= opens[t] + 32'(open_event[t]);
+        open_count <= open_count + 32'(open_event[t]);
       end
     end
+
+    assign opens[t] = open_count;
 
     always_ff @(posedge rewrites_clock[t]) begin
       if (!rst_n) begin
-        rewrites[t] <= 32'd0;
+        rewrite_count <= 32'd0;
       end else begin
-        rewrites[t] <= rewrites[t] + 32'(rewrite_event[t]);
+        rewrite_count <= rewrite_count + 32'(rewrite_event[t]);
       end
     end
 
+    assign rewrites[t] = rewrite_count;
+
     always_ff @(posedge redirects_clock[t]) begin
       if (!rst_n) begin
-        redirects[t] <= 32'd0;
+        redirect_count <= 32'd0;
       end else begin
-        redirects[t] <= redirects[t] + 32'(redirect_event[t]);
+        redirect_count <= redirect_count + 32'(redirect_event[t]);
       end
     end
+
+    assign redirects[t] = redirect_count;
   end
 
   // handshake with the APB side
