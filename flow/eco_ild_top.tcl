@@ -48,10 +48,21 @@ foreach path $paths {
     puts "Top hold repair after routing: $name left as it is, setup slack [format %.1f $setup] ps"
     continue
   }
-  set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+  # Put the buffer beside a partition's pin, not at the middle of the partition
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  }
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  # A delay cell takes over 100 ps at SS where it drives a partition's pin, so a
+  # path with less setup slack than 150 ps gets a plain buffer
+  set cell HB1xp67_ASAP7_75t_R
+  if {$setup < 150} {
+    set cell BUFx2_ASAP7_75t_R
+  }
   incr added
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -location $location \
+  insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
     -buffer_name hold_eco_$added -net_name hold_eco_net_$added
   puts "Top hold repair after routing: $name, hold slack [format %.1f $hold] ps, buffer hold_eco_$added"
 }
