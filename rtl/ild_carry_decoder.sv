@@ -69,7 +69,7 @@ module ild_carry_decoder (
   logic [5:0]   entry_tag [2];
   logic [239:0] entry_bytes [2];
   logic [1:0]   entry_run_ready;
-  logic [4:0]   entry_opcode [2][16];
+  logic [15:0][4:0] entry_opcode [2];
   logic [15:0]  entry_run_66 [2];
   logic [15:0]  entry_run_67 [2];
   logic [15:0]  entry_run_w [2];
@@ -281,7 +281,7 @@ module ild_carry_decoder (
   end
 
   // opcode position and flags per lane
-  logic [4:0]  lane_opcode [16];
+  logic [15:0][4:0] lane_opcode;
   logic [15:0] lane_66;
   logic [15:0] lane_67;
   logic [15:0] lane_w;
@@ -323,7 +323,7 @@ module ild_carry_decoder (
       .gclk(entry_run_clock[e])
     );
 
-    logic [4:0]  opcode [16];
+    logic [15:0][4:0] opcode;
     logic [15:0] run_66;
     logic [15:0] run_67;
     logic [15:0] run_w;
