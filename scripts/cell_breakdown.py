@@ -22,14 +22,14 @@ SCAN_FLOP = re.compile(r"^SDF")
 # Lane bank flops by RTL field group, first match wins
 BANK_FIELDS = (
     ("S0, S1 and skid chunks", r"(s0|s1|skid)(_valid)?(\[|$)"),
-    ("S2 pass buffer", r"(buffer|available|prefix|operand_size|address_size|rex_w|run_base|s2_\w+)(\[|$)"),
+    ("S2 pass buffer", r"(buffer|available|prefix|operand_size|address_size|rex_w|run_base|s2_\w+|pass_may_stall)(\[|$)"),
     ("D1 and D2", r"d[12]_\w+(\[|$)"),
     ("S4", r"s4_\w+(\[|$)"),
     ("S5", r"s5_\w+(\[|$)"),
     ("S6 write register", r"wr_\w+(\[|$)"),
     ("stage stop and stall", r"(stop|stall)$"),
-    ("tail store", r"u_tail\.(tails|tails_held|tail_read|tail_write|tail_epoch|tail_count)(\[|$)"),
-    ("rewrite store", r"u_tail\.(rewrites|rewrites_held|rewrite_read|rewrite_write|rewrite_epoch)(\[|$)"),
+    ("tail store", r"u_tail\.(tails|tails_held|tail_read|tail_write|tail_epoch|tail_count|g_tail_entry\[\d+\]\.entry)(\[|$)"),
+    ("rewrite store", r"u_tail\.(rewrites|rewrites_held|rewrite_read|rewrite_write|rewrite_epoch|g_rewrite_entry\[\d+\]\.entry)(\[|$)"),
     ("resolved chunk", r"u_tail\.resolved_\w+(\[|$)"),
     ("shown exit map", r"u_tail\.(show_\w+|rw_req)(\[|$)"),
     ("lanes", r"g_lane\[\d+\]\.u_lane\."),
@@ -39,7 +39,7 @@ BANK_FIELDS = (
 CAUSES = (
     ("tie", "tie cells", None, r"^TIE"),
     ("port", "port buffers", r"^(input|output)\d+$", None),
-    ("port", "port buffers", r"^(top_port_buffer|queue_port_buffer)_\d+$", None),
+    ("port", "port buffers", r"^(top_port_buffer|queue_port_buffer|bank_port_buffer)_\d+$", None),
     ("clock", "clock tree buffers and inverters", r"^clkbuf_", None),
     ("clock_own", "clock structure of the flow scripts", r"^(bank_late_leaf|bank_late_delay)_\d+$", None),
     ("clock_own", "clock structure of the flow scripts", r"^(queue_file_clock|queue_file_branch)_[\d_]+$", None),
