@@ -19,9 +19,10 @@ level, not from the clock pin. The constraint files take that reference from
 the sign-off procedure ``at_mean_arrival``, which names the register whose
 clock arrives nearest the mean. The timer then counts a setup budget from that
 register's late arrival and a hold budget from its early arrival, both with the
-5% derate. In the queue at FF the reference is the read clock pin of the
-register file ``u_set_t0_odd.u_macro2``, with an early arrival of 73.8 ps and
-a late arrival of 85.2 ps. In synthesis the
+5% derate. In the queue of run Q31 at FF the reference is the clock pin of
+the window register bit ``u_out.w_q[14]``, with an early arrival of 70.7 ps
+and a late arrival of 83.3 ps (in run Q27 of release 1.2 it was a register
+file's read clock pin). In synthesis the
 estimate of the tree depth is set to zero for the same reason.
 
 In functional mode the core clock period is 1111 ps and the setup uncertainty
@@ -74,11 +75,11 @@ first.
 
 The figures in the derivations and the generated tables in the section
 Budgets against flat timing come from ``make port-timing`` and
-``make budget-table`` on the layouts of release 1.2, runs B21 (lane bank), Q27
-(queue) and T27 (top), built by the release build V6. The top is repaired
+``make budget-table`` on the layouts of release 1.3, runs B24 (lane bank), Q31
+(queue) and T31 (top), built by the release build V7. The top is repaired
 against the budgets, and its pins are counted from the top's own reference.
 Each derivation follows the bit with the least margin of its group. Figures
-of release 1.1 are kept where they explain a budget, and name their run.
+of earlier releases are kept where they explain a budget, and name their run.
 Times are in ps from the partition's reference register.
 
 Lane bank
@@ -177,7 +178,7 @@ or pin at the top. The needed budget is not exactly P + C, because the two
 sessions count the clock and the driver differently. The bank alone adds the
 driver's delay and counts from its reference register, while flat timing
 follows the whole launch and capture clock paths with their derates. On the
-bank's inputs the needed budget lies between 17 ps below and 45 ps above
+bank's inputs the needed budget lies between 14 ps below and 40 ps above
 P + C. The difference was not broken down further.
 
 .. list-table:: Setup at SS, ``func`` mode, outer and inner banks
@@ -190,136 +191,161 @@ P + C. The difference was not broken down further.
      - Budget
      - Left
    * - Reset
-     - 39, 47
-     - 233 (6), 129 (4)
-     - 286, 189
+     - 24, 27
+     - 251 (4), 174 (3)
+     - 291, 221
      - 400
-     - +114.2, +210.7
+     - +109.2, +179.3
    * - Sequence
-     - 73, 33
-     - 319 (6), 320 (6)
-     - 415, 398
+     - 47, 45
+     - 331 (6), 321 (6)
+     - 418, 400
      - 580
-     - +164.8, +181.5
+     - +161.7, +180.3
    * - Look-ahead
-     - 54, 53
-     - 374 (7), 376 (8)
-     - 445, 447
+     - 48, 54
+     - 350 (8), 399 (8)
+     - 415, 479
      - 560
-     - +115.2, +112.7
+     - +145.0, +80.7
    * - Chunk
-     - 26, 64
-     - 213 (4), 204 (3)
-     - 258, 286
+     - 44, 47
+     - 215 (5), 239 (4)
+     - 281, 301
      - 450
-     - +191.9, +164.3
+     - +169.1, +148.9
    * - Epoch
-     - 58, 66
-     - 94 (2), 94 (2)
-     - 174, 183
+     - 88, 52
+     - 101 (2), 136 (3)
+     - 207, 207
      - 300
-     - +126.0, +116.6
+     - +93.3, +92.6
    * - Dispatch
-     - 46, 96
-     - 515 (9), 339 (8)
-     - 582, 439
+     - 69, 90
+     - 518 (10), 314 (8)
+     - 595, 408
      - 800
-     - +218.2, +361.1
+     - +205.3, +391.7
    * - Mate stall
-     - 78, 94
-     - 64 (2), 64 (2)
-     - 140, 155
+     - 98, 84
+     - 56 (2), 64 (2)
+     - 164, 164
      - 350
-     - +209.6, +195.1
+     - +185.6, +186.3
    * - Entry
-     - 47, 78
-     - 525 (12), 519 (10)
-     - 578, 607
+     - 84, 27
+     - 538 (11), 558 (11)
+     - 638, 596
      - 730
-     - +151.6, +122.8
+     - +92.3, +134.0
    * - Exit map
-     - 201, 186
-     - 636 (15), 648 (16)
-     - 714, 704
+     - 207, 194
+     - 630 (13), 606 (14)
+     - 703, 687
      - 820
-     - +105.5, +115.9
+     - +116.9, +133.2
    * - Registered
-     - 154, 105
-     - 659 (14), 656 (19)
-     - 727, 723
+     - 149, 123
+     - 646 (16), 675 (18)
+     - 729, 736
      - 850
-     - +123.2, +126.9
+     - +120.6, +114.3
    * - Scan in
-     - 72, 80
-     - 64 (1), 46 (1)
-     - 119, 114
+     - 90, 75
+     - 27 (1), 76 (2)
+     - 128, 137
      - 250
-     - +131.4, +135.9
+     - +122.5, +112.6
    * - Scan out
-     - 140, 136
-     - 71 (2), 119 (3)
-     - 202, 247
+     - 329, 133
+     - 28 (1), 73 (2)
+     - 185, 212
      - 320
-     - +118.0, +73.1
+     - +135.2, +107.6
 
 The sequence and epoch bits of a thread come from one set of registers that
 feeds both banks of the thread, the carry decoder and the resolver through a
-single buffer tree. On the inner banks the epoch bits set the group's figure.
-``in_epoch[2]`` of ``u_bank2`` leaves its register at 33 ps and passes six
-cells (320 ps), and those banks need 398 ps. On the outer banks the sequence
-bits set it. ``in_seq[4]`` of ``u_bank3`` leaves ``head_row[3]`` of the
-thread's capture FIFO at 73 ps and passes six cells (319 ps), so the outer
-banks need 415 ps and 580 ps leaves 164.8 ps. The look-ahead bytes
+single buffer tree. On the outer banks the epoch bits set the group's figure.
+``in_epoch[1]`` of ``u_bank3`` leaves the thread's epoch register at 47 ps and
+passes six cells (331 ps), so the outer banks need 418 ps and 580 ps leaves
+161.7 ps. On the inner banks the look-ahead bytes set it. ``la_data[17]`` of
+``u_bank2`` leaves ``head_data[145]`` of the mate's capture FIFO at 45 ps and
+passes six cells (321 ps), and those banks need 400 ps. The look-ahead bytes
 (``la_data``) are the mate's head bytes and share the budget of the sequence
-bits with less need. ``la_valid`` of ``u_bank2`` leaves the FIFO's
-``head_chunk_valid[1]`` register at 53 ps and passes eight cells (376 ps).
-The banks need 447 ps at most, so the look-ahead budget of 560 ps leaves
-112.7 ps. In run V2 the outer banks needed 555 ps here and kept 4.9 ps.
+bits. ``la_valid`` of ``u_bank1`` leaves the FIFO's ``head_chunk_valid[0]``
+register at 54 ps and passes eight cells (399 ps). The banks need 479 ps at
+most, so the look-ahead budget of 560 ps leaves 80.7 ps (112.7 ps in run V6).
+In run V2 the outer banks needed 555 ps here and kept 4.9 ps.
 
-The chunk data drops into the bank's north edge. ``in_data[127]`` of
-``u_bank0`` leaves ``head_data[127]`` at 26 ps and passes four cells (213 ps),
-and the outer banks need 258 ps. ``in_data[83]`` of ``u_bank2`` leaves
-``head_data[83]`` at 64 ps and passes three cells (204 ps), and the inner
-banks need 286 ps. The chunk budget of 450 ps was set by the inner banks of
-run V2, which needed 389 ps. It now leaves 164.3 ps.
+The chunk data drops into the bank's north edge. ``in_data[17]`` of
+``u_bank3`` leaves ``head_data[145]`` at 44 ps and passes five cells
+(215 ps), and the outer banks need 281 ps. ``in_data[102]`` of ``u_bank1``
+leaves ``head_data[230]`` at 47 ps and passes four cells (239 ps), and the
+inner banks need 301 ps. The chunk budget of 450 ps was set by the inner banks
+of run V2, which needed 389 ps. It now leaves 148.9 ps.
 
-The reset comes from the synchronizer in the center column, 39 ps after the
-reference, and runs through six cells to ``u_bank3``, 233 ps. The outer banks
-need 286 ps, so the budget of 400 ps leaves 114.2 ps there, and the inner
-banks keep 210.7 ps. ``epoch_now`` passes two cells and needs 183 ps at most,
-and its budget of 300 ps keeps 116.6 ps.
+The reset comes from the synchronizer in the center column, 24 ps after the
+reference, and runs through four cells to ``u_bank3``, 251 ps. The outer banks
+need 291 ps, so the budget of 400 ps leaves 109.2 ps there, and the inner
+banks keep 179.3 ps. ``epoch_now`` passes two or three cells and needs 207 ps,
+and its budget of 300 ps keeps 92.6 ps.
 
 The scan ports have no functional data. The top's own scan inputs take 100 ps
-of the cycle, and the route from the east-edge pins through one cell brings
-the bank's needed ``scan_in`` budget to 119 ps. A scan output must reach the
-top pin 100 ps before the top's capture as well, so its outside share is the
-route and those 100 ps, 202 ps from the outer banks and 247 ps from the inner
-ones. The budgets of 250 and 320 ps leave 131.4 and 73.1 ps.
+of the cycle, and the route from the east-edge pins through one or two cells
+brings the bank's needed ``scan_in`` budget to 137 ps. A scan output must
+reach the top pin 100 ps before the top's capture as well, so its outside
+share is the route and those 100 ps, 185 ps from the outer banks and 212 ps
+from the inner ones. The budgets of 250 and 320 ps leave 112.6 and 107.6 ps.
 
-The registered outputs keep 123.2 ps or more. ``stop`` of ``u_bank0`` passes
-14 cells on its way to the capture FIFO head of its thread, and
-``wr_epoch[3]`` of ``u_bank1`` passes 19 cells to the queue's write level
-register. The dispatch, the mate stall and the entry inputs keep 122.8 ps or
-more over what the top needs.
+The registered outputs keep 114.3 ps or more. ``stop`` of ``u_bank3`` passes
+16 cells on its way to the dispatch of its thread, and ``wr_rewrite`` of
+``u_bank2`` passes 18 cells to the queue's write level register. The dispatch
+and the mate stall inputs keep 185.6 ps or more over what the top needs.
 
 The resolver round trip is the one path that crosses the top twice in a cycle.
-The exit map leaves the driver of ``u_bank3`` at 201 ps, and the middle
-channel and the carry decoder take 636 ps through 15 cells to the decoder's
-register, an outside delay of 714 ps against the output budget of 820 ps.
-This is the least setup margin of the bank, 105.5 ps. The entry inputs leave
-the resolver's sequence registers at 47 to 79 ps and take up to 525 ps
-through 9 to 12 cells back to the bank's pin, so the banks need 607 ps at
-most against 730 ps.
+The exit map leaves the driver of ``u_bank0`` at 207 ps, and the middle
+channel and the carry decoder take 630 ps through 13 cells to the decoder's
+register, an outside delay of 703 ps against the output budget of 820 ps, so
+116.9 ps are left. The entry inputs leave the resolver's sequence registers at
+27 to 84 ps and take up to 558 ps through 11 cells back to the bank's pin.
+``ent_valid`` of ``u_bank3`` needs 638 ps against 730 ps, which is the least
+setup margin of the bank, 92.3 ps (151.6 ps in run V6).
 
 Every bank hold budget keeps a margin of 0 ps or more. At FF the least are
-those of the registered outputs (+11.1 ps on the inner banks, +11.2 ps on
-the outer ones) and the chunk inputs (+13.4 ps and +13.6 ps), whose parity
-bits reach the bank through a single cell. At SS every bank hold margin is
-39.2 ps or more, except at ``scan_in``. The top delivers ``scan_in`` of the
-outer banks up to 16 ps before the reference at FF and 13 ps before it at
-SS, and at its budget of -55 ps it keeps 35.1 ps at FF and 21.3 ps at SS
-there. The inner banks keep 45.7 ps and 38.4 ps. The section Budgets against
-flat timing gives every hold margin.
+those of the registered outputs (+0.2 ps on the inner banks, +2.0 ps on the
+outer ones), which the next section derives again, and the chunk inputs
+(+16.8 ps and +18.1 ps), whose parity bits reach the bank through a single
+cell. At SS every bank hold margin is 53.3 ps or more, except at the scan
+ports. The top delivers ``scan_in`` of the banks up to 14 ps before the
+reference at FF and 21 ps before it at SS, and at its budget of -55 ps it
+keeps 34.8 ps at FF and 9.8 ps at SS. ``scan_out`` keeps 24.0 ps. The section
+Budgets against flat timing gives every hold margin.
+
+Registered outputs into the queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold budget of the registered outputs is 0 ps, and in run V7 its margin
+is +0.2 ps at FF, against +11.1 ps in run V6. The bit with the least margin
+is ``wr_parity[8]`` of ``u_bank1``, which leaves its register 34 ps after the
+bank's reference and passes two cells of the top (57 ps) to the queue's
+``bank_wr_parity`` pin and on to a register file's write input, which must
+hold for 50 ps after the file's clock. A budget of 0 ps assumes that the
+outside path is exactly as long as that hold requirement, counted from the
+bank's reference. The queue's clock now stands closer to the banks' at FF
+(the queue 0.5 ps before the top's mean and ``u_bank1`` 8.4 ps after it,
+against 9.1 ps before and 5.0 ps after in run V6), which takes 5.2 ps of the
+margin, and the top's two cells take 57 ps instead of 66 ps on the bit with
+the least margin.
+
+The margin is not negative, so ``make budget-table`` passes and the budget
+stays at 0 ps for release 1.3. Flat timing meets hold at every registered
+output by 43.1 ps or more at FF, and the queue keeps a margin of 26.0 ps on
+the same paths at its ``bank_wr_*`` hold budget of 40 ps. A hold budget of
+-10 ps would give the registered outputs 10 ps of margin, and the bank alone
+keeps 27.9 ps of hold at them, so it would need no more hold buffers. If you
+rebuild the top and its tree moves the queue's clock later against the banks',
+this margin is the first to go below 0 ps, so run ``make budget-table`` before
+you hand the layouts on.
 
 Queue
 -----
@@ -405,94 +431,97 @@ Queue
      - Budget
      - Left
    * - Reset
-     - 67
-     - 26 (1)
-     - 177
+     - 52
+     - 67 (2)
+     - 162
      - 250
-     - +73.0
+     - +87.6
    * - Bank write
-     - 116
-     - 124 (3)
-     - 246
+     - 118
+     - 139 (4)
+     - 266
      - 400
-     - +153.7
+     - +134.3
    * - Injection
-     - 119
-     - 96 (2)
-     - 231
+     - 56
+     - 137 (2)
+     - 220
      - 400
-     - +168.9
+     - +180.4
    * - Redirect valid
-     - 603
-     - 82 (3)
-     - 700
-     - 720
-     - +20.0
-   * - Redirect offset
      - 604
-     - 150 (4)
-     - 774
+     - 64 (3)
+     - 686
+     - 720
+     - +34.3
+   * - Redirect offset
+     - 602
+     - 146 (4)
+     - 762
      - 830
-     - +56.3
+     - +68.4
    * - Decode ready
-     - 574
-     - 27 (1)
+     - 573
+     - 26 (1)
      - 614
      - 650
-     - +35.9
+     - +36.3
    * - Window
-     - 267
-     - 193 (4)
-     - 444
+     - 335
+     - 149 (1)
+     - 461
      - 480
-     - +36.4
+     - +18.6
    * - Status
-     - 148
-     - 420 (12)
-     - 455
+     - 150
+     - 461 (12)
+     - 500
      - 850
-     - +394.9
+     - +349.9
    * - Scan in
-     - 100
-     - 52 (1)
-     - 151
+     - 101
+     - 84 (2)
+     - 181
      - 250
-     - +98.7
+     - +69.4
    * - Scan out
-     - 272
-     - 59 (1)
-     - 168
+     - 173
+     - 67 (1)
+     - 173
      - 380
-     - +212.0
+     - +207.4
 
-The needed budget of the queue's inputs lies between 1 ps below and 20 ps
+The needed budget of the queue's inputs lies between 4 ps below and 27 ps
 above P + C, for the reasons given for the bank. The reset is the exception,
-84 ps above, because its worst path runs on through the reset gate to the
+43 ps above, because its worst path runs on through the reset gate to the
 decode window outputs.
 
 The redirect and ``dec_ready`` start at top pins, so their producer share is
 the top's own input budget, counted from the top's reference and moved to the
-queue's (600 ps becomes 603 to 604 ps, and 560 ps becomes 574 ps).
-``redirect_valid`` passes three cells and needs 700 ps, so 720 ps leaves
-20.0 ps. The section Queue budgets of release 1.2 gives the cause of the
-720 ps. The offset bits pass four cells and need 774 ps, and 830 ps leaves
-56.3 ps. ``dec_ready`` passes its port buffer alone and needs 614 ps against
-650 ps.
+queue's (600 ps becomes 602 to 604 ps, and 560 ps becomes 573 ps).
+``redirect_valid`` passes three cells and needs 686 ps, so 720 ps leaves
+34.3 ps (20.0 ps in run V6). The top delivers it at 700 ps at the latest,
+20 ps inside the budget, and the queue alone keeps 17.9 ps of setup at these
+pins with the budget. The section Queue budgets of release 1.2 gives the
+cause of the 720 ps. The offset bits pass four cells and need 762 ps, and
+830 ps leaves 68.4 ps. ``dec_ready`` passes its port buffer alone and needs
+614 ps against 650 ps.
 
 The decode window leaves the queue through the reset gate, so ``rst_n``
 reaches the window outputs without a register. That path keeps
 1081 - 250 - 480 = 351 ps inside the queue. The window's outside share is the
-route to the south-edge pins (193 ps through four cells) and the top's output
-budget of 420 ps, which counts from the top's reference, and it needs 444 ps
-of the 480 ps.
+route to the south-edge pins (149 ps through one cell) and the top's output
+budget of 420 ps, which counts from the top's reference, and it needs 461 ps
+of the 480 ps. Its margin of 18.6 ps (36.4 ps in run V6) is the least setup
+margin of the queue.
 
 The queue's scan inputs come from the top's east-edge pins at 100 ps and need
-52 ps of route through one cell. The scan outputs reach the queue's pins at
-272 ps and take 59 ps through one cell to the top's pins, before the top's
-own 100 ps. The scan input budget of 250 ps leaves 98.7 ps. The scan output
+84 ps of route through two cells. The scan outputs reach the queue's pins at
+173 ps and take 67 ps through one cell to the top's pins, before the top's
+own 100 ps. The scan input budget of 250 ps leaves 69.4 ps. The scan output
 budget of 380 ps was set when the top of run V2 needed 327 ps, through four
-cells. The top of release 1.2 needs 168 ps, so the budget leaves 212.0 ps,
-and the queue alone keeps 400.6 ps at its scan outputs with it (run Q27).
+cells. The top of release 1.3 needs 173 ps, so the budget leaves 207.4 ps,
+and the queue alone keeps 399.0 ps at its scan outputs with it (run Q31).
 
 In run V2 the top delivered ``dec_ready`` 34 ps before the reference at SS,
 14 ps before its budget of -20 ps at the time. The section How the top keeps
@@ -517,6 +546,13 @@ covers the 5.9 ps and leaves 4 ps for a rebuilt top. The decode window and
 ``redirect_valid`` and 33.7 ps of hold at the window outputs at FF with these
 budgets (run C5).
 
+The gate enables of release 1.3 do not take ``redirect_valid``. The queue's
+output buffer entries, whose load needs it in its own cycle, keep their hold
+multiplexers (design review, row G1), and the queue's worst setup path in
+its sign-off still runs from ``redirect_valid[0]`` to ``u_out.b0_q`` (18.6 ps
+in run V7). The release 1.3 top delivers ``redirect_valid`` at 700 ps, 20 ps
+inside the budget, so the budget keeps 720 ps and needs no new derivation.
+
 Queue hold budgets
 ~~~~~~~~~~~~~~~~~~
 
@@ -526,7 +562,7 @@ budget of 0 ps the queue alone must assume that a write input changes right
 after the clock. In release 1.1 the queue's layout therefore placed 2,832 hold
 buffers, 1,851 of them on paths from the bank write ports (run V4). The
 register files' clock cannot take that delay instead, because the bank write
-ports keep only 32.0 ps of setup slack at SS in the queue alone (run Q27).
+ports keep only 28.2 ps of setup slack at SS in the queue alone (run Q31).
 
 The top never delivers an input that early. Every input of the queue starts
 at a register of the top or the banks, or at a top pin with a hold budget of
@@ -632,10 +668,10 @@ keeps every budget (run T24). The record Queue hold budgets from flat timing
 gives the figures, and the top's setup miss that is still open.
 
 The write ports of all four banks take one budget, which is set by the outer
-bank ``u_bank3``. In the release 1.2 layouts its ``bank_wr_epoch[15]`` leaves
-its register 51 ps after the queue's reference and passes two cells (18 ps),
-and it arrives at 62 ps at FF, a hold margin of 19.9 ps. ``u_bank0`` delivers
-its write ports 10 ps later and the inner banks 19 ps later. The write registers of
+bank ``u_bank3``. In the release 1.3 layouts its ``bank_wr_pending[3]`` leaves
+its register 43 ps after the queue's reference and passes three cells
+(39 ps), and it arrives at 68 ps at FF, a hold margin of 26.0 ps (19.9 ps in
+run V6). The write registers of
 the banks launch on the lane banks' clock, which the top's tree balances to
 the queue's, so the arrival moves with that balance. If you rebuild the top
 and its tree moves the banks' clock earlier than the queue's, check the
@@ -650,20 +686,26 @@ plus its hold time, less the early path from the pin, both derated. The views
 are written without the outside driver, so a view timed alone sees its inputs
 earlier than the partition's own sign-off does.
 
-Timed alone with a minimum input delay of 0 ps from the reference register,
-every input of both views met hold at FF and at SS on the layouts of
-release 1.1 (``make view-hold-LEVEL-FF`` and ``-SS``, run V4). The least was
-the queue's ``scan_in`` at FF (+8.0 ps), and on the lane bank's view the
-entry inputs at FF (+10.7 ps). These checks were not run on the views of
-release 1.2. In release 1.0 the queue's fast view missed
-hold at ``scan_in`` by 8.6 ps at 0 ps, and this section gave minimum input
-delays to time it against. The queue meets its hold budget of -10 ps at
-``scan_in`` with its driver, and the view of run V4 met 0 ps without it.
+Timed alone with a minimum input delay of 0 ps from the reference register
+(``make view-hold-LEVEL-FF`` and ``-SS`` on the views of run V7), every input
+of the lane bank's view meets hold at FF and at SS. The least are the entry
+inputs at FF (+6.0 ps) and the chunk inputs (+8.8 ps), against +10.7 ps at the
+entry inputs on the views of release 1.1 (run V4). These checks were not run
+on the views of release 1.2. The queue's view misses at its bank write inputs
+by 30.7 ps at FF and 0.7 ps at SS. Since release 1.2 the queue is laid out
+against a hold budget of 40 ps at these inputs (section Queue hold budgets),
+so it no longer pads them for an input that arrives at the reference. Every
+other queue input meets at 0 ps, the least being ``redirect_offset`` at FF
+(+1.3 ps). With each group's hold budget as its minimum input delay
+(``VIEW_MIN_INPUT``), every input of the queue's view meets, the least being
+the bank write inputs (+9.3 ps) and ``scan_in`` (+12.3 ps) at FF. In release
+1.0 the queue's fast view missed hold at ``scan_in`` by 8.6 ps at 0 ps, and
+this section gave minimum input delays to time it against.
 
 The top never delivers an input at the reference. The table gives the
 earliest arrival at each queue input group, counted like a hold budget (the
-budget table's arrivals on the release 1.2 layouts), beside the worst hold of
-the view of run V4 alone at 0 ps.
+budget table's arrivals on the layouts of run V7), beside the worst hold of
+the view of run V7 alone at 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -671,55 +713,55 @@ the view of run V4 alone at 0 ps.
    * - Port group
      - Driven at the top by
      - Earliest arrival, FF
-     - Fast view hold, run V4
+     - Fast view hold, run V7
      - Earliest arrival, SS
-     - Slow view hold, run V4
+     - Slow view hold, run V7
    * - ``rst_n``
      - Reset synchronizer in the center column
-     - 50
-     - +22.5
-     - 73
-     - +40.2
+     - 49
+     - +37.7
+     - 92
+     - +65.7
    * - ``bank_wr_*``
      - Write registers of the bank above
-     - 62
-     - +17.7
-     - 102
-     - +58.2
+     - 68
+     - -30.7
+     - 125
+     - -0.7
    * - ``inj_*``
      - Synchronizers in the center column
-     - 75
-     - +87.7
-     - 151
-     - +247.4
+     - 70
+     - +45.9
+     - 165
+     - +131.1
    * - ``redirect_valid``
      - West-edge pins, port buffers and repeaters
+     - 23
+     - +31.7
      - 36
-     - +24.5
-     - 49
-     - +47.3
+     - +49.1
    * - ``redirect_offset``
      - West-edge pins, port buffers and repeaters
-     - 50
-     - +13.5
-     - 72
-     - +41.5
+     - 52
+     - +1.3
+     - 85
+     - +11.2
    * - ``dec_ready``
      - South-edge pin and its port buffer
-     - 14
-     - +36.1
-     - 19
-     - +71.3
+     - 3
+     - +37.9
+     - 12
+     - +77.0
    * - ``scan_in``
      - East-edge pins, port buffers and repeaters
-     - 19
-     - +8.0
-     - 32
-     - +21.1
+     - 20
+     - +22.3
+     - 55
+     - +78.1
 
 Times are in ps from the queue's reference register. If you time the views
 against the earliest arrivals instead of 0 ps, every group gains the
-difference.
+difference, and the bank write inputs meet by 37.3 ps at FF.
 
 Top level
 ---------
@@ -789,7 +831,7 @@ of the mode and the corner) on the make command line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 16:43 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 22:39 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
@@ -799,18 +841,18 @@ Lane bank, ``func`` mode:
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 Port group      Budget (ps)    Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
-``reset``       in 400 / 0     +145.0           +259.2  +355.7  +50.5           +172.4  +141.2  +114.2 and +90.7
-``sequence``    in 580 / 0     +29.9            +217.2  +290.7  +19.3           +59.2   +80.5   +164.8 and +39.6
-``look_ahead``  in 560 / 0     +94.0            +266.1  +272.2  +23.9           +125.5  +135.4  +112.7 and +86.0
-``chunk``       in 450 / 0     +389.7           +616.2  +574.3  +17.9           +38.0   +34.5   +164.3 and +13.4
-``epoch_now``   in 300 / 0     +34.1            +170.4  +161.0  +17.6           +48.5   +55.9   +116.6 and +25.9
-``dispatch``    in 800 / 0     +20.6            +238.8  +381.7  +23.7           +224.3  +141.2  +218.2 and +117.5
-``mate_stall``  in 350 / 0     +182.9           +392.5  +378.0  +44.8           +93.2   +110.8  +195.1 and +48.4
-``entry``       in 730 / 0     +18.2            +178.2  +149.4  +10.4           +110.5  +111.5  +122.8 and +69.4
-``exit_map``    out 820 / 0    +18.0            +155.6  +166.0  +39.4           +129.3  +112.3  +105.5 and +69.5
-``registered``  out 850 / 0    +30.2            +174.2  +180.5  +29.4           +49.7   +62.7   +123.2 and +11.1
-``scan_in``     in 250 / -55   +493.4           +626.0  +633.8  +16.6           +52.1   +62.8   +131.4 and +21.3
-``scan_out``    out 320 / -20  +493.8           +631.4  +635.4  +27.0           +64.8   +82.1   +73.1 and +33.6
+``reset``       in 400 / 0     +145.4           +254.6  +324.7  +43.1           +161.3  +141.9  +109.2 and +98.8
+``sequence``    in 580 / 0     +66.8            +297.8  +299.8  +14.5           +61.3   +77.3   +161.7 and +40.3
+``look_ahead``  in 560 / 0     +123.7           +309.6  +245.3  +24.1           +124.0  +101.2  +80.7 and +77.1
+``chunk``       in 450 / 0     +365.2           +578.7  +554.4  +11.1           +36.7   +38.7   +148.9 and +16.8
+``epoch_now``   in 300 / 0     +41.0            +134.3  +133.6  +26.3           +67.3   +72.6   +92.6 and +41.0
+``dispatch``    in 800 / 0     +18.2            +223.5  +409.9  +22.9           +204.0  +142.4  +205.3 and +119.5
+``mate_stall``  in 350 / 0     +156.7           +342.3  +343.0  +30.2           +77.3   +78.1   +185.6 and +47.1
+``entry``       in 730 / 0     +18.3            +121.3  +163.0  +17.4           +103.9  +97.4   +92.3 and +71.5
+``exit_map``    out 820 / 0    +25.1            +160.6  +163.4  +37.7           +133.0  +121.1  +116.9 and +74.6
+``registered``  out 850 / 0    +45.8            +174.0  +181.2  +27.9           +43.1   +43.4   +114.3 and +0.2
+``scan_in``     in 250 / -55   +475.8           +603.9  +612.9  +14.1           +49.9   +54.8   +112.6 and +9.8
+``scan_out``    out 320 / -20  +423.3           +558.5  +552.8  +16.4           +55.4   +54.4   +107.6 and +24.0
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 
 Lane bank, ``shift`` mode:
@@ -818,18 +860,18 @@ Lane bank, ``shift`` mode:
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 Port group      Budget (ps)     Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
-``reset``       in 2000 / 0     +7434.0          +9148.1  +9244.7  +50.5           +172.4  +141.2  +1714.1 and +90.7
-``sequence``    in 2000 / 0     +7498.9          +9106.2  +9179.7  +19.3           +59.2   +80.5   +1584.8 and +39.6
-``look_ahead``  in 2000 / 0     +7543.0          +9155.1  +9161.2  +23.9           +125.5  +135.4  +1552.7 and +86.0
-``chunk``       in 2000 / 0     +7728.7          +9505.2  +9463.3  +17.9           +38.0   +34.5   +1714.3 and +13.4
-``epoch_now``   in 2000 / 0     +7223.1          +9059.4  +9050.0  +17.6           +48.5   +55.9   +1816.6 and +25.9
-``dispatch``    in 2000 / 0     +7709.6          +9127.8  +9270.7  +23.7           +224.3  +141.2  +1418.2 and +117.5
-``mate_stall``  in 2000 / 0     +7421.9          +9281.5  +9267.0  +44.8           +93.2   +110.8  +1845.1 and +48.4
-``entry``       in 2000 / 0     +7637.2          +9067.2  +9038.4  +10.4           +110.5  +111.5  +1392.8 and +69.4
-``exit_map``    out 2000 / 0    +7727.0          +9044.6  +9055.0  +39.4           +129.3  +112.3  +1285.5 and +69.5
-``registered``  out 2000 / 0    +7769.2          +9063.2  +9069.5  +29.4           +49.7   +62.7   +1273.2 and +11.1
-``scan_in``     in 2250 / -55   +7382.4          +7615.0  +7622.8  +16.6           +52.1   +62.8   +231.4 and +21.3
-``scan_out``    out 2250 / -20  +7452.8          +7620.4  +7624.4  +27.0           +64.8   +82.1   +103.1 and +33.6
+``reset``       in 2000 / 0     +7434.4          +9143.6  +9213.7  +43.1           +161.3  +141.9  +1709.2 and +98.8
+``sequence``    in 2000 / 0     +7535.8          +9186.8  +9188.8  +14.5           +61.3   +77.3   +1581.7 and +40.3
+``look_ahead``  in 2000 / 0     +7572.7          +9198.6  +9134.3  +24.1           +124.0  +101.2  +1520.7 and +77.1
+``chunk``       in 2000 / 0     +7704.2          +9467.7  +9443.3  +11.1           +36.7   +38.7   +1698.8 and +16.8
+``epoch_now``   in 2000 / 0     +7230.0          +9023.3  +9022.6  +26.3           +67.3   +72.6   +1792.6 and +41.0
+``dispatch``    in 2000 / 0     +7707.2          +9112.5  +9298.9  +22.9           +204.0  +142.4  +1405.3 and +119.5
+``mate_stall``  in 2000 / 0     +7395.7          +9231.3  +9232.0  +30.2           +77.3   +78.1   +1835.6 and +47.1
+``entry``       in 2000 / 0     +7637.3          +9010.3  +9052.0  +17.4           +103.9  +97.4   +1362.3 and +71.5
+``exit_map``    out 2000 / 0    +7734.1          +9049.6  +9052.4  +37.7           +133.0  +121.1  +1296.9 and +74.6
+``registered``  out 2000 / 0    +7784.8          +9063.0  +9070.2  +27.9           +43.1   +43.4   +1264.3 and +0.2
+``scan_in``     in 2250 / -55   +7364.8          +7592.9  +7601.9  +14.1           +49.9   +54.8   +212.6 and +9.8
+``scan_out``    out 2250 / -20  +7382.3          +7547.5  +7541.8  +16.4           +55.4   +54.4   +137.6 and +24.0
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 
 Queue, ``func`` mode:
@@ -837,16 +879,16 @@ Queue, ``func`` mode:
 ===================  =============  ===============  ======  ==============  ======  ================
 Port group           Budget (ps)    Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
 ===================  =============  ===============  ======  ==============  ======  ================
-``reset``            in 250 / 30    +105.4           +178.4  +54.3           +71.1   +73.0 and +16.8
-``bank_write``       in 400 / 40    +32.0            +206.1  +18.1           +49.7   +153.7 and +19.9
-``injection``        in 400 / 55    +124.7           +311.7  +93.2           +111.1  +168.9 and +17.9
-``redirect_valid``   in 720 / 0     +20.6            +40.6   +29.3           +62.0   +20.0 and +32.7
-``redirect_offset``  in 830 / 35    +48.5            +162.1  +38.9           +57.1   +56.3 and +13.6
-``dec_ready``        in 650 / -10   +43.8            +79.7   +21.3           +42.7   +35.9 and +21.4
-``window``           out 480 / -10  +105.4           +178.4  +33.7           +63.0   +36.4 and +25.6
-``status``           out 850 / 0    +37.7            +449.2  +33.5           +55.0   +394.9 and +19.7
-``scan_in``          in 250 / -10   +615.1           +713.8  +23.1           +42.9   +98.7 and +18.4
-``scan_out``         out 380 / -10  +400.6           +618.8  +64.4           +86.6   +212.0 and +21.7
+``reset``            in 250 / 30    +65.2            +152.8  +68.5           +87.1   +87.6 and +18.6
+``bank_write``       in 400 / 40    +28.2            +197.2  +13.2           +43.1   +134.3 and +26.0
+``injection``        in 400 / 55    +120.1           +305.2  +102.0          +120.0  +180.4 and +14.6
+``redirect_valid``   in 720 / 0     +17.9            +53.5   +33.7           +55.8   +34.3 and +20.7
+``redirect_offset``  in 830 / 35    +69.2            +154.3  +39.8           +54.9   +68.4 and +13.1
+``dec_ready``        in 650 / -10   +25.3            +61.6   +29.8           +41.0   +36.3 and +11.2
+``window``           out 480 / -10  +65.2            +152.8  +33.8           +64.9   +18.6 and +26.5
+``status``           out 850 / 0    +31.3            +403.3  +38.8           +62.4   +349.9 and +18.8
+``scan_in``          in 250 / -10   +603.0           +672.8  +24.9           +45.1   +69.4 and +20.2
+``scan_out``         out 380 / -10  +399.0           +620.5  +47.5           +74.6   +207.4 and +22.3
 ===================  =============  ===============  ======  ==============  ======  ================
 
 Queue, ``shift`` mode:
@@ -854,16 +896,16 @@ Queue, ``shift`` mode:
 ===================  ==============  ===============  =======  ==============  ======  =================
 Port group           Budget (ps)     Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
 ===================  ==============  ===============  =======  ==============  ======  =================
-``reset``            in 2000 / 30    +5724.4          +7487.4  +54.3           +71.1   +1763.0 and +16.8
-``bank_write``       in 2000 / 40    +7321.0          +9095.1  +18.1           +49.7   +1753.7 and +19.9
-``injection``        in 2000 / 55    +7413.7          +9200.7  +93.2           +111.1  +1768.9 and +17.9
-``redirect_valid``   in 2250 / 0     +7379.6          +7529.6  +29.3           +62.0   +150.0 and +32.7
-``redirect_offset``  in 2250 / 35    +7517.5          +7651.1  +38.9           +57.1   +76.3 and +13.6
-``dec_ready``        in 2250 / -10   +7332.8          +7528.7  +21.3           +42.7   +195.9 and +21.4
-``window``           out 2000 / -10  +5724.4          +7487.4  +33.7           +63.0   +1726.4 and +25.6
-``status``           out 2000 / 0    +7776.7          +9338.2  +33.5           +55.0   +1544.9 and +19.7
-``scan_in``          in 2250 / -10   +7504.1          +7702.8  +23.1           +42.9   +198.7 and +18.4
-``scan_out``         out 2250 / -10  +7419.6          +7607.8  +64.4           +86.6   +182.0 and +21.7
+``reset``            in 2000 / 30    +5684.2          +7461.8  +68.5           +87.1   +1777.6 and +18.6
+``bank_write``       in 2000 / 40    +7317.2          +9086.2  +13.2           +43.1   +1734.3 and +26.0
+``injection``        in 2000 / 55    +7409.1          +9194.2  +102.0          +120.0  +1780.4 and +14.6
+``redirect_valid``   in 2250 / 0     +7376.9          +7542.5  +33.7           +55.8   +164.3 and +20.7
+``redirect_offset``  in 2250 / 35    +7538.2          +7643.3  +39.8           +54.9   +88.4 and +13.1
+``dec_ready``        in 2250 / -10   +7314.3          +7510.6  +29.8           +41.0   +196.3 and +11.2
+``window``           out 2000 / -10  +5684.2          +7461.8  +33.8           +64.9   +1708.6 and +26.5
+``status``           out 2000 / 0    +7770.3          +9292.3  +38.8           +62.4   +1499.9 and +18.8
+``scan_in``          in 2250 / -10   +7492.0          +7661.8  +24.9           +45.1   +169.4 and +20.2
+``scan_out``         out 2250 / -10  +7418.0          +7609.5  +47.5           +74.6   +177.4 and +22.3
 ===================  ==============  ===============  =======  ==============  ======  =================
 
 The shares below split the path through the bit with the least margin, setup at SS and hold at FF,
@@ -880,30 +922,30 @@ Lane bank, ``func`` mode, shares in ps:
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
-``reset``       outer  in 400 / 0     39              233 (6)      286     +114.2  18             110 (6)      122     +121.9
-``reset``       inner  in 400 / 0     47              129 (4)      189     +210.7  26             67 (4)       91      +90.7
-``sequence``    outer  in 580 / 0     73              319 (6)      415     +164.8  15             23 (1)       40      +39.6
-``sequence``    inner  in 580 / 0     33              320 (6)      398     +181.5  19             33 (2)       55      +55.1
-``look_ahead``  outer  in 560 / 0     54              374 (7)      445     +115.2  9              92 (4)       86      +86.0
-``look_ahead``  inner  in 560 / 0     53              376 (8)      447     +112.7  20             89 (4)       96      +95.6
-``chunk``       outer  in 450 / 0     26              213 (4)      258     +191.9  11             7 (1)        13      +13.4
-``chunk``       inner  in 450 / 0     64              204 (3)      286     +164.3  12             7 (1)        14      +13.6
-``epoch_now``   outer  in 300 / 0     58              94 (2)       174     +126.0  11             16 (1)       26      +25.9
-``epoch_now``   inner  in 300 / 0     66              94 (2)       183     +116.6  19             16 (1)       33      +32.8
-``dispatch``    outer  in 800 / 0     46              515 (9)      582     +218.2  28             173 (8)      201     +200.6
-``dispatch``    inner  in 800 / 0     96              339 (8)      439     +361.1  32             93 (5)       117     +117.5
-``mate_stall``  outer  in 350 / 0     78              64 (2)       140     +209.6  29             28 (2)       48      +48.4
-``mate_stall``  inner  in 350 / 0     94              64 (2)       155     +195.1  45             29 (2)       66      +66.0
-``entry``       outer  in 730 / 0     47              525 (12)     578     +151.6  19             54 (2)       69      +69.4
-``entry``       inner  in 730 / 0     78              519 (10)     607     +122.8  29             58 (3)       84      +83.6
-``exit_map``    outer  out 820 / 0    201             636 (15)     714     +105.5  60             89 (6)       87      +87.4
-``exit_map``    inner  out 820 / 0    186             648 (16)     704     +115.9  60             84 (6)       70      +69.5
-``registered``  outer  out 850 / 0    154             659 (14)     727     +123.2  56             55 (2)       11      +11.2
-``registered``  inner  out 850 / 0    105             656 (19)     723     +126.9  61             66 (2)       11      +11.1
-``scan_in``     outer  in 250 / -55   72              64 (1)       119     +131.4  -18            25 (1)       -20     +35.1
-``scan_in``     inner  in 250 / -55   80              46 (1)       114     +135.9  -10            13 (1)       -9      +45.7
-``scan_out``    outer  out 320 / -20  140             71 (2)       202     +118.0  68             18 (1)       14      +33.6
-``scan_out``    inner  out 320 / -20  136             119 (3)      247     +73.1   84             18 (1)       18      +37.5
+``reset``       outer  in 400 / 0     24              251 (4)      291     +109.2  16             104 (3)      118     +118.2
+``reset``       inner  in 400 / 0     27              174 (3)      221     +179.3  16             81 (3)       99      +98.8
+``sequence``    outer  in 580 / 0     47              331 (6)      418     +161.7  20             20 (1)       40      +40.3
+``sequence``    inner  in 580 / 0     45              321 (6)      400     +180.3  15             44 (2)       59      +59.4
+``look_ahead``  outer  in 560 / 0     48              350 (8)      415     +145.0  28             84 (4)       94      +94.3
+``look_ahead``  inner  in 560 / 0     54              399 (8)      479     +80.7   13             74 (5)       77      +77.1
+``chunk``       outer  in 450 / 0     44              215 (5)      281     +169.1  16             7 (1)        17      +16.8
+``chunk``       inner  in 450 / 0     47              239 (4)      301     +148.9  14             10 (1)       18      +18.1
+``epoch_now``   outer  in 300 / 0     88              101 (2)      207     +93.3   22             24 (2)       41      +41.0
+``epoch_now``   inner  in 300 / 0     52              136 (3)      207     +92.6   27             19 (1)       43      +42.6
+``dispatch``    outer  in 800 / 0     69              518 (10)     595     +205.3  13             172 (8)      181     +181.1
+``dispatch``    inner  in 800 / 0     90              314 (8)      408     +391.7  17             111 (6)      120     +119.5
+``mate_stall``  outer  in 350 / 0     98              56 (2)       164     +185.6  23             28 (2)       47      +47.1
+``mate_stall``  inner  in 350 / 0     84              64 (2)       164     +186.3  30             23 (2)       48      +47.9
+``entry``       outer  in 730 / 0     84              538 (11)     638     +92.3   12             64 (2)       72      +71.5
+``entry``       inner  in 730 / 0     27              558 (11)     596     +134.0  7              82 (3)       78      +77.8
+``exit_map``    outer  out 820 / 0    207             630 (13)     703     +116.9  75             80 (5)       89      +89.0
+``exit_map``    inner  out 820 / 0    194             606 (14)     687     +133.2  62             75 (4)       75      +74.6
+``registered``  outer  out 850 / 0    149             646 (16)     729     +120.6  56             59 (2)       2       +2.0
+``registered``  inner  out 850 / 0    123             675 (18)     736     +114.3  58             57 (2)       0       +0.2
+``scan_in``     outer  in 250 / -55   90              27 (1)       128     +122.5  -13            19 (1)       -20     +34.8
+``scan_in``     inner  in 250 / -55   75              76 (2)       137     +112.6  -14            12 (1)       -14     +40.5
+``scan_out``    outer  out 320 / -20  329             28 (1)       185     +135.2  74             14 (1)       19      +38.6
+``scan_out``    inner  out 320 / -20  133             73 (2)       212     +107.6  124            15 (1)       13      +33.2
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 
 Lane bank, ``shift`` mode, shares in ps:
@@ -911,30 +953,30 @@ Lane bank, ``shift`` mode, shares in ps:
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-``reset``       outer  in 2000 / 0     39              233 (6)      286     +1714.1  18             110 (6)      122     +121.9
-``reset``       inner  in 2000 / 0     47              129 (4)      189     +1810.7  26             67 (4)       91      +90.7
-``sequence``    outer  in 2000 / 0     73              319 (6)      415     +1584.8  15             23 (1)       40      +39.6
-``sequence``    inner  in 2000 / 0     33              320 (6)      398     +1601.5  19             33 (2)       55      +55.1
-``look_ahead``  outer  in 2000 / 0     54              374 (7)      445     +1555.2  9              92 (4)       86      +86.0
-``look_ahead``  inner  in 2000 / 0     53              376 (8)      447     +1552.7  20             89 (4)       96      +95.6
-``chunk``       outer  in 2000 / 0     26              213 (4)      258     +1741.9  11             7 (1)        13      +13.4
-``chunk``       inner  in 2000 / 0     64              204 (3)      286     +1714.3  12             7 (1)        14      +13.6
-``epoch_now``   outer  in 2000 / 0     58              94 (2)       174     +1826.0  11             16 (1)       26      +25.9
-``epoch_now``   inner  in 2000 / 0     66              94 (2)       183     +1816.6  19             16 (1)       33      +32.8
-``dispatch``    outer  in 2000 / 0     46              515 (9)      582     +1418.2  28             173 (8)      201     +200.6
-``dispatch``    inner  in 2000 / 0     96              339 (8)      439     +1561.1  32             93 (5)       117     +117.5
-``mate_stall``  outer  in 2000 / 0     78              64 (2)       140     +1859.6  29             28 (2)       48      +48.4
-``mate_stall``  inner  in 2000 / 0     94              64 (2)       155     +1845.1  45             29 (2)       66      +66.0
-``entry``       outer  in 2000 / 0     47              525 (12)     578     +1421.6  19             54 (2)       69      +69.4
-``entry``       inner  in 2000 / 0     78              519 (10)     607     +1392.8  29             58 (3)       84      +83.6
-``exit_map``    outer  out 2000 / 0    201             636 (15)     714     +1285.5  60             89 (6)       87      +87.4
-``exit_map``    inner  out 2000 / 0    186             648 (16)     704     +1295.9  60             84 (6)       70      +69.5
-``registered``  outer  out 2000 / 0    154             659 (14)     727     +1273.2  56             55 (2)       11      +11.2
-``registered``  inner  out 2000 / 0    105             656 (19)     723     +1276.9  61             66 (2)       11      +11.1
-``scan_in``     outer  in 2250 / -55   1972            64 (1)       2019    +231.4   -18            25 (1)       -20     +35.1
-``scan_in``     inner  in 2250 / -55   1980            46 (1)       2014    +235.9   -10            13 (1)       -9      +45.7
-``scan_out``    outer  out 2250 / -20  140             71 (2)       2102    +148.0   68             18 (1)       14      +33.6
-``scan_out``    inner  out 2250 / -20  136             119 (3)      2147    +103.1   84             18 (1)       18      +37.5
+``reset``       outer  in 2000 / 0     24              251 (4)      291     +1709.2  16             104 (3)      118     +118.2
+``reset``       inner  in 2000 / 0     27              174 (3)      221     +1779.3  16             81 (3)       99      +98.8
+``sequence``    outer  in 2000 / 0     47              331 (6)      418     +1581.7  20             20 (1)       40      +40.3
+``sequence``    inner  in 2000 / 0     45              321 (6)      400     +1600.3  15             44 (2)       59      +59.4
+``look_ahead``  outer  in 2000 / 0     48              350 (8)      415     +1585.0  28             84 (4)       94      +94.3
+``look_ahead``  inner  in 2000 / 0     54              399 (8)      479     +1520.7  13             74 (5)       77      +77.1
+``chunk``       outer  in 2000 / 0     44              215 (5)      281     +1719.1  16             7 (1)        17      +16.8
+``chunk``       inner  in 2000 / 0     47              239 (4)      301     +1698.8  14             10 (1)       18      +18.1
+``epoch_now``   outer  in 2000 / 0     88              101 (2)      207     +1793.3  22             24 (2)       41      +41.0
+``epoch_now``   inner  in 2000 / 0     52              136 (3)      207     +1792.6  27             19 (1)       43      +42.6
+``dispatch``    outer  in 2000 / 0     69              518 (10)     595     +1405.3  13             172 (8)      181     +181.1
+``dispatch``    inner  in 2000 / 0     90              314 (8)      408     +1591.7  17             111 (6)      120     +119.5
+``mate_stall``  outer  in 2000 / 0     98              56 (2)       164     +1835.6  23             28 (2)       47      +47.1
+``mate_stall``  inner  in 2000 / 0     84              64 (2)       164     +1836.3  30             23 (2)       48      +47.9
+``entry``       outer  in 2000 / 0     84              538 (11)     638     +1362.3  12             64 (2)       72      +71.5
+``entry``       inner  in 2000 / 0     27              558 (11)     596     +1404.0  7              82 (3)       78      +77.8
+``exit_map``    outer  out 2000 / 0    207             630 (13)     703     +1296.9  75             80 (5)       89      +89.0
+``exit_map``    inner  out 2000 / 0    194             606 (14)     687     +1313.2  62             75 (4)       75      +74.6
+``registered``  outer  out 2000 / 0    149             646 (16)     729     +1270.6  56             59 (2)       2       +2.0
+``registered``  inner  out 2000 / 0    123             675 (18)     736     +1264.3  58             57 (2)       0       +0.2
+``scan_in``     outer  in 2250 / -55   1990            27 (1)       2028    +222.5   -13            19 (1)       -20     +34.8
+``scan_in``     inner  in 2250 / -55   1975            76 (2)       2037    +212.6   -14            12 (1)       -14     +40.5
+``scan_out``    outer  out 2250 / -20  329             28 (1)       2085    +165.2   74             14 (1)       19      +38.6
+``scan_out``    inner  out 2250 / -20  133             73 (2)       2112    +137.6   124            15 (1)       13      +33.2
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 
 Queue, ``func`` mode, shares in ps:
@@ -942,16 +984,16 @@ Queue, ``func`` mode, shares in ps:
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 Port group           Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
-``reset``            in 250 / 30    67              26 (1)       177     +73.0   40             10 (1)       47      +16.8
-``bank_write``       in 400 / 40    116             124 (3)      246     +153.7  51             18 (2)       60      +19.9
-``injection``        in 400 / 55    119             96 (2)       231     +168.9  42             36 (2)       73      +17.9
-``redirect_valid``   in 720 / 0     603             82 (3)       700     +20.0   5              38 (2)       33      +32.7
-``redirect_offset``  in 830 / 35    604             150 (4)      774     +56.3   5              52 (3)       49      +13.6
-``dec_ready``        in 650 / -10   574             27 (1)       614     +35.9   9              14 (1)       11      +21.4
-``window``           out 480 / -10  267             193 (4)      444     +36.4   78             25 (1)       16      +25.6
-``status``           out 850 / 0    148             420 (12)     455     +394.9  55             37 (2)       20      +19.7
-``scan_in``          in 250 / -10   100             52 (1)       151     +98.7   4              22 (1)       9       +19.4
-``scan_out``         out 380 / -10  272             59 (1)       168     +212.0  97             23 (1)       12      +21.7
+``reset``            in 250 / 30    52              67 (2)       162     +87.6   26             27 (2)       49      +18.6
+``bank_write``       in 400 / 40    118             139 (4)      266     +134.3  43             39 (3)       66      +26.0
+``injection``        in 400 / 55    56              137 (2)      220     +180.4  26             49 (3)       70      +14.6
+``redirect_valid``   in 720 / 0     604             64 (3)       686     +34.3   -3             36 (3)       21      +20.7
+``redirect_offset``  in 830 / 35    602             146 (4)      762     +68.4   -4             60 (3)       48      +13.1
+``dec_ready``        in 650 / -10   573             26 (1)       614     +36.3   1              14 (1)       1       +11.2
+``window``           out 480 / -10  335             149 (1)      461     +18.6   72             26 (1)       16      +26.5
+``status``           out 850 / 0    150             461 (12)     500     +349.9  58             32 (1)       19      +18.8
+``scan_in``          in 250 / -10   101             84 (2)       181     +69.4   -4             38 (2)       10      +20.2
+``scan_out``         out 380 / -10  173             67 (1)       173     +207.4  114            20 (1)       12      +22.3
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 
 Queue, ``shift`` mode, shares in ps:
@@ -959,16 +1001,16 @@ Queue, ``shift`` mode, shares in ps:
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 Port group           Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-``reset``            in 2000 / 30    67              26 (1)       237     +1763.0  40             10 (1)       47      +16.8
-``bank_write``       in 2000 / 40    116             124 (3)      246     +1753.7  51             18 (2)       60      +19.9
-``injection``        in 2000 / 55    119             96 (2)       231     +1768.9  42             36 (2)       73      +17.9
-``redirect_valid``   in 2250 / 0     2003            82 (3)       2100    +150.0   5              38 (2)       33      +32.7
-``redirect_offset``  in 2250 / 35    2004            150 (4)      2174    +76.3    5              52 (3)       49      +13.6
-``dec_ready``        in 2250 / -10   2014            27 (1)       2054    +195.9   9              14 (1)       11      +21.4
-``window``           out 2000 / -10  267             193 (4)      274     +1726.4  78             25 (1)       16      +25.6
-``status``           out 2000 / 0    148             420 (12)     455     +1544.9  55             37 (2)       20      +19.7
-``scan_in``          in 2250 / -10   2000            52 (1)       2051    +198.7   4              22 (1)       9       +19.4
-``scan_out``         out 2250 / -10  272             59 (1)       2068    +182.0   97             23 (1)       12      +21.7
+``reset``            in 2000 / 30    52              67 (2)       222     +1777.6  26             27 (2)       49      +18.6
+``bank_write``       in 2000 / 40    118             139 (4)      266     +1734.3  43             39 (3)       66      +26.0
+``injection``        in 2000 / 55    56              137 (2)      220     +1780.4  26             49 (3)       70      +14.6
+``redirect_valid``   in 2250 / 0     2004            64 (3)       2086    +164.3   -3             36 (3)       21      +20.7
+``redirect_offset``  in 2250 / 35    2002            146 (4)      2162    +88.4    -4             60 (3)       48      +13.1
+``dec_ready``        in 2250 / -10   2013            26 (1)       2054    +196.3   1              14 (1)       1       +11.2
+``window``           out 2000 / -10  335             149 (1)      291     +1708.6  72             26 (1)       16      +26.5
+``status``           out 2000 / 0    150             461 (12)     500     +1499.9  58             32 (1)       19      +18.8
+``scan_in``          in 2250 / -10   2001            86 (2)       2081    +169.4   -4             38 (2)       10      +20.2
+``scan_out``         out 2250 / -10  173             67 (1)       2073    +177.4   114            20 (1)       12      +22.3
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 
 The arrival that the top delivers at each partition pin, counted like a budget from the
@@ -982,18 +1024,18 @@ Lane bank, ``func`` mode, arrivals in ps:
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 Port group      Budget (ps)    Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
-``reset``       in 400 / 0     294             124              220              197             92               153
-``sequence``    in 580 / 0     423             41               111              407             57               136
-``look_ahead``  in 560 / 0     453             88               197              456             97               208
-``chunk``       in 450 / 0     267             15               64               295             15               60
-``epoch_now``   in 300 / 0     182             27               68               191             34               72
-``dispatch``    in 800 / 0     593             204              334              450             121              214
-``mate_stall``  in 350 / 0     164             57               123              179             74               139
-``entry``       in 730 / 0     586             71               142              615             85               171
-``exit_map``    out 820 / 0    714             87               139              704             70               133
-``registered``  out 850 / 0    727             11               49               723             11               58
-``scan_in``     in 250 / -55   175             -16              -13              166             -6               -6
-``scan_out``    out 320 / -20  202             14               19               247             18               23
+``reset``       in 400 / 0     300             120              186              230             101              164
+``sequence``    in 580 / 0     428             42               102              410             61               115
+``look_ahead``  in 560 / 0     424             96               162              488             79               119
+``chunk``       in 450 / 0     289             18               62               309             20               57
+``epoch_now``   in 300 / 0     215             42               89               215             44               87
+``dispatch``    in 800 / 0     607             184              307              421             123              204
+``mate_stall``  in 350 / 0     175             49               125              174             50               100
+``entry``       in 730 / 0     646             73               154              604             91               156
+``exit_map``    out 820 / 0    703             89               148              687             75               138
+``registered``  out 850 / 0    729             2                53               736             0                57
+``scan_in``     in 250 / -55   169             -14              -20              181             -12              -21
+``scan_out``    out 320 / -20  185             19               4                212             13               6
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 
 Queue, ``func`` mode, arrivals in ps:
@@ -1001,16 +1043,16 @@ Queue, ``func`` mode, arrivals in ps:
 ===================  =============  =======  ========  ========
 Port group           Budget (ps)    Late SS  Early FF  Early SS
 ===================  =============  =======  ========  ========
-``reset``            in 250 / 30    189      50        73
-``bank_write``       in 400 / 40    263      62        102
-``injection``        in 400 / 55    240      75        151
-``redirect_valid``   in 720 / 0     712      36        49
-``redirect_offset``  in 830 / 35    790      50        72
-``dec_ready``        in 650 / -10   626      14        19
-``window``           out 480 / -10  455      16        40
-``status``           out 850 / 0    455      20        52
-``scan_in``          in 250 / -10   192      19        32
-``scan_out``         out 380 / -10  168      12        34
+``reset``            in 250 / 30    173      49        92
+``bank_write``       in 400 / 40    288      68        125
+``injection``        in 400 / 55    232      70        165
+``redirect_valid``   in 720 / 0     700      23        36
+``redirect_offset``  in 830 / 35    787      52        85
+``dec_ready``        in 650 / -10   627      3         12
+``window``           out 480 / -10  472      11        29
+``status``           out 850 / 0    500      18        32
+``scan_in``          in 250 / -10   225      20        55
+``scan_out``         out 380 / -10  173      7         26
 ===================  =============  =======  ========  ========
 
 .. budget table end
@@ -1077,8 +1119,8 @@ The hold budgets are those of the functional mode, which the section Queue
 hold budgets derives for the queue's inputs. A port
 wired straight to a top pin (the scan ports of both partitions, and the
 redirect and ``dec_ready`` of the queue) follows the top's own 2000 ps share
-and the route from the pin, so its budget is 2250 ps. The route needs 14 to
-174 ps, as the table below shows. The budget leaves 76.3 ps or more at every
+and the route from the pin, so its budget is 2250 ps. The route needs 28 to
+162 ps, as the table below shows. The budget leaves 88.4 ps or more at every
 such port, the least at the queue's ``redirect_offset``.
 
 .. list-table:: Setup at SS, ``shift`` mode, ports wired to top pins
@@ -1091,47 +1133,47 @@ such port, the least at the queue's ``redirect_offset``.
      - Budget
      - Left
    * - Bank ``scan_in``, outer and inner
-     - 1972, 1980
-     - 64 (1), 46 (1)
-     - 2019, 2014
+     - 1990, 1975
+     - 27 (1), 76 (2)
+     - 2028, 2037
      - 2250
-     - +231.4, +235.9
+     - +222.5, +212.6
    * - Bank ``scan_out``, outer and inner
-     - 140, 136
-     - 71 (2), 119 (3)
-     - 2102, 2147
+     - 329, 133
+     - 28 (1), 73 (2)
+     - 2085, 2112
      - 2250
-     - +148.0, +103.1
+     - +165.2, +137.6
    * - Queue ``redirect_valid``
-     - 2003
-     - 82 (3)
-     - 2100
-     - 2250
-     - +150.0
-   * - Queue ``redirect_offset``
      - 2004
-     - 150 (4)
-     - 2174
+     - 64 (3)
+     - 2086
      - 2250
-     - +76.3
+     - +164.3
+   * - Queue ``redirect_offset``
+     - 2002
+     - 146 (4)
+     - 2162
+     - 2250
+     - +88.4
    * - Queue ``dec_ready``
-     - 2014
-     - 27 (1)
+     - 2013
+     - 26 (1)
      - 2054
      - 2250
-     - +195.9
+     - +196.3
    * - Queue ``scan_in``
-     - 2000
-     - 52 (1)
-     - 2051
+     - 2001
+     - 86 (2)
+     - 2081
      - 2250
-     - +198.7
+     - +169.4
    * - Queue ``scan_out``
-     - 272
-     - 59 (1)
-     - 2068
+     - 173
+     - 67 (1)
+     - 2073
      - 2250
-     - +182.0
+     - +177.4
 
-Every other port between the partitions needs at most 727 ps in this mode, as
-in the ``func`` mode, and keeps 1273.2 ps or more of its 2000 ps.
+Every other port between the partitions needs at most 736 ps in this mode, as
+in the ``func`` mode, and keeps 1264.3 ps or more of its 2000 ps.

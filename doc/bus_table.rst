@@ -11,9 +11,9 @@ the redirect from the west edge and returns credits and status to the
 dispatch and core registers in the middle channel.
 
 Every bus meets setup at SS and hold at FF in the ``func`` mode. The tightest
-are the redirect into the queue (+40.6 ps setup) and the chunk into
-``u_bank2`` (+34.5 ps hold). No partition has a feedthrough, and the busiest
-cut of a channel uses 60% of its free tracks.
+are the redirect into the queue (+53.5 ps setup) and the chunk into
+``u_bank3`` (+36.7 ps hold). No partition has a feedthrough, and the busiest
+cut of a channel uses 63% of its free tracks.
 
 How the figures are made
 ------------------------
@@ -31,12 +31,12 @@ You make the figures with two make targets, in this order:
   channels, all nets together, leaving out the tracks that power straps and
   rails cover.
 
-The figures below come from the release 1.2 layouts of runs B21, Q27 and T27,
-which the release build V6 (commit ``e2cd159``, the record "Release 1.2
-build, run V6") rebuilt byte for byte, and the tables were written by
-``make bus-tracks`` on them and copied by ``make doc-figures``. The outline
-of release 1.2 is narrower by 51.84 um, so every bus to the center is
-shorter than in release 1.1. Flat timing
+The figures below come from the release 1.3 layouts of runs B24, Q31 and T31,
+which the release build V7 rebuilt byte for byte, and the tables were written
+by ``make bus-tracks`` on them and copied by ``make doc-figures``. The row of
+banks of release 1.3 is 20.52 um shorter than that of release 1.2 and
+72.36 um shorter than that of release 1.1, so every bus to the center is
+shorter. Flat timing
 counts the top's pins from the reference register that the top's own
 constraints choose, as its sign-off does. The setup column is the ``func`` run
 at SS and the hold column the ``func`` run at FF, in ps. A figure marked
@@ -65,21 +65,22 @@ Fetch chunks into the banks
 
 .. table:: Fetch chunks into the banks
 
-   ========  ===========  ====  ============================================  =========  =========  ============  ===============================================================  =============  ============
-   Bus       Instance     Bits  Layers                                        In series  Repeaters  Feedthroughs  Tracks at each cut                                               Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  ============================================  =========  =========  ============  ===============================================================  =============  ============
-   ``in_*``  ``u_bank0``  155   M4 39%, M6 23%, M2 14%, M5 9%, M3 8%, M7 6%   0 to 6     54         0             down 1: 2, middle W: 12, north 0: 41, center S: 6, center N: 6   +217.2         +38.0
-   ``in_*``  ``u_bank1``  155   M4 37%, M6 21%, M5 14%, M2 13%, M3 9%, M7 6%  1 to 4     124        0             down 1: 2, middle W: 12, north 0: 24, center S: 6, center N: 24  +322.3         +45.2
-   ``in_*``  ``u_bank2``  155   M4 35%, M6 20%, M5 16%, M2 16%, M3 9%         1 to 5     120        0             middle E: 9, north 1: 26, center S: 9, center N: 72              +290.7         +34.5
-   ``in_*``  ``u_bank3``  155   M4 40%, M6 19%, M2 16%, M5 9%, M3 9%, M7 7%   0 to 5     59         0             middle E: 9, north 1: 24, center S: 9, center N: 6               +226.3         +42.6
-   ========  ===========  ====  ============================================  =========  =========  ============  ===============================================================  =============  ============
+   ========  ===========  ====  =============================================  =========  =========  ============  ========================================================================================  =============  ============
+   Bus       Instance     Bits  Layers                                         In series  Repeaters  Feedthroughs  Tracks at each cut                                                                        Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  =============================================  =========  =========  ============  ========================================================================================  =============  ============
+   ``in_*``  ``u_bank0``  155   M4 42%, M6 19%, M2 15%, M3 8%, M7 8%, M5 8%    0 to 5     54         0             middle 1: 1, down 1: 1, middle W: 7, middle E: 3, north 0: 30, center S: 6, center N: 7   +223.5         +38.5
+   ``in_*``  ``u_bank1``  155   M4 33%, M6 19%, M2 15%, M5 12%, M3 11%, M7 9%  0 to 4     108        0             middle 1: 1, down 1: 1, middle W: 7, middle E: 3, north 0: 17, center S: 6, center N: 24  +327.6         +38.7
+   ``in_*``  ``u_bank2``  155   M4 35%, M6 19%, M5 17%, M2 14%, M3 11%         1 to 4     105        0             middle 2: 3, down 2: 2, middle E: 13, north 1: 9, center S: 13, center N: 81              +348.7         +49.5
+   ``in_*``  ``u_bank3``  155   M4 36%, M6 18%, M2 15%, M7 13%, M5 10%, M3 7%  0 to 7     94         0             middle 2: 3, down 2: 2, down 3: 4, middle E: 13, north 1: 27, center S: 13, center N: 8   +297.8         +36.7
+   ========  ===========  ====  =============================================  =========  =========  ============  ========================================================================================  =============  ============
 
 A chunk is ``in_valid``, ``in_seq`` (6), ``in_epoch`` (4), ``in_data`` (128)
 and ``in_parity`` (16). The data bits drop from the fetch capture straight
-into the bank's north edge, and 486 of the 512 data bits of the four banks
-pass one repeater or none. The sequence and epoch bits come from registers
-that also feed both banks of the thread and the carry decoder and resolver in
-the center column, through one buffer tree. Their worst bits pass up to six repeaters, and the tree accounts
+into the bank's north edge, and the median bit of every bank passes one
+repeater or none. The sequence and epoch bits come from registers that also
+feed both banks of the thread and the carry decoder and resolver in the center
+column, through one buffer tree. Their worst bits pass up to seven repeaters,
+and the tree accounts
 for the few wires of the bus that cross the middle channel and the center
 column.
 
@@ -88,86 +89,87 @@ Look-ahead bytes from the mate slot
 
 .. table:: Look-ahead bytes from the mate slot
 
-   ========  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
-   Bus       Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                                Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
-   ``la_*``  ``u_bank0``  123   M4 36%, M6 23%, M2 18%, M5 12%, M3 7%  2 to 5     217        0             down 1: 2, middle W: 12, north 0: 119, center S: 6, center N: 22  +266.1         +69.6
-   ``la_*``  ``u_bank1``  123   M4 40%, M2 21%, M6 21%, M5 7%, M3 7%   1 to 4     185        0             down 1: 2, middle W: 12, north 0: 117, center S: 6, center N: 6   +298.4         +80.5
-   ``la_*``  ``u_bank2``  123   M4 39%, M2 23%, M6 19%, M5 8%, M3 7%   1 to 5     193        0             middle E: 9, north 1: 120, center S: 9, center N: 19              +272.2         +102.6
-   ``la_*``  ``u_bank3``  123   M4 37%, M6 22%, M2 19%, M5 12%, M3 8%  1 to 5     160        0             middle E: 9, north 1: 102, center S: 9, center N: 34              +274.7         +59.2
-   ========  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
+   ========  ===========  ====  ============================================  =========  =========  ============  =========================================================================================  =============  ============
+   Bus       Instance     Bits  Layers                                        In series  Repeaters  Feedthroughs  Tracks at each cut                                                                         Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  ============================================  =========  =========  ============  =========================================================================================  =============  ============
+   ``la_*``  ``u_bank0``  123   M4 33%, M6 23%, M2 19%, M5 10%, M3 9%, M7 7%  1 to 5     202        0             middle 1: 1, down 1: 1, middle W: 7, middle E: 3, north 0: 100, center S: 6, center N: 18  +309.6         +68.9
+   ``la_*``  ``u_bank1``  123   M4 40%, M6 22%, M2 20%, M3 7%, M5 7%          1 to 4     194        0             middle 1: 1, down 1: 1, middle W: 7, middle E: 3, north 0: 121, center S: 6, center N: 6   +245.3         +77.3
+   ``la_*``  ``u_bank2``  123   M4 38%, M2 20%, M6 19%, M5 9%, M3 7%, M7 7%   1 to 5     199        0             middle 2: 3, down 2: 2, down 3: 4, middle E: 13, north 1: 116, center S: 13, center N: 16  +299.8         +89.9
+   ``la_*``  ``u_bank3``  123   M4 35%, M6 22%, M2 19%, M5 12%, M3 9%         1 to 6     168        0             middle 2: 3, down 2: 2, middle E: 13, north 1: 107, center S: 13, center N: 36             +313.1         +61.3
+   ========  ===========  ====  ============================================  =========  =========  ============  =========================================================================================  =============  ============
 
 The look-ahead bytes of a bank are the first 112 bits of its mate's chunk,
 taken from the capture FIFO head of the thread, with ``la_valid``, ``la_seq``
 (6) and ``la_epoch`` (4). They cross the north strip over the gap between the
 mates (cuts north 0 and north 1), where the two look-ahead buses of a thread
-take 236 of the 269 tracks in use for thread 0 and 222 of the 251 for
-thread 1. They carry the most repeaters of any bus, 160 to 217 a bank, or
-about three for every two bits.
+take 221 of the 254 tracks in use for thread 0 and 223 of the 258 for
+thread 1. They carry the most repeaters of any bus but one, 168 to 202 a
+bank, or about three for every two bits.
 
 Exit maps, bank to resolver
 ---------------------------
 
 .. table:: Exit maps, bank to resolver
 
-   =========  ===========  ====  =============================  =========  =========  ============  ===================================================  =============  ============
-   Bus        Instance     Bits  Layers                         In series  Repeaters  Feedthroughs  Tracks at each cut                                   Setup SS (ps)  Hold FF (ps)
-   =========  ===========  ====  =============================  =========  =========  ============  ===================================================  =============  ============
-   ``map_*``  ``u_bank0``  91    M4 34%, M2 28%, M6 27%, M3 5%  1 to 1     64         0             middle 1: 64, down 1: 76, middle W: 47               +193.2         +129.3
-   ``map_*``  ``u_bank1``  91    M4 51%, M6 22%, M2 19%, M5 5%  1 to 1     64         0             middle 1: 62, down 1: 18, middle W: 40, center S: 6  +226.1         +112.3
-   ``map_*``  ``u_bank2``  91    M4 54%, M2 19%, M6 17%, M5 5%  1 to 1     64         0             middle 2: 64, down 2: 49, middle E: 58               +166.0         +127.7
-   ``map_*``  ``u_bank3``  91    M4 40%, M2 28%, M6 26%         1 to 1     64         0             middle 2: 64, down 2: 17, down 3: 8, middle E: 64    +155.6         +133.3
-   =========  ===========  ====  =============================  =========  =========  ============  ===================================================  =============  ============
+   =========  ===========  ====  ====================================  =========  =========  ============  ==================================================  =============  ============
+   Bus        Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                  Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  ====================================  =========  =========  ============  ==================================================  =============  ============
+   ``map_*``  ``u_bank0``  91    M4 34%, M2 26%, M6 26%, M5 7%, M3 6%  1 to 1     64         0             middle 1: 64, down 0: 6, down 1: 99, middle W: 52   +160.6         +133.9
+   ``map_*``  ``u_bank1``  91    M4 41%, M2 23%, M6 23%, M3 6%, M5 6%  1 to 1     59         0             middle 1: 64, down 1: 37, middle W: 53              +225.5         +122.5
+   ``map_*``  ``u_bank2``  91    M4 47%, M6 25%, M2 18%, M5 5%         1 to 1     64         0             middle 2: 60, down 2: 31, middle E: 64              +163.4         +121.1
+   ``map_*``  ``u_bank3``  91    M4 44%, M6 27%, M2 22%                1 to 1     64         0             middle 2: 64, down 2: 15, down 3: 15, middle E: 63  +178.9         +133.0
+   =========  ===========  ====  ====================================  =========  =========  ============  ==================================================  =============  ============
 
 The exit map is ``map_valid``, ``map_seq`` (6), ``map_epoch`` (4) and
 ``map_exit`` (80). It runs from the bank's south edge along the middle
 channel, mostly on M4, then M2 and M6, to the carry decoder and resolver of
-its thread in the center column. The outer banks' maps are the longest, 7.3
-and 7.2 mm of wire, against 5.3 and 5.4 mm for the inner banks. The worst
-setup paths of thread 0 end at ``carry_open`` of its resolver, and those of
-thread 1 at ``entry_valid[0]`` of its carry decoder.
+its thread in the center column. The outer banks' maps are the longest, 7.0
+and 6.7 mm of wire, against 5.2 and 5.1 mm for the inner banks. The worst
+setup path of every bank ends at ``entry_valid[1]`` of its thread's carry
+decoder.
 
 Entry offsets, resolver to bank
 -------------------------------
 
 .. table:: Entry offsets, resolver to bank
 
-   =========  ===========  ====  ====================================  =========  =========  ============  ===========================================================  =============  ============
-   Bus        Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                           Setup SS (ps)  Hold FF (ps)
-   =========  ===========  ====  ====================================  =========  =========  ============  ===========================================================  =============  ============
-   ``ent_*``  ``u_bank0``  11    M6 57%, M4 29%                        1 to 2     11         0             middle 1: 5, down 0: 2, down 1: 2, middle W: 5, middle E: 4  +178.2         +119.0
-   ``ent_*``  ``u_bank1``  11    M6 43%, M4 31%, M2 14%, M5 6%, M3 6%  1 to 3     15         0             middle 1: 5, down 1: 7, middle W: 7, middle E: 5             +168.8         +122.4
-   ``ent_*``  ``u_bank2``  11    M6 39%, M4 38%, M2 10%, M3 8%, M5 5%  1 to 1     8          0             middle 2: 5, middle E: 6, center S: 7                        +149.4         +111.5
-   ``ent_*``  ``u_bank3``  11    M2 32%, M4 31%, M6 23%, M3 9%         1 to 3     12         0             middle 2: 5, middle E: 10, center S: 9                       +182.5         +110.5
-   =========  ===========  ====  ====================================  =========  =========  ============  ===========================================================  =============  ============
+   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
+   Bus        Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                           Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
+   ``ent_*``  ``u_bank0``  11    M6 45%, M4 31%, M2 12%                 1 to 2     11         0             middle 1: 5, down 0: 2, down 1: 1, middle W: 5, middle E: 5  +192.6         +103.9
+   ``ent_*``  ``u_bank1``  11    M6 36%, M4 35%, M2 15%, M3 9%          0 to 3     11         0             middle 1: 5, down 1: 11, middle W: 5, middle E: 9            +163.0         +97.4
+   ``ent_*``  ``u_bank2``  11    M6 32%, M2 28%, M4 23%, M3 9%, M5 6%   1 to 2     7          0             middle 2: 5, down 2: 3, middle E: 6, center S: 6             +177.8         +111.0
+   ``ent_*``  ``u_bank3``  11    M4 31%, M2 26%, M6 22%, M3 13%, M5 6%  1 to 3     13         0             middle 2: 5, down 2: 2, middle E: 10, center S: 10           +121.3         +107.1
+   =========  ===========  ====  =====================================  =========  =========  ============  ===========================================================  =============  ============
 
 The entry offset is ``ent_valid``, ``ent_seq`` (6) and ``ent_offset`` (4).
 It starts at the resolver's registers in the center column, and its worst
-setup path meets by 149.4 ps (``u_bank2``).
+setup path meets by 121.3 ps (``u_bank3``).
 
 Write buses, bank to queue
 --------------------------
 
 .. table:: Write buses, bank to queue
 
-   ========  ===========  ====  ==============  =========  =========  ============  ========================  =============  ============
-   Bus       Instance     Bits  Layers          In series  Repeaters  Feedthroughs  Tracks at each cut        Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  ==============  =========  =========  ============  ========================  =============  ============
-   ``wr_*``  ``u_bank0``  189   M5 89%, M7 8%   0 to 1     10         0             down 0: 189               +263.2         +53.5 (est.)
-   ``wr_*``  ``u_bank1``  189   M5 81%, M3 14%  1 to 2     188        0             middle 1: 5, down 1: 189  +206.1         +62.7 (est.)
-   ``wr_*``  ``u_bank2``  189   M5 82%, M3 13%  1 to 3     193        0             middle 2: 6, down 2: 189  +286.9         +66.1 (est.)
-   ``wr_*``  ``u_bank3``  189   M5 92%, M7 8%   0 to 0     0          0             down 3: 189               +267.5         +49.7 (est.)
-   ========  ===========  ====  ==============  =========  =========  ============  ========================  =============  ============
+   ========  ===========  ====  =====================  =========  =========  ============  =========================  =============  ============
+   Bus       Instance     Bits  Layers                 In series  Repeaters  Feedthroughs  Tracks at each cut         Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  =====================  =========  =========  ============  =========================  =============  ============
+   ``wr_*``  ``u_bank0``  189   M5 82%, M3 12%         1 to 2     156        0             middle 0: 7, down 0: 189   +270.5         +47.0 (est.)
+   ``wr_*``  ``u_bank1``  189   M5 75%, M3 15%, M7 6%  1 to 2     149        0             middle 1: 8, down 1: 189   +296.3         +43.4 (est.)
+   ``wr_*``  ``u_bank2``  189   M5 75%, M3 17%         2 to 3     324        0             middle 2: 10, down 2: 189  +197.2         +53.9 (est.)
+   ``wr_*``  ``u_bank3``  189   M5 85%, M3 8%, M7 5%   1 to 2     107        0             middle 3: 3, down 3: 189   +240.8         +43.1 (est.)
+   ========  ===========  ====  =====================  =========  =========  ============  =========================  =============  ============
 
 A write bus is ``wr_valid``, ``wr_rewrite``, ``wr_pending``, ``wr_seq`` (6),
 ``wr_epoch`` (4), ``wr_data`` (128) and ``wr_parity``, ``wr_start`` and
 ``wr_end`` (16 each). Every bit crosses the middle channel under its own bank,
-on 189 tracks, one a bit. The queue starts 38.136 um in from each end of the
-row of banks, and every write pin of an outer bank lies 3.8 um or more inside
-that end, so every bus drops straight down, mostly on M5. The outer banks'
-buses take 1.9 mm of wire each, with 10 repeaters for ``u_bank0`` and none for
-``u_bank3``, and the inner banks' buses 2.0 mm each, with about one repeater a
-bit. Unlike release 1.1, no outer bank's bus runs along the middle channel. The worst hold path of every
+on 189 tracks, one a bit. The queue starts 27.876 um in from each end of the
+row of banks, and every write pin of an outer bank lies 11.4 um or more inside
+that end, so every bus drops straight down, 75% to 85% of its wire on M5.
+The buses take 1.9 to 2.1 mm of wire each. The outer banks' buses have 156
+(``u_bank0``) and 107 (``u_bank3``) repeaters, and the inner banks' 149 and
+324, against 10 and none for the outer banks in release 1.2 (run V6). The
+repeaters were not traced to their cause. Unlike release 1.1, no outer bank's bus runs along the middle channel. The worst hold path of every
 write bus ends at a register file pin, so the hold figures are estimates.
 
 Redirect to the banks and the queue
@@ -175,42 +177,41 @@ Redirect to the banks and the queue
 
 .. table:: Redirect to the banks and the queue
 
-   ==============  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
-   Bus             Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                                Setup SS (ps)  Hold FF (ps)
-   ==============  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
-   ``epoch_now``   ``u_bank0``  4     M4 37%, M6 30%, M2 14%, M3 11%, M5 7%  1 to 1     2          0             middle 1: 1, down 1: 2                                            +170.4         +49.0
-   ``epoch_now``   ``u_bank1``  4     M4 37%, M6 30%, M2 14%, M3 11%, M5 7%  1 to 1     2          0             middle 1: 1, down 1: 2                                            +161.0         +55.9
-   ``epoch_now``   ``u_bank2``  4     M4 34%, M2 26%, M6 19%, M5 11%, M3 9%  1 to 1     2          0             middle 2: 1, middle E: 1, center S: 1                             +169.2         +57.1
-   ``epoch_now``   ``u_bank3``  4     M4 47%, M2 22%, M6 13%, M3 8%, M5 8%   1 to 2     4          0             middle 2: 1, middle E: 1, center S: 1                             +175.3         +48.5
-   ``redirect_*``  ``u_queue``  12    M6 69%, M4 25%                         3 to 4     36         0             middle 0: 12, middle 1: 12, down 1: 2, middle W: 12, middle E: 1  +40.6          +57.1
-   ==============  ===========  ====  =====================================  =========  =========  ============  ================================================================  =============  ============
+   ==============  ===========  ====  =============================  =========  =========  ============  ================================================================  =============  ============
+   Bus             Instance     Bits  Layers                         In series  Repeaters  Feedthroughs  Tracks at each cut                                                Setup SS (ps)  Hold FF (ps)
+   ==============  ===========  ====  =============================  =========  =========  ============  ================================================================  =============  ============
+   ``epoch_now``   ``u_bank0``  4     M6 39%, M4 28%, M2 20%, M3 9%  1 to 1     3          0             middle 1: 1                                                       +134.3         +73.1
+   ``epoch_now``   ``u_bank1``  4     M6 39%, M4 28%, M2 20%, M3 9%  1 to 1     3          0             middle 1: 1                                                       +147.5         +72.6
+   ``epoch_now``   ``u_bank2``  4     M4 32%, M6 31%, M2 29%, M3 6%  1 to 2     5          0             middle 2: 4                                                       +133.6         +75.7
+   ``epoch_now``   ``u_bank3``  4     M4 32%, M6 31%, M2 29%, M3 6%  1 to 2     5          0             middle 2: 4                                                       +134.5         +67.3
+   ``redirect_*``  ``u_queue``  12    M6 65%, M4 30%                 3 to 4     34         0             middle 0: 12, middle 1: 12, down 1: 1, middle W: 12, middle E: 1  +53.5          +54.9
+   ==============  ===========  ====  =============================  =========  =========  ============  ================================================================  =============  ============
 
 A redirect reaches a bank as a new epoch (``epoch_now``) from the fetch
 capture of its thread. The queue takes ``redirect_valid`` (2) and
 ``redirect_offset`` (10) straight from the top pins on the west edge, along
 the west half of the middle channel, mostly on M6. Its worst path, from
-``redirect_valid[0]`` to ``u_read.outstanding_q[0]`` of the queue at +40.6
-ps, is the tightest setup of every bus in these tables, and the top's
-sign-off, on the queue's view, reads its own worst path there too (+30.8 ps).
-Tighter paths lie inside the lane banks, where the flat run finds its worst
-path (+21.3 ps, alike in all four).
+``redirect_valid[0]`` to ``u_out.b0_q[286]`` of the queue at +53.5 ps, is the
+tightest setup of every bus in these tables. Tighter paths lie inside the
+lane banks, where the flat run finds its worst path (+14.7 ps, alike in all
+four).
 
 Credits, stalls and status
 --------------------------
 
 .. table:: Credits, stalls and status
 
-   =================================  ===========  ====  =============================  =========  =========  ============  ==================================================  =============  =============
-   Bus                                Instance     Bits  Layers                         In series  Repeaters  Feedthroughs  Tracks at each cut                                  Setup SS (ps)  Hold FF (ps)
-   =================================  ===========  ====  =============================  =========  =========  ============  ==================================================  =============  =============
-   ``stall`` group                    ``u_bank0``  6     M6 57%, M4 28%, M2 8%, M5 6%   0 to 1     2          0             middle 1: 2                                         +174.2         +89.2
-   ``stall`` group                    ``u_bank1``  6     M4 51%, M6 28%, M2 13%, M5 5%  0 to 1     2          0             middle 1: 2                                         +180.5         +81.7
-   ``stall`` group                    ``u_bank2``  6     M4 39%, M6 36%, M2 20%         1 to 2     5          0             middle 1: 1, middle 2: 4, middle W: 2, middle E: 2  +225.1         +86.4
-   ``stall`` group                    ``u_bank3``  6     M4 45%, M6 35%, M2 15%         1 to 2     5          0             middle 1: 1, middle 2: 3, middle W: 2, middle E: 2  +219.9         +93.2
-   ``credit_return``                  ``u_queue``  4     M4 76%, M2 12%, M5 6%          0 to 0     0          0             middle W: 2, middle E: 2                            +449.2         +87.5
-   ``level``, ``perr_*``, ``done_*``  ``u_queue``  29    M4 44%, M6 25%, M2 23%, M5 5%  0 to 1     3          0             middle W: 27, middle E: 2                           +606.9         +55.0
-   ``inj_*``                          ``u_queue``  6     M2 52%, M4 41%                 1 to 2     7          0             middle 1: 2, middle W: 5, middle E: 1               +311.7 (est.)  +111.1 (est.)
-   =================================  ===========  ====  =============================  =========  =========  ============  ==================================================  =============  =============
+   =================================  ===========  ====  ====================================  =========  =========  ============  =====================================  =============  =============
+   Bus                                Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                     Setup SS (ps)  Hold FF (ps)
+   =================================  ===========  ====  ====================================  =========  =========  ============  =====================================  =============  =============
+   ``stall`` group                    ``u_bank0``  6     M4 43%, M2 24%, M6 21%, M5 6%, M3 5%  0 to 1     2          0             middle 1: 2                            +260.2         +71.1
+   ``stall`` group                    ``u_bank1``  6     M4 46%, M6 24%, M2 17%, M5 8%, M3 6%  0 to 1     2          0             middle 1: 2, down 1: 2                 +256.2         +74.1
+   ``stall`` group                    ``u_bank2``  6     M4 41%, M6 35%, M2 17%                1 to 2     5          0             middle 2: 4, middle W: 2, middle E: 2  +181.2         +71.2
+   ``stall`` group                    ``u_bank3``  6     M4 57%, M2 20%, M6 16%                1 to 2     6          0             middle 2: 4, middle W: 2, middle E: 2  +174.0         +77.3
+   ``credit_return``                  ``u_queue``  4     M4 64%, M2 19%, M6 7%, M5 7%          0 to 0     0          0             middle W: 2, middle E: 2               +403.3         +104.8
+   ``level``, ``perr_*``, ``done_*``  ``u_queue``  29    M4 38%, M2 30%, M6 23%                0 to 0     0          0             middle W: 29                           +603.7         +62.4
+   ``inj_*``                          ``u_queue``  6     M2 41%, M4 32%, M6 18%, M3 6%         1 to 2     8          0             middle 1: 1, middle W: 2, middle E: 8  +305.2 (est.)  +120.0 (est.)
+   =================================  ===========  ====  ====================================  =========  =========  ============  =====================================  =============  =============
 
 The ``stall`` group of a bank is ``stall``, ``stop``, ``rw_req``,
 ``tail_count`` (2) and ``mate_stall``, which is the ``stall`` output of the
@@ -235,36 +236,39 @@ free ones are those that no power strap or rail covers.
    ========  ============================================  ========  ======  =============  ====  =============
    Cut       Place                                         Layers    Tracks  Free of power  Used  Share of free
    ========  ============================================  ========  ======  =============  ====  =============
-   middle 0  middle channel under bank 0                   M2 M4 M6  621     564            76    13%
-   middle 1  middle channel under bank 1                   M2 M4 M6  621     564            300   53%
-   middle 2  middle channel under bank 2                   M2 M4 M6  621     564            219   39%
-   middle 3  middle channel under bank 3                   M2 M4 M6  621     564            18    3%
-   down 0    down through the middle channel under bank 0  M3 M5 M7  5376    5168           328   6%
-   down 1    down through the middle channel under bank 1  M3 M5 M7  5377    5169           651   13%
-   down 2    down through the middle channel under bank 2  M3 M5 M7  5376    5180           339   7%
-   down 3    down through the middle channel under bank 3  M3 M5 M7  5377    5181           204   4%
-   middle W  middle channel, west edge of the center       M2 M4 M6  621     564            295   52%
-   middle E  middle channel, east edge of the center       M2 M4 M6  621     564            314   56%
-   gap 0     mate gap of thread 0                          M3 M5 M7  136     136            0     0%
-   north 0   north strip over the mate gap of thread 0     M2 M4 M6  504     452            269   60%
-   gap 1     mate gap of thread 1                          M3 M5 M7  136     124            0     0%
-   north 1   north strip over the mate gap of thread 1     M2 M4 M6  504     452            251   56%
-   center S  center column, south edge                     M3 M5 M7  1875    1803           442   25%
-   center N  center column, north edge                     M3 M5 M7  1875    1803           745   41%
+   middle 0  middle channel under bank 0                   M2 M4 M6  621     564            81    14%
+   middle 1  middle channel under bank 1                   M2 M4 M6  621     564            347   62%
+   middle 2  middle channel under bank 2                   M2 M4 M6  621     564            237   42%
+   middle 3  middle channel under bank 3                   M2 M4 M6  621     564            22    4%
+   down 0    down through the middle channel under bank 0  M3 M5 M7  5046    4844           316   7%
+   down 1    down through the middle channel under bank 1  M3 M5 M7  5047    4859           770   16%
+   down 2    down through the middle channel under bank 2  M3 M5 M7  5047    4859           348   7%
+   down 3    down through the middle channel under bank 3  M3 M5 M7  5047    4851           216   4%
+   middle W  middle channel, west edge of the center       M2 M4 M6  621     564            313   55%
+   middle E  middle channel, east edge of the center       M2 M4 M6  621     564            357   63%
+   gap 0     mate gap of thread 0                          M3 M5 M7  136     136            2     1%
+   north 0   north strip over the mate gap of thread 0     M2 M4 M6  504     452            254   56%
+   gap 1     mate gap of thread 1                          M3 M5 M7  138     138            0     0%
+   north 1   north strip over the mate gap of thread 1     M2 M4 M6  504     452            258   57%
+   center S  center column, south edge                     M3 M5 M7  1876    1804           437   24%
+   center N  center column, north edge                     M3 M5 M7  1876    1804           762   42%
    ========  ============================================  ========  ======  =============  ====  =============
 
-The north strip over the mate gap of thread 0 is the busiest cut, at 60% of
-its free tracks, and over the gap of thread 1 it is at 56%. The specification
-(section Channel tracks) expected the 246 look-ahead wires of a thread there
-on 384 usable tracks. The router uses 269 and 251 tracks, 236 and 222 of them
-for the look-ahead buses, out of 452 free. The middle channel is busiest under
-bank 1 and at the edges of the center column, where the exit maps, entry
-offsets, redirect and status meet, at 52 to 56%. The specification planned
-315 signals on 480 usable tracks west of the center and 222 east of it. The
-router uses 295 tracks at the west edge of the center column, 314 at its east
-edge and 300 under bank 1, the local wiring of the channel's own cells
-included, out of 564 free. The mate gaps carry no signal wire. The top routes
-over the banks on M7 alone. Each chunk and look-ahead bus has 245.1 um of
-wire there, three straight runs across the width of a bank, except the chunk
-of ``u_bank3`` and the look-ahead bytes of ``u_bank2``, whose shared sequence
-and epoch wires make five such runs (408.5 um).
+The middle channel at the east edge of the center column is the busiest cut,
+at 63% of its free tracks. The middle channel is busy under bank 1 and at both
+edges of the center column, where the exit maps, entry offsets, redirect and
+status meet, at 55% to 63%. The specification planned 315 signals on 480
+usable tracks west of the center and 222 east of it. The router uses 313
+tracks at the west edge of the center column, 357 at its east edge and 347
+under bank 1, the local wiring of the channel's own cells included, out of
+564 free. The north strip over the mate gaps is at 56% (thread 0) and 57%
+(thread 1). The specification (section Channel tracks) expected the 246
+look-ahead wires of a thread there on 384 usable tracks. The router uses 254
+and 258 tracks, 221 and 223 of them for the look-ahead buses, out of 452 free.
+The mate gap of thread 0 carries two signal wires and that of thread 1 none.
+The top routes over
+the banks on M7. The chunk and look-ahead buses of ``u_bank0`` and
+``u_bank1`` have 229.7 um of wire each over the banks, those of thread 1
+76.6 um, except the chunk of ``u_bank3`` (995.4 um) and the look-ahead bytes
+of ``u_bank2`` (842.3 um), whose shared sequence and epoch wires run across
+the banks.
