@@ -33,43 +33,91 @@ hardened once and placed four times from one netlist and one pin plan.
      - ``ild_lane_bank``
      - ``u_bank0`` to ``u_bank3``
      - 22,000 each, corrected to 28,000
-     - 24,397 each
-     - 27,913 each
+     - 19,976 each
+     - 24,139 each
    * - Partition B, queue
      - ``ild_queue``
      - ``u_queue``
      - 20,000 and 16 macros, corrected to 12,500
-     - 9,000 and 16 macros
-     - 12,371 and 16 macros
+     - 9,259 and 16 macros
+     - 12,583 and 16 macros
    * - Top
      - ``ild_top``
      -
      - 12,000 of its own, corrected to 26,000
-     - 18,010 of its own
-     - 25,541 of its own
+     - 16,726 of its own
+     - 26,303 of its own
 
 The plan took about 54,000 cells of unique logic and about 120,000 cells over
-all instances (four lane banks, the queue and the top). Release 1.2 holds
+all instances (four lane banks, the queue and the top). Release 1.2 held
 124,598 cells over all instances as synthesized and 149,564 as placed and
-routed, 25% over the plan, with every lever of the area recovery taken
-(review rows A1 to A5). The planned size is corrected by level as follows.
+routed (run V6), 25% over the plan, with every lever of the area recovery
+taken (review rows A1 to A5), and the planned size was corrected by level as
+follows.
 
 - Lane bank, 28,000. The tail queue keeps eight entries of 166 bits, because
   no bound below 8 is proved for it, and ``PREFIXES_PER_PASS`` stays at 4 for
-  throughput (review rows A3 and R18). Layout adds 3,516 cells to the
+  throughput (review rows A3 and R18). Layout added 3,516 cells to the
   synthesized 24,397, most of them setup repair (1,854) and hold buffers
   (956).
-- Queue, 12,500. Its logic is less than planned, and layout adds its port
+- Queue, 12,500. Its logic is less than planned, and layout added its port
   buffers (1,183) and hold buffers at the register files' write pins (1,157),
   whose 50 ps hold time the abstract model gives at every corner.
 - Top, 26,000. Its own logic holds the fetch capture, the carry decoders and
-  the resolvers (18,010 cells), and layout adds 2,808 hold buffers, 2,054 of
+  the resolvers (18,010 cells), and layout added 2,808 hold buffers, 2,054 of
   them on the fetch inputs whose hold budget is 0 ps, 2,892 cells of setup
   repair and 1,065 port buffers.
 
 Over all instances that is 150,500 cells. The counts are those of the release
 1.2 build (runs B21, Q27 and T27, ``make cell-breakdown``), with fill, decap
 and tap cells left out.
+
+Release 1.3 gates the clock of each holding register group and drops the
+group's hold multiplexers (section Clock gating). The lane bank falls well
+below its corrected size, while the queue (12,583 against 12,500) and the
+top's own cells (26,303 against 26,000) stay a little above theirs. Release
+1.3 holds 105,889 cells over all instances as synthesized and 135,442 as
+placed and routed (run V7, the sign-off's ``synth_cells`` and
+``placed_cells`` of runs B24, Q31 and T31). That is 14,122 (9.4%) fewer than
+release 1.2 and 15,442 (13%) over the estimate of about 120,000 placed cells,
+which is therefore still not met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed and routed
+     - Added by layout
+     - Release 1.2, placed and routed
+   * - Lane bank (each of four)
+     - 19,976
+     - 24,139
+     - 4,163
+     - 27,913
+   * - Queue
+     - 9,259
+     - 12,583
+     - 3,324
+     - 12,371
+   * - Top, own cells
+     - 16,726
+     - 26,303
+     - 9,577
+     - 25,541
+   * - All instances
+     - 105,889
+     - 135,442
+     - 29,553
+     - 149,564
+
+The queue grows by 259 synthesized cells and 212 placed cells. Layout adds
+more cells than in release 1.2 at every level, most of them hold buffers.
+Each lane bank holds 1,862 hold buffers (956 in release 1.2) and the queue
+1,084 (1,157), counted by instance name in the routed layouts. At the top,
+``make hold-causes`` traces 4,441 hold buffers, 2,628 of them on the fetch
+inputs, against 2,808 and 2,054 in release 1.2. The cells added by layout
+were not broken down further by cause for release 1.3.
 
 The parameters are held in the package ``ild_pkg``, and no module is
 instantiated with a parameter override.
@@ -1369,13 +1417,16 @@ Outline at RTL freeze
 
 The RTL of release 1.1 was frozen at commit ``49e9a4f``. Release 1.2 reopened
 it for the area recovery of the lane bank (tail and rewrite stores, mark
-tables), and its outline is fixed at that RTL. From then on an RTL change needs
-a reason from a report, a review row or a failing test, and the outline below
-stays. It follows from the utilizations of the release 1.2 placement (lane bank
-62%, queue 56% of the core) and from the routing runs of the queue, which
-needed a band of 3.24 um without rows above its core. The outline goals of the
-sign-off stay those of release 1.1 (59,630.2 um2 for the die, 9,343.2 um2 for a
-lane bank and 7,095.8 um2 for the queue) as maxima.
+tables), and release 1.3 reopened it for clock gating, with the power report
+of release 1.2 as the reason. The outline below is fixed at the release 1.3
+RTL. From then on an RTL change needs a reason from a report, a review row or
+a failing test, and the outline stays. It follows from the utilizations of the
+release 1.3 placement (lane bank 62%, queue 56% of the core), from the gated
+lane bank's placed area (3,618 um2 of cells on the release 1.2 outline, which
+at 62% gives a bank of 78.57 um), and from the routing runs of the queue,
+which needed a band of 3.24 um without rows above its core. The outline goals
+of the sign-off are those of release 1.2 (47,509.0 um2 for the die and
+7,005.7 um2 for a lane bank) and 7,095.8 um2 for the queue, as maxima.
 
 .. list-table::
    :header-rows: 1
@@ -1388,38 +1439,39 @@ lane bank and 7,095.8 um2 for the queue) as maxima.
    * - Die
      - 0, 0
      -
-     - 370.44 x 128.25
-     - 47,509
+     - 349.92 x 123.12
+     - 43,082
    * - ``u_bank0``
      - 1.104, 35.370
      - R0
-     - 83.70 x 83.70
-     - 7,006
+     - 78.57 x 78.57
+     - 6,173
    * - ``u_bank1``
-     - 86.916, 35.370
+     - 81.774, 35.370
      - MY
-     - 83.70 x 83.70
-     - 7,006
+     - 78.57 x 78.57
+     - 6,173
    * - ``u_bank2``
-     - 199.824, 35.370
+     - 189.552, 35.370
      - R0
-     - 83.70 x 83.70
-     - 7,006
+     - 78.57 x 78.57
+     - 6,173
    * - ``u_bank3``
-     - 285.636, 35.370
+     - 270.270, 35.370
      - MY
-     - 83.70 x 83.70
-     - 7,006
+     - 78.57 x 78.57
+     - 6,173
    * - ``u_queue``
-     - 39.216, 1.104
+     - 28.944, 1.104
      - R0
      - 292.008 x 24.30
      - 7,096
 
-The die is 2.89 times as wide as it is tall. The banks of a pair stand
-2.112 um apart, the center column between the pairs is 29.208 um wide, and
-the middle channel between the banks and the queue is 9.966 um high. The
-north strip above the banks is 8.1 um high. The outline numbers live in
+The die is 2.84 times as wide as it is tall, and 9.3% smaller than the
+release 1.2 die of 370.44 x 128.25 um. The banks of a pair stand 2.100 um
+(thread 0) and 2.148 um (thread 1) apart, the center column between the pairs
+is 29.208 um wide, and the middle channel between the banks and the queue is
+9.966 um high. The north strip above the banks is 8.1 um high. The outline numbers live in
 ``flow/floorplan.mk``, which every level's floorplan reads.
 
 Layers and power
