@@ -11,7 +11,10 @@ maps, entry offsets, redirect and APB wires to the center.
 
 .. figure:: images/ild_top_routed.png
 
-   The routed top of run T27.
+   The routed top of run T31. The dark vertical stripe between ``u_bank2``
+   and ``u_bank3`` is the placement blockage over the 2.148 um gap between
+   the mates. The same blockage over the 2.100 um gap between ``u_bank0`` and
+   ``u_bank1`` lies under an M9 strap.
 
 Each chunk moves straight down: from its fetch slot on the north edge, through
 the fetch capture above its bank, into the bank, and from the bank's south edge
@@ -19,13 +22,15 @@ into the macro set right below it. Thread ``t`` owns banks ``2t`` (even chunks)
 and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
-The numbers below come from the layouts of release 1.2, built by the release
-build V6: runs B21 (lane bank), Q27 (queue) and T27 (top), and the placements
-under them. The lane bank of run B21 is the release 1.2 RTL on the 83.70 um
-outline, and the queue and top of runs Q27 and T27 are those of run C5. A
-figure of release 1.1 is kept only where it explains a decision, and it names
-run V4 or the run that made it. You change the outline in
-``flow/floorplan.mk``, and every level and hook reads it from there.
+The numbers below come from the layouts of release 1.3, built by the release
+build V7: runs B24 (lane bank), Q31 (queue) and T31 (top), and the placements
+under them. Release 1.3 gates the clock of every register group at its load
+enable, which removed the hold multiplexers of the gated groups, so the lane
+bank shrank and the outline was drawn again at the release 1.3 RTL freeze. A
+figure of an earlier release is kept only where it explains a decision or
+compares releases, and it names its run (V6 for release 1.2, V4 for release
+1.1). You change the outline in ``flow/floorplan.mk``, and every level and
+hook reads it from there.
 
 Strip
 -----
@@ -35,31 +40,36 @@ Strip
    ===================  ==========================  ====================  ==========================================
    Region               Place                       Size                  Contents
    ===================  ==========================  ====================  ==========================================
-   north strip          above the banks             368.28 x 8.10         fetch capture, look-ahead
-   ``u_bank0``          x 1.104, R0                 83.70 x 83.70         lane bank, thread 0 even chunks
-   ``u_bank1``          x 86.916, MY                83.70 x 83.70         lane bank, thread 0 odd chunks
-   center column        x 170.616                   29.21 x 83.70         carry decoders, resolvers
-   ``u_bank2``          x 199.824, R0               83.70 x 83.70         lane bank, thread 1 even chunks
-   ``u_bank3``          x 285.636, MY               83.70 x 83.70         lane bank, thread 1 odd chunks
-   middle channel       y 25.40 to 35.37            368.28 x 9.97         dispatch, core and APB registers,
+   north strip          above the banks             347.76 x 8.10         fetch capture, look-ahead
+   ``u_bank0``          x 1.104, R0                 78.57 x 78.57         lane bank, thread 0 even chunks
+   ``u_bank1``          x 81.774, MY                78.57 x 78.57         lane bank, thread 0 odd chunks
+   center column        x 160.344                   29.21 x 78.57         carry decoders, resolvers
+   ``u_bank2``          x 189.552, R0               78.57 x 78.57         lane bank, thread 1 even chunks
+   ``u_bank3``          x 270.270, MY               78.57 x 78.57         lane bank, thread 1 odd chunks
+   middle channel       y 25.40 to 35.37            347.76 x 9.97         dispatch, core and APB registers,
                                                                           buses to the center, repeaters
-   ``u_queue``          x 39.216, y 1.104, R0       292.01 x 24.30        queue and its 16 macros
-   west of the queue    x 1.08 to 39.216            38.14 x 24.32         rows of the top
-   east of the queue    x 331.224 to 369.36         38.14 x 24.32         rows of the top
+   ``u_queue``          x 28.944, y 1.104, R0       292.01 x 24.30        queue and its 16 macros
+   west of the queue    x 1.08 to 28.944            27.86 x 24.32         rows of the top
+   east of the queue    x 320.952 to 348.84         27.89 x 24.32         rows of the top
    ===================  ==========================  ====================  ==========================================
 
-The die is 370.44 x 128.25 um (2.89 to 1), with a margin of 1.08 um all round
-for the top's pins. Its height is the sum of the two margins, the queue
-(24.30 um), the middle channel (9.99 um), a bank (83.70 um) and the north strip
-(8.10 um). Release 1.1 had a die of 422.28 x 141.21 um (run V4). The area
-recovery of the lane bank shrank the bank from 96.66 to 83.70 um on a side,
-and the die shrank with the row of banks, by 12% in area. The channels, the
-north strip and the queue kept their sizes. The banks stand at y 35.37. The queue sits 0.024 um high for its
-pins (see below), so the middle channel is 9.966 um as placed. The gap between
-mates is 2.112 um and carries only power and the mate wires. It has no rows,
-so that no cell is trapped there. Both gaps between mates and the middle
-channel stay under the 10 um limit for plain channels. The center column holds
-logic and is not a channel.
+The die is 349.92 x 123.12 um (43,082 um2, 2.84 to 1), with a margin of
+1.08 um all round for the top's pins. Its height is the sum of the two
+margins, the queue (24.30 um), the middle channel (9.99 um), a bank
+(78.57 um) and the north strip (8.10 um). Release 1.2 had a die of
+370.44 x 128.25 um (47,509 um2, run V6), and release 1.1 one of
+422.28 x 141.21 um (run V4). The clock gating of release 1.3 shrank the bank
+from 83.70 to 78.57 um on a side, and the die shrank with the row of banks,
+by 9.3% in area. The channels, the north strip and the queue kept their
+sizes. The banks stand at y 35.37. The queue sits 0.024 um high for its pins
+(see below), so the middle channel is 9.966 um as placed. Each partition
+stands on the pin grid (see below), so the gap between mates is 2.100 um in
+thread 0 and 2.148 um in thread 1 as placed, against the 2.16 um of the
+outline. A gap carries only power and the mate wires. It has no rows, and a
+placement blockage covers it, so that no cell is trapped there. Both gaps
+between mates and the middle channel stay under the 10 um limit for plain
+channels (``make check-routed``). The center column holds logic and is not a
+channel.
 
 Each thread's carry decoder and resolver form one loop with the exit maps of
 its two banks, and their paths run up to 28 gates deep. Placed freely, they
@@ -67,8 +77,8 @@ spread along the north strip, where the fetch capture feeds the carry buffer,
 and along the middle channel, where the exit maps arrive, and their paths
 crossed the banks up to four times. ``flow/fence_ild_top.tcl`` therefore holds
 them in the center column, from the middle channel to the north edge, during
-global placement (a fence of 27.96 x 101.17 um, with 11,959 cells and
-1,750.5 um2 in it in run T27). The fence takes their registers and every cell
+global placement (a fence of 27.96 x 96.04 um, with 10,697 cells and
+1,644.9 um2 in it in run T31). The fence takes their registers and every cell
 whose loads lie only among them. It is released after global placement
 (``flow/fence_release.tcl``), so that repair and legalization move cells
 freely.
@@ -79,22 +89,24 @@ lies on a multiple of the pitch. A mirrored bank's pins lie at its width less
 their offset, so its east edge takes the half pitch instead. The queue sits
 0.024 um above the core edge for its scan pins on M4.
 
-The two regions beside the queue, each 38.136 um wide from the end of the row
-of banks plus the 1.08 um edge, stay in release 1.2 and are filled by the top's
-own rows (design review, row A5). The queue keeps the width of 292.008 um,
-because its cells and 16 macros need that width at 56% over its 74 rows, and
-its macro sets stay centred under their banks' write buses. Spread over the
-die's width, the queue would need a core of only 15.8 um at 56%, lower than
-its 16.8 um macros, and at its present height it would fall to about 44%,
-outside the one point that the floorplan check allows. Centred under their
-buses, the outer macro sets already reach within 0.25 um of the queue's core
-edge, so the queue cannot start further in either. Release 1.2 therefore took
-its die area from the smaller banks. On this outline the queue alone
-overflowed by 856 tracks on the release 1.1 budgets (run Q23) and routed clean
-with the raised hold budgets (run Q25). A bank of 89.964 x 78.03 um routed on
-the former budgets (run Q24), but a wider bank lengthens every bus to the
-center, so release 1.2 takes the square bank with the raised budgets (record
-Area recovery, section Outline).
+The two regions beside the queue, each 27.876 um wide from the end of the row
+of banks plus the 1.08 um edge, are filled by the top's own rows (design
+review, row A5). The queue keeps the width of 292.008 um, because its cells
+and 16 macros need that width at 56% over its 74 rows, and its macro sets stay
+centred under their banks' write buses. Spread over the die's width, the
+queue would need a core of only 15.8 um at 56%, lower than its 16.8 um macros,
+and at its present height it would fall to about 44%, outside the one point
+that the floorplan check allows. On the release 1.2 outline the outer macro
+sets reached within 0.25 um of the queue's core edge. The release 1.3 row of
+banks is 20.52 um shorter, so the queue starts 10.26 um less far in from each
+end (27.876 um instead of 38.136 um), and the outer sets now stand about
+7.1 um from the core edge. Release 1.2 took its die area from the smaller
+banks, and release 1.3 does the same. On the release 1.2 outline the queue
+alone overflowed by 856 tracks on the release 1.1 budgets (run Q23) and
+routed clean with the raised hold budgets (run Q25). A bank of
+89.964 x 78.03 um routed on the former budgets (run Q24), but a wider bank
+lengthens every bus to the center, so the bank stays square (record Area
+recovery, section Outline).
 
 Partition sizes
 ---------------
@@ -102,7 +114,7 @@ Partition sizes
 A partition's core is its placed cell area over its target utilization.
 Placed area is the synthesized area, plus the scan flops' growth, the tap and
 end cells, and what placement repair adds. The placed figures are those of
-runs B21 and Q27. The scan twin of a plain flop (``SDFHx1`` for
+runs B24 and Q31 (``make check-routed-placed``). The scan twin of a plain flop (``SDFHx1`` for
 ``DFFHQNx1``) is 0.0729 um2 larger.
 
 .. table:: Core of each partition from its cell area
@@ -110,44 +122,47 @@ runs B21 and Q27. The scan twin of a plain flop (``SDFHx1`` for
    =========================  ==================  ======================
    Figure                     ``ild_lane_bank``   ``ild_queue``
    =========================  ==================  ======================
-   cells after synthesis      24,397              9,000
-   cell area after synthesis  3,517.2 um2         1,284.9 um2
-   flops swapped for scan     5,269 (+384.7 um2)  1,801 (+131.3 um2)
-   tap and end cells          1,060 (30.9 um2)    670 (19.5 um2)
-   placed cells (with taps)   27,781              11,765 and 16 macros
-   placed cell area           4,105.8 um2         1,603.1 um2
+   cells after synthesis      19,976              9,259
+   cell area after synthesis  3,054.3 um2         1,285.8 um2
+   flops swapped for scan     5,270 (+384.2 um2)  1,801 (+131.3 um2)
+   tap and end cells          993 (29.0 um2)      836 (24.4 um2)
+   placed cells (with taps)   23,034              12,189 and 16 macros
+   placed cell area           3,652.8 um2         1,606.5 um2
    macro area                 none                1,634.3 um2
    target utilization         62%                 56%
-   core                       81.54 x 81.54       289.82 x 19.98
-   core area                  6,648.8 um2         5,790.6 um2
-   utilization as placed      61.8%               55.9%
-   die                        83.70 x 83.70       292.01 x 24.30
+   core                       76.41 x 76.41       289.82 x 19.98
+   core area                  5,838.5 um2         5,790.6 um2
+   utilization as placed      62.6%               56.0%
+   die                        78.57 x 78.57       292.01 x 24.30
    =========================  ==================  ======================
 
 The core's width and height are whole numbers of sites (0.054 um) and rows
 (0.27 um). The architecture's first floorplan (section Floorplan) assumed
-0.09 um2 a cell and a bank of 56 x 57 um. Synthesis gives 0.144 um2 a cell in
-the bank. In release 1.1 the bank had 30,936 cells and 4,675.3 um2 and was
-96.66 um on a side (run V4). Release 1.2 keeps lane end codes in place of the
-mark table and sizes the tail and rewrite stores to their proven bounds
-(record Area recovery, section Lane bank RTL), which leaves 24,397 cells and
-5,269 flops. Placed in its release 1.1 core it took 4,117 um2, which at 62%
-asks for a core of 81.49 um, and the next whole row gives 302 rows and 1,510
-sites, 81.54 um on a side. The bank of run B21 places 4,105.8 um2 in that core (61.8%). The
-outline is fixed at the release 1.2 RTL (specification, section Outline at RTL
-freeze).
+0.09 um2 a cell and a bank of 56 x 57 um. Synthesis gives 0.153 um2 a cell in
+the bank. In release 1.1 the bank had 30,936 cells and was 96.66 um on a side
+(run V4), and in release 1.2 it had 24,397 cells and was 83.70 um on a side
+(run V6). Release 1.3 clocks each holding register group through a gate at
+its load enable and drops the group's hold multiplexers (specification,
+section Clock gating), which leaves 19,976 cells and 5,270 flops. Placed on
+the release 1.2 outline (core 81.54 um, placement run P1), the gated bank
+took 3,618 um2 of cells (54%). At 62% that asks for a core of 5,835 um2, or
+76.39 um on a side, and the next whole row gives 283 rows and 1,415 sites,
+76.41 um on a side, so the bank is 78.57 um square with its 1.08 um margins.
+The bank of run B24 places 3,652.8 um2 in that core (62.6%). The outline is
+fixed at the release 1.3 RTL (specification, section Outline at RTL freeze).
 
 With one outline for all four banks, the strip's width follows from the bank
-(4 x 83.70 + 2 x 2.16 + 29.16 + 2 x 1.08 = 370.44). The bank is kept square,
+(4 x 78.57 + 2 x 2.16 + 29.16 + 2 x 1.08 = 349.92). The bank is kept square,
 because a taller bank would lower the strip's ratio further, and a wider one
 would lengthen every bus to the center.
 
-The queue starts 38.136 um in from each end of the row of banks
+The queue starts 27.876 um in from each end of the row of banks
 (``QUEUE_INSET``) and is 292.008 um wide
-(4 x 83.70 + 2 x 2.16 + 29.16 - 2 x 38.136). At 56% that width allows a core
-of at most 19.98 um (74 rows), which leaves eight rows above the macros. In
-release 1.1 the same width stood 64.056 um in from the ends of the longer row
-of banks. Above the core lies a band of 3.24 um without rows
+(4 x 78.57 + 2 x 2.16 + 29.16 - 2 x 27.876). At 56% that width allows a core
+of at most 19.98 um (74 rows), which leaves eight rows above the macros. The
+same width stood 38.136 um in from the ends of the row of banks in release 1.2
+and 64.056 um in release 1.1. The height follows from the strip
+(2 x 1.08 + 24.30 + 9.99 + 78.57 + 8.10 = 123.12). Above the core lies a band of 3.24 um without rows
 (``QUEUE_NORTH_MARGIN``). It carries the write buses and the outer sets' read
 data over the inner sets, which the eight rows cannot. With the 1.08 um margin
 below, the queue is 24.30 um high. Utilization is counted over the core, so
@@ -157,8 +172,7 @@ The first queue was 324.65 x 19.98 um, 47.74 um in from each end, with its
 sets at the mates' ends. Its global route overflowed by 35,952 tracks
 (run Q6), because it left no rows beside the macros. A trial 5.4 um taller at
 the same width routed, but at 45% utilization (run QT). The outline of
-292.008 x 24.30 um routed with no track over the 10% reserve (run Q17), and
-the queue of run Q27 ends its global route with none over it either. Hold
+292.008 x 24.30 um routed with no track over the 10% reserve (run Q17). Hold
 repair padded the lower pins of a register file from rows beyond its
 neighbour, so each padded pin crossed the neighbour twice, where the file
 blocks M1 to M4 and only M6 runs horizontally. After the clock tree,
@@ -197,7 +211,7 @@ own width. On the release 1.1 outline (run T15) the longest exit-map wire (an
 outer bank's) ran about 117 um to the center column, against 95 um for an
 inner bank, and with the pins in the middle of the edge the outer banks' wires
 would have been 147 um long. The wire lengths were not measured again on the
-release 1.2 outline.
+outlines of release 1.2 and 1.3.
 
 The write bus lies next to the exit-map pins, toward the middle of the strip.
 The queue takes the write bus of every bank at exactly the x of the bank's own
@@ -206,21 +220,21 @@ channel. ``flow/pins_ild_queue.tcl`` moves a bus inward by whole M5 tracks
 where the queue's outline cuts it. In release 1.1 about half of an outer
 bank's write pins lay beyond the end of the queue, and the buses of
 ``u_bank0`` and ``u_bank3`` came in 16.752 um further and jogged in the middle
-channel. On the shorter row of banks of release 1.2 every bus lies within the
-queue, and no bus is moved. The redirect, control and status pins of the queue
+channel. On the shorter rows of banks of release 1.2 and 1.3 every bus lies
+within the queue, and no bus is moved. The redirect, control and status pins of the queue
 lie on its north edge under the center column, the decode window on its south
 edge (byte by byte, 90 um around the middle), and its scan pins on its east
 edge.
 
-.. table:: Queue pins in run Q27 (queue coordinates, add 39.216 um for the top)
+.. table:: Queue pins in run Q31 (queue coordinates, add 28.944 um for the top)
 
    =================================  =====  =====  ====================  ===============================
    Pins                               Edge   Layer  Place                 Note
    =================================  =====  =====  ====================  ===============================
-   ``bank_wr_*`` of bank 0 (189)      north  M5     x 3.804 to 29.772     under bank 0's pins
-   ``bank_wr_*`` of bank 1 (189)      north  M5     x 63.516 to 89.484    under bank 1's pins
-   ``bank_wr_*`` of bank 2 (189)      north  M5     x 202.524 to 228.492  under bank 2's pins
-   ``bank_wr_*`` of bank 3 (189)      north  M5     x 262.236 to 288.204  under bank 3's pins
+   ``bank_wr_*`` of bank 0 (189)      north  M5     x 11.532 to 35.820    under bank 0's pins
+   ``bank_wr_*`` of bank 1 (189)      north  M5     x 67.740 to 92.028    under bank 1's pins
+   ``bank_wr_*`` of bank 2 (189)      north  M5     x 199.980 to 224.268  under bank 2's pins
+   ``bank_wr_*`` of bank 3 (189)      north  M5     x 256.236 to 280.524  under bank 3's pins
    redirect, control and status (55)  north  M5     x 132.636 to 159.324  under the center column
    ``dec_*`` (361)                    south  M5     x 101.148 to 190.860  under the top's decode ports
    ``scan_in``, ``scan_out`` (16)     east   M4     y 1.788 to 22.524
@@ -257,23 +271,23 @@ The 2.2 um beside each macro holds its pins and the write logic. Where the
 core cuts an outer set, ``flow/macros_ild_queue.tcl`` moves the set inward as
 a whole until it fits, so it ends flush with the core, under the moved bus.
 
-.. table:: Macro sets in run Q27 (queue coordinates, add 39.216 um for the top)
+.. table:: Macro sets in run Q31 (queue coordinates, add 28.944 um for the top)
 
    =================  ===========  ===================  ===========  ==============
    Set                Bank         x                    Orientation  Moved
    =================  ===========  ===================  ===========  ==============
-   ``u_set_t0_even``  ``u_bank0``  1.328 to 32.248      MY           none
-   ``u_set_t0_odd``   ``u_bank1``  61.040 to 91.960     MY           none
-   ``u_set_t1_even``  ``u_bank2``  200.048 to 230.968   R0           none
-   ``u_set_t1_odd``   ``u_bank3``  259.760 to 290.680   R0           none
+   ``u_set_t0_even``  ``u_bank0``  8.216 to 39.136      MY           none
+   ``u_set_t0_odd``   ``u_bank1``  64.424 to 95.344     MY           none
+   ``u_set_t1_even``  ``u_bank2``  196.664 to 227.584   R0           none
+   ``u_set_t1_odd``   ``u_bank3``  252.920 to 283.840   R0           none
    =================  ===========  ===================  ===========  ==============
 
 Every macro stands at y 1.104 um in the queue.
 
-A thread's two sets lie on either side of the gap between its banks, 28.8 um
-apart, and the region between the threads' sets is 108 um wide (125 um in
-release 1.1, where the outer sets had to move 17 um inward). On the release
-1.2 outline no set is moved. The read side, which aligns the window from both sets, lies toward the strip's
+A thread's two sets lie on either side of the gap between its banks, 25.3 um
+apart, and the region between the threads' sets is 101.3 um wide (108 um in
+release 1.2, and 125 um in release 1.1, where the outer sets had to move
+17 um inward). On the outlines of release 1.2 and 1.3 no set is moved. The read side, which aligns the window from both sets, lies toward the strip's
 center, as does the decode output. All pins of the macro are on one edge (M4),
 so ``flow/macros_ild_queue.tcl`` turns them toward the center: ``MY`` for
 thread 0 and ``R0`` for thread 1.
@@ -306,13 +320,14 @@ M6 give 273.
 West of the center the middle channel carries 319 wires (224 from banks 0 and
 1 and 95 for redirect and APB) on 466 usable tracks (68%). East of the center
 it carries the 224 of banks 2 and 3. These are the planned counts. On the
-routed top of run T27 the busiest cut of the middle channel, at the east edge
-of the center column, uses 314 of its 564 tracks free of power (56%), and the
-north strip over the mate gap of thread 0 uses 269 of 452 (60%). Every write
-bus crosses the middle channel on 189 tracks straight down, mostly on M5, and
-the outer banks' buses no longer take the horizontal layers as they did in
-release 1.1 (``make bus-tracks`` on the release 1.2 build). The bus table
-gives every bus's figures on the same layouts.
+routed top of run T31 the busiest cut of the middle channel, at the east edge
+of the center column, uses 357 of its 564 tracks free of power (63%, against
+314 in run T27 of release 1.2), and the north strip over the mate gap of
+thread 1 uses 258 of 452 (57%). Every write bus crosses the middle channel
+straight down, 75% to 85% of its wire on M5, and the outer banks' buses no
+longer take the horizontal layers as they did in release 1.1 (``make
+bus-tracks`` in run V7). The bus table gives every bus's figures on the same
+layouts.
 
 Power grid
 ----------
@@ -337,16 +352,17 @@ The queue's straps stand at half the bank's pitch. The register files' clock
 buffers sit at the ends of short rows beside the macros, and with the M5 straps
 5.4 um apart one of them, about 3 um of rail from the nearest strap, dropped
 0.828% on VSS (run Q7). The M6 straps are about half as wide, so they take
-little more of M6. At its sign-off the bank of run B21 drops 0.273% (VDD)
-and 0.281% (VSS), against the partitions' 0.8%. The queue of run Q27 drops 0.54% and 0.51% in
-the ir item of its full sign-off.
+little more of M6. At its sign-off the bank of run B24 drops 0.236% (VDD)
+and 0.252% (VSS), against the partitions' 0.8%. The queue of run Q31 drops
+0.540% and 0.536% in the ir item of its full sign-off (run V7).
 
-Each net of the top has 34 M9 straps in run T27 (39 on the wider die of
-release 1.1), which run the height of the die and are its supply pins. A
-partition's M6 pins meet the top's M7 straps in via arrays. The landings were
-counted on the release 1.1 top only (162 in ``u_bank0``, ``u_bank2`` and
-``u_bank3``, 144 in ``u_bank1`` and 216 in the queue, run T15), and the
-smaller banks of release 1.2 have fewer.
+The top of run T31 has 32 M9 straps of ``VDD`` and 33 of ``VSS`` (34 of each
+in release 1.2 and 39 on the wider die of release 1.1), which run the height
+of the die and are its supply pins. A partition's M6 pins meet the top's M7
+straps in via arrays. The landings were counted on the release 1.1 top only
+(162 in ``u_bank0``, ``u_bank2`` and ``u_bank3``, 144 in ``u_bank1`` and 216
+in the queue, run T15), and the smaller banks of release 1.2 and 1.3 have
+fewer.
 
 The partitions route signals and supplies on M1 to M6. The top's signals stay
 on M7 and below, and M8 and M9 carry power only. The cuts from M6 to M7 are
@@ -354,20 +370,23 @@ spaced at 0.34 by 0.08 um and those from M8 to M9 at 0.114 um, because the
 tool's default spacing breaks the kit's rules on V6 and V8.
 
 The top's sign-off draws each partition's whole current at the middle of its
-instance and reads 25.0% (VDD) and 16.5% (VSS) at the queue in run V6 (26.2%
-and 21.0% in run V4), which stays open as a limitation of the sign-off
-command. With each partition's current spread evenly over its landings and
-the register files at the specification's 1.2 mW, ``make ir-top`` reads
+instance and reads 23.4% (VDD) and 14.0% (VSS) at the queue in run T31
+(25.0% and 16.5% in run V6), which stays open as a limitation of the sign-off
+command. ``make ir-top``, which spreads each partition's current evenly over
+its landings and takes the register files at the specification's 1.2 mW, was
+not run on the release 1.3 layouts. On the release 1.2 layouts it read
 0.471% on VDD and 0.568% on VSS against the top's 1.2%, and 1.010% and
 1.080% with the queue's own drop, against 2% (run V6; 0.712%, 0.852%,
-1.252% and 1.364% in run V4). The worst point on both rails is a port buffer
-of the middle channel (``output949`` at x 166.08 um, y 26.19 um). At the
+1.252% and 1.364% in run V4), with the worst point on both rails at a port
+buffer of the middle channel. The release 1.3 die has one strap fewer of
+``VSS`` and two fewer of ``VDD``, and its partitions draw less current. At the
 sign-off's register file power the same check read 1.634% on VDD on the
 layout of run T4 (record Top IR, run 1), with the worst landings along the
 queue's VDD pin strap.
 Every drop figure that includes the register files is an estimate, because
 the register file has an abstract model with a typical view only. No change
-to the grid has been tried, and release 1.2 kept the grid of release 1.1.
+to the grid has been tried, and releases 1.2 and 1.3 keep the grid of
+release 1.1 at its pitch on the smaller dies.
 
 Scan
 ----
@@ -395,16 +414,19 @@ level's report folder. The placement's repair builds the buffer tree of
    ==================  ==================  ======  ============  ==============
    Level               Domain              Chains  Flops         Longest chain
    ==================  ==================  ======  ============  ==============
-   ``ild_lane_bank``   ``clk``             20      5,269         264
+   ``ild_lane_bank``   ``clk``             20      5,270         264
    ``ild_queue``       ``clk``             8       1,801         226
    ``ild_top``         ``clk``             11      3,854         351
    ``ild_top``         ``pclk``            1       52            52
    ==================  ==================  ======  ============  ==============
 
-The chains are those of runs B21, Q27 and T27. The lane bank's chains are
-shorter than in release 1.1 (377 flops), because the bank lost 2,255 flops
-with the mark table and the smaller stores, and it keeps its 20 chains and
-their ports. Every chain holds at most 400 flops, and each domain's chains differ by one
+The chains are those of runs B24, Q31 and T31. The lane bank's chains are
+shorter than in release 1.1 (377 flops), because the bank of release 1.2 lost
+2,255 flops with the mark table and the smaller stores, and it keeps its 20
+chains and their ports. The clock gating of release 1.3 added one flop to the
+bank (the S2 pass prediction), so ten of its chains now hold 264 flops. Every
+clock gate opens while ``test_mode`` is high, so each chain shifts with every
+gate open. Every chain holds at most 400 flops, and each domain's chains differ by one
 flop at most. The chain counts come from the RTL's parameter package
 (``BANK_SCAN_CHAINS``, ``QUEUE_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS``), which
 the pin scripts and the floorplan check read too.
@@ -465,39 +487,34 @@ Release 1.2 gives it 720 ps, which leaves the top 120 ps, because the top
 rebuilt on the shorter clock trees delivered ``redirect_valid`` 6 ps late
 against 710 ps (budget document, section Queue budgets of release 1.2).
 The deepest paths of the top, from the carry decoder's registered body to a
-resolver's carry value (28 cells), meet by 48 ps. At 370 um the strip is still
+resolver's carry value (28 cells), meet by 48 ps. At 350 um the strip is still
 wider than the 261 um of the architecture's first floorplan, because the banks
-grew, although release 1.2 took back 52 um of it.
+grew, although releases 1.2 and 1.3 took back 72 um of it.
 
-The lane bank of run B21 places at 61.8% and misses by 2.4 ps (TNS
--0.002 ns), from ``u_tail.show_seq[3]`` to ``map_seq[3]``, within the 55 ps.
-The queue of run Q27 places at 55.9% with its worst path 29.9 ps inside the
-clock (``redirect_valid[0]`` to ``u_out.b0_q[239]``). The top of run T27
-places 25,172 cells of its own, taps included, which with the partitions fill
-83.0% of its core, and its worst path meets by 32.6 ps (``redirect_valid[0]``
-to the same pin of the queue).
+The lane bank of run B24 places at 62.6% and meets by 31.2 ps, from
+``ent_seq[0]`` to ``u_tail.show_map[42]``. The queue of run Q31 places at
+56.0% with its worst path 30.6 ps inside the clock (``redirect_valid[0]`` to
+``u_out.b0_q[38]``). The top of run T31 places 24,014 cells of its own, taps
+included, and its worst path meets by 26.0 ps (``redirect_valid[1]`` to the
+same pin of the queue).
 
 .. table:: Routed layouts (setup at SS and hold at FF)
 
-   ==================  =====  ===================  ==========  =========  ========  =====
-   Level               Run    Utilization          Setup (ps)  Hold (ps)  Overflow  DRC
-   ==================  =====  ===================  ==========  =========  ========  =====
-   ``ild_lane_bank``   B21    64%                  +21.4       +9.0       0         0
-   ``ild_queue``       Q27    58%                  +21.6       +11.5      0         0
-   ``ild_top``         T27    83% (partitions      +30.8       +10.3      75        0
+   ==================  =====  ===================  ==========  =========  =====
+   Level               Run    Utilization          Setup (ps)  Hold (ps)  DRC
+   ==================  =====  ===================  ==========  =========  =====
+   ``ild_lane_bank``   B24    66%                  +18.6       +9.0       0
+   ``ild_queue``       Q31    58%                  +18.6       +11.0      0
+   ``ild_top``         T31    84% (partitions      +51.7       +11.4      0
                               included)
-   ==================  =====  ===================  ==========  =========  ========  =====
+   ==================  =====  ===================  ==========  =========  =====
 
-The lane bank's slack is that of its full sign-off in the release build. The
-queue's and the top's are those of the sign-off's slack items in run C5, whose
-layouts runs Q27 and T27 are. Utilization is the router's final report.
-The timing of the queue and of the top is an estimate, because the register
-file has an abstract model with a typical view only. Overflow is counted in
-tracks over the global router's reserve, and no edge of any level is over its
-tracks. In run T27 the global router ends 75 tracks over the reserve (36 in
-run V4), and after the top's repair on the global routes the incremental
-routes leave 123, none of them over the tracks. Detailed routing ends with no
-violation on every level.
+Slack and utilization are those of each level's full sign-off in run V7 (the
+top's on the partitions' views). The timing of the queue and of the top is an
+estimate, because the register file has an abstract model with a typical view
+only. Detailed routing ends with no violation on every level. The global
+routers' overflow was not read again for release 1.3 (run T27 of release 1.2
+ended 75 tracks over the reserve, none of them over the tracks).
 
 The top's clock tree is balanced on placement estimates, and its long trunks
 route slower on some branches than on others. The top's flow therefore
@@ -505,17 +522,19 @@ balances the tree again on the global routes, reads the constraints again
 there, so that the port budgets count from the mean arrival on those routes,
 and repairs timing before detailed routing. After detailed routing,
 ``flow/eco_ild_top.tcl`` puts a hold buffer before each endpoint under the
-12 ps hold margin whose setup slack is 60 ps or more (11 buffers in run T27).
+12 ps hold margin whose setup slack is 60 ps or more (18 buffers in run T31).
 From the global route on, the top is repaired on views that stand at the
 partitions' port budgets (port budgets document, section How the top keeps
 the budgets). Before the repair on the global routes, the flow trims the
 banks' clock pins once more against the top's mean arrival there, with one
-SLVT buffer on each bank that stands more than 10 ps early at SS, and in run
-T27 all four banks got one (record Clock trims after the global route
-balance). The routed top of run T27 holds 2,808 hold buffers, 2,054 of them on
-the paths from the fetch inputs (``make hold-causes``), against 5,846 and
-4,639 in run V4. The SLVT clock trees of release 1.2 and the queue's new
-budgets took most of them away.
+SLVT buffer on each bank that stands more than 10 ps early at SS (record
+Clock trims after the global route balance). The routed top of run T31 holds
+4,441 hold buffers, 2,628 of them on the paths from the fetch inputs (``make
+hold-causes``), against 2,808 and 2,054 in run T27 of release 1.2 and 5,846
+and 4,639 in run V4. Review row G2 asks for at most 2,054 on the fetch
+inputs, so release 1.3 misses that check by 574 buffers. The top's mean clock
+arrival at SS is within 1.1 ps of release 1.2's (section Clocks of the
+integration notes), and the cause of the extra buffers was not traced.
 
 Running the flow
 ----------------
