@@ -6,30 +6,29 @@ banks and the queue hardened inside it. You place one instance in each core,
 with fetch on its north edge and decode on its south edge. The outline is
 fixed at RTL freeze.
 
-Release 1.2 recovers area. The lane bank keeps each lane's end code in place
-of its mark table, and its rewrite store has 7 entries, its proven bound,
-beside the tail store's 8, so it synthesizes to 24,397 cells instead of
-30,936. The banks are
-therefore 83.70 um square, and the macro is smaller than in release 1.1. All
-clock trees are built of SLVT buffers. Only the lane bank's RTL changed, and
-a release 1.1 lane bank run beside every bank of the top gave the same
-outputs in every cycle of the testbench's twelve tests at seeds 1 to 3. The
-macro's ports, modes and behaviour are therefore those of release 1.1, while
-its outline, pin places, power straps and clock arrivals are new. The same
-comparison now takes release 1.2 as its reference, for the lane bank, the queue
-and the top (``make bank-shadow``, ``make queue-shadow``, ``make top-shadow``).
+Release 1.3 recovers power. Every register group of 16 flops or more that
+holds its value is clocked through a clock gate at its load enable, and the
+hold multiplexers in front of those groups are gone. The lane bank therefore
+synthesizes to 19,976 cells instead of 24,397, the banks are 78.57 um square,
+and the macro is 9.3% smaller than in release 1.2. The macro's ports, modes
+and behaviour at every port and in every cycle are those of release 1.2. Each
+lane bank, the queue and the top were run beside their release 1.2 modules on
+the testbench's tests, the redirect, reset-alone and back-pressure runs
+among them, and gave the same outputs in every cycle (``make bank-shadow``,
+``make queue-shadow``, ``make top-shadow``). Its outline, pin places, power
+straps, clock arrivals, power and hold buffers are new.
 
 Each figure below names the run that made it, by its name in the table of
-runs (B21 for the lane bank, Q27 for the queue, T27 for the top). The release
-build V6 rebuilt those three layouts byte for byte, so their figures are the
-release's. The queue and the top are those of run C5 of the record Clock trims
-after the global route balance. Where a figure of release 1.1 is kept for
-comparison, it is named as run V4's. The lane bank and the queue pass their full
-sign-offs in run V6, and the top passes every item of its sign-off but the
-static drop, which the project's own check ``make ir-top`` judges (see Known
-limitations). Figures that include the
-register files are estimates, because the register file has an abstract
-model with a typical view only.
+runs (B24 for the lane bank, Q31 for the queue, T31 for the top). The release
+build V7 rebuilds those three layouts byte for byte, so their figures are the
+release's. Where a figure of release 1.2 or 1.1 is kept for comparison, it is
+named as run V6's or V4's. The lane bank and the queue pass their full
+sign-offs on these layouts. The top's full sign-off on them passes every item
+but three: the static drop, which the project's own check ``make ir-top``
+judges, and the RTL and levels items (see Known limitations for all
+three). Figures that include the register files are
+estimates, because the register file has an abstract model with a typical
+view only.
 
 Outline
 -------
@@ -40,7 +39,7 @@ Outline
    * - Item
      - Value
    * - Outline
-     - 370.44 x 128.25 um (47,509 um2), lower left corner at 0, 0
+     - 349.92 x 123.12 um (43,082 um2), lower left corner at 0, 0
    * - Orientation
      - R0 as delivered. Every pin place below is given in R0
    * - Layers used inside the outline
@@ -49,16 +48,17 @@ Outline
      - M5 on the north and south edges (0.024 x 0.192 um), M4 on the west
        and east edges (0.192 x 0.024 um), centres on the 0.048 um track grid
    * - Supply pins
-     - ``VDD`` and ``VSS``, 34 vertical M9 straps each
+     - ``VDD`` and ``VSS``, 32 and 33 vertical M9 straps
 
 The macro uses every layer up to M9 inside its outline, so route none of
-your wiring across it. Release 1.1 was 422.28 x 141.21 um (run V4). The die
-shrank with the lane bank, and the queue kept its width, so the empty regions
-beside the queue stay.
+your wiring across it. Release 1.2 was 370.44 x 128.25 um (run V6) and
+release 1.1 422.28 x 141.21 um (run V4). The die shrank with the lane bank,
+and the queue kept its width, so the regions beside the queue, filled by the
+top's own rows, are narrower.
 
 The partitions are placed as in the specification, section Outline at RTL
 freeze. Cells are the standard cells of each routed layout without fill,
-decap and tap cells (``make cell-breakdown`` on run V6).
+decap and tap cells (the sign-off's ``placed_cells`` in run V7).
 
 .. list-table::
    :header-rows: 1
@@ -71,78 +71,78 @@ decap and tap cells (``make cell-breakdown`` on run V6).
    * - ``u_bank0``
      - 1.104, 35.370
      - R0
-     - 83.70 x 83.70
-     - 27,913
+     - 78.57 x 78.57
+     - 24,139
    * - ``u_bank1``
-     - 86.916, 35.370
+     - 81.774, 35.370
      - MY
-     - 83.70 x 83.70
-     - 27,913
+     - 78.57 x 78.57
+     - 24,139
    * - ``u_bank2``
-     - 199.824, 35.370
+     - 189.552, 35.370
      - R0
-     - 83.70 x 83.70
-     - 27,913
+     - 78.57 x 78.57
+     - 24,139
    * - ``u_bank3``
-     - 285.636, 35.370
+     - 270.270, 35.370
      - MY
-     - 83.70 x 83.70
-     - 27,913
+     - 78.57 x 78.57
+     - 24,139
    * - ``u_queue``
-     - 39.216, 1.104
+     - 28.944, 1.104
      - R0
      - 292.008 x 24.30
-     - 12,371 and 16 register files
+     - 12,583 and 16 register files
    * - Top's own cells
      - center column (29.208 um wide), north strip and channels
      -
      -
-     - 25,541
+     - 26,303
 
-At placement the lane bank fills 61.8% of its core and the queue 55.9%,
+At placement the lane bank fills 62.6% of its core and the queue 56.0%,
 register files included (``make check-routed-placed``).
 
 Pins
 ----
 
-The pin places come from the routed layout of run T27. Every pin keeps its
+The pin places come from the routed layout of run T31. Every pin keeps its
 layer, edge and order from release 1.1, but its coordinate moved with the
 outline. Coordinates are pin centres in microns. Within a group
 the pins follow the order given, and a bus runs from its lowest bit up unless
 the table says otherwise.
 
-.. list-table:: North edge (M5, y = 128.154)
+.. list-table:: North edge (M5, y = 123.024)
    :header-rows: 1
 
    * - Ports
      - x
      - Order, west to east
    * - ``scan_in[19:0]``, ``scan_out[19:0]`` (bank 0)
-     - 2.844 to 8.652
+     - 2.796 to 8.220
      - ``scan_in`` from bit 0, then ``scan_out`` from bit 0
    * - ``fetch_valid[0]``, ``fetch_data[127:0]``
-     - 8.844, then 11.724 to 49.068
+     - 8.412, then 11.148 to 46.140
      - valid, then data from bit 0, byte by byte
    * - ``fetch_data[255:128]``, ``fetch_valid[1]``
-     - 122.652 to 159.996, then 162.876
+     - 115.308 to 150.300, then 153.036
      - data from bit 255 down to 128, then valid
    * - ``scan_out[39:20]``, ``scan_in[39:20]`` (bank 1)
-     - 163.068 to 168.876
+     - 153.228 to 158.652
      - ``scan_out`` from bit 39 down, then ``scan_in`` from bit 39 down
    * - ``fetch_ready[0]``, ``rst_n``, ``clk``, ``fetch_ready[1]``
-     - 175.020, 181.788, 188.604, 195.372
+     - 164.748, 171.516, 178.332, 185.100
      - as listed
    * - ``scan_in[59:40]``, ``scan_out[59:40]`` (bank 2)
-     - 201.564 to 207.372
+     - 191.244 to 196.668
      - as bank 0
    * - ``fetch_valid[2]``, ``fetch_data[383:256]``
-     - 207.564, then 210.444 to 247.788
+     - 196.860, then 199.596 to 234.588
      - as slot 0
    * - ``fetch_data[511:384]``, ``fetch_valid[3]``
-     - 321.372 to 358.716, then 361.596
+     - 303.804 to 338.796, then 341.532
      - as slot 1
    * - ``scan_out[79:60]``, ``scan_in[79:60]`` (bank 3)
-     - 361.788 to 367.596
+     - 341.724 to 347.148
      - as bank 1
 
 Each fetch slot lies right above the bank that takes it. The odd banks are
@@ -155,7 +155,7 @@ mirrored, so their slots and scan pins run in the opposite direction.
      - x
      - Order, west to east
    * - Decode window and ``dec_ready``
-     - 140.364 to 230.076
+     - 130.092 to 219.804
      - ``dec_valid``, ``dec_tid``, ``dec_count[5:0]``, then for each byte
        ``k`` from 0 to 31 ``dec_data[8k+7:8k]``, ``dec_parity[k]``,
        ``dec_start[k]`` and ``dec_end[k]``, then ``dec_ready``
@@ -175,7 +175,7 @@ mirrored, so their slots and scan pins run in the opposite direction.
        ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
        ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
 
-.. list-table:: East edge (M4, x = 370.344)
+.. list-table:: East edge (M4, x = 349.824)
    :header-rows: 1
 
    * - Ports
@@ -196,7 +196,7 @@ The supply pins are the top's M9 straps, which run the height of the macro.
 Your grid must connect to every strap of both nets, because the drop figures
 below take each of the straps of a net as a supply source.
 
-.. list-table:: Top grid in run T27 (microns)
+.. list-table:: Top grid in run T31 (microns)
    :header-rows: 1
 
    * - Layer
@@ -208,14 +208,15 @@ below take each of the straps of a net as a supply source.
      - vertical
      - 0.8
      - 10.8
-     - ``VDD`` at x = 4.38 + 10.8k, ``VSS`` at x = 3.08 + 10.8k
-       (k = 0 to 33), from y = 1.071 to 127.179
+     - ``VDD`` at x = 4.38 + 10.8k (k = 0 to 31), ``VSS`` at
+       x = 3.08 + 10.8k (k = 0 to 32), from y = 1.071 to 122.049
    * - M8
      - horizontal
      - 0.8
      - 10.8
-     - ``VDD`` at y = 4.38 + 10.8k (k = 0 to 11), from x = 3.416 to
-       361.180, ``VSS`` at y = 3.08 + 10.8k, from x = 2.680 to 359.880
+     - ``VDD`` at y = 4.38 + 10.8k (k = 0 to 10), from x = 3.416 to
+       339.580, ``VSS`` at y = 3.08 + 10.8k (k = 0 to 11), from x = 2.680 to
+       348.840
    * - M7
      - vertical
      - 0.288
@@ -239,41 +240,47 @@ pins. The table gives the drop of each level in percent of 0.7 V.
      - Run
    * - Lane bank, from its own supply pins
      - 0.8%
-     - 0.273%
-     - 0.281%
-     - V6, sign-off
+     - 0.236%
+     - 0.252%
+     - V7, sign-off
    * - Queue, from its own supply pins
      - 0.8%
      - 0.540%
-     - 0.512%
-     - V6, sign-off
+     - 0.536%
+     - V7, sign-off
    * - Top grid, from the M9 pins to the partition pins
      - 1.2%
      - 0.471%
      - 0.568%
-     - V6, ``make ir-top``
+     - V6, ``make ir-top``, not run on release 1.3
 
 The shares use the whole 2%, so the specification leaves nothing inside it
-for your grid, and your grid's drop to the M9 pins adds to the macro's. The
-top's grid of release 1.2 has 34 straps of each net in place of 39 and feeds
-smaller banks. It drops 0.471% on ``VDD`` and 0.568% on ``VSS``, and the
-worst path through the top and the queue comes to 1.010% and 1.080%, which
-leaves your grid at most 0.990% on ``VDD`` (6.9 mV) and 0.920% on ``VSS``
-(6.4 mV). Those figures take each register file at the specification's
-1.2 mW. In run V4 the top's grid dropped 0.712% and 0.852%. With the register files at their
+for your grid, and your grid's drop to the M9 pins adds to the macro's.
+``make ir-top`` was not run on the release 1.3 layouts, so the top grid's
+figure is that of release 1.2, whose grid had 34 straps of each net and fed
+larger banks. The release 1.3 grid has 32 straps of ``VDD`` and 33 of ``VSS``
+at the same pitch, and its partitions draw less power. In run V6 the top's
+grid dropped 0.471% on ``VDD`` and 0.568% on ``VSS``, and the worst path
+through the top and the queue came to 1.010% and 1.080%, which left your grid
+at most 0.990% on ``VDD`` (6.9 mV) and 0.920% on ``VSS`` (6.4 mV). Check the
+top's grid with ``make ir-top`` before you rely on that share. Those figures
+take each register file at the specification's 1.2 mW. In run V4 the top's
+grid dropped 0.712% and 0.852%. With the register files at their
 abstract Liberty's power (run 1 of the same check, on the layout of run T4),
 the top's grid alone dropped 1.634% on ``VDD``, and nothing was left. Note
 that the drops of two levels are added at their worst points, so their sum
 is an upper bound.
 
-The partitions' sign-offs of run V6 read their power at TT on the
-testbench's workload run. Each lane bank draws 13.38 mW, against 17.00 mW in
-run V4. The queue draws 106.7 mW, of which 99.7 mW are its 16 register files
-at their abstract Liberty's power, so it draws about 26.2 mW with the register
-files at 1.2 mW each. The top's sign-off counts the macro at 169.3 mW, its
-own cells 9.1 mW of it, and about 88.8 mW with the register files at 1.2 mW
-each (186.5 mW and about 106 mW in run V4). The queue's and the macro's
-figures are estimates.
+The sign-offs of run V7 read their power at TT on the testbench's workload
+run. Each lane bank draws 8.16 mW, against 13.38 mW in run V6. The queue
+draws 106.6 mW, of which 99.7 mW are its 16 register files at their abstract
+Liberty's power, so it draws about 26.2 mW with the register files at 1.2 mW
+each, as in release 1.2. The top's sign-off counts the macro at 145.6 mW, its
+own cells 6.3 mW of it, and about 65.1 mW with the register files at 1.2 mW
+each (169.3 mW and about 88.8 mW in run V6). Without the register files the
+macro's logic draws 45.9 mW, 34% less than the 69.6 mW of release 1.2, of
+which the four lane banks take 32.6 mW (53.5 mW in run V6). The queue's and
+the macro's figures are estimates.
 
 Clocks
 ------
@@ -291,30 +298,32 @@ Clocks
      - ``core_clk``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 282.1 ps (270.7 to 296.7)
-     - 175.1 ps (160.0 to 190.6)
+     - 283.2 ps (262.0 to 297.7)
+     - 173.1 ps (159.8 to 185.4)
    * - ``pclk``
      - ``apb_clk``
      - 10 ns
      - 10 ns
-     - 79.5 ps (78.3 to 80.3)
-     - 49.3 ps (48.0 to 50.7)
+     - 109.7 ps (102.4 to 112.5)
+     - 68.2 ps (65.4 to 69.7)
 
 The arrivals are the mean, least and greatest late arrival at the top's own
-registers in the clock report of run T27 (``make clocks-ild_top``). You
+registers in the clock report of run T31 (``make clocks-ild_top``). You
 balance your tree to the ``clk`` and ``pclk`` pins with these insertion
-delays. They are about 105 ps shorter at SS and 53 ps shorter at FF than in
-release 1.1 (run V4: 387.1 ps and 228.2 ps for ``clk``), because every tree
-of the three levels is now built of SLVT buffers, with the partitions' trunks
-on M5 and M6 and the top's on M5 to M7. The shorter latency was taken to cut
-the top's hold buffers (section Hold buffers).
+delays. For ``clk`` they are within 2 ps of release 1.2's (run V6: 282.1 ps
+at SS and 175.1 ps at FF), and about 104 ps shorter at SS and 55 ps shorter
+at FF than in release 1.1 (run V4: 387.1 ps and 228.2 ps), because every tree
+of the three levels is built of SLVT buffers, with the partitions' trunks on
+M5 and M6 and the top's on M5 to M7. ``pclk`` now arrives 30 ps later at SS
+and 19 ps later at FF than in run V6 (79.5 ps and 49.3 ps). The cause was not
+traced.
 
 The partitions' own trees hang from their ``clk`` pins. The table gives each
 partition's insertion delay on its routed view at the slew that the top
 delivers, and where its registers stand against the mean of the top's own
 registers.
 
-.. list-table:: Partitions' clocks in run T27, ``core_clk``
+.. list-table:: Partitions' clocks in run T31, ``core_clk``
    :header-rows: 1
 
    * - Partition
@@ -323,40 +332,47 @@ registers.
      - Registers against the top's mean, SS (ps)
      - Registers against the top's mean, FF (ps)
    * - ``u_bank0``
-     - 168.8 to 187.7
-     - 104.8 to 118.5
-     - +15.2
-     - +14.5
+     - 143.4 to 177.6
+     - 87.2 to 112.2
+     - -3.2
+     - +7.4
    * - ``u_bank1``
-     - 168.8 to 187.7
-     - 104.7 to 118.5
-     - +7.3
-     - +5.0
+     - 143.3 to 177.6
+     - 87.1 to 112.2
+     - +11.4
+     - +8.4
    * - ``u_bank2``
-     - 168.8 to 187.7
-     - 104.7 to 118.5
-     - +6.8
-     - +4.7
+     - 143.3 to 177.5
+     - 87.1 to 112.2
+     - +13.3
+     - +1.7
    * - ``u_bank3``
-     - 168.7 to 187.6
-     - 104.7 to 118.4
-     - +14.7
-     - +13.6
+     - 143.2 to 177.5
+     - 87.1 to 112.1
+     - +14.6
+     - +10.4
    * - ``u_queue``
-     - 112.8 to 138.4
-     - 64.7 to 88.1
-     - -7.2
-     - -9.1
+     - 100.7 to 126.0
+     - 59.4 to 83.2
+     - -7.0
+     - -0.5
+
+The partitions' own insertion delays are shorter than in release 1.2, although
+most of their registers now sit behind a clock gate. Their sign-offs read the
+lane bank's at 169.4 ps at SS and 105.1 ps at FF (181.2 ps and 113.5 ps in run
+V6) and the queue's at 123.3 ps and 77.5 ps (129.7 ps and 78.3 ps).
 
 The top's tree is balanced to the partitions' pins with trim buffers at their
 ``clk`` pins. At the clock tree stage a partition more than 15 ps before the
-top's mean at SS gets up to four RVT ``BUFx2``, which in run T27 trimmed the
-queue alone. The balance on the global routes then moves the partitions again, and
+top's mean at SS gets up to four RVT ``BUFx2``. The balance on the global
+routes then moves the partitions again, and
 the banks' registered outputs into the queue's write pins lost their hold
 margin at FF. The route stage therefore trims each bank that stands more than
 10 ps before the top's mean at SS on the global routes with one SLVT
-``BUFx2``, which adds about 26 ps at SS and 14 ps at FF. All four banks got
-one in run T27. The route stage leaves the queue as it is, because one more
+``BUFx2``, which adds about 26 ps at SS and 14 ps at FF. In run T31 every
+partition stands within 20 ps of the top's mean at SS and FF, and without its
+trims each bank would stand 24.7 to 54.4 ps and the queue 41.7 ps before the
+mean at SS. The route stage leaves the queue as it is, because one more
 buffer moves it further than the banks' write paths can follow at FF. If you
 rebuild the top, check its budgets with ``make budget-table`` (record Clock
 trims after the global route balance).
@@ -365,6 +381,43 @@ The two clocks are asynchronous. Every crossing between them inside the macro
 goes through a synchronizer or is data held under a synchronized handshake,
 so you need no timing relation between them. Setup uncertainty is 30 ps and
 hold uncertainty 8 ps on both.
+
+Clock gates
+~~~~~~~~~~~
+
+Inside the macro most registers are clocked through clock gates. Each gate is
+one ``ICGx1_ASAP7_75t_SL`` cell in the wrapper ``ild_clock_gate``, of the
+trees' threshold voltage, which layout may size up and copies at placement so
+that each copy sits near its registers. The RTL holds 43 gates in each lane
+bank, one in the queue and 32 at the top (specification, section Clock
+gating). No register sits behind two gates, and every gate hangs on the
+ungated tree of ``clk`` or ``pclk``, so the macro's clock pins and their
+insertion delays are all you balance to. The gated subtrees are balanced with
+the ungated registers of their level, and the arrivals above include them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - What the gates do
+     - What you must provide
+   * - Mode ``func``
+     - Each gate opens in the cycles in which its registers load, and its
+       enable includes its domain's reset
+     - Keep ``test_mode`` low, and keep the clocks running while a reset is
+       asserted, as before
+   * - Mode ``shift``
+     - Every gate is held open by ``test_mode``, so every chain shifts with
+       every flop clocked
+     - Hold ``test_mode`` high for the whole shift and capture sequence
+   * - Register files
+     - The 32 clock pins of the queue's register files stay on ungated
+       branches, through buffers and inverters alone
+     - Nothing. ``make check-routed`` traces them (32 of 32 pins at both
+       levels in run V7)
+
+The gates change no cycle at the macro's ports, so your timing model of the
+macro and your testbench stay those of release 1.2.
 
 Resets
 ------
@@ -465,18 +518,19 @@ every port.
 ``rst_n`` and ``presetn`` have no clock budget. Their paths are bounded to
 1 ns inside the macro. ``scan_en`` and ``test_mode`` are static.
 
-Flat timing of the routed top with both partitions (run V6, ``make
-flat-timing``) meets setup by 21.3 ps at SS, inside the lane banks, and hold
-by 10.3 ps at FF, on a scan shift path inside the banks, in mode ``func``,
-and by 179.1 ps and 10.3 ps in mode ``shift``, with the top's pins counted
+Flat timing of the routed top with both partitions (run V7, ``make
+flat-timing``) meets setup by 14.7 ps at SS, inside the lane banks, and hold
+by 9.4 ps at FF, on a scan shift path inside the banks, in mode ``func``,
+and by 175.0 ps and 9.4 ps in mode ``shift``, with the top's pins counted
 from the top's own reference. No path has negative slack. At the macro's
-pins the least setup slack at SS is 40.6 ps, at ``redirect_valid[0]``, and
-the least hold slack at FF is 13.4 ps, at the fetch inputs. The top's
-sign-off on the partitions' views meets setup by 30.8 ps and hold by 10.3 ps
-(15.7 ps and 11.2 ps in run V4).
+pins the least setup slack at SS is 53.5 ps, at ``redirect_valid[0]``, and
+the least hold slack at FF is 16.1 ps, at the fetch inputs. The top's
+sign-off on the partitions' views meets setup by 51.7 ps and hold by 11.4 ps
+(30.8 ps and 10.3 ps in run V6).
 
 The budgets at the partitions' pins are derived in the port budgets document,
-sections Lane bank and Queue. Release 1.2 changed only the queue's:
+sections Lane bank and Queue. Release 1.3 changed none of them. Release 1.2
+changed only the queue's:
 
 .. list-table:: Queue budgets changed in release 1.2 (ps)
    :header-rows: 1
@@ -524,20 +578,22 @@ through its hold repair (record Queue hold budgets from flat timing). The
 the top of release 1.2, which delivered ``redirect_valid`` 5.9 ps late and
 took the window 3.2 ps and ``scan_out`` 0.8 ps early against the former
 budgets. A trim at the queue's clock pin could not close them, as the section
-Clocks explains. In run V6 ``make budget-table`` finds no budget kinder than
-flat timing, and the least margin is 11.1 ps, on the hold of the lane banks'
-registered outputs.
+Clocks explains. In run V7 ``make budget-table`` finds no budget kinder than
+flat timing, and the least margin is 0.2 ps, on the hold of the lane banks'
+registered outputs into the queue (11.1 ps in run V6). The port budgets
+document, section Registered outputs into the queue, gives the cause. If you
+rebuild the top, run ``make budget-table`` before anything else.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-The top of run T27 holds 2,808 hold buffers, against 5,846 in run V4. Most of
-them still sit on the fetch inputs. A fetch input's hold budget counts from
-the register nearest the mean arrival at the top's registers, and the 5%
-early and late derates count on the whole clock latency at both ends of the
-path, so the shorter trees removed part of that padding. The table gives
-the cause of each buffer, traced from the endpoint that it pads (``make
-hold-causes`` on run V6).
+The top of run T31 holds 4,441 hold buffers, against 2,808 in run V6 and
+5,846 in run V4. Most of them sit on the fetch inputs. A fetch input's hold
+budget counts from the register nearest the mean arrival at the top's
+registers, and the 5% early and late derates count on the whole clock latency
+at both ends of the path. The table gives the cause of each buffer, traced
+from the endpoint that it pads (``make hold-causes`` on run V7), beside the
+figures of run V6.
 
 .. list-table::
    :header-rows: 1
@@ -545,30 +601,43 @@ hold-causes`` on run V6).
    * - Cause
      - Buffers
      - Endpoints
+     - Buffers, run V6
    * - Fetch inputs to top registers
+     - 2,628
+     - 1,068
      - 2,054
-     - 1,005
    * - ``redirect`` and ``scan_in`` inputs
+     - 13
+     - 13
      - 8
-     - 7
    * - Partition pins to top registers
+     - 741
+     - 568
      - 404
-     - 326
    * - Partition pins to top outputs
+     - 5
+     - 5
      - 38
-     - 28
    * - Top registers to partition pins
-     - 2
+     - 16
+     - 16
      - 2
    * - Top registers to top registers
+     - 1,038
+     - 706
      - 302
-     - 251
    * - All
-     - 2,808
+     - 4,441
      -
+     - 2,808
 
-Each lane bank holds 956 hold buffers and the queue 1,157, against 1,890 and
-2,832 in run V4 (``make cell-breakdown``).
+Review row G2 asks for at most 2,054 buffers on the fetch inputs, so this
+release misses it by 574. The top's mean clock arrival stands within 2 ps of
+release 1.2's at both corners, and the cause of the extra buffers was not
+traced. The buffers cost area and leakage only, and every path they pad meets
+setup. Each lane bank holds 1,862 hold buffers and the queue 1,084, against
+956 and 1,157 in run V6 and 1,890 and 2,832 in run V4, counted by instance
+name in the routed layouts.
 
 Scan
 ----
@@ -584,12 +653,12 @@ The macro has 100 scan chains, each within one level and one clock domain.
      - Flops a chain
      - ``scan_out`` against ``scan_in``
    * - Bank ``b``
-     - ``[20b+8:20b]``
+     - ``[20b+9:20b]``
      - ``clk``
      - 264
      - direct
    * - Bank ``b``
-     - ``[20b+19:20b+9]``
+     - ``[20b+19:20b+10]``
      - ``clk``
      - 263
      - inverted
@@ -622,8 +691,9 @@ The macro has 100 scan chains, each within one level and one clock domain.
 For shift, run ``clk`` and ``pclk`` at 100 MHz with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` opens every clock gate. Hold both low in
 mode ``func``. A full load takes 351 shift cycles, set by the top's own
-chains now that the lane bank holds 5,269 flops instead of 7,524. The
-constraints cover only the ``func`` and ``shift`` modes.
+chains, since the lane bank holds 5,270 flops (7,524 in release 1.1). The
+bank's one new flop of release 1.3 moved one chain of each bank from 263 to
+264 flops. The constraints cover only the ``func`` and ``shift`` modes.
 
 The chains are stitched after placement by location. Each flop feeds the next
 one's scan input from its inverted output, so the data inverts at every flop,
@@ -631,19 +701,20 @@ and a chain of odd length inverts from ``scan_in`` to ``scan_out``. Repair
 inverters on the bank and queue chains come in pairs. The four flops of the
 two reset synchronizers stay off the chains. The order of each chain is
 written to ``scan_chains.txt`` in ``build/LEVEL/pnr/reports/asap7/LEVEL/base``,
-and ``make handoff`` copies it as ``LEVEL.scan_chains.txt``. The scan shift
-check measured each length and inversion as listed on every chain of the
-routed netlists of runs B21, Q27 and T27 in run V6 (``make
-scan-shift-routed``), and on the placed netlists (``make scan-shift``).
+and ``make handoff`` copies it as ``LEVEL.scan_chains.txt``. The lengths
+above are those of the chain reports of runs B24, Q31 and T31. The scan shift
+check (``make scan-shift-routed``) measured each length and inversion on
+every chain of the routed netlists of release 1.2 (run V6), and it was not
+run on the routed netlists of release 1.3.
 
 Hand-off views
 --------------
 
 ``make handoff`` copies the views of every level into ``build/handoff/LEVEL``
-and fails when one of them is missing. The release build V6 rebuilt the
-layouts of runs B21, Q27 and T27 byte for byte, and its ``make handoff``
-collected the GDS, LEF, Liberty, netlist, SPEF and scan chain files of each
-level and wrote the constraints of each mode.
+and fails when one of them is missing. It collects the GDS, LEF, Liberty,
+netlist, SPEF and scan chain files of each level and writes the constraints
+of each mode. The release build V7 rebuilds the layouts of runs B24, Q31 and
+T31 byte for byte and hands off their views.
 
 .. list-table::
    :header-rows: 1
@@ -746,22 +817,25 @@ most 4.2 ps more than flat timing in release 1.0 (run V1) and 6.2 ps in
 release 1.1 (the queue's ``scan_in``, hold at SS, cause not traced). Each
 margin is the largest of these figures over every pin, in both modes,
 rounded up, and ``make views-timing`` fails where a pin reads more. In
-release 1.2 (run V6) the views read at most 17.2 ps more setup at SS and
-16.2 ps more hold at FF than flat timing, at the banks' look-ahead pins, and
-13.5 ps more setup at the banks' registered outputs and the queue's
-``bank_wr_*``, and no pin reads more than its margin.
+release 1.3 (run V7) the views read at most 22.2 ps more setup at SS and
+14.5 ps more hold at FF (29.4 ps at SS) than flat timing, at the banks'
+look-ahead pins, and 19.2 ps more setup at SS at the banks' registered
+outputs and the queue's ``bank_wr_*``, and no pin reads more than its margin
+(17.2 ps, 16.2 ps and 13.5 ps in run V6).
 
 On two groups of pins the views read less slack than flat timing. This costs
 no margin, but it can fail a pin that flat timing passes. The top ties
 ``in_seq[0]``, ``ent_seq[0]`` and ``la_seq[0]`` of every bank, and flat
 timing drops the bank's paths that these constants block, which the views
-keep. The views read up to 44.1 ps less setup at ``in_seq`` for this reason in
-run V6, and up to 78.4 ps in earlier builds. A hold path that leaves a bank at its exit map
-and returns to the same bank at ``ent_valid`` has its launch and capture
-registers on one branch of the bank's clock tree, which a view cannot credit.
-The exit maps have read up to 13.9 ps less hold at FF (22.5 ps at SS) for
-this reason, and 0.7 ps at FF in run V6. A shortfall of up to these figures on those pins is decided by flat
-timing.
+keep. The views read up to 76.1 ps less setup at ``in_seq`` for this reason in
+run V7 (44.1 ps in run V6, and up to 78.4 ps in earlier builds). A hold path
+that leaves a bank at its exit map and returns to the same bank at
+``ent_valid`` has its launch and capture registers on one branch of the
+bank's clock tree, which a view cannot credit. For this reason the exit maps
+read up to 12.2 ps less hold at FF and 23.9 ps less at SS in run V7, and the
+entry inputs up to 12.1 ps and 20.9 ps (13.9 ps at FF and 22.5 ps at SS in
+earlier builds). A shortfall of up to these figures on those pins is decided
+by flat timing.
 
 ``make views-timing`` writes the slack of every partition pin on the views
 into ``build/views/top_MODE_CORNER.tsv``, one line a pin, and ``make
@@ -789,24 +863,42 @@ Known limitations
 - The top's static drop item stays open at its sign-off. The sign-off gives
   each partition its whole power as one load at the centre of its instance,
   so the queue's current enters the top's grid through one via stack, and it
-  reads 25.0% on ``VDD`` and 16.5% on ``VSS`` (run V6; 26.2% and 21.0% in
-  run V4). The project's own check (``make ir-top``) spreads each partition's
+  reads 23.4% on ``VDD`` and 14.0% on ``VSS`` (run T31; 25.0% and 16.5% in
+  run V6). The project's own check (``make ir-top``) spreads each partition's
   current over the via landings on its supply pins and judges the top's drop
-  in its place: 0.471% and 0.568% (run V6). The run record Top IR, run 1,
-  describes both.
+  in its place. It read 0.471% and 0.568% in run V6 and was not run on the
+  release 1.3 layouts. The run record Top IR, run 1, describes both.
+- The top's sign-off on the layout of run T31 also failed its RTL item,
+  which found the next states of 100 of the top's 3,902 registers, the carry
+  decoders' stage registers, different from the RTL, and its levels item,
+  because the carry decoder's RTL changed after the partitions' sign-offs.
+  The change holds the carry entries' opcode positions as packed words, so
+  that the sign-off's RTL reader names each register bit as the netlist does.
+  Equivalence, the testbench and every other item passed. The top's figures
+  here are those of run T31 and must be checked against the top's sign-off in
+  the release build V7.
+- Review row G2 asks for at most 2,054 hold buffers on the fetch inputs, and
+  the top of run T31 has 2,628 (section Hold buffers).
+- The hold margin of the lane banks' registered outputs into the queue is
+  0.2 ps at FF in run V7. It is not negative, so the budget table passes, but
+  a top rebuilt with the queue's clock later against the banks' can fail it.
+- The scan shift check was not run on the routed netlists of release 1.3, and
+  the cell breakdown by cause (``make cell-breakdown``) does not read the
+  register names of release 1.3 and was not made.
 - Figures that rest on the register file's abstract, typical-only model are
   estimates: the queue's and the top's timing, the power, and the IR drop.
   The queue's constraints and flat timing derate the register files by 10%,
   and the top's constraints do not.
 - The design is still larger than the estimate of about 120,000 placed cells.
-  As synthesized, all instances hold 124,598 cells, 4% over, and placed and
-  routed, with clock trees, scan, repair and hold buffers, they hold 149,564,
-  25% over (``make cell-breakdown`` on run V6, without fill, decap and tap
-  cells). Release 1.1 placed 192,814 (run V4). Most of the saving is the lane bank's,
-  whose tail store keeps 8 entries and rewrite store 7, the bounds proved in
-  the specification, section Tails and rewrites, with an assertion at each
-  bound. The directed cases of ``make tail-bound`` reach 8 outstanding chunks
-  and 7 rewrites. No bound below 8 is proved for the tail store alone, so it
-  stays at 8 entries although no run has seen more than 3 tails at once.
+  As synthesized, all instances hold 105,889 cells, under the estimate, and
+  placed and routed, with clock trees, scan, repair and hold buffers, they
+  hold 135,442, 13% over (the sign-off's cell counts in run V7, without fill,
+  decap and tap cells). Release 1.2 placed 149,564 (run V6) and release 1.1
+  192,814 (run V4). The tail store keeps 8 entries and the rewrite store 7,
+  the bounds proved in the specification, section Tails and rewrites, with an
+  assertion at each bound. The directed cases of ``make tail-bound`` reach 8
+  outstanding chunks and 7 rewrites. No bound below 8 is proved for the tail
+  store alone, so it stays at 8 entries although no run has seen more than 3
+  tails at once.
 - Dynamic drop, current density and the package outside the M9 pins are not
   judged.
