@@ -361,7 +361,8 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        before and after in the release record.
      - ``make clocks-ild_top``, ``make hold-causes`` (fetch inputs at most
        2,054), ``make budget-table``, the sign-off's ``clocks`` item
-     - passes
+     - fails in run V7: the insertion delays, clocks and budgets pass, but
+       2,628 hold buffers pad the fetch inputs
    * - G3
      - medium
      - The queue's tree hangs each set of register files on the net two
