@@ -546,9 +546,9 @@ covers the 5.9 ps and leaves 4 ps for a rebuilt top. The decode window and
 ``redirect_valid`` and 33.7 ps of hold at the window outputs at FF with these
 budgets (run C5).
 
-The gate enables of release 1.3 do not take ``redirect_valid``. The queue's
-output buffer entries, whose load needs it in its own cycle, keep their hold
-multiplexers (design review, row G1), and the queue's worst setup path in
+In release 1.3 the queue's output buffer entries, whose load needs
+``redirect_valid`` in its own cycle, keep their hold multiplexers on the
+ungated clock (design review, row G1), and the queue's worst setup path in
 its sign-off still runs from ``redirect_valid[0]`` to ``u_out.b0_q`` (18.6 ps
 in run V7). The release 1.3 top delivers ``redirect_valid`` at 700 ps, 20 ps
 inside the budget, so the budget keeps 720 ps and needs no new derivation.

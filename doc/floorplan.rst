@@ -14,7 +14,7 @@ maps, entry offsets, redirect and APB wires to the center.
    The routed top of run T31. The dark vertical stripe between ``u_bank2``
    and ``u_bank3`` is the placement blockage over the 2.148 um gap between
    the mates. The same blockage over the 2.100 um gap between ``u_bank0`` and
-   ``u_bank1`` lies under an M9 strap.
+   ``u_bank1`` lies mostly under an M9 strap.
 
 Each chunk moves straight down: from its fetch slot on the north edge, through
 the fetch capture above its bank, into the bank, and from the bank's south edge

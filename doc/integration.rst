@@ -360,7 +360,9 @@ registers.
 The partitions' own insertion delays are shorter than in release 1.2, although
 most of their registers now sit behind a clock gate. Their sign-offs read the
 lane bank's at 169.4 ps at SS and 105.1 ps at FF (181.2 ps and 113.5 ps in run
-V6) and the queue's at 123.3 ps and 77.5 ps (129.7 ps and 78.3 ps).
+V6) and the queue's at 123.3 ps and 77.5 ps (129.7 ps and 78.3 ps). The top's
+sign-off reads the clock arrival of the whole macro at 268.1 ps at SS and
+165.7 ps at FF (268.8 ps and 168.3 ps in run V6).
 
 The top's tree is balanced to the partitions' pins with trim buffers at their
 ``clk`` pins. At the clock tree stage a partition more than 15 ps before the
