@@ -862,6 +862,156 @@ in the last column.
      - 0
      - 149,564 cells placed
      - ``r_release_4.rst``
+   * - P1
+     - lane bank
+     - placement of the gated RTL on release 1.2's 83.70 um outline
+     - n/c
+     - 0
+     - n/c
+     - n/c
+     - n/c
+     - 3,618 um2 of cells, 54%
+     - ``r_power_gating.rst``
+   * - B22
+     - lane bank
+     - routed on 78.57 um, gates copied at the clock tree
+     - +14.2 (SS)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - electrical item failed, 8.08 mW
+     - ``r_power_gating.rst``
+   * - B23
+     - lane bank
+     - gates copied at placement, port buffers held
+     - +16.6 (SS)
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 8.07 mW
+     - ``r_power_gating.rst``
+   * - B24
+     - lane bank
+     - gates sized by repair, store entries as own registers
+     - +18.6 (SS)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 24,139 cells placed, 8.16 mW
+     - ``r_power_gating.rst``
+   * - Q28
+     - queue
+     - B1 gated, global route
+     - n/c
+     - n/c
+     - n/c
+     - 21% of the die over 100%
+     - n/c
+     - 173,183 um placed wire
+     - ``r_power_gating.rst``
+   * - Q29
+     - queue
+     - without the B1 gate, release 1.2 strip
+     - +24.1 (flow)
+     - 0
+     - +10.4 (flow)
+     - 0
+     - 0
+     - 142,010 um placed wire
+     - ``r_power_gating.rst``
+   * - Q30
+     - queue
+     - release 1.3 strip, gates copied at the clock tree
+     - +27.0 (SS)
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 106.56 mW
+     - ``r_power_gating.rst``
+   * - Q31
+     - queue
+     - gates copied at placement and sized by repair
+     - +18.6 (SS)
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 12,583 cells placed, 106.64 mW
+     - ``r_power_gating.rst``
+   * - T28
+     - top
+     - gates on ``dispatch``
+     - -32.4 (flow)
+     - -0.089
+     - +12.0 (flow)
+     - 0
+     - n/c
+     - n/c
+     - ``r_power_gating.rst``
+   * - T29
+     - top
+     - gates on the capture head valid bit
+     - +17.6 (flow)
+     - 0
+     - +12.1 (flow)
+     - 0
+     - n/c
+     - a bank +20.5 ps off the mean at SS
+     - ``r_power_gating.rst``
+   * - T30
+     - top
+     - on runs B24 and Q31
+     - -568.3 (flow)
+     - n/c
+     - +11.5 (flow)
+     - 0
+     - n/c
+     - hold buffer at the queue's middle
+     - ``r_power_gating.rst``
+   * - T31
+     - top
+     - routed hold repair beside the pin
+     - +32.5 (flow)
+     - 0
+     - +11.5 (flow)
+     - 0
+     - 0
+     - 4,441 hold buffers
+     - ``r_power_gating.rst``
+   * - T31x
+     - top
+     - tree with ``-max_skew 15``
+     - +22.6 (flow)
+     - 0
+     - +11.5 (flow)
+     - 0
+     - n/c
+     - 4,798 hold buffers, not taken
+     - ``r_power_gating.rst``
+   * - T32
+     - top
+     - carry opcode words packed
+     - +45.3 (SS)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 26,884 cells placed, 5,150 hold buffers
+     - ``r_power_gating.rst``
+   * - V7
+     - all
+     - release 1.3 build of commit ``746c8ec``
+     - +14.7 (flat)
+     - 0
+     - +9.4 (flat)
+     - n/c
+     - 0
+     - 136,023 cells placed
+     - ``r_release_5.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -890,4 +1040,7 @@ time: the lane bank's RTL, the top's repair settings, SLVT clock trees and the
 outline (``r_area_recovery.rst``). Runs B21, Q27 and T27 are the release 1.2
 layouts. Run V5 built them from a clone of the first release 1.2 commit and
 failed the top's record check, and run V6 is the release build of release
-1.2, which rebuilt them byte for byte.
+1.2, which rebuilt them byte for byte. Runs P1 to T32 gate the clocks of release 1.3 and
+redraw the outline from the gated bank (``r_power_gating.rst``); runs B24, Q31
+and T32 are the release 1.3 layouts, and run V7 is the release build of
+release 1.3, which rebuilt them byte for byte.
