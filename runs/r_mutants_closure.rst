@@ -660,3 +660,215 @@ What was not run
   proof did not decide in 1,500 s either.
 - The closed-exit case runs at seed 1 only. It was not added to the locked
   bench, so the sign-off's draw cannot see it.
+
+Release 1.3 survivors
+---------------------
+
+Release 1.3's full sign-off (run V7) left eight survivors: lane bank 25 and
+91, queue 1 and 28, and top 10, 20, 28 and 105. Lane bank 25 is the fault of
+release 1.2's bank 23, queue 1 and 28 are unchanged, and top 20 is release
+1.2's top 20, so their patches stay. Four patches were added in
+``tests/cases/mutants/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Patch
+     - Fault
+     - How the patch models it
+   * - Lane bank 91 (control)
+     - ``bank_91.patch``
+     - ``s2_valid || d1_valid`` stuck at 0 in the coarse gate's enable
+       (``rtl/ild_lane_bank.sv``, line 696)
+     - As drawn. The lane bank is one module, so every bank is mutated.
+   * - Top 10
+     - ``top_10.patch``
+     - Output of bit 16 of ``g_thread[1].u_carry.g_entry[1].bytes``
+       inverted (``rtl/ild_carry_decoder.sv``, line 158)
+     - The patch gives the carry decoder a ``THREAD`` parameter, which the
+       top sets, and mutates entry 1 of thread 1 alone. Every reader of the
+       register sees the bit inverted, its own hold path included, so a
+       clock edge without a write toggles the stored bit.
+   * - Top 28
+     - ``top_28.patch``
+     - ``u_bank3.skid[260]`` (bit 3 of the skid chunk's epoch) read as 0 in
+       the look-ahead match (``rtl/ild_lane_bank.sv``, line 104)
+     - Every bank is mutated, as in ``top_27_all_banks.patch``. This is
+       release 1.2's top 27 again.
+   * - Top 105
+     - ``top_105.patch``
+     - ``!rst_n`` stuck at 1 in ``stalls_enable`` (``rtl/ild_core_regs.sv``,
+       line 105)
+     - Both threads' enables are mutated, because the draw names the vector
+       and not one bit.
+
+Bank 25 is still caught by the closed-exit case. ``make closed-exit-case``
+with ``bank_23.patch`` passed, in 1.4 s:
+
+.. code-block:: text
+
+   shadow: gap12/1              PASS      1      0.7    1062    1196  bank:map_exit
+   shadow:     bank shadow ild_closed_exit_tb.dut.u_bank1.u_bank_shadow: port map_exit differs in cycle 63: design f83def7bdef7bdef7bde, release f8000000000000000000
+   shadow: bank:map_exit differs and no other port, as it must; check seen to fail, in 1.4 s
+
+Proofs
+~~~~~~
+
+All eight were run in one ``make equiv-mutants`` at the levels of the
+release 1.2 run, with 4 threads and a budget of 300 s for each proof. The
+budget is half that of release 1.2, so that the whole list fitted in the
+time of this round.
+
+.. code-block:: text
+
+   make equiv-mutants MUTANT_THREADS=4 MUTANT_BUDGET_S=300 MUTANTS="bank_91:ild_lane_bank
+     top_28:ild_lane_bank queue_28:ild_queue top_20:ild_queue bank_23:ild_lane_bank
+     top_105 top_10 queue_1"
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Level
+     - Netlist against mutated RTL
+     - Mutated netlist against the RTL, from reset
+     - Time (s)
+   * - Lane bank 91
+     - lane bank
+     - equivalent
+     - not equivalent, first at ``wr_data[100]`` in frame 28
+     - 85
+   * - Top 28
+     - lane bank
+     - equivalent
+     - not equivalent, first at ``stall`` in frame 162
+     - 96
+   * - Queue 28
+     - queue
+     - equivalent
+     - not equivalent at ``wdata_in[44]`` of the four ``u_macro0``, frame 1
+     - 15
+   * - Top 20
+     - queue
+     - equivalent
+     - not equivalent at ``u_set_t1_odd.u_macro0.wdata_in[44]``, frame 1
+     - 14
+   * - Lane bank 25 (``bank_23.patch``)
+     - lane bank
+     - equivalent
+     - not equivalent, first at ``map_exit[0]``
+     - 72
+   * - Top 105
+     - top
+     - equivalent
+     - undecided at 300 s, 436 registers without a partner
+     - 381
+   * - Top 10
+     - top
+     - equivalent
+     - undecided at 300 s
+     - 397
+   * - Queue 1
+     - top
+     - equivalent
+     - undecided at 300 s
+     - 393
+
+Every netlist was proved equal to its mutated RTL. The target failed, as it
+must while any survivor is not proved, and no survivor was proved
+equivalent in this run.
+
+Top 105 was then proved by hand at the level of ``ild_core_regs``, with the
+same two proofs as the target makes: the block was synthesized alone with
+its mutation, under a clock of 1.111 ns on ``clk`` alone, and ``test_mode``
+was held low. Both proofs passed, the second from reset, in 1 s and 3 s. The
+block's inputs are free in that proof, so it holds at the top. Top 10 was
+proved the same way at the carry decoder (see below). The target cannot run
+these levels, because it takes the constraints and the scan ports of a
+hardened level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Level
+     - Netlist against mutated RTL
+     - Mutated netlist against the RTL, from reset
+   * - Top 105
+     - register block (by hand)
+     - equivalent
+     - proved equivalent
+   * - Top 10
+     - carry decoder (by hand)
+     - equivalent
+     - not equivalent, first at ``done_offset[0]`` in frame 18
+
+Verdicts
+~~~~~~~~
+
+- Lane bank 25 is a real difference at the lane bank's ports. The
+  closed-exit case catches it, but the sign-off's draw cannot, because the
+  case is not part of the locked bench.
+- Lane bank 91 closes the coarse gate while only S2 or D1 holds work. The
+  gated registers are the write register toward the queue (``wr_seq``,
+  ``wr_epoch``, ``wr_data``, ``wr_parity``, ``wr_start`` and ``wr_end``) and
+  the tail and rewrite epochs. The epochs load only with S5 valid or with a
+  rewrite waiting, and both keep the gate open, so they are unchanged. In
+  such a cycle the RTL clears the write register and the mutant keeps the
+  last value, which is non-zero only after S5 held a stale chunk.
+  ``wr_valid`` and ``wr_rewrite`` are not gated and are low in every cycle
+  in which the two differ, and the next open edge loads both alike. The
+  queue takes a write only with ``bank_wr_valid`` high (``accept`` in
+  ``ild_queue_write``), and with the write enable low the register files
+  ignore their address and data pins. The mutant is therefore equal to the
+  design at the top's ports, by this reading and not by a proof.
+- Top 28 is release 1.2's top 27. The proof's first difference is at
+  ``stall`` in frame 162. The checker places it at the look-ahead flag
+  (``la_ok``) of the skid and of S0, with the look-ahead epoch 5 and the
+  skid's epoch 13, which differ in bit 3 alone. At the top both ``la_epoch`` and
+  ``epoch_now`` of a bank carry the thread's epoch, so such a skid chunk is
+  stale and is dropped at the next edge, while a live skid chunk can only
+  miss a load, which S0 makes up one cycle later. The difference found at
+  the lane bank needs the two epoch inputs to differ, which the top never
+  does. This is a judgement from the RTL, and no proof at the top was run.
+- Queue 28 and top 20 change only bit 44 of the register files' write data,
+  which the read side never reads, as in release 1.2.
+- Top 105 keeps the clock of the stall counters running in every cycle. The
+  counter adds ``stall_event`` and holds in a cycle without it, so only the
+  clock power changes. The proof at the register block shows it equivalent.
+  The bench cannot catch a mutant that is equal to the design.
+- Top 10 inverts bit 0 of byte 2 of the older chunk in thread 1's second
+  carry buffer entry. The decoder reads that byte only for an open lane at
+  byte 2 or below, through the prefix classes of the run scan. With the cap
+  at ``j+14`` the carry can open there only at lane 1 with a 15-byte
+  instruction or at lane 2 with 14 or 15 bytes, so byte 2 is a prefix of the
+  run. Inverting bit 0 swaps 66h and 67h (operand size against address
+  size), and turns 26h, 2Eh, 36h, 3Eh and F0h into bytes that end the run,
+  which changes the length. A case needs thread 1's carry to open at lane 1
+  or 2 with such a prefix at byte 2 while the chunk sits in entry 1, and the
+  draw shows that no run of the bench does this. The proof at the top did
+  not decide. A proof by hand at the carry decoder, with its inputs free and
+  the thread parameter set to 1, found a difference at ``done_offset[0]``
+  (the offset at which the carry closes) in frame 18, and placed it at the
+  prefix, 66h and 67h classes of position 2. At the top that offset is the
+  successor's entry, so the start and end marks of the next chunk would
+  differ at the ports. The mutant is therefore very likely a real difference
+  that a case can catch, but no trace from the top's ports was found and no
+  case was written.
+- Queue 1 stays undecided, as in releases 1.1 and 1.2, and is judged
+  equivalent by the reading in section Queue survivor 1.
+
+Not run
+~~~~~~~
+
+- No proof used more than 300 s, and no proof of top 10, top 28 or lane bank
+  91 was run at the top.
+- No case was written for top 10, and the lane bank's draw and the top's draw
+  were not run again, so the survivor numbers are run V7's.
+- The witnesses of the lane bank differences are marked incomplete by the
+  checker and were not replayed in the simulator.
+- The proofs of top 105 at the register block and of top 10 at the carry
+  decoder were run by hand and are not make targets. The second used a
+  scratch copy in which the thread parameter defaults to 1, because the
+  decoder alone has no top to set it.
