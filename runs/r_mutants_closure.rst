@@ -718,7 +718,7 @@ Proofs
 All eight were run in one ``make equiv-mutants`` at the levels of the
 release 1.2 run, with 4 threads and a budget of 300 s for each proof. The
 budget is half that of release 1.2, so that the whole list fitted in the
-time of this round.
+time available.
 
 .. code-block:: text
 
