@@ -831,7 +831,7 @@ of the mode and the corner) on the make command line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 22:39 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 23:41 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
@@ -841,18 +841,18 @@ Lane bank, ``func`` mode:
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 Port group      Budget (ps)    Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
-``reset``       in 400 / 0     +145.4           +254.6  +324.7  +43.1           +161.3  +141.9  +109.2 and +98.8
-``sequence``    in 580 / 0     +66.8            +297.8  +299.8  +14.5           +61.3   +77.3   +161.7 and +40.3
-``look_ahead``  in 560 / 0     +123.7           +309.6  +245.3  +24.1           +124.0  +101.2  +80.7 and +77.1
-``chunk``       in 450 / 0     +365.2           +578.7  +554.4  +11.1           +36.7   +38.7   +148.9 and +16.8
-``epoch_now``   in 300 / 0     +41.0            +134.3  +133.6  +26.3           +67.3   +72.6   +92.6 and +41.0
-``dispatch``    in 800 / 0     +18.2            +223.5  +409.9  +22.9           +204.0  +142.4  +205.3 and +119.5
-``mate_stall``  in 350 / 0     +156.7           +342.3  +343.0  +30.2           +77.3   +78.1   +185.6 and +47.1
-``entry``       in 730 / 0     +18.3            +121.3  +163.0  +17.4           +103.9  +97.4   +92.3 and +71.5
-``exit_map``    out 820 / 0    +25.1            +160.6  +163.4  +37.7           +133.0  +121.1  +116.9 and +74.6
-``registered``  out 850 / 0    +45.8            +174.0  +181.2  +27.9           +43.1   +43.4   +114.3 and +0.2
-``scan_in``     in 250 / -55   +475.8           +603.9  +612.9  +14.1           +49.9   +54.8   +112.6 and +9.8
-``scan_out``    out 320 / -20  +423.3           +558.5  +552.8  +16.4           +55.4   +54.4   +107.6 and +24.0
+``reset``       in 400 / 0     +145.4           +267.1  +339.7  +43.1           +175.0  +129.7  +121.7 and +86.6
+``sequence``    in 580 / 0     +66.8            +232.2  +354.4  +14.5           +73.6   +100.6  +136.4 and +55.6
+``look_ahead``  in 560 / 0     +123.7           +268.3  +268.9  +24.1           +162.3  +145.6  +103.7 and +102.2
+``chunk``       in 450 / 0     +365.2           +593.6  +567.8  +11.1           +45.0   +57.7   +155.5 and +22.1
+``epoch_now``   in 300 / 0     +41.0            +143.7  +131.8  +26.3           +91.1   +94.1   +90.8 and +62.4
+``dispatch``    in 800 / 0     +18.2            +180.3  +312.6  +22.9           +255.4  +185.0  +162.1 and +162.1
+``mate_stall``  in 350 / 0     +156.7           +358.1  +349.0  +30.2           +64.4   +83.8   +192.3 and +34.2
+``entry``       in 730 / 0     +18.3            +151.1  +188.3  +17.4           +111.5  +109.1  +122.1 and +90.0
+``exit_map``    out 820 / 0    +25.1            +159.7  +168.6  +37.7           +125.3  +114.3  +116.0 and +66.5
+``registered``  out 850 / 0    +45.8            +156.7  +149.5  +27.9           +52.8   +45.5   +94.3 and +5.6
+``scan_in``     in 250 / -55   +475.8           +595.1  +604.8  +14.1           +57.0   +71.7   +118.5 and +19.8
+``scan_out``    out 320 / -20  +423.3           +559.4  +557.0  +16.4           +55.9   +68.6   +86.1 and +20.3
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 
 Lane bank, ``shift`` mode:
@@ -860,18 +860,18 @@ Lane bank, ``shift`` mode:
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 Port group      Budget (ps)     Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
-``reset``       in 2000 / 0     +7434.4          +9143.6  +9213.7  +43.1           +161.3  +141.9  +1709.2 and +98.8
-``sequence``    in 2000 / 0     +7535.8          +9186.8  +9188.8  +14.5           +61.3   +77.3   +1581.7 and +40.3
-``look_ahead``  in 2000 / 0     +7572.7          +9198.6  +9134.3  +24.1           +124.0  +101.2  +1520.7 and +77.1
-``chunk``       in 2000 / 0     +7704.2          +9467.7  +9443.3  +11.1           +36.7   +38.7   +1698.8 and +16.8
-``epoch_now``   in 2000 / 0     +7230.0          +9023.3  +9022.6  +26.3           +67.3   +72.6   +1792.6 and +41.0
-``dispatch``    in 2000 / 0     +7707.2          +9112.5  +9298.9  +22.9           +204.0  +142.4  +1405.3 and +119.5
-``mate_stall``  in 2000 / 0     +7395.7          +9231.3  +9232.0  +30.2           +77.3   +78.1   +1835.6 and +47.1
-``entry``       in 2000 / 0     +7637.3          +9010.3  +9052.0  +17.4           +103.9  +97.4   +1362.3 and +71.5
-``exit_map``    out 2000 / 0    +7734.1          +9049.6  +9052.4  +37.7           +133.0  +121.1  +1296.9 and +74.6
-``registered``  out 2000 / 0    +7784.8          +9063.0  +9070.2  +27.9           +43.1   +43.4   +1264.3 and +0.2
-``scan_in``     in 2250 / -55   +7364.8          +7592.9  +7601.9  +14.1           +49.9   +54.8   +212.6 and +9.8
-``scan_out``    out 2250 / -20  +7382.3          +7547.5  +7541.8  +16.4           +55.4   +54.4   +137.6 and +24.0
+``reset``       in 2000 / 0     +7434.4          +9156.1  +9228.6  +43.1           +175.0  +129.7  +1721.7 and +86.6
+``sequence``    in 2000 / 0     +7535.8          +9121.2  +9243.4  +14.5           +73.6   +100.6  +1556.4 and +55.6
+``look_ahead``  in 2000 / 0     +7572.7          +9157.3  +9157.9  +24.1           +162.3  +145.6  +1543.7 and +102.2
+``chunk``       in 2000 / 0     +7704.2          +9482.6  +9456.8  +11.1           +45.0   +57.7   +1705.5 and +22.1
+``epoch_now``   in 2000 / 0     +7230.0          +9032.7  +9020.8  +26.3           +91.1   +94.1   +1790.8 and +62.4
+``dispatch``    in 2000 / 0     +7707.2          +9069.3  +9201.6  +22.9           +255.4  +185.0  +1362.1 and +162.1
+``mate_stall``  in 2000 / 0     +7395.7          +9247.1  +9238.0  +30.2           +64.4   +83.8   +1842.3 and +34.2
+``entry``       in 2000 / 0     +7637.3          +9040.1  +9077.3  +17.4           +111.5  +109.1  +1392.1 and +90.0
+``exit_map``    out 2000 / 0    +7734.1          +9048.7  +9057.6  +37.7           +125.3  +114.3  +1296.0 and +66.5
+``registered``  out 2000 / 0    +7784.8          +9045.7  +9038.5  +27.9           +52.8   +45.5   +1244.3 and +5.6
+``scan_in``     in 2250 / -55   +7364.8          +7584.1  +7593.8  +14.1           +57.0   +71.7   +218.5 and +19.8
+``scan_out``    out 2250 / -20  +7382.3          +7548.4  +7546.0  +16.4           +55.9   +68.6   +116.1 and +20.3
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 
 Queue, ``func`` mode:
@@ -879,16 +879,16 @@ Queue, ``func`` mode:
 ===================  =============  ===============  ======  ==============  ======  ================
 Port group           Budget (ps)    Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
 ===================  =============  ===============  ======  ==============  ======  ================
-``reset``            in 250 / 30    +65.2            +152.8  +68.5           +87.1   +87.6 and +18.6
-``bank_write``       in 400 / 40    +28.2            +197.2  +13.2           +43.1   +134.3 and +26.0
-``injection``        in 400 / 55    +120.1           +305.2  +102.0          +120.0  +180.4 and +14.6
-``redirect_valid``   in 720 / 0     +17.9            +53.5   +33.7           +55.8   +34.3 and +20.7
-``redirect_offset``  in 830 / 35    +69.2            +154.3  +39.8           +54.9   +68.4 and +13.1
-``dec_ready``        in 650 / -10   +25.3            +61.6   +29.8           +41.0   +36.3 and +11.2
-``window``           out 480 / -10  +65.2            +152.8  +33.8           +64.9   +18.6 and +26.5
-``status``           out 850 / 0    +31.3            +403.3  +38.8           +62.4   +349.9 and +18.8
-``scan_in``          in 250 / -10   +603.0           +672.8  +24.9           +45.1   +69.4 and +20.2
-``scan_out``         out 380 / -10  +399.0           +620.5  +47.5           +74.6   +207.4 and +22.3
+``reset``            in 250 / 30    +65.2            +155.1  +68.5           +93.6   +89.9 and +25.1
+``bank_write``       in 400 / 40    +28.2            +177.2  +13.2           +45.5   +126.2 and +30.5
+``injection``        in 400 / 55    +120.1           +296.3  +102.0          +119.2  +153.4 and +17.2
+``redirect_valid``   in 720 / 0     +17.9            +50.6   +33.7           +66.5   +30.5 and +31.7
+``redirect_offset``  in 830 / 35    +69.2            +154.9  +39.8           +57.0   +81.1 and +15.2
+``dec_ready``        in 650 / -10   +25.3            +67.6   +29.8           +46.7   +42.3 and +11.1
+``window``           out 480 / -10  +65.2            +155.1  +33.8           +66.5   +36.2 and +27.8
+``status``           out 850 / 0    +31.3            +404.0  +38.8           +51.4   +353.5 and +11.9
+``scan_in``          in 250 / -10   +603.0           +676.1  +24.9           +41.9   +72.3 and +14.5
+``scan_out``         out 380 / -10  +399.0           +606.6  +47.5           +75.5   +193.7 and +23.3
 ===================  =============  ===============  ======  ==============  ======  ================
 
 Queue, ``shift`` mode:
@@ -896,16 +896,16 @@ Queue, ``shift`` mode:
 ===================  ==============  ===============  =======  ==============  ======  =================
 Port group           Budget (ps)     Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
 ===================  ==============  ===============  =======  ==============  ======  =================
-``reset``            in 2000 / 30    +5684.2          +7461.8  +68.5           +87.1   +1777.6 and +18.6
-``bank_write``       in 2000 / 40    +7317.2          +9086.2  +13.2           +43.1   +1734.3 and +26.0
-``injection``        in 2000 / 55    +7409.1          +9194.2  +102.0          +120.0  +1780.4 and +14.6
-``redirect_valid``   in 2250 / 0     +7376.9          +7542.5  +33.7           +55.8   +164.3 and +20.7
-``redirect_offset``  in 2250 / 35    +7538.2          +7643.3  +39.8           +54.9   +88.4 and +13.1
-``dec_ready``        in 2250 / -10   +7314.3          +7510.6  +29.8           +41.0   +196.3 and +11.2
-``window``           out 2000 / -10  +5684.2          +7461.8  +33.8           +64.9   +1708.6 and +26.5
-``status``           out 2000 / 0    +7770.3          +9292.3  +38.8           +62.4   +1499.9 and +18.8
-``scan_in``          in 2250 / -10   +7492.0          +7661.8  +24.9           +45.1   +169.4 and +20.2
-``scan_out``         out 2250 / -10  +7418.0          +7609.5  +47.5           +74.6   +177.4 and +22.3
+``reset``            in 2000 / 30    +5684.2          +7464.1  +68.5           +93.6   +1779.9 and +25.1
+``bank_write``       in 2000 / 40    +7317.2          +9066.2  +13.2           +45.5   +1726.2 and +30.5
+``injection``        in 2000 / 55    +7409.1          +9185.3  +102.0          +119.2  +1753.4 and +17.2
+``redirect_valid``   in 2250 / 0     +7376.9          +7539.6  +33.7           +66.5   +160.5 and +31.7
+``redirect_offset``  in 2250 / 35    +7538.2          +7643.9  +39.8           +57.0   +101.1 and +15.2
+``dec_ready``        in 2250 / -10   +7314.3          +7516.6  +29.8           +46.7   +202.3 and +11.1
+``window``           out 2000 / -10  +5684.2          +7464.1  +33.8           +66.5   +1726.2 and +27.8
+``status``           out 2000 / 0    +7770.3          +9293.0  +38.8           +51.4   +1503.5 and +11.9
+``scan_in``          in 2250 / -10   +7492.0          +7665.1  +24.9           +41.9   +172.3 and +14.5
+``scan_out``         out 2250 / -10  +7418.0          +7595.6  +47.5           +75.5   +163.6 and +23.3
 ===================  ==============  ===============  =======  ==============  ======  =================
 
 The shares below split the path through the bit with the least margin, setup at SS and hold at FF,
@@ -922,30 +922,30 @@ Lane bank, ``func`` mode, shares in ps:
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
-``reset``       outer  in 400 / 0     24              251 (4)      291     +109.2  16             104 (3)      118     +118.2
-``reset``       inner  in 400 / 0     27              174 (3)      221     +179.3  16             81 (3)       99      +98.8
-``sequence``    outer  in 580 / 0     47              331 (6)      418     +161.7  20             20 (1)       40      +40.3
-``sequence``    inner  in 580 / 0     45              321 (6)      400     +180.3  15             44 (2)       59      +59.4
-``look_ahead``  outer  in 560 / 0     48              350 (8)      415     +145.0  28             84 (4)       94      +94.3
-``look_ahead``  inner  in 560 / 0     54              399 (8)      479     +80.7   13             74 (5)       77      +77.1
-``chunk``       outer  in 450 / 0     44              215 (5)      281     +169.1  16             7 (1)        17      +16.8
-``chunk``       inner  in 450 / 0     47              239 (4)      301     +148.9  14             10 (1)       18      +18.1
-``epoch_now``   outer  in 300 / 0     88              101 (2)      207     +93.3   22             24 (2)       41      +41.0
-``epoch_now``   inner  in 300 / 0     52              136 (3)      207     +92.6   27             19 (1)       43      +42.6
-``dispatch``    outer  in 800 / 0     69              518 (10)     595     +205.3  13             172 (8)      181     +181.1
-``dispatch``    inner  in 800 / 0     90              314 (8)      408     +391.7  17             111 (6)      120     +119.5
-``mate_stall``  outer  in 350 / 0     98              56 (2)       164     +185.6  23             28 (2)       47      +47.1
-``mate_stall``  inner  in 350 / 0     84              64 (2)       164     +186.3  30             23 (2)       48      +47.9
-``entry``       outer  in 730 / 0     84              538 (11)     638     +92.3   12             64 (2)       72      +71.5
-``entry``       inner  in 730 / 0     27              558 (11)     596     +134.0  7              82 (3)       78      +77.8
-``exit_map``    outer  out 820 / 0    207             630 (13)     703     +116.9  75             80 (5)       89      +89.0
-``exit_map``    inner  out 820 / 0    194             606 (14)     687     +133.2  62             75 (4)       75      +74.6
-``registered``  outer  out 850 / 0    149             646 (16)     729     +120.6  56             59 (2)       2       +2.0
-``registered``  inner  out 850 / 0    123             675 (18)     736     +114.3  58             57 (2)       0       +0.2
-``scan_in``     outer  in 250 / -55   90              27 (1)       128     +122.5  -13            19 (1)       -20     +34.8
-``scan_in``     inner  in 250 / -55   75              76 (2)       137     +112.6  -14            12 (1)       -14     +40.5
-``scan_out``    outer  out 320 / -20  329             28 (1)       185     +135.2  74             14 (1)       19      +38.6
-``scan_out``    inner  out 320 / -20  133             73 (2)       212     +107.6  124            15 (1)       13      +33.2
+``reset``       outer  in 400 / 0     21              246 (6)      278     +121.7  17             118 (6)      132     +131.9
+``reset``       inner  in 400 / 0     35              160 (4)      206     +194.3  30             57 (3)       87      +86.6
+``sequence``    outer  in 580 / 0     80              337 (6)      444     +136.4  27             26 (1)       56      +55.6
+``sequence``    inner  in 580 / 0     90              257 (3)      376     +204.0  31             48 (2)       82      +82.0
+``look_ahead``  outer  in 560 / 0     58              361 (6)      456     +103.7  17             121 (5)      119     +118.9
+``look_ahead``  inner  in 560 / 0     72              360 (6)      456     +104.3  39             79 (4)       102     +102.2
+``chunk``       outer  in 450 / 0     79              181 (4)      269     +181.3  21             7 (1)        22      +22.1
+``chunk``       inner  in 450 / 0     84              187 (3)      294     +155.5  27             8 (1)        32      +31.7
+``epoch_now``   outer  in 300 / 0     38              141 (2)      197     +102.7  32             32 (2)       62      +62.4
+``epoch_now``   inner  in 300 / 0     52              140 (2)      209     +90.8   36             32 (2)       66      +66.0
+``dispatch``    outer  in 800 / 0     88              0 (0)        638     +162.1  20             217 (9)      232     +232.5
+``dispatch``    inner  in 800 / 0     103             399 (8)      506     +294.4  34             134 (7)      162     +162.1
+``mate_stall``  outer  in 350 / 0     91              51 (2)       149     +201.4  18             22 (2)       34      +34.2
+``mate_stall``  inner  in 350 / 0     97              51 (2)       158     +192.3  35             23 (2)       54      +53.6
+``entry``       outer  in 730 / 0     33              564 (12)     608     +122.1  4              92 (7)       90      +90.4
+``entry``       inner  in 730 / 0     48              515 (11)     571     +159.3  27             75 (3)       90      +90.0
+``exit_map``    outer  out 820 / 0    200             652 (14)     704     +116.0  71             81 (4)       73      +73.3
+``exit_map``    inner  out 820 / 0    190             642 (15)     700     +120.5  69             82 (6)       66      +66.5
+``registered``  outer  out 850 / 0    156             718 (14)     747     +103.3  57             61 (2)       6       +5.6
+``registered``  inner  out 850 / 0    123             720 (20)     756     +94.3   51             68 (3)       11      +10.8
+``scan_in``     outer  in 250 / -55   96              26 (1)       132     +118.5  -13            22 (1)       -15     +40.3
+``scan_in``     inner  in 250 / -55   88              28 (1)       127     +123.3  1              11 (1)       2       +57.5
+``scan_out``    outer  out 320 / -20  132             79 (2)       196     +124.0  74             18 (1)       10      +30.2
+``scan_out``    inner  out 320 / -20  133             109 (3)      234     +86.1   124            18 (1)       7       +27.4
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 
 Lane bank, ``shift`` mode, shares in ps:
@@ -953,30 +953,30 @@ Lane bank, ``shift`` mode, shares in ps:
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-``reset``       outer  in 2000 / 0     24              251 (4)      291     +1709.2  16             104 (3)      118     +118.2
-``reset``       inner  in 2000 / 0     27              174 (3)      221     +1779.3  16             81 (3)       99      +98.8
-``sequence``    outer  in 2000 / 0     47              331 (6)      418     +1581.7  20             20 (1)       40      +40.3
-``sequence``    inner  in 2000 / 0     45              321 (6)      400     +1600.3  15             44 (2)       59      +59.4
-``look_ahead``  outer  in 2000 / 0     48              350 (8)      415     +1585.0  28             84 (4)       94      +94.3
-``look_ahead``  inner  in 2000 / 0     54              399 (8)      479     +1520.7  13             74 (5)       77      +77.1
-``chunk``       outer  in 2000 / 0     44              215 (5)      281     +1719.1  16             7 (1)        17      +16.8
-``chunk``       inner  in 2000 / 0     47              239 (4)      301     +1698.8  14             10 (1)       18      +18.1
-``epoch_now``   outer  in 2000 / 0     88              101 (2)      207     +1793.3  22             24 (2)       41      +41.0
-``epoch_now``   inner  in 2000 / 0     52              136 (3)      207     +1792.6  27             19 (1)       43      +42.6
-``dispatch``    outer  in 2000 / 0     69              518 (10)     595     +1405.3  13             172 (8)      181     +181.1
-``dispatch``    inner  in 2000 / 0     90              314 (8)      408     +1591.7  17             111 (6)      120     +119.5
-``mate_stall``  outer  in 2000 / 0     98              56 (2)       164     +1835.6  23             28 (2)       47      +47.1
-``mate_stall``  inner  in 2000 / 0     84              64 (2)       164     +1836.3  30             23 (2)       48      +47.9
-``entry``       outer  in 2000 / 0     84              538 (11)     638     +1362.3  12             64 (2)       72      +71.5
-``entry``       inner  in 2000 / 0     27              558 (11)     596     +1404.0  7              82 (3)       78      +77.8
-``exit_map``    outer  out 2000 / 0    207             630 (13)     703     +1296.9  75             80 (5)       89      +89.0
-``exit_map``    inner  out 2000 / 0    194             606 (14)     687     +1313.2  62             75 (4)       75      +74.6
-``registered``  outer  out 2000 / 0    149             646 (16)     729     +1270.6  56             59 (2)       2       +2.0
-``registered``  inner  out 2000 / 0    123             675 (18)     736     +1264.3  58             57 (2)       0       +0.2
-``scan_in``     outer  in 2250 / -55   1990            27 (1)       2028    +222.5   -13            19 (1)       -20     +34.8
-``scan_in``     inner  in 2250 / -55   1975            76 (2)       2037    +212.6   -14            12 (1)       -14     +40.5
-``scan_out``    outer  out 2250 / -20  329             28 (1)       2085    +165.2   74             14 (1)       19      +38.6
-``scan_out``    inner  out 2250 / -20  133             73 (2)       2112    +137.6   124            15 (1)       13      +33.2
+``reset``       outer  in 2000 / 0     21              246 (6)      278     +1721.7  17             118 (6)      132     +131.9
+``reset``       inner  in 2000 / 0     35              160 (4)      206     +1794.2  30             57 (3)       87      +86.6
+``sequence``    outer  in 2000 / 0     80              337 (6)      444     +1556.4  27             26 (1)       56      +55.6
+``sequence``    inner  in 2000 / 0     90              257 (3)      376     +1624.0  31             48 (2)       82      +82.0
+``look_ahead``  outer  in 2000 / 0     58              361 (6)      456     +1543.7  17             121 (5)      119     +118.9
+``look_ahead``  inner  in 2000 / 0     72              360 (6)      456     +1544.3  39             79 (4)       102     +102.2
+``chunk``       outer  in 2000 / 0     79              181 (4)      269     +1731.3  21             7 (1)        22      +22.1
+``chunk``       inner  in 2000 / 0     84              187 (3)      294     +1705.5  27             8 (1)        32      +31.7
+``epoch_now``   outer  in 2000 / 0     38              141 (2)      197     +1802.7  32             32 (2)       62      +62.4
+``epoch_now``   inner  in 2000 / 0     52              140 (2)      209     +1790.8  36             32 (2)       66      +66.0
+``dispatch``    outer  in 2000 / 0     88              0 (0)        638     +1362.1  20             217 (9)      232     +232.5
+``dispatch``    inner  in 2000 / 0     103             399 (8)      506     +1494.4  34             134 (7)      162     +162.1
+``mate_stall``  outer  in 2000 / 0     91              51 (2)       149     +1851.4  18             22 (2)       34      +34.2
+``mate_stall``  inner  in 2000 / 0     97              51 (2)       158     +1842.3  35             23 (2)       54      +53.6
+``entry``       outer  in 2000 / 0     33              564 (12)     608     +1392.1  4              92 (7)       90      +90.4
+``entry``       inner  in 2000 / 0     48              515 (11)     571     +1429.3  27             75 (3)       90      +90.0
+``exit_map``    outer  out 2000 / 0    200             652 (14)     704     +1296.0  71             81 (4)       73      +73.3
+``exit_map``    inner  out 2000 / 0    190             642 (15)     700     +1300.5  69             82 (6)       66      +66.5
+``registered``  outer  out 2000 / 0    156             718 (14)     747     +1253.3  57             61 (2)       6       +5.6
+``registered``  inner  out 2000 / 0    123             720 (20)     756     +1244.3  51             68 (3)       11      +10.8
+``scan_in``     outer  in 2250 / -55   1996            26 (1)       2032    +218.5   -13            22 (1)       -15     +40.3
+``scan_in``     inner  in 2250 / -55   1988            28 (1)       2027    +223.3   1              11 (1)       2       +57.5
+``scan_out``    outer  out 2250 / -20  132             79 (2)       2096    +154.0   74             18 (1)       10      +30.2
+``scan_out``    inner  out 2250 / -20  136             108 (3)      2134    +116.1   124            18 (1)       7       +27.4
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 
 Queue, ``func`` mode, shares in ps:
@@ -984,16 +984,16 @@ Queue, ``func`` mode, shares in ps:
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 Port group           Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
-``reset``            in 250 / 30    52              67 (2)       162     +87.6   26             27 (2)       49      +18.6
-``bank_write``       in 400 / 40    118             139 (4)      266     +134.3  43             39 (3)       66      +26.0
-``injection``        in 400 / 55    56              137 (2)      220     +180.4  26             49 (3)       70      +14.6
-``redirect_valid``   in 720 / 0     604             64 (3)       686     +34.3   -3             36 (3)       21      +20.7
-``redirect_offset``  in 830 / 35    602             146 (4)      762     +68.4   -4             60 (3)       48      +13.1
-``dec_ready``        in 650 / -10   573             26 (1)       614     +36.3   1              14 (1)       1       +11.2
-``window``           out 480 / -10  335             149 (1)      461     +18.6   72             26 (1)       16      +26.5
-``status``           out 850 / 0    150             461 (12)     500     +349.9  58             32 (1)       19      +18.8
-``scan_in``          in 250 / -10   101             84 (2)       181     +69.4   -4             38 (2)       10      +20.2
-``scan_out``         out 380 / -10  173             67 (1)       173     +207.4  114            20 (1)       12      +22.3
+``reset``            in 250 / 30    37              75 (2)       160     +89.9   28             32 (2)       55      +25.1
+``bank_write``       in 400 / 40    91              173 (5)      274     +126.2  40             40 (3)       70      +30.5
+``injection``        in 400 / 55    88              131 (2)      247     +153.4  36             42 (2)       72      +17.2
+``redirect_valid``   in 720 / 0     592             80 (3)       690     +30.5   0              45 (3)       32      +31.8
+``redirect_offset``  in 830 / 35    590             130 (3)      749     +81.1   -1             60 (3)       50      +15.2
+``dec_ready``        in 650 / -10   564             28 (1)       608     +42.3   5              15 (1)       7       +16.9
+``window``           out 480 / -10  347             122 (1)      444     +36.2   70             26 (1)       18      +27.8
+``status``           out 850 / 0    148             449 (12)     496     +353.5  54             25 (1)       12      +11.9
+``scan_in``          in 250 / -10   89              92 (2)       178     +72.3   -1             28 (1)       7       +17.0
+``scan_out``         out 380 / -10  173             68 (1)       186     +193.7  114            20 (1)       13      +23.3
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 
 Queue, ``shift`` mode, shares in ps:
@@ -1001,16 +1001,16 @@ Queue, ``shift`` mode, shares in ps:
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 Port group           Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-``reset``            in 2000 / 30    52              67 (2)       222     +1777.6  26             27 (2)       49      +18.6
-``bank_write``       in 2000 / 40    118             139 (4)      266     +1734.3  43             39 (3)       66      +26.0
-``injection``        in 2000 / 55    56              137 (2)      220     +1780.4  26             49 (3)       70      +14.6
-``redirect_valid``   in 2250 / 0     2004            64 (3)       2086    +164.3   -3             36 (3)       21      +20.7
-``redirect_offset``  in 2250 / 35    2002            146 (4)      2162    +88.4    -4             60 (3)       48      +13.1
-``dec_ready``        in 2250 / -10   2013            26 (1)       2054    +196.3   1              14 (1)       1       +11.2
-``window``           out 2000 / -10  335             149 (1)      291     +1708.6  72             26 (1)       16      +26.5
-``status``           out 2000 / 0    150             461 (12)     500     +1499.9  58             32 (1)       19      +18.8
-``scan_in``          in 2250 / -10   2001            86 (2)       2081    +169.4   -4             38 (2)       10      +20.2
-``scan_out``         out 2250 / -10  173             67 (1)       2073    +177.4   114            20 (1)       12      +22.3
+``reset``            in 2000 / 30    37              75 (2)       220     +1779.9  28             32 (2)       55      +25.1
+``bank_write``       in 2000 / 40    91              173 (5)      274     +1726.2  40             40 (3)       70      +30.5
+``injection``        in 2000 / 55    88              131 (2)      247     +1753.4  36             42 (2)       72      +17.2
+``redirect_valid``   in 2250 / 0     1992            80 (3)       2090    +160.5   0              45 (3)       32      +31.8
+``redirect_offset``  in 2250 / 35    1990            130 (3)      2149    +101.1   -1             60 (3)       50      +15.2
+``dec_ready``        in 2250 / -10   2004            28 (1)       2048    +202.3   5              15 (1)       7       +16.9
+``window``           out 2000 / -10  347             122 (1)      274     +1726.2  70             26 (1)       18      +27.8
+``status``           out 2000 / 0    148             449 (12)     496     +1503.5  54             25 (1)       12      +11.9
+``scan_in``          in 2250 / -10   1989            92 (2)       2078    +172.3   -1             28 (1)       7       +17.0
+``scan_out``         out 2250 / -10  173             68 (1)       2086    +163.6   114            20 (1)       13      +23.3
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 
 The arrival that the top delivers at each partition pin, counted like a budget from the
@@ -1024,18 +1024,18 @@ Lane bank, ``func`` mode, arrivals in ps:
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 Port group      Budget (ps)    Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
-``reset``       in 400 / 0     300             120              186              230             101              164
-``sequence``    in 580 / 0     428             42               102              410             61               115
-``look_ahead``  in 560 / 0     424             96               162              488             79               119
-``chunk``       in 450 / 0     289             18               62               309             20               57
-``epoch_now``   in 300 / 0     215             42               89               215             44               87
-``dispatch``    in 800 / 0     607             184              307              421             123              204
-``mate_stall``  in 350 / 0     175             49               125              174             50               100
-``entry``       in 730 / 0     646             73               154              604             91               156
-``exit_map``    out 820 / 0    703             89               148              687             75               138
-``registered``  out 850 / 0    729             2                53               736             0                57
-``scan_in``     in 250 / -55   169             -14              -20              181             -12              -21
-``scan_out``    out 320 / -20  185             19               4                212             13               6
+``reset``       in 400 / 0     288             134              229              215             88               130
+``sequence``    in 580 / 0     454             57               119              385             84               168
+``look_ahead``  in 560 / 0     465             120              214              465             104              190
+``chunk``       in 450 / 0     277             24               66               302             33               69
+``epoch_now``   in 300 / 0     205             64               131              217             67               126
+``dispatch``    in 800 / 0     650             236              427              518             165              297
+``mate_stall``  in 350 / 0     159             36               97               168             56               107
+``entry``       in 730 / 0     616             92               176              596             100              164
+``exit_map``    out 820 / 0    704             73               139              700             66               144
+``registered``  out 850 / 0    747             6                57               756             11               73
+``scan_in``     in 250 / -55   173             -11              -23              169             4                -7
+``scan_out``    out 320 / -20  196             10               0                234             7                9
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 
 Queue, ``func`` mode, arrivals in ps:
@@ -1043,16 +1043,16 @@ Queue, ``func`` mode, arrivals in ps:
 ===================  =============  =======  ========  ========
 Port group           Budget (ps)    Late SS  Early FF  Early SS
 ===================  =============  =======  ========  ========
-``reset``            in 250 / 30    173      49        92
-``bank_write``       in 400 / 40    288      68        125
-``injection``        in 400 / 55    232      70        165
-``redirect_valid``   in 720 / 0     700      23        36
-``redirect_offset``  in 830 / 35    787      52        85
-``dec_ready``        in 650 / -10   627      3         12
-``window``           out 480 / -10  472      11        29
-``status``           out 850 / 0    500      18        32
-``scan_in``          in 250 / -10   225      20        55
-``scan_out``         out 380 / -10  173      7         26
+``reset``            in 250 / 30    171      56        86
+``bank_write``       in 400 / 40    288      72        135
+``injection``        in 400 / 55    259      73        149
+``redirect_valid``   in 720 / 0     703      34        36
+``redirect_offset``  in 830 / 35    778      54        78
+``dec_ready``        in 650 / -10   621      9         4
+``window``           out 480 / -10  455      14        36
+``status``           out 850 / 0    497      14        39
+``scan_in``          in 250 / -10   219      20        34
+``scan_out``         out 380 / -10  187      8         34
 ===================  =============  =======  ========  ========
 
 .. budget table end
