@@ -45,8 +45,8 @@ hardened once and placed four times from one netlist and one pin plan.
      - ``ild_top``
      -
      - 12,000 of its own, corrected to 26,000
-     - 16,726 of its own
-     - 26,303 of its own
+     - 16,737 of its own
+     - 26,884 of its own
 
 The plan took about 54,000 cells of unique logic and about 120,000 cells over
 all instances (four lane banks, the queue and the top). Release 1.2 held
@@ -75,11 +75,11 @@ and tap cells left out.
 Release 1.3 gates the clock of each holding register group and drops the
 group's hold multiplexers (section Clock gating). The lane bank falls well
 below its corrected size, while the queue (12,583 against 12,500) and the
-top's own cells (26,303 against 26,000) stay a little above theirs. Release
-1.3 holds 105,889 cells over all instances as synthesized and 135,442 as
+top's own cells (26,884 against 26,000) stay a little above theirs. Release
+1.3 holds 105,900 cells over all instances as synthesized and 136,023 as
 placed and routed (run V7, the sign-off's ``synth_cells`` and
-``placed_cells`` of runs B24, Q31 and T31). That is 14,122 (9.4%) fewer than
-release 1.2 and 15,442 (13%) over the estimate of about 120,000 placed cells,
+``placed_cells`` of runs B24, Q31 and T32). That is 13,541 (9.1%) fewer than
+release 1.2 and 16,023 (13%) over the estimate of about 120,000 placed cells,
 which is therefore still not met.
 
 .. list-table::
@@ -101,21 +101,21 @@ which is therefore still not met.
      - 3,324
      - 12,371
    * - Top, own cells
-     - 16,726
-     - 26,303
-     - 9,577
+     - 16,737
+     - 26,884
+     - 10,147
      - 25,541
    * - All instances
-     - 105,889
-     - 135,442
-     - 29,553
+     - 105,900
+     - 136,023
+     - 30,123
      - 149,564
 
 The queue grows by 259 synthesized cells and 212 placed cells. Layout adds
 more cells than in release 1.2 at every level, most of them hold buffers.
 Each lane bank holds 1,862 hold buffers (956 in release 1.2) and the queue
 1,084 (1,157), counted by instance name in the routed layouts. At the top,
-``make hold-causes`` traces 4,441 hold buffers, 2,628 of them on the fetch
+``make hold-causes`` traces 5,150 hold buffers, 2,670 of them on the fetch
 inputs, against 2,808 and 2,054 in release 1.2. The cells added by layout
 were not broken down further by cause for release 1.3.
 
