@@ -11,10 +11,10 @@ maps, entry offsets, redirect and APB wires to the center.
 
 .. figure:: images/ild_top_routed.png
 
-   The routed top of run T31. The dark vertical stripe between ``u_bank2``
-   and ``u_bank3`` is the placement blockage over the 2.148 um gap between
-   the mates. The same blockage over the 2.100 um gap between ``u_bank0`` and
-   ``u_bank1`` lies mostly under an M9 strap.
+   The routed top of run T32. The two dark vertical stripes between
+   ``u_bank0`` and ``u_bank1`` and between ``u_bank2`` and ``u_bank3`` are
+   the placement blockages over the 2.100 um and 2.148 um gaps between the
+   mates.
 
 Each chunk moves straight down: from its fetch slot on the north edge, through
 the fetch capture above its bank, into the bank, and from the bank's south edge
@@ -23,7 +23,7 @@ and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
 The numbers below come from the layouts of release 1.3, built by the release
-build V7: runs B24 (lane bank), Q31 (queue) and T31 (top), and the placements
+build V7: runs B24 (lane bank), Q31 (queue) and T32 (top), and the placements
 under them. Release 1.3 gates the clock of every register group at its load
 enable, which removed the hold multiplexers of the gated groups, so the lane
 bank shrank and the outline was drawn again at the release 1.3 RTL freeze. A
@@ -77,8 +77,8 @@ spread along the north strip, where the fetch capture feeds the carry buffer,
 and along the middle channel, where the exit maps arrive, and their paths
 crossed the banks up to four times. ``flow/fence_ild_top.tcl`` therefore holds
 them in the center column, from the middle channel to the north edge, during
-global placement (a fence of 27.96 x 96.04 um, with 10,697 cells and
-1,644.9 um2 in it in run T31). The fence takes their registers and every cell
+global placement (a fence of 27.96 x 96.04 um, with 10,708 cells and
+1,646.7 um2 in it in run T32). The fence takes their registers and every cell
 whose loads lie only among them. It is released after global placement
 (``flow/fence_release.tcl``), so that repair and legalization move cells
 freely.
@@ -320,11 +320,11 @@ M6 give 273.
 West of the center the middle channel carries 319 wires (224 from banks 0 and
 1 and 95 for redirect and APB) on 466 usable tracks (68%). East of the center
 it carries the 224 of banks 2 and 3. These are the planned counts. On the
-routed top of run T31 the busiest cut of the middle channel, at the east edge
-of the center column, uses 357 of its 564 tracks free of power (63%, against
+routed top of run T32 the busiest cut of the middle channel, at the east edge
+of the center column, uses 349 of its 564 tracks free of power (62%, against
 314 in run T27 of release 1.2), and the north strip over the mate gap of
-thread 1 uses 258 of 452 (57%). Every write bus crosses the middle channel
-straight down, 75% to 85% of its wire on M5, and the outer banks' buses no
+thread 0 uses 257 of 452 (57%). Every write bus crosses the middle channel
+straight down, 56% to 79% of its wire on M5, and the outer banks' buses no
 longer take the horizontal layers as they did in release 1.1 (``make
 bus-tracks`` in run V7). The bus table gives every bus's figures on the same
 layouts.
@@ -356,13 +356,13 @@ little more of M6. At its sign-off the bank of run B24 drops 0.236% (VDD)
 and 0.252% (VSS), against the partitions' 0.8%. The queue of run Q31 drops
 0.540% and 0.536% in the ir item of its full sign-off (run V7).
 
-The top of run T31 has 32 M9 straps of ``VDD`` and 33 of ``VSS`` (34 of each
+The top of run T32 has 32 M9 straps of ``VDD`` and 33 of ``VSS`` (34 of each
 in release 1.2 and 39 on the wider die of release 1.1), which run the height
 of the die and are its supply pins. A partition's M6 pins meet the top's M7
-straps in via arrays. The landings were counted on the release 1.1 top only
-(162 in ``u_bank0``, ``u_bank2`` and ``u_bank3``, 144 in ``u_bank1`` and 216
-in the queue, run T15), and the smaller banks of release 1.2 and 1.3 have
-fewer.
+straps in via arrays. On the top of run T32 each bank has 98 landings on
+``VDD`` and 105 on ``VSS`` (120 in ``u_bank0``), and the queue 216 on each
+(``make ir-top`` in run V7). The larger banks of release 1.1 had 144 to 162
+(run T15).
 
 The partitions route signals and supplies on M1 to M6. The top's signals stay
 on M7 and below, and M8 and M9 carry power only. The cuts from M6 to M7 are
@@ -370,15 +370,16 @@ spaced at 0.34 by 0.08 um and those from M8 to M9 at 0.114 um, because the
 tool's default spacing breaks the kit's rules on V6 and V8.
 
 The top's sign-off draws each partition's whole current at the middle of its
-instance and reads 23.4% (VDD) and 14.0% (VSS) at the queue in run T31
+instance and reads 23.4% (VDD) and 14.0% (VSS) at the queue in run T32
 (25.0% and 16.5% in run V6), which stays open as a limitation of the sign-off
-command. ``make ir-top``, which spreads each partition's current evenly over
-its landings and takes the register files at the specification's 1.2 mW, was
-not run on the release 1.3 layouts. On the release 1.2 layouts it read
-0.471% on VDD and 0.568% on VSS against the top's 1.2%, and 1.010% and
-1.080% with the queue's own drop, against 2% (run V6; 0.712%, 0.852%,
-1.252% and 1.364% in run V4), with the worst point on both rails at a port
-buffer of the middle channel. The release 1.3 die has one strap fewer of
+command. ``make ir-top`` spreads each partition's current evenly over its
+landings and takes the register files at the specification's 1.2 mW. On the
+layouts of run V7 it reads 0.402% on VDD and 0.527% on VSS against the top's
+1.2%, and 0.941% and 1.063% with the queue's own drop, against 2% (0.471%,
+0.568%, 1.010% and 1.080% in run V6, and 0.712%, 0.852%, 1.252% and 1.364%
+in run V4). The worst point of both rails lies in the middle channel just
+above the queue, about 155 um from the west edge, at an output port buffer
+on VDD. The release 1.3 die has one strap fewer of
 ``VSS`` and two fewer of ``VDD``, and its partitions draw less current. At the
 sign-off's register file power the same check read 1.634% on VDD on the
 layout of run T4 (record Top IR, run 1), with the worst landings along the
@@ -420,7 +421,7 @@ level's report folder. The placement's repair builds the buffer tree of
    ``ild_top``         ``pclk``            1       52            52
    ==================  ==================  ======  ============  ==============
 
-The chains are those of runs B24, Q31 and T31. The lane bank's chains are
+The chains are those of runs B24, Q31 and T32. The lane bank's chains are
 shorter than in release 1.1 (377 flops), because the bank of release 1.2 lost
 2,255 flops with the mark table and the smaller stores, and it keeps its 20
 chains and their ports. The clock gating of release 1.3 added one flop to the
@@ -486,17 +487,18 @@ the queue's budget for ``redirect_valid`` was 700 ps, which left the top
 Release 1.2 gives it 720 ps, which leaves the top 120 ps, because the top
 rebuilt on the shorter clock trees delivered ``redirect_valid`` 6 ps late
 against 710 ps (budget document, section Queue budgets of release 1.2).
-The deepest paths of the top, from the carry decoder's registered body to a
-resolver's carry value (28 cells), meet by 48 ps. At 350 um the strip is still
+In the placement of run T32 the deepest paths of the decode loop, from a
+resolver's carry value to the carry decoder's stage register (23 cells), meet
+by 124.5 ps. At 350 um the strip is still
 wider than the 261 um of the architecture's first floorplan, because the banks
 grew, although releases 1.2 and 1.3 took back 72 um of it.
 
 The lane bank of run B24 places at 62.6% and meets by 31.2 ps, from
 ``ent_seq[0]`` to ``u_tail.show_map[42]``. The queue of run Q31 places at
 56.0% with its worst path 30.6 ps inside the clock (``redirect_valid[0]`` to
-``u_out.b0_q[38]``). The top of run T31 places 24,014 cells of its own, taps
-included, and its worst path meets by 26.0 ps (``redirect_valid[1]`` to the
-same pin of the queue).
+``u_out.b0_q[38]``). The top of run T32 places 23,982 cells of its own, taps
+included, and its worst path meets by 38.3 ps (``redirect_valid[0]`` to the
+queue's pin of the same name).
 
 .. table:: Routed layouts (setup at SS and hold at FF)
 
@@ -505,7 +507,7 @@ same pin of the queue).
    ==================  =====  ===================  ==========  =========  =====
    ``ild_lane_bank``   B24    66%                  +18.6       +9.0       0
    ``ild_queue``       Q31    58%                  +18.6       +11.0      0
-   ``ild_top``         T31    84% (partitions      +51.7       +11.4      0
+   ``ild_top``         T32    84% (partitions      +45.3       +6.7       0
                               included)
    ==================  =====  ===================  ==========  =========  =====
 
@@ -522,18 +524,18 @@ balances the tree again on the global routes, reads the constraints again
 there, so that the port budgets count from the mean arrival on those routes,
 and repairs timing before detailed routing. After detailed routing,
 ``flow/eco_ild_top.tcl`` puts a hold buffer before each endpoint under the
-12 ps hold margin whose setup slack is 60 ps or more (18 buffers in run T31).
+12 ps hold margin whose setup slack is 60 ps or more (9 buffers in run T32).
 From the global route on, the top is repaired on views that stand at the
 partitions' port budgets (port budgets document, section How the top keeps
 the budgets). Before the repair on the global routes, the flow trims the
 banks' clock pins once more against the top's mean arrival there, with one
 SLVT buffer on each bank that stands more than 10 ps early at SS (record
-Clock trims after the global route balance). The routed top of run T31 holds
-4,441 hold buffers, 2,628 of them on the paths from the fetch inputs (``make
+Clock trims after the global route balance). The routed top of run T32 holds
+5,150 hold buffers, 2,670 of them on the paths from the fetch inputs (``make
 hold-causes``), against 2,808 and 2,054 in run T27 of release 1.2 and 5,846
 and 4,639 in run V4. Review row G2 asks for at most 2,054 on the fetch
-inputs, so release 1.3 misses that check by 574 buffers. The top's mean clock
-arrival at SS is within 1.1 ps of release 1.2's (section Clocks of the
+inputs, so release 1.3 misses that check by 616 buffers. The top's mean clock
+arrival at SS is within 2.2 ps of release 1.2's (section Clocks of the
 integration notes), and the cause of the extra buffers was not traced.
 
 Running the flow
