@@ -19,14 +19,13 @@ among them, and gave the same outputs in every cycle (``make bank-shadow``,
 straps, clock arrivals, power and hold buffers are new.
 
 Each figure below names the run that made it, by its name in the table of
-runs (B24 for the lane bank, Q31 for the queue, T31 for the top). The release
-build V7 rebuilds those three layouts byte for byte, so their figures are the
-release's. Where a figure of release 1.2 or 1.1 is kept for comparison, it is
+runs (B24 for the lane bank, Q31 for the queue, T32 for the top). The release
+build V7 rebuilds the lane bank and queue byte for byte, and its top is the
+layout of run T32, so their figures are the release's. Where a figure of release 1.2 or 1.1 is kept for comparison, it is
 named as run V6's or V4's. The lane bank and the queue pass their full
 sign-offs on these layouts. The top's full sign-off on them passes every item
-but three: the static drop, which the project's own check ``make ir-top``
-judges, and the RTL and levels items (see Known limitations for all
-three). Figures that include the register files are
+but the static drop, which stays open and which the project's own check
+``make ir-top`` judges instead (see Known limitations). Figures that include the register files are
 estimates, because the register file has an abstract model with a typical
 view only.
 
@@ -97,7 +96,7 @@ decap and tap cells (the sign-off's ``placed_cells`` in run V7).
      - center column (29.208 um wide), north strip and channels
      -
      -
-     - 26,303
+     - 26,884
 
 At placement the lane bank fills 62.6% of its core and the queue 56.0%,
 register files included (``make check-routed-placed``).
@@ -105,7 +104,7 @@ register files included (``make check-routed-placed``).
 Pins
 ----
 
-The pin places come from the routed layout of run T31. Every pin keeps its
+The pin places come from the routed layout of run T32. Every pin keeps its
 layer, edge and order from release 1.1, but its coordinate moved with the
 outline. Coordinates are pin centres in microns. Within a group
 the pins follow the order given, and a bus runs from its lowest bit up unless
@@ -196,7 +195,7 @@ The supply pins are the top's M9 straps, which run the height of the macro.
 Your grid must connect to every strap of both nets, because the drop figures
 below take each of the straps of a net as a supply source.
 
-.. list-table:: Top grid in run T31 (microns)
+.. list-table:: Top grid in run T32 (microns)
    :header-rows: 1
 
    * - Layer
@@ -250,22 +249,18 @@ pins. The table gives the drop of each level in percent of 0.7 V.
      - V7, sign-off
    * - Top grid, from the M9 pins to the partition pins
      - 1.2%
-     - 0.471%
-     - 0.568%
-     - V6, ``make ir-top``, not run on release 1.3
+     - 0.402%
+     - 0.527%
+     - V7, ``make ir-top``
 
 The shares use the whole 2%, so the specification leaves nothing inside it
 for your grid, and your grid's drop to the M9 pins adds to the macro's.
-``make ir-top`` was not run on the release 1.3 layouts, so the top grid's
-figure is that of release 1.2, whose grid had 34 straps of each net and fed
-larger banks. The release 1.3 grid has 32 straps of ``VDD`` and 33 of ``VSS``
-at the same pitch, and its partitions draw less power. In run V6 the top's
-grid dropped 0.471% on ``VDD`` and 0.568% on ``VSS``, and the worst path
-through the top and the queue came to 1.010% and 1.080%, which left your grid
-at most 0.990% on ``VDD`` (6.9 mV) and 0.920% on ``VSS`` (6.4 mV). Check the
-top's grid with ``make ir-top`` before you rely on that share. Those figures
-take each register file at the specification's 1.2 mW. In run V4 the top's
-grid dropped 0.712% and 0.852%. With the register files at their
+In run V7 the worst path through the top and the queue comes to 0.941% on
+``VDD`` and 1.063% on ``VSS``, which leaves your grid at most 1.059% on
+``VDD`` (7.4 mV) and 0.937% on ``VSS`` (6.6 mV). Those figures take each
+register file at the specification's 1.2 mW. The top's grid dropped 0.471%
+and 0.568% in run V6, with 34 straps of each net and larger banks, and
+0.712% and 0.852% in run V4. With the register files at their
 abstract Liberty's power (run 1 of the same check, on the layout of run T4),
 the top's grid alone dropped 1.634% on ``VDD``, and nothing was left. Note
 that the drops of two levels are added at their worst points, so their sum
@@ -298,24 +293,24 @@ Clocks
      - ``core_clk``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 283.2 ps (262.0 to 297.7)
-     - 173.1 ps (159.8 to 185.4)
+     - 279.9 ps (260.1 to 295.2)
+     - 176.7 ps (164.8 to 189.3)
    * - ``pclk``
      - ``apb_clk``
      - 10 ns
      - 10 ns
-     - 109.7 ps (102.4 to 112.5)
-     - 68.2 ps (65.4 to 69.7)
+     - 108.4 ps (98.0 to 110.0)
+     - 67.0 ps (62.1 to 68.2)
 
 The arrivals are the mean, least and greatest late arrival at the top's own
-registers in the clock report of run T31 (``make clocks-ild_top``). You
+registers in the clock report of run T32 (``make clocks-ild_top``). You
 balance your tree to the ``clk`` and ``pclk`` pins with these insertion
-delays. For ``clk`` they are within 2 ps of release 1.2's (run V6: 282.1 ps
-at SS and 175.1 ps at FF), and about 104 ps shorter at SS and 55 ps shorter
+delays. For ``clk`` they are within 2.2 ps of release 1.2's (run V6: 282.1 ps
+at SS and 175.1 ps at FF), and about 107 ps shorter at SS and 52 ps shorter
 at FF than in release 1.1 (run V4: 387.1 ps and 228.2 ps), because every tree
 of the three levels is built of SLVT buffers, with the partitions' trunks on
-M5 and M6 and the top's on M5 to M7. ``pclk`` now arrives 30 ps later at SS
-and 19 ps later at FF than in run V6 (79.5 ps and 49.3 ps). The cause was not
+M5 and M6 and the top's on M5 to M7. ``pclk`` now arrives 29 ps later at SS
+and 18 ps later at FF than in run V6 (79.5 ps and 49.3 ps). The cause was not
 traced.
 
 The partitions' own trees hang from their ``clk`` pins. The table gives each
@@ -323,7 +318,7 @@ partition's insertion delay on its routed view at the slew that the top
 delivers, and where its registers stand against the mean of the top's own
 registers.
 
-.. list-table:: Partitions' clocks in run T31, ``core_clk``
+.. list-table:: Partitions' clocks in run T32, ``core_clk``
    :header-rows: 1
 
    * - Partition
@@ -332,37 +327,37 @@ registers.
      - Registers against the top's mean, SS (ps)
      - Registers against the top's mean, FF (ps)
    * - ``u_bank0``
-     - 143.4 to 177.6
-     - 87.2 to 112.2
-     - -3.2
-     - +7.4
+     - 144.4 to 178.6
+     - 87.4 to 112.4
+     - +13.9
+     - +6.8
    * - ``u_bank1``
-     - 143.3 to 177.6
+     - 143.3 to 177.5
      - 87.1 to 112.2
-     - +11.4
-     - +8.4
+     - -0.3
+     - -8.3
    * - ``u_bank2``
      - 143.3 to 177.5
      - 87.1 to 112.2
-     - +13.3
-     - +1.7
+     - -0.3
+     - -8.4
    * - ``u_bank3``
-     - 143.2 to 177.5
-     - 87.1 to 112.1
-     - +14.6
-     - +10.4
+     - 143.3 to 177.6
+     - 87.2 to 112.2
+     - -7.9
+     - -4.5
    * - ``u_queue``
-     - 100.7 to 126.0
+     - 100.8 to 126.0
      - 59.4 to 83.2
-     - -7.0
-     - -0.5
+     - +4.9
+     - -3.5
 
 The partitions' own insertion delays are shorter than in release 1.2, although
 most of their registers now sit behind a clock gate. Their sign-offs read the
 lane bank's at 169.4 ps at SS and 105.1 ps at FF (181.2 ps and 113.5 ps in run
 V6) and the queue's at 123.3 ps and 77.5 ps (129.7 ps and 78.3 ps). The top's
-sign-off reads the clock arrival of the whole macro at 268.1 ps at SS and
-165.7 ps at FF (268.8 ps and 168.3 ps in run V6).
+sign-off reads the clock arrival of the whole macro at 262.7 ps at SS and
+167.7 ps at FF (268.8 ps and 168.3 ps in run V6).
 
 The top's tree is balanced to the partitions' pins with trim buffers at their
 ``clk`` pins. At the clock tree stage a partition more than 15 ps before the
@@ -371,9 +366,9 @@ routes then moves the partitions again, and
 the banks' registered outputs into the queue's write pins lost their hold
 margin at FF. The route stage therefore trims each bank that stands more than
 10 ps before the top's mean at SS on the global routes with one SLVT
-``BUFx2``, which adds about 26 ps at SS and 14 ps at FF. In run T31 every
+``BUFx2``, which adds about 26 ps at SS and 14 ps at FF. In run T32 every
 partition stands within 20 ps of the top's mean at SS and FF, and without its
-trims each bank would stand 24.7 to 54.4 ps and the queue 41.7 ps before the
+trims each bank would stand 19.4 to 45.5 ps and the queue 56.1 ps before the
 mean at SS. The route stage leaves the queue as it is, because one more
 buffer moves it further than the banks' write paths can follow at FF. If you
 rebuild the top, check its budgets with ``make budget-table`` (record Clock
@@ -523,11 +518,11 @@ every port.
 Flat timing of the routed top with both partitions (run V7, ``make
 flat-timing``) meets setup by 14.7 ps at SS, inside the lane banks, and hold
 by 9.4 ps at FF, on a scan shift path inside the banks, in mode ``func``,
-and by 175.0 ps and 9.4 ps in mode ``shift``, with the top's pins counted
+and by 225.5 ps and 9.4 ps in mode ``shift``, with the top's pins counted
 from the top's own reference. No path has negative slack. At the macro's
-pins the least setup slack at SS is 53.5 ps, at ``redirect_valid[0]``, and
-the least hold slack at FF is 16.1 ps, at the fetch inputs. The top's
-sign-off on the partitions' views meets setup by 51.7 ps and hold by 11.4 ps
+pins the least setup slack at SS is 50.6 ps, at ``redirect_valid[0]``, and
+the least hold slack at FF is 15.6 ps, at the fetch inputs. The top's
+sign-off on the partitions' views meets setup by 45.3 ps and hold by 6.7 ps
 (30.8 ps and 10.3 ps in run V6).
 
 The budgets at the partitions' pins are derived in the port budgets document,
@@ -581,7 +576,7 @@ the top of release 1.2, which delivered ``redirect_valid`` 5.9 ps late and
 took the window 3.2 ps and ``scan_out`` 0.8 ps early against the former
 budgets. A trim at the queue's clock pin could not close them, as the section
 Clocks explains. In run V7 ``make budget-table`` finds no budget kinder than
-flat timing, and the least margin is 0.2 ps, on the hold of the lane banks'
+flat timing, and the least margin is 5.6 ps, on the hold of the lane banks'
 registered outputs into the queue (11.1 ps in run V6). The port budgets
 document, section Registered outputs into the queue, gives the cause. If you
 rebuild the top, run ``make budget-table`` before anything else.
@@ -589,7 +584,7 @@ rebuild the top, run ``make budget-table`` before anything else.
 Hold buffers
 ~~~~~~~~~~~~
 
-The top of run T31 holds 4,441 hold buffers, against 2,808 in run V6 and
+The top of run T32 holds 5,150 hold buffers, against 2,808 in run V6 and
 5,846 in run V4. Most of them sit on the fetch inputs. A fetch input's hold
 budget counts from the register nearest the mean arrival at the top's
 registers, and the 5% early and late derates count on the whole clock latency
@@ -605,37 +600,38 @@ figures of run V6.
      - Endpoints
      - Buffers, run V6
    * - Fetch inputs to top registers
-     - 2,628
-     - 1,068
+     - 2,670
+     - 1,049
      - 2,054
    * - ``redirect`` and ``scan_in`` inputs
-     - 13
-     - 13
+     - 12
+     - 12
      - 8
    * - Partition pins to top registers
-     - 741
-     - 568
+     - 1,514
+     - 725
      - 404
    * - Partition pins to top outputs
-     - 5
-     - 5
+     - 50
+     - 31
      - 38
    * - Top registers to partition pins
-     - 16
-     - 16
+     - 2
+     - 2
      - 2
    * - Top registers to top registers
-     - 1,038
-     - 706
+     - 902
+     - 598
      - 302
    * - All
-     - 4,441
+     - 5,150
      -
      - 2,808
 
 Review row G2 asks for at most 2,054 buffers on the fetch inputs, so this
-release misses it by 574. The top's mean clock arrival stands within 2 ps of
-release 1.2's at both corners, and the cause of the extra buffers was not
+release misses it by 616. All 12 buffers on the top inputs other than fetch
+pad ``scan_in``. The top's mean clock arrival stands within 2.2 ps of
+release 1.2's at SS and 1.6 ps at FF, and the cause of the extra buffers was not
 traced. The buffers cost area and leakage only, and every path they pad meets
 setup. Each lane bank holds 1,862 hold buffers and the queue 1,084, against
 956 and 1,157 in run V6 and 1,890 and 2,832 in run V4, counted by instance
@@ -704,10 +700,9 @@ inverters on the bank and queue chains come in pairs. The four flops of the
 two reset synchronizers stay off the chains. The order of each chain is
 written to ``scan_chains.txt`` in ``build/LEVEL/pnr/reports/asap7/LEVEL/base``,
 and ``make handoff`` copies it as ``LEVEL.scan_chains.txt``. The lengths
-above are those of the chain reports of runs B24, Q31 and T31. The scan shift
+above are those of the chain reports of runs B24, Q31 and T32. The scan shift
 check (``make scan-shift-routed``) measured each length and inversion on
-every chain of the routed netlists of release 1.2 (run V6), and it was not
-run on the routed netlists of release 1.3.
+every chain of the routed netlists of run V7, and all 100 chains passed.
 
 Hand-off views
 --------------
@@ -716,7 +711,7 @@ Hand-off views
 and fails when one of them is missing. It collects the GDS, LEF, Liberty,
 netlist, SPEF and scan chain files of each level and writes the constraints
 of each mode. The release build V7 rebuilds the layouts of runs B24, Q31 and
-T31 byte for byte and hands off their views.
+T32 and hands off their views.
 
 .. list-table::
    :header-rows: 1
@@ -820,8 +815,8 @@ release 1.1 (the queue's ``scan_in``, hold at SS, cause not traced). Each
 margin is the largest of these figures over every pin, in both modes,
 rounded up, and ``make views-timing`` fails where a pin reads more. In
 release 1.3 (run V7) the views read at most 22.2 ps more setup at SS and
-14.5 ps more hold at FF (29.4 ps at SS) than flat timing, at the banks'
-look-ahead pins, and 19.2 ps more setup at SS at the banks' registered
+14.4 ps more hold at FF (29.4 ps at SS) than flat timing, at the banks'
+look-ahead pins, and 19.1 ps more setup at SS at the banks' registered
 outputs and the queue's ``bank_wr_*``, and no pin reads more than its margin
 (17.2 ps, 16.2 ps and 13.5 ps in run V6).
 
@@ -829,13 +824,13 @@ On two groups of pins the views read less slack than flat timing. This costs
 no margin, but it can fail a pin that flat timing passes. The top ties
 ``in_seq[0]``, ``ent_seq[0]`` and ``la_seq[0]`` of every bank, and flat
 timing drops the bank's paths that these constants block, which the views
-keep. The views read up to 76.1 ps less setup at ``in_seq`` for this reason in
+keep. The views read up to 73.2 ps less setup at ``in_seq`` for this reason in
 run V7 (44.1 ps in run V6, and up to 78.4 ps in earlier builds). A hold path
 that leaves a bank at its exit map and returns to the same bank at
 ``ent_valid`` has its launch and capture registers on one branch of the
 bank's clock tree, which a view cannot credit. For this reason the exit maps
-read up to 12.2 ps less hold at FF and 23.9 ps less at SS in run V7, and the
-entry inputs up to 12.1 ps and 20.9 ps (13.9 ps at FF and 22.5 ps at SS in
+read up to 1.1 ps less hold at FF and 15.4 ps less at SS in run V7, and the
+entry inputs up to 10.2 ps and 12.5 ps (13.9 ps at FF and 22.5 ps at SS in
 earlier builds). A shortfall of up to these figures on those pins is decided
 by flat timing.
 
@@ -865,36 +860,26 @@ Known limitations
 - The top's static drop item stays open at its sign-off. The sign-off gives
   each partition its whole power as one load at the centre of its instance,
   so the queue's current enters the top's grid through one via stack, and it
-  reads 23.4% on ``VDD`` and 14.0% on ``VSS`` (run T31; 25.0% and 16.5% in
+  reads 23.4% on ``VDD`` and 14.0% on ``VSS`` (run T32; 25.0% and 16.5% in
   run V6). The project's own check (``make ir-top``) spreads each partition's
   current over the via landings on its supply pins and judges the top's drop
-  in its place. It read 0.471% and 0.568% in run V6 and was not run on the
-  release 1.3 layouts. The run record Top IR, run 1, describes both.
-- The top's sign-off on the layout of run T31 also failed its RTL item,
-  which found the next states of 100 of the top's 3,902 registers, the carry
-  decoders' stage registers, different from the RTL, and its levels item,
-  because the carry decoder's RTL changed after the partitions' sign-offs.
-  The change holds the carry entries' opcode positions as packed words, so
-  that the sign-off's RTL reader names each register bit as the netlist does.
-  Equivalence, the testbench and every other item passed. The top's figures
-  here are those of run T31 and must be checked against the top's sign-off in
-  the release build V7.
+  in its place. It reads 0.402% and 0.527% in run V7 (0.471% and 0.568% in
+  run V6). The run record Top IR, run 1, describes both.
 - Review row G2 asks for at most 2,054 hold buffers on the fetch inputs, and
-  the top of run T31 has 2,628 (section Hold buffers).
+  the top of run T32 has 2,670 (section Hold buffers).
 - The hold margin of the lane banks' registered outputs into the queue is
-  0.2 ps at FF in run V7. It is not negative, so the budget table passes, but
-  a top rebuilt with the queue's clock later against the banks' can fail it.
-- The scan shift check was not run on the routed netlists of release 1.3, and
-  the cell breakdown by cause (``make cell-breakdown``) does not read the
-  register names of release 1.3 and was not made.
+  5.6 ps at FF in run V7, the least of the budget table. A top rebuilt with
+  the queue's clock later against the banks' can take it below 0 ps.
+- The cell breakdown by cause (``make cell-breakdown``) was not made on the
+  layouts of release 1.3.
 - Figures that rest on the register file's abstract, typical-only model are
   estimates: the queue's and the top's timing, the power, and the IR drop.
   The queue's constraints and flat timing derate the register files by 10%,
   and the top's constraints do not.
 - The design is still larger than the estimate of about 120,000 placed cells.
-  As synthesized, all instances hold 105,889 cells, under the estimate, and
+  As synthesized, all instances hold 105,900 cells, under the estimate, and
   placed and routed, with clock trees, scan, repair and hold buffers, they
-  hold 135,442, 13% over (the sign-off's cell counts in run V7, without fill,
+  hold 136,023, 13% over (the sign-off's cell counts in run V7, without fill,
   decap and tap cells). Release 1.2 placed 149,564 (run V6) and release 1.1
   192,814 (run V4). The tail store keeps 8 entries and the rewrite store 7,
   the bounds proved in the specification, section Tails and rewrites, with an
