@@ -362,7 +362,7 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - ``make clocks-ild_top``, ``make hold-causes`` (fetch inputs at most
        2,054), ``make budget-table``, the sign-off's ``clocks`` item
      - fails in run V7: the insertion delays, clocks and budgets pass, but
-       2,628 hold buffers pad the fetch inputs
+       2,670 hold buffers pad the fetch inputs
    * - G3
      - medium
      - The queue's tree hangs each set of register files on the net two
