@@ -76,7 +76,7 @@ first.
 The figures in the derivations and the generated tables in the section
 Budgets against flat timing come from ``make port-timing`` and
 ``make budget-table`` on the layouts of release 1.3, runs B24 (lane bank), Q31
-(queue) and T31 (top), built by the release build V7. The top is repaired
+(queue) and T32 (top), built by the release build V7. The top is repaired
 against the budgets, and its pins are counted from the top's own reference.
 Each derivation follows the bit with the least margin of its group. Figures
 of earlier releases are kept where they explain a budget, and name their run.
@@ -178,8 +178,8 @@ or pin at the top. The needed budget is not exactly P + C, because the two
 sessions count the clock and the driver differently. The bank alone adds the
 driver's delay and counts from its reference register, while flat timing
 follows the whole launch and capture clock paths with their derates. On the
-bank's inputs the needed budget lies between 14 ps below and 40 ps above
-P + C. The difference was not broken down further.
+bank's inputs the needed budget lies between 4 ps and 37 ps above P + C. The
+difference was not broken down further.
 
 .. list-table:: Setup at SS, ``func`` mode, outer and inner banks
    :header-rows: 1
@@ -191,157 +191,162 @@ P + C. The difference was not broken down further.
      - Budget
      - Left
    * - Reset
-     - 24, 27
-     - 251 (4), 174 (3)
-     - 291, 221
+     - 21, 35
+     - 246 (6), 160 (4)
+     - 278, 206
      - 400
-     - +109.2, +179.3
+     - +121.7, +194.3
    * - Sequence
-     - 47, 45
-     - 331 (6), 321 (6)
-     - 418, 400
+     - 80, 90
+     - 337 (6), 257 (3)
+     - 444, 376
      - 580
-     - +161.7, +180.3
+     - +136.4, +204.0
    * - Look-ahead
-     - 48, 54
-     - 350 (8), 399 (8)
-     - 415, 479
+     - 58, 72
+     - 361 (6), 360 (6)
+     - 456, 456
      - 560
-     - +145.0, +80.7
+     - +103.7, +104.3
    * - Chunk
-     - 44, 47
-     - 215 (5), 239 (4)
-     - 281, 301
+     - 79, 84
+     - 181 (4), 187 (3)
+     - 269, 294
      - 450
-     - +169.1, +148.9
+     - +181.3, +155.5
    * - Epoch
-     - 88, 52
-     - 101 (2), 136 (3)
-     - 207, 207
+     - 38, 52
+     - 141 (2), 140 (2)
+     - 197, 209
      - 300
-     - +93.3, +92.6
+     - +102.7, +90.8
    * - Dispatch
-     - 69, 90
-     - 518 (10), 314 (8)
-     - 595, 408
+     - 88, 103
+     - not split, 399 (8)
+     - 638, 506
      - 800
-     - +205.3, +391.7
+     - +162.1, +294.4
    * - Mate stall
-     - 98, 84
-     - 56 (2), 64 (2)
-     - 164, 164
+     - 91, 97
+     - 51 (2), 51 (2)
+     - 149, 158
      - 350
-     - +185.6, +186.3
+     - +201.4, +192.3
    * - Entry
-     - 84, 27
-     - 538 (11), 558 (11)
-     - 638, 596
+     - 33, 48
+     - 564 (12), 515 (11)
+     - 608, 571
      - 730
-     - +92.3, +134.0
+     - +122.1, +159.3
    * - Exit map
-     - 207, 194
-     - 630 (13), 606 (14)
-     - 703, 687
+     - 200, 190
+     - 652 (14), 642 (15)
+     - 704, 700
      - 820
-     - +116.9, +133.2
+     - +116.0, +120.5
    * - Registered
-     - 149, 123
-     - 646 (16), 675 (18)
-     - 729, 736
+     - 156, 123
+     - 718 (14), 720 (20)
+     - 747, 756
      - 850
-     - +120.6, +114.3
+     - +103.3, +94.3
    * - Scan in
-     - 90, 75
-     - 27 (1), 76 (2)
-     - 128, 137
+     - 96, 88
+     - 26 (1), 28 (1)
+     - 132, 127
      - 250
-     - +122.5, +112.6
+     - +118.5, +123.3
    * - Scan out
-     - 329, 133
-     - 28 (1), 73 (2)
-     - 185, 212
+     - 132, 133
+     - 79 (2), 109 (3)
+     - 196, 234
      - 320
-     - +135.2, +107.6
+     - +124.0, +86.1
 
 The sequence and epoch bits of a thread come from one set of registers that
 feeds both banks of the thread, the carry decoder and the resolver through a
 single buffer tree. On the outer banks the epoch bits set the group's figure.
-``in_epoch[1]`` of ``u_bank3`` leaves the thread's epoch register at 47 ps and
-passes six cells (331 ps), so the outer banks need 418 ps and 580 ps leaves
-161.7 ps. On the inner banks the look-ahead bytes set it. ``la_data[17]`` of
-``u_bank2`` leaves ``head_data[145]`` of the mate's capture FIFO at 45 ps and
-passes six cells (321 ps), and those banks need 400 ps. The look-ahead bytes
+``in_epoch[0]`` of ``u_bank3`` leaves the thread's epoch register at 80 ps and
+passes six cells (337 ps), so the outer banks need 444 ps and 580 ps leaves
+136.4 ps. On the inner banks the look-ahead bytes set it. ``la_data[26]`` of
+``u_bank2`` leaves ``head_data[154]`` of the mate's capture FIFO at 90 ps and
+passes three cells (257 ps), and those banks need 376 ps. The look-ahead bytes
 (``la_data``) are the mate's head bytes and share the budget of the sequence
-bits. ``la_valid`` of ``u_bank1`` leaves the FIFO's ``head_chunk_valid[0]``
-register at 54 ps and passes eight cells (399 ps). The banks need 479 ps at
-most, so the look-ahead budget of 560 ps leaves 80.7 ps (112.7 ps in run V6).
-In run V2 the outer banks needed 555 ps here and kept 4.9 ps.
+bits. ``la_valid`` leaves the FIFO's ``head_chunk_valid[1]`` register at 58 ps
+(``u_bank0``) and 72 ps (``u_bank2``) and passes six cells (361 and 360 ps).
+Both sides need 456 ps, so the look-ahead budget of 560 ps leaves 103.7 ps
+(112.7 ps in run V6). In run V2 the outer banks needed 555 ps here and kept
+4.9 ps.
 
-The chunk data drops into the bank's north edge. ``in_data[17]`` of
-``u_bank3`` leaves ``head_data[145]`` at 44 ps and passes five cells
-(215 ps), and the outer banks need 281 ps. ``in_data[102]`` of ``u_bank1``
-leaves ``head_data[230]`` at 47 ps and passes four cells (239 ps), and the
-inner banks need 301 ps. The chunk budget of 450 ps was set by the inner banks
-of run V2, which needed 389 ps. It now leaves 148.9 ps.
+The chunk data drops into the bank's north edge. ``in_data[4]`` of
+``u_bank3`` leaves ``head_data[132]`` at 79 ps and passes four cells
+(181 ps), and the outer banks need 269 ps. ``in_data[93]`` of ``u_bank1``
+leaves ``head_data[221]`` at 84 ps and passes three cells (187 ps), and the
+inner banks need 294 ps. The chunk budget of 450 ps was set by the inner banks
+of run V2, which needed 389 ps. It now leaves 155.5 ps.
 
-The reset comes from the synchronizer in the center column, 24 ps after the
-reference, and runs through four cells to ``u_bank3``, 251 ps. The outer banks
-need 291 ps, so the budget of 400 ps leaves 109.2 ps there, and the inner
-banks keep 179.3 ps. ``epoch_now`` passes two or three cells and needs 207 ps,
-and its budget of 300 ps keeps 92.6 ps.
+The reset comes from the synchronizer in the center column, 21 ps after the
+reference, and runs through six cells to ``u_bank0``, 246 ps. The outer banks
+need 278 ps, so the budget of 400 ps leaves 121.7 ps there, and the inner
+banks keep 194.3 ps. ``epoch_now`` passes two cells and needs 197 to 209 ps,
+and its budget of 300 ps keeps 90.8 ps, the least setup margin of the bank's
+functional inputs.
 
 The scan ports have no functional data. The top's own scan inputs take 100 ps
-of the cycle, and the route from the east-edge pins through one or two cells
-brings the bank's needed ``scan_in`` budget to 137 ps. A scan output must
-reach the top pin 100 ps before the top's capture as well, so its outside
-share is the route and those 100 ps, 185 ps from the outer banks and 212 ps
-from the inner ones. The budgets of 250 and 320 ps leave 112.6 and 107.6 ps.
+of the cycle, and the route from the east-edge pins through one cell brings
+the bank's needed ``scan_in`` budget to 132 ps. A scan output must reach the
+top pin 100 ps before the top's capture as well, so its outside share is the
+route and those 100 ps, 196 ps from the outer banks and 234 ps from the inner
+ones. The budgets of 250 and 320 ps leave 118.5 and 86.1 ps, and the inner
+banks' ``scan_out`` has the least setup margin of the bank.
 
-The registered outputs keep 114.3 ps or more. ``stop`` of ``u_bank3`` passes
-16 cells on its way to the dispatch of its thread, and ``wr_rewrite`` of
-``u_bank2`` passes 18 cells to the queue's write level register. The dispatch
-and the mate stall inputs keep 185.6 ps or more over what the top needs.
+The registered outputs keep 94.3 ps or more. ``stop`` of ``u_bank3`` passes
+14 cells on its way to the capture FIFO of its thread, and ``wr_rewrite`` of
+``u_bank2`` passes 20 cells to the queue's write level register. The dispatch
+and the mate stall inputs keep 162.1 ps or more over what the top needs. The
+worst dispatch path of the outer banks starts at the bank's own ``stop``
+register and returns at ``in_valid``, and the port timing gives it no top
+share, so its P and C are not split in the table.
 
 The resolver round trip is the one path that crosses the top twice in a cycle.
-The exit map leaves the driver of ``u_bank0`` at 207 ps, and the middle
-channel and the carry decoder take 630 ps through 13 cells to the decoder's
-register, an outside delay of 703 ps against the output budget of 820 ps, so
-116.9 ps are left. The entry inputs leave the resolver's sequence registers at
-27 to 84 ps and take up to 558 ps through 11 cells back to the bank's pin.
-``ent_valid`` of ``u_bank3`` needs 638 ps against 730 ps, which is the least
-setup margin of the bank, 92.3 ps (151.6 ps in run V6).
+The exit map leaves the driver of ``u_bank3`` at 200 ps, and the middle
+channel and the carry decoder take 652 ps through 14 cells to the decoder's
+``hit[1]`` register, an outside delay of 704 ps against the output budget of
+820 ps, so 116.0 ps are left. The entry inputs leave the resolver's sequence
+registers at 33 to 48 ps and take up to 564 ps through 12 cells back to the
+bank's pin. ``ent_valid`` of ``u_bank0`` needs 608 ps against 730 ps, which
+leaves 122.1 ps (151.6 ps in run V6).
 
 Every bank hold budget keeps a margin of 0 ps or more. At FF the least are
-those of the registered outputs (+0.2 ps on the inner banks, +2.0 ps on the
-outer ones), which the next section derives again, and the chunk inputs
-(+16.8 ps and +18.1 ps), whose parity bits reach the bank through a single
-cell. At SS every bank hold margin is 53.3 ps or more, except at the scan
-ports. The top delivers ``scan_in`` of the banks up to 14 ps before the
-reference at FF and 21 ps before it at SS, and at its budget of -55 ps it
-keeps 34.8 ps at FF and 9.8 ps at SS. ``scan_out`` keeps 24.0 ps. The section
-Budgets against flat timing gives every hold margin.
+those of the registered outputs (+5.6 ps on the outer banks, +10.8 ps on the
+inner ones), which the next section derives again, and the chunk inputs
+(+22.1 ps and +31.7 ps), whose parity bits reach the bank through a single
+cell. At SS every bank hold margin is 57.3 ps or more, except at the scan
+ports. The top delivers ``scan_in`` of the banks up to 11 ps before the
+reference at FF and 23 ps before it at SS, and at its budget of -55 ps it
+keeps 40.3 ps at FF and 19.8 ps at SS. ``scan_out`` keeps 20.3 ps or more.
+The section Budgets against flat timing gives every hold margin.
 
 Registered outputs into the queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hold budget of the registered outputs is 0 ps, and in run V7 its margin
-is +0.2 ps at FF, against +11.1 ps in run V6. The bit with the least margin
-is ``wr_parity[8]`` of ``u_bank1``, which leaves its register 34 ps after the
-bank's reference and passes two cells of the top (57 ps) to the queue's
-``bank_wr_parity`` pin and on to a register file's write input, which must
-hold for 50 ps after the file's clock. A budget of 0 ps assumes that the
-outside path is exactly as long as that hold requirement, counted from the
-bank's reference. The queue's clock now stands closer to the banks' at FF
-(the queue 0.5 ps before the top's mean and ``u_bank1`` 8.4 ps after it,
-against 9.1 ps before and 5.0 ps after in run V6), which takes 5.2 ps of the
-margin, and the top's two cells take 57 ps instead of 66 ps on the bit with
-the least margin.
+is +5.6 ps at FF, against +11.1 ps in run V6. It is the least margin of any
+budget in the budget table. The bit with the least margin is ``wr_data[87]``
+of ``u_bank0``, which leaves its register 35 ps after the bank's reference
+and passes two cells of the top (61 ps) to the queue's ``bank_wr_data`` pin
+and on to a register file's write input, which must hold for 50 ps after the
+file's clock. A budget of 0 ps assumes that the outside path is exactly as
+long as that hold requirement, counted from the bank's reference. At FF the
+queue's clock stands 3.5 ps before the top's mean and that of ``u_bank0``
+6.8 ps after it, 10.3 ps apart (in run V6 the queue stood 9.1 ps before the
+mean).
 
 The margin is not negative, so ``make budget-table`` passes and the budget
 stays at 0 ps for release 1.3. Flat timing meets hold at every registered
-output by 43.1 ps or more at FF, and the queue keeps a margin of 26.0 ps on
+output by 45.5 ps or more at FF, and the queue keeps a margin of 30.5 ps on
 the same paths at its ``bank_wr_*`` hold budget of 40 ps. A hold budget of
--10 ps would give the registered outputs 10 ps of margin, and the bank alone
+-10 ps would give the registered outputs 10 ps more margin, and the bank alone
 keeps 27.9 ps of hold at them, so it would need no more hold buffers. If you
 rebuild the top and its tree moves the queue's clock later against the banks',
 this margin is the first to go below 0 ps, so run ``make budget-table`` before
@@ -431,96 +436,95 @@ Queue
      - Budget
      - Left
    * - Reset
-     - 52
-     - 67 (2)
-     - 162
+     - 37
+     - 75 (2)
+     - 160
      - 250
-     - +87.6
+     - +89.9
    * - Bank write
-     - 118
-     - 139 (4)
-     - 266
+     - 91
+     - 173 (5)
+     - 274
      - 400
-     - +134.3
+     - +126.2
    * - Injection
-     - 56
-     - 137 (2)
-     - 220
+     - 88
+     - 131 (2)
+     - 247
      - 400
-     - +180.4
+     - +153.4
    * - Redirect valid
-     - 604
-     - 64 (3)
-     - 686
+     - 592
+     - 80 (3)
+     - 690
      - 720
-     - +34.3
+     - +30.5
    * - Redirect offset
-     - 602
-     - 146 (4)
-     - 762
+     - 590
+     - 130 (3)
+     - 749
      - 830
-     - +68.4
+     - +81.1
    * - Decode ready
-     - 573
-     - 26 (1)
-     - 614
+     - 564
+     - 28 (1)
+     - 608
      - 650
-     - +36.3
+     - +42.3
    * - Window
-     - 335
-     - 149 (1)
-     - 461
+     - 347
+     - 122 (1)
+     - 444
      - 480
-     - +18.6
+     - +36.2
    * - Status
-     - 150
-     - 461 (12)
-     - 500
+     - 148
+     - 449 (12)
+     - 496
      - 850
-     - +349.9
+     - +353.5
    * - Scan in
-     - 101
-     - 84 (2)
-     - 181
+     - 89
+     - 92 (2)
+     - 178
      - 250
-     - +69.4
+     - +72.3
    * - Scan out
      - 173
-     - 67 (1)
-     - 173
+     - 68 (1)
+     - 186
      - 380
-     - +207.4
+     - +193.7
 
-The needed budget of the queue's inputs lies between 4 ps below and 27 ps
+The needed budget of the queue's inputs lies between 3 ps below and 29 ps
 above P + C, for the reasons given for the bank. The reset is the exception,
-43 ps above, because its worst path runs on through the reset gate to the
+48 ps above, because its worst path runs on through the reset gate to the
 decode window outputs.
 
 The redirect and ``dec_ready`` start at top pins, so their producer share is
 the top's own input budget, counted from the top's reference and moved to the
-queue's (600 ps becomes 602 to 604 ps, and 560 ps becomes 573 ps).
-``redirect_valid`` passes three cells and needs 686 ps, so 720 ps leaves
-34.3 ps (20.0 ps in run V6). The top delivers it at 700 ps at the latest,
-20 ps inside the budget, and the queue alone keeps 17.9 ps of setup at these
-pins with the budget. The section Queue budgets of release 1.2 gives the
-cause of the 720 ps. The offset bits pass four cells and need 762 ps, and
-830 ps leaves 68.4 ps. ``dec_ready`` passes its port buffer alone and needs
-614 ps against 650 ps.
+queue's (600 ps becomes 590 to 592 ps, and 560 ps becomes 564 ps).
+``redirect_valid`` passes three cells and needs 690 ps, so 720 ps leaves
+30.5 ps (20.0 ps in run V6), the least setup margin of the queue. The top
+delivers it at 703 ps at the latest, 17 ps inside the budget, and the queue
+alone keeps 17.9 ps of setup at these pins with the budget. The section Queue
+budgets of release 1.2 gives the cause of the 720 ps. The offset bits pass
+three cells and need 749 ps, and 830 ps leaves 81.1 ps. ``dec_ready`` passes
+its port buffer alone and needs 608 ps against 650 ps.
 
 The decode window leaves the queue through the reset gate, so ``rst_n``
 reaches the window outputs without a register. That path keeps
 1081 - 250 - 480 = 351 ps inside the queue. The window's outside share is the
-route to the south-edge pins (149 ps through one cell) and the top's output
-budget of 420 ps, which counts from the top's reference, and it needs 461 ps
-of the 480 ps. Its margin of 18.6 ps (36.4 ps in run V6) is the least setup
-margin of the queue.
+route to the south-edge pins (122 ps through one cell) and the top's output
+budget of 420 ps, which counts from the top's reference, and it needs 444 ps
+of the 480 ps, a margin of 36.2 ps (36.4 ps in run V6).
 
 The queue's scan inputs come from the top's east-edge pins at 100 ps and need
-84 ps of route through two cells. The scan outputs reach the queue's pins at
-173 ps and take 67 ps through one cell to the top's pins, before the top's
-own 100 ps. The scan input budget of 250 ps leaves 69.4 ps. The scan output
+92 ps of route through two cells. The scan outputs reach the queue's pins at
+173 ps and take 68 ps through one cell to the top's pins, before the top's
+own 100 ps. The scan input budget of 250 ps leaves 72.3 ps. The scan output
 budget of 380 ps was set when the top of run V2 needed 327 ps, through four
-cells. The top of release 1.3 needs 173 ps, so the budget leaves 207.4 ps,
+cells. The top of release 1.3 needs 186 ps, so the budget leaves 193.7 ps,
 and the queue alone keeps 399.0 ps at its scan outputs with it (run Q31).
 
 In run V2 the top delivered ``dec_ready`` 34 ps before the reference at SS,
@@ -550,7 +554,7 @@ In release 1.3 the queue's output buffer entries, whose load needs
 ``redirect_valid`` in its own cycle, keep their hold multiplexers on the
 ungated clock (design review, row G1), and the queue's worst setup path in
 its sign-off still runs from ``redirect_valid[0]`` to ``u_out.b0_q`` (18.6 ps
-in run V7). The release 1.3 top delivers ``redirect_valid`` at 700 ps, 20 ps
+in run V7). The release 1.3 top delivers ``redirect_valid`` at 703 ps, 17 ps
 inside the budget, so the budget keeps 720 ps and needs no new derivation.
 
 Queue hold budgets
@@ -668,10 +672,10 @@ keeps every budget (run T24). The record Queue hold budgets from flat timing
 gives the figures, and the top's setup miss that is still open.
 
 The write ports of all four banks take one budget, which is set by the outer
-bank ``u_bank3``. In the release 1.3 layouts its ``bank_wr_pending[3]`` leaves
-its register 43 ps after the queue's reference and passes three cells
-(39 ps), and it arrives at 68 ps at FF, a hold margin of 26.0 ps (19.9 ps in
-run V6). The write registers of
+bank ``u_bank3``. In the release 1.3 layouts its ``wr_data[2]`` leaves its
+register 40 ps after the queue's reference and passes three cells (40 ps) to
+``bank_wr_data[386]``, and the group arrives at 72 ps at FF, a hold margin of
+30.5 ps (19.9 ps in run V6). The write registers of
 the banks launch on the lane banks' clock, which the top's tree balances to
 the queue's, so the arrival moves with that balance. If you rebuild the top
 and its tree moves the banks' clock earlier than the queue's, check the
@@ -718,50 +722,50 @@ the view of run V7 alone at 0 ps.
      - Slow view hold, run V7
    * - ``rst_n``
      - Reset synchronizer in the center column
-     - 49
+     - 56
      - +37.7
-     - 92
+     - 86
      - +65.7
    * - ``bank_wr_*``
      - Write registers of the bank above
-     - 68
+     - 72
      - -30.7
-     - 125
+     - 135
      - -0.7
    * - ``inj_*``
      - Synchronizers in the center column
-     - 70
+     - 73
      - +45.9
-     - 165
+     - 149
      - +131.1
    * - ``redirect_valid``
      - West-edge pins, port buffers and repeaters
-     - 23
+     - 34
      - +31.7
      - 36
      - +49.1
    * - ``redirect_offset``
      - West-edge pins, port buffers and repeaters
-     - 52
+     - 54
      - +1.3
-     - 85
+     - 78
      - +11.2
    * - ``dec_ready``
      - South-edge pin and its port buffer
-     - 3
+     - 9
      - +37.9
-     - 12
+     - 4
      - +77.0
    * - ``scan_in``
      - East-edge pins, port buffers and repeaters
      - 20
      - +22.3
-     - 55
+     - 34
      - +78.1
 
 Times are in ps from the queue's reference register. If you time the views
 against the earliest arrivals instead of 0 ps, every group gains the
-difference, and the bank write inputs meet by 37.3 ps at FF.
+difference, and the bank write inputs meet by 41.3 ps at FF.
 
 Top level
 ---------
@@ -1119,8 +1123,8 @@ The hold budgets are those of the functional mode, which the section Queue
 hold budgets derives for the queue's inputs. A port
 wired straight to a top pin (the scan ports of both partitions, and the
 redirect and ``dec_ready`` of the queue) follows the top's own 2000 ps share
-and the route from the pin, so its budget is 2250 ps. The route needs 28 to
-162 ps, as the table below shows. The budget leaves 88.4 ps or more at every
+and the route from the pin, so its budget is 2250 ps. The route needs 27 to
+149 ps, as the table below shows. The budget leaves 101.1 ps or more at every
 such port, the least at the queue's ``redirect_offset``.
 
 .. list-table:: Setup at SS, ``shift`` mode, ports wired to top pins
@@ -1133,47 +1137,47 @@ such port, the least at the queue's ``redirect_offset``.
      - Budget
      - Left
    * - Bank ``scan_in``, outer and inner
-     - 1990, 1975
-     - 27 (1), 76 (2)
-     - 2028, 2037
+     - 1996, 1988
+     - 26 (1), 28 (1)
+     - 2032, 2027
      - 2250
-     - +222.5, +212.6
+     - +218.5, +223.3
    * - Bank ``scan_out``, outer and inner
-     - 329, 133
-     - 28 (1), 73 (2)
-     - 2085, 2112
+     - 132, 136
+     - 79 (2), 108 (3)
+     - 2096, 2134
      - 2250
-     - +165.2, +137.6
+     - +154.0, +116.1
    * - Queue ``redirect_valid``
-     - 2004
-     - 64 (3)
-     - 2086
+     - 1992
+     - 80 (3)
+     - 2090
      - 2250
-     - +164.3
+     - +160.5
    * - Queue ``redirect_offset``
-     - 2002
-     - 146 (4)
-     - 2162
+     - 1990
+     - 130 (3)
+     - 2149
      - 2250
-     - +88.4
+     - +101.1
    * - Queue ``dec_ready``
-     - 2013
-     - 26 (1)
-     - 2054
+     - 2004
+     - 28 (1)
+     - 2048
      - 2250
-     - +196.3
+     - +202.3
    * - Queue ``scan_in``
-     - 2001
-     - 86 (2)
-     - 2081
+     - 1989
+     - 92 (2)
+     - 2078
      - 2250
-     - +169.4
+     - +172.3
    * - Queue ``scan_out``
      - 173
-     - 67 (1)
-     - 2073
+     - 68 (1)
+     - 2086
      - 2250
-     - +177.4
+     - +163.6
 
-Every other port between the partitions needs at most 736 ps in this mode, as
-in the ``func`` mode, and keeps 1264.3 ps or more of its 2000 ps.
+Every other port between the partitions needs at most 756 ps in this mode, as
+in the ``func`` mode, and keeps 1244.3 ps or more of its 2000 ps.
