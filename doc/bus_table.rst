@@ -32,7 +32,7 @@ You make the figures with two make targets, in this order:
   rails cover.
 
 The figures below come from the release 1.3 layouts of runs B24, Q31 and T32,
-which the release build V7 rebuilt byte for byte, and the tables were written
+as the release build V7 built them, and the tables were written
 by ``make bus-tracks`` on them and copied by ``make doc-figures``. The row of
 banks of release 1.3 is 20.52 um shorter than that of release 1.2 and
 72.36 um shorter than that of release 1.1, so every bus to the center is
