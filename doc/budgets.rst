@@ -76,7 +76,7 @@ first.
 The figures in the derivations and the generated tables in the section
 Budgets against flat timing come from ``make port-timing`` and
 ``make budget-table`` on the layouts of release 1.3, runs B24 (lane bank), Q31
-(queue) and T31 (top), built by the release build V7. The top is repaired
+(queue) and T32 (top), built by the release build V7. The top is repaired
 against the budgets, and its pins are counted from the top's own reference.
 Each derivation follows the bit with the least margin of its group. Figures
 of earlier releases are kept where they explain a budget, and name their run.
@@ -178,8 +178,8 @@ or pin at the top. The needed budget is not exactly P + C, because the two
 sessions count the clock and the driver differently. The bank alone adds the
 driver's delay and counts from its reference register, while flat timing
 follows the whole launch and capture clock paths with their derates. On the
-bank's inputs the needed budget lies between 14 ps below and 40 ps above
-P + C. The difference was not broken down further.
+bank's inputs the needed budget lies between 4 ps and 37 ps above P + C. The
+difference was not broken down further.
 
 .. list-table:: Setup at SS, ``func`` mode, outer and inner banks
    :header-rows: 1
@@ -191,157 +191,162 @@ P + C. The difference was not broken down further.
      - Budget
      - Left
    * - Reset
-     - 24, 27
-     - 251 (4), 174 (3)
-     - 291, 221
+     - 21, 35
+     - 246 (6), 160 (4)
+     - 278, 206
      - 400
-     - +109.2, +179.3
+     - +121.7, +194.3
    * - Sequence
-     - 47, 45
-     - 331 (6), 321 (6)
-     - 418, 400
+     - 80, 90
+     - 337 (6), 257 (3)
+     - 444, 376
      - 580
-     - +161.7, +180.3
+     - +136.4, +204.0
    * - Look-ahead
-     - 48, 54
-     - 350 (8), 399 (8)
-     - 415, 479
+     - 58, 72
+     - 361 (6), 360 (6)
+     - 456, 456
      - 560
-     - +145.0, +80.7
+     - +103.7, +104.3
    * - Chunk
-     - 44, 47
-     - 215 (5), 239 (4)
-     - 281, 301
+     - 79, 84
+     - 181 (4), 187 (3)
+     - 269, 294
      - 450
-     - +169.1, +148.9
+     - +181.3, +155.5
    * - Epoch
-     - 88, 52
-     - 101 (2), 136 (3)
-     - 207, 207
+     - 38, 52
+     - 141 (2), 140 (2)
+     - 197, 209
      - 300
-     - +93.3, +92.6
+     - +102.7, +90.8
    * - Dispatch
-     - 69, 90
-     - 518 (10), 314 (8)
-     - 595, 408
+     - 88, 103
+     - not split, 399 (8)
+     - 638, 506
      - 800
-     - +205.3, +391.7
+     - +162.1, +294.4
    * - Mate stall
-     - 98, 84
-     - 56 (2), 64 (2)
-     - 164, 164
+     - 91, 97
+     - 51 (2), 51 (2)
+     - 149, 158
      - 350
-     - +185.6, +186.3
+     - +201.4, +192.3
    * - Entry
-     - 84, 27
-     - 538 (11), 558 (11)
-     - 638, 596
+     - 33, 48
+     - 564 (12), 515 (11)
+     - 608, 571
      - 730
-     - +92.3, +134.0
+     - +122.1, +159.3
    * - Exit map
-     - 207, 194
-     - 630 (13), 606 (14)
-     - 703, 687
+     - 200, 190
+     - 652 (14), 642 (15)
+     - 704, 700
      - 820
-     - +116.9, +133.2
+     - +116.0, +120.5
    * - Registered
-     - 149, 123
-     - 646 (16), 675 (18)
-     - 729, 736
+     - 156, 123
+     - 718 (14), 720 (20)
+     - 747, 756
      - 850
-     - +120.6, +114.3
+     - +103.3, +94.3
    * - Scan in
-     - 90, 75
-     - 27 (1), 76 (2)
-     - 128, 137
+     - 96, 88
+     - 26 (1), 28 (1)
+     - 132, 127
      - 250
-     - +122.5, +112.6
+     - +118.5, +123.3
    * - Scan out
-     - 329, 133
-     - 28 (1), 73 (2)
-     - 185, 212
+     - 132, 133
+     - 79 (2), 109 (3)
+     - 196, 234
      - 320
-     - +135.2, +107.6
+     - +124.0, +86.1
 
 The sequence and epoch bits of a thread come from one set of registers that
 feeds both banks of the thread, the carry decoder and the resolver through a
 single buffer tree. On the outer banks the epoch bits set the group's figure.
-``in_epoch[1]`` of ``u_bank3`` leaves the thread's epoch register at 47 ps and
-passes six cells (331 ps), so the outer banks need 418 ps and 580 ps leaves
-161.7 ps. On the inner banks the look-ahead bytes set it. ``la_data[17]`` of
-``u_bank2`` leaves ``head_data[145]`` of the mate's capture FIFO at 45 ps and
-passes six cells (321 ps), and those banks need 400 ps. The look-ahead bytes
+``in_epoch[0]`` of ``u_bank3`` leaves the thread's epoch register at 80 ps and
+passes six cells (337 ps), so the outer banks need 444 ps and 580 ps leaves
+136.4 ps. On the inner banks the look-ahead bytes set it. ``la_data[26]`` of
+``u_bank2`` leaves ``head_data[154]`` of the mate's capture FIFO at 90 ps and
+passes three cells (257 ps), and those banks need 376 ps. The look-ahead bytes
 (``la_data``) are the mate's head bytes and share the budget of the sequence
-bits. ``la_valid`` of ``u_bank1`` leaves the FIFO's ``head_chunk_valid[0]``
-register at 54 ps and passes eight cells (399 ps). The banks need 479 ps at
-most, so the look-ahead budget of 560 ps leaves 80.7 ps (112.7 ps in run V6).
-In run V2 the outer banks needed 555 ps here and kept 4.9 ps.
+bits. ``la_valid`` leaves the FIFO's ``head_chunk_valid[1]`` register at 58 ps
+(``u_bank0``) and 72 ps (``u_bank2``) and passes six cells (361 and 360 ps).
+Both sides need 456 ps, so the look-ahead budget of 560 ps leaves 103.7 ps
+(112.7 ps in run V6). In run V2 the outer banks needed 555 ps here and kept
+4.9 ps.
 
-The chunk data drops into the bank's north edge. ``in_data[17]`` of
-``u_bank3`` leaves ``head_data[145]`` at 44 ps and passes five cells
-(215 ps), and the outer banks need 281 ps. ``in_data[102]`` of ``u_bank1``
-leaves ``head_data[230]`` at 47 ps and passes four cells (239 ps), and the
-inner banks need 301 ps. The chunk budget of 450 ps was set by the inner banks
-of run V2, which needed 389 ps. It now leaves 148.9 ps.
+The chunk data drops into the bank's north edge. ``in_data[4]`` of
+``u_bank3`` leaves ``head_data[132]`` at 79 ps and passes four cells
+(181 ps), and the outer banks need 269 ps. ``in_data[93]`` of ``u_bank1``
+leaves ``head_data[221]`` at 84 ps and passes three cells (187 ps), and the
+inner banks need 294 ps. The chunk budget of 450 ps was set by the inner banks
+of run V2, which needed 389 ps. It now leaves 155.5 ps.
 
-The reset comes from the synchronizer in the center column, 24 ps after the
-reference, and runs through four cells to ``u_bank3``, 251 ps. The outer banks
-need 291 ps, so the budget of 400 ps leaves 109.2 ps there, and the inner
-banks keep 179.3 ps. ``epoch_now`` passes two or three cells and needs 207 ps,
-and its budget of 300 ps keeps 92.6 ps.
+The reset comes from the synchronizer in the center column, 21 ps after the
+reference, and runs through six cells to ``u_bank0``, 246 ps. The outer banks
+need 278 ps, so the budget of 400 ps leaves 121.7 ps there, and the inner
+banks keep 194.3 ps. ``epoch_now`` passes two cells and needs 197 to 209 ps,
+and its budget of 300 ps keeps 90.8 ps, the least setup margin of the bank's
+functional inputs.
 
 The scan ports have no functional data. The top's own scan inputs take 100 ps
-of the cycle, and the route from the east-edge pins through one or two cells
-brings the bank's needed ``scan_in`` budget to 137 ps. A scan output must
-reach the top pin 100 ps before the top's capture as well, so its outside
-share is the route and those 100 ps, 185 ps from the outer banks and 212 ps
-from the inner ones. The budgets of 250 and 320 ps leave 112.6 and 107.6 ps.
+of the cycle, and the route from the east-edge pins through one cell brings
+the bank's needed ``scan_in`` budget to 132 ps. A scan output must reach the
+top pin 100 ps before the top's capture as well, so its outside share is the
+route and those 100 ps, 196 ps from the outer banks and 234 ps from the inner
+ones. The budgets of 250 and 320 ps leave 118.5 and 86.1 ps, and the inner
+banks' ``scan_out`` has the least setup margin of the bank.
 
-The registered outputs keep 114.3 ps or more. ``stop`` of ``u_bank3`` passes
-16 cells on its way to the dispatch of its thread, and ``wr_rewrite`` of
-``u_bank2`` passes 18 cells to the queue's write level register. The dispatch
-and the mate stall inputs keep 185.6 ps or more over what the top needs.
+The registered outputs keep 94.3 ps or more. ``stop`` of ``u_bank3`` passes
+14 cells on its way to the capture FIFO of its thread, and ``wr_rewrite`` of
+``u_bank2`` passes 20 cells to the queue's write level register. The dispatch
+and the mate stall inputs keep 162.1 ps or more over what the top needs. The
+worst dispatch path of the outer banks starts at the bank's own ``stop``
+register and returns at ``in_valid``, and the port timing gives it no top
+share, so its P and C are not split in the table.
 
 The resolver round trip is the one path that crosses the top twice in a cycle.
-The exit map leaves the driver of ``u_bank0`` at 207 ps, and the middle
-channel and the carry decoder take 630 ps through 13 cells to the decoder's
-register, an outside delay of 703 ps against the output budget of 820 ps, so
-116.9 ps are left. The entry inputs leave the resolver's sequence registers at
-27 to 84 ps and take up to 558 ps through 11 cells back to the bank's pin.
-``ent_valid`` of ``u_bank3`` needs 638 ps against 730 ps, which is the least
-setup margin of the bank, 92.3 ps (151.6 ps in run V6).
+The exit map leaves the driver of ``u_bank3`` at 200 ps, and the middle
+channel and the carry decoder take 652 ps through 14 cells to the decoder's
+``hit[1]`` register, an outside delay of 704 ps against the output budget of
+820 ps, so 116.0 ps are left. The entry inputs leave the resolver's sequence
+registers at 33 to 48 ps and take up to 564 ps through 12 cells back to the
+bank's pin. ``ent_valid`` of ``u_bank0`` needs 608 ps against 730 ps, which
+leaves 122.1 ps (151.6 ps in run V6).
 
 Every bank hold budget keeps a margin of 0 ps or more. At FF the least are
-those of the registered outputs (+0.2 ps on the inner banks, +2.0 ps on the
-outer ones), which the next section derives again, and the chunk inputs
-(+16.8 ps and +18.1 ps), whose parity bits reach the bank through a single
-cell. At SS every bank hold margin is 53.3 ps or more, except at the scan
-ports. The top delivers ``scan_in`` of the banks up to 14 ps before the
-reference at FF and 21 ps before it at SS, and at its budget of -55 ps it
-keeps 34.8 ps at FF and 9.8 ps at SS. ``scan_out`` keeps 24.0 ps. The section
-Budgets against flat timing gives every hold margin.
+those of the registered outputs (+5.6 ps on the outer banks, +10.8 ps on the
+inner ones), which the next section derives again, and the chunk inputs
+(+22.1 ps and +31.7 ps), whose parity bits reach the bank through a single
+cell. At SS every bank hold margin is 57.3 ps or more, except at the scan
+ports. The top delivers ``scan_in`` of the banks up to 11 ps before the
+reference at FF and 23 ps before it at SS, and at its budget of -55 ps it
+keeps 40.3 ps at FF and 19.8 ps at SS. ``scan_out`` keeps 20.3 ps or more.
+The section Budgets against flat timing gives every hold margin.
 
 Registered outputs into the queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hold budget of the registered outputs is 0 ps, and in run V7 its margin
-is +0.2 ps at FF, against +11.1 ps in run V6. The bit with the least margin
-is ``wr_parity[8]`` of ``u_bank1``, which leaves its register 34 ps after the
-bank's reference and passes two cells of the top (57 ps) to the queue's
-``bank_wr_parity`` pin and on to a register file's write input, which must
-hold for 50 ps after the file's clock. A budget of 0 ps assumes that the
-outside path is exactly as long as that hold requirement, counted from the
-bank's reference. The queue's clock now stands closer to the banks' at FF
-(the queue 0.5 ps before the top's mean and ``u_bank1`` 8.4 ps after it,
-against 9.1 ps before and 5.0 ps after in run V6), which takes 5.2 ps of the
-margin, and the top's two cells take 57 ps instead of 66 ps on the bit with
-the least margin.
+is +5.6 ps at FF, against +11.1 ps in run V6. It is the least margin of any
+budget in the budget table. The bit with the least margin is ``wr_data[87]``
+of ``u_bank0``, which leaves its register 35 ps after the bank's reference
+and passes two cells of the top (61 ps) to the queue's ``bank_wr_data`` pin
+and on to a register file's write input, which must hold for 50 ps after the
+file's clock. A budget of 0 ps assumes that the outside path is exactly as
+long as that hold requirement, counted from the bank's reference. At FF the
+queue's clock stands 3.5 ps before the top's mean and that of ``u_bank0``
+6.8 ps after it, 10.3 ps apart (in run V6 the queue stood 9.1 ps before the
+mean).
 
 The margin is not negative, so ``make budget-table`` passes and the budget
 stays at 0 ps for release 1.3. Flat timing meets hold at every registered
-output by 43.1 ps or more at FF, and the queue keeps a margin of 26.0 ps on
+output by 45.5 ps or more at FF, and the queue keeps a margin of 30.5 ps on
 the same paths at its ``bank_wr_*`` hold budget of 40 ps. A hold budget of
--10 ps would give the registered outputs 10 ps of margin, and the bank alone
+-10 ps would give the registered outputs 10 ps more margin, and the bank alone
 keeps 27.9 ps of hold at them, so it would need no more hold buffers. If you
 rebuild the top and its tree moves the queue's clock later against the banks',
 this margin is the first to go below 0 ps, so run ``make budget-table`` before
@@ -431,96 +436,95 @@ Queue
      - Budget
      - Left
    * - Reset
-     - 52
-     - 67 (2)
-     - 162
+     - 37
+     - 75 (2)
+     - 160
      - 250
-     - +87.6
+     - +89.9
    * - Bank write
-     - 118
-     - 139 (4)
-     - 266
+     - 91
+     - 173 (5)
+     - 274
      - 400
-     - +134.3
+     - +126.2
    * - Injection
-     - 56
-     - 137 (2)
-     - 220
+     - 88
+     - 131 (2)
+     - 247
      - 400
-     - +180.4
+     - +153.4
    * - Redirect valid
-     - 604
-     - 64 (3)
-     - 686
+     - 592
+     - 80 (3)
+     - 690
      - 720
-     - +34.3
+     - +30.5
    * - Redirect offset
-     - 602
-     - 146 (4)
-     - 762
+     - 590
+     - 130 (3)
+     - 749
      - 830
-     - +68.4
+     - +81.1
    * - Decode ready
-     - 573
-     - 26 (1)
-     - 614
+     - 564
+     - 28 (1)
+     - 608
      - 650
-     - +36.3
+     - +42.3
    * - Window
-     - 335
-     - 149 (1)
-     - 461
+     - 347
+     - 122 (1)
+     - 444
      - 480
-     - +18.6
+     - +36.2
    * - Status
-     - 150
-     - 461 (12)
-     - 500
+     - 148
+     - 449 (12)
+     - 496
      - 850
-     - +349.9
+     - +353.5
    * - Scan in
-     - 101
-     - 84 (2)
-     - 181
+     - 89
+     - 92 (2)
+     - 178
      - 250
-     - +69.4
+     - +72.3
    * - Scan out
      - 173
-     - 67 (1)
-     - 173
+     - 68 (1)
+     - 186
      - 380
-     - +207.4
+     - +193.7
 
-The needed budget of the queue's inputs lies between 4 ps below and 27 ps
+The needed budget of the queue's inputs lies between 3 ps below and 29 ps
 above P + C, for the reasons given for the bank. The reset is the exception,
-43 ps above, because its worst path runs on through the reset gate to the
+48 ps above, because its worst path runs on through the reset gate to the
 decode window outputs.
 
 The redirect and ``dec_ready`` start at top pins, so their producer share is
 the top's own input budget, counted from the top's reference and moved to the
-queue's (600 ps becomes 602 to 604 ps, and 560 ps becomes 573 ps).
-``redirect_valid`` passes three cells and needs 686 ps, so 720 ps leaves
-34.3 ps (20.0 ps in run V6). The top delivers it at 700 ps at the latest,
-20 ps inside the budget, and the queue alone keeps 17.9 ps of setup at these
-pins with the budget. The section Queue budgets of release 1.2 gives the
-cause of the 720 ps. The offset bits pass four cells and need 762 ps, and
-830 ps leaves 68.4 ps. ``dec_ready`` passes its port buffer alone and needs
-614 ps against 650 ps.
+queue's (600 ps becomes 590 to 592 ps, and 560 ps becomes 564 ps).
+``redirect_valid`` passes three cells and needs 690 ps, so 720 ps leaves
+30.5 ps (20.0 ps in run V6), the least setup margin of the queue. The top
+delivers it at 703 ps at the latest, 17 ps inside the budget, and the queue
+alone keeps 17.9 ps of setup at these pins with the budget. The section Queue
+budgets of release 1.2 gives the cause of the 720 ps. The offset bits pass
+three cells and need 749 ps, and 830 ps leaves 81.1 ps. ``dec_ready`` passes
+its port buffer alone and needs 608 ps against 650 ps.
 
 The decode window leaves the queue through the reset gate, so ``rst_n``
 reaches the window outputs without a register. That path keeps
 1081 - 250 - 480 = 351 ps inside the queue. The window's outside share is the
-route to the south-edge pins (149 ps through one cell) and the top's output
-budget of 420 ps, which counts from the top's reference, and it needs 461 ps
-of the 480 ps. Its margin of 18.6 ps (36.4 ps in run V6) is the least setup
-margin of the queue.
+route to the south-edge pins (122 ps through one cell) and the top's output
+budget of 420 ps, which counts from the top's reference, and it needs 444 ps
+of the 480 ps, a margin of 36.2 ps (36.4 ps in run V6).
 
 The queue's scan inputs come from the top's east-edge pins at 100 ps and need
-84 ps of route through two cells. The scan outputs reach the queue's pins at
-173 ps and take 67 ps through one cell to the top's pins, before the top's
-own 100 ps. The scan input budget of 250 ps leaves 69.4 ps. The scan output
+92 ps of route through two cells. The scan outputs reach the queue's pins at
+173 ps and take 68 ps through one cell to the top's pins, before the top's
+own 100 ps. The scan input budget of 250 ps leaves 72.3 ps. The scan output
 budget of 380 ps was set when the top of run V2 needed 327 ps, through four
-cells. The top of release 1.3 needs 173 ps, so the budget leaves 207.4 ps,
+cells. The top of release 1.3 needs 186 ps, so the budget leaves 193.7 ps,
 and the queue alone keeps 399.0 ps at its scan outputs with it (run Q31).
 
 In run V2 the top delivered ``dec_ready`` 34 ps before the reference at SS,
@@ -550,7 +554,7 @@ In release 1.3 the queue's output buffer entries, whose load needs
 ``redirect_valid`` in its own cycle, keep their hold multiplexers on the
 ungated clock (design review, row G1), and the queue's worst setup path in
 its sign-off still runs from ``redirect_valid[0]`` to ``u_out.b0_q`` (18.6 ps
-in run V7). The release 1.3 top delivers ``redirect_valid`` at 700 ps, 20 ps
+in run V7). The release 1.3 top delivers ``redirect_valid`` at 703 ps, 17 ps
 inside the budget, so the budget keeps 720 ps and needs no new derivation.
 
 Queue hold budgets
@@ -668,10 +672,10 @@ keeps every budget (run T24). The record Queue hold budgets from flat timing
 gives the figures, and the top's setup miss that is still open.
 
 The write ports of all four banks take one budget, which is set by the outer
-bank ``u_bank3``. In the release 1.3 layouts its ``bank_wr_pending[3]`` leaves
-its register 43 ps after the queue's reference and passes three cells
-(39 ps), and it arrives at 68 ps at FF, a hold margin of 26.0 ps (19.9 ps in
-run V6). The write registers of
+bank ``u_bank3``. In the release 1.3 layouts its ``wr_data[2]`` leaves its
+register 40 ps after the queue's reference and passes three cells (40 ps) to
+``bank_wr_data[386]``, and the group arrives at 72 ps at FF, a hold margin of
+30.5 ps (19.9 ps in run V6). The write registers of
 the banks launch on the lane banks' clock, which the top's tree balances to
 the queue's, so the arrival moves with that balance. If you rebuild the top
 and its tree moves the banks' clock earlier than the queue's, check the
@@ -718,50 +722,50 @@ the view of run V7 alone at 0 ps.
      - Slow view hold, run V7
    * - ``rst_n``
      - Reset synchronizer in the center column
-     - 49
+     - 56
      - +37.7
-     - 92
+     - 86
      - +65.7
    * - ``bank_wr_*``
      - Write registers of the bank above
-     - 68
+     - 72
      - -30.7
-     - 125
+     - 135
      - -0.7
    * - ``inj_*``
      - Synchronizers in the center column
-     - 70
+     - 73
      - +45.9
-     - 165
+     - 149
      - +131.1
    * - ``redirect_valid``
      - West-edge pins, port buffers and repeaters
-     - 23
+     - 34
      - +31.7
      - 36
      - +49.1
    * - ``redirect_offset``
      - West-edge pins, port buffers and repeaters
-     - 52
+     - 54
      - +1.3
-     - 85
+     - 78
      - +11.2
    * - ``dec_ready``
      - South-edge pin and its port buffer
-     - 3
+     - 9
      - +37.9
-     - 12
+     - 4
      - +77.0
    * - ``scan_in``
      - East-edge pins, port buffers and repeaters
      - 20
      - +22.3
-     - 55
+     - 34
      - +78.1
 
 Times are in ps from the queue's reference register. If you time the views
 against the earliest arrivals instead of 0 ps, every group gains the
-difference, and the bank write inputs meet by 37.3 ps at FF.
+difference, and the bank write inputs meet by 41.3 ps at FF.
 
 Top level
 ---------
@@ -831,7 +835,7 @@ of the mode and the corner) on the make command line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 22:39 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 23:41 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
@@ -841,18 +845,18 @@ Lane bank, ``func`` mode:
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 Port group      Budget (ps)    Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
-``reset``       in 400 / 0     +145.4           +254.6  +324.7  +43.1           +161.3  +141.9  +109.2 and +98.8
-``sequence``    in 580 / 0     +66.8            +297.8  +299.8  +14.5           +61.3   +77.3   +161.7 and +40.3
-``look_ahead``  in 560 / 0     +123.7           +309.6  +245.3  +24.1           +124.0  +101.2  +80.7 and +77.1
-``chunk``       in 450 / 0     +365.2           +578.7  +554.4  +11.1           +36.7   +38.7   +148.9 and +16.8
-``epoch_now``   in 300 / 0     +41.0            +134.3  +133.6  +26.3           +67.3   +72.6   +92.6 and +41.0
-``dispatch``    in 800 / 0     +18.2            +223.5  +409.9  +22.9           +204.0  +142.4  +205.3 and +119.5
-``mate_stall``  in 350 / 0     +156.7           +342.3  +343.0  +30.2           +77.3   +78.1   +185.6 and +47.1
-``entry``       in 730 / 0     +18.3            +121.3  +163.0  +17.4           +103.9  +97.4   +92.3 and +71.5
-``exit_map``    out 820 / 0    +25.1            +160.6  +163.4  +37.7           +133.0  +121.1  +116.9 and +74.6
-``registered``  out 850 / 0    +45.8            +174.0  +181.2  +27.9           +43.1   +43.4   +114.3 and +0.2
-``scan_in``     in 250 / -55   +475.8           +603.9  +612.9  +14.1           +49.9   +54.8   +112.6 and +9.8
-``scan_out``    out 320 / -20  +423.3           +558.5  +552.8  +16.4           +55.4   +54.4   +107.6 and +24.0
+``reset``       in 400 / 0     +145.4           +267.1  +339.7  +43.1           +175.0  +129.7  +121.7 and +86.6
+``sequence``    in 580 / 0     +66.8            +232.2  +354.4  +14.5           +73.6   +100.6  +136.4 and +55.6
+``look_ahead``  in 560 / 0     +123.7           +268.3  +268.9  +24.1           +162.3  +145.6  +103.7 and +102.2
+``chunk``       in 450 / 0     +365.2           +593.6  +567.8  +11.1           +45.0   +57.7   +155.5 and +22.1
+``epoch_now``   in 300 / 0     +41.0            +143.7  +131.8  +26.3           +91.1   +94.1   +90.8 and +62.4
+``dispatch``    in 800 / 0     +18.2            +180.3  +312.6  +22.9           +255.4  +185.0  +162.1 and +162.1
+``mate_stall``  in 350 / 0     +156.7           +358.1  +349.0  +30.2           +64.4   +83.8   +192.3 and +34.2
+``entry``       in 730 / 0     +18.3            +151.1  +188.3  +17.4           +111.5  +109.1  +122.1 and +90.0
+``exit_map``    out 820 / 0    +25.1            +159.7  +168.6  +37.7           +125.3  +114.3  +116.0 and +66.5
+``registered``  out 850 / 0    +45.8            +156.7  +149.5  +27.9           +52.8   +45.5   +94.3 and +5.6
+``scan_in``     in 250 / -55   +475.8           +595.1  +604.8  +14.1           +57.0   +71.7   +118.5 and +19.8
+``scan_out``    out 320 / -20  +423.3           +559.4  +557.0  +16.4           +55.9   +68.6   +86.1 and +20.3
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 
 Lane bank, ``shift`` mode:
@@ -860,18 +864,18 @@ Lane bank, ``shift`` mode:
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 Port group      Budget (ps)     Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
-``reset``       in 2000 / 0     +7434.4          +9143.6  +9213.7  +43.1           +161.3  +141.9  +1709.2 and +98.8
-``sequence``    in 2000 / 0     +7535.8          +9186.8  +9188.8  +14.5           +61.3   +77.3   +1581.7 and +40.3
-``look_ahead``  in 2000 / 0     +7572.7          +9198.6  +9134.3  +24.1           +124.0  +101.2  +1520.7 and +77.1
-``chunk``       in 2000 / 0     +7704.2          +9467.7  +9443.3  +11.1           +36.7   +38.7   +1698.8 and +16.8
-``epoch_now``   in 2000 / 0     +7230.0          +9023.3  +9022.6  +26.3           +67.3   +72.6   +1792.6 and +41.0
-``dispatch``    in 2000 / 0     +7707.2          +9112.5  +9298.9  +22.9           +204.0  +142.4  +1405.3 and +119.5
-``mate_stall``  in 2000 / 0     +7395.7          +9231.3  +9232.0  +30.2           +77.3   +78.1   +1835.6 and +47.1
-``entry``       in 2000 / 0     +7637.3          +9010.3  +9052.0  +17.4           +103.9  +97.4   +1362.3 and +71.5
-``exit_map``    out 2000 / 0    +7734.1          +9049.6  +9052.4  +37.7           +133.0  +121.1  +1296.9 and +74.6
-``registered``  out 2000 / 0    +7784.8          +9063.0  +9070.2  +27.9           +43.1   +43.4   +1264.3 and +0.2
-``scan_in``     in 2250 / -55   +7364.8          +7592.9  +7601.9  +14.1           +49.9   +54.8   +212.6 and +9.8
-``scan_out``    out 2250 / -20  +7382.3          +7547.5  +7541.8  +16.4           +55.4   +54.4   +137.6 and +24.0
+``reset``       in 2000 / 0     +7434.4          +9156.1  +9228.6  +43.1           +175.0  +129.7  +1721.7 and +86.6
+``sequence``    in 2000 / 0     +7535.8          +9121.2  +9243.4  +14.5           +73.6   +100.6  +1556.4 and +55.6
+``look_ahead``  in 2000 / 0     +7572.7          +9157.3  +9157.9  +24.1           +162.3  +145.6  +1543.7 and +102.2
+``chunk``       in 2000 / 0     +7704.2          +9482.6  +9456.8  +11.1           +45.0   +57.7   +1705.5 and +22.1
+``epoch_now``   in 2000 / 0     +7230.0          +9032.7  +9020.8  +26.3           +91.1   +94.1   +1790.8 and +62.4
+``dispatch``    in 2000 / 0     +7707.2          +9069.3  +9201.6  +22.9           +255.4  +185.0  +1362.1 and +162.1
+``mate_stall``  in 2000 / 0     +7395.7          +9247.1  +9238.0  +30.2           +64.4   +83.8   +1842.3 and +34.2
+``entry``       in 2000 / 0     +7637.3          +9040.1  +9077.3  +17.4           +111.5  +109.1  +1392.1 and +90.0
+``exit_map``    out 2000 / 0    +7734.1          +9048.7  +9057.6  +37.7           +125.3  +114.3  +1296.0 and +66.5
+``registered``  out 2000 / 0    +7784.8          +9045.7  +9038.5  +27.9           +52.8   +45.5   +1244.3 and +5.6
+``scan_in``     in 2250 / -55   +7364.8          +7584.1  +7593.8  +14.1           +57.0   +71.7   +218.5 and +19.8
+``scan_out``    out 2250 / -20  +7382.3          +7548.4  +7546.0  +16.4           +55.9   +68.6   +116.1 and +20.3
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 
 Queue, ``func`` mode:
@@ -879,16 +883,16 @@ Queue, ``func`` mode:
 ===================  =============  ===============  ======  ==============  ======  ================
 Port group           Budget (ps)    Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
 ===================  =============  ===============  ======  ==============  ======  ================
-``reset``            in 250 / 30    +65.2            +152.8  +68.5           +87.1   +87.6 and +18.6
-``bank_write``       in 400 / 40    +28.2            +197.2  +13.2           +43.1   +134.3 and +26.0
-``injection``        in 400 / 55    +120.1           +305.2  +102.0          +120.0  +180.4 and +14.6
-``redirect_valid``   in 720 / 0     +17.9            +53.5   +33.7           +55.8   +34.3 and +20.7
-``redirect_offset``  in 830 / 35    +69.2            +154.3  +39.8           +54.9   +68.4 and +13.1
-``dec_ready``        in 650 / -10   +25.3            +61.6   +29.8           +41.0   +36.3 and +11.2
-``window``           out 480 / -10  +65.2            +152.8  +33.8           +64.9   +18.6 and +26.5
-``status``           out 850 / 0    +31.3            +403.3  +38.8           +62.4   +349.9 and +18.8
-``scan_in``          in 250 / -10   +603.0           +672.8  +24.9           +45.1   +69.4 and +20.2
-``scan_out``         out 380 / -10  +399.0           +620.5  +47.5           +74.6   +207.4 and +22.3
+``reset``            in 250 / 30    +65.2            +155.1  +68.5           +93.6   +89.9 and +25.1
+``bank_write``       in 400 / 40    +28.2            +177.2  +13.2           +45.5   +126.2 and +30.5
+``injection``        in 400 / 55    +120.1           +296.3  +102.0          +119.2  +153.4 and +17.2
+``redirect_valid``   in 720 / 0     +17.9            +50.6   +33.7           +66.5   +30.5 and +31.7
+``redirect_offset``  in 830 / 35    +69.2            +154.9  +39.8           +57.0   +81.1 and +15.2
+``dec_ready``        in 650 / -10   +25.3            +67.6   +29.8           +46.7   +42.3 and +11.1
+``window``           out 480 / -10  +65.2            +155.1  +33.8           +66.5   +36.2 and +27.8
+``status``           out 850 / 0    +31.3            +404.0  +38.8           +51.4   +353.5 and +11.9
+``scan_in``          in 250 / -10   +603.0           +676.1  +24.9           +41.9   +72.3 and +14.5
+``scan_out``         out 380 / -10  +399.0           +606.6  +47.5           +75.5   +193.7 and +23.3
 ===================  =============  ===============  ======  ==============  ======  ================
 
 Queue, ``shift`` mode:
@@ -896,16 +900,16 @@ Queue, ``shift`` mode:
 ===================  ==============  ===============  =======  ==============  ======  =================
 Port group           Budget (ps)     Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
 ===================  ==============  ===============  =======  ==============  ======  =================
-``reset``            in 2000 / 30    +5684.2          +7461.8  +68.5           +87.1   +1777.6 and +18.6
-``bank_write``       in 2000 / 40    +7317.2          +9086.2  +13.2           +43.1   +1734.3 and +26.0
-``injection``        in 2000 / 55    +7409.1          +9194.2  +102.0          +120.0  +1780.4 and +14.6
-``redirect_valid``   in 2250 / 0     +7376.9          +7542.5  +33.7           +55.8   +164.3 and +20.7
-``redirect_offset``  in 2250 / 35    +7538.2          +7643.3  +39.8           +54.9   +88.4 and +13.1
-``dec_ready``        in 2250 / -10   +7314.3          +7510.6  +29.8           +41.0   +196.3 and +11.2
-``window``           out 2000 / -10  +5684.2          +7461.8  +33.8           +64.9   +1708.6 and +26.5
-``status``           out 2000 / 0    +7770.3          +9292.3  +38.8           +62.4   +1499.9 and +18.8
-``scan_in``          in 2250 / -10   +7492.0          +7661.8  +24.9           +45.1   +169.4 and +20.2
-``scan_out``         out 2250 / -10  +7418.0          +7609.5  +47.5           +74.6   +177.4 and +22.3
+``reset``            in 2000 / 30    +5684.2          +7464.1  +68.5           +93.6   +1779.9 and +25.1
+``bank_write``       in 2000 / 40    +7317.2          +9066.2  +13.2           +45.5   +1726.2 and +30.5
+``injection``        in 2000 / 55    +7409.1          +9185.3  +102.0          +119.2  +1753.4 and +17.2
+``redirect_valid``   in 2250 / 0     +7376.9          +7539.6  +33.7           +66.5   +160.5 and +31.7
+``redirect_offset``  in 2250 / 35    +7538.2          +7643.9  +39.8           +57.0   +101.1 and +15.2
+``dec_ready``        in 2250 / -10   +7314.3          +7516.6  +29.8           +46.7   +202.3 and +11.1
+``window``           out 2000 / -10  +5684.2          +7464.1  +33.8           +66.5   +1726.2 and +27.8
+``status``           out 2000 / 0    +7770.3          +9293.0  +38.8           +51.4   +1503.5 and +11.9
+``scan_in``          in 2250 / -10   +7492.0          +7665.1  +24.9           +41.9   +172.3 and +14.5
+``scan_out``         out 2250 / -10  +7418.0          +7595.6  +47.5           +75.5   +163.6 and +23.3
 ===================  ==============  ===============  =======  ==============  ======  =================
 
 The shares below split the path through the bit with the least margin, setup at SS and hold at FF,
@@ -922,30 +926,30 @@ Lane bank, ``func`` mode, shares in ps:
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
-``reset``       outer  in 400 / 0     24              251 (4)      291     +109.2  16             104 (3)      118     +118.2
-``reset``       inner  in 400 / 0     27              174 (3)      221     +179.3  16             81 (3)       99      +98.8
-``sequence``    outer  in 580 / 0     47              331 (6)      418     +161.7  20             20 (1)       40      +40.3
-``sequence``    inner  in 580 / 0     45              321 (6)      400     +180.3  15             44 (2)       59      +59.4
-``look_ahead``  outer  in 560 / 0     48              350 (8)      415     +145.0  28             84 (4)       94      +94.3
-``look_ahead``  inner  in 560 / 0     54              399 (8)      479     +80.7   13             74 (5)       77      +77.1
-``chunk``       outer  in 450 / 0     44              215 (5)      281     +169.1  16             7 (1)        17      +16.8
-``chunk``       inner  in 450 / 0     47              239 (4)      301     +148.9  14             10 (1)       18      +18.1
-``epoch_now``   outer  in 300 / 0     88              101 (2)      207     +93.3   22             24 (2)       41      +41.0
-``epoch_now``   inner  in 300 / 0     52              136 (3)      207     +92.6   27             19 (1)       43      +42.6
-``dispatch``    outer  in 800 / 0     69              518 (10)     595     +205.3  13             172 (8)      181     +181.1
-``dispatch``    inner  in 800 / 0     90              314 (8)      408     +391.7  17             111 (6)      120     +119.5
-``mate_stall``  outer  in 350 / 0     98              56 (2)       164     +185.6  23             28 (2)       47      +47.1
-``mate_stall``  inner  in 350 / 0     84              64 (2)       164     +186.3  30             23 (2)       48      +47.9
-``entry``       outer  in 730 / 0     84              538 (11)     638     +92.3   12             64 (2)       72      +71.5
-``entry``       inner  in 730 / 0     27              558 (11)     596     +134.0  7              82 (3)       78      +77.8
-``exit_map``    outer  out 820 / 0    207             630 (13)     703     +116.9  75             80 (5)       89      +89.0
-``exit_map``    inner  out 820 / 0    194             606 (14)     687     +133.2  62             75 (4)       75      +74.6
-``registered``  outer  out 850 / 0    149             646 (16)     729     +120.6  56             59 (2)       2       +2.0
-``registered``  inner  out 850 / 0    123             675 (18)     736     +114.3  58             57 (2)       0       +0.2
-``scan_in``     outer  in 250 / -55   90              27 (1)       128     +122.5  -13            19 (1)       -20     +34.8
-``scan_in``     inner  in 250 / -55   75              76 (2)       137     +112.6  -14            12 (1)       -14     +40.5
-``scan_out``    outer  out 320 / -20  329             28 (1)       185     +135.2  74             14 (1)       19      +38.6
-``scan_out``    inner  out 320 / -20  133             73 (2)       212     +107.6  124            15 (1)       13      +33.2
+``reset``       outer  in 400 / 0     21              246 (6)      278     +121.7  17             118 (6)      132     +131.9
+``reset``       inner  in 400 / 0     35              160 (4)      206     +194.3  30             57 (3)       87      +86.6
+``sequence``    outer  in 580 / 0     80              337 (6)      444     +136.4  27             26 (1)       56      +55.6
+``sequence``    inner  in 580 / 0     90              257 (3)      376     +204.0  31             48 (2)       82      +82.0
+``look_ahead``  outer  in 560 / 0     58              361 (6)      456     +103.7  17             121 (5)      119     +118.9
+``look_ahead``  inner  in 560 / 0     72              360 (6)      456     +104.3  39             79 (4)       102     +102.2
+``chunk``       outer  in 450 / 0     79              181 (4)      269     +181.3  21             7 (1)        22      +22.1
+``chunk``       inner  in 450 / 0     84              187 (3)      294     +155.5  27             8 (1)        32      +31.7
+``epoch_now``   outer  in 300 / 0     38              141 (2)      197     +102.7  32             32 (2)       62      +62.4
+``epoch_now``   inner  in 300 / 0     52              140 (2)      209     +90.8   36             32 (2)       66      +66.0
+``dispatch``    outer  in 800 / 0     88              0 (0)        638     +162.1  20             217 (9)      232     +232.5
+``dispatch``    inner  in 800 / 0     103             399 (8)      506     +294.4  34             134 (7)      162     +162.1
+``mate_stall``  outer  in 350 / 0     91              51 (2)       149     +201.4  18             22 (2)       34      +34.2
+``mate_stall``  inner  in 350 / 0     97              51 (2)       158     +192.3  35             23 (2)       54      +53.6
+``entry``       outer  in 730 / 0     33              564 (12)     608     +122.1  4              92 (7)       90      +90.4
+``entry``       inner  in 730 / 0     48              515 (11)     571     +159.3  27             75 (3)       90      +90.0
+``exit_map``    outer  out 820 / 0    200             652 (14)     704     +116.0  71             81 (4)       73      +73.3
+``exit_map``    inner  out 820 / 0    190             642 (15)     700     +120.5  69             82 (6)       66      +66.5
+``registered``  outer  out 850 / 0    156             718 (14)     747     +103.3  57             61 (2)       6       +5.6
+``registered``  inner  out 850 / 0    123             720 (20)     756     +94.3   51             68 (3)       11      +10.8
+``scan_in``     outer  in 250 / -55   96              26 (1)       132     +118.5  -13            22 (1)       -15     +40.3
+``scan_in``     inner  in 250 / -55   88              28 (1)       127     +123.3  1              11 (1)       2       +57.5
+``scan_out``    outer  out 320 / -20  132             79 (2)       196     +124.0  74             18 (1)       10      +30.2
+``scan_out``    inner  out 320 / -20  133             109 (3)      234     +86.1   124            18 (1)       7       +27.4
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 
 Lane bank, ``shift`` mode, shares in ps:
@@ -953,30 +957,30 @@ Lane bank, ``shift`` mode, shares in ps:
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-``reset``       outer  in 2000 / 0     24              251 (4)      291     +1709.2  16             104 (3)      118     +118.2
-``reset``       inner  in 2000 / 0     27              174 (3)      221     +1779.3  16             81 (3)       99      +98.8
-``sequence``    outer  in 2000 / 0     47              331 (6)      418     +1581.7  20             20 (1)       40      +40.3
-``sequence``    inner  in 2000 / 0     45              321 (6)      400     +1600.3  15             44 (2)       59      +59.4
-``look_ahead``  outer  in 2000 / 0     48              350 (8)      415     +1585.0  28             84 (4)       94      +94.3
-``look_ahead``  inner  in 2000 / 0     54              399 (8)      479     +1520.7  13             74 (5)       77      +77.1
-``chunk``       outer  in 2000 / 0     44              215 (5)      281     +1719.1  16             7 (1)        17      +16.8
-``chunk``       inner  in 2000 / 0     47              239 (4)      301     +1698.8  14             10 (1)       18      +18.1
-``epoch_now``   outer  in 2000 / 0     88              101 (2)      207     +1793.3  22             24 (2)       41      +41.0
-``epoch_now``   inner  in 2000 / 0     52              136 (3)      207     +1792.6  27             19 (1)       43      +42.6
-``dispatch``    outer  in 2000 / 0     69              518 (10)     595     +1405.3  13             172 (8)      181     +181.1
-``dispatch``    inner  in 2000 / 0     90              314 (8)      408     +1591.7  17             111 (6)      120     +119.5
-``mate_stall``  outer  in 2000 / 0     98              56 (2)       164     +1835.6  23             28 (2)       47      +47.1
-``mate_stall``  inner  in 2000 / 0     84              64 (2)       164     +1836.3  30             23 (2)       48      +47.9
-``entry``       outer  in 2000 / 0     84              538 (11)     638     +1362.3  12             64 (2)       72      +71.5
-``entry``       inner  in 2000 / 0     27              558 (11)     596     +1404.0  7              82 (3)       78      +77.8
-``exit_map``    outer  out 2000 / 0    207             630 (13)     703     +1296.9  75             80 (5)       89      +89.0
-``exit_map``    inner  out 2000 / 0    194             606 (14)     687     +1313.2  62             75 (4)       75      +74.6
-``registered``  outer  out 2000 / 0    149             646 (16)     729     +1270.6  56             59 (2)       2       +2.0
-``registered``  inner  out 2000 / 0    123             675 (18)     736     +1264.3  58             57 (2)       0       +0.2
-``scan_in``     outer  in 2250 / -55   1990            27 (1)       2028    +222.5   -13            19 (1)       -20     +34.8
-``scan_in``     inner  in 2250 / -55   1975            76 (2)       2037    +212.6   -14            12 (1)       -14     +40.5
-``scan_out``    outer  out 2250 / -20  329             28 (1)       2085    +165.2   74             14 (1)       19      +38.6
-``scan_out``    inner  out 2250 / -20  133             73 (2)       2112    +137.6   124            15 (1)       13      +33.2
+``reset``       outer  in 2000 / 0     21              246 (6)      278     +1721.7  17             118 (6)      132     +131.9
+``reset``       inner  in 2000 / 0     35              160 (4)      206     +1794.2  30             57 (3)       87      +86.6
+``sequence``    outer  in 2000 / 0     80              337 (6)      444     +1556.4  27             26 (1)       56      +55.6
+``sequence``    inner  in 2000 / 0     90              257 (3)      376     +1624.0  31             48 (2)       82      +82.0
+``look_ahead``  outer  in 2000 / 0     58              361 (6)      456     +1543.7  17             121 (5)      119     +118.9
+``look_ahead``  inner  in 2000 / 0     72              360 (6)      456     +1544.3  39             79 (4)       102     +102.2
+``chunk``       outer  in 2000 / 0     79              181 (4)      269     +1731.3  21             7 (1)        22      +22.1
+``chunk``       inner  in 2000 / 0     84              187 (3)      294     +1705.5  27             8 (1)        32      +31.7
+``epoch_now``   outer  in 2000 / 0     38              141 (2)      197     +1802.7  32             32 (2)       62      +62.4
+``epoch_now``   inner  in 2000 / 0     52              140 (2)      209     +1790.8  36             32 (2)       66      +66.0
+``dispatch``    outer  in 2000 / 0     88              0 (0)        638     +1362.1  20             217 (9)      232     +232.5
+``dispatch``    inner  in 2000 / 0     103             399 (8)      506     +1494.4  34             134 (7)      162     +162.1
+``mate_stall``  outer  in 2000 / 0     91              51 (2)       149     +1851.4  18             22 (2)       34      +34.2
+``mate_stall``  inner  in 2000 / 0     97              51 (2)       158     +1842.3  35             23 (2)       54      +53.6
+``entry``       outer  in 2000 / 0     33              564 (12)     608     +1392.1  4              92 (7)       90      +90.4
+``entry``       inner  in 2000 / 0     48              515 (11)     571     +1429.3  27             75 (3)       90      +90.0
+``exit_map``    outer  out 2000 / 0    200             652 (14)     704     +1296.0  71             81 (4)       73      +73.3
+``exit_map``    inner  out 2000 / 0    190             642 (15)     700     +1300.5  69             82 (6)       66      +66.5
+``registered``  outer  out 2000 / 0    156             718 (14)     747     +1253.3  57             61 (2)       6       +5.6
+``registered``  inner  out 2000 / 0    123             720 (20)     756     +1244.3  51             68 (3)       11      +10.8
+``scan_in``     outer  in 2250 / -55   1996            26 (1)       2032    +218.5   -13            22 (1)       -15     +40.3
+``scan_in``     inner  in 2250 / -55   1988            28 (1)       2027    +223.3   1              11 (1)       2       +57.5
+``scan_out``    outer  out 2250 / -20  132             79 (2)       2096    +154.0   74             18 (1)       10      +30.2
+``scan_out``    inner  out 2250 / -20  136             108 (3)      2134    +116.1   124            18 (1)       7       +27.4
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 
 Queue, ``func`` mode, shares in ps:
@@ -984,16 +988,16 @@ Queue, ``func`` mode, shares in ps:
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 Port group           Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
-``reset``            in 250 / 30    52              67 (2)       162     +87.6   26             27 (2)       49      +18.6
-``bank_write``       in 400 / 40    118             139 (4)      266     +134.3  43             39 (3)       66      +26.0
-``injection``        in 400 / 55    56              137 (2)      220     +180.4  26             49 (3)       70      +14.6
-``redirect_valid``   in 720 / 0     604             64 (3)       686     +34.3   -3             36 (3)       21      +20.7
-``redirect_offset``  in 830 / 35    602             146 (4)      762     +68.4   -4             60 (3)       48      +13.1
-``dec_ready``        in 650 / -10   573             26 (1)       614     +36.3   1              14 (1)       1       +11.2
-``window``           out 480 / -10  335             149 (1)      461     +18.6   72             26 (1)       16      +26.5
-``status``           out 850 / 0    150             461 (12)     500     +349.9  58             32 (1)       19      +18.8
-``scan_in``          in 250 / -10   101             84 (2)       181     +69.4   -4             38 (2)       10      +20.2
-``scan_out``         out 380 / -10  173             67 (1)       173     +207.4  114            20 (1)       12      +22.3
+``reset``            in 250 / 30    37              75 (2)       160     +89.9   28             32 (2)       55      +25.1
+``bank_write``       in 400 / 40    91              173 (5)      274     +126.2  40             40 (3)       70      +30.5
+``injection``        in 400 / 55    88              131 (2)      247     +153.4  36             42 (2)       72      +17.2
+``redirect_valid``   in 720 / 0     592             80 (3)       690     +30.5   0              45 (3)       32      +31.8
+``redirect_offset``  in 830 / 35    590             130 (3)      749     +81.1   -1             60 (3)       50      +15.2
+``dec_ready``        in 650 / -10   564             28 (1)       608     +42.3   5              15 (1)       7       +16.9
+``window``           out 480 / -10  347             122 (1)      444     +36.2   70             26 (1)       18      +27.8
+``status``           out 850 / 0    148             449 (12)     496     +353.5  54             25 (1)       12      +11.9
+``scan_in``          in 250 / -10   89              92 (2)       178     +72.3   -1             28 (1)       7       +17.0
+``scan_out``         out 380 / -10  173             68 (1)       186     +193.7  114            20 (1)       13      +23.3
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 
 Queue, ``shift`` mode, shares in ps:
@@ -1001,16 +1005,16 @@ Queue, ``shift`` mode, shares in ps:
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 Port group           Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-``reset``            in 2000 / 30    52              67 (2)       222     +1777.6  26             27 (2)       49      +18.6
-``bank_write``       in 2000 / 40    118             139 (4)      266     +1734.3  43             39 (3)       66      +26.0
-``injection``        in 2000 / 55    56              137 (2)      220     +1780.4  26             49 (3)       70      +14.6
-``redirect_valid``   in 2250 / 0     2004            64 (3)       2086    +164.3   -3             36 (3)       21      +20.7
-``redirect_offset``  in 2250 / 35    2002            146 (4)      2162    +88.4    -4             60 (3)       48      +13.1
-``dec_ready``        in 2250 / -10   2013            26 (1)       2054    +196.3   1              14 (1)       1       +11.2
-``window``           out 2000 / -10  335             149 (1)      291     +1708.6  72             26 (1)       16      +26.5
-``status``           out 2000 / 0    150             461 (12)     500     +1499.9  58             32 (1)       19      +18.8
-``scan_in``          in 2250 / -10   2001            86 (2)       2081    +169.4   -4             38 (2)       10      +20.2
-``scan_out``         out 2250 / -10  173             67 (1)       2073    +177.4   114            20 (1)       12      +22.3
+``reset``            in 2000 / 30    37              75 (2)       220     +1779.9  28             32 (2)       55      +25.1
+``bank_write``       in 2000 / 40    91              173 (5)      274     +1726.2  40             40 (3)       70      +30.5
+``injection``        in 2000 / 55    88              131 (2)      247     +1753.4  36             42 (2)       72      +17.2
+``redirect_valid``   in 2250 / 0     1992            80 (3)       2090    +160.5   0              45 (3)       32      +31.8
+``redirect_offset``  in 2250 / 35    1990            130 (3)      2149    +101.1   -1             60 (3)       50      +15.2
+``dec_ready``        in 2250 / -10   2004            28 (1)       2048    +202.3   5              15 (1)       7       +16.9
+``window``           out 2000 / -10  347             122 (1)      274     +1726.2  70             26 (1)       18      +27.8
+``status``           out 2000 / 0    148             449 (12)     496     +1503.5  54             25 (1)       12      +11.9
+``scan_in``          in 2250 / -10   1989            92 (2)       2078    +172.3   -1             28 (1)       7       +17.0
+``scan_out``         out 2250 / -10  173             68 (1)       2086    +163.6   114            20 (1)       13      +23.3
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 
 The arrival that the top delivers at each partition pin, counted like a budget from the
@@ -1024,18 +1028,18 @@ Lane bank, ``func`` mode, arrivals in ps:
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 Port group      Budget (ps)    Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
-``reset``       in 400 / 0     300             120              186              230             101              164
-``sequence``    in 580 / 0     428             42               102              410             61               115
-``look_ahead``  in 560 / 0     424             96               162              488             79               119
-``chunk``       in 450 / 0     289             18               62               309             20               57
-``epoch_now``   in 300 / 0     215             42               89               215             44               87
-``dispatch``    in 800 / 0     607             184              307              421             123              204
-``mate_stall``  in 350 / 0     175             49               125              174             50               100
-``entry``       in 730 / 0     646             73               154              604             91               156
-``exit_map``    out 820 / 0    703             89               148              687             75               138
-``registered``  out 850 / 0    729             2                53               736             0                57
-``scan_in``     in 250 / -55   169             -14              -20              181             -12              -21
-``scan_out``    out 320 / -20  185             19               4                212             13               6
+``reset``       in 400 / 0     288             134              229              215             88               130
+``sequence``    in 580 / 0     454             57               119              385             84               168
+``look_ahead``  in 560 / 0     465             120              214              465             104              190
+``chunk``       in 450 / 0     277             24               66               302             33               69
+``epoch_now``   in 300 / 0     205             64               131              217             67               126
+``dispatch``    in 800 / 0     650             236              427              518             165              297
+``mate_stall``  in 350 / 0     159             36               97               168             56               107
+``entry``       in 730 / 0     616             92               176              596             100              164
+``exit_map``    out 820 / 0    704             73               139              700             66               144
+``registered``  out 850 / 0    747             6                57               756             11               73
+``scan_in``     in 250 / -55   173             -11              -23              169             4                -7
+``scan_out``    out 320 / -20  196             10               0                234             7                9
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 
 Queue, ``func`` mode, arrivals in ps:
@@ -1043,16 +1047,16 @@ Queue, ``func`` mode, arrivals in ps:
 ===================  =============  =======  ========  ========
 Port group           Budget (ps)    Late SS  Early FF  Early SS
 ===================  =============  =======  ========  ========
-``reset``            in 250 / 30    173      49        92
-``bank_write``       in 400 / 40    288      68        125
-``injection``        in 400 / 55    232      70        165
-``redirect_valid``   in 720 / 0     700      23        36
-``redirect_offset``  in 830 / 35    787      52        85
-``dec_ready``        in 650 / -10   627      3         12
-``window``           out 480 / -10  472      11        29
-``status``           out 850 / 0    500      18        32
-``scan_in``          in 250 / -10   225      20        55
-``scan_out``         out 380 / -10  173      7         26
+``reset``            in 250 / 30    171      56        86
+``bank_write``       in 400 / 40    288      72        135
+``injection``        in 400 / 55    259      73        149
+``redirect_valid``   in 720 / 0     703      34        36
+``redirect_offset``  in 830 / 35    778      54        78
+``dec_ready``        in 650 / -10   621      9         4
+``window``           out 480 / -10  455      14        36
+``status``           out 850 / 0    497      14        39
+``scan_in``          in 250 / -10   219      20        34
+``scan_out``         out 380 / -10  187      8         34
 ===================  =============  =======  ========  ========
 
 .. budget table end
@@ -1119,8 +1123,8 @@ The hold budgets are those of the functional mode, which the section Queue
 hold budgets derives for the queue's inputs. A port
 wired straight to a top pin (the scan ports of both partitions, and the
 redirect and ``dec_ready`` of the queue) follows the top's own 2000 ps share
-and the route from the pin, so its budget is 2250 ps. The route needs 28 to
-162 ps, as the table below shows. The budget leaves 88.4 ps or more at every
+and the route from the pin, so its budget is 2250 ps. The route needs 27 to
+149 ps, as the table below shows. The budget leaves 101.1 ps or more at every
 such port, the least at the queue's ``redirect_offset``.
 
 .. list-table:: Setup at SS, ``shift`` mode, ports wired to top pins
@@ -1133,47 +1137,47 @@ such port, the least at the queue's ``redirect_offset``.
      - Budget
      - Left
    * - Bank ``scan_in``, outer and inner
-     - 1990, 1975
-     - 27 (1), 76 (2)
-     - 2028, 2037
+     - 1996, 1988
+     - 26 (1), 28 (1)
+     - 2032, 2027
      - 2250
-     - +222.5, +212.6
+     - +218.5, +223.3
    * - Bank ``scan_out``, outer and inner
-     - 329, 133
-     - 28 (1), 73 (2)
-     - 2085, 2112
+     - 132, 136
+     - 79 (2), 108 (3)
+     - 2096, 2134
      - 2250
-     - +165.2, +137.6
+     - +154.0, +116.1
    * - Queue ``redirect_valid``
-     - 2004
-     - 64 (3)
-     - 2086
+     - 1992
+     - 80 (3)
+     - 2090
      - 2250
-     - +164.3
+     - +160.5
    * - Queue ``redirect_offset``
-     - 2002
-     - 146 (4)
-     - 2162
+     - 1990
+     - 130 (3)
+     - 2149
      - 2250
-     - +88.4
+     - +101.1
    * - Queue ``dec_ready``
-     - 2013
-     - 26 (1)
-     - 2054
+     - 2004
+     - 28 (1)
+     - 2048
      - 2250
-     - +196.3
+     - +202.3
    * - Queue ``scan_in``
-     - 2001
-     - 86 (2)
-     - 2081
+     - 1989
+     - 92 (2)
+     - 2078
      - 2250
-     - +169.4
+     - +172.3
    * - Queue ``scan_out``
      - 173
-     - 67 (1)
-     - 2073
+     - 68 (1)
+     - 2086
      - 2250
-     - +177.4
+     - +163.6
 
-Every other port between the partitions needs at most 736 ps in this mode, as
-in the ``func`` mode, and keeps 1264.3 ps or more of its 2000 ps.
+Every other port between the partitions needs at most 756 ps in this mode, as
+in the ``func`` mode, and keeps 1244.3 ps or more of its 2000 ps.
