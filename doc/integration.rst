@@ -870,8 +870,6 @@ Known limitations
 - The hold margin of the lane banks' registered outputs into the queue is
   5.6 ps at FF in run V7, the least of the budget table. A top rebuilt with
   the queue's clock later against the banks' can take it below 0 ps.
-- The cell breakdown by cause (``make cell-breakdown``) was not made on the
-  layouts of release 1.3.
 - Figures that rest on the register file's abstract, typical-only model are
   estimates: the queue's and the top's timing, the power, and the IR drop.
   The queue's constraints and flat timing derate the register files by 10%,
