@@ -11,104 +11,113 @@ signed off (SIGNOFF PASS, release bars included). The top is not signed off by
 the sign-off command: its static IR drop item stays open, because the command
 puts each hardened partition's whole power at one point of the top's grid,
 and the project's own check `make ir-top` stands in for it. Every other check
-of the top passes (SIGNOFF OPEN). Release 1.2 holds the same function and
-every cycle at the ports of release 1.1 in 22% fewer placed cells and a 20%
-smaller die.
+of the top passes (SIGNOFF OPEN). Release 1.3 gates the clock of every
+holding register group at its load enable, with the same function and every
+cycle at the ports of release 1.2, and takes 34% less logic power on the
+workload, in 9% fewer placed cells and a 9% smaller die.
 
 ![Routed top: four lane banks in one row, the center column, the queue along the south edge](doc/images/ild_top_routed.png)
 
 ## Targets and results
 
-Every figure comes from the release build V6 of commit `e2cd159`: one
+Every figure comes from the release build V7 of commit `746c8ec`: one
 `make signoff`, one `make release` and one `make handoff` from a fresh clone
-on an empty build folder (record `runs/r_release_4.rst`), which rebuilt the
-layouts of runs B21, Q27 and T27 byte for byte. Release 1.1's figure (run V4)
+on an empty build folder (record `runs/r_release_5.rst`), which rebuilt the
+layouts of runs B24, Q31 and T32 byte for byte. Release 1.2's figure (run V6)
 stands in brackets where it moved. The register file has an abstract model
 with a typical view only, so every figure that includes the macros (queue and
 top timing, power and IR drop) is an estimate.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock at SS, lane bank | 1.111 ns, setup and hold met | setup +21.4 ps, hold +9.0 ps (FF) | sign-off, PASS |
-| Core clock at SS, queue | 1.111 ns | setup +21.6 ps, hold +11.5 ps (FF) | sign-off, PASS |
-| Core clock at SS, top | 1.111 ns | setup +30.8 ps, hold +10.3 ps (FF) | sign-off |
-| Flat timing, both levels, extracted | met at SS and FF, both modes | setup +21.3 ps (SS), hold +10.3 ps (FF); shift +179.1 and +10.3 ps | `make flat-timing` |
+| Core clock at SS, lane bank | 1.111 ns, setup and hold met | setup +18.6 ps, hold +9.0 ps (FF) (+21.4, +9.0) | sign-off, PASS |
+| Core clock at SS, queue | 1.111 ns | setup +18.6 ps, hold +11.0 ps (FF) (+21.6, +11.5) | sign-off, PASS |
+| Core clock at SS, top | 1.111 ns | setup +45.3 ps, hold +6.7 ps (FF) (+30.8, +10.3) | sign-off |
+| Flat timing, both levels, extracted | met at SS and FF, both modes | setup +14.7 ps (SS), hold +9.4 ps (FF); shift +225.5 and +9.4 ps (+21.3, +10.3; +179.1, +10.3) | `make flat-timing` |
 | Latency, fetch to decode | at most 14 cycles | 14 at every seed 1 to 6, on RTL and at the routed netlists' ports | `make latency-seeds-rtl`, `make latency-seeds-routed` |
 | Back-to-back chunks of a thread | carry updates in one cycle | 100 consecutive cycles accepted, none refused | `make latency-seeds-routed` |
 | Decode throughput, both threads | at least 32 bytes a cycle | 32.00 | bench `workload` |
 | Length-decode burst | at least 64 bytes a cycle | 64.00 | bench `workload` |
-| Utilization, lane bank | 62% | 61.8% placed (64% routed) | `make check-routed-placed` |
-| Utilization, queue | 56% | 55.9% placed | `make check-routed-placed` |
-| Channels between partitions | at most 10 um | 9.966 um (middle), 2.112 um (mates) | `make check-routed` |
-| Scan chains | at most 400 flops | 264 bank, 226 queue, 351 top | placed check, `make scan-shift-routed` |
-| SLVT share | at most 25% each level | 2.9% bank, 15.3% queue, 5.7% top | `make check-routed` |
-| Static IR drop, partitions | 0.8% each | 0.27% bank, 0.54% queue | sign-off, PASS |
-| Static IR drop, top | 1.2%, and 2% with a partition | sign-off 25.0% (one load a partition, open); own check 0.47% VDD and 0.57% VSS, 1.01% and 1.08% with the queue (26.2% and 0.71%, 0.85%) | sign-off, `make ir-top` |
+| Every port in every cycle against release 1.2 | equal | equal at the three levels, 12 tests at seeds 1 to 3 | `make shadow` |
+| Utilization, lane bank | 62% | 62.6% placed (65.8% routed) | `make check-routed-placed` |
+| Utilization, queue | 56% | 56.0% placed | `make check-routed-placed` |
+| Channels between partitions | at most 10 um | 9.966 um (middle), 2.100 and 2.148 um (mates) | `make check-routed` |
+| Scan chains | at most 400 flops | 264 bank, 226 queue, 351 top, every gate open in shift | placed check, `make scan-shift-routed` |
+| SLVT share | at most 25% each level | 5.9% bank, 18.1% queue, 5.6% top (2.9%, 15.3%, 5.7%) | `make check-routed` |
+| Static IR drop, partitions | 0.8% each | 0.25% bank, 0.54% queue | sign-off, PASS |
+| Static IR drop, top | 1.2%, and 2% with a partition | sign-off 23.4% (one load a partition, open); own check 0.40% VDD and 0.53% VSS, 0.94% and 1.06% with the queue (0.47%, 0.57%; 1.01%, 1.08%) | sign-off, `make ir-top` |
 | DRC and LVS | clean | clean at every level (the kit has no antenna rules) | sign-off |
-| Outline | at most 59,630.2 um2 top, 9,343.2 bank, 7,095.8 queue | 47,509 top (59,630), 7,005.7 bank (9,343.2), 7,095.8 queue | sign-off goals |
-| Cells, lane bank (limit, estimate) | 44,000 (22,000) | 24,397 synthesized, 27,913 placed (30,936, 36,047) | sign-off |
-| Cells, queue | 40,000 (20,000) | 9,000 synthesized, 12,371 placed (8,509, 13,444) | sign-off |
-| Cells, top's own logic | 24,000 (12,000) | 18,010 synthesized, 25,541 placed (18,010, 35,182) | sign-off |
-| Cells, whole design | about 120,000 | 124,598 synthesized over all instances, 149,564 placed (150,263, 192,814) | `make cell-breakdown` (open) |
-| Hold buffers at the top | (no target) | 2,808, of them 2,054 on the fetch inputs (5,846 and 4,639) | `make hold-causes` |
-| Power at TT, workload | (no target) | lane bank 13.4 mW (17.0), queue 106.7 mW (107.2), top with all partitions 169.3 mW (186.5) | sign-off |
-| Mutants caught, bank / queue / top | 26 of 30, 14 of 20 control | 29 and 20, 28 and 20, 28 and 19 at the top | sign-off |
+| Outline | at most 47,509.0 um2 top, 7,005.7 bank, 7,095.8 queue | 43,082 top, 6,173.2 bank, 7,095.8 queue | sign-off goals |
+| Clock gates, bank / queue / top | (no target) | 43, 1 and 32 (1, 1, 4), before layout copies them to groups of at most 32 registers | `make power-breakdown` |
+| Cells, lane bank (limit, estimate) | 44,000 (22,000) | 19,976 synthesized, 24,139 placed (24,397, 27,913) | sign-off |
+| Cells, queue | 40,000 (20,000) | 9,259 synthesized, 12,583 placed (9,000, 12,371) | sign-off |
+| Cells, top's own logic | 24,000 (12,000) | 16,737 synthesized, 26,884 placed (18,010, 25,541) | sign-off |
+| Cells, whole design | about 120,000 | 105,900 synthesized over all instances, 136,023 placed (124,598, 149,564) | `make cell-breakdown` (open) |
+| Hold buffers at the top | fetch inputs not above release 1.2's | 5,150, of them 2,670 on the fetch inputs (2,808 and 2,054) | `make hold-causes` (not met) |
+| Clock insertion at SS and FF | not above release 1.2's | lane bank 169.4 and 105.1 ps (181.2, 113.5), queue 123.3 and 77.5 ps (129.7, 78.3) | sign-off `clocks` |
+| Power at TT, workload | logic power of the top with all partitions 15% below 69.6 mW | 45.9 mW, 34.0% below; lane bank 8.16 mW (13.38), queue 106.64 mW (106.68), top with all partitions 145.61 mW (169.27) | sign-off, `make power-breakdown` |
+| Mutants caught, bank / queue / top | 26 of 30, 14 of 20 control | 29 and 19, 28 and 20, 27 and 19 at the top | sign-off |
 | Coverage at the top | 90% lines and branches | 100% and 100%, four constant points excluded | sign-off, CI |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table, port budgets, bus table
 and integration notes in `doc/`; the RTL at full size, reopened for release
-1.2's area recovery and frozen again with the outline; the reference model
+1.3's clock gating and frozen again with the outline; the reference model
 and the testbench, which are locked and unchanged since release 1.1; every
 level routed to GDS with its hand-off views; the full sign-off and the
 release bars of the lane bank and of the queue; flat timing across both
 levels in both modes; the latency, scan shift and four-state checks; and
 every own check of the routed layouts, the budget table included. The lane
 banks, the queue and the top match release 1.2 at every port in every cycle of
-the bench (`make shadow`), as release 1.2's lane bank matched release 1.1's.
-The bank's tail and rewrite stores are sized to the bounds that the
-specification proves (8 and 7 entries, `make tail-bound`). Every layout
-rebuilds byte for byte from the committed files.
+the bench (`make shadow`). Every register file clock pin reaches the clock
+port through buffers and inverters alone (`make check-routed`). The logic
+power of the top with every partition is 45.9 mW on the workload against
+69.6 mW (`make power-breakdown`, `runs/power_breakdown_v13.rst`). Every
+layout rebuilds byte for byte from the committed files.
 
 Open, each a row of `signoff/pending`:
 
 - The top's static IR drop. The sign-off command gives each hardened
   partition its whole power as one load at the centre of its instance, so the
   queue's current enters the top's grid through a single via stack and reads
-  25.0% on VDD and 16.5% on VSS (sign-off 1.6d, tried again in run V6). The
+  23.4% on VDD and 14.0% on VSS (sign-off 1.6d, tried again in run V7). The
   project's own check (`make ir-top`) reads the same sign-off run, spreads
   each partition's current over the via landings on its supply pins and takes
-  the register files at the specification's 1.2 mW. It gives 0.47% on VDD and
-  0.57% on VSS at the top, and 1.01% and 1.08% with the queue's own drop.
-  Because of this row, the top's release bars fail.
-- The design holds 124,598 cells over all instances as synthesized and
-  149,564 placed, against the estimate of about 120,000, with every lever of
-  the area recovery taken. The lane bank's tail store keeps eight entries,
-  because no bound below 8 is proved for it alone, `PREFIXES_PER_PASS` stays
-  at 4 for throughput, and the top keeps 2,808 hold buffers. The
-  specification corrects the planned size to 150,500 (review rows A1 to A5,
-  R18).
+  the register files at the specification's 1.2 mW. It gives 0.40% on VDD
+  and 0.53% on VSS at the top, and 0.94% and 1.06% with the
+  queue's own drop. Because of this row, the top's release bars fail.
+- The design holds 105,900 cells over all instances as synthesized and
+  136,023 placed, against the estimate of about 120,000. The lane bank's tail
+  store keeps eight entries, because no bound below 8 is proved for it alone,
+  `PREFIXES_PER_PASS` stays at 4 for throughput, and the top holds 5,150 hold
+  buffers. The specification gives the planned size by level.
+
+Not met: review row G2 asks that the fetch inputs need no more hold buffers
+than release 1.2's 2,054. They take 2,670 (`make hold-causes`), because the
+gated branches leave the top's tree less even and the narrower die shortens
+the fetch paths; the partitions' insertion delays do stay below release
+1.2's (`runs/r_power_gating.rst`).
 
 Known weaknesses, each in its run record: surviving mutants of the sign-off's
-draw (lane bank 23, in the exit map's open-chain join, which the locked bench
-does not reach and `make closed-exit-case` now catches at the bank's ports;
-queue 1 and 28; and at the top 20, 27 and 102, of the kinds of release 1.1's
-19, 27 and 101), none of which is proved equivalent by `make equiv-mutants`
-(`runs/r_mutants_closure.rst` and `runs/r_release_4.rst`);
-the tail queue's own bound is not proved below 8, and no run has held more
-than 3 tails; the tail-stop case checks only a lower bound on the latency
-behind a tail, because the specification does not state whether a tail
-still counts as outstanding in the cycle after it resolves; the fetch inputs
-still need about two hold buffers each, and the fetch capture registers are
-not clocked early (record Area recovery); the top's clock trim of the banks
-reads the global-route estimate of the top's mean, which lies about 46 ps
-above the extracted one, and the queue's `redirect_valid` setup budget keeps
-only 3.8 ps for a rebuilt top (`runs/r_clock_retrim.rst`); the flow repairs
-the top against the partitions' input budgets and their outputs' setup
-budgets, and leaves their output hold budgets to `make budget-table`; the
-queue's timing view lacks the carry-to-sum arcs of its full adders; the
-sign-off's bench runs seed 1 only; the DRC deck samples the die in windows.
+draw (lane bank 25, the exit map's open-chain join that `make closed-exit-case`
+catches at the bank's ports, and 91, a term of the coarse gate's enable that
+now matters only for a stale chunk in the write register; queue 1 and 28; at
+the top 10, 20, 28 and 105, of which 105 is proved equivalent at its block and
+10 is a real gap that needs a thread 1 carry in entry 1 with a prefix at byte
+2, which the locked bench never produces; `runs/r_mutants_closure.rst`); the queue's B1
+gate was taken out for placement, so the queue's logic power hardly moves;
+copying each gate to groups of 32 registers costs the lane bank about 0.5 mW
+of clock power against one gate each; the tail queue's own bound is not
+proved below 8, and no run has held more than 3 tails; the tail-stop case
+checks only a lower bound on the latency behind a tail; the fetch capture
+registers are not clocked early (record Area recovery); the flow repairs the
+top against the partitions' input budgets and their outputs' setup budgets,
+and leaves their output hold budgets to `make budget-table`; the queue's
+timing view lacks the carry-to-sum arcs of its full adders; the shadow runs
+never raise `test_mode` or `scan_en`, so gates opened for scan are compared
+only by the scan shift checks; the sign-off's bench runs seed 1 only; the
+DRC deck samples the die in windows.
 
 ## Building and testing
 
@@ -134,6 +143,8 @@ register file clock trace and of the cell and power breakdowns. It prints
 | `make port-timing budget-table`, `make views-timing` | each partition budget against flat timing, and the top on the partitions' views |
 | `make check-routed`, `make check-routed-placed`, `make latency-seeds-routed`, `make hold-causes`, `make ir-top` | own checks of the routed layouts |
 | `make cell-breakdown` | cells of a build by module, kind and layout cause (`BREAKDOWN_BUILD` names the build) |
+| `make power-breakdown` | power of a build by level, component, module, register group and clock gate, with each group's load fraction on the workload, against release 1.2 (`POWER_BUILD` names the build) |
+| `make clocks-ild_top` | the top's and the partitions' clock arrivals at SS and FF on the extracted layout, with the clock pin trims judged |
 | `make shadow`, `make bank-shadow`, `make queue-shadow`, `make top-shadow`, `make tail-bound` | the three levels together, or one alone, against release 1.2 at every port and cycle at seeds 1 to 3, and the tail and rewrite store bounds |
 | `make closed-exit` | the lane bank against release 1.2 on an open chunk whose exit must stay closed |
 | `make equiv-mutants MUTANTS="NAME:LEVEL ..."` | equivalence proofs of surviving mutants, one verdict each |
@@ -144,6 +155,23 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the ASAP7 platform (`FLOW_HOME`), OpenROAD, Verilator, Yosys and KLayout, and
 the synthesis, place-and-route, simulation and equivalence tools that
 `tools/README.rst` lists with their versions and the steps each one runs.
+
+## Release 1.3
+
+Release 1.3 is commit `746c8ec`, tagged `v1.3`. It gates the clock of every
+register group of 16 flops or more that holds its value under one load
+enable (the specification's section Clock gating, review rows G1 to G5, record
+`runs/r_power_gating.rst`): 43 gates in each lane bank, 1 in the queue and 32
+at the top, each on the ungated clock, each enable formed from registers with
+the domain's reset folded in and opened by `test_mode` in scan shift. Layout
+copies each gate to groups of at most 32 registers at placement, of the
+trees' SLVT threshold voltage and open to sizing. The outline is redrawn from
+the gated bank's area: banks of 78.57 um square, a die of 349.92 x 123.12 um.
+Its build (run V7) took 27 minutes for `make signoff` and
+21 minutes for `make release` on 15 cores, then `make handoff`, from a
+fresh clone, and left the checkout unchanged. The verdicts are those of
+release 1.2: the lane bank and the queue SIGNOFF PASS with their release bars,
+the top SIGNOFF OPEN on the static drop item alone.
 
 ## Release 1.2
 
