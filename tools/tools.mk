@@ -54,6 +54,8 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 # equiv-LEVEL NETLIST=file: prove a netlist equal to the RTL of its level
 # The checker refuses links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below, and sees no scan outputs on either side.
+# It pairs each clock gate latch of the reference with one of the netlist, so the
+# layout's copies of a gate are joined to the gate first.
 EQUIV_BUDGET_S ?= 1800
 $(addprefix equiv-,$(LEVELS)): equiv-%:
 	@test -n "$(NETLIST)" || { echo "equiv-$*: give NETLIST=file"; exit 2; }
@@ -61,6 +63,7 @@ $(addprefix equiv-,$(LEVELS)): equiv-%:
 	@mkdir -p build/$*/eqcheck/in
 	@echo "equivalence of $(NETLIST) against the RTL of $*"
 	python3 tools/drop_ports.py $(NETLIST) $* scan_out build/$*/eqcheck/in/net.v
+	python3 tools/merge_gate_copies.py build/$*/eqcheck/in/net.v build/$*/eqcheck/in/net.v
 	$(SYNTH) ref --top $* $(addprefix --lib ,$(SYNTH_LIBS) $(REGFILE_LIB)) \
 	  $(addprefix --blackbox ,$(blackboxes_$*)) --remove-port scan_out --threads $(THREADS) \
 	  --findings build/$*/eqcheck/in/ref.findings -o build/$*/eqcheck/in/ref.v $(call design_files,$*)
@@ -84,5 +87,17 @@ $(addprefix equiv-,$(LEVELS)): equiv-%:
 	  echo "log_file: eqcheck.log"; \
 	} > build/$*/eqcheck/job.yaml
 	cd "$$(readlink -f build/$*/eqcheck)" && $(EQUIV) --config job.yaml
+
+# A gate copy whose enable reaches another net than its original's must stop the
+# join, and one whose enable passes a buffer must join
+.PHONY: gate-copies-case
+gate-copies-case:
+	@mkdir -p build/gate_copies
+	python3 tools/merge_gate_copies.py tests/cases/gate_copies/buffered_enable.v build/gate_copies/buffered.v
+	@if python3 tools/merge_gate_copies.py tests/cases/gate_copies/wrong_enable.v build/gate_copies/wrong.v \
+	  > build/gate_copies/wrong.log 2>&1; then echo "gate-copies-case: the wrong enable was joined"; exit 1; fi
+	@grep -q "pin ENA of u_gate.u_icg_copy1 reaches" build/gate_copies/wrong.log || \
+	  { cat build/gate_copies/wrong.log; echo "gate-copies-case: stopped for another reason"; exit 1; }
+	@echo "gate-copies-case: the copy with the wrong enable was refused, as it must be"
 
 -include tools/pnr.mk
