@@ -183,3 +183,14 @@ The fetch inputs take 2,670 hold buffers against release 1.2's 2,054, which
 review row G2 asks not to exceed. The top's release bars fail on the static
 drop item alone, as in release 1.2. The equivalence proofs of the new
 survivors are in ``runs/r_mutants_closure.rst``.
+
+The continuous integration of the release commit itself fails two of the
+project's own steps, which ``make signoff`` does not run. ``equiv-placed``
+gave no verdict on the placed lane bank, because the equivalence checker pairs
+one gate latch of each side and layout had copied the gates; the check now
+joins each copy to its original after tracing its clock, enable and test
+enable to the original's nets (commit ``c79a32d``), and proves the placed
+bank equal in 9 s. ``top-shadow-case`` applied a patch written against the
+ungated read register of the core-side APB block; it is now written against
+the gated one. Neither change touches the RTL, the flow or a layout.
+
