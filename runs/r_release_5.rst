@@ -193,4 +193,5 @@ enable to the original's nets (commit ``c79a32d``), and proves the placed
 bank equal in 9 s. ``top-shadow-case`` applied a patch written against the
 ungated read register of the core-side APB block; it is now written against
 the gated one. Neither change touches the RTL, the flow or a layout.
-
+A CI run of commit ``24491ae`` from a clean clone, with an empty home folder,
+gave 31 passed and 0 failed in 316 s.
