@@ -153,6 +153,22 @@ $(top_route_work)/ild_top_routed_small.png: $(top_route_logs)/6_report.log
 	convert $(top_route_work)/ild_top_routed.png -colors 12 $@
 	@ls -l $@
 
+# Small picture of the routed top for the README: partitions, register files and the
+# top's own cells, with no wires or straps. Like the placed pictures, it is written
+# into doc/images only when asked for, and names the top's DEF by its MD5 sum.
+.PHONY: overview-picture-ild_top
+overview-picture-ild_top:
+	@mkdir -p doc/images
+	python3 flow/picture_overview.py --top-def $(top_route_results)/6_final.def \
+	  --queue-def $(top_queue_layout)/6_final.def \
+	  $(addprefix --lef ,$(PNR_CELL_LEFS) $(PNR_LEF_DIR)/fakeregfile_32x46.lef \
+	  $(top_bank_views)/ild_lane_bank.lef $(top_queue_views)/ild_queue.lef) \
+	  --width 640 --out $(top_route_work)/ild_top_overview.png
+	convert $(top_route_work)/ild_top_overview.png -colors 12 -define png:exclude-chunks=date,time \
+	  -set comment "Made by make overview-picture-ild_top from the top DEF $$(md5sum < $(top_route_results)/6_final.def | cut -c1-12)" \
+	  doc/images/ild_top_overview.png
+	@ls -l doc/images/ild_top_overview.png
+
 # Abstract LEF and Liberty of each corner for the chip, each corner in a session of
 # its own, with the partitions' views of the same corner
 top_route_views = $(top_route_work)/views
