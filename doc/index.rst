@@ -8,3 +8,4 @@ Mangawhai-ILD documents
 * `Floorplan <floorplan.rst>`_: the outline, regions, pin plan and power grid as implemented.
 * `Design review <design_review.rst>`_: the faults found in the plan, their fixes and covering runs.
 * `Integration notes <integration.rst>`_: clocks, resets, port timing, scan, power and views for chip integration.
+* `Release notes <release_notes.rst>`_: each release with its build run, verdicts, figures against the release before and known weaknesses.

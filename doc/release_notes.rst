@@ -1,0 +1,246 @@
+Release notes
+=============
+
+Mangawhai-ILD, the two-thread x86-64 instruction length decoder and
+predecode queue, is released as a tagged commit and a release build of it. A
+release build starts from a fresh clone on an empty build folder, on a
+machine with 15 cores, and runs the full sign-off, the release bars and the
+hand-off views of every level. In every release so far the lane bank and the
+queue are signed off with their release bars. The top stays open on the
+sign-off's static IR drop item alone, because the sign-off puts each
+partition's whole power at one point of the top's grid, as the sign-off's
+pending list records.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``746c8ec``, tagged ``v1.3``. Its release build is run
+V7 (record `Release 1.3 build, run V7 <../runs/r_release_5.rst>`__).
+
+Release 1.3 gates the clock of every register group of 16 flops or more that
+holds its value under one load enable (specification, section Clock gating,
+review rows G1 to G5, record
+`Clock gating of release 1.3 <../runs/r_power_gating.rst>`__). The lane bank
+has 43 gates, the queue 1 and the top 32. Each gate sits on its level's
+ungated clock, and each enable is formed from registers, with the domain's
+reset folded in, and is opened by ``test_mode`` in scan shift. At placement,
+layout copies each gate to groups of at most 32 registers. The copies take
+the SLVT threshold voltage of the clock trees and are open to sizing. The
+function and every cycle at the ports are those of release 1.2. The outline
+is redrawn from the gated bank's area, with banks of 78.57 um square and a
+die of 349.92 x 123.12 um.
+
+Run V7 took 27 minutes for ``make signoff`` and 21 minutes for
+``make release``, then ran ``make handoff``, and left the checkout unchanged.
+It rebuilt the layouts of runs B24, Q31 and T32 byte for byte. The verdicts
+are those of release 1.2: the lane bank and the queue give SIGNOFF PASS with
+their release bars, and the top gives SIGNOFF OPEN on the static drop item
+alone, so its release run ends SIGNOFF FAIL on that item.
+
+The table gives the figures of release 1.3 that moved against release 1.2.
+
+.. list-table:: Release 1.2 (run V6) and release 1.3 (run V7)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2, run V6
+     - Release 1.3, run V7
+   * - Setup at SS, lane bank / queue / top (ps)
+     - +21.4 / +21.6 / +30.8
+     - +18.6 / +18.6 / +45.3
+   * - Hold at FF, lane bank / queue / top (ps)
+     - +9.0 / +11.5 / +10.3
+     - +9.0 / +11.0 / +6.7
+   * - Flat timing, ``func`` setup at SS / hold at FF (ps)
+     - +21.3 / +10.3
+     - +14.7 / +9.4
+   * - Flat timing, ``shift`` setup / hold (ps)
+     - +179.1 / +10.3
+     - +225.5 / +9.4
+   * - SLVT share, lane bank / queue / top
+     - 2.9% / 15.3% / 5.7%
+     - 5.9% / 18.1% / 5.6%
+   * - Static drop of the top, own check, VDD / VSS
+     - 0.47% / 0.57%
+     - 0.40% / 0.53%
+   * - The same with the queue's own drop, VDD / VSS
+     - 1.01% / 1.08%
+     - 0.94% / 1.06%
+   * - Die and lane bank outline (um2)
+     - 47,509 and 7,005.7
+     - 43,082 and 6,173.2
+   * - Clock gates, lane bank / queue / top
+     - 1 / 1 / 4
+     - 43 / 1 / 32
+   * - Cells of the lane bank, synthesized / placed
+     - 24,397 / 27,913
+     - 19,976 / 24,139
+   * - Cells of the queue, synthesized / placed
+     - 9,000 / 12,371
+     - 9,259 / 12,583
+   * - Cells of the top's own logic, synthesized / placed
+     - 18,010 / 25,541
+     - 16,737 / 26,884
+   * - Cells over all instances, synthesized / placed
+     - 124,598 / 149,564
+     - 105,900 / 136,023
+   * - Hold buffers at the top / of them on the fetch inputs
+     - 2,808 / 2,054
+     - 5,150 / 2,670
+   * - Clock insertion at SS / FF, lane bank (ps)
+     - 181.2 / 113.5
+     - 169.4 / 105.1
+   * - Clock insertion at SS / FF, queue (ps)
+     - 129.7 / 78.3
+     - 123.3 / 77.5
+   * - Power at TT on the workload, lane bank / queue / top with every
+       partition (mW)
+     - 13.38 / 106.68 / 169.27
+     - 8.16 / 106.64 / 145.61
+   * - Logic power of the top with every partition (mW)
+     - 69.6
+     - 45.9 (34.0% less)
+   * - ``make signoff`` / ``make release`` (minutes)
+     - 27 / 19
+     - 27 / 21
+
+Release 1.3 thus takes 34% less logic power on the workload than release
+1.2, in 9% fewer placed cells and a 9% smaller die. The fetch inputs need
+more hold buffers than in release 1.2, which review row G2 asks to avoid, so
+that row is not met.
+
+The continuous integration of the tagged commit failed two of the project's
+own steps, which ``make signoff`` does not run. The equivalence check of the
+placed lane bank gave no verdict, because layout had copied the clock gates.
+The failing case of the top's comparison with release 1.2 applied its patch
+to the ungated read register of the core-side APB block, which release 1.3
+gates. Both checks were mended after the
+tag, without a change to the RTL, the flow or a layout, and a CI run of
+commit ``24491ae`` from a clean clone passed all 31 steps. Since the tag, the
+sign-off's outline goals for the lane bank and the die are those of the
+release 1.3 outline (6,173.3 and 43,082.2 um2), where run V7 was checked
+against release 1.2's 7,005.7 and 47,509.0 um2.
+
+Known weaknesses of release 1.3, each in its run record:
+
+- Mutants of the sign-off's draw survive: lane bank 25 and 91, queue 1 and
+  28, and at the top 10, 20, 28 and 105 (record
+  `Mutant survivors: cases, proofs and what stays open
+  <../runs/r_mutants_closure.rst>`__). Lane bank 25 is the exit map's
+  open-chain join, which ``make closed-exit-case`` catches at the bank's
+  ports. Lane bank 91 is a term of the coarse gate's enable that now matters
+  only for a stale chunk in the write register. Top 105 is proved equivalent
+  at its block. Top 10 is a real gap, which needs a thread 1 carry in entry 1
+  with a prefix at byte 2, and the locked testbench never produces one.
+- The queue's B1 gate was taken out for placement, so the queue's logic power
+  hardly moves.
+- Copying each gate to groups of 32 registers costs the lane bank about
+  0.5 mW of clock power against one gate each.
+- The tail queue's own bound is not proved below 8 entries, and no run has
+  held more than 3 tails. The tail-stop case checks only a lower bound on the
+  latency behind a tail.
+- The fetch capture registers are not clocked early (record
+  `Area recovery of release 1.2 <../runs/r_area_recovery.rst>`__).
+- The flow repairs the top against the partitions' input budgets and their
+  outputs' setup budgets. It leaves their output hold budgets to
+  ``make budget-table``.
+- The queue's timing view lacks the carry-to-sum arcs of its full adders.
+- The comparisons with release 1.2 never raise ``test_mode`` or ``scan_en``,
+  so the gates opened for scan are compared only by the scan shift checks.
+- The sign-off's testbench runs seed 1 only, and the DRC deck samples the die
+  in windows.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``e2cd159``, tagged ``v1.2``. Its release build is run
+V6 (record `Release 1.2 build, runs V5 and V6 <../runs/r_release_4.rst>`__).
+
+Release 1.2 recovers area from release 1.1 without a change at the ports
+(record `Area recovery of release 1.2 <../runs/r_area_recovery.rst>`__). The
+changes are these:
+
+- The lane bank keeps each lane's end code in place of the 16-row mark table
+  in S4, S5, the tail store and the resolved chunk, and forms the marks when
+  the entry is known.
+- The lane bank's stores are sized to their proven bounds.
+- The top's repair no longer buffers against crosstalk, which no limit asks
+  for.
+- Every clock tree is built of SLVT buffers.
+- The queue's input hold budgets follow the earliest arrivals that the top
+  delivers.
+- The outline is redrawn from the smaller bank.
+
+Run V6 took 27 minutes for ``make signoff`` and 19 minutes for
+``make release``, then ran ``make handoff``, and left the checkout unchanged.
+The verdicts are those of release 1.1: the lane bank and the queue give
+SIGNOFF PASS with their release bars, and the top gives SIGNOFF OPEN on the
+static drop item alone.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``7d95adb``, tagged ``v1.1``. Its release build is run
+V4 (record `Release 1.1 build, runs V3 and V4 <../runs/r_release_3.rst>`__).
+
+Run V4 took 64 minutes for ``make signoff`` and 52 minutes for
+``make release``, then ran ``make handoff``, and left the checkout unchanged.
+The lane bank and the queue give SIGNOFF PASS, release bars included, on
+layouts built with the budgets that they are signed off and handed off
+against. The top gives SIGNOFF OPEN with the static drop item alone open, and
+its release run ends SIGNOFF FAIL on that item. Every own check passes,
+``make budget-table`` included. From its global route on, the top is repaired
+on views that stand at the partitions' budgets, and the queue's ``scan_out``
+setup budget is 380 ps (runs T18 to T22).
+
+.. list-table:: Release 1.0 (run V1) and release 1.1 (run V4)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0, run V1
+     - Release 1.1, run V4
+   * - Setup at SS, lane bank / queue / top (ps)
+     - +14.4 / +14.4 / +14.6
+     - +16.2 / +16.0 / +15.7
+   * - Hold buffers at the top
+     - about 4,500
+     - 5,846
+
+Two earlier builds of release 1.1 did not pass. Run V2 (commit ``8c1b68a``,
+tagged ``v1.1-rc1``) failed ``make budget-table`` on three queue budgets
+(record `Release 1.1 build, run V2 <../runs/r_release_2.rst>`__). Run V3
+(commit ``d5ed176``) failed the top's record check, because the repair
+against the budgets had moved its setup slack from +51.5 to +15.7 ps (record
+`Release 1.1 build, runs V3 and V4 <../runs/r_release_3.rst>`__).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``e16efc0``, tagged ``v1.0``. Its release build is run
+V1 (record `Release 1.0 build, run V1 <../runs/r_release_1.rst>`__).
+
+Run V1 took 108 minutes for ``make signoff``, with the release bars run
+beside it. Its partitions were built with earlier and less strict budgets
+than those they were signed off against.
+
+.. list-table:: Release 1.0, run V1
+   :header-rows: 1
+
+   * - Figure
+     - Lane bank
+     - Queue
+     - Top
+   * - Setup at SS (ps)
+     - +14.4
+     - +14.4
+     - +14.6
+   * - Hold at FF (ps)
+     - +10.1
+     - +12.7
+     - +10.6
+
+The lane bank and the queue pass the release bars. The top's release run ends
+SIGNOFF FAIL on the static drop item alone. ``make handoff`` writes the
+hand-off views of every level, and they are not committed.
