@@ -11,8 +11,9 @@ export OPENROAD_EXE ?= $(shell command -v laypnr)
 PNR_CHECK_ARGS = --no-guess --allow STA-3792,STA-3793 --run-record $(1)
 PNR_CHECK_TCL := $(CURDIR)/tools/pnr_checks.tcl
 
-# Clock tree balance of the top on its global routes, which the global route hook runs
-export TOP_CLOCK_BALANCE_TCL := $(CURDIR)/tools/clock_balance.tcl
+# Clock tree balance on the global routes, which the global route hooks run; a level
+# may bound its skew by CLOCK_BALANCE_SKEW
+export CLOCK_BALANCE_TCL := $(CURDIR)/tools/clock_balance.tcl
 
 # Repair settings that the top's global route hook applies before its repair
 export TOP_REPAIR_SETTINGS_TCL := $(CURDIR)/tools/repair_settings.tcl
