@@ -22,6 +22,7 @@ unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+
 # Timing after the tree
 puts "Bank clock tree: timing before repair"
 report_clock_skew
@@ -118,14 +119,21 @@ set_dont_touch $port_buffers
 set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 puts "Bank ports: [llength $port_buffers] port buffers held"
 
+# Stitch the chains again by leaf, now that the gate copies, leaf buffers and late
+# entry leaves hold their flops
+source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Repair setup at both corners with these registers locked, since the repair would
 # otherwise trade their SLVT flops back for area, then hold with them free, so that
-# hold buffers can stand at their D pins
+# hold buffers can stand at their D pins. Hold repair may take the delay cells.
 set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
 set_dont_touch $late_flops
 repair_timing -setup {*}$margins -repair_tns 100 -verbose
 unset_dont_touch $late_flops
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold {*}$margins -repair_tns 100 -verbose
+set_dont_use $::env(HOLD_DELAY_CELLS)
 set_dont_touch $late_flops
 detailed_placement
 check_placement -verbose

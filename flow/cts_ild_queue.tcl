@@ -188,14 +188,19 @@ set_dont_touch $port_buffers
 set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 puts "Queue ports: [llength $port_buffers] port buffers held"
 
+# Stitch the chains again by leaf, now that the tree's leaves hold their flops
+source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Repair setup, then hold, at both corners. Each of the files' 1,408 write-port pins
 # wants about 70 ps of hold padding at FF, and the rows nearest to them fill up: hold
 # repair may use the delay cells, HB4xp67 about 35 ps at FF in 1.4 times the room of
 # a BUFx2 of 13 ps
 set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
 repair_timing -setup {*}$margins -repair_tns 100 -verbose
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold {*}$margins -repair_tns 100 -verbose
+set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # Move hold padding that stands across another register file from its pin into the rows
 # above the pin's own file. One file of each set has rows beside its pins, and repair

@@ -75,10 +75,17 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Repair setup, then hold, at both corners
+# Stitch the chains again by leaf, now that the gate copies and leaf buffers hold
+# their flops
+source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
+# Repair setup, then hold with the delay cells, at both corners
 set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
 repair_timing -setup {*}$margins -repair_tns 100 -verbose
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold {*}$margins -repair_tns 100 -verbose
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

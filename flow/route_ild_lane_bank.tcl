@@ -1,4 +1,4 @@
-# Lane bank global route hooks, sourced before the route and after the flow's repair
+# Lane bank global route hooks, sourced before the route and after it
 
 # Before the route: the vertical layers carry the 110 entry and exit-map nets from the
 # south-east pins into the rows above them, which placement left 95% full, and there
@@ -20,14 +20,23 @@ foreach leaf [get_cells bank_late_leaf_*] {
   }
 }
 
-# Hold at their D pins, which the flow's repair left locked
-unset_dont_touch $late_flops
+# Repair limits, then setup with the late registers locked and hold with them free,
+# so that hold buffers can stand at their D pins. Hold repair may take the delay cells.
 global_route -start_incremental
-estimate_parasitics -global_routing
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns 100 -verbose
+repair_design_helper
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_late_hold.rpt
+global_route -end_incremental
+estimate_parasitics -global_routing
+set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
+global_route -start_incremental
+set_dont_touch $late_flops
+repair_timing -setup {*}$margins -repair_tns 100 -verbose
+unset_dont_touch $late_flops
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold {*}$margins -repair_tns 100 -verbose
+set_dont_use $::env(HOLD_DELAY_CELLS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 set_dont_touch $late_flops
 estimate_parasitics -global_routing
 

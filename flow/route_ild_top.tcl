@@ -17,7 +17,13 @@ if {![info exists ::top_route_hook]} {
 # others. The branches of the fetch capture gates stood up to 90 ps apart on the
 # global routes, against 13 ps on the estimates, and the repair padded every fetch
 # input for the latest of them.
-source $::env(TOP_CLOCK_BALANCE_TCL)
+source $::env(CLOCK_BALANCE_TCL)
+estimate_parasitics -global_routing
+
+# Stitch the chains again, since the balance may move flops between leaves
+global_route -start_incremental
+source $::env(FLOW_DIR)/scan_restitch.tcl
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Trim the banks' clock pins again, against the top's mean on the global routes. The
@@ -89,7 +95,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
 repair_timing -setup {*}$margins -repair_tns 100 -verbose
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold {*}$margins -repair_tns 100 -verbose
+set_dont_use $::env(HOLD_DELAY_CELLS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -78,7 +78,7 @@ $(top_route_results)/4_cts.odb: $(top_route_results)/3_place.odb flow/cts_ild_to
 # Global route with repair and antennas; the router writes congestion reports only
 # where it overflows, so old ones go first
 $(top_route_results)/5_1_grt.odb: $(top_route_results)/4_cts.odb flow/route_ild_top.tcl \
-  $(TOP_CLOCK_BALANCE_TCL) $(TOP_REPAIR_SETTINGS_TCL) $(top_budget_view_libs) $(call top_route_force,grt)
+  $(CLOCK_BALANCE_TCL) $(TOP_REPAIR_SETTINGS_TCL) $(top_budget_view_libs) $(call top_route_force,grt)
 	rm -f $(top_route_reports)/congestion*.rpt
 	$(top_route_make) $(top_budget_settings) do-5_1_grt
 

@@ -20,6 +20,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_ild_lane_bank.tcl
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
   BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 
+# Bound the tree's skew, which the tree builder otherwise spends on timing up to a
+# tenth of the period: gated branches then stood 23 ps apart, and every scan and
+# register path between them took hold buffers
+export CTS_SKEW_LIMIT = 8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -max_skew $(CTS_SKEW_LIMIT)
+
 # Trunks of the tree on the two highest layers, which have the least resistance
 export CLOCK_TRUNK_LAYERS = M5-$(MAX_ROUTING_LAYER)
 
@@ -28,8 +34,12 @@ export CLOCK_TRUNK_LAYERS = M5-$(MAX_ROUTING_LAYER)
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
-# Global route, with a smaller reserve on the vertical layers, antenna repair and
-# incremental timing repair, then hold at the late entry-port registers
+# Hold repair at every stage may take the delay cells, which setup repair leaves out
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
+
+# Global route, with a smaller reserve on the vertical layers and antenna repair; the
+# hook repairs timing after it, with the late entry-port registers locked for setup
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_lane_bank.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_lane_bank.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -32,8 +32,12 @@ export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 25
 
-# Global route with a smaller reserve on the horizontal layers, antenna repair, the
-# flow's incremental timing repair and the byte mask buffers sized up after it
+# Hold repair at every stage may take the delay cells, which setup repair leaves out
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
+
+# Global route with a smaller reserve on the horizontal layers and antenna repair; the
+# hook repairs timing after it and sizes up the byte mask buffers
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_queue.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ild_queue.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -39,6 +39,9 @@ export CLOCK_TRUNK_LAYERS = M5-$(MAX_ROUTING_LAYER)
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 25
 
+# Hold repair at every stage may take the delay cells, which setup repair leaves out
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
+
 # Global route with a smaller reserve on the horizontal layers and antenna repair.
 # Timing is repaired in the hook after the global route, not by the stock step,
 # because the port budgets must first be read again on the global routes.
