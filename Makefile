@@ -194,10 +194,10 @@ equiv-placed:
 	$(MAKE) --no-print-directory equiv-ild_lane_bank NETLIST=build/ild_lane_bank/pnr/ild_lane_bank.placed.v
 
 # Hand-off views of every level: GDS (the top's with both partitions merged),
-# abstract LEF, Liberty of each corner, netlist, SPEF, scan chain order and the
-# constraints of each mode with their values written out, from the routed layouts
-# into build/handoff/LEVEL. The kit's extraction rules hold one set of wire
-# parasitics, so one SPEF serves SS, TT and FF.
+# abstract LEF, Liberty of each corner, netlist, SPEF, scan chain order as the clock
+# tree stage stitched it and the constraints of each mode with their values written
+# out, from the routed layouts into build/handoff/LEVEL. The kit's extraction rules
+# hold one set of wire parasitics, so one SPEF serves SS, TT and FF.
 HANDOFF_DIR := build/handoff
 HANDOFF_MODES := func shift
 .PHONY: handoff
@@ -209,14 +209,14 @@ handoff:
 	  rm -rf $$folder; mkdir -p $$folder; \
 	  for file in $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$views/$$level.lef \
 	    $$views/$${level}_slow.lib $$views/$${level}_typical.lib $$views/$${level}_fast.lib \
-	    build/$$level/pnr/reports/asap7/$$level/base/scan_chains.txt; do \
+	    build/$$level/route/reports/asap7/$$level/base/scan_chains.txt; do \
 	    test -r $$file || { echo "handoff: $$file is missing"; exit 1; }; \
 	  done; \
 	  cp $$results/6_final.gds $$folder/$$level.gds; \
 	  cp $$results/6_final.v $$folder/$$level.v; \
 	  cp $$results/6_final.spef $$folder/$$level.spef; \
 	  cp $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_typical.lib $$views/$${level}_fast.lib $$folder/; \
-	  cp build/$$level/pnr/reports/asap7/$$level/base/scan_chains.txt $$folder/$$level.scan_chains.txt; \
+	  cp build/$$level/route/reports/asap7/$$level/base/scan_chains.txt $$folder/$$level.scan_chains.txt; \
 	  for mode in $(HANDOFF_MODES); do \
 	    DESIGN_NAME=$$level RESULTS_DIR=$(CURDIR)/$$results SDC_FILE=$(CURDIR)/constraints/$$level.$$mode.sdc \
 	      HANDOFF_SDC=$(CURDIR)/$$folder/$$level.$$mode.sdc CORNER_LIBS="$(HANDOFF_LIBS)" \

@@ -3,12 +3,13 @@
 .PHONY: check-routed check-routed-placed check-routed-case macro-clock-case latency-rtl latency-placed latency-routed latency-case \
   latency-seeds-rtl latency-seeds-routed
 
-ROUTED_CHECKS ?= slvt,channels,macroclock
+ROUTED_CHECKS ?= slvt,channels,chains,macroclock
 ROUTED_LEVELS ?= ild_lane_bank ild_queue ild_top
 ROUTED_CASES := tests/cases/routed_bad
 routed_final = build/$(1)/route/results/asap7/$(1)/base/6_final.$(2)
 
-# Threshold voltage share and channels of the routed layouts, and the clock pins of
+# Threshold voltage share and channels of the routed layouts, the scan chains that the
+# clock tree stage stitched again against those of placement, and the clock pins of
 # the register files, which must reach the clock port of the queue and of the top
 # through buffers and inverters alone. Utilization is a
 # floorplan setting and is judged on the placed layouts below. The drop over the
@@ -100,6 +101,10 @@ check-routed-case: macro-clock-case
 	  --def ild_lane_bank=$(ROUTED_CASES)/bank_thin/ild_lane_bank.def --out build/checks/cases/ir_stale --expect-error ir
 	python3 scripts/check_routed.py --only util --level ild_queue --def ild_queue=$(ROUTED_CASES)/absent/ild_queue.def \
 	  --out build/checks/cases/missing --expect-error util/ild_queue
+	python3 scripts/check_routed.py --only chains --level ild_lane_bank \
+	  --chains ild_lane_bank=$(ROUTED_CASES)/chains_long/routed_scan_chains.txt \
+	  --placed-chains ild_lane_bank=$(ROUTED_CASES)/chains_long/placed_scan_chains.txt \
+	  --out build/checks/cases/chains_long --expect-fail chains/ild_lane_bank/longest,chains/ild_lane_bank/clk/balanced
 
 latency-case:
 	$(latency_run) --name latency_15 --recorded $(ROUTED_CASES)/latency_15 --test latency \

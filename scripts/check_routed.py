@@ -14,11 +14,12 @@ import tomllib
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import CHANNEL_MAX, ROW_HEIGHT, UTILIZATION, UTILIZATION_TOLERANCE, read_lef_sizes  # noqa: E402
+from check_floorplan import (CHAIN_MAX, CHANNEL_MAX, ROW_HEIGHT, UTILIZATION, UTILIZATION_TOLERANCE,  # noqa: E402
+                             read_chains, read_lef_sizes, read_planned_chains)
 
 LEVELS = ("ild_lane_bank", "ild_queue", "ild_top")
 PARTITIONS = ("ild_lane_bank", "ild_queue")
-CHECKS = ("util", "slvt", "channels", "ir", "macroclock")
+CHECKS = ("util", "slvt", "channels", "chains", "ir", "macroclock")
 SLVT_MAX = 25.0
 IR_TOTAL_MAX = 2.0
 IR_RAILS = ("VDD", "VSS")
@@ -86,6 +87,8 @@ def default_paths(root, level):
         "netlist": os.path.join(level_layout(root, level), "6_final.v"),
         "signoff": os.path.join(root, f"build/signoff-{level}-full"),
         "limits": os.path.join(root, f"signoff/{level}.limits.toml"),
+        "chains": os.path.join(root, f"build/{level}/route/reports/asap7/{level}/base/scan_chains.txt"),
+        "placed_chains": os.path.join(root, f"build/{level}/pnr/reports/asap7/{level}/base/scan_chains.txt"),
     }
 
 
@@ -609,6 +612,34 @@ def parse_pairs(values, what):
     return pairs
 
 
+def check_chains(level, paths, planned, result):
+    """Chains of the routed layout, as the stage after the clock tree stitched them."""
+    for key in ("chains", "placed_chains"):
+        if not os.path.isfile(paths[key]):
+            raise CheckError(f"missing chain report {paths[key]}")
+    chains = read_chains(paths["chains"])
+    placed = read_chains(paths["placed_chains"])
+    if not chains:
+        raise CheckError(f"{paths['chains']} lists no chain")
+    result.item(f"chains/{level}/count", len(chains) == planned,
+                f"{level}: {len(chains)} scan chains (planned {planned})")
+    longest = max(length for _, _, length in chains)
+    result.item(f"chains/{level}/longest", longest <= CHAIN_MAX,
+                f"{level}: longest chain {longest} flops (at most {CHAIN_MAX})")
+    for domain in sorted({domain for _, domain, _ in chains}):
+        lengths = [length for _, name, length in chains if name == domain]
+        result.item(f"chains/{level}/{domain}/balanced", max(lengths) - min(lengths) <= 1,
+                    f"{level}: chains of {domain} from {min(lengths)} to {max(lengths)} flops")
+    ports = sorted((index, domain) for index, domain, _ in chains)
+    placed_ports = sorted((index, domain) for index, domain, _ in placed)
+    result.item(f"chains/{level}/ports", ports == placed_ports,
+                f"{level}: chains on the scan ports and domains of placement ({len(placed_ports)} there)")
+    total = sum(length for _, _, length in chains)
+    placed_total = sum(length for _, _, length in placed)
+    result.item(f"chains/{level}/flops", total == placed_total,
+                f"{level}: {total} flops on the chains ({placed_total} at placement)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=".", help="project folder")
@@ -618,6 +649,10 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], help="LEVEL=netlist in place of 6_final.v")
     parser.add_argument("--signoff", action="append", default=[], help="LEVEL=folder of its full sign-off run")
     parser.add_argument("--lef", action="append", default=[], help="more LEF, such as a partition's abstract")
+    parser.add_argument("--chains", action="append", default=[],
+                        help="LEVEL=chain report of the routed layout, in place of the clock tree stage's")
+    parser.add_argument("--placed-chains", action="append", default=[],
+                        help="LEVEL=chain report of placement, in place of the placement stage's")
     parser.add_argument("--out", help="folder of the summary (default build/checks/routed)")
     parser.add_argument("--expect-fail", help="comma list of items that must fail, and no others")
     parser.add_argument("--expect-error", help="comma list of checks that must be unable to run, and no others")
@@ -639,6 +674,10 @@ def main():
 
     for level, path in parse_pairs(args.netlist, "netlist").items():
         paths[level]["netlist"] = os.path.join(root, path)
+    for level, path in parse_pairs(args.chains, "chains").items():
+        paths[level]["chains"] = os.path.join(root, path)
+    for level, path in parse_pairs(args.placed_chains, "placed-chains").items():
+        paths[level]["placed_chains"] = os.path.join(root, path)
 
     # A run folder given by hand is matched to a layout only where a DEF is given too
     for level, path in parse_pairs(args.signoff, "signoff").items():
@@ -660,7 +699,7 @@ def main():
         result.error("lef", str(error))
         sizes = None
 
-    layout_checks = [check for check in checks if check not in ("ir", "macroclock")]
+    layout_checks = [check for check in checks if check not in ("ir", "macroclock", "chains")]
     for level in levels:
         wanted = [check for check in layout_checks
                   if not (check == "util" and level not in UTILIZATION)
@@ -691,6 +730,15 @@ def main():
                     check_channels(design, sizes, result)
         except CheckError as error:
             result.error(f"{'/'.join(wanted)}/{level}", str(error))
+
+    # Chains stitched after the clock tree
+    if "chains" in checks:
+        try:
+            planned = read_planned_chains(os.path.join(root, "rtl/ild_pkg.sv"))
+            for level in levels:
+                check_chains(level, paths[level], planned[level], result)
+        except (CheckError, OSError, KeyError) as error:
+            result.error("chains", str(error))
 
     # Register file clocks, in the queue and through it at the top
     traced = [level for level in levels if level in ("ild_queue", "ild_top")]
