@@ -57,12 +57,14 @@ $(addprefix scan-shift-cut-,$(SIM_CHECK_LEVELS)): scan-shift-cut-%:
 
 scan-shift: $(addprefix scan-shift-,$(SIM_CHECK_LEVELS))
 
-# The same on the routed netlists, after the clock tree, repair and fill
+# The same on the routed netlists, after the clock tree, repair and fill, on the chains
+# that the clock tree stage stitched again
 routed_netlist = build/$(1)/route/results/asap7/$(1)/base/6_final.v
 routed_stubs_ild_top := $(call routed_netlist,ild_lane_bank) $(call routed_netlist,ild_queue)
 .PHONY: scan-shift-routed $(addprefix scan-shift-routed-,$(SIM_CHECK_LEVELS))
 $(addprefix scan-shift-routed-,$(SIM_CHECK_LEVELS)): scan-shift-routed-%:
 	SCAN_SIM='$(SIM_CHECK_CMD)' python3 scripts/scan_shift.py --level $* --netlist $(call routed_netlist,$*) \
+	  --chains build/$*/route/reports/asap7/$*/base/scan_chains.txt \
 	  --expect-chains $(scan_chains_$*) $(addprefix --model ,$(scan_models_$*)) \
 	  $(addprefix --stub ,$(routed_stubs_$*)) --seed $(SIM_CHECK_SEED) --timeout $(SIM_CHECK_TIMEOUT) \
 	  --out build/dft/scan/routed-$*
