@@ -538,7 +538,7 @@ def main():
             trace = chain["trace"]
             trace_ok = trace["error"] is None and trace["flops"] == chain["flops"] \
                 and (len(trace["flops"]) + trace["inverters"]) % 2 == chain["inversion"]
-            ok = errors == 0 and bench.get(index) == "PASS"
+            ok = errors == 0 and bench.get(index) == "PASS" and trace_ok
             if not ok:
                 failed.append(index)
             if trace["error"]:
