@@ -3,7 +3,8 @@
 # scan-shift-LEVEL   shift a pattern through every chain of build/LEVEL/pnr/LEVEL.placed.v
 # scan-shift         the three levels
 # scan-shift-cut-LEVEL  the same on a copy with one link cut; passes only if that chain fails
-# scan-shift-case    the cut chain of tests/cases/scan_cut must fail, the others pass
+# scan-shift-case    the cut chain of tests/cases/scan_cut must fail, the others pass, and a
+#                    report whose order the netlist does not follow fails that chain too
 # xstate-top         reset and release of the top's RTL, no X on the control outputs
 # xstate-placed      the same on the placed netlists of the top and its partitions
 # xstate-case        the RTL with one reset removed must fail on fetch_ready alone
@@ -75,6 +76,9 @@ scan-shift-case:
 	SCAN_SIM='$(SIM_CHECK_CMD)' python3 scripts/scan_shift.py --level scan_case \
 	  --netlist tests/cases/scan_cut/scan_case.v --chains tests/cases/scan_cut/scan_chains.txt \
 	  --model $(SIM_CHECK_ICG) --out build/dft/scan/case --expect-fail 1 --timeout $(SIM_CHECK_TIMEOUT)
+	SCAN_SIM='$(SIM_CHECK_CMD)' python3 scripts/scan_shift.py --level scan_case \
+	  --netlist tests/cases/scan_cut/scan_case.v --chains tests/cases/scan_cut/stale_chains.txt \
+	  --model $(SIM_CHECK_ICG) --out build/dft/scan/case-stale --expect-fail 0,1 --timeout $(SIM_CHECK_TIMEOUT)
 
 xstate_run = XSTATE_SIM='$(SIM_CHECK_CMD)' python3 scripts/xstate_check.py \
   --model $(SIM_CHECK_ICG) --model $(SIM_CHECK_REGFILE) --seed $(SIM_CHECK_SEED) --timeout $(SIM_CHECK_TIMEOUT)
