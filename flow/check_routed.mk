@@ -1,6 +1,6 @@
 # Own checks of the routed layouts
 
-.PHONY: check-routed check-routed-placed check-routed-case macro-clock-case latency-rtl latency-placed latency-routed latency-case \
+.PHONY: clock-skew check-routed check-routed-placed check-routed-case macro-clock-case latency-rtl latency-placed latency-routed latency-case \
   latency-seeds-rtl latency-seeds-routed
 
 ROUTED_CHECKS ?= slvt,channels,chains,macroclock
@@ -116,3 +116,24 @@ latency-case:
 	  --expect-fail latency/bench
 	$(latency_run) --name bank93 --patch tests/cases/mutants/bank_93.patch --test latency \
 	  --expect-fail latency/bench
+
+# Clock arrivals at the flops of each routed level, with the register files and the
+# partitions left out, at SS and FF, each corner in a session of its own, on the
+# layouts of SKEW_BUILD. The derates stand in the arrivals.
+SKEW_BUILD ?= build
+SKEW_OUT ?= build/checks/clock_skew
+SKEW_SKIP_MASTERS := fakeregfile_32x46 ild_lane_bank ild_queue
+clock-skew:
+	@mkdir -p $(SKEW_OUT)
+	@$(foreach level,$(ROUTED_LEVELS),$(foreach corner,slow fast,\
+	  CORNER_LIBS="$(call pnr_corner_libs,$(pnr_corner_tag_$(corner))) $(if $(filter ild_queue,$(level)),$(pnr_macro_libs_ild_queue)) \
+	  $(if $(filter ild_top,$(level)),$(SKEW_BUILD)/ild_lane_bank/route/views/ild_lane_bank_$(corner).lib \
+	  $(SKEW_BUILD)/ild_queue/route/views/ild_queue_$(corner).lib)" \
+	  SKEW_DB=$(SKEW_BUILD)/$(level)/route/results/asap7/$(level)/base/6_final.odb \
+	  SKEW_SPEF=$(SKEW_BUILD)/$(level)/route/results/asap7/$(level)/base/6_final.spef \
+	  SKEW_SKIP_MASTERS="$(SKEW_SKIP_MASTERS)" SKEW_CORNER=$(pnr_corner_tag_$(corner)) \
+	  SDC_FILE=$(CURDIR)/constraints/$(level).func.sdc \
+	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/clock_skew.tcl \
+	  > $(SKEW_OUT)/$(level)_$(corner).rpt 2>&1 \
+	  && grep "^Clock skew:" $(SKEW_OUT)/$(level)_$(corner).rpt | sed 's/^/$(level) /' \
+	  || { tail -n 5 $(SKEW_OUT)/$(level)_$(corner).rpt; exit 1; };))

@@ -9,10 +9,14 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(SKEW_SPEF)
 
-# Spread of the arrivals at every register clock pin of each clock, and their mean
+# Spread of the arrivals at every flop's clock pin of each clock, and their mean, with
+# the register files and partitions left out
 foreach clock [all_clocks] {
   set arrivals {}
   foreach pin [all_registers -clock [get_full_name $clock] -clock_pins] {
+    if {[lsearch -exact $::env(SKEW_SKIP_MASTERS) [get_property [get_cells -of_objects $pin] ref_name]] >= 0} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival ne "INF"} {
       lappend arrivals $arrival
