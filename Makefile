@@ -439,7 +439,7 @@ CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case power-breakdown-case \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
   shadow-ci bank-shadow-case queue-shadow-case top-shadow-case tail-bound tail-bound-case \
-  closed-exit closed-exit-case macro-clock-case gate-copies-case
+  closed-exit closed-exit-case check-routed-case gate-copies-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
 
