@@ -24,6 +24,7 @@ help:
 	@echo "make signoff             every level to GDS, its sign-off and the own checks"
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make release             the release bars of every level, after make signoff"
+	@echo "make hold-causes         hold buffers of every routed level by cause, and the top's fetch inputs"
 	@echo "make doc-figures         copy the build's budget and bus tables and the top's picture into doc/"
 	@echo "make ci                  everything that CI runs"
 
@@ -34,6 +35,7 @@ include tools/sim_checks.mk
 -include flow/route.mk
 -include flow/route_queue.mk
 -include flow/route_top.mk
+-include flow/hold_causes.mk
 -include flow/flat.mk
 -include flow/views_timing.mk
 -include flow/budget_views.mk
@@ -439,7 +441,7 @@ CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case power-breakdown-case \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
   shadow-ci bank-shadow-case queue-shadow-case top-shadow-case tail-bound tail-bound-case \
-  closed-exit closed-exit-case macro-clock-case gate-copies-case
+  closed-exit closed-exit-case macro-clock-case gate-copies-case hold-causes-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
 

@@ -124,19 +124,6 @@ clocks-ild_top:
 	if [ -n "$$wrong" ]; then echo "clocks-ild_top: FAIL, the clock pin trims of $$wrong move them away from the top's mean at SS and at FF"; exit 1; fi; \
 	echo "clocks-ild_top: every partition within $(CLOCK_OFFSET_LIMIT) ps of the top's mean at SS and FF, and no trim moves its partition away at both"
 
-# Hold buffers of the routed top by the cause of the path that each one pads, with
-# the extracted parasitics at SS and FF
-.PHONY: hold-causes
-hold-causes:
-	@cd $(top_route_work) && HOLD_DB=$(top_route_results)/6_final.odb HOLD_SPEF=$(top_route_results)/6_final.spef \
-	  SDC_FILE=$(CURDIR)/constraints/ild_top.func.sdc \
-	  SLOW_LIBS="$(call pnr_corner_libs,SS) $(top_bank_views)/ild_lane_bank_slow.lib $(top_queue_views)/ild_queue_slow.lib" \
-	  FAST_LIBS="$(call pnr_corner_libs,FF) $(top_bank_views)/ild_lane_bank_fast.lib $(top_queue_views)/ild_queue_fast.lib" \
-	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/hold_causes.tcl \
-	  > $(top_route_work)/hold_causes.rpt 2>&1 \
-	  && sed -n '/^Cause/,/^Total/p' $(top_route_work)/hold_causes.rpt \
-	  || { tail -n 5 $(top_route_work)/hold_causes.rpt; echo "hold causes: failed"; exit 1; }
-
 # GDS, with both partitions' layouts merged
 $(top_route_results)/6_final.gds: $(top_route_logs)/6_report.log
 	@for layout in $(top_bank_layout)/6_final.gds $(top_queue_layout)/6_final.gds; do \
