@@ -27,7 +27,8 @@ hold_session = cd $(HOLD_OUT) && HOLD_LEVEL=$(1) HOLD_CORNERS="$(2)" HOLD_REPORT
   || { tail -n 5 $(CURDIR)/$(HOLD_OUT)/$(1).$(3).log; echo "hold-causes-$(1): the $(3) session failed"; exit 1; }
 
 # Attribution with both corners loaded and hold judged at FF; the top's fetch inputs
-# also get a session at SS alone for their setup slack
+# also get a session at SS alone for their setup slack. The causes alone also go to
+# build/LEVEL/route/hold_causes.rpt, where the cell breakdown reads the top's.
 $(addprefix hold-causes-,ild_lane_bank ild_queue ild_top): hold-causes-%:
 	@mkdir -p $(HOLD_OUT)
 	@echo "hold-causes-$*: attributing the hold buffers of $(call hold_results,$*)/6_final.odb"
@@ -35,7 +36,8 @@ $(addprefix hold-causes-,ild_lane_bank ild_queue ild_top): hold-causes-%:
 	$(if $(filter ild_top,$*),@echo "hold-causes-$*: fetch setup slack at SS alone")
 	$(if $(filter ild_top,$*),@$(call hold_session,$*,slow,setup))
 	python3 scripts/hold_causes.py --report $(HOLD_OUT)/$*.causes.rpt \
-	  $(if $(filter ild_top,$*),--setup-report $(HOLD_OUT)/$*.setup.rpt) --out $(HOLD_OUT)/$*
+	  $(if $(filter ild_top,$*),--setup-report $(HOLD_OUT)/$*.setup.rpt) --out $(HOLD_OUT)/$* \
+	  --cause-table build/$*/route/hold_causes.rpt
 
 hold-causes: hold-causes-ild_lane_bank hold-causes-ild_queue hold-causes-ild_top
 

@@ -219,6 +219,16 @@ def write_tables(rows, data, out):
     return text
 
 
+def write_cause_table(rows, data, path):
+    """The causes alone, as the cell breakdown reads them"""
+    lines = [f"{'Cause':<34} {'Buffers':>8} {'Endpoints':>10}"]
+    for row in rows:
+        if row["detail"] is None:
+            lines.append(f"{CAUSE_NAMES[row['cause']]:<34} {row['buffers']:>8d} {row['endpoints']:>10d}")
+    lines.append(f"{'Total':<34} {data['total']:>8d}")
+    path.write_text("\n".join(lines) + "\n")
+
+
 def fetch_table(data, setup, out, reference):
     """Setup at SS, hold at FF and hold buffers of each fetch input bit"""
     if set(setup["fetch_setup"]) != set(data["fetch_hold"]) or set(setup["fetch_delay"]) != set(data["fetch_hold"]):
@@ -264,6 +274,8 @@ def main():
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--setup-report", type=Path)
     parser.add_argument("--out", required=True, help="path and stem of the tables")
+    parser.add_argument("--cause-table", type=Path,
+                        help="also write the buffers and endpoints of each cause alone, with the total, here")
     parser.add_argument("--delay-reference", type=float, default=69.0,
                         help="a second delay in ps against which each fetch bit's setup slack is counted")
     args = parser.parse_args()
@@ -273,6 +285,8 @@ def main():
         rows = summarize(data)
         Path(args.out).parent.mkdir(parents=True, exist_ok=True)
         text = write_tables(rows, data, args.out)
+        if args.cause_table:
+            write_cause_table(rows, data, args.cause_table)
         if args.setup_report:
             print(f"hold causes: reading {args.setup_report}")
             setup = read_report(args.setup_report, [])
