@@ -35,6 +35,7 @@ include tools/sim_checks.mk
 -include flow/route_queue.mk
 -include flow/route_top.mk
 -include flow/flat.mk
+-include flow/hold_margin.mk
 -include flow/views_timing.mk
 -include flow/budget_views.mk
 -include flow/check_routed.mk
@@ -436,7 +437,7 @@ CI_DIR := build/ci
 CI_JOBS ?= 3
 CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   place-ild_lane_bank place-ild_queue equiv-placed place-ild_top \
-  early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case power-breakdown-case \
+  early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case power-breakdown-case hold-margin-case \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
   shadow-ci bank-shadow-case queue-shadow-case top-shadow-case tail-bound tail-bound-case \
   closed-exit closed-exit-case macro-clock-case gate-copies-case
