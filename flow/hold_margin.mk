@@ -21,7 +21,6 @@ hold_margin_libs_ild_lane_bank = $(call pnr_corner_libs,FF)
 hold_margin_libs_ild_queue = $(call pnr_corner_libs,FF) $(PNR_LIB_DIR)/fakeregfile_32x46.lib
 hold_margin_libs_ild_top = $(call pnr_corner_libs,FF) $(PNR_LIB_DIR)/fakeregfile_32x46.lib $(hold_margin_views)
 HOLD_MARGIN_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
-HOLD_MARGIN_RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # One session: $(1) level, $(2) name, $(3) layout, $(4) parasitics, $(5) more settings
 hold_margin_session = mkdir -p $(HOLD_MARGIN_OUT) && cd $(HOLD_MARGIN_OUT) && \
@@ -69,11 +68,11 @@ hold-margin-$(1): $(hold_margin_flat)
 endef
 $(foreach level,ild_lane_bank ild_queue,$(eval $(call hold_margin_partition,$(level))))
 
-# The top repairs hold last on its routed layout with the router's extraction, and
-# before that on its global routes
+# The top repairs hold last on its routed layout with the parasitics that its repair
+# extracted, and before that on its global routes
 hold-margin-ild_top:
-	@$(call hold_margin_session,ild_top,route,$(call hold_margin_results,ild_top)/5_2_route.odb,extract,\
-	  MARGIN_RCX_RULES=$(HOLD_MARGIN_RCX_RULES))
+	@$(call hold_margin_session,ild_top,route,$(call hold_margin_results,ild_top)/5_2_route.odb,\
+	  $(call hold_margin_results,ild_top)/5_2_route_eco.spef)
 	@$(call hold_margin_grt,ild_top,grt)
 	@$(call hold_margin_signoff,ild_top)
 	@$(call hold_margin_compare,ild_top,route)

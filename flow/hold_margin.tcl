@@ -19,8 +19,6 @@ if {$flat} {
   lappend inputs $::env(MARGIN_DB)
   if {$parasitics eq "global_route"} {
     lappend inputs $::env(MARGIN_GUIDE) $::env(MARGIN_RC)
-  } elseif {$parasitics eq "extract"} {
-    lappend inputs $::env(MARGIN_RCX_RULES)
   } else {
     lappend inputs $parasitics
   }
@@ -63,7 +61,7 @@ if {$flat} {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 }
 
-# Parasitics: the global routes' estimate, the router's own extraction or a SPEF
+# Parasitics: the global routes' estimate or a SPEF
 if {$flat} {
   puts "Hold margin, $run: flat parasitics from $spef_dir"
 } elseif {$parasitics eq "global_route"} {
@@ -72,20 +70,38 @@ if {$flat} {
   }
   source $::env(MARGIN_RC)
   estimate_parasitics -global_routing
-} elseif {$parasitics eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(MARGIN_RCX_RULES)
 } else {
   read_spef $parasitics
 }
 
-# Every driver must carry its wire
-with_output_to_variable annotation {report_parasitic_annotation}
+# Every driver with a load must carry its wire. Outputs that drive nothing have no
+# wire in any extraction, so they are left out.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   utl::error FLW 933 "Hold margin, $run: the parasitic annotation report could not be read"
 }
-puts "Hold margin, $run: $unannotated drivers without parasitics, $partial in part"
+set loaded 0
+set listing [string range $annotation 0 [string first "Found $partial partially" $annotation]-1]
+foreach line [lrange [split $listing \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
+  if {$driver eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+      [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0)} {
+    incr loaded
+  }
+}
+puts "Hold margin, $run: $unannotated drivers without parasitics, $loaded of them loaded, $partial in part"
+if {$loaded || $partial} {
+  utl::error FLW 935 "Hold margin, $run: $loaded loaded drivers lack parasitics and $partial have them in part"
+}
 
 # Take the time unit from the libraries
 with_output_to_variable units {report_units}

@@ -145,7 +145,8 @@ def main():
     derived = max(0.0, figures[worst_class]["p95"])
     if args.flat:
         derived += max(0.0, flat_figures[worst_class]["p95"])
-    single = max(row[4] + (row[5] or 0.0) for row in rows)
+    # The level's own sign-off sees the first figure, flat timing the sum
+    single = max(max(row[4], row[4] + (row[5] or 0.0)) for row in rows)
     with open(args.classes, "w") as stream:
         print("level\trelease\tstage\tclass\tcount\tmean_ps\tworst_ps\tp95_ps\t"
               "flat_mean_ps\tflat_worst_ps\tflat_p95_ps", file=stream)
