@@ -1012,6 +1012,16 @@ in the last column.
      - 0
      - 136,023 cells placed
      - ``r_release_5.rst``
+   * - H1
+     - all, layouts of V6 and V7
+     - hold margin derived from the last repair estimate against extraction
+     - n/t
+     - n/t
+     - margins to use: bank 13, queue 16, top 7 (routed repair)
+     - n/r
+     - n/r
+     - 
+     - ``hold_margin.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -1043,4 +1053,5 @@ failed the top's record check, and run V6 is the release build of release
 1.2, which rebuilt them byte for byte. Runs P1 to T32 gate the clocks of release 1.3 and
 redraw the outline from the gated bank (``r_power_gating.rst``); runs B24, Q31
 and T32 are the release 1.3 layouts, and run V7 is the release build of
-release 1.3, which rebuilt them byte for byte.
+release 1.3, which rebuilt them byte for byte. Run H1 derives each level's hold
+margin on the layouts of runs V6 and V7 (``hold_margin.rst``).
