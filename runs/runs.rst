@@ -1022,6 +1022,16 @@ in the last column.
      - n/r
      - 1,862, 1,084 and 5,150 hold buffers
      - ``hold_causes_v13.rst``
+   * - M1
+     - all, layouts of V6 and V7
+     - hold margin derived from the last repair estimate against extraction
+     - n/t
+     - n/t
+     - margins to use: bank 13, queue 16, top 7 (routed repair)
+     - n/r
+     - n/r
+     - n/c
+     - ``hold_margin.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -1054,4 +1064,6 @@ failed the top's record check, and run V6 is the release build of release
 redraw the outline from the gated bank (``r_power_gating.rst``); runs B24, Q31
 and T32 are the release 1.3 layouts, and run V7 is the release build of
 release 1.3, which rebuilt them byte for byte. Run H1 sorts the hold buffers of
-runs B24, Q31 and T32 by cause at every level (``hold_causes_v13.rst``).
+runs B24, Q31 and T32 by cause at every level (``hold_causes_v13.rst``), and run
+M1 derives each level's hold margin on the layouts of runs V6 and V7
+(``hold_margin.rst``).
