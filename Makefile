@@ -426,6 +426,20 @@ closed-exit-case:
 	$(shadow_run) --levels bank $(CLOSED_EXIT_BENCH) --tests "$(CLOSED_EXIT_TESTS)" --seeds 1 \
 	  --patch tests/cases/mutants/bank_23.patch --expect-mismatch bank:map_exit --out build/closed_exit/case
 
+# Thread 1 carries from carry buffer entry 1, each opened at lane 2 behind a prefix at
+# byte 2 of the buffered chunk, at the top's ports against release 1.2. The bench checks
+# every decoded byte and that each round decodes from entry 1 at lane 2.
+CARRY_ENTRY_BENCH := --bench tests/cases/carry_entry/ild_carry_entry_tb.sv --bench-top ild_carry_entry_tb
+CARRY_ENTRY_TESTS := both thread1
+.PHONY: carry-entry carry-entry-case
+carry-entry:
+	$(shadow_run) --levels top $(CARRY_ENTRY_BENCH) --tests "$(CARRY_ENTRY_TESTS)" --seeds 1 --out build/carry_entry/main
+
+# A carry decoder whose thread 1 entry 1 holds bit 16 inverted must fail the case
+carry-entry-case:
+	$(shadow_run) --levels top $(CARRY_ENTRY_BENCH) --tests "$(CARRY_ENTRY_TESTS)" --seeds 1 \
+	  --patch tests/cases/mutants/top_10.patch --expect-fail --out build/carry_entry/case
+
 # Continuous integration
 # Each step is a target of its own, with its output in build/ci/STEP.log. Steps
 # that nothing orders run side by side, the mutants on eight cores and the rest on
@@ -439,7 +453,7 @@ CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case power-breakdown-case \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
   shadow-ci bank-shadow-case queue-shadow-case top-shadow-case tail-bound tail-bound-case \
-  closed-exit closed-exit-case macro-clock-case gate-copies-case
+  closed-exit closed-exit-case carry-entry carry-entry-case macro-clock-case gate-copies-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
 
