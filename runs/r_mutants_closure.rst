@@ -872,3 +872,165 @@ Not run
   decoder were run by hand and are not make targets. The second used a
   scratch copy in which the thread parameter defaults to 1, because the
   decoder alone has no top to set it.
+
+Release 1.4 follow-up
+---------------------
+
+This section closes the review findings on release 1.3's survivors. Top 10
+now has a case at the top's ports, which runs in CI, and queue 1, top 20 and
+top 28 were proved again at the top with a budget of 1,800 s each.
+
+Top survivor 10
+~~~~~~~~~~~~~~~
+
+The carry decoder chooses the slot of a new entry by the valid bit of entry
+0, so entry 1 is written only while entry 0 still holds an earlier chunk's
+entry. Lane 1 of a chunk is never open, because every byte that it reads
+past byte 15 lies beyond ``i+14`` and caps the lane. The carry therefore
+reads byte 2 only when it opens at lane 2, and the run from byte 2 then
+reaches byte 16, so the length is always 15. A swap of 66h and 67h
+leaves it at 15. Only 26h, 2Eh, 36h, 3Eh and F0h change it, because with bit
+0 inverted each becomes a one-byte opcode (27h, 2Fh, 37h, 3Fh, F1h) that ends
+the run at byte 2. The carry then closes at 3 instead of 1.
+
+The case ``tests/cases/carry_entry/ild_carry_entry_tb.sv`` sends five rounds
+of three chunks, each chunk in a handshake of its own. The second and third
+chunks are handshaken three cycles after their predecessor, the earliest
+handshake that leaves the predecessor without look-ahead, and each round
+starts 40 cycles after the last, when both entries are free again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chunk
+     - Bytes
+     - Outcome
+   * - First
+     - Fifteen NOPs, 8Bh
+     - Open at lane 15. Its entry goes to entry 0 and stays valid until the
+       carry decoder closes the carry at 1.
+   * - Second
+     - C0h, NOP, the prefix under test, eleven 66h, 48h, 8Bh
+     - Entered at 1 and open at lane 2. Its entry is pushed at the third
+       chunk's dispatch while entry 0 is still valid, so it lands in entry
+       1. The carry decoder finds 15 bytes and closes the carry at 1.
+   * - Third
+     - C0h, fifteen NOPs
+     - Entered at 1, exit closed at 0
+
+The rounds take 2Eh, 26h, 36h, 3Eh and F0h in turn as the prefix under test.
+The run ``thread1`` sends on thread 1 alone, and the run ``both`` sends the
+same stream on both threads, so that thread 0 serves as the control. The
+bench checks the data, parity, start and end of every decoded byte against
+the instruction boundaries it was built from, checks the handshake spacing,
+and requires five carry decodes from entry 1 at lane 2 on each thread it
+drives. That count is read from the carry decoder's stage registers, so that
+the case fails if a later change of the RTL stops it from reaching the
+entry. ``make carry-entry`` runs both tests through the top shadow against
+release 1.2, and ``make carry-entry-case`` runs them with ``top_10.patch``
+and requires them to fail. Both run in CI after the closed-exit case and
+took under a second each.
+
+.. code-block:: text
+
+   shadow: both/1               PASS      0      0.8     334       0  -
+   shadow: thread1/1            PASS      0      0.8     334       0  -
+   shadow top: PASS, every output of the top equal to release 1.2 in every cycle of 2 runs
+   shadow: PASS in 0.9 s
+
+With the patch, each run fails with 15 errors, three bytes at the start of
+the third chunk in each of the five rounds, all on thread 1. Thread 0 decodes
+every byte as built. The top shadow sees ``dec_start`` and ``dec_end`` differ
+in five cycles each:
+
+.. code-block:: text
+
+   ERROR: ... cycle 66: thread 1 byte 32 (chunk 2 byte 0): data c0 parity 0 start 0 end 0, expected c0 start 0 end 1
+   ERROR: ... cycle 66: thread 1 byte 33 (chunk 2 byte 1): data 90 parity 0 start 0 end 0, expected 90 start 1 end 1
+   ERROR: ... cycle 66: thread 1 byte 34 (chunk 2 byte 2): data 90 parity 0 start 0 end 1, expected 90 start 1 end 1
+   thread 1: 15 chunks taken, 240 bytes decoded, 5 carry decodes from entry 1 at lane 2
+   BENCH FAIL: 15 errors
+   shadow: both/1               FAIL      1      0.7     334      10  top:dec_end,top:dec_start
+   shadow: thread1/1            FAIL      1      0.7     334      10  top:dec_end,top:dec_start
+   shadow: the broken input fails (both/1, thread1/1), as it must; in 0.8 s
+
+Top 10 is therefore a real difference at the top's ports, and the case
+catches it. The case is not part of the locked bench, so the sign-off's draw
+will still count it as a survivor.
+
+Proofs at the top
+~~~~~~~~~~~~~~~~~
+
+Queue 1, top 20 and top 28 were proved at the top, one after another, with 4
+threads and a budget of 1,800 s for each proof, on the RTL of release 1.3:
+
+.. code-block:: text
+
+   make equiv-mutants MUTANT_THREADS=4 MUTANT_BUDGET_S=1800 MUTANTS="top_20 top_28 queue_1"
+     MUTANT_SUMMARY=build/equiv_mutant/summary_r14.txt
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Netlist against mutated RTL
+     - Mutated netlist against the RTL, from reset
+     - Second proof (s)
+     - Whole mutant (s)
+   * - Top 20
+     - equivalent, 32 s
+     - not equivalent at ``u_queue.u_set_t1_odd.u_macro0.wdata_in[44]``,
+       frame 1
+     - 383
+     - 478
+   * - Top 28
+     - equivalent, 31 s
+     - undecided, the search for a relation between the registers stopped at
+       1,566 s of the 1,800 s given
+     - 1,566
+     - 1,656
+   * - Queue 1
+     - equivalent, 31 s
+     - undecided, the search stopped at 1,612 s of the 1,800 s given
+     - 1,612
+     - 1,703
+
+The whole time includes the flat synthesis and the two references. Neither
+undecided proof was still running at 30 minutes, because the checker ended
+each search within its budget, so no proof was given 60 minutes.
+
+- Top 20 differs at the write data of bit 44 of the thread 1 odd set's first
+  macro, the pending bit of the status that bank 3 writes. The checker
+  compares the register files at their pins, so it stops there. The read side
+  (``ild_window_align``) takes bits 0 to 43 of each 46-bit macro word (data,
+  parity, start and end marks) and never 44 or 45, so the difference does not
+  reach a port, and no case can catch it at the ports. The proof says nothing
+  about the ports themselves, so this stays a judgement from the RTL.
+- Top 28 stays undecided. The open points are the data inputs of the
+  look-ahead flag (``la_ok``, bit 112) of the skid and of S0 in each of the
+  four banks. The checker's partial witness holds a skid epoch of 14, the
+  case in which the mutant reads bit 3 of a live chunk's epoch as 0 and misses
+  its look-ahead load. The top reaches that state after eight redirects of a
+  thread, so the registers do differ, and S0 makes up the load one cycle
+  later (section Top survivors 27 and 101). The ports are therefore
+  unchanged by that reading, no case can catch the mutant there, and a proof
+  needs a relation that the checker did not find.
+- Queue 1 stays undecided, with the data input of ``pending_q[27]`` of
+  thread 0 as the only open point, as in releases 1.1 to 1.3. It is judged
+  equivalent by the reading in section Queue survivor 1.
+
+Not run
+~~~~~~~
+
+- No proof was given more than 1,800 s, and no proof longer than the
+  checker's own search was tried with another budget.
+- The draws of the sign-off were not run again, so the survivor numbers are
+  still run V7's. Top 10 stays a survivor of the draw, because the case is
+  not in the locked bench.
+- The case runs at seed 1 only, in the simulator of the shadow targets. It
+  was not run in Verilator.
+- ``make carry-entry-case`` requires only that the runs fail after a whole
+  simulation. The top's shadow accepts a single expected port, and the mutant
+  differs at ``dec_start`` and ``dec_end`` together, so any failure of the
+  bench or of the shadow would pass it. The log shows the bench's 15 mark
+  errors and the two ports.
