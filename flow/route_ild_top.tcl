@@ -30,8 +30,11 @@ estimate_parasitics -global_routing
 # balance above moves the partitions by up to 20 ps after the trims of the clock tree
 # stage, and the banks' registered outputs into the queue's write pins then miss their
 # hold margin at FF. Only the late arrival at SS can be read here, so a bank more than
-# 10 ps before the mean at SS gets an SLVT BUFx2 at its clock pin, which adds about
-# 26 ps at SS and 14 ps at FF.
+# 20 ps before the mean at SS gets an SLVT BUFx2 at its clock pin, which adds about
+# 26 ps at SS and 14 ps at FF once extracted. The global routes read a bank 5 to 10 ps
+# earlier against the top's mean than extraction does, and a bank read at 10 to 14 ps
+# before the mean here stood 4 to 5 ps before it once extracted, and 15 to 16 ps after
+# it with the trim.
 #
 # The queue is left as it is, although it stands early too. One trim moves it further
 # than the banks' write paths can follow at FF, and the repair then pads its reset and
@@ -50,13 +53,17 @@ set dbu [$block getDbUnitsPerMicron]
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
   set master [get_property [get_lib_cells -of_objects [get_cells $name]] name]
   set trims {}
+  set first_offset ""
   while {1} {
     set pin [get_pins $name/clk]
     set slew [get_property $pin slew_max]
     set insertion [expr {([view_insertion $::env(SLOW_LIB_FILES) slow $master min $slew] + \
       [view_insertion $::env(SLOW_LIB_FILES) slow $master max $slew]) / 2}]
     set offset [expr {[get_property $pin arrival_max_rise] + $insertion - $mean}]
-    if {$offset > -10.0 || [llength $trims] == 1} {
+    if {$first_offset eq ""} {
+      set first_offset $offset
+    }
+    if {$offset > -20.0 || [llength $trims] == 1} {
       break
     }
     set box [[[$block findInst $name] findITerm clk] getBBox]
@@ -69,8 +76,8 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
   if {[llength $trims]} {
     set_dont_touch $trims
   }
-  puts [format "Top clock trim: %s registers %+.1f ps against the top's mean of %.1f ps at SS, %d trim buffers" \
-    $name $offset $mean [llength $trims]]
+  puts [format "Top clock trim: %s registers %+.1f ps against the top's mean of %.1f ps at SS, %d trim buffers (%+.1f ps before)" \
+    $name $offset $mean [llength $trims] $first_offset]
 }
 global_route -start_incremental
 detailed_placement

@@ -20,17 +20,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_ild_lane_bank.tcl
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
   BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 
-# Bound the tree's skew, which the tree builder otherwise spends on timing up to a
-# tenth of the period: gated branches then stood 23 ps apart, and every scan and
-# register path between them took hold buffers
-export CTS_SKEW_LIMIT = 8
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -max_skew $(CTS_SKEW_LIMIT)
-
 # Trunks of the tree on the two highest layers, which have the least resistance
 export CLOCK_TRUNK_LAYERS = M5-$(MAX_ROUTING_LAYER)
 
-# Timing repair. Extraction reads hold on scan-port paths about 6 ps below the global
-# route's estimate, and the top's flat timing another 4 to 6 ps below the block's own.
+# Timing repair. Extraction reads the bank's hold at most 3.3 ps below the global
+# route's estimate (95th percentile of release 1.3's register paths), and one port
+# endpoint of release 1.2 up to 12.2 ps below it; flat timing reads the bank's
+# endpoints no worse than the bank alone. The margin stays 12 ps: at 13 ps the
+# bank's registered outputs read 2 ps more hold alone than in flat timing.
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 

@@ -54,7 +54,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # The flow clears its own repair margins before this stage, so the hook gets its own.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_ild_top.tcl
-export TOP_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The routed repair reads extracted wires, which the sign-off reads at most 6.2 ps
+# worse over releases 1.2 and 1.3, so it keeps 7 ps; the global route repair keeps
+# 12 ps, since the global routes read scan paths up to 23 ps better than extraction.
+export TOP_ECO_HOLD_MARGIN = 7
 export TOP_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export TOP_ECO_CORNERS = $(CORNERS)
 export TOP_RCX_RULES = $(RCX_RULES)
