@@ -381,3 +381,39 @@ holds ``scan_en`` at 0. The sessions here read the platform's libraries with
 new margins, so the margins are not yet confirmed by a sign-off. The session's
 check of missing parasitics has not been seen to fail on a kept bad input. It
 was written after a routed top extraction left 29,425 drivers without wire.
+
+Margins of release 1.4
+----------------------
+
+The release 1.4 layouts use these margins (record of runs B25 to T37,
+``r_hold_recovery.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Derived here
+     - Used
+     - Why
+   * - Lane bank, global route
+     - 3.25 ps, 12.24 ps for the worst endpoint
+     - 12 ps
+     - 12 ps covers every endpoint of release 1.3 and all but one of release
+       1.2 by 0.24 ps; at 13 ps (run B31) the top's budget table failed by
+       2.1 ps on the banks' registered outputs
+   * - Queue, clock tree and global route
+     - 14.33 ps, 15.17 ps for the worst endpoint
+     - 15 ps
+     - the derived margin, rounded up; sign-off hold +11.8 ps (run Q34)
+   * - Top, global route
+     - keep 12 ps
+     - 12 ps
+     - the global routes read scan paths up to 23 ps better than extraction
+   * - Top, routed repair
+     - 5.05 ps, 6.23 ps for the worst endpoint
+     - 7 ps
+     - set apart as ``TOP_ECO_HOLD_MARGIN``; no buffer was added in any run
+
+The sign-off confirms them on the release layouts: hold at FF reads +11.5 ps
+in the lane bank, +11.8 ps in the queue and +8.1 ps at the top, and flat
+timing reads +9.2 ps at FF.

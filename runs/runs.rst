@@ -1032,6 +1032,176 @@ in the last column.
      - n/r
      - n/c
      - ``hold_margin.rst``
+   * - B25
+     - lane bank
+     - chains by leaf, delay cells
+     - +12.0 (SS)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - n/c
+     - 742 hold buffers
+     - ``r_hold_recovery.rst``
+   * - B26
+     - lane bank
+     - tree with ``-max_skew 8``
+     - +19.1 (SS)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - n/c
+     - 551 hold buffers, 8.48 mW, not taken
+     - ``r_hold_recovery.rst``
+   * - B27
+     - lane bank
+     - balance on the global routes
+     - n/c
+     - n/c
+     - n/c
+     - 0
+     - n/c
+     - 672 hold buffers, not taken
+     - ``r_hold_recovery.rst``
+   * - B28
+     - lane bank
+     - balance after the tree
+     - n/c
+     - n/c
+     - n/c
+     - n/r
+     - n/r
+     - round undone
+     - ``r_hold_recovery.rst``
+   * - B29
+     - lane bank
+     - leaf drivers sized at placement
+     - n/c
+     - n/c
+     - n/c
+     - 0
+     - n/c
+     - 639 hold buffers, not taken
+     - ``r_hold_recovery.rst``
+   * - B30
+     - lane bank
+     - leaf drivers sized at global route
+     - n/c
+     - n/c
+     - n/c
+     - 0
+     - n/c
+     - 706 hold buffers, not taken
+     - ``r_hold_recovery.rst``
+   * - B31
+     - lane bank
+     - hold margin 13 ps
+     - +7.9 (SS)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - n/c
+     - 711 hold buffers, not taken
+     - ``r_hold_recovery.rst``
+   * - B32
+     - lane bank
+     - tree with ``-max_skew 15``
+     - n/c
+     - n/c
+     - n/c
+     - 0
+     - n/c
+     - 604 hold buffers, not taken
+     - ``r_hold_recovery.rst``
+   * - B33
+     - lane bank
+     - run B25 again
+     - +12.0 (SS)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - n/c
+     - 742 hold buffers, 8.10 mW
+     - ``r_hold_recovery.rst``
+   * - Q32
+     - queue
+     - chains, delay cells, ``-max_skew 8``
+     - n/c
+     - n/c
+     - n/c
+     - 0
+     - n/c
+     - 1,112 hold buffers, not taken
+     - ``r_hold_recovery.rst``
+   * - Q33
+     - queue
+     - chains, delay cells
+     - +17.6 (SS)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - n/c
+     - 1,028 hold buffers
+     - ``r_hold_recovery.rst``
+   * - Q34
+     - queue
+     - hold margin 15 ps
+     - +18.9 (SS)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - n/c
+     - 990 hold buffers, 106.65 mW
+     - ``r_hold_recovery.rst``
+   * - T33
+     - top
+     - chains twice, delay cells
+     - +42.5 (SS)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - n/c
+     - 2,639 hold buffers
+     - ``r_hold_recovery.rst``
+   * - T34
+     - top
+     - on runs B31 and Q34
+     - n/c
+     - n/c
+     - n/c
+     - 0
+     - n/c
+     - 1,727 hold buffers, trim check fails
+     - ``r_hold_recovery.rst``
+   * - T35
+     - top
+     - trims at -13 ps
+     - n/c
+     - n/c
+     - n/c
+     - 0
+     - n/c
+     - 1,894 hold buffers, budget table fails
+     - ``r_hold_recovery.rst``
+   * - T36
+     - top
+     - on runs B33 and Q34
+     - n/c
+     - n/c
+     - n/c
+     - 0
+     - n/c
+     - 2,115 hold buffers, trim check fails
+     - ``r_hold_recovery.rst``
+   * - T37
+     - top
+     - trims at -20 ps
+     - +48.9 (SS)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - n/c
+     - 2,242 hold buffers
+     - ``r_hold_recovery.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -1066,4 +1236,6 @@ and T32 are the release 1.3 layouts, and run V7 is the release build of
 release 1.3, which rebuilt them byte for byte. Run H1 sorts the hold buffers of
 runs B24, Q31 and T32 by cause at every level (``hold_causes_v13.rst``), and run
 M1 derives each level's hold margin on the layouts of runs V6 and V7
-(``hold_margin.rst``).
+(``hold_margin.rst``). Runs B25 to T37 take the hold
+buffers of release 1.3 out of the layout with the RTL unchanged
+(``r_hold_recovery.rst``); runs B33, Q34 and T37 are the release 1.4 layouts.
