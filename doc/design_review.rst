@@ -10,8 +10,9 @@ changed the specification. Rows R17 and R18 came from the first
 integration runs and changed the design again, rows R19 and R20 from the
 first routing of the queue and the top, row R21 from the queue's mutant
 draw, and row R22 from flat timing of the assembled design. Rows A1 to A5
-come from the review of the area recovery of release 1.2, and rows G1 to G5
-from the review of the clock gating of release 1.3. Runs are named by their
+come from the review of the area recovery of release 1.2, rows G1 to G5
+from the review of the clock gating of release 1.3, and rows H1 to H5 from
+the review of the hold recovery of release 1.4. Runs are named by their
 ``+test`` name in the verification plan of the specification. "Passes"
 means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
 
@@ -397,3 +398,65 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        runs included, and every output is compared in every cycle.
      - ``make shadow`` (all three levels), ``make top-shadow-case``
      - passes
+   * - H1
+     - high
+     - Ordering the chains by clock leaf where they were stitched: the chains
+       are stitched after global placement, before any gate copy, leaf buffer
+       or tree exists, and chains stitched again after the tree would leave
+       the scan shift check and the hand-off reading placement's stale report.
+     - The chains are stitched again after the tree, and at the top again
+       after the clock balance on the global routes, before hold repair. That
+       stage writes the chain report that the routed checks, the scan shift
+       check and the hand-off read, and the scan shift check now fails a
+       chain whose traced order differs from its report.
+     - ``make scan-shift-routed``, ``make check-routed`` (chains),
+       ``make scan-shift-case``, ``make check-routed-case``; scan path hold
+       buffers by ``make hold-causes``
+     - passes; the lane bank's scan path buffers fall from 1,003 to 86
+   * - H2
+     - high
+     - Deriving the hold margin from the flow's final hold against the
+       sign-off's: the lane bank repairs hold last on global-route estimates,
+       which read some port paths several ps better than extraction, so a
+       bank margin of 5 ps would fail at the bank's sign-off.
+     - The margin of each level is derived from the last repair stage's
+       estimate against the sign-off's extraction by endpoint class on the
+       layouts of releases 1.2 and 1.3, with the flat difference for the
+       partitions (run M1): lane bank 12 ps, queue 15 ps, top 12 ps at global
+       route and 7 ps in the routed repair.
+     - ``make hold-margin-ild_lane_bank`` and the other levels,
+       ``make hold-margin-case``; sign-off hold at FF; ``make flat-timing``
+     - passes
+   * - H3
+     - high
+     - Clocking the fetch capture registers early: the port budgets count from
+       the mean of the top's registers, which follows a part of the shift, so
+       the fetch inputs gain only the rest while every other core port loses
+       it.
+     - The capture registers keep their clock. The fetch target rests on the
+       delay cells, which brought the fetch inputs' hold buffers from 2,670
+       to 1,644, and each fetch bit's setup slack at SS is measured to hold
+       one delay cell (all 516 do).
+     - ``make hold-causes-ild_top``; the top's sign-off ``clocks`` item;
+       ``make clocks-ild_top``; ``make budget-table``
+     - passes
+   * - H4
+     - high
+     - Trading the top's setup slack for hold by partition clock pin trims:
+       a trim moves its partition away from the top's mean and takes its
+       delay from every budget across its pins.
+     - No trim is made for hold. The trims of release 1.3 that balance the
+       partitions stay, and the global route's trim is made only for a bank
+       20 ps before the mean there, since two trims made at 10 to 14 ps moved
+       their banks 15 ps past the mean once extracted (runs T34 and T36).
+     - ``make clocks-ild_top``; ``make budget-table``
+     - passes
+   * - H5
+     - medium
+     - The targets disagree: release 1.3's placed cells less the hold buffers
+       that the targets remove give 130,057, above the placed total of
+       130,000 that the plan also set.
+     - The placed total must fall by at least the hold buffers removed, less
+       the clock cells that the balance adds: at most 130,057 cells.
+     - ``make cell-breakdown`` before and after
+     - passes; 127,457 cells placed
