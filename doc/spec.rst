@@ -32,21 +32,21 @@ hardened once and placed four times from one netlist and one pin plan.
    * - Partition A, lane bank
      - ``ild_lane_bank``
      - ``u_bank0`` to ``u_bank3``
-     - 22,000 each, corrected to 28,000
+     - 22,000 each, corrected to 28,000, then 23,000
      - 19,976 each
-     - 24,139 each
+     - 22,849 each
    * - Partition B, queue
      - ``ild_queue``
      - ``u_queue``
      - 20,000 and 16 macros, corrected to 12,500
      - 9,259 and 16 macros
-     - 12,583 and 16 macros
+     - 12,346 and 16 macros
    * - Top
      - ``ild_top``
      -
-     - 12,000 of its own, corrected to 26,000
+     - 12,000 of its own, corrected to 26,000, then 24,000
      - 16,737 of its own
-     - 26,884 of its own
+     - 23,715 of its own
 
 The plan took about 54,000 cells of unique logic and about 120,000 cells over
 all instances (four lane banks, the queue and the top). Release 1.2 held
@@ -116,8 +116,46 @@ more cells than in release 1.2 at every level, most of them hold buffers.
 Each lane bank holds 1,862 hold buffers (956 in release 1.2) and the queue
 1,084 (1,157), counted by instance name in the routed layouts. At the top,
 ``make hold-causes`` traces 5,150 hold buffers, 2,670 of them on the fetch
-inputs, against 2,808 and 2,054 in release 1.2. The cells added by layout
-were not broken down further by cause for release 1.3.
+inputs, against 2,808 and 2,054 in release 1.2.
+
+Release 1.4 keeps the RTL of release 1.3 and takes most of the hold buffers
+out of the layout: the chains are stitched again by clock leaf after the
+tree, and hold repair may use the kit's delay cells (section Clocks, resets and modes, and the
+budget document). Each lane bank holds 742 hold buffers, the queue 990 and
+the top 2,242, 1,644 of them on the fetch inputs, and the design holds
+127,457 placed cells (runs B33, Q34 and T37). That is 8,566 fewer than
+release 1.3 and 7,457 (6%) over the estimate of about 120,000. The planned
+size by level is brought to these layouts: lane bank 23,000, queue 12,500 and
+top 24,000, 128,500 over all instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed and routed
+     - Hold buffers
+     - Release 1.3, placed and routed
+     - Release 1.3, hold buffers
+   * - Lane bank (each of four)
+     - 22,849
+     - 742
+     - 24,139
+     - 1,862
+   * - Queue
+     - 12,346
+     - 990
+     - 12,583
+     - 1,084
+   * - Top, own cells
+     - 23,715
+     - 2,242
+     - 26,884
+     - 5,150
+   * - All instances
+     - 127,457
+     - 6,200
+     - 136,023
+     - 13,682
 
 The parameters are held in the package ``ild_pkg``, and no module is
 instantiated with a parameter override.
@@ -206,7 +244,11 @@ In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` drives the ``SE`` pin of every clock gate.
 Chains hold at most 400 flops, stay within one level and one clock domain,
 and are balanced. The scan ports exist in the RTL of every level with
-``scan_out`` tied to 0, and the chains are stitched after placement.
+``scan_out`` tied to 0. The chains are stitched by location after placement,
+and again after the clock tree, so that the flops of one clock leaf (a gate
+copy or a leaf buffer) stand in one run and a shift path crosses between
+branches only where a run ends. The chain order of the hand-off is that of
+the second stitch.
 
 .. list-table::
    :header-rows: 1

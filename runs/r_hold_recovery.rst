@@ -237,7 +237,7 @@ Runs
      - every own check passes; setup +48.9, hold +8.1 ps
 
 The levels of runs B33, Q34 and T37 hold 742, 990 and 2,242 hold buffers,
-5,200 over all instances against 13,682, and 127,457 placed cells against
+6,200 over all instances against 13,682, and 127,457 placed cells against
 136,023. The fetch inputs need 1,644 against 2,054. By the own check, the
 lane bank's scan shift paths hold 86 buffers against 1,003.
 
