@@ -835,7 +835,7 @@ of the mode and the corner) on the make command line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-22 23:41 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-23 03:25 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
@@ -845,18 +845,18 @@ Lane bank, ``func`` mode:
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 Port group      Budget (ps)    Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
-``reset``       in 400 / 0     +145.4           +267.1  +339.7  +43.1           +175.0  +129.7  +121.7 and +86.6
-``sequence``    in 580 / 0     +66.8            +232.2  +354.4  +14.5           +73.6   +100.6  +136.4 and +55.6
-``look_ahead``  in 560 / 0     +123.7           +268.3  +268.9  +24.1           +162.3  +145.6  +103.7 and +102.2
-``chunk``       in 450 / 0     +365.2           +593.6  +567.8  +11.1           +45.0   +57.7   +155.5 and +22.1
-``epoch_now``   in 300 / 0     +41.0            +143.7  +131.8  +26.3           +91.1   +94.1   +90.8 and +62.4
-``dispatch``    in 800 / 0     +18.2            +180.3  +312.6  +22.9           +255.4  +185.0  +162.1 and +162.1
-``mate_stall``  in 350 / 0     +156.7           +358.1  +349.0  +30.2           +64.4   +83.8   +192.3 and +34.2
-``entry``       in 730 / 0     +18.3            +151.1  +188.3  +17.4           +111.5  +109.1  +122.1 and +90.0
-``exit_map``    out 820 / 0    +25.1            +159.7  +168.6  +37.7           +125.3  +114.3  +116.0 and +66.5
-``registered``  out 850 / 0    +45.8            +156.7  +149.5  +27.9           +52.8   +45.5   +94.3 and +5.6
-``scan_in``     in 250 / -55   +475.8           +595.1  +604.8  +14.1           +57.0   +71.7   +118.5 and +19.8
-``scan_out``    out 320 / -20  +423.3           +559.4  +557.0  +16.4           +55.9   +68.6   +86.1 and +20.3
+``reset``       in 400 / 0     +140.5           +316.0  +235.0  +46.3           +158.7  +177.3  +94.5 and +112.4
+``sequence``    in 580 / 0     +76.3            +227.3  +361.0  +12.9           +65.5   +74.7   +123.3 and +46.5
+``look_ahead``  in 560 / 0     +126.6           +247.0  +249.7  +24.7           +134.6  +135.7  +74.0 and +89.0
+``chunk``       in 450 / 0     +386.0           +573.0  +547.6  +13.9           +38.3   +50.1   +146.8 and +17.9
+``epoch_now``   in 300 / 0     +46.2            +172.9  +170.0  +27.0           +74.0   +81.4   +123.8 and +47.0
+``dispatch``    in 800 / 0     +9.9             +205.1  +318.4  +29.0           +241.7  +172.3  +195.2 and +143.3
+``mate_stall``  in 350 / 0     +191.6           +378.3  +388.0  +37.0           +85.1   +93.9   +186.7 and +48.1
+``entry``       in 730 / 0     +17.9            +123.9  +153.0  +21.8           +126.0  +127.2  +100.3 and +83.3
+``exit_map``    out 820 / 0    +25.6            +126.0  +158.6  +37.7           +123.1  +100.5  +76.5 and +61.7
+``registered``  out 850 / 0    +41.9            +207.4  +199.8  +25.6           +41.4   +44.2   +103.7 and +2.2
+``scan_in``     in 250 / -55   +452.3           +571.6  +571.5  +16.6           +60.6   +65.2   +117.7 and +29.4
+``scan_out``    out 320 / -20  +476.8           +606.8  +608.3  +23.4           +56.2   +54.8   +128.8 and +30.9
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 
 Lane bank, ``shift`` mode:
@@ -864,18 +864,18 @@ Lane bank, ``shift`` mode:
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 Port group      Budget (ps)     Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
-``reset``       in 2000 / 0     +7434.4          +9156.1  +9228.6  +43.1           +175.0  +129.7  +1721.7 and +86.6
-``sequence``    in 2000 / 0     +7535.8          +9121.2  +9243.4  +14.5           +73.6   +100.6  +1556.4 and +55.6
-``look_ahead``  in 2000 / 0     +7572.7          +9157.3  +9157.9  +24.1           +162.3  +145.6  +1543.7 and +102.2
-``chunk``       in 2000 / 0     +7704.2          +9482.6  +9456.8  +11.1           +45.0   +57.7   +1705.5 and +22.1
-``epoch_now``   in 2000 / 0     +7230.0          +9032.7  +9020.8  +26.3           +91.1   +94.1   +1790.8 and +62.4
-``dispatch``    in 2000 / 0     +7707.2          +9069.3  +9201.6  +22.9           +255.4  +185.0  +1362.1 and +162.1
-``mate_stall``  in 2000 / 0     +7395.7          +9247.1  +9238.0  +30.2           +64.4   +83.8   +1842.3 and +34.2
-``entry``       in 2000 / 0     +7637.3          +9040.1  +9077.3  +17.4           +111.5  +109.1  +1392.1 and +90.0
-``exit_map``    out 2000 / 0    +7734.1          +9048.7  +9057.6  +37.7           +125.3  +114.3  +1296.0 and +66.5
-``registered``  out 2000 / 0    +7784.8          +9045.7  +9038.5  +27.9           +52.8   +45.5   +1244.3 and +5.6
-``scan_in``     in 2250 / -55   +7364.8          +7584.1  +7593.8  +14.1           +57.0   +71.7   +218.5 and +19.8
-``scan_out``    out 2250 / -20  +7382.3          +7548.4  +7546.0  +16.4           +55.9   +68.6   +116.1 and +20.3
+``reset``       in 2000 / 0     +7429.5          +9205.0  +9124.0  +46.3           +158.7  +177.3  +1694.5 and +112.4
+``sequence``    in 2000 / 0     +7545.3          +9116.3  +9250.0  +12.9           +65.5   +74.7   +1543.3 and +46.5
+``look_ahead``  in 2000 / 0     +7575.6          +9136.0  +9138.7  +24.7           +134.6  +135.7  +1514.0 and +89.0
+``chunk``       in 2000 / 0     +7725.0          +9462.0  +9436.6  +13.9           +38.3   +50.1   +1696.8 and +17.9
+``epoch_now``   in 2000 / 0     +7235.2          +9061.9  +9063.7  +27.0           +74.0   +81.4   +1826.7 and +47.0
+``dispatch``    in 2000 / 0     +7698.9          +9094.1  +9207.4  +29.0           +241.7  +172.3  +1395.2 and +143.3
+``mate_stall``  in 2000 / 0     +7430.6          +9267.3  +9277.0  +37.0           +85.1   +93.9   +1836.7 and +48.1
+``entry``       in 2000 / 0     +7636.9          +9012.9  +9042.0  +21.8           +126.0  +127.2  +1370.2 and +83.3
+``exit_map``    out 2000 / 0    +7734.6          +9015.0  +9047.6  +37.7           +123.1  +100.5  +1256.5 and +61.7
+``registered``  out 2000 / 0    +7780.9          +9096.4  +9088.8  +25.6           +41.4   +44.2   +1253.8 and +2.2
+``scan_in``     in 2250 / -55   +7341.3          +7560.6  +7560.5  +16.6           +60.6   +65.2   +217.7 and +29.4
+``scan_out``    out 2250 / -20  +7435.8          +7595.8  +7597.3  +23.4           +56.2   +54.8   +158.8 and +30.9
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 
 Queue, ``func`` mode:
@@ -883,16 +883,16 @@ Queue, ``func`` mode:
 ===================  =============  ===============  ======  ==============  ======  ================
 Port group           Budget (ps)    Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
 ===================  =============  ===============  ======  ==============  ======  ================
-``reset``            in 250 / 30    +65.2            +155.1  +68.5           +93.6   +89.9 and +25.1
-``bank_write``       in 400 / 40    +28.2            +177.2  +13.2           +45.5   +126.2 and +30.5
-``injection``        in 400 / 55    +120.1           +296.3  +102.0          +119.2  +153.4 and +17.2
-``redirect_valid``   in 720 / 0     +17.9            +50.6   +33.7           +66.5   +30.5 and +31.7
-``redirect_offset``  in 830 / 35    +69.2            +154.9  +39.8           +57.0   +81.1 and +15.2
-``dec_ready``        in 650 / -10   +25.3            +67.6   +29.8           +46.7   +42.3 and +11.1
-``window``           out 480 / -10  +65.2            +155.1  +33.8           +66.5   +36.2 and +27.8
-``status``           out 850 / 0    +31.3            +404.0  +38.8           +51.4   +353.5 and +11.9
-``scan_in``          in 250 / -10   +603.0           +676.1  +24.9           +41.9   +72.3 and +14.5
-``scan_out``         out 380 / -10  +399.0           +606.6  +47.5           +75.5   +193.7 and +23.3
+``reset``            in 250 / 30    +71.0            +123.0  +76.1           +102.5  +52.0 and +26.4
+``bank_write``       in 400 / 40    +13.5            +204.5  +12.3           +41.4   +153.4 and +20.2
+``injection``        in 400 / 55    +113.1           +269.5  +97.9           +126.3  +143.5 and +20.2
+``redirect_valid``   in 720 / 0     +17.1            +55.4   +29.8           +59.8   +37.8 and +28.7
+``redirect_offset``  in 830 / 35    +71.0            +154.1  +39.4           +65.3   +71.7 and +23.2
+``dec_ready``        in 650 / -10   +24.7            +62.3   +32.6           +52.9   +37.6 and +20.3
+``window``           out 480 / -10  +71.0            +123.0  +34.4           +59.1   +0.0 and +19.0
+``status``           out 850 / 0    +30.4            +408.5  +38.4           +47.9   +361.1 and +9.5
+``scan_in``          in 250 / -10   +536.5           +628.3  +20.4           +41.6   +89.3 and +11.3
+``scan_out``         out 380 / -10  +348.2           +555.3  +55.1           +75.2   +193.6 and +15.1
 ===================  =============  ===============  ======  ==============  ======  ================
 
 Queue, ``shift`` mode:
@@ -900,16 +900,16 @@ Queue, ``shift`` mode:
 ===================  ==============  ===============  =======  ==============  ======  =================
 Port group           Budget (ps)     Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
 ===================  ==============  ===============  =======  ==============  ======  =================
-``reset``            in 2000 / 30    +5684.2          +7464.1  +68.5           +93.6   +1779.9 and +25.1
-``bank_write``       in 2000 / 40    +7317.2          +9066.2  +13.2           +45.5   +1726.2 and +30.5
-``injection``        in 2000 / 55    +7409.1          +9185.3  +102.0          +119.2  +1753.4 and +17.2
-``redirect_valid``   in 2250 / 0     +7376.9          +7539.6  +33.7           +66.5   +160.5 and +31.7
-``redirect_offset``  in 2250 / 35    +7538.2          +7643.9  +39.8           +57.0   +101.1 and +15.2
-``dec_ready``        in 2250 / -10   +7314.3          +7516.6  +29.8           +46.7   +202.3 and +11.1
-``window``           out 2000 / -10  +5684.2          +7464.1  +33.8           +66.5   +1726.2 and +27.8
-``status``           out 2000 / 0    +7770.3          +9293.0  +38.8           +51.4   +1503.5 and +11.9
-``scan_in``          in 2250 / -10   +7492.0          +7665.1  +24.9           +41.9   +172.3 and +14.5
-``scan_out``         out 2250 / -10  +7418.0          +7595.6  +47.5           +75.5   +163.6 and +23.3
+``reset``            in 2000 / 30    +5690.0          +7432.0  +76.1           +102.5  +1742.0 and +26.4
+``bank_write``       in 2000 / 40    +7302.5          +9093.6  +12.3           +41.4   +1753.4 and +20.2
+``injection``        in 2000 / 55    +7402.1          +9158.5  +97.9           +126.3  +1743.5 and +20.2
+``redirect_valid``   in 2250 / 0     +7376.1          +7544.4  +29.8           +59.8   +167.8 and +28.7
+``redirect_offset``  in 2250 / 35    +7540.0          +7643.1  +39.4           +65.3   +91.7 and +23.2
+``dec_ready``        in 2250 / -10   +7313.7          +7511.3  +32.6           +52.9   +197.6 and +20.3
+``window``           out 2000 / -10  +5690.0          +7432.0  +34.4           +59.1   +1690.0 and +19.0
+``status``           out 2000 / 0    +7769.4          +9297.5  +38.4           +47.9   +1511.1 and +9.5
+``scan_in``          in 2250 / -10   +7425.5          +7617.3  +20.4           +41.6   +189.3 and +11.3
+``scan_out``         out 2250 / -10  +7367.2          +7544.3  +55.1           +75.2   +163.6 and +15.1
 ===================  ==============  ===============  =======  ==============  ======  =================
 
 The shares below split the path through the bit with the least margin, setup at SS and hold at FF,
@@ -926,30 +926,30 @@ Lane bank, ``func`` mode, shares in ps:
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
-``reset``       outer  in 400 / 0     21              246 (6)      278     +121.7  17             118 (6)      132     +131.9
-``reset``       inner  in 400 / 0     35              160 (4)      206     +194.3  30             57 (3)       87      +86.6
-``sequence``    outer  in 580 / 0     80              337 (6)      444     +136.4  27             26 (1)       56      +55.6
-``sequence``    inner  in 580 / 0     90              257 (3)      376     +204.0  31             48 (2)       82      +82.0
-``look_ahead``  outer  in 560 / 0     58              361 (6)      456     +103.7  17             121 (5)      119     +118.9
-``look_ahead``  inner  in 560 / 0     72              360 (6)      456     +104.3  39             79 (4)       102     +102.2
-``chunk``       outer  in 450 / 0     79              181 (4)      269     +181.3  21             7 (1)        22      +22.1
-``chunk``       inner  in 450 / 0     84              187 (3)      294     +155.5  27             8 (1)        32      +31.7
-``epoch_now``   outer  in 300 / 0     38              141 (2)      197     +102.7  32             32 (2)       62      +62.4
-``epoch_now``   inner  in 300 / 0     52              140 (2)      209     +90.8   36             32 (2)       66      +66.0
-``dispatch``    outer  in 800 / 0     88              0 (0)        638     +162.1  20             217 (9)      232     +232.5
-``dispatch``    inner  in 800 / 0     103             399 (8)      506     +294.4  34             134 (7)      162     +162.1
-``mate_stall``  outer  in 350 / 0     91              51 (2)       149     +201.4  18             22 (2)       34      +34.2
-``mate_stall``  inner  in 350 / 0     97              51 (2)       158     +192.3  35             23 (2)       54      +53.6
-``entry``       outer  in 730 / 0     33              564 (12)     608     +122.1  4              92 (7)       90      +90.4
-``entry``       inner  in 730 / 0     48              515 (11)     571     +159.3  27             75 (3)       90      +90.0
-``exit_map``    outer  out 820 / 0    200             652 (14)     704     +116.0  71             81 (4)       73      +73.3
-``exit_map``    inner  out 820 / 0    190             642 (15)     700     +120.5  69             82 (6)       66      +66.5
-``registered``  outer  out 850 / 0    156             718 (14)     747     +103.3  57             61 (2)       6       +5.6
-``registered``  inner  out 850 / 0    123             720 (20)     756     +94.3   51             68 (3)       11      +10.8
-``scan_in``     outer  in 250 / -55   96              26 (1)       132     +118.5  -13            22 (1)       -15     +40.3
-``scan_in``     inner  in 250 / -55   88              28 (1)       127     +123.3  1              11 (1)       2       +57.5
-``scan_out``    outer  out 320 / -20  132             79 (2)       196     +124.0  74             18 (1)       10      +30.2
-``scan_out``    inner  out 320 / -20  133             109 (3)      234     +86.1   124            18 (1)       7       +27.4
+``reset``       outer  in 400 / 0     38              177 (3)      224     +175.5  22             95 (4)       112     +112.4
+``reset``       inner  in 400 / 0     41              253 (4)      306     +94.5   20             111 (4)      131     +131.0
+``sequence``    outer  in 580 / 0     43              377 (5)      457     +123.3  23             21 (1)       46      +46.5
+``sequence``    inner  in 580 / 0     74              294 (5)      378     +201.6  29             23 (1)       54      +54.3
+``look_ahead``  outer  in 560 / 0     62              376 (10)     477     +83.2   27             78 (4)       89      +89.0
+``look_ahead``  inner  in 560 / 0     21              434 (8)      486     +74.0   15             87 (4)       90      +90.1
+``chunk``       outer  in 450 / 0     71              191 (4)      284     +166.5  15             7 (1)        18      +17.9
+``chunk``       inner  in 450 / 0     89              182 (2)      303     +146.8  27             7 (1)        29      +29.0
+``epoch_now``   outer  in 300 / 0     45              115 (3)      173     +126.7  24             24 (1)       47      +47.0
+``epoch_now``   inner  in 300 / 0     49              115 (3)      176     +123.8  15             38 (2)       53      +52.9
+``dispatch``    outer  in 800 / 0     37              560 (10)     605     +195.2  11             203 (8)      213     +212.7
+``dispatch``    inner  in 800 / 0     46              440 (11)     492     +308.5  35             113 (6)      143     +143.3
+``mate_stall``  outer  in 350 / 0     108             51 (2)       163     +186.7  27             24 (2)       48      +48.1
+``mate_stall``  inner  in 350 / 0     95              51 (2)       154     +196.4  35             24 (2)       57      +56.9
+``entry``       outer  in 730 / 0     60              562 (13)     630     +100.3  27             58 (2)       83      +83.3
+``entry``       inner  in 730 / 0     44              546 (13)     601     +129.4  37             59 (3)       96      +96.1
+``exit_map``    outer  out 820 / 0    194             670 (15)     744     +76.5   64             77 (5)       77      +76.6
+``exit_map``    inner  out 820 / 0    188             646 (15)     708     +111.8  58             69 (5)       62      +61.7
+``registered``  outer  out 850 / 0    98              687 (19)     734     +116.4  --             --           2       +2.2
+``registered``  inner  out 850 / 0    102             700 (18)     746     +103.7  50             57 (2)       7       +6.6
+``scan_in``     outer  in 250 / -55   88              36 (1)       132     +117.7  -12            22 (1)       -13     +42.1
+``scan_in``     inner  in 250 / -55   84              36 (1)       131     +118.8  -9             26 (1)       -7      +48.1
+``scan_out``    outer  out 320 / -20  244             77 (1)       190     +130.0  82             18 (1)       12      +32.4
+``scan_out``    inner  out 320 / -20  175             85 (1)       191     +128.8  80             19 (1)       11      +30.9
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 
 Lane bank, ``shift`` mode, shares in ps:
@@ -957,30 +957,30 @@ Lane bank, ``shift`` mode, shares in ps:
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-``reset``       outer  in 2000 / 0     21              246 (6)      278     +1721.7  17             118 (6)      132     +131.9
-``reset``       inner  in 2000 / 0     35              160 (4)      206     +1794.2  30             57 (3)       87      +86.6
-``sequence``    outer  in 2000 / 0     80              337 (6)      444     +1556.4  27             26 (1)       56      +55.6
-``sequence``    inner  in 2000 / 0     90              257 (3)      376     +1624.0  31             48 (2)       82      +82.0
-``look_ahead``  outer  in 2000 / 0     58              361 (6)      456     +1543.7  17             121 (5)      119     +118.9
-``look_ahead``  inner  in 2000 / 0     72              360 (6)      456     +1544.3  39             79 (4)       102     +102.2
-``chunk``       outer  in 2000 / 0     79              181 (4)      269     +1731.3  21             7 (1)        22      +22.1
-``chunk``       inner  in 2000 / 0     84              187 (3)      294     +1705.5  27             8 (1)        32      +31.7
-``epoch_now``   outer  in 2000 / 0     38              141 (2)      197     +1802.7  32             32 (2)       62      +62.4
-``epoch_now``   inner  in 2000 / 0     52              140 (2)      209     +1790.8  36             32 (2)       66      +66.0
-``dispatch``    outer  in 2000 / 0     88              0 (0)        638     +1362.1  20             217 (9)      232     +232.5
-``dispatch``    inner  in 2000 / 0     103             399 (8)      506     +1494.4  34             134 (7)      162     +162.1
-``mate_stall``  outer  in 2000 / 0     91              51 (2)       149     +1851.4  18             22 (2)       34      +34.2
-``mate_stall``  inner  in 2000 / 0     97              51 (2)       158     +1842.3  35             23 (2)       54      +53.6
-``entry``       outer  in 2000 / 0     33              564 (12)     608     +1392.1  4              92 (7)       90      +90.4
-``entry``       inner  in 2000 / 0     48              515 (11)     571     +1429.3  27             75 (3)       90      +90.0
-``exit_map``    outer  out 2000 / 0    200             652 (14)     704     +1296.0  71             81 (4)       73      +73.3
-``exit_map``    inner  out 2000 / 0    190             642 (15)     700     +1300.5  69             82 (6)       66      +66.5
-``registered``  outer  out 2000 / 0    156             718 (14)     747     +1253.3  57             61 (2)       6       +5.6
-``registered``  inner  out 2000 / 0    123             720 (20)     756     +1244.3  51             68 (3)       11      +10.8
-``scan_in``     outer  in 2250 / -55   1996            26 (1)       2032    +218.5   -13            22 (1)       -15     +40.3
-``scan_in``     inner  in 2250 / -55   1988            28 (1)       2027    +223.3   1              11 (1)       2       +57.5
-``scan_out``    outer  out 2250 / -20  132             79 (2)       2096    +154.0   74             18 (1)       10      +30.2
-``scan_out``    inner  out 2250 / -20  136             108 (3)      2134    +116.1   124            18 (1)       7       +27.4
+``reset``       outer  in 2000 / 0     38              177 (3)      224     +1775.5  22             95 (4)       112     +112.4
+``reset``       inner  in 2000 / 0     41              253 (4)      306     +1694.5  20             111 (4)      131     +131.0
+``sequence``    outer  in 2000 / 0     43              377 (5)      457     +1543.3  23             21 (1)       46      +46.5
+``sequence``    inner  in 2000 / 0     74              294 (5)      378     +1621.6  29             23 (1)       54      +54.3
+``look_ahead``  outer  in 2000 / 0     62              376 (10)     477     +1523.2  27             78 (4)       89      +89.0
+``look_ahead``  inner  in 2000 / 0     21              434 (8)      486     +1514.0  15             87 (4)       90      +90.1
+``chunk``       outer  in 2000 / 0     71              191 (4)      284     +1716.5  15             7 (1)        18      +17.9
+``chunk``       inner  in 2000 / 0     89              182 (2)      303     +1696.8  27             7 (1)        29      +29.0
+``epoch_now``   outer  in 2000 / 0     45              115 (3)      173     +1826.7  24             24 (1)       47      +47.0
+``epoch_now``   inner  in 2000 / 0     49              115 (3)      171     +1828.5  15             38 (2)       53      +52.9
+``dispatch``    outer  in 2000 / 0     37              560 (10)     605     +1395.2  11             203 (8)      213     +212.7
+``dispatch``    inner  in 2000 / 0     46              440 (11)     492     +1508.5  35             113 (6)      143     +143.3
+``mate_stall``  outer  in 2000 / 0     108             51 (2)       163     +1836.7  27             24 (2)       48      +48.1
+``mate_stall``  inner  in 2000 / 0     95              51 (2)       154     +1846.4  35             24 (2)       57      +56.9
+``entry``       outer  in 2000 / 0     60              562 (13)     630     +1370.2  27             58 (2)       83      +83.3
+``entry``       inner  in 2000 / 0     44              546 (13)     601     +1399.3  37             59 (3)       96      +96.1
+``exit_map``    outer  out 2000 / 0    194             670 (15)     744     +1256.5  64             77 (5)       77      +76.6
+``exit_map``    inner  out 2000 / 0    188             646 (15)     708     +1291.8  58             69 (5)       62      +61.7
+``registered``  outer  out 2000 / 0    98              687 (19)     734     +1266.4  --             --           2       +2.2
+``registered``  inner  out 2000 / 0    102             700 (18)     746     +1253.8  50             57 (2)       7       +6.6
+``scan_in``     outer  in 2250 / -55   1988            36 (1)       2032    +217.7   -12            22 (1)       -13     +42.1
+``scan_in``     inner  in 2250 / -55   1984            36 (1)       2031    +218.8   -9             26 (1)       -7      +48.1
+``scan_out``    outer  out 2250 / -20  244             77 (1)       2090    +160.0   82             18 (1)       12      +32.4
+``scan_out``    inner  out 2250 / -20  175             85 (1)       2091    +158.8   80             19 (1)       11      +30.9
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 
 Queue, ``func`` mode, shares in ps:
@@ -988,16 +988,16 @@ Queue, ``func`` mode, shares in ps:
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 Port group           Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
-``reset``            in 250 / 30    37              75 (2)       160     +89.9   28             32 (2)       55      +25.1
-``bank_write``       in 400 / 40    91              173 (5)      274     +126.2  40             40 (3)       70      +30.5
-``injection``        in 400 / 55    88              131 (2)      247     +153.4  36             42 (2)       72      +17.2
-``redirect_valid``   in 720 / 0     592             80 (3)       690     +30.5   0              45 (3)       32      +31.8
-``redirect_offset``  in 830 / 35    590             130 (3)      749     +81.1   -1             60 (3)       50      +15.2
-``dec_ready``        in 650 / -10   564             28 (1)       608     +42.3   5              15 (1)       7       +16.9
-``window``           out 480 / -10  347             122 (1)      444     +36.2   70             26 (1)       18      +27.8
-``status``           out 850 / 0    148             449 (12)     496     +353.5  54             25 (1)       12      +11.9
-``scan_in``          in 250 / -10   89              92 (2)       178     +72.3   -1             28 (1)       7       +17.0
-``scan_out``         out 380 / -10  173             68 (1)       186     +193.7  114            20 (1)       13      +23.3
+``reset``            in 250 / 30    57              77 (2)       198     +52.0   32             32 (2)       56      +26.4
+``bank_write``       in 400 / 40    109             123 (3)      247     +153.4  48             18 (2)       60      +20.2
+``injection``        in 400 / 55    92              139 (2)      256     +143.5  40             42 (2)       75      +20.2
+``redirect_valid``   in 720 / 0     602             64 (3)       682     +37.8   4              36 (3)       29      +28.7
+``redirect_offset``  in 830 / 35    600             130 (3)      758     +71.7   3              64 (3)       58      +23.2
+``dec_ready``        in 650 / -10   573             27 (1)       612     +37.6   8              14 (1)       10      +20.3
+``window``           out 480 / -10  351             152 (1)      480     +0.0    71             26 (1)       9       +19.0
+``status``           out 850 / 0    141             432 (7)      489     +361.1  54             26 (1)       10      +9.5
+``scan_in``          in 250 / -10   99              61 (1)       161     +89.3   2              23 (1)       6       +16.1
+``scan_out``         out 380 / -10  268             65 (1)       186     +193.6  139            20 (1)       5       +15.1
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 
 Queue, ``shift`` mode, shares in ps:
@@ -1005,16 +1005,16 @@ Queue, ``shift`` mode, shares in ps:
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 Port group           Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-``reset``            in 2000 / 30    37              75 (2)       220     +1779.9  28             32 (2)       55      +25.1
-``bank_write``       in 2000 / 40    91              173 (5)      274     +1726.2  40             40 (3)       70      +30.5
-``injection``        in 2000 / 55    88              131 (2)      247     +1753.4  36             42 (2)       72      +17.2
-``redirect_valid``   in 2250 / 0     1992            80 (3)       2090    +160.5   0              45 (3)       32      +31.8
-``redirect_offset``  in 2250 / 35    1990            130 (3)      2149    +101.1   -1             60 (3)       50      +15.2
-``dec_ready``        in 2250 / -10   2004            28 (1)       2048    +202.3   5              15 (1)       7       +16.9
-``window``           out 2000 / -10  347             122 (1)      274     +1726.2  70             26 (1)       18      +27.8
-``status``           out 2000 / 0    148             449 (12)     496     +1503.5  54             25 (1)       12      +11.9
-``scan_in``          in 2250 / -10   1989            92 (2)       2078    +172.3   -1             28 (1)       7       +17.0
-``scan_out``         out 2250 / -10  173             68 (1)       2086    +163.6   114            20 (1)       13      +23.3
+``reset``            in 2000 / 30    57              77 (2)       258     +1742.0  32             32 (2)       56      +26.4
+``bank_write``       in 2000 / 40    109             123 (3)      247     +1753.4  48             18 (2)       60      +20.2
+``injection``        in 2000 / 55    92              139 (2)      256     +1743.5  40             42 (2)       75      +20.2
+``redirect_valid``   in 2250 / 0     2002            64 (3)       2082    +167.8   4              36 (3)       29      +28.7
+``redirect_offset``  in 2250 / 35    2000            130 (3)      2158    +91.7    3              64 (3)       58      +23.2
+``dec_ready``        in 2250 / -10   2013            27 (1)       2052    +197.6   8              14 (1)       10      +20.3
+``window``           out 2000 / -10  351             152 (1)      310     +1690.0  71             26 (1)       9       +19.0
+``status``           out 2000 / 0    141             432 (7)      489     +1511.1  54             26 (1)       10      +9.5
+``scan_in``          in 2250 / -10   1999            61 (1)       2061    +189.3   2              23 (1)       6       +16.1
+``scan_out``         out 2250 / -10  268             65 (1)       2086    +163.6   139            20 (1)       5       +15.1
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 
 The arrival that the top delivers at each partition pin, counted like a budget from the
@@ -1028,18 +1028,18 @@ Lane bank, ``func`` mode, arrivals in ps:
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 Port group      Budget (ps)    Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
-``reset``       in 400 / 0     288             134              229              215             88               130
-``sequence``    in 580 / 0     454             57               119              385             84               168
-``look_ahead``  in 560 / 0     465             120              214              465             104              190
-``chunk``       in 450 / 0     277             24               66               302             33               69
-``epoch_now``   in 300 / 0     205             64               131              217             67               126
-``dispatch``    in 800 / 0     650             236              427              518             165              297
-``mate_stall``  in 350 / 0     159             36               97               168             56               107
-``entry``       in 730 / 0     616             92               176              596             100              164
-``exit_map``    out 820 / 0    704             73               139              700             66               144
-``registered``  out 850 / 0    747             6                57               756             11               73
-``scan_in``     in 250 / -55   173             -11              -23              169             4                -7
-``scan_out``    out 320 / -20  196             10               0                234             7                9
+``reset``       in 400 / 0     234             114              181              315             133              230
+``sequence``    in 580 / 0     467             48               117              388             56               120
+``look_ahead``  in 560 / 0     486             90               199              495             91               150
+``chunk``       in 450 / 0     292             19               66               311             31               62
+``epoch_now``   in 300 / 0     181             48               106              184             55               90
+``dispatch``    in 800 / 0     616             216              399              503             146              265
+``mate_stall``  in 350 / 0     173             50               128              163             59               119
+``entry``       in 730 / 0     638             85               167              609             98               170
+``exit_map``    out 820 / 0    744             77               139              708             62               131
+``registered``  out 850 / 0    734             2                39               746             7                50
+``scan_in``     in 250 / -55   168             -7               0                163             -2               -7
+``scan_out``    out 320 / -20  190             12               25               191             11               33
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 
 Queue, ``func`` mode, arrivals in ps:
@@ -1047,16 +1047,16 @@ Queue, ``func`` mode, arrivals in ps:
 ===================  =============  =======  ========  ========
 Port group           Budget (ps)    Late SS  Early FF  Early SS
 ===================  =============  =======  ========  ========
-``reset``            in 250 / 30    171      56        86
-``bank_write``       in 400 / 40    288      72        135
-``injection``        in 400 / 55    259      73        149
-``redirect_valid``   in 720 / 0     703      34        36
-``redirect_offset``  in 830 / 35    778      54        78
-``dec_ready``        in 650 / -10   621      9         4
-``window``           out 480 / -10  455      14        36
-``status``           out 850 / 0    497      14        39
-``scan_in``          in 250 / -10   219      20        34
-``scan_out``         out 380 / -10  187      8         34
+``reset``            in 250 / 30    208      57        97
+``bank_write``       in 400 / 40    272      61        111
+``injection``        in 400 / 55    267      76        155
+``redirect_valid``   in 720 / 0     696      31        38
+``redirect_offset``  in 830 / 35    789      61        93
+``dec_ready``        in 650 / -10   626      12        15
+``window``           out 480 / -10  490      5         27
+``status``           out 850 / 0    489      6         35
+``scan_in``          in 250 / -10   216      18        30
+``scan_out``         out 380 / -10  186      4         15
 ===================  =============  =======  ========  ========
 
 .. budget table end

@@ -65,14 +65,14 @@ Fetch chunks into the banks
 
 .. table:: Fetch chunks into the banks
 
-   ========  ===========  ====  =============================================  =========  =========  ============  ======================================================================================  =============  ============
-   Bus       Instance     Bits  Layers                                         In series  Repeaters  Feedthroughs  Tracks at each cut                                                                      Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  =============================================  =========  =========  ============  ======================================================================================  =============  ============
-   ``in_*``  ``u_bank0``  155   M4 40%, M6 19%, M2 17%, M3 10%, M5 9%, M7 5%   0 to 7     61         0             down 1: 1, down 2: 2, middle W: 9, middle E: 5, north 0: 37, center S: 9, center N: 10  +180.3         +45.0
-   ``in_*``  ``u_bank1``  155   M4 32%, M6 20%, M5 17%, M2 12%, M3 11%, M7 8%  0 to 4     102        0             down 1: 1, down 2: 2, middle W: 9, middle E: 5, north 0: 16, center S: 9, center N: 41  +312.6         +63.7
-   ``in_*``  ``u_bank2``  155   M4 37%, M6 16%, M5 15%, M2 14%, M3 12%, M7 6%  1 to 3     109        0             middle 2: 1, down 2: 1, middle E: 9, north 1: 15, center S: 9, center N: 69             +364.4         +57.7
-   ``in_*``  ``u_bank3``  155   M4 38%, M2 19%, M6 16%, M7 11%, M3 9%, M5 6%   0 to 6     57         0             middle 2: 1, down 2: 1, down 3: 2, middle E: 9, north 1: 24, center S: 9, center N: 6   +204.4         +49.5
-   ========  ===========  ====  =============================================  =========  =========  ============  ======================================================================================  =============  ============
+   ========  ===========  ====  =============================================  =========  =========  ============  ===================================================================================================  =============  ============
+   Bus       Instance     Bits  Layers                                         In series  Repeaters  Feedthroughs  Tracks at each cut                                                                                   Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  =============================================  =========  =========  ============  ===================================================================================================  =============  ============
+   ``in_*``  ``u_bank0``  155   M4 41%, M2 18%, M6 17%, M5 11%, M3 9%          0 to 7     61         0             middle 1: 2, down 1: 1, down 2: 1, middle W: 9, middle E: 6, north 0: 35, center S: 8, center N: 11  +205.1         +51.1
+   ``in_*``  ``u_bank1``  155   M4 35%, M6 20%, M5 17%, M2 13%, M3 11%, M7 6%  0 to 5     90         0             middle 1: 2, down 1: 1, down 2: 1, middle W: 9, middle E: 6, north 0: 11, center S: 8, center N: 38  +318.4         +50.1
+   ``in_*``  ``u_bank2``  155   M4 34%, M6 18%, M5 17%, M2 15%, M3 12%         1 to 4     112        0             middle 2: 2, down 2: 4, middle E: 11, north 1: 16, center S: 11, center N: 72                        +361.0         +56.9
+   ``in_*``  ``u_bank3``  155   M4 39%, M2 17%, M6 16%, M7 11%, M3 9%, M5 8%   0 to 6     68         0             middle 2: 2, down 2: 2, down 3: 4, middle E: 11, north 1: 30, center S: 11, center N: 6              +259.5         +38.3
+   ========  ===========  ====  =============================================  =========  =========  ============  ===================================================================================================  =============  ============
 
 A chunk is ``in_valid``, ``in_seq`` (6), ``in_epoch`` (4), ``in_data`` (128)
 and ``in_parity`` (16). The data bits drop from the fetch capture straight
@@ -89,14 +89,14 @@ Look-ahead bytes from the mate slot
 
 .. table:: Look-ahead bytes from the mate slot
 
-   ========  ===========  ====  ============================================  =========  =========  ============  =======================================================================================  =============  ============
-   Bus       Instance     Bits  Layers                                        In series  Repeaters  Feedthroughs  Tracks at each cut                                                                       Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  ============================================  =========  =========  ============  =======================================================================================  =============  ============
-   ``la_*``  ``u_bank0``  123   M4 34%, M6 25%, M2 15%, M5 13%, M3 8%, M7 6%  1 to 6     199        0             down 1: 1, down 2: 2, middle W: 9, middle E: 5, north 0: 106, center S: 9, center N: 25  +268.3         +74.2
-   ``la_*``  ``u_bank1``  123   M4 41%, M2 20%, M6 20%, M5 8%, M3 7%          1 to 5     179        0             down 1: 1, down 2: 2, middle W: 9, middle E: 5, north 0: 119, center S: 9, center N: 10  +271.8         +105.9
-   ``la_*``  ``u_bank2``  123   M4 37%, M2 23%, M6 19%, M3 8%, M5 7%, M7 6%   1 to 5     183        0             middle 2: 1, down 2: 1, down 3: 2, middle E: 9, north 1: 114, center S: 9, center N: 18  +268.9         +100.6
-   ``la_*``  ``u_bank3``  123   M4 36%, M2 20%, M6 20%, M5 10%, M3 9%, M7 5%  1 to 5     157        0             middle 2: 1, down 2: 1, middle E: 9, north 1: 102, center S: 9, center N: 30             +272.9         +73.6
-   ========  ===========  ====  ============================================  =========  =========  ============  =======================================================================================  =============  ============
+   ========  ===========  ====  ===========================================  =========  =========  ============  ====================================================================================================  =============  ============
+   Bus       Instance     Bits  Layers                                       In series  Repeaters  Feedthroughs  Tracks at each cut                                                                                    Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  ===========================================  =========  =========  ============  ====================================================================================================  =============  ============
+   ``la_*``  ``u_bank0``  123   M4 35%, M6 22%, M2 18%, M5 13%, M3 8%        1 to 7     195        0             middle 1: 2, down 1: 1, down 2: 1, middle W: 9, middle E: 6, north 0: 114, center S: 8, center N: 26  +247.0         +76.6
+   ``la_*``  ``u_bank1``  123   M4 40%, M2 21%, M6 20%, M5 9%, M3 7%         1 to 5     183        0             middle 1: 2, down 1: 1, down 2: 1, middle W: 9, middle E: 6, north 0: 118, center S: 8, center N: 11  +249.7         +74.7
+   ``la_*``  ``u_bank2``  123   M4 37%, M6 21%, M2 19%, M5 8%, M3 8%, M7 7%  1 to 5     190        0             middle 2: 2, down 2: 4, down 3: 4, middle E: 11, north 1: 118, center S: 11, center N: 13             +340.3         +94.5
+   ``la_*``  ``u_bank3``  123   M4 35%, M6 21%, M2 20%, M5 11%, M3 9%        1 to 6     161        0             middle 2: 2, down 2: 2, middle E: 11, north 1: 99, center S: 11, center N: 31                         +267.6         +65.5
+   ========  ===========  ====  ===========================================  =========  =========  ============  ====================================================================================================  =============  ============
 
 The look-ahead bytes of a bank are the first 112 bits of its mate's chunk,
 taken from the capture FIFO head of the thread, with ``la_valid``, ``la_seq``
@@ -111,14 +111,14 @@ Exit maps, bank to resolver
 
 .. table:: Exit maps, bank to resolver
 
-   =========  ===========  ====  ====================================  =========  =========  ============  ======================================  =============  ============
-   Bus        Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                      Setup SS (ps)  Hold FF (ps)
-   =========  ===========  ====  ====================================  =========  =========  ============  ======================================  =============  ============
-   ``map_*``  ``u_bank0``  91    M4 36%, M6 28%, M2 24%, M5 6%, M3 5%  1 to 1     64         0             middle 1: 63, down 1: 98, middle W: 60  +170.7         +137.0
-   ``map_*``  ``u_bank1``  91    M4 41%, M2 24%, M6 21%, M3 7%, M5 7%  1 to 1     63         0             middle 1: 64, down 1: 57, middle W: 55  +183.2         +114.3
-   ``map_*``  ``u_bank2``  91    M4 49%, M6 21%, M2 20%, M3 5%         1 to 1     64         0             middle 2: 64, down 2: 34, middle E: 60  +168.6         +118.5
-   ``map_*``  ``u_bank3``  91    M4 39%, M6 27%, M2 25%                1 to 2     65         0             middle 2: 64, down 2: 60, middle E: 59  +159.7         +125.3
-   =========  ===========  ====  ====================================  =========  =========  ============  ======================================  =============  ============
+   =========  ===========  ====  ====================================  =========  =========  ============  =================================================  =============  ============
+   Bus        Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                 Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  ====================================  =========  =========  ============  =================================================  =============  ============
+   ``map_*``  ``u_bank0``  91    M4 35%, M2 27%, M6 25%, M3 6%, M5 6%  1 to 1     64         0             middle 1: 64, down 0: 1, down 1: 93, middle W: 64  +203.0         +128.4
+   ``map_*``  ``u_bank1``  91    M4 38%, M6 24%, M2 23%, M5 8%, M3 7%  1 to 1     63         0             middle 1: 64, down 1: 56, middle W: 48             +230.6         +112.1
+   ``map_*``  ``u_bank2``  91    M4 49%, M6 23%, M2 18%, M5 5%         1 to 1     60         0             middle 2: 63, down 2: 35, middle E: 55             +158.6         +100.5
+   ``map_*``  ``u_bank3``  91    M4 41%, M6 27%, M2 23%                1 to 2     63         0             middle 2: 64, down 2: 46, middle E: 62             +126.0         +123.1
+   =========  ===========  ====  ====================================  =========  =========  ============  =================================================  =============  ============
 
 The exit map is ``map_valid``, ``map_seq`` (6), ``map_epoch`` (4) and
 ``map_exit`` (80). It runs from the bank's south edge along the middle
@@ -133,14 +133,14 @@ Entry offsets, resolver to bank
 
 .. table:: Entry offsets, resolver to bank
 
-   =========  ===========  ====  =====================================  =========  =========  ============  ======================================================================  =============  ============
-   Bus        Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                                      Setup SS (ps)  Hold FF (ps)
-   =========  ===========  ====  =====================================  =========  =========  ============  ======================================================================  =============  ============
-   ``ent_*``  ``u_bank0``  11    M6 42%, M4 36%, M2 10%, M5 7%          1 to 2     13         0             middle 1: 5, down 0: 5, down 1: 4, down 2: 1, middle W: 5, middle E: 5  +151.1         +122.3
-   ``ent_*``  ``u_bank1``  11    M4 38%, M6 30%, M2 17%, M3 9%          1 to 3     14         0             middle 1: 5, down 1: 4, middle W: 5, middle E: 9                        +188.3         +133.2
-   ``ent_*``  ``u_bank2``  11    M4 39%, M6 26%, M2 20%, M3 10%         1 to 2     10         0             middle 2: 5, middle E: 6, center S: 6                                   +189.5         +109.1
-   ``ent_*``  ``u_bank3``  11    M4 43%, M6 23%, M2 18%, M3 11%, M5 5%  1 to 2     13         0             middle 2: 5, middle E: 9, center S: 10                                  +201.0         +111.5
-   =========  ===========  ====  =====================================  =========  =========  ============  ======================================================================  =============  ============
+   =========  ===========  ====  =====================================  =========  =========  ============  ============================================================  =============  ============
+   Bus        Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                            Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  =====================================  =========  =========  ============  ============================================================  =============  ============
+   ``ent_*``  ``u_bank0``  11    M4 39%, M6 34%, M2 14%, M5 6%          1 to 2     12         0             middle 1: 5, down 0: 5, down 1: 4, middle W: 5, middle E: 5   +123.9         +142.3
+   ``ent_*``  ``u_bank1``  11    M4 38%, M6 25%, M2 22%, M3 10%, M5 5%  0 to 3     11         0             middle 1: 5, down 1: 11, down 2: 2, middle W: 5, middle E: 8  +153.0         +134.7
+   ``ent_*``  ``u_bank2``  11    M6 35%, M4 29%, M2 20%, M3 9%, M5 5%   1 to 1     7          0             middle 2: 5, down 2: 2, middle E: 6, center S: 6              +187.3         +127.2
+   ``ent_*``  ``u_bank3``  11    M4 32%, M2 31%, M6 22%, M3 11%         1 to 1     9          0             middle 2: 5, middle E: 7, center S: 7                         +230.8         +126.0
+   =========  ===========  ====  =====================================  =========  =========  ============  ============================================================  =============  ============
 
 The entry offset is ``ent_valid``, ``ent_seq`` (6) and ``ent_offset`` (4).
 It starts at the resolver's registers in the center column, and its worst
@@ -151,14 +151,14 @@ Write buses, bank to queue
 
 .. table:: Write buses, bank to queue
 
-   ========  ===========  ====  ============================  =========  =========  ============  =========================  =============  ============
-   Bus       Instance     Bits  Layers                        In series  Repeaters  Feedthroughs  Tracks at each cut         Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  ============================  =========  =========  ============  =========================  =============  ============
-   ``wr_*``  ``u_bank0``  189   M5 79%, M3 16%                1 to 3     214        0             middle 0: 5, down 0: 189   +255.7         +52.8 (est.)
-   ``wr_*``  ``u_bank1``  189   M5 56%, M3 30%, M2 7%, M4 5%  2 to 4     462        0             middle 1: 13, down 1: 189  +277.0         +45.5 (est.)
-   ``wr_*``  ``u_bank2``  189   M5 67%, M3 22%, M2 7%         3 to 4     490        0             middle 2: 14, down 2: 189  +177.2         +59.0 (est.)
-   ``wr_*``  ``u_bank3``  189   M5 73%, M3 20%                2 to 3     343        0             middle 3: 9, down 3: 189   +222.1         +53.1 (est.)
-   ========  ===========  ====  ============================  =========  =========  ============  =========================  =============  ============
+   ========  ===========  ====  =====================  =========  =========  ============  ========================  =============  ============
+   Bus       Instance     Bits  Layers                 In series  Repeaters  Feedthroughs  Tracks at each cut        Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  =====================  =========  =========  ============  ========================  =============  ============
+   ``wr_*``  ``u_bank0``  189   M5 88%, M7 7%          0 to 1     47         0             down 0: 189               +289.7         +41.4 (est.)
+   ``wr_*``  ``u_bank1``  189   M5 79%, M3 11%, M7 8%  0 to 2     67         0             middle 1: 3, down 1: 189  +302.4         +44.2 (est.)
+   ``wr_*``  ``u_bank2``  189   M5 82%, M3 15%         1 to 2     223        0             middle 2: 3, down 2: 189  +204.5         +50.1 (est.)
+   ``wr_*``  ``u_bank3``  189   M5 87%, M3 8%          0 to 2     93         0             middle 3: 1, down 3: 189  +219.3         +53.6 (est.)
+   ========  ===========  ====  =====================  =========  =========  ============  ========================  =============  ============
 
 A write bus is ``wr_valid``, ``wr_rewrite``, ``wr_pending``, ``wr_seq`` (6),
 ``wr_epoch`` (4), ``wr_data`` (128) and ``wr_parity``, ``wr_start`` and
@@ -178,15 +178,15 @@ Redirect to the banks and the queue
 
 .. table:: Redirect to the banks and the queue
 
-   ==============  ===========  ====  ====================================  =========  =========  ============  ================================================================  =============  ============
-   Bus             Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                                Setup SS (ps)  Hold FF (ps)
-   ==============  ===========  ====  ====================================  =========  =========  ============  ================================================================  =============  ============
-   ``epoch_now``   ``u_bank0``  4     M4 35%, M2 28%, M6 18%, M3 8%, M5 8%  1 to 1     4          0             middle 1: 4, down 1: 7                                            +143.7         +96.8
-   ``epoch_now``   ``u_bank1``  4     M4 35%, M2 28%, M6 18%, M3 8%, M5 8%  1 to 1     4          0             middle 1: 4, down 1: 7                                            +131.8         +111.0
-   ``epoch_now``   ``u_bank2``  4     M4 42%, M2 32%, M6 14%, M3 7%         1 to 1     4          0             middle 2: 1                                                       +173.1         +94.1
-   ``epoch_now``   ``u_bank3``  4     M4 42%, M2 32%, M6 14%, M3 7%         1 to 1     4          0             middle 2: 1                                                       +166.2         +91.1
-   ``redirect_*``  ``u_queue``  12    M6 61%, M4 32%                        3 to 3     36         0             middle 0: 12, middle 1: 12, down 1: 1, middle W: 12, middle E: 1  +50.6          +57.0
-   ==============  ===========  ====  ====================================  =========  =========  ============  ================================================================  =============  ============
+   ==============  ===========  ====  ==============================  =========  =========  ============  ===================================================  =============  ============
+   Bus             Instance     Bits  Layers                          In series  Repeaters  Feedthroughs  Tracks at each cut                                   Setup SS (ps)  Hold FF (ps)
+   ==============  ===========  ====  ==============================  =========  =========  ============  ===================================================  =============  ============
+   ``epoch_now``   ``u_bank0``  4     M6 32%, M2 29%, M4 28%, M3 6%   1 to 1     3          0             middle 1: 4                                          +191.1         +83.2
+   ``epoch_now``   ``u_bank1``  4     M6 32%, M2 29%, M4 28%, M3 6%   1 to 1     3          0             middle 1: 4                                          +210.0         +81.4
+   ``epoch_now``   ``u_bank2``  4     M4 40%, M2 27%, M6 19%, M3 10%  1 to 2     3          0             middle 2: 1                                          +170.0         +83.4
+   ``epoch_now``   ``u_bank3``  4     M4 40%, M2 27%, M6 19%, M3 10%  1 to 2     3          0             middle 2: 1                                          +172.9         +74.0
+   ``redirect_*``  ``u_queue``  12    M6 70%, M4 24%                  3 to 3     34         0             middle 0: 12, middle 1: 12, down 1: 1, middle W: 12  +55.4          +59.8
+   ==============  ===========  ====  ==============================  =========  =========  ============  ===================================================  =============  ============
 
 A redirect reaches a bank as a new epoch (``epoch_now``) from the fetch
 capture of its thread. The queue takes ``redirect_valid`` (2) and
@@ -202,17 +202,17 @@ Credits, stalls and status
 
 .. table:: Credits, stalls and status
 
-   =================================  ===========  ====  ====================================  =========  =========  ============  =============================================================  =============  =============
-   Bus                                Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                             Setup SS (ps)  Hold FF (ps)
-   =================================  ===========  ====  ====================================  =========  =========  ============  =============================================================  =============  =============
-   ``stall`` group                    ``u_bank0``  6     M4 53%, M2 22%, M6 13%, M5 7%         0 to 1     2          0             middle 1: 2                                                    +165.5         +64.4
-   ``stall`` group                    ``u_bank1``  6     M4 42%, M2 27%, M6 20%, M5 6%, M3 5%  0 to 1     2          0             middle 1: 2                                                    +190.4         +64.4
-   ``stall`` group                    ``u_bank2``  6     M4 34%, M6 33%, M2 27%                0 to 2     3          0             middle 1: 1, middle 2: 4, middle W: 1, middle E: 1             +149.5         +75.4
-   ``stall`` group                    ``u_bank3``  6     M4 39%, M6 35%, M2 19%                1 to 2     4          0             middle 1: 1, middle 2: 4, down 2: 2, middle W: 1, middle E: 1  +156.7         +75.4
-   ``credit_return``                  ``u_queue``  4     M6 51%, M4 23%, M2 19%                0 to 0     0          0             middle W: 2, middle E: 2                                       +404.0         +101.4
-   ``level``, ``perr_*``, ``done_*``  ``u_queue``  29    M4 43%, M2 36%, M6 13%                0 to 0     0          0             middle W: 27, middle E: 2                                      +453.1         +51.4
-   ``inj_*``                          ``u_queue``  6     M2 53%, M4 36%, M6 5%                 1 to 2     8          0             middle 1: 4, middle W: 4, middle E: 3                          +296.3 (est.)  +119.2 (est.)
-   =================================  ===========  ====  ====================================  =========  =========  ============  =============================================================  =============  =============
+   =================================  ===========  ====  =============================  =========  =========  ============  =============================================================  =============  =============
+   Bus                                Instance     Bits  Layers                         In series  Repeaters  Feedthroughs  Tracks at each cut                                             Setup SS (ps)  Hold FF (ps)
+   =================================  ===========  ====  =============================  =========  =========  ============  =============================================================  =============  =============
+   ``stall`` group                    ``u_bank0``  6     M4 42%, M6 40%, M5 8%, M2 6%   0 to 1     2          0             middle 1: 2                                                    +207.4         +57.9
+   ``stall`` group                    ``u_bank1``  6     M6 50%, M4 38%, M5 7%          0 to 1     2          0             middle 1: 2                                                    +199.8         +58.9
+   ``stall`` group                    ``u_bank2``  6     M4 58%, M6 17%, M2 16%, M5 5%  0 to 2     3          0             middle 1: 1, middle 2: 4, middle W: 1, middle E: 1             +203.1         +55.9
+   ``stall`` group                    ``u_bank3``  6     M4 41%, M6 26%, M2 23%         1 to 2     4          0             middle 1: 1, middle 2: 4, down 2: 2, middle W: 1, middle E: 1  +217.0         +65.6
+   ``credit_return``                  ``u_queue``  4     M4 68%, M2 21%                 0 to 0     0          0             middle W: 2, middle E: 2                                       +408.5         +93.8
+   ``level``, ``perr_*``, ``done_*``  ``u_queue``  29    M4 46%, M2 30%, M6 15%, M5 5%  0 to 0     0          0             middle W: 24, middle E: 5                                      +433.6         +47.9
+   ``inj_*``                          ``u_queue``  6     M2 67%, M4 24%, M3 6%          1 to 2     7          0             middle 1: 5, down 2: 1, middle W: 4, middle E: 2               +269.5 (est.)  +126.3 (est.)
+   =================================  ===========  ====  =============================  =========  =========  ============  =============================================================  =============  =============
 
 The ``stall`` group of a bank is ``stall``, ``stop``, ``rw_req``,
 ``tail_count`` (2) and ``mate_stall``, which is the ``stall`` output of the
@@ -237,22 +237,22 @@ free ones are those that no power strap or rail covers.
    ========  ============================================  ========  ======  =============  ====  =============
    Cut       Place                                         Layers    Tracks  Free of power  Used  Share of free
    ========  ============================================  ========  ======  =============  ====  =============
-   middle 0  middle channel under bank 0                   M2 M4 M6  621     564            79    14%
-   middle 1  middle channel under bank 1                   M2 M4 M6  621     564            348   62%
-   middle 2  middle channel under bank 2                   M2 M4 M6  621     564            242   43%
-   middle 3  middle channel under bank 3                   M2 M4 M6  621     564            27    5%
-   down 0    down through the middle channel under bank 0  M3 M5 M7  5046    4844           301   6%
-   down 1    down through the middle channel under bank 1  M3 M5 M7  5047    4859           747   15%
+   middle 0  middle channel under bank 0                   M2 M4 M6  621     564            77    14%
+   middle 1  middle channel under bank 1                   M2 M4 M6  621     564            353   63%
+   middle 2  middle channel under bank 2                   M2 M4 M6  621     564            227   40%
+   middle 3  middle channel under bank 3                   M2 M4 M6  621     564            23    4%
+   down 0    down through the middle channel under bank 0  M3 M5 M7  5046    4844           324   7%
+   down 1    down through the middle channel under bank 1  M3 M5 M7  5047    4859           744   15%
    down 2    down through the middle channel under bank 2  M3 M5 M7  5047    4859           393   8%
-   down 3    down through the middle channel under bank 3  M3 M5 M7  5047    4851           195   4%
-   middle W  middle channel, west edge of the center       M2 M4 M6  621     564            314   56%
-   middle E  middle channel, east edge of the center       M2 M4 M6  621     564            349   62%
+   down 3    down through the middle channel under bank 3  M3 M5 M7  5047    4851           199   4%
+   middle W  middle channel, west edge of the center       M2 M4 M6  621     564            320   57%
+   middle E  middle channel, east edge of the center       M2 M4 M6  621     564            342   61%
    gap 0     mate gap of thread 0                          M3 M5 M7  136     136            0     0%
-   north 0   north strip over the mate gap of thread 0     M2 M4 M6  504     452            257   57%
+   north 0   north strip over the mate gap of thread 0     M2 M4 M6  504     452            267   59%
    gap 1     mate gap of thread 1                          M3 M5 M7  138     138            0     0%
    north 1   north strip over the mate gap of thread 1     M2 M4 M6  504     452            253   56%
-   center S  center column, south edge                     M3 M5 M7  1876    1804           392   22%
-   center N  center column, north edge                     M3 M5 M7  1876    1804           763   42%
+   center S  center column, south edge                     M3 M5 M7  1876    1804           403   22%
+   center N  center column, north edge                     M3 M5 M7  1876    1804           790   44%
    ========  ============================================  ========  ======  =============  ====  =============
 
 The middle channel at the east edge of the center column and under bank 1
