@@ -42,34 +42,52 @@ proc clock_port {net} {
   return ""
 }
 
-# Mark first synchronizer stages: flops fed from another domain within two gates
+# Mark first synchronizer stages: flops fed from another domain's flop within two
+# gates, with buffers and inverters not counted, since hold repair may stand there
 proc fed_from_other_domain {inst domain domain_of} {
-  set nets [list [[$inst findITerm D] getNet]]
-  for {set level 0} {$level < 3} {incr level} {
-    set next {}
-    foreach net $nets {
-      set driver [net_driver $net]
-      if {[lindex $driver 0] ne "pin"} {
-        continue
+  set pending [list [list [[$inst findITerm D] getNet] 0]]
+  set steps 0
+  while {[llength $pending] && $steps < 256} {
+    incr steps
+    lassign [lindex $pending 0] net gates
+    set pending [lrange $pending 1 end]
+    set driver [net_driver $net]
+    if {[lindex $driver 0] ne "pin"} {
+      continue
+    }
+    set source [[lindex $driver 1] getInst]
+    set source_name [$source getName]
+    set master [[$source getMaster] getName]
+    if {[dict exists $domain_of $source_name]} {
+      if {[dict get $domain_of $source_name] ne $domain} {
+        return 1
       }
-      set source [[lindex $driver 1] getInst]
-      set source_name [$source getName]
-      if {[dict exists $domain_of $source_name]} {
-        if {[dict get $domain_of $source_name] ne $domain} {
+      continue
+    }
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+      set clock [$source findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+        set port [clock_port [$clock getNet]]
+        if {$port ne "" && $port ne $domain} {
           return 1
         }
-        continue
       }
-      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$source getMaster] getName]]} {
-        continue
-      }
-      foreach iterm [$source getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend next [$iterm getNet]
-        }
+      continue
+    }
+    if {[string match ICG* $master]} {
+      continue
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      incr gates
+    }
+    if {$gates > 2} {
+      continue
+    }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [list [$iterm getNet] $gates]
       }
     }
-    set nets $next
   }
   return 0
 }

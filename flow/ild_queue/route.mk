@@ -26,11 +26,11 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t
 export CLOCK_TRUNK_LAYERS = M5-$(MAX_ROUTING_LAYER)
 
 # Timing repair. The global routes read the register files' read address pins up to
-# 14 ps better than extraction (95th percentile of release 1.3's register paths), so
-# hold is repaired 15 ps past the uncertainty. A hold buffer that drives a whole byte
+# 14.3 ps better than extraction (95th percentile of release 1.3's register paths)
+# and 15.2 ps at worst, so hold is repaired 16 ps past the uncertainty. A hold buffer that drives a whole byte
 # mask of a register file reads within 25% of its slew limit at global route and
 # over it once extracted.
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 16
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 25
 
