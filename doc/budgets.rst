@@ -19,9 +19,9 @@ level, not from the clock pin. The constraint files take that reference from
 the sign-off procedure ``at_mean_arrival``, which names the register whose
 clock arrives nearest the mean. The timer then counts a setup budget from that
 register's late arrival and a hold budget from its early arrival, both with the
-5% derate. In the queue of run Q31 at FF the reference is the clock pin of
-the window register bit ``u_out.w_q[14]``, with an early arrival of 70.7 ps
-and a late arrival of 83.3 ps (in run Q27 of release 1.2 it was a register
+5% derate. In the queue of run Q34 at FF the reference is the clock pin of
+the window register bit ``u_out.w_q[163]``, with an early arrival of 70.1 ps
+and a late arrival of 83.4 ps (in run Q27 of release 1.2 it was a register
 file's read clock pin). In synthesis the
 estimate of the tree depth is set to zero for the same reason.
 
@@ -53,8 +53,8 @@ repaired on the partitions' real views (run V2), with a margin. The hold
 budgets of the queue's inputs follow the earliest arrival that the top
 delivers instead, and the section Queue hold budgets derives them. The top
 is repaired against the budgets themselves, so it delivers every input no
-earlier than its hold budget and its own hold margin of 12 ps allow (section
-How the top keeps the budgets).
+earlier than its hold budget and its own hold margin allow (sections How the
+top keeps the budgets and Hold margins).
 
 The needed hold budget is the largest minimum delay that the top keeps, and
 the hold margin is the needed hold budget less the budget. A negative hold
@@ -75,8 +75,10 @@ first.
 
 The figures in the derivations and the generated tables in the section
 Budgets against flat timing come from ``make port-timing`` and
-``make budget-table`` on the layouts of release 1.3, runs B24 (lane bank), Q31
-(queue) and T32 (top), built by the release build V7. The top is repaired
+``make budget-table`` on the release 1.4 layouts, runs B33 (lane bank), Q34
+(queue) and T37 (top). Release 1.4 keeps the RTL and every budget of
+release 1.3 and changes only the layout flow, so a figure named after run V7
+is the release 1.3 figure of the same budget. The top is repaired
 against the budgets, and its pins are counted from the top's own reference.
 Each derivation follows the bit with the least margin of its group. Figures
 of earlier releases are kept where they explain a budget, and name their run.
@@ -162,7 +164,7 @@ Lane bank
      - in
      - 250
      - -55
-     - Top scan pins on the east edge
+     - Top scan pins on the north edge
    * - Scan out
      - ``scan_out``
      - out
@@ -178,7 +180,7 @@ or pin at the top. The needed budget is not exactly P + C, because the two
 sessions count the clock and the driver differently. The bank alone adds the
 driver's delay and counts from its reference register, while flat timing
 follows the whole launch and capture clock paths with their derates. On the
-bank's inputs the needed budget lies between 4 ps and 37 ps above P + C. The
+bank's inputs the needed budget lies between 4 ps and 39 ps above P + C. The
 difference was not broken down further.
 
 .. list-table:: Setup at SS, ``func`` mode, outer and inner banks
@@ -191,166 +193,175 @@ difference was not broken down further.
      - Budget
      - Left
    * - Reset
-     - 21, 35
-     - 246 (6), 160 (4)
-     - 278, 206
+     - 38, 41
+     - 177 (3), 253 (4)
+     - 224, 306
      - 400
-     - +121.7, +194.3
+     - +175.5, +94.5
    * - Sequence
-     - 80, 90
-     - 337 (6), 257 (3)
-     - 444, 376
+     - 43, 74
+     - 377 (5), 294 (5)
+     - 457, 378
      - 580
-     - +136.4, +204.0
+     - +123.3, +201.6
    * - Look-ahead
-     - 58, 72
-     - 361 (6), 360 (6)
-     - 456, 456
+     - 62, 21
+     - 376 (10), 434 (8)
+     - 477, 486
      - 560
-     - +103.7, +104.3
+     - +83.2, +74.0
    * - Chunk
-     - 79, 84
-     - 181 (4), 187 (3)
-     - 269, 294
+     - 71, 89
+     - 191 (4), 182 (2)
+     - 284, 303
      - 450
-     - +181.3, +155.5
+     - +166.5, +146.8
    * - Epoch
-     - 38, 52
-     - 141 (2), 140 (2)
-     - 197, 209
+     - 45, 49
+     - 115 (3), 115 (3)
+     - 173, 176
      - 300
-     - +102.7, +90.8
+     - +126.7, +123.8
    * - Dispatch
-     - 88, 103
-     - not split, 399 (8)
-     - 638, 506
+     - 37, 46
+     - 560 (10), 440 (11)
+     - 605, 492
      - 800
-     - +162.1, +294.4
+     - +195.2, +308.5
    * - Mate stall
-     - 91, 97
+     - 108, 95
      - 51 (2), 51 (2)
-     - 149, 158
+     - 163, 154
      - 350
-     - +201.4, +192.3
+     - +186.7, +196.4
    * - Entry
-     - 33, 48
-     - 564 (12), 515 (11)
-     - 608, 571
+     - 60, 44
+     - 562 (13), 546 (13)
+     - 630, 601
      - 730
-     - +122.1, +159.3
+     - +100.3, +129.4
    * - Exit map
-     - 200, 190
-     - 652 (14), 642 (15)
-     - 704, 700
+     - 194, 188
+     - 670 (15), 646 (15)
+     - 744, 708
      - 820
-     - +116.0, +120.5
+     - +76.5, +111.8
    * - Registered
-     - 156, 123
-     - 718 (14), 720 (20)
-     - 747, 756
+     - 98, 102
+     - 687 (19), 700 (18)
+     - 734, 746
      - 850
-     - +103.3, +94.3
+     - +116.4, +103.7
    * - Scan in
-     - 96, 88
-     - 26 (1), 28 (1)
-     - 132, 127
+     - 88, 84
+     - 36 (1), 36 (1)
+     - 132, 131
      - 250
-     - +118.5, +123.3
+     - +117.7, +118.8
    * - Scan out
-     - 132, 133
-     - 79 (2), 109 (3)
-     - 196, 234
+     - 244, 175
+     - 77 (1), 85 (1)
+     - 190, 191
      - 320
-     - +124.0, +86.1
+     - +130.0, +128.8
 
 The sequence and epoch bits of a thread come from one set of registers that
 feeds both banks of the thread, the carry decoder and the resolver through a
 single buffer tree. On the outer banks the epoch bits set the group's figure.
-``in_epoch[0]`` of ``u_bank3`` leaves the thread's epoch register at 80 ps and
-passes six cells (337 ps), so the outer banks need 444 ps and 580 ps leaves
-136.4 ps. On the inner banks the look-ahead bytes set it. ``la_data[26]`` of
-``u_bank2`` leaves ``head_data[154]`` of the mate's capture FIFO at 90 ps and
-passes three cells (257 ps), and those banks need 376 ps. The look-ahead bytes
+``in_epoch[3]`` of ``u_bank0`` leaves the thread's epoch register at 43 ps and
+passes five cells (377 ps), so the outer banks need 457 ps and 580 ps leaves
+123.3 ps. On the inner banks the look-ahead bytes set it. ``la_data[55]`` of
+``u_bank2`` leaves ``head_data[183]`` of the mate's capture FIFO at 74 ps and
+passes five cells (294 ps), and those banks need 378 ps. The look-ahead bytes
 (``la_data``) are the mate's head bytes and share the budget of the sequence
-bits. ``la_valid`` leaves the FIFO's ``head_chunk_valid[1]`` register at 58 ps
-(``u_bank0``) and 72 ps (``u_bank2``) and passes six cells (361 and 360 ps).
-Both sides need 456 ps, so the look-ahead budget of 560 ps leaves 103.7 ps
-(112.7 ps in run V6). In run V2 the outer banks needed 555 ps here and kept
-4.9 ps.
+bits. ``la_valid`` leaves the FIFO's ``head_chunk_valid`` registers at 62 ps
+(``u_bank0``) and 21 ps (``u_bank1``) and passes ten and eight cells (376 and
+434 ps). The outer banks need 477 ps and the inner ones 486 ps, so the
+look-ahead budget of 560 ps leaves 74.0 ps (103.7 ps in run V7), the least
+setup margin of the bank. In run V2 the outer banks needed 555 ps here and
+kept 4.9 ps.
 
-The chunk data drops into the bank's north edge. ``in_data[4]`` of
-``u_bank3`` leaves ``head_data[132]`` at 79 ps and passes four cells
-(181 ps), and the outer banks need 269 ps. ``in_data[93]`` of ``u_bank1``
-leaves ``head_data[221]`` at 84 ps and passes three cells (187 ps), and the
-inner banks need 294 ps. The chunk budget of 450 ps was set by the inner banks
-of run V2, which needed 389 ps. It now leaves 155.5 ps.
+The chunk data drops into the bank's north edge. ``in_data[55]`` of
+``u_bank3`` leaves ``head_data[183]`` at 71 ps and passes four cells
+(191 ps), and the outer banks need 284 ps. ``in_data[47]`` of ``u_bank2``
+leaves ``head_data[47]`` at 89 ps and passes two cells (182 ps), and the
+inner banks need 303 ps. The chunk budget of 450 ps was set by the inner banks
+of run V2, which needed 389 ps. It now leaves 146.8 ps.
 
-The reset comes from the synchronizer in the center column, 21 ps after the
-reference, and runs through six cells to ``u_bank0``, 246 ps. The outer banks
-need 278 ps, so the budget of 400 ps leaves 121.7 ps there, and the inner
-banks keep 194.3 ps. ``epoch_now`` passes two cells and needs 197 to 209 ps,
-and its budget of 300 ps keeps 90.8 ps, the least setup margin of the bank's
-functional inputs.
+The reset comes from the synchronizer in the center column, 38 ps after the
+reference, and runs through three cells to ``u_bank3``, 177 ps. The outer
+banks need 224 ps, so the budget of 400 ps leaves 175.5 ps there. The inner
+banks take it through four cells (253 ps) and keep 94.5 ps. ``epoch_now``
+passes three cells and needs 173 to 176 ps, and its budget of 300 ps keeps
+123.8 ps.
 
 The scan ports have no functional data. The top's own scan inputs take 100 ps
-of the cycle, and the route from the east-edge pins through one cell brings
+of the cycle, and the route from the north-edge pins through one cell brings
 the bank's needed ``scan_in`` budget to 132 ps. A scan output must reach the
 top pin 100 ps before the top's capture as well, so its outside share is the
-route and those 100 ps, 196 ps from the outer banks and 234 ps from the inner
-ones. The budgets of 250 and 320 ps leave 118.5 and 86.1 ps, and the inner
-banks' ``scan_out`` has the least setup margin of the bank.
+route and those 100 ps, 190 ps from the outer banks and 191 ps from the inner
+ones. The budgets of 250 and 320 ps leave 117.7 ps or more.
 
-The registered outputs keep 94.3 ps or more. ``stop`` of ``u_bank3`` passes
-14 cells on its way to the capture FIFO of its thread, and ``wr_rewrite`` of
-``u_bank2`` passes 20 cells to the queue's write level register. The dispatch
-and the mate stall inputs keep 162.1 ps or more over what the top needs. The
-worst dispatch path of the outer banks starts at the bank's own ``stop``
-register and returns at ``in_valid``, and the port timing gives it no top
-share, so its P and C are not split in the table.
+The registered outputs keep 103.7 ps or more. ``wr_epoch[2]`` of ``u_bank3``
+and ``wr_rewrite`` of ``u_bank2`` pass 19 and 18 cells on their way to the
+queue's write level register of thread 1. The dispatch and the mate stall
+inputs keep 186.7 ps or more over what the top needs. The worst dispatch path
+of the outer banks starts at the capture FIFO's ``head_chunk_valid[0]``
+register of thread 0 and passes ten cells (560 ps) to ``in_valid`` of
+``u_bank0``.
 
 The resolver round trip is the one path that crosses the top twice in a cycle.
-The exit map leaves the driver of ``u_bank3`` at 200 ps, and the middle
-channel and the carry decoder take 652 ps through 14 cells to the decoder's
-``hit[1]`` register, an outside delay of 704 ps against the output budget of
-820 ps, so 116.0 ps are left. The entry inputs leave the resolver's sequence
-registers at 33 to 48 ps and take up to 564 ps through 12 cells back to the
-bank's pin. ``ent_valid`` of ``u_bank0`` needs 608 ps against 730 ps, which
-leaves 122.1 ps (151.6 ps in run V6).
+The exit map leaves the driver of ``u_bank3`` at 194 ps, and the middle
+channel and the carry decoder take 670 ps through 15 cells to the decoder's
+``entry_valid[0]`` register, an outside delay of 744 ps against the output
+budget of 820 ps, so 76.5 ps are left (116.0 ps in run V7). The entry inputs
+leave the resolver's sequence registers at 44 to 60 ps and take up to 562 ps
+through 13 cells back to the bank's pin. ``ent_valid`` of ``u_bank0`` needs
+630 ps against 730 ps, which leaves 100.3 ps (122.1 ps in run V7).
 
 Every bank hold budget keeps a margin of 0 ps or more. At FF the least are
-those of the registered outputs (+5.6 ps on the outer banks, +10.8 ps on the
+those of the registered outputs (+2.2 ps on the outer banks, +6.6 ps on the
 inner ones), which the next section derives again, and the chunk inputs
-(+22.1 ps and +31.7 ps), whose parity bits reach the bank through a single
-cell. At SS every bank hold margin is 57.3 ps or more, except at the scan
-ports. The top delivers ``scan_in`` of the banks up to 11 ps before the
-reference at FF and 23 ps before it at SS, and at its budget of -55 ps it
-keeps 40.3 ps at FF and 19.8 ps at SS. ``scan_out`` keeps 20.3 ps or more.
-The section Budgets against flat timing gives every hold margin.
+(+17.9 ps and +29.0 ps), whose parity bits reach the bank through a single
+cell. At SS every bank hold margin is 38.8 ps or more, except at the scan
+ports. The top delivers ``scan_in`` of the banks up to 7 ps before the
+reference at FF and at SS, and at its budget of -55 ps it keeps 42.1 ps at FF
+and 29.4 ps at SS. ``scan_out`` keeps 30.9 ps or more. The section Budgets
+against flat timing gives every hold margin.
 
 Registered outputs into the queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold budget of the registered outputs is 0 ps, and in run V7 its margin
-is +5.6 ps at FF, against +11.1 ps in run V6. It is the least margin of any
-budget in the budget table. The bit with the least margin is ``wr_data[87]``
-of ``u_bank0``, which leaves its register 35 ps after the bank's reference
-and passes two cells of the top (61 ps) to the queue's ``bank_wr_data`` pin
-and on to a register file's write input, which must hold for 50 ps after the
-file's clock. A budget of 0 ps assumes that the outside path is exactly as
-long as that hold requirement, counted from the bank's reference. At FF the
-queue's clock stands 3.5 ps before the top's mean and that of ``u_bank0``
-6.8 ps after it, 10.3 ps apart (in run V6 the queue stood 9.1 ps before the
-mean).
+The hold budget of the registered outputs is 0 ps, and on the release 1.4
+layouts its margin is +2.2 ps at FF, against +5.6 ps in run V7 and +11.1 ps
+in run V6. It is the least hold margin in the budget table. The bit with the
+least margin is ``wr_start[14]`` of ``u_bank0``, which leaves its register
+51 ps after the queue's reference and passes two cells of the top (19 ps) to
+the queue's ``bank_wr_start[14]`` pin and on to a register file's write input
+(``u_set_t0_even.u_macro3``), which must hold for 50 ps after the file's
+clock. A budget of 0 ps assumes that the outside path is exactly as long as
+that hold requirement, counted from the bank's reference. At FF the queue's
+clock stands 8.1 ps before the top's mean and that of ``u_bank0`` 0.2 ps
+before it, 7.9 ps apart (10.3 ps in run V7).
 
-The margin is not negative, so ``make budget-table`` passes and the budget
-stays at 0 ps for release 1.3. Flat timing meets hold at every registered
-output by 45.5 ps or more at FF, and the queue keeps a margin of 30.5 ps on
-the same paths at its ``bank_wr_*`` hold budget of 40 ps. A hold budget of
--10 ps would give the registered outputs 10 ps more margin, and the bank alone
-keeps 27.9 ps of hold at them, so it would need no more hold buffers. If you
-rebuild the top and its tree moves the queue's clock later against the banks',
-this margin is the first to go below 0 ps, so run ``make budget-table`` before
-you hand the layouts on.
+The margin is the hold slack that flat timing reads at the bank's pin less
+the slack that the bank alone reads there with its budget: +44.4 ps against
++42.2 ps. It says how much later than the budget assumes the top and the queue
+take the bit, not how close the bit is to failing hold. Flat timing meets hold
+at every registered output by 41.4 ps or more at FF, and the queue keeps a
+margin of 20.2 ps on its ``bank_wr_*`` hold budget of 40 ps. A negative margin
+would mean that the bank is signed off against a kinder budget than the
+assembled design gives it, and ``make budget-table`` would fail.
+
+The margin is not negative, so the budget stays at 0 ps. It reacts to three
+changes. A top whose tree moves the queue's clock later against the banks'
+lowers it by the same amount. A bank repaired to a larger hold margin lowers
+it too: at 13 ps (run B31) the top rebuilt on that bank read these outputs
+2.1 ps worse in flat timing than alone (run T35), which is why the bank keeps
+12 ps (section Hold margins). A hold budget of -10 ps would give the
+registered outputs 10 ps more margin, and the bank alone keeps 25.6 ps of
+hold at them, so it would need no more hold buffers. If you rebuild the top
+or the lane bank, run ``make budget-table`` before you hand the layouts on.
 
 Queue
 -----
@@ -436,96 +447,105 @@ Queue
      - Budget
      - Left
    * - Reset
-     - 37
-     - 75 (2)
-     - 160
+     - 57
+     - 77 (2)
+     - 198
      - 250
-     - +89.9
+     - +52.0
    * - Bank write
-     - 91
-     - 173 (5)
-     - 274
-     - 400
-     - +126.2
-   * - Injection
-     - 88
-     - 131 (2)
+     - 109
+     - 123 (3)
      - 247
      - 400
      - +153.4
+   * - Injection
+     - 92
+     - 139 (2)
+     - 256
+     - 400
+     - +143.5
    * - Redirect valid
-     - 592
-     - 80 (3)
-     - 690
+     - 602
+     - 64 (3)
+     - 682
      - 720
-     - +30.5
+     - +37.8
    * - Redirect offset
-     - 590
+     - 600
      - 130 (3)
-     - 749
+     - 758
      - 830
-     - +81.1
+     - +71.7
    * - Decode ready
-     - 564
-     - 28 (1)
-     - 608
+     - 573
+     - 27 (1)
+     - 612
      - 650
-     - +42.3
+     - +37.6
    * - Window
-     - 347
-     - 122 (1)
-     - 444
+     - 351
+     - 152 (1)
      - 480
-     - +36.2
+     - 480
+     - +0.0
    * - Status
-     - 148
-     - 449 (12)
-     - 496
+     - 141
+     - 432 (7)
+     - 489
      - 850
-     - +353.5
+     - +361.1
    * - Scan in
-     - 89
-     - 92 (2)
-     - 178
+     - 99
+     - 61 (1)
+     - 161
      - 250
-     - +72.3
+     - +89.3
    * - Scan out
-     - 173
-     - 68 (1)
+     - 268
+     - 65 (1)
      - 186
      - 380
-     - +193.7
+     - +193.6
 
-The needed budget of the queue's inputs lies between 3 ps below and 29 ps
-above P + C, for the reasons given for the bank. The reset is the exception,
-48 ps above, because its worst path runs on through the reset gate to the
-decode window outputs.
+The needed budget of the queue's inputs lies between 1 ps and 28 ps above
+P + C, for the reasons given for the bank. The reset is the exception, 64 ps
+above, because its worst path runs on through the reset gate to the decode
+window outputs.
 
 The redirect and ``dec_ready`` start at top pins, so their producer share is
 the top's own input budget, counted from the top's reference and moved to the
-queue's (600 ps becomes 590 to 592 ps, and 560 ps becomes 564 ps).
-``redirect_valid`` passes three cells and needs 690 ps, so 720 ps leaves
-30.5 ps (20.0 ps in run V6), the least setup margin of the queue. The top
-delivers it at 703 ps at the latest, 17 ps inside the budget, and the queue
-alone keeps 17.9 ps of setup at these pins with the budget. The section Queue
-budgets of release 1.2 gives the cause of the 720 ps. The offset bits pass
-three cells and need 749 ps, and 830 ps leaves 81.1 ps. ``dec_ready`` passes
-its port buffer alone and needs 608 ps against 650 ps.
+queue's (600 ps becomes 600 to 602 ps, and 560 ps becomes 573 ps).
+``redirect_valid`` passes three cells and needs 682 ps, so 720 ps leaves
+37.8 ps (30.5 ps in run V7). The top delivers it at 696 ps at the latest,
+24 ps inside the budget, and the queue alone keeps 17.1 ps of setup at these
+pins with the budget. The section Queue budgets of release 1.2 gives the cause
+of the 720 ps. The offset bits pass three cells and need 758 ps, and 830 ps
+leaves 71.7 ps. ``dec_ready`` passes its port buffer alone and needs 612 ps
+against 650 ps, which leaves 37.6 ps, the least setup margin of the queue's
+inputs.
 
 The decode window leaves the queue through the reset gate, so ``rst_n``
 reaches the window outputs without a register. That path keeps
 1081 - 250 - 480 = 351 ps inside the queue. The window's outside share is the
-route to the south-edge pins (122 ps through one cell) and the top's output
-budget of 420 ps, which counts from the top's reference, and it needs 444 ps
-of the 480 ps, a margin of 36.2 ps (36.4 ps in run V6).
+route to the south-edge pins and the top's output budget of 420 ps, which
+counts from the top's reference. On the release 1.4 layouts the window's
+worst bit, ``dec_data[226]``, takes that reset path in both sessions, with a
+route of 152 ps through its port buffer, and flat timing and the queue alone
+read the same slack there (+127.1 ps). Its setup margin is therefore +0.0 ps
+(36.2 ps in run V7), the least setup margin in the budget table. The check
+passes, because a margin of 0 ps means that the reset and window budgets
+together are exactly as strict as the assembled design on that path. A top
+that delivers the reset later, or routes a window bit to its pin more slowly,
+takes it below 0 ps, and ``make budget-table`` then fails. At FF the same
+bit's margin is 156.1 ps.
 
-The queue's scan inputs come from the top's east-edge pins at 100 ps and need
-92 ps of route through two cells. The scan outputs reach the queue's pins at
-173 ps and take 68 ps through one cell to the top's pins, before the top's
-own 100 ps. The scan input budget of 250 ps leaves 72.3 ps. The scan output
-budget of 380 ps was set when the top of run V2 needed 327 ps, through four
-cells. The top of release 1.3 needs 186 ps, so the budget leaves 193.7 ps,
-and the queue alone keeps 399.0 ps at its scan outputs with it (run Q31).
+The queue's scan inputs come from the top's east-edge pins at 99 ps and need
+61 ps of route through one cell. The scan outputs leave the queue's pins and
+take 65 ps through one cell to the top's pins, before the top's own 100 ps.
+The scan input budget of 250 ps leaves 89.3 ps. The scan output budget of
+380 ps was set when the top of run V2 needed 327 ps, through four cells. The
+top of release 1.4 needs 186 ps, so the budget leaves 193.6 ps, and the queue
+alone keeps 348.2 ps at its scan outputs with it (run Q34).
 
 In run V2 the top delivered ``dec_ready`` 34 ps before the reference at SS,
 14 ps before its budget of -20 ps at the time. The section How the top keeps
@@ -550,12 +570,13 @@ covers the 5.9 ps and leaves 4 ps for a rebuilt top. The decode window and
 ``redirect_valid`` and 33.7 ps of hold at the window outputs at FF with these
 budgets (run C5).
 
-In release 1.3 the queue's output buffer entries, whose load needs
+Since release 1.3 the queue's output buffer entries, whose load needs
 ``redirect_valid`` in its own cycle, keep their hold multiplexers on the
 ungated clock (design review, row G1), and the queue's worst setup path in
 its sign-off still runs from ``redirect_valid[0]`` to ``u_out.b0_q`` (18.6 ps
-in run V7). The release 1.3 top delivers ``redirect_valid`` at 703 ps, 17 ps
-inside the budget, so the budget keeps 720 ps and needs no new derivation.
+in run V7, 18.9 ps in run Q34). The top of run T37 delivers
+``redirect_valid`` at 696 ps, 24 ps inside the budget, so the budget keeps
+720 ps and needs no new derivation.
 
 Queue hold budgets
 ~~~~~~~~~~~~~~~~~~
@@ -566,7 +587,7 @@ budget of 0 ps the queue alone must assume that a write input changes right
 after the clock. In release 1.1 the queue's layout therefore placed 2,832 hold
 buffers, 1,851 of them on paths from the bank write ports (run V4). The
 register files' clock cannot take that delay instead, because the bank write
-ports keep only 28.2 ps of setup slack at SS in the queue alone (run Q31).
+ports keep only 13.5 ps of setup slack at SS in the queue alone (run Q34).
 
 The top never delivers an input that early. Every input of the queue starts
 at a register of the top or the banks, or at a top pin with a hold budget of
@@ -574,7 +595,8 @@ at a register of the top or the banks, or at a top pin with a hold budget of
 hold budget of the queue is therefore the earliest arrival that the top
 delivers in flat timing, less a margin of 14 ps, rounded down to a multiple
 of 5 ps. The margin covers the hold margin of 12 ps to which the top is
-repaired on the budget views (section How the top keeps the budgets), so a
+repaired on the budget views at its global route (sections How the top keeps
+the budgets and Hold margins), so a
 top that delivers its inputs as the release 1.1 top does needs no padding
 for them, and 2 ps are left for a rebuilt top.
 
@@ -672,14 +694,14 @@ keeps every budget (run T24). The record Queue hold budgets from flat timing
 gives the figures, and the top's setup miss that is still open.
 
 The write ports of all four banks take one budget, which is set by the outer
-bank ``u_bank3``. In the release 1.3 layouts its ``wr_data[2]`` leaves its
-register 40 ps after the queue's reference and passes three cells (40 ps) to
-``bank_wr_data[386]``, and the group arrives at 72 ps at FF, a hold margin of
-30.5 ps (19.9 ps in run V6). The write registers of
-the banks launch on the lane banks' clock, which the top's tree balances to
-the queue's, so the arrival moves with that balance. If you rebuild the top
-and its tree moves the banks' clock earlier than the queue's, check the
-margins of the budget table before you rebuild the queue.
+bank ``u_bank0`` on the release 1.4 layouts. Its ``wr_end[2]`` leaves its
+register 48 ps after the queue's reference and passes two cells (18 ps) to
+``bank_wr_end[2]``, and the group arrives at 61 ps at FF at the earliest, a
+hold margin of 20.2 ps (30.5 ps in run V7, set by ``u_bank3``). The write
+registers of the banks launch on the lane banks' clock, which the top's tree
+balances to the queue's, so the arrival moves with that balance. If you
+rebuild the top and its tree moves the banks' clock earlier than the queue's,
+check the margins of the budget table before you rebuild the queue.
 
 Partition inputs on the views
 -----------------------------
@@ -691,25 +713,26 @@ are written without the outside driver, so a view timed alone sees its inputs
 earlier than the partition's own sign-off does.
 
 Timed alone with a minimum input delay of 0 ps from the reference register
-(``make view-hold-LEVEL-FF`` and ``-SS`` on the views of run V7), every input
-of the lane bank's view meets hold at FF and at SS. The least are the entry
-inputs at FF (+6.0 ps) and the chunk inputs (+8.8 ps), against +10.7 ps at the
-entry inputs on the views of release 1.1 (run V4). These checks were not run
-on the views of release 1.2. The queue's view misses at its bank write inputs
-by 30.7 ps at FF and 0.7 ps at SS. Since release 1.2 the queue is laid out
-against a hold budget of 40 ps at these inputs (section Queue hold budgets),
-so it no longer pads them for an input that arrives at the reference. Every
-other queue input meets at 0 ps, the least being ``redirect_offset`` at FF
-(+1.3 ps). With each group's hold budget as its minimum input delay
-(``VIEW_MIN_INPUT``), every input of the queue's view meets, the least being
-the bank write inputs (+9.3 ps) and ``scan_in`` (+12.3 ps) at FF. In release
-1.0 the queue's fast view missed hold at ``scan_in`` by 8.6 ps at 0 ps, and
-this section gave minimum input delays to time it against.
+(``make view-hold-LEVEL-FF`` and ``-SS`` on the views of runs B33 and Q34),
+every input of the lane bank's view meets hold at FF and at SS. The least are
+the entry inputs at FF (+9.0 ps), the sequence inputs (+11.1 ps) and the chunk
+inputs (+12.4 ps), against +6.0 ps at the entry inputs on the views of run V7.
+The queue's view misses at its bank write inputs by 29.7 ps at FF and meets
+there by 0.2 ps at SS (-30.7 ps and -0.7 ps in run V7). Since release 1.2 the
+queue is laid out against a hold budget of 40 ps at these inputs (section
+Queue hold budgets), so it no longer pads them for an input that arrives at
+the reference. Every other queue input meets at 0 ps, the least being
+``redirect_offset`` at FF (+1.1 ps). With each group's hold budget as its
+minimum input delay (``VIEW_MIN_INPUT``), every input of the queue's view
+meets, the least being ``scan_in`` (+5.5 ps) and the bank write inputs
+(+10.3 ps) at FF. In release 1.0 the queue's fast view missed hold at
+``scan_in`` by 8.6 ps at 0 ps, and this section gave minimum input delays to
+time it against.
 
 The top never delivers an input at the reference. The table gives the
 earliest arrival at each queue input group, counted like a hold budget (the
-budget table's arrivals on the layouts of run V7), beside the worst hold of
-the view of run V7 alone at 0 ps.
+budget table's arrivals on the release 1.4 layouts), beside the worst hold of
+the queue's view of run Q34 alone at 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -717,55 +740,55 @@ the view of run V7 alone at 0 ps.
    * - Port group
      - Driven at the top by
      - Earliest arrival, FF
-     - Fast view hold, run V7
+     - Fast view hold, run Q34
      - Earliest arrival, SS
-     - Slow view hold, run V7
+     - Slow view hold, run Q34
    * - ``rst_n``
      - Reset synchronizer in the center column
-     - 56
-     - +37.7
-     - 86
-     - +65.7
+     - 57
+     - +45.5
+     - 97
+     - +79.0
    * - ``bank_wr_*``
      - Write registers of the bank above
-     - 72
-     - -30.7
-     - 135
-     - -0.7
+     - 61
+     - -29.7
+     - 111
+     - +0.2
    * - ``inj_*``
      - Synchronizers in the center column
-     - 73
-     - +45.9
-     - 149
-     - +131.1
+     - 76
+     - +42.2
+     - 155
+     - +126.8
    * - ``redirect_valid``
      - West-edge pins, port buffers and repeaters
-     - 34
-     - +31.7
-     - 36
-     - +49.1
+     - 31
+     - +28.1
+     - 38
+     - +54.0
    * - ``redirect_offset``
      - West-edge pins, port buffers and repeaters
-     - 54
-     - +1.3
-     - 78
-     - +11.2
+     - 61
+     - +1.1
+     - 93
+     - +11.0
    * - ``dec_ready``
      - South-edge pin and its port buffer
-     - 9
-     - +37.9
-     - 4
-     - +77.0
+     - 12
+     - +40.8
+     - 15
+     - +79.2
    * - ``scan_in``
      - East-edge pins, port buffers and repeaters
-     - 20
-     - +22.3
-     - 34
-     - +78.1
+     - 18
+     - +15.5
+     - 30
+     - +37.7
 
 Times are in ps from the queue's reference register. If you time the views
 against the earliest arrivals instead of 0 ps, every group gains the
-difference, and the bank write inputs meet by 41.3 ps at FF.
+difference, and the bank write inputs meet by 31.3 ps at FF.
 
 Top level
 ---------
@@ -1101,6 +1124,59 @@ of each partition read the budgets of this document, in
 file and ``constraints/LEVEL.shift.sdc``. Every layout is built with these
 budgets.
 
+Hold margins
+------------
+
+Every level repairs hold past the 8 ps hold uncertainty by a margin of its
+own. The margin must cover what the last repair stage's timing reads better
+than the sign-off's extraction on a hold path, so that a path repaired to the
+margin still meets hold at sign-off. In a partition it must also cover what
+flat timing reads worse than the partition alone. At the top it sets how early
+the top may deliver an input against the input's hold budget.
+
+The margins were derived as run M1 (record Hold margin of each level) on the
+layouts of releases 1.2 and 1.3. For every hold endpoint at FF, the slack that
+the last repair stage estimated is set against the slack on the sign-off's
+extracted parasitics, and the endpoints are classed as scan shift, port, or
+register to register. A level takes the larger of the 95th percentile
+difference of its worst class, with that class's flat difference added for a
+partition, and the need of its worst single endpoint, rounded up to a whole
+picosecond. ``make hold-margin-LEVEL`` repeats the derivation on a build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Derived (ps)
+     - Used (ps)
+     - Reason
+   * - Lane bank, clock tree and global route
+     - 3.25, and 12.24 at the worst endpoint
+     - 12
+     - 12 ps covers every endpoint of release 1.3. At 13 ps (run B31) the
+       top's budget table failed by 2.1 ps on the registered outputs
+       (run T35)
+   * - Queue, clock tree and global route
+     - 14.33, and 15.17 at the worst endpoint
+     - 15
+     - The global routes read the register files' read address pins up to
+       14 ps better than extraction
+   * - Top, clock tree and global route
+     - not derived
+     - 12
+     - The global routes read scan paths up to 23 ps better than extraction
+   * - Top, routed repair (``TOP_ECO_HOLD_MARGIN``)
+     - 5.05, and 6.23 at the worst endpoint
+     - 7
+     - Reads extracted wires, and added no buffer in any run of release 1.4
+
+The sign-off confirms the margins on the release 1.4 layouts. Hold at FF is
+met by 11.5 ps in the lane bank (run B33), by 11.8 ps in the queue (run Q34)
+and by 8.1 ps at the top (run T37), and flat timing meets it by 9.2 ps. The
+record Hold recovery of release 1.4, runs B25 to T37, gives the runs that
+tried other margins. If you change a level's margin, derive it again and run
+``make budget-table`` on the rebuilt top.
+
 Crossings and resets
 --------------------
 
@@ -1123,9 +1199,10 @@ The hold budgets are those of the functional mode, which the section Queue
 hold budgets derives for the queue's inputs. A port
 wired straight to a top pin (the scan ports of both partitions, and the
 redirect and ``dec_ready`` of the queue) follows the top's own 2000 ps share
-and the route from the pin, so its budget is 2250 ps. The route needs 27 to
-149 ps, as the table below shows. The budget leaves 101.1 ps or more at every
-such port, the least at the queue's ``redirect_offset``.
+and the route from the pin, so its budget is 2250 ps. The route takes 27 to
+130 ps through one to three cells, as the table below shows. The budget leaves
+91.7 ps or more at every such port, the least at the queue's
+``redirect_offset``.
 
 .. list-table:: Setup at SS, ``shift`` mode, ports wired to top pins
    :header-rows: 1
@@ -1137,47 +1214,47 @@ such port, the least at the queue's ``redirect_offset``.
      - Budget
      - Left
    * - Bank ``scan_in``, outer and inner
-     - 1996, 1988
-     - 26 (1), 28 (1)
-     - 2032, 2027
+     - 1988, 1984
+     - 36 (1), 36 (1)
+     - 2032, 2031
      - 2250
-     - +218.5, +223.3
+     - +217.7, +218.8
    * - Bank ``scan_out``, outer and inner
-     - 132, 136
-     - 79 (2), 108 (3)
-     - 2096, 2134
+     - 244, 175
+     - 77 (1), 85 (1)
+     - 2090, 2091
      - 2250
-     - +154.0, +116.1
+     - +160.0, +158.8
    * - Queue ``redirect_valid``
-     - 1992
-     - 80 (3)
-     - 2090
+     - 2002
+     - 64 (3)
+     - 2082
      - 2250
-     - +160.5
+     - +167.8
    * - Queue ``redirect_offset``
-     - 1990
+     - 2000
      - 130 (3)
-     - 2149
+     - 2158
      - 2250
-     - +101.1
+     - +91.7
    * - Queue ``dec_ready``
-     - 2004
-     - 28 (1)
-     - 2048
+     - 2013
+     - 27 (1)
+     - 2052
      - 2250
-     - +202.3
+     - +197.6
    * - Queue ``scan_in``
-     - 1989
-     - 92 (2)
-     - 2078
+     - 1999
+     - 61 (1)
+     - 2061
      - 2250
-     - +172.3
+     - +189.3
    * - Queue ``scan_out``
-     - 173
-     - 68 (1)
+     - 268
+     - 65 (1)
      - 2086
      - 2250
      - +163.6
 
-Every other port between the partitions needs at most 756 ps in this mode, as
-in the ``func`` mode, and keeps 1244.3 ps or more of its 2000 ps.
+Every other port between the partitions needs at most 746 ps in this mode, as
+in the ``func`` mode, and keeps 1253.8 ps or more of its 2000 ps.
