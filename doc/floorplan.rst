@@ -11,7 +11,7 @@ maps, entry offsets, redirect and APB wires to the center.
 
 .. figure:: images/ild_top_routed.png
 
-   The routed top of run T32. The two dark vertical stripes between
+   The routed top of run T37. The two dark vertical stripes between
    ``u_bank0`` and ``u_bank1`` and between ``u_bank2`` and ``u_bank3`` are
    the placement blockages over the 2.100 um and 2.148 um gaps between the
    mates.
@@ -22,14 +22,18 @@ into the macro set right below it. Thread ``t`` owns banks ``2t`` (even chunks)
 and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
-The numbers below come from the layouts of release 1.3, built by the release
-build V7: runs B24 (lane bank), Q31 (queue) and T32 (top), and the placements
-under them. Release 1.3 gates the clock of every register group at its load
-enable, which removed the hold multiplexers of the gated groups, so the lane
-bank shrank and the outline was drawn again at the release 1.3 RTL freeze. A
-figure of an earlier release is kept only where it explains a decision or
-compares releases, and it names its run (V6 for release 1.2, V4 for release
-1.1). You change the outline in ``flow/floorplan.mk``, and every level and
+The numbers below come from the release 1.4 layouts, runs B33 (lane bank),
+Q34 (queue) and T37 (top), and the placements under them. Release 1.3 gates
+the clock of every register group at its load enable, which removed the hold
+multiplexers of the gated groups, so the lane bank shrank and the outline was
+drawn again at the release 1.3 RTL freeze. Release 1.4 keeps that RTL, the
+outline and the partitions' placements, and changes the flow from the clock
+tree on: the chains are stitched again by clock leaf, hold repair may take
+delay cells, and each level repairs hold to a margin of its own (section
+Clock tree and hold repair). A figure of an earlier release is kept only
+where it explains a decision or compares releases, and it names its run (V7
+for release 1.3, V6 for release 1.2, V4 for release 1.1). You change the
+outline in ``flow/floorplan.mk``, and every level and
 hook reads it from there.
 
 Strip
@@ -78,7 +82,7 @@ and along the middle channel, where the exit maps arrive, and their paths
 crossed the banks up to four times. ``flow/fence_ild_top.tcl`` therefore holds
 them in the center column, from the middle channel to the north edge, during
 global placement (a fence of 27.96 x 96.04 um, with 10,708 cells and
-1,646.7 um2 in it in run T32). The fence takes their registers and every cell
+1,646.7 um2 in it in run T37). The fence takes their registers and every cell
 whose loads lie only among them. It is released after global placement
 (``flow/fence_release.tcl``), so that repair and legalization move cells
 freely.
@@ -114,7 +118,8 @@ Partition sizes
 A partition's core is its placed cell area over its target utilization.
 Placed area is the synthesized area, plus the scan flops' growth, the tap and
 end cells, and what placement repair adds. The placed figures are those of
-runs B24 and Q31 (``make check-routed-placed``). The scan twin of a plain flop (``SDFHx1`` for
+runs B33 and Q34 (``make check-routed-placed``), whose placements are those of
+release 1.3. The scan twin of a plain flop (``SDFHx1`` for
 ``DFFHQNx1``) is 0.0729 um2 larger.
 
 .. table:: Core of each partition from its cell area
@@ -148,7 +153,7 @@ the release 1.2 outline (core 81.54 um, placement run P1), the gated bank
 took 3,618 um2 of cells (54%). At 62% that asks for a core of 5,835 um2, or
 76.39 um on a side, and the next whole row gives 283 rows and 1,415 sites,
 76.41 um on a side, so the bank is 78.57 um square with its 1.08 um margins.
-The bank of run B24 places 3,652.8 um2 in that core (62.6%). The outline is
+The bank of run B33 places 3,652.8 um2 in that core (62.6%). The outline is
 fixed at the release 1.3 RTL (specification, section Outline at RTL freeze).
 
 With one outline for all four banks, the strip's width follows from the bank
@@ -226,7 +231,7 @@ lie on its north edge under the center column, the decode window on its south
 edge (byte by byte, 90 um around the middle), and its scan pins on its east
 edge.
 
-.. table:: Queue pins in run Q31 (queue coordinates, add 28.944 um for the top)
+.. table:: Queue pins in run Q34 (queue coordinates, add 28.944 um for the top)
 
    =================================  =====  =====  ====================  ===============================
    Pins                               Edge   Layer  Place                 Note
@@ -271,7 +276,7 @@ The 2.2 um beside each macro holds its pins and the write logic. Where the
 core cuts an outer set, ``flow/macros_ild_queue.tcl`` moves the set inward as
 a whole until it fits, so it ends flush with the core, under the moved bus.
 
-.. table:: Macro sets in run Q31 (queue coordinates, add 28.944 um for the top)
+.. table:: Macro sets in run Q34 (queue coordinates, add 28.944 um for the top)
 
    =================  ===========  ===================  ===========  ==============
    Set                Bank         x                    Orientation  Moved
@@ -320,13 +325,14 @@ M6 give 273.
 West of the center the middle channel carries 319 wires (224 from banks 0 and
 1 and 95 for redirect and APB) on 466 usable tracks (68%). East of the center
 it carries the 224 of banks 2 and 3. These are the planned counts. On the
-routed top of run T32 the busiest cut of the middle channel, at the east edge
-of the center column, uses 349 of its 564 tracks free of power (62%, against
-314 in run T27 of release 1.2), and the north strip over the mate gap of
-thread 0 uses 257 of 452 (57%). Every write bus crosses the middle channel
-straight down, 56% to 79% of its wire on M5, and the outer banks' buses no
-longer take the horizontal layers as they did in release 1.1 (``make
-bus-tracks`` in run V7). The bus table gives every bus's figures on the same
+routed top of run T37 the busiest cut of the middle channel, under
+``u_bank1`` west of the center column, uses 353 of its 564 tracks free of
+power (63%, against 349 in run T32 of release 1.3 and 314 in run T27 of
+release 1.2), and the north strip over the mate gap of thread 0 uses 267 of
+452 (59%). Every write bus crosses the middle channel straight down, 79% to
+88% of its wire on M5, and the outer banks' buses no longer take the
+horizontal layers as they did in release 1.1 (``make bus-tracks`` on the
+release 1.4 layouts). The bus table gives every bus's figures on the same
 layouts.
 
 Power grid
@@ -352,16 +358,17 @@ The queue's straps stand at half the bank's pitch. The register files' clock
 buffers sit at the ends of short rows beside the macros, and with the M5 straps
 5.4 um apart one of them, about 3 um of rail from the nearest strap, dropped
 0.828% on VSS (run Q7). The M6 straps are about half as wide, so they take
-little more of M6. At its sign-off the bank of run B24 drops 0.236% (VDD)
-and 0.252% (VSS), against the partitions' 0.8%. The queue of run Q31 drops
-0.540% and 0.536% in the ir item of its full sign-off (run V7).
+little more of M6. At its full sign-off the bank of run B33 drops 0.232%
+(VDD) and 0.241% (VSS), against the partitions' 0.8% (0.236% and 0.252% in
+run V7). The queue of run Q34 drops 0.540% and 0.538% (0.540% and 0.536% in
+run V7).
 
-The top of run T32 has 32 M9 straps of ``VDD`` and 33 of ``VSS`` (34 of each
+The top of run T37 has 32 M9 straps of ``VDD`` and 33 of ``VSS`` (34 of each
 in release 1.2 and 39 on the wider die of release 1.1), which run the height
 of the die and are its supply pins. A partition's M6 pins meet the top's M7
-straps in via arrays. On the top of run T32 each bank has 98 landings on
+straps in via arrays. On the top of run T37 each bank has 98 landings on
 ``VDD`` and 105 on ``VSS`` (120 in ``u_bank0``), and the queue 216 on each
-(``make ir-top`` in run V7). The larger banks of release 1.1 had 144 to 162
+(``make ir-top``). The larger banks of release 1.1 had 144 to 162
 (run T15).
 
 The partitions route signals and supplies on M1 to M6. The top's signals stay
@@ -370,23 +377,24 @@ spaced at 0.34 by 0.08 um and those from M8 to M9 at 0.114 um, because the
 tool's default spacing breaks the kit's rules on V6 and V8.
 
 The top's sign-off draws each partition's whole current at the middle of its
-instance and reads 23.4% (VDD) and 14.0% (VSS) at the queue in run T32
-(25.0% and 16.5% in run V6), which stays open as a limitation of the sign-off
-command. ``make ir-top`` spreads each partition's current evenly over its
-landings and takes the register files at the specification's 1.2 mW. On the
-layouts of run V7 it reads 0.402% on VDD and 0.527% on VSS against the top's
-1.2%, and 0.941% and 1.063% with the queue's own drop, against 2% (0.471%,
-0.568%, 1.010% and 1.080% in run V6, and 0.712%, 0.852%, 1.252% and 1.364%
-in run V4). The worst point of both rails lies in the middle channel just
-above the queue, about 155 um from the west edge, at an output port buffer
-on VDD. The release 1.3 die has one strap fewer of
-``VSS`` and two fewer of ``VDD``, and its partitions draw less current. At the
-sign-off's register file power the same check read 1.634% on VDD on the
-layout of run T4 (record Top IR, run 1), with the worst landings along the
-queue's VDD pin strap.
+instance and reads 23.4% (VDD) and 14.0% (VSS) at the queue in run T37, as in
+run T32 (25.0% and 16.5% in run V6), which stays open as a limitation of the
+sign-off command. ``make ir-top`` spreads each partition's current evenly over
+its landings and takes the register files at the specification's 1.2 mW. On
+the release 1.4 layouts it reads 0.416% on VDD and 0.519% on VSS against the
+top's 1.2%, and 0.956% and 1.057% with the queue's own drop, against 2%
+(0.402%, 0.527%, 0.941% and 1.063% in run V7, 0.471%, 0.568%, 1.010% and
+1.080% in run V6, and 0.712%, 0.852%, 1.252% and 1.364% in run V4). The
+worst point of VDD lies at a clock leaf buffer in the north strip and that of
+VSS at an output port buffer in the middle channel just above the queue, both
+about 150 um from the west edge. The release 1.3 die has one strap fewer of
+``VSS`` and two fewer of ``VDD`` than that of release 1.2, and its partitions
+draw less current. At the sign-off's register file power the same check read
+1.634% on VDD on the layout of run T4 (record Top IR, run 1), with the worst
+landings along the queue's VDD pin strap.
 Every drop figure that includes the register files is an estimate, because
 the register file has an abstract model with a typical view only. No change
-to the grid has been tried, and releases 1.2 and 1.3 keep the grid of
+to the grid has been tried, and releases 1.2 to 1.4 keep the grid of
 release 1.1 at its pitch on the smaller dies.
 
 Scan
@@ -405,10 +413,36 @@ so that a chain starts and ends on the side of its ports. A chain never ends
 on a flop fed from another clock domain within two gates (a synchronizer's
 first stage). ``SCAN_CHAIN_PORTS`` in each level's ``config.mk`` names the
 ports of each domain. Each flop feeds the next one's ``SI`` from ``QN``, the
-only output of ``SDFH``, so the shifted data inverts at every flop. The order
-of each chain is written to ``scan_chains.txt`` in the
-level's report folder. The placement's repair builds the buffer tree of
-``scan_en`` (``flow/scan_tree.tcl`` lifts its case analysis for that step).
+only output of ``SDFH``, so the shifted data inverts at every flop. The
+placement's repair builds the buffer tree of ``scan_en``
+(``flow/scan_tree.tcl`` lifts its case analysis for that step).
+
+The bands take no account of the clock tree, which does not exist yet, so
+most links of a chain join flops on different clock leaves, and each such
+link needs hold padding. After the clock tree, ``flow/scan_restitch.tcl`` therefore takes the
+chains apart and stitches them again on the same ports. It groups the flops
+of each domain by the cell that drives their clock pin, fills the chains in
+turn with whole leaves from south to north, splits a leaf only where a chain
+is full, and goes to the nearest flop inside each leaf. The buffers and nets
+that fed the old links alone are removed. The top stitches once more after
+the clock balance on its global routes, which moves flops between leaves.
+
+.. table:: Chains stitched again on the release 1.4 layouts
+
+   ==================  ========================  ================
+   Level               Links between leaves      Buffers removed
+   ==================  ========================  ================
+   ``ild_lane_bank``   228                       121
+   ``ild_queue``       58                        13
+   ``ild_top``         188                       42, then 55
+   ==================  ========================  ================
+
+The stage that stitches last writes the order of each chain to
+``scan_chains.txt`` in ``build/LEVEL/route/reports/asap7/LEVEL/base``, and
+the routed checks, the scan shift check and the hand-off read that report.
+Placement's report in ``build/LEVEL/pnr/reports/asap7/LEVEL/base`` keeps the
+order before the tree, and ``make check-routed`` holds the routed chains to
+its ports, flops and counts.
 
 .. table:: Scan chains
 
@@ -421,8 +455,9 @@ level's report folder. The placement's repair builds the buffer tree of
    ``ild_top``         ``pclk``            1       52            52
    ==================  ==================  ======  ============  ==============
 
-The chains are those of runs B24, Q31 and T32. The lane bank's chains are
-shorter than in release 1.1 (377 flops), because the bank of release 1.2 lost
+The chains are those of runs B33, Q34 and T37. The second stitch splits each
+domain's flops evenly over its chains, as the first does, so the lengths are
+those of release 1.3. The lane bank's chains are shorter than in release 1.1 (377 flops), because the bank of release 1.2 lost
 2,255 flops with the mark table and the smaller stores, and it keeps its 20
 chains and their ports. The clock gating of release 1.3 added one flop to the
 bank (the S2 pass prediction), so ten of its chains now hold 264 flops. Every
@@ -487,56 +522,115 @@ the queue's budget for ``redirect_valid`` was 700 ps, which left the top
 Release 1.2 gives it 720 ps, which leaves the top 120 ps, because the top
 rebuilt on the shorter clock trees delivered ``redirect_valid`` 6 ps late
 against 710 ps (budget document, section Queue budgets of release 1.2).
-In the placement of run T32 the deepest paths of the decode loop, from a
-resolver's carry value to the carry decoder's stage register (23 cells), meet
-by 124.5 ps. At 350 um the strip is still
+In the placement of run T37 the deepest paths of the decode loop, from a
+resolver's carry value to the carry decoder's entry register (24 cells), meet
+by 115.8 ps. At 350 um the strip is still
 wider than the 261 um of the architecture's first floorplan, because the banks
 grew, although releases 1.2 and 1.3 took back 72 um of it.
 
-The lane bank of run B24 places at 62.6% and meets by 31.2 ps, from
-``ent_seq[0]`` to ``u_tail.show_map[42]``. The queue of run Q31 places at
+The lane bank of run B33 places at 62.6% and meets by 31.2 ps, from
+``ent_seq[0]`` to ``u_tail.show_map[42]``. The queue of run Q34 places at
 56.0% with its worst path 30.6 ps inside the clock (``redirect_valid[0]`` to
-``u_out.b0_q[38]``). The top of run T32 places 23,982 cells of its own, taps
-included, and its worst path meets by 38.3 ps (``redirect_valid[0]`` to the
-queue's pin of the same name).
+``u_out.b0_q[38]``). Both placements are those of release 1.3. The top of run
+T37 places 24,067 cells of its own, taps included, and its worst path meets
+by 39.5 ps (``redirect_valid[0]`` to the queue's pin of the same name).
 
 .. table:: Routed layouts (setup at SS and hold at FF)
 
    ==================  =====  ===================  ==========  =========  =====
    Level               Run    Utilization          Setup (ps)  Hold (ps)  DRC
    ==================  =====  ===================  ==========  =========  =====
-   ``ild_lane_bank``   B24    66%                  +18.6       +9.0       0
-   ``ild_queue``       Q31    58%                  +18.6       +11.0      0
-   ``ild_top``         T32    84% (partitions      +45.3       +6.7       0
+   ``ild_lane_bank``   B33    64%                  +12.0       +11.5      0
+   ``ild_queue``       Q34    57%                  +18.9       +11.8      0
+   ``ild_top``         T37    83% (partitions      +48.9       +8.1       0
                               included)
    ==================  =====  ===================  ==========  =========  =====
 
-Slack and utilization are those of each level's full sign-off in run V7 (the
-top's on the partitions' views). The timing of the queue and of the top is an
-estimate, because the register file has an abstract model with a typical view
+Slack and utilization are those of each level's sign-off on the release 1.4
+layouts (the top's on the partitions' views). In run V7 the utilization was
+66%, 58% and 84%, with more than twice the hold buffers, and the slack was
++18.6 ps and +9.0 ps for the lane bank, +18.6 ps and +11.0 ps for the queue
+and +45.3 ps and +6.7 ps for the top. The timing of the queue and of the top
+is an estimate, because the register file has an abstract model with a
+typical view
 only. Detailed routing ends with no violation on every level. The global
-routers' overflow was not read again for release 1.3 (run T27 of release 1.2
-ended 75 tracks over the reserve, none of them over the tracks).
+routers' overflow was not read again for releases 1.3 and 1.4 (run T27 of
+release 1.2 ended 75 tracks over the reserve, none of them over the tracks).
+
+Clock tree and hold repair
+--------------------------
+
+Each level builds its clock tree on placement estimates, and the lane bank's
+and the queue's trees have no skew bound. ``make clock-skew`` reads the
+spread of the derated late arrivals over every flop of a level, with the
+register files and partitions left out.
+
+.. table:: Clock arrivals at the flops of the release 1.4 layouts (ps)
+
+   ==================  ==========  ===========  ==========  ===========
+   Level               Mean, SS    Spread, SS   Mean, FF    Spread, FF
+   ==================  ==========  ===========  ==========  ===========
+   ``ild_lane_bank``   184.5       27.3         113.3       21.0
+   ``ild_queue``       133.8       21.6         83.0        22.0
+   ``ild_top``         274.2       29.9         171.6       31.0
+   ==================  ==========  ===========  ==========  ===========
+
+The sign-off reads a skew at SS of 22.9 ps in the lane bank, 21.5 ps in the
+queue and 31.6 ps at the top. The lane bank's tree is that of release 1.3,
+and a bound on its skew was tried and left out, because it drew 2,200 um more
+clock wire and raised the bank's clock power from 1.66 to 2.13 mW (record
+Hold recovery of release 1.4, runs B25 to T37).
+
+The chains of placement run in location bands, before any clock gate copy,
+leaf buffer or tree exists, so most links of a chain crossed between clock
+leaves, and hold repair padded them. After its tree, each level stitches its
+chains again by clock leaf (section Scan). Hold repair at every stage of
+every level may then take the kit's delay cells (``HOLD_DELAY_CELLS``,
+``HB1xp67`` to ``HB4xp67``), which setup repair and synthesis leave out. The
+lane bank and the queue repair timing on their global routes in their own
+hooks, so that the delay cells reach that stage too. Each level repairs hold
+to its own margin past the 8 ps hold uncertainty, derived from how much
+better its last repair stage reads hold than the sign-off's extraction: 12 ps
+in the lane bank, 15 ps in the queue, and at the top 12 ps up to its global
+route and 7 ps in its routed repair (``TOP_ECO_HOLD_MARGIN``). The port
+budgets document, section Hold margins, gives the derivation.
 
 The top's clock tree is balanced on placement estimates, and its long trunks
 route slower on some branches than on others. The top's flow therefore
-balances the tree again on the global routes, reads the constraints again
+balances the tree again on the global routes, stitches the chains once more,
+because the balance moves flops between leaves, reads the constraints again
 there, so that the port budgets count from the mean arrival on those routes,
-and repairs timing before detailed routing. After detailed routing,
-``flow/eco_ild_top.tcl`` puts a hold buffer before each endpoint under the
-12 ps hold margin whose setup slack is 60 ps or more (9 buffers in run T32).
-From the global route on, the top is repaired on views that stand at the
-partitions' port budgets (port budgets document, section How the top keeps
-the budgets). Before the repair on the global routes, the flow trims the
-banks' clock pins once more against the top's mean arrival there, with one
-SLVT buffer on each bank that stands more than 10 ps early at SS (record
-Clock trims after the global route balance). The routed top of run T32 holds
-5,150 hold buffers, 2,670 of them on the paths from the fetch inputs (``make
-hold-causes``), against 2,808 and 2,054 in run T27 of release 1.2 and 5,846
-and 4,639 in run V4. Review row G2 asks for at most 2,054 on the fetch
-inputs, so release 1.3 misses that check by 616 buffers. The top's mean clock
-arrival at SS is within 2.2 ps of release 1.2's (section Clocks of the
-integration notes), and the cause of the extra buffers was not traced.
+and repairs timing before detailed routing. From the global route on, the top
+is repaired on views that stand at the partitions' port budgets (port budgets
+document, section How the top keeps the budgets). Before the repair on the
+global routes, the flow trims a bank's clock pin once more against the top's
+mean arrival there, with one SLVT buffer on each bank that stands more than
+20 ps early at SS (record Clock trims after the global route balance). The
+global routes read a bank 5 to 10 ps earlier against the mean than extraction
+does, and at a threshold of 10 ps two such trims moved their banks about
+15 ps past the mean once extracted. In run T37 only ``u_bank3``, at -31.0 ps,
+is trimmed there. After detailed routing, ``flow/eco_ild_top.tcl`` puts a
+hold buffer before each endpoint under the routed repair's margin whose setup
+slack is 60 ps or more. It added none in run T37 (9 in run T32 of release
+1.3, at 12 ps).
+
+.. table:: Hold buffers by level (``make hold-causes``, counted once a level)
+
+   ==================  =====  ==========  ========  =======  ==============
+   Level               Run    Scan shift  Inputs    Others   All
+   ==================  =====  ==========  ========  =======  ==============
+   ``ild_lane_bank``   B33    86          631       25       742 (1,862)
+   ``ild_queue``       Q34    19          948       23       990 (1,084)
+   ``ild_top``         T37    52          1,644     546      2,242 (5,150)
+   ==================  =====  ==========  ========  =======  ==============
+
+The figures in brackets are those of release 1.3 (runs B24, Q31 and T32).
+Over all instances the release 1.4 layouts hold 6,200 hold buffers against
+13,682, and 127,457 placed cells against 136,023. The top's inputs are its
+fetch inputs alone, with 1,644 buffers against 2,670 in run T32, 2,054 in run
+T27 of release 1.2 and 4,639 in run V4, so the layouts meet review row G2,
+which asks for at most 2,054. The lane bank's scan shift paths hold 86
+buffers against 1,003 in release 1.3.
 
 Running the flow
 ----------------
@@ -560,11 +654,13 @@ Running the flow
    ``gds-LEVEL``               GDS, the routed picture, and for a partition its routed
                                views
    ``clocks-ild_top``          clock arrivals of the partitions against the top's own
-   ``check-routed``            threshold voltage share and channels of the routed layouts
+   ``check-routed``            threshold voltage share, channels and scan chains of the
+                               routed layouts
    ``check-routed-placed``     the same and the utilization, on the placed layouts
    ``ir-top``                  static drop of the top's grid with spread partition loads
    ``handoff``                 the routed views of every level in ``build/handoff/LEVEL``
-   ``hold-causes``             the top's hold buffers by the cause of their worst path
+   ``hold-causes``             every level's hold buffers by the cause of their worst path
+   ``clock-skew``              clock arrivals at every level's flops at SS and FF
    ``cell-breakdown``          every level's cells by module and by the cause that added them
    ==========================  ==========================================================
 
