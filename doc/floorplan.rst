@@ -425,7 +425,11 @@ of each domain by the cell that drives their clock pin, fills the chains in
 turn with whole leaves from south to north, splits a leaf only where a chain
 is full, and goes to the nearest flop inside each leaf. The buffers and nets
 that fed the old links alone are removed. The top stitches once more after
-the clock balance on its global routes, which moves flops between leaves.
+the clock balance on its global routes, which moves flops between leaves. On
+the top of run T37 that stitch ended the APB chain (``scan_out[99]``) on
+``u_apb.u_core_alive_sync.stage1``, the first stage of a synchronizer whose
+input comes from the core reset, and the top's sign-off fails its crossings
+item on it (integration notes, section Known limitations).
 
 .. table:: Chains stitched again on the release 1.4 layouts
 
