@@ -422,7 +422,7 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - The margin of each level is derived from the last repair stage's
        estimate against the sign-off's extraction by endpoint class on the
        layouts of releases 1.2 and 1.3, with the flat difference for the
-       partitions (run M1): lane bank 12 ps, queue 15 ps, top 12 ps at global
+       partitions (run M1): lane bank 12 ps, queue 16 ps, top 12 ps at global
        route and 7 ps in the routed repair.
      - ``make hold-margin-ild_lane_bank`` and the other levels,
        ``make hold-margin-case``; sign-off hold at FF; ``make flat-timing``
@@ -435,7 +435,7 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        it.
      - The capture registers keep their clock. The fetch target rests on the
        delay cells, which brought the fetch inputs' hold buffers from 2,670
-       to 1,644, and each fetch bit's setup slack at SS is measured to hold
+       to 1,973, and each fetch bit's setup slack at SS is measured to hold
        one delay cell (all 516 do).
      - ``make hold-causes-ild_top``; the top's sign-off ``clocks`` item;
        ``make clocks-ild_top``; ``make budget-table``
@@ -459,4 +459,4 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - The placed total must fall by at least the hold buffers removed, less
        the clock cells that the balance adds: at most 130,057 cells.
      - ``make cell-breakdown`` before and after
-     - passes; 127,457 cells placed
+     - passes; 128,056 cells placed

@@ -38,15 +38,15 @@ hardened once and placed four times from one netlist and one pin plan.
    * - Partition B, queue
      - ``ild_queue``
      - ``u_queue``
-     - 20,000 and 16 macros, corrected to 12,500
+     - 20,000 and 16 macros, corrected to 12,500, then 12,600
      - 9,259 and 16 macros
-     - 12,346 and 16 macros
+     - 12,530 and 16 macros
    * - Top
      - ``ild_top``
      -
-     - 12,000 of its own, corrected to 26,000, then 24,000
+     - 12,000 of its own, corrected to 26,000, then 24,200
      - 16,737 of its own
-     - 23,715 of its own
+     - 24,130 of its own
 
 The plan took about 54,000 cells of unique logic and about 120,000 cells over
 all instances (four lane banks, the queue and the top). Release 1.2 held
@@ -121,12 +121,12 @@ inputs, against 2,808 and 2,054 in release 1.2.
 Release 1.4 keeps the RTL of release 1.3 and takes most of the hold buffers
 out of the layout: the chains are stitched again by clock leaf after the
 tree, and hold repair may use the kit's delay cells (section Clocks, resets and modes, and the
-budget document). Each lane bank holds 742 hold buffers, the queue 990 and
-the top 2,242, 1,644 of them on the fetch inputs, and the design holds
-127,457 placed cells (runs B33, Q34 and T37). That is 8,566 fewer than
-release 1.3 and 7,457 (6%) over the estimate of about 120,000. The planned
-size by level is brought to these layouts: lane bank 23,000, queue 12,500 and
-top 24,000, 128,500 over all instances.
+budget document). Each lane bank holds 742 hold buffers, the queue 943 and
+the top 2,610, 1,973 of them on the fetch inputs, and the design holds
+128,056 placed cells (runs B33, Q35 and T39). That is 7,967 fewer than
+release 1.3 and 8,056 (7%) over the estimate of about 120,000. The planned
+size by level is brought to these layouts: lane bank 23,000, queue 12,600 and
+top 24,200, 128,800 over all instances.
 
 .. list-table::
    :header-rows: 1
@@ -142,18 +142,18 @@ top 24,000, 128,500 over all instances.
      - 24,139
      - 1,862
    * - Queue
-     - 12,346
-     - 990
+     - 12,530
+     - 943
      - 12,583
      - 1,084
    * - Top, own cells
-     - 23,715
-     - 2,242
+     - 24,130
+     - 2,610
      - 26,884
      - 5,150
    * - All instances
-     - 127,457
-     - 6,200
+     - 128,056
+     - 6,521
      - 136,023
      - 13,682
 

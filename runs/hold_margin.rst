@@ -385,7 +385,7 @@ was written after a routed top extraction left 29,425 drivers without wire.
 Margins of release 1.4
 ----------------------
 
-The release 1.4 layouts use these margins (record of runs B25 to T37,
+The release 1.4 layouts use these margins (record of runs B25 to T39,
 ``r_hold_recovery.rst``):
 
 .. list-table::
@@ -403,8 +403,9 @@ The release 1.4 layouts use these margins (record of runs B25 to T37,
        2.1 ps on the banks' registered outputs
    * - Queue, clock tree and global route
      - 14.33 ps, 15.17 ps for the worst endpoint
-     - 15 ps
-     - the derived margin, rounded up; sign-off hold +11.8 ps (run Q34)
+     - 16 ps
+     - covers the worst endpoint; at 15 ps (run Q34) one bit of the banks'
+       registered outputs read 1.0 ps less hold in flat timing than alone
    * - Top, global route
      - keep 12 ps
      - 12 ps
@@ -414,6 +415,5 @@ The release 1.4 layouts use these margins (record of runs B25 to T37,
      - 7 ps
      - set apart as ``TOP_ECO_HOLD_MARGIN``; no buffer was added in any run
 
-The sign-off confirms them on the release layouts: hold at FF reads +11.5 ps
-in the lane bank, +11.8 ps in the queue and +8.1 ps at the top, and flat
-timing reads +9.2 ps at FF.
+The release record gives the sign-off's hold at FF at each level on the
+release layouts, and flat timing's.

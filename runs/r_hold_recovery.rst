@@ -1,4 +1,4 @@
-Hold recovery of release 1.4, runs B25 to T37
+Hold recovery of release 1.4, runs B25 to T39
 ==============================================
 
 Release 1.3 (build V7) holds 13,682 hold buffers over all instances: 1,862
@@ -140,8 +140,11 @@ Hold margins
 Run M1 (``hold_margin.rst``) compares the last repair stage's hold estimate
 with the sign-off's extraction on the layouts of releases 1.2 and 1.3. The
 queue's register paths read up to 14.3 ps better on the global routes than
-extracted (95th percentile), so the queue now repairs hold 15 ps past the
-uncertainty (run Q34), which gave 990 hold buffers against 1,028 at 12 ps.
+extracted (95th percentile) and 15.2 ps at worst. At 15 ps (run Q34) the
+queue took 990 hold buffers against 1,028 at 12 ps, and at 16 ps (run Q35),
+which covers the worst endpoint, 943. On run Q34 one bit of the banks'
+registered outputs read 1.0 ps less hold in flat timing than alone (run T38),
+and on run Q35 the least of them reads 3.9 ps more (run T39).
 The top's routed repair reads extracted wires within 6.2 ps of the sign-off
 and keeps 7 ps; its global route repair keeps 12 ps, because the global
 routes read scan paths up to 23 ps better than extraction. The routed repair
@@ -163,6 +166,13 @@ FF, and ``make clocks-ild_top`` failed. The global routes read each bank 5 to
 SS only helps a bank more than 13 ps early. A bank is now trimmed there only
 when it stands 20 ps before the mean (run T37: ``u_bank3`` at -31.0 ps is
 trimmed, ``u_bank0`` and ``u_bank2`` at -16.4 and -18.1 ps are not).
+
+The second stitch ended the top's APB chain on the first stage of the
+core-alive synchronizer in run T37, and the sign-off's ``crossings`` item
+failed (pre-release build of commit ``ec10763``). The stitch looked only for
+first stages fed from another domain's scan flop, and this stage is fed from
+the core reset synchronizer's output, which is no scan flop. It now takes any
+flop of another clock, and looks through buffers and inverters (run T38).
 
 Runs
 ----
@@ -207,9 +217,14 @@ Runs
      - setup +17.6, hold +11.5 ps
    * - Q34
      - queue
-     - margin 15 ps, the release layout
+     - margin 15 ps
      - 990
      - setup +18.9, hold +11.8 ps, 106.65 mW
+   * - Q35
+     - queue
+     - margin 16 ps, the release layout
+     - 943
+     - see the release record
    * - T33
      - top
      - chains twice, delay cells, on B26 and Q33
@@ -232,13 +247,23 @@ Runs
      - ``clocks-ild_top`` fails on ``u_bank0``'s trim
    * - T37
      - top
-     - trims at -20 ps, the release layout
+     - trims at -20 ps
      - 2,242 (fetch 1,644)
-     - every own check passes; setup +48.9, hold +8.1 ps
+     - own checks pass; the sign-off's ``crossings`` fails
+   * - T38
+     - top
+     - no chain ends on a synchronizer's first stage
+     - 1,970 (fetch 1,456)
+     - budget table fails by 1.0 ps
+   * - T39
+     - top
+     - on runs B33 and Q35, the release layout
+     - 2,610 (fetch 1,973)
+     - every own check passes
 
-The levels of runs B33, Q34 and T37 hold 742, 990 and 2,242 hold buffers,
-6,200 over all instances against 13,682, and 127,457 placed cells against
-136,023. The fetch inputs need 1,644 against 2,054. By the own check, the
+The levels of runs B33, Q35 and T39 hold 742, 943 and 2,610 hold buffers,
+6,521 over all instances against 13,682, and 128,056 placed cells against
+136,023. The fetch inputs need 1,973 against 2,054. By the own check, the
 lane bank's scan shift paths hold 86 buffers against 1,003.
 
 The fetch capture registers were not clocked earlier (review row H3): the
@@ -249,5 +274,5 @@ What was not run
 ----------------
 
 The lane bank's skew was not brought to 8.5 ps at SS, and the queue's not to
-release 1.2's 19.1 ps (21.5 ps in run Q34). No bank tree was built with
+release 1.2's 19.1 ps (21.5 ps in run Q34, and run Q35's figure in the release record). No bank tree was built with
 delay buffers on the early leaves, and no run balanced a routed tree by ECO.

@@ -1202,6 +1202,36 @@ in the last column.
      - n/c
      - 2,242 hold buffers
      - ``r_hold_recovery.rst``
+   * - Q35
+     - queue
+     - hold margin 16 ps
+     - n/c
+     - 0
+     - n/c
+     - 0
+     - n/c
+     - 943 hold buffers
+     - ``r_hold_recovery.rst``
+   * - T38
+     - top
+     - no chain ends on a synchronizer's first stage
+     - n/c
+     - 0
+     - n/c
+     - 0
+     - n/c
+     - 1,970 hold buffers, budget table fails
+     - ``r_hold_recovery.rst``
+   * - T39
+     - top
+     - on runs B33 and Q35
+     - n/c
+     - 0
+     - n/c
+     - 0
+     - n/c
+     - 2,610 hold buffers
+     - ``r_hold_recovery.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -1236,6 +1266,6 @@ and T32 are the release 1.3 layouts, and run V7 is the release build of
 release 1.3, which rebuilt them byte for byte. Run H1 sorts the hold buffers of
 runs B24, Q31 and T32 by cause at every level (``hold_causes_v13.rst``), and run
 M1 derives each level's hold margin on the layouts of runs V6 and V7
-(``hold_margin.rst``). Runs B25 to T37 take the hold
+(``hold_margin.rst``). Runs B25 to T39 take the hold
 buffers of release 1.3 out of the layout with the RTL unchanged
-(``r_hold_recovery.rst``); runs B33, Q34 and T37 are the release 1.4 layouts.
+(``r_hold_recovery.rst``); runs B33, Q35 and T39 are the release 1.4 layouts.
