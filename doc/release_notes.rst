@@ -11,6 +11,111 @@ sign-off's static IR drop item alone, because the sign-off puts each
 partition's whole power at one point of the top's grid, as the sign-off's
 pending list records.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``d5f2c55``, tagged ``v1.4``. Its release build is run
+V8 (record `Release 1.4 build, run V8 <../runs/r_release_6.rst>`__).
+
+Release 1.4 keeps the RTL, the function, every clock gate and the outline of
+release 1.3, and takes most of the hold buffers out of the layout (review
+rows H1 to H5, record
+`Hold recovery of release 1.4 <../runs/r_hold_recovery.rst>`__). The scan
+chains are stitched again after the clock tree, so that the flops of one
+clock leaf stand in one run, and the routed checks, the scan shift check and
+the hand-off read the chain order of that stage. Hold repair at every level
+may use the kit's delay cells. Each level's hold margin is derived from its
+last repair stage's estimate against the sign-off's extraction (record
+`Hold margin of each level <../runs/hold_margin.rst>`__): 12 ps in the lane
+bank, 16 ps in the queue, and 12 ps at the top with 7 ps in its routed
+repair. The top trims a bank's clock pin on its global routes only when the
+bank stands 20 ps before the top's mean there. ``make hold-causes`` sorts
+every level's hold buffers by cause, and a directed case (``make
+carry-entry``) kills the top's carry entry survivor at its ports.
+
+Run V8 took 31 minutes for ``make signoff``, then ran ``make release`` and
+``make handoff``, and left the checkout unchanged. It rebuilt the layouts of
+runs B33, Q35 and T39 byte for byte. The lane bank and the queue give SIGNOFF
+PASS with their release bars, and the top gives SIGNOFF OPEN on the static
+drop item alone.
+
+.. list-table:: Release 1.3 (run V7) and release 1.4 (run V8)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3, run V7
+     - Release 1.4, run V8
+   * - Hold buffers, lane bank / queue / top
+     - 1,862 / 1,084 / 5,150
+     - 742 / 943 / 2,609
+   * - Hold buffers over all instances
+     - 13,682
+     - 6,520
+   * - Hold buffers on the top's fetch inputs
+     - 2,670
+     - 1,973
+   * - Hold buffers on the lane bank's scan shift paths
+     - 1,003
+     - 86
+   * - Placed cells, lane bank / queue / top
+     - 24,139 / 12,583 / 26,884
+     - 22,849 / 12,530 / 24,130
+   * - Placed cells over all instances
+     - 136,023
+     - 128,056
+   * - Setup at SS, lane bank / queue / top (ps)
+     - +18.6 / +18.6 / +45.3
+     - +12.0 / +18.9 / +49.0
+   * - Hold at FF, lane bank / queue / top (ps)
+     - +9.0 / +11.0 / +6.7
+     - +11.5 / +12.7 / +12.4
+   * - Flat timing, ``func`` setup at SS / hold at FF (ps)
+     - +14.7 / +9.4
+     - +19.9 / +11.4
+   * - Least margin of the budget table (ps)
+     - +5.6
+     - +3.9
+   * - Clock skew at SS, lane bank / queue (ps)
+     - 23.2 / 20.9
+     - 22.9 / 24.0
+   * - Insertion delay at SS / FF, lane bank (ps)
+     - 169.4 / 105.1
+     - 169.5 / 105.2
+   * - Insertion delay at SS / FF, queue (ps)
+     - 123.3 / 77.5
+     - 124.1 / 78.4
+   * - Power, lane bank / queue / top with every partition (mW)
+     - 8.16 / 106.64 / 145.61
+     - 8.10 / 106.64 / 144.66
+   * - Logic power of the top with every partition (mW)
+     - 45.92
+     - 44.97
+   * - SLVT, lane bank / queue / top
+     - 5.9% / 18.1% / 5.6%
+     - 5.8% / 18.2% / 6.5%
+   * - Static drop of the top, own check, VDD / VSS
+     - 0.40% / 0.53%
+     - 0.43% / 0.53%
+
+Known weaknesses of release 1.4:
+
+- The partitions' clock skew at SS stays above release 1.2's, and their
+  insertion delay is up to 0.9 ps above release 1.3's. A bounded lane bank
+  tree met both but cost 0.3 mW of clock power a bank.
+- The margin of the banks' registered outputs in the budget table is +3.9 ps,
+  and moved between -3.9 and +6.6 ps over the runs of this release with the
+  top's layout (runs T33 to T39).
+- The top's global route still reads the banks 5 to 10 ps earlier against the
+  top's mean than extraction does, so its trims are made only past 20 ps.
+- Surviving mutants (record
+  `Mutant survivors: cases, proofs and what stays open <../runs/r_mutants_closure.rst>`__): top
+  20 is not equivalent only at a status bit that no port reads; top 28 and
+  queue 1 stayed undecided after 1,800 s each; top 10 stays a survivor of the
+  sign-off's draw, whose bench is locked, and is killed by ``make
+  carry-entry``.
+- The tail queue keeps eight entries, as in release 1.3.
+
 Release 1.3
 -----------
 
