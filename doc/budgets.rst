@@ -19,9 +19,9 @@ level, not from the clock pin. The constraint files take that reference from
 the sign-off procedure ``at_mean_arrival``, which names the register whose
 clock arrives nearest the mean. The timer then counts a setup budget from that
 register's late arrival and a hold budget from its early arrival, both with the
-5% derate. In the queue of run Q34 at FF the reference is the clock pin of
-the window register bit ``u_out.w_q[163]``, with an early arrival of 70.1 ps
-and a late arrival of 83.4 ps (in run Q27 of release 1.2 it was a register
+5% derate. In the queue of run Q35 at FF the reference is the clock pin of
+the window register bit ``u_out.w_q[6]``, with an early arrival of 71.6 ps
+and a late arrival of 84.0 ps (in run Q27 of release 1.2 it was a register
 file's read clock pin). In synthesis the
 estimate of the tree depth is set to zero for the same reason.
 
@@ -75,8 +75,9 @@ first.
 
 The figures in the derivations and the generated tables in the section
 Budgets against flat timing come from ``make port-timing`` and
-``make budget-table`` on the release 1.4 layouts, runs B33 (lane bank), Q34
-(queue) and T37 (top). Release 1.4 keeps the RTL and every budget of
+``make budget-table`` on the release 1.4 layouts, runs B33 (lane bank), Q35
+(queue) and T39 (top), as the release build V8 measured them. Release 1.4
+keeps the RTL and every budget of
 release 1.3 and changes only the layout flow, so a figure named after run V7
 is the release 1.3 figure of the same budget. The top is repaired
 against the budgets, and its pins are counted from the top's own reference.
@@ -180,7 +181,7 @@ or pin at the top. The needed budget is not exactly P + C, because the two
 sessions count the clock and the driver differently. The bank alone adds the
 driver's delay and counts from its reference register, while flat timing
 follows the whole launch and capture clock paths with their derates. On the
-bank's inputs the needed budget lies between 4 ps and 39 ps above P + C. The
+bank's inputs the needed budget lies between 4 ps and 46 ps above P + C. The
 difference was not broken down further.
 
 .. list-table:: Setup at SS, ``func`` mode, outer and inner banks
@@ -193,163 +194,166 @@ difference was not broken down further.
      - Budget
      - Left
    * - Reset
-     - 38, 41
-     - 177 (3), 253 (4)
-     - 224, 306
+     - 27, 27
+     - 267 (4), 177 (3)
+     - 307, 223
      - 400
-     - +175.5, +94.5
+     - +92.9, +176.9
    * - Sequence
-     - 43, 74
-     - 377 (5), 294 (5)
-     - 457, 378
+     - 67, 79
+     - 358 (6), 287 (4)
+     - 461, 395
      - 580
-     - +123.3, +201.6
+     - +119.2, +184.9
    * - Look-ahead
-     - 62, 21
-     - 376 (10), 434 (8)
-     - 477, 486
+     - 70, 66
+     - 367 (8), 381 (8)
+     - 483, 478
      - 560
-     - +83.2, +74.0
+     - +77.0, +81.6
    * - Chunk
-     - 71, 89
-     - 191 (4), 182 (2)
-     - 284, 303
+     - 88, 101
+     - 194 (3), 172 (2)
+     - 306, 306
      - 450
-     - +166.5, +146.8
+     - +143.6, +143.9
    * - Epoch
-     - 45, 49
-     - 115 (3), 115 (3)
-     - 173, 176
+     - 39, 39
+     - 154 (3), 153 (3)
+     - 207, 206
      - 300
-     - +126.7, +123.8
+     - +92.9, +93.6
    * - Dispatch
-     - 37, 46
-     - 560 (10), 440 (11)
-     - 605, 492
+     - --, 63
+     - --, 436 (8)
+     - 601, 503
      - 800
-     - +195.2, +308.5
+     - +198.8, +296.8
    * - Mate stall
-     - 108, 95
+     - 92, 94
      - 51 (2), 51 (2)
-     - 163, 154
+     - 153, 156
      - 350
-     - +186.7, +196.4
+     - +196.5, +194.3
    * - Entry
-     - 60, 44
-     - 562 (13), 546 (13)
-     - 630, 601
+     - 21, 23
+     - 565 (11), 548 (11)
+     - 597, 581
      - 730
-     - +100.3, +129.4
+     - +133.4, +148.6
    * - Exit map
-     - 194, 188
-     - 670 (15), 646 (15)
-     - 744, 708
+     - 197, 201
+     - 658 (18), 609 (13)
+     - 710, 706
      - 820
-     - +76.5, +111.8
+     - +109.8, +114.5
    * - Registered
-     - 98, 102
-     - 687 (19), 700 (18)
-     - 734, 746
+     - 114, 127
+     - 698 (11), 656 (11)
+     - 752, 721
      - 850
-     - +116.4, +103.7
+     - +98.1, +128.9
    * - Scan in
-     - 88, 84
-     - 36 (1), 36 (1)
-     - 132, 131
+     - 86, 87
+     - 26 (1), 28 (1)
+     - 124, 125
      - 250
-     - +117.7, +118.8
+     - +126.1, +125.3
    * - Scan out
-     - 244, 175
-     - 77 (1), 85 (1)
-     - 190, 191
+     - 160, 143
+     - 46 (1), 72 (1)
+     - 178, 199
      - 320
-     - +130.0, +128.8
+     - +142.0, +120.6
 
 The sequence and epoch bits of a thread come from one set of registers that
 feeds both banks of the thread, the carry decoder and the resolver through a
 single buffer tree. On the outer banks the epoch bits set the group's figure.
-``in_epoch[3]`` of ``u_bank0`` leaves the thread's epoch register at 43 ps and
-passes five cells (377 ps), so the outer banks need 457 ps and 580 ps leaves
-123.3 ps. On the inner banks the look-ahead bytes set it. ``la_data[55]`` of
-``u_bank2`` leaves ``head_data[183]`` of the mate's capture FIFO at 74 ps and
-passes five cells (294 ps), and those banks need 378 ps. The look-ahead bytes
-(``la_data``) are the mate's head bytes and share the budget of the sequence
-bits. ``la_valid`` leaves the FIFO's ``head_chunk_valid`` registers at 62 ps
-(``u_bank0``) and 21 ps (``u_bank1``) and passes ten and eight cells (376 and
-434 ps). The outer banks need 477 ps and the inner ones 486 ps, so the
-look-ahead budget of 560 ps leaves 74.0 ps (103.7 ps in run V7), the least
-setup margin of the bank. In run V2 the outer banks needed 555 ps here and
-kept 4.9 ps.
+``in_epoch[2]`` of ``u_bank3`` leaves the thread's epoch register at 67 ps and
+passes six cells (358 ps), so the outer banks need 461 ps and 580 ps leaves
+119.2 ps. On the inner banks the look-ahead bytes set it. ``la_data[2]`` of
+``u_bank2`` leaves ``head_data[130]`` of the thread's capture FIFO at 79 ps
+and passes four cells (287 ps), and those banks need 395 ps. The look-ahead
+bytes (``la_data``) are the mate's head bytes and share the budget of the
+sequence bits. ``la_valid`` leaves the FIFO's ``head_chunk_valid`` registers
+at 70 ps (``u_bank0``) and 66 ps (``u_bank1``) and passes eight cells on
+either side (367 and 381 ps). The outer banks need 483 ps and the inner ones
+478 ps, so the look-ahead budget of 560 ps leaves 77.0 ps (103.7 ps in run
+V7), the least setup margin of the bank. In run V2 the outer banks needed
+555 ps here and kept 4.9 ps.
 
-The chunk data drops into the bank's north edge. ``in_data[55]`` of
-``u_bank3`` leaves ``head_data[183]`` at 71 ps and passes four cells
-(191 ps), and the outer banks need 284 ps. ``in_data[47]`` of ``u_bank2``
-leaves ``head_data[47]`` at 89 ps and passes two cells (182 ps), and the
-inner banks need 303 ps. The chunk budget of 450 ps was set by the inner banks
-of run V2, which needed 389 ps. It now leaves 146.8 ps.
+The chunk data drops into the bank's north edge. ``in_data[127]`` of
+``u_bank0`` leaves ``head_data[127]`` at 88 ps and passes three cells
+(194 ps), and the outer banks need 306 ps. ``in_data[33]`` of ``u_bank1``
+leaves ``head_data[161]`` at 101 ps and passes two cells (172 ps), and the
+inner banks need 306 ps as well. The chunk budget of 450 ps was set by the
+inner banks of run V2, which needed 389 ps. It now leaves 143.6 ps.
 
-The reset comes from the synchronizer in the center column, 38 ps after the
-reference, and runs through three cells to ``u_bank3``, 177 ps. The outer
-banks need 224 ps, so the budget of 400 ps leaves 175.5 ps there. The inner
-banks take it through four cells (253 ps) and keep 94.5 ps. ``epoch_now``
-passes three cells and needs 173 to 176 ps, and its budget of 300 ps keeps
-123.8 ps.
+The reset comes from the synchronizer in the center column, 27 ps after the
+reference, and runs through four cells to ``u_bank3``, 267 ps. The outer
+banks need 307 ps, so the budget of 400 ps leaves 92.9 ps there. The inner
+banks take it through three cells (177 ps) and keep 176.9 ps. ``epoch_now``
+passes three cells and needs 206 to 207 ps, and its budget of 300 ps keeps
+92.9 ps.
 
 The scan ports have no functional data. The top's own scan inputs take 100 ps
 of the cycle, and the route from the north-edge pins through one cell brings
-the bank's needed ``scan_in`` budget to 132 ps. A scan output must reach the
+the bank's needed ``scan_in`` budget to 125 ps. A scan output must reach the
 top pin 100 ps before the top's capture as well, so its outside share is the
-route and those 100 ps, 190 ps from the outer banks and 191 ps from the inner
-ones. The budgets of 250 and 320 ps leave 117.7 ps or more.
+route and those 100 ps, 178 ps from the outer banks and 199 ps from the inner
+ones. The budgets of 250 and 320 ps leave 120.6 ps or more.
 
-The registered outputs keep 103.7 ps or more. ``wr_epoch[2]`` of ``u_bank3``
-and ``wr_rewrite`` of ``u_bank2`` pass 19 and 18 cells on their way to the
-queue's write level register of thread 1. The dispatch and the mate stall
-inputs keep 186.7 ps or more over what the top needs. The worst dispatch path
-of the outer banks starts at the capture FIFO's ``head_chunk_valid[0]``
-register of thread 0 and passes ten cells (560 ps) to ``in_valid`` of
-``u_bank0``.
+The registered outputs keep 98.1 ps or more. ``stop`` of ``u_bank0`` and of
+``u_bank1`` passes 11 cells of the top on its way to the entry register
+``g_entry[0].bytes[140]`` of thread 0's carry decoder. The dispatch and the
+mate stall inputs keep 194.3 ps or more over what the top needs. The worst
+dispatch path of the outer and of the inner banks starts at the ``stop`` register of
+``u_bank0`` and passes the dispatch logic, eight cells (436 ps) on its way to
+``in_valid`` of ``u_bank1``. On ``u_bank0`` the same path leaves and enters
+the same bank, so the split at the first partition pin gives it no top share,
+and the table gives only its needed budget of 601 ps.
 
 The resolver round trip is the one path that crosses the top twice in a cycle.
-The exit map leaves the driver of ``u_bank3`` at 194 ps, and the middle
-channel and the carry decoder take 670 ps through 15 cells to the decoder's
-``entry_valid[0]`` register, an outside delay of 744 ps against the output
-budget of 820 ps, so 76.5 ps are left (116.0 ps in run V7). The entry inputs
-leave the resolver's sequence registers at 44 to 60 ps and take up to 562 ps
-through 13 cells back to the bank's pin. ``ent_valid`` of ``u_bank0`` needs
-630 ps against 730 ps, which leaves 100.3 ps (122.1 ps in run V7).
+The exit map leaves the driver of ``u_bank3`` at 197 ps, and the middle
+channel and the resolver take 658 ps through 18 cells to the resolver's
+``carry_value[3]`` register, an outside delay of 710 ps against the output
+budget of 820 ps, so 109.8 ps are left (116.0 ps in run V7). The entry inputs
+leave the resolver's sequence registers at 21 to 23 ps and take up to 565 ps
+through 11 cells back to the bank's pin. ``ent_valid`` of ``u_bank0`` needs
+597 ps against 730 ps, which leaves 133.4 ps (122.1 ps in run V7).
 
 Every bank hold budget keeps a margin of 0 ps or more. At FF the least are
-those of the registered outputs (+2.2 ps on the outer banks, +6.6 ps on the
+those of the registered outputs (+3.9 ps on the outer banks, +5.1 ps on the
 inner ones), which the next section derives again, and the chunk inputs
-(+17.9 ps and +29.0 ps), whose parity bits reach the bank through a single
-cell. At SS every bank hold margin is 38.8 ps or more, except at the scan
-ports. The top delivers ``scan_in`` of the banks up to 7 ps before the
-reference at FF and at SS, and at its budget of -55 ps it keeps 42.1 ps at FF
-and 29.4 ps at SS. ``scan_out`` keeps 30.9 ps or more. The section Budgets
+(+26.5 ps and +31.5 ps), whose bits reach the bank through a single cell. At
+SS every bank hold margin is 54.0 ps or more, except at the scan ports. The
+top delivers ``scan_in`` of the banks up to 11 ps before the reference at FF
+and 17 ps before it at SS, and at its budget of -55 ps it keeps 42.3 ps at FF
+and 26.2 ps at SS. ``scan_out`` keeps 27.2 ps or more. The section Budgets
 against flat timing gives every hold margin.
 
 Registered outputs into the queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hold budget of the registered outputs is 0 ps, and on the release 1.4
-layouts its margin is +2.2 ps at FF, against +5.6 ps in run V7 and +11.1 ps
-in run V6. It is the least hold margin in the budget table. The bit with the
-least margin is ``wr_start[14]`` of ``u_bank0``, which leaves its register
-51 ps after the queue's reference and passes two cells of the top (19 ps) to
-the queue's ``bank_wr_start[14]`` pin and on to a register file's write input
-(``u_set_t0_even.u_macro3``), which must hold for 50 ps after the file's
+layouts its margin is +3.9 ps at FF, against +5.6 ps in run V7 and +11.1 ps
+in run V6 (+2.2 ps on the layouts of runs Q34 and T37). It
+is the least hold margin in the budget table. The bit with the least margin
+is ``wr_data[104]`` of ``u_bank3``, which leaves its register 56 ps after the
+queue's reference and passes two cells of the top (67 ps) to the queue's
+``bank_wr_data[488]`` pin and on to a register file's write input
+(``u_set_t1_odd.u_macro3``), which must hold for 50 ps after the file's
 clock. A budget of 0 ps assumes that the outside path is exactly as long as
 that hold requirement, counted from the bank's reference. At FF the queue's
-clock stands 8.1 ps before the top's mean and that of ``u_bank0`` 0.2 ps
-before it, 7.9 ps apart (10.3 ps in run V7).
+clock stands 8.7 ps before the top's mean and that of ``u_bank3`` 3.2 ps
+before it, 5.5 ps apart (10.3 ps in run V7).
 
 The margin is the hold slack that flat timing reads at the bank's pin less
-the slack that the bank alone reads there with its budget: +44.4 ps against
-+42.2 ps. It says how much later than the budget assumes the top and the queue
+the slack that the bank alone reads there with its budget: +46.2 ps against
++42.3 ps. It says how much later than the budget assumes the top and the queue
 take the bit, not how close the bit is to failing hold. Flat timing meets hold
-at every registered output by 41.4 ps or more at FF, and the queue keeps a
-margin of 20.2 ps on its ``bank_wr_*`` hold budget of 40 ps. A negative margin
+at every registered output by 40.5 ps or more at FF, and the queue keeps a
+margin of 16.5 ps on its ``bank_wr_*`` hold budget of 40 ps. A negative margin
 would mean that the bank is signed off against a kinder budget than the
 assembled design gives it, and ``make budget-table`` would fail.
 
@@ -358,7 +362,9 @@ changes. A top whose tree moves the queue's clock later against the banks'
 lowers it by the same amount. A bank repaired to a larger hold margin lowers
 it too: at 13 ps (run B31) the top rebuilt on that bank read these outputs
 2.1 ps worse in flat timing than alone (run T35), which is why the bank keeps
-12 ps (section Hold margins). A hold budget of -10 ps would give the
+12 ps (section Hold margins). A queue repaired to a smaller hold margin lowers
+it as well: at 15 ps (run Q34) one bit read 1.0 ps less hold in flat timing
+than alone (run T38), which is why the queue repairs to 16 ps. A hold budget of -10 ps would give the
 registered outputs 10 ps more margin, and the bank alone keeps 25.6 ps of
 hold at them, so it would need no more hold buffers. If you rebuild the top
 or the lane bank, run ``make budget-table`` before you hand the layouts on.
@@ -447,105 +453,104 @@ Queue
      - Budget
      - Left
    * - Reset
-     - 57
-     - 77 (2)
-     - 198
+     - 38
+     - 39 (1)
+     - 133
      - 250
-     - +52.0
+     - +117.3
    * - Bank write
-     - 109
-     - 123 (3)
-     - 247
+     - 113
+     - 124 (3)
+     - 253
      - 400
-     - +153.4
+     - +146.6
    * - Injection
-     - 92
-     - 139 (2)
-     - 256
+     - 74
+     - 182 (3)
+     - 279
      - 400
-     - +143.5
+     - +121.3
    * - Redirect valid
-     - 602
-     - 64 (3)
-     - 682
-     - 720
-     - +37.8
-   * - Redirect offset
      - 600
-     - 130 (3)
-     - 758
+     - 66 (3)
+     - 684
+     - 720
+     - +36.5
+   * - Redirect offset
+     - 598
+     - 125 (3)
+     - 754
      - 830
-     - +71.7
+     - +75.6
    * - Decode ready
-     - 573
+     - 570
      - 27 (1)
      - 612
      - 650
-     - +37.6
+     - +38.1
    * - Window
-     - 351
-     - 152 (1)
+     - 296
+     - 139 (1)
+     - 421
      - 480
-     - 480
-     - +0.0
+     - +59.4
    * - Status
-     - 141
-     - 432 (7)
-     - 489
+     - 139
+     - 425 (8)
+     - 499
      - 850
-     - +361.1
+     - +350.8
    * - Scan in
-     - 99
-     - 61 (1)
-     - 161
+     - 97
+     - 62 (1)
+     - 160
      - 250
-     - +89.3
+     - +90.0
    * - Scan out
-     - 268
-     - 65 (1)
-     - 186
+     - 271
+     - 66 (1)
+     - 176
      - 380
-     - +193.6
+     - +204.0
 
-The needed budget of the queue's inputs lies between 1 ps and 28 ps above
-P + C, for the reasons given for the bank. The reset is the exception, 64 ps
+The needed budget of the queue's inputs lies between 1 ps and 31 ps above
+P + C, for the reasons given for the bank. The reset is the exception, 56 ps
 above, because its worst path runs on through the reset gate to the decode
 window outputs.
 
 The redirect and ``dec_ready`` start at top pins, so their producer share is
 the top's own input budget, counted from the top's reference and moved to the
-queue's (600 ps becomes 600 to 602 ps, and 560 ps becomes 573 ps).
-``redirect_valid`` passes three cells and needs 682 ps, so 720 ps leaves
-37.8 ps (30.5 ps in run V7). The top delivers it at 696 ps at the latest,
-24 ps inside the budget, and the queue alone keeps 17.1 ps of setup at these
-pins with the budget. The section Queue budgets of release 1.2 gives the cause
-of the 720 ps. The offset bits pass three cells and need 758 ps, and 830 ps
-leaves 71.7 ps. ``dec_ready`` passes its port buffer alone and needs 612 ps
-against 650 ps, which leaves 37.6 ps, the least setup margin of the queue's
-inputs.
+queue's (600 ps becomes 598 to 600 ps, and 560 ps becomes 570 ps).
+``redirect_valid`` passes three cells and needs 684 ps, so 720 ps leaves
+36.5 ps (30.5 ps in run V7), the least setup margin of the queue's inputs and
+of the budget table. The top delivers it at 698 ps at the latest, 22 ps
+inside the budget, and the queue alone keeps 17.7 ps of setup at these pins
+with the budget. The section Queue budgets of release 1.2 gives the cause of
+the 720 ps. The offset bits pass three cells and need 754 ps, and 830 ps
+leaves 75.6 ps. ``dec_ready`` passes its port buffer alone and needs 612 ps
+against 650 ps, which leaves 38.1 ps.
 
 The decode window leaves the queue through the reset gate, so ``rst_n``
 reaches the window outputs without a register. That path keeps
 1081 - 250 - 480 = 351 ps inside the queue. The window's outside share is the
 route to the south-edge pins and the top's output budget of 420 ps, which
 counts from the top's reference. On the release 1.4 layouts the window's
-worst bit, ``dec_data[226]``, takes that reset path in both sessions, with a
-route of 152 ps through its port buffer, and flat timing and the queue alone
-read the same slack there (+127.1 ps). Its setup margin is therefore +0.0 ps
-(36.2 ps in run V7), the least setup margin in the budget table. The check
-passes, because a margin of 0 ps means that the reset and window budgets
-together are exactly as strict as the assembled design on that path. A top
-that delivers the reset later, or routes a window bit to its pin more slowly,
-takes it below 0 ps, and ``make budget-table`` then fails. At FF the same
-bit's margin is 156.1 ps.
+worst bit, ``dec_data[213]``, takes that reset path in both sessions, with a
+route of 139 ps through its port buffer. Flat timing reads +189.9 ps there
+and the queue alone +130.5 ps, so its setup margin is +59.4 ps (36.2 ps in
+run V7). At FF the same bit's margin is 177.1 ps. On the layouts of runs
+Q34 and T37 the same path read a margin of +0.0 ps, where the reset and
+window budgets together were exactly as strict as the assembled design. A top that delivers the reset later, or routes a window bit
+to its pin more slowly, lowers the margin, and ``make budget-table`` fails
+below 0 ps.
 
-The queue's scan inputs come from the top's east-edge pins at 99 ps and need
-61 ps of route through one cell. The scan outputs leave the queue's pins and
-take 65 ps through one cell to the top's pins, before the top's own 100 ps.
-The scan input budget of 250 ps leaves 89.3 ps. The scan output budget of
+The queue's scan inputs come from the top's east-edge pins at 97 ps and need
+62 ps of route through one cell. The scan outputs leave the queue's pins and
+take 66 ps through one cell to the top's pins, before the top's own 100 ps.
+The scan input budget of 250 ps leaves 90.0 ps. The scan output budget of
 380 ps was set when the top of run V2 needed 327 ps, through four cells. The
-top of release 1.4 needs 186 ps, so the budget leaves 193.6 ps, and the queue
-alone keeps 348.2 ps at its scan outputs with it (run Q34).
+top of release 1.4 needs 176 ps, so the budget leaves 204.0 ps, and the queue
+alone keeps 343.1 ps at its scan outputs with it (run Q35).
 
 In run V2 the top delivered ``dec_ready`` 34 ps before the reference at SS,
 14 ps before its budget of -20 ps at the time. The section How the top keeps
@@ -573,10 +578,10 @@ budgets (run C5).
 Since release 1.3 the queue's output buffer entries, whose load needs
 ``redirect_valid`` in its own cycle, keep their hold multiplexers on the
 ungated clock (design review, row G1), and the queue's worst setup path in
-its sign-off still runs from ``redirect_valid[0]`` to ``u_out.b0_q`` (18.6 ps
-in run V7, 18.9 ps in run Q34). The top of run T37 delivers
-``redirect_valid`` at 696 ps, 24 ps inside the budget, so the budget keeps
-720 ps and needs no new derivation.
+its sign-off still runs from ``redirect_valid[0]`` to the output buffer
+(``u_out.b0_q`` with 18.6 ps in run V7, ``u_out.b1_q[87]`` with 18.9 ps in
+run Q35). The top of run T39 delivers ``redirect_valid`` at 698 ps, 22 ps
+inside the budget, so the budget keeps 720 ps and needs no new derivation.
 
 Queue hold budgets
 ~~~~~~~~~~~~~~~~~~
@@ -587,7 +592,7 @@ budget of 0 ps the queue alone must assume that a write input changes right
 after the clock. In release 1.1 the queue's layout therefore placed 2,832 hold
 buffers, 1,851 of them on paths from the bank write ports (run V4). The
 register files' clock cannot take that delay instead, because the bank write
-ports keep only 13.5 ps of setup slack at SS in the queue alone (run Q34).
+ports keep only 52.4 ps of setup slack at SS in the queue alone (run Q35).
 
 The top never delivers an input that early. Every input of the queue starts
 at a register of the top or the banks, or at a top pin with a hold budget of
@@ -694,10 +699,10 @@ keeps every budget (run T24). The record Queue hold budgets from flat timing
 gives the figures, and the top's setup miss that is still open.
 
 The write ports of all four banks take one budget, which is set by the outer
-bank ``u_bank0`` on the release 1.4 layouts. Its ``wr_end[2]`` leaves its
-register 48 ps after the queue's reference and passes two cells (18 ps) to
-``bank_wr_end[2]``, and the group arrives at 61 ps at FF at the earliest, a
-hold margin of 20.2 ps (30.5 ps in run V7, set by ``u_bank3``). The write
+bank ``u_bank3`` on the release 1.4 layouts, as in run V7. Its ``wr_start[1]``
+leaves its register 46 ps after the queue's reference and passes two cells
+(19 ps) to ``bank_wr_start[49]``, and the group arrives at 58 ps at FF at the
+earliest, a hold margin of 16.5 ps (30.5 ps in run V7). The write
 registers of the banks launch on the lane banks' clock, which the top's tree
 balances to the queue's, so the arrival moves with that balance. If you
 rebuild the top and its tree moves the banks' clock earlier than the queue's,
@@ -713,26 +718,26 @@ are written without the outside driver, so a view timed alone sees its inputs
 earlier than the partition's own sign-off does.
 
 Timed alone with a minimum input delay of 0 ps from the reference register
-(``make view-hold-LEVEL-FF`` and ``-SS`` on the views of runs B33 and Q34),
+(``make view-hold-LEVEL-FF`` and ``-SS`` on the views of runs B33 and Q35),
 every input of the lane bank's view meets hold at FF and at SS. The least are
 the entry inputs at FF (+9.0 ps), the sequence inputs (+11.1 ps) and the chunk
 inputs (+12.4 ps), against +6.0 ps at the entry inputs on the views of run V7.
-The queue's view misses at its bank write inputs by 29.7 ps at FF and meets
-there by 0.2 ps at SS (-30.7 ps and -0.7 ps in run V7). Since release 1.2 the
+The queue's view misses at its bank write inputs by 29.0 ps at FF and by
+0.6 ps at SS (-30.7 ps and -0.7 ps in run V7). Since release 1.2 the
 queue is laid out against a hold budget of 40 ps at these inputs (section
 Queue hold budgets), so it no longer pads them for an input that arrives at
 the reference. Every other queue input meets at 0 ps, the least being
-``redirect_offset`` at FF (+1.1 ps). With each group's hold budget as its
+``redirect_offset`` at FF (+0.2 ps). With each group's hold budget as its
 minimum input delay (``VIEW_MIN_INPUT``), every input of the queue's view
-meets, the least being ``scan_in`` (+5.5 ps) and the bank write inputs
-(+10.3 ps) at FF. In release 1.0 the queue's fast view missed hold at
+meets, the least being the bank write inputs (+11.0 ps) and ``scan_in``
+(+11.2 ps) at FF. In release 1.0 the queue's fast view missed hold at
 ``scan_in`` by 8.6 ps at 0 ps, and this section gave minimum input delays to
 time it against.
 
 The top never delivers an input at the reference. The table gives the
 earliest arrival at each queue input group, counted like a hold budget (the
 budget table's arrivals on the release 1.4 layouts), beside the worst hold of
-the queue's view of run Q34 alone at 0 ps.
+the queue's view of run Q35 alone at 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -740,55 +745,55 @@ the queue's view of run Q34 alone at 0 ps.
    * - Port group
      - Driven at the top by
      - Earliest arrival, FF
-     - Fast view hold, run Q34
+     - Fast view hold, run Q35
      - Earliest arrival, SS
-     - Slow view hold, run Q34
+     - Slow view hold, run Q35
    * - ``rst_n``
      - Reset synchronizer in the center column
-     - 57
-     - +45.5
-     - 97
-     - +79.0
+     - 51
+     - +45.9
+     - 60
+     - +82.6
    * - ``bank_wr_*``
      - Write registers of the bank above
-     - 61
-     - -29.7
-     - 111
-     - +0.2
+     - 58
+     - -29.0
+     - 108
+     - -0.6
    * - ``inj_*``
      - Synchronizers in the center column
-     - 76
-     - +42.2
-     - 155
-     - +126.8
+     - 65
+     - +39.9
+     - 133
+     - +121.4
    * - ``redirect_valid``
      - West-edge pins, port buffers and repeaters
-     - 31
-     - +28.1
-     - 38
-     - +54.0
+     - 32
+     - +28.0
+     - 37
+     - +52.5
    * - ``redirect_offset``
      - West-edge pins, port buffers and repeaters
-     - 61
-     - +1.1
-     - 93
-     - +11.0
+     - 58
+     - +0.2
+     - 87
+     - +11.7
    * - ``dec_ready``
      - South-edge pin and its port buffer
      - 12
-     - +40.8
-     - 15
-     - +79.2
+     - +39.8
+     - 12
+     - +77.7
    * - ``scan_in``
      - East-edge pins, port buffers and repeaters
-     - 18
-     - +15.5
-     - 30
-     - +37.7
+     - 16
+     - +21.2
+     - 23
+     - +40.3
 
 Times are in ps from the queue's reference register. If you time the views
 against the earliest arrivals instead of 0 ps, every group gains the
-difference, and the bank write inputs meet by 31.3 ps at FF.
+difference, and the bank write inputs meet by 29.0 ps at FF.
 
 Top level
 ---------
@@ -1158,9 +1163,11 @@ picosecond. ``make hold-margin-LEVEL`` repeats the derivation on a build.
        (run T35)
    * - Queue, clock tree and global route
      - 14.33, and 15.17 at the worst endpoint
-     - 15
+     - 16
      - The global routes read the register files' read address pins up to
-       14 ps better than extraction
+       14 ps better than extraction. 16 ps covers the worst endpoint, and at
+       15 ps (run Q34) the budget table failed by 1.0 ps on the registered
+       outputs (run T38)
    * - Top, clock tree and global route
      - not derived
      - 12
@@ -1168,13 +1175,15 @@ picosecond. ``make hold-margin-LEVEL`` repeats the derivation on a build.
    * - Top, routed repair (``TOP_ECO_HOLD_MARGIN``)
      - 5.05, and 6.23 at the worst endpoint
      - 7
-     - Reads extracted wires, and added no buffer in any run of release 1.4
+     - Reads extracted wires. It added one buffer in run T39, at a scan
+       input of the fetch capture whose hold slack read 5.0 ps, and none in the earlier
+       runs of release 1.4
 
-The sign-off confirms the margins on the release 1.4 layouts. Hold at FF is
-met by 11.5 ps in the lane bank (run B33), by 11.8 ps in the queue (run Q34)
-and by 8.1 ps at the top (run T37), and flat timing meets it by 9.2 ps. The
-record Hold recovery of release 1.4, runs B25 to T37, gives the runs that
-tried other margins. If you change a level's margin, derive it again and run
+The sign-off confirms the margins on the release 1.4 layouts (run V8). Hold
+at FF is met by 11.5 ps in the lane bank (run B33), by 12.7 ps in the queue
+(run Q35) and by 12.4 ps at the top (run T39), and flat timing meets it by
+11.4 ps. The record Hold recovery of release 1.4, runs B25 to T39, gives the
+runs that tried other margins. If you change a level's margin, derive it again and run
 ``make budget-table`` on the rebuilt top.
 
 Crossings and resets
@@ -1199,9 +1208,9 @@ The hold budgets are those of the functional mode, which the section Queue
 hold budgets derives for the queue's inputs. A port
 wired straight to a top pin (the scan ports of both partitions, and the
 redirect and ``dec_ready`` of the queue) follows the top's own 2000 ps share
-and the route from the pin, so its budget is 2250 ps. The route takes 27 to
-130 ps through one to three cells, as the table below shows. The budget leaves
-91.7 ps or more at every such port, the least at the queue's
+and the route from the pin, so its budget is 2250 ps. The route takes 26 to
+125 ps through one to three cells, as the table below shows. The budget leaves
+95.6 ps or more at every such port, the least at the queue's
 ``redirect_offset``.
 
 .. list-table:: Setup at SS, ``shift`` mode, ports wired to top pins
@@ -1214,47 +1223,47 @@ and the route from the pin, so its budget is 2250 ps. The route takes 27 to
      - Budget
      - Left
    * - Bank ``scan_in``, outer and inner
-     - 1988, 1984
-     - 36 (1), 36 (1)
-     - 2032, 2031
+     - 1986, 1987
+     - 26 (1), 28 (1)
+     - 2024, 2025
      - 2250
-     - +217.7, +218.8
+     - +226.1, +225.3
    * - Bank ``scan_out``, outer and inner
-     - 244, 175
-     - 77 (1), 85 (1)
-     - 2090, 2091
+     - 160, 143
+     - 46 (1), 72 (1)
+     - 2078, 2099
      - 2250
-     - +160.0, +158.8
+     - +172.0, +150.6
    * - Queue ``redirect_valid``
-     - 2002
-     - 64 (3)
-     - 2082
-     - 2250
-     - +167.8
-   * - Queue ``redirect_offset``
      - 2000
-     - 130 (3)
-     - 2158
+     - 66 (3)
+     - 2084
      - 2250
-     - +91.7
+     - +166.5
+   * - Queue ``redirect_offset``
+     - 1998
+     - 125 (3)
+     - 2154
+     - 2250
+     - +95.6
    * - Queue ``dec_ready``
-     - 2013
+     - 2010
      - 27 (1)
      - 2052
      - 2250
-     - +197.6
+     - +198.1
    * - Queue ``scan_in``
-     - 1999
-     - 61 (1)
-     - 2061
+     - 1997
+     - 62 (1)
+     - 2060
      - 2250
-     - +189.3
+     - +190.0
    * - Queue ``scan_out``
-     - 268
-     - 65 (1)
-     - 2086
+     - 271
+     - 66 (1)
+     - 2076
      - 2250
-     - +163.6
+     - +174.0
 
-Every other port between the partitions needs at most 746 ps in this mode, as
-in the ``func`` mode, and keeps 1253.8 ps or more of its 2000 ps.
+Every other port between the partitions needs at most 752 ps in this mode, as
+in the ``func`` mode, and keeps 1248.1 ps or more of its 2000 ps.
