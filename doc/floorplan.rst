@@ -23,7 +23,8 @@ and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
 The numbers below come from the release 1.4 layouts, runs B33 (lane bank),
-Q34 (queue) and T37 (top), and the placements under them. Release 1.3 gates
+Q35 (queue) and T39 (top), as the release build V8 measured them, and the
+placements under them. Release 1.3 gates
 the clock of every register group at its load enable, which removed the hold
 multiplexers of the gated groups, so the lane bank shrank and the outline was
 drawn again at the release 1.3 RTL freeze. Release 1.4 keeps that RTL, the
@@ -82,7 +83,7 @@ and along the middle channel, where the exit maps arrive, and their paths
 crossed the banks up to four times. ``flow/fence_ild_top.tcl`` therefore holds
 them in the center column, from the middle channel to the north edge, during
 global placement (a fence of 27.96 x 96.04 um, with 10,708 cells and
-1,646.7 um2 in it in run T37). The fence takes their registers and every cell
+1,646.7 um2 in it in run T39). The fence takes their registers and every cell
 whose loads lie only among them. It is released after global placement
 (``flow/fence_release.tcl``), so that repair and legalization move cells
 freely.
@@ -118,7 +119,7 @@ Partition sizes
 A partition's core is its placed cell area over its target utilization.
 Placed area is the synthesized area, plus the scan flops' growth, the tap and
 end cells, and what placement repair adds. The placed figures are those of
-runs B33 and Q34 (``make check-routed-placed``), whose placements are those of
+runs B33 and Q35 (``make check-routed-placed``), whose placements are those of
 release 1.3. The scan twin of a plain flop (``SDFHx1`` for
 ``DFFHQNx1``) is 0.0729 um2 larger.
 
@@ -231,7 +232,7 @@ lie on its north edge under the center column, the decode window on its south
 edge (byte by byte, 90 um around the middle), and its scan pins on its east
 edge.
 
-.. table:: Queue pins in run Q34 (queue coordinates, add 28.944 um for the top)
+.. table:: Queue pins in run Q35 (queue coordinates, add 28.944 um for the top)
 
    =================================  =====  =====  ====================  ===============================
    Pins                               Edge   Layer  Place                 Note
@@ -276,7 +277,7 @@ The 2.2 um beside each macro holds its pins and the write logic. Where the
 core cuts an outer set, ``flow/macros_ild_queue.tcl`` moves the set inward as
 a whole until it fits, so it ends flush with the core, under the moved bus.
 
-.. table:: Macro sets in run Q34 (queue coordinates, add 28.944 um for the top)
+.. table:: Macro sets in run Q35 (queue coordinates, add 28.944 um for the top)
 
    =================  ===========  ===================  ===========  ==============
    Set                Bank         x                    Orientation  Moved
@@ -325,12 +326,12 @@ M6 give 273.
 West of the center the middle channel carries 319 wires (224 from banks 0 and
 1 and 95 for redirect and APB) on 466 usable tracks (68%). East of the center
 it carries the 224 of banks 2 and 3. These are the planned counts. On the
-routed top of run T37 the busiest cut of the middle channel, under
-``u_bank1`` west of the center column, uses 353 of its 564 tracks free of
-power (63%, against 349 in run T32 of release 1.3 and 314 in run T27 of
-release 1.2), and the north strip over the mate gap of thread 0 uses 267 of
-452 (59%). Every write bus crosses the middle channel straight down, 79% to
-88% of its wire on M5, and the outer banks' buses no longer take the
+routed top of run T39 the busiest cut of the middle channel, at the east edge
+of the center column, uses 355 of its 564 tracks free of power (63%, against
+349 in run T32 of release 1.3 and 314 in run T27 of release 1.2), and the
+north strip over the mate gap of thread 0 uses 265 of 452 (59%). Every write
+bus crosses the middle channel straight down, 77% to 89% of its wire on M5,
+and the outer banks' buses no longer take the
 horizontal layers as they did in release 1.1 (``make bus-tracks`` on the
 release 1.4 layouts). The bus table gives every bus's figures on the same
 layouts.
@@ -360,7 +361,7 @@ buffers sit at the ends of short rows beside the macros, and with the M5 straps
 0.828% on VSS (run Q7). The M6 straps are about half as wide, so they take
 little more of M6. At its full sign-off the bank of run B33 drops 0.232%
 (VDD) and 0.241% (VSS), against the partitions' 0.8% (0.236% and 0.252% in
-run V7). The queue of run Q34 drops 0.540% and 0.538% (0.540% and 0.536% in
+run V7). The queue of run Q35 drops 0.540% and 0.538% (0.540% and 0.536% in
 run V7).
 
 The top of run T37 has 32 M9 straps of ``VDD`` and 33 of ``VSS`` (34 of each
@@ -425,11 +426,17 @@ of each domain by the cell that drives their clock pin, fills the chains in
 turn with whole leaves from south to north, splits a leaf only where a chain
 is full, and goes to the nearest flop inside each leaf. The buffers and nets
 that fed the old links alone are removed. The top stitches once more after
-the clock balance on its global routes, which moves flops between leaves. On
-the top of run T37 that stitch ended the APB chain (``scan_out[99]``) on
+the clock balance on its global routes, which moves flops between leaves.
+No stitch ends a chain on a synchronizer's first stage. Each looks through
+buffers and inverters for one, because hold repair may stand there, and
+counts a flop fed within two gates from any flop of another clock. On the top
+of run T37 the third stitch ended the APB chain (``scan_out[99]``) on
 ``u_apb.u_core_alive_sync.stage1``, the first stage of a synchronizer whose
-input comes from the core reset, and the top's sign-off fails its crossings
-item on it (integration notes, section Known limitations).
+input comes from the core reset synchronizer. The reset synchronizer's flop
+is no scan flop, and the stitch then looked only for scan flops of another
+clock, so the top's sign-off failed its crossings item. Since run T38 the
+stitch takes any flop, and the APB chain of run T39 ends on
+``u_apb.request_address[3]``.
 
 .. table:: Chains stitched again on the release 1.4 layouts
 
@@ -438,7 +445,7 @@ item on it (integration notes, section Known limitations).
    ==================  ========================  ================
    ``ild_lane_bank``   228                       121
    ``ild_queue``       58                        13
-   ``ild_top``         188                       42, then 55
+   ``ild_top``         213, then 215             40, then 56
    ==================  ========================  ================
 
 The stage that stitches last writes the order of each chain to
@@ -459,7 +466,7 @@ its ports, flops and counts.
    ``ild_top``         ``pclk``            1       52            52
    ==================  ==================  ======  ============  ==============
 
-The chains are those of runs B33, Q34 and T37. The second stitch splits each
+The chains are those of runs B33, Q35 and T39. The second stitch splits each
 domain's flops evenly over its chains, as the first does, so the lengths are
 those of release 1.3. The lane bank's chains are shorter than in release 1.1 (377 flops), because the bank of release 1.2 lost
 2,255 flops with the mark table and the smaller stores, and it keeps its 20
@@ -526,18 +533,18 @@ the queue's budget for ``redirect_valid`` was 700 ps, which left the top
 Release 1.2 gives it 720 ps, which leaves the top 120 ps, because the top
 rebuilt on the shorter clock trees delivered ``redirect_valid`` 6 ps late
 against 710 ps (budget document, section Queue budgets of release 1.2).
-In the placement of run T37 the deepest paths of the decode loop, from a
-resolver's carry value to the carry decoder's entry register (24 cells), meet
-by 115.8 ps. At 350 um the strip is still
+In the placement of run T39 the deepest paths of the decode loop, from a
+resolver's carry value to the carry decoder's stage register (23 cells), meet
+by 96.9 ps. At 350 um the strip is still
 wider than the 261 um of the architecture's first floorplan, because the banks
 grew, although releases 1.2 and 1.3 took back 72 um of it.
 
 The lane bank of run B33 places at 62.6% and meets by 31.2 ps, from
-``ent_seq[0]`` to ``u_tail.show_map[42]``. The queue of run Q34 places at
+``ent_seq[0]`` to ``u_tail.show_map[42]``. The queue of run Q35 places at
 56.0% with its worst path 30.6 ps inside the clock (``redirect_valid[0]`` to
 ``u_out.b0_q[38]``). Both placements are those of release 1.3. The top of run
-T37 places 24,067 cells of its own, taps included, and its worst path meets
-by 39.5 ps (``redirect_valid[0]`` to the queue's pin of the same name).
+T39 places 24,070 cells of its own, taps included, and its worst path meets
+by 42.0 ps (``redirect_valid[0]`` to the queue's pin of the same name).
 
 .. table:: Routed layouts (setup at SS and hold at FF)
 
@@ -545,13 +552,13 @@ by 39.5 ps (``redirect_valid[0]`` to the queue's pin of the same name).
    Level               Run    Utilization          Setup (ps)  Hold (ps)  DRC
    ==================  =====  ===================  ==========  =========  =====
    ``ild_lane_bank``   B33    64%                  +12.0       +11.5      0
-   ``ild_queue``       Q34    57%                  +18.9       +11.8      0
-   ``ild_top``         T37    83% (partitions      +48.9       +8.1       0
+   ``ild_queue``       Q35    58%                  +18.9       +12.7      0
+   ``ild_top``         T39    84% (partitions      +49.0       +12.4      0
                               included)
    ==================  =====  ===================  ==========  =========  =====
 
-Slack and utilization are those of each level's sign-off on the release 1.4
-layouts (the top's on the partitions' views). In run V7 the utilization was
+Slack and utilization are those of each level's full sign-off in run V8 (the
+top's on the partitions' views). In run V7 the utilization was
 66%, 58% and 84%, with more than twice the hold buffers, and the slack was
 +18.6 ps and +9.0 ps for the lane bank, +18.6 ps and +11.0 ps for the queue
 and +45.3 ps and +6.7 ps for the top. The timing of the queue and of the top
@@ -575,15 +582,15 @@ register files and partitions left out.
    Level               Mean, SS    Spread, SS   Mean, FF    Spread, FF
    ==================  ==========  ===========  ==========  ===========
    ``ild_lane_bank``   184.5       27.3         113.3       21.0
-   ``ild_queue``       133.8       21.6         83.0        22.0
-   ``ild_top``         274.2       29.9         171.6       31.0
+   ``ild_queue``       135.0       24.3         84.2        24.6
+   ``ild_top``         285.7       34.4         177.9       26.4
    ==================  ==========  ===========  ==========  ===========
 
-The sign-off reads a skew at SS of 22.9 ps in the lane bank, 21.5 ps in the
-queue and 31.6 ps at the top. The lane bank's tree is that of release 1.3,
+The sign-off reads a skew at SS of 22.9 ps in the lane bank, 24.0 ps in the
+queue and 30.3 ps at the top. The lane bank's tree is that of release 1.3,
 and a bound on its skew was tried and left out, because it drew 2,200 um more
 clock wire and raised the bank's clock power from 1.66 to 2.13 mW (record
-Hold recovery of release 1.4, runs B25 to T37).
+Hold recovery of release 1.4, runs B25 to T39).
 
 The chains of placement run in location bands, before any clock gate copy,
 leaf buffer or tree exists, so most links of a chain crossed between clock
@@ -595,7 +602,7 @@ lane bank and the queue repair timing on their global routes in their own
 hooks, so that the delay cells reach that stage too. Each level repairs hold
 to its own margin past the 8 ps hold uncertainty, derived from how much
 better its last repair stage reads hold than the sign-off's extraction: 12 ps
-in the lane bank, 15 ps in the queue, and at the top 12 ps up to its global
+in the lane bank, 16 ps in the queue, and at the top 12 ps up to its global
 route and 7 ps in its routed repair (``TOP_ECO_HOLD_MARGIN``). The port
 budgets document, section Hold margins, gives the derivation.
 
@@ -612,11 +619,13 @@ mean arrival there, with one SLVT buffer on each bank that stands more than
 20 ps early at SS (record Clock trims after the global route balance). The
 global routes read a bank 5 to 10 ps earlier against the mean than extraction
 does, and at a threshold of 10 ps two such trims moved their banks about
-15 ps past the mean once extracted. In run T37 only ``u_bank3``, at -31.0 ps,
-is trimmed there. After detailed routing, ``flow/eco_ild_top.tcl`` puts a
-hold buffer before each endpoint under the routed repair's margin whose setup
-slack is 60 ps or more. It added none in run T37 (9 in run T32 of release
-1.3, at 12 ps).
+15 ps past the mean once extracted. In run T39 no bank stands that early
+there (``u_bank1`` stands earliest, at -12.3 ps), and none is trimmed there.
+After detailed routing, ``flow/eco_ild_top.tcl`` puts a hold buffer before
+each endpoint under the routed repair's margin whose setup slack is 60 ps or
+more. It added one in run T39, at a scan input of the fetch capture whose
+hold slack read 5.0 ps (none in run T37, and 9 in run T32 of release 1.3, at
+12 ps).
 
 .. table:: Hold buffers by level (``make hold-causes``, counted once a level)
 
@@ -624,14 +633,14 @@ slack is 60 ps or more. It added none in run T37 (9 in run T32 of release
    Level               Run    Scan shift  Inputs    Others   All
    ==================  =====  ==========  ========  =======  ==============
    ``ild_lane_bank``   B33    86          631       25       742 (1,862)
-   ``ild_queue``       Q34    19          948       23       990 (1,084)
-   ``ild_top``         T37    52          1,644     546      2,242 (5,150)
+   ``ild_queue``       Q35    24          899       20       943 (1,084)
+   ``ild_top``         T39    96          1,973     540      2,609 (5,150)
    ==================  =====  ==========  ========  =======  ==============
 
 The figures in brackets are those of release 1.3 (runs B24, Q31 and T32).
-Over all instances the release 1.4 layouts hold 6,200 hold buffers against
-13,682, and 127,457 placed cells against 136,023. The top's inputs are its
-fetch inputs alone, with 1,644 buffers against 2,670 in run T32, 2,054 in run
+Over all instances the release 1.4 layouts hold 6,520 hold buffers against
+13,682, and 128,056 placed cells against 136,023. The top's inputs are its
+fetch inputs alone, with 1,973 buffers against 2,670 in run T32, 2,054 in run
 T27 of release 1.2 and 4,639 in run V4, so the layouts meet review row G2,
 which asks for at most 2,054. The lane bank's scan shift paths hold 86
 buffers against 1,003 in release 1.3.
