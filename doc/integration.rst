@@ -9,11 +9,12 @@ fixed at RTL freeze.
 Release 1.4 takes out most of the hold buffers of release 1.3. It keeps the
 RTL, the outline, the pin places and the port budgets of release 1.3 and
 changes only the layout flow. The scan chains are stitched again by clock
-leaf after the clock tree, hold repair may take the kit's delay cells at
-every level, each level repairs hold to a margin derived for it, and the top
-trims a bank's clock pin on its global routes only when the bank stands 20 ps
-before the top's mean there. The macro holds 6,200 hold buffers over all
-instances instead of 13,682, and 127,457 placed cells instead of 136,023. Its
+leaf after the clock tree and end on no synchronizer's first stage, hold
+repair may take the kit's delay cells at every level, each level repairs hold
+to a margin derived for it, and the top trims a bank's clock pin on its
+global routes only when the bank stands 20 ps before the top's mean there.
+The macro holds 6,520 hold buffers over all instances instead of 13,682, and
+128,056 placed cells instead of 136,023. Its
 ports, modes and behaviour at every port and in every cycle are those of
 release 1.3. Its scan chain order, hold buffers, clock arrivals and clock
 pin trims are new.
@@ -29,15 +30,15 @@ the same outputs in every cycle (``make bank-shadow``, ``make queue-shadow``,
 ``make top-shadow``).
 
 Each figure below names the run that made it, by its name in the table of
-runs (B33 for the lane bank, Q34 for the queue, T37 for the top), and these
-are the release 1.4 layouts. Where a figure of release 1.3, 1.2 or 1.1 is
-kept for comparison, it is named as run V7's, V6's or V4's. The lane bank
-and the queue pass their full sign-offs on these layouts. The top's full
-sign-off fails two items. The static drop stays open, as in release 1.3, and
-the project's own check ``make ir-top`` judges it instead. The crossings item
-fails because the APB domain's scan chain ends on the first stage of a
-synchronizer (see Known limitations). Figures that include the register files are estimates, because the register
-file has an abstract model with a typical view only.
+runs (B33 for the lane bank, Q35 for the queue, T39 for the top), and these
+are the release 1.4 layouts, as the release build V8 measured them. Where a
+figure of release 1.3, 1.2 or 1.1 is kept for comparison, it is named as run
+V7's, V6's or V4's. The lane bank and the queue pass their full sign-offs on
+these layouts. The top's full sign-off passes every item but the static
+drop, which stays open as in release 1.3, and the project's own check
+``make ir-top`` judges it instead (see Known limitations). Figures that
+include the register files are estimates, because the register file has an
+abstract model with a typical view only.
 
 Outline
 -------
@@ -67,7 +68,7 @@ top's own rows, are narrower.
 
 The partitions are placed as in the specification, section Outline at RTL
 freeze. Cells are the standard cells of each routed layout without fill,
-decap and tap cells (``make check-routed`` on runs B33, Q34 and T37).
+decap and tap cells (``make check-routed`` on runs B33, Q35 and T39).
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +102,12 @@ decap and tap cells (``make check-routed`` on runs B33, Q34 and T37).
      - 28.944, 1.104
      - R0
      - 292.008 x 24.30
-     - 12,346 and 16 register files
+     - 12,530 and 16 register files
    * - Top's own cells
      - center column (29.208 um wide), north strip and channels
      -
      -
-     - 23,715
+     - 24,130
 
 At placement the lane bank fills 62.6% of its core and the queue 56.0%,
 register files included (``make check-routed-placed``).
@@ -114,7 +115,7 @@ register files included (``make check-routed-placed``).
 Pins
 ----
 
-The pin places come from the routed layout of run T37 and are those of
+The pin places come from the routed layout of run T39 and are those of
 release 1.3. Every pin keeps its layer, edge and order from release 1.1, but
 its coordinate moved with the outline of release 1.3. Coordinates are pin centres in microns. Within a group
 the pins follow the order given, and a bus runs from its lowest bit up unless
@@ -205,7 +206,7 @@ The supply pins are the top's M9 straps, which run the height of the macro.
 Your grid must connect to every strap of both nets, because the drop figures
 below take each of the straps of a net as a supply source.
 
-.. list-table:: Top grid in run T37 (microns)
+.. list-table:: Top grid in run T39 (microns)
    :header-rows: 1
 
    * - Layer
@@ -256,18 +257,18 @@ pins. The table gives the drop of each level in percent of 0.7 V.
      - 0.8%
      - 0.540%
      - 0.538%
-     - Q34, sign-off
+     - Q35, sign-off
    * - Top grid, from the M9 pins to the partition pins
      - 1.2%
-     - 0.416%
-     - 0.519%
-     - T37, ``make ir-top``
+     - 0.427%
+     - 0.533%
+     - T39, ``make ir-top``
 
 The shares use the whole 2%, so the specification leaves nothing inside it
 for your grid, and your grid's drop to the M9 pins adds to the macro's.
 On the release 1.4 layouts the worst path through the top and the queue comes
-to 0.956% on ``VDD`` and 1.057% on ``VSS``, which leaves your grid at most
-1.044% on ``VDD`` (7.3 mV) and 0.943% on ``VSS`` (6.6 mV). Those figures take
+to 0.967% on ``VDD`` and 1.071% on ``VSS``, which leaves your grid at most
+1.033% on ``VDD`` (7.2 mV) and 0.929% on ``VSS`` (6.5 mV). Those figures take
 each register file at the specification's 1.2 mW. The top's grid dropped
 0.402% and 0.527% in run V7, 0.471% and 0.568% in run V6, with 34 straps of
 each net and larger banks, and 0.712% and 0.852% in run V4. With the register files at their
@@ -281,10 +282,10 @@ testbench's workload run. Each lane bank draws 8.10 mW, against 8.16 mW in
 run V7 and 13.38 mW in run V6. The queue draws 106.6 mW, as in run V7, of
 which 99.7 mW are its 16 register files at their abstract Liberty's power, so
 it draws about 26.2 mW with the register files at 1.2 mW each. The top's
-sign-off counts the macro at 144.6 mW, its own cells 5.6 mW of it, and about
-64.1 mW with the register files at 1.2 mW each (145.6 mW, 6.3 mW and about
+sign-off counts the macro at 144.7 mW, its own cells 5.6 mW of it, and about
+64.2 mW with the register files at 1.2 mW each (145.6 mW, 6.3 mW and about
 65.1 mW in run V7). Without the register files the macro's logic draws
-44.9 mW, against 45.9 mW in release 1.3 and 69.6 mW in release 1.2, of which
+45.0 mW, against 45.9 mW in release 1.3 and 69.6 mW in release 1.2, of which
 the four lane banks take 32.4 mW (32.6 mW in run V7). The queue's and the
 macro's figures are estimates.
 
@@ -304,33 +305,33 @@ Clocks
      - ``core_clk``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 274.2 ps (258.0 to 287.9)
-     - 171.6 ps (158.4 to 189.4)
+     - 285.7 ps (264.9 to 299.3)
+     - 177.9 ps (164.9 to 191.3)
    * - ``pclk``
      - ``apb_clk``
      - 10 ns
      - 10 ns
-     - 103.0 ps (99.3 to 104.5)
-     - 65.3 ps (64.0 to 65.9)
+     - 102.4 ps (99.8 to 103.5)
+     - 63.1 ps (61.1 to 63.8)
 
 The arrivals are the mean, least and greatest late arrival at the top's own
-registers in the clock report of run T37 (``make clocks-ild_top``). You
+registers in the clock report of run T39 (``make clocks-ild_top``). You
 balance your tree to the ``clk`` and ``pclk`` pins with these insertion
-delays. For ``clk`` they are 5.7 ps shorter at SS and 5.1 ps shorter at FF
-than in release 1.3 (run V7: 279.9 ps and 176.7 ps), and about 113 ps and
-57 ps shorter than in release 1.1 (run V4: 387.1 ps and 228.2 ps), because
+delays. For ``clk`` they are 5.8 ps longer at SS and 1.2 ps longer at FF
+than in release 1.3 (run V7: 279.9 ps and 176.7 ps), and about 101 ps and
+50 ps shorter than in release 1.1 (run V4: 387.1 ps and 228.2 ps), because
 every tree of the three levels is built of SLVT buffers, with the partitions'
-trunks on M5 and M6 and the top's on M5 to M7. ``pclk`` arrives 5.4 ps and
-1.7 ps earlier than in run V7 (108.4 ps and 67.0 ps). The spread at the
-top's registers is 29.9 ps at SS and 31.0 ps at FF, and the sign-off reads
-the top's skew at SS as 31.6 ps.
+trunks on M5 and M6 and the top's on M5 to M7. ``pclk`` arrives 6.0 ps and
+3.9 ps earlier than in run V7 (108.4 ps and 67.0 ps). The spread at the
+top's registers is 34.4 ps at SS and 26.4 ps at FF, and the sign-off reads
+the top's skew at SS as 30.3 ps.
 
 The partitions' own trees hang from their ``clk`` pins. The table gives each
 partition's insertion delay on its routed view at the slew that the top
 delivers, and where its registers stand against the mean of the top's own
 registers.
 
-.. list-table:: Partitions' clocks in run T37, ``core_clk``
+.. list-table:: Partitions' clocks in run T39, ``core_clk``
    :header-rows: 1
 
    * - Partition
@@ -339,44 +340,44 @@ registers.
      - Registers against the top's mean, SS (ps)
      - Registers against the top's mean, FF (ps)
    * - ``u_bank0``
-     - 143.6 to 177.9
-     - 88.1 to 112.1
-     - -2.3
-     - -0.2
+     - 144.9 to 179.2
+     - 88.3 to 112.3
+     - +9.3
+     - +4.0
    * - ``u_bank1``
      - 145.0 to 179.3
      - 88.3 to 112.3
-     - +13.5
-     - +1.2
+     - +7.6
+     - -2.3
    * - ``u_bank2``
-     - 144.9 to 179.3
-     - 88.3 to 112.3
-     - +1.7
-     - -4.8
+     - 145.0 to 179.4
+     - 88.3 to 112.4
+     - -1.2
+     - -5.5
    * - ``u_bank3``
-     - 143.7 to 178.0
-     - 88.0 to 112.0
-     - +5.0
-     - +5.0
+     - 144.8 to 179.2
+     - 88.2 to 112.3
+     - -1.3
+     - -3.2
    * - ``u_queue``
-     - 100.5 to 127.9
-     - 59.3 to 83.5
-     - -4.8
-     - -8.1
+     - 101.0 to 130.9
+     - 59.6 to 86.3
+     - -3.4
+     - -8.7
 
-Release 1.4 keeps the partitions' trees, and their insertion delays on the
-views differ from those of run T32 by 1.9 ps at most. Their sign-offs read the lane bank's
-at 169.5 ps at SS and 105.2 ps at FF (169.4 ps and 105.1 ps in run V7) and
-the queue's at 123.0 ps and 77.3 ps (123.3 ps and 77.5 ps). The top's
-sign-off reads the clock arrival of the whole macro at 260.2 ps at SS and
-164.7 ps at FF (262.7 ps and 167.7 ps in run V7). The spread of the arrivals
-at the flops, as ``make clock-skew`` reads it, is 27.3 ps at SS and 21.0 ps
-at FF in the lane bank and 21.6 ps and 22.0 ps in the queue.
+Release 1.4 keeps the partitions' trees of release 1.3. Their sign-offs read
+the lane bank's at 169.5 ps at SS and 105.2 ps at FF (169.4 ps and 105.1 ps
+in run V7) and the queue's at 124.1 ps and 78.4 ps (123.3 ps and 77.5 ps).
+The top's sign-off reads the clock arrival of the whole macro at 269.3 ps at
+SS and 169.3 ps at FF (262.7 ps and 167.7 ps in run V7). The spread of the
+arrivals at the flops, as ``make clock-skew`` reads it, is 27.3 ps at SS and
+21.0 ps at FF in the lane bank and 24.3 ps and 24.6 ps in the queue.
 
 The top's tree is balanced to the partitions' pins with trim buffers at their
 ``clk`` pins. At the clock tree stage a partition more than 15 ps before the
-top's mean at SS gets up to four RVT ``BUFx2``. In run T37 ``u_bank1``,
-``u_bank2`` and the queue took one each there. The balance on the global
+top's mean at SS gets up to four RVT ``BUFx2``. In run T39 ``u_bank0``,
+``u_bank2`` and ``u_bank3`` took one each there, and ``u_bank1`` and the
+queue two each. The balance on the global
 routes then moves the partitions again, and the banks' registered outputs
 into the queue's write pins can lose their hold margin at FF. The route stage
 therefore trims each bank that stands more than 20 ps before the top's mean
@@ -385,10 +386,11 @@ SS and 14 ps at FF once extracted. The global routes read a bank 5 to 10 ps
 earlier against the mean than extraction does, so a lower threshold trims
 banks that stand only a little early, and two such trims moved their banks
 15 ps past the mean once extracted (record Hold recovery of release 1.4,
-runs B25 to T37). In run T37 only ``u_bank3``, at -31.0 ps, took that trim.
-Every partition stands within 20 ps of the top's mean at SS and FF, and
-without its trims ``u_bank1`` would stand 15.2 ps, ``u_bank2`` 26.5 ps,
-``u_bank3`` 13.8 ps and the queue 39.5 ps before the mean at SS. No trim is
+runs B25 to T39). In run T39 no bank stood that early on the global routes
+(``u_bank1`` stood earliest, at -12.3 ps), and none took that trim. Every
+partition stands within 20 ps of the top's mean at SS and FF, and without its
+trims ``u_bank0`` would stand 26.8 ps, ``u_bank1`` 46.4 ps, ``u_bank2``
+36.6 ps, ``u_bank3`` 34.1 ps and the queue 61.5 ps before the mean at SS. No trim is
 made for hold (design review, row H4). The route stage leaves the queue as it
 is, because one more buffer moves it further than the banks' write paths can
 follow at FF. If you rebuild the top, check its budgets with
@@ -431,7 +433,7 @@ the ungated registers of their level, and the arrivals above include them.
      - The 32 clock pins of the queue's register files stay on ungated
        branches, through buffers and inverters alone
      - Nothing. ``make check-routed`` traces them (32 of 32 pins at both
-       levels in runs Q34 and T37)
+       levels in runs Q35 and T39)
 
 The gates change no cycle at the macro's ports, so your timing model of the
 macro and your testbench stay those of release 1.2.
@@ -537,15 +539,15 @@ every port.
 
 Flat timing of the release 1.4 layouts with both partitions (``make
 flat-timing``) meets setup by 19.9 ps at SS, inside the lane banks, and hold
-by 9.2 ps at FF, on a scan shift path of the top's fetch capture, in mode
-``func``, and by 200.8 ps and 9.2 ps in mode ``shift``, with the top's pins
-counted from the top's own reference. No path has negative slack. At the
-macro's pins the least setup slack at SS is 55.4 ps, at
-``redirect_valid[0]``, and the least hold slack at FF is 18.0 ps, at
-``apb_pwdata[0]``, and 18.3 ps at the fetch inputs. In run V7 flat timing met
-setup by 14.7 ps and hold by 9.4 ps, and the macro's pins by 50.6 ps and
-15.6 ps. The top's sign-off on the partitions' views meets setup by 48.9 ps
-and hold by 8.1 ps (45.3 ps and 6.7 ps in run V7).
+by 11.4 ps at FF, on a scan shift path inside ``u_bank3``, in mode ``func``,
+and by 193.0 ps and 11.4 ps in mode ``shift``, with the top's pins counted
+from the top's own reference. No path has negative slack. At the macro's pins
+the least setup slack at SS is 54.2 ps, at ``redirect_valid[0]``, and the
+least hold slack at FF is 15.0 ps, at ``fetch_data[231]``, and 19.9 ps at
+``apb_pwdata[17]``. In run V7 flat timing met setup by 14.7 ps and hold by
+9.4 ps, and the macro's pins by 50.6 ps and 15.6 ps. The top's sign-off on
+the partitions' views meets setup by 49.0 ps and hold by 12.4 ps (45.3 ps
+and 6.7 ps in run V7).
 
 The budgets at the partitions' pins are derived in the port budgets document,
 sections Lane bank and Queue. Releases 1.3 and 1.4 changed none of them.
@@ -598,18 +600,19 @@ the top of release 1.2, which delivered ``redirect_valid`` 5.9 ps late and
 took the window 3.2 ps and ``scan_out`` 0.8 ps early against the former
 budgets. A trim at the queue's clock pin could not close them, as the section
 Clocks explains. On the release 1.4 layouts ``make budget-table`` finds no
-budget kinder than flat timing. The least hold margin is 2.2 ps, on the lane
+budget kinder than flat timing. The least hold margin is 3.9 ps, on the lane
 banks' registered outputs into the queue (5.6 ps in run V7 and 11.1 ps in
-run V6), and the decode window's setup margin is 0.0 ps, on a reset path
-through the queue's reset gate (36.2 ps in run V7). The port budgets
-document, sections Registered outputs into the queue and Queue, gives the
-causes. If you rebuild the top, run ``make budget-table`` before anything
+run V6), and the least setup margin is 36.5 ps, at the queue's
+``redirect_valid``. The decode window's setup margin, on a reset path through
+the queue's reset gate, is 59.4 ps (36.2 ps in run V7, and 0.0 ps on the
+layouts of runs Q34 and T37). The port budgets document, sections Registered
+outputs into the queue and Queue, gives the causes. If you rebuild the top, run ``make budget-table`` before anything
 else.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-The top of run T37 holds 2,242 hold buffers, against 5,150 in run V7, 2,808
+The top of run T39 holds 2,609 hold buffers, against 5,150 in run V7, 2,808
 in run V6 and 5,846 in run V4. Most of them sit on the fetch inputs. A fetch
 input's hold budget counts from the register nearest the mean arrival at the
 top's registers, and the 5% early and late derates count on the whole clock
@@ -625,34 +628,34 @@ figures of run V7 (record Hold buffers by cause, release 1.3).
      - Endpoints
      - Buffers, run V7
    * - Scan shift paths
-     - 52
-     - 36
+     - 96
+     - 76
      - 884
    * - Fetch inputs
-     - 1,644
-     - 965
+     - 1,973
+     - 1,072
      - 2,670
    * - Partition pins, to and from top registers and between partitions
-     - 435
-     - 386
+     - 436
+     - 406
      - 1,516
    * - Top registers to top registers
-     - 111
-     - 98
+     - 104
+     - 82
      - 80
    * - All
-     - 2,242
+     - 2,609
      -
      - 5,150
 
 Review row G2 asks for at most 2,054 buffers on the fetch inputs, and this
-release meets it with 1,644. The delay cells, which hold repair may take
+release meets it with 1,973. The delay cells, which hold repair may take
 since release 1.4, brought most of the fall, and the fetch capture registers
 keep their clock (design review, row H3). Every one of the 516 fetch bits has
 the setup slack at SS for one more delay cell. The chains stitched by clock
 leaf took most of the scan shift buffers out. The buffers cost area and
 leakage only, and every path they pad meets setup. Each lane bank holds 742
-hold buffers and the queue 990, against 1,862 and 1,084 in run V7 and 1,890
+hold buffers and the queue 943, against 1,862 and 1,084 in run V7 and 1,890
 and 2,832 in run V4 (``make hold-causes``).
 
 Scan
@@ -713,7 +716,18 @@ bank's one new flop of release 1.3 moved one chain of each bank from 263 to
 
 The chains are stitched after placement by location, and again after the
 clock tree by clock leaf, on the same ports and with the same lengths. The top
-stitches a third time after the clock balance on its global routes. Each flop
+stitches a third time after the clock balance on its global routes. No
+stitch ends a chain on the first stage of a synchronizer, because that stage
+would then feed the chain's ``scan_out`` as well as its second stage, which
+the sign-off's crossings item fails. A first stage is a flop fed within two
+gates from a flop of the other clock, and the stitch looks through buffers
+and inverters, since hold repair may stand there. On the top of run T37 the
+third stitch ended the APB chain (``scan_out[99]``) on
+``u_apb.u_core_alive_sync.stage1``, because its input comes from the core
+reset synchronizer, which is no scan flop, and the stitch then looked only
+for scan flops of the other clock. It now takes any flop of the other clock
+(run T38), and the APB chain of run T39 ends on
+``u_apb.request_address[3]``. Each flop
 feeds the next one's scan input from its inverted output, so the data inverts
 at every flop, and a chain of odd length inverts from ``scan_in`` to
 ``scan_out``. Repair inverters on the bank and queue chains come in pairs.
@@ -723,7 +737,7 @@ of each chain is written by the stage that stitched it last, to
 ``make handoff`` copies that report as ``LEVEL.scan_chains.txt``. Placement's
 report in ``build/LEVEL/pnr`` holds the order before the tree and no longer
 describes the routed netlist. The lengths above are those of the chain
-reports of runs B33, Q34 and T37. The scan shift check (``make
+reports of runs B33, Q35 and T39. The scan shift check (``make
 scan-shift-routed``) traced and shifted every chain of the routed netlists of
 these runs against those reports, and all 100 chains passed. It fails a chain
 whose traced order differs from its report.
@@ -734,8 +748,8 @@ Hand-off views
 ``make handoff`` copies the views of every level into ``build/handoff/LEVEL``
 and fails when one of them is missing. It collects the GDS, LEF, Liberty,
 netlist, SPEF and scan chain files of each level and writes the constraints
-of each mode. The release 1.4 hand-off holds the views of runs B33, Q34 and
-T37.
+of each mode. The release 1.4 hand-off holds the views of runs B33, Q35 and
+T39.
 
 .. list-table::
    :header-rows: 1
@@ -840,24 +854,24 @@ release 1.1 (the queue's ``scan_in``, hold at SS, cause not traced). Each
 margin is the largest of these figures over every pin, in both modes,
 rounded up, and ``make views-timing`` fails where a pin reads more. On the
 release 1.4 layouts the views read at most 20.4 ps more setup at SS and
-15.0 ps more hold at FF (31.1 ps at SS) than flat timing, at the banks'
-look-ahead pins, and 20.7 ps more setup at SS at the banks' registered
-outputs and the queue's ``bank_wr_*``. Every other pin reads at most 4.2 ps
-more, and no pin reads more than its margin (22.2 ps, 14.4 ps, 29.4 ps and
+15.1 ps more hold at FF (31.1 ps at SS) than flat timing, at the banks'
+look-ahead pins, and 18.4 ps more setup at SS at the banks' registered
+outputs. Every other pin reads at most 4.9 ps more (setup at FF, at an exit
+map pin), and no pin reads more than its margin (22.2 ps, 14.4 ps, 29.4 ps and
 19.1 ps in run V7).
 
 On two groups of pins the views read less slack than flat timing. This costs
 no margin, but it can fail a pin that flat timing passes. The top ties
 ``in_seq[0]``, ``ent_seq[0]`` and ``la_seq[0]`` of every bank, and flat
 timing drops the bank's paths that these constants block, which the views
-keep. The views read up to 78.0 ps less setup at ``in_seq`` for this reason
+keep. The views read up to 72.9 ps less setup at ``in_seq`` for this reason
 on the release 1.4 layouts (73.2 ps in run V7, 44.1 ps in run V6, and up to
 78.4 ps in earlier builds). A hold path
 that leaves a bank at its exit map and returns to the same bank at
 ``ent_valid`` has its launch and capture registers on one branch of the
 bank's clock tree, which a view cannot credit. For this reason the exit maps
-read up to 3.1 ps less hold at FF and 5.7 ps less at SS on the release 1.4
-layouts, and the entry inputs up to 6.8 ps and 4.3 ps (1.1 ps, 15.4 ps,
+read up to 2.6 ps less hold at FF and 0.3 ps less at SS on the release 1.4
+layouts, and the entry inputs up to 8.7 ps and 15.1 ps (1.1 ps, 15.4 ps,
 10.2 ps and 12.5 ps in run V7, and up to 13.9 ps at FF and 22.5 ps at SS in
 earlier builds). A shortfall of up to these figures on those pins is decided
 by flat timing.
@@ -888,25 +902,17 @@ Known limitations
 - The top's static drop item stays open at its sign-off. The sign-off gives
   each partition its whole power as one load at the centre of its instance,
   so the queue's current enters the top's grid through one via stack, and it
-  reads 23.4% on ``VDD`` and 14.0% on ``VSS`` (run T37, as in run T32; 25.0%
-  and 16.5% in run V6). The project's own check (``make ir-top``) spreads each
-  partition's current over the via landings on its supply pins and judges the
-  top's drop in its place. It reads 0.416% and 0.519% on the release 1.4
-  layouts (0.402% and 0.527% in run V7). The run record Top IR, run 1,
-  describes both.
-- The top's sign-off fails its crossings item on the release 1.4 layouts.
-  The second stitch of the chains at the top's global route ended the APB
-  domain's chain (``scan_out[99]``) on ``u_apb.u_core_alive_sync.stage1``,
-  the first stage of a synchronizer whose input comes from the core reset, so
-  that stage feeds ``scan_out[99]`` as well as its second stage. The chain
-  still shifts (``make scan-shift-routed``), and the own checks pass. The
-  release 1.3 top, stitched at placement alone, passed the item.
+  reads 23.4% on ``VDD`` and 14.0% on ``VSS`` (run T39, as in runs T32 and
+  T37; 25.0% and 16.5% in run V6). The project's own check (``make ir-top``)
+  spreads each partition's current over the via landings on its supply pins
+  and judges the top's drop in its place. It reads 0.427% and 0.533% on the
+  release 1.4 layouts (0.402% and 0.527% in run V7). The run record Top IR,
+  run 1, describes both.
 - The hold margin of the lane banks' registered outputs into the queue is
-  2.2 ps at FF on the release 1.4 layouts, the least hold margin of the
-  budget table, and the decode window's setup margin is 0.0 ps. A top
-  rebuilt with the queue's clock later against the banks', or a lane bank
-  repaired to a larger hold margin, can take the first below 0 ps, and a top
-  that routes a window bit more slowly can take the second below 0 ps.
+  3.9 ps at FF on the release 1.4 layouts, the least hold margin of the
+  budget table. A top rebuilt with the queue's clock later against the
+  banks', a lane bank repaired to a larger hold margin, or a queue repaired
+  to a smaller one can take it below 0 ps.
 - Figures that rest on the register file's abstract, typical-only model are
   estimates: the queue's and the top's timing, the power, and the IR drop.
   The queue's constraints and flat timing derate the register files by 10%,
@@ -914,7 +920,7 @@ Known limitations
 - The design is still larger than the estimate of about 120,000 placed cells.
   As synthesized, all instances hold 105,900 cells, under the estimate, and
   placed and routed, with clock trees, scan, repair and hold buffers, they
-  hold 127,457, 6% over (``make check-routed`` on runs B33, Q34 and T37,
+  hold 128,056, 7% over (``make check-routed`` on runs B33, Q35 and T39,
   without fill, decap and tap cells), and under the 130,057 that review row
   H5 allows. Release 1.3 placed 136,023 (run V7), release 1.2 149,564
   (run V6) and release 1.1 192,814 (run V4). The tail store keeps 8 entries and the rewrite store 7,
