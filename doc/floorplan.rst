@@ -364,10 +364,10 @@ little more of M6. At its full sign-off the bank of run B33 drops 0.232%
 run V7). The queue of run Q35 drops 0.540% and 0.538% (0.540% and 0.536% in
 run V7).
 
-The top of run T37 has 32 M9 straps of ``VDD`` and 33 of ``VSS`` (34 of each
+The top of run T39 has 32 M9 straps of ``VDD`` and 33 of ``VSS`` (34 of each
 in release 1.2 and 39 on the wider die of release 1.1), which run the height
 of the die and are its supply pins. A partition's M6 pins meet the top's M7
-straps in via arrays. On the top of run T37 each bank has 98 landings on
+straps in via arrays. On the top of run T39 each bank has 98 landings on
 ``VDD`` and 105 on ``VSS`` (120 in ``u_bank0``), and the queue 216 on each
 (``make ir-top``). The larger banks of release 1.1 had 144 to 162
 (run T15).
@@ -378,17 +378,17 @@ spaced at 0.34 by 0.08 um and those from M8 to M9 at 0.114 um, because the
 tool's default spacing breaks the kit's rules on V6 and V8.
 
 The top's sign-off draws each partition's whole current at the middle of its
-instance and reads 23.4% (VDD) and 14.0% (VSS) at the queue in run T37, as in
-run T32 (25.0% and 16.5% in run V6), which stays open as a limitation of the
-sign-off command. ``make ir-top`` spreads each partition's current evenly over
-its landings and takes the register files at the specification's 1.2 mW. On
-the release 1.4 layouts it reads 0.416% on VDD and 0.519% on VSS against the
-top's 1.2%, and 0.956% and 1.057% with the queue's own drop, against 2%
-(0.402%, 0.527%, 0.941% and 1.063% in run V7, 0.471%, 0.568%, 1.010% and
-1.080% in run V6, and 0.712%, 0.852%, 1.252% and 1.364% in run V4). The
-worst point of VDD lies at a clock leaf buffer in the north strip and that of
-VSS at an output port buffer in the middle channel just above the queue, both
-about 150 um from the west edge. The release 1.3 die has one strap fewer of
+instance and reads 23.4% (VDD) and 14.0% (VSS) at the queue in run T39, as in
+runs T32 and T37 (25.0% and 16.5% in run V6), which stays open as a
+limitation of the sign-off command. ``make ir-top`` spreads each partition's
+current evenly over its landings and takes the register files at the
+specification's 1.2 mW. On the release 1.4 layouts it reads 0.427% on VDD
+and 0.533% on VSS against the top's 1.2%, and 0.967% and 1.071% with the
+queue's own drop, against 2% (0.402%, 0.527%, 0.941% and 1.063% in run V7,
+0.471%, 0.568%, 1.010% and 1.080% in run V6, and 0.712%, 0.852%, 1.252% and
+1.364% in run V4). The worst points of both rails lie in the middle channel
+just above the queue, about 155 um from the west edge, that of VSS at an
+output port buffer. The release 1.3 die has one strap fewer of
 ``VSS`` and two fewer of ``VDD`` than that of release 1.2, and its partitions
 draw less current. At the sign-off's register file power the same check read
 1.634% on VDD on the layout of run T4 (record Top IR, run 1), with the worst
