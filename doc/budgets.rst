@@ -307,11 +307,11 @@ The registered outputs keep 98.1 ps or more. ``stop`` of ``u_bank0`` and of
 ``u_bank1`` passes 11 cells of the top on its way to the entry register
 ``g_entry[0].bytes[140]`` of thread 0's carry decoder. The dispatch and the
 mate stall inputs keep 194.3 ps or more over what the top needs. The worst
-dispatch path of the outer and of the inner banks starts at the ``stop`` register of
-``u_bank0`` and passes the dispatch logic, eight cells (436 ps) on its way to
-``in_valid`` of ``u_bank1``. On ``u_bank0`` the same path leaves and enters
-the same bank, so the split at the first partition pin gives it no top share,
-and the table gives only its needed budget of 601 ps.
+dispatch path of the outer and of the inner banks starts at the ``stop``
+register of ``u_bank0`` and passes the dispatch logic, eight cells (436 ps) on
+its way to ``in_valid`` of ``u_bank1``. On ``u_bank0`` the same path leaves
+and enters the same bank, so the split at the first partition pin gives it no
+top share, and the table gives only its needed budget of 601 ps.
 
 The resolver round trip is the one path that crosses the top twice in a cycle.
 The exit map leaves the driver of ``u_bank3`` at 197 ps, and the middle
@@ -336,17 +336,16 @@ Registered outputs into the queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hold budget of the registered outputs is 0 ps, and on the release 1.4
-layouts its margin is +3.9 ps at FF, against +5.6 ps in run V7 and +11.1 ps
-in run V6 (+2.2 ps on the layouts of runs Q34 and T37). It
-is the least hold margin in the budget table. The bit with the least margin
-is ``wr_data[104]`` of ``u_bank3``, which leaves its register 56 ps after the
-queue's reference and passes two cells of the top (67 ps) to the queue's
-``bank_wr_data[488]`` pin and on to a register file's write input
-(``u_set_t1_odd.u_macro3``), which must hold for 50 ps after the file's
-clock. A budget of 0 ps assumes that the outside path is exactly as long as
-that hold requirement, counted from the bank's reference. At FF the queue's
-clock stands 8.7 ps before the top's mean and that of ``u_bank3`` 3.2 ps
-before it, 5.5 ps apart (10.3 ps in run V7).
+layouts its margin is +3.9 ps at FF, against +5.6 ps in run V7 and +11.1 ps in
+run V6 (+2.2 ps on the layouts of runs Q34 and T37). It is the least hold
+margin in the budget table. The bit with the least margin is ``wr_data[104]``
+of ``u_bank3``, which leaves its register 56 ps after the queue's reference
+and passes two cells of the top (67 ps) to the queue's ``bank_wr_data[488]``
+pin and on to a register file's write input (``u_set_t1_odd.u_macro3``), which
+must hold for 50 ps after the file's clock. A budget of 0 ps assumes that the
+outside path is exactly as long as that hold requirement, counted from the
+bank's reference. At FF the queue's clock stands 8.7 ps before the top's mean
+and that of ``u_bank3`` 3.2 ps before it, 5.5 ps apart (10.3 ps in run V7).
 
 The margin is the hold slack that flat timing reads at the bank's pin less
 the slack that the bank alone reads there with its budget: +46.2 ps against
@@ -364,10 +363,11 @@ it too: at 13 ps (run B31) the top rebuilt on that bank read these outputs
 2.1 ps worse in flat timing than alone (run T35), which is why the bank keeps
 12 ps (section Hold margins). A queue repaired to a smaller hold margin lowers
 it as well: at 15 ps (run Q34) one bit read 1.0 ps less hold in flat timing
-than alone (run T38), which is why the queue repairs to 16 ps. A hold budget of -10 ps would give the
-registered outputs 10 ps more margin, and the bank alone keeps 25.6 ps of
-hold at them, so it would need no more hold buffers. If you rebuild the top
-or the lane bank, run ``make budget-table`` before you hand the layouts on.
+than alone (run T38), which is why the queue repairs to 16 ps. A hold budget
+of -10 ps would give the registered outputs 10 ps more margin, and the bank
+alone keeps 25.6 ps of hold at them, so it would need no more hold buffers. If
+you rebuild the top or the lane bank, run ``make budget-table`` before you
+hand the layouts on.
 
 Queue
 -----
@@ -534,15 +534,15 @@ The decode window leaves the queue through the reset gate, so ``rst_n``
 reaches the window outputs without a register. That path keeps
 1081 - 250 - 480 = 351 ps inside the queue. The window's outside share is the
 route to the south-edge pins and the top's output budget of 420 ps, which
-counts from the top's reference. On the release 1.4 layouts the window's
-worst bit, ``dec_data[213]``, takes that reset path in both sessions, with a
-route of 139 ps through its port buffer. Flat timing reads +189.9 ps there
-and the queue alone +130.5 ps, so its setup margin is +59.4 ps (36.2 ps in
-run V7). At FF the same bit's margin is 177.1 ps. On the layouts of runs
-Q34 and T37 the same path read a margin of +0.0 ps, where the reset and
-window budgets together were exactly as strict as the assembled design. A top that delivers the reset later, or routes a window bit
-to its pin more slowly, lowers the margin, and ``make budget-table`` fails
-below 0 ps.
+counts from the top's reference. On the release 1.4 layouts the window's worst
+bit, ``dec_data[213]``, takes that reset path in both sessions, with a route
+of 139 ps through its port buffer. Flat timing reads +189.9 ps there and the
+queue alone +130.5 ps, so its setup margin is +59.4 ps (36.2 ps in run V7). At
+FF the same bit's margin is 177.1 ps. On the layouts of runs Q34 and T37 the
+same path read a margin of +0.0 ps, where the reset and window budgets
+together were exactly as strict as the assembled design. A top that delivers
+the reset later, or routes a window bit to its pin more slowly, lowers the
+margin, and ``make budget-table`` fails below 0 ps.
 
 The queue's scan inputs come from the top's east-edge pins at 97 ps and need
 62 ps of route through one cell. The scan outputs leave the queue's pins and
@@ -592,7 +592,8 @@ budget of 0 ps the queue alone must assume that a write input changes right
 after the clock. In release 1.1 the queue's layout therefore placed 2,832 hold
 buffers, 1,851 of them on paths from the bank write ports (run V4). The
 register files' clock cannot take that delay instead, because the bank write
-ports keep only 52.4 ps of setup slack at SS in the queue alone (run Q35).
+ports kept only 13.5 ps of setup slack at SS in the queue alone on run Q34
+(52.4 ps on run Q35).
 
 The top never delivers an input that early. Every input of the queue starts
 at a register of the top or the banks, or at a top pin with a hold budget of
