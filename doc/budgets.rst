@@ -864,7 +864,7 @@ of the mode and the corner) on the make command line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-23 03:25 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-23 04:28 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
@@ -874,18 +874,18 @@ Lane bank, ``func`` mode:
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 Port group      Budget (ps)    Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
-``reset``       in 400 / 0     +140.5           +316.0  +235.0  +46.3           +158.7  +177.3  +94.5 and +112.4
-``sequence``    in 580 / 0     +76.3            +227.3  +361.0  +12.9           +65.5   +74.7   +123.3 and +46.5
-``look_ahead``  in 560 / 0     +126.6           +247.0  +249.7  +24.7           +134.6  +135.7  +74.0 and +89.0
-``chunk``       in 450 / 0     +386.0           +573.0  +547.6  +13.9           +38.3   +50.1   +146.8 and +17.9
-``epoch_now``   in 300 / 0     +46.2            +172.9  +170.0  +27.0           +74.0   +81.4   +123.8 and +47.0
-``dispatch``    in 800 / 0     +9.9             +205.1  +318.4  +29.0           +241.7  +172.3  +195.2 and +143.3
-``mate_stall``  in 350 / 0     +191.6           +378.3  +388.0  +37.0           +85.1   +93.9   +186.7 and +48.1
-``entry``       in 730 / 0     +17.9            +123.9  +153.0  +21.8           +126.0  +127.2  +100.3 and +83.3
-``exit_map``    out 820 / 0    +25.6            +126.0  +158.6  +37.7           +123.1  +100.5  +76.5 and +61.7
-``registered``  out 850 / 0    +41.9            +207.4  +199.8  +25.6           +41.4   +44.2   +103.7 and +2.2
-``scan_in``     in 250 / -55   +452.3           +571.6  +571.5  +16.6           +60.6   +65.2   +117.7 and +29.4
-``scan_out``    out 320 / -20  +476.8           +606.8  +608.3  +23.4           +56.2   +54.8   +128.8 and +30.9
+``reset``       in 400 / 0     +140.5           +233.4  +317.4  +46.3           +191.8  +158.7  +92.9 and +112.4
+``sequence``    in 580 / 0     +76.3            +252.3  +334.2  +12.9           +71.7   +76.4   +119.2 and +56.2
+``look_ahead``  in 560 / 0     +126.6           +252.7  +257.3  +24.7           +167.2  +140.7  +77.0 and +95.1
+``chunk``       in 450 / 0     +386.0           +563.3  +539.7  +13.9           +44.7   +50.7   +143.6 and +26.5
+``epoch_now``   in 300 / 0     +46.2            +139.1  +139.8  +27.0           +85.7   +87.7   +92.9 and +58.7
+``dispatch``    in 800 / 0     +9.9             +208.7  +306.7  +29.0           +264.5  +179.0  +198.8 and +150.0
+``mate_stall``  in 350 / 0     +191.6           +388.1  +385.9  +37.0           +85.9   +95.5   +194.3 and +48.9
+``entry``       in 730 / 0     +17.9            +157.0  +172.2  +21.8           +116.9  +106.6  +133.4 and +84.8
+``exit_map``    out 820 / 0    +25.6            +153.3  +167.4  +37.7           +118.2  +106.1  +109.8 and +60.7
+``registered``  out 850 / 0    +41.9            +182.1  +212.9  +25.6           +40.5   +44.6   +98.1 and +3.9
+``scan_in``     in 250 / -55   +452.3           +583.3  +582.2  +16.6           +59.7   +67.2   +125.3 and +26.2
+``scan_out``    out 320 / -20  +476.8           +622.3  +622.2  +23.4           +53.1   +51.9   +120.6 and +27.2
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 
 Lane bank, ``shift`` mode:
@@ -893,18 +893,18 @@ Lane bank, ``shift`` mode:
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 Port group      Budget (ps)     Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
-``reset``       in 2000 / 0     +7429.5          +9205.0  +9124.0  +46.3           +158.7  +177.3  +1694.5 and +112.4
-``sequence``    in 2000 / 0     +7545.3          +9116.3  +9250.0  +12.9           +65.5   +74.7   +1543.3 and +46.5
-``look_ahead``  in 2000 / 0     +7575.6          +9136.0  +9138.7  +24.7           +134.6  +135.7  +1514.0 and +89.0
-``chunk``       in 2000 / 0     +7725.0          +9462.0  +9436.6  +13.9           +38.3   +50.1   +1696.8 and +17.9
-``epoch_now``   in 2000 / 0     +7235.2          +9061.9  +9063.7  +27.0           +74.0   +81.4   +1826.7 and +47.0
-``dispatch``    in 2000 / 0     +7698.9          +9094.1  +9207.4  +29.0           +241.7  +172.3  +1395.2 and +143.3
-``mate_stall``  in 2000 / 0     +7430.6          +9267.3  +9277.0  +37.0           +85.1   +93.9   +1836.7 and +48.1
-``entry``       in 2000 / 0     +7636.9          +9012.9  +9042.0  +21.8           +126.0  +127.2  +1370.2 and +83.3
-``exit_map``    out 2000 / 0    +7734.6          +9015.0  +9047.6  +37.7           +123.1  +100.5  +1256.5 and +61.7
-``registered``  out 2000 / 0    +7780.9          +9096.4  +9088.8  +25.6           +41.4   +44.2   +1253.8 and +2.2
-``scan_in``     in 2250 / -55   +7341.3          +7560.6  +7560.5  +16.6           +60.6   +65.2   +217.7 and +29.4
-``scan_out``    out 2250 / -20  +7435.8          +7595.8  +7597.3  +23.4           +56.2   +54.8   +158.8 and +30.9
+``reset``       in 2000 / 0     +7429.5          +9122.4  +9206.4  +46.3           +191.8  +158.7  +1692.9 and +112.4
+``sequence``    in 2000 / 0     +7545.3          +9141.3  +9223.2  +12.9           +71.7   +76.4   +1539.2 and +56.2
+``look_ahead``  in 2000 / 0     +7575.6          +9141.7  +9146.3  +24.7           +167.2  +140.7  +1517.0 and +95.1
+``chunk``       in 2000 / 0     +7725.0          +9452.3  +9428.7  +13.9           +44.7   +50.7   +1693.6 and +26.5
+``epoch_now``   in 2000 / 0     +7235.2          +9028.1  +9033.5  +27.0           +85.7   +87.7   +1792.9 and +58.7
+``dispatch``    in 2000 / 0     +7698.9          +9097.7  +9195.7  +29.0           +264.5  +179.0  +1398.8 and +150.0
+``mate_stall``  in 2000 / 0     +7430.6          +9277.1  +9274.9  +37.0           +85.9   +95.5   +1844.3 and +48.9
+``entry``       in 2000 / 0     +7636.9          +9046.0  +9061.2  +21.8           +116.9  +106.6  +1403.3 and +84.8
+``exit_map``    out 2000 / 0    +7734.6          +9042.3  +9056.4  +37.7           +118.2  +106.1  +1289.8 and +60.7
+``registered``  out 2000 / 0    +7780.9          +9071.1  +9101.9  +25.6           +40.5   +44.6   +1248.1 and +3.9
+``scan_in``     in 2250 / -55   +7341.3          +7572.3  +7571.2  +16.6           +59.7   +67.2   +225.3 and +26.2
+``scan_out``    out 2250 / -20  +7435.8          +7611.3  +7611.2  +23.4           +53.1   +51.9   +150.6 and +27.2
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 
 Queue, ``func`` mode:
@@ -912,16 +912,16 @@ Queue, ``func`` mode:
 ===================  =============  ===============  ======  ==============  ======  ================
 Port group           Budget (ps)    Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
 ===================  =============  ===============  ======  ==============  ======  ================
-``reset``            in 250 / 30    +71.0            +123.0  +76.1           +102.5  +52.0 and +26.4
-``bank_write``       in 400 / 40    +13.5            +204.5  +12.3           +41.4   +153.4 and +20.2
-``injection``        in 400 / 55    +113.1           +269.5  +97.9           +126.3  +143.5 and +20.2
-``redirect_valid``   in 720 / 0     +17.1            +55.4   +29.8           +59.8   +37.8 and +28.7
-``redirect_offset``  in 830 / 35    +71.0            +154.1  +39.4           +65.3   +71.7 and +23.2
-``dec_ready``        in 650 / -10   +24.7            +62.3   +32.6           +52.9   +37.6 and +20.3
-``window``           out 480 / -10  +71.0            +123.0  +34.4           +59.1   +0.0 and +19.0
-``status``           out 850 / 0    +30.4            +408.5  +38.4           +47.9   +361.1 and +9.5
-``scan_in``          in 250 / -10   +536.5           +628.3  +20.4           +41.6   +89.3 and +11.3
-``scan_out``         out 380 / -10  +348.2           +555.3  +55.1           +75.2   +193.6 and +15.1
+``reset``            in 250 / 30    +55.3            +172.6  +69.2           +88.7   +117.3 and +19.5
+``bank_write``       in 400 / 40    +52.4            +258.5  +14.0           +40.5   +146.6 and +16.5
+``injection``        in 400 / 55    +126.4           +258.1  +96.2           +106.4  +121.3 and +8.9
+``redirect_valid``   in 720 / 0     +17.7            +54.2   +30.6           +61.7   +36.5 and +29.0
+``redirect_offset``  in 830 / 35    +69.7            +169.7  +40.6           +64.4   +75.6 and +18.5
+``dec_ready``        in 650 / -10   +31.3            +69.4   +32.3           +51.5   +38.1 and +18.8
+``window``           out 480 / -10  +55.3            +172.6  +30.3           +57.8   +59.4 and +18.8
+``status``           out 850 / 0    +26.4            +416.3  +34.0           +53.3   +350.8 and +15.7
+``scan_in``          in 250 / -10   +542.3           +639.8  +23.3           +41.2   +90.0 and +10.3
+``scan_out``         out 380 / -10  +343.1           +561.5  +55.3           +76.3   +204.0 and +16.3
 ===================  =============  ===============  ======  ==============  ======  ================
 
 Queue, ``shift`` mode:
@@ -929,16 +929,16 @@ Queue, ``shift`` mode:
 ===================  ==============  ===============  =======  ==============  ======  =================
 Port group           Budget (ps)     Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
 ===================  ==============  ===============  =======  ==============  ======  =================
-``reset``            in 2000 / 30    +5690.0          +7432.0  +76.1           +102.5  +1742.0 and +26.4
-``bank_write``       in 2000 / 40    +7302.5          +9093.6  +12.3           +41.4   +1753.4 and +20.2
-``injection``        in 2000 / 55    +7402.1          +9158.5  +97.9           +126.3  +1743.5 and +20.2
-``redirect_valid``   in 2250 / 0     +7376.1          +7544.4  +29.8           +59.8   +167.8 and +28.7
-``redirect_offset``  in 2250 / 35    +7540.0          +7643.1  +39.4           +65.3   +91.7 and +23.2
-``dec_ready``        in 2250 / -10   +7313.7          +7511.3  +32.6           +52.9   +197.6 and +20.3
-``window``           out 2000 / -10  +5690.0          +7432.0  +34.4           +59.1   +1690.0 and +19.0
-``status``           out 2000 / 0    +7769.4          +9297.5  +38.4           +47.9   +1511.1 and +9.5
-``scan_in``          in 2250 / -10   +7425.5          +7617.3  +20.4           +41.6   +189.3 and +11.3
-``scan_out``         out 2250 / -10  +7367.2          +7544.3  +55.1           +75.2   +163.6 and +15.1
+``reset``            in 2000 / 30    +5674.3          +7481.6  +69.2           +88.7   +1807.3 and +19.5
+``bank_write``       in 2000 / 40    +7341.4          +9147.5  +14.0           +40.5   +1746.6 and +16.5
+``injection``        in 2000 / 55    +7415.4          +9147.1  +96.2           +106.4  +1721.3 and +8.9
+``redirect_valid``   in 2250 / 0     +7376.7          +7543.2  +30.6           +61.7   +166.5 and +29.0
+``redirect_offset``  in 2250 / 35    +7538.7          +7658.7  +40.6           +64.4   +95.6 and +18.5
+``dec_ready``        in 2250 / -10   +7320.3          +7518.4  +32.3           +51.5   +198.1 and +18.8
+``window``           out 2000 / -10  +5674.3          +7481.6  +30.3           +57.8   +1749.4 and +18.8
+``status``           out 2000 / 0    +7765.4          +9305.3  +34.0           +53.3   +1500.8 and +15.7
+``scan_in``          in 2250 / -10   +7431.3          +7628.8  +23.3           +41.2   +190.0 and +10.3
+``scan_out``         out 2250 / -10  +7362.1          +7550.5  +55.3           +76.3   +174.0 and +16.3
 ===================  ==============  ===============  =======  ==============  ======  =================
 
 The shares below split the path through the bit with the least margin, setup at SS and hold at FF,
@@ -955,30 +955,30 @@ Lane bank, ``func`` mode, shares in ps:
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
-``reset``       outer  in 400 / 0     38              177 (3)      224     +175.5  22             95 (4)       112     +112.4
-``reset``       inner  in 400 / 0     41              253 (4)      306     +94.5   20             111 (4)      131     +131.0
-``sequence``    outer  in 580 / 0     43              377 (5)      457     +123.3  23             21 (1)       46      +46.5
-``sequence``    inner  in 580 / 0     74              294 (5)      378     +201.6  29             23 (1)       54      +54.3
-``look_ahead``  outer  in 560 / 0     62              376 (10)     477     +83.2   27             78 (4)       89      +89.0
-``look_ahead``  inner  in 560 / 0     21              434 (8)      486     +74.0   15             87 (4)       90      +90.1
-``chunk``       outer  in 450 / 0     71              191 (4)      284     +166.5  15             7 (1)        18      +17.9
-``chunk``       inner  in 450 / 0     89              182 (2)      303     +146.8  27             7 (1)        29      +29.0
-``epoch_now``   outer  in 300 / 0     45              115 (3)      173     +126.7  24             24 (1)       47      +47.0
-``epoch_now``   inner  in 300 / 0     49              115 (3)      176     +123.8  15             38 (2)       53      +52.9
-``dispatch``    outer  in 800 / 0     37              560 (10)     605     +195.2  11             203 (8)      213     +212.7
-``dispatch``    inner  in 800 / 0     46              440 (11)     492     +308.5  35             113 (6)      143     +143.3
-``mate_stall``  outer  in 350 / 0     108             51 (2)       163     +186.7  27             24 (2)       48      +48.1
-``mate_stall``  inner  in 350 / 0     95              51 (2)       154     +196.4  35             24 (2)       57      +56.9
-``entry``       outer  in 730 / 0     60              562 (13)     630     +100.3  27             58 (2)       83      +83.3
-``entry``       inner  in 730 / 0     44              546 (13)     601     +129.4  37             59 (3)       96      +96.1
-``exit_map``    outer  out 820 / 0    194             670 (15)     744     +76.5   64             77 (5)       77      +76.6
-``exit_map``    inner  out 820 / 0    188             646 (15)     708     +111.8  58             69 (5)       62      +61.7
-``registered``  outer  out 850 / 0    98              687 (19)     734     +116.4  --             --           2       +2.2
-``registered``  inner  out 850 / 0    102             700 (18)     746     +103.7  50             57 (2)       7       +6.6
-``scan_in``     outer  in 250 / -55   88              36 (1)       132     +117.7  -12            22 (1)       -13     +42.1
-``scan_in``     inner  in 250 / -55   84              36 (1)       131     +118.8  -9             26 (1)       -7      +48.1
-``scan_out``    outer  out 320 / -20  244             77 (1)       190     +130.0  82             18 (1)       12      +32.4
-``scan_out``    inner  out 320 / -20  175             85 (1)       191     +128.8  80             19 (1)       11      +30.9
+``reset``       outer  in 400 / 0     27              267 (4)      307     +92.9   11             133 (4)      146     +145.5
+``reset``       inner  in 400 / 0     27              177 (3)      223     +176.9  17             88 (3)       112     +112.4
+``sequence``    outer  in 580 / 0     67              358 (6)      461     +119.2  26             28 (1)       56      +56.2
+``sequence``    inner  in 580 / 0     79              287 (4)      395     +184.9  31             24 (1)       57      +57.4
+``look_ahead``  outer  in 560 / 0     70              367 (8)      483     +77.0   14             126 (5)      125     +125.5
+``look_ahead``  inner  in 560 / 0     66              381 (8)      478     +81.6   25             82 (2)       95      +95.1
+``chunk``       outer  in 450 / 0     88              194 (3)      306     +143.6  25             8 (1)        27      +26.5
+``chunk``       inner  in 450 / 0     101             172 (2)      306     +143.9  17             14 (1)       32      +31.5
+``epoch_now``   outer  in 300 / 0     39              154 (3)      207     +92.9   31             31 (2)       59      +58.7
+``epoch_now``   inner  in 300 / 0     39              153 (3)      206     +93.6   33             30 (2)       61      +60.7
+``dispatch``    outer  in 800 / 0     62              0 (0)        601     +198.8  26             211 (8)      236     +235.5
+``dispatch``    inner  in 800 / 0     63              436 (8)      503     +296.8  28             128 (7)      150     +150.0
+``mate_stall``  outer  in 350 / 0     92              51 (2)       153     +196.5  30             24 (2)       49      +48.9
+``mate_stall``  inner  in 350 / 0     94              51 (2)       156     +194.3  38             24 (2)       58      +58.5
+``entry``       outer  in 730 / 0     21              565 (11)     597     +133.4  15             83 (6)       92      +91.7
+``entry``       inner  in 730 / 0     23              548 (11)     581     +148.6  19             78 (4)       85      +84.8
+``exit_map``    outer  out 820 / 0    197             658 (18)     710     +109.8  66             76 (5)       72      +72.3
+``exit_map``    inner  out 820 / 0    201             609 (13)     706     +114.5  65             68 (5)       61      +60.7
+``registered``  outer  out 850 / 0    114             698 (11)     752     +98.1   56             67 (2)       4       +3.9
+``registered``  inner  out 850 / 0    127             656 (11)     721     +128.9  55             69 (2)       5       +5.1
+``scan_in``     outer  in 250 / -55   86              26 (1)       124     +126.1  -12            11 (1)       -13     +42.3
+``scan_in``     inner  in 250 / -55   87              28 (1)       125     +125.3  -6             22 (1)       -6      +48.7
+``scan_out``    outer  out 320 / -20  160             46 (1)       178     +142.0  102            27 (1)       8       +28.1
+``scan_out``    inner  out 320 / -20  143             72 (1)       199     +120.6  73             24 (1)       7       +27.2
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 
 Lane bank, ``shift`` mode, shares in ps:
@@ -986,30 +986,30 @@ Lane bank, ``shift`` mode, shares in ps:
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-``reset``       outer  in 2000 / 0     38              177 (3)      224     +1775.5  22             95 (4)       112     +112.4
-``reset``       inner  in 2000 / 0     41              253 (4)      306     +1694.5  20             111 (4)      131     +131.0
-``sequence``    outer  in 2000 / 0     43              377 (5)      457     +1543.3  23             21 (1)       46      +46.5
-``sequence``    inner  in 2000 / 0     74              294 (5)      378     +1621.6  29             23 (1)       54      +54.3
-``look_ahead``  outer  in 2000 / 0     62              376 (10)     477     +1523.2  27             78 (4)       89      +89.0
-``look_ahead``  inner  in 2000 / 0     21              434 (8)      486     +1514.0  15             87 (4)       90      +90.1
-``chunk``       outer  in 2000 / 0     71              191 (4)      284     +1716.5  15             7 (1)        18      +17.9
-``chunk``       inner  in 2000 / 0     89              182 (2)      303     +1696.8  27             7 (1)        29      +29.0
-``epoch_now``   outer  in 2000 / 0     45              115 (3)      173     +1826.7  24             24 (1)       47      +47.0
-``epoch_now``   inner  in 2000 / 0     49              115 (3)      171     +1828.5  15             38 (2)       53      +52.9
-``dispatch``    outer  in 2000 / 0     37              560 (10)     605     +1395.2  11             203 (8)      213     +212.7
-``dispatch``    inner  in 2000 / 0     46              440 (11)     492     +1508.5  35             113 (6)      143     +143.3
-``mate_stall``  outer  in 2000 / 0     108             51 (2)       163     +1836.7  27             24 (2)       48      +48.1
-``mate_stall``  inner  in 2000 / 0     95              51 (2)       154     +1846.4  35             24 (2)       57      +56.9
-``entry``       outer  in 2000 / 0     60              562 (13)     630     +1370.2  27             58 (2)       83      +83.3
-``entry``       inner  in 2000 / 0     44              546 (13)     601     +1399.3  37             59 (3)       96      +96.1
-``exit_map``    outer  out 2000 / 0    194             670 (15)     744     +1256.5  64             77 (5)       77      +76.6
-``exit_map``    inner  out 2000 / 0    188             646 (15)     708     +1291.8  58             69 (5)       62      +61.7
-``registered``  outer  out 2000 / 0    98              687 (19)     734     +1266.4  --             --           2       +2.2
-``registered``  inner  out 2000 / 0    102             700 (18)     746     +1253.8  50             57 (2)       7       +6.6
-``scan_in``     outer  in 2250 / -55   1988            36 (1)       2032    +217.7   -12            22 (1)       -13     +42.1
-``scan_in``     inner  in 2250 / -55   1984            36 (1)       2031    +218.8   -9             26 (1)       -7      +48.1
-``scan_out``    outer  out 2250 / -20  244             77 (1)       2090    +160.0   82             18 (1)       12      +32.4
-``scan_out``    inner  out 2250 / -20  175             85 (1)       2091    +158.8   80             19 (1)       11      +30.9
+``reset``       outer  in 2000 / 0     27              267 (4)      307     +1692.9  11             133 (4)      146     +145.5
+``reset``       inner  in 2000 / 0     27              177 (3)      223     +1776.9  17             88 (3)       112     +112.4
+``sequence``    outer  in 2000 / 0     67              358 (6)      461     +1539.2  26             28 (1)       56      +56.2
+``sequence``    inner  in 2000 / 0     79              287 (4)      395     +1604.9  31             24 (1)       57      +57.4
+``look_ahead``  outer  in 2000 / 0     70              367 (8)      483     +1517.0  14             126 (5)      125     +125.5
+``look_ahead``  inner  in 2000 / 0     66              381 (8)      478     +1521.6  25             82 (2)       95      +95.1
+``chunk``       outer  in 2000 / 0     88              194 (3)      306     +1693.6  25             8 (1)        27      +26.5
+``chunk``       inner  in 2000 / 0     101             172 (2)      306     +1693.9  17             14 (1)       32      +31.5
+``epoch_now``   outer  in 2000 / 0     39              154 (3)      207     +1792.9  31             31 (2)       59      +58.7
+``epoch_now``   inner  in 2000 / 0     39              153 (3)      202     +1798.3  33             30 (2)       61      +60.7
+``dispatch``    outer  in 2000 / 0     62              0 (0)        601     +1398.8  26             211 (8)      236     +235.5
+``dispatch``    inner  in 2000 / 0     63              436 (8)      503     +1496.8  28             128 (7)      150     +150.0
+``mate_stall``  outer  in 2000 / 0     92              51 (2)       154     +1846.5  30             24 (2)       49      +48.9
+``mate_stall``  inner  in 2000 / 0     94              51 (2)       156     +1844.3  38             24 (2)       58      +58.5
+``entry``       outer  in 2000 / 0     21              565 (11)     597     +1403.3  15             83 (6)       92      +91.7
+``entry``       inner  in 2000 / 0     23              548 (11)     581     +1418.5  19             78 (4)       85      +84.8
+``exit_map``    outer  out 2000 / 0    197             658 (18)     710     +1289.8  66             76 (5)       72      +72.3
+``exit_map``    inner  out 2000 / 0    201             609 (13)     706     +1294.5  65             68 (5)       61      +60.7
+``registered``  outer  out 2000 / 0    114             698 (11)     752     +1248.1  56             67 (2)       4       +3.9
+``registered``  inner  out 2000 / 0    127             656 (11)     721     +1278.9  55             69 (2)       5       +5.1
+``scan_in``     outer  in 2250 / -55   1986            26 (1)       2024    +226.1   -12            11 (1)       -13     +42.3
+``scan_in``     inner  in 2250 / -55   1987            28 (1)       2025    +225.3   -6             22 (1)       -6      +48.7
+``scan_out``    outer  out 2250 / -20  160             46 (1)       2078    +172.0   102            27 (1)       8       +28.1
+``scan_out``    inner  out 2250 / -20  143             72 (1)       2099    +150.6   73             24 (1)       7       +27.2
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 
 Queue, ``func`` mode, shares in ps:
@@ -1017,16 +1017,16 @@ Queue, ``func`` mode, shares in ps:
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 Port group           Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
-``reset``            in 250 / 30    57              77 (2)       198     +52.0   32             32 (2)       56      +26.4
-``bank_write``       in 400 / 40    109             123 (3)      247     +153.4  48             18 (2)       60      +20.2
-``injection``        in 400 / 55    92              139 (2)      256     +143.5  40             42 (2)       75      +20.2
-``redirect_valid``   in 720 / 0     602             64 (3)       682     +37.8   4              36 (3)       29      +28.7
-``redirect_offset``  in 830 / 35    600             130 (3)      758     +71.7   3              64 (3)       58      +23.2
-``dec_ready``        in 650 / -10   573             27 (1)       612     +37.6   8              14 (1)       10      +20.3
-``window``           out 480 / -10  351             152 (1)      480     +0.0    71             26 (1)       9       +19.0
-``status``           out 850 / 0    141             432 (7)      489     +361.1  54             26 (1)       10      +9.5
-``scan_in``          in 250 / -10   99              61 (1)       161     +89.3   2              23 (1)       6       +16.1
-``scan_out``         out 380 / -10  268             65 (1)       186     +193.6  139            20 (1)       5       +15.1
+``reset``            in 250 / 30    38              39 (1)       133     +117.3  26             16 (1)       50      +19.5
+``bank_write``       in 400 / 40    113             124 (3)      253     +146.6  46             19 (2)       56      +16.5
+``injection``        in 400 / 55    74              182 (3)      279     +121.3  41             23 (1)       64      +8.9
+``redirect_valid``   in 720 / 0     600             66 (3)       684     +36.5   4              37 (3)       29      +29.0
+``redirect_offset``  in 830 / 35    598             125 (3)      754     +75.6   3              62 (3)       54      +18.5
+``dec_ready``        in 650 / -10   570             27 (1)       612     +38.1   8              14 (1)       9       +19.2
+``window``           out 480 / -10  296             139 (1)      421     +59.4   70             26 (1)       9       +18.8
+``status``           out 850 / 0    139             425 (8)      499     +350.8  57             33 (1)       16      +15.7
+``scan_in``          in 250 / -10   97              62 (1)       160     +90.0   3              20 (1)       5       +15.2
+``scan_out``         out 380 / -10  271             66 (1)       176     +204.0  138            20 (1)       6       +16.3
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 
 Queue, ``shift`` mode, shares in ps:
@@ -1034,16 +1034,16 @@ Queue, ``shift`` mode, shares in ps:
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 Port group           Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-``reset``            in 2000 / 30    57              77 (2)       258     +1742.0  32             32 (2)       56      +26.4
-``bank_write``       in 2000 / 40    109             123 (3)      247     +1753.4  48             18 (2)       60      +20.2
-``injection``        in 2000 / 55    92              139 (2)      256     +1743.5  40             42 (2)       75      +20.2
-``redirect_valid``   in 2250 / 0     2002            64 (3)       2082    +167.8   4              36 (3)       29      +28.7
-``redirect_offset``  in 2250 / 35    2000            130 (3)      2158    +91.7    3              64 (3)       58      +23.2
-``dec_ready``        in 2250 / -10   2013            27 (1)       2052    +197.6   8              14 (1)       10      +20.3
-``window``           out 2000 / -10  351             152 (1)      310     +1690.0  71             26 (1)       9       +19.0
-``status``           out 2000 / 0    141             432 (7)      489     +1511.1  54             26 (1)       10      +9.5
-``scan_in``          in 2250 / -10   1999            61 (1)       2061    +189.3   2              23 (1)       6       +16.1
-``scan_out``         out 2250 / -10  268             65 (1)       2086    +163.6   139            20 (1)       5       +15.1
+``reset``            in 2000 / 30    38              39 (1)       193     +1807.3  26             16 (1)       50      +19.5
+``bank_write``       in 2000 / 40    113             124 (3)      253     +1746.6  46             19 (2)       56      +16.5
+``injection``        in 2000 / 55    74              182 (3)      279     +1721.3  41             23 (1)       64      +8.9
+``redirect_valid``   in 2250 / 0     2000            66 (3)       2084    +166.5   4              37 (3)       29      +29.0
+``redirect_offset``  in 2250 / 35    1998            125 (3)      2154    +95.6    3              62 (3)       54      +18.5
+``dec_ready``        in 2250 / -10   2010            27 (1)       2052    +198.1   8              14 (1)       9       +19.2
+``window``           out 2000 / -10  296             139 (1)      251     +1749.4  70             26 (1)       9       +18.8
+``status``           out 2000 / 0    139             425 (8)      499     +1500.8  57             33 (1)       16      +15.7
+``scan_in``          in 2250 / -10   1997            62 (1)       2060    +190.0   3              20 (1)       5       +15.2
+``scan_out``         out 2250 / -10  271             66 (1)       2076    +174.0   138            20 (1)       6       +16.3
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 
 The arrival that the top delivers at each partition pin, counted like a budget from the
@@ -1057,18 +1057,18 @@ Lane bank, ``func`` mode, arrivals in ps:
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 Port group      Budget (ps)    Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
-``reset``       in 400 / 0     234             114              181              315             133              230
-``sequence``    in 580 / 0     467             48               117              388             56               120
-``look_ahead``  in 560 / 0     486             90               199              495             91               150
-``chunk``       in 450 / 0     292             19               66               311             31               62
-``epoch_now``   in 300 / 0     181             48               106              184             55               90
-``dispatch``    in 800 / 0     616             216              399              503             146              265
-``mate_stall``  in 350 / 0     173             50               128              163             59               119
-``entry``       in 730 / 0     638             85               167              609             98               170
-``exit_map``    out 820 / 0    744             77               139              708             62               131
-``registered``  out 850 / 0    734             2                39               746             7                50
-``scan_in``     in 250 / -55   168             -7               0                163             -2               -7
-``scan_out``    out 320 / -20  190             12               25               191             11               33
+``reset``       in 400 / 0     316             147              239              232             114              169
+``sequence``    in 580 / 0     470             58               117              404             59               121
+``look_ahead``  in 560 / 0     492             127              237              487             96               181
+``chunk``       in 450 / 0     315             28               60               316             33               65
+``epoch_now``   in 300 / 0     215             60               124              214             62               124
+``dispatch``    in 800 / 0     613             238              402              515             153              289
+``mate_stall``  in 350 / 0     163             51               126              165             61               129
+``entry``       in 730 / 0     624             93               180              623             95               170
+``exit_map``    out 820 / 0    710             72               125              706             61               123
+``registered``  out 850 / 0    752             4                56               721             5                54
+``scan_in``     in 250 / -55   169             -11              -17              171             -3               -13
+``scan_out``    out 320 / -20  178             8                20               199             7                23
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 
 Queue, ``func`` mode, arrivals in ps:
@@ -1076,16 +1076,16 @@ Queue, ``func`` mode, arrivals in ps:
 ===================  =============  =======  ========  ========
 Port group           Budget (ps)    Late SS  Early FF  Early SS
 ===================  =============  =======  ========  ========
-``reset``            in 250 / 30    208      57        97
-``bank_write``       in 400 / 40    272      61        111
-``injection``        in 400 / 55    267      76        155
-``redirect_valid``   in 720 / 0     696      31        38
-``redirect_offset``  in 830 / 35    789      61        93
-``dec_ready``        in 650 / -10   626      12        15
-``window``           out 480 / -10  490      5         27
-``status``           out 850 / 0    489      6         35
-``scan_in``          in 250 / -10   216      18        30
-``scan_out``         out 380 / -10  186      4         15
+``reset``            in 250 / 30    144      51        60
+``bank_write``       in 400 / 40    283      58        108
+``injection``        in 400 / 55    290      65        133
+``redirect_valid``   in 720 / 0     698      32        37
+``redirect_offset``  in 830 / 35    774      58        87
+``dec_ready``        in 650 / -10   626      12        12
+``window``           out 480 / -10  432      9         32
+``status``           out 850 / 0    493      16        44
+``scan_in``          in 250 / -10   211      16        23
+``scan_out``         out 380 / -10  176      6         27
 ===================  =============  =======  ========  ========
 
 .. budget table end

@@ -11,7 +11,7 @@ maps, entry offsets, redirect and APB wires to the center.
 
 .. figure:: images/ild_top_routed.png
 
-   The routed top of run T37. The two dark vertical stripes between
+   The routed top of run T39 (release build V8). The two dark vertical stripes between
    ``u_bank0`` and ``u_bank1`` and between ``u_bank2`` and ``u_bank3`` are
    the placement blockages over the 2.100 um and 2.148 um gaps between the
    mates.

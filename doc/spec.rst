@@ -122,7 +122,7 @@ Release 1.4 keeps the RTL of release 1.3 and takes most of the hold buffers
 out of the layout: the chains are stitched again by clock leaf after the
 tree, and hold repair may use the kit's delay cells (section Clocks, resets and modes, and the
 budget document). Each lane bank holds 742 hold buffers, the queue 943 and
-the top 2,610, 1,973 of them on the fetch inputs, and the design holds
+the top 2,609, 1,973 of them on the fetch inputs, and the design holds
 128,056 placed cells (runs B33, Q35 and T39). That is 7,967 fewer than
 release 1.3 and 8,056 (7%) over the estimate of about 120,000. The planned
 size by level is brought to these layouts: lane bank 23,000, queue 12,600 and
@@ -148,12 +148,12 @@ top 24,200, 128,800 over all instances.
      - 1,084
    * - Top, own cells
      - 24,130
-     - 2,610
+     - 2,609
      - 26,884
      - 5,150
    * - All instances
      - 128,056
-     - 6,521
+     - 6,520
      - 136,023
      - 13,682
 

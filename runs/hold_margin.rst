@@ -413,7 +413,7 @@ The release 1.4 layouts use these margins (record of runs B25 to T39,
    * - Top, routed repair
      - 5.05 ps, 6.23 ps for the worst endpoint
      - 7 ps
-     - set apart as ``TOP_ECO_HOLD_MARGIN``; no buffer was added in any run
+     - set apart as ``TOP_ECO_HOLD_MARGIN``; it added one buffer in run T39
 
 The release record gives the sign-off's hold at FF at each level on the
 release layouts, and flat timing's.

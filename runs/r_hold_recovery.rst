@@ -148,7 +148,7 @@ and on run Q35 the least of them reads 3.9 ps more (run T39).
 The top's routed repair reads extracted wires within 6.2 ps of the sign-off
 and keeps 7 ps; its global route repair keeps 12 ps, because the global
 routes read scan paths up to 23 ps better than extraction. The routed repair
-added no buffer in any run of this release. The lane bank keeps 12 ps: its
+added one buffer in run T39 and none in runs T33 to T37. The lane bank keeps 12 ps: its
 register paths need 3.3 ps, but one port endpoint of release 1.2 read 12.2 ps
 below its estimate. At 13 ps (run B31) the lane bank took 711 hold buffers,
 and on it the top's budget table read the banks' registered outputs' hold
@@ -258,11 +258,11 @@ Runs
    * - T39
      - top
      - on runs B33 and Q35, the release layout
-     - 2,610 (fetch 1,973)
+     - 2,609 (fetch 1,973)
      - every own check passes
 
-The levels of runs B33, Q35 and T39 hold 742, 943 and 2,610 hold buffers,
-6,521 over all instances against 13,682, and 128,056 placed cells against
+The levels of runs B33, Q35 and T39 hold 742, 943 and 2,609 hold buffers,
+6,520 over all instances against 13,682, and 128,056 placed cells against
 136,023. The fetch inputs need 1,973 against 2,054. By the own check, the
 lane bank's scan shift paths hold 86 buffers against 1,003.
 

@@ -1230,7 +1230,7 @@ in the last column.
      - n/c
      - 0
      - n/c
-     - 2,610 hold buffers
+     - 2,609 hold buffers
      - ``r_hold_recovery.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
