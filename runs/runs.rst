@@ -1232,6 +1232,16 @@ in the last column.
      - n/c
      - 2,609 hold buffers
      - ``r_hold_recovery.rst``
+   * - V8
+     - all
+     - release 1.4 build of commit ``d5f2c55``
+     - +19.9 (flat)
+     - 0
+     - +11.4 (flat)
+     - n/c
+     - 0
+     - 128,056 cells placed
+     - ``r_release_6.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -1268,4 +1278,5 @@ runs B24, Q31 and T32 by cause at every level (``hold_causes_v13.rst``), and run
 M1 derives each level's hold margin on the layouts of runs V6 and V7
 (``hold_margin.rst``). Runs B25 to T39 take the hold
 buffers of release 1.3 out of the layout with the RTL unchanged
-(``r_hold_recovery.rst``); runs B33, Q35 and T39 are the release 1.4 layouts.
+(``r_hold_recovery.rst``); runs B33, Q35 and T39 are the release 1.4 layouts. Run V8 is the release build of release 1.4,
+which rebuilt them byte for byte (``r_release_6.rst``).
