@@ -42,6 +42,7 @@ include tools/sim_checks.mk
 -include flow/budget_views.mk
 -include flow/check_routed.mk
 -include flow/ir_top.mk
+-include eco/eco.mk
 
 # Sign-off configuration of a level
 config = signoff/$(1).toml

@@ -335,6 +335,16 @@ Registers
      - core
      - RO
      - 0x00000000
+   * - 0x020
+     - PERRS0 (release 1.5)
+     - core
+     - RO
+     - 0
+   * - 0x024
+     - PERRS1 (release 1.5)
+     - core
+     - RO
+     - 0
    * - 0x100 + 0x20t
      - CHUNKS of thread ``t``
      - core
@@ -435,6 +445,29 @@ either bank of the thread stalls for an extra prefix pass, OPENS the chunks
 resolved with an open exit, REWRITES the rewrites requested (a tail of a redirected stream is dropped
 without a request, also when it resolves at the redirect edge) and REDIRECTS the
 redirects. A read returns the value at one core edge during the access.
+
+Parity error counters
+~~~~~~~~~~~~~~~~~~~~~
+
+PERRS0 and PERRS1 are added in release 1.5 as a functional ECO of the top.
+In release 1.4 the words 0x020 and 0x024 are unmapped and complete with an
+error, and every other address behaves the same in both releases.
+
+PERRS of thread ``t`` counts the windows of thread ``t`` whose parity check
+on read finds at least one mismatching byte. The check runs as a window
+enters the queue's output stage, so a window that a redirect drops before
+decode takes it is counted too, exactly as ERR records it. Two mismatching
+bytes in one window count once. With parity injection on, every window of
+the injected thread that holds the injected byte counts. Each counter is 32
+bits wide, wraps, is 0 after a core reset and keeps counting while ERR holds
+a record. A write to ERR clears ERR only, never a PERRS counter. A write to
+PERRS is ignored and completes without an error. A read during a core reset
+completes with an error, as for the other core-domain registers, and an APB
+reset alone leaves both counters unchanged.
+
+A window is counted within five core edges after it is first presented at
+the decode port, because the check, its result and the event are each
+registered. A read returns the value at one core edge during the access.
 
 Resets
 ------

@@ -1092,6 +1092,68 @@ taken at fetch, bytes handed to decode, cycles in which the ``stall`` output
 of either of its banks is high, chunks resolved with an open exit, rewrites
 requested (``rw_req`` pulses) and redirects.
 
+Parity error counters (release 1.5)
+-----------------------------------
+
+Release 1.5 adds two read-only core-domain registers, PERRS0 at 0x020 and
+PERRS1 at 0x024, next to ERR, so that software can tell a single upset from a
+failing array without polling ERR, which keeps only the first mismatch. The
+change lies in the top alone, in the APB decode and in ``ild_core_regs``, and
+is made as a functional ECO on release 1.4's routed top (section Release 1.5
+ECO). The queue's ``perr_*`` pins already reach the register block, so no
+partition pin or port changes.
+
+PERRS of thread ``t`` counts the ``perr_valid`` pulses with ``perr_thread``
+equal to ``t``, one for each window whose parity check on read finds at least
+one mismatching byte. The check runs as a window enters the output stage, so
+a window that a redirect drops before decode takes it is counted too, as ERR
+records it. The queue is frozen, so no flag at the decode handshake can tell a
+dropped window from a taken one. Each counter is 32 bits wide, wraps, is 0
+after a core reset and is not cleared by a write to ERR. A write is ignored
+without an error, and a read during a core reset completes with an error, as
+for the other counters.
+
+As for the six counters of each thread, the event is registered
+(``perr_event[t]``) and each counter has its own ``ild_clock_gate`` whose
+enable is the registered event or reset. The APB side adds the words 0x008
+and 0x009 to its core-domain decode, and the core side's read select takes
+PERRS of thread ``request_address[0]`` where ``request_address[4:3]`` is
+``01``. Every other address keeps its release 1.4 behaviour, so 0x020 and
+0x024 are the only words that stop answering with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Flops added
+     - none
+     - 66 (two event flops and two 32-bit counters)
+   * - Clock gates added
+     - none
+     - 2 (``u_perrs_gate`` of each thread)
+   * - Words 0x020 and 0x024
+     - unmapped, error
+     - PERRS0 and PERRS1
+
+Release 1.5 ECO
+---------------
+
+The RTL in ``rtl/`` and the scripts stay those of release 1.4, so that make
+rebuilds release 1.4's routed top as the ECO's start. The RTL change and the
+counters' directed testbench are files in ``eco/``, which make applies to a
+copy under the build folder. The patched copy is synthesized with the top's
+settings, and a script takes the new registers' and the changed outputs' cones
+from it and joins them to the start netlist, removing the start cones that
+they supersede. The new cells are placed in free sites next to the register
+block with every start cell locked, the new clock gates hang on the nearest
+ungated leaf, the 66 new flops join the 11 ``clk`` chains six to a chain, and
+only the new and touched nets are routed again. The ECO'd top has its own
+sign-off configuration with the top's limits and a frozen table on the start
+layout. The integration notes give the stages and the run records give the
+figures.
+
 Clock gating
 ------------
 
