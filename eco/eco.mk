@@ -26,3 +26,75 @@ $(ECO_BUILD)/ild_top/synth/ild_top.v: $(ECO_RTL)/.patched
 	$(MAKE) --no-print-directory synth-ild_top RTL=$(ECO_RTL) BUILD=$(ECO_BUILD)
 
 eco-synth: $(ECO_BUILD)/ild_top/synth/ild_top.v
+
+# Flat dumps of release 1.4's routed top and of the patched netlist
+eco_start_results = $(top_route_results)
+eco_results = $(top_route_work)/results/asap7/ild_top/eco
+eco_reports = $(top_route_work)/reports/asap7/ild_top/eco
+eco_logs = $(top_route_work)/logs/asap7/ild_top/eco
+eco_lefs = $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef $(PNR_CELL_LEFS) $(top_bank_views)/ild_lane_bank.lef \
+  $(top_queue_views)/ild_queue.lef
+ECO_THREADS ?= 8
+
+$(ECO_BUILD)/start.tsv: $(top_route_logs)/6_report.log eco/dump_netlist.tcl
+	DUMP_ODB=$(eco_start_results)/6_final.odb DUMP_OUT=$@ \
+	  $(PNR_EXE) -exit -no_splash -threads $(ECO_THREADS) eco/dump_netlist.tcl > $(ECO_BUILD)/start_dump.log 2>&1 \
+	  || { tail -n 5 $(ECO_BUILD)/start_dump.log; exit 1; }
+	@tail -n 1 $(ECO_BUILD)/start_dump.log
+
+$(ECO_BUILD)/patched.tsv: $(ECO_BUILD)/ild_top/synth/ild_top.v eco/dump_netlist.tcl
+	DUMP_LEFS="$(eco_lefs)" DUMP_VERILOG=$< DUMP_TOP=ild_top DUMP_OUT=$@ \
+	  $(PNR_EXE) -exit -no_splash -threads $(ECO_THREADS) eco/dump_netlist.tcl > $(ECO_BUILD)/patched_dump.log 2>&1 \
+	  || { tail -n 5 $(ECO_BUILD)/patched_dump.log; exit 1; }
+	@tail -n 1 $(ECO_BUILD)/patched_dump.log
+
+# The new logic joined to the start netlist: the new registers' cones, and the cones
+# of the core read register, the APB request registers and the APB outputs, whose
+# start cones are removed
+ECO_CHANGED_REGISTERS := u_core_regs.read_data* u_apb.request*
+ECO_CHANGED_OUTPUTS := apb_pready apb_pslverr apb_prdata*
+$(ECO_BUILD)/changes.tsv: $(ECO_BUILD)/start.tsv $(ECO_BUILD)/patched.tsv eco/join.py eco/eco.mk
+	python3 eco/join.py --start $(ECO_BUILD)/start.tsv --patched $(ECO_BUILD)/patched.tsv \
+	  $(addprefix --registers ,$(ECO_CHANGED_REGISTERS)) $(addprefix --outputs ,$(ECO_CHANGED_OUTPUTS)) \
+	  --chains $(top_route_reports)/scan_chains.txt --chain-report $(ECO_BUILD)/scan_chains.txt \
+	  --density $(ECO_DENSITY) --changes $@ --summary $(ECO_BUILD)/join.json
+
+# The ECO stage on the routed database, and the flow's final report and GDS on it
+ECO_HOLD_MARGIN ?= 12
+ECO_PADDING ?= 2
+ECO_DENSITY ?= 1.0
+ECO_ROUTE_CALLS ?= 4
+eco_make = $(top_route_make) $(top_budget_settings) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
+$(eco_results)/6_1_fill.odb: $(ECO_BUILD)/changes.tsv eco/patch_ild_top.tcl eco/eco.mk
+	@mkdir -p $(eco_results) $(eco_reports) $(eco_logs)
+	$(eco_make) run RUN_SCRIPT=$(CURDIR)/eco/patch_ild_top.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc \
+	  ECO_CHANGES=$(CURDIR)/$(ECO_BUILD)/changes.tsv ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=25 ECO_GATE_CELL=ICGx2_ASAP7_75t_SL ECO_LEAF_BUFFER=BUFx4f_ASAP7_75t_SL \
+	  ECO_SCAN_BUFFER=BUFx2_ASAP7_75t_R ECO_SCAN_BUFFER_UM=20 ECO_PADDING=$(ECO_PADDING) ECO_ROUTE_CALLS=$(ECO_ROUTE_CALLS) ECO_DENSITY=$(ECO_DENSITY) \
+	  ECO_TAP_BUFFER=BUFx2_ASAP7_75t_R ECO_TAP_BUFFER_UM=20 \
+	  ECO_SETUP_TARGET=60 ECO_ROUTED_SETUP_TARGET=15 ECO_ROUTED_SLEW_MARGIN=10 ECO_SLEW_MARGIN=50 ECO_CAP_MARGIN=40 > $(ECO_BUILD)/eco_stage.log 2>&1 || { tail -n 20 $(ECO_BUILD)/eco_stage.log; exit 1; }
+	@grep -E '^ECO:' $(ECO_BUILD)/eco_stage.log
+	cp $(ECO_BUILD)/scan_chains.txt $(eco_reports)/scan_chains.txt
+
+$(eco_logs)/6_report.log: $(eco_results)/6_1_fill.odb flow/final_ild_top.tcl flow/report_route.tcl
+	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_final.sdc
+	$(eco_make) do-6_report
+
+$(eco_results)/6_final.gds: $(eco_logs)/6_report.log
+	$(eco_make) do-gds
+
+.PHONY: eco-stage route-ild_top_eco gds-ild_top_eco
+eco-stage: $(eco_results)/6_1_fill.odb
+route-ild_top_eco: $(eco_logs)/6_report.log
+gds-ild_top_eco: $(eco_results)/6_final.gds
+
+# The frozen table of the sign-off configuration: make eco-frozen writes it from the
+# join's list, and eco-frozen-check fails while the committed table differs
+ECO_CONFIG := signoff/ild_top_eco.toml
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_BUILD)/changes.tsv
+	python3 eco/frozen.py --summary $(ECO_BUILD)/join.json --config $(ECO_CONFIG) --start '$$start/6_final.def'
+
+eco-frozen-check: $(ECO_BUILD)/changes.tsv
+	python3 eco/frozen.py --summary $(ECO_BUILD)/join.json --config $(ECO_CONFIG) --start '$$start/6_final.def' --check
