@@ -1,0 +1,17 @@
+# Release 1.5 against release 1.4 at every port and cycle of the bench
+
+ECO_COMPARE_START ?= build/ild_top/route/results/asap7/ild_top/base/6_final.v
+ECO_COMPARE_ECO ?= build/ild_top/route/results/asap7/ild_top/eco/6_final.v
+ECO_COMPARE_JOBS ?= 2
+ECO_COMPARE_CASES := tests/cases/eco_compare
+
+eco_compare = ECO_COMPARE_SIM='$(BANK_SIM_CMD)' python3 scripts/eco_compare.py \
+  --model $(SIM_CHECK_ICG) --model $(SIM_CHECK_REGFILE) --jobs $(ECO_COMPARE_JOBS) \
+  --timeout $(SIM_CHECK_TIMEOUT) --start-name "release 1.4"
+
+.PHONY: eco-compare
+
+# Either side can also be an RTL folder, such as ECO_COMPARE_ECO=build/eco/rtl
+eco-compare:
+	$(eco_compare) --start $(ECO_COMPARE_START) --eco $(ECO_COMPARE_ECO) --eco-name "release 1.5" \
+	  --out build/eco_compare/main
