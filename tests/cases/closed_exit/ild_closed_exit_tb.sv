@@ -4,66 +4,9 @@
 
 module ild_closed_exit_tb;
 
-  localparam int CHAINS = ild_pkg::SCAN_CHAINS;
-  localparam real PERIOD = 1.111;
+  `include "tests/cases/common/ild_top_harness.svh"
+
   localparam int GROUPS = 64;
-
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic pclk = 1'b0;
-  logic presetn = 1'b0;
-  logic [3:0] fetch_valid = '0;
-  logic [511:0] fetch_data = '0;
-  logic [1:0] fetch_ready;
-  logic [1:0] redirect_valid = '0;
-  logic [9:0] redirect_offset = '0;
-  logic dec_valid;
-  logic dec_tid;
-  logic [5:0] dec_count;
-  logic [255:0] dec_data;
-  logic [31:0] dec_parity;
-  logic [31:0] dec_start;
-  logic [31:0] dec_end;
-  logic dec_ready = 1'b1;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic [CHAINS-1:0] scan_out;
-
-  ild_top dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .fetch_valid(fetch_valid),
-    .fetch_data(fetch_data),
-    .fetch_ready(fetch_ready),
-    .redirect_valid(redirect_valid),
-    .redirect_offset(redirect_offset),
-    .dec_valid(dec_valid),
-    .dec_tid(dec_tid),
-    .dec_count(dec_count),
-    .dec_data(dec_data),
-    .dec_parity(dec_parity),
-    .dec_start(dec_start),
-    .dec_end(dec_end),
-    .dec_ready(dec_ready),
-    .apb_paddr(12'd0),
-    .apb_psel(1'b0),
-    .apb_penable(1'b0),
-    .apb_pwrite(1'b0),
-    .apb_pwdata(32'd0),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in('0),
-    .scan_out(scan_out)
-  );
-
-  always #(PERIOD / 2) clk = !clk;
-  always #5.0 pclk = !pclk;
 
   // Chunk bytes. The closed chunk holds fourteen NOPs and B0h 8Bh, so the chain from
   // every entry ends exactly at byte 15 with mov al, imm8, while lane 15 sees 8Bh, whose
