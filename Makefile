@@ -43,6 +43,7 @@ include tools/sim_checks.mk
 -include flow/check_routed.mk
 -include flow/ir_top.mk
 -include eco/eco.mk
+-include eco/bench.mk
 
 # Sign-off configuration of a level
 config = signoff/$(1).toml
