@@ -1,7 +1,7 @@
 # Release 1.5: directed testbench of the parity error counters
 
 PERRS_BENCH_OUT := $(ECO_BUILD)/perrs_bench
-PERRS_TESTS ?= all reset_value thread0 thread1 both reading dropped err_clear write_ignored apb_reset \
+PERRS_TESTS ?= all reset_value thread0 thread1 both long reading dropped err_clear write_ignored apb_reset \
   neighbours core_reset
 PERRS_SEED ?= 1
 PERRS_MUTANTS := $(sort $(wildcard tests/cases/perrs/*.patch))

@@ -494,6 +494,20 @@ module ild_perrs_tb;
     check_perrs($sformatf("thread %0d injected", thread));
   endtask
 
+  // Count past 1024 on each thread at full rate, so that bit 10 of each counter is set
+  task automatic test_long();
+    for (int thread = 0; thread < 2; thread++) begin
+      $display("long count on thread %0d", thread);
+      set_injection(1'b1, thread, 15 - thread);
+      traffic(thread ? 0 : 1040, thread ? 1060 : 0, 100, 100, "long count");
+      set_injection(1'b0, 0, 0);
+      if (perrs_expected[thread] < 1024) begin
+        fail($sformatf("long count: thread %0d reached %0d windows", thread, perrs_expected[thread]));
+      end
+      check_perrs($sformatf("long count on thread %0d", thread));
+    end
+  endtask
+
   task automatic test_both();
     logic [31:0] start_count [2];
     for (int thread = 1; thread >= 0; thread--) begin
@@ -747,6 +761,7 @@ module ild_perrs_tb;
       "thread0": test_thread(0, 5);
       "thread1": test_thread(1, 14);
       "both": test_both();
+      "long": test_long();
       "reading": test_reading();
       "dropped": test_dropped();
       "err_clear": test_err_clear();
@@ -784,7 +799,7 @@ module ild_perrs_tb;
     repeat (4) @(posedge pclk);
 
     if (test_name == "all") begin
-      names = '{"reset_value", "thread0", "thread1", "both", "reading", "dropped", "err_clear", "write_ignored",
+      names = '{"reset_value", "thread0", "thread1", "both", "long", "reading", "dropped", "err_clear", "write_ignored",
                 "apb_reset", "neighbours", "core_reset"};
     end else begin
       names = '{test_name};
