@@ -5,12 +5,14 @@ import argparse
 import concurrent.futures
 import json
 import os
-import shlex
 import shutil
-import signal
 import subprocess
 import sys
 import time
+
+# runs are started and timed as in the shadow comparison
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from shadow import run_one
 
 
 class CheckError(Exception):
@@ -30,23 +32,6 @@ def patched_copy(rtl, patch, out):
     if result.returncode != 0:
         raise CheckError(f"{patch} does not apply to {rtl}: {result.stdout.strip()} {result.stderr.strip()}")
     return os.path.join(target, "rtl")
-
-
-def run_one(command, root, log_path, timeout):
-    start = time.time()
-    with open(log_path, "w") as log:
-        try:
-            process = subprocess.Popen(shlex.split(command), cwd=root, stdout=log, stderr=subprocess.STDOUT,
-                                       start_new_session=True)
-        except OSError as error:
-            return None, f"simulator did not start: {error}", 0.0
-        try:
-            process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            return None, f"passed its limit of {timeout} s", time.time() - start
-    return process.returncode, "", time.time() - start
 
 
 def verdict_of(log_path):

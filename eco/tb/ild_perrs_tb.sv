@@ -456,17 +456,21 @@ module ild_perrs_tb;
     ready_percent = 100;
   endtask
 
+  task automatic injected_traffic(int thread, int byte_index, int pairs0, int pairs1, int ready, int send,
+                                  string phase);
+    set_injection(1'b1, thread, byte_index);
+    traffic(pairs0, pairs1, ready, send, phase);
+    set_injection(1'b0, 0, 0);
+  endtask
+
   // Give both counters a count of their own, different from each other
   task automatic ensure_counts();
     if (perrs_expected[0] == 0) begin
-      set_injection(1'b1, 0, 4);
-      traffic(3, 0, 100, 100, "thread 0 count");
+      injected_traffic(0, 4, 3, 0, 100, 100, "thread 0 count");
     end
     while (perrs_expected[1] == 0 || perrs_expected[1] == perrs_expected[0]) begin
-      set_injection(1'b1, 1, 12);
-      traffic(0, 2, 100, 100, "thread 1 count");
+      injected_traffic(1, 12, 0, 2, 100, 100, "thread 1 count");
     end
-    set_injection(1'b0, 0, 0);
   endtask
 
   // Tests
@@ -485,9 +489,8 @@ module ild_perrs_tb;
     logic [31:0] start_count;
     $display("injection on thread %0d, byte %0d", thread, byte_index);
     start_count = perrs_expected[thread];
-    set_injection(1'b1, thread, byte_index);
-    traffic(thread ? 0 : 20, thread ? 20 : 0, 70, 100, $sformatf("thread %0d", thread));
-    set_injection(1'b0, 0, 0);
+    injected_traffic(thread, byte_index, thread ? 0 : 20, thread ? 20 : 0, 70, 100,
+                     $sformatf("thread %0d", thread));
     if (perrs_expected[thread] - start_count < 10) begin
       fail($sformatf("thread %0d: only %0d windows with the injected byte", thread, perrs_expected[thread] - start_count));
     end
@@ -498,9 +501,7 @@ module ild_perrs_tb;
   task automatic test_long();
     for (int thread = 0; thread < 2; thread++) begin
       $display("long count on thread %0d", thread);
-      set_injection(1'b1, thread, 15 - thread);
-      traffic(thread ? 0 : 1040, thread ? 1060 : 0, 100, 100, "long count");
-      set_injection(1'b0, 0, 0);
+      injected_traffic(thread, 15 - thread, thread ? 0 : 1040, thread ? 1060 : 0, 100, 100, "long count");
       if (perrs_expected[thread] < 1024) begin
         fail($sformatf("long count: thread %0d reached %0d windows", thread, perrs_expected[thread]));
       end
@@ -513,9 +514,7 @@ module ild_perrs_tb;
     for (int thread = 1; thread >= 0; thread--) begin
       $display("both threads active, injection on thread %0d", thread);
       start_count = perrs_expected;
-      set_injection(1'b1, thread, thread ? 9 : 0);
-      traffic(16, 16, 80, 90, "both threads");
-      set_injection(1'b0, 0, 0);
+      injected_traffic(thread, thread ? 9 : 0, 16, 16, 80, 90, "both threads");
       if (perrs_expected[1 - thread] != start_count[1 - thread] || perrs_expected[thread] == start_count[thread]) begin
         fail($sformatf("both threads: windows with the injected byte %0d and %0d, expected on thread %0d alone",
                        perrs_expected[0] - start_count[0], perrs_expected[1] - start_count[1], thread));
@@ -716,9 +715,7 @@ module ild_perrs_tb;
     expect_read(ADDR_CTRL, 32'h0000_0003, "CTRL after the APB reset");
     check_perrs("after the APB reset");
     check_err("after the APB reset");
-    set_injection(1'b1, 1, 6);
-    traffic(0, 3, 100, 100, "after the APB reset");
-    set_injection(1'b0, 0, 0);
+    injected_traffic(1, 6, 0, 3, 100, 100, "after the APB reset");
     check_perrs("counting after the APB reset");
   endtask
 
