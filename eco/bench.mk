@@ -15,7 +15,7 @@ perrs_run = BENCH_SIM='$(BANK_SIM_CMD)' python3 eco/run_bench.py --bench eco/tb/
 perrs-bench: eco-rtl
 	$(perrs_run) --design $(ECO_BUILD)/design.json --tests "$(PERRS_TESTS)" --out $(PERRS_BENCH_OUT)/main
 
-# Release 1.4's RTL, which has no PERRS, and each broken counter must fail the bench
+# Release 1.4's RTL, which has no PERRS, and each broken counter in tests/cases/perrs must fail the bench
 perrs-bench-case: eco-rtl
 	@status=0; \
 	if [ $(words $(PERRS_MUTANTS)) -lt 3 ]; then \
