@@ -39,6 +39,7 @@ include tools/sim_checks.mk
 -include flow/flat.mk
 -include flow/hold_margin.mk
 -include flow/views_timing.mk
+-include flow/budget_trace.mk
 -include flow/budget_views.mk
 -include flow/check_routed.mk
 -include flow/ir_top.mk
