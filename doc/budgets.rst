@@ -864,7 +864,7 @@ of the mode and the corner) on the make command line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-23 04:28 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-23 04:47 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
@@ -945,7 +945,10 @@ The shares below split the path through the bit with the least margin, setup at 
 at the partition pin. The producer share is the arrival at the output of the register or top pin
 that starts the path, and the top share is the delay of the top's cells (counted) and wires from
 there to the first cell inside the partition. For an output the partition's own share ends at
-its driver, and the top share runs from there to the top's register or pin. The needed setup
+its driver, and the top share runs from there to the top's register or pin. A path from one
+partition into the other, such as the banks' write bus into the queue, runs on to a register of
+the other partition, so its top share also holds that partition's own cells and wires.
+``make budget-trace`` splits the banks' registered outputs at both pins. The needed setup
 budget is the budget less the margin, at which the partition alone would read its flat slack.
 The needed hold budget is the budget plus the margin, the largest minimum delay that the top
 keeps. All figures are in ps from the partition's clock reference.
