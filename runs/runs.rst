@@ -1242,6 +1242,16 @@ in the last column.
      - 0
      - 128,056 cells placed
      - ``r_release_6.rst``
+   * - M2
+     - all, layouts of V8
+     - hold margin of the banks' registered outputs traced to its terms
+     - n/t
+     - n/t
+     - least margin +3.9 at FF (``u_bank3/wr_data[104]``), unchanged
+     - n/r
+     - n/r
+     - n/c
+     - ``budget_margin.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -1279,4 +1289,6 @@ M1 derives each level's hold margin on the layouts of runs V6 and V7
 (``hold_margin.rst``). Runs B25 to T39 take the hold
 buffers of release 1.3 out of the layout with the RTL unchanged
 (``r_hold_recovery.rst``); runs B33, Q35 and T39 are the release 1.4 layouts. Run V8 is the release build of release 1.4,
-which rebuilt them byte for byte (``r_release_6.rst``).
+which rebuilt them byte for byte (``r_release_6.rst``). Run M2 traces the budget table's
+least margin, the hold of the banks' registered outputs into the queue, on the
+layouts of run V8 (``budget_margin.rst``).
