@@ -17,13 +17,16 @@ How a budget is counted
 A budget counts from the mean arrival of the clock at the registers of the
 level, not from the clock pin. The constraint files take that reference from
 the sign-off procedure ``at_mean_arrival``, which names the register whose
-clock arrives nearest the mean. The timer then counts a setup budget from that
-register's late arrival and a hold budget from its early arrival, both with the
-5% derate. In the queue of run Q35 at FF the reference is the clock pin of
-the window register bit ``u_out.w_q[6]``, with an early arrival of 71.6 ps
-and a late arrival of 84.0 ps (in run Q27 of release 1.2 it was a register
-file's read clock pin). In synthesis the
-estimate of the tree depth is set to zero for the same reason.
+clock arrives nearest the mean. At an input the timer counts a setup budget
+from that register's late arrival and a hold budget from its early arrival. At
+an output it counts the setup budget from the early arrival and the hold budget
+from the late one, and takes out the pessimism that the reference shares with
+the launching flop inside the partition. Every arrival takes the 5% derate.
+In the queue of run Q35 at FF the reference is the clock pin of the window
+register bit ``u_out.w_q[6]``, with an early arrival of 71.6 ps and a late
+arrival of 84.0 ps (in run Q27 of release 1.2 it was a register file's read
+clock pin). In synthesis the estimate of the tree depth is set to zero for the
+same reason.
 
 In functional mode the core clock period is 1111 ps and the setup uncertainty
 is 30 ps, so a path between levels has 1081 ps. It is split into the
@@ -339,35 +342,68 @@ The hold budget of the registered outputs is 0 ps, and on the release 1.4
 layouts its margin is +3.9 ps at FF, against +5.6 ps in run V7 and +11.1 ps in
 run V6 (+2.2 ps on the layouts of runs Q34 and T37). It is the least hold
 margin in the budget table. The bit with the least margin is ``wr_data[104]``
-of ``u_bank3``, which leaves its register 56 ps after the queue's reference
-and passes two cells of the top (67 ps) to the queue's ``bank_wr_data[488]``
-pin and on to a register file's write input (``u_set_t1_odd.u_macro3``), which
-must hold for 50 ps after the file's clock. A budget of 0 ps assumes that the
-outside path is exactly as long as that hold requirement, counted from the
-bank's reference. At FF the queue's clock stands 8.7 ps before the top's mean
-and that of ``u_bank3`` 3.2 ps before it, 5.5 ps apart (10.3 ps in run V7).
+of ``u_bank3``. It leaves the bank's port buffer 56 ps after the bank's
+reference and crosses the middle channel on a net of the top that holds no
+cell. It enters the queue at ``bank_wr_data[488]`` and passes the queue's port
+buffer and one of its hold buffers (61 ps) to a register file's write input
+(``u_set_t1_odd.u_macro3``), which must hold for 50 ps after the file's clock.
+The 54 bits under 10 ps all take such a path, 32 of them from ``u_bank3``.
 
 The margin is the hold slack that flat timing reads at the bank's pin less
 the slack that the bank alone reads there with its budget: +46.2 ps against
-+42.3 ps. It says how much later than the budget assumes the top and the queue
-take the bit, not how close the bit is to failing hold. Flat timing meets hold
-at every registered output by 40.5 ps or more at FF, and the queue keeps a
-margin of 16.5 ps on its ``bank_wr_*`` hold budget of 40 ps. A negative margin
-would mean that the bank is signed off against a kinder budget than the
-assembled design gives it, and ``make budget-table`` would fail.
++42.3 ps. It says how much earlier than now the bank's output could change
+before flat timing read as little hold as the bank's own sign-off, not how
+close the bit is to failing hold. Flat timing meets hold at every registered
+output by 40.5 ps or more at FF, and the queue keeps a margin of 16.5 ps on its
+``bank_wr_*`` hold budget of 40 ps. A negative margin would mean that the bank
+is signed off against a kinder budget than the assembled design gives it, and
+``make budget-table`` would fail.
 
-The margin is not negative, so the budget stays at 0 ps. It reacts to three
-changes. A top whose tree moves the queue's clock later against the banks'
-lowers it by the same amount. A bank repaired to a larger hold margin lowers
-it too: at 13 ps (run B31) the top rebuilt on that bank read these outputs
-2.1 ps worse in flat timing than alone (run T35), which is why the bank keeps
-12 ps (section Hold margins). A queue repaired to a smaller hold margin lowers
-it as well: at 15 ps (run Q34) one bit read 1.0 ps less hold in flat timing
-than alone (run T38), which is why the queue repairs to 16 ps. A hold budget
-of -10 ps would give the registered outputs 10 ps more margin, and the bank
-alone keeps 25.6 ps of hold at them, so it would need no more hold buffers. If
-you rebuild the top or the lane bank, run ``make budget-table`` before you
-hand the layouts on.
+Because the flat path runs on into the queue, the margin holds the queue's own
+layout. It is the hold slack that the queue alone keeps at the pin that the bit
+reaches, plus a gap that the two budgets and the top leave between them. For
+``wr_data[104]`` these are +23.1 ps and -19.1 ps. The queue's slack is what its
+repair to a hold margin of 16 ps left on its write inputs, and over the 14
+least bits it lies between 19.6 and 27.6 ps. The gap is negative on every
+write bit without a top cell (-5.8 to -22.9 ps), because the bank promises its
+writes no earlier than 0 ps after its reference, the queue assumes them no
+earlier than 40 ps after its own, and the top adds only a bare wire and the
+offset of its clock between the two pins. The top is repaired against the
+queue's budget and cannot see the gap.
+
+The top moves the margin through its clock alone: the early arrival at the
+bank's ``clk`` pin against the late arrival at the queue's, one for one for
+every bit of a bank. At FF on run V8 the banks' pins stand at 63.3 to 71.7 ps
+and the queue's at 96.5 ps. The queue's pin hangs behind ``clkbuf_1_0__f_clk``,
+which also drives three subtrees of the top's registers, and two trims. Each
+bank's pin has a leaf of its own and one or two trims. A trim adds 12 to 17 ps
+at FF and is chosen at SS, so a trim more or less at either pin, or a leaf that
+placement moves, moves the margin by as much. Over runs T33 to T39, which
+changed the top's trims and placement as well as both partitions, it read
+between -3.9 and +6.6 ps. It reacts to the partitions as well. A queue
+repaired to a smaller hold margin keeps less slack on its write inputs: at
+15 ps (run Q34) one bit read 1.0 ps less hold in flat timing than alone (run
+T38), which is why the queue repairs to 16 ps. A bank repaired to a larger hold
+margin lowered it too: at 13 ps (run B31) the top rebuilt on that bank read
+these outputs 2.1 ps worse in flat timing than alone (run T35), which is why
+the bank keeps 12 ps (section Hold margins). The record Least hold margin of
+the budget table, run M2, gives every term.
+
+The margin is not negative, so the budget stays at 0 ps. A hold budget of
+-10 ps would give the registered outputs 10 ps more margin, and the bank alone
+keeps 25.6 ps of hold at them, so it would need no more hold buffers. If you
+change the top, run ``make budget-table`` and then ``make budget-trace``, which
+splits every registered output's margin into the top's clock at both pins, the
+top's path, the queue's own path and clock and the bank's reference, and gives
+the queue's slack and the gap of each bit (``build/ports/trace``). An ECO of the
+top that must keep its cells in place can add one delay cell on the top's net
+of each weak bit, in the middle channel under the bank's write pins, where the
+rows hold filler almost alone. A ``BUFx2`` adds 12 to 17 ps at FF, and the
+weakest bits keep over 650 ps of flat setup slack at SS. Padding the 14 bits
+under 7 ps would leave +7.3 ps, and the 54 under 10 ps +10.0 ps. The margin
+still moves with the top's clock afterwards. A new clock sink or buffer under
+``clkbuf_1_0__f_clk`` delays the queue's pin and takes as much off every bank's
+margin.
 
 Queue
 -----
