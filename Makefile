@@ -235,6 +235,7 @@ handoff:
 	  done; \
 	  echo "handoff: $$level in $$folder: $$(ls $$folder | tr '\n' ' ')"; \
 	done
+	@$(MAKE) --no-print-directory handoff-ild_top_eco
 
 # Slow libraries that resolve the constraints of every level
 HANDOFF_LIBS = $(call pnr_corner_libs,SS) $(PNR_LIB_DIR)/fakeregfile_32x46.lib \
@@ -312,8 +313,11 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 layout-ild_lane_bank layout-ild_queue || failed="$$failed layouts"; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-partitions signoff-own-checks || failed="$$failed partitions-or-checks"; \
 	( $(call run_steps,signoff-run-ild_top,SIGNOFF_CORES=$(SIGNOFF_TOP_CORES)) ) || failed="$$failed signoff-ild_top"; \
+	( $(call run_steps,eco-layout eco-frozen-check) ) || failed="$$failed eco-layout"; \
+	( $(call run_steps,signoff-run-ild_top_eco,SIGNOFF_CORES=$(SIGNOFF_TOP_CORES)) ) || failed="$$failed signoff-ild_top_eco"; \
+	( $(call run_steps,eco-own-checks perrs-bench eco-compare) ) || failed="$$failed eco-checks"; \
 	( $(call run_steps,ir-top handoff) ) || failed="$$failed ir-top-or-handoff"; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) ild_top_eco; do \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/signoff-run-$$level.log 2>/dev/null || echo 'no sign-off log')"; \
 	done; \
 	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
@@ -325,10 +329,12 @@ signoff:
 RELEASE_CORES_ild_lane_bank ?= 3
 RELEASE_CORES_ild_queue ?= 3
 RELEASE_CORES_ild_top ?= 9
+RELEASE_CORES_ild_top_eco ?= 12
 release:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j 3 $(addprefix release-,$(LEVELS)); status=$$?; \
-	for level in $(LEVELS); do \
+	$(MAKE) --no-print-directory release-ild_top_eco || status=1; \
+	for level in $(LEVELS) ild_top_eco; do \
 	  echo "$$level release: $$(tail -n 1 $(SIGNOFF_LOGS)/release-$$level.log 2>/dev/null || echo 'no release log')"; \
 	done; \
 	echo "make release took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
@@ -460,7 +466,8 @@ CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case power-breakdown-case hold-margin-case \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
   shadow-ci bank-shadow-case queue-shadow-case top-shadow-case tail-bound tail-bound-case \
-  closed-exit closed-exit-case carry-entry carry-entry-case check-routed-case gate-copies-case hold-causes-case
+  closed-exit closed-exit-case carry-entry carry-entry-case check-routed-case gate-copies-case hold-causes-case \
+  bench-ild_top_eco perrs-bench perrs-bench-case eco-compare-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
 
@@ -472,6 +479,7 @@ ci-place-ild_top: ci-synth-ild_top ci-place-ild_lane_bank ci-place-ild_queue
 ci-equiv-placed: ci-place-ild_lane_bank
 $(addprefix ci-early-,$(LEVELS)): ci-early-%: ci-place-%
 ci-check-floorplan: $(addprefix ci-place-,$(LEVELS))
+ci-perrs-bench ci-perrs-bench-case ci-eco-compare-case: ci-bench-ild_top_eco
 ci-scan-shift: $(addprefix ci-place-,$(LEVELS))
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))

@@ -11,8 +11,9 @@ integration runs and changed the design again, rows R19 and R20 from the
 first routing of the queue and the top, row R21 from the queue's mutant
 draw, and row R22 from flat timing of the assembled design. Rows A1 to A5
 come from the review of the area recovery of release 1.2, rows G1 to G5
-from the review of the clock gating of release 1.3, and rows H1 to H5 from
-the review of the hold recovery of release 1.4. Runs are named by their
+from the review of the clock gating of release 1.3, rows H1 to H5 from
+the review of the hold recovery of release 1.4, and rows E1 to E5 from the
+review of the parity counter ECO of release 1.5. Runs are named by their
 ``+test`` name in the verification plan of the specification. "Passes"
 means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
 
@@ -460,3 +461,68 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        the clock cells that the balance adds: at most 130,057 cells.
      - ``make cell-breakdown`` before and after
      - passes; 128,056 cells placed
+   * - E1
+     - high
+     - PERRS defined as windows delivered to decode: with injection on for
+       thread 0 and ``dec_ready`` low, four windows with the flipped byte
+       wait in the output stage when ``redirect_valid[0]`` rises. All four
+       are dropped without a handshake, but ``perr_valid`` pulsed as each
+       entered the stage, so a counter fed by ``perr_valid`` reads 4 where
+       "delivered" gives 0. The queue is frozen, so no flag can be added at
+       the handshake.
+     - PERRS counts the windows whose parity check on read finds a mismatch,
+       dropped ones included, as ERR records them (interface document,
+       section Parity error counters).
+     - ``make perrs-bench``, test ``dropped``
+     - passes
+   * - E2
+     - high
+     - Comparing the ECO'd top with release 1.4 with only APB reads of the
+       new words set aside: the locked bench leaves a random address on the
+       idle bus after each transfer, about one in 512 falls in 0x020 to
+       0x027, and there release 1.4 drives ``apb_pready`` high (unmapped)
+       where the ECO'd top drives it low until the core answers.
+     - Every ``pclk`` cycle with ``apb_paddr[11:2]`` at 0x008 or 0x009 is
+       set aside, idle or not.
+     - ``make eco-compare``, and ``make eco-compare-case``, which must fail
+       without the set-aside window and with a wider decode
+     - passes
+   * - E3
+     - high
+     - Joining the 66 new flops by location: all on the nearest chain gives
+       417 flops, over the 400 limit, and one leaf on each of two chains
+       gives 383 against 350, outside the routed check's one flop of
+       balance.
+     - Six new flops on each of the 11 ``clk`` chains, joined where each
+       chain passes nearest the new flops; the split leaves are the stated
+       exception to one run a leaf, and the new shift links get delay cells
+       in hold repair, and a buffer beside their driver where they run
+       longer than 20 um.
+     - ``make check-routed`` and ``make scan-shift-routed`` on the ECO'd
+       netlist; the chain lengths in the release record
+     - passes; chains of 356 and 357 flops
+   * - E4
+     - medium
+     - Copying the changed cones (core read mux into ``read_data``, APB
+       decode behind ``request``, ``apb_pready``, ``apb_pslverr``,
+       ``apb_prdata``) from the patched synthesis leaves the start cones
+       dead, since names do not match; removing them breaks a target of no
+       removed cell, and keeping them leaves dead logic.
+     - The superseded cones are removed exactly, listed under [frozen]
+       ``except`` with the reason, and counted in ``cells_removed``.
+     - The sign-off's ``frozen`` and ``structure`` items of the ECO
+       configuration; the join's list, which ``make eco-frozen-check``
+       holds the configuration to
+     - passes; 439 cells removed
+   * - E5
+     - medium
+     - Repairing after detailed route and fill: the delay cells find no free
+       site and their nets are never detailed-routed, and a resized start
+       cell moves when legalized.
+     - Fill removed, global route started, repair by delay cells and sizing
+       of new cells only, new cells legalized alone with start cells locked,
+       touched wires destroyed, global route ended, detailed route, then
+       fill.
+     - The sign-off's ``routing``, ``drc``, ``lvs`` and ``frozen`` items;
+       ``cells_moved`` 0
+     - passes; no start cell moved or resized

@@ -98,3 +98,58 @@ eco-frozen: $(ECO_BUILD)/changes.tsv
 
 eco-frozen-check: $(ECO_BUILD)/changes.tsv
 	python3 eco/frozen.py --summary $(ECO_BUILD)/join.json --config $(ECO_CONFIG) --start '$$start/6_final.def' --check
+
+# Abstract LEF and Liberty of the ECO'd top for the chip, each corner in a session
+# of its own, as for release 1.4's top
+eco_views = $(top_route_work)/views_eco
+.PHONY: views-route-ild_top_eco eco-layout
+views-route-ild_top_eco: $(eco_logs)/6_report.log
+	@mkdir -p $(eco_views)
+	@$(foreach corner,slow typical fast,cd $(top_route_work) && DESIGN_NAME=ild_top RESULTS_DIR=$(eco_results) \
+	  VIEWS_DIR=$(eco_views) VIEW_CORNER=$(corner) SDC_FILE=$(CURDIR)/constraints/ild_top.func.sdc \
+	  CORNER_LIBS="$(call pnr_corner_libs,$(pnr_corner_tag_$(corner))) $(top_bank_views)/ild_lane_bank_$(corner).lib \
+	  $(top_queue_views)/ild_queue_$(corner).lib" \
+	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/views_route.tcl \
+	  > $(eco_views)/$(corner).log && tail -1 $(eco_views)/$(corner).log;)
+
+# Picture of the ECO'd top, which make doc-figures copies into the documents
+$(top_route_work)/ild_top_eco_routed_small.png: $(eco_logs)/6_report.log
+	cd $(top_route_work) && QT_QPA_PLATFORM=offscreen TECH_LEF=$(PNR_LEF_DIR)/asap7_tech_1x_201209.lef \
+	  PICTURE_LEFS="$(PNR_CELL_LEFS) $(top_bank_views)/ild_lane_bank.lef $(top_queue_views)/ild_queue.lef" \
+	  PLACED_DEF=$(eco_results)/6_final.def PICTURE=$(top_route_work)/ild_top_eco_routed.png \
+	  PICTURE_WIDTH=1400 $(PICTURE_EXE) -exit -no_splash $(CURDIR)/flow/picture.tcl
+	convert $(top_route_work)/ild_top_eco_routed.png -colors 12 $@
+	@ls -l $@
+
+# The ECO from the patched RTL to the ECO'd top's GDS, views and picture, on release
+# 1.4's routed top as make signoff leaves it
+eco-layout:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory gds-ild_top_eco views-route-ild_top_eco $(top_route_work)/ild_top_eco_routed_small.png
+
+# Hand-off of the ECO'd top beside release 1.4's levels
+handoff-ild_top_eco:
+	@folder=$(HANDOFF_DIR)/ild_top_eco; rm -rf $$folder; mkdir -p $$folder; \
+	for file in $(eco_results)/6_final.gds $(eco_results)/6_final.v $(eco_results)/6_final.spef $(eco_views)/ild_top.lef \
+	  $(eco_views)/ild_top_slow.lib $(eco_views)/ild_top_typical.lib $(eco_views)/ild_top_fast.lib $(eco_reports)/scan_chains.txt; do \
+	  test -r $$file || { echo "handoff: $$file is missing"; exit 1; }; \
+	done; \
+	cp $(eco_results)/6_final.gds $$folder/ild_top.gds; \
+	cp $(eco_results)/6_final.v $$folder/ild_top.v; \
+	cp $(eco_results)/6_final.spef $$folder/ild_top.spef; \
+	cp $(eco_views)/ild_top.lef $(eco_views)/ild_top_slow.lib $(eco_views)/ild_top_typical.lib $(eco_views)/ild_top_fast.lib $$folder/; \
+	cp $(eco_reports)/scan_chains.txt $$folder/ild_top.scan_chains.txt; \
+	for mode in $(HANDOFF_MODES); do \
+	  DESIGN_NAME=ild_top RESULTS_DIR=$(eco_results) SDC_FILE=$(CURDIR)/constraints/ild_top.$$mode.sdc \
+	    HANDOFF_SDC=$(CURDIR)/$$folder/ild_top.$$mode.sdc CORNER_LIBS="$(HANDOFF_LIBS)" \
+	    $(PNR_EXE) -exit -no_splash -threads 1 $(CURDIR)/flow/handoff_sdc.tcl > $$folder/ild_top.$$mode.sdc.log 2>&1 \
+	    || { tail -n 5 $$folder/ild_top.$$mode.sdc.log; echo "handoff: constraints of the ECO'd top in $$mode failed"; exit 1; }; \
+	  grep -q create_clock $$folder/ild_top.$$mode.sdc || { echo "handoff: $$folder/ild_top.$$mode.sdc has no clock"; exit 1; }; \
+	  rm $$folder/ild_top.$$mode.sdc.log; \
+	done; \
+	echo "handoff: the ECO'd top in $$folder: $$(ls $$folder | tr '\n' ' ')"
+
+# Design and bench checks of the ECO'd top's configuration, on the patched copy
+.PHONY: bench-ild_top_eco
+bench-ild_top_eco: eco-rtl
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO_CONFIG) --only lock,design,bench --out build/signoff-ild_top_eco-bench
