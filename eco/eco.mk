@@ -70,7 +70,7 @@ $(eco_results)/6_1_fill.odb: $(ECO_BUILD)/changes.tsv eco/patch_ild_top.tcl eco/
 	$(eco_make) run RUN_SCRIPT=$(CURDIR)/eco/patch_ild_top.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc \
 	  ECO_CHANGES=$(CURDIR)/$(ECO_BUILD)/changes.tsv ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SETUP_MARGIN=25 ECO_GATE_CELL=ICGx2_ASAP7_75t_SL ECO_LEAF_BUFFER=BUFx4f_ASAP7_75t_SL \
+	  ECO_SETUP_MARGIN=25 ECO_GATE_CELL=ICGx5_ASAP7_75t_SL ECO_GATE_BUFFER=BUFx12f_ASAP7_75t_SL \
 	  ECO_SCAN_BUFFER=BUFx2_ASAP7_75t_R ECO_SCAN_BUFFER_UM=20 ECO_PADDING=$(ECO_PADDING) ECO_ROUTE_CALLS=$(ECO_ROUTE_CALLS) ECO_DENSITY=$(ECO_DENSITY) \
 	  ECO_TAP_BUFFER=BUFx2_ASAP7_75t_R ECO_TAP_BUFFER_UM=20 \
 	  ECO_SETUP_TARGET=60 ECO_ROUTED_SETUP_TARGET=15 ECO_ROUTED_SLEW_MARGIN=10 ECO_SLEW_MARGIN=50 ECO_CAP_MARGIN=40 > $(ECO_BUILD)/eco_stage.log 2>&1 || { tail -n 20 $(ECO_BUILD)/eco_stage.log; exit 1; }

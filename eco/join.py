@@ -326,20 +326,28 @@ def main():
                 return False
             net = start.pins[inst]["A"][1]
         return False
+    # Ungated leaves come in two kinds: those of registers, and those of clock gates,
+    # which the tree builder made earlier by the delay of a gate and its own leaves.
+    # A new register hangs on the first kind and a new gate on the second.
     leaves = {}
+    gate_leaves = {}
     for net, loads in start.loads.items():
         driver = start.drivers.get(net)
         if driver is None or driver[0] == "port" or not BUFFER.match(start.master(driver[0])):
             continue
-        sinks = [(inst, pin) for inst, pin in loads if inst != "port" and pin == "CLK" and start.is_sequential(inst)
-                 and not start.master(inst).startswith("ICG")]
-        if sinks and reaches_port(net, "clk"):
-            xs = [start.pin_xy[sink][0] for sink in sinks]
-            ys = [start.pin_xy[sink][1] for sink in sinks]
-            leaves[net] = (sum(xs) / len(xs), sum(ys) / len(ys), len(sinks))
-    if not leaves:
-        sys.exit("join: no ungated leaf of clk in the start layout")
-    print(f"join: {len(leaves)} ungated leaves of clk")
+        if not reaches_port(net, "clk"):
+            continue
+        sinks = [(inst, pin) for inst, pin in loads if inst != "port" and pin == "CLK" and start.is_sequential(inst)]
+        flops = [sink for sink in sinks if not start.master(sink[0]).startswith("ICG")]
+        gates = [sink for sink in sinks if start.master(sink[0]).startswith("ICG")]
+        for kind, group in ((leaves, flops), (gate_leaves, gates)):
+            if group:
+                xs = [start.pin_xy[sink][0] for sink in group]
+                ys = [start.pin_xy[sink][1] for sink in group]
+                kind[net] = (sum(xs) / len(xs), sum(ys) / len(ys), len(group))
+    if not leaves or not gate_leaves:
+        sys.exit("join: the start layout has no ungated leaf of registers or of clock gates on clk")
+    print(f"join: {len(leaves)} ungated leaves of registers and {len(gate_leaves)} of clock gates on clk")
 
     # Connections of each new cell, in the start layout's terms
     new_cells = new_sequential + sorted(new_logic)
@@ -402,7 +410,12 @@ def main():
     counter_cone = cone(net for inst in new_sequential for pin, net in patched.inputs(inst) if pin != "CLK")
     select_cone = cone([patched.pins[inst]["D"][1] for inst in changed_registers]
                        + [patched.ports[port][1] for port in changed_outputs])
-    counters = set(new_sequential) | (counter_cone - select_cone)
+    # The event registers stay by the queue's error pins and a register leaf
+    events = [inst for inst in new_sequential if patched.master(inst).startswith("DFF") and
+              not any(patched.pins[inst]["CLK"][1] == patched.pins[gate]["GCLK"][1]
+                      for gate in new_sequential if patched.master(gate).startswith("ICG"))]
+    event_cone = cone(patched.pins[inst]["D"][1] for inst in events)
+    counters = (set(new_sequential) - set(events)) | (counter_cone - select_cone - event_cone)
     print(f"join: {len(counters)} cells in the counters, {len(select_cone)} in the read select and decode")
 
     # The counters go into the free corner west of the queue and below the banks,
@@ -508,8 +521,16 @@ def main():
                 chosen[(inst, pin)] = nearest(signal_points[net], position[inst])[2]
             elif kind == "clock":
                 here = position[inst]
-                chosen[(inst, pin)] = min(sorted(leaves), key=lambda leaf: abs(leaves[leaf][0] - here[0])
-                                          + abs(leaves[leaf][1] - here[1]))
+                if patched.master(inst).startswith("ICG"):
+                    # The leaf of the register block's own gates, whose registers the
+                    # tree balanced with the rest
+                    owners = inst.split(".")[0] + "."
+                    chosen[(inst, pin)] = max(sorted(gate_leaves), key=lambda leaf: (
+                        sum(1 for load, _ in start.loads[leaf] if load.startswith(owners)),
+                        -abs(gate_leaves[leaf][0] - here[0]) - abs(gate_leaves[leaf][1] - here[1])))
+                else:
+                    chosen[(inst, pin)] = min(sorted(leaves), key=lambda leaf: abs(leaves[leaf][0] - here[0])
+                                              + abs(leaves[leaf][1] - here[1]))
 
     # Scan: six new flops on each chain of clk, joined at the link that passes
     # nearest the new flops, each group taken nearest its link
@@ -580,13 +601,21 @@ def main():
         for inst in new_cells:
             for pin, kind, net in links[inst]:
                 target = net_names[net] if kind == "new" else chosen[(inst, pin)]
-                out.write(f"connect\t{cell_names[inst]}\t{pin}\t{target}\n")
+                if kind == "clock" and patched.master(inst).startswith("ICG"):
+                    out.write(f"gate_clock\t{cell_names[inst]}\t{pin}\t{target}\n")
+                else:
+                    out.write(f"connect\t{cell_names[inst]}\t{pin}\t{target}\n")
         for inst, pin, net in endpoints:
             if net in signals:
                 target = nearest(signal_points[net], start.port_xy[pin] if inst == "port" else start.pin_xy[(inst, pin)])[2]
             else:
                 target = net_names[net]
             out.write(f"rewire\t{inst}\t{pin}\t{target}\n")
+        # Registers outside the counters stand among the sinks of their leaf, so that
+        # its wire grows little
+        for inst in events:
+            leaf = chosen[(inst, "CLK")]
+            out.write(f"anchor\t{cell_names[inst]}\t{round(leaves[leaf][0])}\t{round(leaves[leaf][1])}\n")
         for port, before, after, order in insertions:
             out.write("chain\t" + "\t".join([str(port), before, after] + [cell_names[inst] for inst in order]) + "\n")
 

@@ -151,6 +151,7 @@ puts "ECO: $removed superseded cells and $removed_nets nets removed"
 # A link longer than ECO_SCAN_BUFFER_UM gets a buffer beside its driving flop, so
 # that the long wire loads no functional output.
 set scan_buffers 0
+set anchored {}
 proc link {from_net driver load} {
   global block db dbu scan_buffers new_cells touched
   lassign [$driver getLocation] x0 y0
@@ -163,6 +164,7 @@ proc link {from_net driver load} {
     $buffer setLocation $x0 $y0
     $buffer setPlacementStatus PLACED
     lappend new_cells $buffer
+    lappend ::anchored [list $buffer $driver]
     dict set touched eco_scan_net_$scan_buffers 1
     incr scan_buffers
     set from_net $net
@@ -199,50 +201,47 @@ foreach change $changes {
 }
 puts "ECO: [llength $new_cells] new cells, $links flops joined to the chains, $scan_buffers scan link buffers"
 
-# Clock the new gates' registers as the start counters are: the gate at x2, and
-# one leaf buffer for each half of its registers, taken from west to east
-set leaf_buffers 0
-foreach inst $new_cells {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  $inst swapMaster [$db findMaster $::env(ECO_GATE_CELL)]
-  set gated [[$inst findITerm GCLK] getNet]
-  $gated setSigType CLOCK
-  set sinks {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks [list $iterm [lindex [[$iterm getInst] getLocation] 0] [[$iterm getInst] getName]]
-    }
-  }
-  set sinks [lsort -integer -index 1 [lsort -index 2 $sinks]]
-  set half [expr {([llength $sinks] + 1) / 2}]
-  foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
-    set name clkbuf_eco_${leaf_buffers}
-    set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_LEAF_BUFFER)] $name]
-    set leaf [odb::dbNet_create $block clknet_eco_${leaf_buffers}]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm Y] connect $leaf
-    set sum_x 0
-    set sum_y 0
-    foreach entry $part {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $leaf
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
-    $buffer setPlacementStatus PLACED
-    lappend new_cells $buffer
-    $counters addInst $buffer
-    dict set touched clknet_eco_${leaf_buffers} 1
-    incr leaf_buffers
+# Clock the new gates as the start counters' gates are, from an ungated leaf of
+# gates, through one buffer beside the leaf's driver so that the long wire to the
+# gates loads no start sink; each gate drives its 32 registers itself, since the
+# buffer stands in for the leaf buffers below the start gates
+set gate_buffers 0
+set gates_on [dict create]
+foreach change $changes {
+  lassign $change kind name pin target
+  if {$kind eq "gate_clock"} {
+    dict lappend gates_on $target [list $name $pin]
   }
 }
-puts "ECO: $leaf_buffers leaf buffers under the new clock gates"
+foreach leaf_name [lsort [dict keys $gates_on]] {
+  set leaf [find_net $block $leaf_name]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_GATE_BUFFER)] clkbuf_eco_$gate_buffers]
+  set net [odb::dbNet_create $block clknet_eco_$gate_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  lappend anchored [list $buffer $driver]
+  dict set touched $leaf_name 1
+  dict set touched clknet_eco_$gate_buffers 1
+  foreach entry [dict get $gates_on $leaf_name] {
+    lassign $entry name pin
+    set gate [find_inst $block $name]
+    $gate swapMaster [$db findMaster $::env(ECO_GATE_CELL)]
+    [$gate findITerm $pin] connect $net
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  }
+  incr gate_buffers
+}
+puts "ECO: $gate_buffers buffers from the leaves of gates to the new gates"
 
 # Supply pins of the new cells
 global_connect
@@ -267,6 +266,19 @@ foreach inst [$block getInsts] {
 if {[llength $new_cells]} {
   global_placement -skip_initial_place -density $::env(ECO_DENSITY) \
     -pad_left $::env(ECO_PADDING) -pad_right $::env(ECO_PADDING) {*}[expr {[info exists ::env(ECO_GPL_ARGS)] ? $::env(ECO_GPL_ARGS) : ""}]
+}
+# Buffers that stand beside their driver go back to it after the global placement,
+# and the event registers go among the sinks of their leaf
+foreach entry $anchored {
+  lassign $entry inst anchor
+  $inst setLocation {*}[$anchor getLocation]
+}
+foreach change $changes {
+  lassign $change kind name x y
+  if {$kind eq "anchor"} {
+    set inst [find_inst $block $name]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  }
 }
 detailed_placement
 check_placement
