@@ -25,6 +25,7 @@ help:
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make release             the release bars of every level, after make signoff"
 	@echo "make hold-causes         hold buffers of every routed level by cause, and the top's fetch inputs"
+	@echo "make eco-own-checks      the own checks of the routed layouts on release 1.5's ECO'd top"
 	@echo "make doc-figures         copy the build's budget and bus tables and the top's picture into doc/"
 	@echo "make ci                  everything that CI runs"
 
@@ -46,6 +47,7 @@ include tools/sim_checks.mk
 -include eco/eco.mk
 -include eco/compare.mk
 -include eco/bench.mk
+-include eco/checks.mk
 
 # Sign-off configuration of a level
 config = signoff/$(1).toml

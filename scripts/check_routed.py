@@ -636,8 +636,50 @@ def check_chains(level, paths, planned, result):
                 f"{level}: chains on the scan ports and domains of placement ({len(placed_ports)} there)")
     total = sum(length for _, _, length in chains)
     placed_total = sum(length for _, _, length in placed)
-    result.item(f"chains/{level}/flops", total == placed_total,
-                f"{level}: {total} flops on the chains ({placed_total} at placement)")
+    if "added" not in paths:
+        result.item(f"chains/{level}/flops", total == placed_total,
+                    f"{level}: {total} flops on the chains ({placed_total} at placement)")
+        return
+
+    # Registers that an ECO added after placement join the chains beside placement's
+    added = read_added(paths["added"])
+    result.item(f"chains/{level}/flops", total == placed_total + len(added),
+                f"{level}: {total} flops on the chains ({placed_total} at placement and {len(added)} "
+                f"added by the ECO, {placed_total + len(added)} expected)")
+    members = read_chain_members(paths["chains"])
+    counts = {name: members.count(name) for name in added}
+    missing = [name for name, count in counts.items() if count == 0]
+    repeated = [name for name, count in counts.items() if count > 1]
+    text = f"{level}: {len(added) - len(missing) - len(repeated)} of {len(added)} added registers on the chains once"
+    if missing:
+        text += f"; {len(missing)} on no chain, first {missing[0]}"
+    if repeated:
+        text += f"; {len(repeated)} on more than one place, first {repeated[0]}"
+    result.item(f"chains/{level}/added", not missing and not repeated, text)
+
+
+def read_added(path):
+    """New registers of an ECO join summary, without the netlist's escapes."""
+    if not os.path.isfile(path):
+        raise CheckError(f"missing join summary {path}")
+    try:
+        with open(path) as handle:
+            names = json.load(handle)["new_registers"]
+    except (json.JSONDecodeError, KeyError, TypeError) as error:
+        raise CheckError(f"{path}: no list of new registers ({error})")
+    if not names or not all(isinstance(name, str) for name in names):
+        raise CheckError(f"{path}: the list of new registers is empty or not names")
+    return [name.replace("\\", "") for name in names]
+
+
+def read_chain_members(path):
+    """Flop names listed under the chains of a chain report, without escapes."""
+    members = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(" ") and line.strip():
+                members.append(line.strip().replace("\\", ""))
+    return members
 
 
 def main():
@@ -653,6 +695,8 @@ def main():
                         help="LEVEL=chain report of the routed layout, in place of the clock tree stage's")
     parser.add_argument("--placed-chains", action="append", default=[],
                         help="LEVEL=chain report of placement, in place of the placement stage's")
+    parser.add_argument("--added", action="append", default=[],
+                        help="LEVEL=summary of an ECO join, whose new registers join placement's flops on the chains")
     parser.add_argument("--out", help="folder of the summary (default build/checks/routed)")
     parser.add_argument("--expect-fail", help="comma list of items that must fail, and no others")
     parser.add_argument("--expect-error", help="comma list of checks that must be unable to run, and no others")
@@ -678,6 +722,8 @@ def main():
         paths[level]["chains"] = os.path.join(root, path)
     for level, path in parse_pairs(args.placed_chains, "placed-chains").items():
         paths[level]["placed_chains"] = os.path.join(root, path)
+    for level, path in parse_pairs(args.added, "added").items():
+        paths[level]["added"] = os.path.join(root, path)
 
     # A run folder given by hand is matched to a layout only where a DEF is given too
     for level, path in parse_pairs(args.signoff, "signoff").items():
