@@ -76,3 +76,8 @@ eco-latency-seeds-rtl:
 eco-ir-top:
 	@$(MAKE) --no-print-directory ir-top IR_TOP_DEF=$(ECO_TOP_RESULTS)/6_final.def IR_TOP_WORK=$(CURDIR)/build/ir_top-eco \
 	  IR_TOP_SIGNOFF=$(ECO_SIGNOFF)
+
+# Hold buffers of the ECO'd top by cause, the ECO stage's own among them
+eco-hold-causes:
+	@$(MAKE) --no-print-directory hold-causes-ild_top HOLD_OUT=build/hold_causes-eco HOLD_TOP_RESULTS=$(ECO_TOP_RESULTS) \
+	  HOLD_TOP_CAUSE_TABLE=build/hold_causes-eco/ild_top.cause_table.rpt HOLD_BUFFERS='hold* eco_hold*'

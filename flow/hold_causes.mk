@@ -7,8 +7,15 @@ HOLD_OUT ?= build/hold_causes
 HOLD_CASES := tests/cases/hold_causes
 HOLD_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
 
-# Routed layout and views of each level
-hold_results = $(CURDIR)/build/$(1)/route/results/asap7/$(1)/base
+# Routed layout and views of each level. HOLD_TOP_RESULTS can name another layout of
+# the top, whose cause table then goes to HOLD_TOP_CAUSE_TABLE.
+HOLD_TOP_RESULTS ?= $(CURDIR)/build/ild_top/route/results/asap7/ild_top/base
+HOLD_TOP_CAUSE_TABLE ?= build/ild_top/route/hold_causes.rpt
+hold_results = $(if $(filter ild_top,$(1)),$(HOLD_TOP_RESULTS),$(CURDIR)/build/$(1)/route/results/asap7/$(1)/base)
+hold_cause_table = $(if $(filter ild_top,$(1)),$(HOLD_TOP_CAUSE_TABLE),build/$(1)/route/hold_causes.rpt)
+
+# Name patterns of the hold buffers
+HOLD_BUFFERS ?= hold*
 hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/route.mk)
 hold_views_ild_lane_bank =
 hold_views_ild_queue = $(PNR_LIB_DIR)/fakeregfile_32x46.lib
@@ -19,6 +26,7 @@ hold_views_ild_top = $(CURDIR)/build/ild_lane_bank/route/views/ild_lane_bank_$(1
 hold_session = cd $(HOLD_OUT) && HOLD_LEVEL=$(1) HOLD_CORNERS="$(2)" HOLD_REPORT=$(CURDIR)/$(HOLD_OUT)/$(1).$(3).rpt \
   HOLD_DB=$(call hold_results,$(1))/6_final.odb HOLD_SPEF=$(call hold_results,$(1))/6_final.spef \
   HOLD_MARGIN=$(call hold_margin,$(1)) HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) HOLD_FETCH_ENDPOINTS=$(CURDIR)/$(HOLD_OUT)/$(1).causes.rpt \
+  HOLD_BUFFERS="$(HOLD_BUFFERS)" \
   SDC_FILE=$(CURDIR)/constraints/$(1).func.sdc \
   HOLD_LIBS_slow="$(call pnr_corner_libs,SS) $(call hold_views_$(1),slow)" \
   HOLD_LIBS_fast="$(call pnr_corner_libs,FF) $(call hold_views_$(1),fast)" \
@@ -37,7 +45,7 @@ $(addprefix hold-causes-,ild_lane_bank ild_queue ild_top): hold-causes-%:
 	$(if $(filter ild_top,$*),@$(call hold_session,$*,slow,setup))
 	python3 scripts/hold_causes.py --report $(HOLD_OUT)/$*.causes.rpt \
 	  $(if $(filter ild_top,$*),--setup-report $(HOLD_OUT)/$*.setup.rpt) --out $(HOLD_OUT)/$* \
-	  --cause-table build/$*/route/hold_causes.rpt
+	  --cause-table $(call hold_cause_table,$*)
 
 hold-causes: hold-causes-ild_lane_bank hold-causes-ild_queue hold-causes-ild_top
 

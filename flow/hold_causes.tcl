@@ -158,7 +158,8 @@ proc path_record {path_end} {
   set buffer_delay 0.0
   set buffers 0
   for {set index 1} {$index < [llength $points]} {incr index} {
-    if {[regexp {^hold[^/]*/Y$} [lindex $points $index 0]]} {
+    set point_pin [lindex $points $index 0]
+    if {[string match */Y $point_pin] && [dict exists $::buffer_names [file dirname $point_pin]]} {
       set buffer_delay [expr {$buffer_delay + [lindex $points $index 1] - [lindex $points [expr {$index - 1}] 1]}]
       incr buffers
     }
@@ -175,7 +176,11 @@ proc path_record {path_end} {
 
 # Attribute each hold buffer to the worst hold path at FF through it
 if {[lsearch $corners fast] >= 0} {
-  set buffers [get_cells -quiet hold*]
+  set buffers [get_cells -quiet $::env(HOLD_BUFFERS)]
+  set ::buffer_names [dict create]
+  foreach cell $buffers {
+    dict set ::buffer_names [get_full_name $cell] 1
+  }
   puts $report "buffers total [llength $buffers]"
   set worst [dict create]
   set done 0
