@@ -127,6 +127,7 @@ def main():
     figures = {}
     kinder = []
     unmatched = []
+    lowest = None
     for level, instances in LEVEL_INSTANCES.items():
         for mode in MODES:
             groups = {}
@@ -161,6 +162,9 @@ def main():
                             result[check, corner, instance, "margin"] = least(margins)
                             result[check, corner, instance, "shift"] = least(shifts)
                             result[check, corner, instance, "worst"] = worst
+                            if worst is not None and (lowest is None or worst[0] < lowest[0]):
+                                lowest = (worst[0], f"{check} at {corner} in {mode} mode, {instance} {worst[1]} "
+                                                    f"({level} {group})")
                             if margins and min(margins) < 0:
                                 kinder.append(f"{level} {group} {mode} {check} at {corner} in {instance}: "
                                               f"flat {min(margins):+.1f} ps against alone")
@@ -303,6 +307,8 @@ def main():
         args.doc.write_text(head + excerpt + tail)
         print(f"budget table: block replaced in {args.doc}")
 
+    if lowest is not None:
+        print(f"budget table: least margin {lowest[0]:+.1f} ps, {lowest[1]}")
     for line in kinder:
         print(f"budget table: budget kinder than flat timing: {line}")
     if kinder:
