@@ -81,3 +81,49 @@ eco-ir-top:
 eco-hold-causes:
 	@$(MAKE) --no-print-directory hold-causes-ild_top HOLD_OUT=build/hold_causes-eco HOLD_TOP_RESULTS=$(ECO_TOP_RESULTS) \
 	  HOLD_TOP_CAUSE_TABLE=build/hold_causes-eco/ild_top.cause_table.rpt HOLD_BUFFERS='hold* eco_hold*'
+
+# The counters' bench on the ECO'd routed netlist, with the partitions as RTL, every test
+# alone and all in one run. Release 1.4's routed top, which has no PERRS, must fail it.
+PERRS_ROUTED_TESTS ?= $(PERRS_TESTS)
+.PHONY: eco-perrs-routed eco-perrs-routed-case
+eco-perrs-routed:
+	$(perrs_run) --netlist $(ECO_TOP_RESULTS)/6_final.v --tests "$(PERRS_ROUTED_TESTS)" --out $(PERRS_BENCH_OUT)/routed
+
+eco-perrs-routed-case:
+	$(perrs_run) --netlist $(top_route_results)/6_final.v --tests all --expect-fail --out $(PERRS_BENCH_OUT)/routed_release_1.4
+
+# Clock arrival at each new register against the range of release 1.4's own registers,
+# each layout and corner in a session of its own, extracted
+ECO_SINKS_OUT := build/checks/clock_sinks-eco
+ECO_SINKS_RANGE ?=
+ECO_SINKS_TIGHT ?= SS=200:250 FF=100:150
+ECO_SINKS_CASES := tests/cases/eco_sinks
+sinks_corner_slow := SS
+sinks_corner_fast := FF
+sinks_table = $(ECO_SINKS_OUT)/$(1)_$(sinks_corner_$(2)).tsv
+sinks_session = CORNER_LIBS="$(call pnr_corner_libs,$(sinks_corner_$(3))) $(top_bank_views)/ild_lane_bank_$(3).lib \
+  $(top_queue_views)/ild_queue_$(3).lib" SINKS_DB=$(2)/6_final.odb SINKS_SPEF=$(2)/6_final.spef \
+  SINKS_SKIP_MASTERS="$(SKEW_SKIP_MASTERS)" SINKS_CORNER=$(sinks_corner_$(3)) SINKS_OUT=$(call sinks_table,$(1),$(3)) \
+  SDC_FILE=$(CURDIR)/constraints/ild_top.func.sdc \
+  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/eco/clock_sinks.tcl \
+  > $(ECO_SINKS_OUT)/$(1)_$(sinks_corner_$(3)).log 2>&1 \
+  && grep '^Clock sinks:' $(ECO_SINKS_OUT)/$(1)_$(sinks_corner_$(3)).log \
+  || { tail -n 5 $(ECO_SINKS_OUT)/$(1)_$(sinks_corner_$(3)).log; exit 1; }
+sinks_judge = python3 eco/clock_sinks.py --summary $(1) $(foreach corner,SS FF,--start $(corner)=$(2)_$(corner).tsv \
+  --eco $(corner)=$(3)_$(corner).tsv)
+
+.PHONY: eco-clock-sinks eco-clock-sinks-case
+eco-clock-sinks:
+	@mkdir -p $(ECO_SINKS_OUT)
+	@$(foreach corner,slow fast,$(call sinks_session,start,$(top_route_results),$(corner)) && \
+	  $(call sinks_session,eco,$(ECO_TOP_RESULTS),$(corner)) && ) true
+	$(call sinks_judge,$(ECO_JOIN_SUMMARY),$(ECO_SINKS_OUT)/start,$(ECO_SINKS_OUT)/eco) \
+	  $(addprefix --range ,$(ECO_SINKS_RANGE)) --out $(ECO_SINKS_OUT)
+
+# A table with one new register past the start's latest arrival, and the real tables
+# against a range below every arrival, must fail
+eco-clock-sinks-case:
+	$(call sinks_judge,$(ECO_SINKS_CASES)/join.json,$(ECO_SINKS_CASES)/start,$(ECO_SINKS_CASES)/late) \
+	  --out build/checks/cases/eco_sinks_late --expect-fail SS
+	$(call sinks_judge,$(ECO_JOIN_SUMMARY),$(ECO_SINKS_OUT)/start,$(ECO_SINKS_OUT)/eco) \
+	  $(addprefix --range ,$(ECO_SINKS_TIGHT)) --out build/checks/cases/eco_sinks_tight --expect-fail SS,FF

@@ -12,7 +12,10 @@ import time
 
 # runs are started and timed as in the shadow comparison
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from scan_shift import CheckError as ModelError, write_cell_models
 from shadow import run_one
+
+PARTITION_DESIGNS = ["designs/ild_lane_bank.json", "designs/ild_queue.json"]
 
 
 class CheckError(Exception):
@@ -48,7 +51,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__,
                                      epilog="exit 0 pass, 1 fail, 2 the check could not run")
     parser.add_argument("--root", default=".", help="project folder")
-    parser.add_argument("--design", required=True, help="design description whose files the bench drives")
+    parser.add_argument("--design", help="design description whose files the bench drives")
+    parser.add_argument("--netlist", help="routed top netlist in place of a design description, with the partitions "
+                                          "as RTL and the kit's cell models")
+    parser.add_argument("--kit-models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                             "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--bench", required=True, help="bench file")
     parser.add_argument("--top", required=True, help="top module of the bench")
     parser.add_argument("--model", action="append", default=[], help="cell or macro model, before the design")
@@ -81,15 +88,34 @@ def main():
     try:
         if not args.sim:
             raise CheckError("no simulator command: give --sim or BENCH_SIM")
-        with open(os.path.join(root, args.design)) as handle:
-            design = json.load(handle)
-        files = design["files"]
+        if bool(args.design) == bool(args.netlist):
+            raise CheckError("give either --design or --netlist")
+        if args.netlist:
+            if args.patch:
+                raise CheckError("--patch needs a design description")
+            files = []
+            for name in PARTITION_DESIGNS:
+                with open(os.path.join(root, name)) as handle:
+                    files += [f for f in json.load(handle)["files"] if f not in files]
+            netlist = os.path.join(root, args.netlist)
+            if not os.path.isfile(netlist):
+                raise CheckError(f"missing netlist {netlist}")
+            cells = os.path.join(out, "cells.v")
+            count = write_cell_models(args.kit_models, [os.path.join(root, m) for m in args.model], cells)
+            say(f"{count} cell models written to {cells}")
+            files += [netlist, cells]
+            stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(netlist)))
+            note(f"design: {args.netlist} ({stamp}) with the partitions' RTL of {' and '.join(PARTITION_DESIGNS)}")
+        else:
+            with open(os.path.join(root, args.design)) as handle:
+                design = json.load(handle)
+            files = design["files"]
         rtl = os.path.dirname(files[0])
         if args.patch:
             copy = patched_copy(os.path.join(root, rtl), os.path.join(root, args.patch), out)
             files = [os.path.join(copy, os.path.relpath(f, rtl)) if os.path.dirname(f) == rtl else f for f in files]
             note(f"design: {args.design} with {args.patch} applied to a copy of {rtl}")
-        else:
+        elif args.design:
             note(f"design: {args.design}")
         sources = [os.path.join(root, f) for f in args.model + files + [args.bench]]
         for path in sources:
@@ -123,7 +149,7 @@ def main():
                 if verdict == "PASS" and code != 0:
                     verdict = "FAIL"
                 results.append((test, verdict))
-    except CheckError as error:
+    except (CheckError, ModelError) as error:
         note(f"ERROR {error}")
         status = 2
 
