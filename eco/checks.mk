@@ -127,3 +127,15 @@ eco-clock-sinks-case:
 	  --out build/checks/cases/eco_sinks_late --expect-fail SS
 	$(call sinks_judge,$(ECO_JOIN_SUMMARY),$(ECO_SINKS_OUT)/start,$(ECO_SINKS_OUT)/eco) \
 	  $(addprefix --range ,$(ECO_SINKS_TIGHT)) --out build/checks/cases/eco_sinks_tight --expect-fail SS,FF
+
+# Cells of the ECO'd top against release 1.4's synthesis, with the ECO's new and removed
+# cells apart, and the hold buffers of make eco-hold-causes
+ECO_BREAKDOWN_OUT ?= build/cell_breakdown-eco/cell_breakdown
+ECO_BREAKDOWN_NAME ?= release 1.5's ECO'd top in ``build``
+.PHONY: eco-cell-breakdown
+eco-cell-breakdown:
+	python3 scripts/cell_breakdown.py --build build --lef-dir $(PNR_LEF_DIR) --level ild_top \
+	  --results ild_top=$(ECO_TOP_RESULTS) --hold-causes build/hold_causes-eco/ild_top.cause_table.rpt \
+	  --eco-summary $(ECO_JOIN_SUMMARY) --eco-start $(top_route_results)/6_final.v \
+	  --name "$(ECO_BREAKDOWN_NAME)" --out-name $(ECO_BREAKDOWN_OUT) \
+	  --rst $(ECO_BREAKDOWN_OUT).rst --tsv $(ECO_BREAKDOWN_OUT).tsv

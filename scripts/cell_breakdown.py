@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import re
 import sys
 import textwrap
@@ -52,9 +53,23 @@ CAUSES = (
     ("wire", "repeaters of long wires", r"^(wire|max_length)\d+$", None),
     ("limits", "slew, capacitance and fanout repair", r"^load_slew\d+$", None),
 )
+# Cells of a functional ECO, by instance name, where the join's summary is given. Its
+# hold buffers count with the others, as the hold cause report counts them.
+ECO_CAUSES = (
+    ("eco_clock", "ECO leaf clock buffers", r"^clkbuf_eco_\d+$"),
+    ("hold", "hold buffers", r"^eco_hold_\d+_\d+$"),
+    ("eco_tap", "ECO buffers on tapped nets", r"^eco_tap_\d+_\d+$"),
+    ("eco_scan", "ECO scan chain buffers", r"^eco_scan_\d+$"),
+    ("eco_logic", "ECO logic of the patched synthesis", r"^eco_\d+_$"),
+)
 CAUSE_ORDER = ("port", "clock", "clock_own", "hold", "setup_buffer", "setup_logic", "wire", "limits",
-               "scan_enable", "tie", "other")
+               "scan_enable", "tie", "eco_register", "eco_gate", "eco_clock", "eco_tap", "eco_scan", "eco_logic",
+               "eco_repair", "other")
 CAUSE_TITLES = {key: title for key, title, _, _ in CAUSES}
+CAUSE_TITLES.update({key: title for key, title, _ in ECO_CAUSES if key != "hold"})
+CAUSE_TITLES["eco_register"] = "ECO registers"
+CAUSE_TITLES["eco_gate"] = "ECO clock gates"
+CAUSE_TITLES["eco_repair"] = "ECO repair, other cells that the start layout lacks"
 CAUSE_TITLES["scan_enable"] = "scan enable tree"
 CAUSE_TITLES["other"] = "other"
 PREFIX = re.compile(r"^(.*?)(\d+)?$")
@@ -390,7 +405,17 @@ def attribute(level, netlist, library):
 
 
 # Compare the routed layout with the synthesized netlist
-def classify_added(name, master):
+def classify_added(name, master, eco=None):
+    if eco is not None:
+        if name in eco["registers"]:
+            return "eco_register"
+        if name in eco["gates"]:
+            return "eco_gate"
+        for key, _, pattern in ECO_CAUSES:
+            if re.search(pattern, name):
+                return key
+        if name not in eco["start"]:
+            return "eco_repair"
     for key, _, name_pattern, master_pattern in CAUSES:
         if name_pattern and not re.search(name_pattern, name):
             continue
@@ -481,8 +506,21 @@ def read_hold_causes(path):
     return causes, total
 
 
-def compare(level, build, synth, library):
-    results = build / level / "route" / "results" / "asap7" / level / "base"
+def read_eco(path, start):
+    """New registers, new gates and removed cells of an ECO join summary, without escapes, and the
+    cells of the start layout's netlist"""
+    try:
+        summary = json.loads(require(Path(path)).read_text())
+        eco = {key: {name.replace("\\", "") for name in summary[field]}
+               for key, field in (("registers", "new_registers"), ("gates", "new_gates"), ("removed", "removed"))}
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
+        raise BreakdownError(f"{path}: cannot read the join summary ({error})")
+    eco["start"] = {name for name, _, _ in read_netlist(Path(start))["instances"]}
+    return eco
+
+
+def compare(level, build, synth, library, results=None, eco=None):
+    results = results or build / level / "route" / "results" / "asap7" / level / "base"
     components = read_def(results / "6_final.def")
     note(f"{level}: read {len(components)} components of {results / '6_final.def'}")
     routed = read_netlist(results / "6_final.v")
@@ -504,6 +542,13 @@ def compare(level, build, synth, library):
     synthesized = {name: master for (name, master, _), kind in zip(synth["instances"], synth["kinds"])
                    if kind not in ("macro", "partition")}
     removed = {name: master for name, master in synthesized.items() if name not in placed}
+    removed_eco = {}
+    if eco is not None:
+        kept_by_layout = sorted(name for name in eco["removed"] if name in placed)
+        if kept_by_layout:
+            raise BreakdownError(f"{level}: the join removed {len(kept_by_layout)} cells that the layout holds, "
+                                 f"such as {', '.join(kept_by_layout[:3])}")
+        removed_eco = {name: master for name, master in removed.items() if name in eco["removed"]}
     kept = {name: master for name, master in synthesized.items() if name in placed}
     added = {name: master for name, master in placed.items() if name not in synthesized}
 
@@ -528,7 +573,7 @@ def compare(level, build, synth, library):
         change_area[change] += library.area(final) - library.area(master)
 
     # Added cells by cause
-    causes = {name: classify_added(name, master) for name, master in added.items()}
+    causes = {name: classify_added(name, master, eco) for name, master in added.items()}
     tree, reached, loads, outputs = trace_scan_enable(routed, library)
     for name in tree:
         if name in causes and causes[name] in ("setup_buffer", "wire", "limits", "other"):
@@ -564,6 +609,9 @@ def compare(level, build, synth, library):
         "removed": len(removed),
         "removed_area": sum(library.area(master) for master in removed.values()),
         "removed_kinds": removed_kinds,
+        "removed_eco": len(removed_eco),
+        "removed_eco_area": sum(library.area(master) for master in removed_eco.values()),
+        "removed_eco_layout": 0 if eco is None else len(eco["removed"]) - len(removed_eco),
         "changes": changes,
         "change_area": change_area,
         "counts": counts,
@@ -711,7 +759,10 @@ def write_report(levels, data, build_name, out_name):
         row.append(number(sum(value * COPIES[level] for value, level in zip(values, levels))))
         return row
     rows.append(total_row("Synthesized", [data[level]["layout"]["synthesized"] for level in levels]))
-    rows.append(total_row("Removed by the flow", [-data[level]["layout"]["removed"] for level in levels]))
+    rows.append(total_row("Removed by the flow", [data[level]["layout"]["removed_eco"] - data[level]["layout"]["removed"]
+                                                  for level in levels]))
+    if any(data[level]["layout"]["removed_eco"] for level in levels):
+        rows.append(total_row("Removed by the ECO", [-data[level]["layout"]["removed_eco"] for level in levels]))
     for cause in CAUSE_ORDER:
         values = [data[level]["layout"]["counts"][cause] for level in levels]
         if any(values):
@@ -768,7 +819,11 @@ def write_report(levels, data, build_name, out_name):
         rows = [["Synthesized", "", number(layout["synthesized"]), number(layout["synthesized_area"], 1)],
                 ["Removed by the flow", ", ".join(f"{name} {count}" for name, count in
                                                   layout["removed_kinds"].most_common()),
-                 number(-layout["removed"]), number(-layout["removed_area"], 1)]]
+                 number(layout["removed_eco"] - layout["removed"]),
+                 number(layout["removed_eco_area"] - layout["removed_area"], 1)]]
+        if layout["removed_eco"]:
+            rows.append(["Removed by the ECO", "cells of the superseded start cones",
+                         number(-layout["removed_eco"]), number(-layout["removed_eco_area"], 1)])
         for cause in CAUSE_ORDER:
             count = layout["counts"][cause]
             if not count:
@@ -778,6 +833,10 @@ def write_report(levels, data, build_name, out_name):
         rows.append(["Placed", "", number(layout["placed"]), number(layout["placed_area"], 1)])
         lines += list_table("Synthesized and placed cells by layout cause", ["Cells", "Names", "Count", "Area (um2)"],
                             rows, widths=[30, 40, 10, 10])
+        if layout["removed_eco_layout"]:
+            lines += paragraph(
+                f"The ECO also removed {number(layout['removed_eco_layout'])} cells that layout had added to the "
+                "superseded cones, which therefore appear in no row.")
         hold = layout["hold_total"]
         if hold:
             lines += paragraph(
@@ -827,7 +886,11 @@ def write_tsv(levels, data, build_name):
                 lines.append(f"{level}\t{table}\t{key}\t{cells:.1f}\t{area:.3f}")
                 lines.append(f"{level}\t{table} flops\t{key}\t{row['flop']}\t{row['flop area']:.3f}")
         lines.append(f"{level}\tlayout\tsynthesized\t{layout['synthesized']}\t{layout['synthesized_area']:.3f}")
-        lines.append(f"{level}\tlayout\tremoved\t{-layout['removed']}\t{-layout['removed_area']:.3f}")
+        lines.append(f"{level}\tlayout\tremoved\t{layout['removed_eco'] - layout['removed']}\t"
+                     f"{layout['removed_eco_area'] - layout['removed_area']:.3f}")
+        if layout["removed_eco"]:
+            lines.append(f"{level}\tlayout\tremoved by the ECO\t{-layout['removed_eco']}\t"
+                         f"{-layout['removed_eco_area']:.3f}")
         for cause in CAUSE_ORDER:
             if layout["counts"][cause]:
                 lines.append(f"{level}\tlayout\t{CAUSE_TITLES[cause]}\t{layout['counts'][cause]}\t"
@@ -848,6 +911,11 @@ def main():
     parser.add_argument("--name", help="name of the build for the record")
     parser.add_argument("--out-name", default="build/cell_breakdown/cell_breakdown",
                         help="value of BREAKDOWN_OUT quoted in the record")
+    parser.add_argument("--results", action="append", default=[],
+                        help="LEVEL=routed results folder in place of LEVEL/route/results/asap7/LEVEL/base")
+    parser.add_argument("--hold-causes", help="hold cause table of the top (default ild_top/route/hold_causes.rpt)")
+    parser.add_argument("--eco-summary", help="ECO join summary, whose new and removed cells are counted apart")
+    parser.add_argument("--eco-start", help="routed netlist of the ECO's start layout, with --eco-summary")
     parser.add_argument("--rst", required=True, help="reStructuredText record to write")
     parser.add_argument("--tsv", required=True, help="TSV table to write")
     arguments = parser.parse_args()
@@ -855,6 +923,16 @@ def main():
     levels = arguments.level or list(LEVELS)
 
     try:
+        results = {}
+        for item in arguments.results:
+            level, _, folder = item.partition("=")
+            if level not in LEVELS or not folder:
+                raise BreakdownError(f"--results takes LEVEL=FOLDER, not {item}")
+            results[level] = Path(folder)
+        if bool(arguments.eco_summary) != bool(arguments.eco_start):
+            raise BreakdownError("--eco-summary and --eco-start go together")
+        eco = read_eco(arguments.eco_summary, arguments.eco_start) if arguments.eco_summary else None
+
         # Port directions of the partitions, from their synthesized netlists
         partitions = {}
         for level in ("ild_lane_bank", "ild_queue"):
@@ -870,10 +948,11 @@ def main():
             note(f"{level}: read {len(synth['instances'])} instances of {netlist_path}")
             synth.update(attribute(level, synth, library))
             check_synthesis(level, build, synth)
-            layout = compare(level, build, synth, library)
+            layout = compare(level, build, synth, library, results.get(level), eco if level == "ild_top" else None)
             data[level] = {"synth": synth, "layout": layout}
             if level == "ild_top":
-                causes, total = read_hold_causes(build / level / "route" / "hold_causes.rpt")
+                causes, total = read_hold_causes(Path(arguments.hold_causes) if arguments.hold_causes
+                                                 else build / level / "route" / "hold_causes.rpt")
                 if total != layout["hold_total"]:
                     raise BreakdownError(f"ild_top: {layout['hold_total']} hold buffers in the layout, "
                                          f"{total} in the hold causes report")
