@@ -131,11 +131,45 @@ eco-clock-sinks-case:
 # Cells of the ECO'd top against release 1.4's synthesis, with the ECO's new and removed
 # cells apart, and the hold buffers of make eco-hold-causes
 ECO_BREAKDOWN_OUT ?= build/cell_breakdown-eco/cell_breakdown
-ECO_BREAKDOWN_NAME ?= release 1.5's ECO'd top in ``build``
+ECO_BREAKDOWN_NAME ?= release 1.5, the top after the parity counter ECO in ``build``
 .PHONY: eco-cell-breakdown
 eco-cell-breakdown:
 	python3 scripts/cell_breakdown.py --build build --lef-dir $(PNR_LEF_DIR) --level ild_top \
 	  --results ild_top=$(ECO_TOP_RESULTS) --hold-causes build/hold_causes-eco/ild_top.cause_table.rpt \
 	  --eco-summary $(ECO_JOIN_SUMMARY) --eco-start $(top_route_results)/6_final.v \
-	  --name "$(ECO_BREAKDOWN_NAME)" --out-name $(ECO_BREAKDOWN_OUT) \
+	  --name '$(ECO_BREAKDOWN_NAME)' --out-name $(ECO_BREAKDOWN_OUT) \
 	  --rst $(ECO_BREAKDOWN_OUT).rst --tsv $(ECO_BREAKDOWN_OUT).tsv
+
+# Power of the ECO'd top by level, component, group and gate, from the ECO's full sign-off
+# run with release 1.4's partition runs, against release 1.4's record. The counters' part
+# holds their registers, gates and leaf buffers and every cell that the ECO stage named,
+# and a second part every cell that release 1.4's routed top lacks. The load counters
+# run on the patched copy of the RTL.
+ECO_POWER_RUN ?= $(ECO_SIGNOFF)
+ECO_POWER_OUT ?= build/power_breakdown-eco/power_breakdown
+ECO_POWER_NAME ?= release 1.5, the top after the parity counter ECO in ``build`` with the partitions of release 1.4
+ECO_POWER_PART ?= parity error counters=^(u_core_regs\.(g_perrs|perr_event)|clkbuf_eco_|eco)
+ECO_START_NETLIST ?= $(patsubst $(CURDIR)/%,%,$(top_route_results))/6_final.v
+eco_power_rtl = build/power_breakdown-eco/rtl_root
+.PHONY: eco-power-breakdown
+eco-power-breakdown: $(ECO_RTL)/.patched
+	@rm -rf $(eco_power_rtl) && mkdir -p $(eco_power_rtl)
+	@cp design.json $(eco_power_rtl)/ && ln -s $(CURDIR)/$(ECO_RTL) $(eco_power_rtl)/rtl
+	$(power_breakdown_run) --build $(POWER_BUILD) --run ild_top=$(ECO_POWER_RUN) --release 1.5 \
+	  --rtl-root $(eco_power_rtl) --rtl-name 'the patched copy ``$(ECO_RTL)``' --name '$(ECO_POWER_NAME)' \
+	  --sim-out build/power_breakdown-eco/sim --before runs/power_breakdown_v14.tsv \
+	  --before-name 'release 1.4 (build V8)' --part '$(ECO_POWER_PART)' \
+	  --new-part 'new since release 1.4=$(ECO_START_NETLIST)' --rst $(ECO_POWER_OUT).rst --tsv $(ECO_POWER_OUT).tsv
+
+# Every check above on the ECO'd top, one after the other, each with its log in
+# build/eco-checks/logs, and the bad inputs of the checks that this file adds
+ECO_OWN_CHECKS := eco-flat-timing eco-bus-tracks eco-port-timing eco-budget-table eco-views-timing eco-check-routed \
+  eco-check-routed-case eco-scan-shift-routed eco-xstate-top eco-latency-seeds-routed eco-latency-seeds-rtl \
+  eco-hold-causes eco-cell-breakdown eco-ir-top eco-power-breakdown eco-perrs-routed eco-perrs-routed-case \
+  eco-clock-sinks eco-clock-sinks-case
+eco-own-checks: SIGNOFF_LOGS := $(ECO_CHECK_LOGS)
+eco-own-checks:
+	@start=$$(date +%s); \
+	( $(call run_steps,$(ECO_OWN_CHECKS),THREADS=2) ); status=$$?; \
+	echo "eco-own-checks took $$(( $$(date +%s) - start )) s"; \
+	exit $$status

@@ -26,7 +26,7 @@ CELL_LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef
 MACRO_LEFS = ("fakeregfile_32x46.lef",)
 COMPONENTS = ("clock", "sequential", "combinational", "macro", "pad")
 GROUP_COLUMNS = ("level", "group", "kind", "flops", "enable", "clock", "range", "release", "gate", "reason")
-RELEASES = ("1.2", "1.3")
+RELEASES = ("1.2", "1.3", "1.5")
 LEVEL_COLUMNS = ("level", "item", "mw")
 BEFORE_COLUMNS = ("level", "group", "kind", "flops", "flop_mw", "clock_mw", "register_mw", "load_fraction",
                   "unknown_fraction", "gate_duty", "idle_mw", "enable")
@@ -588,13 +588,80 @@ def read_loads(path, groups):
     return fractions
 
 
+# Named parts of the top
+
+def read_parts(items, new_items):
+    """Named parts as (name, description, test of a cell name)."""
+    parts = []
+    for item in items:
+        name, _, pattern = item.partition("=")
+        if not name or not pattern:
+            raise BreakdownError(f"--part takes NAME=PATTERN, not {item}")
+        try:
+            compiled = re.compile(pattern)
+        except re.error as error:
+            raise BreakdownError(f"--part {name}: bad pattern: {error}")
+        parts.append((name, f"``{pattern}``", compiled.search))
+    for item in new_items:
+        name, _, path = item.partition("=")
+        if not name or not path:
+            raise BreakdownError(f"--new-part takes NAME=NETLIST, not {item}")
+        start = set(read_netlist(require(path))["instances"])
+        parts.append((name, f"not in ``{path}``", lambda cell, start=start: cell not in start))
+    return parts
+
+
+def sinks_below(tree):
+    """Clock sinks below every clock cell, counted as clock_shares counts them."""
+    below = {}
+    for name in tree["parent"]:
+        pending = [name]
+        while pending:
+            current = pending[-1]
+            waiting = [child for child in tree["children"].get(current, ())
+                       if child in tree["parent"] and child not in below]
+            if waiting:
+                pending += waiting
+                continue
+            pending.pop()
+            below[current] = sum(below.get(child, 1) if child in tree["parent"] else 1
+                                 for child in tree["children"].get(current, ()))
+    return below
+
+
+def part_sums(parts, power, component, tree):
+    """Each part's cells by component, and the share of the clock cells above its sinks that it does not hold."""
+    below = sinks_below(tree)
+    rows = []
+    for name, description, test in parts:
+        cells = {cell for cell in power if test(cell.replace("\\", ""))}
+        if not cells:
+            raise BreakdownError(f"part {name} matches no cell of the top")
+        sums = collections.Counter()
+        for cell in cells:
+            sums[component[cell]] += power[cell]["total"]
+        above = 0.0
+        for sink in cells:
+            if sink not in tree["sinks"] or sink in tree["parent"]:
+                continue
+            for driver in tree["sinks"][sink]:
+                while driver is not None:
+                    if driver not in cells and below.get(driver):
+                        above += power[driver]["total"] / below[driver]
+                    driver = tree["parent"].get(driver)
+        rows.append({"name": name, "description": description, "cells": len(cells), "sums": sums,
+                     "own": sum(sums.values()), "above": above,
+                     "flops": sum(1 for cell in cells if FLOP.match(power[cell]["cell"]))})
+    return rows
+
+
 # Breakdown of one level
 
 def close(value, reference):
     return abs(value - reference) <= TOLERANCE_MW
 
 
-def level_breakdown(level, folder, library, groups, macro_mw, partition_power):
+def level_breakdown(level, folder, library, groups, macro_mw, partition_power, parts=()):
     report = read_report(folder, level)
     figures = report["figures"]
     power = read_instances(folder)
@@ -697,6 +764,7 @@ def level_breakdown(level, folder, library, groups, macro_mw, partition_power):
 
     return {"level": level, "report": report, "figures": figures, "sums": sums, "checks": checks,
             "groups": rows, "modules": modules, "sink_clock": sink_clock, "own_total": own_total,
+            "parts": part_sums(parts, power, component, tree) if parts else [],
             "macro_own": macro_own, "macro_extra": macro_extra, "macro_count": len(macro_cells),
             "partitions": partitions, "partition_total": partition_total, "gate_rows": gate_rows,
             "gates_listed": listed,
@@ -766,6 +834,8 @@ def level_items(results):
         items.append(("ild_top", "queue logic", parts[2][1]))
         items.append(("ild_top", "register files", parts[3][1]))
         items.append(("ild_top", "logic with every partition", sum(part[2] for part in parts)))
+    for part in results.get("ild_top", {}).get("parts", []):
+        items.append(("ild_top", f"part {part['name']}", part["own"] + part["above"]))
     return items
 
 
@@ -909,6 +979,35 @@ def gate_sections(results, fractions, duties):
     return lines
 
 
+def part_section(top, parts):
+    logic = sum(part[2] for part in parts) if parts else None
+    lines = ["Named parts of the top", "----------------------", ""]
+    lines += ["Each part holds the top's cells whose names match its pattern, or that an earlier netlist "
+              "lacks. Its clock column holds the "
+              "clock gates and clock buffers among them, and \"Tree above\" is the share of the clock cells "
+              "above its flops that the part does not hold, split over their sinks as for the register "
+              "groups. The shares are of the power of the top's own cells"
+              + (" and of the logic power of the top with every partition." if parts else "."), ""]
+    rows = []
+    for part in top["parts"]:
+        total = part["own"] + part["above"]
+        row = [f"{part['name']} ({part['description']})", f"{part['cells']:,}", f"{part['flops']:,}"]
+        row += [mw(part["sums"][key]) for key in ("clock", "sequential", "combinational")]
+        row += [mw(part["own"]), mw(part["above"]), mw(total), f"{100 * total / top['own_total']:.2f}"]
+        if parts:
+            row.append(f"{100 * total / logic:.2f}")
+        rows.append(row)
+        say(f"part {part['name']}: {part['cells']} cells, {part['flops']} flops, own {part['own']:.4f} mW "
+            f"(clock {part['sums']['clock']:.4f}, sequential {part['sums']['sequential']:.4f}, combinational "
+            f"{part['sums']['combinational']:.4f}), tree above {part['above']:.4f} mW, "
+            f"{100 * total / top['own_total']:.2f}% of the top's own cells"
+            + (f", {100 * total / logic:.2f}% of the logic with every partition" if parts else ""))
+    header = ["Part", "Cells", "Flops", "Clock", "Sequential", "Combinational", "Own", "Tree above", "Total",
+              "Top's own cells (%)"] + (["Logic with every partition (%)"] if parts else [])
+    lines += table("Named parts of the top, power in mW", header, rows)
+    return lines
+
+
 def write_outputs(results, fractions, duties, args, command):
     banks = results.get("ild_lane_bank")
     queue = results.get("ild_queue")
@@ -959,6 +1058,9 @@ def write_outputs(results, fractions, duties, args, command):
         lines += table("Power of the top with every partition", ["Part", "Power (mW)", "Logic (mW)", "Logic share (%)"],
                        rows)
 
+    if top and top["parts"]:
+        lines += part_section(top, top_parts(results) if banks and queue else None)
+
     # checks
     lines += ["Sums against the sign-off's figures", "-----------------------------------", ""]
     lines += [f"The generator fails where a sum differs from the report's figure by more than "
@@ -986,7 +1088,7 @@ def write_outputs(results, fractions, duties, args, command):
               "\"Idle\" is the group's flop and clock power times the fraction of edges at which it does "
               "not load, the most that a gate at its enable could save.", ""]
     if command:
-        lines += [f"The simulator ran the locked testbench on the RTL of ``rtl/`` with ``{command}``, the "
+        lines += [f"The simulator ran the locked testbench on the RTL of {args.rtl_name} with ``{command}``, the "
                   "plusargs of the sign-off's activity run.", ""]
     else:
         lines += ["The load fractions were not measured in this run.", ""]
@@ -1128,11 +1230,11 @@ def match_netlists(folder, levels, groups, library, args):
     say(f"wrote {args.rst} and {args.tsv}")
 
 
-def probe_only(root, build, levels, groups, args):
+def probe_only(root, runs, levels, groups, args):
     """Run every counter on the sign-off workload of a build and list the fractions."""
     plusargs = None
     for level in levels:
-        found = read_workload(build / f"signoff-{level}-full")
+        found = read_workload(runs[level])
         if plusargs is not None and found != plusargs:
             raise BreakdownError(f"the levels' sign-off runs took different workloads: {plusargs} and {found}")
         plusargs = found
@@ -1176,8 +1278,15 @@ def main():
     parser.add_argument("--no-loads", action="store_true", help="leave the load fractions out")
     parser.add_argument("--sim-out", default="build/power_breakdown/sim")
     parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--release", default=RELEASES[-1], choices=RELEASES, help="rows of the group table to take")
+    parser.add_argument("--release", default="1.3", choices=RELEASES, help="rows of the group table to take")
     parser.add_argument("--rtl-root", help="checkout whose design.json and RTL the counters run on (default --root)")
+    parser.add_argument("--rtl-name", default="``rtl/``", help="the counters' RTL as the record names it")
+    parser.add_argument("--run", action="append", default=[],
+                        help="LEVEL=full sign-off run folder in place of BUILD/signoff-LEVEL-full")
+    parser.add_argument("--part", action="append", default=[],
+                        help="NAME=PATTERN: the top's cells whose names match, added up by component")
+    parser.add_argument("--new-part", action="append", default=[],
+                        help="NAME=NETLIST: the top's cells that an earlier netlist of the top lacks")
     parser.add_argument("--before", help="table of an earlier record to compare with, beside its levels table")
     parser.add_argument("--before-name", default="the earlier record")
     parser.add_argument("--netlists", help="build folder whose LEVEL/synth/LEVEL.v to sort into groups, "
@@ -1192,6 +1301,13 @@ def main():
         root = Path(args.root).resolve()
         build = Path(args.build)
         levels = args.level or list(LEVELS)
+        runs = {level: build / f"signoff-{level}-full" for level in LEVELS}
+        for item in args.run:
+            level, _, folder = item.partition("=")
+            if level not in LEVELS or not folder:
+                raise BreakdownError(f"--run takes LEVEL=FOLDER, not {item}")
+            runs[level] = Path(folder)
+        parts = read_parts(args.part, args.new_part)
         groups = read_groups(args.groups, args.release)
         library = Library(args.lef_dir)
         say(f"{len(groups)} register groups of release {args.release} from {args.groups}")
@@ -1200,7 +1316,7 @@ def main():
             say("PASS")
             return 0
         if args.probe_only:
-            probe_only(root, build, levels, groups, args)
+            probe_only(root, runs, levels, groups, args)
             say("PASS")
             return 0
 
@@ -1211,15 +1327,16 @@ def main():
         for level in LEVELS:
             if level not in levels and not (level != "ild_top" and "ild_top" in levels):
                 continue
-            folder = build / f"signoff-{level}-full"
+            folder = runs[level]
             macro_mw = read_macro_mw(root, level)
             if level == "ild_top":
                 for partition in ("ild_lane_bank", "ild_queue"):
-                    partition_folder = build / f"signoff-{partition}-full"
+                    partition_folder = runs[partition]
                     library.add_partition(partition, read_netlist(run_file(partition_folder / "layout", "final.v")))
             say(f"{level}: reading {folder}")
             result = level_breakdown(level, folder, library, groups, macro_mw,
-                                     partition_power if level == "ild_top" else {})
+                                     partition_power if level == "ild_top" else {},
+                                     parts if level == "ild_top" else [])
             partition_power[level] = result["figures"]["power_mw"]
             duties[level] = read_activity(folder)
             say(f"{level}: {result['figures']['power_mw']:.3f} mW; clock {result['sums']['clock']:.3f}, "
@@ -1231,7 +1348,7 @@ def main():
         # workload of the sign-off, the same for every level
         plusargs = None
         for level in results:
-            found = read_workload(build / f"signoff-{level}-full")
+            found = read_workload(runs[level])
             if plusargs is not None and found != plusargs:
                 raise BreakdownError(f"the levels' sign-off runs took different workloads: {plusargs} and {found}")
             plusargs = found
