@@ -156,6 +156,7 @@ hold margin readers and of the cell and power breakdowns. It prints
 | `make shadow`, `make bank-shadow`, `make queue-shadow`, `make top-shadow`, `make tail-bound` | the three levels together, or one alone, against release 1.2 at every port and cycle at seeds 1 to 3, and the tail and rewrite store bounds |
 | `make closed-exit`, `make carry-entry` | the lane bank against release 1.2 on an open chunk whose exit must stay closed, and the top on a thread 1 carry from entry 1 with a prefix at byte 2 |
 | `make equiv-mutants MUTANTS="NAME:LEVEL ..."` | equivalence proofs of surviving mutants, one verdict each |
+| `make eco-own-checks` | the own checks of the routed layouts on release 1.5's ECO'd top, one after the other, each into a build folder of its own (`eco/checks.mk`) |
 | `make doc-figures` | copy the build's budget and bus tables and the routed top's picture into `doc/` |
 | `make overview-picture-ild_top` | draw the README's picture from the routed top into `doc/images` |
 | `make bench`, `make mutants`, `make early-LEVEL` | sign-off bench, mutant and early constraint checks |
