@@ -166,10 +166,16 @@ eco-power-breakdown: $(ECO_RTL)/.patched
 ECO_OWN_CHECKS := eco-flat-timing eco-bus-tracks eco-port-timing eco-budget-table eco-views-timing eco-check-routed \
   eco-check-routed-case eco-scan-shift-routed eco-xstate-top eco-latency-seeds-routed eco-latency-seeds-rtl \
   eco-hold-causes eco-cell-breakdown eco-ir-top eco-power-breakdown eco-perrs-routed eco-perrs-routed-case \
-  eco-clock-sinks eco-clock-sinks-case
+  eco-clock-skew eco-clock-sinks eco-clock-sinks-case
 eco-own-checks: SIGNOFF_LOGS := $(ECO_CHECK_LOGS)
 eco-own-checks:
 	@start=$$(date +%s); \
 	( $(call run_steps,$(ECO_OWN_CHECKS),THREADS=2) ); status=$$?; \
 	echo "eco-own-checks took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# Clock arrivals at every flop of the ECO'd top, the new registers among them
+.PHONY: eco-clock-skew
+eco-clock-skew:
+	@$(MAKE) --no-print-directory clock-skew ROUTED_LEVELS=ild_top SKEW_TOP_RESULTS=$(ECO_TOP_RESULTS) \
+	  SKEW_OUT=build/checks/clock_skew-eco

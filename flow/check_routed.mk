@@ -123,14 +123,15 @@ latency-case:
 SKEW_BUILD ?= build
 SKEW_OUT ?= build/checks/clock_skew
 SKEW_SKIP_MASTERS := fakeregfile_32x46 ild_lane_bank ild_queue
+SKEW_TOP_RESULTS ?= $(SKEW_BUILD)/ild_top/route/results/asap7/ild_top/base
+skew_results = $(if $(filter ild_top,$(1)),$(SKEW_TOP_RESULTS),$(SKEW_BUILD)/$(1)/route/results/asap7/$(1)/base)
 clock-skew:
 	@mkdir -p $(SKEW_OUT)
 	@$(foreach level,$(ROUTED_LEVELS),$(foreach corner,slow fast,\
 	  CORNER_LIBS="$(call pnr_corner_libs,$(pnr_corner_tag_$(corner))) $(if $(filter ild_queue,$(level)),$(pnr_macro_libs_ild_queue)) \
 	  $(if $(filter ild_top,$(level)),$(SKEW_BUILD)/ild_lane_bank/route/views/ild_lane_bank_$(corner).lib \
 	  $(SKEW_BUILD)/ild_queue/route/views/ild_queue_$(corner).lib)" \
-	  SKEW_DB=$(SKEW_BUILD)/$(level)/route/results/asap7/$(level)/base/6_final.odb \
-	  SKEW_SPEF=$(SKEW_BUILD)/$(level)/route/results/asap7/$(level)/base/6_final.spef \
+	  SKEW_DB=$(call skew_results,$(level))/6_final.odb SKEW_SPEF=$(call skew_results,$(level))/6_final.spef \
 	  SKEW_SKIP_MASTERS="$(SKEW_SKIP_MASTERS)" SKEW_CORNER=$(pnr_corner_tag_$(corner)) \
 	  SDC_FILE=$(CURDIR)/constraints/$(level).func.sdc \
 	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/clock_skew.tcl \
