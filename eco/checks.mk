@@ -3,7 +3,8 @@
 
 .PHONY: eco-own-checks eco-flat-timing eco-bus-tracks eco-port-timing eco-budget-table eco-views-timing \
   eco-check-routed eco-check-routed-case eco-scan-shift-routed eco-xstate-top eco-latency-seeds-routed \
-  eco-latency-seeds-rtl eco-ir-top eco-hold-causes
+  eco-latency-seeds-rtl eco-ir-top eco-hold-causes eco-perrs-routed eco-perrs-routed-case eco-clock-skew \
+  eco-clock-sinks eco-clock-sinks-case eco-cell-breakdown eco-power-breakdown
 
 # ECO'd top and what the ECO stage wrote beside it
 ECO_TOP_RESULTS ?= $(eco_results)
@@ -85,12 +86,16 @@ eco-hold-causes:
 # The counters' bench on the ECO'd routed netlist, with the partitions as RTL, every test
 # alone and all in one run. Release 1.4's routed top, which has no PERRS, must fail it.
 PERRS_ROUTED_TESTS ?= $(PERRS_TESTS)
-.PHONY: eco-perrs-routed eco-perrs-routed-case
 eco-perrs-routed:
 	$(perrs_run) --netlist $(ECO_TOP_RESULTS)/6_final.v --tests "$(PERRS_ROUTED_TESTS)" --out $(PERRS_BENCH_OUT)/routed
 
 eco-perrs-routed-case:
 	$(perrs_run) --netlist $(top_route_results)/6_final.v --tests all --expect-fail --out $(PERRS_BENCH_OUT)/routed_release_1.4
+
+# Clock arrivals at every flop of the ECO'd top, the new registers among them
+eco-clock-skew:
+	@$(MAKE) --no-print-directory clock-skew ROUTED_LEVELS=ild_top SKEW_TOP_RESULTS=$(ECO_TOP_RESULTS) \
+	  SKEW_OUT=build/checks/clock_skew-eco
 
 # Clock arrival at each new register against the range of release 1.4's own registers,
 # each layout and corner in a session of its own, extracted
@@ -112,7 +117,6 @@ sinks_session = CORNER_LIBS="$(call pnr_corner_libs,$(sinks_corner_$(3))) $(top_
 sinks_judge = python3 eco/clock_sinks.py --summary $(1) $(foreach corner,SS FF,--start $(corner)=$(2)_$(corner).tsv \
   --eco $(corner)=$(3)_$(corner).tsv)
 
-.PHONY: eco-clock-sinks eco-clock-sinks-case
 eco-clock-sinks:
 	@mkdir -p $(ECO_SINKS_OUT)
 	@$(foreach corner,slow fast,$(call sinks_session,start,$(top_route_results),$(corner)) && \
@@ -132,7 +136,6 @@ eco-clock-sinks-case:
 # cells apart, and the hold buffers of make eco-hold-causes
 ECO_BREAKDOWN_OUT ?= build/cell_breakdown-eco/cell_breakdown
 ECO_BREAKDOWN_NAME ?= release 1.5, the top after the parity counter ECO in ``build``
-.PHONY: eco-cell-breakdown
 eco-cell-breakdown:
 	python3 scripts/cell_breakdown.py --build build --lef-dir $(PNR_LEF_DIR) --level ild_top \
 	  --results ild_top=$(ECO_TOP_RESULTS) --hold-causes build/hold_causes-eco/ild_top.cause_table.rpt \
@@ -151,7 +154,6 @@ ECO_POWER_NAME ?= release 1.5, the top after the parity counter ECO in ``build``
 ECO_POWER_PART ?= parity error counters=^(u_core_regs\.(g_perrs|perr_event)|clkbuf_eco_|eco)
 ECO_START_NETLIST ?= $(patsubst $(CURDIR)/%,%,$(top_route_results))/6_final.v
 eco_power_rtl = build/power_breakdown-eco/rtl_root
-.PHONY: eco-power-breakdown
 eco-power-breakdown: $(ECO_RTL)/.patched
 	@rm -rf $(eco_power_rtl) && mkdir -p $(eco_power_rtl)
 	@cp design.json $(eco_power_rtl)/ && ln -s $(CURDIR)/$(ECO_RTL) $(eco_power_rtl)/rtl
@@ -173,9 +175,3 @@ eco-own-checks:
 	( $(call run_steps,$(ECO_OWN_CHECKS),THREADS=2) ); status=$$?; \
 	echo "eco-own-checks took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
-
-# Clock arrivals at every flop of the ECO'd top, the new registers among them
-.PHONY: eco-clock-skew
-eco-clock-skew:
-	@$(MAKE) --no-print-directory clock-skew ROUTED_LEVELS=ild_top SKEW_TOP_RESULTS=$(ECO_TOP_RESULTS) \
-	  SKEW_OUT=build/checks/clock_skew-eco
