@@ -358,7 +358,8 @@ def main():
                     rtl_dir = mutated_rtl(args.root, os.path.join(args.root, args.patch), out)
                     result.note(f"design: RTL with {args.patch} applied, in {rtl_dir}")
                 else:
-                    result.note("design: RTL of rtl/")
+                    result.note("design: RTL of rtl/" if args.design == "design.json"
+                                else f"design: RTL of {args.design}")
                 sources = rtl_sources(args.root, args.design, rtl_dir) + models
             trace_module = os.path.join(out, "ild_port_trace.sv")
             with open(trace_module, "w") as handle:

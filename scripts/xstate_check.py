@@ -103,7 +103,7 @@ def main():
                 rtl_dir = mutated_rtl(root, os.path.join(root, args.patch), out)
                 note(f"design: RTL with {args.patch} applied, in {rtl_dir}")
             else:
-                note("design: RTL of rtl/")
+                note("design: RTL of rtl/" if args.design == "design.json" else f"design: RTL of {args.design}")
             sources = rtl_sources(root, args.design, rtl_dir) + models
         sources.append(os.path.join(root, args.tb))
         for path in sources:
