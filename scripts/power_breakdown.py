@@ -630,11 +630,12 @@ def sinks_below(tree):
 
 
 def part_sums(parts, power, component, tree):
-    """Each part's cells by component, and the share of the clock cells above its sinks that it does not hold."""
+    """Each part's cells by component, fill and tap cells left out, and the share of the clock cells above
+    its sinks that it does not hold."""
     below = sinks_below(tree)
     rows = []
     for name, description, test in parts:
-        cells = {cell for cell in power if test(cell.replace("\\", ""))}
+        cells = {cell for cell in power if component[cell] != "fill" and test(cell.replace("\\", ""))}
         if not cells:
             raise BreakdownError(f"part {name} matches no cell of the top")
         sums = collections.Counter()
