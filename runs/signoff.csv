@@ -40,7 +40,7 @@ ild_top,exceptions,14
 ild_top,hold_slack_ns,0.01244
 ild_top,max_delays_ns,1
 ild_top,period_ns,1.111
-ild_top,power_mw,144.591
+ild_top,power_mw,144.66
 ild_top,setup_slack_ns,0.048954
 ild_top,synth_cells,16737
 ild_top,timed_endpoints,20916
