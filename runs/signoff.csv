@@ -45,3 +45,19 @@ ild_top,setup_slack_ns,0.048954
 ild_top,synth_cells,16737
 ild_top,timed_endpoints,20916
 ild_top,wire_length_um,284089
+ild_top_eco,bench_burst_bytes_per_cycle,64
+ild_top_eco,bench_decode_bytes_per_cycle,32
+ild_top_eco,bench_latency_cycles,14
+ild_top_eco,cell_area_um2,3359
+ild_top_eco,core_area_um2,42065
+ild_top_eco,die_area_um2,43082.2
+ild_top_eco,excepted_endpoints,344
+ild_top_eco,exceptions,14
+ild_top_eco,hold_slack_ns,0.01244
+ild_top_eco,max_delays_ns,1
+ild_top_eco,period_ns,1.111
+ild_top_eco,power_mw,144.708
+ild_top_eco,setup_slack_ns,0.048504
+ild_top_eco,synth_cells,17081
+ild_top_eco,timed_endpoints,21184
+ild_top_eco,wire_length_um,296227
