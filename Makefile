@@ -356,6 +356,7 @@ doc-figures:
 	$(MAKE) --no-print-directory budget-table BUDGET_DOC=doc/budgets.rst || status=$$?; \
 	python3 scripts/bus_doc.py --figures build/flat/bus_figures.rst --doc doc/bus_table.rst || exit 1; \
 	cp build/ild_top/route/ild_top_routed_small.png doc/images/ild_top_routed.png || exit 1; \
+	cp build/ild_top/route/ild_top_eco_routed_small.png doc/images/ild_top_eco_routed.png || exit 1; \
 	git status --short doc; \
 	if [ $$status -ne 0 ]; then echo "doc-figures: tables and picture copied; the budget table's check failed"; fi; \
 	exit $$status

@@ -101,16 +101,16 @@ eco-frozen-check: $(ECO_BUILD)/changes.tsv
 
 # Abstract LEF and Liberty of the ECO'd top for the chip, each corner in a session
 # of its own, as for release 1.4's top
-eco_views = $(top_route_work)/views_eco
+eco_chip_views = $(top_route_work)/views_eco
 .PHONY: views-route-ild_top_eco eco-layout
 views-route-ild_top_eco: $(eco_logs)/6_report.log
-	@mkdir -p $(eco_views)
+	@mkdir -p $(eco_chip_views)
 	@$(foreach corner,slow typical fast,cd $(top_route_work) && DESIGN_NAME=ild_top RESULTS_DIR=$(eco_results) \
-	  VIEWS_DIR=$(eco_views) VIEW_CORNER=$(corner) SDC_FILE=$(CURDIR)/constraints/ild_top.func.sdc \
+	  VIEWS_DIR=$(eco_chip_views) VIEW_CORNER=$(corner) SDC_FILE=$(CURDIR)/constraints/ild_top.func.sdc \
 	  CORNER_LIBS="$(call pnr_corner_libs,$(pnr_corner_tag_$(corner))) $(top_bank_views)/ild_lane_bank_$(corner).lib \
 	  $(top_queue_views)/ild_queue_$(corner).lib" \
 	  $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(CURDIR)/flow/views_route.tcl \
-	  > $(eco_views)/$(corner).log && tail -1 $(eco_views)/$(corner).log;)
+	  > $(eco_chip_views)/$(corner).log && tail -1 $(eco_chip_views)/$(corner).log;)
 
 # Picture of the ECO'd top, which make doc-figures copies into the documents
 $(top_route_work)/ild_top_eco_routed_small.png: $(eco_logs)/6_report.log
@@ -130,14 +130,14 @@ eco-layout:
 # Hand-off of the ECO'd top beside release 1.4's levels
 handoff-ild_top_eco:
 	@folder=$(HANDOFF_DIR)/ild_top_eco; rm -rf $$folder; mkdir -p $$folder; \
-	for file in $(eco_results)/6_final.gds $(eco_results)/6_final.v $(eco_results)/6_final.spef $(eco_views)/ild_top.lef \
-	  $(eco_views)/ild_top_slow.lib $(eco_views)/ild_top_typical.lib $(eco_views)/ild_top_fast.lib $(eco_reports)/scan_chains.txt; do \
+	for file in $(eco_results)/6_final.gds $(eco_results)/6_final.v $(eco_results)/6_final.spef $(eco_chip_views)/ild_top.lef \
+	  $(eco_chip_views)/ild_top_slow.lib $(eco_chip_views)/ild_top_typical.lib $(eco_chip_views)/ild_top_fast.lib $(eco_reports)/scan_chains.txt; do \
 	  test -r $$file || { echo "handoff: $$file is missing"; exit 1; }; \
 	done; \
 	cp $(eco_results)/6_final.gds $$folder/ild_top.gds; \
 	cp $(eco_results)/6_final.v $$folder/ild_top.v; \
 	cp $(eco_results)/6_final.spef $$folder/ild_top.spef; \
-	cp $(eco_views)/ild_top.lef $(eco_views)/ild_top_slow.lib $(eco_views)/ild_top_typical.lib $(eco_views)/ild_top_fast.lib $$folder/; \
+	cp $(eco_chip_views)/ild_top.lef $(eco_chip_views)/ild_top_slow.lib $(eco_chip_views)/ild_top_typical.lib $(eco_chip_views)/ild_top_fast.lib $$folder/; \
 	cp $(eco_reports)/scan_chains.txt $$folder/ild_top.scan_chains.txt; \
 	for mode in $(HANDOFF_MODES); do \
 	  DESIGN_NAME=ild_top RESULTS_DIR=$(eco_results) SDC_FILE=$(CURDIR)/constraints/ild_top.$$mode.sdc \
