@@ -2,19 +2,186 @@ Release notes
 =============
 
 Mangawhai-ILD, the two-thread x86-64 instruction length decoder and
-predecode queue, is released as a tagged commit and a release build of it. A
+predecode queue, is released as a commit and a release build of it. A
 release build starts from a fresh clone on an empty build folder, on a
 machine with 15 cores, and runs the full sign-off, the release bars and the
-hand-off views of every level. In every release so far the lane bank and the
-queue are signed off with their release bars. The top stays open on the
-sign-off's static IR drop item alone, because the sign-off puts each
-partition's whole power at one point of the top's grid, as the sign-off's
-pending list records.
+hand-off views of every level. Each release below is named by its commit. A
+clean clone holds no tags, so no command in these notes relies on one. In
+every release so far the lane bank and the queue are signed off with their
+release bars. The top stays open on the sign-off's static IR drop item alone,
+because the sign-off puts each partition's whole power at one point of the
+top's grid, as the sign-off's pending list records.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``RELEASE_COMMIT``. Its release build is run V9.
+
+Release 1.5 adds two read-only core-domain registers, PERRS0 at 0x020 and
+PERRS1 at 0x024, which count the windows of each thread whose parity check
+on read finds a mismatch (interface document, section Parity error
+counters, review rows E1 to E5). The change lies in the top's APB decode and
+register block, and it is made as a functional ECO on release 1.4's routed
+top (record
+`Parity counter ECO of release 1.5, runs X1 to X9 <../runs/r_eco_counters.rst>`__).
+``rtl/``, the locked testbench and every script of release 1.4 are unchanged
+since commit ``d5f2c55``, so ``make signoff`` rebuilds release 1.4's layouts
+first. The RTL change is ``eco/rtl.patch``, which ``make eco-rtl`` applies to
+a copy in ``build/eco/rtl``. The patched copy is synthesized with the top's
+settings, its new and changed cones are joined to the routed top, and the ECO
+stage places, clocks, stitches and routes only the new cells and the touched
+nets, with every start cell locked. The ECO'd top has its own sign-off
+configuration, ``signoff/ild_top_eco.toml``, with the top's limits and a
+frozen table on release 1.4's layout.
+
+The ECO added 854 cells and removed 439, all of them in the superseded cones
+(325 in the core read select into ``read_data`` and 114 in the APB decode
+behind ``request``, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``). It
+moved and resized no start cell and routed 2,261 nets again. The new logic
+synthesizes to 628 cells: 66 flops, 2 clock gates and 560 logic cells. The
+stage added 22 scan link buffers, one clock buffer on the gates' leaf, 89
+buffers where a start net is joined more than 20 um from its own pins, and
+114 buffers of electrical repair (112 on the placement's estimate and 2 on
+the extracted wires), and no delay cell. For setup, 46 new cells took their
+SLVT flavour on the placement and 21 more on the extracted wires. The routed-database script takes about 15 to 25 s at 8 threads,
+and its final report and GDS about 30 s, against about 3 minutes for release
+1.4's whole top layout from placement.
+
+The lane bank and the queue give SIGNOFF PASS with their release bars on
+layouts rebuilt byte for byte from release 1.4. Release 1.4's top and the
+ECO'd top give SIGNOFF OPEN on the static drop item alone, as pending rows
+``ild_top:ir`` and ``ild_top_eco:ir``. The ECO'd top passes the other 29
+items, ``frozen``, ``equiv``, ``clocks``, ``goals`` and ``levels`` among
+them. Every own check of the ECO'd top passes (``make eco-own-checks``): the
+scan shift of 12 of 12 chains, the four-state check of 6 of 6 control
+outputs, the latency of 14 cycles at seeds 1 to 6, and the counters' bench
+on the routed netlist, 13 of 13 runs, which release 1.4's routed top fails.
+``make eco-compare`` ran the 12 runs of the locked testbench on release
+1.4's and release 1.5's routed tops and compared 68,718 ``clk`` and 7,639
+``pclk`` cycles. No compared output differs, and one ``pclk`` cycle, an idle
+address in 0x020 to 0x027, is set aside as review row E2 asks.
+
+.. list-table:: Release 1.4 (run V8) and release 1.5 (run V9)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4, run V8
+     - Release 1.5, run V9
+   * - Setup at SS / hold at FF of the top, ``func`` (ps)
+     - +49.0 / +12.4
+     - +48.5 / +12.4
+   * - Setup at SS of the top, ``shift`` (ps)
+     - +213.1
+     - +91.6
+   * - Flat timing, ``func`` setup at SS / hold at FF (ps)
+     - +19.9 / +11.4
+     - +19.9 / +11.4
+   * - Flat timing, ``shift`` setup at SS / hold at FF (ps)
+     - +193.0 / +11.4
+     - +44.3 / +11.4
+   * - Least margin of the budget table (ps)
+     - +3.9
+     - +3.9
+   * - Clock skew / insertion at SS of the top, sign-off (ps)
+     - 30.3 / 269.3
+     - 30.8 / 269.7
+   * - Worst clock slew of the top (ps)
+     - 32.7
+     - 36.4
+   * - Registers of the top
+     - 3,910
+     - 3,976
+   * - Placed cells of the top
+     - 24,130
+     - 24,545
+   * - Placed cells over all instances
+     - 128,056
+     - 128,471
+   * - Hold buffers of the top
+     - 2,609
+     - 2,609
+   * - SLVT share of the top
+     - 6.5%
+     - 6.7%
+   * - Longest scan chain of the top
+     - 351
+     - 357
+   * - Wire of the top (um)
+     - 284,089
+     - 296,227
+   * - Power of the top with every partition (mW)
+     - 144.660
+     - 144.708
+   * - Logic power of the top with every partition (mW)
+     - 44.967
+     - 45.014
+   * - Top's own cells: clock, sequential, combinational, leakage (mW)
+     - 1.067, 1.173, 3.397, 0.030
+     - 1.091, 1.177, 3.418, 0.031
+   * - Static drop of the top, own check, VDD / VSS
+     - 0.427% / 0.533%
+     - 0.429% / 0.535%
+   * - The same with the queue's own drop, VDD / VSS
+     - 0.967% / 1.071%
+     - 0.969% / 1.073%
+
+The counters themselves take 740 cells and 0.037 mW, and 0.046 mW with
+their share of the clock tree above them, 0.10% of the logic power with
+every partition (record
+`Power breakdown by component, partition and register group, release 1.5
+<../runs/power_breakdown_v15.rst>`__). The
+logic power stays within the ECO's bound of 45.02 mW. The new registers
+arrive at 276.7 to 292.6 ps at SS and 171.2 to 188.2 ps at FF, within the
+range of the top's own registers (264.9 to 299.3 ps and 164.9 to 191.3 ps),
+and no start register's clock moved by more than 4.6 ps.
+
+Known weaknesses of release 1.5:
+
+- The least margin of the budget table stays at +3.9 ps, hold at FF on
+  ``wr_data[104]`` of ``u_bank3``, and it is not fixed at its cause. The
+  margin is the queue's own hold slack at its write pin plus a gap of -5.8
+  to -22.9 ps between the locked output budget of the banks (0 ps) and the
+  queue's input budget (40 ps), and the top's clock arrivals at the banks'
+  and the queue's pins move it one for one (record
+  `Least hold margin of the budget table, run M2 <../runs/budget_margin.rst>`__).
+  The locked budgets and release 1.4's frozen layout set it. A delay cell on
+  the top's net of the 14 to 54 weakest bits would give +7.3 to +10.0 ps but
+  would still follow the top's clock, and the ECO repairs only new paths, so
+  none was added.
+- Flat timing's ``shift`` setup fell from +193.0 to +44.3 ps. In ``shift``
+  both clocks run at 10 ns, and the path from ``u_apb.request_address[0]``
+  into ``u_core_regs.read_data`` is timed. It now passes the new read select,
+  which takes PERRS of the thread that this address bit gives.
+- The top's sign-off skew rose from 30.3 to 30.8 ps and its insertion delay
+  from 269.3 to 269.7 ps, so release 1.4's own figures are not held exactly.
+  The partitions' skew and insertion delay stay as in release 1.4, above
+  their targets.
+- Each ``clk`` chain takes six new flops where it passes nearest the new
+  registers, so the leaves of the two counters are split over the 11 chains,
+  the stated exception to one run a leaf (review row E3). The chains hold
+  356 and 357 flops.
+- The comparison with release 1.4 sets aside every ``pclk`` cycle that ends
+  on the words 0x020 to 0x027, so the new words are checked by the counters'
+  bench alone.
+- A PERRS counter also counts a window that a redirect drops before decode
+  takes it, as ERR records it, because the queue is frozen and no flag at the
+  decode handshake tells the two apart (review row E1).
+- The ECO starts from release 1.4's routed top as ``make signoff`` rebuilds
+  it. A start layout that differs changes the join's list, and
+  ``make eco-frozen-check`` then fails until the frozen table is written
+  again.
+- Mutants 10, 20, 28 and 105 of the top's draw survive, the same four as in
+  release 1.4's draw, and none of them lies in the new logic. The locked
+  testbench alone covers 99.8% of lines and branches of the patched RTL, and
+  the counters' bench brings both to 100%.
+- The design holds 128,471 placed cells over all instances, against the
+  estimate of about 120,000 (pending row ``placed_cells``).
 
 Release 1.4
 -----------
 
-Release 1.4 is commit ``d5f2c55``, tagged ``v1.4``. Its release build is run
+Release 1.4 is commit ``d5f2c55``. Its release build is run
 V8 (record `Release 1.4 build, run V8 <../runs/r_release_6.rst>`__).
 
 Release 1.4 keeps the RTL, the function, every clock gate and the outline of
@@ -119,7 +286,7 @@ Known weaknesses of release 1.4:
 Release 1.3
 -----------
 
-Release 1.3 is commit ``746c8ec``, tagged ``v1.3``. Its release build is run
+Release 1.3 is commit ``746c8ec``. Its release build is run
 V7 (record `Release 1.3 build, run V7 <../runs/r_release_5.rst>`__).
 
 Release 1.3 gates the clock of every register group of 16 flops or more that
@@ -215,14 +382,14 @@ Release 1.3 thus takes 34% less logic power on the workload than release
 more hold buffers than in release 1.2, which review row G2 asks to avoid, so
 that row is not met.
 
-The continuous integration of the tagged commit failed two of the project's
+The continuous integration of commit ``746c8ec`` failed two of the project's
 own steps, which ``make signoff`` does not run. The equivalence check of the
 placed lane bank gave no verdict, because layout had copied the clock gates.
 The failing case of the top's comparison with release 1.2 applied its patch
 to the ungated read register of the core-side APB block, which release 1.3
-gates. Both checks were mended after the
-tag, without a change to the RTL, the flow or a layout, and a CI run of
-commit ``24491ae`` from a clean clone passed all 31 steps. Since the tag, the
+gates. Both checks were mended after that
+commit, without a change to the RTL, the flow or a layout, and a CI run of
+commit ``24491ae`` from a clean clone passed all 31 steps. Since then, the
 sign-off's outline goals for the lane bank and the die are those of the
 release 1.3 outline (6,173.3 and 43,082.2 um2), where run V7 was checked
 against release 1.2's 7,005.7 and 47,509.0 um2.
@@ -259,7 +426,7 @@ Known weaknesses of release 1.3, each in its run record:
 Release 1.2
 -----------
 
-Release 1.2 is commit ``e2cd159``, tagged ``v1.2``. Its release build is run
+Release 1.2 is commit ``e2cd159``. Its release build is run
 V6 (record `Release 1.2 build, runs V5 and V6 <../runs/r_release_4.rst>`__).
 
 Release 1.2 recovers area from release 1.1 without a change at the ports
@@ -286,7 +453,7 @@ static drop item alone.
 Release 1.1
 -----------
 
-Release 1.1 is commit ``7d95adb``, tagged ``v1.1``. Its release build is run
+Release 1.1 is commit ``7d95adb``. Its release build is run
 V4 (record `Release 1.1 build, runs V3 and V4 <../runs/r_release_3.rst>`__).
 
 Run V4 took 64 minutes for ``make signoff`` and 52 minutes for
@@ -313,8 +480,8 @@ setup budget is 380 ps (runs T18 to T22).
      - about 4,500
      - 5,846
 
-Two earlier builds of release 1.1 did not pass. Run V2 (commit ``8c1b68a``,
-tagged ``v1.1-rc1``) failed ``make budget-table`` on three queue budgets
+Two earlier builds of release 1.1 did not pass. Run V2 (commit ``8c1b68a``)
+failed ``make budget-table`` on three queue budgets
 (record `Release 1.1 build, run V2 <../runs/r_release_2.rst>`__). Run V3
 (commit ``d5ed176``) failed the top's record check, because the repair
 against the budgets had moved its setup slack from +51.5 to +15.7 ps (record
@@ -323,7 +490,7 @@ against the budgets had moved its setup slack from +51.5 to +15.7 ps (record
 Release 1.0
 -----------
 
-Release 1.0 is commit ``e16efc0``, tagged ``v1.0``. Its release build is run
+Release 1.0 is commit ``e16efc0``. Its release build is run
 V1 (record `Release 1.0 build, run V1 <../runs/r_release_1.rst>`__).
 
 Run V1 took 108 minutes for ``make signoff``, with the release bars run
