@@ -6,6 +6,17 @@ banks and the queue hardened inside it. You place one instance in each core,
 with fetch on its north edge and decode on its south edge. The outline is
 fixed at RTL freeze.
 
+Release 1.5 adds two read-only parity error counters, PERRS0 at 0x020 and
+PERRS1 at 0x024, to the top's APB registers (interface document, section
+Parity error counters). They are made as a functional ECO on release 1.4's
+routed top, so the outline, the pins, the modes, the port budgets, the
+partitions and every cycle at the ports stay those of release 1.4, apart from
+APB accesses to those two words. For release 1.5 you take the top's views
+from ``build/handoff/ild_top_eco``. The section Release 1.5 ECO gives the
+stages, the views and every figure that moved. The other sections give the
+figures of the release 1.4 layouts, which hold for release 1.5 unless that
+section says otherwise.
+
 Release 1.4 takes out most of the hold buffers of release 1.3. It keeps the
 RTL, the outline, the pin places and the port budgets of release 1.3 and
 changes only the layout flow. The scan chains are stitched again by clock
@@ -896,21 +907,199 @@ take the largest differences again. The causes are traced in the record "The
 top on the partitions' views against flat timing", section Cause of the
 largest differences.
 
+Release 1.5 ECO
+---------------
+
+The ECO starts from release 1.4's routed top as ``make signoff`` rebuilds it,
+and ``make eco-layout`` runs every stage up to the ECO'd top's GDS, views and
+picture. The RTL in ``rtl/`` and every script of release 1.4 stay as they
+are. The ECO's files are in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it does
+     - Make target
+   * - Start
+     - Release 1.4's routed top (run T39) and its chain report, dumped flat
+       with every cell's place and net
+     - ``make layout-ild_top``, part of ``make signoff``
+   * - Patch
+     - ``eco/rtl.patch`` applied to a copy of ``rtl/`` in ``build/eco/rtl``,
+       synthesized with the top's settings and dumped flat. ``eco/join.py``
+       takes the cones of the 66 new registers, the 2 new clock gates,
+       ``read_data``, the APB request registers and the 34 APB outputs (628
+       cells), and lists the 439 start cells that they supersede
+     - ``make eco-rtl``, ``make eco-synth``, ``build/eco/changes.tsv``
+   * - Place
+     - On the routed database, fill and the superseded cones are removed and
+       the new cells are placed by global placement around the locked start
+       cells, the counters in a region west of the queue, and legalized
+       alone. A start net joined more than 20 um from its own pins gets a
+       buffer beside its nearest pin
+     - ``make eco-stage`` (``eco/patch_ild_top.tcl``)
+   * - Clock
+     - The two new gates hang on ``clknet_leaf_6_clk``, the leaf of the
+       register block's own gates, through one ``BUFx12f`` beside that leaf's
+       driver, and each gate drives its 32 registers. The event registers
+       join the sinks of their leaf
+     - ``make eco-stage``
+   * - Scan
+     - Six new flops join each of the 11 ``clk`` chains where the chain
+       passes nearest them. A link longer than 20 um gets a buffer beside its
+       driving flop
+     - ``make eco-stage``, chain report ``build/eco/scan_chains.txt``
+   * - Route
+     - Electrical repair and setup repair of the new nets and cells alone,
+       with every start cell and net held, then global and detailed routing
+       of the touched nets. On the extracted wires the new nets are repaired
+       again, and fill goes back. The flow's final report, GDS and views
+       follow
+     - ``make eco-stage``, ``make route-ild_top_eco``,
+       ``make gds-ild_top_eco``, ``make views-route-ild_top_eco``
+   * - Judge
+     - The frozen table against the join, the ECO'd top's full sign-off, the
+       own checks of the routed layouts, the counters' bench and the
+       comparison with release 1.4 at every port and cycle
+     - ``make eco-frozen-check``, ``make signoff-run-ild_top_eco``,
+       ``make eco-own-checks``, ``make perrs-bench``, ``make eco-compare``
+
+The ECO stage runs in about 15 to 25 s at 8 threads, and the final report
+and GDS in about 30 s more. ``make signoff`` runs all the stages after
+release 1.4's levels, ``make release`` runs the ECO'd top's release bars
+(``make release-ild_top_eco``), and ``make handoff`` writes its views.
+
+The sign-off configuration ``signoff/ild_top_eco.toml`` holds the top's
+limits, the ECO's own goals (no cell moved, and the top's power with every
+partition at most 144.714 mW, which is a logic power of 45.02 mW) and a
+frozen table on release 1.4's DEF. The table keeps the ports, pins, pin
+order, outline, placement and clock tree of the start, and its ``except``
+list names every superseded cell and every new clock sink. ``make
+eco-frozen`` writes that list from the join's summary, and ``make
+eco-frozen-check`` fails while the committed table differs from it. A start
+layout that differs from release 1.4's changes the join's list, so run
+``make eco-frozen`` and review the table before you sign the ECO'd top off.
+
+.. list-table:: The ECO in the sign-off's ``frozen`` item, run X9
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added
+     - 854
+   * - Cells removed
+     - 439 (325 in the core read select into ``read_data``, 114 in the APB
+       decode behind ``request``, ``apb_pready``, ``apb_pslverr`` and
+       ``apb_prdata``)
+   * - Cells resized, cells moved
+     - 0, 0
+   * - Nets routed again
+     - 2,261
+
+Hand-off of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the ECO'd top into ``build/handoff/ild_top_eco``
+with the same files and names as release 1.4's top (section Hand-off views):
+``ild_top.gds``, ``ild_top.lef``, the three Liberty corners,
+``ild_top.v``, ``ild_top.spef``, ``ild_top.scan_chains.txt`` and both modes'
+constraints. Its GDS merges release 1.4's partitions, and its Liberty views
+read their views. For release 1.5 you use this folder alone for the macro.
+``build/handoff/ild_top`` still holds release 1.4's top, and
+``build/handoff/ild_lane_bank`` and ``build/handoff/ild_queue`` hold the
+partitions, which both releases share.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives every figure of this document that moved, from the ECO'd top
+of run X9 against release 1.4's top of run T39. Everything else holds as
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4, run T39
+     - Release 1.5, run X9
+   * - APB words 0x020 and 0x024
+     - unmapped, complete with an error
+     - PERRS0 and PERRS1, read only
+   * - Top's own cells
+     - 24,130
+     - 24,545
+   * - Cells over all instances
+     - 128,056
+     - 128,471
+   * - Top's chains ``[91:88]`` / ``[98:92]``
+     - 351 / 350 flops
+     - 357 / 356 flops, with the same polarity
+   * - Shift cycles of a full load
+     - 351
+     - 357
+   * - Clock arrival of the macro in its sign-off, SS / FF
+     - 269.3 / 169.3 ps
+     - 269.7 / 169.6 ps
+   * - Clock skew of the top in its sign-off, SS
+     - 30.3 ps
+     - 30.8 ps
+   * - Least setup at the macro's pins, SS
+     - 54.2 ps (``redirect_valid[0]``)
+     - 52.1 ps (``redirect_valid[0]``)
+   * - Least hold at the macro's pins, FF
+     - 15.0 ps (``fetch_data[231]``), 19.9 ps at APB
+     - 16.6 ps (``fetch_data[231]``), 19.3 ps at APB
+   * - Flat timing, ``func`` setup / hold
+     - +19.9 / +11.4 ps
+     - +19.9 / +11.4 ps
+   * - Flat timing, ``shift`` setup / hold
+     - +193.0 / +11.4 ps
+     - +44.3 / +11.4 ps
+   * - Top's sign-off on the partitions' views, setup / hold
+     - +49.0 / +12.4 ps
+     - +48.5 / +12.4 ps
+   * - Power at TT on the workload, macro / logic
+     - 144.66 / 44.97 mW
+     - 144.71 / 45.01 mW
+   * - Top's grid drop, own check, VDD / VSS
+     - 0.427% / 0.533%
+     - 0.429% / 0.535%
+   * - Worst path through the top and the queue, VDD / VSS
+     - 0.967% / 1.071%
+     - 0.969% / 1.073%
+   * - Left for your grid, VDD / VSS
+     - 1.033% (7.2 mV) / 0.929% (6.5 mV)
+     - 1.031% (7.2 mV) / 0.927% (6.5 mV)
+
+The new registers arrive at 276.7 to 292.6 ps at SS and 171.2 to 188.2 ps at
+FF, within the range of the top's own registers in run T39 (264.9 to
+299.3 ps and 164.9 to 191.3 ps, ``make eco-clock-sinks``), and no start
+register's clock moved by more than 4.6 ps. You balance your tree to the
+macro's ``clk`` pin as before. In mode ``shift`` both clocks run at 10 ns,
+and the worst flat setup path now runs from ``u_apb.request_address[0]``
+through the new read select into ``u_core_regs.read_data``. The hold
+buffers of the top stay at 2,609 with the same causes (``make
+eco-hold-causes``), and the least margin of the budget table stays at 3.9 ps
+on the banks' registered outputs (``make eco-budget-table``).
+
 Known limitations
 -----------------
 
-- The top's static drop item stays open at its sign-off. The sign-off gives
-  each partition its whole power as one load at the centre of its instance,
-  so the queue's current enters the top's grid through one via stack, and it
-  reads 23.4% on ``VDD`` and 14.0% on ``VSS`` (run T39, as in runs T32 and
-  T37; 25.0% and 16.5% in run V6). The project's own check (``make ir-top``)
-  spreads each partition's current over the via landings on its supply pins
-  and judges the top's drop in its place. It reads 0.427% and 0.533% on the
-  release 1.4 layouts (0.402% and 0.527% in run V7). The run record Top IR,
-  run 1, describes both.
+- The static drop item stays open at the sign-off of both tops. The
+  sign-off gives each partition its whole power as one load at the centre of
+  its instance, so the queue's current enters the top's grid through one via
+  stack, and it reads 23.4% on ``VDD`` and 14.0% on ``VSS`` (runs T39 and
+  X9, as in runs T32 and T37; 25.0% and 16.5% in run V6). The project's own
+  checks (``make ir-top``, ``make eco-ir-top``) spread each partition's
+  current over the via landings on its supply pins and judge the top's drop
+  in its place. They read 0.427% and 0.533% on the release 1.4 layouts,
+  0.429% and 0.535% on the ECO'd top, and 0.402% and 0.527% in run V7. The
+  run record Top IR, run 1, describes both.
 - The hold margin of the lane banks' registered outputs into the queue is
-  3.9 ps at FF on the release 1.4 layouts, the least hold margin of the
-  budget table. A top rebuilt with the queue's clock later against the
+  3.9 ps at FF on the release 1.4 layouts and on the ECO'd top, the least
+  hold margin of the budget table. Release 1.5 leaves its cause as it is
+  (port budgets document, section Registered outputs into the queue). A top rebuilt with the queue's clock later against the
   banks', a lane bank repaired to a larger hold margin, or a queue repaired
   to a smaller one can take it below 0 ps.
 - Figures that rest on the register file's abstract, typical-only model are
