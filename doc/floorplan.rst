@@ -555,10 +555,13 @@ by 42.0 ps (``redirect_valid[0]`` to the queue's pin of the same name).
    ``ild_queue``       Q35    58%                  +18.9       +12.7      0
    ``ild_top``         T39    84% (partitions      +49.0       +12.4      0
                               included)
+   ``ild_top``, ECO    X9     84% (partitions      +48.5       +12.4      0
+                              included)
    ==================  =====  ===================  ==========  =========  =====
 
 Slack and utilization are those of each level's full sign-off in run V8 (the
-top's on the partitions' views). In run V7 the utilization was
+top's on the partitions' views), and for the ECO'd top of its full sign-off on
+run X9. In run V7 the utilization was
 66%, 58% and 84%, with more than twice the hold buffers, and the slack was
 +18.6 ps and +9.0 ps for the lane bank, +18.6 ps and +11.0 ps for the queue
 and +45.3 ps and +6.7 ps for the top. The timing of the queue and of the top
@@ -645,6 +648,63 @@ T27 of release 1.2 and 4,639 in run V4, so the layouts meet review row G2,
 which asks for at most 2,054. The lane bank's scan shift paths hold 86
 buffers against 1,003 in release 1.3.
 
+Cells of the release 1.5 ECO
+----------------------------
+
+Release 1.5 adds the parity error counters to the routed top of run T39 as a
+functional ECO (specification, section Release 1.5 ECO). Every start cell
+keeps its place, size and wires, so the new cells go into sites that the
+start layout left free, and only the new and touched nets are routed again.
+The ECO'd top is run X9.
+
+.. figure:: images/ild_top_eco_routed.png
+
+   The routed ECO'd top of run X9. The partitions, the outline and the power
+   grid are those of run T39. The counters stand in the top's rows west of
+   the queue, and the new read select and APB decode in the middle channel
+   near the center column.
+
+.. table:: Where the ECO's cells go (run X9)
+
+   ===================================  ======  ==========================================
+   Cells                                Count   Place
+   ===================================  ======  ==========================================
+   counters: registers, gates and       230     region west of the queue and below the
+   incrementers                                 banks, x 1.08 to 28.944, y 1.08 to 25.40
+   read select, APB decode and the      398     global placement around the locked start
+   other new logic                              cells, in the middle channel
+   buffer from the gates' leaf          1       beside the driver of ``clknet_leaf_6_clk``
+   scan link buffers                    22      beside the flop that drives the link
+   buffers on joined start nets         89      beside the start net's nearest pin
+   electrical repair                    114     on the new nets they drive
+   ===================================  ======  ==========================================
+
+The join first put each new cell at the mean of its connections. The read
+select's cells all read the same select and reset nets, so that mean drew
+the whole cone to one spot in the middle channel, whose horizontal tracks the
+buses between the partitions already fill. In run X2 the incremental global
+route overflowed by 4,936 tracks and detailed routing ended with 12,118
+violations, because 186 touched nets crossed the channel at x = 120 um, where
+the removed cones had 65. The stage now takes the join's places only as
+starting points. It places the new cells by global placement with every start
+cell locked and the select and reset nets weighted down by their pin count,
+and legalizes them alone. The counters go into a region of their own in the
+free rows west of the queue, which takes them out of the channel. The region
+is removed after legalization. In run X9 the global route ends 265 tracks
+over and detailed routing ends clean in one call, with 296,227 um of wire
+against 284,089 um in run T39.
+
+The new clock gates hang on ``clknet_leaf_6_clk``, the leaf that drives the
+register block's own gates, through one ``BUFx12f`` placed beside the leaf's
+driver, so that the long wire to the counters loads no start sink. A scan
+link longer than 20 um gets a ``BUFx2`` beside its driving flop, so that the
+long wire loads no counter output. A start net that a new cell joins more
+than 20 um from the net's own pins gets a buffer beside its nearest pin,
+which drives the new loads, so that no long new wire loads a start path. The
+cells of the repair stand on the new nets alone, because every start cell
+and net is held. The record Parity counter ECO of release 1.5, runs X1 to
+X9, gives each step with its figures.
+
 Running the flow
 ----------------
 
@@ -675,6 +735,8 @@ Running the flow
    ``hold-causes``             every level's hold buffers by the cause of their worst path
    ``clock-skew``              clock arrivals at every level's flops at SS and FF
    ``cell-breakdown``          every level's cells by module and by the cause that added them
+   ``eco-layout``              release 1.5's ECO on the routed top, to GDS, views and picture
+   ``eco-stage``               the ECO stage alone on the routed database
    ==========================  ==========================================================
 
 ``LEVEL`` is ``ild_lane_bank``, ``ild_queue`` or ``ild_top``. The flow reads
