@@ -405,6 +405,21 @@ still moves with the top's clock afterwards. A new clock sink or buffer under
 ``clkbuf_1_0__f_clk`` delays the queue's pin and takes as much off every bank's
 margin.
 
+On the ECO'd top of release 1.5 (run X9), ``make eco-budget-table`` reads the
+same least margin, +3.9 ps, hold at FF on ``wr_data[104]`` of ``u_bank3``,
+and finds no budget kinder than flat timing. The ECO moved no start
+register's clock by more than 4.6 ps. ``make budget-trace`` was not run on the
+ECO'd top, so the terms of the margin there are not split.
+
+Release 1.5 does not fix this margin at its cause, and it stays an open
+item. The cause is the gap between the banks' locked output budget and the
+queue's input budget, with the top's clock at both pins on top of it. The
+budgets are locked, and release 1.4's layout, which sets the top's clock, is
+frozen under the ECO. A delay cell on the top's net of the 14 to 54 weakest
+bits would raise the least margin to between +7.3 and +10.0 ps, but the
+margin would still follow the top's clock at both pins. The ECO repairs only
+the paths that it adds, so no such cell was added.
+
 Queue
 -----
 
