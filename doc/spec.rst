@@ -45,8 +45,8 @@ hardened once and placed four times from one netlist and one pin plan.
      - ``ild_top``
      -
      - 12,000 of its own, corrected to 26,000, then 24,200
-     - 16,737 of its own
-     - 24,130 of its own
+     - 16,737 of its own, and 628 more from the patched RTL in release 1.5
+     - 24,130 of its own, 24,545 in release 1.5
 
 The plan took about 54,000 cells of unique logic and about 120,000 cells over
 all instances (four lane banks, the queue and the top). Release 1.2 held
@@ -156,6 +156,40 @@ top 24,200, 128,800 over all instances.
      - 6,520
      - 136,023
      - 13,682
+
+Release 1.5 adds the parity error counters to the top by a functional ECO
+and leaves the partitions as they are (section Release 1.5 ECO). The ECO
+joins 628 cells of the patched synthesis (66 flops, 2 clock gates and 560
+logic cells) and removes the 439 start cells that they supersede. Its layout
+adds 226 buffers: 22 on scan links, one on the clock, 89 on joined start nets
+and 114 of electrical repair. The top then holds 24,545 placed cells, 345
+over its planned 24,200, and the design 128,471 (run X9). That is 8,471 (7%)
+over the estimate of about 120,000 and within the planned 128,800 over all
+instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Release 1.5, placed and routed
+     - Release 1.4, placed and routed
+   * - Lane bank (each of four)
+     - 23,000
+     - 22,849
+     - 22,849
+   * - Queue
+     - 12,600
+     - 12,530
+     - 12,530
+   * - Top, own cells
+     - 24,200
+     - 24,545
+     - 24,130
+   * - All instances
+     - 128,800
+     - 128,471
+     - 128,056
 
 The parameters are held in the package ``ild_pkg``, and no module is
 instantiated with a parameter override.
@@ -1147,12 +1181,21 @@ copy under the build folder. The patched copy is synthesized with the top's
 settings, and a script takes the new registers' and the changed outputs' cones
 from it and joins them to the start netlist, removing the start cones that
 they supersede. The new cells are placed in free sites next to the register
-block with every start cell locked, the new clock gates hang on the nearest
-ungated leaf, the 66 new flops join the 11 ``clk`` chains six to a chain, and
-only the new and touched nets are routed again. The ECO'd top has its own
+block with every start cell locked, the 66 new flops join the 11 ``clk``
+chains six to a chain, and only the new and touched nets are routed again. The ECO'd top has its own
 sign-off configuration with the top's limits and a frozen table on the start
 layout. The integration notes give the stages and the run records give the
 figures.
+
+The two new gates take their clock as the register block's own counter gates
+do, from ``clknet_leaf_6_clk``, a leaf that drives gates alone. One
+``BUFx12f`` beside that leaf's driver feeds both gates, so that the long wire
+to them loads no start sink, and each gate (an ``ICGx5``) drives its 32
+registers without a leaf buffer of its own. The buffer and the gate stand in
+for a start gate's own leaf buffers, so the new registers arrive within the
+range of the top's own registers, at 276.7 to 292.6 ps at SS against 264.9
+to 299.3 ps (run X9). The two event registers are ungated and stand among the
+sinks of their leaf.
 
 Clock gating
 ------------
