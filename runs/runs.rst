@@ -1252,6 +1252,96 @@ in the last column.
      - n/r
      - n/c
      - ``budget_margin.rst``
+   * - X1
+     - top, ECO on T39
+     - new cells at the mean of their connections, gates drive 32 registers
+     - -319.2 (estimated)
+     - n/c
+     - -65.5 (estimated)
+     - n/r
+     - n/r
+     - n/r
+     - ``r_eco_counters.rst``
+   * - X2
+     - top, ECO on T39
+     - leaf buffers, scan link buffers, SLVT swap
+     - +6.2 (estimated)
+     - n/c
+     - +6.7 (estimated)
+     - 4,936
+     - 12,118 (router)
+     - 307,175 um wire
+     - ``r_eco_counters.rst``
+   * - X3
+     - top, ECO on T39
+     - new cells padded by 2 sites
+     - +14.1 (estimated)
+     - n/c
+     - +6.7 (estimated)
+     - 1,839
+     - 124 (router)
+     - 313,262 um wire
+     - ``r_eco_counters.rst``
+   * - X4
+     - top, ECO on T39
+     - padding 4, densities 0.5 to 1.0, routability
+     - +12.3 (estimated)
+     - n/c
+     - n/t
+     - 1,839 to 2,185
+     - n/r
+     - n/c
+     - ``r_eco_counters.rst``
+   * - X5
+     - top, ECO on T39
+     - global placement around locked start cells
+     - -82.0 (SS)
+     - n/c
+     - +8.6 (FF)
+     - 331
+     - 0 (router)
+     - 292,101 um wire
+     - ``r_eco_counters.rst``
+   * - X6
+     - top, ECO on T39
+     - electrical repair of the new nets
+     - -42.8 (SS)
+     - n/c
+     - +9.5 (FF)
+     - 344
+     - 0 (router)
+     - 291,794 um wire
+     - ``r_eco_counters.rst``
+   * - X7
+     - top, ECO on T39
+     - SLVT swap reaches the new registers
+     - -52.2 (SS)
+     - n/c
+     - +10.4 (FF)
+     - 378
+     - 0 (router)
+     - 292,289 um wire
+     - ``r_eco_counters.rst``
+   * - X8
+     - top, ECO on T39
+     - counters in the west corner, buffered joins, routed repair
+     - +20.6 (SS)
+     - n/c
+     - +6.2 (FF)
+     - 217
+     - 0 (router)
+     - 295,659 um wire
+     - ``r_eco_counters.rst``
+   * - X9
+     - top, ECO on T39
+     - new gates on the gates' leaf through one buffer
+     - +33.5 (SS)
+     - n/c
+     - +8.6 (FF)
+     - 265
+     - 0 (router)
+     - 296,173 um wire
+     - ``r_eco_counters.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -1291,4 +1381,8 @@ buffers of release 1.3 out of the layout with the RTL unchanged
 (``r_hold_recovery.rst``); runs B33, Q35 and T39 are the release 1.4 layouts. Run V8 is the release build of release 1.4,
 which rebuilt them byte for byte (``r_release_6.rst``). Run M2 traces the budget table's
 least margin, the hold of the banks' registered outputs into the queue, on the
-layouts of run V8 (``budget_margin.rst``).
+layouts of run V8 (``budget_margin.rst``). Runs X1 to X9 add the parity error counters of
+release 1.5 to the routed top of run T39 as a functional ECO, and run X9 is
+the ECO'd top (``r_eco_counters.rst``). Their setup and hold are the ECO
+stage's final report at SS and FF, or its estimate on the placement where so
+marked, and the DRC column gives the router's violations.
