@@ -924,7 +924,8 @@ are. The ECO's files are in ``eco/``.
    * - Start
      - Release 1.4's routed top (run T39) and its chain report, dumped flat
        with every cell's place and net
-     - ``make layout-ild_top``, part of ``make signoff``
+     - ``make layout-ild_top``, part of ``make signoff``, then
+       ``build/eco/start.tsv``
    * - Patch
      - ``eco/rtl.patch`` applied to a copy of ``rtl/`` in ``build/eco/rtl``,
        synthesized with the top's settings and dumped flat. ``eco/join.py``

@@ -1180,11 +1180,11 @@ counters' directed testbench are files in ``eco/``, which make applies to a
 copy under the build folder. The patched copy is synthesized with the top's
 settings, and a script takes the new registers' and the changed outputs' cones
 from it and joins them to the start netlist, removing the start cones that
-they supersede. The new cells are placed in free sites next to the register
-block with every start cell locked, the 66 new flops join the 11 ``clk``
-chains six to a chain, and only the new and touched nets are routed again. The ECO'd top has its own
-sign-off configuration with the top's limits and a frozen table on the start
-layout. The integration notes give the stages and the run records give the
+they supersede. The new cells are placed in free sites around the locked
+start cells, the counters in the free rows west of the queue, the 66 new flops
+join the 11 ``clk`` chains six to a chain, and only the new and touched nets
+are routed again. The ECO'd top has its own sign-off configuration with the
+top's limits and a frozen table on the start layout. The integration notes give the stages and the run records give the
 figures.
 
 The two new gates take their clock as the register block's own counter gates
