@@ -43,9 +43,10 @@ stage added 22 scan link buffers, one clock buffer on the gates' leaf, 89
 buffers where a start net is joined more than 20 um from its own pins, and
 114 buffers of electrical repair (112 on the placement's estimate and 2 on
 the extracted wires), and no delay cell. For setup, 46 new cells took their
-SLVT flavour on the placement and 21 more on the extracted wires. The routed-database script takes about 15 to 25 s at 8 threads,
-and its final report and GDS about 30 s, against about 3 minutes for release
-1.4's whole top layout from placement.
+SLVT flavour on the placement and 21 more on the extracted wires. The ECO
+stage takes about 15 to 25 s at 8 threads, and its final report and GDS
+about 30 s, against about 3 minutes for release 1.4's whole top layout from
+placement.
 
 The lane bank and the queue give SIGNOFF PASS with their release bars on
 layouts rebuilt byte for byte from release 1.4. Release 1.4's top and the
@@ -58,8 +59,8 @@ outputs, the latency of 14 cycles at seeds 1 to 6, and the counters' bench
 on the routed netlist, 13 of 13 runs, which release 1.4's routed top fails.
 ``make eco-compare`` ran the 12 runs of the locked testbench on release
 1.4's and release 1.5's routed tops and compared 68,718 ``clk`` and 7,639
-``pclk`` cycles. No compared output differs, and one ``pclk`` cycle, an idle
-address in 0x020 to 0x027, is set aside as review row E2 asks.
+``pclk`` cycles. No compared output differs. One ``pclk`` cycle that ends on
+the words 0x020 to 0x027 is set aside, as review row E2 asks.
 
 .. list-table:: Release 1.4 (run V8) and release 1.5 (run V9)
    :header-rows: 1
