@@ -163,4 +163,5 @@ Runs
      - 296,173
 
 Setup and hold are the final report's at SS and FF unless marked as estimated
-on the placement. Release 1.4's routed top holds 284,380 um of wire.
+on the placement. Wire is the router's total at the end of the stage. The
+sign-off reads 296,227 um for run X9 and 284,089 um for release 1.4's top.
