@@ -153,3 +153,18 @@ handoff-ild_top_eco:
 .PHONY: bench-ild_top_eco
 bench-ild_top_eco: eco-rtl
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO_CONFIG) --only lock,design,bench --out build/signoff-ild_top_eco-bench
+
+# Small picture of the ECO'd top for the README, as make overview-picture-ild_top
+# draws release 1.4's, naming the ECO'd top's DEF by its MD5 sum
+.PHONY: overview-picture-ild_top_eco
+overview-picture-ild_top_eco:
+	@mkdir -p doc/images
+	python3 flow/picture_overview.py --top-def $(eco_results)/6_final.def --start-def $(top_route_results)/6_final.def \
+	  --queue-def $(top_queue_layout)/6_final.def \
+	  $(addprefix --lef ,$(PNR_CELL_LEFS) $(PNR_LEF_DIR)/fakeregfile_32x46.lef \
+	  $(top_bank_views)/ild_lane_bank.lef $(top_queue_views)/ild_queue.lef) \
+	  --width 640 --out $(top_route_work)/ild_top_eco_overview.png
+	convert $(top_route_work)/ild_top_eco_overview.png -colors 12 -define png:exclude-chunks=date,time \
+	  -set comment "Made by make overview-picture-ild_top_eco from the ECO'd top's DEF $$(md5sum < $(eco_results)/6_final.def | cut -c1-12)" \
+	  doc/images/ild_top_eco_overview.png
+	@ls -l doc/images/ild_top_eco_overview.png

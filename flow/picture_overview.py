@@ -11,6 +11,7 @@ parser.add_argument("--top-def", required=True)
 parser.add_argument("--queue-def", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--width", type=int, default=640)
+parser.add_argument("--start-def", help="an earlier top, whose cells the picture tells from the new ones")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -30,6 +31,7 @@ LAYERS = [
     ("queue", 3, 0xf2dfb8, 0x8c6a2b),
     ("register_file", 4, 0xc9973f, 0x6b4a12),
     ("top_cell", 5, 0xc8283c, 0xc8283c),
+    ("new_cell", 7, 0x1a9641, 0x1a9641),
     ("label", 6, 0x000000, 0x000000),
 ]
 
@@ -106,8 +108,14 @@ picture.dbu = 0.001
 canvas = picture.create_cell("overview")
 layer_index = {name: picture.layer(number, 0) for name, number, _, _ in LAYERS}
 
+start_names = set()
+if args.start_def:
+    print(f"picture: reading {args.start_def}")
+    start_names = {name for name, *_ in read_components(args.start_def)[1]}
+
 partitions = []
 top_cells = 0
+new_cells = 0
 queue_trans = None
 for name, master, x, y, orientation in top_components:
     if SPACER_CELLS.match(master):
@@ -122,10 +130,13 @@ for name, master, x, y, orientation in top_components:
         canvas.shapes(layer_index["queue"]).insert(box)
         partitions.append((name, box))
         queue_trans = trans
+    elif args.start_def and name not in start_names:
+        canvas.shapes(layer_index["new_cell"]).insert(box)
+        new_cells += 1
     else:
         canvas.shapes(layer_index["top_cell"]).insert(box)
         top_cells += 1
-print(f"picture: {len(partitions)} partitions, {top_cells} top cells without spacers")
+print(f"picture: {len(partitions)} partitions, {top_cells} top cells without spacers, {new_cells} new")
 if len(partitions) != 5 or queue_trans is None:
     raise SystemExit("picture: expected four lane banks and one queue in the top")
 

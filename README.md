@@ -23,13 +23,14 @@ of the sign-off command but the static IR drop item, which stays open for the
 reason given under the open items below (SIGNOFF OPEN). The project's own
 checks `make ir-top` and `make eco-ir-top` stand in for it.
 
-![Overview of the routed top of release 1.4, build V8: four lane banks in one row, the queue with its 16 register files along the south edge, and the top's own cells in the north strip, the center column, the middle channel and beside the queue](doc/images/ild_top_overview.png)
+![Overview of the routed ECO'd top of release 1.5, layout X9: four lane banks in one row, the queue with its 16 register files along the south edge, release 1.4's own top cells in red and the 854 cells that the ECO adds in green, west of the queue and in the middle channel](doc/images/ild_top_eco_overview.png)
 
-The routed top of release 1.4 (build V8), without wires or power straps, shows
-the lane banks in blue, the queue in tan with its register files in brown,
-and the top's own cells in red. The ECO places the counters in the top's rows
-west of the queue and their read select in the middle channel. The floorplan
-document shows both layouts with their wires.
+The routed ECO'd top (layout X9, which build V9 rebuilt), without wires or
+power straps, shows the lane banks in blue, the queue in tan with its
+register files in brown, release 1.4's own top cells in red and the ECO's new
+cells in green: the counters in the rows west of the queue and the read
+select in the middle channel. The floorplan document shows both layouts with
+their wires.
 
 ## Targets and results
 
