@@ -966,8 +966,8 @@ are. The ECO's files are in ``eco/``.
      - ``make eco-frozen-check``, ``make signoff-run-ild_top_eco``,
        ``make eco-own-checks``, ``make perrs-bench``, ``make eco-compare``
 
-The ECO stage runs in about 15 to 25 s at 8 threads, and the final report
-and GDS in about 30 s more. ``make signoff`` runs all the stages after
+In the release build V9 the ECO's script on the routed database took 11 s at
+8 threads, the final report and GDS 12 s, and all of ``make eco-layout`` 59 s. ``make signoff`` runs all the stages after
 release 1.4's levels, ``make release`` runs the ECO'd top's release bars
 (``make release-ild_top_eco``), and ``make handoff`` writes its views.
 

@@ -15,7 +15,11 @@ top's grid, as the sign-off's pending list records.
 Release 1.5
 -----------
 
-Release 1.5 is commit ``RELEASE_COMMIT``. Its release build is run V9.
+Release 1.5 is commit ``e199001``. Its release build is run V9 (record
+`Release 1.5 build, run V9 <../runs/r_release_7.rst>`__), which took 44
+minutes for ``make signoff`` and 29 minutes for ``make release``, left the
+checkout unchanged, and rebuilt release 1.4's layouts and the ECO'd top byte
+for byte.
 
 Release 1.5 adds two read-only core-domain registers, PERRS0 at 0x020 and
 PERRS1 at 0x024, which count the windows of each thread whose parity check
@@ -43,15 +47,17 @@ stage added 22 scan link buffers, one clock buffer on the gates' leaf, 89
 buffers where a start net is joined more than 20 um from its own pins, and
 114 buffers of electrical repair (112 on the placement's estimate and 2 on
 the extracted wires), and no delay cell. For setup, 46 new cells took their
-SLVT flavour on the placement and 21 more on the extracted wires. The ECO
-stage takes about 15 to 25 s at 8 threads, and its final report and GDS
-about 30 s, against about 3 minutes for release 1.4's whole top layout from
-placement.
+SLVT flavour on the placement and 21 more on the extracted wires. In run V9
+the ECO's script on the routed database took 11 s at 8 threads, its final
+report and GDS 12 s, and the whole of ``make eco-layout`` (synthesis of the
+patched copy, both netlist dumps, the join, the stage, the report, the GDS,
+the views and the pictures) 59 s, against 3 min 21 s for release 1.4's whole
+top layout (``make layout-ild_top``, from synthesis to GDS).
 
 The lane bank and the queue give SIGNOFF PASS with their release bars on
 layouts rebuilt byte for byte from release 1.4. Release 1.4's top and the
 ECO'd top give SIGNOFF OPEN on the static drop item alone, as pending rows
-``ild_top:ir`` and ``ild_top_eco:ir``. The ECO'd top passes the other 29
+``ild_top:ir`` and ``ild_top_eco:ir``. The ECO'd top passes the other 30
 items, ``frozen``, ``equiv``, ``clocks``, ``goals`` and ``levels`` among
 them. Every own check of the ECO'd top passes (``make eco-own-checks``): the
 scan shift of 12 of 12 chains, the four-state check of 6 of 6 control

@@ -1,9 +1,8 @@
 Release 1.1 build, run V2
 =========================
 
-Run V2 was the first release build of release 1.1, of commit ``8c1b68a``
-(tagged ``v1.1-rc1``). It failed ``make budget-table``, and release 1.1 is
-now the build of runs V3 and V4 (record Release 1.1 build, runs V3 and V4).
+Run V2 was the first release build of release 1.1, of commit ``8c1b68a``. It failed ``make budget-table``, and release 1.1
+is now the build of runs V3 and V4 (record Release 1.1 build, runs V3 and V4).
 A fresh clone was built on an empty build folder with ``make signoff``, then
 ``make release`` and ``make handoff``, one after the other, on a machine with
 15 cores. Nothing in the clone was uncommitted before the build, and

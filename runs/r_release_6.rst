@@ -13,7 +13,7 @@ empty home folder, gave 35 passed and 0 failed in 416 s before the tag.
 What changed since run V7
 -------------------------
 
-The RTL is that of release 1.3 (``git diff v1.3 -- rtl`` is empty). The
+The RTL is that of release 1.3 (``git diff 746c8ec -- rtl`` is empty). The
 layout flow stitches the scan chains again after the clock tree by clock
 leaf, lets hold repair take the kit's delay cells at every level, repairs the
 global routes of the lane bank and the queue in their hooks, uses the hold

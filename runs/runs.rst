@@ -1342,6 +1342,16 @@ in the last column.
      - 0 (router)
      - 296,173 um wire
      - ``r_eco_counters.rst``
+   * - V9
+     - all
+     - release 1.5 build of commit ``e199001``
+     - +19.9 (flat)
+     - 0
+     - +11.4 (flat)
+     - n/c
+     - 0
+     - 128,471 cells placed
+     - ``r_release_7.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -1385,4 +1395,6 @@ layouts of run V8 (``budget_margin.rst``). Runs X1 to X9 add the parity error co
 release 1.5 to the routed top of run T39 as a functional ECO, and run X9 is
 the ECO'd top (``r_eco_counters.rst``). Their setup and hold are the ECO
 stage's final report at SS and FF, or its estimate on the placement where so
-marked, and the DRC column gives the router's violations.
+marked, and the DRC column gives the router's violations. Run V9 is the
+release build of release 1.5, which rebuilt runs B33, Q35, T39 and X9 byte for
+byte (``r_release_7.rst``).

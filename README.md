@@ -35,10 +35,11 @@ their wires.
 ## Targets and results
 
 The figures of release 1.5 come from the release build V9 of commit
-`RELEASE_COMMIT`: one `make signoff`, one `make release` and one
+`e199001`: one `make signoff`, one `make release` and one
 `make handoff` from a fresh clone on an empty build folder, which rebuilt
 release 1.4's layouts (runs B33, Q35 and T39) and the ECO'd top (run X9)
-byte for byte. The figures of release 1.4 come from its release build V8 of
+byte for byte (record [Release 1.5 build, run V9](runs/r_release_7.rst)).
+The figures of release 1.4 come from its release build V8 of
 commit `d5f2c55` (record [Release 1.4 build, run V8](runs/r_release_6.rst)).
 Where the lane bank and the queue give one figure, it holds for both
 releases. The register file has an abstract model with a typical view only,
