@@ -101,7 +101,8 @@ module ild_length_decode (
   logic       imm_by_reg;
   logic [3:0] imm_z;
 
-  assign imm_z = f66 ? 4'd2 : 4'd4;
+  // z is a word under 66h, unless REX.W = 1 overrides 66h
+  assign imm_z = (f66 && !rex_w) ? 4'd2 : 4'd4;
 
   // F6 and F7 carry an immediate only for TEST (ModRM.reg 0 or 1)
   assign imm_by_reg = (modrm[5:4] == 2'b00);
