@@ -37,7 +37,7 @@ module ild_apb_regs (
 
   always_comb begin
     case (word_address)
-      10'h002, 10'h004, 10'h005: select_core = 1'b1;
+      10'h002, 10'h004, 10'h005, 10'h008, 10'h009: select_core = 1'b1;
       10'h040, 10'h041, 10'h042, 10'h043, 10'h044, 10'h045: select_core = 1'b1;
       10'h048, 10'h049, 10'h04A, 10'h04B, 10'h04C, 10'h04D: select_core = 1'b1;
       default: select_core = 1'b0;
