@@ -49,6 +49,7 @@ module ild_core_regs (
   assign inj_byte = control_sync[7:4];
 
   // register the counter events
+  // A chunk taken in its thread's redirect cycle is discarded, and not counted.
   logic [1:0] chunk_event [2];
   logic [5:0] byte_event [2];
   logic [1:0] stall_event;
@@ -73,7 +74,7 @@ module ild_core_regs (
       perr_event[0] <= perr_valid && !perr_thread;
       perr_event[1] <= perr_valid && perr_thread;
       for (int t = 0; t < 2; t++) begin
-        chunk_event[t] <= 2'(take[2*t]) + 2'(take[2*t + 1]);
+        chunk_event[t] <= 2'(take[2*t] && !redirect[t]) + 2'(take[2*t + 1] && !redirect[t]);
         byte_event[t] <= (done_valid && (done_tid == 1'(t))) ? done_count : 6'd0;
         stall_event[t] <= stall[2*t] || stall[2*t + 1];
         open_event[t] <= open_count[2*t +: 2];
