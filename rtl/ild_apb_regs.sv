@@ -54,15 +54,24 @@ module ild_apb_regs (
   end
 
   // see the core reset and the acknowledge
+  logic core_reset_seen_n;
   logic core_alive;
   logic acknowledge_sync;
 
-  // Keep this synchronizer out of the APB reset, so an access in the first
+  // The core reset clears the first stage at once, so that a core reset of
+  // any length reaches core_alive, through two more stages, within three pclk
+  // cycles. Keep these stages out of the APB reset, so an access in the first
   // cycle after presetn already sees the core state.
+  ild_reset_sync u_core_reset_seen (
+    .clk(pclk),
+    .rst_in_n(core_rst_n),
+    .rst_out_n(core_reset_seen_n)
+  );
+
   ild_sync u_core_alive_sync (
     .clk(pclk),
     .rst_n(1'b1),
-    .d(core_rst_n),
+    .d(core_reset_seen_n),
     .q(core_alive)
   );
 

@@ -253,18 +253,32 @@ module ild_core_regs (
   end
 
   // handshake with the APB side
+  // The request synchronizer is kept out of the core reset, so that a request
+  // raised across a core reset is still seen as raised. After its reset the
+  // core starts a request only once it has seen the request low, so that it
+  // never answers, or reloads read_data under, a request that the APB side
+  // raised before the reset.
   logic request_sync;
+  logic request_armed;
   logic start;
   logic clear;
 
   ild_sync u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(request),
     .q(request_sync)
   );
 
-  assign start = request_sync && !acknowledge;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_armed <= 1'b0;
+    end else if (!request_sync) begin
+      request_armed <= 1'b1;
+    end
+  end
+
+  assign start = rst_n && request_armed && request_sync && !acknowledge;
   assign clear = start && request_clear;
 
   always_ff @(posedge clk) begin
@@ -342,10 +356,12 @@ module ild_core_regs (
   end
 
   // gate the read data on the start of a request
+  // read_data is kept out of the core reset: it changes only at a start, and
+  // holds from there through the acknowledge until the next start.
   logic read_data_enable;
   logic read_data_clock;
 
-  assign read_data_enable = start || !rst_n;
+  assign read_data_enable = start;
 
   ild_clock_gate u_read_data_gate (
     .clk(clk),
@@ -355,11 +371,7 @@ module ild_core_regs (
   );
 
   always_ff @(posedge read_data_clock) begin
-    if (!rst_n) begin
-      read_data <= 32'd0;
-    end else begin
-      read_data <= word;
-    end
+    read_data <= word;
   end
 
 endmodule
