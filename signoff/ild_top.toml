@@ -80,7 +80,7 @@ reason = "the reset pins are held released by the tester while the chains shift"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_address*", "u_apb.request_clear*"]
-reason = "held by the APB side while its request is up, and sampled by the core on the rising edge of the synchronized request"
+reason = "held by the APB side while its request is up, and sampled by the core when it starts on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -90,12 +90,17 @@ reason = "control bits and the register request, each through a two-flop synchro
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.read_data*"]
-reason = "held by the core while its acknowledge is up, and captured by the APB side on the rising edge of the synchronized acknowledge"
+reason = "loaded by the core only when it starts a request and kept out of the core reset, so it holds from the acknowledge until the next start, which needs the request to fall first, also across a core reset; captured by the APB side on the rising edge of the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_regs.acknowledge*", "u_core_reset.rst_out_n*"]
-reason = "the acknowledge and the core reset state, each through a two-flop synchronizer in the APB domain"
+from = ["u_core_regs.acknowledge*"]
+reason = "the acknowledge, through a two-flop synchronizer in the APB domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_out_n*"]
+reason = "the core reset state clears the APB domain's reset synchronizer u_apb.u_core_reset_seen at once and is released through it, and its output reaches core_alive through the two-flop u_apb.u_core_alive_sync"
 
 # The run scan's spans that reach past the buffer cover position 30, which never
 # passes, so their pass bit is constant zero and these arms cannot be taken
