@@ -25,7 +25,6 @@ help:
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make release             the release bars of every level, after make signoff"
 	@echo "make hold-causes         hold buffers of every routed level by cause, and the top's fetch inputs"
-	@echo "make eco-own-checks      the own checks of the routed layouts on release 1.5's ECO'd top"
 	@echo "make doc-figures         copy the build's budget and bus tables and the top's picture into doc/"
 	@echo "make ci                  everything that CI runs"
 
@@ -44,10 +43,7 @@ include tools/sim_checks.mk
 -include flow/budget_views.mk
 -include flow/check_routed.mk
 -include flow/ir_top.mk
--include eco/eco.mk
--include eco/compare.mk
 -include eco/bench.mk
--include eco/checks.mk
 
 # Sign-off configuration of a level
 config = signoff/$(1).toml
@@ -237,7 +233,6 @@ handoff:
 	  done; \
 	  echo "handoff: $$level in $$folder: $$(ls $$folder | tr '\n' ' ')"; \
 	done
-	@$(MAKE) --no-print-directory handoff-ild_top_eco
 
 # Slow libraries that resolve the constraints of every level
 HANDOFF_LIBS = $(call pnr_corner_libs,SS) $(PNR_LIB_DIR)/fakeregfile_32x46.lib \
@@ -315,11 +310,9 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 layout-ild_lane_bank layout-ild_queue || failed="$$failed layouts"; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-partitions signoff-own-checks || failed="$$failed partitions-or-checks"; \
 	( $(call run_steps,signoff-run-ild_top,SIGNOFF_CORES=$(SIGNOFF_TOP_CORES)) ) || failed="$$failed signoff-ild_top"; \
-	( $(call run_steps,eco-layout eco-frozen-check) ) || failed="$$failed eco-layout"; \
-	( $(call run_steps,signoff-run-ild_top_eco,SIGNOFF_CORES=$(SIGNOFF_TOP_CORES)) ) || failed="$$failed signoff-ild_top_eco"; \
-	( $(call run_steps,eco-own-checks perrs-bench eco-compare) ) || failed="$$failed eco-checks"; \
+	( $(call run_steps,perrs-bench own-bench) ) || failed="$$failed benches"; \
 	( $(call run_steps,ir-top handoff) ) || failed="$$failed ir-top-or-handoff"; \
-	for level in $(LEVELS) ild_top_eco; do \
+	for level in $(LEVELS); do \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/signoff-run-$$level.log 2>/dev/null || echo 'no sign-off log')"; \
 	done; \
 	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
@@ -331,12 +324,10 @@ signoff:
 RELEASE_CORES_ild_lane_bank ?= 3
 RELEASE_CORES_ild_queue ?= 3
 RELEASE_CORES_ild_top ?= 9
-RELEASE_CORES_ild_top_eco ?= 12
 release:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j 3 $(addprefix release-,$(LEVELS)); status=$$?; \
-	$(MAKE) --no-print-directory release-ild_top_eco || status=1; \
-	for level in $(LEVELS) ild_top_eco; do \
+	for level in $(LEVELS); do \
 	  echo "$$level release: $$(tail -n 1 $(SIGNOFF_LOGS)/release-$$level.log 2>/dev/null || echo 'no release log')"; \
 	done; \
 	echo "make release took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
@@ -356,7 +347,6 @@ doc-figures:
 	$(MAKE) --no-print-directory budget-table BUDGET_DOC=doc/budgets.rst || status=$$?; \
 	python3 scripts/bus_doc.py --figures build/flat/bus_figures.rst --doc doc/bus_table.rst || exit 1; \
 	cp build/ild_top/route/ild_top_routed_small.png doc/images/ild_top_routed.png || exit 1; \
-	cp build/ild_top/route/ild_top_eco_routed_small.png doc/images/ild_top_eco_routed.png || exit 1; \
 	git status --short doc; \
 	if [ $$status -ne 0 ]; then echo "doc-figures: tables and picture copied; the budget table's check failed"; fi; \
 	exit $$status
@@ -470,7 +460,7 @@ CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
   shadow-ci bank-shadow-case queue-shadow-case top-shadow-case tail-bound tail-bound-case \
   closed-exit closed-exit-case carry-entry carry-entry-case check-routed-case gate-copies-case hold-causes-case \
-  bench-ild_top_eco perrs-bench perrs-bench-case eco-compare-case
+  perrs-bench perrs-bench-case own-bench own-bench-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
 
@@ -482,7 +472,6 @@ ci-place-ild_top: ci-synth-ild_top ci-place-ild_lane_bank ci-place-ild_queue
 ci-equiv-placed: ci-place-ild_lane_bank
 $(addprefix ci-early-,$(LEVELS)): ci-early-%: ci-place-%
 ci-check-floorplan: $(addprefix ci-place-,$(LEVELS))
-ci-perrs-bench ci-perrs-bench-case ci-eco-compare-case: ci-bench-ild_top_eco
 ci-scan-shift: $(addprefix ci-place-,$(LEVELS))
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
