@@ -116,7 +116,8 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - medium
      - Registers behind a closed clock gate missed their synchronous reset,
        so a window from before a core reset stayed on the port.
-     - Every clock gate's enable includes its domain's reset.
+     - The enable of every clock gate whose registers reset includes its
+       domain's reset.
      - ``reset_core`` under decode back-pressure
      - passes
    * - R11

@@ -494,8 +494,9 @@ for at least two ``pclk`` cycles.
    * - ``redirect_valid``, ``dec_ready``, ``fetch_valid``
      - Ignored until the synchronizer releases
    * - APB domain
-     - Untouched: CTRL keeps its value, and ID and CTRL accesses work. A
-       core-domain access completes with an error (see below)
+     - CTRL keeps its value, and ID and CTRL accesses work. A core-domain
+       access completes with an error while the APB side sees the core in
+       reset (see Where requests meet)
    * - After release
      - ``fetch_ready[t]`` rises once the thread's enable has passed its
        synchronizer, typically at the fifth ``clk`` edge after ``rst_n``
@@ -568,14 +569,17 @@ Where requests meet
    * - An APB access to a core-domain register while the core domain is in
        reset
      - Completes in the access phase with ``apb_pslverr`` 1 and
-       ``apb_prdata`` 0, and has no effect. An access already waiting when
-       the reset arrives completes the same way once the APB side sees the
-       reset, within three ``pclk`` cycles. ID and CTRL accesses are normal
+       ``apb_prdata`` 0, and has no effect. For every reset of at least four
+       ``clk`` cycles, an access already waiting when ``rst_n`` falls
+       completes the same way within three ``pclk`` cycles of the fall. An
+       access that the core had answered just before the reset completes
+       either with that error or with exactly the value that the core read.
+       Which of the two you get is free. ID and CTRL accesses are normal
    * - An APB access in the first cycle after ``rst_n`` rises
      - ID and CTRL are normal. A core-domain access completes with an error
-       while the APB side still sees the core in reset (up to three
-       ``pclk`` cycles after ``rst_n`` rises), and normally after that.
-       You must accept either outcome in that window
+       while the APB side still sees the core in reset (up to five ``pclk``
+       cycles after ``rst_n`` rises), and normally after that. You must
+       accept either outcome in that window
    * - ``rst_n`` alone in mid-traffic
      - See Resets. Chunks in flight and windows not yet taken are lost, and
        fetch starts each thread again at byte 0 of an even chunk or with a

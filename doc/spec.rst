@@ -266,13 +266,14 @@ LVT cells are unrestricted.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
 asserted asynchronously at its pin and released through an
-``ild_reset_sync`` in its own domain two edges later. Every other register
-resets synchronously from the synchronizer's output, because the ASAP7 scan
-flops have no asynchronous reset. ``fetch_ready``, ``dec_valid`` and
+``ild_reset_sync`` in its own domain two edges later. Apart from the reset
+synchronizers, every register that resets does so synchronously from its
+domain's synchronizer output, because the ASAP7 scan flops have no
+asynchronous reset. ``fetch_ready``, ``dec_valid`` and
 ``apb_pready`` are ANDed at the port with the asynchronously asserted output
 of their domain's synchronizer, so they fall in the same cycle as the reset
-pin. Every clock gate's enable includes its domain's reset, so gated
-registers still see the synchronous reset.
+pin. The enable of every clock gate whose registers reset includes its
+domain's reset, so gated registers still see the synchronous reset.
 
 In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` drives the ``SE`` pin of every clock gate.
@@ -1109,17 +1110,34 @@ are APB-domain registers and complete without wait states. ERR, the status
 registers and the counters are core-domain registers, read or cleared through
 a four-phase request and acknowledge handshake. The APB side raises a request
 flop that holds address, direction and write data. The core side synchronizes
-it, and on its rising edge performs the read or the ERR clear and raises the
-acknowledge. The APB side synchronizes the acknowledge, captures the read
-data, completes the access and lowers the request, and the core lowers the
-acknowledge in turn. A new request waits for the acknowledge to fall.
+it, and it starts the request when it sees the request high and its
+acknowledge low. At the start it performs the read or the ERR clear, loads
+the read data and raises the acknowledge. The APB side synchronizes the
+acknowledge, captures the read data, completes the access and lowers the
+request, and the core lowers the acknowledge in turn. A new request waits
+for the acknowledge to fall.
+
+The core's request synchronizer and read data register have no reset. The
+read data loads only at a start and holds the word read until the next
+start. After a core reset the core starts a request only once it has seen
+the request low, so it never answers, or reloads the read data under, a
+request raised before the reset.
+
+The APB side sees the core reset through ``u_apb.u_core_reset_seen``, an
+``ild_reset_sync`` on ``pclk`` that the output of the core's reset
+synchronizer clears, followed by the two-flop ``u_apb.u_core_alive_sync``,
+whose output is ``core_alive``. ``presetn`` resets neither. ``core_alive``
+falls at the second ``pclk`` edge after ``rst_n`` falls and rises at the
+fourth ``pclk`` edge after the core's reset synchronizer releases. While it
+is low, the APB side lowers the request and a core-domain access completes
+at once with an error, unless the APB side has already captured the
+acknowledge of that access, in which case the access completes with the
+captured data.
 
 CTRL bits reach the core through one ``ild_sync`` each, whose flops are 0
 after a core reset. The parity-error record lives in the core domain, because
-an error pulse lasts one core cycle. While the APB side sees the core in
-reset, through ``rst_n`` synchronized into ``pclk``, a core-domain access
-completes at once with an error. The register map and the reset behaviour of
-each domain are given in the interface document.
+an error pulse lasts one core cycle. The register map and the reset behaviour
+of each domain are given in the interface document.
 
 The counters are 32 bits wide and wrap. A thread's counters count chunks
 taken at fetch, bytes handed to decode, cycles in which the ``stall`` output
@@ -1202,8 +1220,8 @@ Clock gating
 
 Every clock gate is an ``ild_clock_gate`` on the ungated ``clk``, so no
 register sits behind two gates. Each enable is formed from registers with a
-few gates of logic and includes reset. Gated registers behave exactly as
-ungated ones at every port.
+few gates of logic and includes reset when the gated registers reset. Gated
+registers behave exactly as ungated ones at every port.
 
 In a lane bank, each register group of 16 flops or more that holds its value
 has a gate of its own. Where the group's load needs an input of the same
@@ -1302,8 +1320,9 @@ At the top, every register group of 16 flops or more that holds its value
 under one load enable has a gate of its own. The last dispatched chunk and the
 carry buffer entries keep their hold multiplexers under a gate whose enable is
 a registered superset of their load, and the other groups have none. Each
-enable below is ORed with the domain's reset, and the gates
-under ``g_thread`` exist once for each thread.
+enable below except that of the core-domain read data, which has no reset,
+is ORed with the domain's reset, and the gates under ``g_thread`` exist once
+for each thread.
 
 .. list-table::
    :header-rows: 1
@@ -1348,7 +1367,7 @@ under ``g_thread`` exist once for each thread.
    * - ``u_core_regs.u_read_data_gate``
      - Core-domain read data
      - 32
-     - Rising edge of the synchronized request
+     - Start of a request
    * - ``u_apb.u_response_data_gate``
      - Read data captured in the APB domain
      - 32
