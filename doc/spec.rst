@@ -672,9 +672,11 @@ A SIB byte is present when ModRM ``mod`` (bits 7:6) is not 3 and ``rm``
      - 0
 
 The operand-size immediate ``z`` is 2 bytes when the run holds a 66h prefix
-and 4 bytes otherwise. REX.W does not change ``z``. The flags 66h, 67h and
-REX.W come from the prefix run and change only the sizes named in these
-tables. VEX forms ignore them.
+and REX.W is clear, and 4 bytes otherwise, because REX.W = 1 overrides 66h
+(Volume 2, section 2.2.1.2). REX.W counts only as section Prefix passes
+defines it, from a REX byte that is last before the opcode. The flags 66h,
+67h and REX.W come from the prefix run and change only the sizes named in
+these tables. VEX forms ignore them.
 
 .. list-table:: One-byte map
    :header-rows: 1
