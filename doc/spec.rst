@@ -838,17 +838,23 @@ Carry decoder
 ~~~~~~~~~~~~~
 
 The carry decoder of each thread sits beside its fetch capture. It keeps a
-two-entry buffer, each entry tagged with a chunk ``s`` and holding 30 bytes
+two-entry buffer, each entry kept for a chunk ``s`` and holding 30 bytes
 (chunk ``s`` bytes 0 to 15 and chunk ``s+1`` bytes 0 to 13) with run data
-per position. An entry is pushed when a group whose first taken chunk is
-``s+1`` is dispatched and chunk ``s`` was dispatched two or more edges
-earlier, which is the only case in which ``s`` can be open. Its run data (the
-opcode position after the prefix run from every byte, and the run's 66h, 67h
-and REX.W flags) is computed over the next two cycles. An entry is popped
-when ``s`` resolves, open or not.
+per position. The need for an entry is decided at capture. The group whose
+first taken chunk is ``s+1`` needs one when it was captured two or more
+edges after chunk ``s`` was dispatched, that is, when the capture FIFO was
+empty in its handshake cycle and no dispatch happened at the edge that
+starts that cycle. That is the only case in which ``s`` can be open. The
+entry is pushed as the group is dispatched, unless ``s`` has resolved with a
+closed exit by the dispatch edge. Its run data (the opcode position
+after the prefix run from every byte, and the run's 66h, 67h and REX.W
+flags) is computed over the next two cycles. An entry is popped at the edge
+at which ``s`` resolves with a closed exit. When ``s`` resolves open, the
+entry is popped at the edge at which the carry decoder closes that carry,
+because the decoder reads it in between.
 
 When the carry opens at lane ``j`` of chunk ``s``, the decoder uses the entry
-tagged ``s``:
+of chunk ``s``:
 
 #. In the first cycle it skips the prefix run from ``j``, of any length up
    to the cap, using the run data precomputed while the bytes waited, and
