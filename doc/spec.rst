@@ -469,6 +469,8 @@ holds two groups.
 synchronized enable, AND the FIFO count after that edge is below 2, AND the
 credit after that edge is at least 2. Credit starts at 64 after reset or a
 redirect, drops by the chunks taken and rises by the chunks the queue frees.
+Chunks freed by a selection in cycle ``k`` are added to the credit at edge
+``k+2``, and ``fetch_ready`` loaded at that edge already counts them.
 
 Redirect
 ~~~~~~~~
@@ -490,10 +492,11 @@ cycle ``n``, the head is valid, the ``stop`` output of neither of the
 thread's banks is high, the thread's skip counter is 0 and, when the head
 needs a carry buffer entry, a buffer slot is free. The decision uses
 registers only. A head dispatched in its thread's redirect cycle carries the
-old epoch, and the bank drops it. In a cycle in which the skip counter is above 0, the thread does
-not dispatch and the counter decrements. Each ``rw_req`` pulse of either bank
-of the thread adds one to the counter, which saturates at 3. The skipped
-dispatch gives a rewrite its queue write slot.
+old epoch, and the bank drops it. In a cycle in which the skip counter is
+above 0, the thread does not dispatch. The counter's next value is its value
+minus one when it is above 0, plus the cycle's ``rw_req`` pulses of both
+banks of the thread, saturated at 3. The skipped dispatch gives a rewrite
+its queue write slot.
 
 The bank input port of bank ``2t+p`` is driven from the FIFO head registers.
 ``in_valid`` is high when the head is dispatched and its chunk ``p`` is
@@ -573,7 +576,10 @@ A bank freezes while a lane of S2 needs another pass after the current one
 ``stall`` is the registered ``own_stall``, so the mate freezes one cycle
 later. S2 leaves at an edge when it is valid and neither ``own_stall`` nor
 ``mate_stall`` is high. While ``own_stall`` is high the pass still advances,
-even when ``mate_stall`` is high too.
+even when ``mate_stall`` is high too. A chunk of a redirected stream that is
+still in its passes in S2 raises ``own_stall`` in the cycle before it is
+dropped, so its bank freezes in that cycle, ``stall`` is high in the next,
+the mate freezes then, and STALLS counts that cycle.
 
 S1 moves into S2 when S2 is empty or leaving, S0 into S1 when S1 is empty or
 moving, and the skid into S0 when S0 is empty or moving. A dispatched chunk
@@ -1056,7 +1062,8 @@ window credit allows.
 
 A thread's age counts the cycles in which it has bytes available and is not
 selected, and clears when it is selected or has none. In round-robin order
-the thread not selected last goes first.
+the thread not selected last goes first. After a core reset thread 0 counts
+as selected last, so thread 1 goes first.
 
 The selected thread gets ``count = min(32, available)``. Chunks ``r`` and
 ``r+1`` are read at the next edge, ``p`` advances by ``count``, and every
@@ -1079,9 +1086,13 @@ register OR. OR loads when it is empty or its window is taken
 (``dec_valid`` and ``dec_ready``): from B when B holds a window, else from W,
 else it empties. ``dec_ready`` drives only that select, and everything behind
 OR runs from a registered copy of the handshake. W moves into B or OR in
-every cycle it is valid unless B is full, in which case W holds. A window is
-issued only while fewer than 4 are outstanding, counting windows issued,
-minus handshakes (seen one cycle late), minus windows dropped by a redirect.
+every cycle it is valid unless B is full, in which case W holds.
+
+The window credit is an outstanding count, a register that adds each window
+that enters the read stage and subtracts each handshake (seen one cycle
+late) and each window that a redirect drops. A window may be issued in a
+cycle in which the count is below 4, or in which the handshake of the
+previous cycle is seen.
 
 One register group of the decode output, the W data (359 flops), is clocked
 through ``ild_clock_gate`` (``u_window_gate``), with the enable ``read_valid``
@@ -1109,6 +1120,10 @@ thread in the read stage, W, B and the output register's next value, so no
 window of the old stream is shown from cycle ``n+1``. At edge ``n+1``, ``p``
 becomes ``{5'd0, offset}``, every entry of the thread becomes invalid, its
 age clears and no credit is returned for cycle ``n``.
+
+The read side may still select thread ``t`` in cycle ``n``. That window is
+dropped before the read stage and takes no window credit, and round robin
+counts it as the last selection, so the other thread waits that cycle.
 
 APB block
 ---------
