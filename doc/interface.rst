@@ -245,10 +245,11 @@ chunks to decode, so ``fetch_ready`` falls when the decoder is slow. With
 
 A redirect of thread ``t`` in cycle ``n`` (``redirect_valid[t]`` high) starts
 a new stream at byte ``offset[3:0]`` of a chunk of parity ``offset[4]``, with
-``offset = redirect_offset[5t+4:5t]``. Every chunk of the thread taken up to
-and including cycle ``n`` is dropped, and ``fetch_ready[t]`` is high in cycle
-``n+1`` when the thread is enabled. A redirect needs no handshake and is
-taken whether or not ``fetch_ready[t]`` is high.
+``offset = redirect_offset[5t+4:5t]``. Every chunk of the thread taken before
+cycle ``n`` is dropped, chunks of the thread presented in cycle ``n`` are
+discarded, and ``fetch_ready[t]`` is high in cycle ``n+1`` when the thread is
+enabled. A redirect needs no handshake and is taken whether or not
+``fetch_ready[t]`` is high.
 
 Decode
 ------
@@ -439,12 +440,13 @@ has no effect.
        saturating at 3
 
 The six counters of each thread are 32 bits wide and wrap. CHUNKS counts
-chunks taken at fetch, BYTES the bytes handed to decode (the sum of
-``dec_count`` over the thread's windows taken), STALLS the cycles in which
-either bank of the thread stalls for an extra prefix pass, OPENS the chunks
-resolved with an open exit, REWRITES the rewrites requested (a tail of a redirected stream is dropped
-without a request, also when it resolves at the redirect edge) and REDIRECTS the
-redirects. A read returns the value at one core edge during the access.
+chunks taken at fetch, never a discarded one, BYTES the bytes handed to
+decode (the sum of ``dec_count`` over the thread's windows taken), STALLS the
+cycles in which either bank of the thread stalls for an extra prefix pass,
+OPENS the chunks resolved with an open exit (also a chunk of a redirected
+stream that resolves at the redirect edge), REWRITES the rewrites requested
+(a tail of a redirected stream is dropped without a request, also when it
+resolves at the redirect edge) and REDIRECTS the redirects. A read returns the value at one core edge during the access.
 
 Parity error counters
 ~~~~~~~~~~~~~~~~~~~~~

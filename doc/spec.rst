@@ -476,13 +476,14 @@ Redirect
 ~~~~~~~~
 
 When ``redirect_valid[t]`` is high in cycle ``n``, the group handshaken by
-thread ``t`` in cycle ``n`` is discarded, and at edge ``n+1`` the thread's
-capture FIFO and carry buffers are flushed, its epoch advances, its next
-sequence number becomes ``{5'd0, offset[4]}``, its credit returns to 64 and
-its carry becomes closed with entry offset ``offset[3:0]``, where ``offset``
-is ``redirect_offset[5t+4:5t]``. The new stream starts at byte
-``offset[3:0]`` of its first chunk, whose parity is ``offset[4]``. The other
-thread is never touched.
+thread ``t`` in cycle ``n`` is discarded and its chunks are not counted in
+CHUNKS. At edge ``n+1`` the thread's capture FIFO and carry buffers are
+flushed, its epoch advances, its next sequence number becomes
+``{5'd0, offset[4]}``, its credit returns to 64 and its carry becomes closed
+with entry offset ``offset[3:0]``, where ``offset`` is
+``redirect_offset[5t+4:5t]``. The new stream starts at byte ``offset[3:0]``
+of its first chunk, whose parity is ``offset[4]``. The other thread is never
+touched.
 
 Dispatch
 ~~~~~~~~
@@ -1163,8 +1164,8 @@ an error pulse lasts one core cycle. The register map and the reset behaviour
 of each domain are given in the interface document.
 
 The counters are 32 bits wide and wrap. A thread's counters count chunks
-taken at fetch, bytes handed to decode, cycles in which the ``stall`` output
-of either of its banks is high, chunks resolved with an open exit, rewrites
+captured into the capture FIFO, bytes handed to decode, cycles in which the
+``stall`` output of either of its banks is high, chunks resolved with an open exit, rewrites
 requested (``rw_req`` pulses) and redirects.
 
 Parity error counters (release 1.5)
