@@ -428,16 +428,21 @@ has no effect.
      - Meaning
    * - 6:0
      - Level
-     - Chunks held in the thread's queue (0 to 64)
+     - Entries written to the thread's queue and not yet freed (0 to 64)
    * - 12:8
      - Carry
-     - Bit 12 clear: entry offset of the next chunk in bits 11:8. Bit 12
-       set: the last resolved chunk ends in an open instruction that starts
-       at the byte in bits 11:8
+     - The resolver's carry register. Bit 12 clear: entry offset of the next
+       chunk in bits 11:8. Bit 12 set: the last resolved chunk ends in an
+       open instruction that starts at the byte in bits 11:8
    * - 17:16
      - Tails
-     - Tail chunks waiting for their rewrite in the thread's two banks,
-       saturating at 3
+     - Sum over the thread's two banks of each bank's outstanding count
+       (tails, the resolved chunk awaiting its marks, and rewrites, each
+       bank saturated at 3), saturated at 3
+
+All fields of a STATUS word are read at one core edge, from registers at
+different stages of the pipeline, so during traffic they need not agree
+with each other.
 
 The six counters of each thread are 32 bits wide and wrap. CHUNKS counts
 chunks taken at fetch, never a discarded one, BYTES the bytes handed to
@@ -457,15 +462,18 @@ error, and every other address behaves the same in both releases.
 
 PERRS of thread ``t`` counts the windows of thread ``t`` whose parity check
 on read finds at least one mismatching byte. The check runs as a window
-enters the queue's output stage, so a window that a redirect drops before
-decode takes it is counted too, exactly as ERR records it. Two mismatching
-bytes in one window count once. With parity injection on, every window of
-the injected thread that holds the injected byte counts. Each counter is 32
-bits wide, wraps, is 0 after a core reset and keeps counting while ERR holds
-a record. A write to ERR clears ERR only, never a PERRS counter. A write to
-PERRS is ignored and completes without an error. A read during a core reset
-completes with an error, as for the other core-domain registers, and an APB
-reset alone leaves both counters unchanged.
+enters the queue's window register W, which feeds a two-entry buffer and the
+output register (specification, section Decode output). A window that a
+redirect drops in W, in the buffer or in the output register is therefore
+counted, as ERR records it, and one that it drops in the read stage, ahead
+of W, is never checked. Two mismatching bytes in one window count once. With
+parity injection on, every window of the injected thread that holds the
+injected byte counts. Each counter is 32 bits wide, wraps, is 0 after a core
+reset and keeps counting while ERR holds a record. A write to ERR clears ERR
+only, never a PERRS counter. A write to PERRS is ignored and completes
+without an error. A read during a core reset completes with an error, as for
+the other core-domain registers, and an APB reset alone leaves both counters
+unchanged.
 
 A window is counted within five core edges after it is first presented at
 the decode port, because the check, its result and the event are each

@@ -1181,10 +1181,10 @@ partition pin or port changes.
 
 PERRS of thread ``t`` counts the ``perr_valid`` pulses with ``perr_thread``
 equal to ``t``, one for each window whose parity check on read finds at least
-one mismatching byte. The check runs as a window enters the output stage, so
-a window that a redirect drops before decode takes it is counted too, as ERR
-records it. The queue is frozen, so no flag at the decode handshake can tell a
-dropped window from a taken one. Each counter is 32 bits wide, wraps, is 0
+one mismatching byte. The check runs as a window enters W, so a window that
+a redirect drops in W, B or OR is counted, as ERR records it, and one that it
+drops in the read stage is never checked. The queue is frozen, so no flag at
+the decode handshake can tell a dropped window from a taken one. Each counter is 32 bits wide, wraps, is 0
 after a core reset and is not cleared by a write to ERR. A write is ignored
 without an error, and a read during a core reset completes with an error, as
 for the other counters.
