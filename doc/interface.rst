@@ -451,7 +451,8 @@ cycles in which either bank of the thread stalls for an extra prefix pass,
 OPENS the chunks resolved with an open exit (also a chunk of a redirected
 stream that resolves at the redirect edge), REWRITES the rewrites requested
 (a tail of a redirected stream is dropped without a request, also when it
-resolves at the redirect edge) and REDIRECTS the redirects. A read returns the value at one core edge during the access.
+resolves at the redirect edge) and REDIRECTS the redirects. A read returns
+the value at one core edge during the access.
 
 Parity error counters
 ~~~~~~~~~~~~~~~~~~~~~
@@ -578,13 +579,15 @@ Where requests meet
        specification
    * - An APB access to a core-domain register while the core domain is in
        reset
-     - Completes in the access phase with ``apb_pslverr`` 1 and
-       ``apb_prdata`` 0, and has no effect. For every reset of at least four
-       ``clk`` cycles, an access already waiting when ``rst_n`` falls
-       completes the same way within three ``pclk`` cycles of the fall. An
-       access that the core had answered just before the reset completes
-       either with that error or with exactly the value that the core read.
-       Which of the two you get is free. ID and CTRL accesses are normal
+     - Completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0, and has no
+       effect. An access that starts once the APB side sees the reset
+       completes in its access phase. For every reset of at least four
+       ``clk`` cycles, an access already waiting when ``rst_n`` falls, or
+       started before the APB side sees the reset, completes so within three
+       ``pclk`` cycles of the fall. An access that the core had answered just
+       before the reset completes either with that error or with exactly the
+       value that the core read, and which of the two you get is free. ID
+       and CTRL accesses are normal
    * - An APB access in the first cycle after ``rst_n`` rises
      - ID and CTRL are normal. A core-domain access completes with an error
        while the APB side still sees the core in reset (up to five ``pclk``

@@ -269,10 +269,9 @@ asserted asynchronously at its pin and released through an
 ``ild_reset_sync`` in its own domain two edges later. Apart from the reset
 synchronizers, every register that resets does so synchronously from its
 domain's synchronizer output, because the ASAP7 scan flops have no
-asynchronous reset. ``fetch_ready``, ``dec_valid`` and
-``apb_pready`` are ANDed at the port with the asynchronously asserted output
-of their domain's synchronizer, so they fall in the same cycle as the reset
-pin. The enable of every clock gate whose registers reset includes its
+asynchronous reset. ``fetch_ready``, ``dec_valid`` and ``apb_pready`` are
+ANDed at the port with the asynchronously asserted output of their domain's
+synchronizer, so they fall in the same cycle as the reset pin. The enable of every clock gate whose registers reset includes its
 domain's reset, so gated registers still see the synchronous reset.
 
 In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
@@ -853,9 +852,9 @@ edges after chunk ``s`` was dispatched, that is, when the capture FIFO was
 empty in its handshake cycle and no dispatch happened at the edge that
 starts that cycle. That is the only case in which ``s`` can be open. The
 entry is pushed as the group is dispatched, unless ``s`` has resolved with a
-closed exit by the dispatch edge. Its run data (the opcode position
-after the prefix run from every byte, and the run's 66h, 67h and REX.W
-flags) is computed over the next two cycles. An entry is popped at the edge
+closed exit by the dispatch edge. Its run data (the opcode position after
+the prefix run from every byte, and the run's 66h, 67h and REX.W flags) is
+computed over the next two cycles. An entry is popped at the edge
 at which ``s`` resolves with a closed exit. When ``s`` resolves open, the
 entry is popped at the edge at which the carry decoder closes that carry,
 because the decoder reads it in between.
@@ -1165,8 +1164,8 @@ of each domain are given in the interface document.
 
 The counters are 32 bits wide and wrap. A thread's counters count chunks
 captured into the capture FIFO, bytes handed to decode, cycles in which the
-``stall`` output of either of its banks is high, chunks resolved with an open exit, rewrites
-requested (``rw_req`` pulses) and redirects.
+``stall`` output of either of its banks is high, chunks resolved with an open
+exit, rewrites requested (``rw_req`` pulses) and redirects.
 
 Parity error counters (release 1.5)
 -----------------------------------
@@ -1184,10 +1183,10 @@ equal to ``t``, one for each window whose parity check on read finds at least
 one mismatching byte. The check runs as a window enters W, so a window that
 a redirect drops in W, B or OR is counted, as ERR records it, and one that it
 drops in the read stage is never checked. The queue is frozen, so no flag at
-the decode handshake can tell a dropped window from a taken one. Each counter is 32 bits wide, wraps, is 0
-after a core reset and is not cleared by a write to ERR. A write is ignored
-without an error, and a read during a core reset completes with an error, as
-for the other counters.
+the decode handshake can tell a dropped window from a taken one. Each counter
+is 32 bits wide, wraps, is 0 after a core reset and is not cleared by a write
+to ERR. A write is ignored without an error, and a read during a core reset
+completes with an error, as for the other counters.
 
 As for the six counters of each thread, the event is registered
 (``perr_event[t]``) and each counter has its own ``ild_clock_gate`` whose
