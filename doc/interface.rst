@@ -245,10 +245,11 @@ chunks to decode, so ``fetch_ready`` falls when the decoder is slow. With
 
 A redirect of thread ``t`` in cycle ``n`` (``redirect_valid[t]`` high) starts
 a new stream at byte ``offset[3:0]`` of a chunk of parity ``offset[4]``, with
-``offset = redirect_offset[5t+4:5t]``. Every chunk of the thread taken up to
-and including cycle ``n`` is dropped, and ``fetch_ready[t]`` is high in cycle
-``n+1`` when the thread is enabled. A redirect needs no handshake and is
-taken whether or not ``fetch_ready[t]`` is high.
+``offset = redirect_offset[5t+4:5t]``. Every chunk of the thread taken before
+cycle ``n`` is dropped, chunks of the thread presented in cycle ``n`` are
+discarded, and ``fetch_ready[t]`` is high in cycle ``n+1`` when the thread is
+enabled. A redirect needs no handshake and is taken whether or not
+``fetch_ready[t]`` is high.
 
 Decode
 ------
@@ -427,24 +428,31 @@ has no effect.
      - Meaning
    * - 6:0
      - Level
-     - Chunks held in the thread's queue (0 to 64)
+     - Entries written to the thread's queue and not yet freed (0 to 64)
    * - 12:8
      - Carry
-     - Bit 12 clear: entry offset of the next chunk in bits 11:8. Bit 12
-       set: the last resolved chunk ends in an open instruction that starts
-       at the byte in bits 11:8
+     - The resolver's carry register. Bit 12 clear: entry offset of the next
+       chunk in bits 11:8. Bit 12 set: the last resolved chunk ends in an
+       open instruction that starts at the byte in bits 11:8
    * - 17:16
      - Tails
-     - Tail chunks waiting for their rewrite in the thread's two banks,
-       saturating at 3
+     - Sum over the thread's two banks of each bank's outstanding count
+       (tails, the resolved chunk awaiting its marks, and rewrites, each
+       bank saturated at 3), saturated at 3
+
+All fields of a STATUS word are read at one core edge, from registers at
+different stages of the pipeline, so during traffic they need not agree
+with each other.
 
 The six counters of each thread are 32 bits wide and wrap. CHUNKS counts
-chunks taken at fetch, BYTES the bytes handed to decode (the sum of
-``dec_count`` over the thread's windows taken), STALLS the cycles in which
-either bank of the thread stalls for an extra prefix pass, OPENS the chunks
-resolved with an open exit, REWRITES the rewrites requested (a tail of a redirected stream is dropped
-without a request, also when it resolves at the redirect edge) and REDIRECTS the
-redirects. A read returns the value at one core edge during the access.
+chunks taken at fetch, never a discarded one, BYTES the bytes handed to
+decode (the sum of ``dec_count`` over the thread's windows taken), STALLS the
+cycles in which either bank of the thread stalls for an extra prefix pass,
+OPENS the chunks resolved with an open exit (also a chunk of a redirected
+stream that resolves at the redirect edge), REWRITES the rewrites requested
+(a tail of a redirected stream is dropped without a request, also when it
+resolves at the redirect edge) and REDIRECTS the redirects. A read returns
+the value at one core edge during the access.
 
 Parity error counters
 ~~~~~~~~~~~~~~~~~~~~~
@@ -455,15 +463,18 @@ error, and every other address behaves the same in both releases.
 
 PERRS of thread ``t`` counts the windows of thread ``t`` whose parity check
 on read finds at least one mismatching byte. The check runs as a window
-enters the queue's output stage, so a window that a redirect drops before
-decode takes it is counted too, exactly as ERR records it. Two mismatching
-bytes in one window count once. With parity injection on, every window of
-the injected thread that holds the injected byte counts. Each counter is 32
-bits wide, wraps, is 0 after a core reset and keeps counting while ERR holds
-a record. A write to ERR clears ERR only, never a PERRS counter. A write to
-PERRS is ignored and completes without an error. A read during a core reset
-completes with an error, as for the other core-domain registers, and an APB
-reset alone leaves both counters unchanged.
+enters the queue's window register W, which feeds a two-entry buffer and the
+output register (specification, section Decode output). A window that a
+redirect drops in W, in the buffer or in the output register is therefore
+counted, as ERR records it, and one that it drops in the read stage, ahead
+of W, is never checked. Two mismatching bytes in one window count once. With
+parity injection on, every window of the injected thread that holds the
+injected byte counts. Each counter is 32 bits wide, wraps, is 0 after a core
+reset and keeps counting while ERR holds a record. A write to ERR clears ERR
+only, never a PERRS counter. A write to PERRS is ignored and completes
+without an error. A read during a core reset completes with an error, as for
+the other core-domain registers, and an APB reset alone leaves both counters
+unchanged.
 
 A window is counted within five core edges after it is first presented at
 the decode port, because the check, its result and the event are each
@@ -494,8 +505,9 @@ for at least two ``pclk`` cycles.
    * - ``redirect_valid``, ``dec_ready``, ``fetch_valid``
      - Ignored until the synchronizer releases
    * - APB domain
-     - Untouched: CTRL keeps its value, and ID and CTRL accesses work. A
-       core-domain access completes with an error (see below)
+     - CTRL keeps its value, and ID and CTRL accesses work. A core-domain
+       access completes with an error while the APB side sees the core in
+       reset (see Where requests meet)
    * - After release
      - ``fetch_ready[t]`` rises once the thread's enable has passed its
        synchronizer, typically at the fifth ``clk`` edge after ``rst_n``
@@ -567,15 +579,20 @@ Where requests meet
        specification
    * - An APB access to a core-domain register while the core domain is in
        reset
-     - Completes in the access phase with ``apb_pslverr`` 1 and
-       ``apb_prdata`` 0, and has no effect. An access already waiting when
-       the reset arrives completes the same way once the APB side sees the
-       reset, within three ``pclk`` cycles. ID and CTRL accesses are normal
+     - Completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0, and has no
+       effect. An access that starts once the APB side sees the reset
+       completes in its access phase. For every reset of at least four
+       ``clk`` cycles, an access already waiting when ``rst_n`` falls, or
+       started before the APB side sees the reset, completes so within three
+       ``pclk`` cycles of the fall. An access that the core had answered just
+       before the reset completes either with that error or with exactly the
+       value that the core read, and which of the two you get is free. ID
+       and CTRL accesses are normal
    * - An APB access in the first cycle after ``rst_n`` rises
      - ID and CTRL are normal. A core-domain access completes with an error
-       while the APB side still sees the core in reset (up to three
-       ``pclk`` cycles after ``rst_n`` rises), and normally after that.
-       You must accept either outcome in that window
+       while the APB side still sees the core in reset (up to five ``pclk``
+       cycles after ``rst_n`` rises), and normally after that. You must
+       accept either outcome in that window
    * - ``rst_n`` alone in mid-traffic
      - See Resets. Chunks in flight and windows not yet taken are lost, and
        fetch starts each thread again at byte 0 of an even chunk or with a

@@ -266,13 +266,13 @@ LVT cells are unrestricted.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
 asserted asynchronously at its pin and released through an
-``ild_reset_sync`` in its own domain two edges later. Every other register
-resets synchronously from the synchronizer's output, because the ASAP7 scan
-flops have no asynchronous reset. ``fetch_ready``, ``dec_valid`` and
-``apb_pready`` are ANDed at the port with the asynchronously asserted output
-of their domain's synchronizer, so they fall in the same cycle as the reset
-pin. Every clock gate's enable includes its domain's reset, so gated
-registers still see the synchronous reset.
+``ild_reset_sync`` in its own domain two edges later. Apart from the reset
+synchronizers, every register that resets does so synchronously from its
+domain's synchronizer output, because the ASAP7 scan flops have no
+asynchronous reset. ``fetch_ready``, ``dec_valid`` and ``apb_pready`` are
+ANDed at the port with the asynchronously asserted output of their domain's
+synchronizer, so they fall in the same cycle as the reset pin. The enable of every clock gate whose registers reset includes its
+domain's reset, so gated registers still see the synchronous reset.
 
 In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` drives the ``SE`` pin of every clock gate.
@@ -468,18 +468,21 @@ holds two groups.
 synchronized enable, AND the FIFO count after that edge is below 2, AND the
 credit after that edge is at least 2. Credit starts at 64 after reset or a
 redirect, drops by the chunks taken and rises by the chunks the queue frees.
+Chunks freed by a selection in cycle ``k`` are added to the credit at edge
+``k+2``, and ``fetch_ready`` loaded at that edge already counts them.
 
 Redirect
 ~~~~~~~~
 
 When ``redirect_valid[t]`` is high in cycle ``n``, the group handshaken by
-thread ``t`` in cycle ``n`` is discarded, and at edge ``n+1`` the thread's
-capture FIFO and carry buffers are flushed, its epoch advances, its next
-sequence number becomes ``{5'd0, offset[4]}``, its credit returns to 64 and
-its carry becomes closed with entry offset ``offset[3:0]``, where ``offset``
-is ``redirect_offset[5t+4:5t]``. The new stream starts at byte
-``offset[3:0]`` of its first chunk, whose parity is ``offset[4]``. The other
-thread is never touched.
+thread ``t`` in cycle ``n`` is discarded and its chunks are not counted in
+CHUNKS. At edge ``n+1`` the thread's capture FIFO and carry buffers are
+flushed, its epoch advances, its next sequence number becomes
+``{5'd0, offset[4]}``, its credit returns to 64 and its carry becomes closed
+with entry offset ``offset[3:0]``, where ``offset`` is
+``redirect_offset[5t+4:5t]``. The new stream starts at byte ``offset[3:0]``
+of its first chunk, whose parity is ``offset[4]``. The other thread is never
+touched.
 
 Dispatch
 ~~~~~~~~
@@ -489,10 +492,11 @@ cycle ``n``, the head is valid, the ``stop`` output of neither of the
 thread's banks is high, the thread's skip counter is 0 and, when the head
 needs a carry buffer entry, a buffer slot is free. The decision uses
 registers only. A head dispatched in its thread's redirect cycle carries the
-old epoch, and the bank drops it. In a cycle in which the skip counter is above 0, the thread does
-not dispatch and the counter decrements. Each ``rw_req`` pulse of either bank
-of the thread adds one to the counter, which saturates at 3. The skipped
-dispatch gives a rewrite its queue write slot.
+old epoch, and the bank drops it. In a cycle in which the skip counter is
+above 0, the thread does not dispatch. The counter's next value is its value
+minus one when it is above 0, plus the cycle's ``rw_req`` pulses of both
+banks of the thread, saturated at 3. The skipped dispatch gives a rewrite
+its queue write slot.
 
 The bank input port of bank ``2t+p`` is driven from the FIFO head registers.
 ``in_valid`` is high when the head is dispatched and its chunk ``p`` is
@@ -572,7 +576,10 @@ A bank freezes while a lane of S2 needs another pass after the current one
 ``stall`` is the registered ``own_stall``, so the mate freezes one cycle
 later. S2 leaves at an edge when it is valid and neither ``own_stall`` nor
 ``mate_stall`` is high. While ``own_stall`` is high the pass still advances,
-even when ``mate_stall`` is high too.
+even when ``mate_stall`` is high too. A chunk of a redirected stream that is
+still in its passes in S2 raises ``own_stall`` in the cycle before it is
+dropped, so its bank freezes in that cycle, ``stall`` is high in the next,
+the mate freezes then, and STALLS counts that cycle.
 
 S1 moves into S2 when S2 is empty or leaving, S0 into S1 when S1 is empty or
 moving, and the skid into S0 when S0 is empty or moving. A dispatched chunk
@@ -671,9 +678,11 @@ A SIB byte is present when ModRM ``mod`` (bits 7:6) is not 3 and ``rm``
      - 0
 
 The operand-size immediate ``z`` is 2 bytes when the run holds a 66h prefix
-and 4 bytes otherwise. REX.W does not change ``z``. The flags 66h, 67h and
-REX.W come from the prefix run and change only the sizes named in these
-tables. VEX forms ignore them.
+and REX.W is clear, and 4 bytes otherwise, because REX.W = 1 overrides 66h
+(Volume 2, section 2.2.1.2). REX.W counts only as section Prefix passes
+defines it, from a REX byte that is last before the opcode. The flags 66h,
+67h and REX.W come from the prefix run and change only the sizes named in
+these tables. VEX forms ignore them.
 
 .. list-table:: One-byte map
    :header-rows: 1
@@ -835,17 +844,23 @@ Carry decoder
 ~~~~~~~~~~~~~
 
 The carry decoder of each thread sits beside its fetch capture. It keeps a
-two-entry buffer, each entry tagged with a chunk ``s`` and holding 30 bytes
+two-entry buffer, each entry kept for a chunk ``s`` and holding 30 bytes
 (chunk ``s`` bytes 0 to 15 and chunk ``s+1`` bytes 0 to 13) with run data
-per position. An entry is pushed when a group whose first taken chunk is
-``s+1`` is dispatched and chunk ``s`` was dispatched two or more edges
-earlier, which is the only case in which ``s`` can be open. Its run data (the
-opcode position after the prefix run from every byte, and the run's 66h, 67h
-and REX.W flags) is computed over the next two cycles. An entry is popped
-when ``s`` resolves, open or not.
+per position. The need for an entry is decided at capture. The group whose
+first taken chunk is ``s+1`` needs one when it was captured two or more
+edges after chunk ``s`` was dispatched, that is, when the capture FIFO was
+empty in its handshake cycle and no dispatch happened at the edge that
+starts that cycle. That is the only case in which ``s`` can be open. The
+entry is pushed as the group is dispatched, unless ``s`` has resolved with a
+closed exit by the dispatch edge. Its run data (the opcode position after
+the prefix run from every byte, and the run's 66h, 67h and REX.W flags) is
+computed over the next two cycles. An entry is popped at the edge
+at which ``s`` resolves with a closed exit. When ``s`` resolves open, the
+entry is popped at the edge at which the carry decoder closes that carry,
+because the decoder reads it in between.
 
 When the carry opens at lane ``j`` of chunk ``s``, the decoder uses the entry
-tagged ``s``:
+of chunk ``s``:
 
 #. In the first cycle it skips the prefix run from ``j``, of any length up
    to the cap, using the run data precomputed while the bytes waited, and
@@ -1047,7 +1062,8 @@ window credit allows.
 
 A thread's age counts the cycles in which it has bytes available and is not
 selected, and clears when it is selected or has none. In round-robin order
-the thread not selected last goes first.
+the thread not selected last goes first. After a core reset thread 0 counts
+as selected last, so thread 1 goes first.
 
 The selected thread gets ``count = min(32, available)``. Chunks ``r`` and
 ``r+1`` are read at the next edge, ``p`` advances by ``count``, and every
@@ -1070,9 +1086,13 @@ register OR. OR loads when it is empty or its window is taken
 (``dec_valid`` and ``dec_ready``): from B when B holds a window, else from W,
 else it empties. ``dec_ready`` drives only that select, and everything behind
 OR runs from a registered copy of the handshake. W moves into B or OR in
-every cycle it is valid unless B is full, in which case W holds. A window is
-issued only while fewer than 4 are outstanding, counting windows issued,
-minus handshakes (seen one cycle late), minus windows dropped by a redirect.
+every cycle it is valid unless B is full, in which case W holds.
+
+The window credit is an outstanding count, a register that adds each window
+that enters the read stage and subtracts each handshake (seen one cycle
+late) and each window that a redirect drops. A window may be issued in a
+cycle in which the count is below 4, or in which the handshake of the
+previous cycle is seen.
 
 One register group of the decode output, the W data (359 flops), is clocked
 through ``ild_clock_gate`` (``u_window_gate``), with the enable ``read_valid``
@@ -1101,6 +1121,10 @@ window of the old stream is shown from cycle ``n+1``. At edge ``n+1``, ``p``
 becomes ``{5'd0, offset}``, every entry of the thread becomes invalid, its
 age clears and no credit is returned for cycle ``n``.
 
+The read side may still select thread ``t`` in cycle ``n``. That window is
+dropped before the read stage and takes no window credit, and round robin
+counts it as the last selection, so the other thread waits that cycle.
+
 APB block
 ---------
 
@@ -1109,22 +1133,39 @@ are APB-domain registers and complete without wait states. ERR, the status
 registers and the counters are core-domain registers, read or cleared through
 a four-phase request and acknowledge handshake. The APB side raises a request
 flop that holds address, direction and write data. The core side synchronizes
-it, and on its rising edge performs the read or the ERR clear and raises the
-acknowledge. The APB side synchronizes the acknowledge, captures the read
-data, completes the access and lowers the request, and the core lowers the
-acknowledge in turn. A new request waits for the acknowledge to fall.
+it, and it starts the request when it sees the request high and its
+acknowledge low. At the start it performs the read or the ERR clear, loads
+the read data and raises the acknowledge. The APB side synchronizes the
+acknowledge, captures the read data, completes the access and lowers the
+request, and the core lowers the acknowledge in turn. A new request waits
+for the acknowledge to fall.
+
+The core's request synchronizer and read data register have no reset. The
+read data loads only at a start and holds the word read until the next
+start. After a core reset the core starts a request only once it has seen
+the request low, so it never answers, or reloads the read data under, a
+request raised before the reset.
+
+The APB side sees the core reset through ``u_apb.u_core_reset_seen``, an
+``ild_reset_sync`` on ``pclk`` that the output of the core's reset
+synchronizer clears, followed by the two-flop ``u_apb.u_core_alive_sync``,
+whose output is ``core_alive``. ``presetn`` resets neither. ``core_alive``
+falls at the second ``pclk`` edge after ``rst_n`` falls and rises at the
+fourth ``pclk`` edge after the core's reset synchronizer releases. While it
+is low, the APB side lowers the request and a core-domain access completes
+at once with an error, unless the APB side has already captured the
+acknowledge of that access, in which case the access completes with the
+captured data.
 
 CTRL bits reach the core through one ``ild_sync`` each, whose flops are 0
 after a core reset. The parity-error record lives in the core domain, because
-an error pulse lasts one core cycle. While the APB side sees the core in
-reset, through ``rst_n`` synchronized into ``pclk``, a core-domain access
-completes at once with an error. The register map and the reset behaviour of
-each domain are given in the interface document.
+an error pulse lasts one core cycle. The register map and the reset behaviour
+of each domain are given in the interface document.
 
 The counters are 32 bits wide and wrap. A thread's counters count chunks
-taken at fetch, bytes handed to decode, cycles in which the ``stall`` output
-of either of its banks is high, chunks resolved with an open exit, rewrites
-requested (``rw_req`` pulses) and redirects.
+captured into the capture FIFO, bytes handed to decode, cycles in which the
+``stall`` output of either of its banks is high, chunks resolved with an open
+exit, rewrites requested (``rw_req`` pulses) and redirects.
 
 Parity error counters (release 1.5)
 -----------------------------------
@@ -1139,13 +1180,13 @@ partition pin or port changes.
 
 PERRS of thread ``t`` counts the ``perr_valid`` pulses with ``perr_thread``
 equal to ``t``, one for each window whose parity check on read finds at least
-one mismatching byte. The check runs as a window enters the output stage, so
-a window that a redirect drops before decode takes it is counted too, as ERR
-records it. The queue is frozen, so no flag at the decode handshake can tell a
-dropped window from a taken one. Each counter is 32 bits wide, wraps, is 0
-after a core reset and is not cleared by a write to ERR. A write is ignored
-without an error, and a read during a core reset completes with an error, as
-for the other counters.
+one mismatching byte. The check runs as a window enters W, so a window that
+a redirect drops in W, B or OR is counted, as ERR records it, and one that it
+drops in the read stage is never checked. The queue is frozen, so no flag at
+the decode handshake can tell a dropped window from a taken one. Each counter
+is 32 bits wide, wraps, is 0 after a core reset and is not cleared by a write
+to ERR. A write is ignored without an error, and a read during a core reset
+completes with an error, as for the other counters.
 
 As for the six counters of each thread, the event is registered
 (``perr_event[t]``) and each counter has its own ``ild_clock_gate`` whose
@@ -1202,8 +1243,8 @@ Clock gating
 
 Every clock gate is an ``ild_clock_gate`` on the ungated ``clk``, so no
 register sits behind two gates. Each enable is formed from registers with a
-few gates of logic and includes reset. Gated registers behave exactly as
-ungated ones at every port.
+few gates of logic and includes reset when the gated registers reset. Gated
+registers behave exactly as ungated ones at every port.
 
 In a lane bank, each register group of 16 flops or more that holds its value
 has a gate of its own. Where the group's load needs an input of the same
@@ -1302,8 +1343,9 @@ At the top, every register group of 16 flops or more that holds its value
 under one load enable has a gate of its own. The last dispatched chunk and the
 carry buffer entries keep their hold multiplexers under a gate whose enable is
 a registered superset of their load, and the other groups have none. Each
-enable below is ORed with the domain's reset, and the gates
-under ``g_thread`` exist once for each thread.
+enable below except that of the core-domain read data, which has no reset,
+is ORed with the domain's reset, and the gates under ``g_thread`` exist once
+for each thread.
 
 .. list-table::
    :header-rows: 1
@@ -1348,7 +1390,7 @@ under ``g_thread`` exist once for each thread.
    * - ``u_core_regs.u_read_data_gate``
      - Core-domain read data
      - 32
-     - Rising edge of the synchronized request
+     - Start of a request
    * - ``u_apb.u_response_data_gate``
      - Read data captured in the APB domain
      - 32
