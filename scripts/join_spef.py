@@ -53,8 +53,8 @@ def connection_items(text, where):
     return items
 
 
-def shared_nets(top_netlist, module, widths):
-    """Top nets that reach more than one port bit of the same partition instance."""
+def partition_pins(top_netlist, module, widths):
+    """The port bits of each partition instance that each top net reaches."""
     text = Path(top_netlist).read_text()
     groups = {}
     pattern = re.compile(r"^\s*" + re.escape(module) + r"\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | re.S)
@@ -90,7 +90,7 @@ def shared_nets(top_netlist, module, widths):
             for bit, item in zip(bits, items):
                 if "'" not in item:
                     pins[item.lstrip("\\")].append(bit)
-        groups[instance] = {net: bits for net, bits in pins.items() if len(bits) > 1}
+        groups[instance] = dict(pins)
     if not groups:
         fail(f"{top_netlist}: no instance of {module}")
     return groups
@@ -217,8 +217,8 @@ def check_headers(top, bank):
     return scales[top.header["*C_UNIT"]]
 
 
-def join(top, bank, instance, net, bits):
-    """One entry of the top net holding the partition's own wire to each pin."""
+def join(top, bank, net, members):
+    """One entry of the top net holding each partition's own wire to each of its pins."""
     top_entry = top.entry(net)
     top_pins = {name for kind, name, _ in top_entry["conn"] if kind == "*I"}
     nodes = [node for line in top_entry["cap"] + top_entry["res"] for node in line[:2] if node]
@@ -228,7 +228,7 @@ def join(top, bank, instance, net, bits):
     joined["conn"] = list(top_entry["conn"])
     joined["cap"] = list(top_entry["cap"])
     joined["res"] = list(top_entry["res"])
-    for bit in bits:
+    for instance, bit in members:
         if f"{instance}:{bit}" not in top_pins:
             fail(f"{top.path}: the entry for {net} does not reach {instance}:{bit}")
         if bit not in bank.port_entry:
@@ -314,10 +314,11 @@ def main():
         # Find the shared nets in the top's netlist
         print(f"join_spef: reading {args.top_netlist}", flush=True)
         widths = port_widths(args.netlist, args.module)
-        groups = shared_nets(args.top_netlist, args.module, widths)
-        for instance, nets in sorted(groups.items()):
-            for net, bits in sorted(nets.items()):
-                print(f"join_spef: {instance} {net} reaches {' '.join(bits)}")
+        groups = partition_pins(args.top_netlist, args.module, widths)
+        shared = {net for pins in groups.values() for net, bits in pins.items() if len(bits) > 1}
+        for net in sorted(shared):
+            reached = [f"{instance}:{bit}" for instance in sorted(groups) for bit in groups[instance].get(net, [])]
+            print(f"join_spef: {net} reaches {' '.join(reached)}")
 
         # Read both files
         print(f"join_spef: reading {args.top_spef} and {args.spef}", flush=True)
@@ -328,27 +329,35 @@ def main():
         if missing:
             fail(f"{args.spef}: {len(missing)} ports have no entry ({' '.join(missing[:5])})")
 
-        # Join each shared net's partition entries into its top entry
+        # Join each shared net's partition entries into its top entry. A shared net
+        # takes the wire of every partition pin that it reaches, those of other
+        # instances too, so that no part of it is read from a partition's copy.
         out = Path(args.out)
         out.mkdir(parents=True, exist_ok=True)
         replaced = {}
         rows = []
-        for instance, nets in sorted(groups.items()):
-            for net, bits in sorted(nets.items()):
-                if net not in top.entries:
-                    fail(f"{top.path}: no entry for {net}, which reaches {instance} at {' '.join(bits)}")
-                joined = join(top, bank, instance, net, bits)
-                replaced[net] = entry_lines(joined)
-                parts = [bank.entry(bank.port_entry[bit]) for bit in bits]
-                rows.append((instance, net, " ".join(bits), top.entry(net)["total"] * to_pf,
-                             " ".join(f"{part['total'] * to_pf:.6g}" for part in parts), joined["total"] * to_pf))
+        drops = defaultdict(set)
+        for net in sorted(shared):
+            members = [(instance, bit) for instance in sorted(groups) for bit in groups[instance].get(net, [])]
+            instances = sorted({instance for instance, _ in members})
+            if net not in top.entries:
+                fail(f"{top.path}: no entry for {net}, which reaches "
+                     f"{' '.join(f'{instance}:{bit}' for instance, bit in members)}")
+            joined = join(top, bank, net, members)
+            replaced[net] = entry_lines(joined)
+            for instance, bit in members:
+                drops[instance].add(bank.port_entry[bit])
+            parts = [bank.entry(bank.port_entry[bit]) for _, bit in members]
+            ports = [bit if len(instances) == 1 else f"{instance}:{bit}" for instance, bit in members]
+            rows.append((" ".join(instances), net, " ".join(ports), top.entry(net)["total"] * to_pf,
+                         " ".join(f"{part['total'] * to_pf:.6g}" for part in parts), joined["total"] * to_pf))
 
         # Write the top's copy and one partition copy per instance
         top_copy = out / "top.spef"
         write_copy(top, top_copy, replaced, [])
         print(f"join_spef: wrote {top_copy} with {len(replaced)} joined entries")
-        for instance, nets in sorted(groups.items()):
-            drop = sorted({bank.port_entry[bit] for bits in nets.values() for bit in bits})
+        for instance in sorted(groups):
+            drop = sorted(drops[instance])
             copy = out / f"{instance}.spef"
             write_copy(bank, copy, {}, drop)
             print(f"join_spef: wrote {copy} without {len(drop)} entries")
