@@ -57,8 +57,16 @@ def parse_seeds(text):
 
 # Release RTL
 
-def release_rtl(root, commit, levels, out):
-    """Write the release files of the levels with renamed modules; return their paths."""
+def patch_files(patch):
+    """Files that a patch changes, as its +++ lines name them."""
+    names = re.findall(r"^\+\+\+ b/(\S+)", open(patch, errors="replace").read(), re.M)
+    if not names:
+        raise CheckError(f"{patch} names no file as +++ b/PATH")
+    return names
+
+
+def release_rtl(root, commit, levels, out, patches=()):
+    """Write the release files of the levels, patched and with renamed modules; return their paths."""
     try:
         full = git(root, "rev-parse", "--verify", "--quiet", f"{commit}^{{commit}}").strip()
     except CheckError:
@@ -71,6 +79,28 @@ def release_rtl(root, commit, levels, out):
         design = json.loads(git(root, "show", f"{full}:{LEVELS[level]['design']}"))
         files.extend(f for f in design["files"] if f not in files)
     texts = {path: git(root, "show", f"{full}:{path}") for path in files}
+
+    # apply the reference patches to the release files in order, each without fuzz
+    if patches:
+        source = os.path.join(out, "release_source")
+        shutil.rmtree(source, ignore_errors=True)
+        for patch in patches:
+            for path in patch_files(patch):
+                if path not in texts:
+                    texts[path] = git(root, "show", f"{full}:{path}")
+        for path, text in texts.items():
+            os.makedirs(os.path.join(source, os.path.dirname(path)), exist_ok=True)
+            with open(os.path.join(source, path), "w") as handle:
+                handle.write(text)
+        for patch in patches:
+            result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--fuzz=0", "--no-backup-if-mismatch",
+                                     "-d", source, "-i", patch], capture_output=True, text=True)
+            if result.returncode != 0:
+                raise CheckError(f"{patch} does not apply to the release files of {full[:7]}: "
+                                 f"{result.stdout.strip()} {result.stderr.strip()}")
+        for path in files:
+            with open(os.path.join(source, path)) as handle:
+                texts[path] = handle.read()
 
     # rename every module and package that the release files declare
     names = set()
@@ -164,6 +194,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="runs side by side")
     parser.add_argument("--out", default="build/shadow/main")
     parser.add_argument("--patch", help="patch applied to a copy of rtl/ before the runs")
+    parser.add_argument("--reference-patch", action="append", default=[],
+                        help="patch applied to the release files before the renaming, in the order given; "
+                             "repeatable")
     parser.add_argument("--occupancy", action="store_true", help="record the release bank's store occupancies")
     parser.add_argument("--bench", help="another bench file in place of the design's bench files")
     parser.add_argument("--bench-top", help="top module of --bench")
@@ -211,8 +244,19 @@ def main():
             raise CheckError(f"--expect-mismatch {args.expect_mismatch} names no level of the run")
         if not args.sim:
             raise CheckError("no simulator command: give --sim or SHADOW_SIM")
-        full, names, release_files = release_rtl(root, args.reference, levels, out)
+        reference_patches = [os.path.join(root, p) for p in args.reference_patch]
+        for path in reference_patches:
+            if not os.path.isfile(path):
+                raise CheckError(f"missing reference patch {path}")
+        full, names, release_files = release_rtl(root, args.reference, levels, out, reference_patches)
         note(f"{args.release_name} from commit {full[:7]}: {', '.join(names)} renamed with {RELEASE_SUFFIX}")
+        used = {os.path.relpath(p, os.path.join(out, "release")) for p in release_files}
+        for patch, path in zip(args.reference_patch, reference_patches):
+            touched = [f for f in patch_files(path) if os.path.basename(f) in used]
+            where = ", ".join(touched) if touched else "no file of these levels"
+            note(f"{args.release_name}: {patch} applied ({where})")
+        if not args.reference_patch:
+            note(f"{args.release_name}: no reference patch")
 
         rtl_dir = os.path.join(root, "rtl")
         if args.patch:
