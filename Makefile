@@ -369,7 +369,16 @@ SHADOW_RELEASE := e2cd159ecac1993a4a39bbb1ce57db57acb6a9ab
 SHADOW_SEEDS ?= 1-3
 SHADOW_CI_SEEDS ?= 1
 BANK_OCCUPANCY_SEEDS ?= 1-6
+
+# Release 1.2 had the three defects that the RTL has since been repaired for.
+# Each patch brings one repair, and nothing else, into release 1.2's own files
+# before the comparison, so that every other difference still shows. Set the
+# variable empty to compare with release 1.2 as it was released.
+SHADOW_REFERENCE_PATCHES ?= tests/cases/shadow_reference/z_immediate_rex_w.patch \
+  tests/cases/shadow_reference/chunks_redirect_cycle.patch \
+  tests/cases/shadow_reference/core_reset_apb_access.patch
 shadow_run = SHADOW_SIM='$(BANK_SIM_CMD)' python3 scripts/shadow.py --reference $(SHADOW_RELEASE) \
+  $(addprefix --reference-patch ,$(SHADOW_REFERENCE_PATCHES)) \
   --release-name "release 1.2" --jobs 2 --timeout $(SIM_CHECK_TIMEOUT)
 
 .PHONY: shadow shadow-ci bank-shadow queue-shadow top-shadow bank-shadow-case queue-shadow-case top-shadow-case \
