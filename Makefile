@@ -377,9 +377,9 @@ BANK_OCCUPANCY_SEEDS ?= 1-6
 SHADOW_REFERENCE_PATCHES ?= tests/cases/shadow_reference/z_immediate_rex_w.patch \
   tests/cases/shadow_reference/chunks_redirect_cycle.patch \
   tests/cases/shadow_reference/core_reset_apb_access.patch
-shadow_run = SHADOW_SIM='$(BANK_SIM_CMD)' python3 scripts/shadow.py --reference $(SHADOW_RELEASE) \
-  $(addprefix --reference-patch ,$(SHADOW_REFERENCE_PATCHES)) \
-  --release-name "release 1.2" --jobs 2 --timeout $(SIM_CHECK_TIMEOUT)
+shadow_with = SHADOW_SIM='$(BANK_SIM_CMD)' python3 scripts/shadow.py --reference $(SHADOW_RELEASE) \
+  $(addprefix --reference-patch ,$(1)) --release-name "release 1.2" --jobs 2 --timeout $(SIM_CHECK_TIMEOUT)
+shadow_run = $(call shadow_with,$(SHADOW_REFERENCE_PATCHES))
 
 .PHONY: shadow shadow-ci bank-shadow queue-shadow top-shadow bank-shadow-case queue-shadow-case top-shadow-case \
   tail-occupancy
@@ -465,6 +465,28 @@ carry-entry-case:
 	$(shadow_run) --levels top $(CARRY_ENTRY_BENCH) --tests "$(CARRY_ENTRY_TESTS)" --seeds 1 \
 	  --patch tests/cases/mutants/top_10.patch --expect-fail --out build/carry_entry/case
 
+# The register repairs at the top's ports against release 1.2 with its reference
+# patches: chunks handshaken in their thread's redirect cycle, counted by CHUNKS,
+# and a core reset of 1 to 40 cycles at each delay into a waiting read of CHUNKS0.
+# The bench checks CHUNKS and REDIRECTS, and that an access met by a core reset
+# reads the count of before the reset or ends with an error within three pclk
+# cycles.
+REGISTER_REPAIRS_BENCH := --bench tests/cases/shadow_reference/ild_repairs_tb.sv --bench-top ild_repairs_tb
+REGISTER_REPAIRS_TESTS := redirect_chunks reset_access
+.PHONY: register-repairs register-repairs-case
+register-repairs:
+	$(shadow_run) --levels top $(REGISTER_REPAIRS_BENCH) --tests "$(REGISTER_REPAIRS_TESTS)" --seeds 1 \
+	  --out build/register_repairs/main
+
+# Release 1.2 without the CHUNKS patch must differ at apb_prdata alone, and
+# without the core reset patch the reset case must fail
+register-repairs-case:
+	$(call shadow_with,$(filter-out %/chunks_redirect_cycle.patch,$(SHADOW_REFERENCE_PATCHES))) --levels top \
+	  $(REGISTER_REPAIRS_BENCH) --tests redirect_chunks --seeds 1 --expect-mismatch top:apb_prdata \
+	  --out build/register_repairs/case-chunks
+	$(call shadow_with,$(filter-out %/core_reset_apb_access.patch,$(SHADOW_REFERENCE_PATCHES))) --levels top \
+	  $(REGISTER_REPAIRS_BENCH) --tests reset_access --seeds 1 --expect-fail --out build/register_repairs/case-reset
+
 # Continuous integration
 # Each step is a target of its own, with its output in build/ci/STEP.log. Steps
 # that nothing orders run side by side, the mutants on eight cores and the rest on
@@ -478,7 +500,8 @@ CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   early-ild_lane_bank early-ild_queue early-ild_top check-floorplan check-floorplan-case cell-breakdown-case power-breakdown-case hold-margin-case \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
   shadow-ci bank-shadow-case queue-shadow-case top-shadow-case tail-bound tail-bound-case \
-  closed-exit closed-exit-case carry-entry carry-entry-case check-routed-case gate-copies-case hold-causes-case \
+  closed-exit closed-exit-case carry-entry carry-entry-case register-repairs register-repairs-case \
+  check-routed-case gate-copies-case hold-causes-case \
   bench-ild_top_eco perrs-bench perrs-bench-case eco-compare-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
