@@ -167,8 +167,8 @@ first and then runs the ECO on the routed top that they leave.
 | `make cell-breakdown` | cells of a build by module, kind and layout cause (`BREAKDOWN_BUILD` names the build) |
 | `make power-breakdown` | power of a build by level, component, module, register group and clock gate, with each group's load fraction on the workload, against release 1.2 (`POWER_BUILD` names the build) |
 | `make clocks-ild_top` | the top's and the partitions' clock arrivals at SS and FF on the extracted layout, with the clock pin trims judged |
-| `make shadow`, `make bank-shadow`, `make queue-shadow`, `make top-shadow`, `make tail-bound` | the three levels together, or one alone, against release 1.2 at every port and cycle at seeds 1 to 3, and the tail and rewrite store bounds |
-| `make closed-exit`, `make carry-entry` | the lane bank against release 1.2 on an open chunk whose exit must stay closed, and the top on a thread 1 carry from entry 1 with a prefix at byte 2 |
+| `make shadow`, `make bank-shadow`, `make queue-shadow`, `make top-shadow`, `make tail-bound` | the three levels together, or one alone, against release 1.2 at every port and cycle at seeds 1 to 3, and the tail and rewrite store bounds. Release 1.2 carries the three later repairs as patches (`SHADOW_REFERENCE_PATCHES`) |
+| `make closed-exit`, `make carry-entry`, `make register-repairs` | the lane bank against release 1.2 on an open chunk whose exit must stay closed, the top on a thread 1 carry from entry 1 with a prefix at byte 2, and the top on chunks taken in a redirect cycle and on core resets that meet a waiting register read |
 | `make equiv-mutants MUTANTS="NAME:LEVEL ..."` | equivalence proofs of surviving mutants, one verdict each |
 | `make eco-layout` | release 1.5's ECO on release 1.4's routed top: patched RTL, synthesis, join, ECO stage, final report, GDS, views and picture |
 | `make signoff-run-ild_top_eco` | the full sign-off of the ECO'd top, with the frozen table on release 1.4's layout |
