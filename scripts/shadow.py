@@ -104,7 +104,7 @@ def release_rtl(root, commit, levels, out, patches=()):
 
     # rename every module and package that the release files declare
     names = set()
-    for text in texts.values():
+    for text in (texts[path] for path in files):
         names.update(re.findall(r"^\s*(?:module|package|interface)\s+(\w+)", text, re.M))
     for level in levels:
         if LEVELS[level]["module"] not in names:
