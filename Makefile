@@ -46,7 +46,7 @@ include tools/sim_checks.mk
 -include flow/ir_top.mk
 -include eco/eco.mk
 -include eco/compare.mk
--include eco/bench.mk
+-include tests/bench.mk
 -include eco/checks.mk
 
 # Sign-off configuration of a level

@@ -1,5 +1,5 @@
 # Release 1.5: the project's own checks on the ECO'd top
-# Include after eco/eco.mk and eco/bench.mk, whose paths and bench settings it reuses.
+# Include after eco/eco.mk and tests/bench.mk, whose paths and bench settings it reuses.
 
 .PHONY: eco-own-checks eco-flat-timing eco-bus-tracks eco-port-timing eco-budget-table eco-views-timing \
   eco-check-routed eco-check-routed-case eco-scan-shift-routed eco-xstate-top eco-latency-seeds-routed \

@@ -23,7 +23,7 @@ gds = "$layout/6_final.gds"
 # Counters of parity errors, tested by a bench of their own beside the locked one
 [[extra_bench]]
 top = "ild_perrs_tb"
-files = ["eco/tb/ild_perrs_tb.sv"]
+files = ["tests/bench/ild_perrs_tb.sv"]
 plusargs = ["+test=all +seed=1"]
 
 # Only the new cells and the nets that they join may change

@@ -11,7 +11,7 @@ import sys
 import time
 
 # runs are started and timed as in the shadow comparison
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import CheckError as ModelError, write_cell_models
 from shadow import run_one
 

@@ -6,7 +6,7 @@ PERRS_TESTS ?= all reset_value thread0 thread1 both long reading dropped err_cle
 PERRS_SEED ?= 1
 PERRS_MUTANTS := $(sort $(wildcard tests/cases/perrs/*.patch))
 
-perrs_run = BENCH_SIM='$(BANK_SIM_CMD)' python3 eco/run_bench.py --bench eco/tb/ild_perrs_tb.sv --top ild_perrs_tb \
+perrs_run = BENCH_SIM='$(BANK_SIM_CMD)' python3 scripts/run_bench.py --bench tests/bench/ild_perrs_tb.sv --top ild_perrs_tb \
   --model $(SIM_CHECK_ICG) --model $(SIM_CHECK_REGFILE) --seed $(PERRS_SEED) --jobs 2 --timeout $(SIM_CHECK_TIMEOUT)
 
 .PHONY: perrs-bench perrs-bench-case
