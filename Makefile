@@ -26,6 +26,7 @@ help:
 	@echo "make release             the release bars of every level, after make signoff"
 	@echo "make hold-causes         hold buffers of every routed level by cause, and the top's fetch inputs"
 	@echo "make eco-own-checks      the own checks of the routed layouts on release 1.5's ECO'd top"
+	@echo "make perrs-bench         the parity error counters' bench, every test alone and all in one run"
 	@echo "make doc-figures         copy the build's budget and bus tables and the top's picture into doc/"
 	@echo "make ci                  everything that CI runs"
 
@@ -482,7 +483,7 @@ ci-place-ild_top: ci-synth-ild_top ci-place-ild_lane_bank ci-place-ild_queue
 ci-equiv-placed: ci-place-ild_lane_bank
 $(addprefix ci-early-,$(LEVELS)): ci-early-%: ci-place-%
 ci-check-floorplan: $(addprefix ci-place-,$(LEVELS))
-ci-perrs-bench ci-perrs-bench-case ci-eco-compare-case: ci-bench-ild_top_eco
+ci-eco-compare-case: ci-bench-ild_top_eco
 ci-scan-shift: $(addprefix ci-place-,$(LEVELS))
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))

@@ -37,6 +37,25 @@ def patched_copy(rtl, patch, out):
     return os.path.join(target, "rtl")
 
 
+def git_show(root, commit, path):
+    result = subprocess.run(["git", "-C", root, "show", f"{commit}:{path}"], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"git show {commit}:{path} failed: {result.stderr.strip()}")
+    return result.stdout
+
+
+def commit_copy(root, commit, design_path, out):
+    """Write the design description of a commit and the files it names into a scratch folder."""
+    target = os.path.join(out, "commit")
+    shutil.rmtree(target, ignore_errors=True)
+    design = json.loads(git_show(root, commit, design_path))
+    for path in design["files"]:
+        os.makedirs(os.path.join(target, os.path.dirname(path)), exist_ok=True)
+        with open(os.path.join(target, path), "w") as handle:
+            handle.write(git_show(root, commit, path))
+    return [os.path.join(target, path) for path in design["files"]]
+
+
 def verdict_of(log_path):
     with open(log_path, errors="replace") as handle:
         lines = handle.read().splitlines()
@@ -52,6 +71,8 @@ def main():
                                      epilog="exit 0 pass, 1 fail, 2 the check could not run")
     parser.add_argument("--root", default=".", help="project folder")
     parser.add_argument("--design", help="design description whose files the bench drives")
+    parser.add_argument("--commit", help="take the design description and its files from this commit, "
+                                         "into a scratch folder")
     parser.add_argument("--netlist", help="routed top netlist in place of a design description, with the partitions "
                                           "as RTL and the kit's cell models")
     parser.add_argument("--kit-models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -90,6 +111,8 @@ def main():
             raise CheckError("no simulator command: give --sim or BENCH_SIM")
         if bool(args.design) == bool(args.netlist):
             raise CheckError("give either --design or --netlist")
+        if args.commit and not args.design:
+            raise CheckError("--commit needs --design")
         if args.netlist:
             if args.patch:
                 raise CheckError("--patch needs a design description")
@@ -106,6 +129,9 @@ def main():
             files += [netlist, cells]
             stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(netlist)))
             note(f"design: {args.netlist} ({stamp}) with the partitions' RTL of {' and '.join(PARTITION_DESIGNS)}")
+        elif args.commit:
+            files = commit_copy(root, args.commit, args.design, out)
+            note(f"design: {args.design} of commit {args.commit}, in {os.path.dirname(files[0])}")
         else:
             with open(os.path.join(root, args.design)) as handle:
                 design = json.load(handle)
@@ -115,7 +141,7 @@ def main():
             copy = patched_copy(os.path.join(root, rtl), os.path.join(root, args.patch), out)
             files = [os.path.join(copy, os.path.relpath(f, rtl)) if os.path.dirname(f) == rtl else f for f in files]
             note(f"design: {args.design} with {args.patch} applied to a copy of {rtl}")
-        elif args.design:
+        elif args.design and not args.commit:
             note(f"design: {args.design}")
         sources = [os.path.join(root, f) for f in args.model + files + [args.bench]]
         for path in sources:
