@@ -27,6 +27,7 @@ help:
 	@echo "make hold-causes         hold buffers of every routed level by cause, and the top's fetch inputs"
 	@echo "make eco-own-checks      the own checks of the routed layouts on release 1.5's ECO'd top"
 	@echo "make perrs-bench         the parity error counters' bench, every test alone and all in one run"
+	@echo "make own-bench           the top's own bench on three repaired defects; own-bench-case undoes each repair"
 	@echo "make doc-figures         copy the build's budget and bus tables and the top's picture into doc/"
 	@echo "make ci                  everything that CI runs"
 
@@ -471,7 +472,7 @@ CI_STEPS := mutants synth-ild_lane_bank synth-ild_queue synth-ild_top \
   bench-ild_lane_bank bench-ild_queue xstate-top xstate-case scan-shift scan-shift-case \
   shadow-ci bank-shadow-case queue-shadow-case top-shadow-case tail-bound tail-bound-case \
   closed-exit closed-exit-case carry-entry carry-entry-case check-routed-case gate-copies-case hold-causes-case \
-  bench-ild_top_eco perrs-bench perrs-bench-case eco-compare-case
+  bench-ild_top_eco perrs-bench perrs-bench-case own-bench own-bench-case eco-compare-case
 CI_SETTINGS := THREADS=4 PNR_THREADS=4 SIGNOFF_CORES=4
 ci_settings_mutants := SIGNOFF_CORES=8
 

@@ -56,6 +56,12 @@ def commit_copy(root, commit, design_path, out):
     return [os.path.join(target, path) for path in design["files"]]
 
 
+def failure_lines(log_path, count):
+    with open(log_path, errors="replace") as handle:
+        lines = [line.rstrip() for line in handle if "ERROR" in line or "Error" in line or line.startswith("BENCH FAIL")]
+    return lines[:count] + [line for line in lines[count:] if line.startswith("BENCH FAIL")]
+
+
 def verdict_of(log_path):
     with open(log_path, errors="replace") as handle:
         lines = handle.read().splitlines()
@@ -85,6 +91,7 @@ def main():
     parser.add_argument("--patch", help="patch applied with -p1 to a copy of the folder of the design's RTL")
     parser.add_argument("--expect-fail", action="store_true",
                         help="a broken input: the check passes only if every run ends with BENCH FAIL")
+    parser.add_argument("--show", type=int, default=0, help="error lines shown of each failing run")
     parser.add_argument("--jobs", type=int, default=2, help="runs side by side")
     parser.add_argument("--out", required=True)
     parser.add_argument("--sim", default=os.environ.get("BENCH_SIM", ""),
@@ -172,6 +179,9 @@ def main():
                     continue
                 verdict, count = verdict_of(log_path)
                 note(f"{test:16s} {verdict:5s}  {code:4d}  {seconds:7.1f}  {count:6d}")
+                if verdict == "FAIL" and args.show:
+                    for line in failure_lines(log_path, args.show):
+                        note(f"  {test}: {line}")
                 if verdict == "PASS" and code != 0:
                     verdict = "FAIL"
                 results.append((test, verdict))

@@ -15,7 +15,7 @@ PERRS_RELEASE_1.4 := d5f2c55
 PERRS_MUTANTS := $(sort $(wildcard tests/cases/perrs/*.patch))
 perrs_run = $(bench_run) --bench tests/bench/ild_perrs_tb.sv --top ild_perrs_tb --seed $(PERRS_SEED)
 
-.PHONY: perrs-bench perrs-bench-case
+.PHONY: perrs-bench perrs-bench-case own-bench own-bench-case
 
 # Every test alone and all of them in one run
 perrs-bench:
@@ -40,5 +40,39 @@ perrs-bench-case:
 	  echo "perrs-bench-case: PASS, release 1.4 and $(words $(PERRS_MUTANTS)) broken counters fail the bench"; \
 	else \
 	  echo "perrs-bench-case: FAIL"; \
+	fi; \
+	exit $$status
+
+# Three repaired defects: z immediates under REX.W, CHUNKS in the redirect cycle, and a
+# core reset that meets a waiting APB access
+OWN_BENCH_OUT := $(BENCH_OUT)/own
+OWN_TESTS ?= all z_immediate z_immediate_split chunks_redirect reset_long reset_short
+own_run = $(bench_run) --bench tests/bench/ild_own_tb.sv --top ild_own_tb --seed $(BENCH_SEED) --design design.json
+
+# Every test alone and all of them in one run
+own-bench:
+	$(own_run) --tests "$(OWN_TESTS)" --out $(OWN_BENCH_OUT)/main
+
+# Each patch in tests/cases/own_bench undoes one repair on the current RTL. It must fail
+# every test of its defect, each run showing the defect's own symptom in its log: the
+# reported window's end mark on byte 4, CHUNKS0 at 15 after the ten redirects, and a
+# read answered with 0 and no error across the core reset.
+own_case = echo "own-bench-case: $(1) must fail $(2)"; \
+  $(own_run) --patch tests/cases/own_bench/$(1).patch --tests "$(2)" --expect-fail --show 4 \
+    --out $(OWN_BENCH_OUT)/$(1) || status=1; \
+  for test in $(2); do \
+    grep -qF '$(3)' $(OWN_BENCH_OUT)/$(1)/logs/$${test}_$(BENCH_SEED).log || \
+      { echo "own-bench-case: $(1): the log of $$test lacks '$(3)'"; status=1; }; \
+  done;
+
+own-bench-case:
+	@status=0; \
+	$(call own_case,z_immediate,z_immediate z_immediate_split,data 02 start 0 end 1) \
+	$(call own_case,chunks_redirect,chunks_redirect,CHUNKS0 at 100: read 15 ) \
+	$(call own_case,reset_access,reset_long reset_short,completed without an error and data 0) \
+	if [ $$status -eq 0 ]; then \
+	  echo "own-bench-case: PASS, each undone repair fails the tests of its defect"; \
+	else \
+	  echo "own-bench-case: FAIL"; \
 	fi; \
 	exit $$status
