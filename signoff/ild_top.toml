@@ -45,6 +45,17 @@ gds = "$queue_layout/6_final.gds"
 report = "build/signoff-ild_queue-full/report.json"
 lib = { slow = "$queue_views/ild_queue_slow.lib", typical = "$queue_views/ild_queue_typical.lib", fast = "$queue_views/ild_queue_fast.lib" }
 
+# The top's own bench and the counters' bench, beside the locked one
+[[extra_bench]]
+top = "ild_own_tb"
+files = ["tests/bench/ild_own_tb.sv"]
+plusargs = ["+test=all +seed=1"]
+
+[[extra_bench]]
+top = "ild_perrs_tb"
+files = ["tests/bench/ild_perrs_tb.sv"]
+plusargs = ["+test=all +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
