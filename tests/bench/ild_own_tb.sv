@@ -784,7 +784,7 @@ module ild_own_tb;
       forget_core_state();
       wait_running();
     end
-    $display("%s: %0d fall times, %0d reads completed before the fall (at pclk edge %0d after the setup edge), %0d with an error, %0d with the value before the reset",
+    $display("%s: %0d fall times, %0d reads completed before the fall (at pclk edge %0d after the setup edge), %0d with an error, %0d without an error",
              name, SWEEP_POINTS, outcome[0], normal_edges, outcome[1], outcome[2]);
     expect_read(ADDR_ID, ID_VALUE, "ID");
   endtask
