@@ -25,6 +25,8 @@ help:
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make release             the release bars of every level, after make signoff"
 	@echo "make hold-causes         hold buffers of every routed level by cause, and the top's fetch inputs"
+	@echo "make perrs-bench         the parity error counters' bench, every test alone and all in one run"
+	@echo "make own-bench           the top's own bench on three repaired defects; own-bench-case undoes each repair"
 	@echo "make doc-figures         copy the build's budget and bus tables and the top's picture into doc/"
 	@echo "make ci                  everything that CI runs"
 
@@ -43,7 +45,7 @@ include tools/sim_checks.mk
 -include flow/budget_views.mk
 -include flow/check_routed.mk
 -include flow/ir_top.mk
--include eco/bench.mk
+-include tests/bench.mk
 
 # Sign-off configuration of a level
 config = signoff/$(1).toml
