@@ -915,7 +915,7 @@ of the mode and the corner) on the make command line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-23 04:47 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-23 17:02 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
@@ -925,18 +925,18 @@ Lane bank, ``func`` mode:
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 Port group      Budget (ps)    Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
-``reset``       in 400 / 0     +140.5           +233.4  +317.4  +46.3           +191.8  +158.7  +92.9 and +112.4
-``sequence``    in 580 / 0     +76.3            +252.3  +334.2  +12.9           +71.7   +76.4   +119.2 and +56.2
-``look_ahead``  in 560 / 0     +126.6           +252.7  +257.3  +24.7           +167.2  +140.7  +77.0 and +95.1
-``chunk``       in 450 / 0     +386.0           +563.3  +539.7  +13.9           +44.7   +50.7   +143.6 and +26.5
-``epoch_now``   in 300 / 0     +46.2            +139.1  +139.8  +27.0           +85.7   +87.7   +92.9 and +58.7
-``dispatch``    in 800 / 0     +9.9             +208.7  +306.7  +29.0           +264.5  +179.0  +198.8 and +150.0
-``mate_stall``  in 350 / 0     +191.6           +388.1  +385.9  +37.0           +85.9   +95.5   +194.3 and +48.9
-``entry``       in 730 / 0     +17.9            +157.0  +172.2  +21.8           +116.9  +106.6  +133.4 and +84.8
-``exit_map``    out 820 / 0    +25.6            +153.3  +167.4  +37.7           +118.2  +106.1  +109.8 and +60.7
-``registered``  out 850 / 0    +41.9            +182.1  +212.9  +25.6           +40.5   +44.6   +98.1 and +3.9
-``scan_in``     in 250 / -55   +452.3           +583.3  +582.2  +16.6           +59.7   +67.2   +125.3 and +26.2
-``scan_out``    out 320 / -20  +476.8           +622.3  +622.2  +23.4           +53.1   +51.9   +120.6 and +27.2
+``reset``       in 400 / 0     +146.7           +257.6  +275.2  +39.2           +160.8  +171.3  +110.9 and +121.6
+``sequence``    in 580 / 0     +50.9            +223.0  +318.3  +16.1           +78.5   +96.3   +124.4 and +60.9
+``look_ahead``  in 560 / 0     +127.9           +245.0  +250.9  +29.1           +168.4  +157.4  +87.7 and +111.2
+``chunk``       in 450 / 0     +370.2           +545.9  +541.5  +11.3           +53.2   +62.0   +127.8 and +35.2
+``epoch_now``   in 300 / 0     +35.0            +142.9  +143.8  +16.8           +74.9   +80.9   +90.4 and +57.4
+``dispatch``    in 800 / 0     +10.1            +168.7  +248.7  +31.2           +252.3  +175.0  +158.6 and +143.8
+``mate_stall``  in 350 / 0     +153.1           +335.2  +343.5  +19.9           +69.0   +87.1   +182.1 and +49.1
+``entry``       in 730 / 0     +13.9            +148.9  +136.2  +12.8           +100.4  +103.9  +114.5 and +87.6
+``exit_map``    out 820 / 0    +15.6            +163.8  +161.8  +44.6           +137.3  +122.1  +129.3 and +63.0
+``registered``  out 850 / 0    +24.1            +144.8  +135.1  +28.0           +48.0   +53.4   +91.7 and +1.3
+``scan_in``     in 250 / -55   +474.5           +593.9  +595.5  +11.4           +62.3   +74.3   +114.7 and +50.6
+``scan_out``    out 320 / -20  +474.4           +619.1  +616.0  +28.2           +56.2   +67.4   +106.7 and +22.4
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 
 Lane bank, ``shift`` mode:
@@ -944,18 +944,18 @@ Lane bank, ``shift`` mode:
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 Port group      Budget (ps)     Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
-``reset``       in 2000 / 0     +7429.5          +9122.4  +9206.4  +46.3           +191.8  +158.7  +1692.9 and +112.4
-``sequence``    in 2000 / 0     +7545.3          +9141.3  +9223.2  +12.9           +71.7   +76.4   +1539.2 and +56.2
-``look_ahead``  in 2000 / 0     +7575.6          +9141.7  +9146.3  +24.7           +167.2  +140.7  +1517.0 and +95.1
-``chunk``       in 2000 / 0     +7725.0          +9452.3  +9428.7  +13.9           +44.7   +50.7   +1693.6 and +26.5
-``epoch_now``   in 2000 / 0     +7235.2          +9028.1  +9033.5  +27.0           +85.7   +87.7   +1792.9 and +58.7
-``dispatch``    in 2000 / 0     +7698.9          +9097.7  +9195.7  +29.0           +264.5  +179.0  +1398.8 and +150.0
-``mate_stall``  in 2000 / 0     +7430.6          +9277.1  +9274.9  +37.0           +85.9   +95.5   +1844.3 and +48.9
-``entry``       in 2000 / 0     +7636.9          +9046.0  +9061.2  +21.8           +116.9  +106.6  +1403.3 and +84.8
-``exit_map``    out 2000 / 0    +7734.6          +9042.3  +9056.4  +37.7           +118.2  +106.1  +1289.8 and +60.7
-``registered``  out 2000 / 0    +7780.9          +9071.1  +9101.9  +25.6           +40.5   +44.6   +1248.1 and +3.9
-``scan_in``     in 2250 / -55   +7341.3          +7572.3  +7571.2  +16.6           +59.7   +67.2   +225.3 and +26.2
-``scan_out``    out 2250 / -20  +7435.8          +7611.3  +7611.2  +23.4           +53.1   +51.9   +150.6 and +27.2
+``reset``       in 2000 / 0     +7435.7          +9146.6  +9164.2  +39.2           +160.8  +171.3  +1710.9 and +121.6
+``sequence``    in 2000 / 0     +7519.9          +9112.0  +9207.3  +16.1           +78.5   +96.3   +1544.4 and +60.9
+``look_ahead``  in 2000 / 0     +7576.9          +9134.0  +9139.9  +29.1           +168.4  +157.4  +1527.7 and +111.2
+``chunk``       in 2000 / 0     +7709.2          +9434.9  +9430.5  +11.3           +53.2   +62.0   +1677.8 and +35.2
+``epoch_now``   in 2000 / 0     +7224.0          +9031.9  +9032.8  +16.8           +74.9   +80.9   +1790.4 and +57.4
+``dispatch``    in 2000 / 0     +7699.1          +9057.7  +9137.7  +31.2           +252.3  +175.0  +1358.6 and +143.8
+``mate_stall``  in 2000 / 0     +7392.1          +9224.2  +9232.5  +19.9           +69.0   +87.1   +1832.1 and +49.1
+``entry``       in 2000 / 0     +7632.9          +9037.9  +9025.2  +12.8           +100.4  +103.9  +1384.5 and +87.6
+``exit_map``    out 2000 / 0    +7724.6          +9052.8  +9050.8  +44.6           +137.3  +122.1  +1309.3 and +63.0
+``registered``  out 2000 / 0    +7763.1          +9033.8  +9024.1  +28.0           +48.0   +53.4   +1241.7 and +1.3
+``scan_in``     in 2250 / -55   +7363.5          +7582.9  +7584.5  +11.4           +62.3   +74.3   +214.7 and +50.6
+``scan_out``    out 2250 / -20  +7433.4          +7608.1  +7605.0  +28.2           +56.2   +67.4   +136.7 and +22.4
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 
 Queue, ``func`` mode:
@@ -963,16 +963,16 @@ Queue, ``func`` mode:
 ===================  =============  ===============  ======  ==============  ======  ================
 Port group           Budget (ps)    Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
 ===================  =============  ===============  ======  ==============  ======  ================
-``reset``            in 250 / 30    +55.3            +172.6  +69.2           +88.7   +117.3 and +19.5
-``bank_write``       in 400 / 40    +52.4            +258.5  +14.0           +40.5   +146.6 and +16.5
-``injection``        in 400 / 55    +126.4           +258.1  +96.2           +106.4  +121.3 and +8.9
-``redirect_valid``   in 720 / 0     +17.7            +54.2   +30.6           +61.7   +36.5 and +29.0
-``redirect_offset``  in 830 / 35    +69.7            +169.7  +40.6           +64.4   +75.6 and +18.5
-``dec_ready``        in 650 / -10   +31.3            +69.4   +32.3           +51.5   +38.1 and +18.8
-``window``           out 480 / -10  +55.3            +172.6  +30.3           +57.8   +59.4 and +18.8
-``status``           out 850 / 0    +26.4            +416.3  +34.0           +53.3   +350.8 and +15.7
-``scan_in``          in 250 / -10   +542.3           +639.8  +23.3           +41.2   +90.0 and +10.3
-``scan_out``         out 380 / -10  +343.1           +561.5  +55.3           +76.3   +204.0 and +16.3
+``reset``            in 250 / 30    +55.3            +151.5  +69.2           +107.3  +96.2 and +38.1
+``bank_write``       in 400 / 40    +52.4            +238.0  +14.0           +48.0   +128.2 and +24.7
+``injection``        in 400 / 55    +126.4           +332.8  +96.2           +113.3  +173.9 and +9.1
+``redirect_valid``   in 720 / 0     +17.7            +53.4   +30.6           +60.5   +35.7 and +29.1
+``redirect_offset``  in 830 / 35    +69.7            +156.8  +40.6           +61.5   +67.9 and +20.4
+``dec_ready``        in 650 / -10   +31.3            +61.9   +32.3           +54.1   +30.6 and +21.8
+``window``           out 480 / -10  +55.3            +151.5  +30.3           +59.6   +37.0 and +20.5
+``status``           out 850 / 0    +26.4            +411.0  +34.0           +61.9   +363.4 and +6.4
+``scan_in``          in 250 / -10   +542.3           +645.8  +23.3           +39.5   +103.5 and +15.3
+``scan_out``         out 380 / -10  +343.1           +567.7  +55.3           +78.5   +210.2 and +18.5
 ===================  =============  ===============  ======  ==============  ======  ================
 
 Queue, ``shift`` mode:
@@ -980,16 +980,16 @@ Queue, ``shift`` mode:
 ===================  ==============  ===============  =======  ==============  ======  =================
 Port group           Budget (ps)     Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
 ===================  ==============  ===============  =======  ==============  ======  =================
-``reset``            in 2000 / 30    +5674.3          +7481.6  +69.2           +88.7   +1807.3 and +19.5
-``bank_write``       in 2000 / 40    +7341.4          +9147.5  +14.0           +40.5   +1746.6 and +16.5
-``injection``        in 2000 / 55    +7415.4          +9147.1  +96.2           +106.4  +1721.3 and +8.9
-``redirect_valid``   in 2250 / 0     +7376.7          +7543.2  +30.6           +61.7   +166.5 and +29.0
-``redirect_offset``  in 2250 / 35    +7538.7          +7658.7  +40.6           +64.4   +95.6 and +18.5
-``dec_ready``        in 2250 / -10   +7320.3          +7518.4  +32.3           +51.5   +198.1 and +18.8
-``window``           out 2000 / -10  +5674.3          +7481.6  +30.3           +57.8   +1749.4 and +18.8
-``status``           out 2000 / 0    +7765.4          +9305.3  +34.0           +53.3   +1500.8 and +15.7
-``scan_in``          in 2250 / -10   +7431.3          +7628.8  +23.3           +41.2   +190.0 and +10.3
-``scan_out``         out 2250 / -10  +7362.1          +7550.5  +55.3           +76.3   +174.0 and +16.3
+``reset``            in 2000 / 30    +5674.3          +7460.5  +69.2           +107.3  +1786.2 and +38.1
+``bank_write``       in 2000 / 40    +7341.4          +9127.0  +14.0           +48.0   +1728.2 and +24.7
+``injection``        in 2000 / 55    +7415.4          +9221.8  +96.2           +113.3  +1773.9 and +9.1
+``redirect_valid``   in 2250 / 0     +7376.7          +7542.4  +30.6           +60.5   +165.7 and +29.1
+``redirect_offset``  in 2250 / 35    +7538.7          +7645.8  +40.6           +61.5   +87.9 and +20.4
+``dec_ready``        in 2250 / -10   +7320.3          +7510.9  +32.3           +54.1   +190.6 and +21.8
+``window``           out 2000 / -10  +5674.3          +7460.5  +30.3           +59.6   +1727.0 and +20.5
+``status``           out 2000 / 0    +7765.4          +9300.0  +34.0           +61.9   +1513.4 and +6.4
+``scan_in``          in 2250 / -10   +7431.3          +7634.8  +23.3           +39.5   +203.5 and +15.3
+``scan_out``         out 2250 / -10  +7362.1          +7556.7  +55.3           +78.5   +180.2 and +18.5
 ===================  ==============  ===============  =======  ==============  ======  =================
 
 The shares below split the path through the bit with the least margin, setup at SS and hold at FF,
@@ -1009,30 +1009,30 @@ Lane bank, ``func`` mode, shares in ps:
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
-``reset``       outer  in 400 / 0     27              267 (4)      307     +92.9   11             133 (4)      146     +145.5
-``reset``       inner  in 400 / 0     27              177 (3)      223     +176.9  17             88 (3)       112     +112.4
-``sequence``    outer  in 580 / 0     67              358 (6)      461     +119.2  26             28 (1)       56      +56.2
-``sequence``    inner  in 580 / 0     79              287 (4)      395     +184.9  31             24 (1)       57      +57.4
-``look_ahead``  outer  in 560 / 0     70              367 (8)      483     +77.0   14             126 (5)      125     +125.5
-``look_ahead``  inner  in 560 / 0     66              381 (8)      478     +81.6   25             82 (2)       95      +95.1
-``chunk``       outer  in 450 / 0     88              194 (3)      306     +143.6  25             8 (1)        27      +26.5
-``chunk``       inner  in 450 / 0     101             172 (2)      306     +143.9  17             14 (1)       32      +31.5
-``epoch_now``   outer  in 300 / 0     39              154 (3)      207     +92.9   31             31 (2)       59      +58.7
-``epoch_now``   inner  in 300 / 0     39              153 (3)      206     +93.6   33             30 (2)       61      +60.7
-``dispatch``    outer  in 800 / 0     62              0 (0)        601     +198.8  26             211 (8)      236     +235.5
-``dispatch``    inner  in 800 / 0     63              436 (8)      503     +296.8  28             128 (7)      150     +150.0
-``mate_stall``  outer  in 350 / 0     92              51 (2)       153     +196.5  30             24 (2)       49      +48.9
-``mate_stall``  inner  in 350 / 0     94              51 (2)       156     +194.3  38             24 (2)       58      +58.5
-``entry``       outer  in 730 / 0     21              565 (11)     597     +133.4  15             83 (6)       92      +91.7
-``entry``       inner  in 730 / 0     23              548 (11)     581     +148.6  19             78 (4)       85      +84.8
-``exit_map``    outer  out 820 / 0    197             658 (18)     710     +109.8  66             76 (5)       72      +72.3
-``exit_map``    inner  out 820 / 0    201             609 (13)     706     +114.5  65             68 (5)       61      +60.7
-``registered``  outer  out 850 / 0    114             698 (11)     752     +98.1   56             67 (2)       4       +3.9
-``registered``  inner  out 850 / 0    127             656 (11)     721     +128.9  55             69 (2)       5       +5.1
-``scan_in``     outer  in 250 / -55   86              26 (1)       124     +126.1  -12            11 (1)       -13     +42.3
-``scan_in``     inner  in 250 / -55   87              28 (1)       125     +125.3  -6             22 (1)       -6      +48.7
-``scan_out``    outer  out 320 / -20  160             46 (1)       178     +142.0  102            27 (1)       8       +28.1
-``scan_out``    inner  out 320 / -20  143             72 (1)       199     +120.6  73             24 (1)       7       +27.2
+``reset``       outer  in 400 / 0     59              211 (5)      289     +110.9  22             102 (4)      122     +121.6
+``reset``       inner  in 400 / 0     54              200 (5)      272     +128.5  31             100 (5)      132     +132.1
+``sequence``    outer  in 580 / 0     71              337 (3)      456     +124.4  36             22 (1)       61      +60.9
+``sequence``    inner  in 580 / 0     93              292 (6)      418     +161.7  42             33 (2)       79      +78.9
+``look_ahead``  outer  in 560 / 0     101             333 (7)      472     +87.7   29             91 (3)       132     +132.0
+``look_ahead``  inner  in 560 / 0     65              381 (8)      466     +93.6   43             76 (2)       111     +111.2
+``chunk``       outer  in 450 / 0     98              199 (5)      322     +127.8  33             7 (1)        35      +35.2
+``chunk``       inner  in 450 / 0     98              181 (2)      306     +143.9  38             8 (1)        43      +42.8
+``epoch_now``   outer  in 300 / 0     66              126 (2)      210     +90.4   26             32 (1)       57      +57.4
+``epoch_now``   inner  in 300 / 0     65              126 (2)      209     +91.3   30             32 (2)       63      +63.1
+``dispatch``    outer  in 800 / 0     72              560 (10)     641     +158.6  32             191 (7)      221     +221.1
+``dispatch``    inner  in 800 / 0     71              487 (9)      561     +238.6  37             113 (5)      144     +143.8
+``mate_stall``  outer  in 350 / 0     107             53 (2)       168     +182.1  33             23 (2)       49      +49.1
+``mate_stall``  inner  in 350 / 0     102             51 (2)       160     +190.4  47             24 (2)       67      +67.2
+``entry``       outer  in 730 / 0     72              523 (10)     603     +127.2  29             75 (4)       88      +87.6
+``entry``       inner  in 730 / 0     74              533 (12)     616     +114.5  35             73 (4)       91      +91.1
+``exit_map``    outer  out 820 / 0    209             614 (13)     679     +141.3  73             85 (5)       81      +80.6
+``exit_map``    inner  out 820 / 0    203             636 (12)     691     +129.3  70             81 (5)       63      +63.0
+``registered``  outer  out 850 / 0    181             690 (11)     749     +101.4  69             65 (2)       1       +1.3
+``registered``  inner  out 850 / 0    179             697 (11)     758     +91.7   69             58 (3)       1       +1.3
+``scan_in``     outer  in 250 / -55   100             28 (1)       135     +114.7  -4             11 (1)       -4      +50.9
+``scan_in``     inner  in 250 / -55   96              27 (1)       135     +115.4  5              11 (1)       6       +61.5
+``scan_out``    outer  out 320 / -20  210             67 (1)       179     +140.9  76             18 (1)       7       +27.4
+``scan_out``    inner  out 320 / -20  168             102 (2)      213     +106.7  84             18 (1)       2       +22.4
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 
 Lane bank, ``shift`` mode, shares in ps:
@@ -1040,30 +1040,30 @@ Lane bank, ``shift`` mode, shares in ps:
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-``reset``       outer  in 2000 / 0     27              267 (4)      307     +1692.9  11             133 (4)      146     +145.5
-``reset``       inner  in 2000 / 0     27              177 (3)      223     +1776.9  17             88 (3)       112     +112.4
-``sequence``    outer  in 2000 / 0     67              358 (6)      461     +1539.2  26             28 (1)       56      +56.2
-``sequence``    inner  in 2000 / 0     79              287 (4)      395     +1604.9  31             24 (1)       57      +57.4
-``look_ahead``  outer  in 2000 / 0     70              367 (8)      483     +1517.0  14             126 (5)      125     +125.5
-``look_ahead``  inner  in 2000 / 0     66              381 (8)      478     +1521.6  25             82 (2)       95      +95.1
-``chunk``       outer  in 2000 / 0     88              194 (3)      306     +1693.6  25             8 (1)        27      +26.5
-``chunk``       inner  in 2000 / 0     101             172 (2)      306     +1693.9  17             14 (1)       32      +31.5
-``epoch_now``   outer  in 2000 / 0     39              154 (3)      207     +1792.9  31             31 (2)       59      +58.7
-``epoch_now``   inner  in 2000 / 0     39              153 (3)      202     +1798.3  33             30 (2)       61      +60.7
-``dispatch``    outer  in 2000 / 0     62              0 (0)        601     +1398.8  26             211 (8)      236     +235.5
-``dispatch``    inner  in 2000 / 0     63              436 (8)      503     +1496.8  28             128 (7)      150     +150.0
-``mate_stall``  outer  in 2000 / 0     92              51 (2)       154     +1846.5  30             24 (2)       49      +48.9
-``mate_stall``  inner  in 2000 / 0     94              51 (2)       156     +1844.3  38             24 (2)       58      +58.5
-``entry``       outer  in 2000 / 0     21              565 (11)     597     +1403.3  15             83 (6)       92      +91.7
-``entry``       inner  in 2000 / 0     23              548 (11)     581     +1418.5  19             78 (4)       85      +84.8
-``exit_map``    outer  out 2000 / 0    197             658 (18)     710     +1289.8  66             76 (5)       72      +72.3
-``exit_map``    inner  out 2000 / 0    201             609 (13)     706     +1294.5  65             68 (5)       61      +60.7
-``registered``  outer  out 2000 / 0    114             698 (11)     752     +1248.1  56             67 (2)       4       +3.9
-``registered``  inner  out 2000 / 0    127             656 (11)     721     +1278.9  55             69 (2)       5       +5.1
-``scan_in``     outer  in 2250 / -55   1986            26 (1)       2024    +226.1   -12            11 (1)       -13     +42.3
-``scan_in``     inner  in 2250 / -55   1987            28 (1)       2025    +225.3   -6             22 (1)       -6      +48.7
-``scan_out``    outer  out 2250 / -20  160             46 (1)       2078    +172.0   102            27 (1)       8       +28.1
-``scan_out``    inner  out 2250 / -20  143             72 (1)       2099    +150.6   73             24 (1)       7       +27.2
+``reset``       outer  in 2000 / 0     59              211 (5)      289     +1710.9  22             102 (4)      122     +121.6
+``reset``       inner  in 2000 / 0     54              200 (5)      271     +1728.5  31             100 (5)      132     +132.1
+``sequence``    outer  in 2000 / 0     71              337 (3)      456     +1544.4  36             22 (1)       61      +60.9
+``sequence``    inner  in 2000 / 0     93              292 (6)      418     +1581.7  42             33 (2)       79      +78.9
+``look_ahead``  outer  in 2000 / 0     101             333 (7)      472     +1527.7  29             91 (3)       132     +132.0
+``look_ahead``  inner  in 2000 / 0     65              381 (8)      466     +1533.6  43             76 (2)       111     +111.2
+``chunk``       outer  in 2000 / 0     98              199 (5)      322     +1677.8  33             7 (1)        35      +35.2
+``chunk``       inner  in 2000 / 0     98              181 (2)      306     +1693.9  38             8 (1)        43      +42.8
+``epoch_now``   outer  in 2000 / 0     66              126 (2)      210     +1790.4  26             32 (1)       57      +57.4
+``epoch_now``   inner  in 2000 / 0     65              126 (2)      209     +1791.3  30             32 (2)       63      +63.1
+``dispatch``    outer  in 2000 / 0     72              560 (10)     641     +1358.6  32             191 (7)      221     +221.1
+``dispatch``    inner  in 2000 / 0     71              487 (9)      561     +1438.6  37             113 (5)      144     +143.8
+``mate_stall``  outer  in 2000 / 0     107             53 (2)       168     +1832.1  33             23 (2)       49      +49.1
+``mate_stall``  inner  in 2000 / 0     102             51 (2)       160     +1840.4  47             24 (2)       67      +67.2
+``entry``       outer  in 2000 / 0     72              523 (10)     603     +1397.2  29             75 (4)       88      +87.6
+``entry``       inner  in 2000 / 0     74              533 (12)     615     +1384.5  35             73 (4)       91      +91.1
+``exit_map``    outer  out 2000 / 0    209             614 (13)     679     +1321.3  73             85 (5)       81      +80.6
+``exit_map``    inner  out 2000 / 0    203             636 (12)     691     +1309.3  70             81 (5)       63      +63.0
+``registered``  outer  out 2000 / 0    181             690 (11)     749     +1251.4  69             65 (2)       1       +1.3
+``registered``  inner  out 2000 / 0    179             697 (11)     758     +1241.7  69             58 (3)       1       +1.3
+``scan_in``     outer  in 2250 / -55   2000            28 (1)       2035    +214.7   -4             11 (1)       -4      +50.9
+``scan_in``     inner  in 2250 / -55   1996            27 (1)       2035    +215.4   5              11 (1)       6       +61.5
+``scan_out``    outer  out 2250 / -20  210             67 (1)       2079    +170.9   76             18 (1)       7       +27.4
+``scan_out``    inner  out 2250 / -20  168             102 (2)      2113    +136.7   84             18 (1)       2       +22.4
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 
 Queue, ``func`` mode, shares in ps:
@@ -1071,16 +1071,16 @@ Queue, ``func`` mode, shares in ps:
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 Port group           Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
-``reset``            in 250 / 30    38              39 (1)       133     +117.3  26             16 (1)       50      +19.5
-``bank_write``       in 400 / 40    113             124 (3)      253     +146.6  46             19 (2)       56      +16.5
-``injection``        in 400 / 55    74              182 (3)      279     +121.3  41             23 (1)       64      +8.9
-``redirect_valid``   in 720 / 0     600             66 (3)       684     +36.5   4              37 (3)       29      +29.0
-``redirect_offset``  in 830 / 35    598             125 (3)      754     +75.6   3              62 (3)       54      +18.5
-``dec_ready``        in 650 / -10   570             27 (1)       612     +38.1   8              14 (1)       9       +19.2
-``window``           out 480 / -10  296             139 (1)      421     +59.4   70             26 (1)       9       +18.8
-``status``           out 850 / 0    139             425 (8)      499     +350.8  57             33 (1)       16      +15.7
-``scan_in``          in 250 / -10   97              62 (1)       160     +90.0   3              20 (1)       5       +15.2
-``scan_out``         out 380 / -10  271             66 (1)       176     +204.0  138            20 (1)       6       +16.3
+``reset``            in 250 / 30    60              68 (2)       154     +96.2   29             31 (2)       68      +38.1
+``bank_write``       in 400 / 40    106             149 (4)      272     +128.2  41             31 (3)       65      +24.7
+``injection``        in 400 / 55    101             102 (2)      226     +173.9  47             17 (1)       64      +9.1
+``redirect_valid``   in 720 / 0     604             65 (3)       684     +35.7   4              37 (3)       29      +29.1
+``redirect_offset``  in 830 / 35    602             132 (3)      762     +67.9   3              63 (3)       55      +20.4
+``dec_ready``        in 650 / -10   578             29 (1)       619     +30.6   9              15 (1)       12      +21.8
+``window``           out 480 / -10  350             134 (1)      443     +37.0   93             25 (1)       10      +20.5
+``status``           out 850 / 0    160             452 (11)     487     +363.4  68             34 (1)       6       +6.4
+``scan_in``          in 250 / -10   102             43 (1)       146     +103.5  2              21 (1)       5       +15.4
+``scan_out``         out 380 / -10  270             66 (1)       170     +210.2  138            20 (1)       8       +18.5
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 
 Queue, ``shift`` mode, shares in ps:
@@ -1088,16 +1088,16 @@ Queue, ``shift`` mode, shares in ps:
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 Port group           Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-``reset``            in 2000 / 30    38              39 (1)       193     +1807.3  26             16 (1)       50      +19.5
-``bank_write``       in 2000 / 40    113             124 (3)      253     +1746.6  46             19 (2)       56      +16.5
-``injection``        in 2000 / 55    74              182 (3)      279     +1721.3  41             23 (1)       64      +8.9
-``redirect_valid``   in 2250 / 0     2000            66 (3)       2084    +166.5   4              37 (3)       29      +29.0
-``redirect_offset``  in 2250 / 35    1998            125 (3)      2154    +95.6    3              62 (3)       54      +18.5
-``dec_ready``        in 2250 / -10   2010            27 (1)       2052    +198.1   8              14 (1)       9       +19.2
-``window``           out 2000 / -10  296             139 (1)      251     +1749.4  70             26 (1)       9       +18.8
-``status``           out 2000 / 0    139             425 (8)      499     +1500.8  57             33 (1)       16      +15.7
-``scan_in``          in 2250 / -10   1997            62 (1)       2060    +190.0   3              20 (1)       5       +15.2
-``scan_out``         out 2250 / -10  271             66 (1)       2076    +174.0   138            20 (1)       6       +16.3
+``reset``            in 2000 / 30    60              68 (2)       214     +1786.2  29             31 (2)       68      +38.1
+``bank_write``       in 2000 / 40    106             149 (4)      272     +1728.2  41             31 (3)       65      +24.7
+``injection``        in 2000 / 55    101             102 (2)      226     +1773.9  47             17 (1)       64      +9.1
+``redirect_valid``   in 2250 / 0     2004            65 (3)       2084    +165.7   4              37 (3)       29      +29.1
+``redirect_offset``  in 2250 / 35    2002            132 (3)      2162    +87.9    3              63 (3)       55      +20.4
+``dec_ready``        in 2250 / -10   2018            29 (1)       2059    +190.6   9              15 (1)       12      +21.8
+``window``           out 2000 / -10  350             134 (1)      273     +1727.0  93             25 (1)       10      +20.5
+``status``           out 2000 / 0    160             452 (11)     487     +1513.4  68             34 (1)       6       +6.4
+``scan_in``          in 2250 / -10   2002            43 (1)       2046    +203.5   2              21 (1)       5       +15.4
+``scan_out``         out 2250 / -10  270             66 (1)       2070    +180.2   138            20 (1)       8       +18.5
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 
 The arrival that the top delivers at each partition pin, counted like a budget from the
@@ -1111,18 +1111,18 @@ Lane bank, ``func`` mode, arrivals in ps:
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 Port group      Budget (ps)    Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
-``reset``       in 400 / 0     316             147              239              232             114              169
-``sequence``    in 580 / 0     470             58               117              404             59               121
-``look_ahead``  in 560 / 0     492             127              237              487             96               181
-``chunk``       in 450 / 0     315             28               60               316             33               65
-``epoch_now``   in 300 / 0     215             60               124              214             62               124
-``dispatch``    in 800 / 0     613             238              402              515             153              289
-``mate_stall``  in 350 / 0     163             51               126              165             61               129
-``entry``       in 730 / 0     624             93               180              623             95               170
-``exit_map``    out 820 / 0    710             72               125              706             61               123
-``registered``  out 850 / 0    752             4                56               721             5                54
-``scan_in``     in 250 / -55   169             -11              -17              171             -3               -13
-``scan_out``    out 320 / -20  178             8                20               199             7                23
+``reset``       in 400 / 0     299             124              211              282             135              225
+``sequence``    in 580 / 0     467             62               139              429             80               155
+``look_ahead``  in 560 / 0     481             134              215              475             112              166
+``chunk``       in 450 / 0     331             37               88               315             44               90
+``epoch_now``   in 300 / 0     218             59               109              217             65               104
+``dispatch``    in 800 / 0     653             224              424              573             147              282
+``mate_stall``  in 350 / 0     178             52               135              170             70               135
+``entry``       in 730 / 0     656             98               199              624             101              186
+``exit_map``    out 820 / 0    679             81               144              691             63               118
+``registered``  out 850 / 0    749             1                51               758             1                64
+``scan_in``     in 250 / -55   183             -2               5                179             9                5
+``scan_out``    out 320 / -20  179             7                14               213             2                20
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 
 Queue, ``func`` mode, arrivals in ps:
@@ -1130,16 +1130,16 @@ Queue, ``func`` mode, arrivals in ps:
 ===================  =============  =======  ========  ========
 Port group           Budget (ps)    Late SS  Early FF  Early SS
 ===================  =============  =======  ========  ========
-``reset``            in 250 / 30    144      51        60
-``bank_write``       in 400 / 40    283      58        108
-``injection``        in 400 / 55    290      65        133
-``redirect_valid``   in 720 / 0     698      32        37
-``redirect_offset``  in 830 / 35    774      58        87
-``dec_ready``        in 650 / -10   626      12        12
-``window``           out 480 / -10  432      9         32
-``status``           out 850 / 0    493      16        44
-``scan_in``          in 250 / -10   211      16        23
-``scan_out``         out 380 / -10  176      6         27
+``reset``            in 250 / 30    165      69        107
+``bank_write``       in 400 / 40    307      66        125
+``injection``        in 400 / 55    239      66        134
+``redirect_valid``   in 720 / 0     698      32        42
+``redirect_offset``  in 830 / 35    781      59        90
+``dec_ready``        in 650 / -10   633      14        23
+``window``           out 480 / -10  454      10        27
+``status``           out 850 / 0    490      6         34
+``scan_in``          in 250 / -10   196      16        29
+``scan_out``         out 380 / -10  170      8         26
 ===================  =============  =======  ========  ========
 
 .. budget table end
