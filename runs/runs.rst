@@ -1352,6 +1352,26 @@ in the last column.
      - 0
      - 128,471 cells placed
      - ``r_release_7.rst``
+   * - B34
+     - ild_lane_bank
+     - routed, z immediate repaired
+     - +12.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,705, 22,888 cells
+     - ``r_repair_151.rst``
+   * - T40
+     - top
+     - routed from the RTL with the counters and register repairs, on B34 and Q35
+     - +48.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 2,434 hold buffers, 24,399 cells
+     - ``r_repair_151.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -1397,4 +1417,6 @@ the ECO'd top (``r_eco_counters.rst``). Their setup and hold are the ECO
 stage's final report at SS and FF, or its estimate on the placement where so
 marked, and the DRC column gives the router's violations. Run V9 is the
 release build of release 1.5, which rebuilt runs B33, Q35, T39 and X9 byte for
-byte (``r_release_7.rst``).
+byte (``r_release_7.rst``). Runs B34 and T40 are the lane bank and the top of
+release 1.5.1, laid out from the repaired RTL, which holds the counters, with
+the queue's run Q35 (``r_repair_151.rst``).
