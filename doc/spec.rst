@@ -33,8 +33,8 @@ hardened once and placed four times from one netlist and one pin plan.
      - ``ild_lane_bank``
      - ``u_bank0`` to ``u_bank3``
      - 22,000 each, corrected to 28,000, then 23,000
-     - 19,976 each
-     - 22,849 each
+     - 20,140 each
+     - 22,888 each
    * - Partition B, queue
      - ``ild_queue``
      - ``u_queue``
@@ -45,8 +45,11 @@ hardened once and placed four times from one netlist and one pin plan.
      - ``ild_top``
      -
      - 12,000 of its own, corrected to 26,000, then 24,200
-     - 16,737 of its own, and 628 more from the patched RTL in release 1.5
-     - 24,130 of its own, 24,545 in release 1.5
+     - 17,142 of its own
+     - 24,399 of its own
+
+The synthesized and placed counts are those of release 1.5.1 (runs B34, Q35
+and T40), without fill, decap and tap cells.
 
 The plan took about 54,000 cells of unique logic and about 120,000 cells over
 all instances (four lane banks, the queue and the top). Release 1.2 held
@@ -157,37 +160,52 @@ top 24,200, 128,800 over all instances.
      - 136,023
      - 13,682
 
-Release 1.5 adds the parity error counters to the top by a functional ECO
-and leaves the partitions as they are (section Release 1.5 ECO). The ECO
-joins 628 cells of the patched synthesis (66 flops, 2 clock gates and 560
-logic cells) and removes the 439 start cells that they supersede. Its layout
-adds 226 buffers: 22 on scan links, one on the clock, 89 on joined start nets
-and 114 of electrical repair. The top then holds 24,545 placed cells, 345
-over its planned 24,200, and the design 128,471 (run X9). That is 8,471 (7%)
-over the estimate of about 120,000 and within the planned 128,800 over all
-instances.
+Release 1.5 added the parity error counters to the top (section Parity error
+counters) and left the partitions as they were. Its top held 24,545 placed
+cells and the design 128,471 (run X9).
+
+Release 1.5.1 brings the counters into the RTL, repairs the z immediate in
+every lane and carry decoder and two defects of the register block, and lays
+out all three levels again from the RTL. The z immediate repair adds 164
+cells to the lane bank as synthesized (20,140), and the top synthesizes to
+17,142 cells of its own, 405 more than in release 1.4. The queue's RTL is
+unchanged, and its layout is that of release 1.4 byte for byte. Placed and
+routed, the top holds 24,399 cells, 199 over its planned 24,200, and the
+design 128,481 (runs B34, Q35 and T40), with 106,961 as synthesized. That is
+8,481 (7%) over the estimate of about 120,000 and within the planned 128,800
+over all instances.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Planned
+     - Release 1.5.1, placed and routed
+     - Release 1.5.1, hold buffers
      - Release 1.5, placed and routed
      - Release 1.4, placed and routed
    * - Lane bank (each of four)
      - 23,000
+     - 22,888
+     - 671
      - 22,849
      - 22,849
    * - Queue
      - 12,600
      - 12,530
+     - 943
+     - 12,530
      - 12,530
    * - Top, own cells
      - 24,200
+     - 24,399
+     - 2,434
      - 24,545
      - 24,130
    * - All instances
      - 128,800
+     - 128,481
+     - 6,061
      - 128,471
      - 128,056
 
@@ -1173,9 +1191,8 @@ Parity error counters (release 1.5)
 Release 1.5 adds two read-only core-domain registers, PERRS0 at 0x020 and
 PERRS1 at 0x024, next to ERR, so that software can tell a single upset from a
 failing array without polling ERR, which keeps only the first mismatch. The
-change lies in the top alone, in the APB decode and in ``ild_core_regs``, and
-is made as a functional ECO on release 1.4's routed top (section Release 1.5
-ECO). The queue's ``perr_*`` pins already reach the register block, so no
+change lies in the top alone, in the APB decode and in ``ild_core_regs``.
+The queue's ``perr_*`` pins already reach the register block, so no
 partition pin or port changes.
 
 PERRS of thread ``t`` counts the ``perr_valid`` pulses with ``perr_thread``
@@ -1211,32 +1228,6 @@ PERRS of thread ``request_address[0]`` where ``request_address[4:3]`` is
    * - Words 0x020 and 0x024
      - unmapped, error
      - PERRS0 and PERRS1
-
-Release 1.5 ECO
----------------
-
-The RTL in ``rtl/`` and the scripts stay those of release 1.4, so that make
-rebuilds release 1.4's routed top as the ECO's start. The RTL change and the
-counters' directed testbench are files in ``eco/``, which make applies to a
-copy under the build folder. The patched copy is synthesized with the top's
-settings, and a script takes the new registers' and the changed outputs' cones
-from it and joins them to the start netlist, removing the start cones that
-they supersede. The new cells are placed in free sites around the locked
-start cells, the counters in the free rows west of the queue, the 66 new flops
-join the 11 ``clk`` chains six to a chain, and only the new and touched nets
-are routed again. The ECO'd top has its own sign-off configuration with the
-top's limits and a frozen table on the start layout. The integration notes give the stages and the run records give the
-figures.
-
-The two new gates take their clock as the register block's own counter gates
-do, from ``clknet_leaf_6_clk``, a leaf that drives gates alone. One
-``BUFx12f`` beside that leaf's driver feeds both gates, so that the long wire
-to them loads no start sink, and each gate (an ``ICGx5``) drives its 32
-registers without a leaf buffer of its own. The buffer and the gate stand in
-for a start gate's own leaf buffers, so the new registers arrive within the
-range of the top's own registers, at 276.7 to 292.6 ps at SS against 264.9
-to 299.3 ps (run X9). The two event registers are ungated and stand among the
-sinks of their leaf.
 
 Clock gating
 ------------
@@ -1387,6 +1378,10 @@ for each thread.
      - Each 32-bit counter of thread ``t``
      - 32 each
      - The counter's registered event is nonzero
+   * - ``u_core_regs.g_perrs[t].u_perrs_gate``
+     - PERRS of thread ``t``
+     - 32
+     - The registered parity error event of thread ``t``
    * - ``u_core_regs.u_read_data_gate``
      - Core-domain read data
      - 32
@@ -1399,8 +1394,8 @@ for each thread.
 Every enable is formed from registers, except the capture FIFO's, which
 takes the fetch handshake and ``dispatch``, as in release 1.2. The dispatch
 depends on the banks' registered ``stop`` outputs, which reach the top late
-in the cycle, so the new gates take the registered head valid bit instead. The remaining 170 flops stay on the
-ungated clock, because they load in every cycle, sit in groups of fewer than
+in the cycle, so the new gates take the registered head valid bit instead.
+The remaining flops stay on the ungated clock, because they load in every cycle, sit in groups of fewer than
 16 flops or need ``redirect_valid`` in their own cycle. They are the valid
 bits, pointers, sequence numbers, credits, counter events, synchronizers and
 the APB control and request registers.
@@ -1781,3 +1776,17 @@ The project's own scripts add a scan shift simulation through every chain, a
 short four-state simulation in which no control output is unknown after
 reset, and flat timing across the hierarchy with extracted parasitics at both
 corners.
+
+Two directed testbenches of the top run beside the locked one as extra
+benches of the top's sign-off, each once with ``+test=all +seed=1``, so that
+its coverage and mutant checks count them. The parity error counters' bench
+(``tests/bench/ild_perrs_tb.sv``, ``make perrs-bench``) checks PERRS, and the
+top's own bench (``tests/bench/ild_own_tb.sv``, ``make own-bench``) checks
+the three repairs of release 1.5.1: the z immediate behind 66h and REX.W in
+the lanes and the carry decoder, CHUNKS in the redirect cycle, and a core
+reset that meets a waiting APB access. With both, the sign-off of run T40
+covers 100% of the top's lines and branches, against 99.8% by the locked
+bench alone. Each bench must fail on a bad design: ``make perrs-bench-case``
+runs the counters' bench on release 1.4's RTL and on broken counters, and
+``make own-bench-case`` runs the own bench on copies of the RTL with one
+repair undone each.
