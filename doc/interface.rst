@@ -457,9 +457,8 @@ the value at one core edge during the access.
 Parity error counters
 ~~~~~~~~~~~~~~~~~~~~~
 
-PERRS0 and PERRS1 are added in release 1.5 as a functional ECO of the top.
-In release 1.4 the words 0x020 and 0x024 are unmapped and complete with an
-error, and every other address behaves the same in both releases.
+PERRS0 and PERRS1 are added in release 1.5. In release 1.4 the words 0x020
+and 0x024 are unmapped and complete with an error.
 
 PERRS of thread ``t`` counts the windows of thread ``t`` whose parity check
 on read finds at least one mismatching byte. The check runs as a window
