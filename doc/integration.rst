@@ -6,16 +6,25 @@ banks and the queue hardened inside it. You place one instance in each core,
 with fetch on its north edge and decode on its south edge. The outline is
 fixed at RTL freeze.
 
-Release 1.5 adds two read-only parity error counters, PERRS0 at 0x020 and
-PERRS1 at 0x024, to the top's APB registers (interface document, section
-Parity error counters). They are made as a functional ECO on release 1.4's
-routed top, so the outline, the pins, the modes, the port budgets, the
-partitions and every cycle at the ports stay those of release 1.4, apart from
-APB accesses to those two words. For release 1.5 you take the top's views
-from ``build/handoff/ild_top_eco``. The section Release 1.5 ECO gives the
-stages, the views and every figure that moved. The other sections give the
-figures of the release 1.4 layouts, which hold for release 1.5 unless that
-section says otherwise.
+Release 1.5.1 lays out every level from the RTL with the flow, constraints
+and outline of release 1.4. It holds the parity error counters PERRS0 at
+0x020 and PERRS1 at 0x024 of release 1.5 (interface document, section Parity
+error counters) and repairs three defects that show at the ports:
+
+- An instruction with a z immediate behind 66h and REX.W = 1 has a 4-byte
+  immediate, so its end mark and the next start mark move two bytes later
+  (specification, section Length rules).
+- CHUNKS no longer counts a chunk handshaken in its thread's redirect cycle,
+  which is discarded.
+- An access to a core-domain register that a core reset meets completes with
+  an error within three ``pclk`` cycles of the fall of ``rst_n``, or with
+  exactly the value that the core read (interface document, section Where
+  requests meet).
+
+The pins, modes and port budgets are those of release 1.4, and you take the
+views of every level from ``build/handoff/LEVEL``. Release 1.5 was built as
+an ECO, whose files (``eco/``, ``signoff/ild_top_eco.toml``) stay in the
+tree and run at commit ``e199001``.
 
 Release 1.4 takes out most of the hold buffers of release 1.3. It keeps the
 RTL, the outline, the pin places and the port budgets of release 1.3 and
@@ -38,18 +47,22 @@ and the macro is 9.3% smaller than in release 1.2. Each lane bank, the queue
 and the top were run beside their release 1.2 modules on the testbench's
 tests, the redirect, reset-alone and back-pressure runs among them, and gave
 the same outputs in every cycle (``make bank-shadow``, ``make queue-shadow``,
-``make top-shadow``).
+``make top-shadow``). Since release 1.5.1 release 1.2 is compared with the
+three repairs applied to it as patches, and ``make register-repairs`` adds a
+bench that reaches both register repairs at the top's ports.
 
 Each figure below names the run that made it, by its name in the table of
-runs (B33 for the lane bank, Q35 for the queue, T39 for the top), and these
-are the release 1.4 layouts, as the release build V8 measured them. Where a
+runs. The release 1.5.1 layouts are runs B34 (lane bank), Q35 (queue, release
+1.4's layout byte for byte, since its RTL is unchanged) and T40 (top). Where a
+section has no figure of these runs, it gives that of the release 1.4
+layouts, runs B33 and T39, as the release build V8 measured them. Where a
 figure of release 1.3, 1.2 or 1.1 is kept for comparison, it is named as run
 V7's, V6's or V4's. The lane bank and the queue pass their full sign-offs on
-these layouts. The top's full sign-off passes every item but the static
-drop, which stays open as in release 1.3, and the project's own check
-``make ir-top`` judges it instead (see Known limitations). Figures that
-include the register files are estimates, because the register file has an
-abstract model with a typical view only.
+runs B34 and Q35. The top's full sign-off on run T40 passes every item but
+the static drop, which stays open as in every release since 1.3, and the
+project's own check ``make ir-top`` judges it instead (see Known
+limitations). Figures that include the register files are estimates, because
+the register file has an abstract model with a typical view only.
 
 Outline
 -------
@@ -79,7 +92,7 @@ top's own rows, are narrower.
 
 The partitions are placed as in the specification, section Outline at RTL
 freeze. Cells are the standard cells of each routed layout without fill,
-decap and tap cells (``make check-routed`` on runs B33, Q35 and T39).
+decap and tap cells (``make check-routed`` on runs B34, Q35 and T40).
 
 .. list-table::
    :header-rows: 1
@@ -93,22 +106,22 @@ decap and tap cells (``make check-routed`` on runs B33, Q35 and T39).
      - 1.104, 35.370
      - R0
      - 78.57 x 78.57
-     - 22,849
+     - 22,888
    * - ``u_bank1``
      - 81.774, 35.370
      - MY
      - 78.57 x 78.57
-     - 22,849
+     - 22,888
    * - ``u_bank2``
      - 189.552, 35.370
      - R0
      - 78.57 x 78.57
-     - 22,849
+     - 22,888
    * - ``u_bank3``
      - 270.270, 35.370
      - MY
      - 78.57 x 78.57
-     - 22,849
+     - 22,888
    * - ``u_queue``
      - 28.944, 1.104
      - R0
@@ -118,16 +131,17 @@ decap and tap cells (``make check-routed`` on runs B33, Q35 and T39).
      - center column (29.208 um wide), north strip and channels
      -
      -
-     - 24,130
+     - 24,399
 
-At placement the lane bank fills 62.6% of its core and the queue 56.0%,
-register files included (``make check-routed-placed``).
+At placement the lane bank of run B33 fills 62.6% of its core and the queue
+of run Q35 56.0%, register files included (``make check-routed-placed``).
 
 Pins
 ----
 
-The pin places come from the routed layout of run T39 and are those of
-release 1.3. Every pin keeps its layer, edge and order from release 1.1, but
+The pin places are those of release 1.3, as the routed layout of run T39
+gives them, and release 1.5.1 places the pins with the same scripts on the
+same outline. Every pin keeps its layer, edge and order from release 1.1, but
 its coordinate moved with the outline of release 1.3. Coordinates are pin centres in microns. Within a group
 the pins follow the order given, and a bus runs from its lowest bit up unless
 the table says otherwise.
@@ -263,7 +277,7 @@ pins. The table gives the drop of each level in percent of 0.7 V.
      - 0.8%
      - 0.232%
      - 0.241%
-     - B33, sign-off
+     - B33, sign-off (release 1.4)
    * - Queue, from its own supply pins
      - 0.8%
      - 0.540%
@@ -271,34 +285,34 @@ pins. The table gives the drop of each level in percent of 0.7 V.
      - Q35, sign-off
    * - Top grid, from the M9 pins to the partition pins
      - 1.2%
-     - 0.427%
-     - 0.533%
-     - T39, ``make ir-top``
+     - 0.433%
+     - 0.528%
+     - T40, ``make ir-top``
 
 The shares use the whole 2%, so the specification leaves nothing inside it
 for your grid, and your grid's drop to the M9 pins adds to the macro's.
-On the release 1.4 layouts the worst path through the top and the queue comes
-to 0.967% on ``VDD`` and 1.071% on ``VSS``, which leaves your grid at most
-1.033% on ``VDD`` (7.2 mV) and 0.929% on ``VSS`` (6.5 mV). Those figures take
-each register file at the specification's 1.2 mW. The top's grid dropped
-0.402% and 0.527% in run V7, 0.471% and 0.568% in run V6, with 34 straps of
-each net and larger banks, and 0.712% and 0.852% in run V4. With the register files at their
-abstract Liberty's power (run 1 of the same check, on the layout of run T4),
-the top's grid alone dropped 1.634% on ``VDD``, and nothing was left. Note
-that the drops of two levels are added at their worst points, so their sum
-is an upper bound.
+On the release 1.5.1 layouts the worst path through the top and the queue
+comes to 0.973% on ``VDD`` and 1.066% on ``VSS``, which leaves your grid at
+most 1.027% on ``VDD`` (7.2 mV) and 0.934% on ``VSS`` (6.5 mV). Those figures
+take each register file at the specification's 1.2 mW. The top's grid
+dropped 0.427% and 0.533% in run T39, 0.402% and 0.527% in run V7, 0.471% and
+0.568% in run V6, with 34 straps of each net and larger banks, and 0.712% and
+0.852% in run V4. With the register files at their abstract Liberty's power
+(run 1 of the same check, on the layout of run T4), the top's grid alone
+dropped 1.634% on ``VDD``, and nothing was left. Note that the drops of two
+levels are added at their worst points, so their sum is an upper bound.
 
-The sign-offs of the release 1.4 layouts read their power at TT on the
-testbench's workload run. Each lane bank draws 8.10 mW, against 8.16 mW in
-run V7 and 13.38 mW in run V6. The queue draws 106.6 mW, as in run V7, of
-which 99.7 mW are its 16 register files at their abstract Liberty's power, so
-it draws about 26.2 mW with the register files at 1.2 mW each. The top's
-sign-off counts the macro at 144.7 mW, its own cells 5.6 mW of it, and about
-64.2 mW with the register files at 1.2 mW each (145.6 mW, 6.3 mW and about
-65.1 mW in run V7). Without the register files the macro's logic draws
-45.0 mW, against 45.9 mW in release 1.3 and 69.6 mW in release 1.2, of which
-the four lane banks take 32.4 mW (32.6 mW in run V7). The queue's and the
-macro's figures are estimates.
+The sign-offs read their power at TT on the testbench's workload run. Each
+lane bank draws 7.86 mW in run B34, against 8.10 mW in run B33, 8.16 mW in run
+V7 and 13.38 mW in run V6. The queue draws 106.6 mW in run Q35, as in run V7,
+of which 99.7 mW are its 16 register files at their abstract Liberty's power,
+so it draws about 26.2 mW with the register files at 1.2 mW each. The top's
+sign-off counts the macro at 143.7 mW in run T40, and about 63.2 mW with the
+register files at 1.2 mW each (144.7 mW and about 64.2 mW in run T39, 145.6 mW
+and about 65.1 mW in run V7). Without the register files the macro's logic
+draws 44.0 mW, against 45.0 mW in release 1.4, 45.9 mW in release 1.3 and
+69.6 mW in release 1.2, of which the four lane banks take 31.5 mW (32.4 mW in
+release 1.4). The queue's and the macro's figures are estimates.
 
 Clocks
 ------
@@ -310,32 +324,29 @@ Clocks
      - Clock
      - Mode ``func``
      - Mode ``shift``
-     - Arrival at the top's registers, SS
-     - Arrival at the top's registers, FF
    * - ``clk``
      - ``core_clk``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 285.7 ps (264.9 to 299.3)
-     - 177.9 ps (164.9 to 191.3)
    * - ``pclk``
      - ``apb_clk``
      - 10 ns
      - 10 ns
-     - 102.4 ps (99.8 to 103.5)
-     - 63.1 ps (61.1 to 63.8)
 
-The arrivals are the mean, least and greatest late arrival at the top's own
-registers in the clock report of run T39 (``make clocks-ild_top``). You
-balance your tree to the ``clk`` and ``pclk`` pins with these insertion
-delays. For ``clk`` they are 5.8 ps longer at SS and 1.2 ps longer at FF
-than in release 1.3 (run V7: 279.9 ps and 176.7 ps), and about 101 ps and
-50 ps shorter than in release 1.1 (run V4: 387.1 ps and 228.2 ps), because
-every tree of the three levels is built of SLVT buffers, with the partitions'
-trunks on M5 and M6 and the top's on M5 to M7. ``pclk`` arrives 6.0 ps and
-3.9 ps earlier than in run V7 (108.4 ps and 67.0 ps). The spread at the
-top's registers is 34.4 ps at SS and 26.4 ps at FF, and the sign-off reads
-the top's skew at SS as 30.3 ps.
+You balance your tree to the ``clk`` pin with the macro's insertion delay.
+The top's sign-off of run T40 reads the latency of ``core_clk`` at a mean of
+256.4 ps at SS and 164.8 ps at FF, with a clock skew of 43.3 ps and a port
+skew of 26.3 ps at SS. On release 1.4's top it read 269.3 ps and 169.3 ps,
+with a skew of 30.3 ps (run T39), and on release 1.3's 262.7 ps and 167.7 ps
+(run V7). Every tree of the three levels is built of SLVT buffers, with the
+partitions' trunks on M5 and M6 and the top's on M5 to M7.
+
+The clock report (``make clocks-ild_top``) gives the late arrivals at the
+top's own registers. In run T39 ``clk`` arrived at a mean of 285.7 ps (264.9
+to 299.3 ps) at SS and 177.9 ps (164.9 to 191.3 ps) at FF, about 101 ps and
+50 ps earlier than in release 1.1 (run V4: 387.1 ps and 228.2 ps), and
+``pclk`` at 102.4 ps (99.8 to 103.5 ps) and 63.1 ps (61.1 to 63.8 ps). The
+spread at the top's registers was 34.4 ps at SS and 26.4 ps at FF.
 
 The partitions' own trees hang from their ``clk`` pins. The table gives each
 partition's insertion delay on its routed view at the slew that the top
@@ -376,13 +387,12 @@ registers.
      - -3.4
      - -8.7
 
-Release 1.4 keeps the partitions' trees of release 1.3. Their sign-offs read
-the lane bank's at 169.5 ps at SS and 105.2 ps at FF (169.4 ps and 105.1 ps
-in run V7) and the queue's at 124.1 ps and 78.4 ps (123.3 ps and 77.5 ps).
-The top's sign-off reads the clock arrival of the whole macro at 269.3 ps at
-SS and 169.3 ps at FF (262.7 ps and 167.7 ps in run V7). The spread of the
-arrivals at the flops, as ``make clock-skew`` reads it, is 27.3 ps at SS and
-21.0 ps at FF in the lane bank and 24.3 ps and 24.6 ps in the queue.
+The partitions' sign-offs read the lane bank's insertion delay at 154.1 ps
+at SS and 99.6 ps at FF, with a clock skew of 35.6 ps at SS (run B34, against
+169.5 ps, 105.2 ps and 22.9 ps in run B33), and the queue's at 124.1 ps and
+78.4 ps, with 24.0 ps (run Q35). The spread of the arrivals at the flops, as
+``make clock-skew`` reads it, is 24.3 ps at SS and 24.6 ps at FF in the queue
+of run Q35, and was 27.3 ps and 21.0 ps in the lane bank of run B33.
 
 The top's tree is balanced to the partitions' pins with trim buffers at their
 ``clk`` pins. At the clock tree stage a partition more than 15 ps before the
@@ -398,9 +408,9 @@ earlier against the mean than extraction does, so a lower threshold trims
 banks that stand only a little early, and two such trims moved their banks
 15 ps past the mean once extracted (record Hold recovery of release 1.4,
 runs B25 to T39). In run T39 no bank stood that early on the global routes
-(``u_bank1`` stood earliest, at -12.3 ps), and none took that trim. Every
-partition stands within 20 ps of the top's mean at SS and FF, and without its
-trims ``u_bank0`` would stand 26.8 ps, ``u_bank1`` 46.4 ps, ``u_bank2``
+(``u_bank1`` stood earliest, at -12.3 ps), and none took that trim. There
+every partition stood within 20 ps of the top's mean at SS and FF, and without
+its trims ``u_bank0`` would have stood 26.8 ps, ``u_bank1`` 46.4 ps, ``u_bank2``
 36.6 ps, ``u_bank3`` 34.1 ps and the queue 61.5 ps before the mean at SS. No trim is
 made for hold (design review, row H4). The route stage leaves the queue as it
 is, because one more buffer moves it further than the banks' write paths can
@@ -419,7 +429,7 @@ Inside the macro most registers are clocked through clock gates. Each gate is
 one ``ICGx1_ASAP7_75t_SL`` cell in the wrapper ``ild_clock_gate``, of the
 trees' threshold voltage, which layout may size up and copies at placement so
 that each copy sits near its registers. The RTL holds 43 gates in each lane
-bank, one in the queue and 32 at the top (specification, section Clock
+bank, one in the queue and 34 at the top (specification, section Clock
 gating). No register sits behind two gates, and every gate hangs on the
 ungated tree of ``clk`` or ``pclk``, so the macro's clock pins and their
 insertion delays are all you balance to. The gated subtrees are balanced with
@@ -470,7 +480,10 @@ synchronously. Either reset can be asserted alone.
      - ``fetch_ready`` and ``dec_valid`` are 0 from the cycle in which
        ``rst_n`` falls. Queue, credits, epochs and counters return to their
        reset values, and chunks in flight are lost. The APB domain keeps
-       CTRL, and a core-domain access completes with ``apb_pslverr`` high
+       CTRL, and a core-domain access completes with ``apb_pslverr`` high.
+       An access already waiting when ``rst_n`` falls completes so within
+       three ``pclk`` cycles, or with exactly the value read if the core
+       had just answered it
      - ``apb_pready`` is 0 from the cycle in which ``presetn`` falls. CTRL
        returns to 0x00000003, and an access in progress is abandoned and
        must be started again. Fetch and decode traffic goes on, and once
@@ -480,7 +493,7 @@ synchronously. Either reset can be asserted alone.
      - ``fetch_ready[t]`` rises once the thread's enable has crossed,
        typically at the fifth ``clk`` edge. Drive ``fetch_valid`` from the
        first cycle and expect no handshake before ``fetch_ready`` is high.
-       ID and CTRL work normally. A core-domain access within three ``pclk``
+       ID and CTRL work normally. A core-domain access up to five ``pclk``
        cycles after ``rst_n`` rises can still complete with an error, and
        you must accept either outcome
      - An access that starts in the first cycle waits with ``apb_pready``
@@ -548,20 +561,21 @@ every port.
 ``rst_n`` and ``presetn`` have no clock budget. Their paths are bounded to
 1 ns inside the macro. ``scan_en`` and ``test_mode`` are static.
 
-Flat timing of the release 1.4 layouts with both partitions (``make
-flat-timing``) meets setup by 19.9 ps at SS, inside the lane banks, and hold
-by 11.4 ps at FF, on a scan shift path inside ``u_bank3``, in mode ``func``,
-and by 193.0 ps and 11.4 ps in mode ``shift``, with the top's pins counted
-from the top's own reference. No path has negative slack. At the macro's pins
-the least setup slack at SS is 54.2 ps, at ``redirect_valid[0]``, and the
-least hold slack at FF is 15.0 ps, at ``fetch_data[231]``, and 19.9 ps at
-``apb_pwdata[17]``. In run V7 flat timing met setup by 14.7 ps and hold by
-9.4 ps, and the macro's pins by 50.6 ps and 15.6 ps. The top's sign-off on
-the partitions' views meets setup by 49.0 ps and hold by 12.4 ps (45.3 ps
-and 6.7 ps in run V7).
+Flat timing of the release 1.5.1 layouts with both partitions (``make
+flat-timing``) meets setup by 14.6 ps at SS and hold by 10.3 ps at FF in mode
+``func``, and by 186.8 ps and 10.3 ps in mode ``shift``, with the top's pins
+counted from the top's own reference. No path has negative slack. The top's
+sign-off on the partitions' views meets setup by 48.0 ps and hold by 10.5 ps
+in mode ``func``, and by 204.5 ps and 10.5 ps in mode ``shift``. On the
+release 1.4 layouts flat timing met 19.9 ps and 11.4 ps in mode ``func`` and
+193.0 ps and 11.4 ps in mode ``shift``, and the top's sign-off 49.0 ps and
+12.4 ps (45.3 ps and 6.7 ps in run V7). At the macro's pins the release 1.4
+layouts met setup at SS by 54.2 ps at least, at ``redirect_valid[0]``, and
+hold at FF by 15.0 ps, at ``fetch_data[231]``, and 19.9 ps at
+``apb_pwdata[17]``.
 
 The budgets at the partitions' pins are derived in the port budgets document,
-sections Lane bank and Queue. Releases 1.3 and 1.4 changed none of them.
+sections Lane bank and Queue. Releases 1.3 to 1.5.1 changed none of them.
 Release 1.2 changed only the queue's:
 
 .. list-table:: Queue budgets changed in release 1.2 (ps)
@@ -610,33 +624,36 @@ through its hold repair (record Queue hold budgets from flat timing). The
 the top of release 1.2, which delivered ``redirect_valid`` 5.9 ps late and
 took the window 3.2 ps and ``scan_out`` 0.8 ps early against the former
 budgets. A trim at the queue's clock pin could not close them, as the section
-Clocks explains. On the release 1.4 layouts ``make budget-table`` finds no
-budget kinder than flat timing. The least hold margin is 3.9 ps, on the lane
-banks' registered outputs into the queue (5.6 ps in run V7 and 11.1 ps in
-run V6), and the least setup margin is 36.5 ps, at the queue's
-``redirect_valid``. The decode window's setup margin, on a reset path through
-the queue's reset gate, is 59.4 ps (36.2 ps in run V7, and 0.0 ps on the
-layouts of runs Q34 and T37). The port budgets document, sections Registered
+Clocks explains. On the release 1.5.1 layouts ``make budget-table`` finds no
+budget kinder than flat timing. The least margin is 1.3 ps, hold at FF in
+mode ``func``, on the lane banks' registered outputs into the queue
+(``wr_data[32]`` of ``u_bank1``), against 3.9 ps on the release 1.4 layouts,
+5.6 ps in run V7 and 11.1 ps in run V6. On the release 1.4 layouts the least
+setup margin was 36.5 ps, at the queue's ``redirect_valid``, and the decode
+window's setup margin, on a reset path through the queue's reset gate,
+59.4 ps (36.2 ps in run V7, and 0.0 ps on the layouts of runs Q34 and
+T37). The port budgets document, sections Registered
 outputs into the queue and Queue, gives the causes. If you rebuild the top, run ``make budget-table`` before anything
 else.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-The top of run T39 holds 2,609 hold buffers, against 5,150 in run V7, 2,808
-in run V6 and 5,846 in run V4. Most of them sit on the fetch inputs. A fetch
-input's hold budget counts from the register nearest the mean arrival at the
-top's registers, and the 5% early and late derates count on the whole clock
-latency at both ends of the path. The table gives the cause of each buffer,
-traced from the endpoint that it pads (``make hold-causes``), beside the
-figures of run V7 (record Hold buffers by cause, release 1.3).
+The top of run T40 holds 2,434 hold buffers, against 2,609 in run T39, 5,150
+in run V7, 2,808 in run V6 and 5,846 in run V4. Most of them sit on the fetch
+inputs, 1,426 in run T40 and 1,973 in run T39. A fetch input's hold budget
+counts from the register nearest the mean arrival at the top's registers, and
+the 5% early and late derates count on the whole clock latency at both ends of
+the path. The table gives the cause of each buffer of run T39, traced from the
+endpoint that it pads (``make hold-causes``), beside the figures of run V7
+(record Hold buffers by cause, release 1.3).
 
 .. list-table::
    :header-rows: 1
 
    * - Cause
-     - Buffers
-     - Endpoints
+     - Buffers, run T39
+     - Endpoints, run T39
      - Buffers, run V7
    * - Scan shift paths
      - 96
@@ -659,15 +676,15 @@ figures of run V7 (record Hold buffers by cause, release 1.3).
      -
      - 5,150
 
-Review row G2 asks for at most 2,054 buffers on the fetch inputs, and this
-release meets it with 1,973. The delay cells, which hold repair may take
-since release 1.4, brought most of the fall, and the fetch capture registers
-keep their clock (design review, row H3). Every one of the 516 fetch bits has
-the setup slack at SS for one more delay cell. The chains stitched by clock
-leaf took most of the scan shift buffers out. The buffers cost area and
-leakage only, and every path they pad meets setup. Each lane bank holds 742
-hold buffers and the queue 943, against 1,862 and 1,084 in run V7 and 1,890
-and 2,832 in run V4 (``make hold-causes``).
+Review row G2 asks for at most 2,054 buffers on the fetch inputs, and release
+1.5.1 meets it with 1,426. The delay cells, which hold repair may take since
+release 1.4, brought most of the fall, and the fetch capture registers keep
+their clock (design review, row H3). In run T39 every one of the 516 fetch
+bits had the setup slack at SS for one more delay cell. The chains stitched by
+clock leaf took most of the scan shift buffers out. The buffers cost area and
+leakage only, and every path they pad meets setup. Each lane bank holds 671
+hold buffers in run B34 (742 in run B33) and the queue 943, against 1,862 and
+1,084 in run V7 and 1,890 and 2,832 in run V4 (``make hold-causes``).
 
 Scan
 ----
@@ -703,14 +720,14 @@ The macro has 100 scan chains, each within one level and one clock domain.
      - 225
      - inverted
    * - Top
-     - ``[91:88]``
+     - ``[92:88]``
      - ``clk``
-     - 351
+     - 357
      - inverted
    * - Top
-     - ``[98:92]``
+     - ``[98:93]``
      - ``clk``
-     - 350
+     - 356
      - direct
    * - Top
      - ``[99]``
@@ -720,7 +737,7 @@ The macro has 100 scan chains, each within one level and one clock domain.
 
 For shift, run ``clk`` and ``pclk`` at 100 MHz with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` opens every clock gate. Hold both low in
-mode ``func``. A full load takes 351 shift cycles, set by the top's own
+mode ``func``. A full load takes 357 shift cycles, set by the top's own
 chains, since the lane bank holds 5,270 flops (7,524 in release 1.1). The
 bank's one new flop of release 1.3 moved one chain of each bank from 263 to
 264 flops. The constraints cover only the ``func`` and ``shift`` modes.
@@ -742,15 +759,17 @@ for scan flops of the other clock. It now takes any flop of the other clock
 feeds the next one's scan input from its inverted output, so the data inverts
 at every flop, and a chain of odd length inverts from ``scan_in`` to
 ``scan_out``. Repair inverters on the bank and queue chains come in pairs.
-The four flops of the two reset synchronizers stay off the chains. The order
+The six flops of the three reset synchronizers stay off the chains. The order
 of each chain is written by the stage that stitched it last, to
 ``scan_chains.txt`` in ``build/LEVEL/route/reports/asap7/LEVEL/base``, and
 ``make handoff`` copies that report as ``LEVEL.scan_chains.txt``. Placement's
 report in ``build/LEVEL/pnr`` holds the order before the tree and no longer
 describes the routed netlist. The lengths above are those of the chain
-reports of runs B33, Q35 and T39. The scan shift check (``make
-scan-shift-routed``) traced and shifted every chain of the routed netlists of
-these runs against those reports, and all 100 chains passed. It fails a chain
+reports of runs B34, Q35 and T40. The top's chains hold the 67 flops that
+release 1.5.1 adds to its ``clk`` domain, six or seven more a chain than in
+run T39. The scan shift check (``make scan-shift-routed``) traced and shifted
+every chain of the routed netlists of runs B33, Q35 and T39 against their
+reports, and all 100 chains passed. It fails a chain
 whose traced order differs from its report.
 
 Hand-off views
@@ -759,8 +778,8 @@ Hand-off views
 ``make handoff`` copies the views of every level into ``build/handoff/LEVEL``
 and fails when one of them is missing. It collects the GDS, LEF, Liberty,
 netlist, SPEF and scan chain files of each level and writes the constraints
-of each mode. The release 1.4 hand-off holds the views of runs B33, Q35 and
-T39.
+of each mode. The release 1.5.1 hand-off holds the views of runs B34, Q35 and
+T40.
 
 .. list-table::
    :header-rows: 1
@@ -907,213 +926,37 @@ take the largest differences again. The causes are traced in the record "The
 top on the partitions' views against flat timing", section Cause of the
 largest differences.
 
-Release 1.5 ECO
----------------
-
-The ECO starts from release 1.4's routed top as ``make signoff`` rebuilds it,
-and ``make eco-layout`` runs every stage up to the ECO'd top's GDS, views and
-picture. The RTL in ``rtl/`` and every script of release 1.4 stay as they
-are. The ECO's files are in ``eco/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - What it does
-     - Make target
-   * - Start
-     - Release 1.4's routed top (run T39) and its chain report, dumped flat
-       with every cell's place and net
-     - ``make layout-ild_top``, part of ``make signoff``, then
-       ``build/eco/start.tsv``
-   * - Patch
-     - ``eco/rtl.patch`` applied to a copy of ``rtl/`` in ``build/eco/rtl``,
-       synthesized with the top's settings and dumped flat. ``eco/join.py``
-       takes the cones of the 66 new registers, the 2 new clock gates,
-       ``read_data``, the APB request registers and the 34 APB outputs (628
-       cells), and lists the 439 start cells that they supersede
-     - ``make eco-rtl``, ``make eco-synth``, ``build/eco/changes.tsv``
-   * - Place
-     - On the routed database, fill and the superseded cones are removed and
-       the new cells are placed by global placement around the locked start
-       cells, the counters in a region west of the queue, and legalized
-       alone. A start net joined more than 20 um from its own pins gets a
-       buffer beside its nearest pin
-     - ``make eco-stage`` (``eco/patch_ild_top.tcl``)
-   * - Clock
-     - The two new gates hang on ``clknet_leaf_6_clk``, the leaf of the
-       register block's own gates, through one ``BUFx12f`` beside that leaf's
-       driver, and each gate drives its 32 registers. The event registers
-       join the sinks of their leaf
-     - ``make eco-stage``
-   * - Scan
-     - Six new flops join each of the 11 ``clk`` chains where the chain
-       passes nearest them. A link longer than 20 um gets a buffer beside its
-       driving flop
-     - ``make eco-stage``, chain report ``build/eco/scan_chains.txt``
-   * - Route
-     - Electrical repair and setup repair of the new nets and cells alone,
-       with every start cell and net held, then global and detailed routing
-       of the touched nets. On the extracted wires the new nets are repaired
-       again, and fill goes back. The flow's final report, GDS and views
-       follow
-     - ``make eco-stage``, ``make route-ild_top_eco``,
-       ``make gds-ild_top_eco``, ``make views-route-ild_top_eco``
-   * - Judge
-     - The frozen table against the join, the ECO'd top's full sign-off, the
-       own checks of the routed layouts, the counters' bench and the
-       comparison with release 1.4 at every port and cycle
-     - ``make eco-frozen-check``, ``make signoff-run-ild_top_eco``,
-       ``make eco-own-checks``, ``make perrs-bench``, ``make eco-compare``
-
-In the release build V9 the ECO's script on the routed database took 11 s at
-8 threads, the final report and GDS 12 s, and all of ``make eco-layout`` 59 s. ``make signoff`` runs all the stages after
-release 1.4's levels, ``make release`` runs the ECO'd top's release bars
-(``make release-ild_top_eco``), and ``make handoff`` writes its views.
-
-The sign-off configuration ``signoff/ild_top_eco.toml`` holds the top's
-limits, the ECO's own goals (no cell moved, and the top's power with every
-partition at most 144.714 mW, which is a logic power of 45.02 mW) and a
-frozen table on release 1.4's DEF. The table keeps the ports, pins, pin
-order, outline, placement and clock tree of the start, and its ``except``
-list names every superseded cell and every new clock sink. ``make
-eco-frozen`` writes that list from the join's summary, and ``make
-eco-frozen-check`` fails while the committed table differs from it. A start
-layout that differs from release 1.4's changes the join's list, so run
-``make eco-frozen`` and review the table before you sign the ECO'd top off.
-
-.. list-table:: The ECO in the sign-off's ``frozen`` item, run X9
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Cells added
-     - 854
-   * - Cells removed
-     - 439 (325 in the core read select into ``read_data``, 114 in the APB
-       decode behind ``request``, ``apb_pready``, ``apb_pslverr`` and
-       ``apb_prdata``)
-   * - Cells resized, cells moved
-     - 0, 0
-   * - Nets routed again
-     - 2,261
-
-Hand-off of release 1.5
-~~~~~~~~~~~~~~~~~~~~~~~
-
-``make handoff`` writes the ECO'd top into ``build/handoff/ild_top_eco``
-with the same files and names as release 1.4's top (section Hand-off views):
-``ild_top.gds``, ``ild_top.lef``, the three Liberty corners,
-``ild_top.v``, ``ild_top.spef``, ``ild_top.scan_chains.txt`` and both modes'
-constraints. Its GDS merges release 1.4's partitions, and its Liberty views
-read their views. For release 1.5 you use this folder alone for the macro.
-``build/handoff/ild_top`` still holds release 1.4's top, and
-``build/handoff/ild_lane_bank`` and ``build/handoff/ild_queue`` hold the
-partitions, which both releases share.
-
-What changes for you
-~~~~~~~~~~~~~~~~~~~~
-
-The table gives every figure of this document that moved, from the ECO'd top
-of run X9 against release 1.4's top of run T39. Everything else holds as
-written.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.4, run T39
-     - Release 1.5, run X9
-   * - APB words 0x020 and 0x024
-     - unmapped, complete with an error
-     - PERRS0 and PERRS1, read only
-   * - Top's own cells
-     - 24,130
-     - 24,545
-   * - Cells over all instances
-     - 128,056
-     - 128,471
-   * - Top's chains ``[91:88]`` / ``[98:92]``
-     - 351 / 350 flops
-     - 357 / 356 flops, with the same polarity
-   * - Shift cycles of a full load
-     - 351
-     - 357
-   * - Clock arrival of the macro in its sign-off, SS / FF
-     - 269.3 / 169.3 ps
-     - 269.7 / 169.6 ps
-   * - Clock skew of the top in its sign-off, SS
-     - 30.3 ps
-     - 30.8 ps
-   * - Least setup at the macro's pins, SS
-     - 54.2 ps (``redirect_valid[0]``)
-     - 52.1 ps (``redirect_valid[0]``)
-   * - Least hold at the macro's pins, FF
-     - 15.0 ps (``fetch_data[231]``), 19.9 ps at APB
-     - 16.6 ps (``fetch_data[231]``), 19.3 ps at APB
-   * - Flat timing, ``func`` setup / hold
-     - +19.9 / +11.4 ps
-     - +19.9 / +11.4 ps
-   * - Flat timing, ``shift`` setup / hold
-     - +193.0 / +11.4 ps
-     - +44.3 / +11.4 ps
-   * - Top's sign-off on the partitions' views, setup / hold
-     - +49.0 / +12.4 ps
-     - +48.5 / +12.4 ps
-   * - Power at TT on the workload, macro / logic
-     - 144.66 / 44.97 mW
-     - 144.71 / 45.01 mW
-   * - Top's grid drop, own check, VDD / VSS
-     - 0.427% / 0.533%
-     - 0.429% / 0.535%
-   * - Worst path through the top and the queue, VDD / VSS
-     - 0.967% / 1.071%
-     - 0.969% / 1.073%
-   * - Left for your grid, VDD / VSS
-     - 1.033% (7.2 mV) / 0.929% (6.5 mV)
-     - 1.031% (7.2 mV) / 0.927% (6.5 mV)
-
-The new registers arrive at 276.7 to 292.6 ps at SS and 171.2 to 188.2 ps at
-FF, within the range of the top's own registers in run T39 (264.9 to
-299.3 ps and 164.9 to 191.3 ps, ``make eco-clock-sinks``), and no start
-register's clock moved by more than 4.6 ps. You balance your tree to the
-macro's ``clk`` pin as before. In mode ``shift`` both clocks run at 10 ns,
-and the worst flat setup path now runs from ``u_apb.request_address[0]``
-through the new read select into ``u_core_regs.read_data``. The hold
-buffers of the top stay at 2,609 with the same causes (``make
-eco-hold-causes``), and the least margin of the budget table stays at 3.9 ps
-on the banks' registered outputs (``make eco-budget-table``).
-
 Known limitations
 -----------------
 
-- The static drop item stays open at the sign-off of both tops. The
-  sign-off gives each partition its whole power as one load at the centre of
-  its instance, so the queue's current enters the top's grid through one via
-  stack, and it reads 23.4% on ``VDD`` and 14.0% on ``VSS`` (runs T39 and
-  X9, as in runs T32 and T37; 25.0% and 16.5% in run V6). The project's own
-  checks (``make ir-top``, ``make eco-ir-top``) spread each partition's
-  current over the via landings on its supply pins and judge the top's drop
-  in its place. They read 0.427% and 0.533% on the release 1.4 layouts,
-  0.429% and 0.535% on the ECO'd top, and 0.402% and 0.527% in run V7. The
-  run record Top IR, run 1, describes both.
+- The static drop item stays open at the top's sign-off. The sign-off gives
+  each partition its whole power as one load at the centre of its instance,
+  so the queue's current enters the top's grid through one via stack, and it
+  reads 23.4% on ``VDD`` and 14.0% on ``VSS`` (run T40, as in runs T32, T37
+  and T39; 25.0% and 16.5% in run V6). The project's own check (``make
+  ir-top``) spreads each partition's current over the via landings on its
+  supply pins and judges the top's drop in its place. It reads 0.433% and
+  0.528% on run T40, 0.427% and 0.533% on run T39, and 0.402% and 0.527% in
+  run V7. The run record Top IR, run 1, describes both.
 - The hold margin of the lane banks' registered outputs into the queue is
-  3.9 ps at FF on the release 1.4 layouts and on the ECO'd top, the least
-  hold margin of the budget table. Release 1.5 leaves its cause as it is
-  (port budgets document, section Registered outputs into the queue). A top rebuilt with the queue's clock later against the
-  banks', a lane bank repaired to a larger hold margin, or a queue repaired
-  to a smaller one can take it below 0 ps.
+  1.3 ps at FF on the release 1.5.1 layouts (3.9 ps on the release 1.4
+  layouts), the least margin of the budget table. Release 1.5.1 leaves its
+  cause as it is (port budgets document, section Registered outputs into the
+  queue). A top rebuilt with the queue's clock later against the banks', a
+  lane bank repaired to a larger hold margin, or a queue repaired to a
+  smaller one can take it below 0 ps.
 - Figures that rest on the register file's abstract, typical-only model are
   estimates: the queue's and the top's timing, the power, and the IR drop.
   The queue's constraints and flat timing derate the register files by 10%,
   and the top's constraints do not.
 - The design is still larger than the estimate of about 120,000 placed cells.
-  As synthesized, all instances hold 105,900 cells, under the estimate, and
+  As synthesized, all instances hold 106,961 cells, under the estimate, and
   placed and routed, with clock trees, scan, repair and hold buffers, they
-  hold 128,056, 7% over (``make check-routed`` on runs B33, Q35 and T39,
+  hold 128,481, 7% over (``make check-routed`` on runs B34, Q35 and T40,
   without fill, decap and tap cells), and under the 130,057 that review row
-  H5 allows. Release 1.3 placed 136,023 (run V7), release 1.2 149,564
-  (run V6) and release 1.1 192,814 (run V4). The tail store keeps 8 entries and the rewrite store 7,
+  H5 allows. Release 1.4 placed 128,056 (runs B33, Q35 and T39), release 1.3
+  136,023 (run V7), release 1.2 149,564 (run V6) and release 1.1 192,814
+  (run V4). The tail store keeps 8 entries and the rewrite store 7,
   the bounds proved in the specification, section Tails and rewrites, with an
   assertion at each bound. The directed cases of ``make tail-bound`` reach 8
   outstanding chunks and 7 rewrites. No bound below 8 is proved for the tail
