@@ -11,7 +11,7 @@ maps, entry offsets, redirect and APB wires to the center.
 
 .. figure:: images/ild_top_routed.png
 
-   The routed top of run T39 (release build V8). The two dark vertical stripes between
+   The routed top of run T40. The two dark vertical stripes between
    ``u_bank0`` and ``u_bank1`` and between ``u_bank2`` and ``u_bank3`` are
    the placement blockages over the 2.100 um and 2.148 um gaps between the
    mates.
@@ -22,20 +22,22 @@ into the macro set right below it. Thread ``t`` owns banks ``2t`` (even chunks)
 and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
-The numbers below come from the release 1.4 layouts, runs B33 (lane bank),
-Q35 (queue) and T39 (top), as the release build V8 measured them, and the
-placements under them. Release 1.3 gates
-the clock of every register group at its load enable, which removed the hold
-multiplexers of the gated groups, so the lane bank shrank and the outline was
-drawn again at the release 1.3 RTL freeze. Release 1.4 keeps that RTL, the
-outline and the partitions' placements, and changes the flow from the clock
-tree on: the chains are stitched again by clock leaf, hold repair may take
-delay cells, and each level repairs hold to a margin of its own (section
-Clock tree and hold repair). A figure of an earlier release is kept only
-where it explains a decision or compares releases, and it names its run (V7
-for release 1.3, V6 for release 1.2, V4 for release 1.1). You change the
-outline in ``flow/floorplan.mk``, and every level and
-hook reads it from there.
+Release 1.5.1 lays out every level again with the flow and outline of release
+1.4, as runs B34 (lane bank), Q35 (queue, release 1.4's layout byte for byte)
+and T40 (top). Each number below names its run, and where a section has no
+figure of these runs it gives that of the release 1.4 layouts, runs B33 and
+T39, as the release build V8 measured them, and of the placements under them.
+Release 1.3 gates the clock of every register group at its load enable, which
+removed the hold multiplexers of the gated groups, so the lane bank shrank and
+the outline was drawn again at the release 1.3 RTL freeze. Release 1.4 keeps
+that RTL, the outline and the partitions' placements, and changes the flow
+from the clock tree on: the chains are stitched again by clock leaf, hold
+repair may take delay cells, and each level repairs hold to a margin of its
+own (section Clock tree and hold repair). A figure of an earlier release is
+kept only where it explains a decision or compares releases, and it names its
+run (V7 for release 1.3, V6 for release 1.2, V4 for release 1.1). You change
+the outline in ``flow/floorplan.mk``, and every level and hook reads it from
+there.
 
 Strip
 -----
@@ -154,8 +156,10 @@ the release 1.2 outline (core 81.54 um, placement run P1), the gated bank
 took 3,618 um2 of cells (54%). At 62% that asks for a core of 5,835 um2, or
 76.39 um on a side, and the next whole row gives 283 rows and 1,415 sites,
 76.41 um on a side, so the bank is 78.57 um square with its 1.08 um margins.
-The bank of run B33 places 3,652.8 um2 in that core (62.6%). The outline is
-fixed at the release 1.3 RTL (specification, section Outline at RTL freeze).
+The bank of run B33 places 3,652.8 um2 in that core (62.6%). The bank of run
+B34 synthesizes to 20,140 cells with the z immediate repair and keeps the
+core. The outline is fixed at the release 1.3 RTL (specification, section
+Outline at RTL freeze).
 
 With one outline for all four banks, the strip's width follows from the bank
 (4 x 78.57 + 2 x 2.16 + 29.16 + 2 x 1.08 = 349.92). The bank is kept square,
@@ -333,8 +337,8 @@ north strip over the mate gap of thread 0 uses 265 of 452 (59%). Every write
 bus crosses the middle channel straight down, 77% to 89% of its wire on M5,
 and the outer banks' buses no longer take the
 horizontal layers as they did in release 1.1 (``make bus-tracks`` on the
-release 1.4 layouts). The bus table gives every bus's figures on the same
-layouts.
+release 1.4 layouts). The bus table gives every bus's figures and names the
+layouts that they come from.
 
 Power grid
 ----------
@@ -378,24 +382,25 @@ spaced at 0.34 by 0.08 um and those from M8 to M9 at 0.114 um, because the
 tool's default spacing breaks the kit's rules on V6 and V8.
 
 The top's sign-off draws each partition's whole current at the middle of its
-instance and reads 23.4% (VDD) and 14.0% (VSS) at the queue in run T39, as in
-runs T32 and T37 (25.0% and 16.5% in run V6), which stays open as a
+instance and reads 23.4% (VDD) and 14.0% (VSS) at the queue in run T40, as in
+runs T32, T37 and T39 (25.0% and 16.5% in run V6), which stays open as a
 limitation of the sign-off command. ``make ir-top`` spreads each partition's
 current evenly over its landings and takes the register files at the
-specification's 1.2 mW. On the release 1.4 layouts it reads 0.427% on VDD
-and 0.533% on VSS against the top's 1.2%, and 0.967% and 1.071% with the
-queue's own drop, against 2% (0.402%, 0.527%, 0.941% and 1.063% in run V7,
+specification's 1.2 mW. On the release 1.5.1 layouts it reads 0.433% on VDD
+and 0.528% on VSS against the top's 1.2%, and 0.973% and 1.066% with the
+queue's own drop, against 2% (0.427%, 0.533%, 0.967% and 1.071% on the
+release 1.4 layouts, 0.402%, 0.527%, 0.941% and 1.063% in run V7,
 0.471%, 0.568%, 1.010% and 1.080% in run V6, and 0.712%, 0.852%, 1.252% and
-1.364% in run V4). The worst points of both rails lie in the middle channel
-just above the queue, about 155 um from the west edge, that of VSS at an
-output port buffer. The release 1.3 die has one strap fewer of
+1.364% in run V4). In run T39 the worst points of both rails lay in the
+middle channel just above the queue, about 155 um from the west edge, that of
+VSS at an output port buffer. The release 1.3 die has one strap fewer of
 ``VSS`` and two fewer of ``VDD`` than that of release 1.2, and its partitions
 draw less current. At the sign-off's register file power the same check read
 1.634% on VDD on the layout of run T4 (record Top IR, run 1), with the worst
 landings along the queue's VDD pin strap.
 Every drop figure that includes the register files is an estimate, because
 the register file has an abstract model with a typical view only. No change
-to the grid has been tried, and releases 1.2 to 1.4 keep the grid of
+to the grid has been tried, and releases 1.2 to 1.5.1 keep the grid of
 release 1.1 at its pitch on the smaller dies.
 
 Scan
@@ -404,7 +409,7 @@ Scan
 After the floorplan, ``flow/scan_swap.tcl`` replaces every plain flop by its
 scan twin of the same drive and threshold voltage. A flop with ``Q``
 (``DFFHQx4``) stops the swap, because its twin has only ``QN`` and synthesis
-must not use it. The four flops of the reset synchronizers have an
+must not use it. The six flops of the three reset synchronizers have an
 asynchronous reset and no scan twin, and stay off the chains.
 
 After a first global placement, ``flow/scan_stitch.tcl`` sorts each clock
@@ -462,13 +467,15 @@ its ports, flops and counts.
    ==================  ==================  ======  ============  ==============
    ``ild_lane_bank``   ``clk``             20      5,270         264
    ``ild_queue``       ``clk``             8       1,801         226
-   ``ild_top``         ``clk``             11      3,854         351
+   ``ild_top``         ``clk``             11      3,921         357
    ``ild_top``         ``pclk``            1       52            52
    ==================  ==================  ======  ============  ==============
 
-The chains are those of runs B33, Q35 and T39. The second stitch splits each
-domain's flops evenly over its chains, as the first does, so the lengths are
-those of release 1.3. The lane bank's chains are shorter than in release 1.1 (377 flops), because the bank of release 1.2 lost
+The chains are those of runs B34, Q35 and T40. The second stitch splits each
+domain's flops evenly over its chains, as the first does. The partitions'
+lengths are those of release 1.3, and the top's ``clk`` chains hold six or
+seven flops more than in release 1.4, because the parity error counters add
+66 flops and the repaired register block one (``request_armed``). The lane bank's chains are shorter than in release 1.1 (377 flops), because the bank of release 1.2 lost
 2,255 flops with the mark table and the smaller stores, and it keeps its 20
 chains and their ports. The clock gating of release 1.3 added one flop to the
 bank (the S2 pass prediction), so ten of its chains now hold 264 flops. Every
@@ -546,7 +553,20 @@ The lane bank of run B33 places at 62.6% and meets by 31.2 ps, from
 T39 places 24,070 cells of its own, taps included, and its worst path meets
 by 42.0 ps (``redirect_valid[0]`` to the queue's pin of the same name).
 
-.. table:: Routed layouts (setup at SS and hold at FF)
+.. table:: Routed layouts of release 1.5.1 (setup at SS and hold at FF, mode ``func``)
+
+   ==================  =====  ==========  =========  ==============================
+   Level               Run    Setup (ps)  Hold (ps)  Sign-off
+   ==================  =====  ==========  =========  ==============================
+   ``ild_lane_bank``   B34    +12.7       +10.8      pass, 27 items
+   ``ild_queue``       Q35    +18.9       +12.7      pass, 29 items
+   ``ild_top``         T40    +48.0       +10.5      28 items pass, static drop open
+   ==================  =====  ==========  =========  ==============================
+
+Slack is that of each level's full sign-off, the top's on the partitions'
+views. Every level passes the sign-off's DRC item.
+
+.. table:: Routed layouts of release 1.4 (setup at SS and hold at FF)
 
    ==================  =====  ===================  ==========  =========  =====
    Level               Run    Utilization          Setup (ps)  Hold (ps)  DRC
@@ -555,13 +575,10 @@ by 42.0 ps (``redirect_valid[0]`` to the queue's pin of the same name).
    ``ild_queue``       Q35    58%                  +18.9       +12.7      0
    ``ild_top``         T39    84% (partitions      +49.0       +12.4      0
                               included)
-   ``ild_top``, ECO    X9     84% (partitions      +48.5       +12.4      0
-                              included)
    ==================  =====  ===================  ==========  =========  =====
 
 Slack and utilization are those of each level's full sign-off in run V8 (the
-top's on the partitions' views), and for the ECO'd top of its full sign-off on
-run X9. In run V7 the utilization was
+top's on the partitions' views). In run V7 the utilization was
 66%, 58% and 84%, with more than twice the hold buffers, and the slack was
 +18.6 ps and +9.0 ps for the lane bank, +18.6 ps and +11.0 ps for the queue
 and +45.3 ps and +6.7 ps for the top. The timing of the queue and of the top
@@ -589,9 +606,11 @@ register files and partitions left out.
    ``ild_top``         285.7       34.4         177.9       26.4
    ==================  ==========  ===========  ==========  ===========
 
-The sign-off reads a skew at SS of 22.9 ps in the lane bank, 24.0 ps in the
-queue and 30.3 ps at the top. The lane bank's tree is that of release 1.3,
-and a bound on its skew was tried and left out, because it drew 2,200 um more
+On the release 1.5.1 layouts the sign-off reads a skew at SS of 35.6 ps in
+the lane bank (run B34), 24.0 ps in the queue (run Q35) and 43.3 ps at the top
+(run T40), against 22.9 ps in the lane bank and 30.3 ps at the top on the
+release 1.4 layouts. The lane bank's tree is built as in release 1.3, without
+a bound on its skew, which was tried and left out, because it drew 2,200 um more
 clock wire and raised the bank's clock power from 1.66 to 2.13 mW (record
 Hold recovery of release 1.4, runs B25 to T39).
 
@@ -648,62 +667,11 @@ T27 of release 1.2 and 4,639 in run V4, so the layouts meet review row G2,
 which asks for at most 2,054. The lane bank's scan shift paths hold 86
 buffers against 1,003 in release 1.3.
 
-Cells of the release 1.5 ECO
-----------------------------
-
-Release 1.5 adds the parity error counters to the routed top of run T39 as a
-functional ECO (specification, section Release 1.5 ECO). Every start cell
-keeps its place, size and wires, so the new cells go into sites that the
-start layout left free, and only the new and touched nets are routed again.
-The ECO'd top is run X9.
-
-.. figure:: images/ild_top_eco_routed.png
-
-   The routed ECO'd top of run X9. The partitions, the outline and the power
-   grid are those of run T39. The counters stand in the top's rows west of
-   the queue, and the new read select and APB decode in the middle channel
-   near the center column.
-
-.. table:: Where the ECO's cells go (run X9)
-
-   ===================================  ======  ==========================================
-   Cells                                Count   Place
-   ===================================  ======  ==========================================
-   counters: registers, gates and       230     region west of the queue and below the
-   incrementers                                 banks, x 1.08 to 28.944, y 1.08 to 25.40
-   read select, APB decode and the      398     global placement around the locked start
-   other new logic                              cells, in the middle channel
-   buffer from the gates' leaf          1       beside the driver of ``clknet_leaf_6_clk``
-   scan link buffers                    22      beside the flop that drives the link
-   buffers on joined start nets         89      beside the start net's nearest pin
-   electrical repair                    114     on the new nets they drive
-   ===================================  ======  ==========================================
-
-The join first put each new cell at the mean of its connections. The read
-select's cells all read the same select and reset nets, so that mean drew
-the whole cone to one spot in the middle channel, whose horizontal tracks the
-buses between the partitions already fill. In run X2 the incremental global
-route overflowed by 4,936 tracks and detailed routing ended with 12,118
-violations, because 186 touched nets crossed the channel at x = 120 um, where
-the removed cones had 65. The stage now takes the join's places only as
-starting points. It places the new cells by global placement with every start
-cell locked and the select and reset nets weighted down by their pin count,
-and legalizes them alone. The counters go into a region of their own in the
-free rows west of the queue, which takes them out of the channel. The region
-is removed after legalization. In run X9 the global route ends 265 tracks
-over and detailed routing ends clean in one call, with 296,227 um of wire
-against 284,089 um in run T39.
-
-The new clock gates hang on ``clknet_leaf_6_clk``, the leaf that drives the
-register block's own gates, through one ``BUFx12f`` placed beside the leaf's
-driver, so that the long wire to the counters loads no start sink. A scan
-link longer than 20 um gets a ``BUFx2`` beside its driving flop, so that the
-long wire loads no counter output. A start net that a new cell joins more
-than 20 um from the net's own pins gets a buffer beside its nearest pin,
-which drives the new loads, so that no long new wire loads a start path. The
-cells of the repair stand on the new nets alone, because every start cell
-and net is held. The record Parity counter ECO of release 1.5, runs X1 to
-X9, gives each step with its figures.
+In release 1.5.1 each lane bank holds 671 hold buffers (run B34), the queue
+943 and the top 2,434 (run T40), 6,061 over all instances, with 128,481
+placed cells. The top's fetch inputs hold 1,426 of them, so release 1.5.1
+meets review row G2 too. The buffers of runs B34 and T40 are not split by
+cause in this document.
 
 Running the flow
 ----------------
@@ -735,8 +703,6 @@ Running the flow
    ``hold-causes``             every level's hold buffers by the cause of their worst path
    ``clock-skew``              clock arrivals at every level's flops at SS and FF
    ``cell-breakdown``          every level's cells by module and by the cause that added them
-   ``eco-layout``              release 1.5's ECO on the routed top, to GDS, views and picture
-   ``eco-stage``               the ECO stage alone on the routed database
    ==========================  ==========================================================
 
 ``LEVEL`` is ``ild_lane_bank``, ``ild_queue`` or ``ild_top``. The flow reads
