@@ -76,13 +76,16 @@ setup budgets of most inputs. The inner banks (``u_bank1`` and ``u_bank2``)
 set the budget of the chunk data. Each derivation below gives both, outer
 first.
 
-The figures in the derivations and the generated tables in the section
-Budgets against flat timing come from ``make port-timing`` and
+The figures in the derivations come from ``make port-timing`` and
 ``make budget-table`` on the release 1.4 layouts, runs B33 (lane bank), Q35
-(queue) and T39 (top), as the release build V8 measured them. Release 1.4
-keeps the RTL and every budget of
-release 1.3 and changes only the layout flow, so a figure named after run V7
-is the release 1.3 figure of the same budget. The top is repaired
+(queue) and T39 (top), as the release build V8 measured them. The generated
+tables in the section Budgets against flat timing are written by
+``make budget-table`` and copied by ``make doc-figures``, and they give the
+time of their run. Releases 1.4 to 1.5.1 keep every budget of release 1.3, so
+a figure named after run V7 is the release 1.3 figure of the same budget. On
+the release 1.5.1 layouts (runs B34, Q35 and T40) ``make budget-table`` finds
+no budget kinder than flat timing, and the least margin is +1.3 ps (section
+Registered outputs into the queue). The top is repaired
 against the budgets, and its pins are counted from the top's own reference.
 Each derivation follows the bit with the least margin of its group. Figures
 of earlier releases are kept where they explain a budget, and name their run.
@@ -338,11 +341,13 @@ against flat timing gives every hold margin.
 Registered outputs into the queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold budget of the registered outputs is 0 ps, and on the release 1.4
-layouts its margin is +3.9 ps at FF, against +5.6 ps in run V7 and +11.1 ps in
-run V6 (+2.2 ps on the layouts of runs Q34 and T37). It is the least hold
-margin in the budget table. The bit with the least margin is ``wr_data[104]``
-of ``u_bank3``. It leaves the bank's port buffer 56 ps after the bank's
+The hold budget of the registered outputs is 0 ps. On the release 1.5.1
+layouts its margin is +1.3 ps at FF in mode ``func``, at ``wr_data[32]`` of
+``u_bank1``, the least margin in the budget table. On the release 1.4 layouts
+it was +3.9 ps, against +5.6 ps in run V7 and +11.1 ps in run V6 (+2.2 ps on
+the layouts of runs Q34 and T37). The terms below are those of the release
+1.4 layouts, whose bit with the least margin is ``wr_data[104]`` of
+``u_bank3``. It leaves the bank's port buffer 56 ps after the bank's
 reference and crosses the middle channel on a net of the top that holds no
 cell. It enters the queue at ``bank_wr_data[488]`` and passes the queue's port
 buffer and one of its hold buffers (61 ps) to a register file's write input
@@ -405,20 +410,11 @@ still moves with the top's clock afterwards. A new clock sink or buffer under
 ``clkbuf_1_0__f_clk`` delays the queue's pin and takes as much off every bank's
 margin.
 
-On the ECO'd top of release 1.5 (run X9), ``make eco-budget-table`` reads the
-same least margin, +3.9 ps, hold at FF on ``wr_data[104]`` of ``u_bank3``,
-and finds no budget kinder than flat timing. The ECO moved no start
-register's clock by more than 4.6 ps. ``make budget-trace`` was not run on the
-ECO'd top, so the terms of the margin there are not split.
-
-Release 1.5 does not fix this margin at its cause, and it stays an open
+Release 1.5.1 does not fix this margin at its cause, and it stays an open
 item. The cause is the gap between the banks' locked output budget and the
-queue's input budget, with the top's clock at both pins on top of it. The
-budgets are locked, and release 1.4's layout, which sets the top's clock, is
-frozen under the ECO. A delay cell on the top's net of the 14 to 54 weakest
-bits would raise the least margin to between +7.3 and +10.0 ps, but the
-margin would still follow the top's clock at both pins. The ECO repairs only
-the paths that it adds, so no such cell was added.
+queue's input budget, with the top's clock at both pins on top of it. Delay
+cells on the weakest bits would leave the margin following the top's clock,
+so the flow adds none.
 
 Queue
 -----
@@ -1234,10 +1230,11 @@ picosecond. ``make hold-margin-LEVEL`` repeats the derivation on a build.
        input of the fetch capture whose hold slack read 5.0 ps, and none in the earlier
        runs of release 1.4
 
-The sign-off confirms the margins on the release 1.4 layouts (run V8). Hold
-at FF is met by 11.5 ps in the lane bank (run B33), by 12.7 ps in the queue
-(run Q35) and by 12.4 ps at the top (run T39), and flat timing meets it by
-11.4 ps. The record Hold recovery of release 1.4, runs B25 to T39, gives the
+The sign-off confirms the margins on the release 1.5.1 layouts. Hold at FF
+is met by 10.8 ps in the lane bank (run B34), by 12.7 ps in the queue (run
+Q35) and by 10.5 ps at the top (run T40), and flat timing meets it by
+10.3 ps. On the release 1.4 layouts (run V8) the same figures were 11.5 ps,
+12.7 ps, 12.4 ps and 11.4 ps. The record Hold recovery of release 1.4, runs B25 to T39, gives the
 runs that tried other margins. If you change a level's margin, derive it again and run
 ``make budget-table`` on the rebuilt top.
 
