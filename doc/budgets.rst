@@ -414,7 +414,7 @@ Release 1.5.1 does not fix this margin at its cause, and it stays an open
 item. The cause is the gap between the banks' locked output budget and the
 queue's input budget, with the top's clock at both pins on top of it. Delay
 cells on the weakest bits would leave the margin following the top's clock,
-so the flow adds none.
+so none is placed for this margin.
 
 Queue
 -----
