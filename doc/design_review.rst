@@ -13,7 +13,8 @@ draw, and row R22 from flat timing of the assembled design. Rows A1 to A5
 come from the review of the area recovery of release 1.2, rows G1 to G5
 from the review of the clock gating of release 1.3, rows H1 to H5 from
 the review of the hold recovery of release 1.4, and rows E1 to E5 from the
-review of the parity counter ECO of release 1.5. Runs are named by their
+review of the parity counter ECO of release 1.5. Rows E2 to E5 concern that
+ECO alone, whose files stay in ``eco/`` and run at commit ``e199001``. Runs are named by their
 ``+test`` name in the verification plan of the specification. "Passes"
 means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
 
@@ -461,7 +462,8 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - The placed total must fall by at least the hold buffers removed, less
        the clock cells that the balance adds: at most 130,057 cells.
      - ``make cell-breakdown`` before and after
-     - passes; 128,056 cells placed
+     - passes; 128,481 cells placed in release 1.5.1 (runs B34, Q35 and
+       T40)
    * - E1
      - high
      - PERRS defined as windows delivered to decode: with injection on for
@@ -478,7 +480,7 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - passes
    * - E2
      - high
-     - Comparing the ECO'd top with release 1.4 with only APB reads of the
+     - Release 1.5's ECO. Comparing the ECO'd top with release 1.4 with only APB reads of the
        new words set aside: the locked bench leaves a random address on the
        idle bus after each transfer, about one in 512 falls in 0x020 to
        0x027, and there release 1.4 drives ``apb_pready`` high (unmapped)
@@ -486,11 +488,12 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - Every ``pclk`` cycle with ``apb_paddr[11:2]`` at 0x008 or 0x009 is
        set aside, idle or not.
      - ``make eco-compare``, and ``make eco-compare-case``, which must fail
-       without the set-aside window and with a wider decode
-     - passes
+       without the set-aside window and with a wider decode, at commit
+       ``e199001``
+     - passed in build V9
    * - E3
      - high
-     - Joining the 66 new flops by location: all on the nearest chain gives
+     - Release 1.5's ECO. Joining the 66 new flops by location: all on the nearest chain gives
        417 flops, over the 400 limit, and one leaf on each of two chains
        gives 383 against 350, outside the routed check's one flop of
        balance.
@@ -500,11 +503,11 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        in hold repair, and a buffer beside their driver where they run
        longer than 20 um.
      - ``make check-routed`` and ``make scan-shift-routed`` on the ECO'd
-       netlist; the chain lengths in the release record
-     - passes; chains of 356 and 357 flops
+       netlist at commit ``e199001``; the chain lengths in the release record
+     - passed in build V9; chains of 356 and 357 flops
    * - E4
      - medium
-     - Copying the changed cones (core read mux into ``read_data``, APB
+     - Release 1.5's ECO. Copying the changed cones (core read mux into ``read_data``, APB
        decode behind ``request``, ``apb_pready``, ``apb_pslverr``,
        ``apb_prdata``) from the patched synthesis leaves the start cones
        dead, since names do not match; removing them breaks a target of no
@@ -513,17 +516,17 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
        ``except`` with the reason, and counted in ``cells_removed``.
      - The sign-off's ``frozen`` and ``structure`` items of the ECO
        configuration; the join's list, which ``make eco-frozen-check``
-       holds the configuration to
-     - passes; 439 cells removed
+       holds the configuration to, at commit ``e199001``
+     - passed in build V9; 439 cells removed
    * - E5
      - medium
-     - Repairing after detailed route and fill: the delay cells find no free
+     - Release 1.5's ECO. Repairing after detailed route and fill: the delay cells find no free
        site and their nets are never detailed-routed, and a resized start
        cell moves when legalized.
      - Fill removed, global route started, repair by delay cells and sizing
        of new cells only, new cells legalized alone with start cells locked,
        touched wires destroyed, global route ended, detailed route, then
        fill.
-     - The sign-off's ``routing``, ``drc``, ``lvs`` and ``frozen`` items;
-       ``cells_moved`` 0
-     - passes; no start cell moved or resized
+     - The sign-off's ``routing``, ``drc``, ``lvs`` and ``frozen`` items of
+       the ECO configuration, at commit ``e199001``; ``cells_moved`` 0
+     - passed in build V9; no start cell moved or resized
