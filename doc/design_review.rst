@@ -1,22 +1,22 @@
 Mangawhai-ILD design review
 ===========================
 
-The architecture plan was checked against the requirements before design
-work began, by working concrete cases through it. Each row is a fault shown
-with such a case, the fix now in the design, and the bench run or flow run
-that must show it. Rows R1 to R11 come from that first pass. Rows R12 to R16
-were found afterwards in the corrected architecture plan, and each of them
-changed the specification. Rows R17 and R18 came from the first
-integration runs and changed the design again, rows R19 and R20 from the
-first routing of the queue and the top, row R21 from the queue's mutant
-draw, and row R22 from flat timing of the assembled design. Rows A1 to A5
-come from the review of the area recovery of release 1.2, rows G1 to G5
-from the review of the clock gating of release 1.3, rows H1 to H5 from
-the review of the hold recovery of release 1.4, and rows E1 to E5 from the
-review of the parity counter ECO of release 1.5. Rows E2 to E5 concern that
-ECO alone, whose files stay in ``eco/`` and run at commit ``e199001``. Runs are named by their
-``+test`` name in the verification plan of the specification. "Passes"
-means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
+The architecture plan was checked against the requirements before design work
+began, by working concrete cases through it. Each row is a fault shown with
+such a case, the fix now in the design, and the bench run or flow run that
+must show it. Rows R1 to R11 come from that first pass. Rows R12 to R16 were
+found afterwards in the corrected architecture plan, and each of them changed
+the specification. Rows R17 and R18 came from the first integration runs and
+changed the design again, rows R19 and R20 from the first routing of the queue
+and the top, row R21 from the queue's mutant draw, and row R22 from flat
+timing of the assembled design. Rows A1 to A5 come from the review of the area
+recovery of release 1.2, rows G1 to G5 from the review of the clock gating of
+release 1.3, rows H1 to H5 from the review of the hold recovery of release
+1.4, and rows E1 to E5 from the review of the parity counter ECO of release
+1.5. Rows E2 to E5 concern that ECO alone, whose files stay in ``eco/`` and
+run at commit ``e199001``. Runs are named by their ``+test`` name in the
+verification plan of the specification. "Passes" means seeds 1 to 6 of the
+bench at commit ``af5248b``, or the named flow run.
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +462,7 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - The placed total must fall by at least the hold buffers removed, less
        the clock cells that the balance adds: at most 130,057 cells.
      - ``make cell-breakdown`` before and after
-     - passes; 128,481 cells placed in release 1.5.1 (runs B34, Q35 and
-       T40)
+     - passes; 128,481 cells placed in release 1.5.1 (runs B34, Q35 and T40)
    * - E1
      - high
      - PERRS defined as windows delivered to decode: with injection on for
@@ -480,11 +479,11 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - passes
    * - E2
      - high
-     - Release 1.5's ECO. Comparing the ECO'd top with release 1.4 with only APB reads of the
-       new words set aside: the locked bench leaves a random address on the
-       idle bus after each transfer, about one in 512 falls in 0x020 to
-       0x027, and there release 1.4 drives ``apb_pready`` high (unmapped)
-       where the ECO'd top drives it low until the core answers.
+     - Release 1.5's ECO. Comparing the ECO'd top with release 1.4 with only
+       APB reads of the new words set aside: the locked bench leaves a random
+       address on the idle bus after each transfer, about one in 512 falls in
+       0x020 to 0x027, and there release 1.4 drives ``apb_pready`` high
+       (unmapped) where the ECO'd top drives it low until the core answers.
      - Every ``pclk`` cycle with ``apb_paddr[11:2]`` at 0x008 or 0x009 is
        set aside, idle or not.
      - ``make eco-compare``, and ``make eco-compare-case``, which must fail
@@ -493,10 +492,10 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - passed in build V9
    * - E3
      - high
-     - Release 1.5's ECO. Joining the 66 new flops by location: all on the nearest chain gives
-       417 flops, over the 400 limit, and one leaf on each of two chains
-       gives 383 against 350, outside the routed check's one flop of
-       balance.
+     - Release 1.5's ECO. Joining the 66 new flops by location: all on the
+       nearest chain gives 417 flops, over the 400 limit, and one leaf on each
+       of two chains gives 383 against 350, outside the routed check's one
+       flop of balance.
      - Six new flops on each of the 11 ``clk`` chains, joined where each
        chain passes nearest the new flops; the split leaves are the stated
        exception to one run a leaf, and the new shift links get delay cells
@@ -507,11 +506,11 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - passed in build V9; chains of 356 and 357 flops
    * - E4
      - medium
-     - Release 1.5's ECO. Copying the changed cones (core read mux into ``read_data``, APB
-       decode behind ``request``, ``apb_pready``, ``apb_pslverr``,
-       ``apb_prdata``) from the patched synthesis leaves the start cones
-       dead, since names do not match; removing them breaks a target of no
-       removed cell, and keeping them leaves dead logic.
+     - Release 1.5's ECO. Copying the changed cones (core read mux into
+       ``read_data``, APB decode behind ``request``, ``apb_pready``,
+       ``apb_pslverr``, ``apb_prdata``) from the patched synthesis leaves the
+       start cones dead, since names do not match; removing them breaks a
+       target of no removed cell, and keeping them leaves dead logic.
      - The superseded cones are removed exactly, listed under [frozen]
        ``except`` with the reason, and counted in ``cells_removed``.
      - The sign-off's ``frozen`` and ``structure`` items of the ECO
@@ -520,9 +519,9 @@ means seeds 1 to 6 of the bench at commit ``af5248b``, or the named flow run.
      - passed in build V9; 439 cells removed
    * - E5
      - medium
-     - Release 1.5's ECO. Repairing after detailed route and fill: the delay cells find no free
-       site and their nets are never detailed-routed, and a resized start
-       cell moves when legalized.
+     - Release 1.5's ECO. Repairing after detailed route and fill: the delay
+       cells find no free site and their nets are never detailed-routed, and a
+       resized start cell moves when legalized.
      - Fill removed, global route started, repair by delay cells and sizing
        of new cells only, new cells legalized alone with start cells locked,
        touched wires destroyed, global route ended, detailed route, then
