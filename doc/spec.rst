@@ -1185,8 +1185,8 @@ captured into the capture FIFO, bytes handed to decode, cycles in which the
 ``stall`` output of either of its banks is high, chunks resolved with an open
 exit, rewrites requested (``rw_req`` pulses) and redirects.
 
-Parity error counters (release 1.5)
------------------------------------
+Parity error counters
+---------------------
 
 Release 1.5 adds two read-only core-domain registers, PERRS0 at 0x020 and
 PERRS1 at 0x024, next to ERR, so that software can tell a single upset from a
