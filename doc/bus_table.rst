@@ -31,12 +31,11 @@ You make the figures with two make targets, in this order:
   channels, all nets together, leaving out the tracks that power straps and
   rails cover.
 
-The figures below come from the release 1.3 layouts of runs B24, Q31 and T32,
-as the release build V7 built them, and the tables were written
-by ``make bus-tracks`` on them and copied by ``make doc-figures``. The row of
-banks of release 1.3 is 20.52 um shorter than that of release 1.2 and
-72.36 um shorter than that of release 1.1, so every bus to the center is
-shorter. Flat timing
+The figures below come from the release 1.5.1 layouts of runs B34, Q35 and
+T40, and the tables were written by ``make bus-tracks`` on them and copied by
+``make doc-figures``. The row of banks, unchanged since release 1.3, is
+20.52 um shorter than that of release 1.2 and 72.36 um shorter than that of
+release 1.1, so every bus to the center is shorter. Flat timing
 counts the top's pins from the reference register that the top's own
 constraints choose, as its sign-off does. The setup column is the ``func`` run
 at SS and the hold column the ``func`` run at FF, in ps. A figure marked
