@@ -11,9 +11,11 @@ the redirect from the west edge and returns credits and status to the
 dispatch and core registers in the middle channel.
 
 Every bus meets setup at SS and hold at FF in the ``func`` mode. The tightest
-are the redirect into the queue (+50.6 ps setup) and the chunk into
-``u_bank0`` (+45.0 ps hold). No partition has a feedthrough, and the busiest
-cut of a channel uses 62% of its free tracks.
+are the redirect into the queue (+53.4 ps setup) and the write bus of
+``u_bank3`` (+48.0 ps hold, an estimate). Of the hold figures that are not
+estimates, the chunk into ``u_bank0`` is the tightest (+53.2 ps). No partition
+has a feedthrough, and the busiest cut of a channel uses 64% of its free
+tracks.
 
 How the figures are made
 ------------------------
@@ -78,10 +80,9 @@ and ``in_parity`` (16). The data bits drop from the fetch capture straight
 into the bank's north edge, and the median bit of every bank passes one
 repeater or none. The sequence and epoch bits come from registers that also
 feed both banks of the thread and the carry decoder and resolver in the center
-column, through one buffer tree. Their worst bits pass up to seven repeaters,
-and the tree accounts
-for the few wires of the bus that cross the middle channel and the center
-column.
+column, through one buffer tree. Their worst bits pass up to six repeaters,
+and the tree accounts for the few wires of the bus that cross the middle
+channel.
 
 Look-ahead bytes from the mate slot
 -----------------------------------
@@ -100,10 +101,10 @@ Look-ahead bytes from the mate slot
 The look-ahead bytes of a bank are the first 112 bits of its mate's chunk,
 taken from the capture FIFO head of the thread, with ``la_valid``, ``la_seq``
 (6) and ``la_epoch`` (4). They cross the north strip over the gap between the
-mates (cuts north 0 and north 1), where the two look-ahead buses of a thread
-take 225 of the 257 tracks in use for thread 0 and 216 of the 253 for
-thread 1. They carry 157 to 199 repeaters a bank, 1.3 to 1.6 for every bit,
-fewer only than the write buses.
+mates (cuts north 0 and north 1), where the look-ahead buses of the two mates
+cross on 102 and 116 of the 255 tracks in use for thread 0 and on 118 each of
+the 270 for thread 1. They carry 152 to 191 repeaters a bank, 1.2 to 1.6 for
+every bit, fewer only than the inner banks' write buses.
 
 Exit maps, bank to resolver
 ---------------------------
@@ -122,10 +123,12 @@ Exit maps, bank to resolver
 The exit map is ``map_valid``, ``map_seq`` (6), ``map_epoch`` (4) and
 ``map_exit`` (80). It runs from the bank's south edge along the middle
 channel, mostly on M4, then M6 and M2, to the carry decoder and resolver of
-its thread in the center column. The outer banks' maps are the longest, 6.9
-and 6.8 mm of wire, against 5.3 and 5.2 mm for the inner banks. The worst
-setup path of the thread 0 banks ends at ``entry_valid[0]`` of the carry
-decoder, and that of the thread 1 banks at the decoder's ``hit[1]``.
+its thread in the center column. The outer banks' maps are the longest, 7.2
+and 6.7 mm of wire, against 5.1 and 4.9 mm for the inner banks. The worst
+setup path of ``u_bank1`` ends at ``entry_valid[0]`` of the carry decoder and
+that of ``u_bank2`` at the decoder's ``hit[0]``. Those of the outer banks end
+at the resolver's ``carry_value[3]`` (``u_bank0``) and ``carry_value[1]``
+(``u_bank3``).
 
 Entry offsets, resolver to bank
 -------------------------------
@@ -143,7 +146,7 @@ Entry offsets, resolver to bank
 
 The entry offset is ``ent_valid``, ``ent_seq`` (6) and ``ent_offset`` (4).
 It starts at the resolver's registers in the center column, and its worst
-setup path meets by 151.1 ps (``u_bank0``).
+setup path meets by 136.2 ps (``u_bank2``).
 
 Write buses, bank to queue
 --------------------------
@@ -162,15 +165,16 @@ Write buses, bank to queue
 A write bus is ``wr_valid``, ``wr_rewrite``, ``wr_pending``, ``wr_seq`` (6),
 ``wr_epoch`` (4), ``wr_data`` (128) and ``wr_parity``, ``wr_start`` and
 ``wr_end`` (16 each). Every bit crosses the middle channel under its own bank,
-on 189 tracks, one a bit. The queue starts 27.876 um in from each end of the
-row of banks, and every write pin of an outer bank lies 11.4 um or more inside
-that end, so every bus drops straight down, 56% to 79% of its wire on M5.
-The buses take 2.0 to 2.6 mm of wire each. The outer banks' buses have 214
-(``u_bank0``) and 343 (``u_bank3``) repeaters, and the inner banks' 462 and
-490, against 10 and none for the outer banks in release 1.2 (run V6). The
-repeaters were not traced to their cause. Unlike release 1.1, no outer
-bank's bus runs along the middle channel. The worst hold path of every
-write bus ends at a register file pin, so the hold figures are estimates.
+on 189 tracks, one a bit. Every write pin of an outer bank lies 11.4 um or
+more inside the end of the queue, so every bus drops straight down, 70% to 86%
+of its wire on M5. The buses take 1.9 to 2.1 mm of wire each. The outer banks'
+buses have 120 (``u_bank0``) and 113 (``u_bank3``) repeaters, and the inner
+banks' 274 and 312, against 10 and none for the outer banks in release 1.2
+(run V6). The repeaters were not traced to their cause. Unlike release 1.1,
+no outer bank's bus runs along the middle channel, and only 3 or 4 wires of
+each write bus cross the cut under its bank (middle 0 to middle 3). The worst
+hold path of every write bus ends at a register file pin, so the hold figures
+are estimates.
 
 Redirect to the banks and the queue
 -----------------------------------
@@ -191,10 +195,9 @@ A redirect reaches a bank as a new epoch (``epoch_now``) from the fetch
 capture of its thread. The queue takes ``redirect_valid`` (2) and
 ``redirect_offset`` (10) straight from the top pins on the west edge, along
 the west half of the middle channel, mostly on M6. Its worst path, from
-``redirect_valid[0]`` to ``u_out.b0_q[286]`` of the queue at +50.6 ps, is the
+``redirect_valid[0]`` to ``u_out.b1_q[87]`` of the queue at +53.4 ps, is the
 tightest setup of every bus in these tables. Tighter paths lie inside the
-lane banks, where the flat run finds its worst path (+14.7 ps, alike in all
-four).
+lane banks, where the flat run finds its worst path, alike in all four.
 
 Credits, stalls and status
 --------------------------
@@ -254,19 +257,18 @@ free ones are those that no power strap or rail covers.
    center N  center column, north edge                     M3 M5 M7  1876    1804           774   43%
    ========  ============================================  ========  ======  =============  ====  =============
 
-The middle channel at the east edge of the center column and under bank 1
-are the busiest cuts, at 62% of their free tracks. The middle channel is busy
-there and at the west edge of the center column, where the exit maps, entry
-offsets, redirect and status meet, at 56% to 62%. The specification planned 315 signals on 480
-usable tracks west of the center and 222 east of it. The router uses 314
-tracks at the west edge of the center column, 349 at its east edge and 348
-under bank 1, the local wiring of the channel's own cells included, out of
-564 free. The north strip over the mate gaps is at 57% (thread 0) and 56%
-(thread 1). The specification (section Channel tracks) expected the 246
-look-ahead wires of a thread there on 384 usable tracks. The router uses 257
-and 253 tracks, 225 and 216 of them for the look-ahead buses, out of 452 free.
+The middle channel under bank 1 is the busiest cut, at 64% of its free
+tracks. The middle channel is busy there and at both edges of the center
+column, where the exit maps, entry offsets, redirect and status meet, at 57%
+to 64%. The specification planned 315 signals on 480 usable tracks west of
+the center and 222 east of it. The router uses 323 tracks at the west edge of
+the center column, 325 at its east edge and 363 under bank 1, the local wiring
+of the channel's own cells included, out of 564 free. The north strip over
+the mate gaps is at 56% (thread 0) and 60% (thread 1). The specification
+(section Channel tracks) expected the 246 look-ahead wires of a thread there
+on 384 usable tracks. The router uses 255 and 270 tracks out of 452 free.
 Neither mate gap carries a signal wire. The top routes over the banks on M7.
-The chunk and look-ahead buses of thread 0 have no wire over the banks. Of
-thread 1, the chunk of ``u_bank2`` and the look-ahead bytes of ``u_bank3``
-have 229.7 um each over the banks, and the chunk of ``u_bank3`` and the
-look-ahead bytes of ``u_bank2`` 536.0 um each.
+The chunk and look-ahead buses of thread 0 have 153.1 um each over the
+banks. Of thread 1, the chunk of ``u_bank2`` and the look-ahead bytes of
+``u_bank3`` have 76.6 um each over the banks, the look-ahead bytes of
+``u_bank2`` 765.7 um and the chunk of ``u_bank3`` 918.8 um.
