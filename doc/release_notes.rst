@@ -12,6 +12,108 @@ release bars. The top stays open on the sign-off's static IR drop item alone,
 because the sign-off puts each partition's whole power at one point of the
 top's grid, as the sign-off's pending list records.
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 is commit ``74c368a``. Its release build is run V10 (record
+`Release 1.5.1 build, run V10 <../runs/r_release_8.rst>`__), which took 33
+minutes for ``make signoff``, left the checkout unchanged, and rebuilt the
+layouts B34, Q35 and T40 byte for byte.
+
+Release 1.5.1 repairs three defects of release 1.5 (record
+`RTL repairs of release 1.5.1, runs B34 and T40 <../runs/r_repair_151.rst>`__):
+
+- A z immediate behind 66h was 2 bytes long even where REX.W = 1 overrides
+  66h, so legal 64-bit code such as ``66 48 05 imm32`` got wrong marks. It is
+  now 4 bytes there, in every lane of the lane bank and in the top's carry
+  decoder (specification, section Length rules). The locked testbench's
+  reference model and length table carry the corrected rule.
+- CHUNKS counted the chunks handshaken in their thread's redirect cycle,
+  which are discarded. It now counts only chunks captured outside it.
+- A core reset that met a waiting core-domain APB access could go unseen by
+  the APB side, or let it capture data that the core was clearing. Every core
+  reset of at least four ``clk`` cycles now ends such an access with an error
+  within three ``pclk`` cycles, or, where the core had answered before the
+  reset, with exactly the value that it read (interface document, section
+  Where requests meet). The APB side sees the core out of reset up to five
+  ``pclk`` cycles after ``rst_n`` rises.
+
+The parity error counters are part of ``rtl/``, so all three levels are laid
+out by the normal flow, and the top is one layout run. The queue's RTL did not
+change, and its layout is release 1.4's. The ECO of release 1.5 (``eco/`` and
+``signoff/ild_top_eco.toml``) stays in the tree, outside the build and CI, and
+runs at commit ``e199001``. The counters' bench moved to
+``tests/bench/ild_perrs_tb.sv``. The top's own bench,
+``tests/bench/ild_own_tb.sv``, has a test for each repair, and
+``make own-bench-case`` shows each test failing with its repair undone. Both
+benches run as extra benches of the top's sign-off. The comparison with
+release 1.2 gives release 1.2 the three repairs as patches, and
+``make register-repairs`` compares the two register repairs on directed
+cases.
+
+The lane bank and the queue give SIGNOFF PASS with their release bars. The
+top gives SIGNOFF OPEN on the static drop item alone, tried again on layout
+T40 with the same reading, 23.4% through the sign-off's one node for each
+partition (pending row ``ild_top:ir``). ``make ir-top`` reads 0.433% on VDD
+and 0.528% on VSS. The flat timing's join of the partitions' port wires now
+takes every pin of a net that reaches two banks, since the new top drives pins
+of banks 0 and 1 from one net.
+
+.. list-table:: Release 1.5 (run V9) and release 1.5.1 (run V10)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5, run V9
+     - Release 1.5.1, run V10
+   * - Setup at SS / hold at FF of the lane bank (ps)
+     - +12.0 / +11.5
+     - +12.7 / +10.8
+   * - Setup at SS / hold at FF of the top, ``func`` (ps)
+     - +48.5 / +12.4
+     - +48.0 / +10.5
+   * - Setup at SS of the top, ``shift`` (ps)
+     - +91.6
+     - +204.5
+   * - Flat timing, ``func`` setup at SS / hold at FF (ps)
+     - +19.9 / +11.4
+     - +14.6 / +10.3
+   * - Least margin of the budget table (ps)
+     - +3.9
+     - +1.3
+   * - Clock skew at SS, lane bank / top (ps)
+     - 22.9 / 30.8
+     - 35.6 / 43.3
+   * - Placed cells, lane bank / top / all instances
+     - 22,849 / 24,545 / 128,471
+     - 22,888 / 24,399 / 128,481
+   * - Hold buffers, lane bank / top (fetch inputs)
+     - 742 / 2,609 (1,973)
+     - 671 / 2,434 (1,426)
+   * - Power of the lane bank (mW)
+     - 8.097
+     - 7.864
+   * - Power of the top with every partition / its logic (mW)
+     - 144.708 / 45.014
+     - 143.696 / 44.00
+   * - Wire of the top (um)
+     - 296,227
+     - 286,253
+
+Known weaknesses:
+
+- The budget table's least margin fell from +3.9 ps to +1.3 ps on the banks'
+  registered outputs into the queue (u_bank1 ``wr_data[32]``, hold at FF).
+  It is still positive, and its cause is release 1.4's (record
+  `Least hold margin of the budget table, run M2 <../runs/budget_margin.rst>`__).
+- The clock skew at SS rose in the lane bank (35.6 ps) and at the top
+  (43.3 ps), and stays above release 1.2's in both partitions.
+- The changed stimulus of the locked testbench leaves new mutant survivors:
+  lane bank 25 and 91, queue 21 and top 109, beside the top's 10, 20, 28 and
+  105 of release 1.4.
+- The counters' bench runs on the RTL only. The ECO's check of it on the
+  routed netlist is not run any more.
+
 Release 1.5
 -----------
 
