@@ -43,35 +43,47 @@ perrs-bench-case:
 	fi; \
 	exit $$status
 
-# Three repaired defects: z immediates under REX.W, CHUNKS in the redirect cycle, and a
-# core reset that meets a waiting APB access
+# Three repaired defects (z immediates under REX.W, CHUNKS in the redirect cycle, and a
+# core reset that meets a waiting APB access), and three cases for mutant survivors of
+# release 1.5.1: prefix runs of several passes, closed exits beside an open chain, and
+# redirects that meet a pair on its way to the queue
 OWN_BENCH_OUT := $(BENCH_OUT)/own
-OWN_TESTS ?= all z_immediate z_immediate_split chunks_redirect reset_long reset_short
+OWN_TESTS ?= all z_immediate z_immediate_split chunks_redirect reset_long reset_short prefix_passes \
+  open_neighbours stale_writes
 own_run = $(bench_run) --bench tests/bench/ild_own_tb.sv --top ild_own_tb --seed $(BENCH_SEED) --design design.json
 
 # Every test alone and all of them in one run
 own-bench:
 	$(own_run) --tests "$(OWN_TESTS)" --out $(OWN_BENCH_OUT)/main
 
-# Each patch in tests/cases/own_bench undoes one repair on the current RTL. It must fail
-# every test of its defect, each run showing the defect's own symptom in its log: the
-# reported window's end mark on byte 4, CHUNKS0 at 15 after the ten redirects, and a
-# read answered with 0 and no error across the core reset.
+# Each patch in tests/cases/own_bench undoes one repair on the current RTL, and each one
+# in tests/cases/mutants is a survivor of a sign-off draw. It must fail every test named
+# with it, each run showing its own symptom in its log: the reported window's end mark on
+# byte 4, CHUNKS0 at 15 after the ten redirects, a read answered with 0 and no error
+# across the core reset, the end mark of a moffs32 load behind five 66h in bank 2, OPENS
+# rising for entry 5, and a window of entry 2 offered before its chunk was sent.
 own_case = echo "own-bench-case: $(1) must fail $(2)"; \
-  $(own_run) --patch tests/cases/own_bench/$(1).patch --tests "$(2)" --expect-fail --show 4 \
+  $(own_run) --patch $(or $(4),tests/cases/own_bench)/$(1).patch --tests "$(2)" --expect-fail --show 4 \
     --out $(OWN_BENCH_OUT)/$(1) || status=1; \
   for test in $(2); do \
     grep -qF '$(3)' $(OWN_BENCH_OUT)/$(1)/logs/$${test}_$(BENCH_SEED).log || \
       { echo "own-bench-case: $(1): the log of $$test lacks '$(3)'"; status=1; }; \
   done;
 
+symptom_top_109 := byte 10 of 66 66 66 66 66 67 A1 78 56 34 12): data 12 start 0 end 0, expected 12 start 0 end 1
+symptom_bank_25 := odd chunk entered at 5: OPENS0 rose by 1
+symptom_queue_21 := thread 0 decoded 48 bytes, but only 32 were sent
+
 own-bench-case:
 	@status=0; \
 	$(call own_case,z_immediate,z_immediate z_immediate_split,data 02 start 0 end 1) \
 	$(call own_case,chunks_redirect,chunks_redirect,CHUNKS0 at 100: read 15 ) \
 	$(call own_case,reset_access,reset_long reset_short,completed without an error and data 0) \
+	$(call own_case,top_109,prefix_passes,$(symptom_top_109),tests/cases/mutants) \
+	$(call own_case,bank_25,open_neighbours,$(symptom_bank_25),tests/cases/mutants) \
+	$(call own_case,queue_21,stale_writes,$(symptom_queue_21),tests/cases/mutants) \
 	if [ $$status -eq 0 ]; then \
-	  echo "own-bench-case: PASS, each undone repair fails the tests of its defect"; \
+	  echo "own-bench-case: PASS, each undone repair and each mutant fails its tests"; \
 	else \
 	  echo "own-bench-case: FAIL"; \
 	fi; \

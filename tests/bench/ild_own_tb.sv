@@ -10,6 +10,7 @@ module ild_own_tb;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CHUNKS = 12'h100;
   localparam logic [11:0] ADDR_BYTES = 12'h104;
+  localparam logic [11:0] ADDR_OPENS = 12'h10C;
   localparam logic [11:0] ADDR_REDIRECTS = 12'h114;
   localparam logic [11:0] THREAD_STRIDE = 12'h020;
   localparam logic [31:0] ID_VALUE = 32'h494C_4401;
@@ -18,6 +19,9 @@ module ild_own_tb;
   localparam real WATCHDOG_NS = 1000000.0;
   localparam int APB_WAIT_LIMIT = 30;
   localparam int DRAIN_LIMIT = 600;
+  localparam int OPEN_GAP = 24;
+  localparam int STALE_GAP = 24;
+  localparam int STALE_DELAYS = 16;
 
   // One-byte opcodes without prefixes, for streams whose every byte is an instruction
   localparam logic [7:0] ONE_BYTE [16] = '{8'h50, 8'h51, 8'h52, 8'h53, 8'h58, 8'h59, 8'h5A, 8'h5B,
@@ -127,6 +131,24 @@ module ild_own_tb;
     "66 48 81 C0 78 56 | 34 12",
     "66 48 B8 01 02 03 | 04 05 06 07 08"
   };
+
+  // Prefix runs that take a lane into a second or third pass, each with the 66h, 67h
+  // or REX.W that sets its immediate or offset size examined first in a later pass
+  string pass_cases [$] = '{
+    "66 66 66 66 66 67 A1 78 56 34 12",
+    "66 66 66 66 66 66 66 67 A3 78 56 34 12",
+    "66 66 66 66 66 66 66 66 66 67 A1 78 56 34 12",
+    "26 2E 36 3E 64 65 67 A2 01 02 03 04",
+    "F3 66 66 66 66 67 A0 78 56 34 12",
+    "67 67 67 67 67 66 05 34 12",
+    "67 67 67 67 67 67 67 67 67 66 68 34 12",
+    "66 66 66 66 66 48 05 78 56 34 12",
+    "66 66 66 66 66 A1 01 02 03 04 05 06 07 08",
+    "67 67 67 67 67 A1 78 56 34 12"
+  };
+
+  // An 8-byte instruction that crosses into the chunk under test and sets its entry
+  localparam string CROSSING [8] = '{"C7", "44", "24", "08", "78", "56", "34", "12"};
 
   typedef logic [7:0] byte_list_t [$];
   typedef struct packed {
@@ -251,6 +273,27 @@ module ild_own_tb;
     plan_instruction(text);
   endfunction
 
+  // The crossing instruction with its last `entry` bytes in the next chunk
+  function automatic string crossing_text(int entry);
+    string text;
+    text = "";
+    for (int k = 0; k < 8; k++) begin
+      text = {text, (k == 8 - entry) ? " | " : (k > 0 ? " " : ""), CROSSING[k]};
+    end
+    return text;
+  endfunction
+
+  // A chunk entered at `entry` (1 to 7) whose chain from there ends exactly at byte 15.
+  // The chain from byte 8 (80 83 C0 01 66 05 90) reaches byte 15, whose 89h needs a
+  // ModRM byte from the next chunk, so that chain is open.
+  function automatic void plan_open_neighbour(int entry, int boundary);
+    plan_across(crossing_text(entry), boundary, 32);
+    plan_filler(7 - entry);
+    plan_instruction("6A 80");
+    plan_instruction("83 C0 01");
+    plan_instruction("66 05 90 89");
+  endfunction
+
   function automatic logic [127:0] planned_chunk(int chunk);
     logic [127:0] data;
     for (int k = 0; k < 16; k++) begin
@@ -369,6 +412,26 @@ module ild_own_tb;
                taken[thread].size());
     end
     return wrong;
+  endfunction
+
+  // The bytes decoded so far must begin the thread's stream
+  function automatic void compare_prefix(int thread, string phase);
+    int wrong;
+    wrong = 0;
+    if (taken[thread].size() > sent[thread].size()) begin
+      fail($sformatf("%s: thread %0d decoded %0d bytes, but only %0d were sent", phase, thread, taken[thread].size(),
+                     sent[thread].size()));
+    end
+    for (int k = 0; k < taken[thread].size() && k < sent[thread].size(); k++) begin
+      if (taken[thread][k] !== sent[thread][k]) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("%s: thread %0d stream byte %0d (chunk %0d byte %0d): data %02h start %b end %b, expected %02h start %b end %b",
+                         phase, thread, k, k / 16, k % 16, taken[thread][k].value, taken[thread][k].first,
+                         taken[thread][k].last, sent[thread][k].value, sent[thread][k].first, sent[thread][k].last));
+        end
+      end
+    end
   endfunction
 
   // Fetch
@@ -789,6 +852,138 @@ module ild_own_tb;
     expect_read(ADDR_ID, ID_VALUE, "ID");
   endtask
 
+  // Prefix runs of two and three passes at varied lane offsets, in even and odd chunks
+  task automatic prefix_passes(int thread);
+    byte_list_t bytes;
+    int length;
+    plan_clear();
+    for (int round = 0; round < 2; round++) begin
+      // start the second round on an odd chunk, so that each case meets both banks
+      plan_pad(0, 16);
+      if (round == 1 && (planned.size() / 16) % 2 == 0) begin
+        plan_nops(16);
+      end
+      foreach (pass_cases[k]) begin
+        bytes = hex_bytes(pass_cases[k]);
+        length = bytes.size();
+        plan_pad(0, 16);
+        plan_nops((k * (round ? 3 : 5) + round) % (17 - length));
+        plan_instruction(pass_cases[k]);
+      end
+    end
+    $display("prefix_passes: thread %0d, %0d cases twice in %0d chunks sent in pairs", thread, pass_cases.size(),
+             (planned.size() + 31) / 32 * 2);
+    send_pairs(thread);
+    drain(thread, "prefix_passes");
+  endtask
+
+  task automatic test_prefix_passes();
+    core_reset();
+    prefix_passes(0);
+    prefix_passes(1);
+  endtask
+
+  // Read OPENS of the thread and require it unchanged since the last read
+  task automatic expect_opens_kept(int thread, ref logic [31:0] last, input string what);
+    logic [31:0] value;
+    bit error;
+    apb_read(ADDR_OPENS + THREAD_STRIDE * 12'(thread), value, error);
+    if (error !== 1'b0 || value !== last) begin
+      fail($sformatf("open_neighbours: thread %0d, %s: OPENS%0d rose by %0d (pslverr %b), expected no rise", thread,
+                     what, thread, value - last, error));
+    end
+    last = value;
+  endtask
+
+  // Chunks without look-ahead whose entry chain is closed beside an open chain. OPENS
+  // must not move, because every other chunk of the stream has its look-ahead or ends
+  // its chain at byte 15.
+  task automatic open_neighbours(int thread);
+    int errors_before;
+    logic [31:0] opens;
+    errors_before = errors;
+
+    // OPENS is 0 after the core reset that starts the test
+    opens = 32'd0;
+
+    // odd chunks: the pair's even chunk has its look-ahead, and the gap leaves the odd one without
+    for (int entry = 1; entry <= 7; entry++) begin
+      plan_clear();
+      plan_open_neighbour(entry, 16);
+      present(thread, 2'b11, planned_chunk(0), planned_chunk(1));
+      record_chunk(thread, 0);
+      record_chunk(thread, 1);
+      wait_cycles(OPEN_GAP);
+      expect_opens_kept(thread, opens, $sformatf("odd chunk entered at %0d", entry));
+    end
+
+    // even chunks: a pair whose odd chunk crosses, then the even chunk alone, then its mate after a gap
+    for (int entry = 1; entry <= 7; entry++) begin
+      plan_clear();
+      plan_filler(16);
+      plan_open_neighbour(entry, 0);
+      plan_filler(16);
+      present(thread, 2'b11, planned_chunk(0), planned_chunk(1));
+      present(thread, 2'b01, planned_chunk(2), '0);
+      for (int c = 0; c < 3; c++) begin
+        record_chunk(thread, c);
+      end
+      wait_cycles(OPEN_GAP);
+      present(thread, 2'b10, '0, planned_chunk(3));
+      record_chunk(thread, 3);
+      wait_cycles(OPEN_GAP);
+      expect_opens_kept(thread, opens, $sformatf("even chunk entered at %0d", entry));
+    end
+    drain(thread, "open_neighbours");
+    $display("open_neighbours: thread %0d, entries 1 to 7 of odd and even chunks, %0s", thread,
+             errors == errors_before ? "OPENS unchanged" : "errors");
+  endtask
+
+  task automatic test_open_neighbours();
+    core_reset();
+    open_neighbours(0);
+    open_neighbours(1);
+  endtask
+
+  // Redirects at every delay after a pair, each new stream sending its first pair in the
+  // cycle after the redirect and its second pair a gap later, so that the queue must not
+  // offer the second pair's entries before they are written
+  task automatic stale_writes(int thread);
+    int waited;
+    for (int delay = 0; delay <= STALE_DELAYS; delay++) begin
+      present_cycle(2'b01 << thread, 4'b0000, '0, waited);
+      redirect_tally[thread]++;
+      forget_stream(thread);
+      plan_clear();
+      plan_filler(64);
+      present_cycle(2'b00, thread_slots(thread, 2'b11), thread_data(thread, {planned_chunk(1), planned_chunk(0)}),
+                    waited);
+      if (waited != 0) begin
+        fail($sformatf("thread %0d: fetch_ready low in the cycle after its redirect", thread));
+      end
+      record_chunk(thread, 0);
+      record_chunk(thread, 1);
+      wait_cycles(STALE_GAP);
+      compare_prefix(thread, $sformatf("stale_writes, delay %0d, before the second pair", delay));
+      present_cycle(2'b00, thread_slots(thread, 2'b11), thread_data(thread, {planned_chunk(3), planned_chunk(2)}),
+                    waited);
+      record_chunk(thread, 2);
+      record_chunk(thread, 3);
+      wait_cycles(delay);
+      compare_prefix(thread, $sformatf("stale_writes, delay %0d, at the redirect", delay));
+    end
+    drain(thread, "stale_writes, last stream");
+    $display("stale_writes: thread %0d, redirects 0 to %0d cycles after a pair", thread, STALE_DELAYS);
+  endtask
+
+  task automatic test_stale_writes();
+    core_reset();
+    stale_writes(0);
+    stale_writes(1);
+    expect_counters(0, "after the redirect sweeps");
+    expect_counters(1, "after the redirect sweeps");
+  endtask
+
   task automatic run_test(string name);
     $display("test %s", name);
     case (name)
@@ -797,6 +992,9 @@ module ild_own_tb;
       "chunks_redirect": test_chunks_redirect();
       "reset_long": test_reset("reset_long", LONG_RESET_NS);
       "reset_short": test_reset("reset_short", SHORT_RESET_NS);
+      "prefix_passes": test_prefix_passes();
+      "open_neighbours": test_open_neighbours();
+      "stale_writes": test_stale_writes();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -828,7 +1026,8 @@ module ild_own_tb;
     judging = 1'b1;
 
     if (test_name == "all") begin
-      names = '{"z_immediate", "z_immediate_split", "chunks_redirect", "reset_long", "reset_short"};
+      names = '{"z_immediate", "z_immediate_split", "chunks_redirect", "reset_long", "reset_short", "prefix_passes",
+                "open_neighbours", "stale_writes"};
     end else begin
       names = '{test_name};
     end
