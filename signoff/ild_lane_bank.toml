@@ -17,6 +17,19 @@ sdc = ["constraints/ild_lane_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/ild_lane_bank.shift.sdc"]
 
+# The top's own bench beside the locked one, so that the draw meets its cases. It takes
+# the rest of the top from the locked bench's list.
+[[extra_bench]]
+top = "ild_own_tb"
+files = [
+  "rtl/ild_sync.sv", "rtl/ild_reset_sync.sv", "rtl/ild_regfile_set.sv", "rtl/ild_queue_write.sv",
+  "rtl/ild_queue_read.sv", "rtl/ild_window_align.sv", "rtl/ild_decode_out.sv", "rtl/ild_queue.sv",
+  "rtl/ild_fetch_capture.sv", "rtl/ild_dispatch.sv", "rtl/ild_resolver.sv",
+  "rtl/ild_carry_decoder.sv", "rtl/ild_core_regs.sv", "rtl/ild_apb_regs.sv", "rtl/ild_top.sv",
+  "models/fakeregfile_32x46.sv", "tests/bench/ild_own_tb.sv"
+]
+plusargs = ["+test=all +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -23,6 +23,19 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
 model = ["models/fakeregfile_32x46.sv"]
 
+# The top's own bench beside the locked one, so that the draw meets its cases. It takes
+# the rest of the top from the locked bench's list.
+[[extra_bench]]
+top = "ild_own_tb"
+files = [
+  "rtl/ild_sync.sv", "rtl/ild_reset_sync.sv", "rtl/ild_length_decode.sv", "rtl/ild_lane.sv",
+  "rtl/ild_exit_map.sv", "rtl/ild_chain_marks.sv", "rtl/ild_bank_tail.sv", "rtl/ild_lane_bank.sv",
+  "rtl/ild_fetch_capture.sv", "rtl/ild_dispatch.sv", "rtl/ild_resolver.sv",
+  "rtl/ild_carry_decoder.sv", "rtl/ild_core_regs.sv", "rtl/ild_apb_regs.sv", "rtl/ild_top.sv",
+  "tests/bench/ild_own_tb.sv"
+]
+plusargs = ["+test=all +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
