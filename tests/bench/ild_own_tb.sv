@@ -132,12 +132,13 @@ module ild_own_tb;
     "66 48 B8 01 02 03 | 04 05 06 07 08"
   };
 
-  // Prefix runs that take a lane into a second or third pass, each with the 66h, 67h
-  // or REX.W that sets its immediate or offset size examined first in a later pass
+  // Prefix runs that take a lane into a second or third pass. The 66h, 67h or REX.W that
+  // sets the immediate or offset size is first examined in a later pass, but for the
+  // last two, which are controls.
   string pass_cases [$] = '{
     "66 66 66 66 66 67 A1 78 56 34 12",
     "66 66 66 66 66 66 66 67 A3 78 56 34 12",
-    "66 66 66 66 66 66 66 66 66 67 A1 78 56 34 12",
+    "66 66 66 66 66 66 66 66 67 A1 78 56 34 12",
     "26 2E 36 3E 64 65 67 A2 01 02 03 04",
     "F3 66 66 66 66 67 A0 78 56 34 12",
     "67 67 67 67 67 66 05 34 12",
