@@ -128,6 +128,9 @@ Not fixed or not met:
 - Mutants 10, 20, 28 and 105 of the top's draw survive, as in release 1.4,
   and none of them lies in the new logic (record
   [Mutant survivors: cases, proofs and what stays open](runs/r_mutants_closure.rst)).
+  The lane bank's and the queue's draws also run the top's own bench, and
+  lane bank 91 and queue 1 and 28 survive there (record
+  [Mutant survivors of release 1.5.1](runs/r_mutants_151.rst)).
 
 The [release notes](doc/release_notes.rst) list every known weakness with
 its run record.
@@ -174,7 +177,7 @@ first and then runs the ECO on the routed top that they leave.
 | `make signoff-run-ild_top_eco` | the full sign-off of the ECO'd top, with the frozen table on release 1.4's layout |
 | `make eco-own-checks` | the own checks of the routed layouts on the ECO'd top, one after the other, each into a build folder of its own |
 | `make perrs-bench`, `make eco-compare` | the counters' bench on the RTL, and the ECO'd top against release 1.4 at every port and cycle of the bench |
-| `make own-bench`, `make own-bench-case` | the top's own bench on three repaired defects (z immediates under REX.W, CHUNKS in a redirect cycle, a core reset that meets a waiting APB access), and each repair undone on a copy of the RTL, which must fail |
+| `make own-bench`, `make own-bench-case` | the top's own bench on three repaired defects (z immediates under REX.W, CHUNKS in a redirect cycle, a core reset that meets a waiting APB access) and on three mutant survivors (prefix runs of several passes, closed exits beside an open chain, redirects that meet a pair on its way to the queue), and each repair undone and each survivor applied on a copy of the RTL, which must fail |
 | `make doc-figures` | copy the build's budget and bus tables and the routed top's picture into `doc/` |
 | `make overview-picture-ild_top` | draw the README's picture from the routed top into `doc/images` |
 | `make bench`, `make mutants`, `make early-LEVEL` | sign-off bench, mutant and early constraint checks |
