@@ -271,6 +271,6 @@ What stays open
   alone: 29 and 19 in the lane bank, 27 and 20 in the queue, and 27 and 18
   at the top.
 - Queue 1 and 28 and top 10, 20, 28 and 105 were not taken up again.
-- The new tests run at seed 1 only, and the whole sign-off of each level was
-  not run with the extra bench, so its gate-level runs did not meet the new
-  tests.
+- The new tests run at seed 1 only. The whole sign-off of the lane bank and
+  of the queue was not run with the extra bench, only the checks named
+  above.
