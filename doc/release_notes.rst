@@ -108,9 +108,14 @@ Known weaknesses:
   `Least hold margin of the budget table, run M2 <../runs/budget_margin.rst>`__).
 - The clock skew at SS rose in the lane bank (35.6 ps) and at the top
   (43.3 ps), and stays above release 1.2's in both partitions.
-- The changed stimulus of the locked testbench leaves new mutant survivors:
-  lane bank 25 and 91, queue 21 and top 109, beside the top's 10, 20, 28 and
-  105 of release 1.4.
+- Lane bank mutant 91 survives: no sequence at the top's ports shows it,
+  and its proof did not show it equivalent. The top's own bench, now also an
+  extra bench of the lane bank's and the queue's sign-off, catches lane bank
+  25, queue 21 and top 109, which the locked testbench's changed stimulus had
+  left (record `Mutant survivors of release 1.5.1
+  <../runs/r_mutants_151.rst>`__). Queue 1 and 28 and the top's 10, 20, 28
+  and 105 survive as in release 1.4, and the release bars count the locked
+  testbench alone.
 - The counters' bench runs on the RTL only. The ECO's check of it on the
   routed netlist is not run any more.
 

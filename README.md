@@ -71,7 +71,7 @@ macros (queue and top timing, power and IR drop) is an estimate.
 | Outline | at most 43,082.2 um2 top, 6,173.3 bank, 7,095.8 queue | 43,082 top, 6,173.2 bank, 7,095.8 queue | the same | sign-off goals |
 | Cells, bank / queue / top | at most 44,000 / 40,000 / 24,000 (estimates 22,000 / 20,000 / 12,000) | 20,140 / 9,259 / 17,142 synthesized, 22,888 / 12,530 / 24,399 placed | 19,976 / 9,259 / 17,081, 22,849 / 12,530 / 24,545 | sign-off |
 | Cells, whole design | about 120,000; at most 130,057 placed | 128,481 placed | 128,471 | `make cell-breakdown` |
-| Mutants caught, bank / queue / top | 26 of 30, 14 of 20 control | 29 and 19, 27 and 20, 27 and 18 | 29 and 19, 28 and 20, 27 and 19 | sign-off |
+| Mutants caught, bank / queue / top | 26 of 30, 14 of 20 control | 30 and 19, 28 and 20, 27 and 19 with the own bench (29 and 19, 27 and 20, 27 and 18 by the locked bench alone) | 29 and 19, 28 and 20, 27 and 19 | sign-off |
 | Coverage at the top | 90% lines and branches | 100% and 100% (99.8% by the locked bench alone) | the same | sign-off, CI |
 
 ## What is closed and what is open
@@ -116,11 +116,14 @@ Not fixed or not met:
   [Least hold margin of the budget table, run M2](runs/budget_margin.rst)).
 - The partitions' clock skew at SS stays above release 1.2's, and the
   queue's insertion delay up to 0.9 ps above release 1.3's.
-- Mutants 10, 20, 28 and 105 of the top's draw survive, as in release 1.4
-  (record
+- Mutants 10, 20, 28 and 105 of the top's draw and 1 and 28 of the queue's
+  survive, as in release 1.4 (record
   [Mutant survivors: cases, proofs and what stays open](runs/r_mutants_closure.rst)).
-  The changed stimulus of the locked bench leaves new survivors: lane bank 25
-  and 91, queue 21 and top 109.
+  Lane bank survivor 91 stays open: no sequence at the top's ports shows it,
+  and its proof did not show it equivalent. The own bench catches lane bank
+  25, queue 21 and top 109, which the locked bench's changed stimulus had
+  left (record [Mutant survivors of release 1.5.1](runs/r_mutants_151.rst)).
+  The release bars count the locked bench alone.
 
 The [release notes](doc/release_notes.rst) list every known weakness with
 its run record.
@@ -164,7 +167,7 @@ build and CI, and run at commit `e199001`.
 | `make closed-exit`, `make carry-entry`, `make register-repairs` | the lane bank against release 1.2 on an open chunk whose exit must stay closed, the top on a thread 1 carry from entry 1 with a prefix at byte 2, and the top on chunks taken in a redirect cycle and on core resets that meet a waiting register read |
 | `make equiv-mutants MUTANTS="NAME:LEVEL ..."` | equivalence proofs of surviving mutants, one verdict each |
 | `make perrs-bench`, `make perrs-bench-case` | the parity error counters' bench on the RTL, and release 1.4 and eight broken counters, which must fail it |
-| `make own-bench`, `make own-bench-case` | the top's own bench on the three repaired defects, and each repair undone on a copy of the RTL, which must fail |
+| `make own-bench`, `make own-bench-case` | the top's own bench on the three repaired defects and on three mutant survivors, and each repair undone and each survivor applied on a copy of the RTL, which must fail |
 | `make doc-figures` | copy the build's budget and bus tables and the routed top's picture into `doc/` |
 | `make overview-picture-ild_top` | draw the README's picture from the routed top into `doc/images` |
 | `make bench`, `make mutants`, `make early-LEVEL` | sign-off bench, mutant and early constraint checks |
