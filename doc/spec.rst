@@ -1784,9 +1784,13 @@ its coverage and mutant checks count them. The parity error counters' bench
 top's own bench (``tests/bench/ild_own_tb.sv``, ``make own-bench``) checks
 the three repairs of release 1.5.1: the z immediate behind 66h and REX.W in
 the lanes and the carry decoder, CHUNKS in the redirect cycle, and a core
-reset that meets a waiting APB access. With both, the sign-off of run T40
-covers 100% of the top's lines and branches, against 99.8% by the locked
-bench alone. Each bench must fail on a bad design: ``make perrs-bench-case``
-runs the counters' bench on release 1.4's RTL and on broken counters, and
-``make own-bench-case`` runs the own bench on copies of the RTL with one
-repair undone each.
+reset that meets a waiting APB access. It also holds cases for three mutants
+that the locked bench leaves alive (prefixes first seen in a later pass,
+closed exits beside an open chain, and redirects that meet a pair on its way
+to the queue), and runs as an extra bench of the lane bank's and the queue's
+sign-off too. With both, the sign-off of run T40 covers 100% of the top's
+lines and branches, against 99.8% by the locked bench alone. Each bench must
+fail on a bad design: ``make perrs-bench-case`` runs the counters' bench on
+release 1.4's RTL and on broken counters, and ``make own-bench-case`` runs
+the own bench on copies of the RTL with one repair undone or one of those
+mutants applied.
