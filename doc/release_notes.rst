@@ -15,8 +15,8 @@ top's grid, as the sign-off's pending list records.
 Release 1.5.1
 -------------
 
-Release 1.5.1 is commit ``74c368a``. Its release build is run V10 (record
-`Release 1.5.1 build, run V10 <../runs/r_release_8.rst>`__), which took 33
+Release 1.5.1 is commit ``da173af``. Its release build is run V11 (record
+`Release 1.5.1 build, run V11 <../runs/r_release_8.rst>`__), which took 35
 minutes for ``make signoff``, left the checkout unchanged, and rebuilt the
 layouts B34, Q35 and T40 byte for byte.
 
@@ -59,13 +59,13 @@ and 0.528% on VSS. The flat timing's join of the partitions' port wires now
 takes every pin of a net that reaches two banks, since the new top drives pins
 of banks 0 and 1 from one net.
 
-.. list-table:: Release 1.5 (run V9) and release 1.5.1 (run V10)
+.. list-table:: Release 1.5 (run V9) and release 1.5.1 (run V11)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Release 1.5, run V9
-     - Release 1.5.1, run V10
+     - Release 1.5.1, run V11
    * - Setup at SS / hold at FF of the lane bank (ps)
      - +12.0 / +11.5
      - +12.7 / +10.8

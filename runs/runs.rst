@@ -1372,6 +1372,26 @@ in the last column.
      - 0
      - 2,434 hold buffers, 24,399 cells
      - ``r_repair_151.rst``
+   * - V10
+     - all
+     - build of commit ``74c368a``, lock not read
+     - +14.6 (flat)
+     - 0
+     - +10.3 (flat)
+     - n/c
+     - 0
+     - 128,481 cells placed
+     - ``r_release_8.rst``
+   * - V11
+     - all
+     - release 1.5.1 build of commit ``da173af``
+     - +14.6 (flat)
+     - 0
+     - +10.3 (flat)
+     - n/c
+     - 0
+     - 128,481 cells placed
+     - ``r_release_8.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -1419,4 +1439,7 @@ marked, and the DRC column gives the router's violations. Run V9 is the
 release build of release 1.5, which rebuilt runs B33, Q35, T39 and X9 byte for
 byte (``r_release_7.rst``). Runs B34 and T40 are the lane bank and the top of
 release 1.5.1, laid out from the repaired RTL, which holds the counters, with
-the queue's run Q35 (``r_repair_151.rst``).
+the queue's run Q35 (``r_repair_151.rst``). Run V10 built them from a clone of
+commit ``74c368a`` with no locked limits beside it, and run V11 is the
+release build of release 1.5.1, which rebuilt them byte for byte
+(``r_release_8.rst``).

@@ -31,10 +31,10 @@ own cells in red. The floorplan document shows the layout with its wires.
 
 ## Targets and results
 
-The figures of release 1.5.1 come from the release build V10 of commit
-`74c368a`: one `make signoff`, one `make release` and one `make handoff` from
+The figures of release 1.5.1 come from the release build V11 of commit
+`da173af`: one `make signoff`, one `make release` and one `make handoff` from
 a fresh clone on an empty build folder, which rebuilt the layouts B34, Q35 and
-T40 byte for byte (record [Release 1.5.1 build, run V10](runs/r_release_8.rst)).
+T40 byte for byte (record [Release 1.5.1 build, run V11](runs/r_release_8.rst)).
 The figures of release 1.5 come from its release build V9 of commit `e199001`,
 whose top is the ECO'd top X9 (record
 [Release 1.5 build, run V9](runs/r_release_7.rst)). The register file has an
