@@ -139,7 +139,7 @@ store bounds, the closed-exit, carry entry and register repair cases, the
 counters' bench, the top's own bench, and the failing cases of these checks,
 of the routed checks, of the hold cause and hold margin readers and of the
 cell and power breakdowns. It prints `N passed, N failed` last. CI passed all
-41 steps in 531 s at commit `74c368a`, from a clean clone with an empty home
+41 steps in 372 s at commit `ad3e5e2`, from a clean clone with an empty home
 folder.
 
 A clean clone holds no release tags, so every release is named by its commit.
