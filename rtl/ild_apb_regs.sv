@@ -54,26 +54,42 @@ module ild_apb_regs (
   end
 
   // see the core reset and the acknowledge
-  logic core_reset_seen_n;
+  logic core_released;
+  logic core_reset_flag;
+  logic core_reset_flagged;
   logic core_alive;
   logic acknowledge_sync;
 
-  // The core reset clears the first stage at once, so that a core reset of
-  // any length reaches core_alive, through two more stages, within three pclk
-  // cycles. Keep these stages out of the APB reset, so an access in the first
-  // cycle after presetn already sees the core state.
-  ild_reset_sync u_core_reset_seen (
-    .clk(pclk),
-    .rst_in_n(core_rst_n),
-    .rst_out_n(core_reset_seen_n)
-  );
-
+  // Release core_alive through a two-flop synchronizer of the core reset. A core
+  // reset shorter than a pclk cycle can pass between two edges, so it also sets a
+  // flag at once, which the first pclk edge after the release clears. The flag's
+  // synchronizer is held clear while the first one shows the reset, so it never
+  // delays the release. These stages stay out of the APB reset, so an access right
+  // after presetn sees the core state.
   ild_sync u_core_alive_sync (
     .clk(pclk),
     .rst_n(1'b1),
-    .d(core_reset_seen_n),
-    .q(core_alive)
+    .d(core_rst_n),
+    .q(core_released)
   );
+
+  // flag a core reset of any length
+  always_ff @(posedge pclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_flag <= 1'b1;
+    end else begin
+      core_reset_flag <= 1'b0;
+    end
+  end
+
+  ild_sync u_core_reset_flag_sync (
+    .clk(pclk),
+    .rst_n(core_released),
+    .d(core_reset_flag),
+    .q(core_reset_flagged)
+  );
+
+  assign core_alive = core_released && !core_reset_flagged;
 
   ild_sync u_acknowledge_sync (
     .clk(pclk),

@@ -109,9 +109,16 @@ from = ["u_core_regs.acknowledge*"]
 reason = "the acknowledge, through a two-flop synchronizer in the APB domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.rst_out_n*"]
+to = ["u_apb.u_core_alive_sync.*"]
+reason = "the core reset state, through the two-flop synchronizer u_apb.u_core_alive_sync in the APB domain, whose output releases core_alive"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset.rst_out_n*"]
-reason = "the core reset state clears the APB domain's reset synchronizer u_apb.u_core_reset_seen at once and is released through it, and its output reaches core_alive through the two-flop u_apb.u_core_alive_sync"
+gated_by = ["u_apb.u_core_alive_sync.q*"]
+reason = "the core reset sets u_apb.core_reset_flag at once, and the first pclk edge after its release clears it; the flag reaches core_alive through the two-flop u_apb.u_core_reset_flag_sync, which the output of u_apb.u_core_alive_sync holds clear while it shows the reset"
 
 # The run scan's spans that reach past the buffer cover position 30, which never
 # passes, so their pass bit is constant zero and these arms cannot be taken
