@@ -30,11 +30,53 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Registers that capture the resolver's entry ports: the 231 ps that the bank keeps
-# for them is short of the sequence match by clock spread and OCV, and most of them
-# also drive the exit map. Give them SLVT scan flops and a clock two buffers, about
-# 35 ps at SS, later. Setup and hold of the entry ports leave them a window of 10 to
-# 25 ps at SS, since OCV without common-path credit counts on the whole tree at both
+# Give each port a buffer of its own where placement left none, and hold the port
+# buffers and nets. Setup repair takes the buffer out of a tight port path, as it did
+# at mate_stall, whose load enables now sit behind clock gates.
+set port_buffers {}
+foreach port [all_inputs -no_clocks] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first [get_cells -of_objects $loads]
+  if {[llength $loads] == 1 && [string match BUF* [get_property $first ref_name]]} {
+    lappend port_buffers $first
+    continue
+  }
+  set index [llength $port_buffers]
+  lappend port_buffers [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
+    -buffer_name bank_port_buffer_$index -net_name bank_port_net_$index]
+  puts "Bank ports: buffer added after [get_full_name $port]"
+}
+foreach port [all_outputs] {
+  set net [get_nets -of_objects $port]
+  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
+  if {$driver ne "" && [string match BUF* [get_property $driver ref_name]]} {
+    lappend port_buffers $driver
+    continue
+  }
+  set index [llength $port_buffers]
+  lappend port_buffers [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_full_name $net] \
+    -buffer_name bank_port_buffer_$index -net_name bank_port_net_$index]
+  puts "Bank ports: buffer added before [get_full_name $port]"
+}
+set_dont_touch $port_buffers
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+puts "Bank ports: [llength $port_buffers] port buffers held"
+
+# Repair setup once before any register gets a later clock
+set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
+repair_timing -setup {*}$margins -repair_tns 100 -verbose
+estimate_parasitics -placement
+
+# Registers that capture the resolver's entry ports: the 231 ps that the bank keeps for
+# them can be short of the sequence match by clock spread and OCV, and most of them also
+# drive the exit map. Give those that setup repair leaves short SLVT scan flops and a
+# clock two buffers, about 35 ps at SS, later. Each of them stands that much after the
+# bank's other registers, which sets the bank's clock skew, so a register that repair
+# can close keeps its leaf. Setup and hold of the entry ports leave them a window of 10
+# to 25 ps at SS, since OCV without common-path credit counts on the whole tree at both
 # ends of a port path, and each later picosecond costs hold buffers at the entry pins,
 # where the rows are already full. Sign-off lets port registers stand 5% of the period
 # off the mean.
@@ -84,41 +126,6 @@ dict for {net pins} $late_clock_pins {
 puts "Bank clock tree: [llength $late_flops] entry-port registers on $late_index later clock nets"
 estimate_parasitics -placement
 
-# Give each port a buffer of its own where placement left none, and hold the port
-# buffers and nets. Setup repair takes the buffer out of a tight port path, as it did
-# at mate_stall, whose load enables now sit behind clock gates.
-set port_buffers {}
-foreach port [all_inputs -no_clocks] {
-  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==input"]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  set first [get_cells -of_objects $loads]
-  if {[llength $loads] == 1 && [string match BUF* [get_property $first ref_name]]} {
-    lappend port_buffers $first
-    continue
-  }
-  set index [llength $port_buffers]
-  lappend port_buffers [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
-    -buffer_name bank_port_buffer_$index -net_name bank_port_net_$index]
-  puts "Bank ports: buffer added after [get_full_name $port]"
-}
-foreach port [all_outputs] {
-  set net [get_nets -of_objects $port]
-  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
-  if {$driver ne "" && [string match BUF* [get_property $driver ref_name]]} {
-    lappend port_buffers $driver
-    continue
-  }
-  set index [llength $port_buffers]
-  lappend port_buffers [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_full_name $net] \
-    -buffer_name bank_port_buffer_$index -net_name bank_port_net_$index]
-  puts "Bank ports: buffer added before [get_full_name $port]"
-}
-set_dont_touch $port_buffers
-set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
-puts "Bank ports: [llength $port_buffers] port buffers held"
-
 # Stitch the chains again by leaf, now that the gate copies, leaf buffers and late
 # entry leaves hold their flops
 source $::env(FLOW_DIR)/scan_restitch.tcl
@@ -127,7 +134,6 @@ estimate_parasitics -placement
 # Repair setup at both corners with these registers locked, since the repair would
 # otherwise trade their SLVT flops back for area, then hold with them free, so that
 # hold buffers can stand at their D pins. Hold repair may take the delay cells.
-set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
 set_dont_touch $late_flops
 repair_timing -setup {*}$margins -repair_tns 100 -verbose
 unset_dont_touch $late_flops
