@@ -43,13 +43,14 @@ perrs-bench-case:
 	fi; \
 	exit $$status
 
-# Three repaired defects (z immediates under REX.W, CHUNKS in the redirect cycle, and a
-# core reset that meets a waiting APB access), and three cases for mutant survivors of
-# release 1.5.1: prefix runs of several passes, closed exits beside an open chain, and
-# redirects that meet a pair on its way to the queue
+# Four repaired defects (z immediates under REX.W, CHUNKS in the redirect cycle, a core
+# reset that meets a waiting APB access, and the APB side seeing the core out of reset
+# late), and three cases for mutant survivors of release 1.5.1: prefix runs of several
+# passes, closed exits beside an open chain, and redirects that meet a pair on its way
+# to the queue
 OWN_BENCH_OUT := $(BENCH_OUT)/own
-OWN_TESTS ?= all z_immediate z_immediate_split chunks_redirect reset_long reset_short prefix_passes \
-  open_neighbours stale_writes
+OWN_TESTS ?= all z_immediate z_immediate_split chunks_redirect reset_long reset_short reset_release \
+  prefix_passes open_neighbours stale_writes
 own_run = $(bench_run) --bench tests/bench/ild_own_tb.sv --top ild_own_tb --seed $(BENCH_SEED) --design design.json
 
 # Every test alone and all of them in one run

@@ -8,12 +8,14 @@ module ild_own_tb;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
   localparam logic [11:0] ADDR_CHUNKS = 12'h100;
   localparam logic [11:0] ADDR_BYTES = 12'h104;
   localparam logic [11:0] ADDR_OPENS = 12'h10C;
   localparam logic [11:0] ADDR_REDIRECTS = 12'h114;
   localparam logic [11:0] THREAD_STRIDE = 12'h020;
   localparam logic [31:0] ID_VALUE = 32'h494C_4401;
+  localparam logic [31:0] STATUS_RESET = 32'h0000_0000;
 
   localparam logic [7:0] NOP = 8'h90;
   localparam real WATCHDOG_NS = 1000000.0;
@@ -34,6 +36,15 @@ module ild_own_tb;
   localparam real SWEEP_STEP_NS = 0.25;
   localparam real LONG_RESET_NS = 50.0;
   localparam real SHORT_RESET_NS = 4 * PERIOD;
+
+  // Release sweep: rise times after a pclk edge across one period, and the latest an
+  // error read may complete after the rise (three pclk cycles)
+  localparam int RELEASE_POINTS = 40;
+  localparam real RELEASE_FIRST_NS = 0.125;
+  localparam real RELEASE_STEP_NS = 0.25;
+  localparam real RELEASE_RESET_NS = 60.0;
+  localparam int RELEASE_READS = 8;
+  localparam real RELEASE_ERROR_NS = 30.0;
 
   // One instruction a case, in hex. Its length is its byte count, by the opcode maps of
   // the Intel SDM Vol. 2, Appendix A: REX.W = 1 as the last byte before the opcode makes
@@ -853,6 +864,136 @@ module ild_own_tb;
     expect_read(ADDR_ID, ID_VALUE, "ID");
   endtask
 
+  function automatic string release_name(logic [11:0] address);
+    return address == ADDR_STATUS ? "STATUS0" : "CHUNKS0";
+  endfunction
+
+  // Core-domain reads back to back across the rise of rst_n, alternating STATUS0 and
+  // CHUNKS0 from the one given, the first setup edge two pclk cycles and the rise's
+  // offset before the rise
+  task automatic release_sweep(logic [11:0] first_address);
+    logic [11:0] address [RELEASE_READS];
+    logic [31:0] value [RELEASE_READS];
+    bit error [RELEASE_READS];
+    realtime done_time [RELEASE_READS];
+    longint done_edge;
+    realtime rise_time;
+    real offset;
+    real after_ns;
+    real latest_ns;
+    logic [31:0] expected;
+    string sweep;
+    string name;
+    int chunks;
+    int failures;
+    int reads;
+    int errors_before_rise;
+    int errors_after_rise;
+    bit normal_seen;
+
+    foreach (address[k]) begin
+      address[k] = (k % 2 == 0) ? first_address : (first_address == ADDR_STATUS ? ADDR_CHUNKS : ADDR_STATUS);
+    end
+    sweep = $sformatf("reset_release, %0s first", release_name(first_address));
+    reads = 0;
+    errors_before_rise = 0;
+    errors_after_rise = 0;
+    latest_ns = 0.0;
+    $display("%s: rst_n low for %0.3f ns, rising %0.3f to %0.3f ns after a pclk edge, in steps of %0.3f ns, %0d reads",
+             sweep, RELEASE_RESET_NS, RELEASE_FIRST_NS, RELEASE_FIRST_NS + (RELEASE_POINTS - 1) * RELEASE_STEP_NS,
+             RELEASE_STEP_NS, RELEASE_READS);
+    for (int point = 0; point < RELEASE_POINTS; point++) begin
+      failures = errors;
+
+      // leave a nonzero CHUNKS0 in the APB side's response register
+      chunks = 6 + 2 * (point % 3);
+      plan_clear();
+      plan_filler(16 * chunks);
+      send_pairs(0);
+      drain(0, sweep, 1'b1);
+      wait_cycles(20);
+      expect_read(ADDR_CHUNKS, chunk_tally[0], "CHUNKS0 before the core reset", 1'b1);
+
+      // reset, with the reads from the fourth pclk edge after the fall
+      offset = RELEASE_FIRST_NS + point * RELEASE_STEP_NS;
+      @(posedge pclk);
+      fork
+        begin
+          #(offset);
+          rst_n = 1'b0;
+          #(RELEASE_RESET_NS);
+          rst_n = 1'b1;
+          rise_time = $realtime;
+        end
+        begin
+          repeat (4) @(posedge pclk);
+          foreach (address[k]) begin
+            apb_from_edge(1'b0, address[k], '0, value[k], error[k], done_edge, done_time[k]);
+          end
+        end
+      join
+      forget_core_state();
+
+      // judge each read by its completing edge
+      normal_seen = 1'b0;
+      foreach (address[k]) begin
+        name = release_name(address[k]);
+        expected = address[k] == ADDR_STATUS ? STATUS_RESET : chunk_tally[0];
+        after_ns = done_time[k] - rise_time;
+        if (error[k]) begin
+          if (done_time[k] > rise_time) begin
+            errors_after_rise++;
+            latest_ns = after_ns > latest_ns ? after_ns : latest_ns;
+          end else begin
+            errors_before_rise++;
+          end
+          if (value[k] !== '0) begin
+            fail($sformatf("%s: %s read completed with an error and data %08h", sweep, name, value[k]));
+          end
+          if (after_ns > RELEASE_ERROR_NS) begin
+            fail($sformatf("%s: %s read completed with an error more than three pclk cycles after rst_n rose (%0.2f)",
+                           sweep, name, after_ns / 10.0));
+          end else if (normal_seen) begin
+            fail($sformatf("%s: %s read completed with an error after a read that completed normally", sweep, name));
+          end
+        end else begin
+          normal_seen = 1'b1;
+          if (done_time[k] < rise_time) begin
+            fail($sformatf("%s: %s read completed without an error %0.2f pclk cycles before rst_n rose", sweep, name,
+                           -after_ns / 10.0));
+          end else if (value[k] !== expected) begin
+            fail($sformatf("%s: %s read completed without an error and data %08h, expected %08h after the core reset",
+                           sweep, name, value[k], expected));
+          end
+        end
+      end
+      reads += RELEASE_READS;
+
+      // show the reads of a failing point
+      if (errors != failures) begin
+        $display("%s: rst_n rose %0.3f ns after a pclk edge", sweep, offset);
+        foreach (address[k]) begin
+          $display("  %s: pslverr %b, data %08h, completed %0.2f pclk cycles after the rise", release_name(address[k]),
+                   error[k], value[k], (done_time[k] - rise_time) / 10.0);
+        end
+      end
+      if (point % 10 == 0) begin
+        $display("%s: point %0d, rst_n rose %0.3f ns after a pclk edge", sweep, point, offset);
+      end
+
+      wait_running();
+    end
+    $display("%s: %0d points, %0d reads, %0d error reads before the rise and %0d after it, the latest %0.2f pclk cycles after the rise",
+             sweep, RELEASE_POINTS, reads, errors_before_rise, errors_after_rise, latest_ns / 10.0);
+  endtask
+
+  task automatic test_reset_release();
+    core_reset();
+    release_sweep(ADDR_STATUS);
+    release_sweep(ADDR_CHUNKS);
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+  endtask
+
   // Prefix runs of two and three passes at varied lane offsets, in even and odd chunks
   task automatic prefix_passes(int thread);
     byte_list_t bytes;
@@ -993,6 +1134,7 @@ module ild_own_tb;
       "chunks_redirect": test_chunks_redirect();
       "reset_long": test_reset("reset_long", LONG_RESET_NS);
       "reset_short": test_reset("reset_short", SHORT_RESET_NS);
+      "reset_release": test_reset_release();
       "prefix_passes": test_prefix_passes();
       "open_neighbours": test_open_neighbours();
       "stale_writes": test_stale_writes();
@@ -1027,8 +1169,8 @@ module ild_own_tb;
     judging = 1'b1;
 
     if (test_name == "all") begin
-      names = '{"z_immediate", "z_immediate_split", "chunks_redirect", "reset_long", "reset_short", "prefix_passes",
-                "open_neighbours", "stale_writes"};
+      names = '{"z_immediate", "z_immediate_split", "chunks_redirect", "reset_long", "reset_short", "reset_release",
+                "prefix_passes", "open_neighbours", "stale_writes"};
     end else begin
       names = '{test_name};
     end
