@@ -61,8 +61,9 @@ own-bench:
 # in tests/cases/mutants is a survivor of a sign-off draw. It must fail every test named
 # with it, each run showing its own symptom in its log: the reported window's end mark on
 # byte 4, CHUNKS0 at 15 after the ten redirects, a read answered with 0 and no error
-# across the core reset, the end mark of a moffs32 load behind five 66h in bank 2, OPENS
-# rising for entry 5, and a window of entry 2 offered before its chunk was sent.
+# across the core reset, a read that ends with an error more than three pclk cycles after
+# rst_n rose, the end mark of a moffs32 load behind five 66h in bank 2, OPENS rising for
+# entry 5, and a window of entry 2 offered before its chunk was sent.
 own_case = echo "own-bench-case: $(1) must fail $(2)"; \
   $(own_run) --patch $(or $(4),tests/cases/own_bench)/$(1).patch --tests "$(2)" --expect-fail --show 4 \
     --out $(OWN_BENCH_OUT)/$(1) || status=1; \
@@ -80,6 +81,7 @@ own-bench-case:
 	$(call own_case,z_immediate,z_immediate z_immediate_split,data 02 start 0 end 1) \
 	$(call own_case,chunks_redirect,chunks_redirect,CHUNKS0 at 100: read 15 ) \
 	$(call own_case,reset_access,reset_long reset_short,completed without an error and data 0) \
+	$(call own_case,reset_release,reset_release,completed with an error more than three pclk cycles after rst_n rose) \
 	$(call own_case,top_109,prefix_passes,$(symptom_top_109),tests/cases/mutants) \
 	$(call own_case,bank_25,open_neighbours,$(symptom_bank_25),tests/cases/mutants) \
 	$(call own_case,queue_21,stale_writes,$(symptom_queue_21),tests/cases/mutants) \
