@@ -26,7 +26,7 @@ CELL_LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef
 MACRO_LEFS = ("fakeregfile_32x46.lef",)
 COMPONENTS = ("clock", "sequential", "combinational", "macro", "pad")
 GROUP_COLUMNS = ("level", "group", "kind", "flops", "enable", "clock", "range", "release", "gate", "reason")
-RELEASES = ("1.2", "1.3", "1.5", "1.5.1")
+RELEASES = ("1.2", "1.3", "1.5", "1.5.1", "1.5.2")
 LEVEL_COLUMNS = ("level", "item", "mw")
 BEFORE_COLUMNS = ("level", "group", "kind", "flops", "flop_mw", "clock_mw", "register_mw", "load_fraction",
                   "unknown_fraction", "gate_duty", "idle_mw", "enable")
