@@ -493,7 +493,7 @@ synchronously. Either reset can be asserted alone.
      - ``fetch_ready[t]`` rises once the thread's enable has crossed,
        typically at the fifth ``clk`` edge. Drive ``fetch_valid`` from the
        first cycle and expect no handshake before ``fetch_ready`` is high.
-       ID and CTRL work normally. A core-domain access up to five ``pclk``
+       ID and CTRL work normally. A core-domain access up to three ``pclk``
        cycles after ``rst_n`` rises can still complete with an error, and
        you must accept either outcome
      - An access that starts in the first cycle waits with ``apb_pready``

@@ -589,7 +589,7 @@ Where requests meet
        and CTRL accesses are normal
    * - An APB access in the first cycle after ``rst_n`` rises
      - ID and CTRL are normal. A core-domain access completes with an error
-       while the APB side still sees the core in reset (up to five ``pclk``
+       while the APB side still sees the core in reset (up to three ``pclk``
        cycles after ``rst_n`` rises), and normally after that. You must
        accept either outcome in that window
    * - ``rst_n`` alone in mid-traffic

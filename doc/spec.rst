@@ -1164,12 +1164,18 @@ start. After a core reset the core starts a request only once it has seen
 the request low, so it never answers, or reloads the read data under, a
 request raised before the reset.
 
-The APB side sees the core reset through ``u_apb.u_core_reset_seen``, an
-``ild_reset_sync`` on ``pclk`` that the output of the core's reset
-synchronizer clears, followed by the two-flop ``u_apb.u_core_alive_sync``,
-whose output is ``core_alive``. ``presetn`` resets neither. ``core_alive``
-falls at the second ``pclk`` edge after ``rst_n`` falls and rises at the
-fourth ``pclk`` edge after the core's reset synchronizer releases. While it
+The APB side sees the core reset through two paths on ``pclk``, which
+``presetn`` resets neither. The two-flop ``u_apb.u_core_alive_sync`` takes
+the output of the core's reset synchronizer. Beside it, the core reset sets
+``u_apb.core_reset_flag`` at once, the first ``pclk`` edge after the core's
+release clears it, and it passes through the two-flop
+``u_apb.u_core_reset_flag_sync``, which is held clear while
+``u_apb.u_core_alive_sync`` shows the reset. ``core_alive`` is high when the
+first synchronizer shows the core out of reset and the second shows no flag.
+It falls at the second ``pclk`` edge after ``rst_n`` falls, for a core reset
+of any length, and rises at the second ``pclk`` edge after the core's reset
+synchronizer releases, but not before it has been low for one ``pclk``
+cycle. While it
 is low, the APB side lowers the request and a core-domain access completes
 at once with an error, unless the APB side has already captured the
 acknowledge of that access, in which case the access completes with the
