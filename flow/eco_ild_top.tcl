@@ -66,6 +66,89 @@ foreach path $paths {
     -buffer_name hold_eco_$added -net_name hold_eco_net_$added
   puts "Top hold repair after routing: $name, hold slack [format %.1f $hold] ps, buffer hold_eco_$added"
 }
+
+# Pad the bank outputs that reach a queue input through the top's wires and buffers
+# where flat timing would read less hold slack than the bank alone reads against its
+# budget. That margin is the slack at the queue pin here, where the queue's view
+# stands at its budget, plus the queue's own slack at that input, less the bank's own
+# slack at its output, both at FF from the partitions' port timing. The top's other
+# repairs meet the queue's budget alone, which leaves this margin to the clock offset
+# between the partitions' pins.
+proc read_hold_slacks {path} {
+  set slacks [dict create]
+  set handle [open $path]
+  gets $handle header
+  set columns [split $header "\t"]
+  set port_column [lsearch -exact $columns port]
+  set hold_column [lsearch -exact $columns hold_ps]
+  if {$port_column < 0 || $hold_column < 0} {
+    error "$path has no port or hold_ps column"
+  }
+  while {[gets $handle line] >= 0} {
+    set fields [split $line "\t"]
+    set hold [lindex $fields $hold_column]
+    if {$hold ne "none"} {
+      dict set slacks [lindex $fields $port_column] $hold
+    }
+  }
+  close $handle
+  return $slacks
+}
+set bank_slacks [read_hold_slacks $::env(TOP_BUDGET_VIEWS)/ild_lane_bank_FF.tsv]
+set queue_slacks [read_hold_slacks $::env(TOP_BUDGET_VIEWS)/ild_queue_FF.tsv]
+set guard $::env(TOP_ECO_BUDGET_MARGIN)
+set budget_pads 0
+foreach bank_pin [get_pins u_bank*/*] {
+  set port [get_property $bank_pin lib_pin_name]
+  if {[get_property $bank_pin direction] ne "output" || ![dict exists $bank_slacks $port]} {
+    continue
+  }
+  set nets [list [get_nets -of_objects $bank_pin]]
+  set queue_pins {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match u_queue/* [get_full_name $load]]} {
+        lappend queue_pins $load
+      } elseif {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      }
+    }
+  }
+  foreach pin $queue_pins {
+    set queue_port [get_property $pin lib_pin_name]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![dict exists $queue_slacks $queue_port] || $hold eq "INF"
+        || [string match hold_eco_net_* [get_full_name [get_nets -of_objects $pin]]]} {
+      continue
+    }
+    set margin [expr {$hold + [dict get $queue_slacks $queue_port] - [dict get $bank_slacks $port]}]
+    if {$margin >= $guard} {
+      continue
+    }
+    if {$setup < 60} {
+      puts "Top hold repair after routing: [get_full_name $pin] left as it is, budget margin [format %.1f $margin] ps, setup slack [format %.1f $setup] ps"
+      continue
+    }
+    set cell HB1xp67_ASAP7_75t_R
+    if {$setup < 150} {
+      set cell BUFx2_ASAP7_75t_R
+    }
+    set inst [$block findInst u_queue]
+    set box [[$inst findITerm $queue_port] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    incr added
+    incr budget_pads
+    insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+      -buffer_name hold_eco_$added -net_name hold_eco_net_$added
+    puts "Top hold repair after routing: [get_full_name $bank_pin] to [get_full_name $pin], budget margin [format %.1f $margin] ps, buffer hold_eco_$added"
+  }
+}
+puts "Top hold repair after routing: $budget_pads bank outputs padded for their budget margin"
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

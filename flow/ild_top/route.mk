@@ -58,6 +58,9 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_ild_top.tcl
 # worse over releases 1.2 and 1.3, so it keeps 7 ps; the global route repair keeps
 # 12 ps, since the global routes read scan paths up to 23 ps better than extraction.
 export TOP_ECO_HOLD_MARGIN = 7
+# A bank output into the queue gets a delay cell where the flat hold slack would come
+# within 5 ps of the bank's own slack against its budget (the budget table's margin)
+export TOP_ECO_BUDGET_MARGIN = 5
 export TOP_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export TOP_ECO_CORNERS = $(CORNERS)
 export TOP_RCX_RULES = $(RCX_RULES)
