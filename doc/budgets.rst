@@ -911,7 +911,7 @@ of the mode and the corner) on the make command line.
 .. budget table begin
 
 The tables below are written by ``make budget-table`` (``scripts/budget_table.py``) from the
-sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-23 17:02 UTC.
+sessions of ``make port-timing`` on the routed layouts of every level, run at 2026-12-23 23:03 UTC.
 Slack is the worst of any path through a port's leaf pins, in ps. The budget is the setup and
 the hold budget. The margin is flat slack less the partition's own, the least over the group's
 bits, SS and FF and every instance, for setup and then for hold.
@@ -921,18 +921,18 @@ Lane bank, ``func`` mode:
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 Port group      Budget (ps)    Setup SS, alone  Outer   Inner   Hold FF, alone  Outer   Inner   Margin
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
-``reset``       in 400 / 0     +146.7           +257.6  +275.2  +39.2           +160.8  +171.3  +110.9 and +121.6
-``sequence``    in 580 / 0     +50.9            +223.0  +318.3  +16.1           +78.5   +96.3   +124.4 and +60.9
-``look_ahead``  in 560 / 0     +127.9           +245.0  +250.9  +29.1           +168.4  +157.4  +87.7 and +111.2
-``chunk``       in 450 / 0     +370.2           +545.9  +541.5  +11.3           +53.2   +62.0   +127.8 and +35.2
-``epoch_now``   in 300 / 0     +35.0            +142.9  +143.8  +16.8           +74.9   +80.9   +90.4 and +57.4
-``dispatch``    in 800 / 0     +10.1            +168.7  +248.7  +31.2           +252.3  +175.0  +158.6 and +143.8
-``mate_stall``  in 350 / 0     +153.1           +335.2  +343.5  +19.9           +69.0   +87.1   +182.1 and +49.1
-``entry``       in 730 / 0     +13.9            +148.9  +136.2  +12.8           +100.4  +103.9  +114.5 and +87.6
-``exit_map``    out 820 / 0    +15.6            +163.8  +161.8  +44.6           +137.3  +122.1  +129.3 and +63.0
-``registered``  out 850 / 0    +24.1            +144.8  +135.1  +28.0           +48.0   +53.4   +91.7 and +1.3
-``scan_in``     in 250 / -55   +474.5           +593.9  +595.5  +11.4           +62.3   +74.3   +114.7 and +50.6
-``scan_out``    out 320 / -20  +474.4           +619.1  +616.0  +28.2           +56.2   +67.4   +106.7 and +22.4
+``reset``       in 400 / 0     +163.4           +264.3  +379.7  +46.3           +187.9  +136.7  +100.9 and +90.4
+``sequence``    in 580 / 0     +73.2            +221.9  +357.3  +15.0           +65.0   +89.3   +143.2 and +44.9
+``look_ahead``  in 560 / 0     +116.8           +268.4  +277.4  +25.8           +178.6  +146.4  +100.1 and +103.0
+``chunk``       in 450 / 0     +390.6           +644.9  +541.5  +14.1           +39.5   +51.3   +119.1 and +19.5
+``epoch_now``   in 300 / 0     +44.1            +94.9   +101.5  +27.5           +95.6   +100.9  +49.7 and +62.7
+``dispatch``    in 800 / 0     +16.6            +224.2  +346.0  +18.9           +227.8  +163.7  +207.6 and +144.8
+``mate_stall``  in 350 / 0     +167.4           +355.8  +349.1  +19.9           +76.7   +78.8   +181.7 and +56.8
+``entry``       in 730 / 0     +28.3            +159.8  +183.8  +14.6           +129.6  +121.7  +119.2 and +94.2
+``exit_map``    out 820 / 0    +16.3            +136.0  +144.0  +41.2           +123.6  +114.9  +98.2 and +58.5
+``registered``  out 850 / 0    +33.1            +167.4  +151.9  +27.9           +50.2   +52.1   +102.1 and +5.1
+``scan_in``     in 250 / -55   +472.4           +596.0  +600.2  +14.7           +59.7   +66.1   +122.3 and +36.4
+``scan_out``    out 320 / -20  +484.4           +629.3  +622.3  +28.4           +52.2   +52.6   +137.9 and +21.8
 ==============  =============  ===============  ======  ======  ==============  ======  ======  =================
 
 Lane bank, ``shift`` mode:
@@ -940,18 +940,18 @@ Lane bank, ``shift`` mode:
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 Port group      Budget (ps)     Setup SS, alone  Outer    Inner    Hold FF, alone  Outer   Inner   Margin
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
-``reset``       in 2000 / 0     +7435.7          +9146.6  +9164.2  +39.2           +160.8  +171.3  +1710.9 and +121.6
-``sequence``    in 2000 / 0     +7519.9          +9112.0  +9207.3  +16.1           +78.5   +96.3   +1544.4 and +60.9
-``look_ahead``  in 2000 / 0     +7576.9          +9134.0  +9139.9  +29.1           +168.4  +157.4  +1527.7 and +111.2
-``chunk``       in 2000 / 0     +7709.2          +9434.9  +9430.5  +11.3           +53.2   +62.0   +1677.8 and +35.2
-``epoch_now``   in 2000 / 0     +7224.0          +9031.9  +9032.8  +16.8           +74.9   +80.9   +1790.4 and +57.4
-``dispatch``    in 2000 / 0     +7699.1          +9057.7  +9137.7  +31.2           +252.3  +175.0  +1358.6 and +143.8
-``mate_stall``  in 2000 / 0     +7392.1          +9224.2  +9232.5  +19.9           +69.0   +87.1   +1832.1 and +49.1
-``entry``       in 2000 / 0     +7632.9          +9037.9  +9025.2  +12.8           +100.4  +103.9  +1384.5 and +87.6
-``exit_map``    out 2000 / 0    +7724.6          +9052.8  +9050.8  +44.6           +137.3  +122.1  +1309.3 and +63.0
-``registered``  out 2000 / 0    +7763.1          +9033.8  +9024.1  +28.0           +48.0   +53.4   +1241.7 and +1.3
-``scan_in``     in 2250 / -55   +7363.5          +7582.9  +7584.5  +11.4           +62.3   +74.3   +214.7 and +50.6
-``scan_out``    out 2250 / -20  +7433.4          +7608.1  +7605.0  +28.2           +56.2   +67.4   +136.7 and +22.4
+``reset``       in 2000 / 0     +7452.4          +9153.3  +9268.7  +46.3           +187.9  +136.7  +1700.9 and +90.4
+``sequence``    in 2000 / 0     +7542.2          +9110.9  +9246.3  +15.0           +65.0   +89.3   +1563.2 and +44.9
+``look_ahead``  in 2000 / 0     +7565.8          +9157.4  +9166.4  +25.8           +178.6  +146.4  +1540.1 and +103.0
+``chunk``       in 2000 / 0     +7729.6          +9533.9  +9430.5  +14.1           +39.5   +51.3   +1669.1 and +19.5
+``epoch_now``   in 2000 / 0     +7233.1          +8983.9  +8990.5  +27.5           +95.6   +100.9  +1749.7 and +62.7
+``dispatch``    in 2000 / 0     +7705.6          +9113.2  +9235.0  +18.9           +227.8  +163.7  +1407.6 and +144.8
+``mate_stall``  in 2000 / 0     +7406.4          +9244.8  +9238.1  +19.9           +76.7   +78.8   +1831.7 and +56.8
+``entry``       in 2000 / 0     +7647.3          +9048.8  +9072.8  +14.6           +129.6  +121.7  +1389.2 and +94.2
+``exit_map``    out 2000 / 0    +7725.3          +9025.0  +9033.0  +41.2           +123.6  +114.9  +1278.2 and +58.5
+``registered``  out 2000 / 0    +7772.1          +9056.4  +9040.9  +27.9           +50.2   +52.1   +1252.1 and +5.1
+``scan_in``     in 2250 / -55   +7361.4          +7585.0  +7589.2  +14.7           +59.7   +66.1   +222.3 and +36.4
+``scan_out``    out 2250 / -20  +7443.4          +7618.3  +7611.3  +28.4           +52.2   +52.6   +167.9 and +21.8
 ==============  ==============  ===============  =======  =======  ==============  ======  ======  ==================
 
 Queue, ``func`` mode:
@@ -959,16 +959,16 @@ Queue, ``func`` mode:
 ===================  =============  ===============  ======  ==============  ======  ================
 Port group           Budget (ps)    Setup SS, alone  Flat    Hold FF, alone  Flat    Margin
 ===================  =============  ===============  ======  ==============  ======  ================
-``reset``            in 250 / 30    +55.3            +151.5  +69.2           +107.3  +96.2 and +38.1
-``bank_write``       in 400 / 40    +52.4            +238.0  +14.0           +48.0   +128.2 and +24.7
-``injection``        in 400 / 55    +126.4           +332.8  +96.2           +113.3  +173.9 and +9.1
-``redirect_valid``   in 720 / 0     +17.7            +53.4   +30.6           +60.5   +35.7 and +29.1
-``redirect_offset``  in 830 / 35    +69.7            +156.8  +40.6           +61.5   +67.9 and +20.4
-``dec_ready``        in 650 / -10   +31.3            +61.9   +32.3           +54.1   +30.6 and +21.8
-``window``           out 480 / -10  +55.3            +151.5  +30.3           +59.6   +37.0 and +20.5
-``status``           out 850 / 0    +26.4            +411.0  +34.0           +61.9   +363.4 and +6.4
-``scan_in``          in 250 / -10   +542.3           +645.8  +23.3           +39.5   +103.5 and +15.3
-``scan_out``         out 380 / -10  +343.1           +567.7  +55.3           +78.5   +210.2 and +18.5
+``reset``            in 250 / 30    +55.3            +142.3  +69.2           +95.0   +87.0 and +25.8
+``bank_write``       in 400 / 40    +52.4            +238.0  +14.0           +50.2   +129.8 and +27.5
+``injection``        in 400 / 55    +126.4           +270.4  +96.2           +123.0  +141.7 and +25.5
+``redirect_valid``   in 720 / 0     +17.7            +44.0   +30.6           +76.0   +24.5 and +42.5
+``redirect_offset``  in 830 / 35    +69.7            +160.1  +40.6           +70.4   +68.8 and +27.7
+``dec_ready``        in 650 / -10   +31.3            +67.2   +32.3           +57.9   +35.9 and +23.9
+``window``           out 480 / -10  +55.3            +142.3  +30.3           +49.7   +55.2 and +11.3
+``status``           out 850 / 0    +26.4            +370.2  +34.0           +46.4   +322.6 and +7.3
+``scan_in``          in 250 / -10   +542.3           +608.4  +23.3           +47.4   +66.1 and +23.3
+``scan_out``         out 380 / -10  +343.1           +557.0  +55.3           +68.8   +199.5 and +8.7
 ===================  =============  ===============  ======  ==============  ======  ================
 
 Queue, ``shift`` mode:
@@ -976,16 +976,16 @@ Queue, ``shift`` mode:
 ===================  ==============  ===============  =======  ==============  ======  =================
 Port group           Budget (ps)     Setup SS, alone  Flat     Hold FF, alone  Flat    Margin
 ===================  ==============  ===============  =======  ==============  ======  =================
-``reset``            in 2000 / 30    +5674.3          +7460.5  +69.2           +107.3  +1786.2 and +38.1
-``bank_write``       in 2000 / 40    +7341.4          +9127.0  +14.0           +48.0   +1728.2 and +24.7
-``injection``        in 2000 / 55    +7415.4          +9221.8  +96.2           +113.3  +1773.9 and +9.1
-``redirect_valid``   in 2250 / 0     +7376.7          +7542.4  +30.6           +60.5   +165.7 and +29.1
-``redirect_offset``  in 2250 / 35    +7538.7          +7645.8  +40.6           +61.5   +87.9 and +20.4
-``dec_ready``        in 2250 / -10   +7320.3          +7510.9  +32.3           +54.1   +190.6 and +21.8
-``window``           out 2000 / -10  +5674.3          +7460.5  +30.3           +59.6   +1727.0 and +20.5
-``status``           out 2000 / 0    +7765.4          +9300.0  +34.0           +61.9   +1513.4 and +6.4
-``scan_in``          in 2250 / -10   +7431.3          +7634.8  +23.3           +39.5   +203.5 and +15.3
-``scan_out``         out 2250 / -10  +7362.1          +7556.7  +55.3           +78.5   +180.2 and +18.5
+``reset``            in 2000 / 30    +5674.3          +7451.3  +69.2           +95.0   +1777.0 and +25.8
+``bank_write``       in 2000 / 40    +7341.4          +9127.0  +14.0           +50.2   +1729.8 and +27.5
+``injection``        in 2000 / 55    +7415.4          +9159.4  +96.2           +123.0  +1741.7 and +25.5
+``redirect_valid``   in 2250 / 0     +7376.7          +7533.0  +30.6           +76.0   +154.5 and +42.5
+``redirect_offset``  in 2250 / 35    +7538.7          +7649.1  +40.6           +70.4   +88.8 and +27.7
+``dec_ready``        in 2250 / -10   +7320.3          +7516.2  +32.3           +57.9   +195.9 and +23.9
+``window``           out 2000 / -10  +5674.3          +7451.3  +30.3           +49.7   +1745.2 and +11.3
+``status``           out 2000 / 0    +7765.4          +9259.2  +34.0           +46.4   +1472.6 and +7.3
+``scan_in``          in 2250 / -10   +7431.3          +7597.4  +23.3           +47.4   +166.1 and +23.3
+``scan_out``         out 2250 / -10  +7362.1          +7546.0  +55.3           +68.8   +169.5 and +8.7
 ===================  ==============  ===============  =======  ==============  ======  =================
 
 The shares below split the path through the bit with the least margin, setup at SS and hold at FF,
@@ -1005,30 +1005,30 @@ Lane bank, ``func`` mode, shares in ps:
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
-``reset``       outer  in 400 / 0     59              211 (5)      289     +110.9  22             102 (4)      122     +121.6
-``reset``       inner  in 400 / 0     54              200 (5)      272     +128.5  31             100 (5)      132     +132.1
-``sequence``    outer  in 580 / 0     71              337 (3)      456     +124.4  36             22 (1)       61      +60.9
-``sequence``    inner  in 580 / 0     93              292 (6)      418     +161.7  42             33 (2)       79      +78.9
-``look_ahead``  outer  in 560 / 0     101             333 (7)      472     +87.7   29             91 (3)       132     +132.0
-``look_ahead``  inner  in 560 / 0     65              381 (8)      466     +93.6   43             76 (2)       111     +111.2
-``chunk``       outer  in 450 / 0     98              199 (5)      322     +127.8  33             7 (1)        35      +35.2
-``chunk``       inner  in 450 / 0     98              181 (2)      306     +143.9  38             8 (1)        43      +42.8
-``epoch_now``   outer  in 300 / 0     66              126 (2)      210     +90.4   26             32 (1)       57      +57.4
-``epoch_now``   inner  in 300 / 0     65              126 (2)      209     +91.3   30             32 (2)       63      +63.1
-``dispatch``    outer  in 800 / 0     72              560 (10)     641     +158.6  32             191 (7)      221     +221.1
-``dispatch``    inner  in 800 / 0     71              487 (9)      561     +238.6  37             113 (5)      144     +143.8
-``mate_stall``  outer  in 350 / 0     107             53 (2)       168     +182.1  33             23 (2)       49      +49.1
-``mate_stall``  inner  in 350 / 0     102             51 (2)       160     +190.4  47             24 (2)       67      +67.2
-``entry``       outer  in 730 / 0     72              523 (10)     603     +127.2  29             75 (4)       88      +87.6
-``entry``       inner  in 730 / 0     74              533 (12)     616     +114.5  35             73 (4)       91      +91.1
-``exit_map``    outer  out 820 / 0    209             614 (13)     679     +141.3  73             85 (5)       81      +80.6
-``exit_map``    inner  out 820 / 0    203             636 (12)     691     +129.3  70             81 (5)       63      +63.0
-``registered``  outer  out 850 / 0    181             690 (11)     749     +101.4  69             65 (2)       1       +1.3
-``registered``  inner  out 850 / 0    179             697 (11)     758     +91.7   69             58 (3)       1       +1.3
-``scan_in``     outer  in 250 / -55   100             28 (1)       135     +114.7  -4             11 (1)       -4      +50.9
-``scan_in``     inner  in 250 / -55   96              27 (1)       135     +115.4  5              11 (1)       6       +61.5
-``scan_out``    outer  out 320 / -20  210             67 (1)       179     +140.9  76             18 (1)       7       +27.4
-``scan_out``    inner  out 320 / -20  168             102 (2)      213     +106.7  84             18 (1)       2       +22.4
+``reset``       outer  in 400 / 0     39              251 (6)      299     +100.9  25             121 (6)      142     +141.6
+``reset``       inner  in 400 / 0     32              141 (4)      184     +216.3  25             69 (4)       90      +90.4
+``sequence``    outer  in 580 / 0     45              374 (6)      437     +143.2  23             21 (1)       45      +44.9
+``sequence``    inner  in 580 / 0     80              285 (4)      386     +194.3  25             40 (2)       70      +70.2
+``look_ahead``  outer  in 560 / 0     73              371 (7)      460     +100.1  33             117 (5)      135     +135.2
+``look_ahead``  inner  in 560 / 0     55              370 (6)      451     +109.1  38             80 (4)       103     +103.0
+``chunk``       outer  in 450 / 0     114             70 (1)       210     +239.9  17             8 (1)        20      +19.5
+``chunk``       inner  in 450 / 0     89              202 (3)      331     +119.1  28             8 (1)        32      +32.0
+``epoch_now``   outer  in 300 / 0     72              158 (2)      250     +49.7   29             36 (2)       63      +62.7
+``epoch_now``   inner  in 300 / 0     66              158 (2)      244     +56.3   34             36 (2)       68      +68.1
+``dispatch``    outer  in 800 / 0     63              525 (11)     592     +207.6  37             177 (8)      209     +208.9
+``dispatch``    inner  in 800 / 0     61              404 (7)      471     +329.4  34             115 (4)      145     +144.8
+``mate_stall``  outer  in 350 / 0     95              54 (2)       162     +188.4  34             27 (2)       57      +56.8
+``mate_stall``  inner  in 350 / 0     103             54 (2)       168     +181.7  40             23 (2)       59      +58.9
+``entry``       outer  in 730 / 0     67              531 (13)     611     +119.2  39             58 (2)       94      +94.2
+``entry``       inner  in 730 / 0     36              592 (9)      599     +131.1  27             74 (2)       101     +101.5
+``exit_map``    outer  out 820 / 0    191             648 (16)     722     +98.2   67             85 (5)       77      +76.8
+``exit_map``    inner  out 820 / 0    219             625 (15)     698     +122.5  72             66 (5)       59      +58.5
+``registered``  outer  out 850 / 0    163             697 (16)     732     +117.6  65             65 (2)       5       +5.3
+``registered``  inner  out 850 / 0    158             711 (16)     748     +102.1  54             72 (2)       5       +5.1
+``scan_in``     outer  in 250 / -55   93              39 (1)       128     +122.3  -8             11 (1)       -10     +44.8
+``scan_in``     inner  in 250 / -55   87              39 (1)       123     +126.6  -3             11 (1)       -4      +51.3
+``scan_out``    outer  out 320 / -20  200             64 (1)       180     +139.7  74             26 (1)       2       +21.8
+``scan_out``    inner  out 320 / -20  240             69 (1)       182     +137.9  97             24 (1)       2       +21.8
 ==============  =====  =============  ==============  ===========  ======  ======  =============  ===========  ======  ======
 
 Lane bank, ``shift`` mode, shares in ps:
@@ -1036,30 +1036,30 @@ Lane bank, ``shift`` mode, shares in ps:
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 Port group      Banks  Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
-``reset``       outer  in 2000 / 0     59              211 (5)      289     +1710.9  22             102 (4)      122     +121.6
-``reset``       inner  in 2000 / 0     54              200 (5)      271     +1728.5  31             100 (5)      132     +132.1
-``sequence``    outer  in 2000 / 0     71              337 (3)      456     +1544.4  36             22 (1)       61      +60.9
-``sequence``    inner  in 2000 / 0     93              292 (6)      418     +1581.7  42             33 (2)       79      +78.9
-``look_ahead``  outer  in 2000 / 0     101             333 (7)      472     +1527.7  29             91 (3)       132     +132.0
-``look_ahead``  inner  in 2000 / 0     65              381 (8)      466     +1533.6  43             76 (2)       111     +111.2
-``chunk``       outer  in 2000 / 0     98              199 (5)      322     +1677.8  33             7 (1)        35      +35.2
-``chunk``       inner  in 2000 / 0     98              181 (2)      306     +1693.9  38             8 (1)        43      +42.8
-``epoch_now``   outer  in 2000 / 0     66              126 (2)      210     +1790.4  26             32 (1)       57      +57.4
-``epoch_now``   inner  in 2000 / 0     65              126 (2)      209     +1791.3  30             32 (2)       63      +63.1
-``dispatch``    outer  in 2000 / 0     72              560 (10)     641     +1358.6  32             191 (7)      221     +221.1
-``dispatch``    inner  in 2000 / 0     71              487 (9)      561     +1438.6  37             113 (5)      144     +143.8
-``mate_stall``  outer  in 2000 / 0     107             53 (2)       168     +1832.1  33             23 (2)       49      +49.1
-``mate_stall``  inner  in 2000 / 0     102             51 (2)       160     +1840.4  47             24 (2)       67      +67.2
-``entry``       outer  in 2000 / 0     72              523 (10)     603     +1397.2  29             75 (4)       88      +87.6
-``entry``       inner  in 2000 / 0     74              533 (12)     615     +1384.5  35             73 (4)       91      +91.1
-``exit_map``    outer  out 2000 / 0    209             614 (13)     679     +1321.3  73             85 (5)       81      +80.6
-``exit_map``    inner  out 2000 / 0    203             636 (12)     691     +1309.3  70             81 (5)       63      +63.0
-``registered``  outer  out 2000 / 0    181             690 (11)     749     +1251.4  69             65 (2)       1       +1.3
-``registered``  inner  out 2000 / 0    179             697 (11)     758     +1241.7  69             58 (3)       1       +1.3
-``scan_in``     outer  in 2250 / -55   2000            28 (1)       2035    +214.7   -4             11 (1)       -4      +50.9
-``scan_in``     inner  in 2250 / -55   1996            27 (1)       2035    +215.4   5              11 (1)       6       +61.5
-``scan_out``    outer  out 2250 / -20  210             67 (1)       2079    +170.9   76             18 (1)       7       +27.4
-``scan_out``    inner  out 2250 / -20  168             102 (2)      2113    +136.7   84             18 (1)       2       +22.4
+``reset``       outer  in 2000 / 0     39              251 (6)      299     +1700.9  25             121 (6)      142     +141.6
+``reset``       inner  in 2000 / 0     32              141 (4)      184     +1816.3  25             69 (4)       90      +90.4
+``sequence``    outer  in 2000 / 0     45              374 (6)      437     +1563.2  23             21 (1)       45      +44.9
+``sequence``    inner  in 2000 / 0     80              285 (4)      386     +1614.3  25             40 (2)       70      +70.2
+``look_ahead``  outer  in 2000 / 0     73              371 (7)      460     +1540.1  33             117 (5)      135     +135.2
+``look_ahead``  inner  in 2000 / 0     55              370 (6)      451     +1549.1  38             80 (4)       103     +103.0
+``chunk``       outer  in 2000 / 0     114             70 (1)       210     +1789.9  17             8 (1)        20      +19.5
+``chunk``       inner  in 2000 / 0     89              202 (3)      331     +1669.1  28             8 (1)        32      +32.0
+``epoch_now``   outer  in 2000 / 0     72              158 (2)      250     +1749.7  29             36 (2)       63      +62.7
+``epoch_now``   inner  in 2000 / 0     66              158 (2)      244     +1756.3  34             36 (2)       68      +68.1
+``dispatch``    outer  in 2000 / 0     63              525 (11)     592     +1407.6  37             177 (8)      209     +208.9
+``dispatch``    inner  in 2000 / 0     61              404 (7)      471     +1529.4  34             115 (4)      145     +144.8
+``mate_stall``  outer  in 2000 / 0     95              54 (2)       162     +1838.4  34             27 (2)       57      +56.8
+``mate_stall``  inner  in 2000 / 0     103             54 (2)       168     +1831.7  40             23 (2)       59      +58.9
+``entry``       outer  in 2000 / 0     67              531 (13)     611     +1389.2  39             58 (2)       94      +94.2
+``entry``       inner  in 2000 / 0     36              592 (9)      599     +1401.1  27             74 (2)       101     +101.5
+``exit_map``    outer  out 2000 / 0    191             648 (16)     722     +1278.2  67             85 (5)       77      +76.8
+``exit_map``    inner  out 2000 / 0    219             625 (15)     698     +1302.5  72             66 (5)       59      +58.5
+``registered``  outer  out 2000 / 0    163             697 (16)     732     +1267.6  65             65 (2)       5       +5.3
+``registered``  inner  out 2000 / 0    158             711 (16)     748     +1252.1  54             72 (2)       5       +5.1
+``scan_in``     outer  in 2250 / -55   1993            39 (1)       2028    +222.3   -8             11 (1)       -10     +44.8
+``scan_in``     inner  in 2250 / -55   1987            39 (1)       2023    +226.6   -3             11 (1)       -4      +51.3
+``scan_out``    outer  out 2250 / -20  200             64 (1)       2080    +169.7   74             26 (1)       2       +21.8
+``scan_out``    inner  out 2250 / -20  240             69 (1)       2082    +167.9   97             24 (1)       2       +21.8
 ==============  =====  ==============  ==============  ===========  ======  =======  =============  ===========  ======  ======
 
 Queue, ``func`` mode, shares in ps:
@@ -1067,16 +1067,16 @@ Queue, ``func`` mode, shares in ps:
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 Port group           Budget (ps)    Setup producer  Top (cells)  Needed  Left    Hold producer  Top (cells)  Needed  Left
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
-``reset``            in 250 / 30    60              68 (2)       154     +96.2   29             31 (2)       68      +38.1
-``bank_write``       in 400 / 40    106             149 (4)      272     +128.2  41             31 (3)       65      +24.7
-``injection``        in 400 / 55    101             102 (2)      226     +173.9  47             17 (1)       64      +9.1
-``redirect_valid``   in 720 / 0     604             65 (3)       684     +35.7   4              37 (3)       29      +29.1
-``redirect_offset``  in 830 / 35    602             132 (3)      762     +67.9   3              63 (3)       55      +20.4
-``dec_ready``        in 650 / -10   578             29 (1)       619     +30.6   9              15 (1)       12      +21.8
-``window``           out 480 / -10  350             134 (1)      443     +37.0   93             25 (1)       10      +20.5
-``status``           out 850 / 0    160             452 (11)     487     +363.4  68             34 (1)       6       +6.4
-``scan_in``          in 250 / -10   102             43 (1)       146     +103.5  2              21 (1)       5       +15.4
-``scan_out``         out 380 / -10  270             66 (1)       170     +210.2  138            20 (1)       8       +18.5
+``reset``            in 250 / 30    42              47 (2)       163     +87.0   33             22 (2)       56      +25.8
+``bank_write``       in 400 / 40    109             149 (3)      270     +129.8  38             36 (3)       68      +27.5
+``injection``        in 400 / 55    85              147 (2)      258     +141.7  56             25 (1)       80      +25.5
+``redirect_valid``   in 720 / 0     600             83 (3)       696     +24.5   9              44 (2)       42      +42.5
+``redirect_offset``  in 830 / 35    598             139 (3)      761     +68.8   7              64 (3)       63      +27.7
+``dec_ready``        in 650 / -10   570             29 (1)       614     +35.9   13             15 (1)       16      +25.6
+``window``           out 480 / -10  330             127 (1)      425     +55.2   75             26 (1)       1       +11.3
+``status``           out 850 / 0    148             484 (12)     527     +322.6  62             33 (1)       7       +7.3
+``scan_in``          in 250 / -10   97              86 (2)       184     +66.1   7              24 (1)       13      +23.3
+``scan_out``         out 380 / -10  270             66 (1)       180     +199.5  138            20 (1)       -1      +8.7
 ===================  =============  ==============  ===========  ======  ======  =============  ===========  ======  =====
 
 Queue, ``shift`` mode, shares in ps:
@@ -1084,16 +1084,16 @@ Queue, ``shift`` mode, shares in ps:
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 Port group           Budget (ps)     Setup producer  Top (cells)  Needed  Left     Hold producer  Top (cells)  Needed  Left
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
-``reset``            in 2000 / 30    60              68 (2)       214     +1786.2  29             31 (2)       68      +38.1
-``bank_write``       in 2000 / 40    106             149 (4)      272     +1728.2  41             31 (3)       65      +24.7
-``injection``        in 2000 / 55    101             102 (2)      226     +1773.9  47             17 (1)       64      +9.1
-``redirect_valid``   in 2250 / 0     2004            65 (3)       2084    +165.7   4              37 (3)       29      +29.1
-``redirect_offset``  in 2250 / 35    2002            132 (3)      2162    +87.9    3              63 (3)       55      +20.4
-``dec_ready``        in 2250 / -10   2018            29 (1)       2059    +190.6   9              15 (1)       12      +21.8
-``window``           out 2000 / -10  350             134 (1)      273     +1727.0  93             25 (1)       10      +20.5
-``status``           out 2000 / 0    160             452 (11)     487     +1513.4  68             34 (1)       6       +6.4
-``scan_in``          in 2250 / -10   2002            43 (1)       2046    +203.5   2              21 (1)       5       +15.4
-``scan_out``         out 2250 / -10  270             66 (1)       2070    +180.2   138            20 (1)       8       +18.5
+``reset``            in 2000 / 30    42              47 (2)       223     +1777.0  33             22 (2)       56      +25.8
+``bank_write``       in 2000 / 40    109             149 (3)      270     +1729.8  38             36 (3)       68      +27.5
+``injection``        in 2000 / 55    85              147 (2)      258     +1741.7  56             25 (1)       80      +25.5
+``redirect_valid``   in 2250 / 0     2000            83 (3)       2096    +154.5   9              44 (2)       42      +42.5
+``redirect_offset``  in 2250 / 35    1998            139 (3)      2161    +88.8    7              64 (3)       63      +27.7
+``dec_ready``        in 2250 / -10   2010            29 (1)       2054    +195.9   13             15 (1)       16      +25.6
+``window``           out 2000 / -10  330             127 (1)      255     +1745.2  75             26 (1)       1       +11.3
+``status``           out 2000 / 0    148             484 (12)     527     +1472.6  62             33 (1)       7       +7.3
+``scan_in``          in 2250 / -10   1997            86 (2)       2084    +166.1   7              24 (1)       13      +23.3
+``scan_out``         out 2250 / -10  270             66 (1)       2080    +169.5   138            20 (1)       -1      +8.7
 ===================  ==============  ==============  ===========  ======  =======  =============  ===========  ======  =====
 
 The arrival that the top delivers at each partition pin, counted like a budget from the
@@ -1107,18 +1107,18 @@ Lane bank, ``func`` mode, arrivals in ps:
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 Port group      Budget (ps)    Late SS, outer  Early FF, outer  Early SS, outer  Late SS, inner  Early FF, inner  Early SS, inner
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
-``reset``       in 400 / 0     299             124              211              282             135              225
-``sequence``    in 580 / 0     467             62               139              429             80               155
-``look_ahead``  in 560 / 0     481             134              215              475             112              166
-``chunk``       in 450 / 0     331             37               88               315             44               90
-``epoch_now``   in 300 / 0     218             59               109              217             65               104
-``dispatch``    in 800 / 0     653             224              424              573             147              282
-``mate_stall``  in 350 / 0     178             52               135              170             70               135
-``entry``       in 730 / 0     656             98               199              624             101              186
-``exit_map``    out 820 / 0    679             81               144              691             63               118
-``registered``  out 850 / 0    749             1                51               758             1                64
-``scan_in``     in 250 / -55   183             -2               5                179             9                5
-``scan_out``    out 320 / -20  179             7                14               213             2                20
+``reset``       in 400 / 0     309             144              249              194             93               148
+``sequence``    in 580 / 0     446             46               117              394             72               156
+``look_ahead``  in 560 / 0     469             136              260              460             104              204
+``chunk``       in 450 / 0     218             21               67               339             34               82
+``epoch_now``   in 300 / 0     259             64               128              252             69               131
+``dispatch``    in 800 / 0     604             212              407              482             148              277
+``mate_stall``  in 350 / 0     172             59               140              179             61               129
+``entry``       in 730 / 0     655             96               182              658             103              159
+``exit_map``    out 820 / 0    722             77               155              698             59               122
+``registered``  out 850 / 0    732             5                46               748             5                52
+``scan_in``     in 250 / -55   176             -7               -9               172             -1               -4
+``scan_out``    out 320 / -20  180             2                4                182             2                12
 ==============  =============  ==============  ===============  ===============  ==============  ===============  ===============
 
 Queue, ``func`` mode, arrivals in ps:
@@ -1126,16 +1126,16 @@ Queue, ``func`` mode, arrivals in ps:
 ===================  =============  =======  ========  ========
 Port group           Budget (ps)    Late SS  Early FF  Early SS
 ===================  =============  =======  ========  ========
-``reset``            in 250 / 30    165      69        107
-``bank_write``       in 400 / 40    307      66        125
-``injection``        in 400 / 55    239      66        134
-``redirect_valid``   in 720 / 0     698      32        42
-``redirect_offset``  in 830 / 35    781      59        90
-``dec_ready``        in 650 / -10   633      14        23
-``window``           out 480 / -10  454      10        27
-``status``           out 850 / 0    490      6         34
-``scan_in``          in 250 / -10   196      16        29
-``scan_out``         out 380 / -10  170      8         26
+``reset``            in 250 / 30    174      57        66
+``bank_write``       in 400 / 40    314      71        118
+``injection``        in 400 / 55    271      82        152
+``redirect_valid``   in 720 / 0     710      45        49
+``redirect_offset``  in 830 / 35    782      67        99
+``dec_ready``        in 650 / -10   628      18        17
+``window``           out 480 / -10  436      1         27
+``status``           out 850 / 0    528      7         44
+``scan_in``          in 250 / -10   217      24        37
+``scan_out``         out 380 / -10  181      -1        22
 ===================  =============  =======  ========  ========
 
 .. budget table end

@@ -66,14 +66,14 @@ Fetch chunks into the banks
 
 .. table:: Fetch chunks into the banks
 
-   ========  ===========  ====  =============================================  =========  =========  ============  ==========================================================================================  =============  ============
-   Bus       Instance     Bits  Layers                                         In series  Repeaters  Feedthroughs  Tracks at each cut                                                                          Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  =============================================  =========  =========  ============  ==========================================================================================  =============  ============
-   ``in_*``  ``u_bank0``  155   M4 43%, M2 19%, M6 15%, M3 10%, M5 8%, M7 5%   0 to 6     51         0             middle 1: 3, down 1: 7, middle W: 14, north 0: 37, center S: 9, center N: 8                 +168.7         +53.2
-   ``in_*``  ``u_bank1``  155   M4 34%, M6 18%, M5 15%, M2 14%, M3 12%, M7 7%  0 to 3     96         0             middle 1: 3, down 1: 7, middle W: 14, north 0: 20, center S: 9, center N: 33                +248.7         +64.9
-   ``in_*``  ``u_bank2``  155   M4 35%, M6 18%, M5 18%, M2 12%, M3 12%         1 to 4     110        0             middle 2: 3, middle 3: 1, down 2: 2, middle E: 14, north 1: 19, center S: 14, center N: 80  +372.6         +62.0
-   ``in_*``  ``u_bank3``  155   M4 36%, M6 18%, M2 16%, M7 13%, M5 9%, M3 8%   0 to 6     72         0             middle 2: 3, down 2: 2, down 3: 4, middle E: 14, north 1: 30, center S: 14, center N: 9     +190.0         +57.5
-   ========  ===========  ====  =============================================  =========  =========  ============  ==========================================================================================  =============  ============
+   ========  ===========  ====  ==============================================  =========  =========  ============  =========================================================================================  =============  ============
+   Bus       Instance     Bits  Layers                                          In series  Repeaters  Feedthroughs  Tracks at each cut                                                                         Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  ==============================================  =========  =========  ============  =========================================================================================  =============  ============
+   ``in_*``  ``u_bank0``  155   M4 41%, M2 18%, M6 17%, M5 12%, M3 10%          0 to 6     47         0             middle 1: 1, down 1: 4, middle W: 9, middle E: 4, north 0: 16, center S: 11, center N: 9   +224.2         +53.2
+   ``in_*``  ``u_bank1``  155   M4 34%, M2 18%, M6 17%, M5 16%, M3 12%          0 to 3     95         0             middle 1: 1, down 1: 4, middle W: 9, middle E: 4, north 0: 25, center S: 11, center N: 61  +390.9         +58.5
+   ``in_*``  ``u_bank2``  155   M4 32%, M6 19%, M2 14%, M5 13%, M3 11%, M7 11%  0 to 4     93         0             middle 2: 4, middle 3: 2, down 2: 4, middle E: 13, north 1: 25, center S: 7, center N: 40  +346.0         +51.3
+   ``in_*``  ``u_bank3``  155   M4 41%, M2 17%, M6 17%, M3 10%, M7 7%, M5 7%    0 to 7     65         0             middle 2: 4, middle 3: 1, down 2: 4, middle E: 12, north 1: 24, center S: 6, center N: 6   +221.9         +39.5
+   ========  ===========  ====  ==============================================  =========  =========  ============  =========================================================================================  =============  ============
 
 A chunk is ``in_valid``, ``in_seq`` (6), ``in_epoch`` (4), ``in_data`` (128)
 and ``in_parity`` (16). The data bits drop from the fetch capture straight
@@ -89,14 +89,14 @@ Look-ahead bytes from the mate slot
 
 .. table:: Look-ahead bytes from the mate slot
 
-   ========  ===========  ====  ===========================================  =========  =========  ============  ===========================================================================================  =============  ============
-   Bus       Instance     Bits  Layers                                       In series  Repeaters  Feedthroughs  Tracks at each cut                                                                           Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  ===========================================  =========  =========  ============  ===========================================================================================  =============  ============
-   ``la_*``  ``u_bank0``  123   M4 35%, M6 20%, M2 18%, M5 12%, M3 9%        1 to 5     189        0             middle 1: 3, down 1: 7, middle W: 14, north 0: 102, center S: 9, center N: 27                +293.3         +78.5
-   ``la_*``  ``u_bank1``  123   M4 41%, M6 22%, M2 19%, M5 8%, M3 7%         1 to 4     182        0             middle 1: 3, down 1: 7, middle W: 14, north 0: 116, center S: 9, center N: 8                 +257.8         +96.3
-   ``la_*``  ``u_bank2``  123   M4 36%, M2 21%, M6 20%, M5 8%, M7 7%, M3 7%  1 to 5     191        0             middle 2: 3, down 2: 2, down 3: 4, middle E: 14, north 1: 118, center S: 14, center N: 19    +250.9         +116.1
-   ``la_*``  ``u_bank3``  123   M4 34%, M6 23%, M2 18%, M5 12%, M3 9%        1 to 6     152        0             middle 2: 3, middle 3: 1, down 2: 2, middle E: 14, north 1: 118, center S: 14, center N: 34  +245.0         +82.9
-   ========  ===========  ====  ===========================================  =========  =========  ============  ===========================================================================================  =============  ============
+   ========  ===========  ====  =============================================  =========  =========  ============  ==========================================================================================  =============  ============
+   Bus       Instance     Bits  Layers                                         In series  Repeaters  Feedthroughs  Tracks at each cut                                                                          Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  =============================================  =========  =========  ============  ==========================================================================================  =============  ============
+   ``la_*``  ``u_bank0``  123   M4 33%, M2 22%, M6 21%, M5 12%, M3 10%         1 to 5     186        0             middle 1: 1, down 1: 4, middle W: 9, middle E: 4, north 0: 117, center S: 11, center N: 45  +268.4         +95.5
+   ``la_*``  ``u_bank1``  123   M4 41%, M6 20%, M2 20%, M5 9%, M3 8%           1 to 4     171        0             middle 1: 1, down 1: 4, middle W: 9, middle E: 4, north 0: 116, center S: 11, center N: 21  +277.4         +105.6
+   ``la_*``  ``u_bank2``  123   M4 41%, M2 21%, M6 20%, M3 8%, M5 7%           2 to 5     208        0             middle 2: 4, middle 3: 1, down 2: 5, middle E: 12, north 1: 120, center S: 6, center N: 7   +312.0         +89.3
+   ``la_*``  ``u_bank3``  123   M4 33%, M6 20%, M2 20%, M3 10%, M5 10%, M7 6%  1 to 6     167        0             middle 2: 4, middle 3: 1, down 2: 4, middle E: 12, north 1: 101, center S: 6, center N: 18  +288.2         +65.0
+   ========  ===========  ====  =============================================  =========  =========  ============  ==========================================================================================  =============  ============
 
 The look-ahead bytes of a bank are the first 112 bits of its mate's chunk,
 taken from the capture FIFO head of the thread, with ``la_valid``, ``la_seq``
@@ -111,14 +111,14 @@ Exit maps, bank to resolver
 
 .. table:: Exit maps, bank to resolver
 
-   =========  ===========  ====  ====================================  =========  =========  ============  ==================================================  =============  ============
-   Bus        Instance     Bits  Layers                                In series  Repeaters  Feedthroughs  Tracks at each cut                                  Setup SS (ps)  Hold FF (ps)
-   =========  ===========  ====  ====================================  =========  =========  ============  ==================================================  =============  ============
-   ``map_*``  ``u_bank0``  91    M4 34%, M6 28%, M2 24%, M3 7%, M5 6%  1 to 1     64         0             middle 1: 64, down 0: 4, down 1: 119, middle W: 59  +163.8         +146.1
-   ``map_*``  ``u_bank1``  91    M4 44%, M6 25%, M2 18%, M5 7%, M3 5%  1 to 1     64         0             middle 1: 63, down 1: 31, middle W: 55              +161.8         +127.8
-   ``map_*``  ``u_bank2``  91    M4 52%, M2 25%, M6 13%, M5 5%         1 to 1     63         0             middle 2: 62, down 2: 33, middle E: 54              +187.1         +122.1
-   ``map_*``  ``u_bank3``  91    M4 40%, M2 31%, M6 21%                1 to 1     64         0             middle 2: 64, down 2: 27, middle E: 62              +194.9         +137.3
-   =========  ===========  ====  ====================================  =========  =========  ============  ==================================================  =============  ============
+   =========  ===========  ====  =====================================  =========  =========  ============  ===================================================  =============  ============
+   Bus        Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                   Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  =====================================  =========  =========  ============  ===================================================  =============  ============
+   ``map_*``  ``u_bank0``  91    M4 31%, M2 29%, M6 24%, M3 7%, M5 6%   1 to 2     66         0             middle 1: 64, down 0: 11, down 1: 134, middle W: 58  +136.0         +123.6
+   ``map_*``  ``u_bank1``  91    M4 41%, M6 25%, M2 17%, M5 10%, M3 6%  1 to 1     64         0             middle 1: 62, down 1: 113, middle W: 37              +144.0         +124.6
+   ``map_*``  ``u_bank2``  91    M4 53%, M6 20%, M2 19%                 1 to 1     64         0             middle 2: 64, down 2: 5, middle E: 59, center S: 8   +188.2         +114.9
+   ``map_*``  ``u_bank3``  91    M4 41%, M6 26%, M2 26%                 1 to 1     64         0             middle 2: 64, down 2: 25, middle E: 64               +161.6         +132.9
+   =========  ===========  ====  =====================================  =========  =========  ============  ===================================================  =============  ============
 
 The exit map is ``map_valid``, ``map_seq`` (6), ``map_epoch`` (4) and
 ``map_exit`` (80). It runs from the bank's south edge along the middle
@@ -135,14 +135,14 @@ Entry offsets, resolver to bank
 
 .. table:: Entry offsets, resolver to bank
 
-   =========  ===========  ====  =====================================  =========  =========  ============  ============================================================  =============  ============
-   Bus        Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                                            Setup SS (ps)  Hold FF (ps)
-   =========  ===========  ====  =====================================  =========  =========  ============  ============================================================  =============  ============
-   ``ent_*``  ``u_bank0``  11    M6 49%, M4 27%, M2 8%, M5 7%, M3 5%    1 to 2     12         0             middle 1: 5, down 0: 3, down 1: 6, middle W: 5, middle E: 5   +148.9         +127.9
-   ``ent_*``  ``u_bank1``  11    M4 43%, M6 23%, M2 20%, M3 9%, M5 6%   1 to 3     13         0             middle 1: 5, down 1: 8, down 2: 1, middle W: 5, middle E: 10  +188.0         +133.2
-   ``ent_*``  ``u_bank2``  11    M6 53%, M4 27%, M3 11%, M2 5%          1 to 1     8          0             middle 2: 5, middle E: 5, center S: 5                         +136.2         +103.9
-   ``ent_*``  ``u_bank3``  11    M4 41%, M2 25%, M6 15%, M3 12%, M5 7%  1 to 2     13         0             middle 2: 5, down 2: 4, middle E: 10, center S: 9             +197.4         +100.4
-   =========  ===========  ====  =====================================  =========  =========  ============  ============================================================  =============  ============
+   =========  ===========  ====  ============================================  =========  =========  ============  ====================================================================================  =============  ============
+   Bus        Instance     Bits  Layers                                        In series  Repeaters  Feedthroughs  Tracks at each cut                                                                    Setup SS (ps)  Hold FF (ps)
+   =========  ===========  ====  ============================================  =========  =========  ============  ====================================================================================  =============  ============
+   ``ent_*``  ``u_bank0``  11    M6 48%, M7 17%, M2 11%, M4 11%, M3 7%, M5 6%  1 to 2     11         0             middle 1: 8, down 0: 4, down 1: 16, down 2: 1, middle W: 5, middle E: 3, center S: 6  +159.8         +142.2
+   ``ent_*``  ``u_bank1``  11    M4 30%, M6 25%, M2 21%, M3 13%, M5 9%         1 to 3     16         0             middle 1: 9, down 1: 14, down 2: 1, middle W: 5, middle E: 6, center S: 11            +188.1         +139.7
+   ``ent_*``  ``u_bank2``  11    M6 42%, M4 25%, M2 17%, M3 9%, M5 6%          1 to 1     8          0             middle 2: 5, down 2: 6, middle E: 5                                                   +183.8         +121.7
+   ``ent_*``  ``u_bank3``  11    M4 51%, M6 20%, M2 15%, M3 9%                 1 to 3     14         0             middle 2: 5, down 2: 2, down 3: 5, middle E: 11                                       +188.3         +129.6
+   =========  ===========  ====  ============================================  =========  =========  ============  ====================================================================================  =============  ============
 
 The entry offset is ``ent_valid``, ``ent_seq`` (6) and ``ent_offset`` (4).
 It starts at the resolver's registers in the center column, and its worst
@@ -153,14 +153,14 @@ Write buses, bank to queue
 
 .. table:: Write buses, bank to queue
 
-   ========  ===========  ====  ====================  =========  =========  ============  ========================  =============  ============
-   Bus       Instance     Bits  Layers                In series  Repeaters  Feedthroughs  Tracks at each cut        Setup SS (ps)  Hold FF (ps)
-   ========  ===========  ====  ====================  =========  =========  ============  ========================  =============  ============
-   ``wr_*``  ``u_bank0``  189   M5 84%, M3 8%, M7 6%  1 to 2     120        0             middle 0: 3, down 0: 189  +331.7         +49.4 (est.)
-   ``wr_*``  ``u_bank1``  189   M5 70%, M3 24%        1 to 2     274        0             middle 1: 3, down 1: 189  +299.7         +53.4 (est.)
-   ``wr_*``  ``u_bank2``  189   M5 78%, M3 17%        2 to 3     312        0             middle 2: 4, down 2: 189  +238.0         +63.2 (est.)
-   ``wr_*``  ``u_bank3``  189   M5 86%, M3 9%         1 to 2     113        0             middle 3: 3, down 3: 189  +270.4         +48.0 (est.)
-   ========  ===========  ====  ====================  =========  =========  ============  ========================  =============  ============
+   ========  ===========  ====  ==============  =========  =========  ============  ========================  =============  ============
+   Bus       Instance     Bits  Layers          In series  Repeaters  Feedthroughs  Tracks at each cut        Setup SS (ps)  Hold FF (ps)
+   ========  ===========  ====  ==============  =========  =========  ============  ========================  =============  ============
+   ``wr_*``  ``u_bank0``  189   M5 80%, M3 12%  1 to 2     162        0             middle 0: 3, down 0: 189  +336.1         +50.2 (est.)
+   ``wr_*``  ``u_bank1``  189   M5 73%, M3 22%  1 to 2     171        0             middle 1: 2, down 1: 189  +325.0         +52.1 (est.)
+   ``wr_*``  ``u_bank2``  189   M5 84%, M3 14%  1 to 2     191        0             middle 2: 4, down 2: 189  +238.0         +56.9 (est.)
+   ``wr_*``  ``u_bank3``  189   M5 86%, M3 10%  1 to 2     125        0             middle 3: 2, down 3: 189  +247.0         +56.0 (est.)
+   ========  ===========  ====  ==============  =========  =========  ============  ========================  =============  ============
 
 A write bus is ``wr_valid``, ``wr_rewrite``, ``wr_pending``, ``wr_seq`` (6),
 ``wr_epoch`` (4), ``wr_data`` (128) and ``wr_parity``, ``wr_start`` and
@@ -181,15 +181,15 @@ Redirect to the banks and the queue
 
 .. table:: Redirect to the banks and the queue
 
-   ==============  ===========  ====  =============================================  =========  =========  ============  ===========================================================================  =============  ============
-   Bus             Instance     Bits  Layers                                         In series  Repeaters  Feedthroughs  Tracks at each cut                                                           Setup SS (ps)  Hold FF (ps)
-   ==============  ===========  ====  =============================================  =========  =========  ============  ===========================================================================  =============  ============
-   ``epoch_now``   ``u_bank0``  4     M4 26%, M6 25%, M5 17%, M2 14%, M7 12%, M3 5%  1 to 1     2          0             middle 1: 4, down 1: 4, middle W: 3, center S: 3                             +142.9         +93.2
-   ``epoch_now``   ``u_bank1``  4     M4 26%, M6 25%, M5 17%, M2 14%, M7 12%, M3 5%  1 to 1     2          0             middle 1: 4, down 1: 4, middle W: 3, center S: 3                             +143.8         +103.1
-   ``epoch_now``   ``u_bank2``  4     M4 41%, M2 25%, M6 23%, M3 7%                  1 to 1     4          0             middle 2: 4                                                                  +159.2         +80.9
-   ``epoch_now``   ``u_bank3``  4     M4 41%, M2 25%, M6 23%, M3 7%                  1 to 1     4          0             middle 2: 4                                                                  +154.9         +74.9
-   ``redirect_*``  ``u_queue``  12    M6 67%, M4 24%                                 3 to 3     34         0             middle 0: 12, middle 1: 12, down 1: 1, down 2: 1, middle W: 12, middle E: 1  +53.4          +60.5
-   ==============  ===========  ====  =============================================  =========  =========  ============  ===========================================================================  =============  ============
+   ==============  ===========  ====  =============================  =========  =========  ============  ================================================================  =============  ============
+   Bus             Instance     Bits  Layers                         In series  Repeaters  Feedthroughs  Tracks at each cut                                                Setup SS (ps)  Hold FF (ps)
+   ==============  ===========  ====  =============================  =========  =========  ============  ================================================================  =============  ============
+   ``epoch_now``   ``u_bank0``  4     M4 35%, M6 33%, M2 18%, M3 8%  1 to 2     5          0             middle 1: 4, down 1: 1, middle W: 3                               +94.9          +123.6
+   ``epoch_now``   ``u_bank1``  4     M4 35%, M6 33%, M2 18%, M3 8%  1 to 2     5          0             middle 1: 4, down 1: 1, middle W: 3                               +101.5         +123.8
+   ``epoch_now``   ``u_bank2``  4     M6 35%, M4 32%, M2 24%, M3 6%  1 to 2     5          0             middle 2: 3                                                       +136.5         +100.9
+   ``epoch_now``   ``u_bank3``  4     M6 35%, M4 32%, M2 24%, M3 6%  1 to 2     5          0             middle 2: 3                                                       +139.6         +95.6
+   ``redirect_*``  ``u_queue``  12    M6 62%, M4 27%                 3 to 3     35         0             middle 0: 12, middle 1: 12, down 1: 1, middle W: 12, middle E: 1  +44.0          +70.4
+   ==============  ===========  ====  =============================  =========  =========  ============  ================================================================  =============  ============
 
 A redirect reaches a bank as a new epoch (``epoch_now``) from the fetch
 capture of its thread. The queue takes ``redirect_valid`` (2) and
@@ -204,17 +204,17 @@ Credits, stalls and status
 
 .. table:: Credits, stalls and status
 
-   =================================  ===========  ====  ===========================================  =========  =========  ============  =====================================  =============  =============
-   Bus                                Instance     Bits  Layers                                       In series  Repeaters  Feedthroughs  Tracks at each cut                     Setup SS (ps)  Hold FF (ps)
-   =================================  ===========  ====  ===========================================  =========  =========  ============  =====================================  =============  =============
-   ``stall`` group                    ``u_bank0``  6     M4 31%, M2 25%, M6 24%, M5 8%, M3 6%, M7 6%  0 to 1     1          0             middle 1: 2, down 1: 3                 +150.5         +69.0
-   ``stall`` group                    ``u_bank1``  6     M4 50%, M6 19%, M2 16%, M5 9%, M3 6%         0 to 1     1          0             middle 1: 2, down 1: 2                 +168.7         +67.5
-   ``stall`` group                    ``u_bank2``  6     M4 47%, M2 31%, M6 15%                       0 to 1     1          0             middle 2: 3, middle W: 1, middle E: 1  +135.1         +69.5
-   ``stall`` group                    ``u_bank3``  6     M6 44%, M2 27%, M4 22%                       0 to 1     1          0             middle 2: 3, middle W: 1, middle E: 1  +144.8         +75.4
-   ``credit_return``                  ``u_queue``  4     M4 55%, M6 29%, M2 9%, M5 6%                 0 to 0     0          0             middle W: 2, middle E: 2               +411.0         +88.6
-   ``level``, ``perr_*``, ``done_*``  ``u_queue``  29    M4 37%, M2 34%, M6 19%, M5 6%                0 to 1     4          0             down 1: 1, middle W: 27, middle E: 2   +623.4         +61.9
-   ``inj_*``                          ``u_queue``  6     M2 51%, M4 37%, M3 7%                        1 to 2     6          0             middle 1: 4, middle W: 6               +332.8 (est.)  +113.3 (est.)
-   =================================  ===========  ====  ===========================================  =========  =========  ============  =====================================  =============  =============
+   =================================  ===========  ====  =====================================  =========  =========  ============  =================================  =============  =============
+   Bus                                Instance     Bits  Layers                                 In series  Repeaters  Feedthroughs  Tracks at each cut                 Setup SS (ps)  Hold FF (ps)
+   =================================  ===========  ====  =====================================  =========  =========  ============  =================================  =============  =============
+   ``stall`` group                    ``u_bank0``  6     M4 43%, M6 23%, M2 16%, M3 11%, M5 6%  0 to 1     2          0             middle 1: 2, down 0: 1, down 1: 3  +167.4         +57.3
+   ``stall`` group                    ``u_bank1``  6     M6 37%, M7 27%, M4 22%, M5 8%          0 to 1     2          0             middle 1: 2, down 1: 4             +151.9         +57.8
+   ``stall`` group                    ``u_bank2``  6     M4 37%, M6 37%, M2 15%, M3 5%, M5 5%   0 to 1     1          0             middle 2: 3                        +186.6         +63.8
+   ``stall`` group                    ``u_bank3``  6     M4 39%, M6 39%, M2 12%                 0 to 1     1          0             middle 2: 3                        +184.0         +69.2
+   ``credit_return``                  ``u_queue``  4     M4 47%, M2 33%, M6 13%, M5 5%          0 to 0     0          0             middle W: 2, middle E: 2           +370.2         +89.2
+   ``level``, ``perr_*``, ``done_*``  ``u_queue``  29    M4 42%, M2 29%, M6 22%                 0 to 1     1          0             middle W: 27, middle E: 3          +622.5         +46.4
+   ``inj_*``                          ``u_queue``  6     M2 46%, M4 36%, M6 10%                 1 to 1     5          0             middle 1: 4, middle W: 6           +270.4 (est.)  +123.0 (est.)
+   =================================  ===========  ====  =====================================  =========  =========  ============  =================================  =============  =============
 
 The ``stall`` group of a bank is ``stall``, ``stop``, ``rw_req``,
 ``tail_count`` (2) and ``mate_stall``, which is the ``stall`` output of the
@@ -239,22 +239,22 @@ free ones are those that no power strap or rail covers.
    ========  ============================================  ========  ======  =============  ====  =============
    Cut       Place                                         Layers    Tracks  Free of power  Used  Share of free
    ========  ============================================  ========  ======  =============  ====  =============
-   middle 0  middle channel under bank 0                   M2 M4 M6  621     564            81    14%
-   middle 1  middle channel under bank 1                   M2 M4 M6  621     564            363   64%
-   middle 2  middle channel under bank 2                   M2 M4 M6  621     564            230   41%
-   middle 3  middle channel under bank 3                   M2 M4 M6  621     564            24    4%
-   down 0    down through the middle channel under bank 0  M3 M5 M7  5046    4844           385   8%
-   down 1    down through the middle channel under bank 1  M3 M5 M7  5047    4859           850   17%
-   down 2    down through the middle channel under bank 2  M3 M5 M7  5047    4859           377   8%
-   down 3    down through the middle channel under bank 3  M3 M5 M7  5047    4851           200   4%
-   middle W  middle channel, west edge of the center       M2 M4 M6  621     564            323   57%
-   middle E  middle channel, east edge of the center       M2 M4 M6  621     564            325   58%
-   gap 0     mate gap of thread 0                          M3 M5 M7  136     136            0     0%
-   north 0   north strip over the mate gap of thread 0     M2 M4 M6  504     452            255   56%
+   middle 0  middle channel under bank 0                   M2 M4 M6  621     564            82    15%
+   middle 1  middle channel under bank 1                   M2 M4 M6  621     564            359   64%
+   middle 2  middle channel under bank 2                   M2 M4 M6  621     564            229   41%
+   middle 3  middle channel under bank 3                   M2 M4 M6  621     564            21    4%
+   down 0    down through the middle channel under bank 0  M3 M5 M7  5046    4844           398   8%
+   down 1    down through the middle channel under bank 1  M3 M5 M7  5047    4859           977   20%
+   down 2    down through the middle channel under bank 2  M3 M5 M7  5047    4859           387   8%
+   down 3    down through the middle channel under bank 3  M3 M5 M7  5047    4851           198   4%
+   middle W  middle channel, west edge of the center       M2 M4 M6  621     564            322   57%
+   middle E  middle channel, east edge of the center       M2 M4 M6  621     564            334   59%
+   gap 0     mate gap of thread 0                          M3 M5 M7  136     136            1     1%
+   north 0   north strip over the mate gap of thread 0     M2 M4 M6  504     452            268   59%
    gap 1     mate gap of thread 1                          M3 M5 M7  138     138            0     0%
-   north 1   north strip over the mate gap of thread 1     M2 M4 M6  504     452            270   60%
-   center S  center column, south edge                     M3 M5 M7  1876    1804           453   25%
-   center N  center column, north edge                     M3 M5 M7  1876    1804           774   43%
+   north 1   north strip over the mate gap of thread 1     M2 M4 M6  504     452            254   56%
+   center S  center column, south edge                     M3 M5 M7  1876    1804           469   26%
+   center N  center column, north edge                     M3 M5 M7  1876    1804           789   44%
    ========  ============================================  ========  ======  =============  ====  =============
 
 The middle channel under bank 1 is the busiest cut, at 64% of its free
