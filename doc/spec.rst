@@ -34,7 +34,7 @@ hardened once and placed four times from one netlist and one pin plan.
      - ``u_bank0`` to ``u_bank3``
      - 22,000 each, corrected to 28,000, then 23,000
      - 20,140 each
-     - 22,888 each
+     - 22,899 each
    * - Partition B, queue
      - ``ild_queue``
      - ``u_queue``
@@ -45,11 +45,11 @@ hardened once and placed four times from one netlist and one pin plan.
      - ``ild_top``
      -
      - 12,000 of its own, corrected to 26,000, then 24,200
-     - 17,142 of its own
-     - 24,399 of its own
+     - 17,166 of its own
+     - 24,532 of its own
 
-The synthesized and placed counts are those of release 1.5.1 (runs B34, Q35
-and T40), without fill, decap and tap cells.
+The synthesized and placed counts are those of release 1.5.2 (runs B35, Q35
+and T42), without fill, decap and tap cells.
 
 The plan took about 54,000 cells of unique logic and about 120,000 cells over
 all instances (four lane banks, the queue and the top). Release 1.2 held
@@ -167,28 +167,32 @@ cells and the design 128,471 (run X9).
 Release 1.5.1 brings the counters into the RTL, repairs the z immediate in
 every lane and carry decoder and two defects of the register block, and lays
 out all three levels again from the RTL. The z immediate repair adds 164
-cells to the lane bank as synthesized (20,140), and the top synthesizes to
+cells to the lane bank as synthesized (20,140), and the top synthesized to
 17,142 cells of its own, 405 more than in release 1.4. The queue's RTL is
-unchanged, and its layout is that of release 1.4 byte for byte. Placed and
-routed, the top holds 24,399 cells, 199 over its planned 24,200, and the
-design 128,481 (runs B34, Q35 and T40), with 106,961 as synthesized. That is
-8,481 (7%) over the estimate of about 120,000 and within the planned 128,800
-over all instances.
+unchanged, and its layout is that of release 1.4 byte for byte.
+
+Release 1.5.2 changes the APB register block and lays out the lane bank and
+the top again. The top synthesizes to 17,166 cells of its own, 24 more than
+in release 1.5.1, and the lane bank and the queue are synthesized as before.
+Placed and routed, the top holds 24,532 cells, 332 over its planned 24,200,
+and the design 128,658 (runs B35, Q35 and T42), with 106,985 as synthesized.
+That is 8,658 (7%) over the estimate of about 120,000 and within the planned
+128,800 over all instances.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Planned
+     - Release 1.5.2, placed and routed
+     - Release 1.5.2, hold buffers
      - Release 1.5.1, placed and routed
-     - Release 1.5.1, hold buffers
-     - Release 1.5, placed and routed
      - Release 1.4, placed and routed
    * - Lane bank (each of four)
      - 23,000
+     - 22,899
+     - 716
      - 22,888
-     - 671
-     - 22,849
      - 22,849
    * - Queue
      - 12,600
@@ -198,15 +202,15 @@ over all instances.
      - 12,530
    * - Top, own cells
      - 24,200
+     - 24,532
+     - 2,553
      - 24,399
-     - 2,434
-     - 24,545
      - 24,130
    * - All instances
      - 128,800
+     - 128,658
+     - 6,360
      - 128,481
-     - 6,061
-     - 128,471
      - 128,056
 
 The parameters are held in the package ``ild_pkg``, and no module is
@@ -1794,7 +1798,7 @@ reset that meets a waiting APB access. It also holds cases for three mutants
 that the locked bench leaves alive (prefixes first seen in a later pass,
 closed exits beside an open chain, and redirects that meet a pair on its way
 to the queue), and runs as an extra bench of the lane bank's and the queue's
-sign-off too. With both, the sign-off of run T40 covers 100% of the top's
+sign-off too. With both, the sign-off of run T42 covers 100% of the top's
 lines and branches, against 99.8% by the locked bench alone. Each bench must
 fail on a bad design: ``make perrs-bench-case`` runs the counters' bench on
 release 1.4's RTL and on broken counters, and ``make own-bench-case`` runs
