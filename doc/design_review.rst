@@ -462,7 +462,7 @@ bench at commit ``af5248b``, or the named flow run.
      - The placed total must fall by at least the hold buffers removed, less
        the clock cells that the balance adds: at most 130,057 cells.
      - ``make cell-breakdown`` before and after
-     - passes; 128,481 cells placed in release 1.5.1 (runs B34, Q35 and T40)
+     - passes; 128,658 cells placed in release 1.5.2 (runs B35, Q35 and T42)
    * - E1
      - high
      - PERRS defined as windows delivered to decode: with injection on for
