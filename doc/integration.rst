@@ -6,10 +6,14 @@ banks and the queue hardened inside it. You place one instance in each core,
 with fetch on its north edge and decode on its south edge. The outline is
 fixed at RTL freeze.
 
-Release 1.5.1 lays out every level from the RTL with the flow, constraints
-and outline of release 1.4. It holds the parity error counters PERRS0 at
-0x020 and PERRS1 at 0x024 of release 1.5 (interface document, section Parity
-error counters) and repairs three defects that show at the ports:
+Release 1.5.2 lays out every level from the RTL with the constraints and
+outline of release 1.4. Its flow is that of release 1.4, except that the lane
+bank's clock tree stage repairs setup before it gives any register a later
+clock, and the top's hold repair after routing also pads the banks' outputs
+into the queue (floorplan document, section Clock tree and hold repair). It
+holds the parity error counters PERRS0 at 0x020 and PERRS1 at 0x024 of
+release 1.5 (interface document, section Parity error counters) and keeps
+the repairs of release 1.5.1 to three defects that show at the ports:
 
 - An instruction with a z immediate behind 66h and REX.W = 1 has a 4-byte
   immediate, so its end mark and the next start mark move two bytes later
@@ -52,13 +56,13 @@ three repairs applied to it as patches, and ``make register-repairs`` adds a
 bench that reaches both register repairs at the top's ports.
 
 Each figure below names the run that made it, by its name in the table of
-runs. The release 1.5.1 layouts are runs B34 (lane bank), Q35 (queue, release
-1.4's layout byte for byte, since its RTL is unchanged) and T40 (top). Where a
+runs. The release 1.5.2 layouts are runs B35 (lane bank), Q35 (queue, release
+1.4's layout byte for byte, since its RTL is unchanged) and T42 (top). Where a
 section has no figure of these runs, it gives that of the release 1.4
 layouts, runs B33 and T39, as the release build V8 measured them. Where a
 figure of release 1.3, 1.2 or 1.1 is kept for comparison, it is named as run
 V7's, V6's or V4's. The lane bank and the queue pass their full sign-offs on
-runs B34 and Q35. The top's full sign-off on run T40 passes every item but
+runs B35 and Q35. The top's full sign-off on run T42 passes every item but
 the static drop, which stays open as in every release since 1.3, and the
 project's own check ``make ir-top`` judges it instead (see Known
 limitations). Figures that include the register files are estimates, because
@@ -92,7 +96,7 @@ top's own rows, are narrower.
 
 The partitions are placed as in the specification, section Outline at RTL
 freeze. Cells are the standard cells of each routed layout without fill,
-decap and tap cells (``make check-routed`` on runs B34, Q35 and T40).
+decap and tap cells (``make check-routed`` on runs B35, Q35 and T42).
 
 .. list-table::
    :header-rows: 1
@@ -106,22 +110,22 @@ decap and tap cells (``make check-routed`` on runs B34, Q35 and T40).
      - 1.104, 35.370
      - R0
      - 78.57 x 78.57
-     - 22,888
+     - 22,899
    * - ``u_bank1``
      - 81.774, 35.370
      - MY
      - 78.57 x 78.57
-     - 22,888
+     - 22,899
    * - ``u_bank2``
      - 189.552, 35.370
      - R0
      - 78.57 x 78.57
-     - 22,888
+     - 22,899
    * - ``u_bank3``
      - 270.270, 35.370
      - MY
      - 78.57 x 78.57
-     - 22,888
+     - 22,899
    * - ``u_queue``
      - 28.944, 1.104
      - R0
@@ -131,7 +135,7 @@ decap and tap cells (``make check-routed`` on runs B34, Q35 and T40).
      - center column (29.208 um wide), north strip and channels
      -
      -
-     - 24,399
+     - 24,532
 
 At placement the lane bank of run B33 fills 62.6% of its core and the queue
 of run Q35 56.0%, register files included (``make check-routed-placed``).
@@ -140,9 +144,9 @@ Pins
 ----
 
 The pin places are those of release 1.3, as the routed layout of run T39
-gives them, and release 1.5.1 places the pins with the same scripts on the
-same outline. Every pin keeps its layer, edge and order from release 1.1, but
-its coordinate moved with the outline of release 1.3. Coordinates are pin centres in microns. Within a group
+gives them, and releases 1.5.1 and 1.5.2 place the pins with the same scripts
+on the same outline. Every pin keeps its layer, edge and order from release
+1.1, but its coordinate moved with the outline of release 1.3. Coordinates are pin centres in microns. Within a group
 the pins follow the order given, and a bus runs from its lowest bit up unless
 the table says otherwise.
 
@@ -285,15 +289,15 @@ pins. The table gives the drop of each level in percent of 0.7 V.
      - Q35, sign-off
    * - Top grid, from the M9 pins to the partition pins
      - 1.2%
-     - 0.433%
-     - 0.528%
-     - T40, ``make ir-top``
+     - 0.447%
+     - 0.575%
+     - T42, ``make ir-top``
 
 The shares use the whole 2%, so the specification leaves nothing inside it
 for your grid, and your grid's drop to the M9 pins adds to the macro's.
-On the release 1.5.1 layouts the worst path through the top and the queue
-comes to 0.973% on ``VDD`` and 1.066% on ``VSS``, which leaves your grid at
-most 1.027% on ``VDD`` (7.2 mV) and 0.934% on ``VSS`` (6.5 mV). Those figures
+On the release 1.5.2 layouts the worst path through the top and the queue
+comes to 0.986% on ``VDD`` and 1.113% on ``VSS``, which leaves your grid at
+most 1.014% on ``VDD`` (7.1 mV) and 0.887% on ``VSS`` (6.2 mV). Those figures
 take each register file at the specification's 1.2 mW. The top's grid
 dropped 0.427% and 0.533% in run T39, 0.402% and 0.527% in run V7, 0.471% and
 0.568% in run V6, with 34 straps of each net and larger banks, and 0.712% and
@@ -303,15 +307,15 @@ dropped 1.634% on ``VDD``, and nothing was left. Note that the drops of two
 levels are added at their worst points, so their sum is an upper bound.
 
 The sign-offs read their power at TT on the testbench's workload run. Each
-lane bank draws 7.86 mW in run B34, against 8.10 mW in run B33, 8.16 mW in run
+lane bank draws 7.91 mW in run B35, against 8.10 mW in run B33, 8.16 mW in run
 V7 and 13.38 mW in run V6. The queue draws 106.6 mW in run Q35, as in run V7,
 of which 99.7 mW are its 16 register files at their abstract Liberty's power,
 so it draws about 26.2 mW with the register files at 1.2 mW each. The top's
-sign-off counts the macro at 143.7 mW in run T40, and about 63.2 mW with the
+sign-off counts the macro at 144.0 mW in run T42, and about 63.5 mW with the
 register files at 1.2 mW each (144.7 mW and about 64.2 mW in run T39, 145.6 mW
 and about 65.1 mW in run V7). Without the register files the macro's logic
-draws 44.0 mW, against 45.0 mW in release 1.4, 45.9 mW in release 1.3 and
-69.6 mW in release 1.2, of which the four lane banks take 31.5 mW (32.4 mW in
+draws 44.3 mW, against 45.0 mW in release 1.4, 45.9 mW in release 1.3 and
+69.6 mW in release 1.2, of which the four lane banks take 31.6 mW (32.4 mW in
 release 1.4). The queue's and the macro's figures are estimates.
 
 Clocks
@@ -334,9 +338,9 @@ Clocks
      - 10 ns
 
 You balance your tree to the ``clk`` pin with the macro's insertion delay.
-The top's sign-off of run T40 reads the latency of ``core_clk`` at a mean of
-256.4 ps at SS and 164.8 ps at FF, with a clock skew of 43.3 ps and a port
-skew of 26.3 ps at SS. On release 1.4's top it read 269.3 ps and 169.3 ps,
+The top's sign-off of run T42 reads the latency of ``core_clk`` at a mean of
+277.3 ps at SS and 180.2 ps at FF, with a clock skew of 27.4 ps and a port
+skew of 15.0 ps at SS. On release 1.4's top it read 269.3 ps and 169.3 ps,
 with a skew of 30.3 ps (run T39), and on release 1.3's 262.7 ps and 167.7 ps
 (run V7). Every tree of the three levels is built of SLVT buffers, with the
 partitions' trunks on M5 and M6 and the top's on M5 to M7.
@@ -387,8 +391,8 @@ registers.
      - -3.4
      - -8.7
 
-The partitions' sign-offs read the lane bank's insertion delay at 154.1 ps
-at SS and 99.6 ps at FF, with a clock skew of 35.6 ps at SS (run B34, against
+The partitions' sign-offs read the lane bank's insertion delay at 154.3 ps
+at SS and 99.9 ps at FF, with a clock skew of 18.3 ps at SS (run B35, against
 169.5 ps, 105.2 ps and 22.9 ps in run B33), and the queue's at 124.1 ps and
 78.4 ps, with 24.0 ps (run Q35). The spread of the arrivals at the flops, as
 ``make clock-skew`` reads it, is 24.3 ps at SS and 24.6 ps at FF in the queue
@@ -561,12 +565,12 @@ every port.
 ``rst_n`` and ``presetn`` have no clock budget. Their paths are bounded to
 1 ns inside the macro. ``scan_en`` and ``test_mode`` are static.
 
-Flat timing of the release 1.5.1 layouts with both partitions (``make
-flat-timing``) meets setup by 14.6 ps at SS and hold by 10.3 ps at FF in mode
-``func``, and by 186.8 ps and 10.3 ps in mode ``shift``, with the top's pins
+Flat timing of the release 1.5.2 layouts with both partitions (``make
+flat-timing``) meets setup by 16.4 ps at SS and hold by 10.7 ps at FF in mode
+``func``, and by 184.4 ps and 10.7 ps in mode ``shift``, with the top's pins
 counted from the top's own reference. No path has negative slack. The top's
-sign-off on the partitions' views meets setup by 48.0 ps and hold by 10.5 ps
-in mode ``func``, and by 204.5 ps and 10.5 ps in mode ``shift``. On the
+sign-off on the partitions' views meets setup by 35.9 ps and hold by 10.9 ps
+in mode ``func``, and by 211.4 ps and 10.9 ps in mode ``shift``. On the
 release 1.4 layouts flat timing met 19.9 ps and 11.4 ps in mode ``func`` and
 193.0 ps and 11.4 ps in mode ``shift``, and the top's sign-off 49.0 ps and
 12.4 ps (45.3 ps and 6.7 ps in run V7). At the macro's pins the release 1.4
@@ -575,7 +579,7 @@ hold at FF by 15.0 ps, at ``fetch_data[231]``, and 19.9 ps at
 ``apb_pwdata[17]``.
 
 The budgets at the partitions' pins are derived in the port budgets document,
-sections Lane bank and Queue. Releases 1.3 to 1.5.1 changed none of them.
+sections Lane bank and Queue. Releases 1.3 to 1.5.2 changed none of them.
 Release 1.2 changed only the queue's:
 
 .. list-table:: Queue budgets changed in release 1.2 (ps)
@@ -624,66 +628,78 @@ through its hold repair (record Queue hold budgets from flat timing). The
 the top of release 1.2, which delivered ``redirect_valid`` 5.9 ps late and
 took the window 3.2 ps and ``scan_out`` 0.8 ps early against the former
 budgets. A trim at the queue's clock pin could not close them, as the section
-Clocks explains. On the release 1.5.1 layouts ``make budget-table`` finds no
-budget kinder than flat timing. The least margin is 1.3 ps, hold at FF in
+Clocks explains. On the release 1.5.2 layouts ``make budget-table`` finds no
+budget kinder than flat timing. The least margin is 5.1 ps, hold at FF in
 mode ``func``, on the lane banks' registered outputs into the queue
-(``wr_data[32]`` of ``u_bank1``), against 3.9 ps on the release 1.4 layouts,
-5.6 ps in run V7 and 11.1 ps in run V6. On the release 1.4 layouts the least
-setup margin was 36.5 ps, at the queue's ``redirect_valid``, and the decode
-window's setup margin, on a reset path through the queue's reset gate,
-59.4 ps (36.2 ps in run V7, and 0.0 ps on the layouts of runs Q34 and
-T37). The port budgets document, sections Registered
-outputs into the queue and Queue, gives the causes. If you rebuild the top, run ``make budget-table`` before anything
-else.
+(``wr_data[41]`` of ``u_bank1``), against 3.9 ps on the release 1.4 layouts,
+5.6 ps in run V7 and 11.1 ps in run V6. The top's hold repair after routing
+pads each queue pin where it estimates this margin under 5 ps, 26 of them in
+run T42. On the release 1.4 layouts the least setup margin was 36.5 ps, at
+the queue's ``redirect_valid``, and the decode window's setup margin, on a
+reset path through the queue's reset gate, 59.4 ps (36.2 ps in run V7, and
+0.0 ps on the layouts of runs Q34 and T37). The port budgets document,
+sections Registered outputs into the queue and Queue, gives the causes. If
+you rebuild the top, run ``make budget-table`` before anything else.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-The top of run T40 holds 2,434 hold buffers, against 2,609 in run T39, 5,150
+The top of run T42 holds 2,553 hold buffers, against 2,609 in run T39, 5,150
 in run V7, 2,808 in run V6 and 5,846 in run V4. Most of them sit on the fetch
-inputs, 1,426 in run T40 and 1,973 in run T39. A fetch input's hold budget
+inputs, 1,680 in run T42 and 1,973 in run T39. A fetch input's hold budget
 counts from the register nearest the mean arrival at the top's registers, and
 the 5% early and late derates count on the whole clock latency at both ends of
-the path. The table gives the cause of each buffer of run T39, traced from the
-endpoint that it pads (``make hold-causes``), beside the figures of run V7
-(record Hold buffers by cause, release 1.3).
+the path. The table gives the cause of each buffer of run T42, traced from the
+endpoint that it pads (``make hold-causes``), beside the figures of runs T39
+and V7 (record Hold buffers by cause, release 1.3).
 
 .. list-table::
    :header-rows: 1
 
    * - Cause
+     - Buffers, run T42
+     - Endpoints, run T42
      - Buffers, run T39
-     - Endpoints, run T39
      - Buffers, run V7
    * - Scan shift paths
-     - 96
      - 76
+     - 56
+     - 96
      - 884
    * - Fetch inputs
+     - 1,680
+     - 1,034
      - 1,973
-     - 1,072
      - 2,670
+   * - APB inputs
+     - 1
+     - 1
+     - none
+     - none
    * - Partition pins, to and from top registers and between partitions
+     - 651
+     - 590
      - 436
-     - 406
      - 1,516
    * - Top registers to top registers
+     - 145
+     - 107
      - 104
-     - 82
      - 80
    * - All
-     - 2,609
+     - 2,553
      -
+     - 2,609
      - 5,150
 
 Review row G2 asks for at most 2,054 buffers on the fetch inputs, and release
-1.5.1 meets it with 1,426. The delay cells, which hold repair may take since
+1.5.2 meets it with 1,680. The delay cells, which hold repair may take since
 release 1.4, brought most of the fall, and the fetch capture registers keep
-their clock (design review, row H3). In run T39 every one of the 516 fetch
-bits had the setup slack at SS for one more delay cell. The chains stitched by
+their clock (design review, row H3). In run T42 every one of the 516 fetch
+bits has the setup slack at SS for one more delay cell. The chains stitched by
 clock leaf took most of the scan shift buffers out. The buffers cost area and
-leakage only, and every path they pad meets setup. Each lane bank holds 671
-hold buffers in run B34 (742 in run B33) and the queue 943, against 1,862 and
+leakage only, and every path they pad meets setup. Each lane bank holds 716
+hold buffers in run B35 (742 in run B33) and the queue 943, against 1,862 and
 1,084 in run V7 and 1,890 and 2,832 in run V4 (``make hold-causes``).
 
 Scan
@@ -732,7 +748,7 @@ The macro has 100 scan chains, each within one level and one clock domain.
    * - Top
      - ``[99]``
      - ``pclk``
-     - 52
+     - 54
      - direct
 
 For shift, run ``clk`` and ``pclk`` at 100 MHz with ``scan_en`` and
@@ -759,17 +775,21 @@ for scan flops of the other clock. It now takes any flop of the other clock
 feeds the next one's scan input from its inverted output, so the data inverts
 at every flop, and a chain of odd length inverts from ``scan_in`` to
 ``scan_out``. Repair inverters on the bank and queue chains come in pairs.
-The six flops of the three reset synchronizers stay off the chains. The order
+The four flops of the two reset synchronizers and the APB block's core reset
+flag (``u_apb.core_reset_flag``), which have an asynchronous reset or set,
+stay off the chains. The order
 of each chain is written by the stage that stitched it last, to
 ``scan_chains.txt`` in ``build/LEVEL/route/reports/asap7/LEVEL/base``, and
 ``make handoff`` copies that report as ``LEVEL.scan_chains.txt``. Placement's
 report in ``build/LEVEL/pnr`` holds the order before the tree and no longer
 describes the routed netlist. The lengths above are those of the chain
-reports of runs B34, Q35 and T40. The top's chains hold the 67 flops that
+reports of runs B35, Q35 and T42. The top's chains hold the 67 flops that
 release 1.5.1 adds to its ``clk`` domain, six or seven more a chain than in
-run T39. The scan shift check (``make scan-shift-routed``) traced and shifted
-every chain of the routed netlists of runs B33, Q35 and T39 against their
-reports, and all 100 chains passed. It fails a chain
+run T39, and its ``pclk`` chain the two flops of
+``u_apb.u_core_reset_flag_sync`` that release 1.5.2 adds. The scan shift
+check (``make scan-shift-routed``) traced and shifted every chain of the
+routed netlists of runs B35, Q35 and T42 against their reports, and all 100
+chains passed. It fails a chain
 whose traced order differs from its report.
 
 Hand-off views
@@ -778,8 +798,8 @@ Hand-off views
 ``make handoff`` copies the views of every level into ``build/handoff/LEVEL``
 and fails when one of them is missing. It collects the GDS, LEF, Liberty,
 netlist, SPEF and scan chain files of each level and writes the constraints
-of each mode. The release 1.5.1 hand-off holds the views of runs B34, Q35 and
-T40.
+of each mode. The release 1.5.2 hand-off holds the views of runs B35, Q35 and
+T42.
 
 .. list-table::
    :header-rows: 1
@@ -932,27 +952,28 @@ Known limitations
 - The static drop item stays open at the top's sign-off. The sign-off gives
   each partition its whole power as one load at the centre of its instance,
   so the queue's current enters the top's grid through one via stack, and it
-  reads 23.4% on ``VDD`` and 14.0% on ``VSS`` (run T40, as in runs T32, T37
-  and T39; 25.0% and 16.5% in run V6). The project's own check (``make
-  ir-top``) spreads each partition's current over the via landings on its
-  supply pins and judges the top's drop in its place. It reads 0.433% and
-  0.528% on run T40, 0.427% and 0.533% on run T39, and 0.402% and 0.527% in
+  reads 23.4% on ``VDD`` and 14.0% on ``VSS`` (run T42, as in runs T32,
+  T37, T39 and T40, against 25.0% and 16.5% in run V6). The project's own check
+  (``make ir-top``) spreads each partition's current over the via landings on
+  its supply pins and judges the top's drop in its place. It reads 0.447% and
+  0.575% on run T42, 0.427% and 0.533% on run T39, and 0.402% and 0.527% in
   run V7. The run record Top IR, run 1, describes both.
 - The hold margin of the lane banks' registered outputs into the queue is
-  1.3 ps at FF on the release 1.5.1 layouts (3.9 ps on the release 1.4
-  layouts), the least margin of the budget table. Release 1.5.1 leaves its
-  cause as it is (port budgets document, section Registered outputs into the
-  queue). A top rebuilt with the queue's clock later against the banks', a
-  lane bank repaired to a larger hold margin, or a queue repaired to a
-  smaller one can take it below 0 ps.
+  5.1 ps at FF on the release 1.5.2 layouts (3.9 ps on the release 1.4
+  layouts), the least margin of the budget table. Release 1.5.2 leaves its
+  cause as it is, and the top's hold repair after routing pads each bank
+  output whose estimated margin falls under 5 ps (port budgets document,
+  section Registered outputs into the queue). The margin still follows the
+  top's clock at both pins and the partitions' own hold slack, so run ``make
+  budget-table`` whenever you rebuild a level.
 - Figures that rest on the register file's abstract, typical-only model are
   estimates: the queue's and the top's timing, the power, and the IR drop.
   The queue's constraints and flat timing derate the register files by 10%,
   and the top's constraints do not.
 - The design is still larger than the estimate of about 120,000 placed cells.
-  As synthesized, all instances hold 106,961 cells, under the estimate, and
+  As synthesized, all instances hold 106,985 cells, under the estimate, and
   placed and routed, with clock trees, scan, repair and hold buffers, they
-  hold 128,481, 7% over (``make check-routed`` on runs B34, Q35 and T40,
+  hold 128,658, 7% over (``make check-routed`` on runs B35, Q35 and T42,
   without fill, decap and tap cells), and under the 130,057 that review row
   H5 allows. Release 1.4 placed 128,056 (runs B33, Q35 and T39), release 1.3
   136,023 (run V7), release 1.2 149,564 (run V6) and release 1.1 192,814
