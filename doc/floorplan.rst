@@ -11,7 +11,7 @@ maps, entry offsets, redirect and APB wires to the center.
 
 .. figure:: images/ild_top_routed.png
 
-   The routed top of run T40. The two dark vertical stripes between
+   The routed top of run T42. The two dark vertical stripes between
    ``u_bank0`` and ``u_bank1`` and between ``u_bank2`` and ``u_bank3`` are
    the placement blockages over the 2.100 um and 2.148 um gaps between the
    mates.
@@ -22,9 +22,11 @@ into the macro set right below it. Thread ``t`` owns banks ``2t`` (even chunks)
 and ``2t+1`` (odd chunks). The odd banks are mirrored (``MY``), so each pair
 faces its own mate, and the look-ahead bytes and the stall link stay short.
 
-Release 1.5.1 lays out every level again with the flow and outline of release
-1.4, as runs B34 (lane bank), Q35 (queue, release 1.4's layout byte for byte)
-and T40 (top). Each number below names its run, and where a section has no
+Release 1.5.2 lays out every level again with the outline of release 1.4, as
+runs B35 (lane bank), Q35 (queue, release 1.4's layout byte for byte) and T42
+(top). Its flow is that of release 1.4 except in the lane bank's clock tree
+stage and the top's hold repair after routing (section Clock tree and hold
+repair). Each number below names its run, and where a section has no
 figure of these runs it gives that of the release 1.4 layouts, runs B33 and
 T39, as the release build V8 measured them, and of the placements under them.
 Release 1.3 gates the clock of every register group at its load enable, which
@@ -157,9 +159,9 @@ took 3,618 um2 of cells (54%). At 62% that asks for a core of 5,835 um2, or
 76.39 um on a side, and the next whole row gives 283 rows and 1,415 sites,
 76.41 um on a side, so the bank is 78.57 um square with its 1.08 um margins.
 The bank of run B33 places 3,652.8 um2 in that core (62.6%). The bank of run
-B34 synthesizes to 20,140 cells with the z immediate repair and keeps the
-core. The outline is fixed at the release 1.3 RTL (specification, section
-Outline at RTL freeze).
+B35 synthesizes to 20,140 cells with the z immediate repair of release 1.5.1,
+places 3,651.7 um2 (62.5%) and keeps the core. The outline is fixed at the
+release 1.3 RTL (specification, section Outline at RTL freeze).
 
 With one outline for all four banks, the strip's width follows from the bank
 (4 x 78.57 + 2 x 2.16 + 29.16 + 2 x 1.08 = 349.92). The bank is kept square,
@@ -382,12 +384,12 @@ spaced at 0.34 by 0.08 um and those from M8 to M9 at 0.114 um, because the
 tool's default spacing breaks the kit's rules on V6 and V8.
 
 The top's sign-off draws each partition's whole current at the middle of its
-instance and reads 23.4% (VDD) and 14.0% (VSS) at the queue in run T40, as in
-runs T32, T37 and T39 (25.0% and 16.5% in run V6), which stays open as a
+instance and reads 23.4% (VDD) and 14.0% (VSS) at the queue in run T42, as in
+runs T32, T37, T39 and T40 (25.0% and 16.5% in run V6), which stays open as a
 limitation of the sign-off command. ``make ir-top`` spreads each partition's
 current evenly over its landings and takes the register files at the
-specification's 1.2 mW. On the release 1.5.1 layouts it reads 0.433% on VDD
-and 0.528% on VSS against the top's 1.2%, and 0.973% and 1.066% with the
+specification's 1.2 mW. On the release 1.5.2 layouts it reads 0.447% on VDD
+and 0.575% on VSS against the top's 1.2%, and 0.986% and 1.113% with the
 queue's own drop, against 2% (0.427%, 0.533%, 0.967% and 1.071% on the
 release 1.4 layouts, 0.402%, 0.527%, 0.941% and 1.063% in run V7,
 0.471%, 0.568%, 1.010% and 1.080% in run V6, and 0.712%, 0.852%, 1.252% and
@@ -400,7 +402,7 @@ draw less current. At the sign-off's register file power the same check read
 landings along the queue's VDD pin strap.
 Every drop figure that includes the register files is an estimate, because
 the register file has an abstract model with a typical view only. No change
-to the grid has been tried, and releases 1.2 to 1.5.1 keep the grid of
+to the grid has been tried, and releases 1.2 to 1.5.2 keep the grid of
 release 1.1 at its pitch on the smaller dies.
 
 Scan
@@ -409,8 +411,9 @@ Scan
 After the floorplan, ``flow/scan_swap.tcl`` replaces every plain flop by its
 scan twin of the same drive and threshold voltage. A flop with ``Q``
 (``DFFHQx4``) stops the swap, because its twin has only ``QN`` and synthesis
-must not use it. The six flops of the three reset synchronizers have an
-asynchronous reset and no scan twin, and stay off the chains.
+must not use it. The four flops of the two reset synchronizers and the APB
+block's core reset flag (``u_apb.core_reset_flag``) have an asynchronous reset
+or set and no scan twin, and stay off the chains.
 
 After a first global placement, ``flow/scan_stitch.tcl`` sorts each clock
 domain's flops into as many bands from south to north as the domain has
@@ -468,17 +471,20 @@ its ports, flops and counts.
    ``ild_lane_bank``   ``clk``             20      5,270         264
    ``ild_queue``       ``clk``             8       1,801         226
    ``ild_top``         ``clk``             11      3,921         357
-   ``ild_top``         ``pclk``            1       52            52
+   ``ild_top``         ``pclk``            1       54            54
    ==================  ==================  ======  ============  ==============
 
-The chains are those of runs B34, Q35 and T40. The second stitch splits each
+The chains are those of runs B35, Q35 and T42. The second stitch splits each
 domain's flops evenly over its chains, as the first does. The partitions'
 lengths are those of release 1.3, and the top's ``clk`` chains hold six or
 seven flops more than in release 1.4, because the parity error counters add
-66 flops and the repaired register block one (``request_armed``). The lane bank's chains are shorter than in release 1.1 (377 flops), because the bank of release 1.2 lost
-2,255 flops with the mark table and the smaller stores, and it keeps its 20
-chains and their ports. The clock gating of release 1.3 added one flop to the
-bank (the S2 pass prediction), so ten of its chains now hold 264 flops. Every
+66 flops and the repaired register block one (``request_armed``). The
+``pclk`` chain holds the two flops of ``u_apb.u_core_reset_flag_sync``, which
+release 1.5.2 adds. The lane bank's chains are shorter than in release 1.1
+(377 flops), because the bank of release 1.2 lost 2,255 flops with the mark
+table and the smaller stores, and it keeps its 20 chains and their ports.
+The clock gating of release 1.3 added one flop to the bank (the S2 pass
+prediction), so ten of its chains now hold 264 flops. Every
 clock gate opens while ``test_mode`` is high, so each chain shifts with every
 gate open. Every chain holds at most 400 flops, and each domain's chains differ by one
 flop at most. The chain counts come from the RTL's parameter package
@@ -553,14 +559,14 @@ The lane bank of run B33 places at 62.6% and meets by 31.2 ps, from
 T39 places 24,070 cells of its own, taps included, and its worst path meets
 by 42.0 ps (``redirect_valid[0]`` to the queue's pin of the same name).
 
-.. table:: Routed layouts of release 1.5.1 (setup at SS and hold at FF, mode ``func``)
+.. table:: Routed layouts of release 1.5.2 (setup at SS and hold at FF, mode ``func``)
 
    ==================  =====  ==========  =========  ==============================
    Level               Run    Setup (ps)  Hold (ps)  Sign-off
    ==================  =====  ==========  =========  ==============================
-   ``ild_lane_bank``   B34    +12.7       +10.8      pass, 27 items
+   ``ild_lane_bank``   B35    +20.0       +9.7       pass, 28 items
    ``ild_queue``       Q35    +18.9       +12.7      pass, 29 items
-   ``ild_top``         T40    +48.0       +10.5      28 items pass, static drop open
+   ``ild_top``         T42    +35.9       +10.9      29 items pass, static drop open
    ==================  =====  ==========  =========  ==============================
 
 Slack is that of each level's full sign-off, the top's on the partitions'
@@ -606,13 +612,17 @@ register files and partitions left out.
    ``ild_top``         285.7       34.4         177.9       26.4
    ==================  ==========  ===========  ==========  ===========
 
-On the release 1.5.1 layouts the sign-off reads a skew at SS of 35.6 ps in
-the lane bank (run B34), 24.0 ps in the queue (run Q35) and 43.3 ps at the top
-(run T40), against 22.9 ps in the lane bank and 30.3 ps at the top on the
+On the release 1.5.2 layouts the sign-off reads a skew at SS of 18.3 ps in
+the lane bank (run B35), 24.0 ps in the queue (run Q35) and 27.4 ps at the top
+(run T42), against 22.9 ps in the lane bank and 30.3 ps at the top on the
 release 1.4 layouts. The lane bank's tree is built as in release 1.3, without
-a bound on its skew, which was tried and left out, because it drew 2,200 um more
-clock wire and raised the bank's clock power from 1.66 to 2.13 mW (record
-Hold recovery of release 1.4, runs B25 to T39).
+a bound on its skew, which was tried and left out, because it drew 2,200 um
+more clock wire and raised the bank's clock power from 1.66 to 2.13 mW
+(record Hold recovery of release 1.4, runs B25 to T39). Its clock tree stage
+gives an entry-port register whose path setup repair cannot close a clock two
+buffers later, about 35 ps at SS, and repairs setup once before it picks
+these registers. Such a register would set the bank's skew, and run B35 has
+none.
 
 The chains of placement run in location bands, before any clock gate copy,
 leaf buffer or tree exists, so most links of a chain crossed between clock
@@ -647,7 +657,10 @@ After detailed routing, ``flow/eco_ild_top.tcl`` puts a hold buffer before
 each endpoint under the routed repair's margin whose setup slack is 60 ps or
 more. It added one in run T39, at a scan input of the fetch capture whose
 hold slack read 5.0 ps (none in run T37, and 9 in run T32 of release 1.3, at
-12 ps).
+12 ps), and none in run T42. It then pads the queue pins that the banks'
+outputs reach where the hold margin of the budget table would fall under
+5 ps (port budgets document, section Registered outputs into the queue),
+which took 26 cells in run T42.
 
 .. table:: Hold buffers by level (``make hold-causes``, counted once a level)
 
@@ -667,11 +680,12 @@ T27 of release 1.2 and 4,639 in run V4, so the layouts meet review row G2,
 which asks for at most 2,054. The lane bank's scan shift paths hold 86
 buffers against 1,003 in release 1.3.
 
-In release 1.5.1 each lane bank holds 671 hold buffers (run B34), the queue
-943 and the top 2,434 (run T40), 6,061 over all instances, with 128,481
-placed cells. The top's fetch inputs hold 1,426 of them, so release 1.5.1
-meets review row G2 too. The buffers of runs B34 and T40 are not split by
-cause in this document.
+In release 1.5.2 each lane bank holds 716 hold buffers (run B35), 81 of them
+on scan shift paths, 593 on inputs and 42 others. The queue holds 943, and
+the top 2,553 (run T42), 76 on scan shift paths, 1,681 on inputs and 796
+others. That makes 6,360 over all instances, with 128,658 placed cells. The
+top's fetch inputs hold 1,680 of its buffers, so release 1.5.2 meets review
+row G2 too.
 
 Running the flow
 ----------------
