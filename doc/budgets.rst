@@ -81,12 +81,12 @@ The figures in the derivations come from ``make port-timing`` and
 (queue) and T39 (top), as the release build V8 measured them. The generated
 tables in the section Budgets against flat timing are written by
 ``make budget-table`` and copied by ``make doc-figures``, and they give the
-time of their run. Releases 1.4 to 1.5.1 keep every budget of release 1.3, so
+time of their run. Releases 1.4 to 1.5.2 keep every budget of release 1.3, so
 a figure named after run V7 is the release 1.3 figure of the same budget. On
-the release 1.5.1 layouts (runs B34, Q35 and T40) ``make budget-table`` finds
-no budget kinder than flat timing, and the least margin is +1.3 ps (section
-Registered outputs into the queue). The top is repaired
-against the budgets, and its pins are counted from the top's own reference.
+the release 1.5.2 layouts (runs B35, Q35 and T42) ``make budget-table`` finds
+no budget kinder than flat timing, and the least margin is +5.1 ps (section
+Registered outputs into the queue). The top is repaired against the budgets,
+and its pins are counted from the top's own reference.
 Each derivation follows the bit with the least margin of its group. Figures
 of earlier releases are kept where they explain a budget, and name their run.
 Times are in ps from the partition's reference register.
@@ -341,8 +341,8 @@ against flat timing gives every hold margin.
 Registered outputs into the queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold budget of the registered outputs is 0 ps. On the release 1.5.1
-layouts its margin is +1.3 ps at FF in mode ``func``, at ``wr_data[32]`` of
+The hold budget of the registered outputs is 0 ps. On the release 1.5.2
+layouts its margin is +5.1 ps at FF in mode ``func``, at ``wr_data[41]`` of
 ``u_bank1``, the least margin in the budget table. On the release 1.4 layouts
 it was +3.9 ps, against +5.6 ps in run V7 and +11.1 ps in run V6 (+2.2 ps on
 the layouts of runs Q34 and T37). The terms below are those of the release
@@ -373,13 +373,20 @@ least bits it lies between 19.6 and 27.6 ps. The gap is negative on every
 write bit without a top cell (-5.8 to -22.9 ps), because the bank promises its
 writes no earlier than 0 ps after its reference, the queue assumes them no
 earlier than 40 ps after its own, and the top adds only a bare wire and the
-offset of its clock between the two pins. The top is repaired against the
-queue's budget and cannot see the gap.
+offset of its clock between the two pins. The top's hold repair meets the
+queue's budget, which does not show the gap. After routing it therefore
+estimates the margin at every queue pin that a bank output reaches through
+the top's wires and buffers. The estimate is the pin's hold slack on the
+budget views, plus the queue's own slack at that input, less the bank's own
+slack at its output, both from the partitions' port timing at FF. Where it is
+under 5 ps (``TOP_ECO_BUDGET_MARGIN`` in ``flow/ild_top/route.mk``), the
+repair puts a delay cell or a ``BUFx2`` at the queue pin, provided that the
+pin keeps 60 ps of setup slack. In run T42 it padded 26 bits.
 
-The top moves the margin through its clock alone: the early arrival at the
-bank's ``clk`` pin against the late arrival at the queue's, one for one for
-every bit of a bank. At FF on run V8 the banks' pins stand at 63.3 to 71.7 ps
-and the queue's at 96.5 ps. The queue's pin hangs behind ``clkbuf_1_0__f_clk``,
+Besides these cells, the top moves the margin through its clock alone: the
+early arrival at the bank's ``clk`` pin against the late arrival at the
+queue's, one for one for every bit of a bank. At FF on run V8 the banks'
+pins stand at 63.3 to 71.7 ps and the queue's at 96.5 ps. The queue's pin hangs behind ``clkbuf_1_0__f_clk``,
 which also drives three subtrees of the top's registers, and two trims. Each
 bank's pin has a leaf of its own and one or two trims. A trim adds 12 to 17 ps
 at FF and is chosen at SS, so a trim more or less at either pin, or a leaf that
@@ -410,11 +417,12 @@ still moves with the top's clock afterwards. A new clock sink or buffer under
 ``clkbuf_1_0__f_clk`` delays the queue's pin and takes as much off every bank's
 margin.
 
-Release 1.5.1 does not fix this margin at its cause, and it stays an open
+Release 1.5.2 does not fix this margin at its cause, and it stays an open
 item. The cause is the gap between the banks' locked output budget and the
-queue's input budget, with the top's clock at both pins on top of it. Delay
-cells on the weakest bits would leave the margin following the top's clock,
-so none is placed for this margin.
+queue's input budget, with the top's clock at both pins on top of it. The
+top's routed repair pads the bits whose estimated margin is under 5 ps, and
+the margin still follows the top's clock and the partitions' own slack, so
+run ``make budget-table`` on every rebuilt top.
 
 Queue
 -----
@@ -1230,10 +1238,10 @@ picosecond. ``make hold-margin-LEVEL`` repeats the derivation on a build.
        input of the fetch capture whose hold slack read 5.0 ps, and none in the earlier
        runs of release 1.4
 
-The sign-off confirms the margins on the release 1.5.1 layouts. Hold at FF
-is met by 10.8 ps in the lane bank (run B34), by 12.7 ps in the queue (run
-Q35) and by 10.5 ps at the top (run T40), and flat timing meets it by
-10.3 ps. On the release 1.4 layouts (run V8) the same figures were 11.5 ps,
+The sign-off confirms the margins on the release 1.5.2 layouts. Hold at FF
+is met by 9.7 ps in the lane bank (run B35), by 12.7 ps in the queue (run
+Q35) and by 10.9 ps at the top (run T42), and flat timing meets it by
+10.7 ps. On the release 1.4 layouts (run V8) the same figures were 11.5 ps,
 12.7 ps, 12.4 ps and 11.4 ps. The record Hold recovery of release 1.4, runs B25 to T39, gives the
 runs that tried other margins. If you change a level's margin, derive it again and run
 ``make budget-table`` on the rebuilt top.
