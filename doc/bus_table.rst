@@ -11,11 +11,9 @@ the redirect from the west edge and returns credits and status to the
 dispatch and core registers in the middle channel.
 
 Every bus meets setup at SS and hold at FF in the ``func`` mode. The tightest
-are the redirect into the queue (+53.4 ps setup) and the write bus of
-``u_bank3`` (+48.0 ps hold, an estimate). Of the hold figures that are not
-estimates, the chunk into ``u_bank0`` is the tightest (+53.2 ps). No partition
-has a feedthrough, and the busiest cut of a channel uses 64% of its free
-tracks.
+are the redirect into the queue (+44.0 ps setup) and the chunk into
+``u_bank3`` (+39.5 ps hold). No partition has a feedthrough, and the busiest
+cut of a channel uses 64% of its free tracks.
 
 How the figures are made
 ------------------------
@@ -33,8 +31,8 @@ You make the figures with two make targets, in this order:
   channels, all nets together, leaving out the tracks that power straps and
   rails cover.
 
-The figures below come from the release 1.5.1 layouts of runs B34, Q35 and
-T40, and the tables were written by ``make bus-tracks`` on them and copied by
+The figures below come from the release 1.5.2 layouts of runs B35, Q35 and
+T42, and the tables were written by ``make bus-tracks`` on them and copied by
 ``make doc-figures``. The row of banks, unchanged since release 1.3, is
 20.52 um shorter than that of release 1.2 and 72.36 um shorter than that of
 release 1.1, so every bus to the center is shorter. Flat timing
@@ -77,10 +75,10 @@ Fetch chunks into the banks
 
 A chunk is ``in_valid``, ``in_seq`` (6), ``in_epoch`` (4), ``in_data`` (128)
 and ``in_parity`` (16). The data bits drop from the fetch capture straight
-into the bank's north edge, and the median bit of every bank passes one
-repeater or none. The sequence and epoch bits come from registers that also
-feed both banks of the thread and the carry decoder and resolver in the center
-column, through one buffer tree. Their worst bits pass up to six repeaters,
+into the bank's north edge, and the median bit of every bank passes no
+repeater. The sequence and epoch bits come from registers that also feed both
+banks of the thread and the carry decoder and resolver in the center column,
+through one buffer tree. Their worst bits pass up to seven repeaters,
 and the tree accounts for the few wires of the bus that cross the middle
 channel.
 
@@ -102,9 +100,9 @@ The look-ahead bytes of a bank are the first 112 bits of its mate's chunk,
 taken from the capture FIFO head of the thread, with ``la_valid``, ``la_seq``
 (6) and ``la_epoch`` (4). They cross the north strip over the gap between the
 mates (cuts north 0 and north 1), where the look-ahead buses of the two mates
-cross on 102 and 116 of the 255 tracks in use for thread 0 and on 118 each of
-the 270 for thread 1. They carry 152 to 191 repeaters a bank, 1.2 to 1.6 for
-every bit, fewer only than the inner banks' write buses.
+cross on 117 and 116 of the 268 tracks in use for thread 0 and on 120 and 101
+of the 254 for thread 1. They carry 167 to 208 repeaters a bank, 1.4 to 1.7
+for every bit.
 
 Exit maps, bank to resolver
 ---------------------------
@@ -122,13 +120,10 @@ Exit maps, bank to resolver
 
 The exit map is ``map_valid``, ``map_seq`` (6), ``map_epoch`` (4) and
 ``map_exit`` (80). It runs from the bank's south edge along the middle
-channel, mostly on M4, then M6 and M2, to the carry decoder and resolver of
-its thread in the center column. The outer banks' maps are the longest, 7.2
-and 6.7 mm of wire, against 5.1 and 4.9 mm for the inner banks. The worst
-setup path of ``u_bank1`` ends at ``entry_valid[0]`` of the carry decoder and
-that of ``u_bank2`` at the decoder's ``hit[0]``. Those of the outer banks end
-at the resolver's ``carry_value[3]`` (``u_bank0``) and ``carry_value[1]``
-(``u_bank3``).
+channel, mostly on M4, M6 and M2, to the carry decoder and resolver of its
+thread in the center column. The outer banks' maps are the longest, 7.9 and
+6.7 mm of wire, against 6.0 and 5.0 mm for the inner banks. The worst setup
+path of every bank ends at ``entry_valid[0]`` of its thread's carry decoder.
 
 Entry offsets, resolver to bank
 -------------------------------
@@ -146,7 +141,7 @@ Entry offsets, resolver to bank
 
 The entry offset is ``ent_valid``, ``ent_seq`` (6) and ``ent_offset`` (4).
 It starts at the resolver's registers in the center column, and its worst
-setup path meets by 136.2 ps (``u_bank2``).
+setup path meets by 159.8 ps (``u_bank0``).
 
 Write buses, bank to queue
 --------------------------
@@ -166,12 +161,12 @@ A write bus is ``wr_valid``, ``wr_rewrite``, ``wr_pending``, ``wr_seq`` (6),
 ``wr_epoch`` (4), ``wr_data`` (128) and ``wr_parity``, ``wr_start`` and
 ``wr_end`` (16 each). Every bit crosses the middle channel under its own bank,
 on 189 tracks, one a bit. Every write pin of an outer bank lies 11.4 um or
-more inside the end of the queue, so every bus drops straight down, 70% to 86%
-of its wire on M5. The buses take 1.9 to 2.1 mm of wire each. The outer banks'
-buses have 120 (``u_bank0``) and 113 (``u_bank3``) repeaters, and the inner
-banks' 274 and 312, against 10 and none for the outer banks in release 1.2
+more inside the end of the queue, so every bus drops straight down, 73% to 86%
+of its wire on M5. The buses take 1.9 to 2.0 mm of wire each. The outer banks'
+buses have 162 (``u_bank0``) and 125 (``u_bank3``) repeaters, and the inner
+banks' 171 and 191, against 10 and none for the outer banks in release 1.2
 (run V6). The repeaters were not traced to their cause. Unlike release 1.1,
-no outer bank's bus runs along the middle channel, and only 3 or 4 wires of
+no outer bank's bus runs along the middle channel, and only 2 to 4 wires of
 each write bus cross the cut under its bank (middle 0 to middle 3). The worst
 hold path of every write bus ends at a register file pin, so the hold figures
 are estimates.
@@ -195,7 +190,7 @@ A redirect reaches a bank as a new epoch (``epoch_now``) from the fetch
 capture of its thread. The queue takes ``redirect_valid`` (2) and
 ``redirect_offset`` (10) straight from the top pins on the west edge, along
 the west half of the middle channel, mostly on M6. Its worst path, from
-``redirect_valid[0]`` to ``u_out.b1_q[87]`` of the queue at +53.4 ps, is the
+``redirect_valid[0]`` to ``u_out.b1_q[87]`` of the queue at +44.0 ps, is the
 tightest setup of every bus in these tables. Tighter paths lie inside the
 lane banks, where the flat run finds its worst path, alike in all four.
 
@@ -261,14 +256,14 @@ The middle channel under bank 1 is the busiest cut, at 64% of its free
 tracks. The middle channel is busy there and at both edges of the center
 column, where the exit maps, entry offsets, redirect and status meet, at 57%
 to 64%. The specification planned 315 signals on 480 usable tracks west of
-the center and 222 east of it. The router uses 323 tracks at the west edge of
-the center column, 325 at its east edge and 363 under bank 1, the local wiring
+the center and 222 east of it. The router uses 322 tracks at the west edge of
+the center column, 334 at its east edge and 359 under bank 1, the local wiring
 of the channel's own cells included, out of 564 free. The north strip over
-the mate gaps is at 56% (thread 0) and 60% (thread 1). The specification
+the mate gaps is at 59% (thread 0) and 56% (thread 1). The specification
 (section Channel tracks) expected the 246 look-ahead wires of a thread there
-on 384 usable tracks. The router uses 255 and 270 tracks out of 452 free.
-Neither mate gap carries a signal wire. The top routes over the banks on M7.
-The chunk and look-ahead buses of thread 0 have 153.1 um each over the
-banks. Of thread 1, the chunk of ``u_bank2`` and the look-ahead bytes of
-``u_bank3`` have 76.6 um each over the banks, the look-ahead bytes of
-``u_bank2`` 765.7 um and the chunk of ``u_bank3`` 918.8 um.
+on 384 usable tracks. The router uses 268 and 254 tracks out of 452 free. The
+mate gap of thread 0 carries one wire, and that of thread 1 none. The top
+routes over the partitions on M7. The chunk and look-ahead buses of thread 0
+have no wire over them. Of thread 1, the chunk of ``u_bank2`` has 459.4 um
+over the partitions, and the chunk of ``u_bank3`` and the look-ahead bytes of
+both banks 306.3 um each.
