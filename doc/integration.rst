@@ -10,10 +10,13 @@ Release 1.5.2 lays out every level from the RTL with the constraints and
 outline of release 1.4. Its flow is that of release 1.4, except that the lane
 bank's clock tree stage repairs setup before it gives any register a later
 clock, and the top's hold repair after routing also pads the banks' outputs
-into the queue (floorplan document, section Clock tree and hold repair). It
-holds the parity error counters PERRS0 at 0x020 and PERRS1 at 0x024 of
-release 1.5 (interface document, section Parity error counters) and keeps
-the repairs of release 1.5.1 to three defects that show at the ports:
+into the queue (floorplan document, section Clock tree and hold repair). Its
+APB side sees the core out of reset up to three ``pclk`` cycles after
+``rst_n`` rises, as in release 1.5 (interface document, section Where
+requests meet). It holds the parity error counters PERRS0 at 0x020 and
+PERRS1 at 0x024 of release 1.5 (interface document, section Parity error
+counters) and keeps the repairs of release 1.5.1 to three defects that show
+at the ports:
 
 - An instruction with a z immediate behind 66h and REX.W = 1 has a 4-byte
   immediate, so its end mark and the next start mark move two bytes later

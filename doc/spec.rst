@@ -1792,9 +1792,11 @@ benches of the top's sign-off, each once with ``+test=all +seed=1``, so that
 its coverage and mutant checks count them. The parity error counters' bench
 (``tests/bench/ild_perrs_tb.sv``, ``make perrs-bench``) checks PERRS, and the
 top's own bench (``tests/bench/ild_own_tb.sv``, ``make own-bench``) checks
-the three repairs of release 1.5.1: the z immediate behind 66h and REX.W in
+the three repairs of release 1.5.1 (the z immediate behind 66h and REX.W in
 the lanes and the carry decoder, CHUNKS in the redirect cycle, and a core
-reset that meets a waiting APB access. It also holds cases for three mutants
+reset that meets a waiting APB access) and the core's release as the APB
+side sees it, with core-domain reads back to back across the rise of
+``rst_n`` at 80 rise times. It also holds cases for three mutants
 that the locked bench leaves alive (prefixes first seen in a later pass,
 closed exits beside an open chain, and redirects that meet a pair on its way
 to the queue), and runs as an extra bench of the lane bank's and the queue's
