@@ -12,6 +12,98 @@ release bars. The top stays open on the sign-off's static IR drop item alone,
 because the sign-off puts each partition's whole power at one point of the
 top's grid, as the sign-off's pending list records.
 
+Release 1.5.2
+-------------
+
+Release 1.5.2 is commit ``da233cb``. Its release build is run V12 (record
+`Release 1.5.2 build, run V12 <../runs/r_release_9.rst>`__), which rebuilt the
+layouts B35, Q35 and T42 byte for byte and left the checkout unchanged.
+
+Release 1.5.2 keeps every repair of release 1.5.1 and mends two figures that
+release 1.5.1 had made worse (record `Repairs of release 1.5.2, runs B35 and
+T42 <../runs/r_repair_152.rst>`__):
+
+- A core-domain APB access completed with an error up to 4.1 ``pclk`` cycles
+  after ``rst_n`` rose, because the APB side took the core's release through
+  four ``pclk`` flops. It now sees the core out of reset at the second
+  ``pclk`` edge after the core's reset synchronizer releases, so such an
+  access completes with an error only up to three ``pclk`` cycles after the
+  rise, as in release 1.5. A short core reset is still caught (specification,
+  section APB block). The own bench's test ``reset_release`` checks it at 80
+  rise times.
+- The lane bank's clock skew at SS read 35.6 ps, because one register,
+  ``stop``, was given a later clock at the tree stage although setup repair
+  closed its path. The tree stage now repairs setup before it picks such
+  registers, and layout B35 reads 18.3 ps.
+
+The top laid out on the new bank left the budget table's least margin at
+-9.3 ps. Its hold repair on the routed layout now pads the bank outputs into
+the queue whose margin would fall under 5 ps, and the least margin is
++5.1 ps.
+
+The lane bank and the queue give SIGNOFF PASS with their release bars. The
+top gives SIGNOFF OPEN on the static drop item alone, tried again on layout
+T42 with the same reading (pending row ``ild_top:ir``). ``make ir-top`` reads
+0.447% on VDD and 0.575% on VSS.
+
+.. list-table:: Release 1.5.1 (run V11) and release 1.5.2 (run V12)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5.1, run V11
+     - Release 1.5.2, run V12
+   * - Setup at SS / hold at FF of the lane bank (ps)
+     - +12.7 / +10.8
+     - +20.0 / +9.7
+   * - Setup at SS / hold at FF of the top, ``func`` (ps)
+     - +48.0 / +10.5
+     - +35.9 / +10.9
+   * - Setup at SS of the top, ``shift`` (ps)
+     - +204.5
+     - +211.4
+   * - Flat timing, ``func`` setup at SS / hold at FF (ps)
+     - +14.6 / +10.3
+     - +16.4 / +10.7
+   * - Least margin of the budget table (ps)
+     - +1.3
+     - +5.1
+   * - Clock skew at SS, lane bank / top (ps)
+     - 35.6 / 43.3
+     - 18.3 / 27.4
+   * - Clock insertion at SS, lane bank / top (ps)
+     - 154.1 / 256.4
+     - 154.3 / 277.3
+   * - Placed cells, lane bank / top / all instances
+     - 22,888 / 24,399 / 128,481
+     - 22,899 / 24,532 / 128,658
+   * - Hold buffers, lane bank / top (fetch inputs)
+     - 671 / 2,434 (1,426)
+     - 716 / 2,553 (1,680)
+   * - Power of the lane bank (mW)
+     - 7.864
+     - 7.905
+   * - Power of the top with every partition / its logic (mW)
+     - 143.696 / 44.00
+     - 143.975 / 44.28
+   * - Wire of the top (um)
+     - 286,253
+     - 286,999
+
+Known weaknesses:
+
+- The lane bank's and the queue's clock skew at SS stay above release 1.2's
+  (18.3 ps against 8.5 ps, 24.0 ps against 19.1 ps). The top's insertion
+  delay at SS rose from 256.4 ps to 277.3 ps. The top has no insertion target.
+- The budget table's margin keeps its cause (record `Least hold margin of the
+  budget table, run M2 <../runs/budget_margin.rst>`__). The padding is
+  judged on the partitions' port timing at FF, and on the new top it agreed
+  with the budget table within 0.1 ps.
+- ``reset_release`` runs at seed 1 only. The simulator resolves each
+  synchronizer at once, so the extra cycle that a metastable first stage can
+  add is not exercised.
+- Mutant survivors are those of release 1.5.1.
+
 Release 1.5.1
 -------------
 

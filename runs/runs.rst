@@ -1392,6 +1392,46 @@ in the last column.
      - 0
      - 128,481 cells placed
      - ``r_release_8.rst``
+   * - B35
+     - ild_lane_bank
+     - routed, setup repaired before the late entry-port clocks are picked
+     - +20.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,706, 22,899 cells
+     - ``r_repair_152.rst``
+   * - T41
+     - top
+     - routed from the RTL with the APB release repair, on B35 and Q35
+     - +35.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - budget table -9.3 ps, not taken
+     - ``r_repair_152.rst``
+   * - T42
+     - top
+     - T41 with the routed hold repair padding bank outputs for their budget margin
+     - +35.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 2,553 hold buffers, 24,532 cells
+     - ``r_repair_152.rst``
+   * - V12
+     - all
+     - release 1.5.2 build of commit ``da233cb``
+     - +16.4 (flat)
+     - 0
+     - +10.7 (flat)
+     - n/c
+     - 0
+     - 128,658 cells placed
+     - ``r_release_9.rst``
 
 Run P4 left the lane bank as P3 placed it, because its netlist and scripts did
 not change. Run B13 rebuilt the lane bank from an empty build folder and gave
@@ -1442,4 +1482,6 @@ release 1.5.1, laid out from the repaired RTL, which holds the counters, with
 the queue's run Q35 (``r_repair_151.rst``). Run V10 built them from a clone of
 commit ``74c368a`` with no locked limits beside it, and run V11 is the
 release build of release 1.5.1, which rebuilt them byte for byte
-(``r_release_8.rst``).
+(``r_release_8.rst``). Runs B35, T41 and T42 are the lane bank and the tops of
+release 1.5.2 (``r_repair_152.rst``), and runs B35, Q35 and T42 its layouts.
+Run V12 is the release build of release 1.5.2 (``r_release_9.rst``).
