@@ -147,8 +147,8 @@ store bounds, the closed-exit, carry entry and register repair cases, the
 counters' bench, the top's own bench, and the failing cases of these checks,
 of the routed checks, of the hold cause and hold margin readers and of the
 cell and power breakdowns. It prints `N passed, N failed` last. CI passed all
-41 steps in 372 s at commit `ad3e5e2` (release 1.5.1), from a clean clone
-with an empty home folder.
+41 steps in 359 s at commit `9189244`, from a clean clone with an empty home
+folder.
 
 A clean clone holds no release tags, so every release is named by its commit.
 Release 1.5 was built as a functional ECO on release 1.4's routed top. Its
