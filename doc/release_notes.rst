@@ -127,8 +127,7 @@ Release 1.5.1 repairs three defects of release 1.5 (record
   reset of at least four ``clk`` cycles now ends such an access with an error
   within three ``pclk`` cycles, or, where the core had answered before the
   reset, with exactly the value that it read (interface document, section
-  Where requests meet). The APB side sees the core out of reset up to three
-  ``pclk`` cycles after ``rst_n`` rises.
+  Where requests meet).
 
 The parity error counters are part of ``rtl/``, so all three levels are laid
 out by the normal flow, and the top is one layout run. The queue's RTL did not
